@@ -1,0 +1,271 @@
+==============================================================================
+Cobalt-WME unit interfaces
+==============================================================================
+
+This document fixes the signals between the units of ``cobalt_wme`` and the
+formats that two units share. The port lists in ``rtl/cobalt_wme.sv`` and the
+types in ``rtl/wme_pkg.sv`` are the reference. Every signal is in the core
+domain unless stated otherwise. Every reset is synchronous and active high.
+
+1 Timing of the delay line
+==========================
+
+1.1 Slots
+---------
+
+The delay buffer owns a free-running 12-bit slot counter ``now_slot``. The
+beat that the ingress hands over with ``wr_valid`` in a cycle is written to
+slot ``now_slot`` of that cycle. Every cycle has a slot, valid or not. Slot s
+lives in entry s/4 (128 bits, beat s mod 4 in bits 32*(s mod 4) upward), and
+entry e lives in bank e mod 4 at row e/4. The byte address of byte k (0 is
+the first byte on the wire, bits 31:24 of ``tdata``) of slot s is 4*s + k.
+
+1.2 Fixed delay
+---------------
+
+A beat handshaken at clock edge t (``ts_in_tvalid`` and ``ts_in_tready``
+high at t) is driven on ``ts_out_*`` by the egress register from edge
+t + 4096. The ingress registers the port at t and presents the beat on
+``wr_*`` in the following cycle. The delay buffer presents the same beat on
+``rd_*`` so that the splicer, which is a pipeline of ``SPLICE_DEPTH - 1``
+register stages, and the egress register together place it on the port at
+t + 4096. ``SPLICE_DEPTH`` is 6.
+
+2 Packet list
+=============
+
+2.1 Entries
+-----------
+
+The packet list is a circular list of 96 entries of type ``pl_entry_t``. An
+entry is one run of consecutive valid beats. A run ends at a beat with
+``tlast``, or when ``tvalid`` falls inside a packet, which breaks the
+interface rule but is absorbed. The delay buffer opens an entry at a beat with
+``wr_first`` (the first beat after a ``tlast``, after an idle cycle, or after
+reset), counts beats into it, and closes it at ``wr_last`` or at the first
+cycle without ``wr_valid``. ``list_full`` is high while all 96 entries are
+open or waiting to leave, and the ingress then holds ``ts_in_tready`` low.
+
+The ingress completes an entry through ``pl_set_*`` once the TS and PES
+headers of the packet are parsed. ``es_start`` is the byte offset, from the
+entry's first byte, of the first elementary-stream byte of a marked PID, and
+``es_known`` says it is valid. ``linked`` says that the entry's payload
+belongs to the PID's elementary stream (false for duplicates and for PIDs
+that are not marked). The ES bytes of a linked entry are bytes ``es_start``
+to ``4*beats - 1``.
+
+2.2 Links
+---------
+
+The ingress keeps, for each marked PID, the index of its last linked entry.
+When a new linked entry of that PID is set, ``pl_link_*`` writes its index
+into the ``next`` field of the previous one and sets ``next_valid``. A lane or
+the splicer follows a PID's elementary stream by following ``next``.
+
+2.3 Read ports
+--------------
+
+Each lane and the splicer have a packet-list read port. ``pl_rd_entry[p]`` is
+the entry at ``pl_rd_idx[p]`` one cycle after the index is presented. The
+egress side receives the entry of the beat it sends on ``rd_entry_info``.
+
+An entry leaves the list once its last beat has been read for the egress.
+Readers must not use an entry at or after that point. ``pl_head_idx`` is the
+oldest entry still in the list.
+
+3 Delay-buffer fetch ports
+==========================
+
+Each lane and the splicer have one fetch port that reads one 128-bit entry.
+``fetch_req`` with ``fetch_entry`` is held until ``fetch_gnt``. The data
+arrives with ``fetch_rvalid`` a fixed number of cycles after the grant, in
+order. Per bank, the write and the egress read have fixed cycles in every 16.
+Of the remaining 14, the splicer goes first and the lanes share the rest
+round robin. A fetch of the entry that is still being collected returns the
+beats collected so far from the collection register, so a reader may use
+every beat that the packet list counts.
+
+4 Slices
+========
+
+4.1 Hand-over
+-------------
+
+At an offered slice start code the ingress picks the lowest-numbered lane
+with ``lane_idle`` and ``ctx_free`` both high and pulses ``slice_start[l]``
+with ``slice_info``. ``start_entry`` and ``start_offset`` give the byte that
+holds ``slice_vertical_position`` (the last byte of the start code). Slice
+bit 0 is the most significant bit of the next ES byte of the PID. The lane
+and the splicer both take the hand-over. A slice that finds no lane passes
+unchanged and is counted.
+
+4.2 End
+-------
+
+The next start code on the same PID ends the slice. The ingress pulses
+``slice_end[l]`` with ``slice_bytes``, the number of ES bytes from slice bit 0
+up to, and not including, the first byte of that start code, once all of
+those bytes are in the delay buffer. With ``slice_end_abort`` the slice is
+abandoned: its PID entry changed, its PID was silent for longer than
+``cfg_silence_limit`` times 256 cycles, a continuity gap was found, or the
+core is resetting. An aborted slice is never marked after the abort.
+
+5 Lane store and records
+========================
+
+5.1 Store
+---------
+
+Each lane's two ``sram_128x64`` form one circular store of 256 words of 64
+bits. The lane writes records and advances ``rec_commit_ptr`` (9 bits, with
+a wrap bit) past each complete record. The splicer reads committed words
+through ``st_rd_*`` and returns space with ``rec_free_ptr``. The lane gives
+the splicer's reads priority. ``rec_base_valid`` pulses with ``rec_base`` when
+the lane starts the records of a new slice.
+
+5.2 Macroblock record
+---------------------
+
+The lane writes one record for each macroblock it has decoded, in order,
+without waiting for any decision. A record is three header words followed by
+the literal words of the marked version.
+
+The first header word carries the type and the spans.
+
+========  ==========  ====================================================
+Bits      Field       Meaning
+========  ==========  ====================================================
+63:60     type        ``REC_MB``
+59:43     orig_start  bit offset of the macroblock's first bit from slice bit 0
+42:30     orig_len    length of the original macroblock in bits
+29:17     lit_len     length of the marked version in bits
+16:10     lit_words   number of literal words that follow
+9         markable    a marked version exists
+8:0       zero
+========  ==========  ====================================================
+
+The second header word carries the DC values that the splicer needs to code
+the differentials of a neighbouring macroblock.
+
+========  ==========  ====================================================
+Bits      Field       Meaning
+========  ==========  ====================================================
+63:53     y_first     original DC of luminance block 0
+52:42     y_last      original DC of luminance block 3
+41:31     cb          original DC of the Cb block
+30:20     cr          original DC of the Cr block
+19        y_first_up  marked DC of block 0 is y_first + 1, else y_first - 1
+18        y_last_up   the same for block 3
+17        cb_up       the same for Cb
+16        cr_up       the same for Cr
+15:0      zero
+========  ==========  ====================================================
+
+The third header word gives where the three first differentials lie.
+
+========  ==========  ====================================================
+Bits      Field       Meaning
+========  ==========  ====================================================
+63:58     y_orig      offset of block 0's ``dct_dc_size`` in the original
+57:52     y_lit       the same in the marked version
+51:40     cb_orig     offset of the Cb block's ``dct_dc_size`` in the original
+39:28     cb_lit      the same in the marked version
+27:16     cr_orig     offset of the Cr block's ``dct_dc_size`` in the original
+15:4      cr_lit      the same in the marked version
+3:0       zero
+========  ==========  ====================================================
+
+Offsets count from the macroblock's first bit. The literal words hold the
+marked version, most significant bit first. In it, every differential is
+coded against the predictor that the original stream holds at the
+macroblock's start, so the three first differentials of a marked macroblock
+after a marked macroblock must be coded again by the splicer. A macroblock
+whose offsets do not fit, or that is longer than 4,095 bits, has
+``markable`` low and no literal words.
+
+5.3 End record
+--------------
+
+After the last macroblock the lane writes one word with type ``REC_END`` and
+bits 59:43 holding the bit offset, from slice bit 0, of the end of the last
+macroblock. An aborted or dropped slice ends with ``REC_END_ABORT``.
+
+6 Marking decision
+==================
+
+The splicer decides each macroblock when its original read position reaches
+the macroblock's first bit. Macroblock n is marked only if all of these hold:
+marking is enabled, the slice end has arrived (``slice_end`` without abort),
+record n is markable, record n+1 or the end record is present, and, with d
+the difference between original and output positions before n,
+
+1. d + orig_len(n) - len_marked(n) >= 0, and
+2. for a macroblock n+1, that sum + orig_len(n+1) - len_unmarked(n+1) >= 0,
+   where len_unmarked(n+1) codes its three first differentials against the
+   marked DC values of n.
+
+len_marked(n) is lit_len, corrected for the three first differentials when
+n-1 went out marked. The splicer codes differentials with tables B-12 and
+B-13 of ISO/IEC 13818-2.
+
+While no macroblock of the slice has been marked and d is 0, a missing record
+is no fault: the splicer copies the original bits and later uses the first
+record that starts at or after its position. Once a macroblock has been
+marked, a missing record at a macroblock start makes that macroblock and
+every later one go out unmarked, and the splicer pulses ``lane_drop``. After
+the end record, zero bits fill the slice to ``slice_bytes``.
+
+7 Pattern memory
+================
+
+A lane requests a 64-bit pattern row with ``pat_req`` and ``pat_row`` until
+``pat_gnt``. ``pat_rvalid`` marks the row on the shared ``pat_rdata`` a
+fixed number of cycles later. The row for macroblock column c of a slice
+with vertical position v and subscriber ID s is
+((s[7:0] xor v) + c) mod 256. The step bits are that row rotated right by
+s[13:8] places. Bit 6b + k gives the step of coefficient k of block b in
+coding order (k = 0 is the DC, k = 1 to 5 are the first five nonzero AC
+levels); 1 steps up and 0 steps down. A level that would become zero, or
+leave its range, steps the other way. The range is 0 to 2^(8 +
+intra_dc_precision) - 1 for DC values and -2047 to 2047 for AC levels.
+
+8 Memories and BIST
+===================
+
+Every SRAM sits in its ``sram_*`` wrapper. The wrapper registers ``rd_out``,
+so read data is valid two cycles after the request. All chip enables are held
+low while ``test_scan_en`` is high. With ``bist_en`` high, the wrapper takes
+``bist_sel``, ``bist_we``, ``bist_addr`` and a solid background
+``bist_data`` in place of its functional inputs, and reports
+``bist_zero`` (read data all zero) and ``bist_ones`` (all one) from its
+output register. The memory numbers are: delay banks 0 to 3, then the lane
+stores (lane 0 low half, lane 0 high half, lane 1 ...), then the pattern
+memory as number 12.
+
+9 Lane decoder to lane encoder
+==============================
+
+Inside a lane, ``lane_decoder`` hands ``lane_encoder`` one element of type
+``lane_elem_t`` per cycle with ``elem_valid`` and ``elem_ready``. ``pos`` is
+the bit offset, from slice bit 0, of the element's first original bit, and
+``bits`` holds its original code, right aligned, ``len`` bits long.
+
+The element kinds follow the slice in stream order.
+
+=============  ===============================================================
+Kind           Meaning
+=============  ===============================================================
+EL_SLICE       slice header parsed; ``pos`` is the first bit after it
+EL_MB_START    a macroblock starts at ``pos``; ``mb_col`` is its column
+EL_COPY        header code word copied as it is (address increment, escape,
+               type, ``quantiser_scale_code``, ``dct_type``)
+EL_DC          ``dct_dc_size`` and differential of ``block``; ``level`` holds
+               the signed differential and ``dc_size`` its size
+EL_AC          one run and level pair of ``block`` (VLC or escape)
+EL_EOB         end of block of ``block``
+EL_MB_END      the macroblock ends before ``pos``
+EL_SLICE_END   the last macroblock ended before ``pos``
+EL_ABORT       the slice is abandoned
+=============  ===============================================================
+
+Blocks are numbered 0 to 3 for luminance, 4 for Cb and 5 for Cr.
