@@ -180,8 +180,8 @@ marked version, most significant bit first. In it, every differential is
 coded against the predictor that the original stream holds at the
 macroblock's start, so the three first differentials of a marked macroblock
 after a marked macroblock must be coded again by the splicer. A macroblock
-whose offsets do not fit, or that is longer than 4,095 bits, has
-``markable`` low and no literal words.
+whose offsets do not fit, or whose original or marked version is longer than
+4,095 bits, has ``markable`` low and no literal words.
 
 5.3 End record
 --------------
@@ -196,7 +196,8 @@ macroblock. An aborted or dropped slice ends with ``REC_END_ABORT``.
 The splicer decides each macroblock when its original read position reaches
 the macroblock's first bit. Macroblock n is marked only if all of these hold:
 marking is enabled, the slice end has arrived (``slice_end`` without abort),
-record n is markable, record n+1 or the end record is present, and, with d
+record n is markable, record n+1 is present and markable or the end record
+is present, and, with d
 the difference between original and output positions before n,
 
 1. d + orig_len(n) - len_marked(n) >= 0, and
@@ -225,8 +226,9 @@ with vertical position v and subscriber ID s is
 ((s[7:0] xor v) + c) mod 256. The step bits are that row rotated right by
 s[13:8] places. Bit 6b + k gives the step of coefficient k of block b in
 coding order (k = 0 is the DC, k = 1 to 5 are the first five nonzero AC
-levels); 1 steps up and 0 steps down. A level that would become zero, or
-leave its range, steps the other way. The range is 0 to 2^(8 +
+levels); 1 steps up and 0 steps down. A level or DC value that would become
+zero, or leave its range, steps the other way (a DC value of 1 stepping down
+becomes 2). The range is 0 to 2^(8 +
 intra_dc_precision) - 1 for DC values and -2047 to 2047 for AC levels.
 
 8 Memories and BIST

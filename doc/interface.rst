@@ -1,0 +1,253 @@
+==============================================================================
+Cobalt-WME interface
+==============================================================================
+
+Cobalt-WME takes an MPEG-2 transport stream on one AXI4-Stream port and
+returns it on another exactly 4,096 core cycles later, with the intra slices
+of the selected programs carrying a subscriber-specific watermark. Software
+configures it over AHB-Lite. This document gives everything that is seen at
+the ports and registers.
+
+1 Ports
+=======
+
+1.1 Port list
+-------------
+
+The ports are listed by interface in the table below. Budgets count from the
+mean clock arrival at the port registers, and every port is registered next
+to its pins.
+
+===================  ===  =====  ============  ========  ===================================
+Port                 Dir  Width  Clock         Budget    Function
+===================  ===  =====  ============  ========  ===================================
+core_clk             in   1                              core clock, 1.0 GHz
+core_rst_n           in   1      async                   core reset, active low
+ahb_clk              in   1                              AHB clock, 500 MHz
+ahb_rst_n            in   1      ahb_clk                 HRESETn of the bus, active low
+ts_in_tdata          in   32     core_clk      400 ps    transport stream beat
+ts_in_tvalid         in   1      core_clk      400 ps    beat valid
+ts_in_tlast          in   1      core_clk      400 ps    last beat of a packet
+ts_in_tready         out  1      core_clk      400 ps    beat accepted
+ts_out_tdata         out  32     core_clk      450 ps    transport stream beat
+ts_out_tvalid        out  1      core_clk      450 ps    beat valid
+ts_out_tlast         out  1      core_clk      450 ps    last beat of a packet
+ahb_hsel             in   1      ahb_clk       1.0 ns    slave select
+ahb_haddr            in   12     ahb_clk       1.0 ns    byte address
+ahb_htrans           in   2      ahb_clk       1.0 ns    transfer type
+ahb_hwrite           in   1      ahb_clk       1.0 ns    write
+ahb_hsize            in   3      ahb_clk       1.0 ns    transfer size
+ahb_hburst           in   3      ahb_clk       1.0 ns    burst type, ignored
+ahb_hprot            in   4      ahb_clk       1.0 ns    protection, ignored
+ahb_hwdata           in   32     ahb_clk       1.0 ns    write data
+ahb_hready           in   1      ahb_clk       1.0 ns    previous transfer done
+ahb_hreadyout        out  1      ahb_clk       1.0 ns    transfer done
+ahb_hresp            out  1      ahb_clk       1.0 ns    error response
+ahb_hrdata           out  32     ahb_clk       1.0 ns    read data
+test_mode            in   1      static                  test mode
+test_scan_en         in   1      static                  scan shift enable
+test_scan_in         in   16     test_clk(k/4) 2.0 ns    scan chain k input
+test_scan_out        out  16     test_clk(k/4) 2.0 ns    scan chain k output
+test_clk0..3         in   1                              shift clocks, 200 MHz, phases 1.25 ns apart
+===================  ===  =====  ============  ========  ===================================
+
+TS in sits on the west edge, TS out on the east edge, the clocks, resets and
+AHB-Lite on the west half of the south edge and the test ports on its east
+half.
+
+1.2 Transport stream in
+-----------------------
+
+Beats follow AXI4-Stream. A 188-byte packet is 47 beats, the first byte on
+the wire in bits 31:24 of ``ts_in_tdata``, and its last beat carries
+``ts_in_tlast``. Inside a packet ``ts_in_tvalid`` must stay high from the
+first beat to the last. Pauses are allowed between packets. A bubble inside a
+packet is absorbed but costs one more packet-list entry.
+
+``ts_in_tready`` is a register. It is low while the core is in reset, while
+the packet list is full (96 runs of beats are in the line), and while a
+memory BIST is requested or running. It is high otherwise, and with packets
+at one every 47 cycles or slower and no bubbles it never falls.
+
+1.3 Transport stream out
+------------------------
+
+A beat handshaken at clock edge t on TS in leaves on TS out from edge
+t + 4,096, with its ``tvalid`` and ``tlast``. Cycles without a beat on TS in
+give cycles without ``ts_out_tvalid`` 4,096 cycles later. TS out has no
+TREADY, because the downstream multiplexer restamps PCR on a constant delay.
+Every byte leaves unchanged except the payload bytes of slices that were
+marked, as section 3 describes.
+
+1.4 AHB-Lite
+------------
+
+The slave takes 32-bit word transfers (``ahb_hsize`` = 2, aligned). Any other
+size, and an unmapped address, ends with a two-cycle ERROR response. IDLE and
+BUSY transfers get OKAY with no wait state. ``ahb_hreadyout``, ``ahb_hresp``
+and ``ahb_hrdata`` come from flip-flops. Configuration registers answer with
+no wait state. Core-domain registers answer after a handshake into the core
+domain, which takes about six AHB cycles.
+
+1.5 Test
+--------
+
+With ``test_mode`` high every register clock comes from the test clocks,
+reset synchronizers are held released, and the 16 scan chains shift with
+``test_scan_en`` high. Chain k shifts on ``test_clk(k/4)``. In shift every
+SRAM chip enable is held low. The chains are defined in the hand-off's chain
+file.
+
+2 Registers
+===========
+
+2.1 Register map
+----------------
+
+The register map is given in the table below. Addresses are byte offsets in
+the 4 KB window. Configuration registers live in the AHB domain, and the
+rest in the core domain.
+
+========  ================  ====  ========  ===============================================
+Offset    Name              Type  Reset     Fields
+========  ================  ====  ========  ===============================================
+0x000     CTRL              RW    0         bit 0 MARK_EN
+0x004     SILENCE           RW    0x0400    bits 15:0 silence limit, in 256 core cycles
+0x008     BIST_CTRL         W               bit 0 START
+0x00C     BIST_STATUS       R     0         bit 0 BUSY, bit 1 DONE, bit 2 PASS, bits 7:4 FAIL_MEM
+0x020     PACKETS           R     0         bits 15:0 packets taken
+0x024     DUPLICATES        R     0         bits 15:0 duplicate packets left out of parsing
+0x028     SLICES_OFFERED    R     0         bits 15:0 slices offered for marking
+0x02C     SLICES_NO_LANE    R     0         bits 15:0 offered slices that found no lane
+0x030     SLICES_MARKED     R     0         bits 15:0 slices with a marked macroblock
+0x034     SLICES_DROPPED    R     0         bits 15:0 slices whose records were abandoned
+0x038     MB_TOTAL          R     0         bits 15:0 macroblocks of handed-over slices
+0x03C     MB_MARKED         R     0         bits 15:0 macroblocks sent marked
+0x040+4l  LANE_CODE_WORDS   R     0         bits 15:0 code words decoded by lane l
+0x050+4l  LANE_BUSY_CYCLES  R     0         bits 15:0 cycles lane l had input and room
+0x100+4p  PID               RW    0x1FFF    bits 12:0 PID of program p, bit 16 ENABLE (reset 0)
+0x140+4p  SUB               RW    0         subscriber ID of program p
+0x800+8r  PATTERN           RW              +0 bits 31:0 of row r, +4 bits 63:32
+========  ================  ====  ========  ===============================================
+
+Counters are 16 bits wide, wrap, and clear at a core reset. The lane
+registers of a lane that is not built read 0. Reads of write-only bits
+return 0, and writes to read-only registers are ignored with OKAY.
+
+2.2 Pattern rows
+----------------
+
+A write to the low word of a pattern row is held in a register. A write to
+the high word writes the whole row, with the held low word, in one memory
+write. A read returns the addressed half as stored. Software therefore writes
+each row low word first. While the memory BIST is requested or running, every
+pattern access ends with ERROR. After a BIST the pattern memory holds zeros
+and must be written again.
+
+2.3 Configuration transfer
+--------------------------
+
+Every write to CTRL, SILENCE, PID or SUB, and the end of either reset, starts
+a transfer of the whole configuration into the core domain. The core takes
+all of it at once when the transfer completes, a few AHB cycles after the
+write. A write that arrives during a transfer is taken, and a new transfer
+follows.
+
+3 Marking
+=========
+
+3.1 Offered slices
+------------------
+
+A slice is offered for marking when its PID is enabled in the PID table,
+MARK_EN is set, its picture is an I picture with 4:2:0 chroma and
+``concealment_motion_vectors`` is 0. The lowest-numbered free lane takes it.
+A slice that finds no lane passes unchanged and counts in SLICES_NO_LANE.
+doc/mpeg2.rst gives the supported syntax, the pattern and the step rule.
+
+3.2 Macroblock decisions
+------------------------
+
+Each macroblock of a handed-over slice goes out either unmarked or marked.
+A macroblock goes out marked only when all of the following hold:
+
+- MARK_EN is still set when its decision is made.
+- The whole slice had arrived in the line when the decision was made.
+- Its lane had decoded it and the macroblock after it in time.
+- The slice's bits up to the end of the marked macroblock do not exceed the
+  original bits up to the same point.
+- The macroblock after it, unmarked and with its first luminance and both
+  chroma DC differentials coded against the marked DC values, still fits
+  the same count.
+
+Unmarked macroblocks after a marked one carry those three recoded
+differentials. After the last macroblock, zero bits fill the slice up to the
+next start code, so the slice keeps its length and every later byte keeps
+its place. A slice that is not marked at all leaves bit for bit unchanged.
+
+4 Shared resources and ordering
+===============================
+
+Where two requests can meet on one address or resource, the outcome is the
+one given in the table below.
+
+==================================  ================================================================
+Requests                            Outcome
+==================================  ================================================================
+AHB pattern write and a lane read   The arbiter serves one per cycle, round robin. A lane read before
+of the same row                     the write returns the old row and one after it the new row. A row
+                                    is written in one memory write and read once per macroblock, so
+                                    a macroblock is marked with one whole row. The order is free.
+Configuration transfer and a        A slice keeps the subscriber ID and picture fields it took at
+slice in progress                   hand-over. A change of its PID entry aborts the slice, and its
+                                    remaining macroblocks go out unmarked. Clearing MARK_EN stops
+                                    marking from the next macroblock decision on.
+Two lanes and the splicer on one    Each bank gives one cycle in 16 to the write and one to the
+delay bank                          egress read. In the other 14 the splicer goes first and the
+                                    lanes take turns round robin. Every request is served.
+Memory BIST and traffic             START holds ``ts_in_tready`` low, waits 4,096 cycles for the line
+                                    and the lanes to drain, then gives the BIST every SRAM. Pattern
+                                    accesses end with ERROR until BUSY falls. TS out carries the
+                                    packets taken before START, then nothing. After the BIST the
+                                    line restarts empty and ``ts_in_tready`` rises.
+Two AHB masters                     AHB-Lite has one master, so none can meet.
+==================================  ================================================================
+
+5 Resets
+========
+
+5.1 Core reset alone
+--------------------
+
+``core_rst_n`` is synchronized for assertion and release.
+``ts_in_tready`` falls two to three core cycles after ``core_rst_n`` falls,
+and the ingress enters reset one cycle after ``ts_in_tready`` has fallen, so a beat handshaken before the reset is taken whole and none is
+handshaken while the logic behind the port is in reset. The egress finishes
+the packet it is sending, at most 46 more beats, and every other packet in
+the line is dropped, so TS out never carries a cut packet. After the reset
+the ingress drops the beats it takes up to and including the first
+``ts_in_tlast``, so a packet cut upstream never enters the line.
+``ts_in_tready`` rises one cycle after the ingress leaves reset. The
+configuration is kept and transferred again at the end of the reset.
+Counters clear. A core-domain register access during the reset ends with
+ERROR, and the first access after it is served normally.
+
+5.2 AHB reset alone
+-------------------
+
+``ahb_rst_n`` is the bus's HRESETn. ``ahb_hreadyout`` is high from the first
+``ahb_clk`` edge in reset. The configuration returns to its reset values, with
+marking off, and the core follows at the end of the reset. Traffic keeps
+flowing, and macroblocks decided after the transfer go out unmarked. An
+access whose address phase comes in the first cycle after ``ahb_rst_n``
+rises is held with wait states until the slave's own reset has ended, and is
+then performed.
+
+5.3 Accesses in flight
+----------------------
+
+A core-domain access in flight when either reset asserts ends with ERROR if
+the AHB side is out of reset. A write in flight may or may not have taken
+effect, so software writes it again. After either reset both sides of each
+handshake start idle, and the receiving side accepts a request only after it
+has seen the request line low.

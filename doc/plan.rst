@@ -1,0 +1,216 @@
+==============================================================================
+Cobalt-WME specification and plan
+==============================================================================
+
+1 Design
+========
+
+Cobalt-WME is an MPEG-2 forensic watermark embedder for one 25G port of a
+cable headend chip. Transport packets enter on a 32-bit AXI4-Stream, one
+188-byte packet every 47 cycles at most, and leave on another exactly 4,096
+core cycles later, because the downstream multiplexer restamps PCR on a
+constant delay. In between, the intra slices of selected programs are
+decoded, the DC and the first five nonzero AC levels of every block are
+stepped by one along a subscriber-specific pattern, and the re-encoded bits
+replace the original slice payload wherever they fit. The block is built in
+ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with 13 SRAM macros and about 50,000
+placed instances. The chip carries four copies, one per port.
+
+The block is one hardened level, ``cobalt_wme``, with no partitions. The
+lane count is the parameter ``LANES`` (planned 4, accepted 3 to 4). The ports
+and registers are given in doc/interface.rst, the supported MPEG-2 syntax and
+the marking rules in doc/mpeg2.rst, and the signals between units in
+doc/units.rst.
+
+1.1 Data flow
+-------------
+
+The units are listed in data-flow order in the table below.
+
+==============  ===========  ======  ==================================================
+Unit            Module       Copies  Storage
+==============  ===========  ======  ==================================================
+Ingress         ts_ingress   1       PID table copy, per-PID parse contexts
+Delay buffer    delay_buffer 1       four ``sram_256x128`` banks, 96-entry packet list
+Lane            wm_lane      LANES   two ``sram_128x64`` record stores
+Pattern memory  pattern_mem  1       one ``sram_256x64``
+Splicer         splicer      1       slice contexts, output byte queue
+Egress          ts_egress    1       output registers
+Register block  ahb_slave,   1       configuration (AHB side), counters (core side)
+                csr
+Memory BIST     mbist        1       March C- controller for all 13 SRAMs
+==============  ===========  ======  ==================================================
+
+Every beat is written to the slot given by a free-running counter modulo
+4,096 and read from the same slot 4,096 cycles later, so the delay is exact
+by construction. Four slots form one 128-bit entry, and entry e lives in bank
+e mod 4. The packet list records each run of valid beats, which the egress
+uses to rebuild ``tvalid`` and ``tlast``, and links the entries of each
+marked PID, which the lanes and the splicer follow to read a program's
+elementary stream.
+
+The ingress parses TS, adaptation and PES headers at four bytes per cycle
+and follows each marked PID's elementary stream for picture, extension and
+slice start codes. At an offered slice start code the lowest-numbered free
+lane takes the slice. The lane decodes one code word per cycle, computes the
+marked version of every macroblock and writes a record of it to its store,
+without waiting for any decision. The splicer works ahead of the egress in
+output order. At each macroblock it decides from the records, and from
+whether the slice end has arrived, whether the macroblock goes out marked,
+and it merges the literal bits, the original bits d positions ahead and the
+recoded DC differentials into the outgoing bytes.
+
+1.2 Change from the reviewed plan
+---------------------------------
+
+The reviewed plan had the lane decide each macroblock and hold the decision
+until the slice end had arrived. Here the lane only records, and the
+splicer decides at the macroblock's start with the same conditions. A lane
+therefore never stalls on a decision, and a record that is late while
+nothing has been marked only costs marks (finding R2-2 in
+doc/design_review.rst). The records carry each macroblock's own DC values,
+so the splicer codes the three first differentials against whichever version
+of the previous macroblock went out.
+
+2 Clocks, resets and modes
+==========================
+
+The block has three clock sources, named in the SDC as their ports.
+
+==================  ========  ========  =========================================
+SDC clock           Period    Waveform  Relation
+==================  ========  ========  =========================================
+core_clk            1.000 ns  0 / 0.5   main clock
+ahb_clk             2.000 ns  0 / 1.0   asynchronous to core_clk
+test_clk0..3        5.000 ns  phase k   one source, rising at 1.25 k ns, shift only
+==================  ========  ========  =========================================
+
+Setup uncertainty is 3% of each period (30, 60 and 150 ps) and hold
+uncertainty 8 ps. Derates are 5% early and late on cells and nets. The SRAMs
+have a typical view only, so their arcs are derated late by 50% at the slow
+corner, which covers the 1.4 to 1.55 slowdown of ASAP7 cells from TT to SS,
+and every SRAM read output is registered next to its macro. Figures on SRAM
+paths are estimates.
+
+Two modes are signed off at SS, TT and FF.
+
+=======  ======================  ============================================  ================
+Mode     SDC                     Case analysis                                 Clocks
+=======  ======================  ============================================  ================
+func     constraints/func.sdc    ``test_mode`` = 0, ``test_scan_en`` = 0       core_clk, ahb_clk
+shift    constraints/shift.sdc   ``test_mode`` = 1, ``test_scan_en`` = 1       test_clk0..3
+=======  ======================  ============================================  ================
+
+The core reset is synchronized for assertion and release, and the sequence
+in doc/interface.rst section 5 follows from it. The AHB reset is asserted
+asynchronously and released through a two-stage synchronizer, and the slave's
+address capture takes ``ahb_rst_n`` as a timed input. Each domain's reset is
+synchronized into the other. The two domains meet only in the register
+block, through four-phase request and acknowledge pairs on two-stage
+synchronizers, with the data held stable by the sender. Each crossing is
+bounded by ``set_max_delay -ignore_clock_latency`` of 1.0 ns with
+``set_false_path -hold``.
+
+3 Test
+======
+
+The design has full scan with 16 chains, four per shift phase. Chain k
+shifts on ``test_clk(k/4)``. Each phase group has its own clock select in the
+RTL (``core_clk`` in the functional mode, ``test_clk`` k in shift), and the
+AHB domain has a fifth select onto ``test_clk0``. The four core selects sit
+together at the clock entry, so that their functional trees start from one
+point. The RTL assigns units to groups as the table shows.
+
+=====  ================================================================
+Group  Units
+=====  ================================================================
+0      ingress, delay buffer, core reset sequence
+1      lanes 0 and 1
+2      lanes 2 and 3
+3      splicer, egress, pattern memory, counters, memory BIST
+=====  ================================================================
+
+Scan insertion moves non-critical flip-flops between neighbouring groups by
+placement until the groups hold the same number within 1%, and reports the
+moved flip-flops. The lane decoders, the splicer merge and the delay-buffer
+arbiter stay in their groups, because a path between two trees gets no
+common-path credit. Chains are stitched by location, balanced within 5%, and
+no chain ends on a synchronizer's first stage. Clock gates are ASAP7 ICG
+cells with ``test_scan_en`` on the test enable. In shift every SRAM chip
+enable is held low.
+
+4 Floorplan
+===========
+
+The outline is a 3:2 rectangle, wide side east to west, sized for 52%
+utilization of cells and macros over the core. With a cell area A and the
+macro area M = 9,209 um2, the core is W x H with W = 1.5 H and
+W H = (A + M) / 0.52. The first estimate, about 47,000 cells, gives
+204 x 136 um. The outline is fixed at RTL freeze from the first placed
+netlist.
+
+Regions are placed as the table shows, with x measured from the west edge.
+
+=================================  ===========================================================
+Region                             Contents
+=================================  ===========================================================
+West strip                         ingress next to the TS-in pins, at mid height
+Centre-west, around the keep-out   lanes in a 2 x 2 arrangement, each with its two stores on
+                                   its outer edge
+Keep-out                           25 x 25 um, centred at one third of the width and half the
+                                   height, placement and M1 to M5 blocked
+South, below the keep-out          pattern memory
+North-east                         delay-buffer banks flush with the north edge, as two pairs
+                                   whose pins face a shared channel
+South-east and east strip          splicer and egress, next to the TS-out pins
+South-west                         AHB slave and register block, next to the AHB pins
+=================================  ===========================================================
+
+The keep-out holds the engine's thermal and process monitor over the lanes.
+Paths that pass beside it, the splicer's merge from the western lanes and the
+lanes' paths to the delay buffer and the pattern memory, are registered on
+both sides. Macros stay in orientations R0 and MY, because their pins lie on
+one M4 edge.
+
+5 Power
+=======
+
+Signals use M1 to M7, and M8 and M9 carry only power from VDD and VSS bumps
+on a 50 um pitch per rail. Rails on M1 and M2 connect through straps on M5 to
+M7 to a mesh on M8 and M9. Below M6 the straps stop at the keep-out edge, so
+the cells around it are fed from M6 and above. The sign-off's power sources
+are the bump positions on M9.
+
+The drop limit is 3% per rail at 1.25 times the sustained workload's power.
+Static drop scales with current, so the sign-off limit at the workload's own
+power is 3% / 1.25 = 2.4%. The block is one level, so the whole limit
+belongs to it. In shift the drop is measured by the project's own script
+with the shift simulation's activity and 0.05 mW for each idle SRAM.
+
+6 Budgets
+=========
+
+The lane decoder's single-cycle loop (length decode and window advance) is
+the critical path. It is placed and timed at SS with scan flip-flops, clock
+gates, OCV and uncertainty from the first run, and must have no negative
+slack at placement, with the whole design within 5% of the period.
+
+The delay buffer's banks are busy at most 6 of every 16 cycles (one write,
+one egress read, up to three lane fetches and one look-ahead read). The hold
+repair at the SRAM inputs (63 ps needed against 35 to 43 ps of clock to
+output at FF) is estimated at 2.7% of the cell area, within the 10% limit.
+SLVT cells are used only where timing needs them, at most 25% of cells.
+
+7 Verification and sign-off
+===========================
+
+The specification and a Python reference model (model/) come first. The
+self-checking testbench (tb/) is written from the specification and the model
+and described in doc/verification.rst. Its workload run sends one packet
+every 47 cycles with all lanes busy and prints ``FIGURE latency_cycles`` and
+``FIGURE lane_code_words_per_kcycle``. The sign-off command ``signoff``,
+configured in signoff/cobalt_wme.toml, judges the design. The project's own
+scripts cover the scan shift simulation through every chain, the memory BIST
+simulation on the final netlist, a four-state simulation in which no control
+output is unknown after reset, the SLVT share, the hold-buffer area, the
+shift-mode drop, and the floorplan and scan targets.
