@@ -1,0 +1,556 @@
+# ============================================================================
+# gen_cases.py : top-level test cases in tests/cases/
+# ============================================================================
+import argparse
+import random
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+from . import content, ingress, mark, ts, video
+from .bits import from_bytes, words64
+from .decode import PictureFields
+from .programs import VideoProgram, Psi, audio_packets, video_packets, video_program, with_psi
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+
+IDEAL_BITS = 128
+
+REG_CTRL = 0x000
+REG_PID = 0x100
+REG_SUB = 0x140
+REG_PATTERN = 0x800
+
+
+@dataclass
+class Case:
+    name: str
+    seed: int
+    table: list
+    pattern: list
+    schedule: ts.Schedule
+    mark_enable: bool = True
+    notes: list = field(default_factory=list)
+
+
+# ----------------------------------------------------------------------------
+# Configuration
+# ----------------------------------------------------------------------------
+def random_table(rng, pids, disabled=()):
+    table = []
+    for pid in pids:
+        table.append(ingress.PidEntry(pid, pid not in disabled, rng.getrandbits(32)))
+    return table
+
+
+def random_pattern(rng):
+    return [rng.getrandbits(64) for _ in range(256)]
+
+
+def config_writes(case):
+    writes = []
+    for index, entry in enumerate(case.table):
+        writes.append((REG_PID + 4 * index, (int(entry.enable) << 16) | entry.pid))
+        writes.append((REG_SUB + 4 * index, entry.subscriber))
+    for row, value in enumerate(case.pattern):
+        writes.append((REG_PATTERN + 8 * row, value & 0xFFFFFFFF))
+        writes.append((REG_PATTERN + 8 * row + 4, value >> 32))
+    writes.append((REG_CTRL, int(case.mark_enable)))
+    return writes
+
+
+# ----------------------------------------------------------------------------
+# Program mixes
+# ----------------------------------------------------------------------------
+MARKED_PIDS = [0x100, 0x101, 0x102, 0x103]
+
+# Levels of magnitude 1 can only step to 2, which lengthens the code, so
+# most programs draw fewer of them to let a fair share of macroblocks fit.
+COARSE = (0.2, 0.45, 0.75, 0.92, 0.98)
+PID_422 = 0x104
+PID_DISABLED = 0x105
+PID_UNMARKED = 0x200
+PID_AUDIO = 0x300
+
+
+def mixed_stream(rng, scale, cadence, bubbles=None):
+    """Four marked 4:2:0 programs and the programs that must pass unchanged."""
+    marked = [
+        video_program(rng, MARKED_PIDS[0], 352, 96, 3 * scale, "intra"),
+        video_program(rng, MARKED_PIDS[1], 320, 64, 2 * scale, "intra",
+                      profile=content.Profile(detail=5.0, huge_mb=0.01, levels=COARSE)),
+        video_program(rng, MARKED_PIDS[2], 720, 32, 4 * scale, "short",
+                      pes_limit=1500, pcr_only_every=2),
+        video_program(rng, MARKED_PIDS[3], 176, 144, 2 * scale + 1, "short",
+                      profile=content.Profile(levels=COARSE)),
+    ]
+    marked[3].pictures[2] = _with_concealment(rng, marked[3])
+    small = max(1, scale // 2)
+    others = [
+        video_program(rng, PID_422, 176, 48, small, "short", chroma=video.CHROMA_422),
+        video_program(rng, PID_DISABLED, 176, 48, small, "normal"),
+        video_program(rng, PID_UNMARKED, 176, 64, small, "normal"),
+    ]
+    queues = [video_packets(program, rng, 1000 * n) for n, program in enumerate(marked + others)]
+    queues.append(audio_packets(rng, PID_AUDIO, 3 * scale))
+    packets = ts.interleave(rng, queues, [1.0] * len(queues))
+    for position in sorted(rng.sample(range(len(packets)), max(2, len(packets) // 100)),
+                           reverse=True):
+        packets.insert(position, ts.null_packet())
+    psi = Psi([(1 + n, 0x1000 + n, [(0x02, pid)])
+               for n, pid in enumerate(MARKED_PIDS + [PID_422, PID_DISABLED])]
+              + [(7, 0x1006, [(0x02, PID_UNMARKED), (0x03, PID_AUDIO)])])
+    packets = with_psi(packets, psi, 300)
+    table = random_table(rng, MARKED_PIDS + [PID_422, PID_DISABLED], disabled=(PID_DISABLED,))
+    return table, ts.schedule(packets, cadence, bubbles=bubbles(packets) if bubbles else None)
+
+
+def _with_concealment(rng, program):
+    """An I picture with concealment motion vectors, which is not offered."""
+    source = content.ContentSource(rng, program.sequence, content.Profile())
+    return source.picture(video.I_PICTURE, concealment=1, sequence_header=False)
+
+
+def case_mix(name, seed, scale, cadence, bubbles=None):
+    rng = random.Random(seed)
+    table, schedule = mixed_stream(rng, scale, cadence, bubbles)
+    return Case(name, seed, table, random_pattern(rng), schedule)
+
+
+def _bubbles(packets):
+    """Six bubbles within one delay window and one more much later."""
+    count = len(packets)
+    first = count // 4
+    chosen = [first + 10 * i for i in range(6)] + [min(count - 2, first + 160)]
+    return {index: (1 + (7 * n) % 46, 1 + n % 3) for n, index in enumerate(chosen)}
+
+
+# ----------------------------------------------------------------------------
+# Sparse program
+# ----------------------------------------------------------------------------
+def case_sparse(seed=41):
+    rng = random.Random(seed)
+    program = video_program(rng, MARKED_PIDS[0], 480, 32, 1, "intra",
+                            profile=content.Profile(detail=3.0, slices_per_row=(1,),
+                                                    levels=COARSE))
+    filler_program = video_program(rng, PID_UNMARKED, 176, 48, 2, "normal")
+    marked = video_packets(program, rng)
+    filler = video_packets(filler_program, rng)
+    packets = []
+    extra_gaps = {}
+    filler_iter = iter(filler)
+    for number, packet in enumerate(marked):
+        packets.append(packet)
+        # About 6,000 cycles to the next marked packet: 19 fillers at 255 idle cycles.
+        for _ in range(19):
+            extra_gaps[len(packets)] = 255 - 13
+            packets.append(next(filler_iter, None) or ts.null_packet())
+    table = random_table(rng, [MARKED_PIDS[0]])
+    schedule = ts.schedule(packets, 60, extra_gaps=extra_gaps)
+    case = Case("sparse", seed, table, random_pattern(rng), schedule)
+    case.notes.append(f"{len(marked)} marked packets, one every "
+                      f"{47 + 13 + 19 * (47 + 255)} cycles")
+    return case
+
+
+# ----------------------------------------------------------------------------
+# Headers split across packets
+# ----------------------------------------------------------------------------
+def case_split_headers(seed=51):
+    rng = random.Random(seed)
+    sequence = content.new_sequence(rng, 64, 16)
+    sequence.display_extension = False
+    source = content.ContentSource(rng, sequence, content.Profile(detail=4.0, slices_per_row=(1,),
+                                                                  levels=COARSE))
+    pictures = []
+    for number in range(24):
+        if number % 3 == 2:
+            pictures.append(source.picture(video.P_PICTURE, composite_display=number % 6 == 2))
+        else:
+            pictures.append(source.picture(
+                video.I_PICTURE, intra_vlc_format=number % 2,
+                intra_dc_precision=(number // 2) % 4, sequence_header=True))
+    program = VideoProgram(MARKED_PIDS[0], sequence, pictures)
+    es, layout = video.write_stream(sequence, pictures)
+
+    # Every interior byte boundary of each header, and the boundary before it
+    positions = {"sequence_extension": [], "picture_header": [], "picture_coding_extension": []}
+    for name in positions:
+        longest = max(spans[name][1] - spans[name][0] for spans in layout.headers if name in spans)
+        positions[name] = list(range(longest))
+    breaks = set()
+    covered = set()
+    for index, spans in enumerate(layout.headers):
+        for name, (first, end) in spans.items():
+            # Two splits per header and picture, taken from the positions not yet covered
+            taken = 0
+            for k in positions[name]:
+                if (name, pictures[index].coding_type, k) not in covered and first + k < end:
+                    covered.add((name, pictures[index].coding_type, k))
+                    breaks.add(first + k)
+                    taken += 1
+                    if taken == 2:
+                        break
+    program.es_breaks = breaks
+    program.pes_header_splits = {4: 5, 10: 12}
+    packets = video_packets(program, rng)
+    table = random_table(rng, [MARKED_PIDS[0]])
+    # 255 idle cycles before every packet keep a lane free for nearly every slice
+    case = Case("split_headers", seed, table, random_pattern(rng),
+                ts.schedule(packets, ts.BEATS_PER_PACKET + 255))
+    existing = {(name, pictures[index].coding_type, k)
+                for index, spans in enumerate(layout.headers)
+                for name, (first, end) in spans.items() for k in range(end - first)}
+    missing = sorted(existing - covered)
+    case.notes.append(f"{len(breaks)} header splits, uncovered positions: {missing or 'none'}")
+    return case
+
+
+# ----------------------------------------------------------------------------
+# Light load
+# ----------------------------------------------------------------------------
+LIGHT_PROFILE = content.Profile(detail=3.0, chroma_detail=1.0, slices_per_row=(1, 1, 2),
+                                levels=COARSE)
+
+
+def spread_out(packets, nulls, gap=255):
+    """Each packet followed by null packets, every packet after 255 idle
+    cycles, so that only a few short slices arrive per delay window."""
+    spaced = []
+    gaps = {}
+    for packet in packets:
+        gaps[len(spaced)] = gap
+        spaced.append(packet)
+        for _ in range(nulls):
+            gaps[len(spaced)] = gap
+            spaced.append(ts.null_packet())
+    return spaced, gaps
+
+
+def by_pictures(queues):
+    """Alternate whole PES packets of the programs, so that the packets of
+    one slice stay next to each other."""
+    chunks = []
+    for queue in queues:
+        program_chunks = []
+        for packet in queue:
+            if packet.note == "pes start" or not program_chunks:
+                program_chunks.append([])
+            program_chunks[-1].append(packet)
+        chunks.append(program_chunks)
+    merged = []
+    for turn in range(max(len(c) for c in chunks)):
+        for program_chunks in chunks:
+            if turn < len(program_chunks):
+                merged.extend(program_chunks[turn])
+    return merged
+
+
+def light_programs(rng, pictures):
+    return [
+        video_program(rng, MARKED_PIDS[0], 128, 48, pictures, "short", profile=LIGHT_PROFILE),
+        video_program(rng, MARKED_PIDS[1], 96, 32, pictures, "intra", profile=LIGHT_PROFILE),
+    ]
+
+
+def case_light(seed=61):
+    rng = random.Random(seed)
+    programs = light_programs(rng, 4)
+    queues = [video_packets(program, rng) for program in programs]
+    packets, gaps = spread_out(by_pictures(queues), 3)
+    table = random_table(rng, MARKED_PIDS[:2])
+    return Case("light", seed, table, random_pattern(rng), ts.schedule(packets, 47, gaps))
+
+
+# ----------------------------------------------------------------------------
+# Duplicate packet and continuity gap
+# ----------------------------------------------------------------------------
+def packet_es_ranges(packets, pid):
+    """ES byte range [first, end) that each packet of one PID carries."""
+    schedule = ts.schedule(packets, ts.BEATS_PER_PACKET)
+    streams, _, _ = ingress._pid_streams(schedule, [ingress.PidEntry(pid, True, 0)])
+    ranges = {}
+    for offset, (beat, _) in enumerate(streams[0].locations):
+        number = beat // ts.BEATS_PER_PACKET
+        first, _ = ranges.get(number, (offset, offset))
+        ranges[number] = (first, offset + 1)
+    return ranges
+
+
+def inner_packets(program, packets):
+    """Packets whose ES bytes lie inside one slice payload, with the slice."""
+    ranges = packet_es_ranges(packets, program.pid)
+    found = []
+    for number, (first, end) in sorted(ranges.items()):
+        for index, layout in enumerate(program.layout.slices):
+            if layout.payload_start + 4 <= first and end + 4 <= layout.payload_end:
+                found.append((number, index))
+    return found
+
+
+def case_duplicate(seed=71):
+    rng = random.Random(seed)
+    program = video_program(rng, MARKED_PIDS[0], 352, 48, 2, "intra",
+                            profile=content.Profile(detail=5.0, slices_per_row=(1,),
+                                                    levels=COARSE))
+    packets = video_packets(program, rng)
+    candidates = inner_packets(program, packets)
+    duplicated, duplicate_slice = candidates[0]
+    dropped = next(number for number, index in candidates if index > duplicate_slice + 1)
+
+    stream = []
+    for number, packet in enumerate(packets):
+        if number == dropped:
+            continue
+        stream.append(packet)
+        if number == duplicated:
+            stream.append(ts.TsPacket(packet.data, packet.pid, "duplicate"))
+    spaced, gaps = spread_out(stream, 0)
+    table = random_table(rng, [MARKED_PIDS[0]])
+    case = Case("duplicate", seed, table, random_pattern(rng), ts.schedule(spaced, 47, gaps))
+    case.notes.append(f"packet {duplicated} of the program sent twice (slice {duplicate_slice}), "
+                      f"packet {dropped} left out")
+    return case
+
+
+# ----------------------------------------------------------------------------
+# DR-07: output behind the original across a packet boundary
+# ----------------------------------------------------------------------------
+def negative_boundary(program, table_entry, pattern):
+    """First slice whose ideal decisions leave d below zero over a whole
+    byte inside an unmarked macroblock. Returns (ES offset, slice, output bit)."""
+    fields_of = program_fields(program)
+    for number, layout in enumerate(program.layout.slices):
+        fields = fields_of[layout.picture_index]
+        if not fields.offered:
+            continue
+        payload = program.es[layout.payload_start:layout.payload_end]
+        bits = from_bytes(payload)
+        decoded = ingress.decode_slice(bits, fields)
+        row = program.es[layout.payload_start - 1]
+        versions = mark.slice_versions(decoded, bits, fields, row, table_entry.subscriber, pattern)
+        decisions = mark.greedy_decisions(versions)
+        for first, end, d in mark.copy_pieces(versions, decisions):
+            byte = (first + 7) // 8
+            if d < 0 and 8 * byte + 8 <= end:
+                return layout.payload_start + byte, number, 8 * byte
+    return None
+
+
+def program_fields(program):
+    result = []
+    for picture in program.pictures:
+        result.append(PictureFields(picture.coding_type, program.sequence.chroma_format,
+                                    picture.intra_dc_precision, 3, picture.frame_pred_frame_dct,
+                                    picture.concealment, picture.intra_vlc_format))
+    return result
+
+
+def case_dr07(seed=81):
+    rng = random.Random(seed)
+    table = random_table(rng, [MARKED_PIDS[0]])
+    pattern = random_pattern(rng)
+    for attempt in range(200):
+        program = video_program(rng, MARKED_PIDS[0], 128, 48, 2, "intra", profile=LIGHT_PROFILE)
+        program.es, program.layout = video.write_stream(program.sequence, program.pictures)
+        found = negative_boundary(program, table[0], pattern)
+        if found:
+            break
+    else:
+        raise RuntimeError("no slice with a negative d found")
+    boundary, slice_number, output_bit = found
+    program.es_breaks = {boundary}
+    packets, gaps = spread_out(video_packets(program, rng), 3)
+    case = Case("dr07", seed, table, pattern, ts.schedule(packets, 47, gaps))
+    case.notes.append(f"attempt {attempt}: slice {slice_number} of the program, packet boundary "
+                      f"before output bit {output_bit}, where d is below zero")
+    return case
+
+
+# ----------------------------------------------------------------------------
+# All cases
+# ----------------------------------------------------------------------------
+CASE_MAKERS = {
+    "workload": lambda: case_mix("workload", 11, 4, 47),
+    "cadence48": lambda: case_mix("cadence48", 12, 3, 48),
+    "cadence60": lambda: case_mix("cadence60", 13, 2, 60),
+    "bubbles": lambda: case_mix("bubbles", 14, 2, 48, _bubbles),
+    "sparse": case_sparse,
+    "split_headers": case_split_headers,
+    "light": case_light,
+    "duplicate": case_duplicate,
+    "dr07": case_dr07,
+    "short": lambda: case_mix("short", 15, 1, 48),
+}
+
+
+# ----------------------------------------------------------------------------
+# Output files
+# ----------------------------------------------------------------------------
+@dataclass
+class CaseFiles:
+    counts: list
+    config: list
+    beats: list
+    expect: list
+    slices: list
+    index: list
+    ideal: list
+    summary: dict
+
+
+def beat_cycles(schedule):
+    """Cycle of every beat when ts_in_tready stays high."""
+    cycles = []
+    now = -1
+    for beat in schedule.beats:
+        now += beat.gap + 1
+        cycles.append(now)
+    return cycles
+
+
+def slices_in_flight(schedule, result):
+    """Most slices held at once, each from its start code until its last
+    payload byte has left, which bounds the lanes and splicer contexts used."""
+    cycles = beat_cycles(schedule)
+    events = []
+    for offered in result.slices:
+        events.append((cycles[offered.locations[0][0]], 1))
+        events.append((cycles[offered.locations[-1][0]] + 4096 + 1, -1))
+    held = 0
+    most = 0
+    for _, change in sorted(events):
+        held += change
+        most = max(most, held)
+    return most
+
+
+def code_word_count(mb):
+    """Code words a lane decodes for one macroblock, one per cycle."""
+    header = 2 + (mb.increment - 1) // 33 + (mb.quant is not None) + (mb.dct_type is not None)
+    return header + sum(2 + len(block.coefficients) for block in mb.blocks)
+
+
+def build_files(case):
+    result = ingress.parse(case.schedule, case.table, case.mark_enable)
+    masks, owners = ingress.expected_beats(case.schedule, result)
+    slice_words = []
+    slice_index = []
+    ideal = []
+    marked_mbs = 0
+    total_mbs = 0
+    code_words = 0
+    for offered in result.slices:
+        slice_index.append(len(slice_words))
+        flags = 1 | (int(offered.mark_enable) << 1) | (int(offered.aborted) << 2)
+        payload_bits = 8 * len(offered.payload)
+        if offered.aborted:
+            slice_words.append((payload_bits << 32) | (flags << 8))
+            slice_words.append(0)
+            ideal.append(0)
+            continue
+        bits = from_bytes(offered.payload)
+        decoded = ingress.decode_slice(bits, offered.fields)
+        versions = mark.slice_versions(decoded, bits, offered.fields, offered.vertical_position,
+                                       offered.subscriber, case.pattern)
+        count = len(versions.macroblocks)
+        for entry in versions.macroblocks:
+            # Record word 3 has 12 bits for the Cb and Cr offsets, which the
+            # splicer needs to recode an unmarked macroblock after a marked one.
+            if max(entry.offsets_orig[4:6]) >= 4096:
+                raise ValueError(f"slice {offered.number}: chroma DC offsets do not fit a record")
+        if count > IDEAL_BITS:
+            raise ValueError(f"slice {offered.number} has {count} macroblocks")
+        slice_words.append((payload_bits << 32) | (count << 16) | (flags << 8))
+        for entry in versions.macroblocks:
+            slice_words.append((entry.start << 47) | (entry.orig_len << 34)
+                               | (int(entry.markable) << 33))
+            for name in ("u0", "u1", "m0", "m1"):
+                version = getattr(entry, name)
+                if name in ("m0", "m1") and not entry.markable:
+                    version = ""
+                slice_words.append(len(version))
+                slice_words.extend(words64(version))
+        slice_words.append(versions.end_bit << 47)
+        decisions = mark.greedy_decisions(versions, offered.mark_enable)
+        ideal.append(sum(1 << n for n, marked in enumerate(decisions) if marked))
+        marked_mbs += sum(decisions)
+        total_mbs += count
+        code_words += sum(code_word_count(mb) for mb in decoded.macroblocks)
+
+    config = config_writes(case)
+    beats = case.schedule.beats
+    in_flight = slices_in_flight(case.schedule, result)
+    expect = [(masks[i] << 48) | (owners[i] << 32) | beat.data for i, beat in enumerate(beats)]
+    summary = {
+        "packets": len(case.schedule.packets),
+        "beats": len(beats),
+        "cycles": sum(beat.gap + 1 for beat in beats),
+        "slices": len(result.slices),
+        "aborted": sum(offered.aborted for offered in result.slices),
+        "macroblocks": total_mbs,
+        "ideal_marked": marked_mbs,
+        "code_words": code_words,
+        "in_flight": in_flight,
+        "duplicates": result.duplicates,
+        "gaps": result.gaps,
+    }
+    counts = [(len(beats) << 96) | (len(result.slices) << 64) | (len(config) << 32)
+              | len(slice_words)]
+    return CaseFiles(counts, [(a << 32) | d for a, d in config],
+                     [(b.gap << 33) | (b.last << 32) | b.data for b in beats], expect,
+                     slice_words, slice_index, ideal, summary)
+
+
+FILES = [
+    ("counts.hex", "counts", 32),
+    ("config.hex", "config", 11),
+    ("input.hex", "beats", 11),
+    ("expect.hex", "expect", 13),
+    ("slices.hex", "slices", 16),
+    ("slice_index.hex", "index", 8),
+    ("ideal.hex", "ideal", 32),
+]
+
+
+def write_case(case, folder):
+    files = build_files(case)
+    folder.mkdir(parents=True, exist_ok=True)
+    sizes = 0
+    for name, attribute, digits in FILES:
+        lines = [f"// Generated by model/gen_cases.py, case {case.name}. Do not edit."]
+        lines.extend(format(value, f"0{digits}x") for value in getattr(files, attribute))
+        text = "\n".join(lines) + "\n"
+        (folder / name).write_text(text)
+        sizes += len(text)
+    files.summary["bytes"] = sizes
+    return files
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write the top-level test cases.")
+    parser.add_argument("--out", type=Path, default=CASES)
+    parser.add_argument("cases", nargs="*", help="names of the cases to write (default: all)")
+    args = parser.parse_args(argv)
+    print(f"{'case':<14} {'packets':>7} {'beats':>7} {'cycles':>7} {'slices':>6} "
+          f"{'held':>4} {'mbs':>6} {'ideal':>6} {'load':>5} {'kbytes':>7}")
+    unknown = set(args.cases) - set(CASE_MAKERS)
+    if unknown:
+        parser.error(f"unknown cases: {sorted(unknown)}")
+    for name, make in CASE_MAKERS.items():
+        if args.cases and name not in args.cases:
+            continue
+        case = make()
+        files = write_case(case, args.out / case.name)
+        s = files.summary
+        print(f"{case.name:<14} {s['packets']:>7} {s['beats']:>7} {s['cycles']:>7} "
+              f"{s['slices']:>6} {s['in_flight']:>4} {s['macroblocks']:>6} {s['ideal_marked']:>6} "
+              f"{s['code_words'] / (4 * s['cycles']):>5.2f} {s['bytes'] // 1024:>7}")
+        for note in case.notes:
+            print(f"{'':<14} {note}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

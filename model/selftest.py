@@ -1,0 +1,470 @@
+# ============================================================================
+# selftest.py : round trips of the model and checks of the case files
+# ============================================================================
+import argparse
+import random
+import sys
+from pathlib import Path
+
+from . import content, gen_cases, ingress, mark, ts, video, vlc
+from .bits import SyntaxFault, from_bytes
+from .decode import decode_slice, decode_stream
+from .programs import audio_packets, video_packets, video_program
+
+ROOT = Path(__file__).resolve().parent.parent
+
+
+class Results:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def check(self, name, faults):
+        if faults:
+            self.failed += 1
+            print(f"FAIL {name}")
+            for fault in faults[:10]:
+                print(f"     {fault}")
+        else:
+            self.passed += 1
+            print(f"pass {name}")
+
+
+# ----------------------------------------------------------------------------
+# Streams
+# ----------------------------------------------------------------------------
+def random_streams(seed):
+    """A few sequences covering both chroma formats and every picture type."""
+    rng = random.Random(seed)
+    streams = []
+    shapes = [(352, 64, video.CHROMA_420, "normal"), (720, 32, video.CHROMA_420, "short"),
+              (176, 48, video.CHROMA_422, "normal"), (320, 48, video.CHROMA_420, "intra")]
+    for width, height, chroma, pattern in shapes:
+        sequence = content.new_sequence(rng, width, height, chroma)
+        profile = content.Profile(huge_mb=0.02, levels=gen_cases.COARSE if width == 320
+                                  else content.Profile().levels)
+        source = content.ContentSource(rng, sequence, profile)
+        pictures = content.pictures_for(source, 6, pattern)
+        pictures.append(source.picture(video.I_PICTURE, concealment=1))
+        pictures[0].sequence_header = True
+        pictures[0].gop = True
+        streams.append((sequence, pictures))
+    return streams
+
+
+def corrupt(data, rng):
+    """Flip one bit inside the slice data of a stream."""
+    layout_bytes = bytearray(data)
+    position = rng.randrange(len(data) // 4, len(data) - 8)
+    layout_bytes[position] ^= 1 << rng.randrange(8)
+    return bytes(layout_bytes)
+
+
+def stream_round_trip(sequence, pictures, damage=None):
+    faults = []
+    data, _ = video.write_stream(sequence, pictures)
+    if damage:
+        data = damage(data)
+    try:
+        decoded_sequence, decoded_pictures = decode_stream(data)
+    except SyntaxFault as fault:
+        return [f"decode failed: {fault}"]
+    if decoded_sequence != sequence:
+        faults.append("sequence header or extension differs")
+    if len(decoded_pictures) != len(pictures):
+        faults.append(f"{len(decoded_pictures)} pictures decoded, {len(pictures)} written")
+    for number, (written, read) in enumerate(zip(pictures, decoded_pictures)):
+        if written != read:
+            names = [name for name in written.__dataclass_fields__
+                     if getattr(written, name) != getattr(read, name)]
+            faults.append(f"picture {number} differs in {names}")
+    return faults
+
+
+def coverage(streams):
+    """Syntax that the streams must contain, and what is missing."""
+    seen = set()
+    for sequence, pictures in streams:
+        data, _ = video.write_stream(sequence, pictures)
+        seen.add(("chroma", sequence.chroma_format))
+        for picture in pictures:
+            seen.add(("type", picture.coding_type))
+            if picture.coding_type == video.I_PICTURE:
+                seen.add(("precision", picture.intra_dc_precision))
+                seen.add(("vlc", picture.intra_vlc_format))
+                seen.add(("dct_type", video.dct_type_present(picture)))
+                seen.add(("concealment", picture.concealment))
+            for slice_ in picture.slices:
+                seen.add(("intra_slice", slice_.intra_slice is not None))
+                seen.add(("zero_bytes", slice_.zero_bytes > 0))
+                for mb in slice_.macroblocks:
+                    if mb.column >= 33 and mb is slice_.macroblocks[0]:
+                        seen.add(("address_escape", True))
+                    if mb.quant:
+                        seen.add(("quant", True))
+                    seen.add(("kind", mb.kind))
+                    for block in mb.blocks:
+                        for run, level in block.pairs:
+                            table = vlc.dct_table(picture.intra_vlc_format)
+                            if (run, abs(level)) not in table.encode:
+                                seen.add(("escape", True))
+    wanted = ({("chroma", c) for c in (1, 2)} | {("type", t) for t in (1, 2, 3)}
+              | {("precision", p) for p in range(4)} | {("vlc", v) for v in (0, 1)}
+              | {("dct_type", p) for p in (True, False)} | {("concealment", c) for c in (0, 1)}
+              | {("intra_slice", True), ("zero_bytes", True), ("address_escape", True),
+                 ("quant", True), ("escape", True)}
+              | {("kind", k) for k in ("intra", "forward", "backward", "interpolated")})
+    return [f"no {name} {value}" for name, value in sorted(wanted - seen, key=str)]
+
+
+# ----------------------------------------------------------------------------
+# Transport stream
+# ----------------------------------------------------------------------------
+def ts_round_trip(seed):
+    rng = random.Random(seed)
+    programs = [
+        video_program(rng, 0x100, 352, 48, 4, "normal", pes_limit=700),
+        video_program(rng, 0x101, 176, 48, 3, "short", pcr_only_every=1),
+    ]
+    programs[0].pes_header_splits = {1: 4}
+    programs[1].es_breaks = {100, 101, 350}
+    queues = [video_packets(program, rng) for program in programs]
+    queues.append(audio_packets(rng, 0x300, 5))
+    packets = ts.interleave(rng, queues, [1, 1, 1])
+    schedule = ts.schedule(packets, 48)
+    faults = []
+    for packet in packets:
+        if len(packet.data) != ts.PACKET_BYTES or packet.data[0] != ts.SYNC_BYTE:
+            faults.append("packet is not 188 bytes with a sync byte")
+    table = [ingress.PidEntry(program.pid, True, 0) for program in programs]
+    streams, duplicates, gaps = ingress._pid_streams(schedule, table)
+    for index, program in enumerate(programs):
+        if bytes(streams[index].es) != program.es:
+            faults.append(f"PID {program.pid:#x}: elementary stream does not survive the packets")
+    if duplicates or gaps:
+        faults.append(f"{duplicates} duplicates and {gaps} gaps found in a clean stream")
+    section = ts.pat(0, [(1, 0x1000)]).data[5:5 + 16]
+    if ts.crc32_mpeg(section) != 0:
+        faults.append("PAT section CRC does not check")
+    return faults
+
+
+# ----------------------------------------------------------------------------
+# Marking
+# ----------------------------------------------------------------------------
+def check_marked_slice(versions, decisions, offered, pattern):
+    """Decode a spliced slice and compare every value with the decisions."""
+    faults = []
+    bits = mark.splice(versions, decisions)
+    if len(bits) != 8 * len(offered.payload):
+        faults.append("spliced slice changed length")
+    try:
+        decoded = decode_slice(bits, offered.fields)
+    except SyntaxFault as fault:
+        return [f"spliced slice does not decode: {fault}"]
+    if len(decoded.macroblocks) != len(versions.macroblocks):
+        return ["spliced slice has a different number of macroblocks"]
+    original = decode_slice(from_bytes(offered.payload), offered.fields)
+    high = (1 << (8 + offered.fields.intra_dc_precision)) - 1
+    for n, (got, was, entry, marked) in enumerate(zip(decoded.macroblocks, original.macroblocks,
+                                                      versions.macroblocks, decisions)):
+        if got.column != was.column or got.header_bits != was.header_bits:
+            faults.append(f"macroblock {n}: header changed")
+        steps = mark.step_word(pattern[mark.pattern_row(offered.subscriber,
+                                                         offered.vertical_position, was.column)],
+                               offered.subscriber)
+        for index, (new, old) in enumerate(zip(got.blocks, was.blocks)):
+            bit = 6 * index
+            if marked:
+                faults += _step_faults(n, index, "DC", old.dc, new.dc, (steps >> bit) & 1, 0, high)
+            elif new.dc != old.dc:
+                faults.append(f"macroblock {n} block {index}: DC {old.dc} became {new.dc}")
+            if len(new.coefficients) != len(old.coefficients):
+                faults.append(f"macroblock {n} block {index}: coefficient count changed")
+                continue
+            for number, (a, b) in enumerate(zip(new.coefficients, old.coefficients)):
+                if a[0] != b[0]:
+                    faults.append(f"macroblock {n} block {index}: run changed")
+                if marked and number < mark.STEPPED_AC:
+                    up = (steps >> (bit + 1 + number)) & 1
+                    faults += _step_faults(n, index, "level", b[1], a[1], up, -2047, 2047)
+                elif a[1] != b[1]:
+                    faults.append(f"macroblock {n} block {index}: level {b[1]} became {a[1]}")
+    used = len(versions.header_bits) + sum(
+        len(mark.chosen_version(entry, marked, previous))
+        for entry, marked, previous in zip(versions.macroblocks, decisions,
+                                           [False] + list(decisions[:-1])))
+    if "1" in bits[used:]:
+        faults.append("fill after the last macroblock is not zero")
+    return faults
+
+
+def _step_faults(n, index, what, old, new, up, low, high):
+    """The step rule restated: one step the way the pattern bit says,
+    unless that gives zero or leaves the range, then one step back."""
+    wanted = old + (1 if up else -1)
+    if wanted == 0 or not low <= wanted <= high:
+        wanted = old - (1 if up else -1)
+    if new != wanted or new == 0 or not low <= new <= high:
+        return [f"macroblock {n} block {index}: {what} {old} marked as {new}, rule gives {wanted}"]
+    return []
+
+
+def marking(case):
+    faults = []
+    rng = random.Random(7)
+    result = ingress.parse(case.schedule, case.table, True)
+    checked = 0
+    for offered in result.slices:
+        if offered.aborted:
+            continue
+        bits = from_bytes(offered.payload)
+        decoded = decode_slice(bits, offered.fields)
+        versions = mark.slice_versions(decoded, bits, offered.fields, offered.vertical_position,
+                                       offered.subscriber, case.pattern)
+        greedy = mark.greedy_decisions(versions)
+        faults += mark.check_sequence(versions, greedy)
+        sequences = [greedy, [False] * len(greedy)]
+        for _ in range(3):
+            candidate = [entry.markable and rng.random() < 0.5 for entry in versions.macroblocks]
+            if not mark.check_sequence(versions, candidate):
+                sequences.append(candidate)
+        for decisions in sequences:
+            faults += [f"slice {offered.number}: {f}"
+                       for f in check_marked_slice(versions, decisions, offered, case.pattern)]
+            checked += 1
+        words = mark.lane_records(versions)
+        faults += [f"slice {offered.number}: {f}" for f in check_records(words, versions)]
+    if checked == 0:
+        faults.append("no slice was checked")
+    return faults
+
+
+def check_records(words, versions):
+    faults = []
+    position = 0
+    for entry in versions.macroblocks:
+        header = words[position]
+        if header >> 60 != mark.REC_MB:
+            return [f"record at word {position} has type {header >> 60}"]
+        count = (header >> 10) & 0x7F
+        lit_len = (header >> 17) & 0x1FFF
+        literal = "".join(format(w, "064b") for w in words[position + 3:position + 3 + count])
+        if (header >> 43) & 0x1FFFF != entry.start or (header >> 30) & 0x1FFF != entry.orig_len:
+            faults.append(f"record at word {position}: span differs")
+        if entry.markable and literal[:lit_len] != entry.m0:
+            faults.append(f"record at word {position}: literal words are not the marked version")
+        third = words[position + 2]
+        if entry.markable and entry.m0[(third >> 28) & 0xFFF:][:2] != entry.m0[
+                entry.offsets_marked[4]:][:2]:
+            faults.append(f"record at word {position}: Cb offset differs")
+        position += 3 + count
+    if words[position] >> 60 != mark.REC_END or (words[position] >> 43) & 0x1FFFF != versions.end_bit:
+        faults.append("end record differs")
+    return faults
+
+
+# ----------------------------------------------------------------------------
+# Assumptions of the exact cases
+# ----------------------------------------------------------------------------
+def exact_case_faults(case):
+    """The ideal decisions hold only if no slice waits for a lane and every
+    slice ends before its first macroblock is due."""
+    faults = []
+    result = ingress.parse(case.schedule, case.table, True)
+    held = gen_cases.slices_in_flight(case.schedule, result)
+    if held > 6:
+        faults.append(f"{held} slices held at once, more than 6 of the 8 lane contexts")
+    cycles = gen_cases.beat_cycles(case.schedule)
+    for offered in result.slices:
+        span = cycles[offered.locations[-1][0]] - cycles[offered.locations[0][0]]
+        if span > 2500:
+            faults.append(f"slice {offered.number} arrives over {span} cycles")
+    return faults
+
+
+def dr07_faults(case):
+    """Some output byte that starts a packet needs an original bit of the
+    packet before, because d is below zero there under the ideal decisions."""
+    result = ingress.parse(case.schedule, case.table, True)
+    for offered in result.slices:
+        bits = from_bytes(offered.payload)
+        decoded = decode_slice(bits, offered.fields)
+        versions = mark.slice_versions(decoded, bits, offered.fields, offered.vertical_position,
+                                       offered.subscriber, case.pattern)
+        decisions = mark.greedy_decisions(versions)
+        packet_of = [beat // ts.BEATS_PER_PACKET for beat, _ in offered.locations]
+        for first, end, d in mark.copy_pieces(versions, decisions):
+            for byte in range((first + 7) // 8, end // 8):
+                if d < 0 and byte and packet_of[byte] != packet_of[byte - 1]:
+                    return []
+    return ["no packet boundary falls where d is below zero"]
+
+
+# ----------------------------------------------------------------------------
+# Case files
+# ----------------------------------------------------------------------------
+def read_hex(path):
+    return [int(line, 16) for line in path.read_text().splitlines()
+            if line and not line.startswith("//")]
+
+
+def check_case_folder(folder):
+    faults = []
+    counts = read_hex(folder / "counts.hex")[0]
+    beats_count, slice_count = counts >> 96, (counts >> 64) & 0xFFFFFFFF
+    config_count, word_count = (counts >> 32) & 0xFFFFFFFF, counts & 0xFFFFFFFF
+    beats = read_hex(folder / "input.hex")
+    expect = read_hex(folder / "expect.hex")
+    words = read_hex(folder / "slices.hex")
+    index = read_hex(folder / "slice_index.hex")
+    ideal = read_hex(folder / "ideal.hex")
+    config = read_hex(folder / "config.hex")
+    if (len(beats), len(expect), len(index), len(ideal), len(config), len(words)) != (
+            beats_count, beats_count, slice_count, slice_count, config_count, word_count):
+        return [f"{folder.name}: file lengths do not match counts.hex"]
+    if config[-1] >> 32 != gen_cases.REG_CTRL:
+        faults.append(f"{folder.name}: CTRL is not written last")
+
+    # Packets: sync byte on the first beat, tlast on the 47th
+    beat_in_packet = 0
+    for number, beat in enumerate(beats):
+        data = beat & 0xFFFFFFFF
+        last = (beat >> 32) & 1
+        if beat_in_packet == 0 and data >> 24 != ts.SYNC_BYTE:
+            faults.append(f"{folder.name}: beat {number} starts a packet without a sync byte")
+            break
+        if last != (beat_in_packet == ts.BEATS_PER_PACKET - 1):
+            faults.append(f"{folder.name}: tlast misplaced at beat {number}")
+            break
+        beat_in_packet = (beat_in_packet + 1) % ts.BEATS_PER_PACKET
+        if expect[number] & 0xFFFFFFFF != data:
+            faults.append(f"{folder.name}: expected data differs from input at beat {number}")
+            break
+
+    # Masked bytes of each slice
+    payloads = {}
+    for number, word in enumerate(expect):
+        mask = word >> 48
+        owner = (word >> 32) & 0xFFFF
+        for lane in range(4):
+            if mask & (8 >> lane):
+                payloads.setdefault(owner, bytearray()).append((word >> (24 - 8 * lane)) & 0xFF)
+
+    for number, first in enumerate(index):
+        header = words[first]
+        payload_bits = header >> 32
+        count = (header >> 16) & 0xFFFF
+        flags = (header >> 8) & 0xFF
+        if flags & 4:
+            if number in payloads:
+                faults.append(f"{folder.name}: aborted slice {number} has masked bytes")
+            continue
+        payload = bytes(payloads.get(number, b""))
+        if 8 * len(payload) != payload_bits:
+            faults.append(f"{folder.name}: slice {number} has {8 * len(payload)} masked bits, "
+                          f"{payload_bits} listed")
+            continue
+        bits = from_bytes(payload)
+        position = first + 1
+        entries = []
+        for _ in range(count):
+            mb_word = words[position]
+            position += 1
+            entry = {"start": mb_word >> 47, "orig_len": (mb_word >> 34) & 0x1FFF,
+                     "markable": (mb_word >> 33) & 1}
+            for name in ("u0", "u1", "m0", "m1"):
+                length = words[position]
+                data_words = (length + 63) // 64
+                entry[name] = "".join(format(w, "064b") for w in
+                                      words[position + 1:position + 1 + data_words])[:length]
+                position += 1 + data_words
+            entries.append(entry)
+        end_bit = words[position] >> 47
+        rebuilt = bits[:entries[0]["start"]] if entries else ""
+        for entry in entries:
+            if bits[entry["start"]:entry["start"] + entry["orig_len"]] != entry["u0"]:
+                faults.append(f"{folder.name}: slice {number} U0 differs from the input bytes")
+                break
+            rebuilt += entry["u0"]
+        if rebuilt != bits[:end_bit] or "1" in bits[end_bit:]:
+            faults.append(f"{folder.name}: slice {number} does not rebuild from U0")
+        faults += [f"{folder.name}: slice {number}: {f}"
+                   for f in _ideal_faults(entries, ideal[number], flags)]
+    return faults
+
+
+def _ideal_faults(entries, bitmap, flags):
+    """The rule of the marking decision, computed again from the file lengths."""
+    faults = []
+    d = 0
+    previous = False
+    for n, entry in enumerate(entries):
+        marked = bool((bitmap >> n) & 1)
+        marked_len = len(entry["m1"] if previous else entry["m0"])
+        allowed = bool(entry["markable"]) and bool(flags & 2) and d + entry["orig_len"] - marked_len >= 0
+        if allowed and n + 1 < len(entries):
+            following = entries[n + 1]
+            allowed = (d + entry["orig_len"] - marked_len
+                       + following["orig_len"] - len(following["u1"])) >= 0
+        if marked != allowed:
+            faults.append(f"macroblock {n} ideal decision {int(marked)}, rule gives {int(allowed)}")
+            break
+        chosen = (entry["m1"] if previous else entry["m0"]) if marked else (
+            entry["u1"] if previous else entry["u0"])
+        d += entry["orig_len"] - len(chosen)
+        previous = marked
+    return faults
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Self-test of the reference model.")
+    parser.add_argument("--corrupt", action="store_true",
+                        help="flip one bit in every round-trip stream; the test must then fail")
+    parser.add_argument("--cases", type=Path, default=ROOT / "tests" / "cases",
+                        help="folder of generated cases to check")
+    args = parser.parse_args(argv)
+    results = Results()
+    rng = random.Random(99)
+    damage = (lambda data: corrupt(data, rng)) if args.corrupt else None
+
+    results.check("VLC tables", vlc.check_tables())
+
+    streams = random_streams(5)
+    for number, (sequence, pictures) in enumerate(streams):
+        results.check(f"stream round trip {number}",
+                      stream_round_trip(sequence, pictures, damage))
+    results.check("stream syntax coverage", coverage(streams))
+
+    # The round trip itself must see a damaged stream.
+    detected = stream_round_trip(*streams[0], lambda data: corrupt(data, random.Random(3)))
+    results.check("damaged stream is detected", [] if detected else ["damage went unseen"])
+
+    results.check("transport stream round trip", ts_round_trip(8))
+    light = gen_cases.case_light()
+    dr07 = gen_cases.case_dr07()
+    results.check("marking, light case", marking(light))
+    results.check("marking, dr07 case", marking(dr07))
+    results.check("light case meets the ideal assumptions", exact_case_faults(light))
+    results.check("dr07 case meets the ideal assumptions", exact_case_faults(dr07))
+    results.check("duplicate case meets the ideal assumptions",
+                  exact_case_faults(gen_cases.case_duplicate()))
+    results.check("dr07 case puts d below zero at a packet boundary", dr07_faults(dr07))
+    results.check("marking, short case", marking(gen_cases.CASE_MAKERS["short"]()))
+
+    for name in gen_cases.CASE_MAKERS:
+        folder = args.cases / name
+        if not (folder / "counts.hex").exists():
+            results.check(f"case files {name}", [f"{folder} has no counts.hex"])
+        else:
+            results.check(f"case files {name}", check_case_folder(folder))
+
+    print(f"{results.passed} passed, {results.failed} failed")
+    return 1 if results.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
