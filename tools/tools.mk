@@ -1,0 +1,24 @@
+# ============================================================================
+# tools.mk : tool commands of the synthesis and layout stages
+# ============================================================================
+# gatesyn runs synthesis, laypnr the layout stages (OpenROAD commands) and
+# openroad draws the layout picture. Each call below names the stage script,
+# its arguments and the log it leaves.
+
+SYNTH_THREADS  ?= 4
+LAYOUT_THREADS ?= 4
+
+# $(call synthesize,FILE_LIST,SDC,OUT_DIR)
+synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) $(SYNTH_THREADS) > $(3)/synth.log 2>&1 \
+             || { tail -20 $(3)/synth.log; exit 1; }
+
+# $(call layout,SCRIPT,LOG)
+layout = laypnr -no_init -no_splash -exit -threads $(LAYOUT_THREADS) $(1) > $(2) 2>&1 \
+         || { grep -E '^(Error|\[ERROR)' $(2) | tail -20; exit 1; }
+
+# $(call picture,DEF,PNG)
+picture = QT_QPA_PLATFORM=offscreen DEF=$(1) PICTURE=$(2) openroad -no_init -no_splash -exit flow/picture.tcl \
+          > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+
+# $(call check_logs,LOGS): fails on a constraint that matches nothing
+check_logs = tools/check_logs.sh $(1)
