@@ -219,16 +219,22 @@ Two AHB masters                     AHB-Lite has one master, so none can meet.
 5.1 Core reset alone
 --------------------
 
-``core_rst_n`` is synchronized for assertion and release.
+``core_rst_n`` is synchronized for assertion and release, and must stay low
+for at least 8 ``core_clk`` cycles so that the AHB side sees every reset.
 ``ts_in_tready`` falls two to three core cycles after ``core_rst_n`` falls,
 and the ingress enters reset one cycle after ``ts_in_tready`` has fallen, so a beat handshaken before the reset is taken whole and none is
 handshaken while the logic behind the port is in reset. The egress finishes
 the packet it is sending, at most 46 more beats, and every other packet in
 the line is dropped, so TS out never carries a cut packet. After the reset
 the ingress drops the beats it takes up to and including the first
-``ts_in_tlast``, so a packet cut upstream never enters the line.
+``ts_in_tlast``, so a packet cut upstream never enters the line. A cycle
+with ``ts_in_tvalid`` low before that beat proves a packet boundary and ends
+the dropping at once, so a source that idles through the reset loses no
+packet.
 ``ts_in_tready`` rises one cycle after the ingress leaves reset. The
-configuration is kept and transferred again at the end of the reset.
+configuration is kept and transferred again at the end of the reset. Every
+PID's parse context is cleared, so marking resumes at the next sequence
+header of each program.
 Counters clear. A core-domain register access during the reset ends with
 ERROR, and the first access after it is served normally.
 
@@ -250,4 +256,6 @@ A core-domain access in flight when either reset asserts ends with ERROR if
 the AHB side is out of reset. A write in flight may or may not have taken
 effect, so software writes it again. After either reset both sides of each
 handshake start idle, and the receiving side accepts a request only after it
-has seen the request line low.
+has seen the request line low. A request that was left high across a reset
+is answered with ERROR and has no effect. A configuration transfer left
+pending across a reset is still taken, because its words are held stable.

@@ -1,0 +1,18 @@
+// ============================================================================
+// clock_gate.sv : integrated clock gate with scan enable
+// ============================================================================
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_scan_en,
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_scan_en),
+    .GCLK (gated_clk)
+  );
+
+endmodule

@@ -1,0 +1,20 @@
+// ============================================================================
+// sync_2ff.sv : two-stage synchronizer for one level signal
+// ============================================================================
+module sync_2ff (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic first_stage;
+  logic second_stage;
+
+  always_ff @(posedge clk) begin
+    first_stage  <= d;
+    second_stage <= first_stage;
+  end
+
+  assign q = second_stage;
+
+endmodule

@@ -1,0 +1,28 @@
+// ============================================================================
+// fakeram7_128x64.v : behavioural model of the fakeram7_128x64 SRAM macro
+// ============================================================================
+module fakeram7_128x64 (
+  input              clk,
+  input              ce_in,
+  input              we_in,
+  input      [6:0]   addr_in,
+  input      [63:0]  wd_in,
+  output reg [63:0]  rd_out
+);
+
+  reg [63:0] mem [0:127];
+
+  // Stuck cells, set by a testbench to inject a fault
+  reg [63:0] stuck_ones  = {64{1'b0}};
+  reg [63:0] stuck_zeros = {64{1'b0}};
+
+  // A write replaces the word, and a read during a write returns the old word
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= (mem[addr_in] | stuck_ones) & ~stuck_zeros;
+    end
+  end
+
+endmodule
