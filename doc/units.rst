@@ -49,7 +49,9 @@ open or waiting to leave, and the ingress then holds ``ts_in_tready`` low.
 The ingress completes an entry through ``pl_set_*`` once the TS and PES
 headers of the packet are parsed. ``es_start`` is the byte offset, from the
 entry's first byte, of the first elementary-stream byte of a marked PID, and
-``es_known`` says it is valid. ``linked`` says that the entry's payload
+``es_known`` says it is valid. An entry that is not in the list reads ``beats`` = 0 and
+``closed`` = 0, so a reader that walks past the newest entry stops there.
+``linked`` says that the entry's payload
 belongs to the PID's elementary stream (false for duplicates and for PIDs
 that are not marked). The ES bytes of a linked entry are bytes ``es_start``
 to ``4*beats - 1``.
@@ -119,9 +121,14 @@ core is resetting. An aborted slice is never marked after the abort.
 Each lane's two ``sram_128x64`` form one circular store of 256 words of 64
 bits. The lane writes records and advances ``rec_commit_ptr`` (9 bits, with
 a wrap bit) past each complete record. The splicer reads committed words
-through ``st_rd_*`` and returns space with ``rec_free_ptr``. The lane gives
-the splicer's reads priority. ``rec_base_valid`` pulses with ``rec_base`` when
-the lane starts the records of a new slice.
+through ``st_rd_*`` and returns space with ``rec_free_ptr``. Word address
+bit 0 selects the macro (even words in the first), so a splicer read and a
+lane write can proceed in the same cycle. Every read is granted in the cycle
+it is requested, and its data comes with ``st_rd_valid`` four cycles later.
+``rec_base_valid`` pulses with ``rec_base`` (equal to ``rec_commit_ptr``) when
+the lane starts the records of a new slice, in the cycle after
+``slice_start``. ``lane_drop`` may pulse while the lane is idle,
+and the lane then ignores it.
 
 5.2 Macroblock record
 ---------------------
@@ -181,14 +188,18 @@ coded against the predictor that the original stream holds at the
 macroblock's start, so the three first differentials of a marked macroblock
 after a marked macroblock must be coded again by the splicer. A macroblock
 whose offsets do not fit, or whose original or marked version is longer than
-4,095 bits, has ``markable`` low and no literal words.
+4,095 bits, has ``markable`` low and no literal words, and its ``lit_len``
+is not used. Lengths are written
+modulo 8,192. The header codes are copied, so ``y_lit`` equals ``y_orig``.
 
 5.3 End record
 --------------
 
 After the last macroblock the lane writes one word with type ``REC_END`` and
 bits 59:43 holding the bit offset, from slice bit 0, of the end of the last
-macroblock. An aborted or dropped slice ends with ``REC_END_ABORT``.
+macroblock. An aborted or dropped slice ends with ``REC_END_ABORT``, whose
+other fields are zero. An abort inside a macroblock, or between its last end
+of block and the next macroblock, leaves no record of it.
 
 6 Marking decision
 ==================
@@ -213,15 +224,19 @@ While no macroblock of the slice has been marked and d is 0, a missing record
 is no fault: the splicer copies the original bits and later uses the first
 record that starts at or after its position. Once a macroblock has been
 marked, a missing record at a macroblock start makes that macroblock and
-every later one go out unmarked, and the splicer pulses ``lane_drop``. After
+every later one go out unmarked, and the splicer pulses ``lane_drop``.
+Inside a recoded macroblock the splicer skips the old differential before it
+sends the new one, which keeps d at or above -4 at every bit. After
 the end record, zero bits fill the slice to ``slice_bytes``.
 
 7 Pattern memory
 ================
 
-A lane requests a 64-bit pattern row with ``pat_req`` and ``pat_row`` until
-``pat_gnt``. ``pat_rvalid`` marks the row on the shared ``pat_rdata`` a
-fixed number of cycles later. The row for macroblock column c of a slice
+A lane requests a 64-bit pattern row with ``pat_req`` and ``pat_row`` and
+holds them through the cycle of ``pat_gnt``, which is registered. The
+requester just served is left out of the next decision. ``pat_rvalid`` marks
+the row on the shared ``pat_rdata`` two cycles after ``pat_gnt``, and
+``pat_rdata`` holds until the next read. The row for macroblock column c of a slice
 with vertical position v and subscriber ID s is
 ((s[7:0] xor v) + c) mod 256. The step bits are that row rotated right by
 s[13:8] places. Bit 6b + k gives the step of coefficient k of block b in
@@ -241,33 +256,43 @@ low while ``test_scan_en`` is high. With ``bist_en`` high, the wrapper takes
 ``bist_data`` in place of its functional inputs, and reports
 ``bist_zero`` (read data all zero) and ``bist_ones`` (all one) from its
 output register. The memory numbers are: delay banks 0 to 3, then the lane
-stores (lane 0 low half, lane 0 high half, lane 1 ...), then the pattern
+stores (lane 0 even words, lane 0 odd words, lane 1 ...), then the pattern
 memory as number 12.
 
 9 Lane decoder to lane encoder
 ==============================
 
 Inside a lane, ``lane_decoder`` hands ``lane_encoder`` one element of type
-``lane_elem_t`` per cycle with ``elem_valid`` and ``elem_ready``. ``pos`` is
-the bit offset, from slice bit 0, of the element's first original bit, and
-``bits`` holds its original code, right aligned, ``len`` bits long.
+``lane_elem_t`` per cycle with ``elem_valid`` and ``elem_ready``. Every element
+but EL_ABORT is one code word of the slice, so a lane that decodes one
+element per cycle decodes one code word per cycle. ``pos`` is the bit offset,
+from slice bit 0, of the code word's first bit, and ``bits`` holds the code
+word, right aligned, ``len`` bits long (an escape carries all 24 bits). Fields
+that do not apply to a kind are zero.
 
-The element kinds follow the slice in stream order.
+The element kinds are given in the table below.
 
-=============  ===============================================================
-Kind           Meaning
-=============  ===============================================================
-EL_SLICE       slice header parsed; ``pos`` is the first bit after it
-EL_MB_START    a macroblock starts at ``pos``; ``mb_col`` is its column
-EL_COPY        header code word copied as it is (address increment, escape,
-               type, ``quantiser_scale_code``, ``dct_type``)
-EL_DC          ``dct_dc_size`` and differential of ``block``; ``level`` holds
-               the signed differential and ``dc_size`` its size
-EL_AC          one run and level pair of ``block`` (VLC or escape)
-EL_EOB         end of block of ``block``
-EL_MB_END      the macroblock ends before ``pos``
-EL_SLICE_END   the last macroblock ended before ``pos``
-EL_ABORT       the slice is abandoned
-=============  ===============================================================
+=========  ===================================================================
+Kind       Meaning
+=========  ===================================================================
+EL_COPY    a code word copied as it is: the slice header's
+           ``quantiser_scale_code``, ``extra_bit_slice`` and extra bytes, and
+           each macroblock's ``macroblock_escape``, address increment, type,
+           ``dct_type`` and ``quantiser_scale_code``
+EL_DC      ``dct_dc_size`` and differential of ``block``; ``level`` holds the
+           signed differential and ``dc_size`` its size
+EL_AC      one run and level pair of ``block`` (VLC or escape)
+EL_EOB     end of block of ``block``
+EL_ABORT   the slice is abandoned; every other field is zero
+=========  ===================================================================
 
-Blocks are numbered 0 to 3 for luminance, 4 for Cb and 5 for Cr.
+Two flags mark the structure without costing a cycle. ``mb_first`` is set on
+the first code word of each macroblock (its first escape or its address
+increment), whose ``pos`` is therefore the macroblock's first bit.
+``slice_last`` is set on the end of block of the last block of the last
+macroblock, which the decoder finds by the 23 zero bits that follow it. A
+macroblock ends where the next ``mb_first`` element or the ``slice_last``
+element's last bit is. ``mb_col`` is valid from the address increment to the
+end of the macroblock, and zero on escapes and slice header codes. Blocks are numbered 0 to 3 for luminance, 4 for Cb and
+5 for Cr. A slice with no macroblock is a syntax error and ends with
+EL_ABORT, as does any code word that matches no table entry.

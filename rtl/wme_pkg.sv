@@ -54,20 +54,18 @@ package wme_pkg;
   } slice_info_t;
 
   // Decoded elements from the lane decoder to the lane encoder
-  typedef enum logic [3:0] {
-    EL_SLICE     = 4'd0,
-    EL_MB_START  = 4'd1,
-    EL_COPY      = 4'd2,
-    EL_DC        = 4'd3,
-    EL_AC        = 4'd4,
-    EL_EOB       = 4'd5,
-    EL_MB_END    = 4'd6,
-    EL_SLICE_END = 4'd7,
-    EL_ABORT     = 4'd8
+  typedef enum logic [2:0] {
+    EL_COPY  = 3'd0,
+    EL_DC    = 3'd1,
+    EL_AC    = 3'd2,
+    EL_EOB   = 3'd3,
+    EL_ABORT = 3'd4
   } elem_kind_t;
 
   typedef struct packed {
     elem_kind_t    kind;
+    logic          mb_first;
+    logic          slice_last;
     logic [2:0]    block;
     logic [16:0]   pos;
     logic [23:0]   bits;

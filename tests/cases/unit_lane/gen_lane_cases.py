@@ -21,7 +21,7 @@ SEED = 20261221
 # ----------------------------------------------------------------------------
 # Element kinds and end modes (rtl/wme_pkg.sv, tb/unit/lane_decoder_tb.sv)
 # ----------------------------------------------------------------------------
-EL_SLICE, EL_MB_START, EL_COPY, EL_DC, EL_AC, EL_EOB, EL_MB_END, EL_SLICE_END, EL_ABORT = range(9)
+EL_COPY, EL_DC, EL_AC, EL_EOB, EL_ABORT = range(5)
 
 END_NORMAL = 0
 END_ABORT_PULSE = 1
@@ -34,10 +34,12 @@ LINES = 1024
 LIST_DEPTH = 96
 
 
-def pack_element(kind, block=0, pos=0, bits=0, length=0, run=0, level=0, dc_size=0, mb_col=0):
+def pack_element(kind, mb_first=0, slice_last=0, block=0, pos=0, bits=0, length=0, run=0,
+                 level=0, dc_size=0, mb_col=0):
     word = kind
-    for value, width in ((block, 3), (pos, 17), (bits, 24), (length, 5), (run, 6),
-                         (level & 0xFFF, 12), (dc_size, 4), (mb_col, 8)):
+    for value, width in ((mb_first, 1), (slice_last, 1), (block, 3), (pos, 17), (bits, 24),
+                         (length, 5), (run, 6), (level & 0xFFF, 12), (dc_size, 4),
+                         (mb_col, 8)):
         if value < 0 or value >= 1 << width:
             raise ValueError(f"{value} does not fit in {width} bits")
         word = (word << width) | value
@@ -48,6 +50,9 @@ def pack_element(kind, block=0, pos=0, bits=0, length=0, run=0, level=0, dc_size
 # Slice writer with the elements the decoder must give
 # ----------------------------------------------------------------------------
 class Slice:
+    """Every code word is one element. Elements stay dictionaries until the
+    files are written, so that end() can flag the last one."""
+
     def __init__(self, intra_vlc_format, dct_type_present):
         self.table = vlc.dct_table(intra_vlc_format)
         self.intra_vlc_format = intra_vlc_format
@@ -55,6 +60,7 @@ class Slice:
         self.bits = []
         self.elements = []
         self.column_sum = 0
+        self.column = 0
 
     @property
     def pos(self):
@@ -64,45 +70,55 @@ class Slice:
         self.bits.append(code)
 
     def emit(self, kind, code="", **fields):
-        self.elements.append(pack_element(kind, pos=self.pos,
-                                          bits=int(code, 2) if code else 0,
-                                          length=len(code), **fields))
+        self.elements.append(dict(kind=kind, pos=self.pos, bits=int(code, 2) if code else 0,
+                                  length=len(code), **fields))
         self.put(code)
 
     def header(self, qscale, extra_bytes):
-        self.put(format(qscale, "05b"))
+        if not extra_bytes:
+            self.emit(EL_COPY, format(qscale, "05b") + "0")
+            return
+        self.emit(EL_COPY, format(qscale, "05b"))
         for byte in extra_bytes:
-            self.put("1" + format(byte, "08b"))
-        self.put("0")
-        self.emit(EL_SLICE)
+            self.emit(EL_COPY, "1" + format(byte, "08b"))
+        self.emit(EL_COPY, "0")
+
+    def start(self, increment):
+        """Escapes and address increment; the first carries mb_first."""
+        self.column_sum += increment
+        self.column = (self.column_sum - 1) & 0xFF
+        first = 1
+        while increment > 33:
+            self.emit(EL_COPY, vlc.MACROBLOCK_ESCAPE, mb_first=first)
+            increment -= 33
+            first = 0
+        self.emit(EL_COPY, vlc.ADDRESS_INCREMENT.encode[increment], mb_first=first,
+                  mb_col=self.column)
+
+    def copy(self, code):
+        self.emit(EL_COPY, code, mb_col=self.column)
 
     def macroblock(self, increment, quant, dct_type, blocks):
-        self.column_sum += increment
-        self.emit(EL_MB_START, mb_col=(self.column_sum - 1) & 0xFF)
-        while increment > 33:
-            self.emit(EL_COPY, vlc.MACROBLOCK_ESCAPE)
-            increment -= 33
-        self.emit(EL_COPY, vlc.ADDRESS_INCREMENT.encode[increment])
-        self.emit(EL_COPY, vlc.MB_TYPE_I.encode[(1 if quant is not None else 0, 0, 0, 0, 1)])
+        self.start(increment)
+        self.copy(vlc.MB_TYPE_I.encode[(1 if quant is not None else 0, 0, 0, 0, 1)])
         if self.dct_type_present:
-            self.emit(EL_COPY, str(dct_type))
+            self.copy(str(dct_type))
         if quant is not None:
-            self.emit(EL_COPY, format(quant, "05b"))
+            self.copy(format(quant, "05b"))
         for index, (differential, pairs) in enumerate(blocks):
             code = vlc.encode_dc(differential, index >= 4)
             self.emit(EL_DC, code, block=index, level=differential,
-                      dc_size=vlc.dc_size(differential))
+                      dc_size=vlc.dc_size(differential), mb_col=self.column)
             for run, level, escaped in pairs:
                 if escaped:
                     code = vlc.ESCAPE + format(run, "06b") + format(level & 0xFFF, "012b")
                 else:
                     code = vlc.encode_run_level(self.table, run, level)
-                self.emit(EL_AC, code, block=index, run=run, level=level)
-            self.emit(EL_EOB, self.table.encode["eob"], block=index)
-        self.emit(EL_MB_END)
+                self.emit(EL_AC, code, block=index, run=run, level=level, mb_col=self.column)
+            self.emit(EL_EOB, self.table.encode["eob"], block=index, mb_col=self.column)
 
     def end(self, extra_zero_bytes=0):
-        self.emit(EL_SLICE_END)
+        self.elements[-1]["slice_last"] = 1
         self.put("0" * (-self.pos % 8))
         self.put("0" * (8 * extra_zero_bytes))
 
@@ -306,15 +322,13 @@ def fault_case(name, rng, intra_vlc_format, bad_bits, good_pairs=()):
     piece.header(4, [])
     for _ in range(2):
         piece.macroblock(1, None, 0, random_blocks(rng))
-    piece.column_sum += 1
-    piece.emit(EL_MB_START, mb_col=(piece.column_sum - 1) & 0xFF)
-    piece.emit(EL_COPY, "1")
-    piece.emit(EL_COPY, "1")
-    piece.emit(EL_COPY, "0")
-    piece.emit(EL_DC, "100", block=0, dc_size=0)
+    piece.start(1)
+    piece.copy("1")
+    piece.copy("0")
+    piece.emit(EL_DC, "100", block=0, dc_size=0, mb_col=piece.column)
     for run, level in good_pairs:
         piece.emit(EL_AC, vlc.encode_run_level(piece.table, run, level), block=0,
-                   run=run, level=level)
+                   run=run, level=level, mb_col=piece.column)
     expected = list(piece.elements)
     piece.put(bad_bits)
     piece.put("1" * 64)
@@ -335,13 +349,11 @@ def faults(rng):
     piece = Slice(0, 0)
     piece.header(2, [])
     piece.macroblock(1, None, 0, [(0, [(0, 1, False)] * 63)] + [(0, [])] * 5)
-    piece.column_sum += 1
-    piece.emit(EL_MB_START, mb_col=(piece.column_sum - 1) & 0xFF)
-    piece.emit(EL_COPY, "1")
-    piece.emit(EL_COPY, "1")
-    piece.emit(EL_DC, "100", block=0, dc_size=0)
+    piece.start(1)
+    piece.copy("1")
+    piece.emit(EL_DC, "100", block=0, dc_size=0, mb_col=piece.column)
     for _ in range(63):
-        piece.emit(EL_AC, "110", block=0, run=0, level=1)
+        piece.emit(EL_AC, "110", block=0, run=0, level=1, mb_col=piece.column)
     expected = list(piece.elements)
     piece.put("110" + "10" + "1" * 40)
     piece.put("0" * (-piece.pos % 8))
@@ -351,19 +363,20 @@ def faults(rng):
     piece = Slice(0, 0)
     piece.header(2, [])
     piece.macroblock(1, None, 0, random_blocks(rng))
-    piece.column_sum += 1
-    piece.emit(EL_MB_START, mb_col=0)
     expected = list(piece.elements)
     piece.put("00000010101" + "1" * 40)
     piece.put("0" * (-piece.pos % 8))
     cases.append(Case("fault_increment", piece, END_SYNTAX, expected))
 
-    # Eight macroblock escapes exceed the seven the lane counts
+    # Eight macroblock escapes exceed the seven the lane counts. The first
+    # seven are handed over before the eighth is seen.
     piece = Slice(0, 0)
     piece.header(2, [])
     piece.macroblock(1, None, 0, random_blocks(rng))
+    for number in range(7):
+        piece.emit(EL_COPY, vlc.MACROBLOCK_ESCAPE, mb_first=int(number == 0))
     expected = list(piece.elements)
-    piece.put(vlc.MACROBLOCK_ESCAPE * 8 + "1" + "1" * 40)
+    piece.put(vlc.MACROBLOCK_ESCAPE + "1" + "1" * 40)
     piece.put("0" * (-piece.pos % 8))
     cases.append(Case("fault_eight_escapes", piece, END_SYNTAX, expected))
 
@@ -371,11 +384,9 @@ def faults(rng):
     piece = Slice(0, 0)
     piece.header(9, [])
     piece.macroblock(1, None, 0, random_blocks(rng))
-    piece.column_sum += 1
-    piece.emit(EL_MB_START, mb_col=1)
-    piece.emit(EL_COPY, "1")
-    piece.emit(EL_COPY, "1")
-    piece.emit(EL_DC, "100", block=0, dc_size=0)
+    piece.start(1)
+    piece.copy("1")
+    piece.emit(EL_DC, "100", block=0, dc_size=0, mb_col=piece.column)
     escape_start = piece.pos
     expected = list(piece.elements)
     piece.put(vlc.ESCAPE + "000001" + "000000000011" + "10")
@@ -385,6 +396,14 @@ def faults(rng):
                 slice_bytes=(escape_start + 12) // 8)
     case.tail_delay = 3000
     cases.append(case)
+
+    # A slice header with the next start code behind it
+    for extra in ([], [0x5A]):
+        piece = Slice(0, 1)
+        piece.header(12, extra)
+        expected = list(piece.elements)
+        piece.put("0" * (-piece.pos % 8))
+        cases.append(Case(f"fault_no_macroblock_{len(extra)}", piece, END_SYNTAX, expected))
     return cases
 
 
@@ -494,7 +513,7 @@ def main():
                               | entry["beats"] << 23 | entry["es_start"] << 15
                               | (nxt or 0) << 8 | (nxt is not None) << 7 | entry["linked"] << 6)
         line_words += lines
-        expect_words += case.expected
+        expect_words += [pack_element(**element) for element in case.expected]
         names.append(case.name)
 
     def write(name, words, digits, title):

@@ -23,7 +23,7 @@ from model import vlc  # noqa: E402
 # ----------------------------------------------------------------------------
 # Formats shared with the RTL
 # ----------------------------------------------------------------------------
-EL_SLICE, EL_MB_START, EL_COPY, EL_DC, EL_AC, EL_EOB, EL_MB_END, EL_SLICE_END, EL_ABORT = range(9)
+EL_COPY, EL_DC, EL_AC, EL_EOB, EL_ABORT = range(5)
 REC_MB, REC_END, REC_END_ABORT = 1, 2, 3
 SLICE_HEADER_BITS = 6
 STEPPED_PAIRS = 5
@@ -39,9 +39,11 @@ def pack(fields):
     return value
 
 
-def element_word(kind, block=0, pos=0, bits="", run=0, level=0, dc_size=0, mb_col=0):
-    return pack([(kind, 4), (block, 3), (pos, 17), (int(bits, 2) if bits else 0, 24),
-                 (len(bits), 5), (run, 6), (level & 0xFFF, 12), (dc_size, 4), (mb_col, 8)])
+def element_word(kind, block=0, pos=0, bits="", run=0, level=0, dc_size=0, mb_col=0,
+                 mb_first=0, slice_last=0):
+    return pack([(kind, 3), (mb_first, 1), (slice_last, 1), (block, 3), (pos, 17),
+                 (int(bits, 2) if bits else 0, 24), (len(bits), 5), (run, 6),
+                 (level & 0xFFF, 12), (dc_size, 4), (mb_col, 8)])
 
 
 def slice_info_word(subscriber, precision, table_one, vertical):
@@ -78,6 +80,7 @@ class SliceCase:
     table_one: int
     macroblocks: list
     abort_after: tuple = None
+    quantiser: int = 1
 
 
 def chroma(block_index):
@@ -110,39 +113,42 @@ def header_codes(mb):
 
 
 def slice_elements(case):
-    """Element words of one slice, and the original bits of each macroblock."""
+    """Element words of one slice: one per code word, the slice header's
+    quantiser_scale_code and extra_bit_slice first."""
     table = vlc.dct_table(case.table_one)
     predictor = [1 << (7 + case.precision)] * 3
+    words = [element_word(EL_COPY, pos=0, bits=format(case.quantiser, "05b") + "0")]
     pos = SLICE_HEADER_BITS
-    words = [element_word(EL_SLICE, pos=pos)]
+    last = len(case.macroblocks) - 1
     for mb_index, mb in enumerate(case.macroblocks):
-        words.append(element_word(EL_MB_START, pos=pos, mb_col=mb.column))
-        for code in header_codes(mb):
-            words.append(element_word(EL_COPY, pos=pos, bits=code))
+        for code_index, code in enumerate(header_codes(mb)):
+            escape = code == vlc.MACROBLOCK_ESCAPE and code_index < (mb.increment - 1) // 33
+            words.append(element_word(EL_COPY, pos=pos, bits=code, mb_first=int(code_index == 0),
+                                      mb_col=0 if escape else mb.column))
             pos += len(code)
         for index, block in enumerate(mb.blocks):
             if case.abort_after == (mb_index, index):
-                words.append(element_word(EL_ABORT, pos=pos))
+                words.append(element_word(EL_ABORT))
                 return words
             diff = block.dc - predictor[chain(index)]
             predictor[chain(index)] = block.dc
             code = vlc.encode_dc(diff, chroma(index))
             words.append(element_word(EL_DC, block=index, pos=pos, bits=code, level=diff,
-                                      dc_size=vlc.dc_size(diff)))
+                                      dc_size=vlc.dc_size(diff), mb_col=mb.column))
             pos += len(code)
             for pair_index, (run, level) in enumerate(block.pairs):
                 code = coefficient_code(table, run, level, pair_index in block.escaped)
                 words.append(element_word(EL_AC, block=index, pos=pos, bits=code, run=run,
-                                          level=level))
+                                          level=level, mb_col=mb.column))
                 pos += len(code)
             code = table.encode["eob"]
-            words.append(element_word(EL_EOB, block=index, pos=pos, bits=code))
+            words.append(element_word(EL_EOB, block=index, pos=pos, bits=code, mb_col=mb.column,
+                                      slice_last=int(mb_index == last and index == 5
+                                                     and case.abort_after is None)))
             pos += len(code)
-        words.append(element_word(EL_MB_END, pos=pos))
         if case.abort_after == (mb_index, None):
-            words.append(element_word(EL_ABORT, pos=pos))
+            words.append(element_word(EL_ABORT))
             return words
-    words.append(element_word(EL_SLICE_END, pos=pos))
     return words
 
 
@@ -221,20 +227,24 @@ def slice_records(case, pattern):
 
         markable = y_offset < 64 and len(original) < 4096 and len(literal) < 4096
         words = literal_words(literal) if markable else []
-        records.append(pack([(REC_MB, 4), (pos, 17), (len(original) % 8192, 13),
-                             (len(literal) % 8192, 13), (len(words), 7), (int(markable), 1),
-                             (0, 9)]))
-        records.append(pack([(dc_values[0] % 2048, 11), (dc_values[3] % 2048, 11),
-                             (dc_values[4] % 2048, 11), (dc_values[5] % 2048, 11),
-                             (int(dc_up[0]), 1), (int(dc_up[3]), 1), (int(dc_up[4]), 1),
-                             (int(dc_up[5]), 1), (0, 16)]))
-        records.append(pack([(y_offset % 64, 6), (y_offset % 64, 6),
-                             (offsets[4][0] % 4096, 12), (offsets[4][1] % 4096, 12),
-                             (offsets[5][0] % 4096, 12), (offsets[5][1] % 4096, 12), (0, 4)]))
+        header = [
+            pack([(REC_MB, 4), (pos, 17), (len(original) % 8192, 13),
+                  (len(literal) % 8192, 13), (len(words), 7), (int(markable), 1), (0, 9)]),
+            pack([(dc_values[0] % 2048, 11), (dc_values[3] % 2048, 11),
+                  (dc_values[4] % 2048, 11), (dc_values[5] % 2048, 11),
+                  (int(dc_up[0]), 1), (int(dc_up[3]), 1), (int(dc_up[4]), 1),
+                  (int(dc_up[5]), 1), (0, 16)]),
+            pack([(y_offset % 64, 6), (y_offset % 64, 6),
+                  (offsets[4][0] % 4096, 12), (offsets[4][1] % 4096, 12),
+                  (offsets[5][0] % 4096, 12), (offsets[5][1] % 4096, 12), (0, 4)]),
+        ]
+        if case.abort_after == (mb_index, None):
+            # The macroblock is still open, because only the next one or the
+            # slice end closes it, so the abort takes its place.
+            return records + [pack([(REC_END_ABORT, 4), (0, 60)])]
+        records += header
         records += words
         pos += len(original)
-        if case.abort_after == (mb_index, None):
-            return records + [pack([(REC_END_ABORT, 4), (0, 60)])]
     return records + [pack([(REC_END, 4), (pos, 17), (0, 43)])]
 
 
@@ -276,7 +286,7 @@ def random_slice(rng, precision, table_one, mb_count, first_column=0, pair_mean=
         macroblocks.append(Macroblock(column, column + 1 if index == 0 else 1, quant,
                                       rng.randrange(2), blocks))
     return SliceCase(rng.getrandbits(32), rng.randrange(256), precision, table_one,
-                     macroblocks)
+                     macroblocks, quantiser=rng.randrange(1, 32))
 
 
 def edge_slice(rng, precision, table_one):
@@ -373,7 +383,9 @@ def case_unfit(rng, pattern):
     third.macroblocks.append(long_macroblock(rng, 3, 0, False))
     for index in (2, 3, 4):
         pattern[index] = (1 << 64) - 1
-    return Case("unfit", [first, second, third], pattern)
+    # Column 255 is also the value the lane holds before a slice's first row
+    last = random_slice(rng, 1, 1, 1, first_column=255)
+    return Case("unfit", [first, second, third, last], pattern)
 
 
 def case_abort(rng, pattern):
@@ -403,6 +415,8 @@ def case_slow_rows(rng, pattern):
                                   pair_mean=0)
         slices.append(slice_case)
         column = (column + 2) % 200
+    # No row has arrived when the first macroblock of column 255 is taken
+    slices.append(random_slice(rng, 0, 0, 1, first_column=255, pair_mean=0))
     return Case("slow_rows", slices, pattern, element_gap=0, read_gap=0, grant_gap=95)
 
 
@@ -446,17 +460,15 @@ def write_case(case):
         expect += slice_records(slice_case, case.pattern)
     if case.flip_word is not None:
         expect[case.flip_word] ^= 1 << 17
-    # While the reader keeps up, the source may be held only for the row of a
-    # slice's first macroblock (16 cycles) and one cycle per macroblock.
-    held_limit = 0
-    if case.read_delay == 0 and case.grant_gap <= 50:
-        held_limit = 16 * len(case.slices) + sum(len(s.macroblocks) for s in case.slices)
+    # The source may be held only while the store is full, unless the pattern
+    # memory is so slow that the input queue fills while waiting for a row.
+    hold_check = int(case.grant_gap <= 50)
     counts = pack([(len(elements), 32), (len(expect), 32), (len(slice_words), 8),
                    (case.element_gap, 8), (case.read_gap, 8), (case.grant_gap, 8),
-                   (case.read_repeat, 8), (case.read_delay, 12), (held_limit, 12)])
+                   (case.read_repeat, 8), (case.read_delay, 12), (hold_check, 12)])
     write_hex(folder / "counts.hex", case.name, 128, [counts])
     write_hex(folder / "slices.hex", case.name, 62, slice_words)
-    write_hex(folder / "elements.hex", case.name, 83, elements)
+    write_hex(folder / "elements.hex", case.name, 84, elements)
     write_hex(folder / "pattern.hex", case.name, 64, case.pattern)
     write_hex(folder / "expect.hex", case.name, 64, expect)
     return len(elements), len(expect)
