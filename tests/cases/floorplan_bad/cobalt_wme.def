@@ -8,7 +8,7 @@ COMPONENTS 4 ;
     - u_pattern_mem/u_sram.u_macro fakeram_256x64 + FIRM ( 60000 2160 ) FS ;
     - flop_a SDFHx1_ASAP7_75t_R + PLACED ( 70000 70000 ) N ;
     - flop_b SDFHx1_ASAP7_75t_R + PLACED ( 120000 20000 ) N ;
-    - flop_c SDFHx1_ASAP7_75t_R + PLACED ( 121000 20000 ) N ;
+    - flop_c SDFHx1_ASAP7_75t_SL + PLACED ( 121000 20000 ) N ;
 END COMPONENTS
 PINS 5 ;
     - ts_in_tvalid + NET ts_in_tvalid + DIRECTION INPUT + USE SIGNAL
@@ -32,6 +32,10 @@ PINS 5 ;
         + LAYER M8 ( -12 -12 ) ( 12 12 )
         + PLACED ( 153000 0 ) N ;
 END PINS
+SPECIALNETS 1 ;
+    - VDD ( * VDD ) + USE POWER
+      + ROUTED M5 120 + SHAPE STRIPE ( 60000 2160 ) ( 60000 138240 ) ;
+END SPECIALNETS
 NETS 5 ;
     - test_scan_in[0] ( PIN test_scan_in[0] ) ( flop_a SI ) + USE SIGNAL ;
     - chain_a ( flop_a QN ) ( PIN test_scan_out[0] ) + USE SIGNAL ;

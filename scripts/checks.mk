@@ -1,0 +1,176 @@
+# ============================================================================
+# checks.mk : the project's own netlist and layout checks
+# ============================================================================
+# Each check prints FIGURE lines and PASS or FAIL, and its target fails on a
+# miss or when an input is missing. The inputs default to the final netlist
+# and DEF, and can be pointed at any other stage on the command line.
+
+BUILD     ?= build
+FLOW_HOME ?= /opt/orfs/flow
+
+# The including Makefile keeps its own default goal
+checks_default_goal := $(.DEFAULT_GOAL)
+
+include tools/sim.mk
+
+# The scripts import each other, and no byte code may land in the tree
+export PYTHONDONTWRITEBYTECODE = 1
+
+CHECK_NETLIST ?= $(BUILD)/final/cobalt_wme.v
+CHECK_DEF     ?= $(BUILD)/final/cobalt_wme.def
+CHECKS_DIR    ?= $(BUILD)/script_checks
+CHECK_OPENROAD = openroad -no_init -no_splash -exit -threads $(SIM_THREADS)
+SRAM_MODELS   := tb/models/fakeram_256x128.v tb/models/fakeram7_128x64.v tb/models/fakeram_256x64.v
+
+.PHONY: checks check-scan check-mbist check-xprop check-vt check-hold-buffers \
+        check-ir-shift check-clocks check-cases
+
+checks: check-scan check-mbist check-xprop check-vt check-hold-buffers check-ir-shift check-clocks
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+SCAN_NETLIST ?= $(CHECK_NETLIST)
+SCAN_REPORT  ?= $(BUILD)/place/scan.rpt
+SCAN_DIR     := $(CHECKS_DIR)/scan
+
+$(SCAN_DIR)/sim.log: $(SCAN_NETLIST) $(SCAN_REPORT) tb/scan/scan_shift_tb.sv scripts/scan_shift.py \
+                     scripts/cell_models.py scripts/netlist.py $(SRAM_MODELS)
+	@mkdir -p $(SCAN_DIR)
+	python3 scripts/scan_shift.py trace --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) \
+	  --out $(SCAN_DIR)/chains.json --plusargs $(SCAN_DIR)/plusargs.txt
+	python3 scripts/cell_models.py --netlist $(SCAN_NETLIST) --out $(SCAN_DIR)/cells.v
+	@printf '%s\n' $(SCAN_DIR)/cells.v $(SRAM_MODELS) $(SCAN_NETLIST) tb/scan/scan_shift_tb.sv > $(SCAN_DIR)/files.f
+	$(call shift_build,$(SCAN_DIR)/files.f,scan_shift_tb,$(SCAN_DIR)/obj)
+	-$(call shift_run,$(SCAN_DIR)/obj,scan_shift_tb,$(SCAN_DIR)/plusargs.txt,$(SCAN_DIR)/shift.saif,$@)
+
+check-scan: $(SCAN_DIR)/sim.log
+	python3 scripts/scan_shift.py judge --chains $(SCAN_DIR)/chains.json --log $(SCAN_DIR)/sim.log
+
+# ----------------------------------------------------------------------------
+# Four-state netlist simulations: reset from X, memory BIST
+# ----------------------------------------------------------------------------
+XPROP_NETLIST ?= $(CHECK_NETLIST)
+MBIST_NETLIST ?= $(CHECK_NETLIST)
+XPROP_DIR     := $(CHECKS_DIR)/xprop
+MBIST_DIR     := $(CHECKS_DIR)/mbist
+KIT_MODELS    := $(CHECKS_DIR)/kit_models
+
+# The pattern memory is memory 12 in the BIST's numbering
+MBIST_GOOD_ARGS  ?=
+MBIST_FAULT_ARGS ?= +sram_stuck_bit=5 +expect_fail_mem=12
+
+$(KIT_MODELS)/empty.v:
+	$(call kit_cell_models,$(KIT_MODELS))
+
+check-xprop: $(KIT_MODELS)/empty.v
+	@mkdir -p $(XPROP_DIR)
+	@test -f $(XPROP_NETLIST) || { echo "MISS cannot read $(XPROP_NETLIST)"; echo "FAIL reset from X"; exit 1; }
+	@printf '%s\n' $(KIT_MODELS)/*.v $(SRAM_MODELS) $(XPROP_NETLIST) tb/scan/xprop_tb.sv > $(XPROP_DIR)/files.f
+	-$(call four_state_sim,$(XPROP_DIR)/files.f,xprop_tb,,$(XPROP_DIR)/sim.log)
+	@grep '^XPROP' $(XPROP_DIR)/sim.log || true
+	@core=$$(sed -n 's/^XPROP core edges with an unknown control output: //p' $(XPROP_DIR)/sim.log); \
+	 ahb=$$(sed -n 's/^XPROP AHB edges with an unknown control output: //p' $(XPROP_DIR)/sim.log); \
+	 echo "FIGURE xprop_core_unknown_edges $${core:-none}"; \
+	 echo "FIGURE xprop_ahb_unknown_edges $${ahb:-none}"; \
+	 if ! grep -q '^XPROP done' $(XPROP_DIR)/sim.log; then \
+	   tail -5 $(XPROP_DIR)/sim.log; echo "MISS the simulation did not finish"; echo "FAIL reset from X"; exit 1; \
+	 elif [ "$$core" != 0 ] || [ "$$ahb" != 0 ]; then \
+	   echo "FAIL reset from X"; exit 1; \
+	 else \
+	   echo "PASS reset from X"; \
+	 fi
+
+check-mbist: $(KIT_MODELS)/empty.v
+	@mkdir -p $(MBIST_DIR)
+	@test -f $(MBIST_NETLIST) || { echo "MISS cannot read $(MBIST_NETLIST)"; echo "FAIL memory BIST"; exit 1; }
+	@printf '%s\n' $(KIT_MODELS)/*.v $(filter-out tb/models/fakeram_256x64.v,$(SRAM_MODELS)) \
+	  tb/scan/fakeram_256x64.v $(MBIST_NETLIST) tb/scan/mbist_netlist_tb.sv > $(MBIST_DIR)/files.f
+	-$(call four_state_sim,$(MBIST_DIR)/files.f,mbist_netlist_tb,$(MBIST_GOOD_ARGS),$(MBIST_DIR)/good.log)
+	-$(call four_state_sim,$(MBIST_DIR)/files.f,mbist_netlist_tb,$(MBIST_FAULT_ARGS),$(MBIST_DIR)/fault.log)
+	@grep '^MBIST' $(MBIST_DIR)/good.log $(MBIST_DIR)/fault.log || true
+	@good=0; fault=0; \
+	 tail -n 20 $(MBIST_DIR)/good.log | grep -q '^MBIST PASS' && good=1; \
+	 tail -n 20 $(MBIST_DIR)/fault.log | grep -q '^MBIST PASS (fault' && fault=1; \
+	 echo "FIGURE mbist_clean_run_pass $$good"; \
+	 echo "FIGURE mbist_faulty_sram_found $$fault"; \
+	 if [ $$good = 1 ] && [ $$fault = 1 ]; then echo "PASS memory BIST"; else echo "FAIL memory BIST"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Cell counts: SLVT share and hold buffer area
+# ----------------------------------------------------------------------------
+VT_DESIGN   ?= $(CHECK_DEF)
+HOLD_DESIGN ?= $(CHECK_DEF)
+
+check-vt:
+	python3 scripts/vt_share.py $(VT_DESIGN)
+
+check-hold-buffers:
+	python3 scripts/hold_buffers.py $(HOLD_DESIGN)
+
+# ----------------------------------------------------------------------------
+# Static IR drop in shift
+# ----------------------------------------------------------------------------
+IR_DEF      ?= $(CHECK_DEF)
+IR_SOURCES  ?= signoff/cobalt_wme.toml
+IR_ACTIVITY ?= $(CHECKS_DIR)/ir_shift/activity.txt
+IR_DIR      := $(CHECKS_DIR)/ir_shift
+
+$(CHECKS_DIR)/ir_shift/activity.txt: $(SCAN_DIR)/sim.log scripts/saif_activity.py
+	@mkdir -p $(IR_DIR)
+	python3 scripts/saif_activity.py --saif $(SCAN_DIR)/shift.saif --scope scan_shift_tb/dut \
+	  --netlist $(SCAN_NETLIST) --out $@
+
+check-ir-shift: $(IR_ACTIVITY)
+	@mkdir -p $(IR_DIR)
+	python3 scripts/bumps.py --def $(IR_DEF) --sources $(IR_SOURCES) --voltage 0.70 --out $(IR_DIR)/
+	DEF=$(IR_DEF) SDC=constraints/shift.sdc ACTIVITY=$(IR_ACTIVITY) SOURCES=$(IR_DIR)/ REPORT_DIR=$(IR_DIR) \
+	  $(CHECK_OPENROAD) scripts/ir_shift.tcl > $(IR_DIR)/ir.log 2>&1; status=$$?; \
+	  grep -E '^(FIGURE|MISS|NOTE|PASS|FAIL)' $(IR_DIR)/ir.log; \
+	  grep -q '^PASS' $(IR_DIR)/ir.log && [ $$status = 0 ] || { grep -q '^FAIL' $(IR_DIR)/ir.log || tail -3 $(IR_DIR)/ir.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Clock skew and insertion delay
+# ----------------------------------------------------------------------------
+CLOCK_DEF     ?= $(CHECK_DEF)
+CLOCK_SDC_DIR ?= constraints
+CLOCK_MODES   ?= func shift
+REQUIRE_TREE  ?= 1
+CLOCK_DIR     := $(CHECKS_DIR)/clocks
+
+check-clocks:
+	@mkdir -p $(CLOCK_DIR)
+	@failed=0; for mode in $(CLOCK_MODES); do \
+	   DEF=$(CLOCK_DEF) SDC=$(CLOCK_SDC_DIR)/$$mode.sdc MODE=$$mode REQUIRE_TREE=$(REQUIRE_TREE) \
+	     REPORT=$(CLOCK_DIR)/clocks_$$mode.rpt $(CHECK_OPENROAD) scripts/clock_report.tcl \
+	     > $(CLOCK_DIR)/$$mode.log 2>&1; status=$$?; \
+	   grep -E '^(FIGURE|MISS|NOTE|PASS|FAIL)' $(CLOCK_DIR)/$$mode.log; \
+	   grep -q '^PASS' $(CLOCK_DIR)/$$mode.log && [ $$status = 0 ] || { grep -q '^FAIL' $(CLOCK_DIR)/$$mode.log || tail -3 $(CLOCK_DIR)/$$mode.log; failed=1; }; \
+	 done; exit $$failed
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+# Every check must fail on its own bad input, so a check that passes one
+# fails this target.
+CASES := tests/cases
+CASE_DIR = $(CHECKS_DIR)/cases
+
+check-cases:
+	@passed=""; \
+	 expect_fail() { name=$$1; shift; \
+	   if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) "$$@" CHECKS_DIR=$(CASE_DIR)/$$name > $(CASE_DIR)/$$name.log 2>&1; then \
+	     echo "$$name: the bad input passed"; passed="$$passed $$name"; \
+	   else echo "$$name: fails on its bad input as it must"; fi; }; \
+	 mkdir -p $(CASE_DIR); \
+	 expect_fail scan check-scan SCAN_NETLIST=$(CASES)/scan_bad/cobalt_wme.v SCAN_REPORT=$(CASES)/scan_bad/scan.rpt; \
+	 expect_fail xprop check-xprop XPROP_NETLIST=$(CASES)/xprop_bad/cobalt_wme.v; \
+	 expect_fail mbist check-mbist MBIST_GOOD_ARGS="$$(cat $(CASES)/mbist_bad/plusargs.txt)"; \
+	 expect_fail vt check-vt VT_DESIGN=$(CASES)/vt_bad/cobalt_wme.v; \
+	 expect_fail hold_buffers check-hold-buffers HOLD_DESIGN=$(CASES)/hold_buffers_bad/cobalt_wme.def; \
+	 expect_fail ir_shift check-ir-shift IR_ACTIVITY=$(CASES)/ir_shift_bad/activity.txt; \
+	 expect_fail clocks check-clocks CLOCK_SDC_DIR=$(CASES)/clocks_bad CLOCK_MODES=func; \
+	 if [ -n "$$passed" ]; then echo "FAIL bad inputs passed:$$passed"; exit 1; fi; \
+	 echo "PASS every check fails on its bad input"
+
+.DEFAULT_GOAL := $(checks_default_goal)

@@ -1,0 +1,153 @@
+# ============================================================================
+# ir_shift.tcl : static IR drop in scan shift
+# ============================================================================
+# Cell power comes from the shift simulation's toggle counts at the typical
+# corner, as in the sign-off's own drop analysis, and every SRAM draws its
+# idle shift power. The limit is the requirement's 3% per rail in shift,
+# which carries no workload factor.
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+set def_file     $::env(DEF)
+set sdc_file     $::env(SDC)
+set activity     $::env(ACTIVITY)
+set sources      $::env(SOURCES)
+set report_dir   $::env(REPORT_DIR)
+set supply       0.70
+set sram_power   5.0e-5
+set limit_pct    3.0
+
+proc fail {message} {
+  puts "MISS $message"
+  puts "FAIL shift IR drop"
+  exit 1
+}
+
+foreach path [list $def_file $sdc_file $activity ${sources}VDD.vsrc ${sources}VSS.vsrc] {
+  if {![file readable $path]} { fail "cannot read $path" }
+}
+
+# ----------------------------------------------------------------------------
+# Views at the typical corner
+# ----------------------------------------------------------------------------
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach vt {RVT LVT SLVT} {
+  foreach kind {SEQ INVBUF SIMPLE AO OA} {
+    read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${kind}_${vt}_TT_nldm_2*.lib*] 0]
+  }
+}
+set macros {fakeram_256x128 fakeram7_128x64 fakeram_256x64}
+foreach macro $macros {
+  read_lef $platform_dir/lef/$macro.lef
+  read_liberty $lib_dir/$macro.lib
+}
+
+read_def $def_file
+read_sdc $sdc_file
+
+# ----------------------------------------------------------------------------
+# Resistance of the grid
+# ----------------------------------------------------------------------------
+# The platform gives M8 and M9 no resistance, so they take the values of the
+# kit's extraction rules.
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# ----------------------------------------------------------------------------
+# Shift activity and SRAM power
+# ----------------------------------------------------------------------------
+# Each line: pin or port, its name as in the DEF, transitions per ps, duty.
+# Clock ports are left out, because the timer takes their activity from the
+# clock definitions.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set handle [open $activity]
+set annotated 0
+set unknown {}
+while {[gets $handle line] >= 0} {
+  lassign $line kind name density duty
+  if {$kind eq "port"} {
+    if {$name in $clock_ports} continue
+    set object [get_ports -quiet $name]
+    set option -input_ports
+  } else {
+    set object [sta::find_pin $name]
+    set option -pins
+  }
+  if {$object in {NULL {}}} {
+    lappend unknown $name
+    continue
+  }
+  set_power_activity $option $object -density $density -duty $duty
+  incr annotated
+}
+close $handle
+puts "FIGURE shift_activity_pins $annotated"
+if {$annotated == 0} { fail "no activity in $activity" }
+if {[llength $unknown]} {
+  fail "[llength $unknown] activity names are not in $def_file, first [lindex $unknown 0]"
+}
+
+set sram_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[lsearch -exact $macros [[$inst getMaster] getName]] >= 0} {
+    set_pdnsim_inst_power -inst [$inst getName] -power $sram_power
+    incr sram_count
+  }
+}
+if {$sram_count == 0} { fail "no SRAM in $def_file" }
+
+report_power > $report_dir/power.rpt
+# The drop analysis replaces the SRAMs' Liberty power with their shift power
+set power [sta::design_power [sta::cmd_scene]]
+set cell_mw [expr {1000.0 * ([lindex $power 3] - [lindex $power 19])}]
+set shift_mw [expr {$cell_mw + 1000.0 * $sram_count * $sram_power}]
+puts [format "FIGURE shift_cell_power_mw %.3f" $cell_mw]
+puts [format "FIGURE shift_power_mw %.3f" $shift_mw]
+puts "FIGURE shift_srams $sram_count"
+
+# ----------------------------------------------------------------------------
+# Drop on each rail
+# ----------------------------------------------------------------------------
+set misses {}
+foreach net {VDD VSS} {
+  set voltages $report_dir/$net.voltage.csv
+  file delete -force $voltages
+  if {[catch {analyze_power_grid -net $net -vsrc ${sources}$net.vsrc -voltage_file $voltages} error]} {
+    fail "drop analysis of $net stopped: $error"
+  }
+
+  # Worst node: lowest on the power rail, highest on the ground rail
+  set handle [open $voltages]
+  gets $handle
+  set worst ""
+  while {[gets $handle line] >= 0} {
+    set volts [lindex [split $line ,] end]
+    set drop [expr {$net eq "VDD" ? $supply - $volts : $volts}]
+    if {$worst eq "" || $drop > $worst} { set worst $drop }
+  }
+  close $handle
+  if {$worst eq ""} { fail "no node voltage for $net" }
+
+  set pct [expr {100.0 * $worst / $supply}]
+  puts [format "FIGURE shift_ir_drop_%s_mv %.2f" [string tolower $net] [expr {1000.0 * $worst}]]
+  puts [format "FIGURE shift_ir_drop_%s_pct %.3f" [string tolower $net] $pct]
+  if {$pct > $limit_pct} {
+    lappend misses [format "%s drops %.3f%% of %.2f V, limit %.1f%%" $net $pct $supply $limit_pct]
+  }
+}
+
+foreach miss $misses { puts "MISS $miss" }
+if {[llength $misses]} {
+  puts "FAIL shift IR drop"
+  exit 1
+}
+puts "PASS shift IR drop (limit $limit_pct% per rail)"
