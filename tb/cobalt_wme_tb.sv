@@ -1,0 +1,1152 @@
+// ============================================================================
+// cobalt_wme_tb.sv : self-checking top-level testbench
+// ============================================================================
+module cobalt_wme_tb;
+  import cobalt_wme_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // --------------------------------------------------------------------------
+  // Constants
+  // --------------------------------------------------------------------------
+  localparam real AHB_PERIOD_NS   = 2.0;
+  localparam real AHB_OFFSET_NS   = 0.3;
+  localparam int  PL_DEPTH        = 96;
+  localparam int  LANES_MAX       = 4;
+  localparam int  MARK_SLACK      = 256;
+  localparam int  LANE_SAMPLE     = 8192;
+
+  // A beat may still be taken at the first three edges after core_rst_n
+  // falls, because ts_in_tready is a register behind the synchronized reset.
+  localparam int  TREADY_FALL_EDGES = 3;
+  localparam int  TREADY_RISE_EDGES = 8;
+
+  localparam logic [11:0] REG_CTRL             = 12'h000;
+  localparam logic [11:0] REG_SILENCE          = 12'h004;
+  localparam logic [11:0] REG_BIST_CTRL        = 12'h008;
+  localparam logic [11:0] REG_BIST_STATUS      = 12'h00C;
+  localparam logic [11:0] REG_PACKETS          = 12'h020;
+  localparam logic [11:0] REG_DUPLICATES       = 12'h024;
+  localparam logic [11:0] REG_SLICES_OFFERED   = 12'h028;
+  localparam logic [11:0] REG_SLICES_NO_LANE   = 12'h02C;
+  localparam logic [11:0] REG_SLICES_MARKED    = 12'h030;
+  localparam logic [11:0] REG_SLICES_DROPPED   = 12'h034;
+  localparam logic [11:0] REG_MB_TOTAL         = 12'h038;
+  localparam logic [11:0] REG_MB_MARKED        = 12'h03C;
+  localparam logic [11:0] REG_LANE_CODE_WORDS  = 12'h040;
+  localparam logic [11:0] REG_LANE_BUSY_CYCLES = 12'h050;
+  localparam logic [11:0] REG_PID              = 12'h100;
+  localparam logic [11:0] REG_SUB              = 12'h140;
+  localparam logic [11:0] REG_PATTERN          = 12'h800;
+
+  // --------------------------------------------------------------------------
+  // Clocks and resets
+  // --------------------------------------------------------------------------
+  real  core_period_ns = 1.0;
+  logic core_clk   = 1'b0;
+  logic ahb_clk    = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic ahb_rst_n  = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #(AHB_OFFSET_NS);
+    forever #(AHB_PERIOD_NS / 2.0) ahb_clk = ~ahb_clk;
+  end
+
+  // --------------------------------------------------------------------------
+  // Design under test
+  // --------------------------------------------------------------------------
+  logic [31:0] ts_in_tdata  = '0;
+  logic        ts_in_tvalid = 1'b0;
+  logic        ts_in_tlast  = 1'b0;
+  logic        ts_in_tready;
+  logic [31:0] ts_out_tdata;
+  logic        ts_out_tvalid;
+  logic        ts_out_tlast;
+
+  logic        ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic        ahb_hwrite;
+  logic [2:0]  ahb_hsize;
+  logic [2:0]  ahb_hburst;
+  logic [3:0]  ahb_hprot;
+  logic [31:0] ahb_hwdata;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic [31:0] ahb_hrdata;
+
+  logic [15:0] test_scan_out;
+
+  cobalt_wme dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .ahb_clk       (ahb_clk),
+    .ahb_rst_n     (ahb_rst_n),
+    .ts_in_tdata   (ts_in_tdata),
+    .ts_in_tvalid  (ts_in_tvalid),
+    .ts_in_tlast   (ts_in_tlast),
+    .ts_in_tready  (ts_in_tready),
+    .ts_out_tdata  (ts_out_tdata),
+    .ts_out_tvalid (ts_out_tvalid),
+    .ts_out_tlast  (ts_out_tlast),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hreadyout),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .test_mode     (1'b0),
+    .test_scan_en  (1'b0),
+    .test_scan_in  (16'h0000),
+    .test_scan_out (test_scan_out),
+    .test_clk0     (1'b0),
+    .test_clk1     (1'b0),
+    .test_clk2     (1'b0),
+    .test_clk3     (1'b0)
+  );
+
+  ahb_lite_master u_ahb (
+    .clk       (ahb_clk),
+    .bus_rst_n (ahb_rst_n),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hburst    (ahb_hburst),
+    .hprot     (ahb_hprot),
+    .hwdata    (ahb_hwdata),
+    .hreadyout (ahb_hreadyout),
+    .hresp     (ahb_hresp),
+    .hrdata    (ahb_hrdata)
+  );
+
+  // --------------------------------------------------------------------------
+  // Run state
+  // --------------------------------------------------------------------------
+  string test_name = "workload";
+  string case_name = "";
+  bit    compare_ideal = 0;
+
+  // cycle is the index of the next core clock edge
+  int cycle          = 0;
+  int watchdog_limit = 0;
+
+  always @(posedge core_clk) cycle <= cycle + 1;
+
+  always @(posedge core_clk) begin
+    if (watchdog_limit > 0 && cycle > watchdog_limit) begin
+      fail($sformatf("watchdog: run %s still going at core edge %0d", test_name, cycle));
+      finish_run();
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // TS source
+  // --------------------------------------------------------------------------
+  // Drives on the falling edge. A beat stays offered until it is taken.
+  bit src_enable = 0;
+  bit src_taken  = 0;
+  bit src_loaded = 0;
+  int src_index  = 0;
+  int src_gap    = 0;
+
+  always @(negedge core_clk) begin
+    if (src_taken) begin
+      src_taken  = 0;
+      src_loaded = 0;
+      src_index++;
+    end
+    if (!src_enable || src_index >= beats) begin
+      ts_in_tvalid = 1'b0;
+      ts_in_tlast  = 1'b0;
+    end else begin
+      if (!src_loaded) begin
+        src_gap    = int'(input_beat[src_index][40:33]);
+        src_loaded = 1;
+      end
+      if (src_gap > 0) begin
+        ts_in_tvalid = 1'b0;
+        src_gap--;
+      end else begin
+        ts_in_tvalid = 1'b1;
+        ts_in_tdata  = input_beat[src_index][31:0];
+        ts_in_tlast  = input_beat[src_index][32];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // TS in monitor
+  // --------------------------------------------------------------------------
+  int line_beats[$];
+  int packets_taken     = 0;
+  int packets_after_rst = 0;
+  bit drop_window       = 0;
+  bit rst_released      = 0;
+
+  // Packet-list occupancy as the bench sees it: a run of consecutive beats
+  // holds one entry until its last beat has left.
+  bit run_open          = 0;
+  int run_last_stamp    = 0;
+  int runs_live         = 0;
+  int run_release[$];
+  int list_full_cycle   = -100;
+
+  always @(posedge core_clk) begin
+    if (ts_in_tvalid && ts_in_tready) begin
+      stamp[src_index] = cycle;
+      line_beats.push_back(src_index);
+      src_taken = 1;
+      if (drop_window) begin
+        lossable[src_index] = 1;
+        if (rst_released && ts_in_tlast) drop_window = 0;
+      end
+      if (ts_in_tlast) begin
+        packets_taken++;
+        packets_after_rst++;
+      end
+
+      if (!run_open) begin
+        run_open = 1;
+        runs_live++;
+      end
+      run_last_stamp = cycle;
+      if (ts_in_tlast) begin
+        run_open = 0;
+        run_release.push_back(cycle + DELAY + 1);
+      end
+    end else if (run_open) begin
+      run_open = 0;
+      run_release.push_back(run_last_stamp + DELAY + 1);
+    end
+    while (run_release.size() > 0 && run_release[0] <= cycle) begin
+      void'(run_release.pop_front());
+      runs_live--;
+    end
+    if (runs_live >= PL_DEPTH) list_full_cycle = cycle;
+  end
+
+  // --------------------------------------------------------------------------
+  // TS in ready checker
+  // --------------------------------------------------------------------------
+  // ts_in_tready may be low only in a core reset, while BIST is requested or
+  // running, or while the packet list is full.
+  bit tready_check     = 0;
+  int excuse_until     = 0;
+  bit rst_asserted     = 0;
+  int rst_assert_cycle = 0;
+  bit bist_requested   = 0;
+
+  always @(posedge core_clk) begin
+    if (tready_check && !ts_in_tready && cycle > excuse_until && !bist_requested &&
+        cycle > list_full_cycle + 2) begin
+      fail($sformatf("ts_in_tready low at core edge %0d with no reset, BIST or full list", cycle));
+    end
+    if (rst_asserted && !core_rst_n && cycle >= rst_assert_cycle + TREADY_FALL_EDGES &&
+        ts_in_tready) begin
+      fail($sformatf("ts_in_tready high at core edge %0d, %0d edges into the core reset",
+                     cycle, cycle - rst_assert_cycle));
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // TS out checker
+  // --------------------------------------------------------------------------
+  // A beat taken at edge t must be on TS out from edge t + 4096, sampled at
+  // the edge after. Beats flushed by a core reset may be missing, but only
+  // as whole packets.
+  int  latency_worst = DELAY;
+  int  beats_out     = 0;
+  bit  out_open      = 0;
+  int  out_previous  = -1;
+  bit  head_reported = 0;
+
+  function automatic int due(int i);
+    return stamp[i] + DELAY + 1;
+  endfunction
+
+  int packets_dropped = 0;
+
+  function automatic void drop_beat(int i);
+    if (input_beat[i][32]) packets_dropped++;
+    if (!lossable[i] && !head_reported) begin
+      fail($sformatf("beat %0d taken at edge %0d never left", i, stamp[i]));
+    end
+    if (out_open && i == out_previous + 1) begin
+      fail($sformatf("packet cut on TS out: beat %0d missing after beat %0d", i, out_previous));
+      out_open = 0;
+    end
+    head_reported = 0;
+  endfunction
+
+  function automatic void take_output(int i);
+    int delay = cycle - 1 - stamp[i];
+    logic [3:0] mask = expect_beat[i][51:48];
+
+    beats_out++;
+    if (delay != DELAY) begin
+      fail($sformatf("beat %0d left %0d cycles after it was taken", i, delay));
+      if ((delay > DELAY ? delay - DELAY : DELAY - delay) >
+          (latency_worst > DELAY ? latency_worst - DELAY : DELAY - latency_worst)) begin
+        latency_worst = delay;
+      end
+    end
+    if (ts_out_tlast !== input_beat[i][32]) begin
+      fail($sformatf("beat %0d left with tlast %b, it entered with %b", i, ts_out_tlast,
+                     input_beat[i][32]));
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (!mask[3-k] && beat_byte(ts_out_tdata, k) !== beat_byte(input_beat[i][31:0], k)) begin
+        fail($sformatf("beat %0d byte %0d changed from %02h to %02h outside a slice payload",
+                       i, k, beat_byte(input_beat[i][31:0], k), beat_byte(ts_out_tdata, k)));
+      end
+    end
+    if (out_open && i != out_previous + 1) begin
+      fail($sformatf("packet cut on TS out: beat %0d follows beat %0d", i, out_previous));
+    end
+    if (!out_open && packet_pos[i] != 0) begin
+      fail($sformatf("TS out starts a packet at beat %0d, inside an input packet", i));
+    end
+    out_open     = !ts_out_tlast;
+    out_previous = i;
+    out_data[i]  = ts_out_tdata;
+    out_seen[i]  = 1;
+    head_reported = 0;
+  endfunction
+
+  function automatic bit unmasked_equal(int i, logic [31:0] data);
+    logic [3:0] mask = expect_beat[i][51:48];
+    for (int k = 0; k < 4; k++) begin
+      if (!mask[3-k] && beat_byte(data, k) !== beat_byte(input_beat[i][31:0], k)) return 0;
+    end
+    return 1;
+  endfunction
+
+  // A beat that is not the one due is matched by its content to one of the
+  // next few in the line, so that a missing or shifted beat is reported as
+  // such and with its delay.
+  function automatic int match_output();
+    int limit = (line_beats.size() < 8) ? line_beats.size() : 8;
+    if (unmasked_equal(line_beats[0], ts_out_tdata)) return 0;
+    for (int j = 1; j < limit; j++) begin
+      if (unmasked_equal(line_beats[j], ts_out_tdata) &&
+          input_beat[line_beats[j]][32] === ts_out_tlast) return j;
+    end
+    return 0;
+  endfunction
+
+  // TS out is judged only once the power-up reset has acted, because the
+  // egress may first finish a packet from its random start state.
+  bit out_check = 0;
+
+  always @(posedge core_clk) if (out_check) begin
+    while (line_beats.size() > 0 && lossable[line_beats[0]] && due(line_beats[0]) < cycle) begin
+      drop_beat(line_beats.pop_front());
+    end
+    if (ts_out_tvalid === 1'b1) begin
+      if (line_beats.size() == 0) begin
+        fail($sformatf("TS out beat at core edge %0d with no beat in the line", cycle - 1));
+      end else begin
+        repeat (match_output()) drop_beat(line_beats.pop_front());
+        take_output(line_beats.pop_front());
+      end
+    end else if (line_beats.size() > 0) begin
+      if (due(line_beats[0]) == cycle && !lossable[line_beats[0]]) begin
+        fail($sformatf("beat %0d missing on TS out at edge %0d", line_beats[0], cycle - 1));
+        head_reported = 1;
+      end
+      if (due(line_beats[0]) + 64 < cycle) drop_beat(line_beats.pop_front());
+    end
+    if (tready_check && ts_out_tvalid !== 1'b1 && ts_out_tvalid !== 1'b0) begin
+      fail($sformatf("ts_out_tvalid unknown at core edge %0d", cycle - 1));
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Configuration shadow
+  // --------------------------------------------------------------------------
+  logic [31:0] shadow_ctrl;
+  logic [31:0] shadow_silence;
+  logic [31:0] shadow_pid [8];
+  logic [31:0] shadow_sub [8];
+  logic [63:0] shadow_pattern [256];
+  logic [31:0] shadow_low;
+  bit          pattern_written = 0;
+  logic [31:0] config_ctrl = '0;
+
+  // MARK_EN off intervals, in core edges, used to judge which slices may be
+  // marked in runs that change CTRL or reset the AHB side.
+  int mark_off_from [$];
+  int mark_off_to   [$];
+
+  function automatic void shadow_defaults();
+    shadow_ctrl    = 32'h0;
+    shadow_silence = 32'h0400;
+    for (int p = 0; p < 8; p++) begin
+      shadow_pid[p] = 32'h1FFF;
+      shadow_sub[p] = 32'h0;
+    end
+  endfunction
+
+  function automatic bit is_config(logic [11:0] addr);
+    return addr == REG_CTRL || addr == REG_SILENCE ||
+           (addr >= REG_PID && addr < REG_PID + 12'h20) ||
+           (addr >= REG_SUB && addr < REG_SUB + 12'h20);
+  endfunction
+
+  function automatic logic [31:0] config_mask(logic [11:0] addr);
+    if (addr == REG_CTRL) return 32'h0000_0001;
+    if (addr == REG_SILENCE) return 32'h0000_FFFF;
+    if (addr >= REG_PID && addr < REG_PID + 12'h20) return 32'h0001_1FFF;
+    return 32'hFFFF_FFFF;
+  endfunction
+
+  function automatic logic [31:0] shadow_value(logic [11:0] addr);
+    if (addr == REG_CTRL) return shadow_ctrl;
+    if (addr == REG_SILENCE) return shadow_silence;
+    if (addr >= REG_PID && addr < REG_PID + 12'h20) return shadow_pid[addr[4:2]];
+    if (addr >= REG_SUB && addr < REG_SUB + 12'h20) return shadow_sub[addr[4:2]];
+    if (addr >= REG_PATTERN) begin
+      return addr[2] ? shadow_pattern[addr[10:3]][63:32] : shadow_pattern[addr[10:3]][31:0];
+    end
+    return 32'h0;
+  endfunction
+
+  function automatic void shadow_write(logic [11:0] addr, logic [31:0] data);
+    if (addr == REG_CTRL) begin
+      if (shadow_ctrl[0] && !data[0]) mark_off_from.push_back(cycle);
+      if (!shadow_ctrl[0] && data[0] && mark_off_from.size() > mark_off_to.size()) begin
+        mark_off_to.push_back(cycle);
+      end
+      shadow_ctrl = data & config_mask(addr);
+    end else if (addr == REG_SILENCE) begin
+      shadow_silence = data & config_mask(addr);
+    end else if (addr >= REG_PID && addr < REG_PID + 12'h20) begin
+      shadow_pid[addr[4:2]] = data & config_mask(addr);
+    end else if (addr >= REG_SUB && addr < REG_SUB + 12'h20) begin
+      shadow_sub[addr[4:2]] = data;
+    end else if (addr >= REG_PATTERN) begin
+      if (!addr[2]) shadow_low = data;
+      else shadow_pattern[addr[10:3]] = {data, shadow_low};
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Bus access helpers
+  // --------------------------------------------------------------------------
+  task automatic bus_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output ahb_result_t result,
+                            output int waits);
+    u_ahb.transfer(write, addr, 3'd2, 2'b10, wdata, rdata, result, waits);
+    if (write && result == AHB_OKAY) shadow_write(addr, wdata);
+  endtask
+
+  task automatic bus_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    ahb_result_t result;
+    int waits;
+    bus_access(1'b1, addr, data, unused, result, waits);
+    if (result != AHB_OKAY) fail($sformatf("AHB write %03h got %s", addr, result.name()));
+  endtask
+
+  task automatic bus_read(input logic [11:0] addr, output logic [31:0] data);
+    ahb_result_t result;
+    int waits;
+    bus_access(1'b0, addr, 32'h0, data, result, waits);
+    if (result != AHB_OKAY) fail($sformatf("AHB read %03h got %s", addr, result.name()));
+    if (result == AHB_OKAY && is_config(addr) && waits != 0) begin
+      fail($sformatf("AHB read of configuration register %03h took %0d wait states", addr, waits));
+    end
+  endtask
+
+  task automatic bus_expect(input logic [11:0] addr, input logic [31:0] expected,
+                            input logic [31:0] mask);
+    logic [31:0] data;
+    bus_read(addr, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("AHB read %03h gave %08h, expected %08h (mask %08h)", addr, data,
+                     expected, mask));
+    end
+  endtask
+
+  task automatic bus_expect_result(input bit write, input logic [11:0] addr,
+                                   input logic [2:0] size, input logic [1:0] trans,
+                                   input ahb_result_t expected, input bit no_wait);
+    logic [31:0] unused;
+    ahb_result_t result;
+    int waits;
+    u_ahb.transfer(write, addr, size, trans, 32'hFFFF_FFFF, unused, result, waits);
+    if (result != expected) begin
+      fail($sformatf("AHB %s %03h size %0d htrans %0d got %s, expected %s",
+                     write ? "write" : "read", addr, size, trans, result.name(), expected.name()));
+    end
+    if (no_wait && waits != 0) begin
+      fail($sformatf("AHB htrans %0d at %03h took %0d wait states", trans, addr, waits));
+    end
+  endtask
+
+  task automatic check_config_registers();
+    bus_expect(REG_CTRL, shadow_ctrl, config_mask(REG_CTRL));
+    bus_expect(REG_SILENCE, shadow_silence, config_mask(REG_SILENCE));
+    for (int p = 0; p < 8; p++) begin
+      bus_expect(REG_PID + 12'(4 * p), shadow_pid[p], config_mask(REG_PID));
+      bus_expect(REG_SUB + 12'(4 * p), shadow_sub[p], 32'hFFFF_FFFF);
+    end
+  endtask
+
+  task automatic check_pattern_rows();
+    int rows [4] = '{0, 1, 128, 255};
+    if (!pattern_written) return;
+    foreach (rows[k]) begin
+      bus_expect(REG_PATTERN + 12'(8 * rows[k]), shadow_pattern[rows[k]][31:0], 32'hFFFF_FFFF);
+      bus_expect(REG_PATTERN + 12'(8 * rows[k] + 4), shadow_pattern[rows[k]][63:32],
+                 32'hFFFF_FFFF);
+    end
+  endtask
+
+  task automatic wait_core(input int edges);
+    repeat (edges) @(posedge core_clk);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Reset after power-up
+  // --------------------------------------------------------------------------
+  task automatic power_up_reset();
+    core_rst_n = 1'b0;
+    ahb_rst_n  = 1'b0;
+    shadow_defaults();
+    wait_core(64);
+    @(negedge ahb_clk);
+    ahb_rst_n = 1'b1;
+    @(posedge core_clk);
+    #(core_period_ns * 0.3);
+    core_rst_n   = 1'b1;
+    out_check    = 1;
+    drop_window  = 1;
+    rst_released = 1;
+    excuse_until = cycle + TREADY_RISE_EDGES;
+    tready_check = 1;
+    wait_core(TREADY_RISE_EDGES + 8);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register defaults and bus responses
+  // --------------------------------------------------------------------------
+  task automatic check_defaults();
+    check_config_registers();
+    bus_expect(REG_BIST_STATUS, 32'h0, 32'hFFFF_FFFF);
+    bus_expect(REG_BIST_CTRL, 32'h0, 32'hFFFF_FFFF);
+    for (logic [11:0] a = REG_PACKETS; a <= REG_MB_MARKED; a += 12'h4) begin
+      bus_expect(a, 32'h0, 32'h0000_FFFF);
+    end
+    for (int l = 0; l < LANES_MAX; l++) begin
+      bus_expect(REG_LANE_CODE_WORDS + 12'(4 * l), 32'h0, 32'h0000_FFFF);
+      bus_expect(REG_LANE_BUSY_CYCLES + 12'(4 * l), 32'h0, 32'h0000_FFFF);
+    end
+  endtask
+
+  task automatic check_bus_responses();
+    logic [11:0] unmapped [8] = '{12'h010, 12'h01C, 12'h060, 12'h0FC,
+                                  12'h120, 12'h13C, 12'h160, 12'h7FC};
+    logic [31:0] unused;
+    ahb_result_t result;
+    int waits;
+
+    // Sizes other than a word, and unaligned words
+    bus_expect_result(1'b0, REG_CTRL, 3'd0, 2'b10, AHB_ERROR, 0);
+    bus_expect_result(1'b0, REG_SILENCE, 3'd1, 2'b10, AHB_ERROR, 0);
+    bus_expect_result(1'b1, REG_SILENCE, 3'd1, 2'b10, AHB_ERROR, 0);
+    bus_expect_result(1'b0, REG_PID + 12'h2, 3'd2, 2'b10, AHB_ERROR, 0);
+    bus_expect_result(1'b1, REG_SUB + 12'h1, 3'd2, 2'b10, AHB_ERROR, 0);
+    bus_expect_result(1'b0, REG_PACKETS, 3'd1, 2'b10, AHB_ERROR, 0);
+
+    // Unmapped addresses
+    foreach (unmapped[k]) begin
+      bus_expect_result(1'b0, unmapped[k], 3'd2, 2'b10, AHB_ERROR, 0);
+      bus_expect_result(1'b1, unmapped[k], 3'd2, 2'b10, AHB_ERROR, 0);
+    end
+
+    // IDLE and BUSY
+    bus_expect_result(1'b1, REG_CTRL, 3'd2, 2'b00, AHB_OKAY, 1);
+    bus_expect_result(1'b1, REG_SILENCE, 3'd2, 2'b01, AHB_OKAY, 1);
+    bus_expect_result(1'b0, REG_PACKETS, 3'd2, 2'b00, AHB_OKAY, 1);
+
+    // Read-only and write-only registers
+    bus_write(REG_PACKETS, 32'hFFFF_FFFF);
+    bus_write(REG_MB_MARKED, 32'h0000_5A5A);
+    bus_write(REG_LANE_CODE_WORDS, 32'h0000_1234);
+    bus_write(REG_BIST_STATUS, 32'hFFFF_FFFF);
+    bus_expect(REG_PACKETS, 32'h0, 32'hFFFF_FFFF);
+    bus_expect(REG_MB_MARKED, 32'h0, 32'hFFFF_FFFF);
+    bus_expect(REG_LANE_CODE_WORDS, 32'h0, 32'hFFFF_FFFF);
+    bus_expect(REG_BIST_STATUS, 32'h0, 32'hFFFF_FFFF);
+    bus_expect(REG_BIST_CTRL, 32'h0, 32'hFFFF_FFFF);
+
+    // A transfer without HSEL does nothing
+    u_ahb.hsel_off = 1;
+    u_ahb.transfer(1'b1, REG_SILENCE, 3'd2, 2'b10, 32'h0000_7777, unused, result, waits);
+    u_ahb.hsel_off = 0;
+    if (result != AHB_OKAY || waits != 0) begin
+      fail("AHB: a transfer without HSEL got a wait state or an ERROR");
+    end
+
+    // Every configuration bit, then back to the reset values
+    bus_write(REG_CTRL, 32'hFFFF_FFFF);
+    bus_write(REG_SILENCE, 32'hFFFF_FFFF);
+    bus_write(REG_PID + 12'h1C, 32'hFFFF_FFFF);
+    bus_write(REG_SUB + 12'h1C, 32'hFFFF_FFFF);
+    check_config_registers();
+    bus_write(REG_CTRL, 32'h0);
+    bus_write(REG_SILENCE, 32'h0400);
+    bus_write(REG_PID + 12'h1C, 32'h1FFF);
+    bus_write(REG_SUB + 12'h1C, 32'h0);
+    check_config_registers();
+    mark_off_from.delete();
+    mark_off_to.delete();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Configuration from config.hex
+  // --------------------------------------------------------------------------
+  // Configuration registers are written with a read of the same register in
+  // the write's data phase, which must return the new value.
+  task automatic configure();
+    int pattern_writes = 0;
+
+    for (int k = 0; k < config_writes; k++) begin
+      logic [11:0] addr = config_line[k][43:32];
+      logic [31:0] data = config_line[k][31:0];
+      if (is_config(addr)) begin
+        logic [31:0] readback;
+        ahb_result_t write_result;
+        ahb_result_t read_result;
+        u_ahb.write_then_read(addr, data, addr, readback, write_result, read_result);
+        if (write_result == AHB_OKAY) shadow_write(addr, data);
+        if (write_result != AHB_OKAY || read_result != AHB_OKAY) begin
+          fail($sformatf("AHB write and read of %03h got %s and %s", addr,
+                         write_result.name(), read_result.name()));
+        end else if ((readback & config_mask(addr)) !== (data & config_mask(addr))) begin
+          fail($sformatf("AHB read of %03h right after its write gave %08h, written %08h",
+                         addr, readback, data));
+        end
+      end else begin
+        bus_write(addr, data);
+        if (addr >= REG_PATTERN) pattern_writes++;
+      end
+    end
+    pattern_written = pattern_writes == 512;
+    config_ctrl = shadow_ctrl;
+    mark_off_from.delete();
+    mark_off_to.delete();
+    wait_core(128);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Lane counters
+  // --------------------------------------------------------------------------
+  // The 16-bit lane counters wrap, so they are read often and summed.
+  longint      lane_words [LANES_MAX];
+  longint      lane_busy  [LANES_MAX];
+  logic [15:0] lane_words_last [LANES_MAX];
+  logic [15:0] lane_busy_last  [LANES_MAX];
+  bit          lane_sampling = 0;
+
+  task automatic sample_lanes();
+    logic [31:0] data;
+    for (int l = 0; l < LANES_MAX; l++) begin
+      bus_read(REG_LANE_CODE_WORDS + 12'(4 * l), data);
+      lane_words[l] += longint'(16'(data[15:0] - lane_words_last[l]));
+      lane_words_last[l] = data[15:0];
+      bus_read(REG_LANE_BUSY_CYCLES + 12'(4 * l), data);
+      lane_busy[l] += longint'(16'(data[15:0] - lane_busy_last[l]));
+      lane_busy_last[l] = data[15:0];
+    end
+  endtask
+
+  initial begin
+    for (int l = 0; l < LANES_MAX; l++) begin
+      lane_words[l] = 0;
+      lane_busy[l] = 0;
+      lane_words_last[l] = '0;
+      lane_busy_last[l] = '0;
+    end
+    wait (lane_sampling);
+    while (lane_sampling) begin
+      wait_core(LANE_SAMPLE);
+      if (lane_sampling) sample_lanes();
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Run: core reset in mid-traffic
+  // --------------------------------------------------------------------------
+  int          rst_release_cycle = -1;
+  ahb_result_t flight_result;
+  logic [31:0] flight_data;
+  bit          flight_done = 0;
+
+  task automatic start_flight_read(input logic [11:0] addr);
+    flight_done = 0;
+    fork
+      begin
+        int waits;
+        u_ahb.transfer(1'b0, addr, 3'd2, 2'b10, 32'h0, flight_data, flight_result, waits);
+        flight_done = 1;
+      end
+    join_none
+    wait (u_ahb.in_wait || flight_done);
+    if (flight_done) fail($sformatf("AHB read of %03h ended before it could be cut by a reset", addr));
+  endtask
+
+  task automatic wait_mid_packet(input int beat);
+    while (src_index < beat || packet_pos[src_index] < 8 || packet_pos[src_index] > 30 ||
+           !ts_in_tvalid) begin
+      @(negedge core_clk);
+      if (src_index >= beats) begin
+        fail("the case ended before the reset point");
+        return;
+      end
+    end
+  endtask
+
+  task automatic run_core_reset();
+    logic [31:0] data;
+    ahb_result_t result;
+    int waits;
+
+    wait_mid_packet(beats / 3);
+
+    // Core reset between edges, with a core-domain read in flight
+    start_flight_read(REG_PATTERN + 12'h8);
+    @(posedge core_clk);
+    #(core_period_ns * 0.3);
+    core_rst_n       = 1'b0;
+    rst_asserted     = 1;
+    rst_assert_cycle = cycle;
+    excuse_until     = 32'h7FFF_FFFF;
+    drop_window      = 1;
+    rst_released     = 0;
+    foreach (line_beats[k]) lossable[line_beats[k]] = 1;
+    wait (flight_done);
+    if (flight_result != AHB_ERROR) begin
+      fail($sformatf("core-domain read in flight at the core reset got %s, expected ERROR",
+                     flight_result.name()));
+    end
+
+    // Accesses during the reset
+    bus_access(1'b0, REG_BIST_STATUS, 32'h0, data, result, waits);
+    if (result != AHB_ERROR) begin
+      fail($sformatf("core-domain read during the core reset got %s, expected ERROR",
+                     result.name()));
+    end
+    check_config_registers();
+    wait_core(16);
+
+    // Release, then a core-domain access in the first AHB cycle after it
+    @(negedge ahb_clk);
+    core_rst_n        = 1'b1;
+    rst_released      = 1;
+    rst_release_cycle = cycle;
+    packets_after_rst = 0;
+    excuse_until      = cycle + TREADY_RISE_EDGES;
+    bus_access(1'b0, REG_PACKETS, 32'h0, data, result, waits);
+    if (result != AHB_OKAY) begin
+      fail($sformatf("first core-domain read after the core reset got %s", result.name()));
+    end else if (int'(data[15:0]) > packets_after_rst) begin
+      fail($sformatf("PACKETS read %0d right after the core reset", data[15:0]));
+    end
+    rst_asserted = 0;
+    check_config_registers();
+    check_pattern_rows();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: AHB reset in mid-access
+  // --------------------------------------------------------------------------
+  logic [31:0] offered_after_ahb_reset;
+
+  task automatic run_ahb_reset();
+    logic [31:0] data;
+    ahb_result_t result;
+    int waits;
+    int row = 77;
+    logic [63:0] new_row;
+
+    wait_mid_packet(beats / 2);
+    start_flight_read(REG_PATTERN + 12'h28);
+    @(posedge ahb_clk);
+    #(AHB_PERIOD_NS * 0.25);
+    ahb_rst_n = 1'b0;
+    if (shadow_ctrl[0]) mark_off_from.push_back(cycle);
+    shadow_defaults();
+    wait (flight_done);
+    if (flight_result != AHB_RESET) begin
+      fail($sformatf("read cut by HRESETn ended as %s", flight_result.name()));
+    end
+    repeat (8) @(posedge ahb_clk);
+
+    // Write in the first cycle after HRESETn rises, then read it back
+    @(negedge ahb_clk);
+    ahb_rst_n = 1'b1;
+    bus_access(1'b1, REG_SILENCE, 32'h0000_0123, data, result, waits);
+    if (result != AHB_OKAY) begin
+      fail($sformatf("write in the first cycle after HRESETn got %s", result.name()));
+    end
+    if (mark_off_from.size() > mark_off_to.size()) mark_off_from[$] = cycle;
+    bus_expect(REG_SILENCE, 32'h0000_0123, 32'h0000_FFFF);
+    check_config_registers();
+
+    // The core-domain handshake is in step: a row reads as written, and a
+    // new row written now reads back
+    check_pattern_rows();
+    new_row = ~shadow_pattern[row];
+    bus_write(REG_PATTERN + 12'(8 * row), new_row[31:0]);
+    bus_write(REG_PATTERN + 12'(8 * row + 4), new_row[63:32]);
+    bus_expect(REG_PATTERN + 12'(8 * row), new_row[31:0], 32'hFFFF_FFFF);
+    bus_expect(REG_PATTERN + 12'(8 * row + 4), new_row[63:32], 32'hFFFF_FFFF);
+
+    wait_core(MARK_SLACK);
+    bus_read(REG_SLICES_OFFERED, offered_after_ahb_reset);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: memory BIST in mid-traffic
+  // --------------------------------------------------------------------------
+  int bist_start_cycle   = 0;
+  int bist_busy_cycle    = 0;
+  int bist_first_ready   = -1;
+  bit bist_watch         = 0;
+
+  always @(posedge core_clk) begin
+    if (bist_watch && ts_in_tready && bist_first_ready < 0 && cycle > bist_start_cycle + 8) begin
+      bist_first_ready = cycle;
+    end
+  end
+
+  task automatic run_bist();
+    logic [31:0] data;
+    ahb_result_t result;
+    int waits;
+    int polls = 0;
+
+    wait_mid_packet(beats / 3);
+
+    // Marking off, because the pattern memory is cleared by the BIST
+    bus_write(REG_CTRL, 32'h0);
+    bist_requested = 1;
+    bus_write(REG_BIST_CTRL, 32'h1);
+    bist_start_cycle = cycle;
+    bist_watch = 1;
+    bus_expect(REG_BIST_STATUS, 32'h1, 32'h1);
+    bus_access(1'b0, REG_PATTERN, 32'h0, data, result, waits);
+    if (result != AHB_ERROR) fail($sformatf("pattern read after START got %s", result.name()));
+
+    // Past the drain, the BIST owns the memories
+    wait_core(DELAY + 256);
+    bus_access(1'b0, REG_PATTERN + 12'h00C, 32'h0, data, result, waits);
+    if (result != AHB_ERROR) fail($sformatf("pattern read during BIST got %s", result.name()));
+    bus_access(1'b1, REG_PATTERN + 12'h010, 32'h1234_5678, data, result, waits);
+    if (result != AHB_ERROR) fail($sformatf("pattern write during BIST got %s", result.name()));
+
+    do begin
+      int poll_cycle = cycle;
+      bus_read(REG_BIST_STATUS, data);
+      if (data[0]) bist_busy_cycle = poll_cycle;
+      polls++;
+      if (data[0]) wait_core(512);
+    end while (data[0] && polls < 200);
+    if (data[0]) fail("BIST still busy after 100,000 core cycles");
+    if (data[2:0] != 3'b110) begin
+      fail($sformatf("BIST_STATUS %08h at the end of the BIST, expected DONE and PASS", data));
+    end
+    if (bist_first_ready >= 0 && bist_first_ready <= bist_busy_cycle) begin
+      fail($sformatf("ts_in_tready high at core edge %0d while BIST was requested or running",
+                     bist_first_ready));
+    end
+    excuse_until = cycle + 16;
+    bist_requested = 0;
+    bist_watch = 0;
+
+    // The pattern memory holds zeros and is written again
+    bus_expect(REG_PATTERN, 32'h0, 32'hFFFF_FFFF);
+    bus_expect(REG_PATTERN + 12'h7FC, 32'h0, 32'hFFFF_FFFF);
+    for (int k = 0; k < config_writes; k++) begin
+      if (config_line[k][43:32] >= REG_PATTERN) begin
+        bus_write(config_line[k][43:32], config_line[k][31:0]);
+      end
+    end
+    check_pattern_rows();
+    bus_write(REG_CTRL, config_ctrl);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // End of traffic
+  // --------------------------------------------------------------------------
+  task automatic wait_traffic_done();
+    wait (src_index >= beats);
+    while (line_beats.size() > 0) wait_core(64);
+    wait_core(64);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Slice checks and marked share
+  // --------------------------------------------------------------------------
+  int slices_handed   = 0;
+  int slices_marked   = 0;
+  int mbs_handed      = 0;
+  int mbs_marked      = 0;
+  int marked_after_rst = 0;
+  bit slices_aborted  = 0;
+
+  function automatic bit mark_window_open(int s);
+    int arrival = stamp[slice_first[s]];
+    for (int k = 0; k < mark_off_from.size(); k++) begin
+      int off_from = mark_off_from[k] + MARK_SLACK;
+      int off_to = (k < mark_off_to.size()) ? mark_off_to[k] : 32'h7FFF_FFFF;
+      if (arrival >= off_from && arrival <= off_to) return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic check_slices();
+    for (int s = 0; s < slices; s++) begin
+      bit open = (slice_first[s] < 0) || mark_window_open(s);
+      int marked = check_slice(s, open, compare_ideal);
+      if (marked < 0) continue;
+      if (slice_flags[2]) slices_aborted = 1;
+      if (slice_flags[1]) begin
+        slices_handed++;
+        mbs_handed += mb_count;
+      end
+      if (marked > 0) begin
+        slices_marked++;
+        mbs_marked += marked;
+        if (rst_release_cycle >= 0 && slice_first[s] >= 0 &&
+            stamp[slice_first[s]] > rst_release_cycle) begin
+          marked_after_rst += marked;
+        end
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Duplicate packets in the input
+  // --------------------------------------------------------------------------
+  int         duplicates_enabled = 0;
+  int         duplicates_all     = 0;
+  logic [3:0] last_cc [8192];
+  bit         seen    [8192];
+
+  task automatic count_duplicates();
+    foreach (seen[p]) seen[p] = 0;
+    for (int i = 0; i < beats; i++) begin
+      if (packet_pos[i] == 0) begin
+        logic [31:0] header = input_beat[i][31:0];
+        logic [12:0] pid = header[20:8];
+        bit payload = header[4];
+        if (pid != 13'h1FFF) begin
+          if (seen[pid] && payload && header[3:0] == last_cc[pid]) begin
+            bit enabled = 0;
+            for (int p = 0; p < 8; p++) begin
+              if (shadow_pid[p][16] && shadow_pid[p][12:0] == pid) enabled = 1;
+            end
+            duplicates_all++;
+            if (enabled) duplicates_enabled++;
+          end
+          seen[pid] = 1;
+          last_cc[pid] = header[3:0];
+        end
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Counters at the end of a run
+  // --------------------------------------------------------------------------
+  task automatic check_counters();
+    logic [31:0] packets;
+    logic [31:0] duplicates;
+    logic [31:0] offered;
+    logic [31:0] no_lane;
+    logic [31:0] marked;
+    logic [31:0] dropped;
+    logic [31:0] mb_total;
+    logic [31:0] mb_marked;
+    bit exact = test_name != "ahb_reset" && test_name != "bist";
+
+    bus_read(REG_PACKETS, packets);
+    bus_read(REG_DUPLICATES, duplicates);
+    bus_read(REG_SLICES_OFFERED, offered);
+    bus_read(REG_SLICES_NO_LANE, no_lane);
+    bus_read(REG_SLICES_MARKED, marked);
+    bus_read(REG_SLICES_DROPPED, dropped);
+    bus_read(REG_MB_TOTAL, mb_total);
+    bus_read(REG_MB_MARKED, mb_marked);
+    $display("counters: packets %0d duplicates %0d offered %0d no_lane %0d marked %0d dropped %0d mb_total %0d mb_marked %0d",
+             packets[15:0], duplicates[15:0], offered[15:0], no_lane[15:0], marked[15:0],
+             dropped[15:0], mb_total[15:0], mb_marked[15:0]);
+
+    if (rst_release_cycle >= 0) begin
+      // Counters restarted at the core reset
+      if (int'(packets[15:0]) > packets_after_rst || int'(packets[15:0]) + 1 < packets_after_rst) begin
+        fail($sformatf("PACKETS %0d after the core reset, %0d packets were taken since",
+                       packets[15:0], packets_after_rst));
+      end
+      if (config_ctrl[0] && (offered[15:0] == 0 || marked_after_rst == 0)) begin
+        fail("no slice offered or marked after the core reset; the configuration was not kept");
+      end
+      return;
+    end
+
+    // The first packet after a reset may be dropped, and then counted or not
+    if (packets[15:0] != 16'(packets_taken) &&
+        !(packets_dropped > 0 && packets[15:0] == 16'(packets_taken - packets_dropped))) begin
+      fail($sformatf("PACKETS %0d, %0d packets were taken", packets[15:0], packets_taken));
+    end
+    if (int'(duplicates[15:0]) < duplicates_enabled || int'(duplicates[15:0]) > duplicates_all) begin
+      fail($sformatf("DUPLICATES %0d, the input holds %0d on enabled PIDs and %0d in all",
+                     duplicates[15:0], duplicates_enabled, duplicates_all));
+    end
+    if (mb_marked[15:0] != 16'(mbs_marked)) begin
+      fail($sformatf("MB_MARKED %0d, %0d macroblocks left marked", mb_marked[15:0], mbs_marked));
+    end
+    if (marked[15:0] != 16'(slices_marked)) begin
+      fail($sformatf("SLICES_MARKED %0d, %0d slices left with a marked macroblock",
+                     marked[15:0], slices_marked));
+    end
+    if (no_lane[15:0] > offered[15:0] || dropped[15:0] > offered[15:0] ||
+        mb_marked[15:0] > mb_total[15:0]) begin
+      fail("counters out of order: NO_LANE or DROPPED above OFFERED, or MB_MARKED above MB_TOTAL");
+    end
+    if (exact) begin
+      if (offered[15:0] != 16'(slices_handed)) begin
+        fail($sformatf("SLICES_OFFERED %0d, the case offers %0d with MARK_EN set",
+                       offered[15:0], slices_handed));
+      end
+      if (no_lane[15:0] == 0 && dropped[15:0] == 0 && !slices_aborted &&
+          mb_total[15:0] != 16'(mbs_handed)) begin
+        fail($sformatf("MB_TOTAL %0d, the handed-over slices hold %0d macroblocks",
+                       mb_total[15:0], mbs_handed));
+      end
+    end
+    if (test_name == "ahb_reset" && offered !== offered_after_ahb_reset) begin
+      fail($sformatf("SLICES_OFFERED rose from %0d to %0d after the AHB reset turned marking off",
+                     offered_after_ahb_reset[15:0], offered[15:0]));
+    end
+    if (test_name == "duplicate" && duplicates[15:0] == 0) begin
+      fail("DUPLICATES is 0 in the duplicate run");
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Figures
+  // --------------------------------------------------------------------------
+  task automatic print_figures();
+    real slice_share = (slices_handed > 0) ? 100.0 * slices_marked / slices_handed : 0.0;
+    real mb_share = (mbs_handed > 0) ? 100.0 * mbs_marked / mbs_handed : 0.0;
+
+    $display("FIGURE latency_cycles %0d", latency_worst);
+    $display("FIGURE marked_slices_pct %0.1f", slice_share);
+    $display("FIGURE marked_macroblocks_pct %0.1f", mb_share);
+    $display("FIGURE cycles %0d", cycle);
+
+    if (test_name == "workload") begin
+      int  lanes_busy = 0;
+      longint slowest = -1;
+      sample_lanes();
+      for (int l = 0; l < LANES_MAX; l++) begin
+        $display("lane %0d: %0d code words in %0d busy cycles", l, lane_words[l], lane_busy[l]);
+        if (lane_busy[l] > 0) begin
+          longint rate = 1000 * lane_words[l] / lane_busy[l];
+          lanes_busy++;
+          if (slowest < 0 || rate < slowest) slowest = rate;
+        end
+      end
+      if (lanes_busy < 3) fail($sformatf("only %0d lanes were busy in the workload run", lanes_busy));
+      if (slowest < 0) slowest = 0;
+      $display("FIGURE lane_code_words_per_kcycle %0d", slowest);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Verdict
+  // --------------------------------------------------------------------------
+  bit finished = 0;
+
+  function automatic void finish_run();
+    if (finished) return;
+    finished = 1;
+    $display("run %s on case %s: %0d beats, %0d out, %0d slices, %0d handed over, %0d marked, %0d failures",
+             test_name, case_name, beats, beats_out, slices, slices_handed, slices_marked, failures);
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  task automatic stop_run();
+    finish_run();
+    forever @(posedge core_clk);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Main sequence
+  // --------------------------------------------------------------------------
+  initial begin
+    int traffic_cycles;
+
+    void'($value$plusargs("test=%s", test_name));
+    case (test_name)
+      "workload", "cadence48", "cadence60", "bubbles", "sparse", "split_headers",
+      "duplicate":                          case_name = test_name;
+      "light", "dr07":                      begin case_name = test_name; compare_ideal = 1; end
+      "core_reset", "ahb_reset", "bist":    case_name = "short";
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    void'($value$plusargs("case=%s", case_name));
+    if (failures > 0) stop_run();
+    traffic_cycles = 0;
+
+    if (!load_case({"tests/cases/", case_name}) || !index_case()) stop_run();
+    for (int i = 0; i < beats; i++) traffic_cycles += 1 + int'(input_beat[i][40:33]);
+    watchdog_limit = 60000 + 40 * config_writes + traffic_cycles + DELAY +
+                     ((test_name == "bist") ? 120000 : 20000);
+
+    power_up_reset();
+    check_defaults();
+    if (test_name == "light") check_bus_responses();
+    configure();
+    check_pattern_rows();
+    src_enable = 1;
+    if (test_name == "workload") lane_sampling = 1;
+
+    case (test_name)
+      "core_reset": run_core_reset();
+      "ahb_reset":  run_ahb_reset();
+      "bist":       run_bist();
+      default: ;
+    endcase
+
+    wait_traffic_done();
+    lane_sampling = 0;
+    count_duplicates();
+    check_slices();
+    check_counters();
+    print_figures();
+    finish_run();
+  end
+
+endmodule
