@@ -190,7 +190,8 @@ coding order are stepped, each by one bit of the row. A step changes a value
 by +1 for a 1 bit and by -1 for a 0 bit. When the result would be zero or
 would leave the range, the value steps the opposite way. The rule applies to
 the DC value as well, so a DC value never becomes zero, although zero is
-inside its range. The table gives the ranges.
+inside its range (a DC value of 1 stepping down becomes 2). The table gives
+the ranges.
 
 =========  =====================================
 Value      Range
@@ -231,9 +232,9 @@ AC code words after the fifth (escapes included) and the end of block.
 A macroblock is markable when its original and its M0 version are each at
 most 4,095 bits long, the offset of block 0's ``dct_dc_size`` is below 64
 in both, and the offsets of the Cb and Cr ``dct_dc_size`` are below 4,096.
-The test streams contain no macroblock of an offered slice whose original
-Cb or Cr offset reaches 4,096, because the record (doc/units.rst section
-5.2) could not describe it.
+Because the macroblock before an unmarkable one is never marked, the
+splicer never has to recode the differentials of a macroblock whose offsets
+the record (doc/units.rst section 5.2) cannot describe.
 
 3.3 Decisions and output
 ------------------------
@@ -241,10 +242,11 @@ Cb or Cr offset reaches 4,096, because the record (doc/units.rst section
 Each macroblock goes out as one of its versions, chosen by the rule of
 doc/units.rst section 6. The slice header bits are copied unchanged. After
 the last macroblock, zero bits fill the slice to its original length. A
-sequence of decisions is valid when every marked macroblock is markable and
-meets conditions 1 and 2 of that rule at its turn. The output then never
-exceeds the original length, and every macroblock decodes to the DC values
-and levels of its version.
+sequence of decisions is valid when every marked macroblock is markable, is
+the last macroblock or is followed by a markable one, and meets conditions 1
+and 2 of that rule at its turn. The output then never exceeds the original
+length, and every macroblock decodes to the DC values and levels of its
+version.
 
 The ideal sequence marks every macroblock for which the rule holds, with
 every record on time and the slice end arrived. Where the design is late it

@@ -127,6 +127,105 @@ def _bubbles(packets):
 
 
 # ----------------------------------------------------------------------------
+# Mix in three parts, for the reset and BIST runs
+# ----------------------------------------------------------------------------
+PARTS = 3
+
+# The core reset of the reset run falls inside the packet at a third of the
+# beats, or the one after it, and the rest of that packet is dropped. Each
+# later part starts this many packets past its third to leave that packet
+# and a few more before the new I pictures.
+RESTART_MARGIN = 6
+
+
+def split_evenly(queue, parts):
+    size = -(-len(queue) // parts)
+    return [queue[size * part:size * (part + 1)] for part in range(parts)]
+
+
+def restart_stream(rng, cadence):
+    """The mix of mixed_stream at scale 1, cut into parts. Every marked
+    program opens each part with an I picture and its sequence header, so
+    that marking can start again after a core reset in mid-traffic."""
+    marked = [
+        video_program(rng, MARKED_PIDS[0], 352, 96, PARTS, "intra"),
+        video_program(rng, MARKED_PIDS[1], 320, 64, PARTS, "intra",
+                      profile=content.Profile(detail=5.0, huge_mb=0.01, levels=COARSE)),
+        video_program(rng, MARKED_PIDS[2], 720, 32, 2 * PARTS, "short",
+                      pes_limit=1500, pcr_only_every=2),
+        video_program(rng, MARKED_PIDS[3], 176, 144, 2 * PARTS, "short",
+                      profile=content.Profile(levels=COARSE)),
+    ]
+    marked[3].pictures[1] = _with_concealment(rng, marked[3])
+    others = [
+        video_program(rng, PID_422, 176, 48, 1, "short", chroma=video.CHROMA_422),
+        video_program(rng, PID_DISABLED, 176, 48, 1, "normal"),
+        video_program(rng, PID_UNMARKED, 176, 64, 1, "normal"),
+    ]
+
+    # Packets of each part
+    part_queues = [[] for _ in range(PARTS)]
+    openers = [set() for _ in range(PARTS)]
+    for n, program in enumerate(marked):
+        packets = video_packets(program, rng, 1000 * n)
+        per_part = len(program.pictures) // PARTS
+        bounds = program.picture_packets[::per_part] + [len(packets)]
+        for part in range(PARTS):
+            part_queues[part].append(packets[bounds[part]:bounds[part + 1]])
+            openers[part].add(id(packets[bounds[part]]))
+    other_queues = [video_packets(program, rng, 1000 * (n + len(marked)))
+                    for n, program in enumerate(others)]
+    other_queues.append(audio_packets(rng, PID_AUDIO, 3))
+    for queue in other_queues:
+        for part, piece in enumerate(split_evenly(queue, PARTS)):
+            part_queues[part].append(piece)
+    segments = []
+    for queues in part_queues:
+        segment = ts.interleave(rng, queues, [1.0] * len(queues))
+        for position in sorted(rng.sample(range(len(segment)), max(2, len(segment) // 100)),
+                               reverse=True):
+            segment.insert(position, ts.null_packet())
+        segments.append(segment)
+
+    # Null packets ahead of a part that would start too early
+    pids = MARKED_PIDS + [PID_422, PID_DISABLED]
+    padding = [0] * PARTS
+    while True:
+        psi = Psi([(1 + n, 0x1000 + n, [(0x02, pid)]) for n, pid in enumerate(pids)]
+                  + [(7, 0x1006, [(0x02, PID_UNMARKED), (0x03, PID_AUDIO)])])
+        packets = []
+        for part, segment in enumerate(segments):
+            packets.extend(ts.null_packet() for _ in range(padding[part]))
+            packets.extend(segment)
+        packets = with_psi(packets, psi, 300)
+        starts = [sorted(index for index, packet in enumerate(packets) if id(packet) in ids)
+                  for ids in openers]
+        moved = False
+        for part in range(1, PARTS):
+            wanted = -(-part * len(packets) // PARTS) + RESTART_MARGIN
+            if starts[part][0] < wanted:
+                padding[part] += wanted - starts[part][0]
+                moved = True
+        if not moved:
+            break
+    table = random_table(rng, pids, disabled=(PID_DISABLED,))
+    return table, ts.schedule(packets, cadence), starts
+
+
+def case_restarts(name, seed, cadence):
+    rng = random.Random(seed)
+    table, schedule, starts = restart_stream(rng, cadence)
+    case = Case(name, seed, table, random_pattern(rng), schedule)
+    beats = len(schedule.beats)
+    for part, indices in enumerate(starts):
+        case.notes.append(f"part {part}: I pictures at beats "
+                          f"{[schedule.first_beat[index] for index in indices]}")
+    case.notes.append(f"a third of the beats is beat {beats // 3}, two thirds beat "
+                      f"{2 * beats // 3}")
+    return case
+
+
+# ----------------------------------------------------------------------------
 # Sparse program
 # ----------------------------------------------------------------------------
 def case_sparse(seed=41):
@@ -381,7 +480,7 @@ CASE_MAKERS = {
     "light": case_light,
     "duplicate": case_duplicate,
     "dr07": case_dr07,
-    "short": lambda: case_mix("short", 15, 1, 48),
+    "short": lambda: case_restarts("short", 15, 48),
 }
 
 
@@ -455,11 +554,6 @@ def build_files(case):
         versions = mark.slice_versions(decoded, bits, offered.fields, offered.vertical_position,
                                        offered.subscriber, case.pattern)
         count = len(versions.macroblocks)
-        for entry in versions.macroblocks:
-            # Record word 3 has 12 bits for the Cb and Cr offsets, which the
-            # splicer needs to recode an unmarked macroblock after a marked one.
-            if max(entry.offsets_orig[4:6]) >= 4096:
-                raise ValueError(f"slice {offered.number}: chroma DC offsets do not fit a record")
         if count > IDEAL_BITS:
             raise ValueError(f"slice {offered.number} has {count} macroblocks")
         slice_words.append((payload_bits << 32) | (count << 16) | (flags << 8))

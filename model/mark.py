@@ -9,6 +9,7 @@ from .video import chroma_block
 
 MASK64 = (1 << 64) - 1
 MAX_MARKED_BITS = 4095
+LENGTH_MASK = 0x1FFF
 AC_LIMIT = 2047
 STEPPED_AC = 5
 
@@ -159,16 +160,21 @@ def chosen_version(entry, marked, previous_marked):
     return entry.u1 if previous_marked else entry.u0
 
 
+def next_allows(mbs, n):
+    """Record n+1 is markable, or n is the last macroblock."""
+    return n + 1 == len(mbs) or mbs[n + 1].markable
+
+
 def greedy_decisions(versions, enabled=True):
-    """Decisions under conditions 1 and 2 of the marking rule, with every
-    record on time and the slice end arrived."""
+    """Decisions under the marking rule, with every record on time and the
+    slice end arrived."""
     decisions = []
     d = 0
     previous_marked = False
     mbs = versions.macroblocks
     for n, entry in enumerate(mbs):
         marked = False
-        if enabled and entry.markable:
+        if enabled and entry.markable and next_allows(mbs, n):
             after = d + entry.orig_len - len(entry.m1 if previous_marked else entry.m0)
             if after >= 0 and n + 1 < len(mbs):
                 after += mbs[n + 1].orig_len - len(mbs[n + 1].u1)
@@ -189,6 +195,8 @@ def check_sequence(versions, decisions):
         if marked:
             if not entry.markable:
                 faults.append(f"macroblock {n} marked but not markable")
+            if not next_allows(mbs, n):
+                faults.append(f"macroblock {n} marked before an unmarkable macroblock")
             after = d + entry.orig_len - len(entry.m1 if previous_marked else entry.m0)
             if after < 0:
                 faults.append(f"macroblock {n} breaks condition 1")
@@ -260,7 +268,8 @@ def lane_records(versions, aborted=False):
     for entry in versions.macroblocks:
         lit_len = len(entry.m0) if entry.markable else 0
         literal = words64(entry.m0) if entry.markable else []
-        words.append((REC_MB << 60) | (entry.start << 43) | (entry.orig_len << 30)
+        orig_len = entry.orig_len & LENGTH_MASK
+        words.append((REC_MB << 60) | (entry.start << 43) | (orig_len << 30)
                      | (lit_len << 17) | (len(literal) << 10) | (int(entry.markable) << 9))
         orig = entry.dc_orig
         up = [int(entry.dc_marked[i] > orig[i]) for i in (0, 3, 4, 5)]

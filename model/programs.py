@@ -18,6 +18,7 @@ class VideoProgram:
     first_cc: int = 0
     es: bytes = b""
     layout: video.StreamLayout = None
+    picture_packets: list = field(default_factory=list)     # first packet of each picture
 
 
 def video_program(rng, pid, width, height, count, pattern="normal",
@@ -41,7 +42,9 @@ def video_packets(program, rng, pcr_start=0):
     starts = [span[1] for span in layout.header_spans] + [len(es)]
     starts[0] = 0
     pcr = pcr_start
+    program.picture_packets = []
     for index in range(len(layout.header_spans)):
+        program.picture_packets.append(len(packetizer.packets))
         unit_first, unit_end = starts[index], starts[index + 1]
         limit = program.pes_limit or unit_end - unit_first
         chunk_first = unit_first

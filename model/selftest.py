@@ -8,7 +8,7 @@ from pathlib import Path
 
 from . import content, gen_cases, ingress, mark, ts, video, vlc
 from .bits import SyntaxFault, from_bytes
-from .decode import decode_slice, decode_stream
+from .decode import decode_slice, decode_stream, start_codes
 from .programs import audio_packets, video_packets, video_program
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -264,6 +264,84 @@ def check_records(words, versions):
     return faults
 
 
+def made_up_slice(markable):
+    """Macroblocks of 20 bits whose marked versions take 12, with the given
+    markable flags."""
+    entries = []
+    for n, flag in enumerate(markable):
+        original = format(n, "020b")
+        marked = original[:12] if flag else ""
+        entries.append(mark.MacroblockVersions(20 * n, 20, flag, [128] * 6, [129] * 6,
+                                               original, original, marked, marked,
+                                               [2, 0, 0, 0, 8, 14], [2, 0, 0, 0, 6, 10], 0))
+    return mark.SliceVersions("", entries, 20 * len(markable), 20 * len(markable))
+
+
+def rule_faults():
+    """Step, record and decision rules of doc/units.rst on chosen values."""
+    faults = []
+
+    # Steps, as (value, up, low, high, result)
+    steps = [(1, 0, 0, 255, 2), (0, 0, 0, 255, 1), (255, 1, 0, 255, 254), (2, 0, 0, 255, 1),
+             (1, 0, -2047, 2047, 2), (-1, 1, -2047, 2047, -2), (2047, 1, -2047, 2047, 2046),
+             (-2047, 0, -2047, 2047, -2046)]
+    for value, up, low, high, wanted in steps:
+        got = mark.step_value(value, up, low, high)
+        if got != wanted:
+            faults.append(f"{value} stepped {'up' if up else 'down'} gave {got}, not {wanted}")
+
+    # Macroblock n is marked only if record n+1 is markable or n is the last
+    flags = [True, True, False, True, True]
+    decisions = mark.greedy_decisions(made_up_slice(flags))
+    if decisions != [True, False, False, True, True]:
+        faults.append(f"decisions {decisions} before an unmarkable macroblock")
+    if not mark.check_sequence(made_up_slice(flags), [True, True, False, True, True]):
+        faults.append("a macroblock marked before an unmarkable one was accepted")
+
+    # Record lengths modulo 8,192
+    versions = made_up_slice([False])
+    versions.macroblocks[0].orig_len = 8192 + 20
+    header = mark.lane_records(versions)[0]
+    if header != (mark.REC_MB << 60) | (20 << 30):
+        faults.append(f"record header {header:016x} for an original of 8,212 bits")
+    return faults
+
+
+# ----------------------------------------------------------------------------
+# Restarts in the short case
+# ----------------------------------------------------------------------------
+def restart_faults(case):
+    """Each marked program carries an I picture with its sequence header
+    after a third and after two thirds of the beats, and some macroblock
+    after each of those points is marked under the ideal decisions."""
+    faults = []
+    beats = len(case.schedule.beats)
+    table = [ingress.PidEntry(pid, True, 0) for pid in gen_cases.MARKED_PIDS]
+    streams, _, _ = ingress._pid_streams(case.schedule, table)
+    result = ingress.parse(case.schedule, case.table, True)
+    for part in range(1, gen_cases.PARTS):
+        after = (-(-part * beats // gen_cases.PARTS)
+                 + ts.BEATS_PER_PACKET * gen_cases.RESTART_MARGIN)
+        for index, pid in enumerate(gen_cases.MARKED_PIDS):
+            stream = streams[index]
+            headers = [stream.locations[offset][0] for offset, code in
+                       start_codes(bytes(stream.es)) if code == video.SEQUENCE_HEADER_CODE]
+            if not any(beat >= after for beat in headers):
+                faults.append(f"PID {pid:#x}: no sequence header after beat {after}")
+        marked = 0
+        for offered in result.slices:
+            if offered.locations[0][0] < after or offered.aborted:
+                continue
+            bits = from_bytes(offered.payload)
+            versions = mark.slice_versions(decode_slice(bits, offered.fields), bits,
+                                           offered.fields, offered.vertical_position,
+                                           offered.subscriber, case.pattern)
+            marked += sum(mark.greedy_decisions(versions))
+        if not marked:
+            faults.append(f"no macroblock after beat {after} is marked")
+    return faults
+
+
 # ----------------------------------------------------------------------------
 # Assumptions of the exact cases
 # ----------------------------------------------------------------------------
@@ -401,8 +479,12 @@ def _ideal_faults(entries, bitmap, flags):
     previous = False
     for n, entry in enumerate(entries):
         marked = bool((bitmap >> n) & 1)
+        if entry["markable"] and max(len(entry["u0"]), len(entry["m0"])) > mark.MAX_MARKED_BITS:
+            faults.append(f"macroblock {n} is markable and longer than 4,095 bits")
         marked_len = len(entry["m1"] if previous else entry["m0"])
-        allowed = bool(entry["markable"]) and bool(flags & 2) and d + entry["orig_len"] - marked_len >= 0
+        allowed = (bool(entry["markable"]) and bool(flags & 2)
+                   and (n + 1 == len(entries) or bool(entries[n + 1]["markable"]))
+                   and d + entry["orig_len"] - marked_len >= 0)
         if allowed and n + 1 < len(entries):
             following = entries[n + 1]
             allowed = (d + entry["orig_len"] - marked_len
@@ -453,7 +535,10 @@ def main(argv=None):
     results.check("duplicate case meets the ideal assumptions",
                   exact_case_faults(gen_cases.case_duplicate()))
     results.check("dr07 case puts d below zero at a packet boundary", dr07_faults(dr07))
-    results.check("marking, short case", marking(gen_cases.CASE_MAKERS["short"]()))
+    results.check("step, record and decision rules", rule_faults())
+    short = gen_cases.CASE_MAKERS["short"]()
+    results.check("marking, short case", marking(short))
+    results.check("short case restarts after a third and two thirds", restart_faults(short))
 
     for name in gen_cases.CASE_MAKERS:
         folder = args.cases / name
