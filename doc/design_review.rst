@@ -12,7 +12,8 @@ plusargs (doc/verification.rst) and the records in runs/.
 1 Findings
 ==========
 
-The findings and their cover are listed in the table below.
+The findings of the first two reviews and their cover are listed in the
+table below.
 
 .. list-table::
    :header-rows: 1
@@ -122,9 +123,10 @@ The findings and their cover are listed in the table below.
        at its due time, rule 3 dropped the slice, and no macroblock was
        ever marked.
      - serious
-     - While nothing in the slice has been marked, a missing record is no
-       fault. The splicer copies the original bits and uses the first record
-       that starts at or after its position (doc/units.rst section 6).
+     - Records are written without waiting for any decision, and the
+       splicer decides only once the slice end has arrived, so a macroblock
+       split across packets costs nothing until then (doc/units.rst
+       section 6).
      - run ``sparse``
    * - R2-3
      - The first AHB access after HRESETn rose was accepted while the
@@ -150,3 +152,78 @@ The findings and their cover are listed in the table below.
      - A slice is aborted when its PID entry changes or its PID has been
        silent for the SILENCE limit.
      - run ``duplicate``
+
+2 Review of the changes
+=======================
+
+The in-place splicer and the shared packet-list port (doc/plan.rst section
+1.2) were reviewed in the same way, from the requirements and the changed
+documents alone. The findings are listed in the table below. Those marked
+open are not fixed in this version and stand in signoff/pending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or status
+     - Covered by
+   * - R3-1
+     - A slice becomes ready only with its END record, but a 45-macroblock
+       slice needs about 270 store words against 256, so the lane waits for
+       room that never comes and the slice is never marked.
+     - serious
+     - Open. The splicer must start a slice once its end has arrived, decide
+       as records are committed and free them as it goes.
+     - run ``workload`` (marked share)
+   * - R3-2
+     - Store space returned as records are read let the lane overwrite the
+       literal words of a macroblock still to be decided.
+     - serious
+     - ``rec_free_ptr`` stops at the oldest unfinished record
+       (doc/units.rst section 6.1).
+     - unit bench of the splicer
+   * - R3-3
+     - Three header reads per macroblock with a four-cycle chase hold the
+       splicer near 20 to 28 bits a cycle on small macroblocks, below the
+       31 bits a cycle of back-to-back packets of one program, so the egress
+       can overtake a slice that is half rewritten.
+     - serious
+     - Open. The splicer must stop marking and copy the rest shifted when
+       its lead falls, and the delay buffer must refuse a write-back to an
+       entry the egress has read.
+     - run ``workload``, unit bench back-to-back case
+   * - R3-4
+     - The lead test modulo 4,096 passes bytes that have already left, so a
+       late slice can be written into a later packet's slots.
+     - serious
+     - Open. The test must also hold that the entry is still in the list.
+     - run ``sparse``
+   * - R3-5
+     - A sparse program's link is written into a list entry that has left
+       and been reused by another program.
+     - serious
+     - Open. Links must carry the PID and be applied only to an entry of it
+       still in the list.
+     - run ``sparse``
+   * - R3-6
+     - Two read-modify-writes of one entry, at a packet junction inside it,
+       could restore original bytes over rewritten ones.
+     - serious
+     - Each changed entry is written once, and a re-read is served from a
+       pending write-back (doc/units.rst section 6.1).
+     - unit bench of the splicer
+   * - R3-7
+     - ``D_MAX`` at macroblock ends does not bound the look-ahead inside a
+       recoded macroblock.
+     - minor
+     - The copy holds ``D_MAX`` + 32 bits ahead (doc/units.rst section 6.1).
+     - unit bench of the splicer
+   * - R3-8
+     - Bank budget, interface tables and the R2-2 fix text still described
+       the old splicer.
+     - minor
+     - Documents updated.
+     - this document, doc/plan.rst section 6

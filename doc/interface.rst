@@ -173,7 +173,10 @@ A macroblock goes out marked only when all of the following hold:
 
 - MARK_EN is still set when its decision is made.
 - The whole slice had arrived in the line when the decision was made.
-- Its lane had decoded it and the macroblock after it in time.
+- Its lane had recorded it and the macroblock after it, and the slice end,
+  while it still lay at least 64 slots ahead of the egress.
+- The difference between original and output positions stays within 511
+  bits.
 - The slice's bits up to the end of the marked macroblock do not exceed the
   original bits up to the same point.
 - The macroblock after it, unmarked and with its first luminance and both
@@ -203,8 +206,9 @@ slice in progress                   hand-over. A change of its PID entry aborts 
                                     remaining macroblocks go out unmarked. Clearing MARK_EN stops
                                     marking from the next macroblock decision on.
 Two lanes and the splicer on one    Each bank gives one cycle in 16 to the write and one to the
-delay bank                          egress read. In the other 14 the splicer goes first and the
-                                    lanes take turns round robin. Every request is served.
+delay bank                          egress read. In the other 14 the splicer's reads and
+                                    write-backs go first and the lanes take turns round robin.
+                                    Every request is served.
 Memory BIST and traffic             START holds ``ts_in_tready`` low, waits 4,096 cycles for the line
                                     and the lanes to drain, then gives the BIST every SRAM. Pattern
                                     accesses end with ERROR until BUSY falls. TS out carries the

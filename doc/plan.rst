@@ -34,7 +34,7 @@ Ingress         ts_ingress   1       PID table copy, per-PID parse contexts
 Delay buffer    delay_buffer 1       four ``sram_256x128`` banks, 96-entry packet list
 Lane            wm_lane      LANES   two ``sram_128x64`` record stores
 Pattern memory  pattern_mem  1       one ``sram_256x64``
-Splicer         splicer      1       slice contexts, output byte queue
+Splicer         splicer      1       slice contexts, original-bit copy
 Egress          ts_egress    1       output registers
 Register block  ahb_slave,   1       configuration (AHB side), counters (core side)
                 csr
@@ -54,23 +54,31 @@ and follows each marked PID's elementary stream for picture, extension and
 slice start codes. At an offered slice start code the lowest-numbered free
 lane takes the slice. The lane decodes one code word per cycle, computes the
 marked version of every macroblock and writes a record of it to its store,
-without waiting for any decision. The splicer works ahead of the egress in
-output order. At each macroblock it decides from the records, and from
-whether the slice end has arrived, whether the macroblock goes out marked,
-and it merges the literal bits, the original bits d positions ahead and the
-recoded DC differentials into the outgoing bytes.
+without waiting for any decision. Once the slice's end has arrived and its
+lane has recorded the last macroblock, the splicer rewrites the slice in
+place in the delay buffer, ahead of the egress. At each macroblock it
+decides from the records whether the macroblock goes out marked, and it
+merges the literal bits, the original bits d positions ahead and the
+recoded DC differentials into the slice's payload bytes.
 
-1.2 Change from the reviewed plan
----------------------------------
+1.2 Changes from the reviewed plan
+----------------------------------
 
 The reviewed plan had the lane decide each macroblock and hold the decision
-until the slice end had arrived. Here the lane only records, and the
-splicer decides at the macroblock's start with the same conditions. A lane
-therefore never stalls on a decision, and a record that is late while
-nothing has been marked only costs marks (finding R2-2 in
-doc/design_review.rst). The records carry each macroblock's own DC values,
-so the splicer codes the three first differentials against whichever version
-of the previous macroblock went out.
+until the slice end had arrived, and the splicer rewrite bytes on their way
+to the egress. A first splicer built that way needed about 55,000 cells and
+could not keep up with back-to-back marked packets, because every outgoing
+packet could switch it to another slice. Here the lane only records, and
+the splicer rewrites each slice in place in the delay buffer, one slice at a
+time, once the slice's end has arrived and the lane has finished it. The
+marking conditions are the plan's, with two additions: a macroblock is
+marked only while it lies at least 64 slots ahead of the egress, so that the
+rest of the slice can still be written in time, and the difference d between
+original and output positions stays within 511 bits, which bounds the
+splicer's copy of the original bits. The records carry each macroblock's own
+DC values, so the splicer codes the three first differentials against
+whichever version of the previous macroblock went out. The consequences are
+reviewed in doc/design_review.rst section 2.
 
 2 Clocks, resets and modes
 ==========================
@@ -195,8 +203,9 @@ the critical path. It is placed and timed at SS with scan flip-flops, clock
 gates, OCV and uncertainty from the first run, and must have no negative
 slack at placement, with the whole design within 5% of the period.
 
-The delay buffer's banks are busy at most 6 of every 16 cycles (one write,
-one egress read, up to three lane fetches and one look-ahead read). The hold
+The delay buffer's banks are busy at most 9 of every 16 cycles (one write,
+one egress read, up to four lane fetches, and the splicer's read of the
+original, re-read and write-back of one entry). The hold
 repair at the SRAM inputs (63 ps needed against 35 to 43 ps of clock to
 output at FF) is estimated at 2.7% of the cell area, within the 10% limit.
 SLVT cells are used only where timing needs them, at most 25% of cells.

@@ -27,9 +27,9 @@ A beat handshaken at clock edge t (``ts_in_tvalid`` and ``ts_in_tready``
 high at t) is driven on ``ts_out_*`` by the egress register from edge
 t + 4096. The ingress registers the port at t and presents the beat on
 ``wr_*`` in the following cycle. The delay buffer presents the same beat on
-``rd_*`` so that the splicer, which is a pipeline of ``SPLICE_DEPTH - 1``
-register stages, and the egress register together place it on the port at
-t + 4096. ``SPLICE_DEPTH`` is 6.
+``rd_*`` in the cycle before edge t + 4096, and ``ts_egress`` registers it
+(``EGRESS_DEPTH`` is 1). ``rd_slot`` is the slot read for the egress in that
+cycle, valid or not.
 
 2 Packet list
 =============
@@ -40,7 +40,8 @@ t + 4096. ``SPLICE_DEPTH`` is 6.
 The packet list is a circular list of 96 entries of type ``pl_entry_t``. An
 entry is one run of consecutive valid beats. A run ends at a beat with
 ``tlast``, or when ``tvalid`` falls inside a packet, which breaks the
-interface rule but is absorbed. The delay buffer opens an entry at a beat with
+interface rule but is absorbed. The second run of a packet split by a bubble
+is set and linked like the first, with ``es_start`` 0. The delay buffer opens an entry at a beat with
 ``wr_first`` (the first beat after a ``tlast``, after an idle cycle, or after
 reset), counts beats into it, and closes it at ``wr_last`` or at the first
 cycle without ``wr_valid``. ``list_full`` is high while all 96 entries are
@@ -64,12 +65,15 @@ When a new linked entry of that PID is set, ``pl_link_*`` writes its index
 into the ``next`` field of the previous one and sets ``next_valid``. A lane or
 the splicer follows a PID's elementary stream by following ``next``.
 
-2.3 Read ports
---------------
+2.3 Read port
+-------------
 
-Each lane and the splicer have a packet-list read port. ``pl_rd_entry[p]`` is
-the entry at ``pl_rd_idx[p]`` one cycle after the index is presented. The
-egress side receives the entry of the beat it sends on ``rd_entry_info``.
+The lanes and the splicer share one packet-list read port. A reader raises
+``pl_rd_req[p]`` with ``pl_rd_idx[p]`` and holds them until ``pl_rd_gnt[p]``.
+The delay buffer grants one reader a cycle, the splicer first and the lanes
+round robin, and shows the granted entry on ``pl_rd_entry`` in the next
+cycle. A lane that polls an open entry for new beats leaves at least four
+cycles between its requests.
 
 An entry leaves the list once its last beat has been read for the egress.
 Readers must not use an entry at or after that point. ``pl_head_idx`` is the
@@ -86,6 +90,10 @@ Of the remaining 14, the splicer goes first and the lanes share the rest
 round robin. A fetch of the entry that is still being collected returns the
 beats collected so far from the collection register, so a reader may use
 every beat that the packet list counts.
+
+The splicer writes whole entries back with ``wb_req``, ``wb_entry`` and
+``wb_data``, held until ``wb_gnt``, in a free cycle of the entry's bank. The
+entry that is still being collected is never granted a write-back.
 
 4 Slices
 ========
@@ -123,7 +131,8 @@ bits. The lane writes records and advances ``rec_commit_ptr`` (9 bits, with
 a wrap bit) past each complete record. The splicer reads committed words
 through ``st_rd_*`` and returns space with ``rec_free_ptr``. Word address
 bit 0 selects the macro (even words in the first), so a splicer read and a
-lane write can proceed in the same cycle. Every read is granted in the cycle
+lane write to words of opposite parity proceed in the same cycle. When they
+meet on one macro the lane's write waits. Every read is granted in the cycle
 it is requested, and its data comes with ``st_rd_valid`` four cycles later.
 ``rec_base_valid`` pulses with ``rec_base`` (equal to ``rec_commit_ptr``) when
 the lane starts the records of a new slice, in the cycle after
@@ -201,33 +210,78 @@ macroblock. An aborted or dropped slice ends with ``REC_END_ABORT``, whose
 other fields are zero. An abort inside a macroblock, or between its last end
 of block and the next macroblock, leaves no record of it.
 
-6 Marking decision
-==================
+6 Splicer
+=========
 
-The splicer decides each macroblock when its original read position reaches
-the macroblock's first bit. Macroblock n is marked only if all of these hold:
-marking is enabled, the slice end has arrived (``slice_end`` without abort),
-record n is markable, record n+1 is present and markable or the end record
-is present, and, with d
-the difference between original and output positions before n,
+6.1 Rewriting in place
+----------------------
 
-1. d + orig_len(n) - len_marked(n) >= 0, and
+The splicer rewrites a handed-over slice in place, in the delay buffer,
+before its bytes are read for the egress. A slice becomes ready when its end
+has arrived (``slice_end`` without abort) and its lane has committed the END
+record. The splicer takes ready slices one at a time, in the order in which
+they became ready. It reads the slice's records in order, decides every
+macroblock, and writes the output bits over the slice's payload bytes by
+read-modify-write of whole entries, so bytes outside the slice keep their
+values. Only entries that change are written. A slice that is aborted, whose
+end never arrives, or in which no macroblock is marked, leaves unchanged.
+The splicer holds two slice contexts for each lane. A context is taken at
+hand-over and freed once its slice is rewritten, aborted or has left, and
+``ctx_free[l]`` is high while lane l has a free context. The splicer returns
+store space with ``rec_free_ptr``, which stops at the first word of the
+oldest record that it has not finished, literal words included, and never
+follows its read address. Ready slices are taken in the order of their first
+byte's egress slot, the earliest first, and a tie goes to the lower lane.
+
+Every entry that a slice changes is written back once, holding all of that
+slice's bytes in it, and a re-read of an entry whose write-back is still
+pending is served from the pending data, across slices too. The entry that
+is still being collected is never re-read for a write-back.
+
+If a slice is aborted after its rewriting has started, the splicer finishes
+it unmarked, shifted by d, so the slice stays decodable. The local copy of
+original bits holds D_MAX + 32 bits ahead of the writer (a recoded
+differential can move d by its own old length inside a macroblock) and the
+last 8 bits behind it.
+
+The output bit o of the slice is the original bit o + d while copying, the
+literal bits of a marked macroblock, a differential recoded with tables B-12
+and B-13 of ISO/IEC 13818-2, or, after the last macroblock, a zero bit up to
+``slice_bytes``. Inside a recoded macroblock the splicer skips the old
+differential before it sends the new one, which keeps d at or above -4 at
+every bit. The original bits come from a local copy that runs ahead of the
+writer and keeps the last 8 bits it has passed, because the buffer already
+holds output bits there.
+
+6.2 Decisions
+-------------
+
+The splicer starts a slice at its first macroblock and decides each one in
+order. Macroblock n is marked only if all of these hold: marking is enabled,
+record n is markable, record n+1 is markable or n is the last macroblock,
+the first byte of n lies at least ``REWRITE_LEAD`` (64) slots ahead of
+``rd_slot``, and, with d the difference between original and output
+positions before n,
+
+1. d + orig_len(n) - len_marked(n) >= 0,
 2. for a macroblock n+1, that sum + orig_len(n+1) - len_unmarked(n+1) >= 0,
    where len_unmarked(n+1) codes its three first differentials against the
-   marked DC values of n.
+   marked DC values of n, and
+3. neither sum exceeds ``D_MAX`` (511), which bounds the local copy of
+   original bits.
 
 len_marked(n) is lit_len, corrected for the three first differentials when
-n-1 went out marked. The splicer codes differentials with tables B-12 and
-B-13 of ISO/IEC 13818-2.
+n-1 went out marked. A macroblock that lies too close to the egress is
+therefore unmarked, and so is every earlier one, because d is still 0 there
+and nothing needs writing.
 
-While no macroblock of the slice has been marked and d is 0, a missing record
-is no fault: the splicer copies the original bits and later uses the first
-record that starts at or after its position. Once a macroblock has been
-marked, a missing record at a macroblock start makes that macroblock and
-every later one go out unmarked, and the splicer pulses ``lane_drop``.
-Inside a recoded macroblock the splicer skips the old differential before it
-sends the new one, which keeps d at or above -4 at every bit. After
-the end record, zero bits fill the slice to ``slice_bytes``.
+Once a macroblock is marked, every later byte of the slice must be written
+before the egress reads it. The splicer moves at least 32 output bits a cycle
+on average, and the egress reads at most 32 slice bits a cycle, so the lead
+is kept. ``lane_drop`` pulses when the last byte of a slice whose end has
+arrived is read for the egress before the lane has committed its END record.
+The lane then abandons the slice. ``lane_drop`` may pulse while the lane is
+idle, and the lane then ignores it.
 
 7 Pattern memory
 ================
