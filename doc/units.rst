@@ -316,37 +316,37 @@ memory as number 12.
 9 Lane decoder to lane encoder
 ==============================
 
-Inside a lane, ``lane_decoder`` hands ``lane_encoder`` one element of type
-``lane_elem_t`` per cycle with ``elem_valid`` and ``elem_ready``. Every element
-but EL_ABORT is one code word of the slice, so a lane that decodes one
-element per cycle decodes one code word per cycle. ``pos`` is the bit offset,
-from slice bit 0, of the code word's first bit, and ``bits`` holds the code
-word, right aligned, ``len`` bits long (an escape carries all 24 bits). Fields
-that do not apply to a kind are zero.
+Inside a lane, ``lane_decoder`` hands ``lane_encoder`` one element per cycle
+with ``elem_valid`` and ``elem_ready``. Every element but an abort is one
+code word of the slice, so a lane that hands over one element per cycle
+decodes one code word per cycle. The decoder holds the elements in a
+12-entry queue, and ``elem_ready`` may fall while the encoder waits for a
+pattern row. Bit positions are not carried: the encoder rebuilds them from
+the code lengths.
 
-The element kinds are given in the table below.
+The element's fields are given in the table below.
 
-=========  ===================================================================
-Kind       Meaning
-=========  ===================================================================
-EL_COPY    a code word copied as it is: the slice header's
-           ``quantiser_scale_code``, ``extra_bit_slice`` and extra bytes, and
-           each macroblock's ``macroblock_escape``, address increment, type,
-           ``dct_type`` and ``quantiser_scale_code``
-EL_DC      ``dct_dc_size`` and differential of ``block``; ``level`` holds the
-           signed differential and ``dc_size`` its size
-EL_AC      one run and level pair of ``block`` (VLC or escape)
-EL_EOB     end of block of ``block``
-EL_ABORT   the slice is abandoned; every other field is zero
-=========  ===================================================================
+=============  =====  ===========================================================
+Field          Bits   Meaning
+=============  =====  ===========================================================
+elem_kind      3      copy, DC, AC, end of block or abort
+elem_first     1      first code word of a macroblock (its first escape or its
+                      address increment)
+elem_last      1      end of block of the last block of the slice's last
+                      macroblock, found by the 23 zero bits that follow it
+elem_block     3      block 0 to 3 luminance, 4 Cb, 5 Cr
+elem_len       5      code length in bits
+elem_column    1      the code is the address increment and carries the column
+elem_code      24     see below
+=============  =====  ===========================================================
 
-Two flags mark the structure without costing a cycle. ``mb_first`` is set on
-the first code word of each macroblock (its first escape or its address
-increment), whose ``pos`` is therefore the macroblock's first bit.
-``slice_last`` is set on the end of block of the last block of the last
-macroblock, which the decoder finds by the 23 zero bits that follow it. A
-macroblock ends where the next ``mb_first`` element or the ``slice_last``
-element's last bit is. ``mb_col`` is valid from the address increment to the
-end of the macroblock, and zero on escapes and slice header codes. Blocks are numbered 0 to 3 for luminance, 4 for Cb and
-5 for Cr. A slice with no macroblock is a syntax error and ends with
-EL_ABORT, as does any code word that matches no table entry.
+``elem_code`` holds, for a copied code, its bits right aligned in bits 15:0
+and, on the address increment, the column in bits 23:16; for a DC, the
+signed differential in bits 11:0; for a coefficient coded by VLC,
+{4'b0, long_code, 1'b0, run, level}; for an escape, its 24 bits; for an end
+of block, its bits; for an abort, zero. Copies are the slice header's
+``quantiser_scale_code``, ``extra_bit_slice`` and extra bytes, and each
+macroblock's ``macroblock_escape``, address increment, type, ``dct_type``
+and ``quantiser_scale_code``. A macroblock ends where the next first element
+or the last element's last bit is. A slice with no macroblock, and any code
+word that matches no table entry, ends with an abort.

@@ -21,9 +21,16 @@ module lane_decoder
 
   output logic             elem_valid,
   input  logic             elem_ready,
-  output lane_elem_t       elem,
+  output elem_kind_t       elem_kind,
+  output logic             elem_first,
+  output logic             elem_last,
+  output logic [2:0]       elem_block,
+  output logic [4:0]       elem_len,
+  output logic             elem_column,
+  output logic [23:0]      elem_code,
 
   output logic             decoding,
+  output logic             queue_held,
   output logic             window_full,
   output logic             done
 );
@@ -118,13 +125,13 @@ module lane_decoder
   // --------------------------------------------------------------------------
   // Bit window
   // --------------------------------------------------------------------------
-  // The window and the near bytes are copies of the buffer taken one and two
+  // The window and the near words are copies of the buffer taken one and two
   // cycles earlier, so the fill level is judged on the write pointer of two
   // cycles before. It is registered and counted in whole bytes, which keeps
   // the subtraction short and out of the loop.
   logic [8:0]  read_ptr;
   logic [5:0]  write_ptr_d1;
-  logic [63:0] near_bits;
+  logic [95:0] near_bits;
   logic [31:5] window;
   logic [5:0]  bytes_ahead;
   logic [8:0]  ahead_at_least;
@@ -139,33 +146,42 @@ module lane_decoder
     end
   end
 
-  // Eleven bytes from the byte that holds the read pointer
-  logic [87:0] ahead_bits;
+  // Four buffer words from the word that holds the read pointer
+  logic [127:0] ahead_bits;
 
   always_comb begin
-    for (int i = 0; i < 11; i++) begin
-      ahead_bits[87-8*i -: 8] = buf_data[read_ptr[7:3] + 5'(i)];
+    for (int i = 0; i < 4; i++) begin
+      logic [2:0] word;
+      word = read_ptr[7:5] + 3'(i);
+      ahead_bits[127-32*i -: 32] = {buf_data[{word, 2'd0}], buf_data[{word, 2'd1}],
+                                    buf_data[{word, 2'd2}], buf_data[{word, 2'd3}]};
     end
   end
 
   // --------------------------------------------------------------------------
   // Output room
   // --------------------------------------------------------------------------
-  // Four FIFO entries cover the two stages and one element on its way out.
-  // The element leaving in this cycle frees its entry at once, so a decoder
-  // that was held by a full FIFO resumes in the cycle the encoder takes again.
-  logic [2:0] fifo_count;
+  // The element queue is the only buffer between the decoder and the
+  // marker. Its twelve entries hold the two stages in flight and the code
+  // words decoded while the marker waits for the pattern row of a
+  // macroblock whose column does not follow the one before (eleven were
+  // found enough with the slowest grant, one more is margin). The element
+  // leaving in this cycle frees its entry at once.
+  localparam int QUEUE_DEPTH = 12;
+
+  logic [3:0] fifo_count;
   logic       s1_valid;
   parse_op_t  s1_op;
   logic       s1_emits;
   logic       s2_valid;
-  logic [2:0] pipe_load;
+  logic [3:0] pipe_load;
   logic       room_ok;
   logic       pop;
 
-  assign s1_emits  = s1_valid && s1_op != OP_SKIP;
-  assign pipe_load = fifo_count + 3'(s1_emits) + 3'(s2_valid);
-  assign room_ok   = pipe_load <= (pop ? 3'd4 : 3'd3);
+  assign s1_emits   = s1_valid && s1_op != OP_SKIP;
+  assign pipe_load  = fifo_count + 4'(s1_emits) + 4'(s2_valid);
+  assign room_ok    = pipe_load <= (pop ? 4'(QUEUE_DEPTH) : 4'(QUEUE_DEPTH - 1));
+  assign queue_held = !room_ok;
 
   // --------------------------------------------------------------------------
   // Length decode
@@ -432,16 +448,16 @@ module lane_decoder
   // length decode, one candidate per code length. The length then only picks
   // among them, so the loop holds no adder.
   logic [24:0] step_hot;
-  logic [63:0] near_shifted;
+  logic [95:0] near_shifted;
   logic [31:5] window_next;
   logic [1:0]  step_bytes;
+  logic        step_word;
   logic [2:0]  bit_next;
   logic        bits_ok_next;
   logic [5:0]  byte_next;
-  logic [63:0] near_next;
 
   assign step_hot     = go ? code_hot : length_hot(0);
-  assign near_shifted = near_bits << read_ptr[2:0];
+  assign near_shifted = near_bits << read_ptr[4:0];
 
   // After a step of k bits, 32 bits stay visible when the whole bytes ahead
   // of the read byte number at least 4 + ceil((bit offset + k) / 8). The
@@ -450,13 +466,15 @@ module lane_decoder
   always_comb begin
     window_next  = '0;
     step_bytes   = '0;
+    step_word    = 1'b0;
     bit_next     = '0;
     bits_ok_next = 1'b0;
     for (int k = 0; k <= 24; k++) begin
       logic [2:0] bytes_needed;
       bytes_needed  = 3'((6'(read_ptr[2:0]) + 6'(k) + 6'd7) >> 3);
-      window_next  |= {27{step_hot[k]}} & near_shifted[63-k -: 27];
+      window_next  |= {27{step_hot[k]}} & near_shifted[95-k -: 27];
       step_bytes   |= {2{step_hot[k]}} & 2'((5'(read_ptr[2:0]) + 5'(k)) >> 3);
+      step_word    |= step_hot[k] && 6'(read_ptr[4:0]) + 6'(k) >= 6'd32;
       bit_next     |= {3{step_hot[k]}} & 3'(5'(read_ptr[2:0]) + 5'(k));
       bits_ok_next |= step_hot[k] && ahead_at_least[4'(bytes_needed) + 4'd4];
     end
@@ -471,18 +489,9 @@ module lane_decoder
     endcase
   end
 
-  always_comb begin
-    unique case (step_bytes)
-      2'd0: near_next = ahead_bits[87:24];
-      2'd1: near_next = ahead_bits[79:16];
-      2'd2: near_next = ahead_bits[71:8];
-      2'd3: near_next = ahead_bits[63:0];
-    endcase
-  end
-
   always_ff @(posedge clk) begin
     window    <= window_next;
-    near_bits <= near_next;
+    near_bits <= step_word ? ahead_bits[95:0] : ahead_bits[127:32];
   end
 
   always_ff @(posedge clk) begin
@@ -531,6 +540,7 @@ module lane_decoder
   logic [4:0]  s1_len;
   logic [2:0]  s1_block;
   logic        s1_escape;
+  logic        s1_long;
   logic        s1_first;
   logic        s1_last;
 
@@ -549,6 +559,7 @@ module lane_decoder
       s1_len    <= code_len;
       s1_block  <= block;
       s1_escape <= is_escape;
+      s1_long   <= window[31:25] == 7'd0;
       s1_first  <= first;
       s1_last   <= last;
     end
@@ -655,24 +666,21 @@ module lane_decoder
   logic [17:0] bit_pos_next;
   logic [7:0]  column;
   logic [7:0]  column_next;
-  logic        column_valid;
 
   assign bit_pos_next = bit_pos + 18'(s1_len);
   assign column_next  = column + 8'(increment);
 
   always_ff @(posedge clk) begin
     if (slice_start) begin
-      bit_pos      <= 18'd0;
-      column       <= 8'hff;
-      column_valid <= 1'b0;
+      bit_pos <= 18'd0;
+      column  <= 8'hff;
     end else if (s1_valid) begin
       bit_pos <= bit_pos_next;
       if (s1_op == OP_ESCAPE) begin
         column <= column + 8'd33;
       end
       if (s1_op == OP_INCREMENT) begin
-        column       <= column_next;
-        column_valid <= 1'b1;
+        column <= column_next;
       end
     end
   end
@@ -681,7 +689,6 @@ module lane_decoder
   // Stage 2 registers
   // --------------------------------------------------------------------------
   elem_kind_t  s2_kind;
-  logic [16:0] s2_pos;
   logic [17:0] s2_end;
   logic [23:0] s2_bits;
   logic [4:0]  s2_len;
@@ -689,9 +696,11 @@ module lane_decoder
   logic [5:0]  s2_run;
   logic [5:0]  s2_magnitude;
   logic        s2_escape;
+  logic        s2_long;
   logic        s2_hit;
   logic [3:0]  s2_dc_size;
   logic [7:0]  s2_mb_col;
+  logic        s2_column;
   logic        s2_first;
   logic        s2_last;
 
@@ -705,7 +714,6 @@ module lane_decoder
 
   always_ff @(posedge clk) begin
     if (s1_emits) begin
-      s2_pos       <= bit_pos[16:0];
       s2_end       <= bit_pos_next;
       s2_bits      <= code_right;
       s2_len       <= s1_len;
@@ -713,19 +721,19 @@ module lane_decoder
       s2_run       <= 6'd0;
       s2_magnitude <= vlc_level;
       s2_escape    <= s1_escape;
+      s2_long      <= s1_long;
       s2_hit       <= vlc_hit;
       s2_dc_size   <= 4'd0;
-      s2_mb_col    <= column_valid ? column : 8'd0;
+      s2_mb_col    <= column_next;
+      s2_column    <= s1_op == OP_INCREMENT;
       s2_first     <= s1_first;
       s2_last      <= s1_last;
       unique case (s1_op)
         OP_ESCAPE: begin
-          s2_kind   <= EL_COPY;
-          s2_mb_col <= 8'd0;
+          s2_kind <= EL_COPY;
         end
         OP_INCREMENT: begin
-          s2_kind   <= EL_COPY;
-          s2_mb_col <= column_next;
+          s2_kind <= EL_COPY;
         end
         OP_DC: begin
           s2_kind    <= EL_DC;
@@ -826,32 +834,37 @@ module lane_decoder
   // --------------------------------------------------------------------------
   // Element FIFO
   // --------------------------------------------------------------------------
-  lane_elem_t fifo_mem [4];
-  logic [1:0] fifo_head;
-  logic [1:0] fifo_tail;
-  lane_elem_t push_data;
+  // Entries carry what the marker needs. The bit position is rebuilt from
+  // the lengths, and a VLC coefficient is coded again from its run and
+  // level, so only escapes and copied codes carry their bits. An increment
+  // carries its column in the top byte.
+  localparam int QUEUE_WIDTH = 38;
+
+  logic [QUEUE_WIDTH-1:0] fifo_mem [QUEUE_DEPTH];
+  logic [3:0]         fifo_head;
+  logic [3:0]         fifo_tail;
+  logic [23:0]        push_code;
+  logic [QUEUE_WIDTH-1:0] push_data;
 
   assign push_elem = s2_valid && !fault && !abort_now && mode == MODE_RUN;
   assign push_last = s2_last;
-  assign fifo_full = fifo_count == 3'd4;
+  assign fifo_full = fifo_count == 4'(QUEUE_DEPTH);
   assign pop       = elem_valid && elem_ready;
 
   always_comb begin
-    push_data = '0;
+    unique case (s2_kind)
+      EL_COPY: push_code = {s2_column ? s2_mb_col : 8'd0, s2_bits[15:0]};
+      EL_DC:   push_code = {12'd0, level};
+      EL_AC:   push_code = s2_escape ? s2_bits : {4'd0, s2_long, 1'b0, s2_run, level};
+      default: push_code = s2_bits;
+    endcase
+  end
+
+  always_comb begin
     if (push_abort) begin
-      push_data.kind = EL_ABORT;
+      push_data = {EL_ABORT, 35'd0};
     end else begin
-      push_data.kind       = s2_kind;
-      push_data.mb_first   = s2_first;
-      push_data.slice_last = s2_last;
-      push_data.block      = s2_block;
-      push_data.pos        = s2_pos;
-      push_data.bits       = s2_bits;
-      push_data.len        = s2_len;
-      push_data.run        = s2_run;
-      push_data.level      = level;
-      push_data.dc_size    = s2_dc_size;
-      push_data.mb_col     = s2_mb_col;
+      push_data = {s2_kind, s2_first, s2_last, s2_block, s2_len, s2_column, push_code};
     end
   end
 
@@ -863,29 +876,30 @@ module lane_decoder
 
   always_ff @(posedge clk) begin
     if (rst || slice_start) begin
-      fifo_head  <= 2'd0;
-      fifo_tail  <= 2'd0;
-      fifo_count <= 3'd0;
+      fifo_head  <= 4'd0;
+      fifo_tail  <= 4'd0;
+      fifo_count <= 4'd0;
     end else begin
       if (push_elem || push_abort) begin
-        fifo_tail <= fifo_tail + 2'd1;
+        fifo_tail <= fifo_tail == 4'(QUEUE_DEPTH - 1) ? 4'd0 : fifo_tail + 4'd1;
       end
       if (pop) begin
-        fifo_head <= fifo_head + 2'd1;
+        fifo_head <= fifo_head == 4'(QUEUE_DEPTH - 1) ? 4'd0 : fifo_head + 4'd1;
       end
-      fifo_count <= fifo_count + 3'(push_elem || push_abort) - 3'(pop);
+      fifo_count <= fifo_count + 4'(push_elem || push_abort) - 4'(pop);
     end
   end
 
-  assign elem_valid = fifo_count != 3'd0;
-  assign elem       = fifo_mem[fifo_head];
+  assign elem_valid = fifo_count != 4'd0;
+  assign {elem_kind, elem_first, elem_last, elem_block, elem_len, elem_column, elem_code}
+         = fifo_mem[fifo_head];
 
   // --------------------------------------------------------------------------
   // Status
   // --------------------------------------------------------------------------
   assign decoding    = mode == MODE_RUN && live;
   assign window_full = bits_ok;
-  assign done        = mode == MODE_FINISH && fifo_count == 3'd0;
+  assign done        = mode == MODE_FINISH && fifo_count == 4'd0;
   assign fetch_stop  = mode != MODE_RUN || state == ST_STOP;
 
 endmodule

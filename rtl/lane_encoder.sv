@@ -13,8 +13,14 @@ module lane_encoder
 
   input  logic        elem_valid,
   output logic        elem_ready,
-  input  lane_elem_t  elem,
-  output logic        store_wait,
+  input  elem_kind_t  elem_kind,
+  input  logic        elem_first,
+  input  logic        elem_last,
+  input  logic [2:0]  elem_block,
+  input  logic [4:0]  elem_len,
+  input  logic        elem_column,
+  input  logic [23:0] elem_code,
+  output logic        store_busy,
   output logic        enc_idle,
 
   output logic        pat_req,
@@ -51,77 +57,12 @@ module lane_encoder
   logic header_pending;
   logic header_open;
   logic header_wait;
-  logic store_busy;
 
+  // The store holds the marker back when it has no space, when its write
+  // queue is full, or when a macroblock must close before the header words
+  // of the one before it are written.
   assign stall      = queue_full | ~room;
   assign store_busy = stall | header_wait;
-
-  // --------------------------------------------------------------------------
-  // Input queue
-  // --------------------------------------------------------------------------
-  // Sixteen elements absorb the wait for the pattern row of a slice's first
-  // macroblock, whose column is known only from its address increment. The
-  // queue drains while the decoder waits for slice bytes, so elem_ready falls
-  // only when the store has held the encoder back for that long.
-  localparam int QUEUE_DEPTH = 16;
-
-  lane_elem_t queue_mem [QUEUE_DEPTH];
-  logic [3:0] queue_head;
-  logic [3:0] queue_tail;
-  logic [4:0] queue_count;
-  logic       input_full;
-  logic       queue_valid;
-  logic       queue_take;
-  logic       push;
-  logic       pop;
-  lane_elem_t queue_elem;
-  logic       store_blocked;
-
-  assign input_full  = queue_count == 5'(QUEUE_DEPTH);
-  assign queue_valid = queue_count != 5'd0;
-  assign elem_ready  = ~rst & ~input_full;
-  assign push        = elem_valid & elem_ready;
-  assign pop         = queue_valid & queue_take;
-  assign queue_elem  = queue_mem[queue_head];
-
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue_mem[queue_tail] <= elem;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      queue_head  <= 4'd0;
-      queue_tail  <= 4'd0;
-      queue_count <= 5'd0;
-    end else begin
-      if (push) begin
-        queue_tail <= queue_tail + 4'd1;
-      end
-      if (pop) begin
-        queue_head <= queue_head + 4'd1;
-      end
-      queue_count <= queue_count + 5'(push) - 5'(pop);
-    end
-  end
-
-  // The store holds the encoder back when it has no space, when its write
-  // queue is full, or when a macroblock must close before the header words
-  // of the one before it are written. A full queue counts as a full store
-  // when the store filled it. The flag is set while the store holds back
-  // and clears once the queue has room again.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      store_blocked <= 1'b0;
-    end else if (store_busy) begin
-      store_blocked <= 1'b1;
-    end else if (~input_full) begin
-      store_blocked <= 1'b0;
-    end
-  end
-
-  assign store_wait = store_busy | (input_full & store_blocked);
 
   // --------------------------------------------------------------------------
   // Marking
@@ -133,10 +74,9 @@ module lane_encoder
   logic        mark_last;
   logic [2:0]  mark_block;
   logic        mark_recode;
-  logic [5:0]  mark_run;
-  logic [11:0] mark_value;
+  logic        mark_table_zero;
+  logic [23:0] mark_code;
   logic [10:0] mark_magnitude;
-  logic [23:0] mark_bits;
   logic [4:0]  mark_len;
 
   logic [16:0] snap_orig_start;
@@ -157,9 +97,15 @@ module lane_encoder
     .rst             (rst),
     .slice_start     (slice_start),
     .slice_info      (slice_info),
-    .elem_valid      (queue_valid),
-    .elem_ready      (queue_take),
-    .elem            (queue_elem),
+    .elem_valid      (elem_valid),
+    .elem_ready      (elem_ready),
+    .elem_kind       (elem_kind),
+    .elem_first      (elem_first),
+    .elem_last       (elem_last),
+    .elem_block      (elem_block),
+    .elem_len        (elem_len),
+    .elem_column     (elem_column),
+    .elem_code       (elem_code),
     .stall           (stall),
     .header_pending  (header_pending),
     .header_open     (header_open),
@@ -176,10 +122,9 @@ module lane_encoder
     .out_last        (mark_last),
     .out_block       (mark_block),
     .out_recode      (mark_recode),
-    .out_run         (mark_run),
-    .out_value       (mark_value),
+    .out_table_zero  (mark_table_zero),
+    .out_code        (mark_code),
     .out_magnitude   (mark_magnitude),
-    .out_bits        (mark_bits),
     .out_len         (mark_len),
     .snap_orig_start (snap_orig_start),
     .snap_orig_len   (snap_orig_len),
@@ -206,16 +151,19 @@ module lane_encoder
   logic [4:0]  code_len;
 
   dc_vlc_encode u_dc_encode (
-    .diff   (mark_value),
+    .diff   (mark_code[11:0]),
     .chroma (mark_block[2]),
     .code   (dc_code),
     .len    (dc_len)
   );
 
+  // A coefficient that keeps its level is coded again from the table it
+  // came from. The long codes of B-14 also decode under B-15, so those take
+  // table zero to give back the original bits.
   ac_vlc_encode u_ac_encode (
-    .table_one (table_one),
-    .run       (mark_run),
-    .level     (mark_value),
+    .table_one (table_one & ~mark_table_zero),
+    .run       (mark_code[17:12]),
+    .level     (mark_code[11:0]),
     .magnitude (mark_magnitude),
     .code      (ac_code),
     .len       (ac_len)
@@ -229,7 +177,7 @@ module lane_encoder
       code     = ac_code;
       code_len = ac_len;
     end else begin
-      code     = mark_bits;
+      code     = mark_code;
       code_len = mark_len;
     end
   end

@@ -20,7 +20,9 @@ module lane_fetch
   output logic [15:0]         slice_len,
   output logic                idle,
 
+  output logic                pl_rd_req,
   output logic [PL_IDX_W-1:0] pl_rd_idx,
+  input  logic                pl_rd_gnt,
   /* verilator lint_off UNUSEDSIGNAL */
   // The walk needs only the position, size and link fields of an entry.
   input  pl_entry_t           pl_rd_entry,
@@ -68,7 +70,11 @@ module lane_fetch
 
   walk_t               walk;
   logic [PL_IDX_W-1:0] list_idx;
-  logic [1:0]          settle;
+  logic                list_req;
+  logic                list_capture;
+  logic [1:0]          list_gap;
+  logic                entry_ok;
+  logic                entry_wait;
   logic [SLOT_W-1:0]   entry_slot;
   logic [5:0]          entry_beats;
   logic                entry_closed;
@@ -78,29 +84,71 @@ module lane_fetch
   logic                entry_next_valid;
   logic [7:0]          entry_off;
   logic [7:0]          entry_end;
-  logic                entry_ok;
   logic [15:0]         fetched;
   logic                all_fetched;
   logic                form;
   logic                follow;
+  logic                open_known;
   logic [4:0]          count;
 
+  assign pl_rd_req   = list_req;
   assign pl_rd_idx   = list_idx;
-  assign entry_ok    = settle == 2'd0;
   assign entry_end   = {entry_beats, 2'b00};
   assign all_fetched = slice_len_valid && fetched >= slice_len;
+  assign open_known  = walk == WALK_OPEN && entry_ok && entry_es_known;
   assign follow      = walk == WALK_READ && entry_ok && entry_off == entry_end
                        && entry_closed && entry_next_valid;
 
-  // The list entry arrives one cycle after its index and is registered here
+  // The walk asks for its entry again only while it waits on it: for the ES
+  // start of a new entry, or for more beats or the link once every counted
+  // byte is requested. A poll follows the last reply after three cycles.
+  assign entry_wait = walk == WALK_OPEN
+                      || (walk == WALK_READ && entry_off >= entry_end && !all_fetched);
+
   always_ff @(posedge clk) begin
-    entry_slot       <= pl_rd_entry.start_slot;
-    entry_beats      <= pl_rd_entry.beats;
-    entry_closed     <= pl_rd_entry.closed;
-    entry_es_known   <= pl_rd_entry.es_known;
-    entry_es_start   <= pl_rd_entry.es_start;
-    entry_next       <= pl_rd_entry.next;
-    entry_next_valid <= pl_rd_entry.next_valid;
+    if (rst) begin
+      list_req     <= 1'b0;
+      list_capture <= 1'b0;
+    end else begin
+      list_capture <= list_req && pl_rd_gnt && !slice_start && !follow;
+      if (slice_start || follow) begin
+        list_req <= 1'b1;
+      end else if (pl_rd_gnt || stop) begin
+        list_req <= 1'b0;
+      end else if (entry_ok && entry_wait && list_gap == 2'd0 && !list_capture) begin
+        list_req <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (list_capture) begin
+      list_gap <= 2'd3;
+    end else if (list_gap != 2'd0) begin
+      list_gap <= list_gap - 2'd1;
+    end
+  end
+
+  // The entry is on the shared bus only in the cycle after the grant. Its
+  // fields only grow, so a poll keeps the walk running on the last copy.
+  always_ff @(posedge clk) begin
+    if (rst || slice_start || follow) begin
+      entry_ok <= 1'b0;
+    end else if (list_capture) begin
+      entry_ok <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (list_capture) begin
+      entry_slot       <= pl_rd_entry.start_slot;
+      entry_beats      <= pl_rd_entry.beats;
+      entry_closed     <= pl_rd_entry.closed;
+      entry_es_known   <= pl_rd_entry.es_known;
+      entry_es_start   <= pl_rd_entry.es_start;
+      entry_next       <= pl_rd_entry.next;
+      entry_next_valid <= pl_rd_entry.next_valid;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -114,7 +162,7 @@ module lane_fetch
       walk <= WALK_PAD;
     end else if (follow) begin
       walk <= WALK_OPEN;
-    end else if (walk == WALK_OPEN && entry_ok && entry_es_known) begin
+    end else if (open_known) begin
       walk <= WALK_READ;
     end
   end
@@ -128,17 +176,9 @@ module lane_fetch
   end
 
   always_ff @(posedge clk) begin
-    if (slice_start || follow) begin
-      settle <= 2'd2;
-    end else if (settle != 2'd0) begin
-      settle <= settle - 2'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (slice_start) begin
       entry_off <= start_offset + 8'd1;
-    end else if (walk == WALK_OPEN && entry_ok && entry_es_known) begin
+    end else if (open_known) begin
       entry_off <= entry_es_start;
     end else if (form) begin
       entry_off <= entry_off + 8'(count);
@@ -264,12 +304,28 @@ module lane_fetch
     end
   end
 
+  // One rotator puts the line's first byte under the write pointer. Byte j
+  // of the buffer takes byte j + turn of the line, modulo 32.
+  logic [4:0]       turn;
+  logic [31:0][7:0] rotated;
+
+  assign turn = 5'(write_first) - buf_wptr[4:0];
+
+  always_comb begin
+    logic [31:0][7:0] stage;
+    stage = {128'd0, line_bytes};
+    for (int level = 0; level < 5; level++) begin
+      if (turn[level]) begin
+        stage = 256'({stage, stage} >> (8 * (1 << level)));
+      end
+    end
+    rotated = stage;
+  end
+
   always_ff @(posedge clk) begin
     for (int j = 0; j < 32; j++) begin
-      logic [4:0] distance;
-      distance = 5'(j) - buf_wptr[4:0];
-      if (write && distance < write_len) begin
-        buf_data[j] <= line_bytes[write_first + distance[3:0]];
+      if (write && 5'(5'(j) - buf_wptr[4:0]) < write_len) begin
+        buf_data[j] <= rotated[j];
       end
     end
   end

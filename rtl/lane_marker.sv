@@ -16,7 +16,13 @@ module lane_marker
 
   input  logic        elem_valid,
   output logic        elem_ready,
-  input  lane_elem_t  elem,
+  input  elem_kind_t  elem_kind,
+  input  logic        elem_first,
+  input  logic        elem_last,
+  input  logic [2:0]  elem_block,
+  input  logic [4:0]  elem_len,
+  input  logic        elem_column,
+  input  logic [23:0] elem_code,
 
   input  logic        stall,
   input  logic        header_pending,
@@ -36,10 +42,9 @@ module lane_marker
   output logic        out_last,
   output logic [2:0]  out_block,
   output logic        out_recode,
-  output logic [5:0]  out_run,
-  output logic [11:0] out_value,
+  output logic        out_table_zero,
+  output logic [23:0] out_code,
   output logic [10:0] out_magnitude,
-  output logic [23:0] out_bits,
   output logic [4:0]  out_len,
 
   output logic [16:0] snap_orig_start,
@@ -78,13 +83,9 @@ module lane_marker
   assign dc_max   = {dc_precision == 2'd3, dc_precision >= 2'd2, dc_precision != 2'd0, 8'hff};
 
   // --------------------------------------------------------------------------
-  // Stage 1: element taken
+  // Stage 1: head of the element queue
   // --------------------------------------------------------------------------
   logic        s1_valid;
-  /* verilator lint_off UNUSEDSIGNAL */
-  // The size is coded again from the marked differential
-  lane_elem_t  s1_elem;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic        s1_dc;
   logic        s1_ac;
   logic        s1_abort;
@@ -93,36 +94,50 @@ module lane_marker
   logic        s1_close;
   logic        s1_hold;
   logic        s1_advance;
+  logic [11:0] s1_level;
+  logic [7:0]  s1_col;
   logic        steps_match;
   logic        in_mb;
   logic        closing;
 
-  assign s1_dc    = s1_elem.kind == EL_DC;
-  assign s1_ac    = s1_elem.kind == EL_AC;
-  assign s1_abort = s1_elem.kind == EL_ABORT;
-  assign s1_first = s1_elem.mb_first;
-  assign s1_last  = s1_elem.slice_last;
+  assign s1_valid = elem_valid;
+  assign s1_dc    = elem_kind == EL_DC;
+  assign s1_ac    = elem_kind == EL_AC;
+  assign s1_abort = elem_kind == EL_ABORT;
+  assign s1_first = elem_first;
+  assign s1_last  = elem_last;
   assign s1_close = s1_first & in_mb;
+  assign s1_level = elem_code[11:0];
 
   // A coefficient waits for the row of its column. The first code word of a
   // macroblock and the last one of the slice close a macroblock, so they
   // wait until the header words of the one before are written.
   assign header_wait = s1_valid & (s1_close | s1_last) & header_pending;
   assign s1_hold     = (s1_valid & (s1_dc | s1_ac) & ~steps_match) | header_wait;
-  assign s1_advance = s1_valid & ~s1_hold & ~stall;
-  assign elem_ready = ~stall & ~s1_hold;
+  assign s1_advance  = s1_valid & ~s1_hold & ~stall;
+  assign elem_ready  = ~stall & ~s1_hold;
+
+  // Bit position, rebuilt from the code lengths
+  logic [16:0] s1_pos;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      s1_valid <= 1'b0;
-    end else if (elem_ready) begin
-      s1_valid <= elem_valid;
+    if (slice_start) begin
+      s1_pos <= 17'd0;
+    end else if (s1_advance) begin
+      s1_pos <= s1_pos + 17'(elem_len);
     end
   end
 
+  // Column of the macroblock, from its address increment on
+  logic [7:0] mb_col;
+
+  assign s1_col = elem_column ? elem_code[23:16] : mb_col;
+
   always_ff @(posedge clk) begin
-    if (elem_ready & elem_valid) begin
-      s1_elem <= elem;
+    if (slice_start) begin
+      mb_col <= 8'd0;
+    end else if (s1_advance & elem_column) begin
+      mb_col <= elem_code[23:16];
     end
   end
 
@@ -134,14 +149,14 @@ module lane_marker
   logic [10:0] dc_orig;
 
   always_comb begin
-    case (s1_elem.block)
+    case (elem_block)
       3'd4:    dc_pred = pred_cb;
       3'd5:    dc_pred = pred_cr;
       default: dc_pred = pred_y;
     endcase
   end
 
-  assign dc_orig = dc_pred + s1_elem.level[10:0];
+  assign dc_orig = dc_pred + s1_level[10:0];
 
   always_ff @(posedge clk) begin
     if (slice_start) begin
@@ -149,7 +164,7 @@ module lane_marker
       pred_cb <= dc_start;
       pred_cr <= dc_start;
     end else if (s1_advance & s1_dc) begin
-      case (s1_elem.block)
+      case (elem_block)
         3'd4:    pred_cb <= dc_orig;
         3'd5:    pred_cr <= dc_orig;
         default: pred_y  <= dc_orig;
@@ -166,7 +181,7 @@ module lane_marker
   logic        ac_stepped;
 
   always_comb begin
-    case (s1_elem.block)
+    case (elem_block)
       3'd1:    block_steps = {2'd0, steps[11:6]};
       3'd2:    block_steps = {2'd0, steps[17:12]};
       3'd3:    block_steps = {2'd0, steps[23:18]};
@@ -193,15 +208,15 @@ module lane_marker
   logic [16:0] rel;
   logic [16:0] span;
 
-  assign rel  = s1_elem.pos - mb_start;
+  assign rel  = s1_pos - mb_start;
   assign span = closing ? end_pos - mb_start : rel;
 
   always_ff @(posedge clk) begin
     if (s1_advance & s1_first) begin
-      mb_start <= s1_elem.pos;
+      mb_start <= s1_pos;
     end
     if (s1_advance & s1_last) begin
-      end_pos <= s1_elem.pos + 17'(s1_elem.len);
+      end_pos <= s1_pos + 17'(elem_len);
     end
   end
 
@@ -224,12 +239,14 @@ module lane_marker
   // --------------------------------------------------------------------------
   // Pattern rows
   // --------------------------------------------------------------------------
-  // The element in stage 1 names the column it needs (mb_col), which the
-  // loaded row serves when steps_col matches. The prefetched row moves up as
-  // soon as an element of its column arrives, normally the address increment,
-  // so the first DC of every later macroblock finds its row. Columns rise
-  // within a slice, so a match is never stale. Header codes and escapes
-  // carry column 0 and may load that row early, which does no harm.
+  // An element from the address increment on names the column it needs
+  // (s1_col), which the loaded row serves when steps_col matches. The
+  // prefetched row moves up as soon as an element of its column arrives,
+  // normally the address increment, so the first DC of every later
+  // macroblock finds its row. Columns rise within a slice, so a match is
+  // never stale. Slice header codes name no column, so that the row of a
+  // first macroblock away from column 0 is asked for as soon as its
+  // increment arrives and no other fetch is in its way.
   typedef enum logic [1:0] {
     FETCH_IDLE,
     FETCH_REQ,
@@ -242,6 +259,7 @@ module lane_marker
   logic [7:0]   fetch_col;
   logic [7:0]   steps_col;
   logic         steps_valid;
+  logic         s1_named;
   logic [7:0]   target_col;
   logic [63:0]  next_row;
   logic [7:0]   next_col;
@@ -250,9 +268,10 @@ module lane_marker
   logic         want;
   logic [35:0]  row_rotated;
 
-  assign steps_match = steps_valid & (steps_col == s1_elem.mb_col);
-  assign target_col  = (s1_valid & ~steps_match) ? s1_elem.mb_col : steps_col + 8'd1;
-  assign promote     = s1_valid & ~steps_match & next_ok & (next_col == s1_elem.mb_col);
+  assign s1_named    = s1_valid & (elem_column | in_mb);
+  assign steps_match = steps_valid & (steps_col == s1_col);
+  assign target_col  = (s1_named & ~steps_match) ? s1_col : steps_col + 8'd1;
+  assign promote     = s1_named & ~steps_match & next_ok & (next_col == s1_col);
   assign want        = slice_active & ~(next_ok & (next_col == target_col));
   assign row_rotated = 36'({next_row, next_row} >> row_rotate);
   assign pat_req     = fetch_state == FETCH_REQ;
@@ -335,13 +354,16 @@ module lane_marker
   logic        s2_slice_last;
   logic [2:0]  s2_block;
   logic        s2_recode;
+  logic        s2_stepped;
+  logic        s2_table_zero;
   logic        s2_step;
   logic [10:0] s2_orig;
-  logic [5:0]  s2_run;
+  logic [23:0] s2_code;
   logic [11:0] s2_level;
   logic [10:0] s2_magnitude;
-  logic [23:0] s2_bits;
   logic [4:0]  s2_len;
+
+  assign s2_level = s2_code[11:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -353,18 +375,18 @@ module lane_marker
 
   always_ff @(posedge clk) begin
     if (s1_advance) begin
-      s2_kind   <= s1_elem.kind;
+      s2_kind       <= elem_kind;
       s2_mb_first   <= s1_first;
       s2_slice_last <= s1_last;
-      s2_block  <= s1_elem.block;
-      s2_recode <= s1_dc | (s1_ac & ac_stepped);
-      s2_step   <= block_steps[coef_index];
-      s2_orig   <= dc_orig;
-      s2_run    <= s1_elem.run;
-      s2_level  <= s1_elem.level;
-      s2_magnitude <= s1_elem.level[11] ? 11'd0 - s1_elem.level[10:0] : s1_elem.level[10:0];
-      s2_bits   <= s1_elem.bits;
-      s2_len    <= s1_elem.len;
+      s2_block      <= elem_block;
+      s2_recode     <= s1_dc | (s1_ac & (ac_stepped | ~elem_code[18]));
+      s2_stepped    <= s1_dc | (s1_ac & ac_stepped);
+      s2_table_zero <= s1_ac & ~ac_stepped & elem_code[19];
+      s2_step       <= block_steps[coef_index];
+      s2_orig       <= dc_orig;
+      s2_code       <= elem_code;
+      s2_magnitude  <= s1_level[11] ? 11'd0 - s1_level[10:0] : s1_level[10:0];
+      s2_len        <= elem_len;
     end
   end
 
@@ -394,7 +416,9 @@ module lane_marker
   assign ac_grows   = ac_up ^ s2_level[11];
 
   always_comb begin
-    if (~s2_dc) begin
+    if (~s2_stepped) begin
+      adjust = 3'd0;
+    end else if (~s2_dc) begin
       adjust = ac_up ? 3'd1 : 3'h7;
     end else if (s2_first) begin
       adjust = dc_up ? 3'd1 : 3'h7;
@@ -420,7 +444,7 @@ module lane_marker
 
   always_ff @(posedge clk) begin
     if (s1_advance & s1_dc) begin
-      case (s1_elem.block)
+      case (elem_block)
         3'd0: begin
           mb_y_first  <= dc_orig;
           mb_y_offset <= rel[5:0];
@@ -485,16 +509,21 @@ module lane_marker
 
   always_ff @(posedge clk) begin
     if (~stall & s2_valid) begin
-      out_kind   <= s2_kind;
-      out_first  <= s2_mb_first;
-      out_last   <= s2_slice_last;
-      out_block  <= s2_block;
-      out_recode <= s2_recode;
-      out_run    <= s2_run;
-      out_value  <= s2_level + {{9{adjust[2]}}, adjust};
-      out_magnitude <= ac_grows ? s2_magnitude + 11'd1 : s2_magnitude - 11'd1;
-      out_bits   <= s2_bits;
-      out_len    <= (s2_kind == EL_COPY || s2_kind == EL_AC || s2_kind == EL_EOB) ? s2_len : 5'd0;
+      out_kind       <= s2_kind;
+      out_first      <= s2_mb_first;
+      out_last       <= s2_slice_last;
+      out_block      <= s2_block;
+      out_recode     <= s2_recode;
+      out_table_zero <= s2_table_zero;
+      out_code       <= {s2_code[23:12], s2_level + {{9{adjust[2]}}, adjust}};
+      out_len        <= (s2_kind == EL_COPY || s2_kind == EL_AC || s2_kind == EL_EOB) ? s2_len : 5'd0;
+      if (~s2_stepped) begin
+        out_magnitude <= s2_magnitude;
+      end else if (ac_grows) begin
+        out_magnitude <= s2_magnitude + 11'd1;
+      end else begin
+        out_magnitude <= s2_magnitude - 11'd1;
+      end
     end
   end
 

@@ -21,7 +21,9 @@ module wm_lane
   output logic                    lane_idle,
   input  logic                    lane_drop,
 
+  output logic                    pl_rd_req,
   output logic [PL_IDX_W-1:0]     pl_rd_idx,
+  input  logic                    pl_rd_gnt,
   input  pl_entry_t               pl_rd_entry,
 
   output logic                    fetch_req,
@@ -126,7 +128,9 @@ module wm_lane
     .slice_len_valid (slice_len_valid),
     .slice_len       (slice_len),
     .idle            (fetch_idle),
+    .pl_rd_req       (pl_rd_req),
     .pl_rd_idx       (pl_rd_idx),
+    .pl_rd_gnt       (pl_rd_gnt),
     .pl_rd_entry     (pl_rd_entry),
     .fetch_req       (fetch_req),
     .fetch_entry     (fetch_entry),
@@ -141,12 +145,19 @@ module wm_lane
   // --------------------------------------------------------------------------
   // Decoder
   // --------------------------------------------------------------------------
-  logic       abort_req;
-  logic       elem_valid;
-  logic       elem_ready;
-  lane_elem_t elem;
-  logic       decoding;
-  logic       window_full;
+  logic        abort_req;
+  logic        elem_valid;
+  logic        elem_ready;
+  elem_kind_t  elem_kind;
+  logic        elem_first;
+  logic        elem_last;
+  logic [2:0]  elem_block;
+  logic [4:0]  elem_len;
+  logic        elem_column;
+  logic [23:0] elem_code;
+  logic        decoding;
+  logic        queue_held;
+  logic        window_full;
 
   assign abort_req = (slice_end && slice_end_abort) || lane_drop;
 
@@ -165,8 +176,15 @@ module wm_lane
     .fetch_stop       (fetch_stop),
     .elem_valid       (elem_valid),
     .elem_ready       (elem_ready),
-    .elem             (elem),
+    .elem_kind        (elem_kind),
+    .elem_first       (elem_first),
+    .elem_last        (elem_last),
+    .elem_block       (elem_block),
+    .elem_len         (elem_len),
+    .elem_column      (elem_column),
+    .elem_code        (elem_code),
     .decoding         (decoding),
+    .queue_held       (queue_held),
     .window_full      (window_full),
     .done             (decoder_done)
   );
@@ -176,12 +194,27 @@ module wm_lane
   // --------------------------------------------------------------------------
   // A busy cycle has code words left to decode, a full window (the zero fill
   // behind the slice end counts) and room in the store. Every element but an
-  // abort is one code word.
+  // abort is one code word. A full element queue counts as a full store when
+  // the store filled it, from the cycle the store held the marker back until
+  // the decoder may go again.
   logic code_word;
+  logic store_busy;
+  logic store_blocked;
   logic store_wait;
   logic busy;
 
-  assign code_word = elem_valid && elem_ready && elem.kind != EL_ABORT;
+  always_ff @(posedge decoder_clk) begin
+    if (rst) begin
+      store_blocked <= 1'b0;
+    end else if (store_busy) begin
+      store_blocked <= 1'b1;
+    end else if (!queue_held) begin
+      store_blocked <= 1'b0;
+    end
+  end
+
+  assign store_wait = store_busy || (queue_held && store_blocked);
+  assign code_word  = elem_valid && elem_ready && elem_kind != EL_ABORT;
   assign busy      = decoding && window_full && !store_wait;
 
   always_ff @(posedge decoder_clk) begin
@@ -209,8 +242,14 @@ module wm_lane
     .slice_info     (slice_info),
     .elem_valid     (elem_valid),
     .elem_ready     (elem_ready),
-    .elem           (elem),
-    .store_wait     (store_wait),
+    .elem_kind      (elem_kind),
+    .elem_first     (elem_first),
+    .elem_last      (elem_last),
+    .elem_block     (elem_block),
+    .elem_len       (elem_len),
+    .elem_column    (elem_column),
+    .elem_code      (elem_code),
+    .store_busy     (store_busy),
     .enc_idle       (enc_idle),
     .pat_req        (pat_req),
     .pat_row        (pat_row),

@@ -56,7 +56,9 @@ module lane_decoder_tb;
   logic [15:0]         slice_bytes;
   logic                lane_drop;
 
+  logic                pl_rd_req;
   logic [PL_IDX_W-1:0] pl_rd_idx;
+  logic                pl_rd_gnt;
   pl_entry_t           pl_rd_entry;
   logic                fetch_req;
   logic [ENTRY_W-1:0]  fetch_entry;
@@ -75,8 +77,16 @@ module lane_decoder_tb;
 
   logic                elem_valid;
   logic                elem_ready;
-  lane_elem_t          elem;
+  elem_kind_t          elem_kind;
+  logic                elem_first;
+  logic                elem_last;
+  logic [2:0]          elem_block;
+  logic [4:0]          elem_len;
+  logic                elem_column;
+  logic [23:0]         elem_code;
+  logic [37:0]         elem;
   logic                decoding;
+  logic                queue_held;
   logic                window_full;
   logic                done;
 
@@ -94,7 +104,9 @@ module lane_decoder_tb;
     .slice_len_valid (slice_len_valid),
     .slice_len       (slice_len),
     .idle            (fetch_idle),
+    .pl_rd_req       (pl_rd_req),
     .pl_rd_idx       (pl_rd_idx),
+    .pl_rd_gnt       (pl_rd_gnt),
     .pl_rd_entry     (pl_rd_entry),
     .fetch_req       (fetch_req),
     .fetch_entry     (fetch_entry),
@@ -121,8 +133,15 @@ module lane_decoder_tb;
     .fetch_stop       (fetch_stop),
     .elem_valid       (elem_valid),
     .elem_ready       (elem_ready),
-    .elem             (elem),
+    .elem_kind        (elem_kind),
+    .elem_first       (elem_first),
+    .elem_last        (elem_last),
+    .elem_block       (elem_block),
+    .elem_len         (elem_len),
+    .elem_column      (elem_column),
+    .elem_code        (elem_code),
     .decoding         (decoding),
+    .queue_held       (queue_held),
     .window_full      (window_full),
     .done             (done)
   );
@@ -160,9 +179,18 @@ module lane_decoder_tb;
     return view;
   endfunction
 
+  // The shared port grants about two requests in three and shows the entry
+  // only in the cycle after the grant, with other readers' entries between.
+  logic list_roll;
+  logic list_granted;
+
   always @(posedge clk) begin
-    pl_rd_entry <= visible(int'(pl_rd_idx));
+    list_roll <= ($urandom % 3) != 0;
+    list_granted <= pl_rd_req && pl_rd_gnt;
+    pl_rd_entry <= (pl_rd_req && pl_rd_gnt) ? visible(int'(pl_rd_idx)) : pl_entry_t'($urandom);
   end
+
+  assign pl_rd_gnt = pl_rd_req && list_roll;
 
   // --------------------------------------------------------------------------
   // Delay-buffer fetch stand-in
@@ -191,6 +219,31 @@ module lane_decoder_tb;
   // --------------------------------------------------------------------------
   // Encoder stand-in and element check
   // --------------------------------------------------------------------------
+  // The decoder hands over the queue entry, which drops the bit position and
+  // the DC size and keeps the bits only of codes that are copied. The
+  // expected elements are reduced the same way, and their positions must
+  // follow from the lengths, since the marker rebuilds them so.
+  localparam logic [23:0] MB_ESCAPE_CODE = 24'h000008;
+
+  bit          want_increment;
+  int unsigned expect_pos;
+
+  assign elem = {elem_kind, elem_first, elem_last, elem_block, elem_len, elem_column, elem_code};
+
+  function automatic logic [37:0] reduce(input lane_elem_t full, input bit increment);
+    logic [23:0] code;
+    unique case (full.kind)
+      EL_COPY: code = {increment ? full.mb_col : 8'd0, full.bits[15:0]};
+      EL_DC:   code = {12'd0, full.level};
+      EL_AC:   code = full.len == 5'd24 ? full.bits
+                      : {4'd0, full.len > 5'd7 && (full.bits >> (full.len - 5'd7)) == 24'd0, 1'b0,
+                         full.run, full.level};
+      default: code = full.bits;
+    endcase
+    return {full.kind, full.mb_first, full.slice_last, full.block, full.len,
+            full.kind == EL_COPY && increment, code};
+  endfunction
+
   logic        random_ready;
   logic        ready_roll;
   int unsigned expect_first;
@@ -209,28 +262,46 @@ module lane_decoder_tb;
   assign elem_ready = !random_ready || ready_roll;
 
   always @(posedge clk) begin
-    if (decoding && window_full && elem_ready) begin
+    if (decoding && window_full && !queue_held) begin
       busy_cycles <= busy_cycles + 1;
     end
     if (elem_valid && elem_ready) begin
-      if (elem.kind inside {EL_COPY, EL_DC, EL_AC, EL_EOB}) begin
+      if (elem_kind inside {EL_COPY, EL_DC, EL_AC, EL_EOB}) begin
         code_words <= code_words + 1;
       end
       if (abort_got) begin
         after_abort <= 1'b1;
-      end else if (elem.kind == EL_ABORT) begin
+      end else if (elem_kind == EL_ABORT) begin
         abort_got <= 1'b1;
-        if (elem != lane_elem_t'({EL_ABORT, 81'd0})) begin
+        if (elem != {EL_ABORT, 35'd0}) begin
           $display("FAIL abort element with fields set: %h", elem);
           failures <= failures + 1;
         end
       end else if (got >= expect_count) begin
         $display("FAIL element %0d beyond the %0d expected: %h", got, expect_count, elem);
         failures <= failures + 1;
-      end else if (elem != expect_words[expect_first + got]) begin
-        $display("FAIL element %0d: got %h, expected %h", got, elem,
-                 expect_words[expect_first + got]);
-        failures <= failures + 1;
+      end else begin
+        lane_elem_t full;
+        bit         increment;
+        full = lane_elem_t'(expect_words[expect_first + got]);
+        increment = (want_increment || full.mb_first) && full.kind == EL_COPY
+                    && !(full.len == 5'd11 && full.bits == MB_ESCAPE_CODE);
+        if (elem != reduce(full, increment)) begin
+          $display("FAIL element %0d: got %h, expected %h (%h)", got, elem, reduce(full, increment),
+                   full);
+          failures <= failures + 1;
+        end
+        if (int'(full.pos) != expect_pos) begin
+          $display("FAIL element %0d: expected position %0d does not follow the lengths (%0d)",
+                   got, full.pos, expect_pos);
+          failures <= failures + 1;
+        end
+        expect_pos <= expect_pos + int'(full.len);
+        if (full.mb_first) begin
+          want_increment <= !increment;
+        end else if (increment) begin
+          want_increment <= 1'b0;
+        end
       end
       got <= got + 1;
     end
@@ -297,6 +368,8 @@ module lane_decoder_tb;
     expect_first     = int'(case_table[number*CASE_WORDS + 5][15:0]);
     expect_count     = int'(case_table[number*CASE_WORDS + 5][31:16]);
     got              = 0;
+    expect_pos       = 0;
+    want_increment   = 1'b0;
     abort_got        = 1'b0;
     after_abort      = 1'b0;
     code_words       = 0;

@@ -97,8 +97,15 @@ module lane_encoder_tb;
   slice_info_t slice_info;
   logic        elem_valid;
   logic        elem_ready;
-  lane_elem_t  elem;
-  logic        store_wait;
+  logic [37:0] elem;
+  elem_kind_t  elem_kind;
+  logic        elem_first;
+  logic        elem_last;
+  logic [2:0]  elem_block;
+  logic [4:0]  elem_len;
+  logic        elem_column;
+  logic [23:0] elem_code;
+  logic        store_busy;
   logic        enc_idle;
   logic        pat_req;
   logic [7:0]  pat_row;
@@ -125,8 +132,14 @@ module lane_encoder_tb;
     .slice_info     (slice_info),
     .elem_valid     (elem_valid),
     .elem_ready     (elem_ready),
-    .elem           (elem),
-    .store_wait     (store_wait),
+    .elem_kind      (elem_kind),
+    .elem_first     (elem_first),
+    .elem_last      (elem_last),
+    .elem_block     (elem_block),
+    .elem_len       (elem_len),
+    .elem_column    (elem_column),
+    .elem_code      (elem_code),
+    .store_busy     (store_busy),
     .enc_idle       (enc_idle),
     .pat_req        (pat_req),
     .pat_row        (pat_row),
@@ -166,16 +179,77 @@ module lane_encoder_tb;
   // --------------------------------------------------------------------------
   // Element source
   // --------------------------------------------------------------------------
+  // The case files hold whole lane_elem_t words. The decoder hands over only
+  // what the marker needs: no bit position or DC size, bits only for codes
+  // that are copied, and the column on the address increment. The words are
+  // reduced so here, and their positions must follow from the lengths,
+  // since the marker rebuilds them so.
+  localparam logic [23:0] MB_ESCAPE_CODE = 24'h000008;
+
+  logic [37:0] reduced [MAX_ELEMENTS];
+
+  initial begin
+    int unsigned position;
+    bit          want_increment;
+    @(negedge rst);
+    position = 0;
+    want_increment = 1'b0;
+    for (int i = 0; i < element_count; i++) begin
+      lane_elem_t  full;
+      logic [23:0] code;
+      bit          increment;
+      full = lane_elem_t'(elements[i]);
+      if (slice_begins(i)) begin
+        position = 0;
+      end
+      increment = (want_increment || full.mb_first) && full.kind == EL_COPY
+                  && !(full.len == 5'd11 && full.bits == MB_ESCAPE_CODE);
+      unique case (full.kind)
+        EL_COPY: code = {increment ? full.mb_col : 8'd0, full.bits[15:0]};
+        EL_DC:   code = {12'd0, full.level};
+        EL_AC:   code = full.len == 5'd24 ? full.bits
+                        : {4'd0, full.len > 5'd7 && (full.bits >> (full.len - 5'd7)) == 24'd0, 1'b0,
+                           full.run, full.level};
+        default: code = full.bits;
+      endcase
+      reduced[i] = {full.kind, full.mb_first, full.slice_last, full.block, full.len,
+                    full.kind == EL_COPY && increment, code};
+      if (full.kind != EL_ABORT && int'(full.pos) != position) begin
+        fail($sformatf("element %0d at position %0d, the lengths give %0d", i, full.pos, position));
+      end
+      position += int'(full.len);
+      if (full.mb_first) begin
+        want_increment = !increment;
+      end else if (increment) begin
+        want_increment = 1'b0;
+      end
+    end
+  end
+
+  assign {elem_kind, elem_first, elem_last, elem_block, elem_len, elem_column, elem_code} = elem;
+
   // A slice begins with the first element and after every slice_last or
-  // abort element. Before each slice the source waits for enc_idle and
-  // pulses slice_start. Its first element follows FIRST_ELEMENT cycles
-  // later, no earlier than the lane's fetch and decoder can deliver it.
+  // abort element. Before each slice the source waits for enc_idle and an
+  // empty element queue, and pulses slice_start. Its first element reaches
+  // the encoder FIRST_ELEMENT cycles later, no earlier than the lane's fetch
+  // and decoder can deliver it. The source stands for the decoder: two
+  // stages and the twelve-entry element queue, with the decoder's rule for
+  // room, so a decoder that would be held while the store has room is seen.
+  localparam int QUEUE_DEPTH = 12;
+
   int elements_sent = 0;
+  int elements_made = 0;
   int start_cycle = 0;
   int slices_started = 0;
   int started_element = -1;
   int blocked_cycles = 0;
   int free_holds = 0;
+  logic [37:0] model_queue [$];
+  logic        stage_one_valid;
+  logic [37:0] stage_one;
+  logic        stage_two_valid;
+  logic [37:0] stage_two;
+  logic        store_blocked;
 
   function automatic bit slice_begins(int index);
     lane_elem_t previous;
@@ -187,42 +261,70 @@ module lane_encoder_tb;
   endfunction
 
   always @(posedge clk) begin
-    int next;
+    bit pop;
+    bit want;
+    bit room;
+    int load;
     if (rst) begin
-      elem_valid  <= 1'b0;
-      slice_start <= 1'b0;
+      elem_valid      <= 1'b0;
+      slice_start     <= 1'b0;
+      stage_one_valid <= 1'b0;
+      stage_two_valid <= 1'b0;
+      store_blocked   <= 1'b0;
       if (elem_ready) begin
         fail("elem_ready high in reset");
       end
     end else begin
       slice_start <= 1'b0;
-      next = elements_sent + int'(elem_valid && elem_ready);
-      elements_sent <= next;
-      if (elem_valid && !elem_ready) begin
-        blocked_cycles <= blocked_cycles + 1;
-      end
-      if (elem_valid && !elem_ready && !store_wait) begin
-        free_holds <= free_holds + 1;
-      end
+      pop  = elem_valid && elem_ready;
+      load = model_queue.size() + int'(stage_one_valid) + int'(stage_two_valid);
+      room = load <= (pop ? QUEUE_DEPTH : QUEUE_DEPTH - 1);
+      want = 1'b0;
 
-      if (elem_valid && !elem_ready) begin
-        // Held until taken
-      end else if (next >= element_count) begin
-        elem_valid <= 1'b0;
-      end else if (slice_begins(next) && started_element != next) begin
-        elem_valid <= 1'b0;
-        if (enc_idle && !slice_start) begin
+      if (elements_made >= element_count) begin
+        // All made
+      end else if (slice_begins(elements_made) && started_element != elements_made) begin
+        if (enc_idle && !slice_start && load == 0) begin
           slice_start     <= 1'b1;
           slice_info      <= slice_info_t'(slices[slices_started]);
           slices_started  <= slices_started + 1;
-          started_element <= next;
+          started_element <= elements_made;
           start_cycle     <= cycle;
         end
-      end else if (cycle < start_cycle + FIRST_ELEMENT) begin
-        elem_valid <= 1'b0;
-      end else begin
-        elem_valid <= !chance(element_gap);
-        elem       <= lane_elem_t'(elements[next]);
+      end else if (cycle >= start_cycle + FIRST_ELEMENT - 3) begin
+        want = !chance(element_gap);
+      end
+
+      if (pop) begin
+        void'(model_queue.pop_front());
+        elements_sent <= elements_sent + 1;
+      end
+      if (stage_two_valid) begin
+        model_queue.push_back(stage_two);
+      end
+      stage_two_valid <= stage_one_valid;
+      stage_two       <= stage_one;
+      stage_one_valid <= want && room;
+      stage_one       <= reduced[elements_made];
+      if (want && room) begin
+        elements_made <= elements_made + 1;
+      end
+
+      if (store_busy) begin
+        store_blocked <= 1'b1;
+      end else if (room) begin
+        store_blocked <= 1'b0;
+      end
+      if (want && !room) begin
+        blocked_cycles <= blocked_cycles + 1;
+        if (!store_busy && !store_blocked) begin
+          free_holds <= free_holds + 1;
+        end
+      end
+
+      elem_valid <= model_queue.size() != 0;
+      if (model_queue.size() != 0) begin
+        elem <= model_queue[0];
       end
     end
   end
@@ -386,7 +488,7 @@ module lane_encoder_tb;
     if (bases_seen != slice_count) begin
       fail($sformatf("%0d slice bases for %0d slices", bases_seen, slice_count));
     end
-    $display("lane_encoder_tb %s: %0d elements, %0d record words, %0d cycles, %0d cycles held by elem_ready, %0d of them with room in the store",
+    $display("lane_encoder_tb %s: %0d elements, %0d record words, %0d cycles, %0d cycles with the decoder held, %0d of them with room in the store",
              case_dir, elements_sent, words_checked, cycle, blocked_cycles, free_holds);
     if (errors != 0) begin
       $fatal(1, "lane_encoder_tb failed with %0d errors", errors);

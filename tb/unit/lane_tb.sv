@@ -63,7 +63,9 @@ module lane_tb;
   logic                slice_end;
   logic [15:0]         slice_bytes;
   logic                lane_idle;
+  logic                pl_rd_req;
   logic [PL_IDX_W-1:0] pl_rd_idx;
+  logic                pl_rd_gnt;
   pl_entry_t           pl_rd_entry;
   logic                fetch_req;
   logic [ENTRY_W-1:0]  fetch_entry;
@@ -100,7 +102,9 @@ module lane_tb;
     .slice_bytes     (slice_bytes),
     .lane_idle       (lane_idle),
     .lane_drop       (1'b0),
+    .pl_rd_req       (pl_rd_req),
     .pl_rd_idx       (pl_rd_idx),
+    .pl_rd_gnt       (pl_rd_gnt),
     .pl_rd_entry     (pl_rd_entry),
     .fetch_req       (fetch_req),
     .fetch_entry     (fetch_entry),
@@ -175,8 +179,28 @@ module lane_tb;
     return view;
   endfunction
 
+  // The shared port grants every second cycle at most, as with the other
+  // readers, and shows the entry only in the cycle after the grant. An index
+  // that moves while its request waits is a fault.
+  logic                list_turn;
+  logic                list_waiting;
+  logic [PL_IDX_W-1:0] list_waiting_idx;
+
+  assign pl_rd_gnt = pl_rd_req && list_turn;
+
   always @(posedge clk) begin
-    pl_rd_entry <= visible(int'(pl_rd_idx));
+    if (rst) begin
+      list_turn    <= 1'b0;
+      list_waiting <= 1'b0;
+    end else begin
+      list_turn    <= !list_turn;
+      list_waiting <= pl_rd_req && !pl_rd_gnt;
+      if (list_waiting && pl_rd_req && pl_rd_idx != list_waiting_idx) begin
+        fail("pl_rd_idx changed while its request waited");
+      end
+    end
+    list_waiting_idx <= pl_rd_idx;
+    pl_rd_entry <= pl_rd_gnt ? visible(int'(pl_rd_idx)) : '0;
   end
 
   // --------------------------------------------------------------------------
@@ -266,8 +290,8 @@ module lane_tb;
   // --------------------------------------------------------------------------
   // Monitors
   // --------------------------------------------------------------------------
-  // The encoder may hold the decoder back only while the store is full, and
-  // every busy cycle decodes a code word. A busy cycle needs 32 unread bits
+  // The element queue may hold the decoder back only while the store is
+  // full, and every busy cycle decodes a code word. A busy cycle needs 32 unread bits
   // in the fetch buffer, counted here from the current write pointer, which
   // is never behind the one the decoder judges by.
   int          free_holds = 0;
@@ -282,7 +306,7 @@ module lane_tb;
                        - int'(u_lane.u_decoder.read_ptr[2:0]);
 
   always @(posedge clk) begin
-    if (!rst && u_lane.elem_valid && !u_lane.elem_ready && !u_lane.store_wait) begin
+    if (!rst && u_lane.decoding && u_lane.window_full && u_lane.queue_held && !u_lane.store_wait) begin
       free_holds <= free_holds + 1;
     end
     if (!rst && u_lane.busy && !u_lane.u_decoder.go) begin
