@@ -123,6 +123,7 @@ Offset    Name              Type  Reset     Fields
 0x034     SLICES_DROPPED    R     0         bits 15:0 slices whose records were abandoned
 0x038     MB_TOTAL          R     0         bits 15:0 macroblocks of handed-over slices
 0x03C     MB_MARKED         R     0         bits 15:0 macroblocks sent marked
+0x060     SLICES_LATE       R     0         bits 15:0 slices whose rewriting came near the egress
 0x040+4l  LANE_CODE_WORDS   R     0         bits 15:0 code words decoded by lane l
 0x050+4l  LANE_BUSY_CYCLES  R     0         bits 15:0 cycles lane l had input and room
 0x100+4p  PID               RW    0x1FFF    bits 12:0 PID of program p, bit 16 ENABLE (reset 0)
@@ -239,8 +240,10 @@ packet.
 configuration is kept and transferred again at the end of the reset. Every
 PID's parse context is cleared, so marking resumes at the next sequence
 header of each program.
-Counters clear. A core-domain register access during the reset ends with
-ERROR, and the first access after it is served normally.
+Counters clear. A core-domain register access that meets the reset waits
+up to 15 AHB cycles for the core to leave it, so an access in the first
+cycle after the reset ends is served normally. An access during a longer
+reset ends with ERROR.
 
 5.2 AHB reset alone
 -------------------

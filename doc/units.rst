@@ -259,8 +259,10 @@ holds output bits there.
 The splicer starts a slice at its first macroblock and decides each one in
 order. Macroblock n is marked only if all of these hold: marking is enabled,
 record n is markable, record n+1 is markable or n is the last macroblock,
-the first byte of n lies at least ``REWRITE_LEAD`` (64) slots ahead of
-``rd_slot``, and, with d the difference between original and output
+the first byte of n lies at least ``REWRITE_LEAD`` (64) slots plus the
+slice's bytes from n to its end ahead of ``rd_slot`` (the splicer writes at
+least 8 bits a cycle, so the rest of the slice is written before the egress
+reaches n), and, with d the difference between original and output
 positions before n,
 
 1. d + orig_len(n) - len_marked(n) >= 0,
@@ -276,9 +278,10 @@ therefore unmarked, and so is every earlier one, because d is still 0 there
 and nothing needs writing.
 
 Once a macroblock is marked, every later byte of the slice must be written
-before the egress reads it. The splicer moves at least 32 output bits a cycle
-on average, and the egress reads at most 32 slice bits a cycle, so the lead
-is kept. ``lane_drop`` pulses when the last byte of a slice whose end has
+before the egress reads it, which the lead rule above ensures. If the entry
+being written nevertheless comes within 16 slots of the egress, the rest of
+the slice goes out unmarked, shifted by d, and SLICES_LATE counts it.
+Stretches in which d is 0 after an unmarked macroblock are not written. ``lane_drop`` pulses when the last byte of a slice whose end has
 arrived is read for the egress before the lane has committed its END record.
 The lane then abandons the slice. ``lane_drop`` may pulse while the lane is
 idle, and the lane then ignores it.

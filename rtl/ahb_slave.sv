@@ -82,6 +82,8 @@ module ahb_slave
 
   logic        take;
   logic        perform;
+  logic [3:0]  reset_wait;
+  logic        reset_wait_done;
   logic        addr_write;
   logic        addr_size_ok;
 
@@ -158,6 +160,7 @@ module ahb_slave
   assign sel_core     = (access_addr[11:3] == 9'h001)
                       | (access_addr[11:5] == 7'h01)
                       | (access_addr[11:5] == 7'h02)
+                      | (access_addr[11:2] == 10'h018)
                       | access_addr[11];
   assign access_bad   = ~access_size_ok | ~(sel_config | sel_core);
 
@@ -184,10 +187,10 @@ module ahb_slave
       PHASE_HOLD: begin
       end
       PHASE_CORE_START: begin
-        if (core_rst) begin
+        if (core_rst & reset_wait_done) begin
           phase_next = PHASE_ERROR;
           hresp_next = 1'b1;
-        end else if (~creq_ack_sync) begin
+        end else if (~core_rst & ~creq_ack_sync) begin
           phase_next = PHASE_CORE_WAIT;
         end
       end
@@ -212,7 +215,7 @@ module ahb_slave
 
     if (perform) begin
       hresp_next = 1'b0;
-      if (access_bad | (sel_core & core_rst)) begin
+      if (access_bad) begin
         phase_next     = PHASE_ERROR;
         hreadyout_next = 1'b0;
         hresp_next     = 1'b1;
@@ -305,6 +308,19 @@ module ahb_slave
   // --------------------------------------------------------------------------
   // Core access request
   // --------------------------------------------------------------------------
+  // An access that meets a core reset waits up to 15 cycles for it to end,
+  // because the core leaves reset a few cycles after its port does. A longer
+  // reset ends the access with ERROR.
+  always_ff @(posedge clk) begin
+    if (phase != PHASE_CORE_START) begin
+      reset_wait <= '0;
+    end else if (core_rst & ~reset_wait_done) begin
+      reset_wait <= reset_wait + 4'd1;
+    end
+  end
+
+  assign reset_wait_done = &reset_wait;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       creq_req <= 1'b0;

@@ -184,8 +184,10 @@ module cobalt_wme
   localparam int PL_PORTS = LANES + 1;
   localparam int FETCH_PORTS = LANES + 1;
 
+  logic [PL_PORTS-1:0]               pl_rd_req;
   logic [PL_PORTS-1:0][PL_IDX_W-1:0] pl_rd_idx;
-  pl_entry_t [PL_PORTS-1:0]          pl_rd_entry;
+  logic [PL_PORTS-1:0]               pl_rd_gnt;
+  pl_entry_t                         pl_rd_entry;
   logic [PL_IDX_W-1:0]               pl_head_idx;
   logic                              pl_empty;
 
@@ -198,10 +200,12 @@ module cobalt_wme
   logic                        rd_valid;
   logic [31:0]                 rd_data;
   logic                        rd_last;
-  logic                        rd_active;
-  logic [PL_IDX_W-1:0]         rd_entry;
-  logic [5:0]                  rd_beat;
-  pl_entry_t                   rd_entry_info;
+  logic [SLOT_W-1:0]           rd_slot;
+
+  logic                        wb_req;
+  logic [ENTRY_W-1:0]          wb_entry;
+  logic [127:0]                wb_data;
+  logic                        wb_gnt;
 
   logic [3:0]                  db_bist_sel;
   logic [3:0]                  db_bist_zero;
@@ -233,7 +237,9 @@ module cobalt_wme
     .pl_link_valid  (pl_link_valid),
     .pl_link_from   (pl_link_from),
     .pl_link_to     (pl_link_to),
+    .pl_rd_req      (pl_rd_req),
     .pl_rd_idx      (pl_rd_idx),
+    .pl_rd_gnt      (pl_rd_gnt),
     .pl_rd_entry    (pl_rd_entry),
     .pl_head_idx    (pl_head_idx),
     .pl_empty       (pl_empty),
@@ -242,13 +248,14 @@ module cobalt_wme
     .fetch_gnt      (fetch_gnt),
     .fetch_rvalid   (fetch_rvalid),
     .fetch_rdata    (fetch_rdata),
+    .wb_req         (wb_req),
+    .wb_entry       (wb_entry),
+    .wb_data        (wb_data),
+    .wb_gnt         (wb_gnt),
     .rd_valid       (rd_valid),
     .rd_data        (rd_data),
     .rd_last        (rd_last),
-    .rd_active      (rd_active),
-    .rd_entry       (rd_entry),
-    .rd_beat        (rd_beat),
-    .rd_entry_info  (rd_entry_info),
+    .rd_slot        (rd_slot),
     .bist_en        (bist_en),
     .bist_sel       (db_bist_sel),
     .bist_we        (bist_we),
@@ -306,8 +313,10 @@ module cobalt_wme
       .slice_bytes      (slice_bytes),
       .lane_idle        (lane_idle[l]),
       .lane_drop        (lane_drop[l]),
+      .pl_rd_req        (pl_rd_req[l]),
       .pl_rd_idx        (pl_rd_idx[l]),
-      .pl_rd_entry      (pl_rd_entry[l]),
+      .pl_rd_gnt        (pl_rd_gnt[l]),
+      .pl_rd_entry      (pl_rd_entry),
       .fetch_req        (fetch_req[l]),
       .fetch_entry      (fetch_entry[l]),
       .fetch_gnt        (fetch_gnt[l]),
@@ -342,18 +351,15 @@ module cobalt_wme
   // --------------------------------------------------------------------------
   // Splicer and egress
   // --------------------------------------------------------------------------
-  logic [31:0] sp_data;
-  logic        sp_valid;
-  logic        sp_last;
   logic [15:0] cnt_mb_total;
   logic [15:0] cnt_mb_marked;
   logic [15:0] cnt_slices_marked;
   logic [15:0] cnt_slices_dropped;
+  logic [15:0] cnt_slices_late;
 
   splicer #(.LANES(LANES)) u_splicer (
     .clk               (clk_g3),
     .rst               (core_rst),
-    .read_rst          (read_rst),
     .test_scan_en      (test_scan_en),
     .cfg_mark_enable   (cfg_mark_enable),
     .slice_start       (slice_start),
@@ -363,8 +369,10 @@ module cobalt_wme
     .slice_bytes       (slice_bytes),
     .ctx_free          (ctx_free),
     .lane_drop         (lane_drop),
+    .pl_rd_req         (pl_rd_req[LANES]),
     .pl_rd_idx         (pl_rd_idx[LANES]),
-    .pl_rd_entry       (pl_rd_entry[LANES]),
+    .pl_rd_gnt         (pl_rd_gnt[LANES]),
+    .pl_rd_entry       (pl_rd_entry),
     .fetch_req         (fetch_req[LANES]),
     .fetch_entry       (fetch_entry[LANES]),
     .fetch_gnt         (fetch_gnt[LANES]),
@@ -379,28 +387,24 @@ module cobalt_wme
     .rec_free_ptr      (rec_free_ptr),
     .rec_base_valid    (rec_base_valid),
     .rec_base          (rec_base),
-    .rd_valid          (rd_valid),
-    .rd_data           (rd_data),
-    .rd_last           (rd_last),
-    .rd_active         (rd_active),
-    .rd_entry          (rd_entry),
-    .rd_beat           (rd_beat),
-    .rd_entry_info     (rd_entry_info),
-    .sp_valid          (sp_valid),
-    .sp_data           (sp_data),
-    .sp_last           (sp_last),
+    .wb_req            (wb_req),
+    .wb_entry          (wb_entry),
+    .wb_data           (wb_data),
+    .wb_gnt            (wb_gnt),
+    .rd_slot           (rd_slot),
     .cnt_mb_total      (cnt_mb_total),
     .cnt_mb_marked     (cnt_mb_marked),
     .cnt_slices_marked (cnt_slices_marked),
-    .cnt_slices_dropped(cnt_slices_dropped)
+    .cnt_slices_dropped(cnt_slices_dropped),
+    .cnt_slices_late   (cnt_slices_late)
   );
 
   ts_egress u_egress (
     .clk           (clk_g3),
     .rst           (read_rst),
-    .sp_valid      (sp_valid),
-    .sp_data       (sp_data),
-    .sp_last       (sp_last),
+    .rd_valid      (rd_valid),
+    .rd_data       (rd_data),
+    .rd_last       (rd_last),
     .ts_out_tdata  (ts_out_tdata),
     .ts_out_tvalid (ts_out_tvalid),
     .ts_out_tlast  (ts_out_tlast)
@@ -581,6 +585,7 @@ module cobalt_wme
     .cnt_slices_dropped (cnt_slices_dropped),
     .cnt_mb_total       (cnt_mb_total),
     .cnt_mb_marked      (cnt_mb_marked),
+    .cnt_slices_late    (cnt_slices_late),
     .lane_code_words    (lane_code_words),
     .lane_busy_cycles   (lane_busy_cycles)
   );

@@ -59,6 +59,7 @@ module csr
   input  logic [15:0]            cnt_slices_dropped,
   input  logic [15:0]            cnt_mb_total,
   input  logic [15:0]            cnt_mb_marked,
+  input  logic [15:0]            cnt_slices_late,
   input  logic [LANES-1:0][15:0] lane_code_words,
   input  logic [LANES-1:0][15:0] lane_busy_cycles
 );
@@ -82,6 +83,7 @@ module csr
   logic        sel_bist_status;
   logic        sel_counter;
   logic        sel_lane;
+  logic        sel_late;
   logic        sel_pattern;
   logic        pattern_high;
   logic [2:0]  counter_index;
@@ -147,6 +149,7 @@ module csr
   assign sel_bist_status = creq_addr[11:2] == 10'h003;
   assign sel_counter     = creq_addr[11:5] == 7'h01;
   assign sel_lane        = creq_addr[11:5] == 7'h02;
+  assign sel_late        = creq_addr[11:2] == 10'h018;
   assign sel_pattern     = creq_addr[11];
   assign pattern_high    = creq_addr[2];
   assign counter_index   = creq_addr[4:2];
@@ -184,6 +187,9 @@ module csr
     end
     if (sel_lane) begin
       register_value[15:0] = lane_value;
+    end
+    if (sel_late) begin
+      register_value[15:0] = cnt_slices_late;
     end
   end
 

@@ -8,7 +8,7 @@ package wme_pkg;
   localparam int SLOT_W       = 12;
   localparam int ENTRY_W      = 10;
   localparam int BYTE_ADDR_W  = 14;
-  localparam int SPLICE_DEPTH = 6;
+  localparam int EGRESS_DEPTH = 1;
 
   // Packet list
   localparam int PL_DEPTH = 96;
@@ -75,6 +75,10 @@ package wme_pkg;
     logic [3:0]    dc_size;
     logic [7:0]    mb_col;
   } lane_elem_t;
+
+  // Splicer rewriting limits
+  localparam int D_MAX         = 511;
+  localparam int REWRITE_LEAD  = 64;
 
   // Record word types in the lane store
   localparam logic [3:0] REC_MB        = 4'h1;
