@@ -4,10 +4,10 @@ Cobalt-WME verification
 
 The top-level testbench ``cobalt_wme_tb`` drives ``cobalt_wme`` at its ports
 only and judges every beat on TS out and every AHB response against the
-specification (doc/interface.rst) and the test cases of ``tests/cases/``,
-which the reference model writes (tests/cases/README.rst). It runs in
-Verilator with ``--binary --timing``, one run per plusargs entry, and ends
-every run with the line ``BENCH PASS`` or ``BENCH FAIL``.
+specification (doc/interface.rst, doc/units.rst section 6) and the test cases
+of ``tests/cases/``, which the reference model writes (tests/cases/README.rst).
+It runs in Verilator with ``--binary --timing``, one run per plusargs entry,
+and ends every run with the line ``BENCH PASS`` or ``BENCH FAIL``.
 
 1 Testbench
 ===========
@@ -26,6 +26,9 @@ File                           Contents
 ``tb/cobalt_wme_tb.sv``        clocks, resets, TS source, TS checkers, runs
 =============================  ==============================================
 
+Runs that still fail on the RTL are listed in ``tb/pending`` with their
+cause.
+
 1.2 Stimulus
 ------------
 
@@ -39,7 +42,9 @@ because the egress may first finish a packet left from its start state.
 
 The TS source offers the beats of ``input.hex`` in order. It leaves
 ``ts_in_tvalid`` low for the beat's ``gap`` cycles after the previous
-handshake, then holds the beat until ``ts_in_tready`` is high. The AHB master
+handshake, then holds the beat until ``ts_in_tready`` is high.
+``ts_in_tvalid`` stays low from the power-up reset until the configuration
+is written, so the first packet of every case must be kept. The AHB master
 issues single transfers (address phase, then data phase until HREADY) and,
 for configuration registers, a write followed by a read of the same register
 in its data phase. HBURST and HPROT vary from transfer to transfer.
@@ -52,15 +57,23 @@ after the configuration has settled.
 -------------------------
 
 ``+test=NAME`` selects the run and ``+case=NAME`` may override its case
-folder. A missing or inconsistent case file, an unknown run name and a
-watchdog expiry each end the run with ``BENCH FAIL``. The watchdog allows
-60,000 core cycles, 40 per configuration write, the traffic of the case and
-the 4,096-cycle delay, plus 20,000 cycles (120,000 in the ``bist`` run).
-Every failed check prints a line starting with ``CHECK FAILED`` (the first 60
-are printed, all are counted).
+folder. ``+show_slices`` prints, for every slice, the edges at which its
+payload was taken, the edge of its end, the first macroblock that the lead
+rule allows and the decision of every macroblock. A missing or inconsistent
+case file, an unknown run name and a watchdog expiry each end the run with
+``BENCH FAIL``. The watchdog allows 60,000 core cycles, 40 per configuration
+write, the traffic of the case and the 4,096-cycle delay, plus 20,000 cycles
+(120,000 in the ``bist`` run). Every failed check prints a line starting
+with ``CHECK FAILED`` (the first 60 are printed, all are counted). A slice
+that fails its check is followed by indented lines that give its decisions
+so far and, for the macroblock that no allowed choice explains, where each
+of its versions first differs from the output.
 
 2 Checks in every run
 =====================
+
+2.1 Rules
+---------
 
 The checks below run in every run, each in its own process or task.
 
@@ -76,14 +89,20 @@ Whole packets          A packet on TS out starts at the first beat of an
                        input packet and continues beat by beat to its
                        ``tlast``. Beats may be missing only in a core reset
                        (section 4.1), and then only as whole packets.
+Dropped beats          After a reset, beats taken up to the first ``tlast``
+                       may be missing, unless a cycle with ``ts_in_tvalid``
+                       low and ``ts_in_tready`` high comes first. Every later
+                       beat must leave.
 Slice payload          Each slice is its header bits unchanged, one version
                        of every macroblock in order (U0 or M0 after an
                        unmarked macroblock, U1 or M1 after a marked one),
                        then the original bits after the last macroblock
                        shifted by the slice's gain and zero fill to its end.
 Marking conditions     A marked version is accepted only where the macroblock
-                       is markable and conditions 1 and 2 of doc/units.rst
-                       section 6 hold, and only in slices with ``MARK_EN``
+                       is markable, the next one is markable or absent,
+                       conditions 1 to 3 of doc/units.rst section 6.2 hold
+                       and the lead rule allows it at the slice end
+                       (section 2.2), and only in slices with ``MARK_EN``
                        set at arrival that were not aborted.
 Unchanged slices       A slice that may not be marked leaves bit for bit
                        unchanged.
@@ -101,8 +120,51 @@ Counters               Read at the end of the run (section 5).
 =====================  =======================================================
 
 The macroblock sequence of a slice is found by a depth-first search over the
-two choices of each macroblock. When a run compares with ``ideal.hex``, the
-search tries the ideal choice first, and the sequence found must equal it.
+two choices of each macroblock, unmarked first.
+
+2.2 Slice end and lead rule
+---------------------------
+
+The splicer decides a slice's macroblocks only after the slice's end has
+arrived. The bench takes the end as the edge at which the beat holding the
+last byte of the next start code prefix on the same PID was taken. It finds
+that prefix in the rest of the slice's last packet or in the next packet of
+the PID that carries a payload and is not a duplicate, skipping an
+adaptation field and a PES header that lies inside that packet. Where the
+prefix is not found there, it takes the edge of the slice's last payload
+byte, which is never later.
+
+In the cycle after edge c the egress reads the slot taken at edge c - 4,095.
+Macroblock n can therefore be marked only if it is decided by edge
+
+  d(n) = t(n) + 4,095 - 64 - (B - b(n)),
+
+where t(n) is the edge at which the byte holding its first bit was taken,
+b(n) is the index of that byte in the payload and B is the payload length in
+bytes. A macroblock with d(n) before the slice end must go out unmarked.
+Because d(n) grows with n, these macroblocks form the start of the slice.
+
+2.3 Exact comparison
+--------------------
+
+In ``light`` and ``dr07`` every record is on time by construction, so the
+decisions are fixed except for the lead rule. The bench first applies the
+rule of doc/units.rst section 6.2 (markability, conditions 1 to 3 with
+``D_MAX`` 511) with no lead and requires the result to equal ``ideal.hex``.
+It then requires the output to equal the rule's decisions with the first k
+macroblocks held unmarked, for the smallest k that matches, and k must be at
+least the first macroblock that the lead allows at the slice end. This is
+stricter than requiring the ideal's allowed marks. Holding a macroblock
+unmarked sets d to 0 and changes the version of the next one, so later
+decisions may differ from ``ideal.hex`` and still be right.
+
+A boundary later than the lead's means that the splicer decided macroblock
+k - 1 after d(k - 1). The specification gives no figure for the wait from a
+slice's end to its decisions. The bench accepts up to 1,024 cycles
+(``DECIDE_ALLOWANCE``), prints each such slice and the longest wait, and
+fails beyond it. On the RTL the splicer started a slice 74 to 114 cycles
+after its end in ``light``. The comparison is made only for slices of which
+every payload byte left.
 
 3 Runs
 ======
@@ -121,15 +183,17 @@ Run                Case             Adds to the checks of section 2             
 ``bubbles``        bubbles          seven bubbles inside packets                DR-01
 ``sparse``         sparse           packets about 6,000 cycles apart            DR-09, R2-2
 ``split_headers``  split_headers    exact SLICES_OFFERED and MB_TOTAL           DR-08
-``light``          light            exact comparison with ``ideal.hex``; bus    AHB-Lite map
+``light``          light            exact comparison (section 2.3); bus         AHB-Lite map
                                     responses (section 4.4)
 ``duplicate``      duplicate        DUPLICATES above zero                       R2-1, R2-5
-``dr07``           dr07             exact comparison with ``ideal.hex``         DR-07
+``dr07``           dr07             exact comparison (section 2.3)              DR-07
 ``core_reset``     short            section 4.1                                 DR-02, DR-03,
                                                                                 DR-04, R2-4
 ``ahb_reset``      short            section 4.2                                 DR-04, R2-3
 ``bist``           short            section 4.3                                 DR-05
 =================  ===============  ==========================================  =================
+
+The twelve runs take about 9 seconds together on the RTL.
 
 4 Directed sequences
 ====================
@@ -147,11 +211,12 @@ checks the following.
   release. Beats taken at the first three edges, the beats in the line, and
   the beats after the release up to and including the first ``tlast`` may be
   missing on TS out, but only as whole packets.
-- A core-domain read during the reset ends with ERROR, and configuration
+- A core-domain read started right after the first one ends with ERROR,
+  because the reset then lasts for more than 15 AHB cycles, and configuration
   registers still read as written.
-- ``core_rst_n`` rises on a falling AHB edge, and a read of PACKETS starts in
-  that cycle. It must end with OKAY and a count no larger than the packets
-  taken since the release.
+- ``core_rst_n`` rises on a falling AHB edge, more than 16 core cycles after
+  it fell, and a read of PACKETS starts in that cycle. It must end with OKAY and
+  a count no larger than the packets taken since the release.
 - ``ts_in_tready`` is high again within 8 cycles of the release.
 - Configuration registers and four pattern rows read as written.
 - At the end, PACKETS is within one of the packets taken since the release,
@@ -191,11 +256,12 @@ delay, and slices that arrive while CTRL is clear leave unchanged.
 -----------------
 
 The ``light`` run checks, before configuration, that byte and halfword
-transfers, unaligned words and eight unmapped addresses end with ERROR, that
-IDLE and BUSY transfers get OKAY with no wait state, that writes to read-only
-registers are ignored with OKAY, that BIST_CTRL reads zero, that a transfer
-with HSEL low changes nothing, and that every configuration field can be
-written with ones and set back.
+transfers, unaligned words and eight unmapped addresses (0x010, 0x01C,
+0x064, 0x0FC, 0x120, 0x13C, 0x160 and 0x7FC) end with ERROR, that IDLE and
+BUSY transfers get OKAY with no wait state, that writes to read-only
+registers (SLICES_LATE among them) are ignored with OKAY, that BIST_CTRL
+reads zero, that a transfer with HSEL low changes nothing, and that every
+configuration field can be written with ones and set back.
 
 5 Counters
 ==========
@@ -206,19 +272,23 @@ gives. In the ``core_reset`` run only the checks of section 4.1 apply.
 ==================  ==========================================================
 Counter             Rule
 ==================  ==========================================================
-PACKETS             equal to the packets taken, or to the packets taken less
-                    those dropped after the power-up reset
+PACKETS             equal to the packets taken, less those that the rules of
+                    section 2.1 let the design drop after a reset
 DUPLICATES          between the duplicates that the bench finds on enabled
-                    PIDs and those on all PIDs except 0x1FFF
+                    PIDs and those on all PIDs except 0x1FFF, counting only
+                    packets with a payload, whose counters alone advance
 SLICES_OFFERED      equal to the listed slices with ``MARK_EN`` set, except in
                     ``ahb_reset`` and ``bist``
 SLICES_NO_LANE      not above SLICES_OFFERED
-SLICES_MARKED       equal to the slices that left with a marked macroblock
+SLICES_MARKED       equal to the slices that left with a marked macroblock,
+                    plus at most the slices that failed their check
 SLICES_DROPPED      not above SLICES_OFFERED
+SLICES_LATE         not above SLICES_OFFERED
 MB_TOTAL            equal to the macroblocks of the offered slices when no
                     slice found no lane, was dropped or was aborted, and not
                     below MB_MARKED
-MB_MARKED           equal to the macroblocks that left marked
+MB_MARKED           equal to the macroblocks that left marked, plus at most
+                    the macroblocks of slices that failed their check
 ==================  ==========================================================
 
 6 Figures
@@ -251,12 +321,20 @@ The bench does not check the following.
 - Whether a macroblock that could have been marked was marked, except in
   ``light`` and ``dr07``. Elsewhere the rules allow lateness, so only the
   allowed sequences are checked.
-- The slice end and record presence conditions of doc/units.rst section 6,
-  which are not visible at the ports.
+- The record presence condition of doc/units.rst section 6.2 and the exact
+  cycle of each decision, which are not visible at the ports. The lead rule
+  is checked against the slice end, the earliest possible decision, so a
+  macroblock that the splicer leaves unmarked because it decided a few
+  cycles later is accepted outside the exact comparison.
+- A slice end that lies in a packet whose PES header continues from the
+  packet before. The bench then uses the last payload byte (section 2.2).
+- Whether SLICES_LATE counts the right slices. No run brings a slice near
+  the egress, and it stayed 0 in every run.
+- A core-domain access that meets a core reset shorter than 15 AHB cycles,
+  which must wait for the reset to end and then be served. Only an access in
+  the first cycle after the release is made.
 - The exact cycle at which ``ts_in_tready`` falls or rises in a reset or a
   BIST, within the margins of section 4.
-- Whether the first packet after the power-up reset is dropped. Either
-  outcome passes.
 - The lane figure when a lane counter moves by more than 65,535 between two
   reads, which the 8,192-cycle reads avoid.
 - Scan, clock gating, the BIST on a failing memory, and ``FAIL_MEM``.
@@ -265,10 +343,53 @@ The bench does not check the following.
 8 Status
 ========
 
-The RTL was incomplete when the bench was written, so no run has been made
-against it, and no run time is known for it. The bench has been compiled in
-Verilator and has loaded every case of ``tests/cases/`` without a
-consistency failure.
+8.1 Runs on the RTL
+-------------------
+
+All twelve runs were made in Verilator on the RTL of the present work tree
+and every one fails. The causes are given in the table below, and each run
+is listed in ``tb/pending``.
+
+=================  ==================================================================
+Run                Cause of failure
+=================  ==================================================================
+``workload``       first packet dropped (A), slice 216 macroblock 10 (C)
+``cadence48``      first packet dropped (A)
+``cadence60``      first packet dropped (A), slice 28 (B), slice 53 macroblock 3 (C)
+``bubbles``        first packet dropped (A)
+``sparse``         first packet dropped (A), so SLICES_OFFERED is 0 of 2
+``split_headers``  first packet dropped (A)
+``light``          first packet dropped (A), so slices 0 to 2 are not offered
+                   (SLICES_OFFERED 14 of 17) and slice 1 leaves unmarked
+``duplicate``      first packet dropped (A), SLICES_OFFERED 3 of 6
+``dr07``           first packet dropped (A), so slices 0 to 3 are not offered
+                   (SLICES_OFFERED 4 of 8) and slices 1 to 3 leave unmarked
+``core_reset``     first packet dropped (A), slices 40 and 85 (B)
+``ahb_reset``      first packet dropped (A)
+``bist``           first packet dropped (A)
+=================  ==================================================================
+
+The three faults are described below.
+
+A. The ingress drops the first packet after the power-up reset, although
+   ``ts_in_tvalid`` was low for thousands of cycles with ``ts_in_tready``
+   high before it (doc/interface.rst section 5.1). The drop state of
+   ``ts_ingress`` ends only at a beat with ``tlast``. Where the first packet
+   holds the sequence header and extensions of a marked program, the slices
+   of its first pictures are not offered.
+
+B. When the last macroblock of a slice goes out marked and ends inside the
+   slice's last byte with d = 0, the rest of that byte is not zero. Its last
+   bits equal the low bits of 0x01, the last byte of the start code prefix
+   three bytes on, where zero fill is due (doc/units.rst section 6.1).
+
+C. In an unmarked macroblock after a marked one (U1), the recoded Cr
+   differential leaves as the differential of the marked Cr value. In slice
+   216 of ``workload`` macroblock 10 carries 10101 (21) where U1 has 10100
+   (20). The luminance and Cb differentials are right.
+
+8.2 Checks seen to fail
+-----------------------
 
 Against deliberately wrong design responses, the following checks have been
 seen to fail: a missing or short case file, a shifted delay (missing beat,
@@ -279,7 +400,28 @@ address answered with OKAY, a one-cycle ERROR, a wait state outside a
 transfer, a configuration read in a write's data phase that returns the old
 value, OKAY for a core-domain access in flight at or during a core reset, a
 write after HRESETn that is lost, the counter rules, and the core-reset rule
-on offered and marked slices. The checks not yet seen to fail are the
-pattern ERROR and zero rows of the ``bist`` run, the reset values after an
-AHB reset, the unchanged slices after an AHB reset, the lane figure and the
-watchdog.
+on offered and marked slices.
+
+On the RTL the first-packet check, the exact comparison with its decision
+allowance, the zero fill after the last macroblock and the MB_MARKED and
+SLICES_MARKED bounds were seen to fail. With ``REWRITE_LEAD`` raised to
+3,000 in a copy of the bench, the lead rule failed marked macroblocks in
+``workload`` (search) and ``light`` (exact comparison). With ``D_MAX``
+lowered to 8 in a copy, the agreement of the bench's rule with
+``ideal.hex`` failed in ``light``.
+
+The checks not yet seen to fail are the pattern ERROR and zero rows of the
+``bist`` run, the reset values after an AHB reset, the unchanged slices
+after an AHB reset, the SLICES_LATE reset value and rule, the lane figure
+and the watchdog.
+
+8.3 Runs without fault A
+------------------------
+
+To separate the faults, the runs were repeated in a debug build outside the
+project that forced the ingress out of its drop state once the power-up
+reset had ended. Nine runs then passed, with SLICES_OFFERED equal to the
+case in every one (17 of 17 in ``light``, 8 of 8 in ``dr07``, 6 of 6 in
+``duplicate``, 2 of 2 in ``sparse``) and the exact comparison met in
+``light`` and ``dr07``. ``workload``, ``cadence60`` and ``core_reset``
+still failed on faults B and C alone.

@@ -17,6 +17,10 @@ module cobalt_wme_tb;
   localparam int  MARK_SLACK      = 256;
   localparam int  LANE_SAMPLE     = 8192;
 
+  // Longest wait from a slice's end to the splicer's decisions that the
+  // exact comparison accepts; the specification gives no figure for it.
+  localparam int  DECIDE_ALLOWANCE = 1024;
+
   // A beat may still be taken at the first three edges after core_rst_n
   // falls, because ts_in_tready is a register behind the synchronized reset.
   localparam int  TREADY_FALL_EDGES = 3;
@@ -34,6 +38,7 @@ module cobalt_wme_tb;
   localparam logic [11:0] REG_SLICES_DROPPED   = 12'h034;
   localparam logic [11:0] REG_MB_TOTAL         = 12'h038;
   localparam logic [11:0] REG_MB_MARKED        = 12'h03C;
+  localparam logic [11:0] REG_SLICES_LATE      = 12'h060;
   localparam logic [11:0] REG_LANE_CODE_WORDS  = 12'h040;
   localparam logic [11:0] REG_LANE_BUSY_CYCLES = 12'h050;
   localparam logic [11:0] REG_PID              = 12'h100;
@@ -207,6 +212,9 @@ module cobalt_wme_tb;
   int list_full_cycle   = -100;
 
   always @(posedge core_clk) begin
+    // An idle cycle seen by the running ingress proves a packet boundary
+    if (drop_window && rst_released && ts_in_tready && !ts_in_tvalid) drop_window = 0;
+
     if (ts_in_tvalid && ts_in_tready) begin
       stamp[src_index] = cycle;
       line_beats.push_back(src_index);
@@ -280,12 +288,15 @@ module cobalt_wme_tb;
   endfunction
 
   int packets_dropped = 0;
+  int last_dropped    = -2;
 
+  // A run of missing beats is reported at its first beat
   function automatic void drop_beat(int i);
     if (input_beat[i][32]) packets_dropped++;
-    if (!lossable[i] && !head_reported) begin
+    if (!lossable[i] && !head_reported && i != last_dropped + 1) begin
       fail($sformatf("beat %0d taken at edge %0d never left", i, stamp[i]));
     end
+    last_dropped = i;
     if (out_open && i == out_previous + 1) begin
       fail($sformatf("packet cut on TS out: beat %0d missing after beat %0d", i, out_previous));
       out_open = 0;
@@ -336,12 +347,18 @@ module cobalt_wme_tb;
     return 1;
   endfunction
 
-  // A beat that is not the one due is matched by its content to one of the
-  // next few in the line, so that a missing or shifted beat is reported as
-  // such and with its delay.
+  // A beat that is not the one due is matched to a later beat of the line:
+  // first to the one due now, up to a packet and more ahead, then by its
+  // content to one of the next few, so that a missing or shifted beat is
+  // reported as such and with its delay.
   function automatic int match_output();
     int limit = (line_beats.size() < 8) ? line_beats.size() : 8;
+    int reach = (line_beats.size() < 64) ? line_beats.size() : 64;
     if (unmasked_equal(line_beats[0], ts_out_tdata)) return 0;
+    for (int j = 1; j < reach; j++) begin
+      if (due(line_beats[j]) == cycle && unmasked_equal(line_beats[j], ts_out_tdata) &&
+          input_beat[line_beats[j]][32] === ts_out_tlast) return j;
+    end
     for (int j = 1; j < limit; j++) begin
       if (unmasked_equal(line_beats[j], ts_out_tdata) &&
           input_beat[line_beats[j]][32] === ts_out_tlast) return j;
@@ -489,10 +506,11 @@ module cobalt_wme_tb;
     logic [31:0] unused;
     ahb_result_t result;
     int waits;
+    string kind = write ? "write" : "read";
     u_ahb.transfer(write, addr, size, trans, 32'hFFFF_FFFF, unused, result, waits);
     if (result != expected) begin
       fail($sformatf("AHB %s %03h size %0d htrans %0d got %s, expected %s",
-                     write ? "write" : "read", addr, size, trans, result.name(), expected.name()));
+                     kind, addr, size, trans, result.name(), expected.name()));
     end
     if (no_wait && waits != 0) begin
       fail($sformatf("AHB htrans %0d at %03h took %0d wait states", trans, addr, waits));
@@ -553,6 +571,7 @@ module cobalt_wme_tb;
     for (logic [11:0] a = REG_PACKETS; a <= REG_MB_MARKED; a += 12'h4) begin
       bus_expect(a, 32'h0, 32'h0000_FFFF);
     end
+    bus_expect(REG_SLICES_LATE, 32'h0, 32'h0000_FFFF);
     for (int l = 0; l < LANES_MAX; l++) begin
       bus_expect(REG_LANE_CODE_WORDS + 12'(4 * l), 32'h0, 32'h0000_FFFF);
       bus_expect(REG_LANE_BUSY_CYCLES + 12'(4 * l), 32'h0, 32'h0000_FFFF);
@@ -560,7 +579,7 @@ module cobalt_wme_tb;
   endtask
 
   task automatic check_bus_responses();
-    logic [11:0] unmapped [8] = '{12'h010, 12'h01C, 12'h060, 12'h0FC,
+    logic [11:0] unmapped [8] = '{12'h010, 12'h01C, 12'h064, 12'h0FC,
                                   12'h120, 12'h13C, 12'h160, 12'h7FC};
     logic [31:0] unused;
     ahb_result_t result;
@@ -590,7 +609,9 @@ module cobalt_wme_tb;
     bus_write(REG_MB_MARKED, 32'h0000_5A5A);
     bus_write(REG_LANE_CODE_WORDS, 32'h0000_1234);
     bus_write(REG_BIST_STATUS, 32'hFFFF_FFFF);
+    bus_write(REG_SLICES_LATE, 32'hFFFF_FFFF);
     bus_expect(REG_PACKETS, 32'h0, 32'hFFFF_FFFF);
+    bus_expect(REG_SLICES_LATE, 32'h0, 32'hFFFF_FFFF);
     bus_expect(REG_MB_MARKED, 32'h0, 32'hFFFF_FFFF);
     bus_expect(REG_LANE_CODE_WORDS, 32'h0, 32'hFFFF_FFFF);
     bus_expect(REG_BIST_STATUS, 32'h0, 32'hFFFF_FFFF);
@@ -905,12 +926,15 @@ module cobalt_wme_tb;
   // --------------------------------------------------------------------------
   // Slice checks and marked share
   // --------------------------------------------------------------------------
-  int slices_handed   = 0;
-  int slices_marked   = 0;
-  int mbs_handed      = 0;
-  int mbs_marked      = 0;
+  int slices_handed    = 0;
+  int slices_marked    = 0;
+  int slices_unjudged  = 0;
+  int mbs_handed       = 0;
+  int mbs_marked       = 0;
+  int mbs_unjudged     = 0;
   int marked_after_rst = 0;
-  bit slices_aborted  = 0;
+  bit slices_aborted   = 0;
+  int lead_late_worst  = 0;
 
   function automatic bit mark_window_open(int s);
     int arrival = stamp[slice_first[s]];
@@ -922,15 +946,40 @@ module cobalt_wme_tb;
     return 1;
   endfunction
 
+  // +show_slices prints every slice's decisions
   task automatic check_slices();
+    bit show = $test$plusargs("show_slices");
     for (int s = 0; s < slices; s++) begin
       bit open = (slice_first[s] < 0) || mark_window_open(s);
       int marked = check_slice(s, open, compare_ideal);
-      if (marked < 0) continue;
+      if (!slice_parsed) continue;
       if (slice_flags[2]) slices_aborted = 1;
       if (slice_flags[1]) begin
         slices_handed++;
         mbs_handed += mb_count;
+      end
+
+      // A failed slice leaves its share of the marking counters open
+      if (marked < 0) begin
+        slices_unjudged++;
+        mbs_unjudged += mb_count;
+        continue;
+      end
+      if (show && mb_count > 0 && payload_beat.size() > 0) begin
+        string decisions = "";
+        for (int n = 0; n < mb_count; n++) decisions = {decisions, marked_mb[n] ? "M" : "u"};
+        $display("slice %0d: edges %0d to %0d, end %0d, lead from %0d (deadline %0d), flags %0h, %s",
+                 s, stamp[payload_beat[0]], stamp[payload_beat[payload_beat.size() - 1]], end_stamp,
+                 lead_first, lead_deadline(0), slice_flags, decisions);
+      end
+      if (lead_boundary > lead_first) begin
+        $display("slice %0d: marking starts at macroblock %0d, the lead allowed macroblock %0d on at the slice end, so the splicer decided at least %0d cycles after the slice end",
+                 s, lead_boundary, lead_first, lead_late);
+        if (lead_late > lead_late_worst) lead_late_worst = lead_late;
+        if (lead_late > DECIDE_ALLOWANCE) begin
+          fail($sformatf("slice %0d: macroblock %0d went out unmarked although the lead allowed it until %0d cycles after the slice end",
+                         s, lead_boundary - 1, lead_late - 1));
+        end
       end
       if (marked > 0) begin
         slices_marked++;
@@ -958,8 +1007,9 @@ module cobalt_wme_tb;
         logic [31:0] header = input_beat[i][31:0];
         logic [12:0] pid = header[20:8];
         bit payload = header[4];
-        if (pid != 13'h1FFF) begin
-          if (seen[pid] && payload && header[3:0] == last_cc[pid]) begin
+        // Packets without payload keep no counter (the next one repeats it)
+        if (pid != 13'h1FFF && payload) begin
+          if (seen[pid] && header[3:0] == last_cc[pid]) begin
             bit enabled = 0;
             for (int p = 0; p < 8; p++) begin
               if (shadow_pid[p][16] && shadow_pid[p][12:0] == pid) enabled = 1;
@@ -986,6 +1036,7 @@ module cobalt_wme_tb;
     logic [31:0] dropped;
     logic [31:0] mb_total;
     logic [31:0] mb_marked;
+    logic [31:0] late;
     bit exact = test_name != "ahb_reset" && test_name != "bist";
 
     bus_read(REG_PACKETS, packets);
@@ -996,9 +1047,10 @@ module cobalt_wme_tb;
     bus_read(REG_SLICES_DROPPED, dropped);
     bus_read(REG_MB_TOTAL, mb_total);
     bus_read(REG_MB_MARKED, mb_marked);
-    $display("counters: packets %0d duplicates %0d offered %0d no_lane %0d marked %0d dropped %0d mb_total %0d mb_marked %0d",
+    bus_read(REG_SLICES_LATE, late);
+    $display("counters: packets %0d duplicates %0d offered %0d no_lane %0d marked %0d dropped %0d mb_total %0d mb_marked %0d late %0d",
              packets[15:0], duplicates[15:0], offered[15:0], no_lane[15:0], marked[15:0],
-             dropped[15:0], mb_total[15:0], mb_marked[15:0]);
+             dropped[15:0], mb_total[15:0], mb_marked[15:0], late[15:0]);
 
     if (rst_release_cycle >= 0) begin
       // Counters restarted at the core reset
@@ -1021,16 +1073,17 @@ module cobalt_wme_tb;
       fail($sformatf("DUPLICATES %0d, the input holds %0d on enabled PIDs and %0d in all",
                      duplicates[15:0], duplicates_enabled, duplicates_all));
     end
-    if (mb_marked[15:0] != 16'(mbs_marked)) begin
-      fail($sformatf("MB_MARKED %0d, %0d macroblocks left marked", mb_marked[15:0], mbs_marked));
+    if (int'(mb_marked[15:0]) < mbs_marked || int'(mb_marked[15:0]) > mbs_marked + mbs_unjudged) begin
+      fail($sformatf("MB_MARKED %0d, %0d macroblocks left marked (and %0d in failed slices)",
+                     mb_marked[15:0], mbs_marked, mbs_unjudged));
     end
-    if (marked[15:0] != 16'(slices_marked)) begin
-      fail($sformatf("SLICES_MARKED %0d, %0d slices left with a marked macroblock",
-                     marked[15:0], slices_marked));
+    if (int'(marked[15:0]) < slices_marked || int'(marked[15:0]) > slices_marked + slices_unjudged) begin
+      fail($sformatf("SLICES_MARKED %0d, %0d slices left with a marked macroblock (and %0d failed)",
+                     marked[15:0], slices_marked, slices_unjudged));
     end
     if (no_lane[15:0] > offered[15:0] || dropped[15:0] > offered[15:0] ||
-        mb_marked[15:0] > mb_total[15:0]) begin
-      fail("counters out of order: NO_LANE or DROPPED above OFFERED, or MB_MARKED above MB_TOTAL");
+        late[15:0] > offered[15:0] || mb_marked[15:0] > mb_total[15:0]) begin
+      fail("counters out of order: NO_LANE, DROPPED or LATE above OFFERED, or MB_MARKED above MB_TOTAL");
     end
     if (exact) begin
       if (offered[15:0] != 16'(slices_handed)) begin
@@ -1063,6 +1116,10 @@ module cobalt_wme_tb;
     $display("FIGURE marked_slices_pct %0.1f", slice_share);
     $display("FIGURE marked_macroblocks_pct %0.1f", mb_share);
     $display("FIGURE cycles %0d", cycle);
+    if (compare_ideal) begin
+      $display("lead: the longest wait from a slice end to a decision that the output implies is %0d cycles",
+               lead_late_worst);
+    end
 
     if (test_name == "workload") begin
       int  lanes_busy = 0;

@@ -14,6 +14,10 @@ package cobalt_wme_tb_pkg;
   localparam int MAX_MBS     = 128;
   localparam int MAX_REPORTS = 60;
 
+  // Marking rule of the splicer
+  localparam int REWRITE_LEAD = 64;
+  localparam int D_MAX        = 511;
+
   typedef enum int {
     AHB_OKAY,
     AHB_ERROR,
@@ -222,12 +226,16 @@ package cobalt_wme_tb_pkg;
   byte unsigned payload_in  [$];
   byte unsigned payload_out [$];
   bit           payload_seen[$];
+  int           payload_beat[$];
+  int           payload_lane[$];
   int           leading_seen;
 
   function automatic void gather_payload(int s);
     payload_in.delete();
     payload_out.delete();
     payload_seen.delete();
+    payload_beat.delete();
+    payload_lane.delete();
     leading_seen = -1;
     if (slice_first[s] < 0) return;
     for (int i = slice_first[s]; i <= slice_last[s]; i++) begin
@@ -237,6 +245,8 @@ package cobalt_wme_tb_pkg;
             payload_in.push_back(beat_byte(expect_beat[i][31:0], k));
             payload_out.push_back(beat_byte(out_data[i], k));
             payload_seen.push_back(out_seen[i]);
+            payload_beat.push_back(i);
+            payload_lane.push_back(k);
             if (!out_seen[i] && leading_seen < 0) leading_seen = payload_in.size() - 1;
           end
         end
@@ -254,6 +264,76 @@ package cobalt_wme_tb_pkg;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Slice end
+  // --------------------------------------------------------------------------
+  // The slice ends with the start code prefix that follows its payload on the
+  // same PID, in the rest of the packet or in the next packet of the PID that
+  // carries a payload and is not a duplicate. end_stamp is the edge at which
+  // the beat holding the prefix's last byte was taken. Where the prefix is not
+  // found there, the edge of the slice's last payload byte is used, which is
+  // never later.
+  int end_stamp;
+
+  function automatic logic [7:0] input_byte(int address);
+    return beat_byte(input_beat[address / 4][31:0], address % 4);
+  endfunction
+
+  function automatic void find_end();
+    int last_beat = payload_beat[payload_beat.size() - 1];
+    int head = last_beat - int'(packet_pos[last_beat]);
+    int address = 4 * last_beat + payload_lane[payload_lane.size() - 1] + 1;
+    int prefix = 0;
+    logic [12:0] pid = {input_beat[head][20:16], input_beat[head][15:8]};
+    logic [3:0] cc = input_beat[head][3:0];
+
+    end_stamp = stamp[last_beat];
+    while (prefix < 3) begin
+      if (address >= 4 * head + 188) begin
+        // Next packet of the PID with a payload
+        int offset;
+        head += 47;
+        while (head < beats && !(input_beat[head][20:8] == pid && input_beat[head][4] &&
+                                  input_beat[head][3:0] != cc)) head += 47;
+        if (head >= beats) return;
+        cc = input_beat[head][3:0];
+        offset = 4;
+        if (input_beat[head][5]) offset += 1 + int'(input_byte(4 * head + 4));
+        if (input_beat[head][22]) begin
+          if (offset + 8 >= 188) return;
+          offset += 9 + int'(input_byte(4 * head + offset + 8));
+        end
+        if (offset >= 188) return;
+        address = 4 * head + offset;
+      end
+      if (input_byte(address) != ((prefix == 2) ? 8'h01 : 8'h00)) return;
+      prefix++;
+      address++;
+    end
+    end_stamp = stamp[(address - 1) / 4];
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Lead rule
+  // --------------------------------------------------------------------------
+  // The splicer decides a macroblock no earlier than end_stamp. In the cycle
+  // after edge c the egress reads the slot taken at edge c - 4095, so
+  // macroblock n may be marked only if it is decided by lead_deadline(n).
+  int lead_first;
+
+  function automatic int lead_deadline(int n);
+    int first_byte = orig_start[n] / 8;
+    int rest = int'(payload_bits / 8) - first_byte;
+    return stamp[payload_beat[first_byte]] + DELAY - 1 - REWRITE_LEAD - rest;
+  endfunction
+
+  function automatic void find_lead();
+    lead_first = 0;
+    if (payload_beat.size() == 0) return;
+    find_end();
+    while (lead_first < mb_count && lead_deadline(lead_first) < end_stamp) lead_first++;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Macroblock sequence search
   // --------------------------------------------------------------------------
   // The output of a slice must be its header bits, then one version of each
@@ -261,6 +341,7 @@ package cobalt_wme_tb_pkg;
   // search tries the preferred choice first and backtracks, which only
   // happens when two versions share a prefix.
   bit marked_mb  [MAX_MBS];
+  bit deep_mb    [MAX_MBS];
   int mb_output  [MAX_MBS + 1];
   int search_depth;
   int search_position;
@@ -276,18 +357,27 @@ package cobalt_wme_tb_pkg;
     return 1;
   endfunction
 
+  // Conditions 1 to 3 of the rule, for n marked after the decision on n-1
+  function automatic bit rule_allows(int n, bit after_marked, int position);
+    int length = version_len[n][after_marked ? 3 : 2];
+    int d_after = orig_start[n] + orig_len[n] - (position + length);
+    int d_next;
+    if (!markable[n] || length == 0) return 0;
+    if (n + 1 < mb_count && !markable[n+1]) return 0;
+    if (d_after < 0 || d_after > D_MAX) return 0;
+    if (n + 1 < mb_count) begin
+      d_next = d_after + orig_len[n+1] - version_len[n+1][1];
+      if (d_next < 0 || d_next > D_MAX) return 0;
+    end
+    return 1;
+  endfunction
+
   function automatic bit choice_fits(int n, bit mark, bit allow_mark, int position, int available);
     bit after_marked = (n > 0) && marked_mb[n-1];
     int version = (mark ? 2 : 0) + (after_marked ? 1 : 0);
-    int length = version_len[n][version];
 
     if (mark) begin
-      if (!allow_mark || !markable[n] || length == 0) return 0;
-      // Condition 1: the output is not ahead of the original at the end of n
-      if (position + length > orig_start[n] + orig_len[n]) return 0;
-      // Condition 2: n+1 unmarked after a marked n still fits
-      if (n + 1 < mb_count &&
-          position + length + version_len[n+1][1] > orig_start[n+1] + orig_len[n+1]) return 0;
+      if (!allow_mark || n < lead_first || !rule_allows(n, after_marked, position)) return 0;
     end
     return version_matches(n, version, position, available);
   endfunction
@@ -330,6 +420,7 @@ package cobalt_wme_tb_pkg;
           if (n > search_depth) begin
             search_depth = n;
             search_position = mb_output[n];
+            for (int m = 0; m < n; m++) deep_mb[m] = marked_mb[m];
           end
         end
       end else begin
@@ -341,16 +432,116 @@ package cobalt_wme_tb_pkg;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Decisions of the rule
+  // --------------------------------------------------------------------------
+  // rule_mb holds the decisions of the rule with every record on time and
+  // every macroblock before first held unmarked by the lead rule.
+  bit rule_mb [MAX_MBS];
+
+  function automatic void apply_rule(int first);
+    int position = orig_start[0];
+    bit previous = 0;
+    for (int n = 0; n < mb_count; n++) begin
+      bit mark = n >= first && rule_allows(n, previous, position);
+      position += version_len[n][(mark ? 2 : 0) + (previous ? 1 : 0)];
+      rule_mb[n] = mark;
+      previous = mark;
+    end
+  endfunction
+
+  function automatic bit rule_matches(int available);
+    int position = orig_start[0];
+    bit previous = 0;
+    search_depth = 0;
+    search_position = position;
+    for (int n = 0; n < mb_count; n++) begin
+      int version = (rule_mb[n] ? 2 : 0) + (previous ? 1 : 0);
+      if (position >= available) return 1;
+      if (!version_matches(n, version, position, available)) return 0;
+      position += version_len[n][version];
+      previous = rule_mb[n];
+      deep_mb[n] = rule_mb[n];
+      search_depth = n + 1;
+      search_position = position;
+    end
+    return tail_matches(position, available);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Failure detail
+  // --------------------------------------------------------------------------
+  // Prints, for the first macroblock that no allowed choice explains, where
+  // each of its versions first differs from the output.
+  function automatic string bit_window(bit from_output, int n, int v, int base, int start);
+    string text = "";
+    for (int k = start; k < start + 24; k++) begin
+      if (from_output) text = {text, (k < int'(payload_bits)) ? (out_bit(k) ? "1" : "0") : "."};
+      else text = {text, (k - base < version_len[n][v]) ? (version_bit(n, v, k - base) ? "1" : "0") : "."};
+    end
+    return text;
+  endfunction
+
+  function automatic void explain_failure(int s, int available);
+    int n = search_depth;
+    int position = search_position;
+    bit after_marked = (n > 0) && deep_mb[n-1];
+    string path = "";
+
+    for (int m = 0; m < n; m++) path = {path, deep_mb[m] ? "M" : "u"};
+    $display("  slice %0d: taken at edges %0d to %0d, lead allows from macroblock %0d, decisions so far %s",
+             s, stamp[payload_beat[0]], end_stamp, lead_first, path);
+    if (n == mb_count) begin
+      string seen = "";
+      string original = "";
+      for (int p = position - 16; p < int'(payload_bits); p++) begin
+        seen = {seen, out_bit(p) ? "1" : "0"};
+        original = {original, in_bit(p) ? "1" : "0"};
+      end
+      $display("  slice %0d: after the last macroblock (output bit %0d, end bit %0d of %0d) zero fill expected",
+               s, position, end_bit, payload_bits);
+      $display("    from output bit %0d: seen %s, original %s", position - 16, seen, original);
+      return;
+    end
+    for (int mark = 0; mark < 2; mark++) begin
+      int v = (mark ? 2 : 0) + (after_marked ? 1 : 0);
+      int length = version_len[n][v];
+      int k = 0;
+      string names [4] = '{"U0", "U1", "M0", "M1"};
+      string note = "";
+      if (length == 0) continue;
+      if (mark && !rule_allows(n, after_marked, position)) note = ", and the rule forbids it";
+      while (k < length && position + k < available &&
+             out_bit(position + k) == version_bit(n, v, k)) k++;
+      $display("  slice %0d macroblock %0d at output bit %0d (original %0d): %s (%0d bits) differs at its bit %0d%s",
+               s, n, position, orig_start[n], names[v], length, k, note);
+      if (k < length) begin
+        int start = position + k - ((k >= 8) ? 8 : k);
+        $display("    expected %s", bit_window(0, n, v, position, start));
+        $display("    seen     %s", bit_window(1, n, v, position, start));
+      end
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Slice check
   // --------------------------------------------------------------------------
   // allow_mark: the slice may carry marked macroblocks in this run.
+  // compare_ideal: the decisions must be those of the rule, with only the
+  // lead rule's boundary free.
   // Returns the number of marked macroblocks, or -1 on a failure.
+  bit slice_parsed;
+  int lead_boundary;
+  int lead_late;
+
   function automatic int check_slice(int s, bit allow_mark, bit compare_ideal);
     int available;
     int marked = 0;
     bit unchanged_only;
 
-    if (!parse_slice(s)) return -1;
+    lead_boundary = -1;
+    lead_late = 0;
+    slice_parsed = parse_slice(s);
+    if (!slice_parsed) return -1;
     gather_payload(s);
 
     // An aborted slice may have no bytes marked as payload at all
@@ -363,6 +554,7 @@ package cobalt_wme_tb_pkg;
                      s, payload_in.size(), payload_bits));
       return -1;
     end
+    find_lead();
 
     // Bytes after the first one that never left (core reset) stay unchanged
     for (int b = leading_seen; b < payload_in.size(); b++) begin
@@ -384,31 +576,55 @@ package cobalt_wme_tb_pkg;
         end
       end
       for (int n = 0; n < mb_count; n++) marked_mb[n] = 0;
-    end else begin
-      for (int p = 0; p < orig_start[0] && p < available; p++) begin
-        if (out_bit(p) != in_bit(p)) begin
-          fail($sformatf("slice %0d: slice header bit %0d changed", s, p));
+      return 0;
+    end
+
+    for (int p = 0; p < orig_start[0] && p < available; p++) begin
+      if (out_bit(p) != in_bit(p)) begin
+        fail($sformatf("slice %0d: slice header bit %0d changed", s, p));
+        return -1;
+      end
+    end
+
+    // Decisions can be compared only where every payload byte left
+    if (compare_ideal && available == int'(payload_bits)) begin
+      // The rule without the lead must give ideal.hex
+      apply_rule(0);
+      for (int n = 0; n < mb_count; n++) begin
+        if (rule_mb[n] != ideal_line[s][n]) begin
+          string ideal = ideal_line[s][n] ? "marked" : "unmarked";
+          fail($sformatf("slice %0d: ideal.hex has macroblock %0d %s, the rule of the bench differs",
+                         s, n, ideal));
           return -1;
         end
       end
-      if (!search_sequence(1'b1, compare_ideal ? ideal_line[s] : '0, available)) begin
+
+      // The output must be the rule's decisions from some boundary on
+      for (lead_boundary = lead_first; lead_boundary <= mb_count; lead_boundary++) begin
+        apply_rule(lead_boundary);
+        if (rule_matches(available)) break;
+      end
+      if (lead_boundary > mb_count) begin
+        apply_rule(lead_first);
+        void'(rule_matches(available));
+        fail($sformatf("slice %0d: output differs from the rule's decisions at macroblock %0d of %0d, output bit %0d",
+                       s, search_depth, mb_count, search_position));
+        explain_failure(s, available);
+        return -1;
+      end
+      if (lead_boundary > lead_first) lead_late = lead_deadline(lead_boundary - 1) + 1 - end_stamp;
+      for (int n = 0; n < mb_count; n++) marked_mb[n] = rule_mb[n];
+    end else begin
+      if (!search_sequence(1'b1, '0, available)) begin
         fail($sformatf("slice %0d: no allowed macroblock sequence; it matches up to macroblock %0d of %0d, output bit %0d",
                        s, search_depth, mb_count, search_position));
+        explain_failure(s, available);
         return -1;
       end
       for (int n = search_end; n < mb_count; n++) marked_mb[n] = 0;
     end
 
     for (int n = 0; n < mb_count; n++) marked += marked_mb[n];
-    if (compare_ideal) begin
-      for (int n = 0; n < mb_count; n++) begin
-        if (marked_mb[n] != ideal_line[s][n]) begin
-          string went = marked_mb[n] ? "marked" : "unmarked";
-          fail($sformatf("slice %0d: macroblock %0d went out %s, ideal.hex differs", s, n, went));
-          return -1;
-        end
-      end
-    end
     return marked;
   endfunction
 
