@@ -2,8 +2,8 @@
 # tools.mk : tool commands of the synthesis and layout stages
 # ============================================================================
 # gatesyn runs synthesis, laypnr the layout stages (OpenROAD commands) and
-# openroad draws the layout picture. Each call below names the stage script,
-# its arguments and the log it leaves.
+# eqcheck the equivalence check. Each call below names the stage script, its
+# arguments and the log it leaves.
 
 SYNTH_THREADS  ?= 4
 LAYOUT_THREADS ?= 4
@@ -16,9 +16,11 @@ synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) $(SYNTH_THREADS) > $(3)/synt
 layout = laypnr -no_init -no_splash -exit -threads $(LAYOUT_THREADS) $(1) > $(2) 2>&1 \
          || { grep -E '^(Error|\[ERROR)' $(2) | tail -20; exit 1; }
 
-# $(call picture,DEF,PNG)
-picture = QT_QPA_PLATFORM=offscreen DEF=$(1) PICTURE=$(2) openroad -no_init -no_splash -exit flow/picture.tcl \
-          > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
-
 # $(call check_logs,LOGS): fails on a constraint that matches nothing
 check_logs = tools/check_logs.sh $(1)
+
+# $(call equivalence,FILE_LIST,NETLIST,STAGES,WORK_DIR): eqcheck, only exit 0 passes
+EQUIV_THREADS  ?= 4
+EQUIV_BUDGET_S ?= 3600
+equivalence = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) \
+              tools/equiv.sh $(1) $(2) $(3) $(4)
