@@ -10,20 +10,44 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 include tools/tools.mk
+-include scripts/checks.mk
 
 RTL_FILES  := rtl/wme_pkg.sv $(filter-out rtl/wme_pkg.sv rtl/cobalt_wme.sv,$(sort $(wildcard rtl/*.sv))) rtl/cobalt_wme.sv
-FLOW_TCL   := flow/settings.tcl flow/libraries.tcl
+FLOW_TCL   := flow/settings.tcl flow/libraries.tcl flow/reports.tcl
+LATE_TCL   := flow/settings.tcl flow/scenes.tcl flow/reports.tcl constraints/func.sdc constraints/shift.sdc
 SYNTH_DIR  := $(BUILD)/synth
 FLOOR_DIR  := $(BUILD)/floorplan
 PLACE_DIR  := $(BUILD)/place
+CTS_DIR    := $(BUILD)/cts
+GRT_DIR    := $(BUILD)/global_route
+ROUTE_DIR  := $(BUILD)/route
+ECO_DIR    := $(BUILD)/eco
+FINAL_DIR  := $(BUILD)/final
 CHECK_DIR  := $(BUILD)/checks
+EQUIV_DIR  := $(BUILD)/equiv
+EARLY_DIR  := $(BUILD)/early
 
-.PHONY: synth floorplan place picture ci-flow floorplan-case FORCE
+.PHONY: synth floorplan place picture cts global_route route eco final equiv early ci-flow floorplan-case FORCE
 
-synth:     $(SYNTH_DIR)/cobalt_wme.v
-floorplan: $(FLOOR_DIR)/floorplan.odb
-place:     $(PLACE_DIR)/place.def
-picture:   $(PLACE_DIR)/place.png
+synth:        $(SYNTH_DIR)/cobalt_wme.v
+floorplan:    $(FLOOR_DIR)/floorplan.odb
+place:        $(PLACE_DIR)/place.def
+picture:      $(PLACE_DIR)/place.png
+cts:          $(CTS_DIR)/cts.odb
+global_route: $(GRT_DIR)/global_route.odb
+route:        $(ROUTE_DIR)/route.odb
+eco:          $(ECO_DIR)/eco.odb
+final:        $(FINAL_DIR)/cobalt_wme.gds
+equiv:        $(EQUIV_DIR)/passed
+early:        $(EARLY_DIR)/passed
+
+# $(call picture,DEF,PNG): layout picture drawn by OpenROAD
+picture = QT_QPA_PLATFORM=offscreen DEF=$(1) PICTURE=$(2) openroad -no_init -no_splash -exit flow/picture.tcl \
+          > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+
+# $(call stream,DEF,GDS): KLayout stream-out with the platform's layer map
+stream = DEF=$(1) GDS=$(2) klayout -zz -r flow/stream_gds.py > $(2).log 2>&1 \
+         || { tail -20 $(2).log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -45,8 +69,13 @@ SYNTH_INPUTS := $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
 $(SYNTH_DIR)/inputs.sha: FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(RTL_FILES))
 
+# Synthesis reads a copy of the RTL, which the equivalence check reads too,
+# so that both see the same source while the work tree moves on
 $(SYNTH_DIR)/cobalt_wme.v: $(SYNTH_DIR)/inputs.sha
-	@printf '%s\n' $(abspath $(RTL_FILES)) > $(SYNTH_DIR)/rtl.f
+	@rm -rf $(SYNTH_DIR)/rtl
+	@mkdir -p $(SYNTH_DIR)/rtl
+	@cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
+	@printf '%s\n' $(abspath $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))) > $(SYNTH_DIR)/rtl.f
 	$(call synthesize,$(SYNTH_DIR)/rtl.f,constraints/func.sdc,$(SYNTH_DIR))
 
 # ----------------------------------------------------------------------------
@@ -66,7 +95,7 @@ $(FLOOR_DIR)/floorplan.odb: $(FLOOR_DIR)/inputs.sha
 # Placement: scan, placement with timing at SS, congestion
 # ----------------------------------------------------------------------------
 PLACE_INPUTS = $(FLOOR_DIR)/floorplan.odb constraints/func.sdc $(FLOW_TCL) \
-               flow/place.tcl flow/scan.tcl
+               flow/place.tcl flow/scan.tcl flow/bumps.tcl
 
 $(PLACE_DIR)/inputs.sha: $(FLOOR_DIR)/floorplan.odb FORCE
 	$(call stamp,$(PLACE_INPUTS),)
@@ -77,6 +106,95 @@ $(PLACE_DIR)/place.def: $(PLACE_DIR)/inputs.sha
 
 $(PLACE_DIR)/place.png: $(PLACE_DIR)/place.def flow/picture.tcl
 	$(call picture,$(PLACE_DIR)/place.def,$@)
+
+# ----------------------------------------------------------------------------
+# Clock trees of both modes, repair at SS and FF
+# ----------------------------------------------------------------------------
+CTS_INPUTS = $(PLACE_DIR)/place.odb $(LATE_TCL) flow/cts.tcl
+
+$(CTS_DIR)/inputs.sha: $(PLACE_DIR)/place.def FORCE
+	$(call stamp,$(CTS_INPUTS),)
+
+$(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha
+	PLACE_DB=$(PLACE_DIR)/place.odb OUT_DIR=$(CTS_DIR) \
+	  $(call layout,flow/cts.tcl,$(CTS_DIR)/cts.log)
+
+# ----------------------------------------------------------------------------
+# Global route and repair on its wires
+# ----------------------------------------------------------------------------
+GRT_INPUTS = $(CTS_DIR)/cts.odb $(LATE_TCL) flow/global_route.tcl
+
+$(GRT_DIR)/inputs.sha: $(CTS_DIR)/cts.odb FORCE
+	$(call stamp,$(GRT_INPUTS),)
+
+$(GRT_DIR)/global_route.odb: $(GRT_DIR)/inputs.sha
+	CTS_DB=$(CTS_DIR)/cts.odb OUT_DIR=$(GRT_DIR) \
+	  $(call layout,flow/global_route.tcl,$(GRT_DIR)/global_route.log)
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+ROUTE_INPUTS = $(GRT_DIR)/global_route.odb $(LATE_TCL) flow/detailed_route.tcl
+
+$(ROUTE_DIR)/inputs.sha: $(GRT_DIR)/global_route.odb FORCE
+	$(call stamp,$(ROUTE_INPUTS),)
+
+$(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha
+	GLOBAL_ROUTE_DB=$(GRT_DIR)/global_route.odb OUT_DIR=$(ROUTE_DIR) \
+	  $(call layout,flow/detailed_route.tcl,$(ROUTE_DIR)/route.log)
+
+# ----------------------------------------------------------------------------
+# ECO on the routed database, for what violations are left
+# ----------------------------------------------------------------------------
+ECO_INPUTS = $(ROUTE_DIR)/route.odb $(LATE_TCL) flow/eco.tcl
+
+$(ECO_DIR)/inputs.sha: $(ROUTE_DIR)/route.odb FORCE
+	$(call stamp,$(ECO_INPUTS),)
+
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.sha
+	ROUTE_DB=$(ROUTE_DIR)/route.odb OUT_DIR=$(ECO_DIR) \
+	  $(call layout,flow/eco.tcl,$(ECO_DIR)/eco.log)
+
+# ----------------------------------------------------------------------------
+# Filler, final database, DEF and GDS
+# ----------------------------------------------------------------------------
+FINAL_INPUTS = $(ECO_DIR)/eco.odb $(LATE_TCL) flow/final.tcl flow/bumps.tcl \
+               flow/write_def.tcl flow/stream_gds.py
+
+$(FINAL_DIR)/inputs.sha: $(ECO_DIR)/eco.odb FORCE
+	$(call stamp,$(FINAL_INPUTS),)
+
+$(FINAL_DIR)/final.odb: $(FINAL_DIR)/inputs.sha
+	ECO_DB=$(ECO_DIR)/eco.odb OUT_DIR=$(FINAL_DIR) \
+	  $(call layout,flow/final.tcl,$(FINAL_DIR)/final.log)
+
+$(FINAL_DIR)/cobalt_wme.def: $(FINAL_DIR)/final.odb
+	DB=$< DEF=$@ $(call layout,flow/write_def.tcl,$(FINAL_DIR)/write_def.log)
+
+$(FINAL_DIR)/cobalt_wme.gds: $(FINAL_DIR)/cobalt_wme.def
+	$(call stream,$<,$@)
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed, scan-inserted netlist with the RTL
+# ----------------------------------------------------------------------------
+$(EQUIV_DIR)/passed: $(PLACE_DIR)/place.def tools/equiv.sh
+	@rm -f $@
+	$(call equivalence,$(SYNTH_DIR)/rtl.f,$(PLACE_DIR)/place.v,$(SYNTH_DIR)/stages,$(EQUIV_DIR)/run)
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Early sign-off on the placed DEF
+# ----------------------------------------------------------------------------
+$(EARLY_DIR)/cobalt_wme.def: $(PLACE_DIR)/place.def
+	@mkdir -p $(@D)
+	DB=$(PLACE_DIR)/place.odb DEF=$@ $(call layout,flow/write_def.tcl,$(EARLY_DIR)/write_def.log)
+
+$(EARLY_DIR)/passed: $(EARLY_DIR)/cobalt_wme.def signoff/cobalt_wme.toml constraints/func.sdc constraints/shift.sdc
+	@rm -f $@
+	signoff run signoff/cobalt_wme.toml --early $< > $(EARLY_DIR)/early.log 2>&1 \
+	  || { tail -30 $(EARLY_DIR)/early.log; exit 1; }
+	@tail -1 $(EARLY_DIR)/early.log
+	@touch $@
 
 # ----------------------------------------------------------------------------
 # CI: synthesis and the flow through placement, with its checks

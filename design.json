@@ -25,10 +25,10 @@
     "rtl/reset_sync.sv",
     "rtl/slice_dispatch.sv",
     "rtl/splicer.sv",
-    "rtl/splicer_gen.sv",
+    "rtl/splicer_decide.sv",
     "rtl/splicer_merge.sv",
-    "rtl/splicer_out.sv",
-    "rtl/splicer_src.sv",
+    "rtl/splicer_source.sv",
+    "rtl/splicer_walk.sv",
     "rtl/sram_128x64.sv",
     "rtl/sram_256x128.sv",
     "rtl/sram_256x64.sv",

@@ -78,20 +78,39 @@ for {set phase 0} {$phase < 4} {incr phase} {
 }
 
 # ----------------------------------------------------------------------------
-# Functional ports in shift (test_clk0 and test_clk3)
+# Functional data in shift
 # ----------------------------------------------------------------------------
-# Functional ports keep the scan-port budget in shift, against the phase of
-# the group that holds their registers: the ingress and the AHB slave shift
-# on test_clk0, the egress on test_clk3.
-set first_edge [at_mean_arrival test_clk0]
-set last_edge  [at_mean_arrival test_clk3]
-set first_inputs [get_ports {ts_in_tdata[*] ts_in_tvalid ts_in_tlast ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
-set first_outputs [get_ports {ts_in_tready ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
-set last_outputs [get_ports {ts_out_tdata[*] ts_out_tvalid ts_out_tlast}]
+# test_scan_en selects the scan input of every scan flop during shift, so the
+# functional data pins capture nothing. The library's checks on D do not
+# depend on SE, so these paths would be timed across the phases 1.25 ns
+# apart. They are bounded to one core period instead, which the functional
+# mode asks of the same paths.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+set functional_data [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+set_max_delay 1000 -ignore_clock_latency -to $functional_data
+# Nothing is captured on D during shift, so these paths have no hold requirement
+set_false_path -hold -to $functional_data
 
-set_input_delay  {*}$first_edge -max 2000 $first_inputs
-set_input_delay  {*}$first_edge -min 0    $first_inputs
-set_output_delay {*}$first_edge -max 2000 $first_outputs
-set_output_delay {*}$first_edge -min 0    $first_outputs
-set_output_delay {*}$last_edge  -max 2000 $last_outputs
-set_output_delay {*}$last_edge  -min 0    $last_outputs
+# ----------------------------------------------------------------------------
+# Functional ports in shift
+# ----------------------------------------------------------------------------
+# Functional ports have no budget in shift. During shift every flop takes
+# its scan input, so nothing that enters on a functional input is captured,
+# and the tester ignores the functional outputs. Each gets a zero delay
+# against test_clk0, so that its paths stay timed, and a bound of one core
+# period in place of a budget, the longest bound that the limits allow.
+set first_edge [at_mean_arrival test_clk0]
+set idle_inputs [get_ports {ts_in_tdata[*] ts_in_tvalid ts_in_tlast ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
+set idle_outputs [get_ports {ts_in_tready ahb_hreadyout ahb_hresp ahb_hrdata[*] ts_out_tdata[*] ts_out_tvalid ts_out_tlast}]
+
+set_input_delay  {*}$first_edge 0 $idle_inputs
+set_output_delay {*}$first_edge 0 $idle_outputs
+
+# Nothing on a functional input is captured during shift, so these paths are bounded to one core period
+set_max_delay 1000 -ignore_clock_latency -from $idle_inputs
+# The tester ignores the functional outputs during shift, so these paths are bounded to one core period
+set_max_delay 1000 -ignore_clock_latency -to $idle_outputs
+# Neither end is sampled during shift, so a hold check on these paths means nothing
+set_false_path -hold -from $idle_inputs
+# The functional outputs are not sampled during shift, so they have no hold requirement
+set_false_path -hold -to $idle_outputs

@@ -12,6 +12,32 @@ source $platform_dir/setRC.tcl
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
+# Until the outline is frozen it follows the netlist: the synthesized cell
+# area grows by the measured placement share, and cells and macros fill the
+# core to the target. The core height steps by 2.16 um, which keeps the die
+# at exactly 3:2 and the core width on the site grid.
+if {!$outline_frozen} {
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set size [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $size}]
+    } else {
+      set cell_area [expr {$cell_area + $size}]
+    }
+  }
+  set needed [expr {($cell_area * $placed_growth + $macro_area) / ($target_util / 100.0)}]
+  set core_height 0.0
+  set core_width 0.0
+  while {$core_width * $core_height < $needed} {
+    set core_height [expr {$core_height + 2.16}]
+    set core_width [expr {1.5 * ($core_height + 2 * $core_margin) - 2 * $core_margin}]
+  }
+  puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
+    $cell_area $macro_area $core_width $core_height]
+}
 set die_width  [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site_name \
@@ -32,6 +58,13 @@ create_blockage -region $keepout
 foreach layer $keepout_layers {
   create_obstruction -region $keepout -layer $layer
 }
+
+# A ring free of logic around the keep-out, because the gcells on its edge
+# have only part of their tracks below M6 and overflowed with the pins of
+# the cells beside it. It is soft, since the end caps of the split rows lie
+# in it.
+create_blockage -soft -region [list [expr {$keepout_x - $keepout_halo}] [expr {$keepout_y - $keepout_halo}] \
+  [expr {$keepout_x + $keepout_size + $keepout_halo}] [expr {$keepout_y + $keepout_size + $keepout_halo}]]
 
 # Rows are split at the keep-out, so that no M1 or M2 rail crosses it
 set block [ord::get_db_block]

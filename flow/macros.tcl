@@ -54,12 +54,26 @@ foreach name $banks {x orient} $bank_places {
   place_macro -macro_name $name -location [list $x $bank_y] -orientation $orient
 }
 
+# The pins of two banks, about 800 nets, leave each channel at its south
+# mouth. A soft blockage keeps logic out of the channel and out of the mouth
+# below it, so that their tracks are left to those nets, while repair may
+# still put buffers there.
+set block [ord::get_db_block]
+foreach west [list $bank_x0 [expr {$bank_x0 + 2 * $bank_width + $bank_channel}]] {
+  set channel [odb::dbBlockage_create $block \
+    [ord::microns_to_dbu [expr {$west + $bank_width}]] [ord::microns_to_dbu [expr {$bank_y - $bank_mouth}]] \
+    [ord::microns_to_dbu [expr {$west + $bank_width + $bank_channel}]] [ord::microns_to_dbu $core_y1]]
+  $channel setSoft
+}
+
 # ----------------------------------------------------------------------------
 # Lane stores
 # ----------------------------------------------------------------------------
 # Lanes stand 2 x 2 around the keep-out: lane 0 north-west, lane 1 north-east,
 # lane 2 south-west, lane 3 south-east. Each lane's two stores are stacked on
 # the outer edge of its quadrant with their pins towards the lane logic. The
+# two stores of a lane stand store_gap apart, because a pin at the shared
+# edge broke the M4 spacing to the other store when they abutted. The
 # west stores are flush with the west edge. The east stores stand back to
 # back with bank 0 in the north and in the same column in the south.
 dict for {lane names} $stores {
@@ -73,13 +87,13 @@ dict for {lane names} $stores {
     set orient R0
   }
   if {$lane < 2} {
-    set y [expr {$core_y1 - 2 * $store_height}]
+    set y [expr {$core_y1 - 2 * $store_height - $store_gap}]
   } else {
     set y $core_y0
   }
   foreach name $names {
     place_macro -macro_name $name -location [list $x $y] -orientation $orient
-    set y [expr {$y + $store_height}]
+    set y [expr {$y + $store_height + $store_gap}]
   }
 }
 

@@ -4,10 +4,12 @@
 source flow/settings.tcl
 source flow/libraries.tcl
 source flow/scan.tcl
+source flow/reports.tcl
 
 read_db $::env(FLOORPLAN_DB)
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
+set_dont_use $layout_dont_use
 set_routing_layers -signal $min_signal-$max_signal
 set out_dir $::env(OUT_DIR)
 
@@ -48,13 +50,8 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $out_dir/paths_setup.rpt
-report_checks -path_delay min -group_path_count 5 > $out_dir/paths_hold.rpt
-report_worst_slack -max > $out_dir/summary.rpt
-report_tns >> $out_dir/summary.rpt
-report_design_area >> $out_dir/summary.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
 check_setup -verbose > $out_dir/check_setup.rpt
+stage_reports $out_dir place
 
 write_db  $out_dir/place.odb
 write_def $out_dir/place.def
@@ -63,4 +60,16 @@ write_verilog $out_dir/place.v
 # ----------------------------------------------------------------------------
 # Congestion
 # ----------------------------------------------------------------------------
-global_route -allow_congestion -congestion_report_file $out_dir/congestion.rpt
+# The router lists overflowing gcells only where there are some, so its
+# usage table by layer is kept as well, together with the crowded places.
+set_routing_layers -signal $min_signal-$max_signal -clock $min_clock_layer-$max_signal
+foreach {layers share} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $share
+}
+tee -file $out_dir/congestion.rpt {global_route -allow_congestion -verbose}
+check_routability -allow_congestion -report_file $out_dir/congestion_places.rpt
+
+# ----------------------------------------------------------------------------
+# Bumps and static drop
+# ----------------------------------------------------------------------------
+source flow/bumps.tcl

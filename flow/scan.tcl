@@ -113,7 +113,8 @@ proc scan_stitch {report} {
   }
 
   # Flops that may move: clocked straight by a core select, outside the
-  # critical units
+  # critical units, and not at a port. A port register must stay in the
+  # group whose shift clock the port's budget is written against.
   set members {}
   set movable {}
   dict for {name group} $flops {
@@ -124,6 +125,10 @@ proc scan_stitch {report} {
     set fixed 0
     foreach pattern $scan_fixed_group {
       if {[string match $pattern $plain]} { set fixed 1 }
+    }
+    foreach pin {D QN} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL" && [llength [$net getBTerms]]} { set fixed 1 }
     }
     foreach select $scan_movable_selects {
       if {!$fixed && [dict exists $roots $select] && [dict get $roots $select] eq $clock_net} {

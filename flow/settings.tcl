@@ -14,19 +14,27 @@ set macro_names  {fakeram_256x128 fakeram7_128x64 fakeram_256x64}
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Core for 52% utilization of cells and macros, derived in runs/floorplan.rst.
-# The die is exactly 3:2. The margin and the core height are multiples of
-# 2.16 um, so that rows (0.27 um) and the SRAM pins on the M4 tracks
-# (0.048 um) line up with the core edges.
-set core_width      206.280
-set core_height     136.080
+# Core for 52% utilization of placed cells and macros, derived in
+# runs/floorplan.rst. The die is exactly 3:2. The margin and the core height
+# are multiples of 2.16 um, so that rows (0.27 um) and the SRAM pins on the
+# M4 tracks (0.048 um) line up with the core edges. Until the outline is
+# frozen, the floorplan sizes the core from the netlist, with the growth of
+# cell area from synthesis to placement (scan flops, taps, scan-enable tree
+# and repair) measured on the first placed full netlist. The core figures
+# below are those of the last run, which freezing the outline keeps.
+set outline_frozen  0
+set core_width      322.920
+set core_height     213.840
 set core_margin     2.160
 set target_util     52.0
+set placed_growth   1.164
 set site_name       asap7sc7p5t
 
 # Monitor keep-out, centred at one third of the die width and half its height
-set keepout_size    25.0
-set keepout_layers  {M1 M2 M3 M4 M5}
+set keepout_size        25.0
+set keepout_layers      {M1 M2 M3 M4 M5}
+set keepout_open_layers {M6 M7}
+set keepout_halo        2.160
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -39,8 +47,10 @@ set pin_ver_layer   M5
 # ----------------------------------------------------------------------------
 # Channel between the delay-buffer banks of a pair, which their pins face.
 # Rows under 14 um beside a macro get no taps.
-set bank_channel    15.120
+set bank_channel    20.520
+set bank_mouth      10.800
 set macro_halo      1.080
+set store_gap       2.160
 
 # ----------------------------------------------------------------------------
 # Taps and power grid
@@ -57,12 +67,25 @@ set m7_pitch        10.800
 set mesh_width      1.600
 set mesh_pitch      12.500
 
+# Bumps of each rail on their own 50 um grid, the two grids staggered
+set bump_pitch        50.0
+set bump_layer        M9
+set supply_volts      0.63
+set m8_resistance     8.4e-3
+set m9_resistance     8.9e-3
+# Vectorless activity of the inputs for the flow's own drop estimate
+set ir_input_activity 0.2
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-set min_signal      M2
-set max_signal      M7
-set power_layers    {M8 M9}
+set min_signal        M2
+set max_signal        M7
+set power_layers      {M8 M9}
+set min_clock_layer   M4
+set route_bottom      M1
+# Global-route capacity kept back for the detailed router, by layer
+set route_adjustments {M2 0.25 M3 0.15 M4-M7 0.1}
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -84,6 +107,33 @@ set scan_enable_cell BUFx4_ASAP7_75t_R
 set scan_enable_fanout 24
 
 # ----------------------------------------------------------------------------
+# Cells for the layout
+# ----------------------------------------------------------------------------
+# As in synthesis, except the hold delay cells, which hold repair may use
+set layout_dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*}
+set hold_cells      {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 set place_density   0.62
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+set clock_layer         M5
+set clock_root_cell     BUFx16f_ASAP7_75t_L
+set clock_cells         {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew      30
+set clock_ndr           root_only
+set setup_margin        10
+set hold_margin         10
+set eco_rounds          3
+set eco_reach           50
+
+# ----------------------------------------------------------------------------
+# Filler
+# ----------------------------------------------------------------------------
+# Filler cells alone, since decap cells put in after routing can break the
+# spacing to wires
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

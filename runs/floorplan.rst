@@ -5,10 +5,15 @@ Floorplan sizing
 1 Outline
 =========
 
-The core holds the cells after scan, clock tree and repair, and the 13
-SRAMs, at 52% utilization. Its area is
+The core holds the placed cells and the 13 SRAMs at 52% utilization. Placed
+cells are the synthesized cells with their scan flops, the taps, the
+scan-enable tree and the buffers of the first repair. Their area is
 
-  core area = (cell area x (1 + allowance) + macro area) / 0.52
+  placed cell area = synthesized cell area x growth
+
+and the core area is
+
+  core area = (placed cell area + macro area) / 0.52
 
 The macro area is that of the LEF views, as the table shows.
 
@@ -21,45 +26,78 @@ Macro                  Count   Size (um)        Area (um2)
 Total                  13                       9,209.4
 =====================  ======  ===============  ==========
 
-The allowance has two parts. The scan swap replaces each ``DFFHQNx1``
-(0.2916 um2) by ``SDFHx1`` (0.3645 um2), which adds 0.0729 um2 a flop. Tree,
-scan-enable buffers and repair add 15% of the cell area, the middle of the
-8 to 24% that ASAP7 blocks have grown from the scan netlist to routing.
-
 The die is held at exactly 3:2. The core margin (2.16 um) and the core
 height are multiples of 2.16 um, so that the rows (0.27 um) and the SRAM
-pins on the M4 tracks (0.048 um) line up with the core edges, and the core
-width is a multiple of the site (0.054 um).
+pins on the M4 tracks (0.048 um) line up with the core edges. With the
+height a multiple of 2.16 um, the core width of a 3:2 die is 3.24 k +
+2.16 um for some whole k, which is always on the site grid (0.054 um).
 
-2 Present figures
+Until the outline is frozen, ``flow/floorplan.tcl`` computes it from the
+netlist with these formulas and takes the smallest core on that grid that
+holds the area. ``outline_frozen`` in ``flow/settings.tcl`` then switches to
+the fixed figures, which must be set at RTL freeze.
+
+2 Growth from synthesis to placement
+====================================
+
+The growth was measured on the first placement of the complete RTL, at a
+core of 287.28 x 190.08 um. The table gives the figures.
+
+==============================================  ==============
+Figure                                          Value
+==============================================  ==============
+Synthesized cells                               151,772
+Synthesized registers                           29,967
+Synthesized cell area (without macros)          21,042 um2
+Placed cells (with taps and scan-enable tree)   163,151
+Placed cell area                                24,503 um2
+Growth                                          1.164
+Placed utilization at that core                 62.1%
+==============================================  ==============
+
+Scan flops (0.0729 um2 more than each plain flop, 2,184 um2 in all) are
+most of the growth. The clock tree and the repairs after it add more. Their
+share is read from the final database of each run.
+
+3 Present figures
 =================
 
-The outline in ``flow/settings.tcl`` is the first estimate of the plan
-(204 x 136 um), brought to the grid and to a 3:2 die. The table gives the
-figures that follow from it.
+The synthesis of the RTL as it stood at the last run through GDS gave the
+outline in the table.
 
 ==============================  ===================
 Figure                          Value
 ==============================  ===================
-Core                            206.28 x 136.08 um
-Die                             210.60 x 140.40 um
-Core area                       28,071 um2
-Cells and macros at 52%         14,597 um2
-Cells after scan, tree, repair  5,388 um2
+Synthesized cells               162,259
+Synthesized cell area           22,772 um2
+Core                            322.92 x 213.84 um
+Die                             327.24 x 218.16 um
+Core area                       69,053 um2
+Placed utilization              51.7%
+Final utilization               53.2%
 ==============================  ===================
 
-For a synthesized cell area S with F flops, the outline holds when
-1.15 x (S + 0.0729 x F) is at most 5,388 um2. The outline must be computed
-again from the first synthesis of the complete RTL, and fixed at RTL
-freeze.
+The plan estimated 47,000 cells and a core of 204 x 136 um. The RTL has
+three times the cells, and the outline has grown to match. The cell
+ceiling of the sign-off limits (100,000) is exceeded, which is for the RTL
+to resolve before the outline is frozen. A later synthesis, made for the
+equivalence check, had 108,045 cells.
 
-3 Status
-========
+4 Channels and gaps
+===================
 
-The complete RTL was not in place when this was written. The ingress
-(``ts_ingress``), the lanes (``wm_lane``) and the splicer (``splicer``)
-were missing and were replaced by empty shells in a build folder outside
-the project. An earlier trial with shells that held only the SRAM wrappers
-placed all 13 macros as planned. The partial design placed at 29.6% with 5
-macros, so it fails the utilization target, and its lane scan groups are
-empty. No figure of the full design exists yet.
+Routing set four sizes of the floorplan (runs/global_route_overflow.rst
+and runs/first_route.rst), given in the table.
+
+=====================  ========  ==============================================
+Setting                Value     Reason
+=====================  ========  ==============================================
+``bank_channel``       20.52 um  the pins of two banks face each channel
+``bank_mouth``         10.80 um  soft blockage below each channel's mouth
+``keepout_halo``       2.16 um   soft ring free of logic around the keep-out
+``store_gap``          2.16 um   M4 spacing at the shared edge of two stores
+=====================  ========  ==============================================
+
+The channel is a whole number of sites (0.054 um) wide, and the store gap
+is a multiple of 2.16 um, so the macros stay on the site, row and M4 track
+grid.

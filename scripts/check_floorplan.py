@@ -17,6 +17,9 @@ CHAIN_SPREAD = 0.05
 SIGNAL_TOP = 7
 POWER_LAYERS = {"M8", "M9"}
 LEGAL_ORIENTS = {"N": "R0", "FN": "MY"}
+SLVT_SHARE = 0.25
+STRAP_LAYER = "M5"
+STRAP_GAP = 1.0
 
 
 def read_settings(path):
@@ -78,6 +81,7 @@ def read_def(path):
                 box = [float(v) / design["dbu"] for v in rect.groups()]
                 design["blockages"].append(("placement" if "PLACEMENT" in record else layer.group(1), box))
 
+    design["special_wires"] = []
     special = section("SPECIALNETS")
     if special:
         for record in special.group(1).split(";"):
@@ -85,6 +89,16 @@ def read_def(path):
             if name:
                 layers = set(re.findall(r"(?:ROUTED|NEW|FIXED) (M\d+)", record))
                 design["special_layers"][name.group(1)] = layers
+                for wire in re.finditer(r"(?:ROUTED|NEW|FIXED) (M\d+) (\d+) \+ SHAPE \w+ \( (\S+) (\S+) \) \( (\S+) (\S+) \)", record):
+                    layer, width, x0, y0, x1, y1 = wire.groups()
+                    x1 = x0 if x1 == "*" else x1
+                    y1 = y0 if y1 == "*" else y1
+                    half = float(width) / 2
+                    x0, y0, x1, y1 = (float(v) for v in (x0, y0, x1, y1))
+                    horizontal = y0 == y1
+                    box = (min(x0, x1) - (0 if horizontal else half), min(y0, y1) - (half if horizontal else 0),
+                           max(x0, x1) + (0 if horizontal else half), max(y0, y1) + (half if horizontal else 0))
+                    design["special_wires"].append((name.group(1), layer, [v / design["dbu"] for v in box]))
     return design
 
 
@@ -175,7 +189,9 @@ def main():
 
     # Utilization of cells and macros over the core
     macros = {n: c for n, c in design["components"].items() if c[0] in sizes and sizes[c[0]][1] > 5.0}
-    area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in design["components"].values() if c[0] in sizes)
+    # Filler and decap cells are left out, as from the utilization of the sign-off
+    area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in design["components"].values()
+               if c[0] in sizes and not c[0].startswith(("FILLER", "DECAP")))
     unknown = [c[0] for c in design["components"].values() if c[0] not in sizes]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     util = 100.0 * area / core_area
@@ -208,6 +224,26 @@ def main():
             inside.append(name)
     report.item(not inside, "keep-out empty", "%d cells inside%s" % (len(inside), ": " + inside[0] if inside else ""))
 
+    # Supply wires below M6 stop at the keep-out, and every M5 strap that
+    # meets it ends on both sides within STRAP_GAP of its edge
+    blocked = set(settings["keepout_layers"].split())
+    crossing = [(net, layer) for net, layer, box in design["special_wires"] if layer in blocked and overlap(box, expected)]
+    report.item(not crossing, "keep-out supply", "%d supply wires below M6 inside%s" % (
+        len(crossing), ": %s on %s" % crossing[0] if crossing else ""))
+    columns = {}
+    for net, layer, box in design["special_wires"]:
+        if layer == STRAP_LAYER and box[0] < expected[2] and box[2] > expected[0]:
+            columns.setdefault((net, round(box[0], 3)), []).append(box)
+    short = []
+    for key, boxes in columns.items():
+        below = any(expected[1] - STRAP_GAP <= box[3] <= expected[1] for box in boxes)
+        above = any(expected[3] <= box[1] <= expected[3] + STRAP_GAP for box in boxes)
+        if not (below and above):
+            short.append(key)
+    report.item(bool(columns) and not short, "straps at the keep-out",
+                "%d %s straps over its width, %d not ending at both edges%s" % (
+                    len(columns), STRAP_LAYER, len(short), ": %s at x %.3f" % short[0] if short else ""))
+
     # Pin sides
     half = x0 + width / 2.0
     rules = [
@@ -235,6 +271,14 @@ def main():
     report.item(not outside and not clashes, "macro legality",
                 "%d outside the core, %d overlaps%s" % (len(outside), len(clashes),
                                                        ": %s and %s" % clashes[0] if clashes else ""))
+
+    # Threshold voltage: SLVT cells at most a quarter of the standard cells
+    cells = [c[0] for c in design["components"].values() if c[0] not in [m[0] for m in macros.values()]
+             and not c[0].startswith(("TAPCELL", "FILLER", "DECAP"))]
+    slvt = [master for master in cells if master.endswith("_SL")]
+    share = len(slvt) / len(cells) if cells else 0.0
+    report.item(bool(cells) and share <= SLVT_SHARE, "SLVT share",
+                "%d of %d cells, %.1f%% (limit %.0f%%)" % (len(slvt), len(cells), 100 * share, 100 * SLVT_SHARE))
 
     # Scan chains
     lengths = chains(design)

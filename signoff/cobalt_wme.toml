@@ -6,9 +6,9 @@ design  = "design.json"
 patience = 3
 
 [files]
-synth = "build/cobalt_wme/synth/cobalt_wme.v"
-def   = "build/cobalt_wme/final/cobalt_wme.def"
-gds   = "build/cobalt_wme/final/cobalt_wme.gds"
+synth = "build/synth/cobalt_wme.v"
+def   = "build/final/cobalt_wme.def"
+gds   = "build/final/cobalt_wme.gds"
 
 # Modes
 [[mode]]
@@ -42,3 +42,6 @@ reason = "scan flip-flops are swapped in and stitched after the floorplan"
 # Power
 [power]
 workload = "test=workload"
+# Bumps on M9, written by flow/bumps.tcl to build/final/bumps.toml for the present outline
+sources.VDD = [["M9", 20.860, 21.580], ["M9", 70.860, 21.580], ["M9", 120.860, 21.580], ["M9", 170.860, 21.580], ["M9", 220.860, 21.580], ["M9", 270.860, 21.580], ["M9", 20.860, 71.580], ["M9", 70.860, 71.580], ["M9", 120.860, 71.580], ["M9", 170.860, 71.580], ["M9", 220.860, 71.580], ["M9", 270.860, 71.580], ["M9", 20.860, 121.580], ["M9", 70.860, 121.580], ["M9", 120.860, 121.580], ["M9", 170.860, 121.580], ["M9", 220.860, 121.580], ["M9", 270.860, 121.580], ["M9", 20.860, 171.580], ["M9", 70.860, 171.580], ["M9", 120.860, 171.580], ["M9", 170.860, 171.580], ["M9", 220.860, 171.580], ["M9", 270.860, 171.580]]
+sources.VSS = [["M9", 55.160, 46.580], ["M9", 105.160, 46.580], ["M9", 155.160, 46.580], ["M9", 205.160, 46.580], ["M9", 255.160, 46.580], ["M9", 305.160, 46.580], ["M9", 55.160, 96.580], ["M9", 105.160, 96.580], ["M9", 155.160, 96.580], ["M9", 205.160, 96.580], ["M9", 255.160, 96.580], ["M9", 305.160, 96.580], ["M9", 55.160, 146.580], ["M9", 105.160, 146.580], ["M9", 155.160, 146.580], ["M9", 205.160, 146.580], ["M9", 255.160, 146.580], ["M9", 305.160, 146.580], ["M9", 55.160, 196.580], ["M9", 105.160, 196.580], ["M9", 155.160, 196.580], ["M9", 205.160, 196.580], ["M9", 255.160, 196.580], ["M9", 305.160, 196.580]]
