@@ -281,9 +281,13 @@ Once a macroblock is marked, every later byte of the slice must be written
 before the egress reads it, which the lead rule above ensures. If the entry
 being written nevertheless comes within 16 slots of the egress, the rest of
 the slice goes out unmarked, shifted by d, and SLICES_LATE counts it.
-Stretches in which d is 0 after an unmarked macroblock are not written. ``lane_drop`` pulses when the last byte of a slice whose end has
-arrived is read for the egress before the lane has committed its END record.
-The lane then abandons the slice. ``lane_drop`` may pulse while the lane is
+Stretches in which d is 0 after an unmarked macroblock are not written,
+except that after a recoded macroblock brings d back to 0 inside a byte, the
+next unmarked macroblock is written with its original bits up to the end of
+its last byte. ``lane_drop`` pulses when a slice has ended and its first byte has left
+the line before its lane has committed the END record. The splicer never
+rewrites such a slice, so the lane abandons it. The tail of a slice whose
+first byte has left is therefore not marked (finding R3-4). ``lane_drop`` may pulse while the lane is
 idle, and the lane then ignores it.
 
 7 Pattern memory

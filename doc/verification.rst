@@ -346,47 +346,25 @@ The bench does not check the following.
 8.1 Runs on the RTL
 -------------------
 
-All twelve runs were made in Verilator on the RTL of the present work tree
-and every one fails. The causes are given in the table below, and each run
-is listed in ``tb/pending``.
+All twelve runs pass on the RTL of commit it is committed with, in
+Verilator through ``signoff run signoff/cobalt_wme.toml --only
+lock,design,bench`` (43 s for the bench check, build included). The
+workload run prints the figures in the table below.
 
-=================  ==================================================================
-Run                Cause of failure
-=================  ==================================================================
-``workload``       first packet dropped (A), slice 216 macroblock 10 (C)
-``cadence48``      first packet dropped (A)
-``cadence60``      first packet dropped (A), slice 28 (B), slice 53 macroblock 3 (C)
-``bubbles``        first packet dropped (A)
-``sparse``         first packet dropped (A), so SLICES_OFFERED is 0 of 2
-``split_headers``  first packet dropped (A)
-``light``          first packet dropped (A), so slices 0 to 2 are not offered
-                   (SLICES_OFFERED 14 of 17) and slice 1 leaves unmarked
-``duplicate``      first packet dropped (A), SLICES_OFFERED 3 of 6
-``dr07``           first packet dropped (A), so slices 0 to 3 are not offered
-                   (SLICES_OFFERED 4 of 8) and slices 1 to 3 leave unmarked
-``core_reset``     first packet dropped (A), slices 40 and 85 (B)
-``ahb_reset``      first packet dropped (A)
-``bist``           first packet dropped (A)
-=================  ==================================================================
+=================================  ========  ==========================
+Figure                             Value     Goal
+=================================  ========  ==========================
+``latency_cycles``                 4096      exactly 4096
+``lane_code_words_per_kcycle``     997       at least 1000 (missed)
+Marked share of offered slices     11%       none
+Marked share of macroblocks        3.7%      none
+=================================  ========  ==========================
 
-The three faults are described below.
-
-A. The ingress drops the first packet after the power-up reset, although
-   ``ts_in_tvalid`` was low for thousands of cycles with ``ts_in_tready``
-   high before it (doc/interface.rst section 5.1). The drop state of
-   ``ts_ingress`` ends only at a beat with ``tlast``. Where the first packet
-   holds the sequence header and extensions of a marked program, the slices
-   of its first pictures are not offered.
-
-B. When the last macroblock of a slice goes out marked and ends inside the
-   slice's last byte with d = 0, the rest of that byte is not zero. Its last
-   bits equal the low bits of 0x01, the last byte of the start code prefix
-   three bytes on, where zero fill is due (doc/units.rst section 6.1).
-
-C. In an unmarked macroblock after a marked one (U1), the recoded Cr
-   differential leaves as the differential of the marked Cr value. In slice
-   216 of ``workload`` macroblock 10 carries 10101 (21) where U1 has 10100
-   (20). The luminance and Cb differentials are right.
+Three RTL faults found by the bench were fixed before this: the ingress
+dropped the first packet after power-up, the splicer left stray bits in the
+zero fill after a marked last macroblock, and a marked macroblock that began
+inside the last byte of a recoded one restored an original bit over the
+recoded Cr differential.
 
 8.2 Checks seen to fail
 -----------------------

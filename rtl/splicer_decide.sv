@@ -507,9 +507,11 @@ module splicer_decide
 
   // An unmarked macroblock of an inactive slice is left as it is and sends
   // no command.
-  // An unmarked macroblock that brings d back to zero also copies the rest
-  // of its last byte, because nothing after it is written.
-  assign settled   = prev_marked && d == 10'(corr_marked);
+  // A recoded macroblock that brings d back to zero inside a byte keeps the
+  // slice active, because that byte may hold recoded bits that a restart
+  // would overwrite with original ones. The next unmarked macroblock then
+  // copies the rest of its own last byte and ends the stretch.
+  assign settled   = !prev_marked && d == 10'd0;
   assign tail      = 3'd0 - nxt.start[2:0];
 
   assign cmd_space = cmd_count != 2'(CMDS);
@@ -524,9 +526,11 @@ module splicer_decide
     fresh.old_len  = old_len;
     fresh.diff     = diff;
     fresh.offset   = '0;
+    // An active slice that ends inside a byte needs fill even with d = 0,
+    // because the rest of that byte has not been written
     if (cur.is_end) begin
       fresh.kind = CMD_END;
-      fresh.fill = d != 10'd0;
+      fresh.fill = d != 10'd0 || active && cur.start[2:0] != 3'd0;
     end else if (marked) begin
       fresh.kind     = CMD_MARKED;
       fresh.first    = cur_byte;
@@ -619,7 +623,7 @@ module splicer_decide
         end
       end else begin
         d      <= prev_marked ? d - 10'(corr_marked) : d;
-        active <= prev_marked ? d != 10'(corr_marked) : d != 10'd0;
+        active <= prev_marked ? d != 10'(corr_marked) || tail != 3'd0 : d != 10'd0;
         cursor <= 16'(mb_end >> 3) + 16'd1;
       end
     end

@@ -278,7 +278,10 @@ module splicer_merge
 
   assign lk_req   = state == M_PLACE || state == M_RUN && run_left == 8'd0;
   assign lk_byte  = (state == M_PLACE) ? cmd_first : out_byte;
-  assign position = out_byte;
+
+  // A restart goes back to its first byte, which the command before may
+  // have passed, so that byte's run must not be released yet
+  assign position = (state == M_PLACE || state == M_IDLE && cmd_restart) ? cmd_first : out_byte;
 
   assign bits_after  = 8'(out_bit) + 8'(take) + 8'(code_take);
   assign bytes_moved = bits_after[7:3];

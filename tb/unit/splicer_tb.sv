@@ -23,9 +23,20 @@ module splicer_tb;
   logic [71:0] events    [1024];
   logic [15:0] counts    [6];
 
+  string case_files [$] = '{"entries.hex", "memory.hex", "expected.hex", "store.hex", "events.hex",
+                            "counts.hex"};
+
   initial begin
     if (!$value$plusargs("case=%s", case_dir)) begin
       case_dir = "tests/cases/unit_splicer/marked";
+    end
+    foreach (case_files[i]) begin
+      int fd;
+      fd = $fopen({case_dir, "/", case_files[i]}, "r");
+      if (fd == 0) begin
+        $fatal(1, "FAIL splicer_tb: case file %s/%s is missing", case_dir, case_files[i]);
+      end
+      $fclose(fd);
     end
     $readmemh({case_dir, "/entries.hex"}, entry_mem);
     $readmemh({case_dir, "/memory.hex"}, memory);

@@ -137,6 +137,7 @@ class Case:
         self.lane_commit = [0] * LANES
         self.totals = dict(mb=0, marked=0, slices=0, dropped=0, bytes=0)
         self.summary = []
+        self.spliced = []
 
     def add_slices(self, result, ready_at=None, abort=(), window=None):
         """Hand over every offered slice. ready_at maps a slice number to the
@@ -159,6 +160,10 @@ class Case:
 
             def slot_of_byte(index, offered=offered):
                 return offered.locations[min(index, len(offered.locations) - 1)][0]
+
+            packet_ends = {index for index in range(len(offered.locations) - 1)
+                           if layout.packet_of(offered.locations[index][0])
+                           != layout.packet_of(offered.locations[index + 1][0])}
 
             hand_over = start_beat + 1 + HAND_OVER_DELAY
             end_cycle = offered.locations[-1][0] + 1 + END_DELAY
@@ -202,6 +207,7 @@ class Case:
                 assert not mark.check_sequence(versions, decisions)
                 marked = sum(decisions)
                 if marked:
+                    self.spliced.append((offered.number, versions, decisions, packet_ends))
                     output = mark.splice(versions, decisions)
                     for (beat, byte_lane), value in zip(offered.locations, to_bytes(output)):
                         shift = 24 - 8 * byte_lane
@@ -260,6 +266,58 @@ class Case:
         if wrong:
             lines.append("one expected byte is deliberately wrong, so the bench must fail")
         (out_dir / "summary.txt").write_text(note.replace("// ", "# ") + "\n".join(lines) + "\n")
+
+
+def d_after(versions, decisions):
+    """d after each macroblock of a decision sequence."""
+    values = []
+    d = 0
+    previous = False
+    for entry, marked in zip(versions.macroblocks, decisions):
+        d += entry.orig_len - len(mark.chosen_version(entry, marked, previous))
+        values.append(d)
+        previous = marked
+    return values
+
+
+def ends_marked_in_byte(versions, decisions, packet_ends):
+    """The last macroblock goes out marked with d = 0 and ends inside a
+    byte, so only zero fill completes that byte."""
+    return (decisions[-1] and d_after(versions, decisions)[-1] == 0
+            and versions.end_bit % 8 != 0)
+
+
+def marked_after_shared_byte(versions, decisions, packet_ends):
+    """Macroblock n+1 is marked and starts inside the last byte of an
+    unmarked macroblock n that follows a marked one and brings d back to 0,
+    and that byte's leading bits differ from the original ones."""
+    mbs = versions.macroblocks
+    d = d_after(versions, decisions)
+    output = mark.splice(versions, decisions)
+    original = mark.splice(versions, [False] * len(mbs))
+    for n in range(1, len(mbs) - 1):
+        start = mbs[n + 1].start
+        first = start - start % 8
+        if (decisions[n - 1] and not decisions[n] and decisions[n + 1] and d[n] == 0
+                and start % 8 and output[first:start] != original[first:start]):
+            return True
+    return False
+
+
+def restart_at_packet_end(versions, decisions, packet_ends):
+    """Macroblocks n-1 to n+2 go out marked, unmarked with d = 0 and an end
+    inside a byte, unmarked, and marked, and n+2 starts inside the last byte
+    of a packet's payload. Macroblock n is written up to the end of that
+    byte, and n+2 starts again from its beginning."""
+    mbs = versions.macroblocks
+    d = d_after(versions, decisions)
+    for n in range(1, len(mbs) - 2):
+        start = mbs[n + 2].start
+        if (decisions[n - 1] and not decisions[n] and not decisions[n + 1] and decisions[n + 2]
+                and d[n] == 0 and mbs[n + 1].start % 8 and start % 8
+                and start // 8 in packet_ends):
+            return True
+    return False
 
 
 def to_bytes(bits):
@@ -372,12 +430,53 @@ def case_back_to_back(seed=11):
                                                             window=lambda n: 1500)
 
 
+def small_program_case(name, seed, wanted, note):
+    """First small marked program, from seed on, in which some marked slice
+    meets wanted(versions, decisions, packet_ends)."""
+    for attempt in range(seed, seed + 500):
+        rng = random.Random(attempt)
+        program = video_program(rng, MARKED_PIDS[0], 176, 32, 1, "intra",
+                                profile=content.Profile(detail=2.0, levels=COARSE, max_slice_mbs=11))
+        packets = [ts.null_packet(), ts.null_packet()] + video_packets(program, rng)
+        table = random_table(rng, [MARKED_PIDS[0]])
+        pattern = random_pattern(rng)
+        layout = Layout(packets, table)
+        case = Case(name, layout, pattern).add_slices(parse(layout))
+        found = [number for number, versions, decisions, packet_ends in case.spliced
+                 if wanted(versions, decisions, packet_ends)]
+        if found:
+            case.summary.append(f"seed {attempt}: in slice {found[0]}, {note}")
+            return case
+    raise RuntimeError(f"no program for case {name}")
+
+
+def case_end_fill(seed=10):
+    """The bits left unwritten in the last byte hold whatever the entry
+    image held there. In the first match (seed 8) that was zero, so the
+    search starts at seed 10, where it is not."""
+    return small_program_case("end_fill", seed, ends_marked_in_byte,
+                              "the last macroblock is marked and ends inside a byte with d = 0")
+
+
+def case_shared_byte(seed=1):
+    return small_program_case("shared_byte", seed, marked_after_shared_byte,
+                              "a marked macroblock starts in a byte that holds recoded bits")
+
+
+def case_restart_end(seed=1):
+    return small_program_case("restart_end", seed, restart_at_packet_end,
+                              "a marked macroblock starts again in a byte that ends a packet")
+
+
 CASES = {
     "marked": case_marked,
     "late": case_late,
     "dr07": case_dr07,
     "aborted": case_aborted,
     "back_to_back": case_back_to_back,
+    "end_fill": case_end_fill,
+    "shared_byte": case_shared_byte,
+    "restart_end": case_restart_end,
 }
 
 
