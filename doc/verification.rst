@@ -346,7 +346,7 @@ The bench does not check the following.
 8.1 Runs on the RTL
 -------------------
 
-All twelve runs pass on the RTL of commit it is committed with, in
+All twelve runs pass on the RTL of this version, in
 Verilator through ``signoff run signoff/cobalt_wme.toml --only
 lock,design,bench`` (43 s for the bench check, build included). The
 workload run prints the figures in the table below.
