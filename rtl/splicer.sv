@@ -425,7 +425,8 @@ module splicer
   // Engine
   // --------------------------------------------------------------------------
   logic              clear_parts;
-  logic [15:0]       keep_byte;
+  logic [2:0][15:0]  keep_byte;
+  logic [2:0]        keep_valid;
   logic [15:0]       lk_byte;
   logic              lk_hit;
   logic [13:0]       lk_addr;
@@ -448,6 +449,7 @@ module splicer
     .pl_rd_gnt    (pl_rd_gnt),
     .pl_rd_entry  (pl_rd_entry),
     .keep_byte    (keep_byte),
+    .keep_valid   (keep_valid),
     .lookup_byte  (lk_byte),
     .lookup_hit   (lk_hit),
     .lookup_addr  (lk_addr),
@@ -487,7 +489,8 @@ module splicer
   logic              mrg_edits;
   logic [2:0][11:0]  mrg_offset;
   logic [2:0][4:0]   mrg_old_len;
-  logic [2:0][11:0]  mrg_diff;
+  logic [2:0][20:0]  mrg_code;
+  logic [2:0][4:0]   mrg_code_len;
   logic              queue_empty;
 
   logic              mb_decided;
@@ -535,7 +538,8 @@ module splicer
     .mrg_edits    (mrg_edits),
     .mrg_offset   (mrg_offset),
     .mrg_old_len  (mrg_old_len),
-    .mrg_diff     (mrg_diff),
+    .mrg_code     (mrg_code),
+    .mrg_code_len (mrg_code_len),
     .queue_empty  (queue_empty),
     .mb_decided   (mb_decided),
     .mb_marked    (mb_marked),
@@ -554,7 +558,7 @@ module splicer
   logic               lit_valid;
   logic [8:0]         read_ptr;
   logic [255:0]       ring;
-  logic [5:0]         write_ptr;
+  logic [4:0]         push_count;
   logic [15:0]        src_position;
 
   splicer_source u_source (
@@ -585,7 +589,7 @@ module splicer
     .lit_data     (engine_data),
     .read_ptr     (read_ptr),
     .ring         (ring),
-    .write_ptr    (write_ptr),
+    .push_count   (push_count),
     .position     (src_position),
     .idle         (source_idle)
   );
@@ -615,7 +619,8 @@ module splicer
     .cmd_edits    (mrg_edits),
     .cmd_offset   (mrg_offset),
     .cmd_old_len  (mrg_old_len),
-    .cmd_diff     (mrg_diff),
+    .cmd_code     (mrg_code),
+    .cmd_code_len (mrg_code_len),
     .slice_bytes  (engine_bytes),
     .lk_req       (mrg_lk_req),
     .lk_byte      (mrg_lk_byte),
@@ -624,7 +629,7 @@ module splicer
     .lk_addr      (lk_addr),
     .lk_left      (lk_left),
     .ring         (ring),
-    .write_ptr    (write_ptr),
+    .push_count   (push_count),
     .read_ptr     (read_ptr),
     .fetch_req    (mrg_fetch_req),
     .fetch_entry  (mrg_fetch_entry),
@@ -645,23 +650,15 @@ module splicer
   // Byte lookup and run release
   // --------------------------------------------------------------------------
   // The merger goes first, then the source, then the decision. Runs below
-  // the lowest byte that a unit may still look up are released.
+  // the lowest byte that a unit may still look up are released. The source
+  // and the merger hold bytes only while commands are queued.
   assign mrg_lk_gnt = mrg_lk_req;
   assign src_lk_gnt = src_lk_req && !mrg_lk_req;
   assign dec_lk_gnt = dec_lk_req && !mrg_lk_req && !src_lk_req;
   assign lk_byte    = mrg_lk_req ? mrg_lk_byte : src_lk_req ? src_lk_byte : dec_lk_byte;
 
-  always_comb begin
-    keep_byte = dec_position;
-    if (!queue_empty) begin
-      if (src_position < keep_byte) begin
-        keep_byte = src_position;
-      end
-      if (mrg_position < keep_byte) begin
-        keep_byte = mrg_position;
-      end
-    end
-  end
+  assign keep_byte  = {mrg_position, src_position, dec_position};
+  assign keep_valid = {!queue_empty, !queue_empty, 1'b1};
 
   // --------------------------------------------------------------------------
   // Egress guard

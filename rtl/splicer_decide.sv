@@ -57,7 +57,8 @@ module splicer_decide
   output logic               mrg_edits,
   output logic [2:0][11:0]   mrg_offset,
   output logic [2:0][4:0]    mrg_old_len,
-  output logic [2:0][11:0]   mrg_diff,
+  output logic [2:0][20:0]   mrg_code,
+  output logic [2:0][4:0]    mrg_code_len,
   output logic               queue_empty,
 
   output logic               mb_decided,
@@ -266,10 +267,9 @@ module splicer_decide
   logic              emit;
   logic              emit_end;
 
-  logic signed [7:0] corr_marked;
-  logic signed [7:0] corr_next;
   logic signed [7:0] corr_sum;
-  logic [2:0][11:0]  diff;
+  logic [2:0][20:0]  code;
+  logic [2:0][4:0]   code_len;
   logic [2:0][4:0]   old_len;
   logic [53:0]       offsets;
   logic              emit_cmd;
@@ -292,14 +292,24 @@ module splicer_decide
   assign lk_byte = cur_byte;
 
   // Rules 1 to 3 of the decision
+  // The spans of n are summed in every cycle from operands that hold from
+  // D_WAIT on. In D_NEXT corr_sum is the correction of the marked version
+  // of n (zero unless n-1 went out marked), and in D_RULE that of n+1.
+  logic signed [19:0] span_sum;
   logic signed [19:0] sum_first;
   logic signed [19:0] sum_second;
   logic               rule_first;
   logic               rule_second;
 
-  assign sum_first   = 20'(signed'({1'b0, d})) + 20'(signed'({1'b0, length_orig}))
-                     - 20'(signed'({1'b0, cur.lit_len})) - 20'(corr_marked);
-  assign sum_second  = sum_first - 20'(corr_next);
+  always_ff @(posedge clk) begin
+    span_sum <= 20'(signed'({1'b0, d})) + 20'(signed'({1'b0, length_orig}))
+              - 20'(signed'({1'b0, cur.lit_len}));
+    if (state == D_NEXT) begin
+      sum_first <= span_sum - (prev_marked ? 20'(corr_sum) : 20'd0);
+    end
+  end
+
+  assign sum_second  = sum_first - 20'(corr_sum);
   assign rule_first  = sum_first >= 0 && sum_first <= 20'(D_MAX);
   assign rule_second = nxt.is_end || (sum_second >= 0 && sum_second <= 20'(D_MAX));
 
@@ -352,15 +362,37 @@ module splicer_decide
   // Macroblock n may be marked only if every later byte of the slice can be
   // written, at one byte a cycle after REWRITE_LEAD slots, before the egress
   // reaches the first byte of n.
+  // The lookup result and the egress slot are held for one cycle and
+  // compared in the next, which is D_MARKED or D_NEXT, ahead of D_RULE.
+  logic              lead_check;
+  logic              lead_hit;
+  logic [SLOT_W-1:0] lead_slot;
+  logic [SLOT_W-1:0] lead_egress;
   logic [SLOT_W-1:0] ahead;
   logic [16:0]       need;
 
-  assign ahead = lk_addr[13:2] - rd_slot;
-  assign need  = 17'(REWRITE_LEAD) + 17'(slice_bytes) - 17'(cur_byte);
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      lead_check <= 1'b0;
+    end else begin
+      lead_check <= state == D_LEAD && lk_gnt;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (state == D_LEAD && lk_gnt) begin
-      lead_ok <= lk_hit && 17'(ahead) >= need;
+      lead_hit    <= lk_hit;
+      lead_slot   <= lk_addr[13:2];
+      lead_egress <= rd_slot;
+    end
+  end
+
+  assign ahead = lead_slot - lead_egress;
+  assign need  = 17'(REWRITE_LEAD) + 17'(slice_bytes) - 17'(cur_byte);
+
+  always_ff @(posedge clk) begin
+    if (lead_check) begin
+      lead_ok <= lead_hit && 17'(ahead) >= need;
     end
   end
 
@@ -370,16 +402,44 @@ module splicer_decide
   // Three pairs of encoders serve three steps: the marked version of n and
   // the unmarked version of n against the predictors after n-1, and the
   // unmarked version of n+1 against the predictors after a marked n.
+  // The differentials are registered in the cycle before each step
+  // (D_MARKED, D_NEXT, D_UNMARKED), the code lengths at its end, and the
+  // correction is summed from those lengths in the state that uses it.
+  // D_MARKED follows D_LEAD of a slice after a marked macroblock, D_NEXT
+  // follows D_LEAD or D_MARKED, and D_UNMARKED follows D_WAIT or D_RULE, so
+  // the state before each step selects its operands. Those operands hold
+  // from D_WAIT until the record is popped.
+  typedef enum logic [1:0] {
+    OPERANDS_UNMARKED,
+    OPERANDS_MARKED,
+    OPERANDS_NEXT
+  } operands_t;
+
+  operands_t        operands;
   logic [2:0][10:0] value;
   logic [2:0][10:0] pred_new;
   logic [2:0][10:0] pred_old;
   logic [2:0][11:0] new_diff;
+  logic [2:0][11:0] old_diff;
+  logic [2:0][20:0] new_code;
   logic [2:0][4:0]  new_len;
   logic [2:0][4:0]  enc_old_len;
+  logic [2:0][4:0]  new_len_held;
+  logic [2:0][4:0]  old_len_held;
 
   function automatic logic [10:0] stepped(input logic [10:0] base, input logic up);
     return up ? base + 11'd1 : base - 11'd1;
   endfunction
+
+  always_comb begin
+    if (state == D_LEAD && prev_marked) begin
+      operands = OPERANDS_MARKED;
+    end else if (state == D_LEAD || state == D_MARKED) begin
+      operands = OPERANDS_NEXT;
+    end else begin
+      operands = OPERANDS_UNMARKED;
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
@@ -387,59 +447,61 @@ module splicer_decide
       int after;
       first = (k == 0) ? DC_Y_FIRST : (k == 1) ? DC_CB : DC_CR;
       after = (k == 0) ? DC_Y_LAST : (k == 1) ? DC_CB : DC_CR;
-      if (state == D_NEXT) begin
+      if (operands == OPERANDS_NEXT) begin
         value[k]    = nxt.dc[first];
         pred_new[k] = stepped(cur.dc[after], cur.up[after]);
         pred_old[k] = cur.dc[after];
       end else begin
-        value[k]    = (state == D_MARKED) ? stepped(cur.dc[first], cur.up[first]) : cur.dc[first];
+        value[k]    = (operands == OPERANDS_MARKED) ? stepped(cur.dc[first], cur.up[first]) : cur.dc[first];
         pred_new[k] = stepped(pred_dc[k], pred_up[k]);
         pred_old[k] = pred_dc[k];
       end
-      new_diff[k] = 12'(value[k]) - 12'(pred_new[k]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      new_diff[k] <= 12'(value[k]) - 12'(pred_new[k]);
+      old_diff[k] <= 12'(value[k]) - 12'(pred_old[k]);
     end
   end
 
   for (genvar k = 0; k < 3; k++) begin : g_code
-    logic [20:0] new_code_unused;
     logic [20:0] old_code_unused;
 
     dc_vlc_encode u_new (
       .diff   (new_diff[k]),
       .chroma (k != 0),
-      .code   (new_code_unused),
+      .code   (new_code[k]),
       .len    (new_len[k])
     );
 
     dc_vlc_encode u_old (
-      .diff   (12'(value[k]) - 12'(pred_old[k])),
+      .diff   (old_diff[k]),
       .chroma (k != 0),
       .code   (old_code_unused),
       .len    (enc_old_len[k])
     );
   end
 
-  assign corr_sum = 8'(new_len[0]) - 8'(enc_old_len[0]) + 8'(new_len[1]) - 8'(enc_old_len[1])
-                  + 8'(new_len[2]) - 8'(enc_old_len[2]);
+  always_ff @(posedge clk) begin
+    if (state == D_MARKED || state == D_NEXT || state == D_UNMARKED) begin
+      new_len_held <= new_len;
+      old_len_held <= enc_old_len;
+    end
+  end
+
+  assign corr_sum = 8'(new_len_held[0]) - 8'(old_len_held[0]) + 8'(new_len_held[1]) - 8'(old_len_held[1])
+                  + 8'(new_len_held[2]) - 8'(old_len_held[2]);
 
   always_ff @(posedge clk) begin
     if (state == D_WAIT) begin
-      corr_marked <= '0;
-      corr_next   <= '0;
-      marked      <= 1'b0;
+      marked <= 1'b0;
     end
     if (state == D_MARKED || state == D_UNMARKED) begin
-      diff    <= new_diff;
-      old_len <= enc_old_len;
-    end
-    if (state == D_MARKED) begin
-      corr_marked <= corr_sum;
-    end
-    if (state == D_NEXT && !nxt.is_end) begin
-      corr_next <= corr_sum;
-    end
-    if (state == D_UNMARKED) begin
-      corr_marked <= corr_sum;
+      code     <= new_code;
+      code_len <= new_len;
+      old_len  <= enc_old_len;
     end
     if (state == D_RULE) begin
       marked <= lead_ok && rule_first && rule_second;
@@ -494,7 +556,8 @@ module splicer_decide
     logic              edits;
     logic [2:0][11:0]  offset;
     logic [2:0][4:0]   old_len;
-    logic [2:0][11:0]  diff;
+    logic [2:0][20:0]  code;
+    logic [2:0][4:0]   code_len;
   } command_t;
 
   command_t [CMDS-1:0] cmd;
@@ -524,7 +587,8 @@ module splicer_decide
     fresh.restart  = !active;
     fresh.edits    = prev_marked;
     fresh.old_len  = old_len;
-    fresh.diff     = diff;
+    fresh.code     = code;
+    fresh.code_len = code_len;
     fresh.offset   = '0;
     // An active slice that ends inside a byte needs fill even with d = 0,
     // because the rest of that byte has not been written
@@ -596,7 +660,8 @@ module splicer_decide
   assign mrg_edits    = cmd[mrg_head].edits;
   assign mrg_offset   = cmd[mrg_head].offset;
   assign mrg_old_len  = cmd[mrg_head].old_len;
-  assign mrg_diff     = cmd[mrg_head].diff;
+  assign mrg_code     = cmd[mrg_head].code;
+  assign mrg_code_len = cmd[mrg_head].code_len;
   assign queue_empty  = cmd_count == 2'd0;
 
   // --------------------------------------------------------------------------
@@ -622,8 +687,8 @@ module splicer_decide
           cursor <= cur_byte + 16'd1;
         end
       end else begin
-        d      <= prev_marked ? d - 10'(corr_marked) : d;
-        active <= prev_marked ? d != 10'(corr_marked) || tail != 3'd0 : d != 10'd0;
+        d      <= prev_marked ? d - 10'(corr_sum) : d;
+        active <= prev_marked ? d != 10'(corr_sum) || tail != 3'd0 : d != 10'd0;
         cursor <= 16'(mb_end >> 3) + 16'd1;
       end
     end

@@ -20,7 +20,8 @@ module splicer_merge
   input  logic                cmd_edits,
   input  logic [2:0][11:0]    cmd_offset,
   input  logic [2:0][4:0]     cmd_old_len,
-  input  logic [2:0][11:0]    cmd_diff,
+  input  logic [2:0][20:0]    cmd_code,
+  input  logic [2:0][4:0]     cmd_code_len,
   // The fill length is taken modulo 2^13 bytes, as the record offsets are
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0]         slice_bytes,
@@ -34,7 +35,7 @@ module splicer_merge
   input  logic [7:0]          lk_left,
 
   input  logic [255:0]        ring,
-  input  logic [5:0]          write_ptr,
+  input  logic [4:0]          push_count,
   output logic [8:0]          read_ptr,
 
   output logic                fetch_req,
@@ -88,7 +89,11 @@ module splicer_merge
   logic [2:0]   out_bit;
   logic [13:0]  out_addr;
   logic [7:0]   run_left;
+  logic [3:0]   room;
+  logic [3:0]   room_after;
   logic [8:0]   rptr;
+  logic [9:0]   copy_skip;
+  logic [8:0]   copy_code;
 
   logic [8:0]   avail;
   logic [7:0]   space;
@@ -100,38 +105,76 @@ module splicer_merge
   logic         segment_done;
   logic         stall;
   logic         last_segment;
+  logic [2:0]   next_segment;
+  logic         quick_load;
 
-  logic [20:0]  enc_code;
-  logic [4:0]   enc_len;
   logic [1:0]   edit;
 
-  assign avail = {write_ptr, 3'd0} - rptr;
+  // The FIFO bits not yet read are counted in a register from the source's
+  // pushes, so that no pointer subtraction precedes the take.
+  logic [8:0] consumed;
+
+  always_comb begin
+    if (state == M_PLACE && lk_gnt && lk_hit) begin
+      consumed = 9'(3'd0 - rptr[2:0]);
+    end else if (quick_load) begin
+      consumed = 9'(cmd_pre_skip);
+    end else if (advance) begin
+      consumed = 9'(take) + (skip_now ? 9'(skip_left) : 9'd0);
+    end else begin
+      consumed = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      avail <= '0;
+    end else begin
+      avail <= avail + {push_count, 3'd0} - consumed;
+    end
+  end
 
   // Bits up to the end of the half entry or of the run, whichever is
-  // nearer. Steps in half entries keep full 64-bit steps aligned.
+  // nearer. Steps in half entries keep full 64-bit steps aligned. The
+  // nearer limit in bytes is the register room, which is kept with the
+  // place so that the step starts from it.
+  assign space = {1'b0, room, 3'd0} - 8'(out_bit);
+
+  // A step never passes room, so it either stays inside it or ends exactly
+  // on it. In the second case the next room starts at a half entry, or is
+  // zero at the end of the run.
   always_comb begin
-    logic [3:0] bytes;
-    bytes = 4'd8 - 4'(out_addr[2:0]);
-    if (8'(bytes) > run_left) begin
-      bytes = 4'(run_left);
-    end
-    space = {1'b0, bytes, 3'd0} - 8'(out_bit);
+    logic [7:0] beyond;
+    beyond     = run_left - 8'(room);
+    room_after = (beyond > 8'd8) ? 4'd8 : 4'(beyond);
   end
+
+  // The sums copy_left + skip_left and copy_left + code_left are kept in
+  // registers (modulo their compare widths), and the limits of the take are
+  // compared in parallel. space is never above 64, so it also stands for
+  // the 64-bit step limit.
+  logic copy_in_space;
+  logic copy_in_avail;
+  logic space_in_avail;
+
+  assign copy_in_space  = copy_left <= 16'(space);
+  assign copy_in_avail  = copy_left <= 16'(avail);
+  assign space_in_avail = 9'(space) <= avail;
 
   always_comb begin
     full = copy_left <= 16'd64
-        && (zero || 10'(copy_left) + 10'(skip_left) <= 10'(avail))
-        && 9'(copy_left) + 9'(code_left) <= 9'(space);
+        && (zero || copy_skip <= 10'(avail))
+        && copy_code <= 9'(space);
     if (full) begin
       take      = 7'(copy_left);
       code_take = code_left;
       skip_now  = 1'b1;
     end else if (copy_left != 16'd0) begin
-      take = (copy_left < 16'd64) ? 7'(copy_left) : 7'd64;
-      if (8'(take) > space) begin
+      if (copy_in_space && (zero || copy_in_avail)) begin
+        take = 7'(copy_left);
+      end else if (zero || space_in_avail) begin
         take = 7'(space);
-      end
-      if (!zero && 9'(take) > avail) begin
+      end else begin
         take = 7'(avail);
       end
       code_take = '0;
@@ -143,7 +186,7 @@ module splicer_merge
     end
   end
 
-  assign advance      = state == M_RUN && !stall && place_valid && run_left != 8'd0
+  assign advance      = state == M_RUN && !stall && place_valid && room != 4'd0
                      && (take != 7'd0 || skip_now && (skip_left != 7'd0 || code_take != 5'd0) || full);
   assign segment_done = advance && (full || copy_left == 16'd0 && skip_now && code_take == code_left);
   assign last_segment = segment == 3'd3 || !cmd_edits && segment == 3'd0;
@@ -152,20 +195,10 @@ module splicer_merge
 
   // Recoded differential of the next segment. A command whose lead-in is
   // only a skip that the FIFO already holds starts at segment 0.
-  logic [2:0] next_segment;
-  logic       quick_load;
-
   assign quick_load   = state == M_IDLE && cmd_valid && cmd_kind != CMD_END && !cmd_restart
                      && 10'(cmd_pre_skip) <= 10'(avail);
   assign next_segment = (state == M_IDLE) ? 3'd0 : segment + 3'd1;
   assign edit         = (next_segment == 3'd1) ? 2'd1 : (next_segment == 3'd2) ? 2'd2 : 2'd0;
-
-  dc_vlc_encode u_code (
-    .diff   (cmd_diff[edit]),
-    .chroma (edit != 2'd0),
-    .code   (enc_code),
-    .len    (enc_len)
-  );
 
   // Lengths of the next segment. Segment 7 is the lead-in of a command.
   logic [15:0] seg_copy;
@@ -237,35 +270,51 @@ module splicer_merge
 
   // Segment registers. A restart copies the leading bits of its first byte
   // and skips the rest of it, ahead of the literal.
+  logic [15:0] lead_copy;
+  logic [4:0]  seg_code_len;
+
+  assign lead_copy    = (cmd_kind == CMD_END) ? {slice_bytes[12:0], 3'd0} - {out_byte[12:0], out_bit}
+                                              : 16'(cmd_pre_copy);
+  assign seg_code_len = seg_code ? cmd_code_len[edit] : 5'd0;
+
   always_ff @(posedge clk) begin
     if (quick_load) begin
       segment   <= 3'd0;
       zero      <= 1'b0;
       copy_left <= seg_copy;
       skip_left <= seg_skip;
-      code_left <= seg_code ? enc_len : 5'd0;
-      code      <= enc_code << (5'd21 - enc_len);
+      code_left <= seg_code_len;
+      code      <= cmd_code[edit] << (5'd21 - cmd_code_len[edit]);
+      copy_skip <= 10'(seg_copy) + 10'(seg_skip);
+      copy_code <= 9'(seg_copy) + 9'(seg_code_len);
     end else if (state == M_IDLE && cmd_valid) begin
       segment   <= 3'd7;
       zero      <= cmd_kind == CMD_END;
-      copy_left <= (cmd_kind == CMD_END) ? {slice_bytes[12:0], 3'd0} - {out_byte[12:0], out_bit}
-                                         : 16'(cmd_pre_copy);
+      copy_left <= lead_copy;
       skip_left <= cmd_pre_skip;
       code_left <= '0;
+      copy_skip <= 10'(lead_copy) + 10'(cmd_pre_skip);
+      copy_code <= 9'(lead_copy);
     end else if (advance) begin
       if (segment_done) begin
         segment   <= next_segment;
         copy_left <= seg_copy;
         skip_left <= seg_skip;
-        code_left <= seg_code ? enc_len : 5'd0;
-        code      <= enc_code << (5'd21 - enc_len);
+        code_left <= seg_code_len;
+        code      <= cmd_code[edit] << (5'd21 - cmd_code_len[edit]);
+        copy_skip <= 10'(seg_copy) + 10'(seg_skip);
+        copy_code <= 9'(seg_copy) + 9'(seg_code_len);
       end else begin
         copy_left <= copy_left - 16'(take);
         if (skip_now) begin
           skip_left <= '0;
+          copy_skip <= 10'(copy_left) - 10'(take);
+        end else begin
+          copy_skip <= copy_skip - 10'(take);
         end
         code_left <= code_left - code_take;
         code      <= code << code_take;
+        copy_code <= copy_code - 9'(take) - 9'(code_take);
       end
     end
   end
@@ -276,7 +325,7 @@ module splicer_merge
   logic [7:0] bits_after;
   logic [4:0] bytes_moved;
 
-  assign lk_req   = state == M_PLACE || state == M_RUN && run_left == 8'd0;
+  assign lk_req   = state == M_PLACE || state == M_RUN && room == 4'd0;
   assign lk_byte  = (state == M_PLACE) ? cmd_first : out_byte;
 
   // A restart goes back to its first byte, which the command before may
@@ -293,12 +342,8 @@ module splicer_merge
     end else begin
       if (state == M_PLACE && lk_gnt && lk_hit) begin
         place_valid <= 1'b1;
-        rptr        <= (rptr + 9'd7) & ~9'd7;
-      end else if (quick_load) begin
-        rptr <= rptr + 9'(cmd_pre_skip);
-      end else if (advance) begin
-        rptr <= rptr + 9'(take) + (skip_now ? 9'(skip_left) : 9'd0);
       end
+      rptr <= rptr + consumed;
     end
   end
 
@@ -319,9 +364,11 @@ module splicer_merge
     if (lk_req && lk_gnt && lk_hit) begin
       out_addr <= lk_addr;
       run_left <= lk_left;
+      room     <= (8'd8 - 8'(lk_addr[2:0]) > lk_left) ? 4'(lk_left) : 4'd8 - 4'(lk_addr[2:0]);
     end else if (advance) begin
       out_addr <= out_addr + 14'(bytes_moved);
       run_left <= run_left - 8'(bytes_moved);
+      room     <= (bytes_moved == 5'(room)) ? room_after : room - 4'(bytes_moved);
     end
   end
 

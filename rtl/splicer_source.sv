@@ -39,7 +39,7 @@ module splicer_source
   input  logic [8:0]          read_ptr,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [255:0]        ring,
-  output logic [5:0]          write_ptr,
+  output logic [4:0]          push_count,
   output logic [15:0]         position,
   output logic                idle
 );
@@ -75,6 +75,7 @@ module splicer_source
   logic [1:0]      tag_tail;
   logic [2:0]      tag_count;
 
+  logic [5:0]  write_ptr;
   logic        start_cmd;
   logic        orig_done;
   logic        issue_orig;
@@ -174,7 +175,15 @@ module splicer_source
   // --------------------------------------------------------------------------
   // Fetches and store reads return on different paths, so one kind waits
   // until the other has drained to keep the FIFO in slice order.
-  assign remaining = last - cursor + 16'd1;
+  // The bytes left to the end of the stretch (last - cursor + 1) are kept in
+  // their own register, so that no wide subtraction precedes the chunk.
+  always_ff @(posedge clk) begin
+    if (start_cmd) begin
+      remaining <= (cmd_kind == CMD_MARKED) ? 16'd1 : cmd_last - cmd_first + 16'd1;
+    end else if (issue_orig) begin
+      remaining <= remaining - 16'(chunk);
+    end
+  end
 
   always_comb begin
     chunk = 5'd16 - 5'(addr[3:0]);
@@ -302,6 +311,8 @@ module splicer_source
       write_ptr <= write_ptr + 6'(push_bytes);
     end
   end
+
+  assign push_count = push ? push_bytes : 5'd0;
 
   // Stream order: bit 8j is the most significant bit of FIFO byte j
   always_comb begin

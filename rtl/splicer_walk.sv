@@ -21,7 +21,8 @@ module splicer_walk
   input  pl_entry_t                pl_rd_entry,
   /* verilator lint_on UNUSEDSIGNAL */
 
-  input  logic [15:0]              keep_byte,
+  input  logic [2:0][15:0]         keep_byte,
+  input  logic [2:0]               keep_valid,
 
   input  logic [15:0]              lookup_byte,
   output logic                     lookup_hit,
@@ -41,6 +42,7 @@ module splicer_walk
 
   walk_state_t         state;
   logic                first_run;
+  logic [7:0]          first_lo;
   logic [15:0]         walked;
   logic [2:0]          pause;
 
@@ -48,6 +50,7 @@ module splicer_walk
   logic [RUNS-1:0][13:0]       run_addr;
   logic [RUNS-1:0][7:0]        run_count;
   logic [RUNS-1:0][15:0]       run_base;
+  logic [RUNS-1:0][15:0]       run_end;
   logic [1:0]                  head;
   logic [1:0]                  tail;
 
@@ -64,7 +67,7 @@ module splicer_walk
   // Run of the entry just read
   // --------------------------------------------------------------------------
   assign run_hi = {pl_rd_entry.beats, 2'b00};
-  assign run_lo = first_run ? start_offset + 8'd1 : pl_rd_entry.es_start;
+  assign run_lo = first_run ? first_lo : pl_rd_entry.es_start;
 
   always_ff @(posedge clk) begin
     if (state == W_READ) begin
@@ -126,6 +129,7 @@ module splicer_walk
     if (start) begin
       pl_rd_idx <= start_entry;
       first_run <= 1'b1;
+      first_lo  <= start_offset + 8'd1;
       walked    <= '0;
     end else if (state == W_PUSH && (next_count == 8'd0 || !run_valid[tail])) begin
       walked <= walked + 16'(next_count);
@@ -146,8 +150,17 @@ module splicer_walk
   // --------------------------------------------------------------------------
   // Run queue
   // --------------------------------------------------------------------------
-  // The oldest run leaves once no unit needs a byte below keep_byte.
-  assign pop = run_valid[head] && keep_byte >= run_base[head] + 16'(run_count[head]);
+  // The oldest run leaves once no unit needs a byte below its end. The end
+  // byte is summed when the run is queued, and each unit's lowest byte is
+  // compared on its own, to keep the adder and the minimum off this path.
+  always_comb begin
+    pop = run_valid[head];
+    for (int u = 0; u < 3; u++) begin
+      if (keep_valid[u] && keep_byte[u] < run_end[head]) begin
+        pop = 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -171,6 +184,7 @@ module splicer_walk
       run_addr[tail]  <= next_addr;
       run_count[tail] <= next_count;
       run_base[tail]  <= walked;
+      run_end[tail]   <= walked + 16'(next_count);
     end
   end
 

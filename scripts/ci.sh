@@ -27,7 +27,7 @@ step() {
 
 # Sources only
 sources() {
-  step signoff_function signoff run signoff/cobalt_wme.toml --only lock,design,bench,mutants
+  step signoff_function signoff run signoff/cobalt_wme.toml --only lock,design,bench,coverage,mutants
   step model_selftest python3 -m model.selftest
   step check_cases make check-cases
 }
