@@ -143,7 +143,8 @@ and the lane then ignores it.
 ---------------------
 
 The lane writes one record for each macroblock it has decoded, in order,
-without waiting for any decision. A record is three header words followed by
+without waiting for any decision, except those dropped by an abort into a
+full store (section 5.3). A record is three header words followed by
 the literal words of the marked version.
 
 The first header word carries the type and the spans.
@@ -208,7 +209,10 @@ After the last macroblock the lane writes one word with type ``REC_END`` and
 bits 59:43 holding the bit offset, from slice bit 0, of the end of the last
 macroblock. An aborted or dropped slice ends with ``REC_END_ABORT``, whose
 other fields are zero. An abort inside a macroblock, or between its last end
-of block and the next macroblock, leaves no record of it.
+of block and the next macroblock, leaves no record of it. If an abort or a
+drop finds the store full while a macroblock is open, the lane writes
+END_ABORT over that macroblock's first header word at once and drops the
+slice's code words not yet written.
 
 6 Splicer
 =========

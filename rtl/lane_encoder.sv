@@ -10,6 +10,7 @@ module lane_encoder
 
   input  logic        slice_start,
   input  slice_info_t slice_info,
+  input  logic        abort_req,
 
   input  logic        elem_valid,
   output logic        elem_ready,
@@ -55,14 +56,47 @@ module lane_encoder
   logic room;
   logic queue_full;
   logic header_pending;
+  logic header_ready;
   logic header_open;
   logic header_wait;
+  logic mb_open;
+  logic abandoned;
+  logic discard;
+  logic discard_start;
 
   // The store holds the marker back when it has no space, when its write
   // queue is full, or when a macroblock must close before the header words
   // of the one before it are written.
-  assign stall      = queue_full | ~room;
+  assign stall      = queue_full | ~room | discard;
   assign store_busy = stall | header_wait;
+
+  // --------------------------------------------------------------------------
+  // Abandoned slice in a full store
+  // --------------------------------------------------------------------------
+  // The splicer frees no record of a slice before its end record, so a slice
+  // whose records fill the store would wait for ever behind its own code
+  // words. Once it is given up, the open macroblock's header takes END_ABORT
+  // at once, and the queued code words are dropped up to the slice's abort
+  // or last element.
+  always_ff @(posedge clk) begin
+    if (rst || slice_start) begin
+      abandoned <= 1'b0;
+    end else if (abort_req) begin
+      abandoned <= 1'b1;
+    end
+  end
+
+  assign discard_start = abandoned & ~room & mb_open & ~queue_full & ~header_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst || slice_start) begin
+      discard <= 1'b0;
+    end else if (discard_start) begin
+      discard <= 1'b1;
+    end else if (elem_valid & ((elem_kind == EL_ABORT) | elem_last)) begin
+      discard <= 1'b0;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Marking
@@ -107,6 +141,7 @@ module lane_encoder
     .elem_column     (elem_column),
     .elem_code       (elem_code),
     .stall           (stall),
+    .discard         (discard),
     .header_pending  (header_pending),
     .header_open     (header_open),
     .header_wait     (header_wait),
@@ -205,7 +240,10 @@ module lane_encoder
     .rst            (rst),
     .slice_start    (slice_start),
     .stall          (stall),
+    .discard        (discard),
+    .discard_start  (discard_start),
     .room           (room),
+    .mb_open        (mb_open),
     .in_valid       (mark_valid),
     .in_kind        (mark_kind),
     .in_first       (mark_first),
@@ -263,7 +301,9 @@ module lane_encoder
     .queue_full     (queue_full),
     .header_open    (header_open),
     .header_close   (header_close),
+    .discard_start  (discard_start),
     .header_pending (header_pending),
+    .header_ready   (header_ready),
     .header_tag     (header_tag),
     .header_ptr     (header_ptr),
     .record_end     (record_end),

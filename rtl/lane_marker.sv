@@ -25,6 +25,7 @@ module lane_marker
   input  logic [23:0] elem_code,
 
   input  logic        stall,
+  input  logic        discard,
   input  logic        header_pending,
   output logic        header_open,
   output logic        header_wait,
@@ -115,7 +116,7 @@ module lane_marker
   assign header_wait = s1_valid & (s1_close | s1_last) & header_pending;
   assign s1_hold     = (s1_valid & (s1_dc | s1_ac) & ~steps_match) | header_wait;
   assign s1_advance  = s1_valid & ~s1_hold & ~stall;
-  assign elem_ready  = ~stall & ~s1_hold;
+  assign elem_ready  = discard | (~stall & ~s1_hold);
 
   // Bit position, rebuilt from the code lengths
   logic [16:0] s1_pos;
@@ -366,7 +367,7 @@ module lane_marker
   assign s2_level = s2_code[11:0];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || discard) begin
       s2_valid <= 1'b0;
     end else if (~stall) begin
       s2_valid <= s1_valid & ~s1_hold;
@@ -500,7 +501,7 @@ module lane_marker
   // Stage 3: marked values
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || discard) begin
       out_valid <= 1'b0;
     end else if (~stall) begin
       out_valid <= s2_valid;

@@ -8,7 +8,10 @@ module lane_packer
   input  logic        rst,
   input  logic        slice_start,
   input  logic        stall,
+  input  logic        discard,
+  input  logic        discard_start,
   output logic        room,
+  output logic        mb_open,
 
   input  logic        in_valid,
   input  elem_kind_t  in_kind,
@@ -55,7 +58,7 @@ module lane_packer
   logic [23:0] s4_aligned;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || discard) begin
       s4_valid <= 1'b0;
     end else if (~stall) begin
       s4_valid <= in_valid;
@@ -88,7 +91,7 @@ module lane_packer
   logic [4:0]  s5_len;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || discard) begin
       s5_valid <= 1'b0;
     end else if (~stall) begin
       s5_valid <= s4_valid;
@@ -115,6 +118,7 @@ module lane_packer
   logic s5_bits;
   logic s5_open;
   logic s5_append;
+  logic abort_write;
   logic tail_close;
   logic tail_end;
   logic in_mb;
@@ -130,8 +134,12 @@ module lane_packer
   assign tail_end   = tail[1] & ~stall;
   assign close      = (s5_open & in_mb) | tail_close;
 
+  // A slice given up in a full store ends at once, from the frozen pipeline,
+  // with END_ABORT over the open macroblock's header.
+  assign abort_write = (s5_go & s5_abort) | discard_start;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || discard) begin
       tail <= 2'b00;
     end else if (~stall) begin
       tail <= {tail[0], s5_go & s5_last};
@@ -231,9 +239,9 @@ module lane_packer
       push_data  = word;
     end else if (s5_append) begin
       push_valid = spill;
-    end else if (tail_end | (s5_go & s5_abort)) begin
+    end else if (tail_end | abort_write) begin
       push_valid = 1'b1;
-      push_ptr   = (s5_abort & in_mb) ? mb_base : alloc;
+      push_ptr   = (abort_write & in_mb) ? mb_base : alloc;
       push_data  = tail_end ? {REC_END, end_pos, 43'd0} : {REC_END_ABORT, 60'd0};
       push_last  = 1'b1;
     end
@@ -241,13 +249,14 @@ module lane_packer
 
   assign push_tag     = tag;
   assign header_close = close;
+  assign mb_open      = in_mb;
 
   always_comb begin
     if (s5_open) begin
       alloc_next = open_base + 9'd3;
     end else if (tail_close) begin
       alloc_next = close_end;
-    end else if (s5_go & s5_abort & in_mb) begin
+    end else if (abort_write & in_mb) begin
       alloc_next = base_plus_one;
     end else if (push_valid) begin
       alloc_next = alloc_plus_one;
@@ -265,7 +274,7 @@ module lane_packer
       alloc <= alloc_next;
       if (s5_open) begin
         in_mb <= 1'b1;
-      end else if (tail_close | (s5_go & s5_abort)) begin
+      end else if (tail_close | abort_write) begin
         in_mb <= 1'b0;
       end
       if (close) begin

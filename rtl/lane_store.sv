@@ -20,7 +20,9 @@ module lane_store
 
   input  logic                  header_open,
   input  logic                  header_close,
+  input  logic                  discard_start,
   output logic                  header_pending,
+  output logic                  header_ready,
   input  logic                  header_tag,
   input  logic [7:0]            header_ptr,
   input  logic [8:0]            record_end,
@@ -93,7 +95,6 @@ module lane_store
   // --------------------------------------------------------------------------
   // The header goes after the literal words of its own macroblock and before
   // any later word, so the commit pointer only ever passes whole records.
-  logic        header_ready;
   logic [1:0]  header_index;
   logic        header_turn;
   logic        header_done;
@@ -129,7 +130,9 @@ module lane_store
       header_ready   <= 1'b0;
       header_index   <= 2'd0;
     end else begin
-      if (header_open) begin
+      if (discard_start) begin
+        header_pending <= 1'b0;
+      end else if (header_open) begin
         header_pending <= 1'b1;
       end else if (header_done) begin
         header_pending <= 1'b0;

@@ -240,6 +240,7 @@ module wm_lane
     .test_scan_en   (test_scan_en),
     .slice_start    (slice_start),
     .slice_info     (slice_info),
+    .abort_req      (abort_req),
     .elem_valid     (elem_valid),
     .elem_ready     (elem_ready),
     .elem_kind      (elem_kind),

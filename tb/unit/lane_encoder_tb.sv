@@ -130,6 +130,7 @@ module lane_encoder_tb;
     .test_scan_en   (1'b0),
     .slice_start    (slice_start),
     .slice_info     (slice_info),
+    .abort_req      (1'b0),
     .elem_valid     (elem_valid),
     .elem_ready     (elem_ready),
     .elem_kind      (elem_kind),

@@ -21,7 +21,7 @@ module lane_tb;
   // slice_start, so the lane must not be faster.
   localparam int FIRST_ELEMENT = 12;
 
-  logic [31:0]  count_words [2];
+  logic [31:0]  count_words [3];
   logic [63:0]  slice_table [MAX_SLICES*SLICE_WORDS];
   logic [63:0]  list_words [MAX_LIST];
   logic [127:0] line_words [MAX_LINES];
@@ -30,6 +30,7 @@ module lane_tb;
   string        case_dir;
   int           slice_count;
   int           read_delay;
+  int           drop_cycle;
 
   initial begin
     if (!$value$plusargs("case=%s", case_dir)) begin
@@ -43,6 +44,7 @@ module lane_tb;
     $readmemh({case_dir, "/expect.hex"}, expect_words);
     slice_count = int'(count_words[0]);
     read_delay  = int'(count_words[1]);
+    drop_cycle  = int'(count_words[2]);
   end
 
   // --------------------------------------------------------------------------
@@ -63,6 +65,7 @@ module lane_tb;
   logic                slice_end;
   logic [15:0]         slice_bytes;
   logic                lane_idle;
+  logic                lane_drop;
   logic                pl_rd_req;
   logic [PL_IDX_W-1:0] pl_rd_idx;
   logic                pl_rd_gnt;
@@ -101,7 +104,7 @@ module lane_tb;
     .slice_end_abort (1'b0),
     .slice_bytes     (slice_bytes),
     .lane_idle       (lane_idle),
-    .lane_drop       (1'b0),
+    .lane_drop       (lane_drop),
     .pl_rd_req       (pl_rd_req),
     .pl_rd_idx       (pl_rd_idx),
     .pl_rd_gnt       (pl_rd_gnt),
@@ -249,16 +252,38 @@ module lane_tb;
   // Splicer stand-in
   // --------------------------------------------------------------------------
   // Reads every committed word in order from read_delay on, checks it and
-  // returns its space
+  // returns its space. A case with a drop cycle pulses lane_drop then, and
+  // the slice it hits may end with END_ABORT in place of any of its record
+  // headers, after which the next slice's records follow. Such a case
+  // returns space as the splicer does, a whole slice once its end record
+  // has been read.
   logic [8:0] read_ptr;
+  logic [8:0] returned;
   int         words_checked = 0;
+  int         next_record = 0;
+  int         aborts_read = 0;
   int         grant_cycle [$];
+
+  assign lane_drop = drop_cycle != 0 && now == drop_cycle;
+
+  function automatic int next_slice_word(input int word);
+    for (int number = 0; number < slice_count; number++) begin
+      int first;
+      first = int'(slice_table[SLICE_WORDS*number + 5][15:0]);
+      if (first > word) begin
+        return first;
+      end
+    end
+    return int'(slice_table[SLICE_WORDS*(slice_count-1) + 5][31:16])
+           + int'(slice_table[SLICE_WORDS*(slice_count-1) + 5][15:0]);
+  endfunction
 
   always @(posedge clk) begin
     logic [8:0] next_ptr;
     if (rst) begin
       st_rd_req    <= 1'b0;
       read_ptr     <= 9'd0;
+      returned     <= 9'd0;
       rec_free_ptr <= 9'd0;
     end else begin
       next_ptr = read_ptr + 9'(st_rd_req && st_rd_gnt);
@@ -275,12 +300,28 @@ module lane_tb;
         if (words_checked >= int'(slice_table[SLICE_WORDS*(slice_count-1) + 5][31:16])
                              + int'(slice_table[SLICE_WORDS*(slice_count-1) + 5][15:0])) begin
           fail("more record words than expected");
-        end else if (st_rd_data !== expect_words[words_checked]) begin
-          fail($sformatf("record word %0d is %016x, expected %016x", words_checked,
-                         st_rd_data, expect_words[words_checked]));
+          words_checked <= words_checked + 1;
+        end else if (drop_cycle != 0 && words_checked == next_record
+                     && st_rd_data == {REC_END_ABORT, 60'd0}) begin
+          aborts_read   <= aborts_read + 1;
+          words_checked <= next_slice_word(words_checked);
+          next_record   <= next_slice_word(words_checked);
+        end else begin
+          if (st_rd_data !== expect_words[words_checked]) begin
+            fail($sformatf("record word %0d is %016x, expected %016x", words_checked,
+                           st_rd_data, expect_words[words_checked]));
+          end
+          if (words_checked == next_record) begin
+            next_record <= expect_words[words_checked][63:60] == REC_MB
+                           ? words_checked + 3 + int'(expect_words[words_checked][16:10])
+                           : words_checked + 1;
+          end
+          words_checked <= words_checked + 1;
         end
-        words_checked <= words_checked + 1;
-        rec_free_ptr  <= rec_free_ptr + 9'd1;
+        returned <= returned + 9'd1;
+        if (drop_cycle == 0 || (words_checked == next_record && st_rd_data[63:60] != REC_MB)) begin
+          rec_free_ptr <= returned + 9'd1;
+        end
       end
       st_rd_req  <= int'(now) >= read_delay && next_ptr != rec_commit_ptr;
       st_rd_addr <= next_ptr[7:0];
@@ -295,6 +336,7 @@ module lane_tb;
   // in the fetch buffer, counted here from the current write pointer, which
   // is never behind the one the decoder judges by.
   int          free_holds = 0;
+  int          drops_in_full_store = 0;
   int          lost_cycles = 0;
   int          short_windows = 0;
   int unsigned slice_begin;
@@ -314,6 +356,9 @@ module lane_tb;
     end
     if (!rst && u_lane.busy && unread_bits < 32) begin
       short_windows <= short_windows + 1;
+    end
+    if (lane_drop && 9'(rec_commit_ptr - rec_free_ptr) >= 9'd240) begin
+      drops_in_full_store <= drops_in_full_store + 1;
     end
     if (slice_start) begin
       slice_begin   <= now;
@@ -450,7 +495,11 @@ module lane_tb;
     if (rec_commit_ptr != read_ptr) begin
       fail("words committed after the last expected one");
     end
-    if (cnt_code_words != 16'(expected_code_words)) begin
+    if (drop_cycle != 0 && (aborts_read != 1 || drops_in_full_store != 1)) begin
+      fail($sformatf("%0d END_ABORT records read and %0d drops in a full store, one of each expected",
+                     aborts_read, drops_in_full_store));
+    end
+    if (drop_cycle == 0 && cnt_code_words != 16'(expected_code_words)) begin
       fail($sformatf("LANE_CODE_WORDS %0d, the slices hold %0d code words", cnt_code_words,
                      expected_code_words));
     end

@@ -75,13 +75,17 @@ def cases():
     return [
         # Every byte in the delay buffer from the start and a reader that
         # keeps up: one code word in every busy cycle
-        ("throughput", [long_slice(rng, 0, 60), long_slice(rng, 0, 45)], 0, True),
+        ("throughput", [long_slice(rng, 0, 60), long_slice(rng, 0, 45)], 0, True, 0),
         # The first macroblock's row is not the prefetched one
-        ("late_column", [long_slice(rng, 37, 50), long_slice(rng, 90, 30)], 0, True),
+        ("late_column", [long_slice(rng, 37, 50), long_slice(rng, 90, 30)], 0, True, 0),
         # The reader starts late, so the store fills and holds the lane back
-        ("store_full", [long_slice(rng, 0, 70), long_slice(rng, 2, 40)], 2500, True),
+        ("store_full", [long_slice(rng, 0, 70), long_slice(rng, 2, 40)], 2500, True, 0),
         # Packets arrive at line rate while the lane decodes
-        ("arriving", [long_slice(rng, 0, 40)], 0, False),
+        ("arriving", [long_slice(rng, 0, 40)], 0, False, 0),
+        # The first slice's records outgrow the store, and the reader, like
+        # the splicer, frees nothing before its END record. The drop at cycle
+        # 5000 must end it with END_ABORT and free the lane for the second.
+        ("drop_full", [long_slice(rng, 0, 70), long_slice(rng, 0, 15)], 8000, True, 5000),
     ]
 
 
@@ -95,7 +99,7 @@ def write_hex(path, title, digits, words):
 def main():
     rng = random.Random(7)
     OUT.mkdir(exist_ok=True)
-    for name, slices, read_delay, present in cases():
+    for name, slices, read_delay, present, drop_cycle in cases():
         folder = OUT / name
         folder.mkdir(exist_ok=True)
         pattern = [rng.getrandbits(64) for _ in range(256)]
@@ -132,7 +136,8 @@ def main():
                                   | (nxt is not None) << 7 | entry["linked"] << 6)
             line_words += lines
             expect += words
-        write_hex(folder / "count.hex", "slices, read delay", 8, [len(slices), read_delay])
+        write_hex(folder / "count.hex", "slices, read delay, drop cycle", 8,
+                  [len(slices), read_delay, drop_cycle])
         write_hex(folder / "slices.hex", "8 words per slice", 16, table)
         write_hex(folder / "list.hex", "packet list entries", 16, list_words)
         write_hex(folder / "lines.hex", "delay-buffer lines", 32, line_words)
