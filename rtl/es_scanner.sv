@@ -137,6 +137,7 @@ module es_scanner
   // --------------------------------------------------------------------------
   always_comb begin
     logic [7:0] value;
+    logic [2:0] recent_sum;
     next = work;
     for (int i = 0; i < 4; i++) begin
       value = aligned[31-8*i -: 8];
@@ -197,8 +198,8 @@ module es_scanner
       3'd3:    next.recent = aligned[31:8];
       default: next.recent = aligned[23:0];
     endcase
-    next.recent_count = (3'(work.recent_count) + es_count >= 3'd3) ? 2'd3
-                                                                    : 2'(3'(work.recent_count) + es_count);
+    recent_sum        = 3'(work.recent_count) + es_count;
+    next.recent_count = (recent_sum >= 3'd3) ? 2'd3 : 2'(recent_sum);
 
     // Stream bytes after the byte that holds slice_vertical_position
     if (slice_code) begin

@@ -39,7 +39,9 @@ module packet_list
   output pl_entry_t                          rd_entry
 );
 
-  localparam int PORT_W = (PL_PORTS > 1) ? $clog2(PL_PORTS) : 1;
+  // The last read port is the splicer's
+  localparam int LANES  = PL_PORTS - 1;
+  localparam int PORT_W = (LANES > 1) ? $clog2(LANES) : 1;
 
   // Two beats can still arrive after full rises, and each can open a run
   localparam int FULL_LEVEL = PL_DEPTH - 2;
@@ -51,6 +53,7 @@ module packet_list
   logic                  open_now;
   logic                  append_now;
   logic                  popped;
+  logic [PL_IDX_W-1:0]   head_after;
   logic [SLOT_W-1:0]     head_now_slot;
   logic [5:0]            head_now_beats;
   logic                  head_now_last;
@@ -132,6 +135,8 @@ module packet_list
     end
   end
 
+  assign head_after = next_idx(head_idx);
+
   // The entry at the head and the one after it are registered every cycle,
   // and the second is used in the cycle after a pop. An entry opened in the
   // same cycle passes its start slot straight in, because a stale slot that
@@ -142,10 +147,10 @@ module packet_list
                                                            : entries[head_idx].start_slot;
     head_now_beats  <= entries[head_idx].beats;
     head_now_last   <= entries[head_idx].last;
-    head_next_slot  <= (open_now && alloc_idx == next_idx(head_idx)) ? now_slot
-                                                                     : entries[next_idx(head_idx)].start_slot;
-    head_next_beats <= entries[next_idx(head_idx)].beats;
-    head_next_last  <= entries[next_idx(head_idx)].last;
+    head_next_slot  <= (open_now && alloc_idx == head_after) ? now_slot
+                                                             : entries[head_after].start_slot;
+    head_next_beats <= entries[head_after].beats;
+    head_next_last  <= entries[head_after].last;
   end
 
   assign head_slot  = popped ? head_next_slot  : head_now_slot;
@@ -167,20 +172,21 @@ module packet_list
 
   assign candidate = rd_req & ~rd_gnt;
 
-  // Round robin after the last grant
+  // The splicer first, then the lanes round robin after the last lane served
   always_comb begin
     logic found;
-    found = 1'b0;
+    found = candidate[LANES];
     pick  = '0;
-    for (int p = 0; p < PL_PORTS; p++) begin
-      if (!found && candidate[p] && PORT_W'(p) > last_port) begin
-        pick[p] = 1'b1;
+    pick[LANES] = candidate[LANES];
+    for (int l = 0; l < LANES; l++) begin
+      if (!found && candidate[l] && PORT_W'(l) > last_port) begin
+        pick[l] = 1'b1;
         found   = 1'b1;
       end
     end
-    for (int p = 0; p < PL_PORTS; p++) begin
-      if (!found && candidate[p]) begin
-        pick[p] = 1'b1;
+    for (int l = 0; l < LANES; l++) begin
+      if (!found && candidate[l]) begin
+        pick[l] = 1'b1;
         found   = 1'b1;
       end
     end
@@ -188,9 +194,9 @@ module packet_list
 
   always_ff @(posedge clk) begin
     rd_gnt <= pick;
-    for (int p = 0; p < PL_PORTS; p++) begin
-      if (pick[p]) begin
-        last_port <= PORT_W'(p);
+    for (int l = 0; l < LANES; l++) begin
+      if (pick[l]) begin
+        last_port <= PORT_W'(l);
       end
     end
   end

@@ -18,16 +18,35 @@ BEATS = PACKET // 4
 LIST_DEPTH = 96
 
 # PID table: entry index, PID, enable
-TABLE = [(0, 0x100, 1), (1, 0x101, 1), (2, 0x200, 0)]
+TABLE = [(0, 0x100, 1), (1, 0x101, 1), (2, 0x200, 0), (3, 0x102, 1), (4, 0x103, 1)]
+
+# The testbench moves entry 4 to another PID once the functional run is sent
+CHANGED_ENTRY = 4
+CHANGED_PID = 0x104
 NULL_PID = 0x1FFF
 
 # Lanes the testbench offers (lanes 2 and 3 never report idle)
 LANES_OFFERED = 2
 
+# Silence limit the testbench sets, in units of 256 cycles
+SILENCE_LIMIT = 2
+
+# Adaptation-only packets after the functional run, and the idle cycles
+# before each of them
+TRAILING_PACKETS = 12
+TRAILING_GAP = 120
+
+# Packets of the full-list run, and idle cycles between packets of the reset run
+FULL_PACKETS = 120
+RESET_CADENCE_GAP = 7
+
+# Marks a packet sent without tlast in place of a bubble beat
+NO_TLAST = -1
+
 # Beat control bits
 CTL_RESET = 1   # assert the core reset after this beat is taken
 CTL_DRAIN = 2   # wait until the line is empty before offering this beat
-CTL_DROP = 4    # the ingress must drop this beat (first packet after a reset)
+CTL_CHANGE = 4  # move the changed PID entry before offering this beat
 
 rng = random.Random(1)
 
@@ -124,13 +143,23 @@ def functional_packets():
     unmarked = Program(0x200)
     null = Program(NULL_PID)
 
-    es_a1 = (sequence_header() + sequence_extension(1) + code(0xB8) + bytes([0x08, 0x40, 0x20, 0x70])
-             + code(0xB2) + body(150) + picture_header(1) + picture_coding_extension(2, 0, 1) + slice_(1, 40) + slice_(2, 300))
-    es_a2 = (picture_header(2) + picture_coding_extension(0, 0, 0) + slice_(1, 30)
-             + picture_header(1) + picture_coding_extension(1, 0, 0, frame_pred=1) + slice_(3, 60)
-             + code(0xB7))
+    # The first PES packet of A ends with a picture start code, so the second
+    # one's stream bytes begin inside that picture header, on the last byte
+    # of a beat
+    group = code(0xB8) + bytes([0x08, 0x40, 0x20, 0x70])
+    es_a1 = (sequence_header() + sequence_extension(1) + group + code(0xB2) + body(150)
+             + picture_header(1) + picture_coding_extension(2, 0, 1) + slice_(1, 40)
+             + slice_(2, 300) + picture_header(1)[:4])
+    es_a2 = (picture_header(1)[4:] + picture_coding_extension(0, 0, 0) + slice_(1, 30)
+             + sequence_header() + sequence_extension(2) + picture_header(1)
+             + picture_coding_extension(0, 0, 0) + slice_(1, 20)
+             + sequence_header() + sequence_extension(1) + picture_header(1)
+             + picture_coding_extension(1, 0, 0, frame_pred=1) + slice_(3, 60) + code(0xB7))
+    # A one-byte slice makes two hand-overs in consecutive cycles
     es_b = (sequence_header() + sequence_extension(1) + picture_header(1)
-            + picture_coding_extension(0, 0, 0) + slice_(5, 400) + slice_(6, 90) + code(0xB7))
+            + picture_coding_extension(0, 0, 0) + slice_(5, 400) + slice_(6, 88) + slice_(9, 1)
+            + slice_(10, 29) + picture_header(1) + picture_coding_extension(0, 1, 0)
+            + slice_(8, 20) + code(0xB7))
     unmarked.start_pes(sequence_header() + sequence_extension(1) + picture_header(1)
                        + picture_coding_extension(0, 0, 0) + slice_(1, 100))
 
@@ -154,7 +183,7 @@ def functional_packets():
     while a.data:
         packets.append((a.next(), None))
     a.start_pes(es_a2)
-    packets.append((a.next(adaptation=183 - 5), None))
+    packets.append((a.next(adaptation=183 - 3), None))
     packets.append((b.next(), None))
     while a.data or b.data:
         if a.data:
@@ -162,15 +191,37 @@ def functional_packets():
         if b.data:
             packets.append((b.next(), None))
     packets.append((null.next(), None))
+
+    # A packet without tlast: the ingress cuts the run after 47 beats
+    packets.append((null.next(), NO_TLAST))
+    packets.append((null.next(), None))
+
+    # A program that falls silent inside an offered slice, and one whose PID
+    # entry changes inside an offered slice
+    silent = Program(0x102)
+    silent.start_pes(sequence_header() + sequence_extension(1) + picture_header(1)
+                     + picture_coding_extension(0, 0, 0, structure=1) + slice_(7, 100))
+    packets.append((silent.next(), None))
+    changed = Program(0x103)
+    changed.start_pes(sequence_header() + sequence_extension(1) + picture_header(1)
+                      + picture_coding_extension(0, 0, 0) + slice_(11, 100))
+    packets.append((changed.next(), None))
+
+    # Adaptation-only packets of another marked PID keep arriving, which must
+    # not put off the silent program's abort. Their stuffing holds a word that
+    # looks like a header of the silent PID, on a beat that is no first beat.
+    for number in range(TRAILING_PACKETS):
+        data = bytearray(packet(0x100, 0, a.cc, b"", adaptation=183))
+        data[8:12] = bytes([0x47, 0x01, 0x02, 0x10])
+        packets.append((bytes(data), None, TRAILING_GAP, CTL_CHANGE if number == 0 else 0))
     return packets
 
 
-def reset_packets():
-    """Null packets for the reset run, with the reset inside one of them."""
+def null_packets(count, seed):
     null = Program(NULL_PID)
     packets = []
-    for number in range(100):
-        null.data = bytes(((number * 7 + k) & 0xFF) for k in range(184))
+    for number in range(count):
+        null.data = bytes(((seed + number * 7 + k) & 0xFF) for k in range(184))
         packets.append(null.next())
     return packets
 
@@ -193,16 +244,25 @@ def reference(schedule):
                                 "frame_pred": 0, "concealment": 0, "vlc": 0},
                      "pending": [], "slice": None, "last_run": None}
              for index in table.values()}
-    lane_busy = [False] * LANES_OFFERED
+    # Cycle from which each lane takes a slice again. A lane is given back two
+    # cycles after the beat that ends its slice, as the testbench's lanes do.
+    lane_free_from = [0] * LANES_OFFERED
+    packet_cycle = 0
 
-    for data, bubble in schedule:
+    for item in schedule:
+        data, bubble = item[0], item[1]
+        packet_cycle += item[2] if len(item) > 2 else 0
+        has_last = bubble != NO_TLAST
+        bubble = bubble if has_last else None
+        this_packet = packet_cycle
+        packet_cycle += BEATS + (3 if bubble else 0)
         counts["packets"] += 1
         cuts = [0, bubble * 4, PACKET] if bubble else [0, PACKET]
         packet_runs = []
         for first, end in zip(cuts, cuts[1:]):
             run = {"index": len(runs) % LIST_DEPTH, "first": first, "beats": (end - first) // 4,
-                   "last": end == PACKET, "marked": 0, "pid": 0, "es_start": (end - first),
-                   "linked": 0, "next": None}
+                   "last": end == PACKET and has_last, "marked": 0, "pid": 0,
+                   "es_start": (end - first), "linked": 0, "next": None}
             runs.append(run)
             packet_runs.append(run)
 
@@ -224,7 +284,7 @@ def reference(schedule):
             continue
         if ctx["cc"] is not None and cc != (ctx["cc"] + 1) & 0xF and ctx["slice"] is not None:
             events.append(("abort", ctx["slice"]["lane"], 0, 0, 0, 0))
-            lane_busy[ctx["slice"]["lane"]] = False
+            lane_free_from[ctx["slice"]["lane"]] = this_packet + 2
             ctx["slice"] = None
         ctx["cc"] = cc
 
@@ -247,21 +307,32 @@ def reference(schedule):
                 if ctx["last_run"] is not None:
                     ctx["last_run"]["next"] = run["index"]
                 ctx["last_run"] = run
-            scan_byte(ctx, byte, run, offset - run["first"], index, events, counts, lane_busy)
+            beat = offset // 4
+            when = this_packet + beat + (3 if bubble and beat >= bubble else 0)
+            scan_byte(ctx, byte, run, offset - run["first"], index, events, counts,
+                      lane_free_from, when)
+
+    # The slice of the changed entry is aborted at the change, and the ones
+    # still open after it for silence
+    changed = state[CHANGED_ENTRY]
+    if changed["slice"] is not None:
+        events.append(("abort", changed["slice"]["lane"], 0, 0, 0, 0))
+        changed["slice"] = None
+    for ctx in state.values():
+        if ctx["slice"] is not None:
+            events.append(("abort", ctx["slice"]["lane"], 0, 0, 0, 0))
     return runs, events, counts
 
 
-def scan_byte(ctx, byte, run, offset, index, events, counts, lane_busy):
+def scan_byte(ctx, byte, run, offset, index, events, counts, lane_free_from, when):
     recent = ctx["recent"]
     fields = ctx["fields"]
     if ctx["slice"] is not None:
         ctx["slice"]["count"] += 1
     # End of the open slice on the 01 of a prefix
-    # The lane of a slice that ends is still busy at the code that ends it
-    release = ctx.pop("release", None)
     if recent[-2:] == b"\x00\x00" and byte == 1 and ctx["slice"] is not None:
         events.append(("end", ctx["slice"]["lane"], 0, 0, 0, ctx["slice"]["count"] - 3))
-        ctx["release"] = ctx["slice"]["lane"]
+        lane_free_from[ctx["slice"]["lane"]] = when + 2
         ctx["slice"] = None
     # Header bytes after a code value
     for pending in list(ctx["pending"]):
@@ -271,10 +342,10 @@ def scan_byte(ctx, byte, run, offset, index, events, counts, lane_busy):
         if 0x01 <= byte <= 0xAF and fields["type"] == 1 and fields["chroma"] == 1 \
                 and fields["concealment"] == 0:
             counts["offered"] += 1
-            free = [lane for lane in range(LANES_OFFERED) if not lane_busy[lane]]
+            free = [lane for lane in range(LANES_OFFERED) if lane_free_from[lane] <= when]
             if free:
                 lane = free[0]
-                lane_busy[lane] = True
+                lane_free_from[lane] = float("inf")
                 ctx["slice"] = {"lane": lane, "count": 0}
                 dct_type = int(fields["structure"] == 3 and fields["frame_pred"] == 0)
                 events.append(("start", lane, byte, run["index"], offset,
@@ -282,8 +353,6 @@ def scan_byte(ctx, byte, run, offset, index, events, counts, lane_busy):
                                | (dct_type << 4)))
             else:
                 counts["no_lane"] += 1
-    if release is not None:
-        lane_busy[release] = False
     if recent[-3:] != b"\x00\x00\x01":
         for pending in ctx["pending"]:
             got = pending["bytes"]
@@ -312,13 +381,15 @@ def write(name, width, words):
             out.write(f"{word:0{digits}x}\n")
 
 
-def beat_words(data, bubble, control_at=None):
+def beat_words(data, bubble, control_at=None, packet_gap=0):
     words = []
     for beat in range(BEATS):
         value = int.from_bytes(data[4 * beat:4 * beat + 4], "big")
-        gap = 3 if bubble is not None and beat == bubble else 0
+        gap = 3 if bubble not in (None, NO_TLAST) and beat == bubble else 0
+        if beat == 0:
+            gap = packet_gap
         control = control_at.get(beat, 0) if control_at else 0
-        last = int(beat == BEATS - 1)
+        last = int(beat == BEATS - 1 and bubble != NO_TLAST)
         words.append((control << 41) | (gap << 33) | (last << 32) | value)
     return words
 
@@ -327,18 +398,26 @@ def main():
     functional = functional_packets()
     runs, events, counts = reference(functional)
 
-    # The first packet after the power-up reset is dropped whole
-    beats = beat_words(Program(NULL_PID).next(), None, {k: CTL_DROP for k in range(BEATS)})
-    for data, bubble in functional:
-        beats += beat_words(data, bubble)
+    beats = []
+    for item in functional:
+        gap = item[2] if len(item) > 2 else 0
+        control = {0: item[3]} if len(item) > 3 and item[3] else None
+        beats += beat_words(item[0], item[1], control, gap)
     functional_beats = len(beats)
-    for number, data in enumerate(reset_packets()):
-        control = {}
-        if number == 0:
-            control[0] = CTL_DRAIN
+    # Full list: a bubble in every packet makes two runs of it, so the list
+    # fills and TS in ready falls
+    for number, data in enumerate(null_packets(FULL_PACKETS, 0x40)):
+        control = {0: CTL_DRAIN} if number == 0 else {}
+        beats += beat_words(data, 20, control)
+
+    # Reset run: seven idle cycles between packets put the egress near the
+    # start of a packet when the reset comes late in packet 95, so the read
+    # side owes its reset for longer than the ingress drops the cut packet
+    for number, data in enumerate(null_packets(100, 0)):
+        control = {0: CTL_DRAIN} if number == 0 else {}
         if number == 95:
-            control[20] = CTL_RESET
-        beats += beat_words(data, None, control)
+            control[42] = CTL_RESET
+        beats += beat_words(data, None, control, RESET_CADENCE_GAP)
 
     run_words = []
     for run in runs:
@@ -355,6 +434,8 @@ def main():
                   | (len(events) << 48) | (counts["packets"] << 32) | (counts["duplicates"] << 24)
                   | (counts["offered"] << 16) | counts["no_lane"])
     table_words = [(index << 16) | (enable << 13) | pid for index, pid, enable in TABLE]
+    table_words.append((0xF << 16) | SILENCE_LIMIT)
+    table_words.append((0xE << 16) | (CHANGED_ENTRY << 13) | CHANGED_PID)
 
     write("beats.hex", 44, beats)
     write("runs.hex", 32, run_words)
