@@ -205,8 +205,11 @@ open are not fixed in this version and stand in signoff/pending.
      - A sparse program's link is written into a list entry that has left
        and been reused by another program.
      - serious
-     - Open. Links must carry the PID and be applied only to an entry of it
-       still in the list.
+     - Partly fixed. A link is written only while the previous entry is
+       younger than 3,072 cycles, so a reused entry is never written. Open:
+       the lane then cannot follow such a program across packets, so its
+       slices are not marked. The ingress must hand each new linked entry
+       of a slice to the lane and splicer context that follows it.
      - run ``sparse``
    * - R3-6
      - Two read-modify-writes of one entry, at a packet junction inside it,

@@ -41,11 +41,15 @@ The packet list is a circular list of 96 entries of type ``pl_entry_t``. An
 entry is one run of consecutive valid beats. A run ends at a beat with
 ``tlast``, or when ``tvalid`` falls inside a packet, which breaks the
 interface rule but is absorbed. The second run of a packet split by a bubble
-is set and linked like the first, with ``es_start`` 0. The delay buffer opens an entry at a beat with
+is set and linked like the first, with its own first ES offset. Each run
+gets one ``pl_set``, at its first ES byte, or at its last beat if it has
+none (then not linked). The delay buffer opens an entry at a beat with
 ``wr_first`` (the first beat after a ``tlast``, after an idle cycle, or after
 reset), counts beats into it, and closes it at ``wr_last`` or at the first
-cycle without ``wr_valid``. ``list_full`` is high while all 96 entries are
-open or waiting to leave, and the ingress then holds ``ts_in_tready`` low.
+cycle without ``wr_valid``. ``list_full`` rises at 94 entries in use, because
+``ts_in_tready`` is a register and two more beats can still arrive, and it
+stays high while a read-side reset is owed. The ingress then holds
+``ts_in_tready`` low.
 
 The ingress completes an entry through ``pl_set_*`` once the TS and PES
 headers of the packet are parsed. ``es_start`` is the byte offset, from the
@@ -62,8 +66,12 @@ to ``4*beats - 1``.
 
 The ingress keeps, for each marked PID, the index of its last linked entry.
 When a new linked entry of that PID is set, ``pl_link_*`` writes its index
-into the ``next`` field of the previous one and sets ``next_valid``. A lane or
-the splicer follows a PID's elementary stream by following ``next``.
+into the ``next`` field of the previous one and sets ``next_valid``, but
+only while the previous entry is younger than 3,072 cycles, so that an index
+already reused is never written. A lane or the splicer follows a PID's
+elementary stream by following ``next``. A program whose packets come
+further apart therefore cannot be followed from one packet to the next
+(finding R3-5).
 
 2.3 Read port
 -------------
