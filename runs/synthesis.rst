@@ -45,7 +45,46 @@ syntheses had 123,251, 151,772 and 162,259 cells. The plan estimated
 must shrink before the outline is frozen. The splicer alone has grown
 from 28,645 to 46,605 cells.
 
-3 Not yet run
+3 Smaller lanes and the in-place splicer
+========================================
+
+The first count of the complete units, 170,186 cells with 33,439
+registers, was far over the plan. Three changes followed: the splicer was
+rebuilt to rewrite slices in place (doc/plan.rst section 1.2), the lane's
+two element queues became one narrow queue with a word-wide fetch buffer,
+and the packet list got one shared read port in place of five. The
+synthesis of the RTL of commit 7facc0f gives the counts in the table below.
+Area is Liberty area, the SRAMs included.
+
+=================  ==========  ==========  ==========
+Unit               Cells       Registers   Area (um2)
+=================  ==========  ==========  ==========
+``delay_buffer``   24,810      5,607       9,077.5
+``splicer``        18,964      3,118       2,503.6
+``wm_lane`` (x4)   13,159      2,429       2,488.5
+``ts_ingress``      6,633      1,531         926.2
+``ahb_slave``       3,220        718         421.9
+``csr``             1,425        391         206.9
+``pattern_mem``       370         94         737.5
+``mbist``             298         57          37.7
+``ts_egress``          71         34          11.6
+``clock_select``        2          0           0.2
+Top level              56          9           6.5
+Total             108,493     21,275      23,884.5
+=================  ==========  ==========  ==========
+
+Synthesis estimates a worst slack of -154 ps by ideal clocks, in the lane
+marker's step selection. The count is 2.3 times the plan's 47,000 and
+within the sign-off ceiling of 150,000 synthesized cells (1.5 times the
+limits' 100,000). Most of the excess is in the delay buffer's 96-entry list
+and its read multiplexers, and in the splicer.
+
+``LANES`` stays at 4. Each lane costs about 13,200 cells, so three lanes
+would give about 95,000 cells, nearer the 50,000 estimate, but the
+specification fixes 13 SRAMs, and three lanes have only 11. The size is
+brought down in the units that exceed their budgets instead.
+
+4 Not yet run
 =============
 
 SLVT is not read, and the share is 0%. It was not tried, because the
