@@ -30,6 +30,8 @@ figure that the run did not reach.
 11  162,259     grt      -315        -406.2     +10.2      1         -            26,845     global_route_overflow.rst
 12  162,259     final    -302        -368.0     +13.1      0         0            27,286     final_run.rst
 13  108,045     place    -           -          -          -         -            -          equivalence.rst
+14  108,493     place    -15         -0.14      +10.8      -         -            17,090     run14.rst
+14  108,493     final    +39         0          +12.1      0         0            17,600     run14.rst
 ==  ==========  =======  ==========  =========  =========  ========  ===========  =========  =============
 
 Run 1 is the first engineer's run on the partial RTL, with empty shells for

@@ -43,5 +43,5 @@ reason = "scan flip-flops are swapped in and stitched after the floorplan"
 [power]
 workload = "test=workload"
 # Bumps on M9, written by flow/bumps.tcl to build/final/bumps.toml for the present outline
-sources.VDD = [["M9", 20.860, 21.580], ["M9", 70.860, 21.580], ["M9", 120.860, 21.580], ["M9", 170.860, 21.580], ["M9", 220.860, 21.580], ["M9", 270.860, 21.580], ["M9", 20.860, 71.580], ["M9", 70.860, 71.580], ["M9", 120.860, 71.580], ["M9", 170.860, 71.580], ["M9", 220.860, 71.580], ["M9", 270.860, 71.580], ["M9", 20.860, 121.580], ["M9", 70.860, 121.580], ["M9", 120.860, 121.580], ["M9", 170.860, 121.580], ["M9", 220.860, 121.580], ["M9", 270.860, 121.580], ["M9", 20.860, 171.580], ["M9", 70.860, 171.580], ["M9", 120.860, 171.580], ["M9", 170.860, 171.580], ["M9", 220.860, 171.580], ["M9", 270.860, 171.580]]
-sources.VSS = [["M9", 55.160, 46.580], ["M9", 105.160, 46.580], ["M9", 155.160, 46.580], ["M9", 205.160, 46.580], ["M9", 255.160, 46.580], ["M9", 305.160, 46.580], ["M9", 55.160, 96.580], ["M9", 105.160, 96.580], ["M9", 155.160, 96.580], ["M9", 205.160, 96.580], ["M9", 255.160, 96.580], ["M9", 305.160, 96.580], ["M9", 55.160, 146.580], ["M9", 105.160, 146.580], ["M9", 155.160, 146.580], ["M9", 205.160, 146.580], ["M9", 255.160, 146.580], ["M9", 305.160, 146.580], ["M9", 55.160, 196.580], ["M9", 105.160, 196.580], ["M9", 155.160, 196.580], ["M9", 205.160, 196.580], ["M9", 255.160, 196.580], ["M9", 305.160, 196.580]]
+sources.VDD = [["M9", 33.360, 32.540], ["M9", 83.360, 32.540], ["M9", 133.360, 32.540], ["M9", 183.360, 32.540], ["M9", 233.360, 32.540], ["M9", 33.360, 82.540], ["M9", 83.360, 82.540], ["M9", 133.360, 82.540], ["M9", 183.360, 82.540], ["M9", 233.360, 82.540], ["M9", 33.360, 132.540], ["M9", 83.360, 132.540], ["M9", 133.360, 132.540], ["M9", 183.360, 132.540], ["M9", 233.360, 132.540]]
+sources.VSS = [["M9", 55.160, 57.540], ["M9", 105.160, 57.540], ["M9", 155.160, 57.540], ["M9", 205.160, 57.540], ["M9", 255.160, 57.540], ["M9", 55.160, 107.540], ["M9", 105.160, 107.540], ["M9", 155.160, 107.540], ["M9", 205.160, 107.540], ["M9", 255.160, 107.540], ["M9", 55.160, 157.540], ["M9", 105.160, 157.540], ["M9", 155.160, 157.540], ["M9", 205.160, 157.540], ["M9", 255.160, 157.540]]
