@@ -175,6 +175,113 @@ $(FINAL_DIR)/cobalt_wme.gds: $(FINAL_DIR)/cobalt_wme.def
 	$(call stream,$<,$@)
 
 # ----------------------------------------------------------------------------
+# Hand-off views from the final database
+# ----------------------------------------------------------------------------
+# One session writes the abstract, the netlist, the parasitics, the chain
+# definitions and the SDC of each mode. Each corner's timing models come
+# from a session of their own, with that corner's Liberty alone loaded.
+VIEWS_DIR    := $(BUILD)/views
+VIEW_CORNERS := ss tt ff
+VIEW_LAYOUT  := $(addprefix $(VIEWS_DIR)/cobalt_wme,.lef .v .spef _chains.json _func.sdc _shift.sdc)
+VIEW_MODELS  := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/cobalt_wme_func_$(corner).lib $(VIEWS_DIR)/cobalt_wme_shift_$(corner).lib)
+VIEW_SPEFS   := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/cobalt_wme_$(corner).spef)
+VIEW_LIBS    := $(foreach vt,L R,$(foreach group,SEQ_$(vt)VT_SS_nldm_220123.lib INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+                  SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz AO_$(vt)VT_SS_nldm_211120.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz, \
+                  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group))) \
+                $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x128.lib fakeram7_128x64.lib fakeram_256x64.lib)
+
+.PHONY: views views-cases signoff
+
+views: $(VIEWS_DIR)/checked
+
+$(VIEW_LAYOUT) &: $(FINAL_DIR)/final.odb flow/views_layout.tcl $(FLOW_TCL) constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(VIEWS_DIR)
+	FINAL_DB=$(FINAL_DIR)/final.odb OUT_DIR=$(VIEWS_DIR) \
+	  $(call layout,flow/views_layout.tcl,$(VIEWS_DIR)/layout.log)
+
+# The models are written without the port drivers, which would otherwise
+# be counted into every arc
+$(VIEWS_DIR)/model_sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+	@! grep -q set_driving_cell $@ || { echo "$@ still sets a driving cell"; exit 1; }
+
+$(VIEWS_DIR)/cobalt_wme_func_%.lib $(VIEWS_DIR)/cobalt_wme_shift_%.lib: $(FINAL_DIR)/final.odb $(VIEWS_DIR)/cobalt_wme.spef \
+    $(VIEWS_DIR)/model_sdc/func.sdc $(VIEWS_DIR)/model_sdc/shift.sdc flow/views_timing.tcl flow/settings.tcl
+	CORNER=$* FINAL_DB=$(FINAL_DIR)/final.odb SPEF=$(VIEWS_DIR)/cobalt_wme.spef SDC_DIR=$(VIEWS_DIR)/model_sdc OUT_DIR=$(VIEWS_DIR) \
+	  $(call layout,flow/views_timing.tcl,$(VIEWS_DIR)/timing_$*.log)
+
+$(VIEWS_DIR)/cobalt_wme.gds: $(FINAL_DIR)/cobalt_wme.gds
+	cp $< $@
+
+# The platform's rules hold one RC model, so each corner's SPEF is a link to
+# the one extraction
+$(VIEWS_DIR)/cobalt_wme_%.spef: $(VIEWS_DIR)/cobalt_wme.spef
+	ln -f $< $@
+
+# ----------------------------------------------------------------------------
+# Views read back: LEF in OpenROAD, Liberty and SPEF in OpenSTA, netlist in Yosys
+# ----------------------------------------------------------------------------
+# $(call view_check,TOOL,VIEW,LOG,SETTINGS) runs one part of flow/views_check.tcl
+view_check = $(4) VIEW=$(2) OUT_DIR=$(VIEWS_DIR) $(1) -no_init -no_splash -exit flow/views_check.tcl > $(3) 2>&1; \
+             status=$$?; grep -E '^(views|PASS|FAIL)' $(3); [ $$status = 0 ] && grep -q '^PASS' $(3)
+
+# $(call netlist_read,NETLIST,LOG): Yosys links the netlist against the cells' Liberty
+netlist_read = yosys -q -l $(2) -p 'read_liberty -lib $(VIEW_LIBS); read_verilog $(1); hierarchy -check -top cobalt_wme; stat' \
+               > /dev/null 2>&1 && echo "PASS views netlist read by Yosys" \
+               || { grep -iE 'error' $(2) | head -5; echo "FAIL views netlist read by Yosys"; false; }
+
+VIEW_CHECK_LEF     = LEF=$(VIEWS_DIR)/cobalt_wme.lef DEF=$(FINAL_DIR)/cobalt_wme.def NETLIST=$(VIEWS_DIR)/cobalt_wme.v
+VIEW_CHECK_LIB     = SLOW_LIB=$(VIEWS_DIR)/cobalt_wme_func_ss.lib TYPICAL_LIB=$(VIEWS_DIR)/cobalt_wme_func_tt.lib \
+                     FAST_LIB=$(VIEWS_DIR)/cobalt_wme_func_ff.lib NETLIST=$(VIEWS_DIR)/cobalt_wme.v
+VIEW_CHECK_NETLIST = NETLIST=$(VIEWS_DIR)/cobalt_wme.v SPEF=$(VIEWS_DIR)/cobalt_wme.spef \
+                     CHAINS=$(VIEWS_DIR)/cobalt_wme_chains.json SCAN_REPORT=$(PLACE_DIR)/scan.rpt
+
+$(VIEWS_DIR)/checked: $(VIEW_LAYOUT) $(VIEW_MODELS) $(VIEW_SPEFS) $(VIEWS_DIR)/cobalt_wme.gds flow/views_check.tcl
+	@rm -f $@
+	@$(call view_check,openroad,lef,$(VIEWS_DIR)/check_lef.log,$(VIEW_CHECK_LEF))
+	@$(call view_check,sta,liberty,$(VIEWS_DIR)/check_liberty.log,$(VIEW_CHECK_LIB))
+	@$(call view_check,sta,netlist,$(VIEWS_DIR)/check_netlist.log,$(VIEW_CHECK_NETLIST))
+	@$(call netlist_read,$(VIEWS_DIR)/cobalt_wme.v,$(VIEWS_DIR)/check_yosys.log)
+	@touch $@
+
+# Each read-back must fail on a wrong input: an SRAM's LEF for the block,
+# the slow and fast models swapped, and the placed netlist, which has no
+# tree or repair buffers and still holds the taps
+views-cases: $(VIEW_LAYOUT) $(VIEW_MODELS)
+	@mkdir -p $(VIEWS_DIR)/cases
+	@passed=""; \
+	 if $(call view_check,openroad,lef,$(VIEWS_DIR)/cases/lef.log,$(VIEW_CHECK_LEF) \
+	      LEF=$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef); then passed="$$passed lef"; fi; \
+	 if $(call view_check,sta,liberty,$(VIEWS_DIR)/cases/liberty.log,$(VIEW_CHECK_LIB) \
+	      SLOW_LIB=$(VIEWS_DIR)/cobalt_wme_func_ff.lib FAST_LIB=$(VIEWS_DIR)/cobalt_wme_func_ss.lib); then passed="$$passed liberty"; fi; \
+	 if $(call view_check,sta,netlist,$(VIEWS_DIR)/cases/netlist.log,$(VIEW_CHECK_NETLIST) \
+	      NETLIST=$(PLACE_DIR)/place.v); then passed="$$passed netlist"; fi; \
+	 if $(call netlist_read,$(PLACE_DIR)/place.v,$(VIEWS_DIR)/cases/yosys.log); then passed="$$passed yosys"; fi; \
+	 if [ -n "$$passed" ]; then echo "FAIL bad inputs passed:$$passed"; exit 1; fi; \
+	 echo "PASS every view check fails on its bad input"
+
+# ----------------------------------------------------------------------------
+# Sign-off: the level rebuilt to GDS, the sign-off command and own checks
+# ----------------------------------------------------------------------------
+# The sign-off configuration names build/, so the target refuses another
+# BUILD before anything is built. The checks run after the command whatever
+# its verdict, and either one's miss fails. The command has a line of its
+# own, so that make -n only prints it.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+ifneq ($(abspath $(BUILD)),$(abspath build))
+$(error signoff reads build/, not $(BUILD))
+endif
+endif
+
+signoff: $(FINAL_DIR)/cobalt_wme.gds $(VIEWS_DIR)/checked
+	@rm -f $(BUILD)/make_signoff.status
+	signoff run signoff/cobalt_wme.toml > $(BUILD)/make_signoff.log 2>&1; echo $$? > $(BUILD)/make_signoff.status
+	@tail -1 $(BUILD)/make_signoff.log
+	$(MAKE) --no-print-directory checks CHECK_NETLIST=$(VIEWS_DIR)/cobalt_wme.v
+	@test "$$(cat $(BUILD)/make_signoff.status)" = 0 || { echo "the sign-off command failed, see $(BUILD)/make_signoff.log"; exit 1; }
+
+# ----------------------------------------------------------------------------
 # Equivalence of the placed, scan-inserted netlist with the RTL
 # ----------------------------------------------------------------------------
 $(EQUIV_DIR)/passed: $(PLACE_DIR)/place.def tools/equiv.sh

@@ -16,7 +16,7 @@ include tools/sim.mk
 # The scripts import each other, and no byte code may land in the tree
 export PYTHONDONTWRITEBYTECODE = 1
 
-CHECK_NETLIST ?= $(BUILD)/final/cobalt_wme.v
+CHECK_NETLIST ?= $(BUILD)/views/cobalt_wme.v
 CHECK_DEF     ?= $(BUILD)/final/cobalt_wme.def
 CHECKS_DIR    ?= $(BUILD)/script_checks
 CHECK_OPENROAD = openroad -no_init -no_splash -exit -threads $(SIM_THREADS)
