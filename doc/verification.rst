@@ -106,6 +106,10 @@ Marking conditions     A marked version is accepted only where the macroblock
                        set at arrival that were not aborted.
 Unchanged slices       A slice that may not be marked leaves bit for bit
                        unchanged.
+Silence                A slice in which two packets of its PID that both
+                       carry its payload were taken more than
+                       (SILENCE + 1) x 256 + 32 cycles apart was aborted and
+                       leaves unchanged (section 2.4).
 ``ts_in_tready``       Stays high except in a core reset, while BIST is
                        requested or running, or while the bench counts 96
                        runs of beats in the line (two cycles of slack).
@@ -117,6 +121,8 @@ Configuration reads    Configuration registers answer with no wait state and
                        return the value last written, also to a read issued
                        in the data phase of the write.
 Counters               Read at the end of the run (section 5).
+Lane registers         Every lane's code words stay within its busy cycles,
+                       plus 1% and 12 (section 5).
 =====================  =======================================================
 
 The macroblock sequence of a slice is found by a depth-first search over the
@@ -147,7 +153,8 @@ Because d(n) grows with n, these macroblocks form the start of the slice.
 2.3 Exact comparison
 --------------------
 
-In ``light`` and ``dr07`` every record is on time by construction, so the
+In ``light``, ``dr07`` and ``duplicate`` every record is on time by
+construction, so the
 decisions are fixed except for the lead rule. The bench first applies the
 rule of doc/units.rst section 6.2 (markability, conditions 1 to 3 with
 ``D_MAX`` 511) with no lead and requires the result to equal ``ideal.hex``.
@@ -164,7 +171,22 @@ slice's end to its decisions. The bench accepts up to 1,024 cycles
 (``DECIDE_ALLOWANCE``), prints each such slice and the longest wait, and
 fails beyond it. On the RTL the splicer started a slice 74 to 114 cycles
 after its end in ``light``. The comparison is made only for slices of which
-every payload byte left.
+every payload byte left, and not for slices that a silence may have aborted
+(section 2.4).
+
+2.4 Silence
+-----------
+
+A slice is aborted when its PID has sent no packet for longer than
+SILENCE x 256 cycles (doc/units.rst section 4.2). The limit is counted in
+whole ticks of 256 cycles, so the bench allows one more tick and 32 cycles
+for the header's way through the ingress. The bench measures gaps between the header beats of the
+PID's packets, from the packet before the slice's first payload byte to the
+one after its last. A gap between two packets that both carry payload of
+the slice and that exceeds (SILENCE + 1) x 256 + 32 cycles means the slice
+was aborted, and it must leave unchanged. A gap above SILENCE x 256 - 32
+anywhere in that range takes the slice out of the exact comparison and the
+MB_TOTAL rule, because the slice may or may not have been aborted.
 
 3 Runs
 ======
@@ -183,9 +205,13 @@ Run                Case             Adds to the checks of section 2             
 ``bubbles``        bubbles          seven bubbles inside packets                DR-01
 ``sparse``         sparse           packets about 6,000 cycles apart            DR-09, R2-2
 ``split_headers``  split_headers    exact SLICES_OFFERED and MB_TOTAL           DR-08
-``light``          light            exact comparison (section 2.3); bus         AHB-Lite map
-                                    responses (section 4.4)
-``duplicate``      duplicate        DUPLICATES above zero                       R2-1, R2-5
+``light``          light            exact comparison (section 2.3); bus         AHB-Lite map,
+                                    responses (section 4.4); the second         PID table
+                                    program moved to PID 0x1101 (section 4.5)
+``duplicate``      duplicate        exact comparison; DUPLICATES above zero;    R2-1, R2-5
+                                    program in entry 1, SILENCE 2 and a
+                                    pause of 1,200 cycles before the second
+                                    packet of slice 5 (section 4.6)
 ``dr07``           dr07             exact comparison (section 2.3)              DR-07
 ``core_reset``     short            section 4.1                                 DR-02, DR-03,
                                                                                 DR-04, R2-4
@@ -193,7 +219,7 @@ Run                Case             Adds to the checks of section 2             
 ``bist``           short            section 4.3                                 DR-05
 =================  ===============  ==========================================  =================
 
-The twelve runs take about 9 seconds together on the RTL.
+The twelve runs take about 11 seconds together on the RTL.
 
 4 Directed sequences
 ====================
@@ -217,6 +243,10 @@ checks the following.
 - ``core_rst_n`` rises on a falling AHB edge, more than 16 core cycles after
   it fell, and a read of PACKETS starts in that cycle. It must end with OKAY and
   a count no larger than the packets taken since the release.
+- SLICES_MARKED, MB_MARKED, MB_TOTAL, SLICES_DROPPED and SLICES_LATE, read
+  right after that, are zero, because no macroblock can be decided before
+  the next sequence header of a program. SLICES_OFFERED is at most one more
+  than the slices whose first payload beat was taken since the release.
 - ``ts_in_tready`` is high again within 8 cycles of the release.
 - Configuration registers and four pattern rows read as written.
 - At the end, PACKETS is within one of the packets taken since the release,
@@ -263,11 +293,31 @@ registers (SLICES_LATE among them) are ignored with OKAY, that BIST_CTRL
 reads zero, that a transfer with HSEL low changes nothing, and that every
 configuration field can be written with ones and set back.
 
+4.5 PID move
+------------
+
+The ``light`` run changes PID 0x101 to 0x1101 in every packet header of the
+input and of the expected output, and in the PID table entry that selects it
+(entry 1). The other bytes of the case, the PMT included, are left as they
+are, which the design does not read. The exact comparison and SLICES_OFFERED
+then depend on that entry matching a PID with bit 12 set.
+
+4.6 Silence
+-----------
+
+The ``duplicate`` run writes the PID and subscriber ID of its program to
+entry 1 of the PID table instead of entry 0. After the configuration it
+writes SILENCE = 2, a limit of 512 to 768 cycles, while the program's
+packets come 302 cycles apart. The source then holds ``ts_in_tvalid`` low for 1,200 cycles before the second
+packet that carries payload of slice 5, so that slice is aborted and must
+leave unchanged (section 2.4), while every other slice is compared exactly.
+
 5 Counters
 ==========
 
 The counters are read at the end of every run and judged as the table below
-gives. In the ``core_reset`` run only the checks of section 4.1 apply.
+gives. In the ``core_reset`` run only the checks of section 4.1 and the lane
+rule apply.
 
 ==================  ==========================================================
 Counter             Rule
@@ -289,7 +339,16 @@ MB_TOTAL            equal to the macroblocks of the offered slices when no
                     below MB_MARKED
 MB_MARKED           equal to the macroblocks that left marked, plus at most
                     the macroblocks of slices that failed their check
+LANE_CODE_WORDS     for every lane, at most its LANE_BUSY_CYCLES plus 1% and
+                    12, read every 8,192 cycles in ``workload`` and once at
+                    the end elsewhere
 ==================  ==========================================================
+
+A lane decodes at most one code word per cycle, and only with input and
+room. The allowance covers the code words that the 12-entry element queue
+takes while the store holds the lane back, which are decoded in cycles that
+the busy count leaves out. On the RTL the excess was at most 37 in 16,800
+(``workload``, lane 1).
 
 6 Figures
 =========
@@ -346,18 +405,17 @@ The bench does not check the following.
 8.1 Runs on the RTL
 -------------------
 
-All twelve runs pass on the RTL of this version, in
-Verilator through ``signoff run signoff/cobalt_wme.toml --only
-lock,design,bench`` (43 s for the bench check, build included). The
-workload run prints the figures in the table below.
+All twelve runs pass on the RTL of this version, in Verilator through
+``signoff run signoff/cobalt_wme.toml --only design,bench``, and took 11 s
+together. The workload run prints the figures in the table below.
 
 =================================  ========  ==========================
 Figure                             Value     Goal
 =================================  ========  ==========================
 ``latency_cycles``                 4096      exactly 4096
-``lane_code_words_per_kcycle``     997       at least 1000 (missed)
-Marked share of offered slices     11%       none
-Marked share of macroblocks        3.7%      none
+``lane_code_words_per_kcycle``     1000      at least 1000
+Marked share of offered slices     21.6%     none
+Marked share of macroblocks        7.6%      none
 =================================  ========  ==========================
 
 Three RTL faults found by the bench were fixed before this: the ingress
@@ -380,6 +438,18 @@ value, OKAY for a core-domain access in flight at or during a core reset, a
 write after HRESETn that is lost, the counter rules, and the core-reset rule
 on offered and marked slices.
 
+The checks added for the mutation results (section 8.4) were each seen to
+fail on a copy of the RTL outside the project with one change made by hand.
+The counters read after the core reset failed when the splicer's counters
+had no reset (SLICES_MARKED read 13, MB_MARKED 58 and MB_TOTAL 199). The
+silence rule failed in ``duplicate`` when the silence flag was never set
+(slice 5 left changed). The PID move failed in ``light`` when bit 12 of the
+ingress copy of entry 1 was held at 0 (six slices went out unmarked where
+the rule marks them). The lane rule failed in ``light``, ``dr07`` and
+``workload`` when the busy count took the inverse of the store stall (for
+example 592 code words in 0 busy cycles). The check that the pause of
+``duplicate`` silences slice 5 failed with the pause cut to 100 cycles.
+
 On the RTL the first-packet check, the exact comparison with its decision
 allowance, the zero fill after the last macroblock and the MB_MARKED and
 SLICES_MARKED bounds were seen to fail. With ``REWRITE_LEAD`` raised to
@@ -393,13 +463,72 @@ The checks not yet seen to fail are the pattern ERROR and zero rows of the
 after an AHB reset, the SLICES_LATE reset value and rule, the lane figure
 and the watchdog.
 
-8.3 Runs without fault A
-------------------------
+8.3 Mutants
+-----------
 
-To separate the faults, the runs were repeated in a debug build outside the
-project that forced the ingress out of its drop state once the power-up
-reset had ended. Nine runs then passed, with SLICES_OFFERED equal to the
-case in every one (17 of 17 in ``light``, 8 of 8 in ``dr07``, 6 of 6 in
-``duplicate``, 2 of 2 in ``sparse``) and the exact comparison met in
-``light`` and ``dr07``. ``workload``, ``cadence60`` and ``core_reset``
-still failed on faults B and C alone.
+The sign-off's mutation check was run with ``--only design,bench,mutants``
+before and after the checks of sections 2.4, 4.5, 4.6 and 5 and the counter
+reads of section 4.1 were added. Other units' RTL changed between the two
+runs, which moved some of the drawn mutants. The program of ``duplicate``
+was moved to PID entry 1 after the second run. Every survivor of that run
+was then run again in ``duplicate``, the only run that changed, with the
+mutated netlist of the sign-off and the new bench. The results are given in
+the table below.
+
+=====================  ================  ================  ================  ======
+Draw                   Before            After             Entry 1           Needed
+=====================  ================  ================  ================  ======
+All modules            20 of 30 (66.7%)  20 of 30 (66.7%)  21 of 30 (70%)    85%
+Control logic          13 of 20 (65%)    14 of 20 (70%)    15 of 20 (75%)    70%
+=====================  ================  ================  ================  ======
+
+The check over all modules still fails.
+
+The splicer's counter reset was caught by the counter reads after the core
+reset, and bit 12 of the ingress copy of PID entry 1 by the PID move in
+``light``. The lane busy count in ``store_busy`` was caught by the lane
+rule in a hand-made copy, but left the draw when its file changed. The
+silence flag of PID entry 1 survived the run because the silence of
+``duplicate`` was then on entry 0. With the program in entry 1 it fails
+``duplicate`` (slices 0, 1 and 3 go out unmarked where the rule marks them),
+and so does the inverted bit 12 of the silence tick's next value (slice 5
+leaves changed).
+
+The survivors are listed in the table below with the reason each is hard to
+reach.
+
+=============================================  ==============================================
+Survivor                                       Reason
+=============================================  ==============================================
+splicer chase pointer, other context           The chase pointer follows the committed records
+(``splicer.sv``, ``chase_ptr``)                within a few cycles, so it already equals the
+                                               new base when a lane starts its next slice.
+                                               Pausing any one of the six slices of
+                                               ``duplicate`` did not separate them.
+lane 1 abort compare (``lane_marker.sv``)      Differs only for element kind 6, which no
+                                               element carries.
+merge room after a run (``splicer_merge.sv``)  Not analysed.
+zero-length run (``splicer_walk.sv``)          Needs a linked entry with no stream bytes
+                                               inside a marked slice, such as a PES header
+                                               that fills a packet's payload. No case has
+                                               one.
+lane 0 discard start (``lane_encoder.sv``)     Not analysed.
+packet-list tail compare (``packet_list.sv``)  Changes only the closed flag of the entry being
+                                               written, which delays a lane's next poll.
+lane 0 release (``wm_lane.sv``)                Lanes 1 to 3 take the later slices. It shows
+                                               only when four slices need a lane at once in an
+                                               exact comparison, or in a per-lane code-word
+                                               count, for which the model gives no figures.
+pattern memory arbiter (``pattern_mem.sv``)    Changes only which requester waits a cycle.
+lane 2 store read register (``sram_128x64``)   Shows only when a lane write to the same macro
+                                               follows a splicer read of lane 2 by a cycle.
+coefficient position, lanes 2 and 3            Used only for the fault on more than 63
+(``lane_decoder.sv``)                          coefficients, which the generator's legal
+                                               streams never reach.
+lane 3 odd store words (``lane_store.sv``)     Lane 3 marks little in the exact runs (215 code
+                                               words in ``light``).
+link rewrite every cycle (``packet_list.sv``)  Rewrites the last link with the same value. It
+                                               differs only for an entry that has left the
+                                               list, which no reader uses.
+lane 3 window check (``lane_decoder.sv``)      Not analysed.
+=============================================  ==============================================

@@ -26,6 +26,24 @@ module cobalt_wme_tb;
   localparam int  TREADY_FALL_EDGES = 3;
   localparam int  TREADY_RISE_EDGES = 8;
 
+  // The silence check of a PID runs on its turn every eight cycles, a few
+  // cycles behind the packet header, so a silence is judged with this margin.
+  localparam int  SILENCE_MARGIN = 32;
+
+  // The duplicate run moves its program to PID table entry 1, sets SILENCE
+  // to 2 (512 to 768 cycles) and pauses the source for longer inside one
+  // slice, which must then be aborted.
+  localparam int  SILENCE_ENTRY  = 1;
+  localparam logic [15:0] SILENCE_SHORT = 16'd2;
+  localparam int  SILENCE_PAUSE  = 1200;
+  localparam int  SILENCE_SLICE  = 5;
+
+  // Code words that the 12-entry element queue takes while the store holds
+  // the lane back are not busy cycles, so a lane's code words may exceed its
+  // busy cycles by that much at every stall.
+  localparam int  QUEUE_SLACK_PCT = 1;
+  localparam int  QUEUE_DEPTH     = 12;
+
   localparam logic [11:0] REG_CTRL             = 12'h000;
   localparam logic [11:0] REG_SILENCE          = 12'h004;
   localparam logic [11:0] REG_BIST_CTRL        = 12'h008;
@@ -168,6 +186,8 @@ module cobalt_wme_tb;
   bit src_loaded = 0;
   int src_index  = 0;
   int src_gap    = 0;
+  int src_pause_beat   = -1;
+  int src_pause_cycles = 0;
 
   always @(negedge core_clk) begin
     if (src_taken) begin
@@ -181,6 +201,7 @@ module cobalt_wme_tb;
     end else begin
       if (!src_loaded) begin
         src_gap    = int'(input_beat[src_index][40:33]);
+        if (src_index == src_pause_beat) src_gap += src_pause_cycles;
         src_loaded = 1;
       end
       if (src_gap > 0) begin
@@ -744,6 +765,34 @@ module cobalt_wme_tb;
     end
   endtask
 
+  // No macroblock can be decided in the first few hundred cycles after a core
+  // reset, because the parse contexts restart at the next sequence header, so
+  // the counters of decisions must still read zero.
+  task automatic check_counters_cleared();
+    logic [11:0] cleared [5] = '{REG_SLICES_MARKED, REG_MB_MARKED, REG_MB_TOTAL,
+                                 REG_SLICES_DROPPED, REG_SLICES_LATE};
+    logic [31:0] data;
+    int started = 0;
+
+    foreach (cleared[k]) begin
+      bus_read(cleared[k], data);
+      if (data[15:0] != 16'h0) begin
+        fail($sformatf("counter %03h read %0d right after the core reset", cleared[k], data[15:0]));
+      end
+    end
+
+    // A slice offered since the release has its first payload beat taken by
+    // now, or it is the beat being offered
+    for (int s = 0; s < slices; s++) begin
+      if (slice_first[s] >= 0 && stamp[slice_first[s]] >= rst_release_cycle) started++;
+    end
+    bus_read(REG_SLICES_OFFERED, data);
+    if (int'(data[15:0]) > started + 1) begin
+      fail($sformatf("SLICES_OFFERED read %0d after the core reset, %0d slices started since",
+                     data[15:0], started));
+    end
+  endtask
+
   task automatic run_core_reset();
     logic [31:0] data;
     ahb_result_t result;
@@ -790,6 +839,7 @@ module cobalt_wme_tb;
     end else if (int'(data[15:0]) > packets_after_rst) begin
       fail($sformatf("PACKETS read %0d right after the core reset", data[15:0]));
     end
+    check_counters_cleared();
     rst_asserted = 0;
     check_config_registers();
     check_pattern_rows();
@@ -924,6 +974,69 @@ module cobalt_wme_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Silence inside a slice
+  // --------------------------------------------------------------------------
+  // A slice whose PID sends no packet for more than SILENCE x 256 cycles
+  // while the slice is open is aborted. silenced marks the slices for which
+  // two packets that both carry its payload lie further apart than the limit
+  // can explain, and silence_doubt those with any gap that may reach it.
+  bit silenced      [MAX_SLICES];
+  bit silence_doubt [MAX_SLICES];
+
+  task automatic classify_silence();
+    int limit = 256 * int'(shadow_silence[15:0]);
+    for (int s = 0; s < slices; s++) begin
+      silenced[s] = 0;
+      silence_doubt[s] = 0;
+      if (slice_first[s] >= 0) begin
+        int first_head = slice_first[s] - int'(packet_pos[slice_first[s]]);
+        int last_head  = slice_last[s] - int'(packet_pos[slice_last[s]]);
+        logic [12:0] pid = input_beat[first_head][20:8];
+        int from = first_head;
+        int to = last_head;
+        int previous = -1;
+
+        // One packet of the PID before and after the payload
+        for (int h = first_head - 47; h >= 0; h -= 47) begin
+          if (input_beat[h][20:8] == pid) begin
+            from = h;
+            break;
+          end
+        end
+        for (int h = last_head + 47; h < beats; h += 47) begin
+          if (input_beat[h][20:8] == pid) begin
+            to = h;
+            break;
+          end
+        end
+
+        for (int h = from; h <= to; h += 47) begin
+          if (input_beat[h][20:8] == pid && stamp[h] >= 0) begin
+            if (previous >= 0) begin
+              int gap = stamp[h] - stamp[previous];
+              if (gap > limit - SILENCE_MARGIN) silence_doubt[s] = 1;
+              if (previous >= first_head && h <= last_head &&
+                  gap > limit + 256 + SILENCE_MARGIN) silenced[s] = 1;
+            end
+            previous = h;
+          end
+        end
+      end
+    end
+  endtask
+
+  // The duplicate run pauses before the second packet of one slice
+  function automatic int silence_pause_beat(int s);
+    int first_head;
+    if (s >= slices || slice_first[s] < 0) return -1;
+    first_head = slice_first[s] - int'(packet_pos[slice_first[s]]);
+    for (int h = first_head + 47; h + 46 < beats && h <= slice_last[s]; h += 47) begin
+      if (input_beat[h][20:8] == input_beat[first_head][20:8]) return h;
+    end
+    return -1;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Slice checks and marked share
   // --------------------------------------------------------------------------
   int slices_handed    = 0;
@@ -950,10 +1063,10 @@ module cobalt_wme_tb;
   task automatic check_slices();
     bit show = $test$plusargs("show_slices");
     for (int s = 0; s < slices; s++) begin
-      bit open = (slice_first[s] < 0) || mark_window_open(s);
-      int marked = check_slice(s, open, compare_ideal);
+      bit open = ((slice_first[s] < 0) || mark_window_open(s)) && !silenced[s];
+      int marked = check_slice(s, open, compare_ideal && !silence_doubt[s]);
       if (!slice_parsed) continue;
-      if (slice_flags[2]) slices_aborted = 1;
+      if (slice_flags[2] || silence_doubt[s]) slices_aborted = 1;
       if (slice_flags[1]) begin
         slices_handed++;
         mbs_handed += mb_count;
@@ -1106,6 +1219,23 @@ module cobalt_wme_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Lane registers
+  // --------------------------------------------------------------------------
+  // A lane decodes at most one code word in a cycle in which it has input and
+  // room, apart from the queue slack above. Every lane is built.
+  task automatic check_lanes();
+    sample_lanes();
+    for (int l = 0; l < LANES_MAX; l++) begin
+      longint allowed = lane_busy[l] + lane_busy[l] * QUEUE_SLACK_PCT / 100 + QUEUE_DEPTH;
+      $display("lane %0d: %0d code words in %0d busy cycles", l, lane_words[l], lane_busy[l]);
+      if (lane_words[l] > allowed) begin
+        fail($sformatf("lane %0d: %0d code words in %0d busy cycles", l, lane_words[l],
+                       lane_busy[l]));
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Figures
   // --------------------------------------------------------------------------
   task automatic print_figures();
@@ -1124,9 +1254,7 @@ module cobalt_wme_tb;
     if (test_name == "workload") begin
       int  lanes_busy = 0;
       longint slowest = -1;
-      sample_lanes();
       for (int l = 0; l < LANES_MAX; l++) begin
-        $display("lane %0d: %0d code words in %0d busy cycles", l, lane_words[l], lane_busy[l]);
         if (lane_busy[l] > 0) begin
           longint rate = 1000 * lane_words[l] / lane_busy[l];
           lanes_busy++;
@@ -1160,6 +1288,41 @@ module cobalt_wme_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // PID move
+  // --------------------------------------------------------------------------
+  // The light run carries its second program on a PID with bit 12 set, in
+  // the input, in the expected output and in the PID table, so that every
+  // PID bit of an entry is matched. Only the packet headers change.
+  localparam logic [12:0] MOVED_FROM = 13'h0101;
+  localparam logic [12:0] MOVED_TO   = 13'h1101;
+
+  function automatic void move_pid(logic [12:0] from, logic [12:0] to);
+    int position = 0;
+    for (int i = 0; i < beats; i++) begin
+      if (position == 0 && input_beat[i][20:8] == from) begin
+        input_beat[i][20:8]  = to;
+        expect_beat[i][20:8] = to;
+      end
+      position = input_beat[i][32] ? 0 : position + 1;
+    end
+    for (int k = 0; k < config_writes; k++) begin
+      logic [11:0] addr = config_line[k][43:32];
+      if (addr >= REG_PID && addr < REG_PID + 12'h20 && config_line[k][12:0] == from) begin
+        config_line[k][12:0] = to;
+      end
+    end
+  endfunction
+
+  // Moves the PID and subscriber ID written to one table entry to another
+  function automatic void move_entry(int from, int to);
+    for (int k = 0; k < config_writes; k++) begin
+      logic [11:0] addr = config_line[k][43:32];
+      if (addr == REG_PID + 12'(4 * from)) config_line[k][43:32] = REG_PID + 12'(4 * to);
+      if (addr == REG_SUB + 12'(4 * from)) config_line[k][43:32] = REG_SUB + 12'(4 * to);
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Main sequence
   // --------------------------------------------------------------------------
   initial begin
@@ -1167,9 +1330,9 @@ module cobalt_wme_tb;
 
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
-      "workload", "cadence48", "cadence60", "bubbles", "sparse", "split_headers",
-      "duplicate":                          case_name = test_name;
-      "light", "dr07":                      begin case_name = test_name; compare_ideal = 1; end
+      "workload", "cadence48", "cadence60", "bubbles", "sparse",
+      "split_headers":                      case_name = test_name;
+      "light", "dr07", "duplicate":         begin case_name = test_name; compare_ideal = 1; end
       "core_reset", "ahb_reset", "bist":    case_name = "short";
       default: fail($sformatf("unknown run %s", test_name));
     endcase
@@ -1177,7 +1340,10 @@ module cobalt_wme_tb;
     if (failures > 0) stop_run();
     traffic_cycles = 0;
 
-    if (!load_case({"tests/cases/", case_name}) || !index_case()) stop_run();
+    if (!load_case({"tests/cases/", case_name})) stop_run();
+    if (test_name == "light") move_pid(MOVED_FROM, MOVED_TO);
+    if (test_name == "duplicate") move_entry(0, SILENCE_ENTRY);
+    if (!index_case()) stop_run();
     for (int i = 0; i < beats; i++) traffic_cycles += 1 + int'(input_beat[i][40:33]);
     watchdog_limit = 60000 + 40 * config_writes + traffic_cycles + DELAY +
                      ((test_name == "bist") ? 120000 : 20000);
@@ -1187,6 +1353,14 @@ module cobalt_wme_tb;
     if (test_name == "light") check_bus_responses();
     configure();
     check_pattern_rows();
+    if (test_name == "duplicate") begin
+      src_pause_beat = silence_pause_beat(SILENCE_SLICE);
+      if (src_pause_beat < 0) fail($sformatf("slice %0d has no second packet to pause before", SILENCE_SLICE));
+      src_pause_cycles = SILENCE_PAUSE;
+      watchdog_limit += SILENCE_PAUSE;
+      bus_write(REG_SILENCE, 32'(SILENCE_SHORT));
+      wait_core(128);
+    end
     src_enable = 1;
     if (test_name == "workload") lane_sampling = 1;
 
@@ -1200,8 +1374,13 @@ module cobalt_wme_tb;
     wait_traffic_done();
     lane_sampling = 0;
     count_duplicates();
+    classify_silence();
+    if (test_name == "duplicate" && !silenced[SILENCE_SLICE]) begin
+      fail($sformatf("the pause did not make slice %0d silent for longer than the limit", SILENCE_SLICE));
+    end
     check_slices();
     check_counters();
+    check_lanes();
     print_figures();
     finish_run();
   end
