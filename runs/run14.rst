@@ -39,6 +39,20 @@ repair after it closed it: from the tree on every path meets at SS in both
 modes. The earlier runs of the larger RTL stood at -300 ps in the
 splicer's adder chains, which the early-registered sums removed.
 
+The decoder's loop was timed on its own on the placed database (SS, placed
+wire estimates, functional mode) with ``report_checks -to`` and ``-from``
+the window registers of every lane. The lines below are from that report.
+
+::
+
+   Endpoint                                   Required  Actual   Slack
+   g_lane[2].u_lane/u_decoder.window[20]/D      930.62  842.69   87.94 (MET)
+   g_lane[2].u_lane/u_decoder.window[6]/D       934.82  844.69   90.13 (MET)
+   g_lane[3].u_lane/u_decoder.read_ptr[8]/D     927.12  850.85   76.27 (MET)
+
+So the loop has 76 ps of slack at placement, and the whole design lies
+within 15 ps of the period.
+
 3 Drop estimate
 ===============
 

@@ -39,6 +39,12 @@ ports  = ["test_scan_in*", "test_scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched after the floorplan"
 
+# Structure
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot"]
+reason = "AHB-Lite bursts and protection are accepted and ignored, as the interface specifies"
+
 # Power
 [power]
 workload = "test=workload"
