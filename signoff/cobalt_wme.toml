@@ -42,8 +42,8 @@ reason = "scan flip-flops are swapped in and stitched after the floorplan"
 # Structure
 [[allow]]
 what   = "unread_input"
-names  = ["ahb_hburst", "ahb_hprot"]
-reason = "AHB-Lite bursts and protection are accepted and ignored, as the interface specifies"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "AHB-Lite bursts and protection are accepted and ignored, as the interface specifies, and HTRANS bit 1 alone tells a transfer from IDLE and BUSY"
 
 # Power
 [power]
