@@ -35,6 +35,15 @@ if {!$outline_frozen} {
     set core_height [expr {$core_height + 2.16}]
     set core_width [expr {1.5 * ($core_height + 2 * $core_margin) - 2 * $core_margin}]
   }
+
+  # One step moves the utilization by about 1.2 points, so take the step
+  # whose area lies nearest the target, below it or above
+  set smaller_height [expr {$core_height - 2.16}]
+  set smaller_width [expr {1.5 * ($smaller_height + 2 * $core_margin) - 2 * $core_margin}]
+  if {$needed - $smaller_width * $smaller_height < $core_width * $core_height - $needed} {
+    set core_height $smaller_height
+    set core_width $smaller_width
+  }
   puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
     $cell_area $macro_area $core_width $core_height]
 }
