@@ -101,3 +101,16 @@ Setting                Value     Reason
 The channel is a whole number of sites (0.054 um) wide, and the store gap
 is a multiple of 2.16 um, so the macros stay on the site, row and M4 track
 grid.
+
+5 Nearest step
+==============
+
+On the netlist of run 14 the smallest core above the target (280.80 x
+185.76 um) left the placed design at 50.8% by the floorplan check, below its
+51 to 53%, since one 2.16 um step of the core height moves the utilization
+by about 1.2 points. The floorplan now takes the step nearest the target,
+below or above it. The same netlist then gets a core of 277.56 x 183.60 um
+and places at 51.9% (the CI flow of commit 7661118). Run 14 was routed on
+the larger core, and the sign-off's power sources in
+signoff/cobalt_wme.toml are those of that outline, so they must be written
+again from build/final/bumps.toml after the next routed run.
