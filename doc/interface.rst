@@ -257,7 +257,17 @@ access whose address phase comes in the first cycle after ``ahb_rst_n``
 rises is held with wait states until the slave's own reset has ended, and is
 then performed.
 
-5.3 Accesses in flight
+5.3 Power-up
+------------
+
+At power-up both resets must be asserted together, and ``core_rst_n`` must
+stay low for at least 64 ``core_clk`` cycles. The delay buffer starts from
+unknown contents and may send up to 47 beats of them on TS out in the first
+55 cycles of that reset, because it takes a core reset only at the end of a
+run. While a reset is owed, a run ends at its 47th beat. From the end of
+the power-up reset on, TS out carries only beats taken at TS in.
+
+5.4 Accesses in flight
 ----------------------
 
 A core-domain access in flight when either reset asserts ends with ERROR if

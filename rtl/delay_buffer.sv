@@ -220,7 +220,12 @@ module delay_buffer
   assign start      = ~read_busy & ~reset_pending & ~pl_empty & (head_slot == read_slot);
   assign beat_valid = start | read_busy;
   assign beat       = start ? 6'd0 : read_count;
-  assign entry_end  = beat_valid & (beat == head_beats - 1'b1);
+
+  // While a reset is owed, a run also ends at its 47th beat. After power-up
+  // the read side can start inside a run of any length from state it never
+  // wrote, and the reset must still reach it within the power-up reset.
+  assign entry_end  = beat_valid & ((beat == head_beats - 1'b1) |
+                                    (reset_pending & (beat >= 6'd46)));
   assign pop        = entry_end;
 
   // A BIST starts and a read-side reset comes only while the read side is
