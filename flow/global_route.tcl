@@ -37,6 +37,29 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+# The banks' nets leave the channel mouths southwards and then turn onto
+# M4 in a band below the bank row, where the first route of run 15 left one
+# M4 edge over. M4 keeps its whole capacity in that band, from one channel
+# width west of the banks to the core's east edge.
+set bank_fan_out 50.0
+set bank_x0 {}
+set bank_y0 {}
+foreach inst [$block getInsts] {
+  if {![string match "u_delay_buffer/*" [$inst getName]] || ![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set x [ord::dbu_to_microns [$box xMin]]
+  set y [ord::dbu_to_microns [$box yMin]]
+  if {$bank_x0 eq {} || $x < $bank_x0} { set bank_x0 $x }
+  if {$bank_y0 eq {} || $y < $bank_y0} { set bank_y0 $y }
+}
+if {$bank_x0 eq {}} {
+  error "global route: no delay-buffer bank found"
+}
+set core_x1 [ord::dbu_to_microns [[$block getCoreArea] xMax]]
+set_global_routing_region_adjustment \
+  [list [expr {$bank_x0 - $bank_channel}] [expr {$bank_y0 - $bank_fan_out}] $core_x1 $bank_y0] \
+  -layer M4 -adjustment 0
+
 # Fails the stage on any overflow left in the router's final table
 proc check_overflow {route_log report} {
   set out [open $report w]
