@@ -274,9 +274,13 @@ $(error signoff reads build/, not $(BUILD))
 endif
 endif
 
+# At about 120,000 cells the command needs some 32 GB with four workers, so
+# it runs with four and nothing else should run beside it
+SIGNOFF_JOBS ?= 4
+
 signoff: $(FINAL_DIR)/cobalt_wme.gds $(VIEWS_DIR)/checked
 	@rm -f $(BUILD)/make_signoff.status
-	signoff run signoff/cobalt_wme.toml > $(BUILD)/make_signoff.log 2>&1; echo $$? > $(BUILD)/make_signoff.status
+	signoff run signoff/cobalt_wme.toml -j $(SIGNOFF_JOBS) > $(BUILD)/make_signoff.log 2>&1; echo $$? > $(BUILD)/make_signoff.status
 	@tail -1 $(BUILD)/make_signoff.log
 	$(MAKE) --no-print-directory checks CHECK_NETLIST=$(VIEWS_DIR)/cobalt_wme.v
 	@test "$$(cat $(BUILD)/make_signoff.status)" = 0 || { echo "the sign-off command failed, see $(BUILD)/make_signoff.log"; exit 1; }
