@@ -110,6 +110,8 @@ Silence                A slice in which two packets of its PID that both
                        carry its payload were taken more than
                        (SILENCE + 1) x 256 + 32 cycles apart was aborted and
                        leaves unchanged (section 2.4).
+Store capacity         A slice whose records need more than the 256 words
+                       of a lane store leaves unchanged (section 2.5).
 ``ts_in_tready``       Stays high except in a core reset, while BIST is
                        requested or running, or while the bench counts 96
                        runs of beats in the line (two cycles of slack).
@@ -188,6 +190,19 @@ was aborted, and it must leave unchanged. A gap above SILENCE x 256 - 32
 anywhere in that range takes the slice out of the exact comparison and the
 MB_TOTAL rule, because the slice may or may not have been aborted.
 
+2.5 Store capacity
+------------------
+
+The splicer takes a slice only once its END record is in the lane store
+(doc/units.rst section 6.1), and it frees no word of a slice before it takes
+it. A slice whose records need more words than the store holds is therefore
+dropped whatever its timing. The bench counts, for every slice, one END word
+and, for every macroblock, three header words and, when it is markable,
+ceil(M0 length / 64) literal words. A slice above 256 words must leave
+unchanged, and it is left out of the exact comparison. The model's self-test
+keeps the slices of the exact cases at least 64 words away from that limit,
+so that the record format alone decides them.
+
 3 Runs
 ======
 
@@ -206,8 +221,10 @@ Run                Case             Adds to the checks of section 2             
 ``sparse``         sparse           packets about 6,000 cycles apart            DR-09, R2-2
 ``split_headers``  split_headers    exact SLICES_OFFERED and MB_TOTAL           DR-08
 ``light``          light            exact comparison (section 2.3); bus         AHB-Lite map,
-                                    responses (section 4.4); the second         PID table
-                                    program moved to PID 0x1101 (section 4.5)
+                                    responses (section 4.4); the second         PID table,
+                                    program moved to PID 0x1101 (section 4.5);  lane choice,
+                                    a slice that overflows a lane store and     R3-1
+                                    four slices open at once (section 4.7)
 ``duplicate``      duplicate        exact comparison; DUPLICATES above zero;    R2-1, R2-5
                                     program in entry 1, SILENCE 2 and a
                                     pause of 1,200 cycles before the second
@@ -219,7 +236,7 @@ Run                Case             Adds to the checks of section 2             
 ``bist``           short            section 4.3                                 DR-05
 =================  ===============  ==========================================  =================
 
-The twelve runs take about 11 seconds together on the RTL.
+The twelve runs take about 10 seconds together on the RTL.
 
 4 Directed sequences
 ====================
@@ -312,6 +329,26 @@ packets come 302 cycles apart. The source then holds ``ts_in_tvalid`` low for 1,
 packet that carries payload of slice 5, so that slice is aborted and must
 leave unchanged (section 2.4), while every other slice is compared exactly.
 
+4.7 Store overflow and four lanes
+---------------------------------
+
+The second part of ``light`` starts after the last slice of the first part
+has ended, when every lane is free. It first sends one I slice of 40
+macroblocks on PID 0x110 whose records need 409 store words. The
+lowest-numbered lane takes it, fills its store and waits, and the slice is
+dropped once its first byte has left. The slice must leave unchanged
+(section 2.5) and SLICES_DROPPED must count it (section 5).
+
+Sixteen null packets later, four programs (PIDs 0x111 to 0x114) each send
+an I picture of one slice in two packets, one program after the other and
+one packet every 302 cycles. Each slice ends only with the B picture that
+its program sends after all four I pictures, so the four slices are open at
+once and need one lane each, and no fifth slice starts meanwhile. Lane 0
+must be free again by then, and every lane must take and finish its slice,
+because the exact comparison requires the rule's marks in all four (1, 2,
+5 and 4 macroblocks). A slice that finds no lane, or a lane that marks
+late, fails the decision allowance of section 2.3.
+
 5 Counters
 ==========
 
@@ -332,7 +369,10 @@ SLICES_OFFERED      equal to the listed slices with ``MARK_EN`` set, except in
 SLICES_NO_LANE      not above SLICES_OFFERED
 SLICES_MARKED       equal to the slices that left with a marked macroblock,
                     plus at most the slices that failed their check
-SLICES_DROPPED      not above SLICES_OFFERED
+SLICES_DROPPED      not above SLICES_OFFERED, and, except in ``ahb_reset`` and
+                    ``bist``, when SLICES_NO_LANE is zero, at least the slices
+                    with ``MARK_EN`` set that exceed a lane store
+                    (section 2.5)
 SLICES_LATE         not above SLICES_OFFERED
 MB_TOTAL            equal to the macroblocks of the offered slices when no
                     slice found no lane, was dropped or was aborted, and not
@@ -396,6 +436,9 @@ The bench does not check the following.
   BIST, within the margins of section 4.
 - The lane figure when a lane counter moves by more than 65,535 between two
   reads, which the 8,192-cycle reads avoid.
+- Whether a slice of at most 256 record words fits beside the records of
+  its lane's previous slice. Such a slice may be dropped, which only the
+  search outside the exact cases accepts.
 - Scan, clock gating, the BIST on a failing memory, and ``FAIL_MEM``.
 - A core reset while a BIST runs, and both resets at once.
 
@@ -406,8 +449,9 @@ The bench does not check the following.
 -------------------
 
 All twelve runs pass on the RTL of this version, in Verilator through
-``signoff run signoff/cobalt_wme.toml --only design,bench``, and took 11 s
-together. The workload run prints the figures in the table below.
+``signoff run signoff/cobalt_wme.toml --only design,bench,mutants`` (the
+final mutation run of section 8.3), and took 9 s together. The workload run
+prints the figures in the table below.
 
 =================================  ========  ==========================
 Figure                             Value     Goal
@@ -438,7 +482,7 @@ value, OKAY for a core-domain access in flight at or during a core reset, a
 write after HRESETn that is lost, the counter rules, and the core-reset rule
 on offered and marked slices.
 
-The checks added for the mutation results (section 8.4) were each seen to
+The checks added for the mutation results (section 8.3) were each seen to
 fail on a copy of the RTL outside the project with one change made by hand.
 The counters read after the core reset failed when the splicer's counters
 had no reset (SLICES_MARKED read 13, MB_MARKED 58 and MB_TOTAL 199). The
@@ -449,6 +493,18 @@ the rule marks them). The lane rule failed in ``light``, ``dr07`` and
 ``workload`` when the busy count took the inverse of the store stall (for
 example 592 code words in 0 busy cycles). The check that the pause of
 ``duplicate`` silences slice 5 failed with the pause cut to 100 cycles.
+
+The store capacity rule of section 2.5 and the SLICES_DROPPED bound of
+section 5 failed in ``light`` with ``STORE_WORDS`` lowered to 40 in a copy of
+the bench (ten of the 14 slices above that size went out changed, and
+SLICES_DROPPED read 5). The four slices of section 4.7 failed in ``light`` on
+four mutants of the sign-off's netlist (section 8.3), each with a slice that
+went out unmarked more than 1,024 cycles past its lead. The model's
+self-test failed its new checks on cases not built for them: the four-lane
+check on ``dr07`` (two slices open at once and no long slice), and the
+checks for more than four open slices and for a slice within 64 words of
+the store limit on ``cadence60`` (five open slices, and 197 words in slice
+20).
 
 On the RTL the first-packet check, the exact comparison with its decision
 allowance, the zero fill after the last macroblock and the MB_MARKED and
@@ -466,69 +522,75 @@ and the watchdog.
 8.3 Mutants
 -----------
 
-The sign-off's mutation check was run with ``--only design,bench,mutants``
-before and after the checks of sections 2.4, 4.5, 4.6 and 5 and the counter
-reads of section 4.1 were added. Other units' RTL changed between the two
-runs, which moved some of the drawn mutants. The program of ``duplicate``
-was moved to PID entry 1 after the second run. Every survivor of that run
-was then run again in ``duplicate``, the only run that changed, with the
-mutated netlist of the sign-off and the new bench. The results are given in
-the table below.
+The sign-off's mutation check was run twice on the RTL of this version with
+``signoff run signoff/cobalt_wme.toml --only design,bench,mutants -j 4``,
+once before the store capacity rule and the second part of ``light``
+(sections 2.5 and 4.7) were added (the start run) and once after them (the
+final run). The RTL did not change between the two, so both drew the same
+mutants. The results are given in the table below.
 
-=====================  ================  ================  ================  ======
-Draw                   Before            After             Entry 1           Needed
-=====================  ================  ================  ================  ======
-All modules            20 of 30 (66.7%)  20 of 30 (66.7%)  21 of 30 (70%)    85%
-Control logic          13 of 20 (65%)    14 of 20 (70%)    15 of 20 (75%)    70%
-=====================  ================  ================  ================  ======
+=====================  ================  ================  ======
+Draw                   Start run         Final run         Needed
+=====================  ================  ================  ======
+All modules            21 of 30 (70%)    23 of 30 (76.7%)  85%
+Control logic          15 of 20 (75%)    17 of 20 (85%)    70%
+=====================  ================  ================  ======
 
 The check over all modules still fails.
 
-The splicer's counter reset was caught by the counter reads after the core
-reset, and bit 12 of the ingress copy of PID entry 1 by the PID move in
-``light``. The lane busy count in ``store_busy`` was caught by the lane
-rule in a hand-made copy, but left the draw when its file changed. The
-silence flag of PID entry 1 survived the run because the silence of
-``duplicate`` was then on entry 0. With the program in entry 1 it fails
-``duplicate`` (slices 0, 1 and 3 go out unmarked where the rule marks them),
-and so does the inverted bit 12 of the silence tick's next value (slice 5
-leaves changed).
+All four mutants caught in the final run and not in the start run fail
+``light`` in its second part. The release of lane 0 held off
+(``wm_lane.sv``, ``end_seen`` stuck at 0) leaves lane 0 with its first slice,
+so the fourth of the four open slices finds no lane. The discard start of
+lane 0 stuck at 0 (``lane_encoder.sv``) leaves lane 0 waiting on its full
+store after the long slice, so the first of the four slices is marked late.
+Lane 3's odd store words never written (``lane_store.sv``) and lane 3's
+window check stuck at 0 (``lane_decoder.sv``, ``bits_ok_next``) each spoil
+the slice that lane 3 takes. Each of them fails the decision allowance of
+section 2.3 with a slice that went out unmarked 1,909 or 2,322 cycles past
+its lead.
 
-The survivors are listed in the table below with the reason each is hard to
-reach.
+The survivors of the final run are listed in the table below with the
+reason each is hard to reach.
 
 =============================================  ==============================================
 Survivor                                       Reason
 =============================================  ==============================================
-splicer chase pointer, other context           The chase pointer follows the committed records
-(``splicer.sv``, ``chase_ptr``)                within a few cycles, so it already equals the
-                                               new base when a lane starts its next slice.
-                                               Pausing any one of the six slices of
-                                               ``duplicate`` did not separate them.
+splicer chase pointer, other context           The jump to a new slice's record base is
+(``splicer.sv``, ``chase_ptr``)                never needed, because the chase pointer has
+                                               passed the END record of the lane's previous
+                                               slice before the lane can start another. This
+                                               held after a drop into a full store too
+                                               (section 4.7).
 lane 1 abort compare (``lane_marker.sv``)      Differs only for element kind 6, which no
                                                element carries.
-merge room after a run (``splicer_merge.sv``)  Not analysed.
-zero-length run (``splicer_walk.sv``)          Needs a linked entry with no stream bytes
-                                               inside a marked slice, such as a PES header
-                                               that fills a packet's payload. No case has
-                                               one.
-lane 0 discard start (``lane_encoder.sv``)     Not analysed.
-packet-list tail compare (``packet_list.sv``)  Changes only the closed flag of the entry being
-                                               written, which delays a lane's next poll.
-lane 0 release (``wm_lane.sv``)                Lanes 1 to 3 take the later slices. It shows
-                                               only when four slices need a lane at once in an
-                                               exact comparison, or in a per-lane code-word
-                                               count, for which the model gives no figures.
-pattern memory arbiter (``pattern_mem.sv``)    Changes only which requester waits a cycle.
-lane 2 store read register (``sram_128x64``)   Shows only when a lane write to the same macro
-                                               follows a splicer read of lane 2 by a cycle.
+merge room after a run (``splicer_merge.sv``)  With exactly 8 bytes of a run left after a
+                                               step, the room reads 0 instead of 8 and the
+                                               merge looks the same byte up again, which
+                                               gives back the same room. It costs a few
+                                               cycles and changes no bit.
+zero-length run (``splicer_walk.sv``)          A linked entry always holds a stream byte
+                                               (doc/units.rst section 2.1), so only a slice
+                                               whose start code ends a packet gives a run of
+                                               zero bytes. The empty run then takes a queue
+                                               place for one cycle and matches no lookup.
+packet-list tail compare (``packet_list.sv``)  Shows the entry being written as closed, which
+                                               no reader acts on before its link is set, or a
+                                               closed entry 80 places behind the tail as open,
+                                               which delays a lane's poll by one packet.
+pattern memory arbiter (``pattern_mem.sv``)    Changes only which requester waits a cycle,
+                                               and doc/interface.rst section 4 leaves that
+                                               order free.
+lane 2 store read register (``sram_128x64``)   The output register also loads after writes
+                                               and idle cycles, but the store takes the read
+                                               data in the cycle after the load that follows
+                                               the read, and the BIST compares in the same
+                                               cycle, so no later load is ever used.
 coefficient position, lanes 2 and 3            Used only for the fault on more than 63
-(``lane_decoder.sv``)                          coefficients, which the generator's legal
-                                               streams never reach.
-lane 3 odd store words (``lane_store.sv``)     Lane 3 marks little in the exact runs (215 code
-                                               words in ``light``).
+(``lane_decoder.sv``)                          coefficients. doc/mpeg2.rst does not name that
+                                               fault or what the lane does then, so no case
+                                               was written for it.
 link rewrite every cycle (``packet_list.sv``)  Rewrites the last link with the same value. It
                                                differs only for an entry that has left the
                                                list, which no reader uses.
-lane 3 window check (``lane_decoder.sv``)      Not analysed.
 =============================================  ==============================================

@@ -359,7 +359,91 @@ def case_light(seed=61):
     queues = [video_packets(program, rng) for program in programs]
     packets, gaps = spread_out(by_pictures(queues), 3)
     table = random_table(rng, MARKED_PIDS[:2])
-    return Case("light", seed, table, random_pattern(rng), ts.schedule(packets, 47, gaps))
+    pattern = random_pattern(rng)
+    more_packets, more_gaps, more_table, notes = lane_part(random.Random(seed + 1), pattern)
+    for index, gap in more_gaps.items():
+        gaps[len(packets) + index] = gap
+    packets += more_packets
+    case = Case("light", seed, table + more_table, pattern, ts.schedule(packets, 47, gaps))
+    case.notes += notes
+    return case
+
+
+# ----------------------------------------------------------------------------
+# Light load, second part: a store overflow, then all four lanes at once
+# ----------------------------------------------------------------------------
+# Records of a slice stay in its lane's store until the splicer takes the
+# slice, which needs the END record, so a slice with more record words than
+# the store holds is always dropped.
+STORE_WORDS = 256
+LONG_PID = 0x110
+ROUND_PIDS = [0x111, 0x112, 0x113, 0x114]
+LONG_PROFILE = content.Profile(detail=9.0, chroma_detail=3.0, slices_per_row=(1,), levels=COARSE)
+ROUND_PROFILE = content.Profile(detail=3.0, chroma_detail=1.0, slices_per_row=(1,), levels=COARSE)
+
+# Null packets after the long slice, so that its first byte has left and its
+# lane is free again before the four slices start
+LONG_SETTLE = 16
+
+
+def offered_versions(program, entry, pattern):
+    """Versions and ideal decisions of every offered slice of a program."""
+    fields_of = program_fields(program)
+    result = []
+    for layout in program.layout.slices:
+        fields = fields_of[layout.picture_index]
+        if not fields.offered:
+            continue
+        payload = program.es[layout.payload_start:layout.payload_end]
+        bits = from_bytes(payload)
+        decoded = ingress.decode_slice(bits, fields)
+        row = program.es[layout.payload_start - 1]
+        versions = mark.slice_versions(decoded, bits, fields, row, entry.subscriber, pattern)
+        result.append((versions, mark.greedy_decisions(versions)))
+    return result
+
+
+def lane_part(rng, pattern):
+    """One slice too long for a lane store, taken by lane 0 and dropped, then
+    four programs whose I slices are open at once and need every lane. Each
+    I picture is one slice, followed by a B picture in the program's next
+    packet, so the slice ends there and no fifth slice starts meanwhile."""
+    table = random_table(rng, [LONG_PID] + ROUND_PIDS)
+    for attempt in range(200):
+        long_program = video_program(rng, LONG_PID, 640, 16, 1, "intra", profile=LONG_PROFILE)
+        long_program.es, long_program.layout = video.write_stream(long_program.sequence,
+                                                                  long_program.pictures)
+        (versions, _), = offered_versions(long_program, table[0], pattern)
+        words = len(mark.lane_records(versions))
+        if words > STORE_WORDS + 64:
+            break
+    else:
+        raise RuntimeError("no slice long enough to fill a lane store")
+
+    for round_attempt in range(200):
+        rounds = [video_program(rng, pid, 112, 16, 2, "short", profile=ROUND_PROFILE)
+                  for pid in ROUND_PIDS]
+        marked = []
+        for program, entry in zip(rounds, table[1:]):
+            program.es, program.layout = video.write_stream(program.sequence, program.pictures)
+            marked += [sum(decisions) for _, decisions in offered_versions(program, entry, pattern)]
+        if all(marked):
+            break
+    else:
+        raise RuntimeError("no four slices that all mark")
+
+    packets, gaps = spread_out(video_packets(long_program, rng), 0)
+    for _ in range(LONG_SETTLE):
+        gaps[len(packets)] = 255
+        packets.append(ts.null_packet())
+    round_packets, round_gaps = spread_out(
+        by_pictures([video_packets(program, rng) for program in rounds]), 0)
+    for index, gap in round_gaps.items():
+        gaps[len(packets) + index] = gap
+    packets += round_packets
+    notes = [f"second part: a slice of {words} record words (attempt {attempt}), "
+             f"then four slices marking {marked} macroblocks (attempt {round_attempt})"]
+    return packets, gaps, table, notes
 
 
 # ----------------------------------------------------------------------------

@@ -347,17 +347,74 @@ def restart_faults(case):
 # ----------------------------------------------------------------------------
 def exact_case_faults(case):
     """The ideal decisions hold only if no slice waits for a lane and every
-    slice ends before its first macroblock is due."""
+    slice ends before its first macroblock is due. A slice with more record
+    words than a lane store holds is dropped whatever its timing, and the
+    testbench requires it to leave unchanged."""
     faults = []
     result = ingress.parse(case.schedule, case.table, True)
     held = gen_cases.slices_in_flight(case.schedule, result)
     if held > 6:
         faults.append(f"{held} slices held at once, more than 6 of the 8 lane contexts")
+    most_open = open_slices(case)
+    if most_open > 4:
+        faults.append(f"{most_open} slices open at once, more than the 4 lanes")
     cycles = gen_cases.beat_cycles(case.schedule)
     for offered in result.slices:
+        if not offered.aborted:
+            bits = from_bytes(offered.payload)
+            versions = mark.slice_versions(decode_slice(bits, offered.fields), bits,
+                                           offered.fields, offered.vertical_position,
+                                           offered.subscriber, case.pattern)
+            words = len(mark.lane_records(versions))
+            if gen_cases.STORE_WORDS - 64 < words <= gen_cases.STORE_WORDS + 64:
+                faults.append(f"slice {offered.number} has {words} record words, too near the "
+                              f"store's {gen_cases.STORE_WORDS} to say whether it fits")
+            if words > gen_cases.STORE_WORDS:
+                continue
         span = cycles[offered.locations[-1][0]] - cycles[offered.locations[0][0]]
         if span > 2500:
             faults.append(f"slice {offered.number} arrives over {span} cycles")
+    return faults
+
+
+def open_slices(case):
+    """Most offered slices whose start code has arrived and whose end, the
+    last byte of the next start code prefix, has not. Each needs a lane."""
+    result = ingress.parse(case.schedule, case.table, True)
+    streams, _, _ = ingress._pid_streams(case.schedule, case.table)
+    cycles = gen_cases.beat_cycles(case.schedule)
+    events = []
+    for offered in result.slices:
+        locations = streams[offered.pid_index].locations
+        end = locations[locations.index(offered.locations[-1]) + 3]
+        events.append((cycles[offered.locations[0][0]], 1))
+        events.append((cycles[end[0]] + 1, -1))
+    held = 0
+    most = 0
+    for _, change in sorted(events):
+        held += change
+        most = max(most, held)
+    return most
+
+
+def lane_part_faults(case):
+    """The light case holds a slice too long for a lane store, and later
+    four slices that are open at once."""
+    faults = []
+    result = ingress.parse(case.schedule, case.table, True)
+    long_words = 0
+    for offered in result.slices:
+        if offered.pid == gen_cases.LONG_PID:
+            bits = from_bytes(offered.payload)
+            versions = mark.slice_versions(decode_slice(bits, offered.fields), bits,
+                                           offered.fields, offered.vertical_position,
+                                           offered.subscriber, case.pattern)
+            long_words = len(mark.lane_records(versions))
+    if long_words <= gen_cases.STORE_WORDS:
+        faults.append(f"the long slice has {long_words} record words")
+    most_open = open_slices(case)
+    if most_open < 4:
+        faults.append(f"at most {most_open} slices are open at once")
     return faults
 
 
@@ -531,6 +588,7 @@ def main(argv=None):
     results.check("marking, light case", marking(light))
     results.check("marking, dr07 case", marking(dr07))
     results.check("light case meets the ideal assumptions", exact_case_faults(light))
+    results.check("light case fills a lane store and needs four lanes", lane_part_faults(light))
     results.check("dr07 case meets the ideal assumptions", exact_case_faults(dr07))
     results.check("duplicate case meets the ideal assumptions",
                   exact_case_faults(gen_cases.case_duplicate()))

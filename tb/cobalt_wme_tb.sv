@@ -1048,6 +1048,7 @@ module cobalt_wme_tb;
   int marked_after_rst = 0;
   bit slices_aborted   = 0;
   int lead_late_worst  = 0;
+  int slices_overflow  = 0;
 
   function automatic bit mark_window_open(int s);
     int arrival = stamp[slice_first[s]];
@@ -1070,6 +1071,7 @@ module cobalt_wme_tb;
       if (slice_flags[1]) begin
         slices_handed++;
         mbs_handed += mb_count;
+        if (!slice_flags[2] && mb_count > 0 && record_words > STORE_WORDS) slices_overflow++;
       end
 
       // A failed slice leaves its share of the marking counters open
@@ -1199,6 +1201,10 @@ module cobalt_wme_tb;
       fail("counters out of order: NO_LANE, DROPPED or LATE above OFFERED, or MB_MARKED above MB_TOTAL");
     end
     if (exact) begin
+      if (no_lane[15:0] == 0 && int'(dropped[15:0]) < slices_overflow) begin
+        fail($sformatf("SLICES_DROPPED %0d, %0d slices have more record words than a lane store holds",
+                       dropped[15:0], slices_overflow));
+      end
       if (offered[15:0] != 16'(slices_handed)) begin
         fail($sformatf("SLICES_OFFERED %0d, the case offers %0d with MARK_EN set",
                        offered[15:0], slices_handed));

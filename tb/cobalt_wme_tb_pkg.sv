@@ -18,6 +18,11 @@ package cobalt_wme_tb_pkg;
   localparam int REWRITE_LEAD = 64;
   localparam int D_MAX        = 511;
 
+  // A slice is taken by the splicer only once its END record is in the
+  // lane store, so a slice with more record words than the store holds is
+  // always dropped and leaves unchanged.
+  localparam int STORE_WORDS  = 256;
+
   typedef enum int {
     AHB_OKAY,
     AHB_ERROR,
@@ -176,6 +181,7 @@ package cobalt_wme_tb_pkg;
   bit          markable   [MAX_MBS];
   int          version_word [MAX_MBS][4];
   int          version_len  [MAX_MBS][4];
+  int          record_words;
 
   function automatic bit parse_slice(int s);
     int w = int'(slice_index[s]);
@@ -188,6 +194,7 @@ package cobalt_wme_tb_pkg;
     mb_count     = int'(slice_word[w][31:16]);
     slice_flags  = slice_word[w][15:8];
     w++;
+    record_words = 1;
     if (mb_count > MAX_MBS) begin
       fail($sformatf("slice %0d: %0d macroblocks, beyond the bench's %0d", s, mb_count, MAX_MBS));
       return 0;
@@ -202,6 +209,7 @@ package cobalt_wme_tb_pkg;
         version_word[n][v] = w + 1;
         w += 1 + (version_len[n][v] + 63) / 64;
       end
+      record_words += 3 + (markable[n] ? (version_len[n][2] + 63) / 64 : 0);
       if (w >= slice_words) begin
         fail($sformatf("slice %0d: macroblock %0d runs past the end of slices.hex", s, n));
         return 0;
@@ -566,7 +574,7 @@ package cobalt_wme_tb_pkg;
     end
     available = 8 * leading_seen;
 
-    unchanged_only = !allow_mark || slice_flags[2] || mb_count == 0;
+    unchanged_only = !allow_mark || slice_flags[2] || mb_count == 0 || record_words > STORE_WORDS;
     if (unchanged_only) begin
       for (int b = 0; b < leading_seen; b++) begin
         if (payload_out[b] != payload_in[b]) begin
