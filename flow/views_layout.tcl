@@ -57,7 +57,8 @@ foreach mode {func shift} {
 # ----------------------------------------------------------------------------
 # A scan path may pass buffers and inverters that hold repair or the enable
 # tree put in, so each net is followed through them to the next SI pin or
-# to a port. SDFH stores SI and drives only QN, so every flop inverts.
+# to a port. Repair also uses the clock inverters (CKINVDC) as data
+# inverters. SDFH stores SI and drives only QN, so every flop inverts.
 proc chain_reach {net inverted} {
   set found {}
   foreach bterm [$net getBTerms] {
@@ -70,8 +71,8 @@ proc chain_reach {net inverted} {
     set pin [[$iterm getMTerm] getName]
     if {$pin eq "SI" && [string match SDFH* $cell]} {
       lappend found [list flop [$inst getName] $inverted]
-    } elseif {[regexp {^(BUF|HB|INV)} $cell]} {
-      set step [string match INV* $cell]
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $cell]} {
+      set step [string match *INV* $cell]
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend found {*}[chain_reach [$output getNet] [expr {$inverted ^ $step}]]

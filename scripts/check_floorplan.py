@@ -126,7 +126,7 @@ def chains(design):
             pins_of.setdefault(owner, {})[pin] = net
             loads.setdefault(net, []).append((owner, pin))
     masters = {name: component[0] for name, component in design["components"].items()}
-    passing = re.compile(r"^(BUF|INV|HB)\w*x")
+    passing = re.compile(r"^(BUF|INV|HB|CKINV)\w*x")
 
     def next_stage(net):
         reached = []

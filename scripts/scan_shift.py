@@ -21,7 +21,7 @@ CHAINS_PER_PHASE = 4
 BALANCE_PCT = 5.0
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 BUFFER = re.compile(r"^(BUF|HB)\w*x")
-INVERTER = re.compile(r"^INV\w*x")
+INVERTER = re.compile(r"^(CK)?INV\w*x")
 
 
 def figure(name, value):
