@@ -10,6 +10,8 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 include tools/tools.mk
+# Procs that stand for the layout tool's own commands in the flow's scripts
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
 -include scripts/checks.mk
 
 RTL_FILES  := rtl/wme_pkg.sv $(filter-out rtl/wme_pkg.sv rtl/cobalt_wme.sv,$(sort $(wildcard rtl/*.sv))) rtl/cobalt_wme.sv
@@ -27,12 +29,13 @@ CHECK_DIR  := $(BUILD)/checks
 EQUIV_DIR  := $(BUILD)/equiv
 EARLY_DIR  := $(BUILD)/early
 
-.PHONY: synth floorplan place picture cts global_route route eco final equiv early ci-flow floorplan-case FORCE
+.PHONY: synth floorplan place picture final-picture cts global_route route eco final equiv early ci-flow floorplan-case FORCE
 
 synth:        $(SYNTH_DIR)/cobalt_wme.v
 floorplan:    $(FLOOR_DIR)/floorplan.odb
 place:        $(PLACE_DIR)/place.def
 picture:      $(PLACE_DIR)/place.png
+final-picture: $(FINAL_DIR)/layout.png
 cts:          $(CTS_DIR)/cts.odb
 global_route: $(GRT_DIR)/global_route.odb
 route:        $(ROUTE_DIR)/route.odb
@@ -95,7 +98,7 @@ $(FLOOR_DIR)/floorplan.odb: $(FLOOR_DIR)/inputs.sha
 # Placement: scan, placement with timing at SS, congestion
 # ----------------------------------------------------------------------------
 PLACE_INPUTS = $(FLOOR_DIR)/floorplan.odb constraints/func.sdc $(FLOW_TCL) \
-               flow/place.tcl flow/scan.tcl flow/bumps.tcl
+               flow/place.tcl flow/scan.tcl flow/bumps.tcl $(LAYOUT_HOOKS)
 
 $(PLACE_DIR)/inputs.sha: $(FLOOR_DIR)/floorplan.odb FORCE
 	$(call stamp,$(PLACE_INPUTS),)
@@ -106,6 +109,10 @@ $(PLACE_DIR)/place.def: $(PLACE_DIR)/inputs.sha
 
 $(PLACE_DIR)/place.png: $(PLACE_DIR)/place.def flow/picture.tcl
 	$(call picture,$(PLACE_DIR)/place.def,$@)
+
+# The README's picture, runs/layout.png, is a copy of this one
+$(FINAL_DIR)/layout.png: $(FINAL_DIR)/cobalt_wme.def flow/picture.tcl
+	RESOLUTION=0.45 $(call picture,$(FINAL_DIR)/cobalt_wme.def,$@)
 
 # ----------------------------------------------------------------------------
 # Clock trees of both modes, repair at SS and FF
@@ -146,7 +153,7 @@ $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha
 # ----------------------------------------------------------------------------
 # ECO on the routed database, for what violations are left
 # ----------------------------------------------------------------------------
-ECO_INPUTS = $(ROUTE_DIR)/route.odb $(LATE_TCL) flow/eco.tcl
+ECO_INPUTS = $(ROUTE_DIR)/route.odb $(LATE_TCL) flow/eco.tcl $(LAYOUT_HOOKS)
 
 $(ECO_DIR)/inputs.sha: $(ROUTE_DIR)/route.odb FORCE
 	$(call stamp,$(ECO_INPUTS),)

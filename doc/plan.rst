@@ -154,8 +154,24 @@ The outline is a 3:2 rectangle, wide side east to west, sized for 52%
 utilization of cells and macros over the core. With a cell area A and the
 macro area M = 9,209 um2, the core is W x H with W = 1.5 H and
 W H = (A + M) / 0.52. The first estimate, about 47,000 cells, gives
-204 x 136 um. The outline is fixed at RTL freeze from the first placed
-netlist.
+204 x 136 um.
+
+The RTL is frozen from commit 11e89f4 on, and the outline with it. It was
+sized from the synthesized netlist of that RTL (14,910 um2 of cells, grown
+by the measured placement share of 1.164, and 9,209 um2 of macros), on the
+2.16 um step nearest 52%. The table below gives the frozen figures. A later
+RTL change needs a reason from a report, a review finding or a failing
+test.
+
+=====================  ==============================
+Figure                 Value
+=====================  ==============================
+Die                    281.88 x 187.92 um (3:2)
+Die area               52,970.9 um2
+Core                   277.56 x 183.60 um
+Core margin            2.16 um on every side
+Utilization            51.6% placed, 52.8% routed
+=====================  ==============================
 
 Regions are placed as the table shows, with x measured from the west edge.
 

@@ -9,7 +9,6 @@ read_db $::env(PLACE_DB)
 read_modes
 source $platform_dir/setRC.tcl
 set_dont_use $layout_dont_use
-unset_dont_use $hold_cells
 set_routing_layers -signal $min_signal-$max_signal
 set out_dir $::env(OUT_DIR)
 set block [ord::get_db_block]
@@ -103,9 +102,13 @@ report_clock_latency >> $out_dir/cts.skew.rpt
 # ----------------------------------------------------------------------------
 # Repair: design rules, setup at SS, hold at SS and FF in both modes
 # ----------------------------------------------------------------------------
-repair_design
+# The hold delay cells are weak, so only hold repair may use them: design
+# and setup repair once drove 13 loads from one (runs/run15.rst section 5).
+repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement
 global_connect

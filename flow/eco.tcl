@@ -4,6 +4,7 @@
 source flow/settings.tcl
 source flow/scenes.tcl
 source flow/reports.tcl
+source $::env(LAYOUT_HOOKS)
 
 read_db $::env(ROUTE_DB)
 set ::clock_tree_built 1
@@ -40,9 +41,8 @@ if {$setup < -$eco_reach} {
   puts "eco: setup misses by more than $eco_reach ps, so only hold and design rules are repaired"
 }
 if {$setup_open || $hold < 0 || $electrical} {
-  repair_routed_timing -rounds $eco_rounds -setup_margin $setup_aim -hold_margin 0 \
-    -extract_args [list -ext_model_file $rules] \
-    -route_args [list -bottom_routing_layer $route_bottom -top_routing_layer $max_signal]
+  repair_routed $eco_rounds $setup_aim 0 $rules $route_bottom $max_signal \
+    [list -slew_margin $design_slew_margin -cap_margin $design_cap_margin]
 }
 
 # Saved before extraction, which drops the router's patches

@@ -10,7 +10,6 @@ set ::clock_tree_built 1
 read_modes
 source $platform_dir/setRC.tcl
 set_dont_use $layout_dont_use
-unset_dont_use $hold_cells
 set out_dir $::env(OUT_DIR)
 
 # ----------------------------------------------------------------------------
@@ -82,9 +81,13 @@ estimate_parasitics -global_routing
 stage_reports $out_dir global_route_first
 
 global_route -start_incremental
-repair_design
+# The hold delay cells are weak, so only hold repair may use them: design
+# and setup repair once drove 13 loads from one (runs/run15.rst section 5).
+repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement
 global_connect

@@ -49,4 +49,9 @@ foreach blockage [$block getBlockages] {
   odb::dbSBox_create $wire $layer [expr {$x1 - $width}] $y0 $x1 $y1 STRIPE
 }
 
-save_image -resolution 0.15 $::env(PICTURE)
+# Microns per pixel: 0.15 for a close look, 0.45 for the README
+set resolution 0.15
+if {[info exists ::env(RESOLUTION)]} {
+  set resolution $::env(RESOLUTION)
+}
+save_image -resolution $resolution $::env(PICTURE)

@@ -5,6 +5,7 @@ source flow/settings.tcl
 source flow/libraries.tcl
 source flow/scan.tcl
 source flow/reports.tcl
+source $::env(LAYOUT_HOOKS)
 
 read_db $::env(FLOORPLAN_DB)
 read_sdc $::env(SDC)
@@ -37,8 +38,10 @@ global_connect
 global_placement -timing_driven -skip_initial_place -density $place_density
 write_def $out_dir/global_place.def
 
+# Every port that switches gets a buffer of its own beside it
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin
 detailed_placement
 check_placement
 global_connect
@@ -67,7 +70,7 @@ foreach {layers share} $route_adjustments {
   set_global_routing_layer_adjustment $layers $share
 }
 tee -file $out_dir/congestion.rpt {global_route -allow_congestion -verbose}
-check_routability -allow_congestion -report_file $out_dir/congestion_places.rpt
+congestion_places $out_dir/congestion_places.rpt
 
 # ----------------------------------------------------------------------------
 # Bumps and static drop

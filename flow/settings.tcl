@@ -20,11 +20,13 @@ set macro_names  {fakeram_256x128 fakeram7_128x64 fakeram_256x64}
 # M4 tracks (0.048 um) line up with the core edges. Until the outline is
 # frozen, the floorplan sizes the core from the netlist, with the growth of
 # cell area from synthesis to placement (scan flops, taps, scan-enable tree
-# and repair) measured on the first placed full netlist. The core figures
-# below are those of the last run, which freezing the outline keeps.
-set outline_frozen  0
-set core_width      322.920
-set core_height     213.840
+# and repair) measured on the first placed full netlist. The outline is
+# frozen from the RTL of commit 11e89f4 (doc/plan.rst section 4): the core
+# below is the one that the floorplan sized from that netlist in run 15
+# (die 281.88 x 187.92 um).
+set outline_frozen  1
+set core_width      277.560
+set core_height     183.600
 set core_margin     2.160
 set target_util     52.0
 set placed_growth   1.164
@@ -129,6 +131,12 @@ set clock_ndr           root_only
 set setup_margin        10
 set hold_margin         10
 set eco_rounds          3
+# Share of the slew and capacitance limits kept in hand by design-rule
+# repair, in percent. The sign-off extraction of run 15 read slews up to
+# 0.398 ns on nets that the flow's extraction had under the 0.32 ns limit
+# (runs/run15.rst section 5).
+set design_slew_margin  20
+set design_cap_margin   10
 set eco_reach           50
 
 # ----------------------------------------------------------------------------

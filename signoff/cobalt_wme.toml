@@ -49,5 +49,5 @@ reason = "AHB-Lite bursts and protection are accepted and ignored, as the interf
 [power]
 workload = "test=workload"
 # Bumps on M9, written by flow/bumps.tcl to build/final/bumps.toml for the present outline
-sources.VDD = [["M9", 33.360, 32.540], ["M9", 83.360, 32.540], ["M9", 133.360, 32.540], ["M9", 183.360, 32.540], ["M9", 233.360, 32.540], ["M9", 33.360, 82.540], ["M9", 83.360, 82.540], ["M9", 133.360, 82.540], ["M9", 183.360, 82.540], ["M9", 233.360, 82.540], ["M9", 33.360, 132.540], ["M9", 83.360, 132.540], ["M9", 133.360, 132.540], ["M9", 183.360, 132.540], ["M9", 233.360, 132.540]]
-sources.VSS = [["M9", 55.160, 57.540], ["M9", 105.160, 57.540], ["M9", 155.160, 57.540], ["M9", 205.160, 57.540], ["M9", 255.160, 57.540], ["M9", 55.160, 107.540], ["M9", 105.160, 107.540], ["M9", 155.160, 107.540], ["M9", 205.160, 107.540], ["M9", 255.160, 107.540], ["M9", 55.160, 157.540], ["M9", 105.160, 157.540], ["M9", 155.160, 157.540], ["M9", 205.160, 157.540], ["M9", 255.160, 157.540]]
+sources.VDD = [["M9", 33.360, 31.460], ["M9", 83.360, 31.460], ["M9", 133.360, 31.460], ["M9", 183.360, 31.460], ["M9", 233.360, 31.460], ["M9", 33.360, 81.460], ["M9", 83.360, 81.460], ["M9", 133.360, 81.460], ["M9", 183.360, 81.460], ["M9", 233.360, 81.460], ["M9", 33.360, 131.460], ["M9", 83.360, 131.460], ["M9", 133.360, 131.460], ["M9", 183.360, 131.460], ["M9", 233.360, 131.460]]
+sources.VSS = [["M9", 55.160, 56.460], ["M9", 105.160, 56.460], ["M9", 155.160, 56.460], ["M9", 205.160, 56.460], ["M9", 255.160, 56.460], ["M9", 55.160, 106.460], ["M9", 105.160, 106.460], ["M9", 155.160, 106.460], ["M9", 205.160, 106.460], ["M9", 255.160, 106.460], ["M9", 55.160, 156.460], ["M9", 105.160, 156.460], ["M9", 155.160, 156.460], ["M9", 205.160, 156.460], ["M9", 255.160, 156.460]]
