@@ -264,8 +264,12 @@ At power-up both resets must be asserted together, and ``core_rst_n`` must
 stay low for at least 64 ``core_clk`` cycles. The delay buffer starts from
 unknown contents and may send up to 47 beats of them on TS out in the first
 55 cycles of that reset, because it takes a core reset only at the end of a
-run. While a reset is owed, a run ends at its 47th beat. From the end of
-the power-up reset on, TS out carries only beats taken at TS in.
+run. While a reset is owed, a run ends at its 47th beat, and any run is
+ended once the reset has been owed for 48 cycles, which ends none that
+started before the reset (they have at most 47 beats) and holds also where
+the read side's beat count starts unknown. From the end of the power-up
+reset on, TS out carries only beats taken at TS in, and the control outputs
+are known.
 
 5.4 Accesses in flight
 ----------------------

@@ -66,6 +66,9 @@ module delay_buffer
   // rd_* is registered here and then in the egress, so it is computed for
   // the slot two cycles ahead of the slot counter
   localparam logic [SLOT_W-1:0] READ_AHEAD = SLOT_W'(EGRESS_DEPTH + 1);
+  // Cycles for which a reset may be owed before any run is ended; one more
+  // than the longest run, so that no whole run is cut
+  localparam int OWED_LIMIT = 48;
 
   logic                  bist_seen;
   logic                  clear;
@@ -94,6 +97,8 @@ module delay_buffer
   logic                  beat_valid;
   logic [5:0]            beat;
   logic                  entry_end;
+  logic [OWED_LIMIT-1:0] owed;
+  logic                  owed_out;
 
   // The BIST request comes from far away and reaches every list entry, so it
   // is registered first
@@ -229,9 +234,10 @@ module delay_buffer
   assign pop        = entry_end;
 
   // A BIST starts and a read-side reset comes only while the read side is
-  // idle. The if-else form lets an unknown state after power-up settle idle.
+  // idle. The if-else form lets an unknown state after power-up settle idle
+  // in the RTL; the netlist settles by owed_out below.
   always_ff @(posedge clk) begin
-    if (beat_valid && !entry_end) begin
+    if (beat_valid && !entry_end && !owed_out) begin
       read_busy <= 1'b1;
     end else begin
       read_busy <= 1'b0;
@@ -266,6 +272,21 @@ module delay_buffer
     end
   end
 
+  // A run is ended once a reset has been owed for OWED_LIMIT cycles. The
+  // count is a shift register that a constant one enters, so each stage is
+  // known from the cycle the one reaches it, also in a netlist that starts
+  // from an unknown state: a counter would keep an unknown start for ever.
+  // A run that starts before the reset has at most 47 beats, so this ends
+  // none that the 47th-beat rule above has not ended.
+  always_ff @(posedge clk) begin
+    if (reset_pending) begin
+      owed <= {owed[OWED_LIMIT-2:0], 1'b1};
+    end else begin
+      owed <= '0;
+    end
+  end
+
+  assign owed_out  = owed[OWED_LIMIT-1];
   assign read_stop = reset_pending & ~read_busy;
 
   always_ff @(posedge clk) begin
