@@ -249,7 +249,8 @@ reset ends with ERROR.
 5.2 AHB reset alone
 -------------------
 
-``ahb_rst_n`` is the bus's HRESETn. ``ahb_hreadyout`` is high from the first
+``ahb_rst_n`` is the bus's HRESETn. It may be asserted at any time and is
+released synchronously to ``ahb_clk``. ``ahb_hreadyout`` is high from the first
 ``ahb_clk`` edge in reset. The configuration returns to its reset values, with
 marking off, and the core follows at the end of the reset. Traffic keeps
 flowing, and macroblocks decided after the transfer go out unmarked. An

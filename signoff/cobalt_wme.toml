@@ -45,6 +45,54 @@ what   = "unread_input"
 names  = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "AHB-Lite bursts and protection are accepted and ignored, as the interface specifies, and HTRANS bit 1 alone tells a transfer from IDLE and BUSY"
 
+# Clock-domain crossings (doc/plan.rst section 2). The core and AHB domains
+# meet only in the register block, through four-phase request and
+# acknowledge pairs on two-stage synchronisers, with the data held stable by
+# the sender from the request until the acknowledge.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_slave.cfg_req", "u_ahb_slave.creq_req", "u_csr.cfg_ack", "u_csr.creq_ack"]
+reason = "request and acknowledge lines of the two register handshakes, each into a two-stage synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.u_sync.first_stage"]
+reason = "core reset input, synchronised for assertion and release (doc/interface.rst section 5)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ahb_rst_n"]
+to     = ["u_ahb_reset.first_stage", "u_ahb_reset.second_stage"]
+reason = "AHB reset input, asserted asynchronously and released through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_ahb_reset.second_stage", "u_core_reset.u_sync.second_stage"]
+reason = "each domain's synchronised reset into a two-stage synchroniser of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_slave.shadow", "u_ahb_slave.creq_addr", "u_ahb_slave.creq_wdata", "u_ahb_slave.addr_write"]
+reason = "configuration words and register request (address, write data, direction), held stable by the AHB side from its request until the acknowledge; the register block takes them only on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr.cack_rdata", "u_csr.cack_error"]
+reason = "read data and error of a register answer, held stable by the core side until the request falls; the AHB side takes them only on the synchronised acknowledge"
+
+[[crossing]]
+scheme = "other"
+from   = ["ahb_rst_n"]
+to     = ["u_ahb_slave.phase", "u_ahb_slave.hreadyout", "u_ahb_slave.hresp"]
+reason = "the address phase also takes ahb_rst_n as a data input, so that an access in the first cycle after the release is held (doc/design_review.rst R2-3); ahb_rst_n is released synchronously to ahb_clk (doc/interface.rst section 5.2), and an assertion at any time leaves these registers settled long before the release"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_ahb_slave.live[45]"]
+to     = ["test_scan_out"]
+reason = "the last register of scan chain 0 drives test_scan_out[0], which carries data only in the shift mode and has no receiver in the functional mode"
+
 # Power
 [power]
 workload = "test=workload"
