@@ -89,9 +89,9 @@ reason = "the address phase also takes ahb_rst_n as a data input, so that an acc
 
 [[crossing]]
 scheme = "other"
-from   = ["u_ahb_slave.live[45]"]
+from   = ["u_ahb_slave.*"]
 to     = ["test_scan_out"]
-reason = "the last register of scan chain 0 drives test_scan_out[0], which carries data only in the shift mode and has no receiver in the functional mode"
+reason = "the stitch by location may end scan chain 0 on an AHB register, which then drives test_scan_out[0]; that port carries data only in the shift mode and has no receiver in the functional mode"
 
 # Power
 [power]
