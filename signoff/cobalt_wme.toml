@@ -87,12 +87,6 @@ from   = ["ahb_rst_n"]
 to     = ["u_ahb_slave.phase", "u_ahb_slave.hreadyout", "u_ahb_slave.hresp"]
 reason = "the address phase also takes ahb_rst_n as a data input, so that an access in the first cycle after the release is held (doc/design_review.rst R2-3); ahb_rst_n is released synchronously to ahb_clk (doc/interface.rst section 5.2), and an assertion at any time leaves these registers settled long before the release"
 
-[[crossing]]
-scheme = "other"
-from   = ["u_ahb_slave.*"]
-to     = ["test_scan_out"]
-reason = "the stitch by location may end scan chain 0 on an AHB register, which then drives test_scan_out[0]; that port carries data only in the shift mode and has no receiver in the functional mode"
-
 # Power
 [power]
 workload = "test=workload"
