@@ -32,9 +32,12 @@ figure that the run did not reach.
 13  108,045     place    -           -          -          -         -            -          equivalence.rst
 14  108,493     place    -15         -0.14      +10.8      -         -            17,090     run14.rst
 14  108,493     final    +39         0          +12.1      0         0            17,600     run14.rst
+15  108,292     final    +18         0          +14.6      0         0            17,715     run15.rst
+16  108,292     final    +28         0          +15.5      0         0            17,747     run16.rst
+17  108,747     final    +29         0          +14.7      0         0            17,639     run17.rst
 ==  ==========  =======  ==========  =========  =========  ========  ===========  =========  =============
 
-Run 1 is the first engineer's run on the partial RTL, with empty shells for
+Run 1 is on the partial RTL, with empty shells for
 the ingress, the lanes and the splicer. Runs 2 to 12 are on the complete
 RTL, which grew from run to run while its units were written. Runs 7, 8, 9
 and 11 stopped at the first global route, which fails the stage on
@@ -42,7 +45,11 @@ overflow. Run 10 went on past that check in a copy of the script outside
 the project, and its figures are those after detailed route. Run 12 is
 the first run of the flow from placement to GDS. Run 13 was made for the
 equivalence check, on the RTL of a later hour, and went as far as
-placement.
+placement. Runs 15 to 17 are on the RTL of freeze and the outline it
+fixed: run 15 on commit 11e89f4 with the flow of that time, run 16 on the
+same RTL with port buffers and slew margins, and run 17 on the frozen RTL
+of commit 203a044. Their sign-off runs are in runs/signoff_run16.rst and
+runs/signoff_run17.rst.
 
 2 What was not run
 ==================
