@@ -101,7 +101,9 @@ table below.
      - minor
      - The decoder loop must have no negative slack at placement, and the
        whole design must be within 5%.
-     - placed timing run in runs/
+     - placed timing of each run in runs/; run 17 missed it on lane 2 by
+       85.0 ps (open, signoff/pending), run 18 met it with setup repair at
+       placement (runs/run18.rst)
    * - DR-12
      - Balancing scan groups by placement could put both ends of a lane
        window path on two clock trees.

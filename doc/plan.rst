@@ -27,19 +27,19 @@ doc/units.rst.
 
 The units are listed in data-flow order in the table below.
 
-==============  ===========  ======  ==================================================
-Unit            Module       Copies  Storage
-==============  ===========  ======  ==================================================
-Ingress         ts_ingress   1       PID table copy, per-PID parse contexts
-Delay buffer    delay_buffer 1       four ``sram_256x128`` banks, 96-entry packet list
-Lane            wm_lane      LANES   two ``sram_128x64`` record stores
-Pattern memory  pattern_mem  1       one ``sram_256x64``
-Splicer         splicer      1       slice contexts, original-bit copy
-Egress          ts_egress    1       output registers
-Register block  ahb_slave,   1       configuration (AHB side), counters (core side)
+==============  ============  ======  ==================================================
+Unit            Module        Copies  Storage
+==============  ============  ======  ==================================================
+Ingress         ts_ingress    1       PID table copy, per-PID parse contexts
+Delay buffer    delay_buffer  1       four ``sram_256x128`` banks, 96-entry packet list
+Lane            wm_lane       LANES   two ``sram_128x64`` record stores
+Pattern memory  pattern_mem   1       one ``sram_256x64``
+Splicer         splicer       1       slice contexts, original-bit copy
+Egress          ts_egress     1       output registers
+Register block  ahb_slave,    1       configuration (AHB side), counters (core side)
                 csr
-Memory BIST     mbist        1       March C- controller for all 13 SRAMs
-==============  ===========  ======  ==================================================
+Memory BIST     mbist         1       March C- controller for all 13 SRAMs
+==============  ============  ======  ==================================================
 
 Every beat is written to the slot given by a free-running counter modulo
 4,096 and read from the same slot 4,096 cycles later, so the delay is exact
@@ -147,6 +147,15 @@ no chain ends on a synchronizer's first stage. Clock gates are ASAP7 ICG
 cells with ``test_scan_en`` on the test enable. In shift every SRAM chip
 enable is held low.
 
+In the shift mode the functional data pins of the scan flops have their
+hold checks cut (``set_false_path -hold`` in constraints/shift.sdc), also
+between flops of one shift clock. The cut is safe because ``test_scan_en``
+is held at 1 by case analysis in that mode, and the scan flop's function
+then reads only its scan input, so nothing on D is captured. The scan shift
+simulation of the final netlist (``make check-scan``) checks this on every
+bit of every chain, while the shifted contents drive the functional logic
+and so the D pins.
+
 4 Floorplan
 ===========
 
@@ -156,22 +165,25 @@ macro area M = 9,209 um2, the core is W x H with W = 1.5 H and
 W H = (A + M) / 0.52. The first estimate, about 47,000 cells, gives
 204 x 136 um.
 
-The RTL is frozen from commit 11e89f4 on, and the outline with it. It was
-sized from the synthesized netlist of that RTL (14,910 um2 of cells, grown
-by the measured placement share of 1.164, and 9,209 um2 of macros), on the
-2.16 um step nearest 52%. The table below gives the frozen figures. A later
-RTL change needs a reason from a report, a review finding or a failing
-test.
+The RTL is frozen from commit 203a044 on, and the outline with it. The
+outline was sized from the synthesized netlist of commit 11e89f4 (14,910
+um2 of cells, grown by the measured placement share of 1.164, and 9,209
+um2 of macros), on the 2.16 um step nearest 52%, in run 15. The last RTL
+change before freeze, commit 203a044, added the delay buffer's 48-cycle
+bound on an owed reset, for the four-state reset check that failed on the
+netlist of run 16; its netlist (14,974 um2 of cells) gives the same core
+on the same rule. The table below gives the frozen figures. A later RTL
+change needs a reason from a report, a review finding or a failing test.
 
-=====================  ==============================
+=====================  ====================================
 Figure                 Value
-=====================  ==============================
+=====================  ====================================
 Die                    281.88 x 187.92 um (3:2)
 Die area               52,970.9 um2
 Core                   277.56 x 183.60 um
 Core margin            2.16 um on every side
-Utilization            51.6% placed, 52.8% routed
-=====================  ==============================
+Utilization            51.6% placed, 52.7% routed (run 17)
+=====================  ====================================
 
 Regions are placed as the table shows, with x measured from the west edge.
 
