@@ -4,7 +4,7 @@
 module cobalt_wme
   import wme_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -450,6 +450,8 @@ module cobalt_wme
   // --------------------------------------------------------------------------
   // Memory BIST
   // --------------------------------------------------------------------------
+  localparam int MEMS = 4 + 2 * LANES + 1;
+
   logic [MEMS-1:0] mem_bist_sel;
   logic [MEMS-1:0] mem_bist_zero;
   logic [MEMS-1:0] mem_bist_ones;
@@ -468,15 +470,11 @@ module cobalt_wme
     assign mem_bist_zero[4+2*l +: 2] = lane_bist_zero[l];
     assign mem_bist_ones[4+2*l +: 2] = lane_bist_ones[l];
   end
-  for (genvar m = 4 + 2 * LANES; m < MEMS - 1; m++) begin : g_absent_mem
-    assign mem_bist_zero[m] = 1'b1;
-    assign mem_bist_ones[m] = 1'b1;
-  end
   assign pm_bist_sel = mem_bist_sel[MEMS-1];
   assign mem_bist_zero[MEMS-1] = pm_bist_zero;
   assign mem_bist_ones[MEMS-1] = pm_bist_ones;
 
-  mbist u_mbist (
+  mbist #(.MEMS(MEMS)) u_mbist (
     .clk       (clk_g3),
     .rst       (core_rst),
     .start     (bist_start),

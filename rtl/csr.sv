@@ -4,7 +4,7 @@
 module csr
   import wme_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic                   clk,
   input  logic                   rst,

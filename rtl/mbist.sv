@@ -3,7 +3,9 @@
 // ============================================================================
 module mbist
   import wme_pkg::*;
-(
+#(
+  parameter int MEMS = 11
+) (
   input  logic            clk,
   input  logic            rst,
   input  logic            start,

@@ -2,7 +2,7 @@
 // pattern_mem.sv : pattern rows with round-robin arbiter
 // ============================================================================
 module pattern_mem #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic                  clk,
   input  logic                  rst,

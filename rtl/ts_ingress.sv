@@ -4,7 +4,7 @@
 module ts_ingress
   import wme_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic                       clk,
   input  logic                       rst,

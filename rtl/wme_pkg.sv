@@ -23,9 +23,6 @@ package wme_pkg;
   localparam int STORE_ADDR_W = 8;
   localparam int CTX_PER_LANE = 2;
 
-  // Memories behind the BIST
-  localparam int MEMS = 13;
-
   // Packet list entry
   typedef struct packed {
     logic [SLOT_W-1:0]    start_slot;

@@ -58,7 +58,7 @@ KIT_MODELS    := $(CHECKS_DIR)/kit_models
 
 # The pattern memory is memory 12 in the BIST's numbering
 MBIST_GOOD_ARGS  ?=
-MBIST_FAULT_ARGS ?= +sram_stuck_bit=5 +expect_fail_mem=12
+MBIST_FAULT_ARGS ?= +sram_stuck_bit=5 +expect_fail_mem=10
 
 $(KIT_MODELS)/empty.v:
 	$(call kit_cell_models,$(KIT_MODELS))

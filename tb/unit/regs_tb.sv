@@ -134,6 +134,8 @@ module regs_tb
   logic                  bist_pass;
   logic [3:0]            bist_fail_mem;
   logic                  bist_en;
+  localparam int MEMS = 4 + 2 * LANES + 1;
+
   logic [MEMS-1:0]       mem_bist_sel;
   logic                  bist_we;
   logic [7:0]            bist_addr;
@@ -255,7 +257,7 @@ module regs_tb
     .bist_ones    (mem_bist_ones[MEMS-1])
   );
 
-  mbist u_mbist (
+  mbist #(.MEMS(MEMS)) u_mbist (
     .clk       (core_clk),
     .rst       (core_rst),
     .start     (bist_start),
@@ -314,12 +316,6 @@ module regs_tb
       .bist_zero    (mem_bist_zero[m]),
       .bist_ones    (mem_bist_ones[m])
     );
-  end
-
-  // Stores of lanes that are not built pass, as in the block top
-  for (genvar m = 4 + 2 * LANES; m < MEMS - 1; m++) begin : g_absent_mem
-    assign mem_bist_zero[m] = 1'b1;
-    assign mem_bist_ones[m] = 1'b1;
   end
 
   // --------------------------------------------------------------------------
