@@ -69,13 +69,14 @@ foreach west [list $bank_x0 [expr {$bank_x0 + 2 * $bank_width + $bank_channel}]]
 # ----------------------------------------------------------------------------
 # Lane stores
 # ----------------------------------------------------------------------------
-# Lanes stand 2 x 2 around the keep-out: lane 0 north-west, lane 1 north-east,
-# lane 2 south-west, lane 3 south-east. Each lane's two stores are stacked on
-# the outer edge of its quadrant with their pins towards the lane logic. The
-# two stores of a lane stand store_gap apart, because a pin at the shared
-# edge broke the M4 spacing to the other store when they abutted. The
-# west stores are flush with the west edge. The east stores stand back to
-# back with bank 0 in the north and in the same column in the south.
+# Three lanes stand around the keep-out: lane 0 north-west, lane 1
+# north-east, towards the banks, and lane 2 south-west, beside the pattern
+# memory. The south-east quadrant is left to the splicer and the egress.
+# Each lane's two stores are stacked on the outer edge of its quadrant with
+# their pins towards the lane logic. The two stores of a lane stand
+# store_gap apart, because a pin at the shared edge broke the M4 spacing to
+# the other store when they abutted. The west stores are flush with the
+# west edge. Lane 1's stores stand back to back with bank 0.
 dict for {lane names} $stores {
   set names [lsort -dictionary $names]
   lassign [macro_size [lindex $names 0]] store_width store_height

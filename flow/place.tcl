@@ -42,6 +42,10 @@ write_def $out_dir/global_place.def
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin
+
+# Placement alone left the decoder loop of one lane 85 ps short in run 17,
+# and the loop must meet before the tree is built
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
 global_connect

@@ -21,12 +21,12 @@ set macro_names  {fakeram_256x128 fakeram7_128x64 fakeram_256x64}
 # frozen, the floorplan sizes the core from the netlist, with the growth of
 # cell area from synthesis to placement (scan flops, taps, scan-enable tree
 # and repair) measured on the first placed full netlist. The outline is
-# frozen from the RTL of commit 11e89f4 (doc/plan.rst section 4): the core
-# below is the one that the floorplan sized from that netlist in run 15
-# (die 281.88 x 187.92 um).
+# frozen from the three-lane RTL of commit b999faf (doc/plan.rst section 4):
+# the core below is the one that the floorplan sized from that netlist
+# (die 265.68 x 177.12 um).
 set outline_frozen  1
-set core_width      277.560
-set core_height     183.600
+set core_width      261.360
+set core_height     172.800
 set core_margin     2.160
 set target_util     52.0
 set placed_growth   1.164

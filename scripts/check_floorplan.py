@@ -20,6 +20,8 @@ LEGAL_ORIENTS = {"N": "R0", "FN": "MY"}
 SLVT_SHARE = 0.25
 STRAP_LAYER = "M5"
 STRAP_GAP = 1.0
+# Four delay-buffer banks, two stores for each of the three lanes, the pattern memory
+MACROS = 11
 
 
 def read_settings(path):
@@ -261,7 +263,7 @@ def main():
 
     # Macros
     bad_orient = sorted(n for n, c in macros.items() if c[3] not in LEGAL_ORIENTS)
-    report.item(len(macros) == 13 and not bad_orient, "macro orientation",
+    report.item(len(macros) == MACROS and not bad_orient, "macro orientation",
                 "%d macros, R0 or MY only%s" % (len(macros), ", off: " + " ".join(bad_orient) if bad_orient else ""))
     boxes = {n: (c[1], c[2], c[1] + sizes[c[0]][0], c[2] + sizes[c[0]][1]) for n, c in macros.items()}
     outside = [n for n, b in boxes.items() if b[0] < core[0] - 1e-3 or b[1] < core[1] - 1e-3
