@@ -29,13 +29,14 @@ CHECK_DIR  := $(BUILD)/checks
 EQUIV_DIR  := $(BUILD)/equiv
 EARLY_DIR  := $(BUILD)/early
 
-.PHONY: synth floorplan place picture final-picture cts global_route route eco final equiv early ci-flow floorplan-case FORCE
+.PHONY: synth floorplan place picture final-picture units-picture cts global_route route eco final equiv early ci-flow floorplan-case FORCE
 
 synth:        $(SYNTH_DIR)/cobalt_wme.v
 floorplan:    $(FLOOR_DIR)/floorplan.odb
 place:        $(PLACE_DIR)/place.def
 picture:      $(PLACE_DIR)/place.png
 final-picture: $(FINAL_DIR)/layout.png
+units-picture: $(FINAL_DIR)/units.png
 cts:          $(CTS_DIR)/cts.odb
 global_route: $(GRT_DIR)/global_route.odb
 route:        $(ROUTE_DIR)/route.odb
@@ -110,9 +111,15 @@ $(PLACE_DIR)/place.def: $(PLACE_DIR)/inputs.sha
 $(PLACE_DIR)/place.png: $(PLACE_DIR)/place.def flow/picture.tcl
 	$(call picture,$(PLACE_DIR)/place.def,$@)
 
-# The README's picture, runs/layout.png, is a copy of this one
+# The routed picture, runs/layout.png, is a copy of this one
 $(FINAL_DIR)/layout.png: $(FINAL_DIR)/cobalt_wme.def flow/picture.tcl
 	RESOLUTION=0.45 $(call picture,$(FINAL_DIR)/cobalt_wme.def,$@)
+
+# Placed cells coloured by unit, without wires. The README's picture,
+# runs/floorplan_units.png, is a copy of this one.
+$(FINAL_DIR)/units.png: $(FINAL_DIR)/cobalt_wme.def scripts/unit_picture.py
+	python3 scripts/unit_picture.py $(FINAL_DIR)/cobalt_wme.def $@ \
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef > $@.log
 
 # ----------------------------------------------------------------------------
 # Clock trees of both modes, repair at SS and FF
@@ -274,7 +281,8 @@ views-cases: $(VIEW_LAYOUT) $(VIEW_MODELS)
 # The sign-off configuration names build/, so the target refuses another
 # BUILD before anything is built. The checks run after the command whatever
 # its verdict, and either one's miss fails. The command has a line of its
-# own, so that make -n only prints it.
+# own, so that make -n only prints it. It writes its figures to
+# runs/signoff.csv (--record), which is committed with the run's record.
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 ifneq ($(abspath $(BUILD)),$(abspath build))
 $(error signoff reads build/, not $(BUILD))
@@ -287,7 +295,7 @@ SIGNOFF_JOBS ?= 4
 
 signoff: $(FINAL_DIR)/cobalt_wme.gds $(VIEWS_DIR)/checked
 	@rm -f $(BUILD)/make_signoff.status
-	signoff run signoff/cobalt_wme.toml -j $(SIGNOFF_JOBS) > $(BUILD)/make_signoff.log 2>&1; echo $$? > $(BUILD)/make_signoff.status
+	signoff run signoff/cobalt_wme.toml -j $(SIGNOFF_JOBS) --record > $(BUILD)/make_signoff.log 2>&1; echo $$? > $(BUILD)/make_signoff.status
 	@tail -1 $(BUILD)/make_signoff.log
 	$(MAKE) --no-print-directory checks CHECK_NETLIST=$(VIEWS_DIR)/cobalt_wme.v
 	@test "$$(cat $(BUILD)/make_signoff.status)" = 0 || { echo "the sign-off command failed, see $(BUILD)/make_signoff.log"; exit 1; }

@@ -131,8 +131,11 @@ Offset    Name              Type  Reset     Fields
 0x800+8r  PATTERN           RW              +0 bits 31:0 of row r, +4 bits 63:32
 ========  ================  ====  ========  ===============================================
 
-Counters are 16 bits wide, wrap, and clear at a core reset. The lane
-registers of a lane that is not built read 0. Reads of write-only bits
+Counters are 16 bits wide, wrap, and clear at a core reset. The block is
+built with three lanes, so the lane registers of lane 3 (0x04C and 0x05C)
+read 0. FAIL_MEM gives the first memory that failed the BIST: 0 to 3 are the
+delay-buffer banks, 4 + 2l and 5 + 2l the even-word and odd-word stores of
+lane l, and 10 the pattern memory. Reads of write-only bits
 return 0, and writes to read-only registers are ignored with OKAY.
 
 2.2 Pattern rows

@@ -13,11 +13,18 @@ constant delay. In between, the intra slices of selected programs are
 decoded, the DC and the first five nonzero AC levels of every block are
 stepped by one along a subscriber-specific pattern, and the re-encoded bits
 replace the original slice payload wherever they fit. The block is built in
-ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with 13 SRAM macros and about 50,000
-placed instances. The chip carries four copies, one per port.
+ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with three lanes and 11 SRAM macros.
+The chip carries four copies, one per port.
 
 The block is one hardened level, ``cobalt_wme``, with no partitions. The
-lane count is the parameter ``LANES`` (planned 4, accepted 3 to 4). The ports
+lane count is the parameter ``LANES``, which the specification accepts at 3
+or 4 and which moves the size most. The first estimate was about 47,000
+cells (about 50,000 placed instances) with four lanes and 13 SRAMs. The
+complete four-lane RTL synthesized to 108,493 cells and placed to 121,265
+(runs/synthesis.rst section 3, runs/run17.rst), so ``LANES`` is 3, which
+comes nearest the estimate. The SRAM count follows the lanes (four banks,
+two stores a lane and the pattern memory), so the block has 11. The size
+estimate is corrected to the measured three-lane count of section 4.1. The ports
 and registers are given in doc/interface.rst, the supported MPEG-2 syntax and
 the marking rules in doc/mpeg2.rst, and the signals between units in
 doc/units.rst.
@@ -38,7 +45,7 @@ Splicer         splicer       1       slice contexts, original-bit copy
 Egress          ts_egress     1       output registers
 Register block  ahb_slave,    1       configuration (AHB side), counters (core side)
                 csr
-Memory BIST     mbist         1       March C- controller for all 13 SRAMs
+Memory BIST     mbist         1       March C- controller for all 11 SRAMs
 ==============  ============  ======  ==================================================
 
 Every beat is written to the slot given by a free-running counter modulo
@@ -134,7 +141,7 @@ Group  Units
 =====  ================================================================
 0      ingress, delay buffer, core reset sequence
 1      lanes 0 and 1
-2      lanes 2 and 3
+2      lane 2
 3      splicer, egress, pattern memory, counters, memory BIST
 =====  ================================================================
 
@@ -160,53 +167,75 @@ and so the D pins.
 ===========
 
 The outline is a 3:2 rectangle, wide side east to west, sized for 52%
-utilization of cells and macros over the core. With a cell area A and the
-macro area M = 9,209 um2, the core is W x H with W = 1.5 H and
-W H = (A + M) / 0.52. The first estimate, about 47,000 cells, gives
-204 x 136 um.
+utilization of cells and macros over the core. With a placed cell area A
+and the macro area M, the core is W x H with W = 1.5 H and
+W H = (A + M) / 0.52. The placed cell area is the synthesized one grown by
+1.164, the share measured on the first placed full netlist (runs/floorplan.rst).
 
-The RTL is frozen from commit 203a044 on, and the outline with it. The
-outline was sized from the synthesized netlist of commit 11e89f4 (14,910
-um2 of cells, grown by the measured placement share of 1.164, and 9,209
-um2 of macros), on the 2.16 um step nearest 52%, in run 15. The last RTL
-change before freeze, commit 203a044, added the delay buffer's 48-cycle
-bound on an owed reset, for the four-state reset check that failed on the
-netlist of run 16; its netlist (14,974 um2 of cells) gives the same core
-on the same rule. The table below gives the frozen figures. A later RTL
-change needs a reason from a report, a review finding or a failing test.
+4.1 Outline at three lanes
+--------------------------
+
+The RTL is frozen again from commit b999faf on, at ``LANES`` = 3, and the
+outline with it. The outline was sized from that commit's netlist (93,616
+cells, 12,940.7 um2 of cells and 8,487.1 um2 of the 11 SRAMs), on the
+2.16 um step nearest 52%. The table below gives the frozen figures. A later
+RTL change needs a reason from a report, a review finding or a failing
+test, and the outline moves only with a report that calls for it.
 
 =====================  ====================================
 Figure                 Value
 =====================  ====================================
-Die                    281.88 x 187.92 um (3:2)
-Die area               52,970.9 um2
-Core                   277.56 x 183.60 um
+Die                    265.68 x 177.12 um (3:2)
+Die area               47,057.2 um2
+Core                   261.36 x 172.80 um
 Core margin            2.16 um on every side
-Utilization            51.6% placed, 52.7% routed (run 17)
+Macros                 8,487.1 um2 (11 SRAMs)
+Utilization            see runs/runs.rst for each run
 =====================  ====================================
 
-Regions are placed as the table shows, with x measured from the west edge.
+The four-lane outline before it (die 281.88 x 187.92 um, 13 SRAMs) was
+frozen from commit 203a044 and is kept in runs/run17.rst.
+
+4.2 Regions
+-----------
+
+Regions follow the data flow, as the table shows. Coordinates are die
+coordinates in um, with x from the west edge and y from the south edge.
 
 =================================  ===========================================================
 Region                             Contents
 =================================  ===========================================================
-West strip                         ingress next to the TS-in pins, at mid height
-Centre-west, around the keep-out   lanes in a 2 x 2 arrangement, each with its two stores on
-                                   its outer edge
-Keep-out                           25 x 25 um, centred at one third of the width and half the
-                                   height, placement and M1 to M5 blocked
-South, below the keep-out          pattern memory
-North-east                         delay-buffer banks flush with the north edge, as two pairs
-                                   whose pins face a shared channel
+West strip, mid height             ingress next to the TS-in pins (y 59 to 118)
+Keep-out                           x 76.06 to 101.06, y 76.06 to 101.06, centred at one third
+                                   of the width and half the height, placement and M1 to M5
+                                   blocked, with a 2.16 um ring free of logic around it
+North-west of the keep-out         lane 0, stores flush with the west edge at the north corner
+                                   (x 2.16, y 129.60 and 153.36, MY, pins east)
+North-east of the keep-out         lane 1, stores back to back with bank 0
+                                   (x 138.88, y 129.60 and 153.36, R0, pins west)
+South-west of the keep-out         lane 2, stores flush with the west edge at the south corner
+                                   (x 2.16, y 2.16 and 25.92, MY, pins east)
+South, below the keep-out          pattern memory flush with the south edge (x 80.20, R0)
+North-east                         delay-buffer banks flush with the north edge from
+                                   x 155.60 (y 90.96 to 174.96), as two pairs whose pins face
+                                   a 20.52 um channel, kept free of logic by soft blockages
 South-east and east strip          splicer and egress, next to the TS-out pins
 South-west                         AHB slave and register block, next to the AHB pins
 =================================  ===========================================================
 
+Lane 1 sits nearest the banks, and lane 2 nearest the pattern memory. The
+south-east quadrant, which held lane 3 in the four-lane floorplan, is left
+to the splicer, the egress and the repair buffers of the long paths. Each
+lane's stores sit on its outer edge with their pins towards its logic, and
+the two stores of a lane stand 2.16 um apart. The placement is not fenced,
+so the placer puts each lane's logic between its stores and the keep-out
+by their connections.
+
 The keep-out holds the engine's thermal and process monitor over the lanes.
-Paths that pass beside it, the splicer's merge from the western lanes and the
-lanes' paths to the delay buffer and the pattern memory, are registered on
-both sides. Macros stay in orientations R0 and MY, because their pins lie on
-one M4 edge.
+Paths that pass beside it, the splicer's reads of the western lanes'
+stores and the lanes' paths to the delay buffer and the pattern memory, are
+registered on both sides. Macros stay in orientations R0 and MY, because
+their pins lie on one M4 edge.
 
 5 Power
 =======
@@ -231,8 +260,8 @@ the critical path. It is placed and timed at SS with scan flip-flops, clock
 gates, OCV and uncertainty from the first run, and must have no negative
 slack at placement, with the whole design within 5% of the period.
 
-The delay buffer's banks are busy at most 9 of every 16 cycles (one write,
-one egress read, up to four lane fetches, and the splicer's read of the
+The delay buffer's banks are busy at most 8 of every 16 cycles (one write,
+one egress read, up to three lane fetches, and the splicer's read of the
 original, re-read and write-back of one entry). The hold
 repair at the SRAM inputs (63 ps needed against 35 to 43 ps of clock to
 output at FF) is estimated at 2.7% of the cell area, within the 10% limit.

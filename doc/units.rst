@@ -330,7 +330,7 @@ low while ``test_scan_en`` is high. With ``bist_en`` high, the wrapper takes
 ``bist_zero`` (read data all zero) and ``bist_ones`` (all one) from its
 output register. The memory numbers are: delay banks 0 to 3, then the lane
 stores (lane 0 even words, lane 0 odd words, lane 1 ...), then the pattern
-memory as number 12.
+memory as number 10 (with three lanes; 4 + 2 LANES in general).
 
 9 Lane decoder to lane encoder
 ==============================

@@ -45,6 +45,18 @@ if {$setup_open || $hold < 0 || $electrical} {
     [list -slew_margin $design_slew_margin -cap_margin $design_cap_margin]
 }
 
+# ----------------------------------------------------------------------------
+# Router violations
+# ----------------------------------------------------------------------------
+# Detailed route can end with a few violations after its last round (two in
+# run 19). They are mended here on the routed database, and the count left
+# goes to the stage's log and to eco_drc.rpt.
+set left [mend_route_violations]
+puts "eco: router violations left: $left"
+set report [open $out_dir/eco_drc.rpt w]
+puts $report "router violations left: $left"
+close $report
+
 # Saved before extraction, which drops the router's patches
 write_db $out_dir/eco.odb
 extract_parasitics -ext_model_file $rules -for_timing
