@@ -160,13 +160,13 @@ $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha
 # ----------------------------------------------------------------------------
 # ECO on the routed database, for what violations are left
 # ----------------------------------------------------------------------------
-ECO_INPUTS = $(ROUTE_DIR)/route.odb $(LATE_TCL) flow/eco.tcl $(LAYOUT_HOOKS)
+ECO_INPUTS = $(ROUTE_DIR)/route.odb $(ROUTE_DIR)/route_drc.rpt $(LATE_TCL) flow/eco.tcl $(LAYOUT_HOOKS)
 
 $(ECO_DIR)/inputs.sha: $(ROUTE_DIR)/route.odb FORCE
 	$(call stamp,$(ECO_INPUTS),)
 
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.sha
-	ROUTE_DB=$(ROUTE_DIR)/route.odb OUT_DIR=$(ECO_DIR) \
+	ROUTE_DB=$(ROUTE_DIR)/route.odb ROUTE_DRC=$(ROUTE_DIR)/route_drc.rpt OUT_DIR=$(ECO_DIR) \
 	  $(call layout,flow/eco.tcl,$(ECO_DIR)/eco.log)
 
 # ----------------------------------------------------------------------------

@@ -48,13 +48,74 @@ if {$setup_open || $hold < 0 || $electrical} {
 # ----------------------------------------------------------------------------
 # Router violations
 # ----------------------------------------------------------------------------
-# Detailed route can end with a few violations after its last round (two in
-# run 19). They are mended here on the routed database, and the count left
-# goes to the stage's log and to eco_drc.rpt.
-set left [mend_route_violations]
-puts "eco: router violations left: $left"
-set report [open $out_dir/eco_drc.rpt w]
-puts $report "router violations left: $left"
+# Detailed route can end with a few violations where more nets meet than
+# the tracks take (two in run 19), and routing their nets again in place
+# left four. The cells on each violation's nets within eco_drc_reach of it are
+# moved by legalization with padding, with every other cell locked, and
+# their nets are routed again.
+set markers {}
+set names {}
+set report [open $::env(ROUTE_DRC)]
+foreach line [split [read $report] \n] {
+  if {[regexp {srcs:(.*)} $line -> sources]} {
+    set names [lmap source [regexp -all -inline {net:\S+} $sources] {string range $source 4 end}]
+  }
+  if {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line -> x0 y0 x1 y1]} {
+    lappend markers [list $x0 $y0 $x1 $y1 $names]
+  }
+}
+close $report
+
+set block [ord::get_db_block]
+set moved {}
+foreach marker $markers {
+  lassign $marker x0 y0 x1 y1 names
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "eco: no net $name of a router violation" }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+      set box [$inst getBBox]
+      if {[ord::dbu_to_microns [$box xMax]] < $x0 - $eco_drc_reach || [ord::dbu_to_microns [$box xMin]] > $x1 + $eco_drc_reach
+          || [ord::dbu_to_microns [$box yMax]] < $y0 - $eco_drc_reach || [ord::dbu_to_microns [$box yMin]] > $y1 + $eco_drc_reach} continue
+      dict set moved [$inst getName] $inst
+    }
+  }
+}
+puts "eco: [llength $markers] router violations, [dict size $moved] cells to move"
+
+if {[dict size $moved] > 0} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -instances [dict keys $moved] -left $eco_drc_padding -right $eco_drc_padding
+  detailed_placement
+  set_placement_padding -instances [dict keys $moved] -left 0 -right 0
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  global_route -start_incremental
+  foreach inst [dict values $moved] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $route_bottom -top_routing_layer $max_signal \
+    -output_drc $out_dir/eco_drc.rpt -verbose 1
+} else {
+  file copy -force $::env(ROUTE_DRC) $out_dir/eco_drc.rpt
+}
+set report [open $out_dir/eco_drc.rpt]
+puts "eco: router violations left: [regexp -all {violation type} [read $report]]"
 close $report
 
 # Saved before extraction, which drops the router's patches

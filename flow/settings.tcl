@@ -138,6 +138,10 @@ set eco_rounds          3
 set design_slew_margin  20
 set design_cap_margin   10
 set eco_reach           50
+# Cells within this distance (um) of a router violation, on its nets, are
+# moved with this padding (sites) and routed again
+set eco_drc_reach       2.0
+set eco_drc_padding     2
 
 # ----------------------------------------------------------------------------
 # Filler
