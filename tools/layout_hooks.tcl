@@ -19,9 +19,3 @@ proc repair_routed {rounds setup_margin hold_margin rules bottom top design_args
     -design_args $design_args \
     -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top]
 }
-
-# Router violations left on the routed design, mended in place; returns the
-# count that remains
-proc mend_route_violations {} {
-  finish_route
-}
