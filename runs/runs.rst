@@ -11,8 +11,11 @@ and shift modes at SS (setup) and at SS and FF (hold). It is read at the
 last stage that the run reached, or after the tree where the run stopped
 at global route, with extracted wires after detailed route and estimated
 wires before. Overflow is that of the first global route. Area is the
-standard-cell area without the 13 SRAMs (9,209.4 um2). A dash marks a
-figure that the run did not reach.
+standard-cell area without the SRAMs (13 SRAMs, 9,209.4 um2, up to
+run 18). A dash marks a
+figure that the run did not reach. Runs 1 to 18 have four lanes and 13
+SRAMs, and from run 19 on the block has three lanes and 11 SRAMs
+(8,487.1 um2).
 
 ==  ==========  =======  ==========  =========  =========  ========  ===========  =========  =============
 #   RTL cells   Stage    WNS (ps)    TNS (ns)   Hold (ps)  Overflow  Router DRC   Area um2   Record
@@ -35,6 +38,8 @@ figure that the run did not reach.
 15  108,292     final    +18         0          +14.6      0         0            17,715     run15.rst
 16  108,292     final    +28         0          +15.5      0         0            17,747     run16.rst
 17  108,747     final    +29         0          +14.7      0         0            17,639     run17.rst
+18  108,747     final    +30         0          +13.8      0         0            17,667     run18.rst
+19  93,616      route    +38         0          +13.3      0         2            15,227     run19.rst
 ==  ==========  =======  ==========  =========  =========  ========  ===========  =========  =============
 
 Run 1 is on the partial RTL, with empty shells for
@@ -49,7 +54,10 @@ placement. Runs 15 to 17 are on the RTL of freeze and the outline it
 fixed: run 15 on commit 11e89f4 with the flow of that time, run 16 on the
 same RTL with port buffers and slew margins, and run 17 on the frozen RTL
 of commit 203a044. Their sign-off runs are in runs/signoff_run16.rst and
-runs/signoff_run17.rst.
+runs/signoff_run17.rst. Run 18 repeats run 17 with setup repair at
+placement. Run 19 is the first layout at three lanes (commit b999faf, flow
+of commit bdeb13f); it stopped with two router violations after detailed
+route, which the ECO stage of commit 4f0bfc3 mends.
 
 2 What was not run
 ==================
