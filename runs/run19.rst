@@ -52,7 +52,18 @@ nets than tracks at the place. Moving the 14 cells that have pins on those
 nets within 2 um of the violations, with a padding of two sites and every
 other cell locked, and routing their nets again left none. The ECO stage
 (flow/eco.tcl) now does that for every violation that detailed route
-leaves.
+leaves. The layout was built again from the netlist with the ECO stage of
+commit 4f0bfc3, in a clean build folder on eight threads, and came out
+the same to the last figure through detailed route. The ECO stage's log
+reads::
+
+    eco: setup 37.5 ps, hold 13.3 ps, slew or load violations: none
+    eco: 2 router violations, 14 cells to move
+    eco: router violations left: 0
+
+Setup and hold stayed at +37.5 ps and +13.3 ps after the ECO, with 103,989
+cells, 1.2% of the cell area in hold buffers and 13.5% of the cells in
+LVT (no SLVT).
 
 4 Pictures
 ==========

@@ -39,7 +39,7 @@ SRAMs, and from run 19 on the block has three lanes and 11 SRAMs
 16  108,292     final    +28         0          +15.5      0         0            17,747     run16.rst
 17  108,747     final    +29         0          +14.7      0         0            17,639     run17.rst
 18  108,747     final    +30         0          +13.8      0         0            17,667     run18.rst
-19  93,616      route    +38         0          +13.3      0         2            15,227     run19.rst
+19  93,616      final    +38         0          +13.3      0         0            15,227     run19.rst
 ==  ==========  =======  ==========  =========  =========  ========  ===========  =========  =============
 
 Run 1 is on the partial RTL, with empty shells for
@@ -56,8 +56,8 @@ same RTL with port buffers and slew margins, and run 17 on the frozen RTL
 of commit 203a044. Their sign-off runs are in runs/signoff_run16.rst and
 runs/signoff_run17.rst. Run 18 repeats run 17 with setup repair at
 placement. Run 19 is the first layout at three lanes (commit b999faf, flow
-of commit bdeb13f); it stopped with two router violations after detailed
-route, which the ECO stage of commit 4f0bfc3 mends.
+of commit bdeb13f); detailed route left two router violations, which the ECO stage of
+commit 4f0bfc3 mended when the run was taken to GDS again.
 
 2 What was not run
 ==================
