@@ -7,7 +7,8 @@ import sys
 from dataclasses import dataclass, field
 from pathlib import Path
 
-from . import content, ingress, mark, ts, video
+from . import content, ingress, lanes, mark, ts, video
+from .lanes import LANES, STORE_WORDS, beat_cycles, code_word_count
 from .bits import from_bytes, words64
 from .decode import PictureFields
 from .programs import VideoProgram, Psi, audio_packets, video_packets, video_program, with_psi
@@ -354,35 +355,44 @@ def light_programs(rng, pictures):
 
 
 def case_light(seed=61):
+    """Programs are drawn again until every slice either surely finds a lane
+    or is offered while every lane holds a slice that marks, so that the
+    lane outcome of each slice follows from its timing."""
     rng = random.Random(seed)
-    programs = light_programs(rng, 4)
-    queues = [video_packets(program, rng) for program in programs]
-    packets, gaps = spread_out(by_pictures(queues), 3)
-    table = random_table(rng, MARKED_PIDS[:2])
-    pattern = random_pattern(rng)
-    more_packets, more_gaps, more_table, notes = lane_part(random.Random(seed + 1), pattern)
-    for index, gap in more_gaps.items():
-        gaps[len(packets) + index] = gap
-    packets += more_packets
-    case = Case("light", seed, table + more_table, pattern, ts.schedule(packets, 47, gaps))
-    case.notes += notes
+    for attempt in range(50):
+        programs = light_programs(rng, 4)
+        queues = [video_packets(program, rng) for program in programs]
+        packets, gaps = spread_out(by_pictures(queues), 3)
+        table = random_table(rng, MARKED_PIDS[:2])
+        pattern = random_pattern(rng)
+        more_packets, more_gaps, more_table, notes = lane_part(random.Random(seed + 1), pattern)
+        for index, gap in more_gaps.items():
+            gaps[len(packets) + index] = gap
+        packets += more_packets
+        case = Case("light", seed, table + more_table, pattern, ts.schedule(packets, 47, gaps))
+        timings = lanes.lane_outcomes(lanes.slice_timings(case))
+        if all(timing.lane or timing.crowded for timing in timings):
+            break
+    else:
+        raise RuntimeError("no light case with a known lane outcome for every slice")
+    crowded = [timing.number for timing in timings if timing.crowded]
+    case.notes += notes + [f"attempt {attempt}: slices {crowded} find no lane, every other slice finds one"]
     return case
 
 
 # ----------------------------------------------------------------------------
-# Light load, second part: a store overflow, then all four lanes at once
+# Light load, second part: a store overflow, then every lane at once
 # ----------------------------------------------------------------------------
 # Records of a slice stay in its lane's store until the splicer takes the
 # slice, which needs the END record, so a slice with more record words than
 # the store holds is always dropped.
-STORE_WORDS = 256
 LONG_PID = 0x110
-ROUND_PIDS = [0x111, 0x112, 0x113, 0x114]
+ROUND_PIDS = [0x111 + n for n in range(LANES + 1)]
 LONG_PROFILE = content.Profile(detail=9.0, chroma_detail=3.0, slices_per_row=(1,), levels=COARSE)
 ROUND_PROFILE = content.Profile(detail=3.0, chroma_detail=1.0, slices_per_row=(1,), levels=COARSE)
 
 # Null packets after the long slice, so that its first byte has left and its
-# lane is free again before the four slices start
+# lane is free again before the round of slices starts
 LONG_SETTLE = 16
 
 
@@ -405,9 +415,11 @@ def offered_versions(program, entry, pattern):
 
 def lane_part(rng, pattern):
     """One slice too long for a lane store, taken by lane 0 and dropped, then
-    four programs whose I slices are open at once and need every lane. Each
-    I picture is one slice, followed by a B picture in the program's next
-    packet, so the slice ends there and no fifth slice starts meanwhile."""
+    one program more than there are lanes, whose I slices are open at once.
+    Each I picture is one slice, followed by a B picture in the program's
+    next packet, so the slice ends there and no other slice starts
+    meanwhile. The last of them is offered while every lane holds a slice
+    and must find none."""
     table = random_table(rng, [LONG_PID] + ROUND_PIDS)
     for attempt in range(200):
         long_program = video_program(rng, LONG_PID, 640, 16, 1, "intra", profile=LONG_PROFILE)
@@ -430,7 +442,7 @@ def lane_part(rng, pattern):
         if all(marked):
             break
     else:
-        raise RuntimeError("no four slices that all mark")
+        raise RuntimeError("no round of slices that all mark")
 
     packets, gaps = spread_out(video_packets(long_program, rng), 0)
     for _ in range(LONG_SETTLE):
@@ -442,7 +454,7 @@ def lane_part(rng, pattern):
         gaps[len(packets) + index] = gap
     packets += round_packets
     notes = [f"second part: a slice of {words} record words (attempt {attempt}), "
-             f"then four slices marking {marked} macroblocks (attempt {round_attempt})"]
+             f"then {len(rounds)} slices marking {marked} macroblocks (attempt {round_attempt})"]
     return packets, gaps, table, notes
 
 
@@ -583,16 +595,6 @@ class CaseFiles:
     summary: dict
 
 
-def beat_cycles(schedule):
-    """Cycle of every beat when ts_in_tready stays high."""
-    cycles = []
-    now = -1
-    for beat in schedule.beats:
-        now += beat.gap + 1
-        cycles.append(now)
-    return cycles
-
-
 def slices_in_flight(schedule, result):
     """Most slices held at once, each from its start code until its last
     payload byte has left, which bounds the lanes and splicer contexts used."""
@@ -607,12 +609,6 @@ def slices_in_flight(schedule, result):
         held += change
         most = max(most, held)
     return most
-
-
-def code_word_count(mb):
-    """Code words a lane decodes for one macroblock, one per cycle."""
-    header = 2 + (mb.increment - 1) // 33 + (mb.quant is not None) + (mb.dct_type is not None)
-    return header + sum(2 + len(block.coefficients) for block in mb.blocks)
 
 
 def build_files(case):
@@ -724,7 +720,7 @@ def main(argv=None):
         s = files.summary
         print(f"{case.name:<14} {s['packets']:>7} {s['beats']:>7} {s['cycles']:>7} "
               f"{s['slices']:>6} {s['in_flight']:>4} {s['macroblocks']:>6} {s['ideal_marked']:>6} "
-              f"{s['code_words'] / (4 * s['cycles']):>5.2f} {s['bytes'] // 1024:>7}")
+              f"{s['code_words'] / (LANES * s['cycles']):>5.2f} {s['bytes'] // 1024:>7}")
         for note in case.notes:
             print(f"{'':<14} {note}")
     return 0

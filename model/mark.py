@@ -165,16 +165,17 @@ def next_allows(mbs, n):
     return n + 1 == len(mbs) or mbs[n + 1].markable
 
 
-def greedy_decisions(versions, enabled=True):
+def greedy_decisions(versions, enabled=True, first=0):
     """Decisions under the marking rule, with every record on time and the
-    slice end arrived."""
+    slice end arrived. Macroblocks before first are held unmarked, as the
+    lead rule holds those that are due before the slice end."""
     decisions = []
     d = 0
     previous_marked = False
     mbs = versions.macroblocks
     for n, entry in enumerate(mbs):
         marked = False
-        if enabled and entry.markable and next_allows(mbs, n):
+        if enabled and n >= first and entry.markable and next_allows(mbs, n):
             after = d + entry.orig_len - len(entry.m1 if previous_marked else entry.m0)
             if after >= 0 and n + 1 < len(mbs):
                 after += mbs[n + 1].orig_len - len(mbs[n + 1].u1)

@@ -6,7 +6,7 @@ import random
 import sys
 from pathlib import Path
 
-from . import content, gen_cases, ingress, mark, ts, video, vlc
+from . import content, gen_cases, ingress, lanes, mark, ts, video, vlc
 from .bits import SyntaxFault, from_bytes
 from .decode import decode_slice, decode_stream, start_codes
 from .programs import audio_packets, video_packets, video_program
@@ -346,19 +346,19 @@ def restart_faults(case):
 # Assumptions of the exact cases
 # ----------------------------------------------------------------------------
 def exact_case_faults(case):
-    """The ideal decisions hold only if no slice waits for a lane and every
-    slice ends before its first macroblock is due. A slice with more record
-    words than a lane store holds is dropped whatever its timing, and the
-    testbench requires it to leave unchanged."""
+    """The ideal decisions hold only if every slice that the bench compares
+    finds a lane and ends before its first macroblock is due. A slice with
+    more record words than a lane store holds is dropped whatever its
+    timing, and the testbench requires it to leave unchanged, as it does a
+    slice offered while every lane holds a slice that marks."""
     faults = []
     result = ingress.parse(case.schedule, case.table, True)
-    held = gen_cases.slices_in_flight(case.schedule, result)
-    if held > 6:
-        faults.append(f"{held} slices held at once, more than 6 of the 8 lane contexts")
-    most_open = open_slices(case)
-    if most_open > 4:
-        faults.append(f"{most_open} slices open at once, more than the 4 lanes")
-    cycles = gen_cases.beat_cycles(case.schedule)
+    for timing in lanes.lane_outcomes(lanes.slice_timings(case)):
+        if timing.lane is None:
+            faults.append(f"slice {timing.number} may or may not find a lane")
+        elif not timing.lane and not timing.crowded:
+            faults.append(f"slice {timing.number} finds no lane, and the bench cannot tell")
+    cycles = lanes.beat_cycles(case.schedule)
     for offered in result.slices:
         if not offered.aborted:
             bits = from_bytes(offered.payload)
@@ -366,10 +366,10 @@ def exact_case_faults(case):
                                            offered.fields, offered.vertical_position,
                                            offered.subscriber, case.pattern)
             words = len(mark.lane_records(versions))
-            if gen_cases.STORE_WORDS - 64 < words <= gen_cases.STORE_WORDS + 64:
+            if lanes.STORE_WORDS - 64 < words <= lanes.STORE_WORDS + 64:
                 faults.append(f"slice {offered.number} has {words} record words, too near the "
-                              f"store's {gen_cases.STORE_WORDS} to say whether it fits")
-            if words > gen_cases.STORE_WORDS:
+                              f"store's {lanes.STORE_WORDS} to say whether it fits")
+            if words > lanes.STORE_WORDS:
                 continue
         span = cycles[offered.locations[-1][0]] - cycles[offered.locations[0][0]]
         if span > 2500:
@@ -377,29 +377,10 @@ def exact_case_faults(case):
     return faults
 
 
-def open_slices(case):
-    """Most offered slices whose start code has arrived and whose end, the
-    last byte of the next start code prefix, has not. Each needs a lane."""
-    result = ingress.parse(case.schedule, case.table, True)
-    streams, _, _ = ingress._pid_streams(case.schedule, case.table)
-    cycles = gen_cases.beat_cycles(case.schedule)
-    events = []
-    for offered in result.slices:
-        locations = streams[offered.pid_index].locations
-        end = locations[locations.index(offered.locations[-1]) + 3]
-        events.append((cycles[offered.locations[0][0]], 1))
-        events.append((cycles[end[0]] + 1, -1))
-    held = 0
-    most = 0
-    for _, change in sorted(events):
-        held += change
-        most = max(most, held)
-    return most
-
-
 def lane_part_faults(case):
     """The light case holds a slice too long for a lane store, and later
-    four slices that are open at once."""
+    one slice more than there are lanes open at once, the last of which
+    finds no lane."""
     faults = []
     result = ingress.parse(case.schedule, case.table, True)
     long_words = 0
@@ -410,11 +391,15 @@ def lane_part_faults(case):
                                            offered.fields, offered.vertical_position,
                                            offered.subscriber, case.pattern)
             long_words = len(mark.lane_records(versions))
-    if long_words <= gen_cases.STORE_WORDS:
+    if long_words <= lanes.STORE_WORDS:
         faults.append(f"the long slice has {long_words} record words")
-    most_open = open_slices(case)
-    if most_open < 4:
-        faults.append(f"at most {most_open} slices are open at once")
+    timing_of = {timing.number: timing for timing in lanes.lane_outcomes(lanes.slice_timings(case))}
+    rounds = [timing_of[offered.number] for offered in result.slices
+              if offered.pid in gen_cases.ROUND_PIDS]
+    if [timing.crowded for timing in rounds] != [False] * lanes.LANES + [True]:
+        faults.append(f"the round of slices finds lanes {[timing.lane for timing in rounds]}")
+    elif not all(timing.marks for timing in rounds):
+        faults.append("a slice of the round marks no macroblock")
     return faults
 
 
@@ -588,7 +573,7 @@ def main(argv=None):
     results.check("marking, light case", marking(light))
     results.check("marking, dr07 case", marking(dr07))
     results.check("light case meets the ideal assumptions", exact_case_faults(light))
-    results.check("light case fills a lane store and needs four lanes", lane_part_faults(light))
+    results.check("light case fills a lane store and crowds every lane", lane_part_faults(light))
     results.check("dr07 case meets the ideal assumptions", exact_case_faults(dr07))
     results.check("duplicate case meets the ideal assumptions",
                   exact_case_faults(gen_cases.case_duplicate()))
