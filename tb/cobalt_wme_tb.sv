@@ -13,9 +13,13 @@ module cobalt_wme_tb;
   localparam real AHB_PERIOD_NS   = 2.0;
   localparam real AHB_OFFSET_NS   = 0.3;
   localparam int  PL_DEPTH        = 96;
-  localparam int  LANES_MAX       = 4;
   localparam int  MARK_SLACK      = 256;
   localparam int  LANE_SAMPLE     = 8192;
+
+  // The design builds three lanes. The register map has room for four, and
+  // the registers of the lane that is not built must read 0.
+  localparam int  LANES           = 3;
+  localparam int  LANE_SLOTS      = 4;
 
   // Longest wait from a slice's end to the splicer's decisions that the
   // exact comparison accepts; the specification gives no figure for it.
@@ -593,7 +597,7 @@ module cobalt_wme_tb;
       bus_expect(a, 32'h0, 32'h0000_FFFF);
     end
     bus_expect(REG_SLICES_LATE, 32'h0, 32'h0000_FFFF);
-    for (int l = 0; l < LANES_MAX; l++) begin
+    for (int l = 0; l < LANE_SLOTS; l++) begin
       bus_expect(REG_LANE_CODE_WORDS + 12'(4 * l), 32'h0, 32'h0000_FFFF);
       bus_expect(REG_LANE_BUSY_CYCLES + 12'(4 * l), 32'h0, 32'h0000_FFFF);
     end
@@ -701,26 +705,32 @@ module cobalt_wme_tb;
   // Lane counters
   // --------------------------------------------------------------------------
   // The 16-bit lane counters wrap, so they are read often and summed.
-  longint      lane_words [LANES_MAX];
-  longint      lane_busy  [LANES_MAX];
-  logic [15:0] lane_words_last [LANES_MAX];
-  logic [15:0] lane_busy_last  [LANES_MAX];
+  longint      lane_words [LANE_SLOTS];
+  longint      lane_busy  [LANE_SLOTS];
+  logic [15:0] lane_words_last [LANE_SLOTS];
+  logic [15:0] lane_busy_last  [LANE_SLOTS];
   bit          lane_sampling = 0;
 
   task automatic sample_lanes();
     logic [31:0] data;
-    for (int l = 0; l < LANES_MAX; l++) begin
+    for (int l = 0; l < LANE_SLOTS; l++) begin
       bus_read(REG_LANE_CODE_WORDS + 12'(4 * l), data);
       lane_words[l] += longint'(16'(data[15:0] - lane_words_last[l]));
       lane_words_last[l] = data[15:0];
+      if (l >= LANES && data !== 32'h0) begin
+        fail($sformatf("LANE_CODE_WORDS of lane %0d, which is not built, read %08h", l, data));
+      end
       bus_read(REG_LANE_BUSY_CYCLES + 12'(4 * l), data);
       lane_busy[l] += longint'(16'(data[15:0] - lane_busy_last[l]));
       lane_busy_last[l] = data[15:0];
+      if (l >= LANES && data !== 32'h0) begin
+        fail($sformatf("LANE_BUSY_CYCLES of lane %0d, which is not built, read %08h", l, data));
+      end
     end
   endtask
 
   initial begin
-    for (int l = 0; l < LANES_MAX; l++) begin
+    for (int l = 0; l < LANE_SLOTS; l++) begin
       lane_words[l] = 0;
       lane_busy[l] = 0;
       lane_words_last[l] = '0;
@@ -1049,6 +1059,13 @@ module cobalt_wme_tb;
   bit slices_aborted   = 0;
   int lead_late_worst  = 0;
   int slices_overflow  = 0;
+  int slices_crowded   = 0;
+  int mbs_crowded      = 0;
+
+  // Per slice, for the lane rule: the slice end, and whether the slice left
+  // with a marked macroblock, so that it held its lane until that end.
+  int slice_end_edge   [MAX_SLICES];
+  bit slice_marked_out [MAX_SLICES];
 
   function automatic bit mark_window_open(int s);
     int arrival = stamp[slice_first[s]];
@@ -1060,18 +1077,60 @@ module cobalt_wme_tb;
     return 1;
   endfunction
 
+  // The edge at which the byte holding slice_vertical_position was taken,
+  // when the start code lies in the packet of the first payload byte, else -1
+  function automatic int offer_edge(int s);
+    int beat = slice_first[s];
+    int head;
+    int address;
+    int k = 0;
+    if (beat < 0) return -1;
+    while (k < 3 && !expect_beat[beat][51-k]) k++;
+    address = 4 * beat + k;
+    head = beat - int'(packet_pos[beat]);
+    if (address - 4 < 4 * head + 4) return -1;
+    if (input_byte(address - 4) != 8'h00 || input_byte(address - 3) != 8'h00 ||
+        input_byte(address - 2) != 8'h01) return -1;
+    return stamp[(address - 1) / 4];
+  endfunction
+
+  // A slice that left marked was decided after its end, and a lane takes
+  // one slice at a time, so a slice offered while LANES such slices are
+  // open finds no lane and must leave unchanged.
+  function automatic bit crowded_out(int s);
+    int offer = offer_edge(s);
+    int holders = 0;
+    if (offer < 0) return 0;
+    for (int h = 0; h < s; h++) begin
+      if (slice_marked_out[h] && stamp[slice_first[h]] >= 0 && stamp[slice_first[h]] < offer &&
+          slice_end_edge[h] > offer) holders++;
+    end
+    return holders >= LANES;
+  endfunction
+
   // +show_slices prints every slice's decisions
   task automatic check_slices();
     bit show = $test$plusargs("show_slices");
     for (int s = 0; s < slices; s++) begin
       bit open = ((slice_first[s] < 0) || mark_window_open(s)) && !silenced[s];
-      int marked = check_slice(s, open, compare_ideal && !silence_doubt[s]);
+      bit crowded = open && slice_word[slice_index[s]][9] && crowded_out(s);
+      int marked = check_slice(s, open && !crowded, compare_ideal && !silence_doubt[s]);
+      slice_end_edge[s] = (payload_beat.size() > 0) ? end_stamp : -1;
+      slice_marked_out[s] = marked > 0;
       if (!slice_parsed) continue;
       if (slice_flags[2] || silence_doubt[s]) slices_aborted = 1;
+      if (crowded) begin
+        slices_crowded++;
+        mbs_crowded += mb_count;
+        $display("slice %0d: offered while every lane held a slice that marks, so it must find no lane",
+                 s);
+      end
       if (slice_flags[1]) begin
         slices_handed++;
         mbs_handed += mb_count;
-        if (!slice_flags[2] && mb_count > 0 && record_words > STORE_WORDS) slices_overflow++;
+        if (!crowded && !slice_flags[2] && mb_count > 0 && record_words > STORE_WORDS) begin
+          slices_overflow++;
+        end
       end
 
       // A failed slice leaves its share of the marking counters open
@@ -1200,19 +1259,32 @@ module cobalt_wme_tb;
         late[15:0] > offered[15:0] || mb_marked[15:0] > mb_total[15:0]) begin
       fail("counters out of order: NO_LANE, DROPPED or LATE above OFFERED, or MB_MARKED above MB_TOTAL");
     end
+
+    // A slice that left marked had a lane, and a crowded slice had none
+    if (int'(no_lane[15:0]) < slices_crowded || int'(no_lane[15:0]) + slices_marked > int'(offered[15:0])) begin
+      fail($sformatf("SLICES_NO_LANE %0d, %0d slices were offered while every lane was held, %0d of %0d offered left marked",
+                     no_lane[15:0], slices_crowded, slices_marked, offered[15:0]));
+    end
+    if (compare_ideal && int'(no_lane[15:0]) != slices_crowded) begin
+      fail($sformatf("SLICES_NO_LANE %0d, the case has %0d slices offered while every lane was held and no other without a lane",
+                     no_lane[15:0], slices_crowded));
+    end
+
+    // Where every slice without a lane is known, the rest were handed over
     if (exact) begin
-      if (no_lane[15:0] == 0 && int'(dropped[15:0]) < slices_overflow) begin
-        fail($sformatf("SLICES_DROPPED %0d, %0d slices have more record words than a lane store holds",
+      bit lanes_known = int'(no_lane[15:0]) == slices_crowded;
+      if (lanes_known && int'(dropped[15:0]) < slices_overflow) begin
+        fail($sformatf("SLICES_DROPPED %0d, %0d slices with a lane have more record words than its store holds",
                        dropped[15:0], slices_overflow));
       end
       if (offered[15:0] != 16'(slices_handed)) begin
         fail($sformatf("SLICES_OFFERED %0d, the case offers %0d with MARK_EN set",
                        offered[15:0], slices_handed));
       end
-      if (no_lane[15:0] == 0 && dropped[15:0] == 0 && !slices_aborted &&
-          mb_total[15:0] != 16'(mbs_handed)) begin
+      if (lanes_known && dropped[15:0] == 0 && !slices_aborted &&
+          mb_total[15:0] != 16'(mbs_handed - mbs_crowded)) begin
         fail($sformatf("MB_TOTAL %0d, the handed-over slices hold %0d macroblocks",
-                       mb_total[15:0], mbs_handed));
+                       mb_total[15:0], mbs_handed - mbs_crowded));
       end
     end
     if (test_name == "ahb_reset" && offered !== offered_after_ahb_reset) begin
@@ -1228,10 +1300,10 @@ module cobalt_wme_tb;
   // Lane registers
   // --------------------------------------------------------------------------
   // A lane decodes at most one code word in a cycle in which it has input and
-  // room, apart from the queue slack above. Every lane is built.
+  // room, apart from the queue slack above.
   task automatic check_lanes();
     sample_lanes();
-    for (int l = 0; l < LANES_MAX; l++) begin
+    for (int l = 0; l < LANES; l++) begin
       longint allowed = lane_busy[l] + lane_busy[l] * QUEUE_SLACK_PCT / 100 + QUEUE_DEPTH;
       $display("lane %0d: %0d code words in %0d busy cycles", l, lane_words[l], lane_busy[l]);
       if (lane_words[l] > allowed) begin
@@ -1260,14 +1332,16 @@ module cobalt_wme_tb;
     if (test_name == "workload") begin
       int  lanes_busy = 0;
       longint slowest = -1;
-      for (int l = 0; l < LANES_MAX; l++) begin
+      for (int l = 0; l < LANES; l++) begin
         if (lane_busy[l] > 0) begin
           longint rate = 1000 * lane_words[l] / lane_busy[l];
           lanes_busy++;
           if (slowest < 0 || rate < slowest) slowest = rate;
         end
       end
-      if (lanes_busy < 3) fail($sformatf("only %0d lanes were busy in the workload run", lanes_busy));
+      if (lanes_busy < LANES) begin
+        fail($sformatf("only %0d of the %0d lanes were busy in the workload run", lanes_busy, LANES));
+      end
       if (slowest < 0) slowest = 0;
       $display("FIGURE lane_code_words_per_kcycle %0d", slowest);
     end
