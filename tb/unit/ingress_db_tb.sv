@@ -6,7 +6,7 @@
 module ingress_db_tb
   import wme_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 );
 
   localparam int PL_PORTS     = LANES + 1;
@@ -260,7 +260,7 @@ module ingress_db_tb
     end
   end
 
-  assign lane_idle = {2'b00, ~lane_busy[1:0]};
+  assign lane_idle = {(LANES - 2)'(0), ~lane_busy[1:0]};
 
   // --------------------------------------------------------------------------
   // Case files

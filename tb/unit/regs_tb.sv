@@ -6,7 +6,7 @@
 module regs_tb
   import wme_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 );
 
   // --------------------------------------------------------------------------
@@ -17,6 +17,7 @@ module regs_tb
   localparam logic [11:0] ADDR_BIST_CTRL   = 12'h008;
   localparam logic [11:0] ADDR_BIST_STATUS = 12'h00C;
   localparam logic [11:0] ADDR_COUNTERS    = 12'h020;
+  localparam logic [11:0] ADDR_SLICES_LATE = 12'h060;
   localparam logic [11:0] ADDR_LANE_WORDS  = 12'h040;
   localparam logic [11:0] ADDR_LANE_BUSY   = 12'h050;
   localparam logic [11:0] ADDR_PID         = 12'h100;
@@ -29,9 +30,9 @@ module regs_tb
   localparam logic [1:0] TRANS_NONSEQ = 2'b10;
 
   // Busy time of one BIST run in core cycles: drain, ten operations per word
-  // over four 256-word banks, eight 128-word stores and the pattern memory,
-  // then the compare flush
-  localparam int BIST_CYCLES = 4096 + 10 * (4 * 256 + 8 * 128 + 256) + 4;
+  // over four 256-word banks, two 128-word stores a lane and the pattern
+  // memory, then the compare flush
+  localparam int BIST_CYCLES = 4096 + 10 * (4 * 256 + 2 * LANES * 128 + 256) + 4;
 
   // --------------------------------------------------------------------------
   // Clocks and resets
@@ -144,6 +145,7 @@ module regs_tb
   logic [MEMS-1:0]       mem_bist_ones;
 
   logic [7:0][15:0]       counters;
+  logic [15:0]            slices_late = 16'h1888;
   logic [LANES-1:0][15:0] lane_code_words;
   logic [LANES-1:0][15:0] lane_busy_cycles;
 
@@ -229,6 +231,7 @@ module regs_tb
     .cnt_slices_dropped (counters[5]),
     .cnt_mb_total       (counters[6]),
     .cnt_mb_marked      (counters[7]),
+    .cnt_slices_late    (slices_late),
     .lane_code_words    (lane_code_words),
     .lane_busy_cycles   (lane_busy_cycles)
   );
@@ -720,7 +723,7 @@ module regs_tb
     ahb_transfer(1'b0, ADDR_SILENCE + 12'h002, 32'h0, SIZE_WORD, rdata, error, waits);
     check(error, "misaligned read should end with ERROR");
     core_expect_error(1'b0, 12'h010);
-    core_expect_error(1'b1, 12'h060);
+    core_expect_error(1'b1, 12'h064);
     core_expect_error(1'b0, 12'h0FC);
     core_expect_error(1'b0, 12'h120);
     core_expect_error(1'b1, 12'h160);
@@ -761,6 +764,9 @@ module regs_tb
     core_expect(ADDR_COUNTERS + 12'h008, {16'b0, counters[2]});
     core_write(ADDR_BIST_STATUS, 32'hFFFF_FFFF, 1'b0);
     core_expect(ADDR_BIST_STATUS, 32'h0);
+    core_expect(ADDR_SLICES_LATE, {16'b0, slices_late});
+    core_write(ADDR_SLICES_LATE, 32'hFFFF_FFFF, 1'b0);
+    core_expect(ADDR_SLICES_LATE, {16'b0, slices_late});
   endtask
 
   task automatic test_pattern();
@@ -997,7 +1003,7 @@ module regs_tb
     u_pattern_mem.u_sram.u_macro.stuck_zeros[0] = 1'b1;
     bist_run(1'b0, 4'd7);
     g_store[7].u_store.u_macro.stuck_ones[41] = 1'b0;
-    bist_run(1'b0, 4'd12);
+    bist_run(1'b0, 4'(MEMS - 1));
     u_pattern_mem.u_sram.u_macro.stuck_zeros[0] = 1'b0;
     g_bank[2].u_bank.u_macro.stuck_zeros[100] = 1'b1;
     bist_run(1'b0, 4'd2);

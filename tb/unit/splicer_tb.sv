@@ -6,7 +6,7 @@
 module splicer_tb;
   import wme_pkg::*;
 
-  localparam int LANES         = 4;
+  localparam int LANES         = 3;
   localparam int FETCH_LATENCY = 3;
   localparam int STORE_LATENCY = 4;
   localparam int STREAM_WORDS  = 4096;

@@ -25,7 +25,7 @@ CHANGED_ENTRY = 4
 CHANGED_PID = 0x104
 NULL_PID = 0x1FFF
 
-# Lanes the testbench offers (lanes 2 and 3 never report idle)
+# Lanes the testbench offers (lane 2 never reports idle)
 LANES_OFFERED = 2
 
 # Silence limit the testbench sets, in units of 256 cycles

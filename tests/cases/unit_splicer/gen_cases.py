@@ -26,13 +26,12 @@ sys.path.insert(0, str(ROOT))
 
 from model import content, ingress, mark, ts, video          # noqa: E402
 from model.bits import from_bytes                             # noqa: E402
-from model.gen_cases import (COARSE, LIGHT_PROFILE, MARKED_PIDS, negative_boundary,  # noqa: E402
-                             random_pattern, random_table)
+from model.gen_cases import (COARSE, LANES, LIGHT_PROFILE, MARKED_PIDS,  # noqa: E402
+                             negative_boundary, random_pattern, random_table)
 from model.programs import video_packets, video_program       # noqa: E402
 
 SLOTS = 4096
 PL_DEPTH = 96
-LANES = 4
 STREAM_WORDS = 4096
 D_MAX = 511
 REWRITE_LEAD = 64
