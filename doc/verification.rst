@@ -7,7 +7,9 @@ only and judges every beat on TS out and every AHB response against the
 specification (doc/interface.rst, doc/units.rst section 6) and the test cases
 of ``tests/cases/``, which the reference model writes (tests/cases/README.rst).
 It runs in Verilator with ``--binary --timing``, one run per plusargs entry,
-and ends every run with the line ``BENCH PASS`` or ``BENCH FAIL``.
+and ends every run with the line ``BENCH PASS`` or ``BENCH FAIL``. The design
+builds three lanes (``LANES`` = 3) and 11 SRAMs, and the bench is written for
+that count.
 
 1 Testbench
 ===========
@@ -69,6 +71,41 @@ that fails its check is followed by indented lines that give its decisions
 so far and, for the macroblock that no allowed choice explains, where each
 of its versions first differs from the output.
 
+1.4 Unit and netlist testbenches
+--------------------------------
+
+Six unit testbenches in ``tb/unit/`` drive one unit, or a group of units, at
+its own ports with cases that a generator beside them writes (the first
+lines of each generator give its command). ``tb/unit/run.sh`` builds each of
+them in Verilator with the RTL of ``design.json``, the SRAM models of
+``tb/models/`` and the kit's sequential cell models for the clock gate, runs
+every case and ends with the count of runs that met their verdict. Results
+go to ``build/unit/``. Neither CI nor a make target runs it. The benches are
+listed in the table below.
+
+===================  ====================================  ==================================
+Bench                Units                                 Cases, and those that must fail
+===================  ====================================  ==================================
+``regs_tb``          AHB slave, register block, pattern    none; runs at the specified
+                     memory, BIST and SRAM wrappers,       clocks and with the AHB clock
+                     three lanes                           at 1.7 and 0.6 ns half periods
+``ingress_db_tb``    ingress, delay buffer, core reset     ``unit_ingress``; it must fail
+                                                           with ``+wrong_expectation``
+``lane_decoder_tb``  lane fetch and decoder                ``unit_lane``
+``lane_encoder_tb``  lane encoder, packer and store        ``unit_lane_encoder/*``;
+                                                           ``bad_expect`` must fail
+``lane_tb``          whole lane                            ``unit_lane/lane_tb/*``
+``splicer_tb``       splicer and egress, three lanes       ``unit_splicer/*``;
+                                                           ``marked_wrong`` must fail
+===================  ====================================  ==================================
+
+The netlist testbenches in ``tb/scan/`` run under ``make checks``
+(scripts/checks.mk) on the final netlist: the shift through every scan
+chain, the reset from an unknown state, and the memory BIST. The BIST
+numbers the banks 0 to 3, the stores of lane l 4 + 2l and 5 + 2l, and the
+pattern memory 10, so its run with a stuck bit in the pattern memory model
+must report memory 10.
+
 2 Checks in every run
 =====================
 
@@ -112,6 +149,8 @@ Silence                A slice in which two packets of its PID that both
                        leaves unchanged (section 2.4).
 Store capacity         A slice whose records need more than the 256 words
                        of a lane store leaves unchanged (section 2.5).
+Crowded slices         A slice offered while three slices that left marked
+                       are open leaves unchanged (section 2.6).
 ``ts_in_tready``       Stays high except in a core reset, while BIST is
                        requested or running, or while the bench counts 96
                        runs of beats in the line (two cycles of slack).
@@ -124,7 +163,8 @@ Configuration reads    Configuration registers answer with no wait state and
                        in the data phase of the write.
 Counters               Read at the end of the run (section 5).
 Lane registers         Every lane's code words stay within its busy cycles,
-                       plus 1% and 12 (section 5).
+                       plus 1% and 12, and the registers of lane 3, which is
+                       not built, read 0 (section 5).
 =====================  =======================================================
 
 The macroblock sequence of a slice is found by a depth-first search over the
@@ -171,10 +211,11 @@ A boundary later than the lead's means that the splicer decided macroblock
 k - 1 after d(k - 1). The specification gives no figure for the wait from a
 slice's end to its decisions. The bench accepts up to 1,024 cycles
 (``DECIDE_ALLOWANCE``), prints each such slice and the longest wait, and
-fails beyond it. On the RTL the splicer started a slice 74 to 114 cycles
-after its end in ``light``. The comparison is made only for slices of which
-every payload byte left, and not for slices that a silence may have aborted
-(section 2.4).
+fails beyond it. On the RTL of this version no slice of ``light``, ``dr07``
+or ``duplicate`` needed any of it (run ``so_bench`` of section 8.1). The
+comparison is made only for slices of which every payload byte left, and not
+for slices that a silence may have aborted (section 2.4) or crowded slices
+(section 2.6), which must leave unchanged.
 
 2.4 Silence
 -----------
@@ -203,6 +244,29 @@ unchanged, and it is left out of the exact comparison. The model's self-test
 keeps the slices of the exact cases at least 64 words away from that limit,
 so that the record format alone decides them.
 
+2.6 Lanes
+---------
+
+The ingress hands each offered slice to the lowest-numbered free lane, and a
+slice that finds none passes unchanged and counts in SLICES_NO_LANE
+(doc/interface.rst section 3.1). A lane takes one slice at a time and is
+free again once it has decided the slice's last macroblock. A marked
+macroblock is decided only after the slice end, so a slice that left with a
+marked macroblock held its lane at least until its end (section 2.2).
+
+A slice is therefore crowded when it is offered while three such slices are
+open, each taken at an edge before its offer and ending after it. The offer
+is the edge at which the byte holding ``slice_vertical_position`` was taken.
+The bench finds it only where the start code lies in the packet of the
+slice's first payload byte, and judges no other slice by this rule. A
+crowded slice must leave unchanged, and SLICES_NO_LANE must count it
+(section 5). Which of the other slices found a lane is not visible at the
+ports, except through their marks. In the exact cases the model's self-test
+requires every slice to be crowded or to find a lane in every way in which
+the lanes and splicer contexts of earlier slices may have been freed
+(model/README.rst section 3.1), so SLICES_NO_LANE must equal the crowded
+slices there.
+
 3 Runs
 ======
 
@@ -213,7 +277,7 @@ Section 3 of tests/cases/README.rst describes the cases.
 Run                Case             Adds to the checks of section 2             Covers
 =================  ===============  ==========================================  =================
 ``workload``       workload         lane counters read every 8,192 cycles;      DR-06, throughput
-                                    at least three lanes busy; figures of
+                                    all three lanes busy; figures of
                                     section 6
 ``cadence48``      cadence48        one idle cycle between packets              DR-01
 ``cadence60``      cadence60        13 idle cycles between packets              DR-01
@@ -224,7 +288,8 @@ Run                Case             Adds to the checks of section 2             
                                     responses (section 4.4); the second         PID table,
                                     program moved to PID 0x1101 (section 4.5);  lane choice,
                                     a slice that overflows a lane store and     R3-1
-                                    four slices open at once (section 4.7)
+                                    four slices open at once, the fourth
+                                    crowded (section 4.7)
 ``duplicate``      duplicate        exact comparison; DUPLICATES above zero;    R2-1, R2-5
                                     program in entry 1, SILENCE 2 and a
                                     pause of 1,200 cycles before the second
@@ -329,25 +394,28 @@ packets come 302 cycles apart. The source then holds ``ts_in_tvalid`` low for 1,
 packet that carries payload of slice 5, so that slice is aborted and must
 leave unchanged (section 2.4), while every other slice is compared exactly.
 
-4.7 Store overflow and four lanes
----------------------------------
+4.7 Store overflow and crowded lanes
+------------------------------------
 
 The second part of ``light`` starts after the last slice of the first part
 has ended, when every lane is free. It first sends one I slice of 40
-macroblocks on PID 0x110 whose records need 409 store words. The
+macroblocks on PID 0x110 whose records need 407 store words. The
 lowest-numbered lane takes it, fills its store and waits, and the slice is
 dropped once its first byte has left. The slice must leave unchanged
 (section 2.5) and SLICES_DROPPED must count it (section 5).
 
 Sixteen null packets later, four programs (PIDs 0x111 to 0x114) each send
-an I picture of one slice in two packets, one program after the other and
-one packet every 302 cycles. Each slice ends only with the B picture that
-its program sends after all four I pictures, so the four slices are open at
-once and need one lane each, and no fifth slice starts meanwhile. Lane 0
-must be free again by then, and every lane must take and finish its slice,
-because the exact comparison requires the rule's marks in all four (1, 2,
-5 and 4 macroblocks). A slice that finds no lane, or a lane that marks
-late, fails the decision allowance of section 2.3.
+an I picture of one slice, one program after the other and one packet every
+302 cycles. Each slice ends only with the B picture that its program sends
+after all four I pictures, so the four slices are open at once and no fifth
+slice starts meanwhile. Lane 0 must be free again by then, and each of the
+first three slices must take a lane and finish its slice, because the exact
+comparison requires the rule's marks in all three (2, 2 and 2 macroblocks).
+The fourth slice is offered while the other three are open and is crowded
+(section 2.6), so it must leave unchanged although the rule would mark 3 of
+its macroblocks, and SLICES_NO_LANE must read 1. A slice among the first
+three that finds no lane, or a lane that marks late, fails the decision
+allowance of section 2.3.
 
 5 Counters
 ==========
@@ -366,29 +434,33 @@ DUPLICATES          between the duplicates that the bench finds on enabled
                     packets with a payload, whose counters alone advance
 SLICES_OFFERED      equal to the listed slices with ``MARK_EN`` set, except in
                     ``ahb_reset`` and ``bist``
-SLICES_NO_LANE      not above SLICES_OFFERED
+SLICES_NO_LANE      at least the crowded slices (section 2.6) and at most the
+                    offered slices that did not leave marked, and in
+                    ``light``, ``dr07`` and ``duplicate`` equal to the
+                    crowded slices
 SLICES_MARKED       equal to the slices that left with a marked macroblock,
                     plus at most the slices that failed their check
 SLICES_DROPPED      not above SLICES_OFFERED, and, except in ``ahb_reset`` and
-                    ``bist``, when SLICES_NO_LANE is zero, at least the slices
-                    with ``MARK_EN`` set that exceed a lane store
-                    (section 2.5)
+                    ``bist``, when SLICES_NO_LANE equals the crowded slices,
+                    at least the slices with ``MARK_EN`` set that exceed a
+                    lane store and are not crowded (section 2.5)
 SLICES_LATE         not above SLICES_OFFERED
-MB_TOTAL            equal to the macroblocks of the offered slices when no
-                    slice found no lane, was dropped or was aborted, and not
-                    below MB_MARKED
+MB_TOTAL            equal to the macroblocks of the offered slices that are not
+                    crowded when SLICES_NO_LANE equals the crowded slices and
+                    no slice was dropped or aborted, and not below MB_MARKED
 MB_MARKED           equal to the macroblocks that left marked, plus at most
                     the macroblocks of slices that failed their check
-LANE_CODE_WORDS     for every lane, at most its LANE_BUSY_CYCLES plus 1% and
-                    12, read every 8,192 cycles in ``workload`` and once at
-                    the end elsewhere
+LANE_CODE_WORDS     for each of the three lanes, at most its LANE_BUSY_CYCLES
+                    plus 1% and 12, read every 8,192 cycles in ``workload``
+                    and once at the end elsewhere. Both registers of lane 3
+                    read 0 at every read, and after reset.
 ==================  ==========================================================
 
 A lane decodes at most one code word per cycle, and only with input and
 room. The allowance covers the code words that the 12-entry element queue
 takes while the store holds the lane back, which are decoded in cycles that
-the busy count leaves out. On the RTL the excess was at most 37 in 16,800
-(``workload``, lane 1).
+the busy count leaves out. On the RTL the excess was at most 36 in 15,600
+(``workload``, lanes 1 and 2, run ``so_bench`` of section 8.1).
 
 6 Figures
 =========
@@ -439,7 +511,11 @@ The bench does not check the following.
 - Whether a slice of at most 256 record words fits beside the records of
   its lane's previous slice. Such a slice may be dropped, which only the
   search outside the exact cases accepts.
-- Scan, clock gating, the BIST on a failing memory, and ``FAIL_MEM``.
+- Outside the exact cases, whether a slice that is not crowded found a lane,
+  and in every run which lane took a slice. Only the counts of section 5
+  bound them.
+- Scan, clock gating, the BIST on a failing memory, and ``FAIL_MEM``, which
+  the netlist and unit testbenches cover (section 1.4).
 - A core reset while a BIST runs, and both resets at once.
 
 8 Status

@@ -56,7 +56,7 @@ XPROP_DIR     := $(CHECKS_DIR)/xprop
 MBIST_DIR     := $(CHECKS_DIR)/mbist
 KIT_MODELS    := $(CHECKS_DIR)/kit_models
 
-# The pattern memory is memory 12 in the BIST's numbering
+# The pattern memory is memory 10 in the BIST's numbering
 MBIST_GOOD_ARGS  ?=
 MBIST_FAULT_ARGS ?= +sram_stuck_bit=5 +expect_fail_mem=10
 
