@@ -648,8 +648,13 @@ module ingress_db_tb
   // Packet list
   // --------------------------------------------------------------------------
   // Port 1 reads the list at the end of the run, port 2 follows the tail
-  assign pl_rd_req = {splice_read_req, {(PL_PORTS - 4){1'b0}}, tail_read_req, list_read_req, 1'b0};
-  assign pl_rd_idx = {{(PL_PORTS - 3){PL_IDX_W'(0)}}, pl_tail_idx, list_read_idx, PL_IDX_W'(0)};
+  // and port 0 reads the entry 80 places behind the tail
+  logic                probe_read_req = 1'b0;
+  logic [PL_IDX_W-1:0] probe_read_idx = '0;
+
+  assign pl_rd_req = {splice_read_req, {(PL_PORTS - 4){1'b0}}, tail_read_req, list_read_req,
+                      probe_read_req};
+  assign pl_rd_idx = {{(PL_PORTS - 3){PL_IDX_W'(0)}}, pl_tail_idx, list_read_idx, probe_read_idx};
 
   // The tail entry is open exactly while its run goes on. The list takes
   // the index a cycle before the grant, so the run must still be the same.
@@ -706,6 +711,42 @@ module ingress_db_tb
     @(posedge core_clk);
     #0.2;
     tail_read_req = 1'b1;
+  end
+
+  // Only the run being written is open. An entry 80 places behind the tail
+  // is therefore closed while it is listed, also while a run is written, and
+  // shows no beats and is not closed once it has left.
+  int probe_reads = 0;
+  int probe_open_reads = 0;
+
+  initial begin
+    pl_entry_t entry;
+    bit        open_at_read;
+    wait (tail_read_req);
+    forever begin
+      @(posedge core_clk);
+      #0.2;
+      probe_read_idx = PL_IDX_W'((int'(pl_tail_idx) + PL_DEPTH - 80) % PL_DEPTH);
+      probe_read_req = 1'b1;
+      do begin
+        @(negedge core_clk);
+      end while (!pl_rd_gnt[0]);
+      open_at_read = run_going;
+      @(posedge core_clk);
+      #0.2;
+      probe_read_req = 1'b0;
+      @(negedge core_clk);
+      entry = pl_rd_entry;
+      if (!in_reset_phase) begin
+        probe_reads++;
+        if (entry.beats != 0 && open_at_read) probe_open_reads++;
+        if (entry.closed != (entry.beats != 0)) begin
+          fail("packet_list", $sformatf("entry %0d, 80 behind the tail: %0d beats, closed %0d",
+               probe_read_idx, entry.beats, entry.closed));
+        end
+      end
+      repeat (3) @(posedge core_clk);
+    end
   end
 
   task automatic read_list(input logic [PL_IDX_W-1:0] index, output pl_entry_t entry);
@@ -941,6 +982,11 @@ module ingress_db_tb
     end
     if (!full_seen) begin
       fail("list_full", "the list never filled");
+    end
+    $display("entries read 80 behind the tail: %0d, %0d of them listed while a run was open",
+             probe_reads, probe_open_reads);
+    if (probe_open_reads == 0) begin
+      fail("packet_list", "no entry 80 behind the tail was read while listed and a run was open");
     end
 
     check_names = '{"no_take_in_reset", "exact_delay", "whole_packets", "read_side", "fetch",
