@@ -99,6 +99,14 @@ Bench                Units                                 Cases, and those that
                                                            ``marked_wrong`` must fail
 ===================  ====================================  ==================================
 
+Besides its register and BIST checks, ``regs_tb`` follows every grant of the
+pattern memory, which must go to the first request after the requester
+served last in the order lane 0, 1, 2 and the register block
+(doc/interface.rst section 4, doc/units.rst section 7). ``ingress_db_tb``
+reads, on the free lane port of the packet list, the entry 80 places behind
+the tail every four cycles, which must read closed while it is listed and
+show no beats and not closed once it has left (doc/units.rst section 2).
+
 The netlist testbenches in ``tb/scan/`` run under ``make checks``
 (scripts/checks.mk) on the final netlist: the shift through every scan
 chain, the reset from an unknown state, and the memory BIST. The BIST
@@ -212,7 +220,7 @@ k - 1 after d(k - 1). The specification gives no figure for the wait from a
 slice's end to its decisions. The bench accepts up to 1,024 cycles
 (``DECIDE_ALLOWANCE``), prints each such slice and the longest wait, and
 fails beyond it. On the RTL of this version no slice of ``light``, ``dr07``
-or ``duplicate`` needed any of it (run ``so_bench`` of section 8.1). The
+or ``duplicate`` needed any of it (run ``so/start`` of section 8.1). The
 comparison is made only for slices of which every payload byte left, and not
 for slices that a silence may have aborted (section 2.4) or crowded slices
 (section 2.6), which must leave unchanged.
@@ -460,7 +468,7 @@ A lane decodes at most one code word per cycle, and only with input and
 room. The allowance covers the code words that the 12-entry element queue
 takes while the store holds the lane back, which are decoded in cycles that
 the busy count leaves out. On the RTL the excess was at most 36 in 15,600
-(``workload``, lanes 1 and 2, run ``so_bench`` of section 8.1).
+(``workload``, lanes 1 and 2, run ``so/start`` of section 8.1).
 
 6 Figures
 =========
@@ -524,19 +532,37 @@ The bench does not check the following.
 8.1 Runs on the RTL
 -------------------
 
-All twelve runs pass on the RTL of this version, in Verilator through
-``signoff run signoff/cobalt_wme.toml --only design,bench,mutants`` (the
-final mutation run of section 8.3), and took 9 s together. The workload run
-prints the figures in the table below.
+All twelve runs pass on the RTL of this version at three lanes, in Verilator
+through ``signoff run signoff/cobalt_wme.toml --only
+design,bench,coverage,mutants -j 4 --out build/so/start`` (run ``so/start``),
+and took 7.2 s together. The workload run prints the figures in the table
+below.
 
 =================================  ========  ==========================
 Figure                             Value     Goal
 =================================  ========  ==========================
 ``latency_cycles``                 4096      exactly 4096
 ``lane_code_words_per_kcycle``     1000      at least 1000
-Marked share of offered slices     21.6%     none
-Marked share of macroblocks        7.6%      none
+Marked share of offered slices     15.7%     none
+Marked share of macroblocks        5.3%      none
 =================================  ========  ==========================
+
+All three lanes were busy in the workload (19,817, 15,627 and 15,472 busy
+cycles), and 186 of its 319 offered slices found no lane. The same run
+measured the coverage of all twelve runs together as given in the table
+below.
+
+=====================  ======================  ======
+Coverage               Run ``so/start``        Needed
+=====================  ======================  ======
+Lines                  98.7% (3,274 of 3,318)  90%
+Branches               98.4% (1,820 of 1,850)  90%
+=====================  ======================  ======
+
+``tb/unit/run.sh`` met the verdict of 27 of its 28 runs. The splicer case
+``back_to_back`` fails, as it did at four lanes, at the first hand-over to a
+lane whose contexts the splicer has not yet freed (doc/design_review.rst,
+R3-3). It stays in as a miss.
 
 Three RTL faults found by the bench were fixed before this: the ingress
 dropped the first packet after power-up, the splicer left stray bits in the
@@ -573,9 +599,9 @@ example 592 code words in 0 busy cycles). The check that the pause of
 The store capacity rule of section 2.5 and the SLICES_DROPPED bound of
 section 5 failed in ``light`` with ``STORE_WORDS`` lowered to 40 in a copy of
 the bench (ten of the 14 slices above that size went out changed, and
-SLICES_DROPPED read 5). The four slices of section 4.7 failed in ``light`` on
-four mutants of the sign-off's netlist (section 8.3), each with a slice that
-went out unmarked more than 1,024 cycles past its lead. The model's
+SLICES_DROPPED read 5). At four lanes the four open slices of section 4.7
+failed in ``light`` on four mutants of the last four-lane mutation run, each
+with a slice that went out unmarked more than 1,024 cycles past its lead. The model's
 self-test failed its new checks on cases not built for them: the four-lane
 check on ``dr07`` (two slices open at once and no long slice), and the
 checks for more than four open slices and for a slice within 64 words of
@@ -590,6 +616,28 @@ SLICES_MARKED bounds were seen to fail. With ``REWRITE_LEAD`` raised to
 lowered to 8 in a copy, the agreement of the bench's rule with
 ``ideal.hex`` failed in ``light``.
 
+For the checks of three lanes, the message of commit de93bba records that
+the bench failed on the four-lane RTL, with a register of lane 3 that reads
+1, with an SLICES_NO_LANE that never counts and with a lane 2 that is never
+chosen. Those runs were not made again.
+
+The unit checks added for the mutants of section 8.3 were each seen to fail
+on a copy of one RTL file outside the project. The grant order of
+``regs_tb`` failed 704 times when the register block's search took
+``last_grant[2]`` inverted (for example lane 0 granted where the register
+block came next after lane 2). The read behind the tail in
+``ingress_db_tb`` failed when the packet list also showed the entry 80
+places behind the tail open while a run was written (entry 52, 20 beats,
+closed 0). Both pass on the RTL, with 135 to 161 decisions in which the
+register block met a lane request, and 622 of 11,014 reads of a listed
+entry while a run was open.
+
+The memory BIST check was run on the synthesized netlist
+(``make check-mbist MBIST_NETLIST=build/synth/cobalt_wme.v``). It passed,
+with the stuck bit in the pattern memory model reported as memory 10, and
+failed with the bad input of ``tests/cases/mbist_bad``. It has not been run
+on a final netlist at three lanes.
+
 The checks not yet seen to fail are the pattern ERROR and zero rows of the
 ``bist`` run, the reset values after an AHB reset, the unchanged slices
 after an AHB reset, the SLICES_LATE reset value and rule, the lane figure
@@ -598,75 +646,93 @@ and the watchdog.
 8.3 Mutants
 -----------
 
-The sign-off's mutation check was run twice on the RTL of this version with
-``signoff run signoff/cobalt_wme.toml --only design,bench,mutants -j 4``,
-once before the store capacity rule and the second part of ``light``
-(sections 2.5 and 4.7) were added (the start run) and once after them (the
-final run). The RTL did not change between the two, so both drew the same
-mutants. The results are given in the table below.
+The sign-off's mutation check was run on the RTL at three lanes in run
+``so/start`` (section 8.1). The change to three lanes drew a new set of
+mutants. At four lanes the last whole run had caught 23 of 30 over all
+modules and 17 of 20 in control logic. The results are given in the table
+below.
 
-=====================  ================  ================  ======
-Draw                   Start run         Final run         Needed
-=====================  ================  ================  ======
-All modules            21 of 30 (70%)    23 of 30 (76.7%)  85%
-Control logic          15 of 20 (75%)    17 of 20 (85%)    70%
-=====================  ================  ================  ======
+=====================  ===================  ==============  ======
+Draw                   Run ``so/start``     Proved and      Needed
+                                            replaced
+=====================  ===================  ==============  ======
+All modules            24 of 30 (80%)       3               85%
+Control logic          17 of 20 (85%)       2               70%
+=====================  ===================  ==============  ======
 
-The check over all modules still fails.
+The check over all modules fails, and two more of its survivors would have
+to be caught. The unit checks of section 1.4 were written afterwards for
+survivors 20 and 27, and each catches a copy of the RTL with that change
+(section 8.2). The sign-off counts only the top bench, which did not change
+after run ``so/start``, so its figures stand.
 
-All four mutants caught in the final run and not in the start run fail
-``light`` in its second part. The release of lane 0 held off
-(``wm_lane.sv``, ``end_seen`` stuck at 0) leaves lane 0 with its first slice,
-so the fourth of the four open slices finds no lane. The discard start of
-lane 0 stuck at 0 (``lane_encoder.sv``) leaves lane 0 waiting on its full
-store after the long slice, so the first of the four slices is marked late.
-Lane 3's odd store words never written (``lane_store.sv``) and lane 3's
-window check stuck at 0 (``lane_decoder.sv``, ``bits_ok_next``) each spoil
-the slice that lane 3 takes. Each of them fails the decision allowance of
-section 2.3 with a slice that went out unmarked 1,909 or 2,322 cycles past
-its lead.
-
-The survivors of the final run are listed in the table below with the
-reason each is hard to reach.
+Every survivor was also run through the twelve runs with the bench of run
+``so/start``, and its output compared line by line with that of the design
+without a mutant. Only survivor 98 changed any line. The survivors are
+listed in the table below with the reason each was not caught.
 
 =============================================  ==============================================
-Survivor                                       Reason
+Survivor (draw)                                Reason
 =============================================  ==============================================
-splicer chase pointer, other context           The jump to a new slice's record base is
-(``splicer.sv``, ``chase_ptr``)                never needed, because the chase pointer has
-                                               passed the END record of the lane's previous
-                                               slice before the lane can start another. This
-                                               held after a drop into a full store too
-                                               (section 4.7).
-lane 1 abort compare (``lane_marker.sv``)      Differs only for element kind 6, which no
-                                               element carries.
-merge room after a run (``splicer_merge.sv``)  With exactly 8 bytes of a run left after a
-                                               step, the room reads 0 instead of 8 and the
-                                               merge looks the same byte up again, which
-                                               gives back the same room. It costs a few
-                                               cycles and changes no bit.
-zero-length run (``splicer_walk.sv``)          A linked entry always holds a stream byte
-                                               (doc/units.rst section 2.1), so only a slice
-                                               whose start code ends a packet gives a run of
-                                               zero bytes. The empty run then takes a queue
-                                               place for one cycle and matches no lookup.
-packet-list tail compare (``packet_list.sv``)  Shows the entry being written as closed, which
-                                               no reader acts on before its link is set, or a
-                                               closed entry 80 places behind the tail as open,
-                                               which delays a lane's poll by one packet.
-pattern memory arbiter (``pattern_mem.sv``)    Changes only which requester waits a cycle,
-                                               and doc/interface.rst section 4 leaves that
-                                               order free.
-lane 2 store read register (``sram_128x64``)   The output register also loads after writes
-                                               and idle cycles, but the store takes the read
-                                               data in the cycle after the load that follows
-                                               the read, and the BIST compares in the same
-                                               cycle, so no later load is ever used.
-coefficient position, lanes 2 and 3            Used only for the fault on more than 63
-(``lane_decoder.sv``)                          coefficients. doc/mpeg2.rst does not name that
-                                               fault or what the lane does then, so no case
-                                               was written for it.
-link rewrite every cycle (``packet_list.sv``)  Rewrites the last link with the same value. It
-                                               differs only for an entry that has left the
-                                               list, which no reader uses.
+4, lane 1 abort compare (``lane_marker.sv``,   Bit 1 of the element kind stuck at 0 makes
+all)                                           kind 6 read as an abort. The decoder sends
+                                               only kinds 0 to 4 (doc/units.rst section 9),
+                                               so no input reaches it.
+5, room after a step (``splicer_merge.sv``,    With 8 or more bytes of a run left after a
+all)                                           step the room reads 0, and the merge looks
+                                               the byte up again. On a copy of the file in
+                                               ``splicer_tb`` every case gave the same bits,
+                                               at 10.2 to 13.7 bits per busy cycle instead
+                                               of 11.2 to 15.3. Both are above the 8 bits a
+                                               cycle of doc/units.rst section 6.2, and no
+                                               other figure of the specification separates
+                                               them.
+17, zero-length run (``splicer_walk.sv``,      A linked entry always holds a stream byte, so
+all)                                           only a slice whose start code ends a packet
+                                               gives a run of zero bytes, which the mutant
+                                               then queues for one cycle. It changed no
+                                               output line in any run, and no case with
+                                               such a slice was written.
+20, packet-list tail compare                   With bit 4 of the tail at 0 the tail reads
+(``packet_list.sv``, all)                      closed while it is written, and the entry 80
+                                               places behind it reads open. At the ports no
+                                               reader acts on the tail before its link is
+                                               set, and the old entry only delays a lane
+                                               that is about 80 packets behind the input by
+                                               one poll. ``ingress_db_tb`` catches both
+                                               halves (section 1.4).
+27, pattern memory arbiter                     After lane 2 is served, lane 0 goes before
+(``pattern_mem.sv``, all)                      the register block. The order is free at the
+                                               ports (doc/interface.rst section 4), so only
+                                               the grant order of ``regs_tb`` catches it.
+32, lane 1 store read register                 The read data register of the even-word
+(``clock_gate.sv``, all)                       store also loads after writes and idle
+                                               cycles. The store takes the read data in the
+                                               cycle after the load that follows the read,
+                                               and the BIST compares in the same cycle, so
+                                               no later load is used.
+91, coefficient position, lane 2               The position follows the other elements
+(``lane_decoder.sv``, control)                 instead of the AC coefficients. It is used
+                                               only for the fault on more than 63
+                                               coefficients in a block, which doc/mpeg2.rst
+                                               does not name, so no case was written for it.
+98, link write (``packet_list.sv``, control)   The held link is written into its entry in
+                                               every cycle, also after that entry has been
+                                               opened again, which gives a new entry a stale
+                                               link. It changed the marks of ``cadence48``,
+                                               ``cadence60``, ``bubbles``, ``core_reset``
+                                               and ``ahb_reset`` (56 instead of 60 marked
+                                               slices in ``cadence48``), which the search
+                                               accepts outside the exact cases. The exact
+                                               cases are too short for an entry to be
+                                               opened again before the next link. This is a
+                                               weakness of the bench, and no case was
+                                               written for it.
+101, run end at an owed reset                  While a reset is owed the read side starts no
+(``delay_buffer.sv``, control)                 run and ends every run by its 47th beat, so
+                                               no run is left when the 48-cycle count ends.
+                                               Only the unknown start state of a netlist
+                                               reaches it (doc/interface.rst section 5.3),
+                                               which a two-state RTL run cannot give. The
+                                               sign-off did not prove it equivalent.
 =============================================  ==============================================
