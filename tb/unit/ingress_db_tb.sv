@@ -666,6 +666,13 @@ module ingress_db_tb
   bit                  empty_before = 1;
   logic [PL_PORTS-1:0] pl_rd_req_before = '0;
 
+  // An entry shows a link only once one has been written since it opened,
+  // also when its index is used again
+  bit                  linked_since_open [PL_DEPTH];
+  bit                  opened_once [PL_DEPTH];
+  bit                  reopened [PL_DEPTH];
+  int                  tail_link_checks = 0;
+
   // The entry is marked known from the cycle after its pl_set
   int                  opened_at [PL_DEPTH];
   int                  set_at [PL_DEPTH];
@@ -681,9 +688,20 @@ module ingress_db_tb
       fail("packet_list", $sformatf("tail entry %0d es_known %0d", tail_before,
            pl_rd_entry.es_known));
     end
+    if (tail_check && pl_rd_entry.next_valid && !linked_since_open[tail_before]) begin
+      fail("packet_list", $sformatf("tail entry %0d shows a link that was not written since it opened",
+           tail_before));
+    end
+    tail_link_checks += int'(tail_check && reopened[tail_before]);
     known_expected = set_at[tail_before] >= opened_at[tail_before] && set_at[tail_before] < cycle;
     if (opening) begin
       opened_at[pl_tail_idx] = cycle - 1;
+      reopened[pl_tail_idx] = opened_once[pl_tail_idx];
+      opened_once[pl_tail_idx] = 1;
+      linked_since_open[pl_tail_idx] = 0;
+    end
+    if (pl_link_valid) begin
+      linked_since_open[pl_link_from] = 1;
     end
     opening = wr_valid & wr_first;
     if (pl_set_valid) begin
@@ -985,6 +1003,10 @@ module ingress_db_tb
     end
     $display("entries read 80 behind the tail: %0d, %0d of them listed while a run was open",
              probe_reads, probe_open_reads);
+    $display("tail reads of an entry opened again: %0d", tail_link_checks);
+    if (tail_link_checks == 0) begin
+      fail("packet_list", "no tail read of an entry whose index was used before");
+    end
     if (probe_open_reads == 0) begin
       fail("packet_list", "no entry 80 behind the tail was read while listed and a run was open");
     end
