@@ -106,6 +106,8 @@ served last in the order lane 0, 1, 2 and the register block
 reads, on the free lane port of the packet list, the entry 80 places behind
 the tail every four cycles, which must read closed while it is listed and
 show no beats and not closed once it has left (doc/units.rst section 2).
+Its tail reader also fails an entry that shows a link when no link has named
+it since it was opened, also where its index is used again.
 
 The netlist testbenches in ``tb/scan/`` run under ``make checks``
 (scripts/checks.mk) on the final netlist: the shift through every scan
@@ -535,8 +537,10 @@ The bench does not check the following.
 All twelve runs pass on the RTL of this version at three lanes, in Verilator
 through ``signoff run signoff/cobalt_wme.toml --only
 design,bench,coverage,mutants -j 4 --out build/so/start`` (run ``so/start``),
-and took 7.2 s together. The workload run prints the figures in the table
-below.
+and took 7.2 s together. The same command with ``--out build/so/final``
+(run ``so/final``), made on the last commit of the unit benches, gave the
+same verdicts, figures, coverage and mutants, with the runs taking 4.7 s.
+The workload run prints the figures in the table below.
 
 =================================  ========  ==========================
 Figure                             Value     Goal
@@ -560,9 +564,9 @@ Branches               98.4% (1,820 of 1,850)  90%
 =====================  ======================  ======
 
 ``tb/unit/run.sh`` met the verdict of 27 of its 28 runs. The splicer case
-``back_to_back`` fails, as it did at four lanes, at the first hand-over to a
-lane whose contexts the splicer has not yet freed (doc/design_review.rst,
-R3-3). It stays in as a miss.
+``back_to_back`` fails, as it did at four lanes, with a hand-over to lane 0
+at cycle 1,571 while the splicer still holds both contexts of that lane
+(doc/design_review.rst, R3-3). It stays in as a miss.
 
 Three RTL faults found by the bench were fixed before this: the ingress
 dropped the first packet after power-up, the splicer left stray bits in the
@@ -628,9 +632,11 @@ on a copy of one RTL file outside the project. The grant order of
 block came next after lane 2). The read behind the tail in
 ``ingress_db_tb`` failed when the packet list also showed the entry 80
 places behind the tail open while a run was written (entry 52, 20 beats,
-closed 0). Both pass on the RTL, with 135 to 161 decisions in which the
-register block met a lane request, and 622 of 11,014 reads of a listed
-entry while a run was open.
+closed 0). The link rule of the tail reader failed at cycle 29 (entry 0)
+when the packet list wrote the held link into its entry in every cycle.
+All three pass on the RTL, with 135 to 161 decisions in which the register
+block met a lane request, 622 of 11,014 reads of a listed entry while a run
+was open, and 28,490 tail reads of entries opened again.
 
 The memory BIST check was run on the synthesized netlist
 (``make check-mbist MBIST_NETLIST=build/synth/cobalt_wme.v``). It passed,
@@ -662,9 +668,10 @@ Control logic          17 of 20 (85%)       2               70%
 
 The check over all modules fails, and two more of its survivors would have
 to be caught. The unit checks of section 1.4 were written afterwards for
-survivors 20 and 27, and each catches a copy of the RTL with that change
+survivors 20, 27 and 98, and each catches a copy of the RTL with that change
 (section 8.2). The sign-off counts only the top bench, which did not change
-after run ``so/start``, so its figures stand.
+after run ``so/start``, and run ``so/final`` drew the same mutants with the
+same verdicts.
 
 Every survivor was also run through the twelve runs with the bench of run
 ``so/start``, and its output compared line by line with that of the design
@@ -726,8 +733,8 @@ all)                                           only a slice whose start code end
                                                accepts outside the exact cases. The exact
                                                cases are too short for an entry to be
                                                opened again before the next link. This is a
-                                               weakness of the bench, and no case was
-                                               written for it.
+                                               weakness of the top bench. The link rule of
+                                               ``ingress_db_tb`` catches it (section 1.4).
 101, run end at an owed reset                  While a reset is owed the read side starts no
 (``delay_buffer.sv``, control)                 run and ends every run by its 47th beat, so
                                                no run is left when the 48-cycle count ends.
