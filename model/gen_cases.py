@@ -564,6 +564,94 @@ def case_dr07(seed=81):
 
 
 # ----------------------------------------------------------------------------
+# Packet edges: start codes that end packets, and null packets between links
+# ----------------------------------------------------------------------------
+EDGE_PROFILE = content.Profile(detail=5.0, chroma_detail=1.5, slices_per_row=(1,), levels=COARSE)
+PACKET_LIST_ENTRIES = 96
+
+# More packet ends inside the start code, in bytes before slice bit 0,
+# taken by the slices in turn
+EDGE_SPLITS = [(), (2,), (1,), (3,)]
+
+
+def edge_breaks(program):
+    """A packet ends with the last byte of every slice start code, and the
+    start code is split as well in three of every four slices."""
+    breaks = set()
+    for number, layout in enumerate(program.layout.slices):
+        breaks.add(layout.payload_start)
+        for back in EDGE_SPLITS[number % len(EDGE_SPLITS)]:
+            breaks.add(layout.payload_start - back)
+    return breaks
+
+
+def open_slices(program, packets):
+    """For each packet of the program, the slice that is open at the
+    packet's last ES byte, from the last byte of its start code to the last
+    byte of the next start code prefix, or None."""
+    ranges = packet_es_ranges(packets, program.pid)
+    found = {}
+    for number, (first, end) in ranges.items():
+        found[number] = None
+        for index, layout in enumerate(program.layout.slices):
+            if layout.payload_start <= end and end < layout.payload_end + 3:
+                found[number] = index
+    return found
+
+
+def with_null_links(packets):
+    """A null packet right after every program packet, which then comes
+    after 255 idle cycles, and one null packet more after every 48 program
+    packets, so that the program's packets take every entry of the packet
+    list in turn."""
+    spaced = []
+    gaps = {}
+    for number, packet in enumerate(packets):
+        gaps[len(spaced)] = 255
+        spaced.append(packet)
+        spaced.append(ts.null_packet())
+        if number % (PACKET_LIST_ENTRIES // 2) == PACKET_LIST_ENTRIES // 2 - 1:
+            spaced.append(ts.null_packet())
+    return spaced, gaps
+
+
+def case_packet_edges(seed=91):
+    """Every slice start code ends a packet, so the first packet of each
+    slice carries none of its payload. The program sits in entry 0 of the
+    PID table, and a packet of no listed PID comes between every two of its
+    packets. Programs are drawn until each of the 96 packet-list entries
+    holds, at least once, a packet after which a slice that marks is still
+    open."""
+    rng = random.Random(seed)
+    table = random_table(rng, [MARKED_PIDS[0]])
+    pattern = random_pattern(rng)
+    for attempt in range(100):
+        program = video_program(rng, MARKED_PIDS[0], 160, 48, 19, "intra", profile=EDGE_PROFILE)
+        program.es, program.layout = video.write_stream(program.sequence, program.pictures)
+        program.es_breaks = edge_breaks(program)
+        packets = video_packets(program, rng)
+        if len(packets) < PACKET_LIST_ENTRIES:
+            continue
+        spaced, gaps = with_null_links(packets)
+        case = Case("packet_edges", seed, table, pattern, ts.schedule(spaced, 47, gaps))
+        timings = {timing.number: timing
+                   for timing in lanes.lane_outcomes(lanes.slice_timings(case))}
+        if not all(timing.lane for timing in timings.values()):
+            continue
+        marking = {number for number, timing in timings.items() if timing.marks}
+        held = open_slices(program, spaced)
+        entries = {number % PACKET_LIST_ENTRIES for number, index in held.items()
+                   if index is not None and index in marking}
+        if len(entries) == PACKET_LIST_ENTRIES:
+            break
+    else:
+        raise RuntimeError("no program that holds a marking slice open in every entry")
+    case.notes.append(f"attempt {attempt}: {len(packets)} program packets, "
+                      f"{len(marking)} of {len(timings)} slices mark")
+    return case
+
+
+# ----------------------------------------------------------------------------
 # All cases
 # ----------------------------------------------------------------------------
 CASE_MAKERS = {
@@ -576,6 +664,7 @@ CASE_MAKERS = {
     "light": case_light,
     "duplicate": case_duplicate,
     "dr07": case_dr07,
+    "packet_edges": case_packet_edges,
     "short": lambda: case_restarts("short", 15, 48),
 }
 

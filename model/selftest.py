@@ -421,6 +421,41 @@ def dr07_faults(case):
     return ["no packet boundary falls where d is below zero"]
 
 
+def packet_edge_faults(case):
+    """Every slice start code of the packet_edges case ends a packet, and
+    each of the 96 packet-list entries holds, at least once, a packet of the
+    program after whose last byte a slice that finds a lane and marks is
+    still open, from the last byte of its start code to the last byte of
+    the next start code prefix."""
+    faults = []
+    result = ingress.parse(case.schedule, case.table, True)
+    streams, _, _ = ingress._pid_streams(case.schedule, case.table)
+    timing_of = {timing.number: timing for timing in lanes.lane_outcomes(lanes.slice_timings(case))}
+    spans = {}
+    for offered in result.slices:
+        locations = streams[offered.pid_index].locations
+        first = locations.index(offered.locations[0])
+        last = locations.index(offered.locations[-1])
+        beat, lane = locations[first - 1]
+        if not (case.schedule.beats[beat].last and lane == 3):
+            faults.append(f"the start code of slice {offered.number} does not end a packet")
+        timing = timing_of.get(offered.number)
+        if timing is not None and timing.lane and timing.marks:
+            spans.setdefault(offered.pid_index, []).append((first - 1, last + 3))
+    entries = set()
+    for pid_index, slice_spans in spans.items():
+        last_byte = {}
+        for index, (beat, _) in enumerate(streams[pid_index].locations):
+            last_byte[beat // ts.BEATS_PER_PACKET] = index
+        for packet, index in last_byte.items():
+            if any(first <= index < end for first, end in slice_spans):
+                entries.add(packet % gen_cases.PACKET_LIST_ENTRIES)
+    missing = gen_cases.PACKET_LIST_ENTRIES - len(entries)
+    if missing:
+        faults.append(f"{missing} packet-list entries never hold a packet with a marking slice open")
+    return faults
+
+
 # ----------------------------------------------------------------------------
 # Case files
 # ----------------------------------------------------------------------------
@@ -578,6 +613,10 @@ def main(argv=None):
     results.check("duplicate case meets the ideal assumptions",
                   exact_case_faults(gen_cases.case_duplicate()))
     results.check("dr07 case puts d below zero at a packet boundary", dr07_faults(dr07))
+    edges = gen_cases.case_packet_edges()
+    results.check("packet_edges case meets the ideal assumptions", exact_case_faults(edges))
+    results.check("packet_edges case ends a packet with every slice start code, "
+                  "in every packet-list entry", packet_edge_faults(edges))
     results.check("step, record and decision rules", rule_faults())
     short = gen_cases.CASE_MAKERS["short"]()
     results.check("marking, short case", marking(short))
