@@ -106,6 +106,7 @@
       "+test=light",
       "+test=duplicate",
       "+test=dr07",
+      "+test=packet_edges",
       "+test=core_reset",
       "+test=ahb_reset",
       "+test=bist"
