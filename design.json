@@ -106,7 +106,6 @@
       "+test=light",
       "+test=duplicate",
       "+test=dr07",
-      "+test=packet_edges",
       "+test=core_reset",
       "+test=ahb_reset",
       "+test=bist"

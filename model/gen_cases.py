@@ -560,7 +560,7 @@ def case_dr07(seed=81):
     case = Case("dr07", seed, table, pattern, ts.schedule(packets, 47, gaps))
     case.notes.append(f"attempt {attempt}: slice {slice_number} of the program, packet boundary "
                       f"before output bit {output_bit}, where d is below zero")
-    return case
+    return with_packet_edges(case, packets, gaps, random.Random(seed + 10))
 
 
 # ----------------------------------------------------------------------------
@@ -568,6 +568,7 @@ def case_dr07(seed=81):
 # ----------------------------------------------------------------------------
 EDGE_PROFILE = content.Profile(detail=5.0, chroma_detail=1.5, slices_per_row=(1,), levels=COARSE)
 PACKET_LIST_ENTRIES = 96
+EDGE_PID = 0x101
 
 # More packet ends inside the start code, in bytes before slice bit 0,
 # taken by the slices in turn
@@ -615,40 +616,43 @@ def with_null_links(packets):
     return spaced, gaps
 
 
-def case_packet_edges(seed=91):
-    """Every slice start code ends a packet, so the first packet of each
-    slice carries none of its payload. The program sits in entry 0 of the
-    PID table, and a packet of no listed PID comes between every two of its
-    packets. Programs are drawn until each of the 96 packet-list entries
-    holds, at least once, a packet after which a slice that marks is still
-    open."""
-    rng = random.Random(seed)
-    table = random_table(rng, [MARKED_PIDS[0]])
-    pattern = random_pattern(rng)
+def with_packet_edges(case, packets, gaps, rng):
+    """Appends the packet edges part to a case. Every slice start code of
+    its program ends a packet, so the first packet of each slice carries
+    none of its payload. The program takes entry 0 of the PID table, and a
+    packet of no listed PID comes between every two of its packets.
+    Programs are drawn until each of the 96 packet-list entries holds, at
+    least once, a packet after which a slice that marks is still open."""
+    entry = random_table(rng, [EDGE_PID])[0]
+    table = [entry] + case.table
+    earlier = len(lanes.slice_timings(case))
     for attempt in range(100):
-        program = video_program(rng, MARKED_PIDS[0], 160, 48, 19, "intra", profile=EDGE_PROFILE)
+        program = video_program(rng, EDGE_PID, 160, 48, 19, "intra", profile=EDGE_PROFILE)
         program.es, program.layout = video.write_stream(program.sequence, program.pictures)
         program.es_breaks = edge_breaks(program)
-        packets = video_packets(program, rng)
-        if len(packets) < PACKET_LIST_ENTRIES:
-            continue
-        spaced, gaps = with_null_links(packets)
-        case = Case("packet_edges", seed, table, pattern, ts.schedule(spaced, 47, gaps))
+        spaced, spaced_gaps = with_null_links(video_packets(program, rng))
+        all_gaps = dict(gaps)
+        for index, gap in spaced_gaps.items():
+            all_gaps[len(packets) + index] = gap
+        joined = Case(case.name, case.seed, table, case.pattern,
+                      ts.schedule(packets + spaced, 47, all_gaps), notes=case.notes)
         timings = {timing.number: timing
-                   for timing in lanes.lane_outcomes(lanes.slice_timings(case))}
+                   for timing in lanes.lane_outcomes(lanes.slice_timings(joined))}
         if not all(timing.lane for timing in timings.values()):
             continue
-        marking = {number for number, timing in timings.items() if timing.marks}
         held = open_slices(program, spaced)
-        entries = {number % PACKET_LIST_ENTRIES for number, index in held.items()
-                   if index is not None and index in marking}
+        entries = {(len(packets) + number) % PACKET_LIST_ENTRIES
+                   for number, index in held.items()
+                   if index is not None and timings[earlier + index].marks}
         if len(entries) == PACKET_LIST_ENTRIES:
             break
     else:
         raise RuntimeError("no program that holds a marking slice open in every entry")
-    case.notes.append(f"attempt {attempt}: {len(packets)} program packets, "
-                      f"{len(marking)} of {len(timings)} slices mark")
-    return case
+    marking = sum(timing.marks for number, timing in timings.items() if number >= earlier)
+    joined.notes.append(f"packet edges (attempt {attempt}): {len(spaced)} packets from "
+                        f"packet {len(packets)}, {marking} of {len(timings) - earlier} "
+                        f"slices mark")
+    return joined
 
 
 # ----------------------------------------------------------------------------
@@ -664,7 +668,6 @@ CASE_MAKERS = {
     "light": case_light,
     "duplicate": case_duplicate,
     "dr07": case_dr07,
-    "packet_edges": case_packet_edges,
     "short": lambda: case_restarts("short", 15, 48),
 }
 

@@ -422,17 +422,19 @@ def dr07_faults(case):
 
 
 def packet_edge_faults(case):
-    """Every slice start code of the packet_edges case ends a packet, and
-    each of the 96 packet-list entries holds, at least once, a packet of the
-    program after whose last byte a slice that finds a lane and marks is
-    still open, from the last byte of its start code to the last byte of
-    the next start code prefix."""
+    """Every slice start code of the program in PID table entry 0 ends a
+    packet, and each of the 96 packet-list entries holds, at least once, a
+    packet of that program after whose last byte a slice that finds a lane
+    and marks is still open, from the last byte of its start code to the
+    last byte of the next start code prefix."""
     faults = []
     result = ingress.parse(case.schedule, case.table, True)
     streams, _, _ = ingress._pid_streams(case.schedule, case.table)
     timing_of = {timing.number: timing for timing in lanes.lane_outcomes(lanes.slice_timings(case))}
     spans = {}
     for offered in result.slices:
+        if offered.pid_index != 0:
+            continue
         locations = streams[offered.pid_index].locations
         first = locations.index(offered.locations[0])
         last = locations.index(offered.locations[-1])
@@ -613,10 +615,8 @@ def main(argv=None):
     results.check("duplicate case meets the ideal assumptions",
                   exact_case_faults(gen_cases.case_duplicate()))
     results.check("dr07 case puts d below zero at a packet boundary", dr07_faults(dr07))
-    edges = gen_cases.case_packet_edges()
-    results.check("packet_edges case meets the ideal assumptions", exact_case_faults(edges))
-    results.check("packet_edges case ends a packet with every slice start code, "
-                  "in every packet-list entry", packet_edge_faults(edges))
+    results.check("dr07 case ends a packet with every start code of its second part, "
+                  "in every packet-list entry", packet_edge_faults(dr07))
     results.check("step, record and decision rules", rule_faults())
     short = gen_cases.CASE_MAKERS["short"]()
     results.check("marking, short case", marking(short))
