@@ -107,7 +107,8 @@ reads, on the free lane port of the packet list, the entry 80 places behind
 the tail every four cycles, which must read closed while it is listed and
 show no beats and not closed once it has left (doc/units.rst section 2).
 Its tail reader also fails an entry that shows a link when no link has named
-it since it was opened, also where its index is used again.
+it since it was opened, also where its index is used again. The ``dr07`` run
+of the top bench meets the same hazard at the ports (section 4.8).
 
 The netlist testbenches in ``tb/scan/`` run under ``make checks``
 (scripts/checks.mk) on the final netlist: the shift through every scan
@@ -222,7 +223,7 @@ k - 1 after d(k - 1). The specification gives no figure for the wait from a
 slice's end to its decisions. The bench accepts up to 1,024 cycles
 (``DECIDE_ALLOWANCE``), prints each such slice and the longest wait, and
 fails beyond it. On the RTL of this version no slice of ``light``, ``dr07``
-or ``duplicate`` needed any of it (run ``so/start`` of section 8.1). The
+or ``duplicate`` needed any of it (run ``so/edges`` of section 8.1). The
 comparison is made only for slices of which every payload byte left, and not
 for slices that a silence may have aborted (section 2.4) or crowded slices
 (section 2.6), which must leave unchanged.
@@ -304,7 +305,10 @@ Run                Case             Adds to the checks of section 2             
                                     program in entry 1, SILENCE 2 and a
                                     pause of 1,200 cycles before the second
                                     packet of slice 5 (section 4.6)
-``dr07``           dr07             exact comparison (section 2.3)              DR-07
+``dr07``           dr07             exact comparison (section 2.3); a second    DR-07,
+                                    program whose slice start codes end         packet-list
+                                    packets, with a null packet after each of   links
+                                    its packets (section 4.8)
 ``core_reset``     short            section 4.1                                 DR-02, DR-03,
                                                                                 DR-04, R2-4
 ``ahb_reset``      short            section 4.2                                 DR-04, R2-3
@@ -427,6 +431,29 @@ its macroblocks, and SLICES_NO_LANE must read 1. A slice among the first
 three that finds no lane, or a lane that marks late, fails the decision
 allowance of section 2.3.
 
+4.8 Packet edges
+----------------
+
+The ``dr07`` case sends its DR-07 program from PID table entry 1 and then,
+from packet 40, a second program (PID 0x101) from entry 0. Every slice
+start code of the second program ends a packet, and in three of every four
+slices the start code is also split inside, after its first, second or
+third byte. The first packet of each slice therefore holds none of its
+payload, and the splicer starts every such slice with a run of no bytes.
+
+A null packet follows each packet of the second program, and 255 idle
+cycles come before the next one, with one null packet more after every 48
+program packets. The program's packets thus take each of the 96 entries of
+the packet list, and after every one of them a packet of no listed PID
+passes while a slice that marks is open and its lane waits for the next
+link. A link that an entry shows before its program's next packet has
+named it sends the lane into the wrong packet, and the slice then goes out
+unmarked or changed. The model's self-test checks both properties
+(model/README.rst section 3). All 57 slices of the part are compared
+exactly, and 53 of them mark under the rule. No start code of the part lies
+in the packet of its slice's first payload byte, so the crowded rule of
+section 2.6 judges none of them, and the model finds a lane for every one.
+
 5 Counters
 ==========
 
@@ -500,8 +527,19 @@ Figure                                Meaning
 The bench does not check the following.
 
 - Whether a macroblock that could have been marked was marked, except in
-  ``light`` and ``dr07``. Elsewhere the rules allow lateness, so only the
-  allowed sequences are checked.
+  ``light``, ``dr07`` and ``duplicate``. Elsewhere the rules allow
+  lateness, so only the allowed sequences are checked.
+- The count of marked slices and macroblocks in ``workload``,
+  ``cadence48``, ``cadence60``, ``bubbles``, ``core_reset`` and
+  ``ahb_reset``. Their lane load is 0.75 to 1.03, so at many offers a lane
+  may or may not have finished its slice, and which slices find a lane
+  depends on decoding times that the specification does not give. The
+  model's lane search (model/README.rst section 3.1) gives up on
+  ``cadence48``, ``cadence60``, ``bubbles`` and ``short`` after 4,096 ways,
+  and in ``cadence48`` 119 of the 235 offered slices found no lane. A slice
+  without a lane leaves unchanged by the specification, so these counts are
+  bounded (section 5) and not exact. The ``ahb_reset`` run also clears
+  ``MARK_EN`` halfway.
 - The record presence condition of doc/units.rst section 6.2 and the exact
   cycle of each decision, which are not visible at the ports. The lead rule
   is checked against the slice end, the earliest possible decision, so a
@@ -540,7 +578,12 @@ design,bench,coverage,mutants -j 4 --out build/so/start`` (run ``so/start``),
 and took 7.2 s together. The same command with ``--out build/so/final``
 (run ``so/final``), made on the last commit of the unit benches, gave the
 same verdicts, figures, coverage and mutants, with the runs taking 4.7 s.
-The workload run prints the figures in the table below.
+The same command with ``--out build/so/edges`` (run ``so/edges``), made on
+commit 329997c after the packet edges part was added to ``dr07`` (section
+4.8), passed all twelve runs in 4.7 s together, of which ``dr07`` took
+0.7 s for 94,287 cycles. Its ``dr07`` run marked 59 of 65 slices with no
+wait past the lead. The workload run, which did not change, prints the
+figures in the table below in all three runs.
 
 =================================  ========  ==========================
 Figure                             Value     Goal
@@ -552,16 +595,15 @@ Marked share of macroblocks        5.3%      none
 =================================  ========  ==========================
 
 All three lanes were busy in the workload (19,817, 15,627 and 15,472 busy
-cycles), and 186 of its 319 offered slices found no lane. The same run
-measured the coverage of all twelve runs together as given in the table
-below.
+cycles), and 186 of its 319 offered slices found no lane. The coverage of
+all twelve runs together is given in the table below.
 
-=====================  ======================  ======
-Coverage               Run ``so/start``        Needed
-=====================  ======================  ======
-Lines                  98.7% (3,274 of 3,318)  90%
-Branches               98.4% (1,820 of 1,850)  90%
-=====================  ======================  ======
+=====================  ======================  ======================  ======
+Coverage               Run ``so/start``        Run ``so/edges``        Needed
+=====================  ======================  ======================  ======
+Lines                  98.7% (3,274 of 3,318)  98.8% (3,277 of 3,318)  90%
+Branches               98.4% (1,820 of 1,850)  98.5% (1,822 of 1,850)  90%
+=====================  ======================  ======================  ======
 
 ``tb/unit/run.sh`` met the verdict of 27 of its 28 runs. The splicer case
 ``back_to_back`` fails, as it did at four lanes, with a hand-over to lane 0
@@ -638,6 +680,16 @@ All three pass on the RTL, with 135 to 161 decisions in which the register
 block met a lane request, 622 of 11,014 reads of a listed entry while a run
 was open, and 28,490 tail reads of entries opened again.
 
+The exact comparison of the packet edges part of ``dr07`` (section 4.8)
+failed on mutant 98 of the sign-off's draw, run with the mutant bench of
+run ``so/final`` and the new case. Slices 35 and 63 went out unmarked
+although the lead allowed marks until 3,536 and 3,987 cycles after their
+ends, and SLICES_DROPPED read 2. A copy of ``packet_list.sv`` outside the
+project with the held link written into every entry in every cycle failed
+``cadence48`` as well, with six slices that no allowed sequence explains.
+The model's check of the part fails on ``light`` and on the part's program
+without its extra null packets (model/README.rst section 3).
+
 The memory BIST check was run on the synthesized netlist
 (``make check-mbist MBIST_NETLIST=build/synth/cobalt_wme.v``). It passed,
 with the stuck bit in the pattern memory model reported as memory 10, and
@@ -653,30 +705,32 @@ and the watchdog.
 -----------
 
 The sign-off's mutation check was run on the RTL at three lanes in run
-``so/start`` (section 8.1). The change to three lanes drew a new set of
-mutants. At four lanes the last whole run had caught 23 of 30 over all
-modules and 17 of 20 in control logic. The results are given in the table
-below.
+``so/start`` and again in run ``so/edges`` (section 8.1). The change to
+three lanes drew a new set of mutants. At four lanes the last whole run had
+caught 23 of 30 over all modules and 17 of 20 in control logic. The results
+are given in the table below.
 
-=====================  ===================  ==============  ======
-Draw                   Run ``so/start``     Proved and      Needed
-                                            replaced
-=====================  ===================  ==============  ======
-All modules            24 of 30 (80%)       3               85%
-Control logic          17 of 20 (85%)       2               70%
-=====================  ===================  ==============  ======
+=================  ================  ================  ==========  ======
+Draw               Run ``so/start``  Run ``so/edges``  Proved and  Needed
+                                                       replaced
+=================  ================  ================  ==========  ======
+All modules        24 of 30 (80%)    24 of 30 (80%)    3           85%
+Control logic      17 of 20 (85%)    18 of 20 (90%)    2           70%
+=================  ================  ================  ==========  ======
 
-The check over all modules fails, and two more of its survivors would have
-to be caught. The unit checks of section 1.4 were written afterwards for
-survivors 20, 27 and 98, and each catches a copy of the RTL with that change
-(section 8.2). The sign-off counts only the top bench, which did not change
-after run ``so/start``, and run ``so/final`` drew the same mutants with the
-same verdicts.
+Run ``so/edges`` drew the same mutants. The packet edges part of ``dr07``
+catches survivor 98, which belongs to the control draw, so the check over
+all modules still fails and two more of its six survivors would have to be
+caught. The unit checks of section 1.4 were written for survivors 20, 27
+and 98, and each catches a copy of the RTL with that change (section 8.2),
+but the sign-off counts only the top bench.
 
 Every survivor was also run through the twelve runs with the bench of run
 ``so/start``, and its output compared line by line with that of the design
-without a mutant. Only survivor 98 changed any line. The survivors are
-listed in the table below with the reason each was not caught.
+without a mutant. Only survivor 98 changed any line. Survivor 17 was run
+the same way through ``dr07`` with the case of section 4.8 and
+``+show_slices``, and changed no line. The survivors of run ``so/edges``
+are listed in the table below with the reason each was not caught.
 
 =============================================  ==============================================
 Survivor (draw)                                Reason
@@ -697,9 +751,15 @@ all)                                           step the room reads 0, and the me
 17, zero-length run (``splicer_walk.sv``,      A linked entry always holds a stream byte, so
 all)                                           only a slice whose start code ends a packet
                                                gives a run of zero bytes, which the mutant
-                                               then queues for one cycle. It changed no
-                                               output line in any run, and no case with
-                                               such a slice was written.
+                                               then queues. ``dr07`` has 57 such slices
+                                               (section 4.8), and the output with the
+                                               mutant equals the design's line for line.
+                                               In the RTL the queue is cleared when the
+                                               splicer takes a slice, so the empty run is
+                                               at its head, no byte lookup hits it, and it
+                                               leaves in the next cycle, before the walk
+                                               can queue the next run. No input was found
+                                               that shows it at the ports.
 20, packet-list tail compare                   With bit 4 of the tail at 0 the tail reads
 (``packet_list.sv``, all)                      closed while it is written, and the entry 80
                                                places behind it reads open. At the ports no
@@ -723,18 +783,6 @@ all)                                           only a slice whose start code end
                                                only for the fault on more than 63
                                                coefficients in a block, which doc/mpeg2.rst
                                                does not name, so no case was written for it.
-98, link write (``packet_list.sv``, control)   The held link is written into its entry in
-                                               every cycle, also after that entry has been
-                                               opened again, which gives a new entry a stale
-                                               link. It changed the marks of ``cadence48``,
-                                               ``cadence60``, ``bubbles``, ``core_reset``
-                                               and ``ahb_reset`` (56 instead of 60 marked
-                                               slices in ``cadence48``), which the search
-                                               accepts outside the exact cases. The exact
-                                               cases are too short for an entry to be
-                                               opened again before the next link. This is a
-                                               weakness of the top bench. The link rule of
-                                               ``ingress_db_tb`` catches it (section 1.4).
 101, run end at an owed reset                  While a reset is owed the read side starts no
 (``delay_buffer.sv``, control)                 run and ends every run by its 47th beat, so
                                                no run is left when the 48-cycle count ends.
