@@ -7,7 +7,9 @@ only and judges every beat on TS out and every AHB response against the
 specification (doc/interface.rst, doc/units.rst section 6) and the test cases
 of ``tests/cases/``, which the reference model writes (tests/cases/README.rst).
 It runs in Verilator with ``--binary --timing``, one run per plusargs entry,
-and ends every run with the line ``BENCH PASS`` or ``BENCH FAIL``.
+and ends every run with the line ``BENCH PASS`` or ``BENCH FAIL``. The design
+builds three lanes (``LANES`` = 3) and 11 SRAMs, and the bench is written for
+that count.
 
 1 Testbench
 ===========
@@ -69,6 +71,52 @@ that fails its check is followed by indented lines that give its decisions
 so far and, for the macroblock that no allowed choice explains, where each
 of its versions first differs from the output.
 
+1.4 Unit and netlist testbenches
+--------------------------------
+
+Six unit testbenches in ``tb/unit/`` drive one unit, or a group of units, at
+its own ports with cases that a generator beside them writes (the first
+lines of each generator give its command). ``tb/unit/run.sh`` builds each of
+them in Verilator with the RTL of ``design.json``, the SRAM models of
+``tb/models/`` and the kit's sequential cell models for the clock gate, runs
+every case and ends with the count of runs that met their verdict. Results
+go to ``build/unit/``. Neither CI nor a make target runs it. The benches are
+listed in the table below.
+
+===================  ====================================  ==================================
+Bench                Units                                 Cases, and those that must fail
+===================  ====================================  ==================================
+``regs_tb``          AHB slave, register block, pattern    none; runs at the specified
+                     memory, BIST and SRAM wrappers,       clocks and with the AHB clock
+                     three lanes                           at 1.7 and 0.6 ns half periods
+``ingress_db_tb``    ingress, delay buffer, core reset     ``unit_ingress``; it must fail
+                                                           with ``+wrong_expectation``
+``lane_decoder_tb``  lane fetch and decoder                ``unit_lane``
+``lane_encoder_tb``  lane encoder, packer and store        ``unit_lane_encoder/*``;
+                                                           ``bad_expect`` must fail
+``lane_tb``          whole lane                            ``unit_lane/lane_tb/*``
+``splicer_tb``       splicer and egress, three lanes       ``unit_splicer/*``;
+                                                           ``marked_wrong`` must fail
+===================  ====================================  ==================================
+
+Besides its register and BIST checks, ``regs_tb`` follows every grant of the
+pattern memory, which must go to the first request after the requester
+served last in the order lane 0, 1, 2 and the register block
+(doc/interface.rst section 4, doc/units.rst section 7). ``ingress_db_tb``
+reads, on the free lane port of the packet list, the entry 80 places behind
+the tail every four cycles, which must read closed while it is listed and
+show no beats and not closed once it has left (doc/units.rst section 2).
+Its tail reader also fails an entry that shows a link when no link has named
+it since it was opened, also where its index is used again. The ``dr07`` run
+of the top bench meets the same hazard at the ports (section 4.8).
+
+The netlist testbenches in ``tb/scan/`` run under ``make checks``
+(scripts/checks.mk) on the final netlist: the shift through every scan
+chain, the reset from an unknown state, and the memory BIST. The BIST
+numbers the banks 0 to 3, the stores of lane l 4 + 2l and 5 + 2l, and the
+pattern memory 10, so its run with a stuck bit in the pattern memory model
+must report memory 10.
+
 2 Checks in every run
 =====================
 
@@ -112,6 +160,8 @@ Silence                A slice in which two packets of its PID that both
                        leaves unchanged (section 2.4).
 Store capacity         A slice whose records need more than the 256 words
                        of a lane store leaves unchanged (section 2.5).
+Crowded slices         A slice offered while three slices that left marked
+                       are open leaves unchanged (section 2.6).
 ``ts_in_tready``       Stays high except in a core reset, while BIST is
                        requested or running, or while the bench counts 96
                        runs of beats in the line (two cycles of slack).
@@ -124,7 +174,8 @@ Configuration reads    Configuration registers answer with no wait state and
                        in the data phase of the write.
 Counters               Read at the end of the run (section 5).
 Lane registers         Every lane's code words stay within its busy cycles,
-                       plus 1% and 12 (section 5).
+                       plus 1% and 12, and the registers of lane 3, which is
+                       not built, read 0 (section 5).
 =====================  =======================================================
 
 The macroblock sequence of a slice is found by a depth-first search over the
@@ -171,10 +222,11 @@ A boundary later than the lead's means that the splicer decided macroblock
 k - 1 after d(k - 1). The specification gives no figure for the wait from a
 slice's end to its decisions. The bench accepts up to 1,024 cycles
 (``DECIDE_ALLOWANCE``), prints each such slice and the longest wait, and
-fails beyond it. On the RTL the splicer started a slice 74 to 114 cycles
-after its end in ``light``. The comparison is made only for slices of which
-every payload byte left, and not for slices that a silence may have aborted
-(section 2.4).
+fails beyond it. On the RTL of this version no slice of ``light``, ``dr07``
+or ``duplicate`` needed any of it (run ``so/edges`` of section 8.1). The
+comparison is made only for slices of which every payload byte left, and not
+for slices that a silence may have aborted (section 2.4) or crowded slices
+(section 2.6), which must leave unchanged.
 
 2.4 Silence
 -----------
@@ -203,6 +255,29 @@ unchanged, and it is left out of the exact comparison. The model's self-test
 keeps the slices of the exact cases at least 64 words away from that limit,
 so that the record format alone decides them.
 
+2.6 Lanes
+---------
+
+The ingress hands each offered slice to the lowest-numbered free lane, and a
+slice that finds none passes unchanged and counts in SLICES_NO_LANE
+(doc/interface.rst section 3.1). A lane takes one slice at a time and is
+free again once it has decided the slice's last macroblock. A marked
+macroblock is decided only after the slice end, so a slice that left with a
+marked macroblock held its lane at least until its end (section 2.2).
+
+A slice is therefore crowded when it is offered while three such slices are
+open, each taken at an edge before its offer and ending after it. The offer
+is the edge at which the byte holding ``slice_vertical_position`` was taken.
+The bench finds it only where the start code lies in the packet of the
+slice's first payload byte, and judges no other slice by this rule. A
+crowded slice must leave unchanged, and SLICES_NO_LANE must count it
+(section 5). Which of the other slices found a lane is not visible at the
+ports, except through their marks. In the exact cases the model's self-test
+requires every slice to be crowded or to find a lane in every way in which
+the lanes and splicer contexts of earlier slices may have been freed
+(model/README.rst section 3.1), so SLICES_NO_LANE must equal the crowded
+slices there.
+
 3 Runs
 ======
 
@@ -213,7 +288,7 @@ Section 3 of tests/cases/README.rst describes the cases.
 Run                Case             Adds to the checks of section 2             Covers
 =================  ===============  ==========================================  =================
 ``workload``       workload         lane counters read every 8,192 cycles;      DR-06, throughput
-                                    at least three lanes busy; figures of
+                                    all three lanes busy; figures of
                                     section 6
 ``cadence48``      cadence48        one idle cycle between packets              DR-01
 ``cadence60``      cadence60        13 idle cycles between packets              DR-01
@@ -224,12 +299,16 @@ Run                Case             Adds to the checks of section 2             
                                     responses (section 4.4); the second         PID table,
                                     program moved to PID 0x1101 (section 4.5);  lane choice,
                                     a slice that overflows a lane store and     R3-1
-                                    four slices open at once (section 4.7)
+                                    four slices open at once, the fourth
+                                    crowded (section 4.7)
 ``duplicate``      duplicate        exact comparison; DUPLICATES above zero;    R2-1, R2-5
                                     program in entry 1, SILENCE 2 and a
                                     pause of 1,200 cycles before the second
                                     packet of slice 5 (section 4.6)
-``dr07``           dr07             exact comparison (section 2.3)              DR-07
+``dr07``           dr07             exact comparison (section 2.3); a second    DR-07,
+                                    program whose slice start codes end         packet-list
+                                    packets, with a null packet after each of   links
+                                    its packets (section 4.8)
 ``core_reset``     short            section 4.1                                 DR-02, DR-03,
                                                                                 DR-04, R2-4
 ``ahb_reset``      short            section 4.2                                 DR-04, R2-3
@@ -329,25 +408,51 @@ packets come 302 cycles apart. The source then holds ``ts_in_tvalid`` low for 1,
 packet that carries payload of slice 5, so that slice is aborted and must
 leave unchanged (section 2.4), while every other slice is compared exactly.
 
-4.7 Store overflow and four lanes
----------------------------------
+4.7 Store overflow and crowded lanes
+------------------------------------
 
 The second part of ``light`` starts after the last slice of the first part
 has ended, when every lane is free. It first sends one I slice of 40
-macroblocks on PID 0x110 whose records need 409 store words. The
+macroblocks on PID 0x110 whose records need 407 store words. The
 lowest-numbered lane takes it, fills its store and waits, and the slice is
 dropped once its first byte has left. The slice must leave unchanged
 (section 2.5) and SLICES_DROPPED must count it (section 5).
 
 Sixteen null packets later, four programs (PIDs 0x111 to 0x114) each send
-an I picture of one slice in two packets, one program after the other and
-one packet every 302 cycles. Each slice ends only with the B picture that
-its program sends after all four I pictures, so the four slices are open at
-once and need one lane each, and no fifth slice starts meanwhile. Lane 0
-must be free again by then, and every lane must take and finish its slice,
-because the exact comparison requires the rule's marks in all four (1, 2,
-5 and 4 macroblocks). A slice that finds no lane, or a lane that marks
-late, fails the decision allowance of section 2.3.
+an I picture of one slice, one program after the other and one packet every
+302 cycles. Each slice ends only with the B picture that its program sends
+after all four I pictures, so the four slices are open at once and no fifth
+slice starts meanwhile. Lane 0 must be free again by then, and each of the
+first three slices must take a lane and finish its slice, because the exact
+comparison requires the rule's marks in all three (2, 2 and 2 macroblocks).
+The fourth slice is offered while the other three are open and is crowded
+(section 2.6), so it must leave unchanged although the rule would mark 3 of
+its macroblocks, and SLICES_NO_LANE must read 1. A slice among the first
+three that finds no lane, or a lane that marks late, fails the decision
+allowance of section 2.3.
+
+4.8 Packet edges
+----------------
+
+The ``dr07`` case sends its DR-07 program from PID table entry 1 and then,
+from packet 40, a second program (PID 0x101) from entry 0. Every slice
+start code of the second program ends a packet, and in three of every four
+slices the start code is also split inside, after its first, second or
+third byte. The first packet of each slice therefore holds none of its
+payload, and the splicer starts every such slice with a run of no bytes.
+
+A null packet follows each packet of the second program, and 255 idle
+cycles come before the next one, with one null packet more after every 48
+program packets. The program's packets thus take each of the 96 entries of
+the packet list, and after every one of them a packet of no listed PID
+passes while a slice that marks is open and its lane waits for the next
+link. A link that an entry shows before its program's next packet has
+named it sends the lane into the wrong packet, and the slice then goes out
+unmarked or changed. The model's self-test checks both properties
+(model/README.rst section 3). All 57 slices of the part are compared
+exactly, and 53 of them mark under the rule. No start code of the part lies
+in the packet of its slice's first payload byte, so the crowded rule of
+section 2.6 judges none of them, and the model finds a lane for every one.
 
 5 Counters
 ==========
@@ -366,29 +471,33 @@ DUPLICATES          between the duplicates that the bench finds on enabled
                     packets with a payload, whose counters alone advance
 SLICES_OFFERED      equal to the listed slices with ``MARK_EN`` set, except in
                     ``ahb_reset`` and ``bist``
-SLICES_NO_LANE      not above SLICES_OFFERED
+SLICES_NO_LANE      at least the crowded slices (section 2.6) and at most the
+                    offered slices that did not leave marked, and in
+                    ``light``, ``dr07`` and ``duplicate`` equal to the
+                    crowded slices
 SLICES_MARKED       equal to the slices that left with a marked macroblock,
                     plus at most the slices that failed their check
 SLICES_DROPPED      not above SLICES_OFFERED, and, except in ``ahb_reset`` and
-                    ``bist``, when SLICES_NO_LANE is zero, at least the slices
-                    with ``MARK_EN`` set that exceed a lane store
-                    (section 2.5)
+                    ``bist``, when SLICES_NO_LANE equals the crowded slices,
+                    at least the slices with ``MARK_EN`` set that exceed a
+                    lane store and are not crowded (section 2.5)
 SLICES_LATE         not above SLICES_OFFERED
-MB_TOTAL            equal to the macroblocks of the offered slices when no
-                    slice found no lane, was dropped or was aborted, and not
-                    below MB_MARKED
+MB_TOTAL            equal to the macroblocks of the offered slices that are not
+                    crowded when SLICES_NO_LANE equals the crowded slices and
+                    no slice was dropped or aborted, and not below MB_MARKED
 MB_MARKED           equal to the macroblocks that left marked, plus at most
                     the macroblocks of slices that failed their check
-LANE_CODE_WORDS     for every lane, at most its LANE_BUSY_CYCLES plus 1% and
-                    12, read every 8,192 cycles in ``workload`` and once at
-                    the end elsewhere
+LANE_CODE_WORDS     for each of the three lanes, at most its LANE_BUSY_CYCLES
+                    plus 1% and 12, read every 8,192 cycles in ``workload``
+                    and once at the end elsewhere. Both registers of lane 3
+                    read 0 at every read, and after reset.
 ==================  ==========================================================
 
 A lane decodes at most one code word per cycle, and only with input and
 room. The allowance covers the code words that the 12-entry element queue
 takes while the store holds the lane back, which are decoded in cycles that
-the busy count leaves out. On the RTL the excess was at most 37 in 16,800
-(``workload``, lane 1).
+the busy count leaves out. On the RTL the excess was at most 36 in 15,600
+(``workload``, lanes 1 and 2, run ``so/start`` of section 8.1).
 
 6 Figures
 =========
@@ -418,8 +527,19 @@ Figure                                Meaning
 The bench does not check the following.
 
 - Whether a macroblock that could have been marked was marked, except in
-  ``light`` and ``dr07``. Elsewhere the rules allow lateness, so only the
-  allowed sequences are checked.
+  ``light``, ``dr07`` and ``duplicate``. Elsewhere the rules allow
+  lateness, so only the allowed sequences are checked.
+- The count of marked slices and macroblocks in ``workload``,
+  ``cadence48``, ``cadence60``, ``bubbles``, ``core_reset`` and
+  ``ahb_reset``. Their lane load is 0.75 to 1.03, so at many offers a lane
+  may or may not have finished its slice, and which slices find a lane
+  depends on decoding times that the specification does not give. The
+  model's lane search (model/README.rst section 3.1) gives up on
+  ``cadence48``, ``cadence60``, ``bubbles`` and ``short`` after 4,096 ways,
+  and in ``cadence48`` 119 of the 235 offered slices found no lane. A slice
+  without a lane leaves unchanged by the specification, so these counts are
+  bounded (section 5) and not exact. The ``ahb_reset`` run also clears
+  ``MARK_EN`` halfway.
 - The record presence condition of doc/units.rst section 6.2 and the exact
   cycle of each decision, which are not visible at the ports. The lead rule
   is checked against the slice end, the earliest possible decision, so a
@@ -439,7 +559,11 @@ The bench does not check the following.
 - Whether a slice of at most 256 record words fits beside the records of
   its lane's previous slice. Such a slice may be dropped, which only the
   search outside the exact cases accepts.
-- Scan, clock gating, the BIST on a failing memory, and ``FAIL_MEM``.
+- Outside the exact cases, whether a slice that is not crowded found a lane,
+  and in every run which lane took a slice. Only the counts of section 5
+  bound them.
+- Scan, clock gating, the BIST on a failing memory, and ``FAIL_MEM``, which
+  the netlist and unit testbenches cover (section 1.4).
 - A core reset while a BIST runs, and both resets at once.
 
 8 Status
@@ -448,19 +572,43 @@ The bench does not check the following.
 8.1 Runs on the RTL
 -------------------
 
-All twelve runs pass on the RTL of this version, in Verilator through
-``signoff run signoff/cobalt_wme.toml --only design,bench,mutants`` (the
-final mutation run of section 8.3), and took 9 s together. The workload run
-prints the figures in the table below.
+All twelve runs pass on the RTL of this version at three lanes, in Verilator
+through ``signoff run signoff/cobalt_wme.toml --only
+design,bench,coverage,mutants -j 4 --out build/so/start`` (run ``so/start``),
+and took 7.2 s together. The same command with ``--out build/so/final``
+(run ``so/final``), made on the last commit of the unit benches, gave the
+same verdicts, figures, coverage and mutants, with the runs taking 4.7 s.
+The same command with ``--out build/so/edges`` (run ``so/edges``), made on
+commit 329997c after the packet edges part was added to ``dr07`` (section
+4.8), passed all twelve runs in 4.7 s together, of which ``dr07`` took
+0.7 s for 94,287 cycles. Its ``dr07`` run marked 59 of 65 slices with no
+wait past the lead. The workload run, which did not change, prints the
+figures in the table below in all three runs.
 
 =================================  ========  ==========================
 Figure                             Value     Goal
 =================================  ========  ==========================
 ``latency_cycles``                 4096      exactly 4096
 ``lane_code_words_per_kcycle``     1000      at least 1000
-Marked share of offered slices     21.6%     none
-Marked share of macroblocks        7.6%      none
+Marked share of offered slices     15.7%     none
+Marked share of macroblocks        5.3%      none
 =================================  ========  ==========================
+
+All three lanes were busy in the workload (19,817, 15,627 and 15,472 busy
+cycles), and 186 of its 319 offered slices found no lane. The coverage of
+all twelve runs together is given in the table below.
+
+=====================  ======================  ======================  ======
+Coverage               Run ``so/start``        Run ``so/edges``        Needed
+=====================  ======================  ======================  ======
+Lines                  98.7% (3,274 of 3,318)  98.8% (3,277 of 3,318)  90%
+Branches               98.4% (1,820 of 1,850)  98.5% (1,822 of 1,850)  90%
+=====================  ======================  ======================  ======
+
+``tb/unit/run.sh`` met the verdict of 27 of its 28 runs. The splicer case
+``back_to_back`` fails, as it did at four lanes, with a hand-over to lane 0
+at cycle 1,571 while the splicer still holds both contexts of that lane
+(doc/design_review.rst, R3-3). It stays in as a miss.
 
 Three RTL faults found by the bench were fixed before this: the ingress
 dropped the first packet after power-up, the splicer left stray bits in the
@@ -497,9 +645,9 @@ example 592 code words in 0 busy cycles). The check that the pause of
 The store capacity rule of section 2.5 and the SLICES_DROPPED bound of
 section 5 failed in ``light`` with ``STORE_WORDS`` lowered to 40 in a copy of
 the bench (ten of the 14 slices above that size went out changed, and
-SLICES_DROPPED read 5). The four slices of section 4.7 failed in ``light`` on
-four mutants of the sign-off's netlist (section 8.3), each with a slice that
-went out unmarked more than 1,024 cycles past its lead. The model's
+SLICES_DROPPED read 5). At four lanes the four open slices of section 4.7
+failed in ``light`` on four mutants of the last four-lane mutation run, each
+with a slice that went out unmarked more than 1,024 cycles past its lead. The model's
 self-test failed its new checks on cases not built for them: the four-lane
 check on ``dr07`` (two slices open at once and no long slice), and the
 checks for more than four open slices and for a slice within 64 words of
@@ -514,6 +662,40 @@ SLICES_MARKED bounds were seen to fail. With ``REWRITE_LEAD`` raised to
 lowered to 8 in a copy, the agreement of the bench's rule with
 ``ideal.hex`` failed in ``light``.
 
+For the checks of three lanes, the message of commit de93bba records that
+the bench failed on the four-lane RTL, with a register of lane 3 that reads
+1, with an SLICES_NO_LANE that never counts and with a lane 2 that is never
+chosen. Those runs were not made again.
+
+The unit checks added for the mutants of section 8.3 were each seen to fail
+on a copy of one RTL file outside the project. The grant order of
+``regs_tb`` failed 704 times when the register block's search took
+``last_grant[2]`` inverted (for example lane 0 granted where the register
+block came next after lane 2). The read behind the tail in
+``ingress_db_tb`` failed when the packet list also showed the entry 80
+places behind the tail open while a run was written (entry 52, 20 beats,
+closed 0). The link rule of the tail reader failed at cycle 29 (entry 0)
+when the packet list wrote the held link into its entry in every cycle.
+All three pass on the RTL, with 135 to 161 decisions in which the register
+block met a lane request, 622 of 11,014 reads of a listed entry while a run
+was open, and 28,490 tail reads of entries opened again.
+
+The exact comparison of the packet edges part of ``dr07`` (section 4.8)
+failed on mutant 98 of the sign-off's draw, run with the mutant bench of
+run ``so/final`` and the new case. Slices 35 and 63 went out unmarked
+although the lead allowed marks until 3,536 and 3,987 cycles after their
+ends, and SLICES_DROPPED read 2. A copy of ``packet_list.sv`` outside the
+project with the held link written into every entry in every cycle failed
+``cadence48`` as well, with six slices that no allowed sequence explains.
+The model's check of the part fails on ``light`` and on the part's program
+without its extra null packets (model/README.rst section 3).
+
+The memory BIST check was run on the synthesized netlist
+(``make check-mbist MBIST_NETLIST=build/synth/cobalt_wme.v``). It passed,
+with the stuck bit in the pattern memory model reported as memory 10, and
+failed with the bad input of ``tests/cases/mbist_bad``. It has not been run
+on a final netlist at three lanes.
+
 The checks not yet seen to fail are the pattern ERROR and zero rows of the
 ``bist`` run, the reset values after an AHB reset, the unchanged slices
 after an AHB reset, the SLICES_LATE reset value and rule, the lane figure
@@ -522,75 +704,90 @@ and the watchdog.
 8.3 Mutants
 -----------
 
-The sign-off's mutation check was run twice on the RTL of this version with
-``signoff run signoff/cobalt_wme.toml --only design,bench,mutants -j 4``,
-once before the store capacity rule and the second part of ``light``
-(sections 2.5 and 4.7) were added (the start run) and once after them (the
-final run). The RTL did not change between the two, so both drew the same
-mutants. The results are given in the table below.
+The sign-off's mutation check was run on the RTL at three lanes in run
+``so/start`` and again in run ``so/edges`` (section 8.1). The change to
+three lanes drew a new set of mutants. At four lanes the last whole run had
+caught 23 of 30 over all modules and 17 of 20 in control logic. The results
+are given in the table below.
 
-=====================  ================  ================  ======
-Draw                   Start run         Final run         Needed
-=====================  ================  ================  ======
-All modules            21 of 30 (70%)    23 of 30 (76.7%)  85%
-Control logic          15 of 20 (75%)    17 of 20 (85%)    70%
-=====================  ================  ================  ======
+=================  ================  ================  ==========  ======
+Draw               Run ``so/start``  Run ``so/edges``  Proved and  Needed
+                                                       replaced
+=================  ================  ================  ==========  ======
+All modules        24 of 30 (80%)    24 of 30 (80%)    3           85%
+Control logic      17 of 20 (85%)    18 of 20 (90%)    2           70%
+=================  ================  ================  ==========  ======
 
-The check over all modules still fails.
+Run ``so/edges`` drew the same mutants. The packet edges part of ``dr07``
+catches survivor 98, which belongs to the control draw, so the check over
+all modules still fails and two more of its six survivors would have to be
+caught. The unit checks of section 1.4 were written for survivors 20, 27
+and 98, and each catches a copy of the RTL with that change (section 8.2),
+but the sign-off counts only the top bench.
 
-All four mutants caught in the final run and not in the start run fail
-``light`` in its second part. The release of lane 0 held off
-(``wm_lane.sv``, ``end_seen`` stuck at 0) leaves lane 0 with its first slice,
-so the fourth of the four open slices finds no lane. The discard start of
-lane 0 stuck at 0 (``lane_encoder.sv``) leaves lane 0 waiting on its full
-store after the long slice, so the first of the four slices is marked late.
-Lane 3's odd store words never written (``lane_store.sv``) and lane 3's
-window check stuck at 0 (``lane_decoder.sv``, ``bits_ok_next``) each spoil
-the slice that lane 3 takes. Each of them fails the decision allowance of
-section 2.3 with a slice that went out unmarked 1,909 or 2,322 cycles past
-its lead.
-
-The survivors of the final run are listed in the table below with the
-reason each is hard to reach.
+Every survivor was also run through the twelve runs with the bench of run
+``so/start``, and its output compared line by line with that of the design
+without a mutant. Only survivor 98 changed any line. Survivor 17 was run
+the same way through ``dr07`` with the case of section 4.8 and
+``+show_slices``, and changed no line. The survivors of run ``so/edges``
+are listed in the table below with the reason each was not caught.
 
 =============================================  ==============================================
-Survivor                                       Reason
+Survivor (draw)                                Reason
 =============================================  ==============================================
-splicer chase pointer, other context           The jump to a new slice's record base is
-(``splicer.sv``, ``chase_ptr``)                never needed, because the chase pointer has
-                                               passed the END record of the lane's previous
-                                               slice before the lane can start another. This
-                                               held after a drop into a full store too
-                                               (section 4.7).
-lane 1 abort compare (``lane_marker.sv``)      Differs only for element kind 6, which no
-                                               element carries.
-merge room after a run (``splicer_merge.sv``)  With exactly 8 bytes of a run left after a
-                                               step, the room reads 0 instead of 8 and the
-                                               merge looks the same byte up again, which
-                                               gives back the same room. It costs a few
-                                               cycles and changes no bit.
-zero-length run (``splicer_walk.sv``)          A linked entry always holds a stream byte
-                                               (doc/units.rst section 2.1), so only a slice
-                                               whose start code ends a packet gives a run of
-                                               zero bytes. The empty run then takes a queue
-                                               place for one cycle and matches no lookup.
-packet-list tail compare (``packet_list.sv``)  Shows the entry being written as closed, which
-                                               no reader acts on before its link is set, or a
-                                               closed entry 80 places behind the tail as open,
-                                               which delays a lane's poll by one packet.
-pattern memory arbiter (``pattern_mem.sv``)    Changes only which requester waits a cycle,
-                                               and doc/interface.rst section 4 leaves that
-                                               order free.
-lane 2 store read register (``sram_128x64``)   The output register also loads after writes
-                                               and idle cycles, but the store takes the read
-                                               data in the cycle after the load that follows
-                                               the read, and the BIST compares in the same
-                                               cycle, so no later load is ever used.
-coefficient position, lanes 2 and 3            Used only for the fault on more than 63
-(``lane_decoder.sv``)                          coefficients. doc/mpeg2.rst does not name that
-                                               fault or what the lane does then, so no case
-                                               was written for it.
-link rewrite every cycle (``packet_list.sv``)  Rewrites the last link with the same value. It
-                                               differs only for an entry that has left the
-                                               list, which no reader uses.
+4, lane 1 abort compare (``lane_marker.sv``,   Bit 1 of the element kind stuck at 0 makes
+all)                                           kind 6 read as an abort. The decoder sends
+                                               only kinds 0 to 4 (doc/units.rst section 9),
+                                               so no input reaches it.
+5, room after a step (``splicer_merge.sv``,    With 8 or more bytes of a run left after a
+all)                                           step the room reads 0, and the merge looks
+                                               the byte up again. On a copy of the file in
+                                               ``splicer_tb`` every case gave the same bits,
+                                               at 10.2 to 13.7 bits per busy cycle instead
+                                               of 11.2 to 15.3. Both are above the 8 bits a
+                                               cycle of doc/units.rst section 6.2, and no
+                                               other figure of the specification separates
+                                               them.
+17, zero-length run (``splicer_walk.sv``,      A linked entry always holds a stream byte, so
+all)                                           only a slice whose start code ends a packet
+                                               gives a run of zero bytes, which the mutant
+                                               then queues. ``dr07`` has 57 such slices
+                                               (section 4.8), and the output with the
+                                               mutant equals the design's line for line.
+                                               In the RTL the queue is cleared when the
+                                               splicer takes a slice, so the empty run is
+                                               at its head, no byte lookup hits it, and it
+                                               leaves in the next cycle, before the walk
+                                               can queue the next run. No input was found
+                                               that shows it at the ports.
+20, packet-list tail compare                   With bit 4 of the tail at 0 the tail reads
+(``packet_list.sv``, all)                      closed while it is written, and the entry 80
+                                               places behind it reads open. At the ports no
+                                               reader acts on the tail before its link is
+                                               set, and the old entry only delays a lane
+                                               that is about 80 packets behind the input by
+                                               one poll. ``ingress_db_tb`` catches both
+                                               halves (section 1.4).
+27, pattern memory arbiter                     After lane 2 is served, lane 0 goes before
+(``pattern_mem.sv``, all)                      the register block. The order is free at the
+                                               ports (doc/interface.rst section 4), so only
+                                               the grant order of ``regs_tb`` catches it.
+32, lane 1 store read register                 The read data register of the even-word
+(``clock_gate.sv``, all)                       store also loads after writes and idle
+                                               cycles. The store takes the read data in the
+                                               cycle after the load that follows the read,
+                                               and the BIST compares in the same cycle, so
+                                               no later load is used.
+91, coefficient position, lane 2               The position follows the other elements
+(``lane_decoder.sv``, control)                 instead of the AC coefficients. It is used
+                                               only for the fault on more than 63
+                                               coefficients in a block, which doc/mpeg2.rst
+                                               does not name, so no case was written for it.
+101, run end at an owed reset                  While a reset is owed the read side starts no
+(``delay_buffer.sv``, control)                 run and ends every run by its 47th beat, so
+                                               no run is left when the 48-cycle count ends.
+                                               Only the unknown start state of a netlist
+                                               reaches it (doc/interface.rst section 5.3),
+                                               which a two-state RTL run cannot give. The
+                                               sign-off did not prove it equivalent.
 =============================================  ==============================================

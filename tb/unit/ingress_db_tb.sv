@@ -6,7 +6,7 @@
 module ingress_db_tb
   import wme_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 );
 
   localparam int PL_PORTS     = LANES + 1;
@@ -260,7 +260,7 @@ module ingress_db_tb
     end
   end
 
-  assign lane_idle = {2'b00, ~lane_busy[1:0]};
+  assign lane_idle = {(LANES - 2)'(0), ~lane_busy[1:0]};
 
   // --------------------------------------------------------------------------
   // Case files
@@ -648,8 +648,13 @@ module ingress_db_tb
   // Packet list
   // --------------------------------------------------------------------------
   // Port 1 reads the list at the end of the run, port 2 follows the tail
-  assign pl_rd_req = {splice_read_req, {(PL_PORTS - 4){1'b0}}, tail_read_req, list_read_req, 1'b0};
-  assign pl_rd_idx = {{(PL_PORTS - 3){PL_IDX_W'(0)}}, pl_tail_idx, list_read_idx, PL_IDX_W'(0)};
+  // and port 0 reads the entry 80 places behind the tail
+  logic                probe_read_req = 1'b0;
+  logic [PL_IDX_W-1:0] probe_read_idx = '0;
+
+  assign pl_rd_req = {splice_read_req, {(PL_PORTS - 4){1'b0}}, tail_read_req, list_read_req,
+                      probe_read_req};
+  assign pl_rd_idx = {{(PL_PORTS - 3){PL_IDX_W'(0)}}, pl_tail_idx, list_read_idx, probe_read_idx};
 
   // The tail entry is open exactly while its run goes on. The list takes
   // the index a cycle before the grant, so the run must still be the same.
@@ -660,6 +665,13 @@ module ingress_db_tb
   logic [PL_IDX_W-1:0] tail_before = '0;
   bit                  empty_before = 1;
   logic [PL_PORTS-1:0] pl_rd_req_before = '0;
+
+  // An entry shows a link only once one has been written since it opened,
+  // also when its index is used again
+  bit                  linked_since_open [PL_DEPTH];
+  bit                  opened_once [PL_DEPTH];
+  bit                  reopened [PL_DEPTH];
+  int                  tail_link_checks = 0;
 
   // The entry is marked known from the cycle after its pl_set
   int                  opened_at [PL_DEPTH];
@@ -676,9 +688,20 @@ module ingress_db_tb
       fail("packet_list", $sformatf("tail entry %0d es_known %0d", tail_before,
            pl_rd_entry.es_known));
     end
+    if (tail_check && pl_rd_entry.next_valid && !linked_since_open[tail_before]) begin
+      fail("packet_list", $sformatf("tail entry %0d shows a link that was not written since it opened",
+           tail_before));
+    end
+    tail_link_checks += int'(tail_check && reopened[tail_before]);
     known_expected = set_at[tail_before] >= opened_at[tail_before] && set_at[tail_before] < cycle;
     if (opening) begin
       opened_at[pl_tail_idx] = cycle - 1;
+      reopened[pl_tail_idx] = opened_once[pl_tail_idx];
+      opened_once[pl_tail_idx] = 1;
+      linked_since_open[pl_tail_idx] = 0;
+    end
+    if (pl_link_valid) begin
+      linked_since_open[pl_link_from] = 1;
     end
     opening = wr_valid & wr_first;
     if (pl_set_valid) begin
@@ -706,6 +729,42 @@ module ingress_db_tb
     @(posedge core_clk);
     #0.2;
     tail_read_req = 1'b1;
+  end
+
+  // Only the run being written is open. An entry 80 places behind the tail
+  // is therefore closed while it is listed, also while a run is written, and
+  // shows no beats and is not closed once it has left.
+  int probe_reads = 0;
+  int probe_open_reads = 0;
+
+  initial begin
+    pl_entry_t entry;
+    bit        open_at_read;
+    wait (tail_read_req);
+    forever begin
+      @(posedge core_clk);
+      #0.2;
+      probe_read_idx = PL_IDX_W'((int'(pl_tail_idx) + PL_DEPTH - 80) % PL_DEPTH);
+      probe_read_req = 1'b1;
+      do begin
+        @(negedge core_clk);
+      end while (!pl_rd_gnt[0]);
+      open_at_read = run_going;
+      @(posedge core_clk);
+      #0.2;
+      probe_read_req = 1'b0;
+      @(negedge core_clk);
+      entry = pl_rd_entry;
+      if (!in_reset_phase) begin
+        probe_reads++;
+        if (entry.beats != 0 && open_at_read) probe_open_reads++;
+        if (entry.closed != (entry.beats != 0)) begin
+          fail("packet_list", $sformatf("entry %0d, 80 behind the tail: %0d beats, closed %0d",
+               probe_read_idx, entry.beats, entry.closed));
+        end
+      end
+      repeat (3) @(posedge core_clk);
+    end
   end
 
   task automatic read_list(input logic [PL_IDX_W-1:0] index, output pl_entry_t entry);
@@ -941,6 +1000,15 @@ module ingress_db_tb
     end
     if (!full_seen) begin
       fail("list_full", "the list never filled");
+    end
+    $display("entries read 80 behind the tail: %0d, %0d of them listed while a run was open",
+             probe_reads, probe_open_reads);
+    $display("tail reads of an entry opened again: %0d", tail_link_checks);
+    if (tail_link_checks == 0) begin
+      fail("packet_list", "no tail read of an entry whose index was used before");
+    end
+    if (probe_open_reads == 0) begin
+      fail("packet_list", "no entry 80 behind the tail was read while listed and a run was open");
     end
 
     check_names = '{"no_take_in_reset", "exact_delay", "whole_packets", "read_side", "fetch",
