@@ -244,13 +244,146 @@ Signals use M1 to M7, and M8 and M9 carry only power from VDD and VSS bumps
 on a 50 um pitch per rail. Rails on M1 and M2 connect through straps on M5 to
 M7 to a mesh on M8 and M9. Below M6 the straps stop at the keep-out edge, so
 the cells around it are fed from M6 and above. The sign-off's power sources
-are the bump positions on M9.
+are the feed points on the M9 straps under each bump's landing.
 
 The drop limit is 3% per rail at 1.25 times the sustained workload's power.
 Static drop scales with current, so the sign-off limit at the workload's own
 power is 3% / 1.25 = 2.4%. The block is one level, so the whole limit
 belongs to it. In shift the drop is measured by the project's own script
 with the shift simulation's activity and 0.05 mW for each idle SRAM.
+
+5.1 Drop budget
+---------------
+
+The drop is judged at the power corner, TT at 0.70 V, so the aim of 2.0% is
+14.0 mV per rail and the limit of 2.4% is 16.8 mV. Current from a bump
+spreads through the M8 and M9 mesh, goes down the M7 to M5 straps and then
+reaches either the M2 and M1 rails of the standard cells or the M4 supply
+bars of an SRAM. Each path thus crosses three parts, and the aim is shared
+among them as given in section 5.1.3.
+
+5.1.1 Power by region
+~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off records give the workload's power only as a total, 71.9 mW for
+the four-lane layout of run 17 (runs/signoff_run17.rst). Each SRAM's
+Liberty view (typical, 0.70 V) gives its clock pin 1.345 pJ on each edge.
+The wrappers clock every macro on every cycle, so an SRAM draws 2.69 mW at
+1.0 GHz. That leaves 36.9 mW for the 108,493 synthesized cells of run 17,
+or 0.34 uW a cell, and the three-lane units are scaled by their cells
+(runs/synthesis.rst section 4). The table below gives the estimate.
+
+===========================  =======================  ==========  =============
+Region                       Contents                 Power (mW)  Density
+                                                                  (W/mm2)
+===========================  =======================  ==========  =============
+Lane, each of three          13,279 cells             4.5         1.31 peak
+Lane stores, each of six     ``fakeram7_128x64``      2.7         7.45
+Delay-buffer logic           23,273 cells             7.9         1.31 peak
+Delay-buffer banks, four     ``fakeram_256x128``      2.7 each    1.92
+Splicer                      18,535 cells             6.3         1.31 peak
+Pattern memory               ``fakeram_256x64``,      2.8         3.83
+                             352 cells
+Ingress, registers, rest     11,611 cells             4.0         1.31 peak
+Whole block                                           61.5        1.31 mean
+===========================  =======================  ==========  =============
+
+The peak density of the logic is that of cells at the placement density
+of 0.62, with 0.161 um2 a placed cell. A lane store draws the most for its
+area, and a bump's share of the die (section 5.1.2) laid over both stores
+of a lane and their logic draws 7.2 mW, or 3.38 W/mm2. The budget is set
+for that share, so it holds for every other region.
+
+5.1.2 Bumps
+~~~~~~~~~~~
+
+The bumps stand in rows of both rails in turn, at half the pitch, and each
+row starts with the other rail than the row below, so bumps of one rail form
+a triangular lattice of 50 um sides. The landing is 14 um square and is
+kept whole inside the die. The table below gives the pattern for the
+three-lane outline.
+
+==============================  ==========================
+Figure                          Value
+==============================  ==========================
+Rows                            4, 54.37 um apart
+Bumps a row                     11, 25.17 um apart
+Bumps a rail                    22
+Die area a bump of one rail     2,139 um2
+Farthest die corner from a      32.9 um
+bump of each rail
+==============================  ==========================
+
+At each corner the nearest bump of the second rail stands one column
+along the edge from the first, because bumps of the two rails are half a
+pitch apart and keep their landings on the die. Only the first rail comes
+within half a pitch of the corner.
+
+5.1.3 Shares and targets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shares are given in the table below, with the estimate for the grid of
+section 5.1.4 at the densities of section 5.1.1. A path to a logic cell
+adds up to 12.6 mV (1.8%), and a path to an SRAM to 14.0 mV (2.0%).
+
+============================================  ======  =======  ===============
+Part                                          Share   Share    Estimate
+                                              (%)     (mV)     (mV)
+============================================  ======  =======  ===============
+Bump to the M8 and M9 mesh                    1.0     7.0      3.3
+M7 to M5 straps and their vias                0.5     3.5      0.8 logic,
+                                                               1.7 stores
+M2 and M1 rails and the M2 to M5 vias         0.3     2.1      0.2
+SRAM supply bars, their M5 straps and vias    0.5     3.5      1.2
+Path to a lane store                          2.0     14.0     6.2
+============================================  ======  =======  ===============
+
+The mesh is treated as a sheet of resistance Rs a square, fed over the
+bump's landing (radius r0 = 7.9 um for the same area) and drawing a
+current density j over a disc of radius R. The drop at the rim is
+j Rs (R² ln(R / r0) - (R² - r0²) / 2) / 2. At
+3.38 W/mm2 and with R = 32.9 um, the distance of the farthest corner, the
+share of 7.0 mV needs Rs of 2.8 ohm a square or less. M8 and M9 have 0.40
+ohm a square each, so each rail's straps must cover at least 14% of each
+layer. A single feed point on a strap (r0 about 0.9 um) would take three
+times the drop, so the sources must be the straps under the landing.
+
+Each strap layer is a line fed at both ends by the layer above, so its
+drop is i r L² / 8, with i the current a unit length that it
+collects, r its resistance a unit length and L the pitch of the layer
+above. Over a lane store the M6 straps (1.1 mV) and the M5 to M6 vias
+(0.7 mV) take most of the estimate. The rails, fed by the M5 straps every
+5.4 um, drop 0.1 mV, and their three-level via stacks to M5 another 0.1 mV.
+Over an SRAM the M4 bars, which run across the macro on a 0.768 um pitch,
+are tapped by M5 straps. Straps on the core's 5.4 um pitch give three pairs
+a macro and 3.1 mV, near the share, and straps on a 2.16 um pitch give
+seven pairs and 1.2 mV.
+
+5.1.4 Grid
+~~~~~~~~~~
+
+The grid that meets these targets is given in the table below. Widths and
+pitches are those of one rail, and the straps of the two rails stand side
+by side on M5 to M7.
+
+==========  ===========  =========  ==========  ==========================
+Layer       Direction    Width      Pitch       Part of section 5.1.3
+                         (um)       (um)
+==========  ===========  =========  ==========  ==========================
+M9          vertical     1.800      6.000       mesh, 30% cover
+M8          horizontal   1.800      6.000       mesh, 30% cover
+M7          vertical     0.544      10.800      straps
+M6          horizontal   0.288      5.400       straps
+M5          vertical     0.120      5.400       straps, outside SRAMs
+M5 (SRAM)   vertical     0.120      2.160       SRAM taps, seven a macro
+M2, M1      horizontal   0.018      0.540       rails
+==========  ===========  =========  ==========  ==========================
+
+The M8 and M9 straps of the two rails are half their pitch apart. The
+estimate takes the platform's resistances of wires and cuts, and 0.40 ohm
+a square on M8 and M9, which the platform leaves without one. It is an
+allowance for the design of the grid, and the sign-off run on the routed
+layout judges the drop.
 
 6 Budgets
 =========
