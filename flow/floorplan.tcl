@@ -107,7 +107,7 @@ tapcell -distance $tap_distance \
   -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo \
-  -halo_width_y $macro_halo
+  -halo_width_y $macro_row_cut_y
 
 source flow/pdn.tcl
 

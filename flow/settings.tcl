@@ -52,6 +52,10 @@ set pin_ver_layer   M5
 set bank_channel    20.520
 set bank_mouth      10.800
 set macro_halo      1.080
+# Rows end one row farther from a macro than its grid's halo to the north
+# and south, because the core's M5 straps end at the halo and must still
+# cross the last rail
+set macro_row_cut_y 1.350
 set store_gap       2.160
 
 # ----------------------------------------------------------------------------
@@ -66,8 +70,11 @@ set m6_width        0.288
 set m6_pitch        5.400
 set m7_width        0.544
 set m7_pitch        10.800
-set mesh_width      1.600
-set mesh_pitch      12.500
+set mesh_width      1.800
+set mesh_pitch      6.000
+set sram_m5_width   0.120
+set sram_m5_pitch   2.160
+set sram_m5_clear   1.080
 
 # Bumps of each rail on their own 50 um grid, the two grids staggered
 set bump_pitch        50.0
