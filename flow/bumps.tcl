@@ -1,25 +1,39 @@
 # ============================================================================
-# bumps.tcl : supply bump positions and static IR drop
+# bumps.tcl : supply bumps, their feed points and a drop estimate
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# Bump grid
+# Bump rows
 # ----------------------------------------------------------------------------
-# Each rail has bumps on a 50 um grid, and the VSS grid is shifted by half a
-# pitch in x and y from the VDD grid. Both rails get the same count, and the
-# pattern is centred on the die, at least a quarter pitch from its edges.
+# Bumps stand in rows at half the pitch, VDD and VSS in turn, and each row
+# starts with the other rail than the row below. Rows are at least
+# sqrt(3)/2 of the pitch apart, so that bumps of one rail in neighbouring
+# rows are a whole pitch apart. Every bump keeps half its landing from the
+# die's edges, and the rows and columns spread evenly over the rest.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_x [ord::dbu_to_microns [$die dx]]
 set die_y [ord::dbu_to_microns [$die dy]]
 set half_pitch [expr {$bump_pitch / 2.0}]
-set columns [expr {2 * int($die_x / $bump_pitch)}]
-set rows [expr {2 * int($die_y / $bump_pitch)}]
-set origin_x [expr {($die_x - ($columns - 1) * $half_pitch) / 2.0}]
-set origin_y [expr {($die_y - ($rows - 1) * $half_pitch) / 2.0}]
+set row_pitch_min [expr {$bump_pitch * sqrt(3.0) / 2.0}]
+set edge [expr {$bump_landing / 2.0}]
+set columns [expr {int(($die_x - 2 * $edge) / $half_pitch) + 1}]
+set rows [expr {int(($die_y - 2 * $edge) / $row_pitch_min) + 1}]
+set column_pitch [expr {($die_x - 2 * $edge) / ($columns - 1)}]
+set row_pitch [expr {($die_y - 2 * $edge) / ($rows - 1)}]
+if {$columns < 4 || $rows < 2} { error "bumps: the die takes only $columns columns and $rows rows" }
+
+set bumps {}
+for {set row 0} {$row < $rows} {incr row} {
+  set y [expr {$edge + $row * $row_pitch}]
+  for {set column 0} {$column < $columns} {incr column} {
+    set name [lindex {VDD VSS} [expr {($row + $column) % 2}]]
+    dict lappend bumps $name [list [expr {$edge + $column * $column_pitch}] $y]
+  }
+}
 
 # ----------------------------------------------------------------------------
-# M9 straps of each net
+# M9 straps of each rail
 # ----------------------------------------------------------------------------
 set straps {}
 foreach name {VDD VSS} {
@@ -33,43 +47,56 @@ foreach name {VDD VSS} {
 }
 
 # ----------------------------------------------------------------------------
-# Bumps, snapped across onto the nearest strap of their net
+# Feed points under each landing
 # ----------------------------------------------------------------------------
-# A bump feeds the M9 strap of its net nearest to its centre, which is where
-# the sign-off sources stand too. The files go to the stage's out_dir.
+# A bump's pad ties every M9 strap of its rail that crosses the landing
+# square. Each such strap gets feed points one strap width apart along the
+# part under the landing, which is where the sign-off sources stand too.
+# The files go to the stage's out_dir.
 set sources [open $out_dir/bumps.toml w]
-set bump_count {}
-foreach name {VDD VSS} first {0 1} volts [list $supply_volts 0.0] {
+foreach name {VDD VSS} volts [list $supply_volts 0.0] {
   set file [open $out_dir/bumps_$name.csv w]
-  set points {}
-  for {set row $first} {$row < $rows} {incr row 2} {
-    for {set column $first} {$column < $columns} {incr column 2} {
-      set x [expr {$origin_x + $column * $half_pitch}]
-      set y [expr {$origin_y + $row * $half_pitch}]
-      set best {}
-      foreach strap [dict get $straps $name] {
-        lassign $strap x0 x1 y0 y1
-        if {$y < $y0 || $y > $y1} continue
-        set centre [expr {($x0 + $x1) / 2.0}]
-        if {$best eq "" || abs($centre - $x) < abs([lindex $best 0] - $x)} {
-          set best [list $centre [expr {$x1 - $x0}]]
-        }
+  set lines {}
+  set points 0
+  set corner_distance {}
+  foreach bump [dict get $bumps $name] {
+    lassign $bump x y
+    set feeds {}
+    foreach strap [dict get $straps $name] {
+      lassign $strap x0 x1 y0 y1
+      set centre [expr {($x0 + $x1) / 2.0}]
+      set width [expr {$x1 - $x0}]
+      if {abs($centre - $x) > $edge} continue
+      set low [expr {max($y - $edge, $y0) + $width / 2.0}]
+      set high [expr {min($y + $edge, $y1) - $width / 2.0}]
+      for {set feed $low} {$feed <= $high + 1e-6} {set feed [expr {$feed + $width}]} {
+        puts $file [format "%.3f, %.3f, %.3f, %.3f" $centre $feed $width $volts]
+        lappend feeds [format {["%s", %.3f, %.3f]} $bump_layer $centre $feed]
       }
-      if {$best eq ""} { error "bumps: no $bump_layer strap of $name under the bump at ($x, $y)" }
-      lassign $best strap_x strap_width
-      puts $file [format "%.3f, %.3f, %.3f, %.3f" $strap_x $y $strap_width $volts]
-      lappend points [format {["%s", %.3f, %.3f]} $bump_layer $strap_x $y]
+    }
+    if {![llength $feeds]} { error "bumps: no $bump_layer strap of $name under the bump at ($x, $y)" }
+    lappend lines "  [join $feeds {, }],"
+    incr points [llength $feeds]
+    foreach {corner_x corner_y} [list 0 0 $die_x 0 0 $die_y $die_x $die_y] {
+      set distance [expr {hypot($x - $corner_x, $y - $corner_y)}]
+      set key "$corner_x $corner_y"
+      if {![dict exists $corner_distance $key] || $distance < [dict get $corner_distance $key]} {
+        dict set corner_distance $key $distance
+      }
     }
   }
   close $file
-  dict set bump_count $name [llength $points]
-  puts $sources "sources.$name = \[[join $points {, }]\]"
+  puts $sources "sources.$name = \[\n[join $lines \n]\n\]"
+  set farthest [tcl::mathfunc::max {*}[dict values $corner_distance]]
+  puts [format "bumps: %d %s bumps with %d feed points on %s, nearest to every corner within %.1f um" \
+    [llength [dict get $bumps $name]] $name $points $bump_layer $farthest]
 }
 close $sources
-puts "bumps: [dict get $bump_count VDD] VDD and [dict get $bump_count VSS] VSS on $bump_layer, pitch $bump_pitch um per rail"
+puts [format "bumps: %d rows %.2f um apart, %d columns %.2f um apart, landing %.1f um" \
+  $rows $row_pitch $columns $column_pitch $bump_landing]
 
 # ----------------------------------------------------------------------------
-# Static IR drop
+# Static drop estimate
 # ----------------------------------------------------------------------------
 # The platform gives M8 and M9 no resistance, which stops the analysis, so
 # they take the values of the extraction rules.

@@ -76,8 +76,9 @@ set sram_m5_width   0.120
 set sram_m5_pitch   2.160
 set sram_m5_clear   1.080
 
-# Bumps of each rail on their own 50 um grid, the two grids staggered
+# Bumps of each rail on a 50 um pitch, in rows of both rails
 set bump_pitch        50.0
+set bump_landing      14.0
 set bump_layer        M9
 set supply_volts      0.63
 set m8_resistance     8.4e-3
