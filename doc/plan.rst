@@ -294,6 +294,10 @@ area, and a bump's share of the die (section 5.1.2) laid over both stores
 of a lane and their logic draws 7.2 mW, or 3.38 W/mm2. The budget is set
 for that share, so it holds for every other region.
 
+The sign-off run on the routed layout of candidate B in runs/ir_grid.rst
+measured 62.0 mW in all, and 2.82 mW for each SRAM with its leakage, so
+the estimate holds within 5%.
+
 5.1.2 Bumps
 ~~~~~~~~~~~
 
