@@ -232,9 +232,13 @@ def main():
     crossing = [(net, layer) for net, layer, box in design["special_wires"] if layer in blocked and overlap(box, expected)]
     report.item(not crossing, "keep-out supply", "%d supply wires below M6 inside%s" % (
         len(crossing), ": %s on %s" % crossing[0] if crossing else ""))
+    # Straps of the SRAM grid lie wholly over their macro and are left out
+    footprints = [(c[1], c[2], c[1] + sizes[c[0]][0], c[2] + sizes[c[0]][1]) for c in macros.values()]
+    over_macro = lambda box: any(f[0] <= box[0] and box[2] <= f[2] and f[1] <= box[1] and box[3] <= f[3]
+                                 for f in footprints)
     columns = {}
     for net, layer, box in design["special_wires"]:
-        if layer == STRAP_LAYER and box[0] < expected[2] and box[2] > expected[0]:
+        if layer == STRAP_LAYER and box[0] < expected[2] and box[2] > expected[0] and not over_macro(box):
             columns.setdefault((net, round(box[0], 3)), []).append(box)
     short = []
     for key, boxes in columns.items():
