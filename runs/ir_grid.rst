@@ -51,6 +51,17 @@ Halving the SRAM grid's halo instead left short M5 pieces without a via in
 the 2.16 um gap between a lane's stores (PDN-0110), so the rows were cut
 farther.
 
+The project's floorplan check then failed its keep-out strap rule on the
+placed design, because the SRAM straps over the pattern memory, below the
+keep-out, were taken for core straps that stop short of it::
+
+   FAIL  straps at the keep-out 24 M5 straps over its width, 14 not ending at both edges: VDD at x 94.372
+
+Commit 528649a leaves straps that lie wholly over a macro out of that
+rule. Candidate B's placed DEF then passes every item of the check, and
+the check still fails its bad case (tests/cases/floorplan_bad) on the
+same rule.
+
 3 Candidates
 ============
 
@@ -155,14 +166,14 @@ checks were not run on this layout.
 =============
 
 Only the groups ``ir``, ``power``, ``grid``, ``macros`` and ``routing`` of
-the sign-off ran on candidate B. The kit's DRC deck did not run on its GDS,
-so the new vias of the SRAM grid (M4 to M5 and M5 to M6) and the wider M8
-and M9 straps are not checked against the deck. Timing, LVS and the rest
-of the sign-off were not run on this layout, which was built in the work
-tree and not in a clean clone. Current density is not judged by the
-sign-off, and no check of the project's own reads it. The SRAMs' power is
-only what their Liberty views give. The bump pattern brings only one rail
-within half a pitch (25 um) of each die corner, and the second rail's
-nearest bump is 32.9 um away. M5 to M7 straps over the lanes were left as
-they were, since the budget's estimate for them is 0.8 mV against a share
-of 3.5 mV.
+the sign-off ran on candidate B, and ``bash .ci/run`` was not run. The
+kit's DRC deck did not run on its GDS, so the new vias of the SRAM grid
+(M4 to M5 and M5 to M6) and the wider M8 and M9 straps are not checked
+against the deck. Timing, LVS and the rest of the sign-off were not run on
+this layout, which was built in the work tree and not in a clean clone.
+Current density is not judged by the sign-off, and no check of the
+project's own reads it. The SRAMs' power is only what their Liberty views
+give. The bump pattern brings only one rail within half a pitch (25 um) of
+each die corner, and the second rail's nearest bump is 32.9 um away. M5 to
+M7 straps over the lanes were left as they were, since the budget's
+estimate for them is 0.8 mV against a share of 3.5 mV.
