@@ -136,6 +136,15 @@ final database had +26.1 ps of setup and +14.0 ps of hold. The sign-off's
 every supply net is in one piece and no wire of the grid breaks the
 technology LEF's rules.
 
+The kit's DRC deck (``--only drc``) ran on 98 of the die's 486 windows,
+which the sign-off draws at random, in 1,768 s. It found only the rule
+that the pending list already holds for run 17, at two new places::
+
+   fail rule/V0.M1.AUX.3: 2 of 'V0 must exactly be the same width as M1 along the direction perpendicular to the M1 length' at (134.32, 39.55) in cobalt_wme, (217.05, 63.58) in cobalt_wme; stock blocks have none
+
+No rule of M4 to M9 or of their vias was broken in those windows. The
+SRAMs are black boxes there, taken as their LEF pins.
+
 5 Shift-mode drop
 =================
 
@@ -165,15 +174,15 @@ checks were not run on this layout.
 6 Not checked
 =============
 
-Only the groups ``ir``, ``power``, ``grid``, ``macros`` and ``routing`` of
-the sign-off ran on candidate B, and ``bash .ci/run`` was not run. The
-kit's DRC deck did not run on its GDS, so the new vias of the SRAM grid
-(M4 to M5 and M5 to M6) and the wider M8 and M9 straps are not checked
-against the deck. Timing, LVS and the rest of the sign-off were not run on
-this layout, which was built in the work tree and not in a clean clone.
-Current density is not judged by the sign-off, and no check of the
-project's own reads it. The SRAMs' power is only what their Liberty views
-give. The bump pattern brings only one rail within half a pitch (25 um) of
-each die corner, and the second rail's nearest bump is 32.9 um away. M5 to
-M7 straps over the lanes were left as they were, since the budget's
-estimate for them is 0.8 mV against a share of 3.5 mV.
+Only the groups ``ir``, ``power``, ``grid``, ``macros``, ``routing`` and
+``drc`` of the sign-off ran on candidate B, and ``bash .ci/run`` was not
+run. The DRC deck covered 98 of 486 windows, so the rest of the grid's new
+vias and wider straps is not checked against it. Timing, LVS and the rest
+of the sign-off were not run on this layout, which was built in the work
+tree and not in a clean clone. Current density is not judged by the sign-
+off, and no check of the project's own reads it. The SRAMs' power is only
+what their Liberty views give. The bump pattern brings only one rail
+within half a pitch (25 um) of each die corner, and the second rail's
+nearest bump is 32.9 um away. M5 to M7 straps over the lanes were left as
+they were, since the budget's estimate for them is 0.8 mV against a share
+of 3.5 mV.
