@@ -13,7 +13,7 @@ the die's west corners::
    fail drop/VDD: 2.9331 % (at most 2.4), 20.5 mV at g_lane[0].u_lane/u_encoder.u_store.g_macro[1].u_sram.u_macro (10.52, 174.96)
    fail drop/VSS: 3.4586 % (at most 2.4), 24.2 mV at g_lane[2].u_lane/u_encoder.u_store.g_macro[0].u_sram.u_macro (10.52, 12.576)
 
-Three causes were read from that layout and its grid. Each rail had 15
+Three causes were read from that run's flow and sources. Each rail had 15
 bumps on its own 50 um grid, which left wide bands along the die's edges
 without a bump of one rail. The nearest VDD bumps stood 48.5 um from the
 east edge and 56.5 um from the north edge, and the nearest VSS bumps
