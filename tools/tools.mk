@@ -24,3 +24,7 @@ EQUIV_THREADS  ?= 4
 EQUIV_BUDGET_S ?= 3600
 equivalence = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) \
               tools/equiv.sh $(1) $(2) $(3) $(4)
+
+# $(layout_tool): the layout tool for the views' read-back scripts, which
+# take OpenROAD's command line
+layout_tool = laypnr -threads $(LAYOUT_THREADS)
