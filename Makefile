@@ -234,11 +234,27 @@ $(VIEWS_DIR)/cobalt_wme_%.spef: $(VIEWS_DIR)/cobalt_wme.spef
 	ln -f $< $@
 
 # ----------------------------------------------------------------------------
-# Views read back: LEF in OpenROAD, Liberty and SPEF in OpenSTA, netlist in Yosys
+# Timing reports of both modes on the extracted wires
 # ----------------------------------------------------------------------------
+VIEW_REPORTS := $(VIEWS_DIR)/timing_func.rpt $(VIEWS_DIR)/timing_shift.rpt
+
+$(VIEW_REPORTS) &: $(FINAL_DIR)/final.odb $(VIEWS_DIR)/cobalt_wme.spef flow/views_reports.tcl $(LATE_TCL)
+	FINAL_DB=$(FINAL_DIR)/final.odb SPEF=$(VIEWS_DIR)/cobalt_wme.spef OUT_DIR=$(VIEWS_DIR) \
+	  $(call layout,flow/views_reports.tcl,$(VIEWS_DIR)/reports.log)
+
+# ----------------------------------------------------------------------------
+# Views read back
+# ----------------------------------------------------------------------------
+# LEF in OpenROAD, GDS in KLayout, Liberty, netlist, parasitics and reports
+# in OpenSTA, the netlist in Yosys, and the SDC views and the models' port
+# timing in the layout tool, which times the shift mode's gated flops.
 # $(call view_check,TOOL,VIEW,LOG,SETTINGS) runs one part of flow/views_check.tcl
 view_check = $(4) VIEW=$(2) OUT_DIR=$(VIEWS_DIR) $(1) -no_init -no_splash -exit flow/views_check.tcl > $(3) 2>&1; \
              status=$$?; grep -E '^(views|PASS|FAIL)' $(3); [ $$status = 0 ] && grep -q '^PASS' $(3)
+
+# $(call gds_check,GDS,LOG)
+gds_check = GDS=$(1) DEF=$(FINAL_DIR)/cobalt_wme.def klayout -zz -r flow/views_gds.py > $(2) 2>&1; \
+            status=$$?; grep -E '^(views|PASS|FAIL)' $(2); [ $$status = 0 ] && grep -q '^PASS' $(2)
 
 # $(call netlist_read,NETLIST,LOG): Yosys links the netlist against the cells' Liberty
 netlist_read = yosys -q -l $(2) -p 'read_liberty -lib $(VIEW_LIBS); read_verilog $(1); hierarchy -check -top cobalt_wme; stat' \
@@ -248,32 +264,90 @@ netlist_read = yosys -q -l $(2) -p 'read_liberty -lib $(VIEW_LIBS); read_verilog
 VIEW_CHECK_LEF     = LEF=$(VIEWS_DIR)/cobalt_wme.lef DEF=$(FINAL_DIR)/cobalt_wme.def NETLIST=$(VIEWS_DIR)/cobalt_wme.v
 VIEW_CHECK_LIB     = SLOW_LIB=$(VIEWS_DIR)/cobalt_wme_func_ss.lib TYPICAL_LIB=$(VIEWS_DIR)/cobalt_wme_func_tt.lib \
                      FAST_LIB=$(VIEWS_DIR)/cobalt_wme_func_ff.lib NETLIST=$(VIEWS_DIR)/cobalt_wme.v
-VIEW_CHECK_NETLIST = NETLIST=$(VIEWS_DIR)/cobalt_wme.v SPEF=$(VIEWS_DIR)/cobalt_wme.spef \
+VIEW_CHECK_NETLIST = NETLIST=$(VIEWS_DIR)/cobalt_wme.v SPEF=$(VIEWS_DIR)/cobalt_wme.spef CORNER_SPEFS="$(VIEW_SPEFS)" \
                      CHAINS=$(VIEWS_DIR)/cobalt_wme_chains.json SCAN_REPORT=$(PLACE_DIR)/scan.rpt
+VIEW_CHECK_SDC     = NETLIST=$(VIEWS_DIR)/cobalt_wme.v FINAL_DB=$(FINAL_DIR)/final.odb SPEF=$(VIEWS_DIR)/cobalt_wme.spef \
+                     CHAINS=$(VIEWS_DIR)/cobalt_wme_chains.json
+VIEW_CHECK_REPORTS = NETLIST=$(VIEWS_DIR)/cobalt_wme.v
+# $(call view_ports,MODE,CORNER,MODEL): settings of one model's port comparison
+view_ports = NETLIST=$(VIEWS_DIR)/cobalt_wme.v FINAL_DB=$(FINAL_DIR)/final.odb SPEF=$(VIEWS_DIR)/cobalt_wme_$(2).spef \
+             LEF=$(VIEWS_DIR)/cobalt_wme.lef SDC=$(VIEWS_DIR)/cobalt_wme_$(1).sdc MODE=$(1) CORNER=$(2) MODEL=$(3)
 
-$(VIEWS_DIR)/checked: $(VIEW_LAYOUT) $(VIEW_MODELS) $(VIEW_SPEFS) $(VIEWS_DIR)/cobalt_wme.gds flow/views_check.tcl
+# Each model's port timing against the block's own, one mode and corner each
+VIEW_PORTS := $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/ports/$(mode)_$(corner).passed))
+
+$(VIEWS_DIR)/ports/%.passed: $(VIEW_LAYOUT) $(VIEW_MODELS) $(VIEW_SPEFS) flow/views_check.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	 $(call view_check,$(layout_tool),ports_flat,$(VIEWS_DIR)/ports/$*_flat.log,$(call view_ports,$$mode,$$corner,)) && \
+	 $(call view_check,$(layout_tool),ports,$(VIEWS_DIR)/ports/$*.log,$(call view_ports,$$mode,$$corner,$(VIEWS_DIR)/cobalt_wme_$${mode}_$${corner}.lib))
+	@touch $@
+
+$(VIEWS_DIR)/checked: $(VIEW_LAYOUT) $(VIEW_MODELS) $(VIEW_SPEFS) $(VIEW_REPORTS) $(VIEW_PORTS) $(VIEWS_DIR)/cobalt_wme.gds \
+    flow/views_check.tcl flow/views_gds.py
 	@rm -f $@
 	@$(call view_check,openroad,lef,$(VIEWS_DIR)/check_lef.log,$(VIEW_CHECK_LEF))
+	@$(call gds_check,$(VIEWS_DIR)/cobalt_wme.gds,$(VIEWS_DIR)/check_gds.log)
 	@$(call view_check,sta,liberty,$(VIEWS_DIR)/check_liberty.log,$(VIEW_CHECK_LIB))
 	@$(call view_check,sta,netlist,$(VIEWS_DIR)/check_netlist.log,$(VIEW_CHECK_NETLIST))
 	@$(call netlist_read,$(VIEWS_DIR)/cobalt_wme.v,$(VIEWS_DIR)/check_yosys.log)
+	@for mode in func shift; do \
+	   $(call view_check,$(layout_tool),sdc,$(VIEWS_DIR)/check_sdc_$$mode.log,$(VIEW_CHECK_SDC) MODE=$$mode SDC=$(VIEWS_DIR)/cobalt_wme_$$mode.sdc) || exit 1; \
+	   $(call view_check,sta,reports,$(VIEWS_DIR)/check_reports_$$mode.log,$(VIEW_CHECK_REPORTS) MODE=$$mode REPORT=$(VIEWS_DIR)/timing_$$mode.rpt) || exit 1; \
+	 done
+	@grep -h -E '^(views|PASS)' $(VIEW_PORTS:.passed=.log)
 	@touch $@
 
-# Each read-back must fail on a wrong input: an SRAM's LEF for the block,
-# the slow and fast models swapped, and the placed netlist, which has no
-# tree or repair buffers and still holds the taps
-views-cases: $(VIEW_LAYOUT) $(VIEW_MODELS)
+# Each read-back must fail on a wrong input: an SRAM's LEF for the block and
+# the abstract with one pin moved to M6, a GDS of the platform's cells, the
+# slow and fast models swapped, the placed netlist (no tree or repair
+# buffers, taps still in), a chain file with two flops swapped, the
+# functional SDC as the shift one, the fast model compared against the slow
+# block, the shift report as the functional one, and drop maps with a line
+# that cannot be read and a file missing
+views-cases: $(VIEW_LAYOUT) $(VIEW_MODELS) $(VIEW_REPORTS) $(VIEW_PORTS)
 	@mkdir -p $(VIEWS_DIR)/cases
+	@sed '0,/LAYER M5 ;/s//LAYER M6 ;/' $(VIEWS_DIR)/cobalt_wme.lef > $(VIEWS_DIR)/cases/pin_moved.lef
+	@python3 -c 'import json, sys; data = json.load(open(sys.argv[1])); flops = data["chains"][0]["flops"]; \
+	   flops[10], flops[11] = flops[11], flops[10]; json.dump(data, open(sys.argv[2], "w"))' \
+	   $(VIEWS_DIR)/cobalt_wme_chains.json $(VIEWS_DIR)/cases/chains_swapped.json
 	@passed=""; \
 	 if $(call view_check,openroad,lef,$(VIEWS_DIR)/cases/lef.log,$(VIEW_CHECK_LEF) \
 	      LEF=$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef); then passed="$$passed lef"; fi; \
+	 if $(call view_check,openroad,lef,$(VIEWS_DIR)/cases/lef_pin.log,$(VIEW_CHECK_LEF) \
+	      LEF=$(VIEWS_DIR)/cases/pin_moved.lef); then passed="$$passed lef_pin"; fi; \
+	 if $(call gds_check,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds,$(VIEWS_DIR)/cases/gds.log); then passed="$$passed gds"; fi; \
 	 if $(call view_check,sta,liberty,$(VIEWS_DIR)/cases/liberty.log,$(VIEW_CHECK_LIB) \
 	      SLOW_LIB=$(VIEWS_DIR)/cobalt_wme_func_ff.lib FAST_LIB=$(VIEWS_DIR)/cobalt_wme_func_ss.lib); then passed="$$passed liberty"; fi; \
 	 if $(call view_check,sta,netlist,$(VIEWS_DIR)/cases/netlist.log,$(VIEW_CHECK_NETLIST) \
 	      NETLIST=$(PLACE_DIR)/place.v); then passed="$$passed netlist"; fi; \
+	 if $(call view_check,sta,netlist,$(VIEWS_DIR)/cases/chains.log,$(VIEW_CHECK_NETLIST) \
+	      CHAINS=$(VIEWS_DIR)/cases/chains_swapped.json); then passed="$$passed chains"; fi; \
 	 if $(call netlist_read,$(PLACE_DIR)/place.v,$(VIEWS_DIR)/cases/yosys.log); then passed="$$passed yosys"; fi; \
+	 if $(call view_check,$(layout_tool),sdc,$(VIEWS_DIR)/cases/sdc.log,$(VIEW_CHECK_SDC) \
+	      MODE=shift SDC=$(VIEWS_DIR)/cobalt_wme_func.sdc); then passed="$$passed sdc"; fi; \
+	 if $(call view_check,$(layout_tool),ports,$(VIEWS_DIR)/cases/ports.log,$(call view_ports,func,ss,$(VIEWS_DIR)/cobalt_wme_func_ff.lib)); \
+	   then passed="$$passed ports"; fi; \
+	 if $(call view_check,sta,reports,$(VIEWS_DIR)/cases/reports.log,$(VIEW_CHECK_REPORTS) \
+	      MODE=func REPORT=$(VIEWS_DIR)/timing_shift.rpt); then passed="$$passed reports"; fi; \
+	 if python3 scripts/ir_views.py --signoff tests/cases/ir_views_bad/signoff --shift tests/cases/ir_views_bad/shift \
+	      --out $(VIEWS_DIR)/cases > $(VIEWS_DIR)/cases/ir.log 2>&1; then passed="$$passed ir"; fi; \
+	 grep -h '^FAIL' $(VIEWS_DIR)/cases/*.log; \
 	 if [ -n "$$passed" ]; then echo "FAIL bad inputs passed:$$passed"; exit 1; fi; \
 	 echo "PASS every view check fails on its bad input"
+
+# ----------------------------------------------------------------------------
+# Drop reports of both modes, after the sign-off run and the own checks
+# ----------------------------------------------------------------------------
+# Only collects: the functional map is the sign-off run's, the shift map
+# that of check-ir-shift. Fails if either is missing or cannot be read.
+SIGNOFF_DIR ?= $(BUILD)/signoff/cobalt_wme
+
+.PHONY: views-ir
+views-ir:
+	@mkdir -p $(VIEWS_DIR)
+	python3 scripts/ir_views.py --signoff $(SIGNOFF_DIR) --shift $(CHECKS_DIR)/ir_shift --out $(VIEWS_DIR)
 
 # ----------------------------------------------------------------------------
 # Sign-off: the level rebuilt to GDS, the sign-off command and own checks

@@ -15,6 +15,28 @@ set block [ord::get_db_block]
 # routes across it on no layer below M8.
 write_abstract_lef -bloat_occupied_layers $out_dir/cobalt_wme.lef
 
+# The abstract gives the supply pins on M9 alone, so the M8 straps are added
+# to them, for a top that joins the grid on M8 as well.
+set handle [open $out_dir/cobalt_wme.lef r]
+set abstract [read $handle]
+close $handle
+foreach name {VDD VSS} {
+  set rects {}
+  foreach wire [[$block findNet $name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"} continue
+      lappend rects [format "        RECT  %.3f %.3f %.3f %.3f ;" {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]]
+    }
+  }
+  if {![llength $rects]} { error "views: no M8 strap of $name" }
+  set pattern "(  PIN $name\n(?:\[^\n\]*\n)*?    PORT\n)"
+  if {![regsub $pattern $abstract "\\1      LAYER M8 ;\n[join $rects \n]\n" abstract]} { error "views: no pin $name in the abstract" }
+  puts "views: [llength $rects] M8 straps added to pin $name"
+}
+set handle [open $out_dir/cobalt_wme.lef w]
+puts -nonewline $handle $abstract
+close $handle
+
 # ----------------------------------------------------------------------------
 # Netlist without taps and filler
 # ----------------------------------------------------------------------------
@@ -117,8 +139,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
   if {[dict size $clocks] != 1} { error "views: chain $chain shifts on [list [dict keys $clocks]]" }
-  lappend chains [list $chain $scan_in $scan_out [dict keys $clocks] $inverted $flops]
-  puts "views: chain $chain on [dict keys $clocks], [llength $flops] flops"
+  set clock [dict keys $clocks]
+  if {![regexp {^test_clk(\d)$} $clock -> phase]} { error "views: chain $chain shifts on $clock" }
+  set rise [format %.1f [sta::time_sta_ui [lindex [[sta::find_clock $clock] waveform] 0]]]
+  lappend chains [list $chain $scan_in $scan_out $clock $phase $rise $inverted $flops]
+  puts "views: chain $chain on $clock (phase $phase, rising at $rise ps), [llength $flops] flops"
 }
 
 # ----------------------------------------------------------------------------
@@ -133,13 +158,15 @@ puts $file "\{"
 puts $file "  \"design\": \"cobalt_wme\","
 puts $file "  \"scan_enable\": {\"port\": \"test_scan_en\", \"shift\": 1},"
 puts $file "  \"test_mode\": {\"port\": \"test_mode\", \"shift\": 1},"
+puts $file "  \"shift_period_ps\": [format %g [sta::time_sta_ui [[sta::find_clock test_clk0] period]]],"
 puts $file "  \"chains\": \["
 set separator ""
 foreach entry $chains {
-  lassign $entry chain scan_in scan_out clock inverted flops
+  lassign $entry chain scan_in scan_out clock phase rise inverted flops
   puts -nonewline $file $separator
   puts $file "    \{\"chain\": $chain, \"scan_in\": [json_string $scan_in], \"scan_out\": [json_string $scan_out],"
-  puts $file "     \"clock\": [json_string $clock], \"length\": [llength $flops], \"inverted\": $inverted,"
+  puts $file "     \"clock\": [json_string $clock], \"phase\": $phase, \"rise_ps\": [format %g $rise], \"edge\": \"rise\","
+  puts $file "     \"length\": [llength $flops], \"inverted\": $inverted,"
   puts -nonewline $file "     \"flops\": \[[join [lmap name $flops {json_string [string map {\\ {}} $name]}] {, }]\]\}"
   set separator ",\n"
 }
