@@ -338,6 +338,13 @@ views-cases: $(VIEW_LAYOUT) $(VIEW_MODELS) $(VIEW_REPORTS) $(VIEW_PORTS)
 	 echo "PASS every view check fails on its bad input"
 
 # ----------------------------------------------------------------------------
+# Pin list of doc/integration.rst, from the final DEF
+# ----------------------------------------------------------------------------
+.PHONY: pin-table
+pin-table: $(FINAL_DIR)/cobalt_wme.def
+	python3 scripts/pin_table.py $< --out doc/pins.rst
+
+# ----------------------------------------------------------------------------
 # Drop reports of both modes, after the sign-off run and the own checks
 # ----------------------------------------------------------------------------
 # Only collects: the functional map is the sign-off run's, the shift map
