@@ -333,7 +333,7 @@ views-cases: $(VIEW_LAYOUT) $(VIEW_MODELS) $(VIEW_REPORTS) $(VIEW_PORTS)
 	      MODE=func REPORT=$(VIEWS_DIR)/timing_shift.rpt); then passed="$$passed reports"; fi; \
 	 if python3 scripts/ir_views.py --signoff tests/cases/ir_views_bad/signoff --shift tests/cases/ir_views_bad/shift \
 	      --out $(VIEWS_DIR)/cases > $(VIEWS_DIR)/cases/ir.log 2>&1; then passed="$$passed ir"; fi; \
-	 grep -h '^FAIL' $(VIEWS_DIR)/cases/*.log; \
+	 grep -h -E '^(MISS|FAIL)' $(VIEWS_DIR)/cases/ir.log; \
 	 if [ -n "$$passed" ]; then echo "FAIL bad inputs passed:$$passed"; exit 1; fi; \
 	 echo "PASS every view check fails on its bad input"
 

@@ -405,6 +405,8 @@ if {$view eq "sdc"} {
     sta::with_output_to_variable text { check_setup -verbose }
     dict set findings $side [string trim $text]
   }
+  set found [llength [regexp -all -inline {(?n)^Warning: .*$} [dict get $findings view]]]
+  puts "views sdc: check_setup gives $found warnings on the view[expr {$found ? ":\n[dict get $findings view]" : ""}]"
   if {[dict get $findings view] ne [dict get $findings source]} {
     puts "views sdc: check_setup on the view:\n[dict get $findings view]"
     puts "views sdc: check_setup on constraints/$mode.sdc:\n[dict get $findings source]"
