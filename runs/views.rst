@@ -5,94 +5,127 @@ Hand-off views of the final database
 1 Run
 =====
 
-The views were written from the final database of run 12
-(``runs/final_run.rst``), which holds 189,510 cells and the 13 SRAMs, by
-``make views`` in a build folder that linked that run's final database, DEF,
-GDS, scan report and placed netlist. One layout session wrote the abstract,
-the netlist, the parasitics, the scan chains and the SDC of each mode in
-about 2 minutes (3.9 GB). Each corner's timing models then took a session of
-their own, with only that corner's Liberty loaded, in about 3.5 minutes
-each. Every session ran on two threads.
+The views were written from the routed layout that the main build made at
+commit 606bec3, whose flow is that of commit 2b30226: the three-lane RTL
+of commit b999faf, the outline of doc/plan.rst section 4.1 and the ECO
+stage that mends router violations. The final database, DEF and GDS, the
+scan report and the placed netlist of that build were copied into this
+work tree's build folder, and ``make views`` and ``make views-cases`` ran
+there on four layout threads with ``make -o`` on the copied stage outputs,
+so that no stage before the views ran again. The views scripts are those
+of commit 9e89c8d. The layout has 103,989 cells (15,226.8 um2) and the 11
+SRAMs at 52.5% of the core, and the flow's final report gives +37.5 ps of
+setup and +13.3 ps of hold.
+
+Writing the views took about two minutes, one layout session for the
+abstract, netlist, parasitics, chains and SDC views and one for each
+corner's models. The timing reports took one session of under a minute,
+and the read-back checks about three minutes.
 
 2 Views
 =======
 
 The views stand in ``$(BUILD)/views/`` as the table lists them.
 
-=================================  ==========================================================
-File                               Contents
-=================================  ==========================================================
-``cobalt_wme.gds``                 copy of the final GDS
-``cobalt_wme.lef``                 abstract, 327.24 x 218.16 um, pins on M4 and M5, VDD and VSS on M9
-``cobalt_wme_func_{ss,tt,ff}.lib`` timing models of the functional mode
-``cobalt_wme_shift_{ss,tt,ff}.lib`` timing models of the shift mode
-``cobalt_wme.v``                   scan-inserted netlist, without taps and filler
-``cobalt_wme_chains.json``         chain definitions: scan-in, scan-out, clock, flops in order
-``cobalt_wme.spef``                parasitics of the final layout
-``cobalt_wme_{ss,tt,ff}.spef``     links to ``cobalt_wme.spef``
-``cobalt_wme_{func,shift}.sdc``    constraints of each mode as timed at SS, written flat
-=================================  ==========================================================
+===================================  ============================================================
+File                                 Contents
+===================================  ============================================================
+``cobalt_wme.gds``                   copy of the final GDS
+``cobalt_wme.lef``                   abstract, 265.68 x 177.12 um, 204 pins on M4 and M5, VDD
+                                     and VSS on M8 (14 straps each) and M9 (21 straps each)
+``cobalt_wme_func_{ss,tt,ff}.lib``   timing models of the functional mode
+``cobalt_wme_shift_{ss,tt,ff}.lib``  timing models of the shift mode
+``cobalt_wme.v``                     scan-inserted netlist, without taps and filler
+``cobalt_wme_chains.json``           chain definitions: ports, clock, phase, rising edge, length,
+                                     inversion, flops in shift order
+``cobalt_wme.spef``                  parasitics of the final layout
+``cobalt_wme_{ss,tt,ff}.spef``       links to ``cobalt_wme.spef``
+``cobalt_wme_{func,shift}.sdc``      constraints of each mode as timed at SS, written flat
+``timing_{func,shift}.rpt``          worst paths of each clock and port group, setup at SS and
+                                     hold at SS and FF
+===================================  ============================================================
 
-The abstract blocks M1 to M9 over the whole block, so the top routes nothing
-across it. The platform's extraction rules hold one RC model, so the three
-corners share one extraction and their SPEF names are links to it. The
-models are written from copies of the mode constraints without
-``set_driving_cell``, because the model would otherwise count the port
-driver into every arc. Their header takes 0.70 V and 25 C at every corner,
-so the session writes the corner's own voltage and temperature into it
-(0.63 V and 100 C, 0.70 V and 25 C, 0.77 V and 0 C). The SRAM derate follows
-the corner (50% late at SS, 10% at TT and FF). The models carry the
-block's clock tree as arcs of their own, so a top must propagate its clocks
-to see the full clock-to-output.
+The 16 chains were traced on the database as the table gives them, and
+their lengths equal the scan report's. Chains of 1,159 flops end inverted,
+because every SDFH flop inverts.
 
-Each chain is traced on the database from its scan-in port through every
-buffer and inverter to the next SI pin, and its clock is the one that the
-shift mode gives every flop of the chain. The table gives the chains as
-traced.
+=========  ===========  =============  ================  ==========
+Chains     Clock        Rising edge    Length (flops)    Inverted
+=========  ===========  =============  ================  ==========
+0 to 3     test_clk0    0 ps           1,159 and 1,160   odd length
+4 to 7     test_clk1    1,250 ps       1,159 and 1,160   odd length
+8 to 11    test_clk2    2,500 ps       1,159 and 1,160   odd length
+12 to 15   test_clk3    3,750 ps       1,159 and 1,160   odd length
+=========  ===========  =============  ================  ==========
 
-=========  ===========  ====================  ===============
-Chains     Clock        Length (flops)        Scan report
-=========  ===========  ====================  ===============
-0 to 3     test_clk0    2,032 to 2,033        equal
-4 to 7     test_clk1    2,047 to 2,048        equal
-8 to 11    test_clk2    2,047 to 2,048        equal
-12 to 15   test_clk3    2,027 to 2,028        equal
-=========  ===========  ====================  ===============
+The timing reports give the worst slacks below, over every clock and port
+group of each mode.
+
+=======  ==================  ===================================
+Mode     Setup at SS         Hold at SS and FF
+=======  ==================  ===================================
+func     +37.5 ps, core_clk  +14.5 ps, ahb_clk at FF
+shift    +81.5 ps, test_clk3 +13.3 ps, test_clk2 at FF
+=======  ==================  ===================================
 
 3 Read-back checks
 ==================
 
 ``make views`` reads every view back and fails on a miss. The table gives
-the checks and their results on this database.
+the checks and their results on this layout.
 
-==========  ==========  ==================================================================  ======
-View        Tool        Check                                                               Result
-==========  ==========  ==================================================================  ======
-LEF         OpenROAD    one BLOCK macro, the DEF's die, a pin on the die edge for each      pass
-                        of the 204 port bits with the netlist's direction, VDD and VSS
-                        on M9
-Liberty     OpenSTA     the three models in one session as corners, clock-to-output of      pass
-                        TS out falling from SS to TT to FF
-Netlist     OpenSTA     links with the cells' Liberty, the SPEF leaves no loaded net        pass
-                        without parasitics, every scan flop on exactly one chain, chain
-                        lengths equal to the scan report
-Netlist     Yosys       ``hierarchy -check`` against the cells' Liberty (189,526 cells)     pass
-==========  ==========  ==================================================================  ======
+=========  ========  ===================================================================  ======
+View       Tool      Check                                                                Result
+=========  ========  ===================================================================  ======
+LEF        OpenROAD  one BLOCK macro of the DEF's die; each of the 204 port bits a pin    pass
+                     with the netlist's direction and the layer and shape of its DEF
+                     pin; VDD and VSS on M8 and M9; the keep-out's blockages (M1 to M5)
+                     and the whole block on M1 to M9 under obstructions
+GDS        KLayout   one top cell ``cobalt_wme`` within the die, each of the 802,416      pass
+                     components of 190 masters placed as in the DEF, every cell but the
+                     SRAMs drawn
+Liberty    OpenSTA   the three functional models as corners, clock to TS out falling      pass
+                     from SS to TT to FF (556.83, 396.36 and 304.69 ps)
+Models     laypnr    each of the six models' worst setup and hold slack at every port     pass
+                     with a budget, in a wrapper, against the final database on the
+                     extracted wires, within 5 ps
+Netlist    OpenSTA   the SPEF leaves no loaded net without parasitics (20 drivers have    pass
+                     neither load nor parasitics), every scan flop on one chain, chain
+                     lengths as in the scan report, every SI pin driven through buffers
+                     and inverters by the flop before it, each scan-out port by the
+                     last, and each corner's SPEF annotating as the extraction
+Netlist    Yosys     ``hierarchy -check`` against the cells' Liberty                      pass
+SDC        laypnr    each mode's view gives the clocks, waveforms and case analysis of    pass
+                     its constraints and the same check_setup findings; in shift, every
+                     flop of each chain is clocked by its chain's clock at its phase
+Reports    OpenSTA   each clock of the mode and each port group with a budget has its     pass
+                     setup path at SS and hold paths at SS and FF, and each summary row
+                     matches its section
+=========  ========  ===================================================================  ======
 
-The clock-to-output of TS out, with the clock propagated into the model and
-no load beyond the pin, is given below.
+In both modes check_setup on the final database leaves the same eight
+endpoints unconstrained with the view as with the mode's own constraints:
+the unread AHB inputs ``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]``,
+which the sign-off configuration lists as unread. The flow's own
+constraint check, on the placed design, reports none of them, and why the
+two sessions differ was not looked into.
 
-=======  ========================
-Corner   Clock to TS out (ps)
-=======  ========================
-SS       601.91
-TT       429.19
-FF       330.95
-=======  ========================
+The port comparison of the models gave the largest gaps below. Only the
+eight unread AHB inputs have no path in either the block or the model, for
+setup and hold, and the check lists them.
 
-Of the drivers, 39 carry no parasitics. Each drives a net without a load
-(unused inverted carry and sum outputs of full adders, and one tie cell), so the
-check lets them pass.
+=======  ==========  ==========  ==========
+Mode     SS (ps)     TT (ps)     FF (ps)
+=======  ==========  ==========  ==========
+func     0.75        0.20        0.41
+shift    0.89        0.26        0.42
+=======  ==========  ==========  ==========
+
+The first try of the comparison applied the derates to the block alone, on
+the belief that the models carried them. Every TS out bit then read about
+25 ps better in the model for setup and for hold alike, which is the 5%
+late and early derate on a clock-to-output of about 480 ps. The models are
+written without the derates, so both sides now take them from the SDC view.
 
 4 Checks seen to fail
 =====================
@@ -100,41 +133,53 @@ check lets them pass.
 ``make views-cases`` runs each read-back on a wrong input and fails if one
 of them passes. Every check failed as the table shows.
 
-==========  ===============================================  ===============================================
-Check       Wrong input                                      Failure
-==========  ===============================================  ===============================================
-LEF         the LEF of ``fakeram_256x64``                    no macro cobalt_wme
-Liberty     the SS and FF models swapped                     clock-to-output of TT not below that of "SS"
-Netlist     the placed netlist ``place.v``                   15,868 drivers with parasitics in part
-Yosys       the placed netlist ``place.v``                   taps without a Liberty cell
-==========  ===============================================  ===============================================
-
-By hand, a copy of the abstract without the pin ``ts_out_tlast`` failed the
-LEF check ("port ts_out_tlast has no pin"), and the TT model given as the
-fast one failed the Liberty check.
+==========  =================================================  ===========================================================
+Check       Wrong input                                        Failure
+==========  =================================================  ===========================================================
+LEF         the LEF of ``fakeram_256x64``                      no macro cobalt_wme
+LEF         the abstract with the first M5 pin moved to M6     pin ahb_clk has M6, the DEF M5
+GDS         the platform's RVT cell library GDS                212 top cells, not cobalt_wme alone
+Liberty     the SS and FF models swapped                       clock to TS out at TT not below that of "SS"
+Models      the FF functional model against the SS block       308 port checks differ by more than 5 ps
+Netlist     the placed netlist ``place.v``                     4,764 drivers with parasitics in part
+Chains      the chain file with flops 10 and 11 of chain 0     a flop of chain 0 shifts from another flop than the one
+            swapped                                            listed before it
+Yosys       the placed netlist ``place.v``                     taps without a Liberty cell
+SDC         the functional view checked as the shift mode      clocks core_clk and ahb_clk, not test_clk0 to 3
+Reports     the shift report read as the functional one        no setup path for clock core_clk
+Drop        tests/cases/ir_views_bad (a voltage that cannot    both modes missed: an unread line and a missing VSS map
+            be read, a missing map)
+==========  =================================================  ===========================================================
 
 5 Not checked and open
 ======================
 
-The sessions of the models timed both modes together. Without the port
-drivers they found, over both modes, these worst slacks.
+``make views-ir`` was not run, because no sign-off run and no
+``check-ir-shift`` have been made on this layout, so no drop report of
+either mode stands among these views. It was run only on its bad case.
+
+The sessions that wrote the models timed both modes without the port
+drivers and found these worst slacks.
 
 =======  ==============  ==============
 Corner   Setup (ps)      Hold (ps)
 =======  ==============  ==============
-SS       -302.0          +1.2
-TT       +74.1           -5.8
-FF       +276.6          -7.0
+SS       +37.6           +17.3
+TT       +314.5          +9.9
+FF       +386.8          +2.0
 =======  ==============  ==============
 
-The flow's own final report, with the drivers, gives +13.1 ps of hold at SS
-and FF. The hold paths of these sessions were not looked at, so whether
-the misses lie only on port paths that the removed drivers sped up is not
-known. TT is not repaired by the flow.
+The timing reports, with the drivers, give +13.3 ps of hold at FF. The
+2.0 ps at FF without drivers was not traced to its path, so whether it lies
+only on port paths that the removed drivers sped up is not known. TT is not
+repaired by the flow.
 
-The models were not compared with flat timing of the block, and the
-chip-level use of the abstract (routing to its pins, the grid on M9) was
-not tried. The SDC views were written by the timer and not read back. The
-GDS is the final stage's own and was not checked again here. The views
-rest on SRAM models that are typical only, so their SRAM arcs are
-estimates.
+The abstract obstructs M9 over its own supply pins, and whether a chip's
+tools join pins under an obstruction was not tried, nor any other use of
+the abstract at a top. The models were compared at the ports with a budget
+only, with ideal input slews and 4 fF loads. The ports without a budget in
+a mode (the scan ports and resets in func, the functional ports in shift)
+carry only a bound there and were not compared. The SDC views were
+compared with the constraints for clocks, case analysis and unchecked
+paths, and not exception by exception. The views rest on SRAM models that
+are typical only, so their SRAM arcs are estimates.
