@@ -39,24 +39,24 @@ collects the drop reports after ``make signoff``. Nothing in the list below
 is committed, because the Makefile builds each view from the committed
 sources.
 
-==================================  ========================================================
-File                                Contents
-==================================  ========================================================
-``cobalt_wme.gds``                  layout, the final stage's stream-out
-``cobalt_wme.v``                    scan-inserted netlist, without taps and filler
-``cobalt_wme_chains.json``          chain definitions: scan-in and scan-out port, shift
-                                    clock, phase and rising edge, length, flops in shift
-                                    order, inversion from scan-in to scan-out
-``cobalt_wme_{ss,tt,ff}.spef``      parasitics per corner, one extraction (section 8.3)
-``cobalt_wme.lef``                  abstract: pins, supply pins on M8 and M9, obstructions
-``cobalt_wme_func_{ss,tt,ff}.lib``  timing models of the functional mode
-``cobalt_wme_shift_{ss,tt,ff}.lib`` timing models of the shift mode
-``cobalt_wme_{func,shift}.sdc``     constraints of each mode as timed at SS, written flat
-``timing_{func,shift}.rpt``         worst setup path at SS and hold paths at SS and FF of
-                                    each clock and each port group, with a summary
-``ir_{func,shift}.rpt``             worst drop points of each rail, with the files they
-                                    come from (``make views-ir``)
-==================================  ========================================================
+===================================  ========================================================
+File                                 Contents
+===================================  ========================================================
+``cobalt_wme.gds``                   layout, the final stage's stream-out
+``cobalt_wme.v``                     scan-inserted netlist, without taps and filler
+``cobalt_wme_chains.json``           chain definitions: scan-in and scan-out port, shift
+                                     clock, phase and rising edge, length, flops in shift
+                                     order, inversion from scan-in to scan-out
+``cobalt_wme_{ss,tt,ff}.spef``       parasitics per corner, one extraction (section 8.3)
+``cobalt_wme.lef``                   abstract: pins, supply pins on M8 and M9, obstructions
+``cobalt_wme_func_{ss,tt,ff}.lib``   timing models of the functional mode
+``cobalt_wme_shift_{ss,tt,ff}.lib``  timing models of the shift mode
+``cobalt_wme_{func,shift}.sdc``      constraints of each mode as timed at SS, written flat
+``timing_{func,shift}.rpt``          worst setup path at SS and hold paths at SS and FF of
+                                     each clock and each port group, with a summary
+``ir_{func,shift}.rpt``              worst drop points of each rail, with the files they
+                                     come from (``make views-ir``)
+===================================  ========================================================
 
 The read-back checks are listed in runs/views.rst with the run they were
 last made on. Each of them is seen to fail on a bad input by ``make
@@ -87,9 +87,9 @@ TS out                               east    M4     73.1 to 89.1      egress
 ===================================  ======  =====  ================  ===============================
 
 The offsets of the table and of section 11 come from the final DEF of the
-layout of runs/views.rst. Inside each bus the
-bits are not in bit order, because the pin placer orders them by their
-connections, so the chip's router must take each bit to its own offset.
+layout of runs/views.rst. Inside each bus the bits are not in bit order,
+because the pin placer orders them by their connections, so the chip's
+router must take each bit to its own offset.
 Every port is registered next to its pins, so the wire from the pin into
 the block is short and its delay is part of the block's own timing.
 
@@ -135,8 +135,8 @@ of flow/bumps.tcl: each rail's bumps stand on a pitch of ``bump_pitch``
 (flow/settings.tcl), the VSS grid is shifted by half a pitch in x and y
 from the VDD grid, both rails get the same count, and the pattern is
 centred on the die. Each bump is then moved across onto the M9 strap of its
-own net nearest to its centre, which is where the sign-off's sources stand
-too. The final stage writes the positions that the block expects to
+own net nearest to its centre, which is where the sign-off's sources are
+meant to stand. The final stage writes the positions that the block expects to
 ``build/final/bumps.toml`` (sign-off sources) and to
 ``build/final/bumps_VDD.csv`` and ``bumps_VSS.csv`` (x, y, strap width and
 voltage, in um and V). The bump rule is being redesigned now to cure the
@@ -169,7 +169,7 @@ sign-off run on the final three-lane layout. No sign-off drop analysis has
 been run on a three-lane layout. The flow's own vectorless estimate at SS
 on the layout of runs/views.rst gives a worst drop of 4.15% on VDD and
 4.17% on VSS, which points the same way as on run 17. The functional drop
-misses the limit (section 10).
+misses the limit (section 10.2).
 
 4 Keep-out and monitor
 ======================
@@ -186,7 +186,7 @@ The abstract gives the keep-out as an obstruction on M1 to M5 in the DEF's
 blockages, and since it obstructs every layer over the whole block, the
 monitor cannot be placed or wired from the chip through the abstract. The
 monitor's cell, its supply and its wiring to the chip are not part of the
-block and are not planned in any document of the project (section 10).
+block and are not planned in any document of the project (section 10.3).
 
 5 Clocks, resets and modes
 ==========================
@@ -222,8 +222,8 @@ Mode     test_mode    test_scan_en    Behaviour
 func     0            0               ``core_clk`` and ``ahb_clk`` clock the registers,
                                       the test clocks must be held low
 shift    1            1               ``test_clk0..3`` clock the registers, the chains
-                                      shift, the resets and functional clocks are held
-                                      released and low, every SRAM chip enable is low
+                                      shift, the resets are held released and the
+                                      functional clocks low, every SRAM chip enable is low
 =======  ===========  ==============  ==================================================
 
 Each phase group has its own clock select, a plain multiplexer of the
@@ -305,12 +305,13 @@ A scan load and unload runs as follows.
    then on.
 2. Set ``test_scan_en`` to 1. The clock gates open and every SRAM chip
    enable is held low.
-3. Apply 1,160 cycles of the four phases, with each chain's bit on
-   ``test_scan_in[k]`` within 2.0 ns of its clock's edge (section 8) and
-   ``test_scan_out[k]`` sampled before the next edge of the same clock.
+3. Apply 1,160 cycles of the four phases. Each chain's bit on
+   ``test_scan_in[k]`` must arrive within 2.0 ns of its clock's edge, and
+   ``test_scan_out[k]`` is sampled at the next edge of the same clock, for
+   which the block leaves 2.0 ns (section 8).
 4. Set ``test_scan_en`` to 0 only with the test clocks low. Capture with
    ``test_mode`` at 1 and ``test_scan_en`` at 0 is not a signed-off mode
-   (section 10).
+   (section 10.3).
 5. To return to the functional mode, stop the test clocks low, set
    ``test_mode`` to 0 and then assert both resets as at power-up.
 
@@ -390,8 +391,9 @@ the block's registers, so the chip must balance its own registers at the
 other end of each port to the block's insertion delay, which the timing
 models carry as their clock arcs. On the layout of runs/views.rst the mean
 insertion delay at SS is 299.4 ps for ``core_clk`` (371.6 ps at most) and
-186.8 ps for ``ahb_clk``, by the project's clock report. The models must be used with the clocks
-propagated, because they give the block's clock tree as arcs of their own.
+186.8 ps for ``ahb_clk``, by the project's clock report (``make
+check-clocks``). The models must be used with the clocks propagated,
+because they give the block's clock tree as arcs of their own.
 
 8.3 Derates and SRAM views
 --------------------------
@@ -403,8 +405,11 @@ the 1.4 to 1.55 slowdown of ASAP7 cells from TT to SS, and by 10% at TT and
 FF, and early by 10% at every corner. Every figure on a path through an
 SRAM, and every SRAM arc in the models, is therefore an estimate. Every SRAM
 read output is registered next to its macro, so no SRAM arc reaches a port.
-The platform's extraction rules hold one RC model, so the SS, TT and FF
-parasitics are one extraction under three names.
+The flow and the views' timing reports read the constraints once for SS
+and FF, so their hold figures at FF take the SS derate of the SRAMs, which
+moves only the SRAMs' late arcs. The platform's extraction rules hold one
+RC model, so the SS, TT and FF parasitics are one extraction under three
+names.
 
 8.4 Timing of the latest layout
 -------------------------------
@@ -488,10 +493,11 @@ design review R3-3                       about 17 bits a cycle against 32, unit 
                                                                                                              bench
 design review R3-4, R3-5                 programs over 3,072 cycles apart not followed, late slices not      ``sparse``
                                          rewritten
-placed instances                         121,265 placed cells against about 50,000                           runs/run17.rst (four
-                                                                                                             lanes)
-design review DR-11                      decoder loop of lane 2 85.0 ps short at placement, met after        runs/run17.rst,
-                                         routing and with setup repair at placement in run 18                runs/run18.rst
+placed instances                         121,265 placed cells against about 50,000 on run 17 (four lanes),   runs/run17.rst,
+                                         103,989 on the three-lane layout                                    runs/views.rst
+design review DR-11                      decoder loop of lane 2 85.0 ps short at run 17's placement, met     runs/run17.rst,
+                                         with setup repair at placement in run 18 and in the three-lane      runs/run18.rst,
+                                         run 19 (+50.3 ps at placement)                                      runs/run19.rst
 clock-pin slew                           113.5 ps at TT against 60 ps on 33 of 21,323 pins                   runs/signoff_run17.rst
 static drop                              VDD 2.93%, VSS 3.46% at 71.9 mW against 2.4%                        runs/signoff_run17.rst
 DRC rule V0.M1.AUX.3                     2 violations, 111 of 551 windows checked                            runs/signoff_run17.rst
@@ -521,5 +527,9 @@ The points below are open for the chip and are not covered by any run.
 
 11 Pin list
 ===========
+
+The tables of this section are doc/pins.rst, which scripts/pin_table.py
+writes from the final DEF (``make pin-table``) and which is not edited by
+hand.
 
 .. include:: pins.rst

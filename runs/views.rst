@@ -12,8 +12,9 @@ stage that mends router violations. The final database, DEF and GDS, the
 scan report and the placed netlist of that build were copied into this
 work tree's build folder, and ``make views`` and ``make views-cases`` ran
 there on four layout threads with ``make -o`` on the copied stage outputs,
-so that no stage before the views ran again. The views scripts are those
-of commit 9e89c8d. The layout has 103,989 cells (15,226.8 um2) and the 11
+so that no stage before the views ran again. The views and their
+read-back ran with the scripts of commit ac71e92, and ``make views-cases``
+with those of commit 9e89c8d, which differ only in what they print. The layout has 103,989 cells (15,226.8 um2) and the 11
 SRAMs at 52.5% of the core, and the flow's final report gives +37.5 ps of
 setup and +13.3 ps of hold.
 
@@ -61,12 +62,12 @@ Chains     Clock        Rising edge    Length (flops)    Inverted
 The timing reports give the worst slacks below, over every clock and port
 group of each mode.
 
-=======  ==================  ===================================
-Mode     Setup at SS         Hold at SS and FF
-=======  ==================  ===================================
-func     +37.5 ps, core_clk  +14.5 ps, ahb_clk at FF
-shift    +81.5 ps, test_clk3 +13.3 ps, test_clk2 at FF
-=======  ==================  ===================================
+=======  ====================  ===================================
+Mode     Setup at SS           Hold at SS and FF
+=======  ====================  ===================================
+func     +37.5 ps, core_clk    +14.5 ps, ahb_clk at FF
+shift    +81.5 ps, test_clk3   +13.3 ps, test_clk2 at FF
+=======  ====================  ===================================
 
 3 Read-back checks
 ==================
