@@ -304,37 +304,46 @@ if {$view eq "netlist"} {
 
   # Order: each SI pin, traced back through buffers and inverters, must be
   # driven by the flop before it, the first by the scan-in port, and the
-  # scan-out port by the last flop
+  # scan-out port by the last flop. The inverters passed and the flops,
+  # which all invert, must give the chain's inversion.
   proc scan_driver {object {net ""}} {
+    set inverters 0
     while 1 {
       if {$net eq ""} { set net [get_nets -quiet -of_objects $object] }
       if {$net eq ""} { return none }
       set ports [get_ports -quiet -of_objects $net -filter "direction == input"]
-      if {[llength $ports]} { return [list port [get_full_name [lindex $ports 0]]] }
+      if {[llength $ports]} { return [list port [get_full_name [lindex $ports 0]] $inverters] }
       set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
       if {[llength $drivers] != 1} { return none }
       set cell [get_cells -of_objects $drivers]
-      if {[regexp {^(BUF|HB|INV|CKINV)} [get_property $cell ref_name]]} {
+      if {[regexp {^(BUF|HB|INV|CKINV)} [get_property $cell ref_name] -> kind]} {
+        if {[string match *INV $kind]} { incr inverters }
         set object [get_pins -of_objects $cell -filter "direction == input"]
         set net ""
         continue
       }
-      return [list flop [string map {\\ {}} [get_full_name $cell]] [get_property $drivers lib_pin_name]]
+      return [list flop [string map {\\ {}} [get_full_name $cell]] $inverters]
     }
   }
   foreach chain [dict get $chains chains] {
     set number [dict get $chain chain]
     set previous [list port [dict get $chain scan_in]]
+    set inversions [llength [dict get $chain flops]]
     foreach flop [dict get $chain flops] {
       set found [scan_driver [get_pins -of_objects [dict get $flop_cells $flop] -filter "lib_pin_name == SI"]]
-      if {[lrange $found 0 1] ne $previous} { fail "chain $number: $flop shifts from [list $found], not from [list $previous]" }
+      if {[lrange $found 0 1] ne $previous} { fail "chain $number: $flop shifts from [list [lrange $found 0 1]], not from [list $previous]" }
+      incr inversions [lindex $found 2]
       set previous [list flop $flop]
     }
     # A port's net carries the port's name in the written netlist
     set found [scan_driver {} [get_nets [dict get $chain scan_out]]]
-    if {[lrange $found 0 1] ne $previous} { fail "chain $number: [dict get $chain scan_out] is driven by [list $found], not [list $previous]" }
+    if {[lrange $found 0 1] ne $previous} { fail "chain $number: [dict get $chain scan_out] is driven by [list [lrange $found 0 1]], not [list $previous]" }
+    incr inversions [lindex $found 2]
+    if {$inversions % 2 != [dict get $chain inverted]} {
+      fail "chain $number inverts [expr {$inversions % 2}] from scan-in to scan-out, the chain file [dict get $chain inverted]"
+    }
   }
-  puts "views netlist: every chain in the listed order from its scan-in to its scan-out port"
+  puts "views netlist: every chain in the listed order from its scan-in to its scan-out port, with its inversion"
 
   # Each corner's SPEF must annotate the netlist as the extraction does
   foreach spef $::env(CORNER_SPEFS) {
