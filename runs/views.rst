@@ -12,11 +12,11 @@ stage that mends router violations. The final database, DEF and GDS, the
 scan report and the placed netlist of that build were copied into this
 work tree's build folder, and ``make views`` and ``make views-cases`` ran
 there on four layout threads with ``make -o`` on the copied stage outputs,
-so that no stage before the views ran again. The views and their
-read-back ran with the scripts of commit ac71e92, and ``make views-cases``
-with those of commit 9e89c8d, which differ only in what they print. The layout has 103,989 cells (15,226.8 um2) and the 11
-SRAMs at 52.5% of the core, and the flow's final report gives +37.5 ps of
-setup and +13.3 ps of hold.
+so that no stage before the views ran again. The views were written with
+the scripts of commit 9e89c8d, and the last read-back and ``make
+views-cases`` ran with those of commit 65596c8. The layout has 103,989
+cells (15,226.8 um2) and the 11 SRAMs at 52.5% of the core, and the flow's
+final report gives +37.5 ps of setup and +13.3 ps of hold.
 
 Writing the views took about two minutes, one layout session for the
 abstract, netlist, parasitics, chains and SDC views and one for each
@@ -94,7 +94,8 @@ Netlist    OpenSTA   the SPEF leaves no loaded net without parasitics (20 driver
                      neither load nor parasitics), every scan flop on one chain, chain
                      lengths as in the scan report, every SI pin driven through buffers
                      and inverters by the flop before it, each scan-out port by the
-                     last, and each corner's SPEF annotating as the extraction
+                     last, each chain's inversion as counted, and each corner's SPEF
+                     annotating as the extraction
 Netlist    Yosys     ``hierarchy -check`` against the cells' Liberty                      pass
 SDC        laypnr    each mode's view gives the clocks, waveforms and case analysis of    pass
                      its constraints and the same check_setup findings; in shift, every
@@ -154,6 +155,10 @@ Drop        tests/cases/ir_views_bad (a voltage that cannot    both modes missed
 
 5 Not checked and open
 ======================
+
+By hand, the chain file with the inversion of chain 3 flipped failed the
+netlist check ("chain 3 inverts 0 from scan-in to scan-out, the chain file
+1").
 
 ``make views-ir`` was not run, because no sign-off run and no
 ``check-ir-shift`` have been made on this layout, so no drop report of
