@@ -160,16 +160,18 @@ table below.
 Analysis                        VDD             VSS             Limit     Run
 ==============================  ==============  ==============  ========  ==================================
 Functional, 71.9 mW workload    2.93%           3.46%           2.4%      runs/signoff_run17.rst (four lanes)
-Shift, 17.4 mW                  0.792%          0.982%          3.0%      runs/run17.rst section 7
+Shift, 15.1 mW                  1.004%          1.127%          3.0%      runs/views.rst section 5
 ==============================  ==============  ==============  ========  ==================================
 
-Both figures are of the four-lane layout of run 17, whose outline and bump
-grid differ from the present ones, and are to be replaced by those of the
-sign-off run on the final three-lane layout. No sign-off drop analysis has
-been run on a three-lane layout. The flow's own vectorless estimate at SS
-on the layout of runs/views.rst gives a worst drop of 4.15% on VDD and
-4.17% on VSS, which points the same way as on run 17. The functional drop
-misses the limit (section 10.2).
+The functional figures are of the four-lane layout of run 17, whose outline
+and bump grid differ from the present ones, and are to be replaced by those
+of the sign-off run on the final three-lane layout. No sign-off drop
+analysis has been run on a three-lane layout. The flow's own vectorless
+estimate at SS on the layout of runs/views.rst gives a worst drop of 4.15%
+on VDD and 4.17% on VSS, which points the same way as on run 17. The
+functional drop misses the limit (section 10.2). The shift figures are of
+the three-lane layout, fed at the bumps that its final stage wrote, and the
+worst points of both rails lie at the lane stores in the west corners.
 
 4 Keep-out and monitor
 ======================
@@ -436,9 +438,9 @@ sign-off's, which has not been run on a three-lane layout.
 9 Power
 =======
 
-The workload draws 71.9 mW in the functional mode and the shift 17.4 mW
-(runs/signoff_run17.rst and runs/run17.rst section 7, four lanes). An idle
-SRAM is counted at 0.05 mW in shift.
+The workload draws 71.9 mW in the functional mode on the four-lane layout
+(runs/signoff_run17.rst). The shift draws 15.1 mW on the three-lane
+layout (runs/views.rst section 5), with each idle SRAM counted at 0.05 mW.
 
 10 Known limitations
 ====================

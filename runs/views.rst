@@ -160,9 +160,34 @@ By hand, the chain file with the inversion of chain 3 flipped failed the
 netlist check ("chain 3 inverts 0 from scan-in to scan-out, the chain file
 1").
 
-``make views-ir`` was not run, because no sign-off run and no
-``check-ir-shift`` have been made on this layout, so no drop report of
-either mode stands among these views. It was run only on its bad case.
+No sign-off run has been made on this layout, so the functional drop map
+that ``make views-ir`` collects does not exist. ``make check-scan`` and
+``make check-ir-shift`` were run on the views' netlist and the final DEF,
+the drop check with ``IR_SOURCES=build/final/bumps.toml``, so that the grid
+was fed at the bumps that the final stage wrote for this die rather than
+at the four-lane bumps that signoff/cobalt_wme.toml still holds. Both
+passed::
+
+   FIGURE scan_chain_min 1159
+   FIGURE scan_chain_max 1160
+   PASS scan shift
+   FIGURE shift_power_mw 15.119
+   FIGURE shift_ir_drop_vdd_pct 1.004
+   FIGURE shift_ir_drop_vss_pct 1.127
+   PASS shift IR drop (limit 3.0% per rail)
+
+``make views-ir`` then wrote ``ir_shift.rpt``, whose worst points are the
+lane-store SRAMs in the north-west (VDD, 7.03 mV at x 10.52, y 164.16 um)
+and south-west corners (VSS, 7.89 mV at x 10.52, y 12.58 um), and failed as
+it must, because the sign-off run's files are missing::
+
+   MISS func: cannot read build/signoff/cobalt_wme/report.json, build/signoff/cobalt_wme/ir/VDD.voltage.csv, build/signoff/cobalt_wme/ir/VSS.voltage.csv
+   FAIL views ir
+
+The parser of the functional map was tried only on the flow's own voltage
+files, which have the columns of ``check-ir-shift``'s. The columns of the
+sign-off run's map were not seen, so the first real run may find a header
+that the script does not read, and it then fails.
 
 The sessions that wrote the models timed both modes without the port
 drivers and found these worst slacks.
