@@ -11,8 +11,8 @@ of commit b999faf, the outline of doc/plan.rst section 4.1 and the ECO
 stage that mends router violations. The final database, DEF and GDS, the
 scan report and the placed netlist of that build were copied into this
 work tree's build folder, and ``make views`` and ``make views-cases`` ran
-there on four layout threads with ``make -o`` on the copied stage outputs,
-so that no stage before the views ran again. The views were written with
+there on two to four layout threads with ``make -o`` on the copied stage
+outputs, so that no stage before the views ran again. The views were written with
 the scripts of commit 9e89c8d, and the last read-back and ``make
 views-cases`` ran with those of commit 65596c8. The layout has 103,989
 cells (15,226.8 um2) and the 11 SRAMs at 52.5% of the core, and the flow's
