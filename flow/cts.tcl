@@ -22,8 +22,8 @@ set_wire_rc -clock -layer $clock_layer
 # SRAM clock pins off the tree
 # ----------------------------------------------------------------------------
 # The tree builder puts SRAMs on a macro tree of their own, clocked well
-# before the registers. Their clock pins are taken off here and joined to a
-# leaf of the register tree once it stands.
+# before the registers. Their clock pins are taken off here and get leaves
+# of their own once the register tree stands.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -39,54 +39,172 @@ foreach inst [$block getInsts] {
 # group trees are built and balanced from that one port. The shift clocks
 # share the trees behind the selects.
 clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells \
-  -max_skew $clock_max_skew -apply_ndr $clock_ndr
+  -max_skew $clock_max_skew -apply_ndr $clock_ndr \
+  -max_sink_slew $clock_max_slew -sink_clustering_size $clock_max_fanout
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins onto the nearest register leaf
+# SRAM leaves
 # ----------------------------------------------------------------------------
+# Nets of the tree below NET that drive registers
 proc clock_leaves {net leaves_name} {
   upvar $leaves_name leaves
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isSequential] || [$master isBlock]} {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential]} {
       dict set leaves $net 1
       continue
     }
-    if {![regexp {^(BUF|INV|CLKBUF)} [$master getName]]} continue
-    foreach pin [$inst getITerms] {
+    if {![regexp {^(BUF|INV)} [$master getName]]} continue
+    foreach pin [[$iterm getInst] getITerms] {
       if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { clock_leaves [$pin getNet] leaves }
     }
   }
 }
 
+# The net that feeds the tree buffer driving NET, or NULL above the tree
+proc feeding_net {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} { return NULL }
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+  }
+  return NULL
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+  expr {$total / max(1, [llength $pins])}
+}
+
+# Each SRAM clock pin gets a leaf buffer beside it, at the depth of the
+# register leaves of its tree. Where the pin lies within sram_leaf_reach of
+# a net that feeds register leaves, the leaf hangs on that net. Farther
+# pins take a net k levels higher and a chain of k buffers, one every
+# sram_leaf_reach at most, so that no long wire is left on the tree.
+set core [$block getCoreArea]
+set halo [ord::microns_to_dbu [expr {$macro_halo + 0.5}]]
+set reach [ord::microns_to_dbu $sram_leaf_reach]
+set macro_boxes [lmap name [dict keys $sram_clocks] {[$block findInst $name] getBBox}]
+set sram_plans {}
 dict for {name root} $sram_clocks {
-  set pin [[$block findInst $name] findITerm clk]
+  set inst [$block findInst $name]
+  lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
   set leaves {}
   clock_leaves $root leaves
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set best $root
-  set best_distance inf
-  foreach leaf [dict keys $leaves] {
-    foreach iterm [$leaf getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      lassign [$iterm getAvgXY] found x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
+  set level [dict keys $leaves]
+  set plan {}
+  for {set depth 1} {$depth <= 4} {incr depth} {
+    set upper {}
+    foreach net $level {
+      set feed [feeding_net $net]
+      if {$feed ne "NULL"} { dict set upper $feed 1 }
+    }
+    set level [dict keys $upper]
+    foreach net $level {
+      foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$plan eq {} || double($distance) / $depth < double([lindex $plan 1]) / [lindex $plan 0]} {
+          set plan [list $depth $distance $net $x $y]
+        }
+      }
+    }
+    if {$plan ne {} && [lindex $plan 1] <= [lindex $plan 0] * $reach} break
+  }
+  if {$plan eq {}} {
+    error "cts: no tree net found for the clock of $name"
+  }
+
+  # The leaf stands just outside the halo, level with the pin, and the chain
+  # runs straight from the feed net to it. A chain buffer that falls on a
+  # macro goes to the leaf's column, which is the free channel the pin faces.
+  set box [$inst getBBox]
+  if {abs($pin_x - [$box xMax]) < abs($pin_x - [$box xMin])} {
+    set leaf_x [expr {[$box xMax] + $halo}]
+  } else {
+    set leaf_x [expr {[$box xMin] - $halo - [ord::microns_to_dbu 1.0]}]
+  }
+  set leaf_y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [ord::microns_to_dbu 0.27])}]
+  lassign $plan depth distance feed feed_x feed_y
+  set places {}
+  for {set step $depth} {$step >= 1} {incr step -1} {
+    set x [expr {$feed_x + ($leaf_x - $feed_x) * $step / $depth}]
+    set y [expr {$feed_y + ($leaf_y - $feed_y) * $step / $depth}]
+    foreach edge $macro_boxes {
+      if {$x > [$edge xMin] - $halo && $x < [$edge xMax] + $halo && $y > [$edge yMin] - $halo && $y < [$edge yMax] + $halo} {
+        set x $leaf_x
+      }
+    }
+    lappend places [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+
+  set registers {}
+  set leaves {}
+  clock_leaves $feed leaves
+  foreach net [dict keys $leaves] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+        lappend registers [sta::db_to_sta_pin $iterm]
       }
     }
   }
-  $pin connect $best
-  puts [format "cts: %s clock on %s, driver %.1f um away" $name [$best getName] \
-    [expr {$best_distance == inf ? 0.0 : [ord::dbu_to_microns [expr {int($best_distance)}]]}]]
+  dict set sram_plans $name [list $feed $distance $places $registers]
 }
 
-# A bank far from its unit's registers hangs on a long leaf wire, which gets
-# buffers here
-repair_clock_nets
+# Chains from the leaf upwards, each buffer put in before the last one
+set sram_leaves {}
+dict for {name plan} $sram_plans {
+  lassign $plan feed distance places registers
+  set load [[$block findInst $name] findITerm clk]
+  $load connect $feed
+  set stem [string map {/ _ . _ [ _ ] _ \\ {}} $name]
+  set chain {}
+  set step [llength $places]
+  foreach place $places {
+    set buffer [insert_buffer -buffer_cell [lindex $clock_cells end] \
+      -load_pins [sta::db_to_sta_pin $load] -location $place \
+      -buffer_name clkbuf_sram_${stem}_$step -net_name clknet_sram_${stem}_$step]
+    set buffer [sta::sta_to_db_inst $buffer]
+    lappend chain $buffer
+    set load [$buffer findITerm A]
+    incr step -1
+  }
+  dict set sram_leaves $name [list [lindex $chain 0] [llength $chain] $registers $distance [$feed getName]]
+}
+
+# The cell of each leaf: the one whose arrival at the SRAM comes closest to
+# the mean at the registers below the feed net, within the slew aim
+set slew_aim [expr {0.8 * $clock_max_slew}]
+set sram_choice {}
+foreach cell $clock_cells {
+  set master [[ord::get_db] findMaster $cell]
+  dict for {name leaf} $sram_leaves {
+    [lindex $leaf 0] swapMaster $master
+  }
+  estimate_parasitics -placement
+  dict for {name leaf} $sram_leaves {
+    set pin [sta::db_to_sta_pin [[$block findInst $name] findITerm clk]]
+    set slew [get_property $pin slew_max]
+    set gap [expr {[get_property $pin arrival_max_rise] - [mean_arrival [lindex $leaf 2]]}]
+    if {$slew > $slew_aim} continue
+    if {![dict exists $sram_choice $name] || abs($gap) < abs([lindex [dict get $sram_choice $name] 1])} {
+      dict set sram_choice $name [list $cell $gap $slew]
+    }
+  }
+}
+dict for {name leaf} $sram_leaves {
+  lassign $leaf buffer depth registers distance feed
+  if {![dict exists $sram_choice $name]} {
+    error "cts: no clock cell meets the slew aim of $slew_aim ps at $name"
+  }
+  lassign [dict get $sram_choice $name] cell gap slew
+  $buffer swapMaster [[ord::get_db] findMaster $cell]
+  puts [format "cts: %s on %s (%s), %d buffers from %s %.1f um away, %+.1f ps from %d registers, slew %.1f ps" \
+    $name [$buffer getName] $cell $depth $feed [ord::dbu_to_microns [expr {int($distance)}]] $gap [llength $registers] $slew]
+}
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Port budgets against the built tree
@@ -98,6 +216,7 @@ read_modes
 estimate_parasitics -placement
 report_clock_skew > $out_dir/cts.skew.rpt
 report_clock_latency >> $out_dir/cts.skew.rpt
+foreach line [clock_slew_report $out_dir/cts_tree.clock_slew.rpt] { puts "cts: $line" }
 
 # ----------------------------------------------------------------------------
 # Repair: design rules, setup at SS, hold at SS and FF in both modes

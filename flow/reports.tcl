@@ -2,6 +2,45 @@
 # reports.tcl : timing, area and threshold-voltage reports of a stage
 # ============================================================================
 
+# Worst clock-pin slew of each scene, at registers and SRAMs, written to
+# FILE with the pins over the scene's limit. A typical scene is held to the
+# limit at TT, the others to the figure at SS. Returns the summary lines.
+proc clock_slew_report {file} {
+  set pins [all_registers -clock_pins]
+  set out [open $file w]
+  set lines {}
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    if {![string match *_* $name]} continue
+    set limit [expr {[string match *_typical $name] ? $::clock_slew_limit : $::clock_max_slew}]
+    set worst 0.0
+    set worst_pin ""
+    set over {}
+    foreach pin $pins {
+      set slew 0.0
+      foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+          set slew [expr {max($slew, [$vertex slew_scenes_string $edge [list $scene] max 0 3])}]
+        }
+      }
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+      if {$slew > $limit} { lappend over [list $slew [get_full_name $pin]] }
+    }
+    set line [format "clock-pin slew %-14s %6.1f ps (limit %.0f), %d of %d pins over, worst %s" \
+      $name $worst $limit [llength $over] [llength $pins] $worst_pin]
+    lappend lines $line
+    puts $out $line
+    foreach item [lsort -real -decreasing -index 0 $over] {
+      puts $out [format "  %6.1f  %s" {*}$item]
+    }
+  }
+  close $out
+  return $lines
+}
+
 proc stage_reports {out_dir stage} {
   set block [ord::get_db_block]
 
@@ -39,6 +78,9 @@ proc stage_reports {out_dir stage} {
   puts $summary [format "hold buffers %.1f um2, %.1f%% of the cell area" $hold_area [expr {100.0 * $hold_area / max(1.0, $area)}]]
   dict for {vt count} $counts {
     puts $summary [format "Vt %-2s %7d cells  %5.1f%%" $vt $count [expr {100.0 * $count / max(1, $cells)}]]
+  }
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    foreach line [clock_slew_report $out_dir/$stage.clock_slew.rpt] { puts $summary $line }
   }
   close $summary
 
