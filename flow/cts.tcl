@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
 # share the trees behind the selects.
 clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells \
   -max_skew $clock_max_skew -apply_ndr $clock_ndr \
-  -max_sink_slew $clock_max_slew -sink_clustering_size $clock_max_fanout
+  -max_sink_slew $clock_slew_limit -sink_clustering_size $clock_max_fanout
 
 # ----------------------------------------------------------------------------
 # SRAM leaves
@@ -176,7 +176,7 @@ dict for {name plan} $sram_plans {
 
 # The cell of each leaf: the one whose arrival at the SRAM comes closest to
 # the mean at the registers below the feed net, within the slew aim
-set slew_aim [expr {0.8 * $clock_max_slew}]
+set slew_aim [expr {0.8 * $clock_slew_limit}]
 set sram_choice {}
 foreach cell $clock_cells {
   set master [[ord::get_db] findMaster $cell]

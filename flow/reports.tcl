@@ -2,9 +2,8 @@
 # reports.tcl : timing, area and threshold-voltage reports of a stage
 # ============================================================================
 
-# Worst clock-pin slew of each scene, at registers and SRAMs, written to
-# FILE with the pins over the scene's limit. A typical scene is held to the
-# limit at TT, the others to the figure at SS. Returns the summary lines.
+# Worst clock-pin slew of each scene at registers and SRAMs, with the pins
+# over the limit written to FILE
 proc clock_slew_report {file} {
   set pins [all_registers -clock_pins]
   set out [open $file w]
@@ -12,7 +11,6 @@ proc clock_slew_report {file} {
   foreach scene [sta::scenes] {
     set name [$scene name]
     if {![string match *_* $name]} continue
-    set limit [expr {[string match *_typical $name] ? $::clock_slew_limit : $::clock_max_slew}]
     set worst 0.0
     set worst_pin ""
     set over {}
@@ -27,10 +25,10 @@ proc clock_slew_report {file} {
         set worst $slew
         set worst_pin [get_full_name $pin]
       }
-      if {$slew > $limit} { lappend over [list $slew [get_full_name $pin]] }
+      if {$slew > $::clock_slew_limit} { lappend over [list $slew [get_full_name $pin]] }
     }
     set line [format "clock-pin slew %-14s %6.1f ps (limit %.0f), %d of %d pins over, worst %s" \
-      $name $worst $limit [llength $over] [llength $pins] $worst_pin]
+      $name $worst $::clock_slew_limit [llength $over] [llength $pins] $worst_pin]
     lappend lines $line
     puts $out $line
     foreach item [lsort -real -decreasing -index 0 $over] {

@@ -54,13 +54,10 @@ proc read_modes {} {
 # ----------------------------------------------------------------------------
 # Clock slew limit
 # ----------------------------------------------------------------------------
-# A mode's limit holds in all its scenes. It is the SS figure, which is the
-# tighter of the two, but never above the limit at TT.
 proc clock_slew_limit {} {
-  set limit [expr {min($::clock_max_slew, $::clock_slew_limit)}]
   foreach mode {func shift} {
     set_mode $mode
-    set_max_transition -clock_path $limit [all_clocks]
+    set_max_transition -clock_path $::clock_slew_limit [all_clocks]
   }
   set_mode func
 }

@@ -128,15 +128,9 @@ set clock_root_cell     BUFx16f_ASAP7_75t_L
 set clock_cells         {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew      30
 set clock_ndr           root_only
-# Clock-pin slew limit at TT in ps, and the figure at SS that keeps it with
-# 20% in hand for the worst TT/SS slew ratio of 0.80, derived in
-# runs/clock_slew.rst. The tree is built and repaired at SS.
+# Clock-pin slew limit in ps, which holds at TT (doc/plan.rst section 2).
+# A mode has one limit for all its scenes, so SS is held to it too.
 set clock_slew_limit    60
-set clock_slew_ratio    0.80
-set clock_slew_share    0.80
-set clock_max_slew      [expr {$clock_slew_limit * $clock_slew_share / $clock_slew_ratio}]
-# Registers on one leaf, which leaves a BUFx12 leaf about 30% of its slew
-# aim for what placement and routing add after the tree
 set clock_max_fanout    40
 # Longest wire in um from the tree to an SRAM leaf or between the buffers of
 # its chain, about the span of the tree's own upper nets
