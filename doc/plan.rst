@@ -107,6 +107,16 @@ corner, which covers the 1.4 to 1.55 slowdown of ASAP7 cells from TT to SS,
 and every SRAM read output is registered next to its macro. Figures on SRAM
 paths are estimates.
 
+Clock-pin slew must not exceed 60 ps at TT. The output transition of the
+clock buffers (BUFx4 to BUFx12) at TT is 0.65 to 0.76 of that at SS over
+their Liberty tables, while the slew that a wire adds is the same at every
+corner, because the kit has one set of RC rules. A pin on a short leaf
+wire therefore meets 60 ps at TT up to 60 / 0.76 = 79 ps at SS, and a pin
+at the end of a long wire only up to about 60 ps. A mode has one slew
+limit for all its scenes, so the flow holds the clock path to 60 ps at SS,
+TT and FF alike, which covers any share of wire and leaves the SS figure
+as headroom.
+
 Two modes are signed off at SS, TT and FF.
 
 =======  ======================  ============================================  ================
