@@ -102,15 +102,25 @@ paths, with two workers. The clock check read::
 Every slew and port-skew item passed, and the check failed only on the
 pending row of the old miss, which commit e2a18f7 removes. The widest
 port-register skew was 17.3 ps against 50 ps (core_clk at SS). A clock run
-after the removal had not finished when this record was written. The table
-compares the clock-pin slew with that of run 17.
+after the removal had not finished when this record was written.
 
-==============================  ==================  ============
-Figure                          Run 17, four lanes  This build
-==============================  ==================  ============
-Clock-pin slew at TT            113.5 ps            32.3 ps
-Pins over 60 ps                 33 of 21,323        0 of 18,554
-==============================  ==================  ============
+The same clock check ran, with one worker, on a copy of a three-lane layout
+built from the flow of commit 2b30226, the one before this change, whose
+synthesized netlist is the same file as this build's. The table compares
+the figures.
+
+==============================  ==================  ==================  ============
+Figure                          Run 17, four lanes  Before, 2b30226     This build
+==============================  ==================  ==================  ============
+Clock-pin slew at TT            113.5 ps            92.7 ps             32.3 ps
+Pins over 60 ps                 33 of 21,323        50 of 18,554        0 of 18,554
+Port skew, core_clk at SS       -                   17.5 ps             17.3 ps
+Clock skew (sign-off figure)    -                   96.5 ps             32.4 ps
+==============================  ==================  ==================  ============
+
+The worst pin before was again a delay-buffer arbiter flop::
+
+   fail slew/func/TT: 92.706 ps (at most 60), u_delay_buffer/u_arbiter.bank_addr[26]$_DFF_P_/CLK; 50 of 18554 pins over
 
 The slack group passed all 39 items. The table gives the worst setup and
 hold slack of the register paths in ns.
