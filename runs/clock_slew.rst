@@ -101,8 +101,9 @@ paths, with two workers. The clock check read::
 
 Every slew and port-skew item passed, and the check failed only on the
 pending row of the old miss, which commit e2a18f7 removes. The widest
-port-register skew was 17.3 ps against 50 ps (core_clk at SS). A clock run
-after the removal had not finished when this record was written.
+port-register skew was 17.3 ps against 50 ps (core_clk at SS). The clock
+group ran again after the removal, on the same DEF, and passed all 22
+items (PASS clocks, 32.258 ps at TT).
 
 The same clock check ran, with one worker, on a copy of a three-lane layout
 built from the flow of commit 2b30226, the one before this change, whose
