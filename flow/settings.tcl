@@ -136,6 +136,13 @@ set clock_root_cell     BUFx16f_ASAP7_75t_L
 set clock_cells         {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew      30
 set clock_ndr           root_only
+# Clock-pin slew limit in ps, which holds at TT (doc/plan.rst section 2).
+# A mode has one limit for all its scenes, so SS is held to it too.
+set clock_slew_limit    60
+set clock_max_fanout    40
+# Longest wire in um from the tree to an SRAM leaf or between the buffers of
+# its chain, about the span of the tree's own upper nets
+set sram_leaf_reach     50
 set setup_margin        10
 set hold_margin         10
 set eco_rounds          3
