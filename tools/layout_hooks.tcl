@@ -13,9 +13,14 @@ proc congestion_places {file} {
 # Repair of setup, hold and design rules on the routed and extracted design,
 # in at most ROUNDS rounds, each routed from layer BOTTOM to TOP and
 # extracted again with the RULES file. DESIGN_ARGS go to design-rule repair.
-proc repair_routed {rounds setup_margin hold_margin rules bottom top design_args} {
+# With a PIN_VIA_LAYER, vias on that layer stay inside the cells' pins.
+proc repair_routed {rounds setup_margin hold_margin rules bottom top design_args {pin_via_layer {}}} {
+  set route_args [list -bottom_routing_layer $bottom -top_routing_layer $top]
+  if {$pin_via_layer ne ""} {
+    lappend route_args -via_in_pin_bottom_layer $pin_via_layer -via_in_pin_top_layer $pin_via_layer
+  }
   repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules] \
     -design_args $design_args \
-    -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top]
+    -route_args $route_args
 }
