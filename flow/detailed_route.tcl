@@ -1,5 +1,5 @@
 # ============================================================================
-# detailed_route.tcl : detailed route on M1 to M7
+# detailed_route.tcl : detailed route on M2 to M7
 # ============================================================================
 source flow/settings.tcl
 source flow/scenes.tcl
@@ -15,7 +15,8 @@ set out_dir $::env(OUT_DIR)
 # Route
 # ----------------------------------------------------------------------------
 set_routing_layers -signal $min_signal-$max_signal -clock $min_clock_layer-$max_signal
-detailed_route -bottom_routing_layer $route_bottom -top_routing_layer $max_signal \
+detailed_route -bottom_routing_layer $min_signal -top_routing_layer $max_signal \
+  -via_in_pin_bottom_layer $pin_via_layer -via_in_pin_top_layer $pin_via_layer \
   -output_drc $out_dir/route_drc.rpt -verbose 1
 check_antennas -report_file $out_dir/antenna.rpt
 

@@ -41,8 +41,8 @@ if {$setup < -$eco_reach} {
   puts "eco: setup misses by more than $eco_reach ps, so only hold and design rules are repaired"
 }
 if {$setup_open || $hold < 0 || $electrical} {
-  repair_routed $eco_rounds $setup_aim 0 $rules $route_bottom $max_signal \
-    [list -slew_margin $design_slew_margin -cap_margin $design_cap_margin]
+  repair_routed $eco_rounds $setup_aim 0 $rules $min_signal $max_signal \
+    [list -slew_margin $design_slew_margin -cap_margin $design_cap_margin] $pin_via_layer
 }
 
 # ----------------------------------------------------------------------------
@@ -109,7 +109,8 @@ if {[dict size $moved] > 0} {
     }
   }
   global_route -end_incremental
-  detailed_route -bottom_routing_layer $route_bottom -top_routing_layer $max_signal \
+  detailed_route -bottom_routing_layer $min_signal -top_routing_layer $max_signal \
+    -via_in_pin_bottom_layer $pin_via_layer -via_in_pin_top_layer $pin_via_layer \
     -output_drc $out_dir/eco_drc.rpt -verbose 1
 } else {
   file copy -force $::env(ROUTE_DRC) $out_dir/eco_drc.rpt

@@ -23,7 +23,8 @@ check_placement
 # ----------------------------------------------------------------------------
 check_power_grid -net VDD
 check_power_grid -net VSS
-detailed_route -check_only -bottom_routing_layer $route_bottom -top_routing_layer $max_signal \
+# From M1 up, so that the router's vias on the cells' pins are checked too
+detailed_route -check_only -bottom_routing_layer $pin_via_layer -top_routing_layer $max_signal \
   -output_drc $out_dir/final_drc.rpt
 
 write_db $out_dir/final.odb

@@ -81,11 +81,14 @@ set ir_input_activity 0.2
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+# The router draws no metal on M1, and its vias onto the cells' M1 pins stay
+# inside the pins. M1 that it drew beside a pin widened the M1 over the
+# cell's own V0, against rule V0.M1.AUX.3 (runs/drc_v0.rst).
 set min_signal        M2
 set max_signal        M7
+set pin_via_layer     M1
 set power_layers      {M8 M9}
 set min_clock_layer   M4
-set route_bottom      M1
 # Global-route capacity kept back for the detailed router, by layer
 set route_adjustments {M2 0.25 M3 0.15 M4-M7 0.1}
 
