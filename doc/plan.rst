@@ -240,8 +240,9 @@ their pins lie on one M4 edge.
 5 Power
 =======
 
-Signals use M1 to M7, and M8 and M9 carry only power from VDD and VSS bumps
-on a 50 um pitch per rail. Rails on M1 and M2 connect through straps on M5 to
+Signals are routed on M2 to M7 and reach the cells' M1 pins through vias
+inside the pins, and M8 and M9 carry only power from VDD and VSS bumps on a
+50 um pitch per rail. Rails on M1 and M2 connect through straps on M5 to
 M7 to a mesh on M8 and M9. Below M6 the straps stop at the keep-out edge, so
 the cells around it are fed from M6 and above. The sign-off's power sources
 are the bump positions on M9.
