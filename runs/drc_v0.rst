@@ -123,7 +123,9 @@ same windows.
 The DRC group checks a fifth of the windows. Both runs drew the same ones,
 as far as the window files show (97 at the same place by their V0 cuts, one
 with no V0), and no other seed was run. The evidence for the rest of the
-die is the diagnosis, which is not the deck. No other sign-off group was
-run on the fixed layout, so routing, LVS, timing and power sign-off of it
-are still to come with the next whole sign-off run. The four-lane layout's
-two cuts were not examined, since that layout is gone.
+die is the diagnosis, which is not the deck. The routing group also ran on
+the fixed layout with ``-j 2`` and passed (5 of 5 items, 7.3361e5 um of
+signal wire). No other sign-off group was run on it, so LVS, timing and
+power sign-off of it are still to come with the next whole sign-off run.
+The four-lane layout's two cuts were not examined, since that layout is
+gone.
