@@ -232,3 +232,112 @@ open are not fixed in this version and stand in signoff/pending.
      - minor
      - Documents updated.
      - this document, doc/plan.rst section 6
+
+3 Review of the three-lane floorplan and power grid
+===================================================
+
+The floorplan at three lanes (doc/plan.rst section 4) and the power grid
+with its drop budget (section 5) were reviewed from the requirements and
+the changed plan alone, by working concrete cases with the plan's own
+figures. The findings are listed in the table below. A case marked holds
+was tried and did not break.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Case
+     - Severity
+     - Fix or status
+     - Covered by
+   * - R4-1
+     - The outline holds the cells and the 11 SRAMs at 52.1% on the
+       2.16 um step nearest 52%, but the plan gave the core as W = 1.5 H
+       where the die is 3:2, its unit table did not add up to its total,
+       and it stated no halo, while lane 1's stores abut bank 0.
+     - minor
+     - Text corrected. The stores abut the bank's west edge, which has no
+       pins, and the halos are stated in section 4.2.
+     - runs 19 and 20 (placement legal, utilization), floorplan check in
+       CI
+   * - R4-2
+     - More than 1,000 signal pins of the four banks face two 20.52 um
+       channels that are kept free of logic, so their registers sit at the
+       channels' south ends, up to 84 um from the farthest pin.
+     - serious
+     - Holds in layout. The channels carry the banks' wires on M2 to M7
+       and the registers stand at their mouths.
+     - run 19 (setup +37.5 ps, no overflow, the tightest area 107% at the
+       mouth of the channel of banks 0 and 1) and run 20
+   * - R4-3
+     - The plan gave no pin counts or layers per edge.
+     - minor
+     - The pin table with side, layer and offset is in
+       doc/integration.rst section 2.
+     - floorplan check in CI (pin sides), views read-back
+   * - R4-4
+     - Every store faces its lane, but lane 1's logic reaches the bank pins
+       only around its own stores and bank 0, so "lane 1 sits nearest the
+       banks" overstated it.
+     - minor
+     - Text corrected.
+     - run 20 (setup)
+   * - R4-5
+     - The ingress's writes into the banks (about 263 um) and its slice
+       offers to the lanes were not in the list of paths registered on
+       both sides.
+     - minor
+     - The paths are named in section 4.2. Their registers at both ends
+       were not traced in the RTL for this review; the layout meets setup
+       on them.
+     - runs 19 and 20 (setup at SS)
+   * - R4-6
+     - One bank entry per bank every 16 cycles gives the splicer exactly
+       the 32 bits a cycle of the line, with no margin, and the plan does
+       not state the splicer's latency against its 64-slot lead.
+     - minor
+     - Open. Marks lost to a long burst at line rate are accepted by the
+       specification and counted by the workload run (R3-3).
+     - run ``workload`` (marked share)
+   * - R4-7
+     - The bump table of section 5.1.2 did not match its text, the
+       farthest point from a bump of one rail lies on the west and east
+       edges (36.9 um), not at a corner, and rounding put the east
+       landings 0.02 um off the die.
+     - minor
+     - Table and text corrected from the bumps that the flow writes.
+     - sign-off ir on run 20
+   * - R4-8
+     - The layer shares add up to the budget (7.0 + 3.5 + 3.5 mV per rail),
+       and a sheet solve of the M8/M9 mesh put the worst drop at the lane
+       stores, 6.7 mV to a store (0.96%), 1.2% at 1.25 times the power.
+     - holds
+     - None needed.
+     - sign-off ir on run 20, own shift-mode drop
+   * - R4-9
+     - If "bumps at a 50 um pitch" meant 50 um between any two bumps, each
+       rail would have 12 bumps and the mesh share would break (7.6 mV),
+       though the total would still hold (1.9% at 1.25 times the power).
+     - minor
+     - The plan reads the pitch per rail, as the architecture does, and
+       doc/integration.rst gives the chip the positions it expects.
+     - sign-off ir on run 20
+   * - R4-10
+     - The plan's budget gave every SRAM 2.69 mW, where the specification
+       sets 1.2, 1.5 and 2.5 mW for the drop analysis.
+     - minor
+     - Budget reworked with the specification's figures; the mesh share
+       still holds.
+     - sign-off ir on run 20
+   * - R4-11
+     - The block's share of the drop holds only if the chip lands its
+       bumps at the block's positions with no grid of its own between.
+     - minor
+     - Stated for the chip in doc/integration.rst.
+     - none (a chip-level condition)
+   * - R4-12
+     - The plan gave no figure for the drop in scan shift.
+     - minor
+     - The shift drop is measured by the project's own script.
+     - own shift-mode drop on run 20

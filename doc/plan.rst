@@ -177,10 +177,13 @@ and so the D pins.
 ===========
 
 The outline is a 3:2 rectangle, wide side east to west, sized for 52%
-utilization of cells and macros over the core. With a placed cell area A
-and the macro area M, the core is W x H with W = 1.5 H and
-W H = (A + M) / 0.52. The placed cell area is the synthesized one grown by
-1.164, the share measured on the first placed full netlist (runs/floorplan.rst).
+utilization of cells and macros over the core. The die is W x H with
+W = 1.5 H, and the core is the die less a margin of 2.16 um on every side.
+With a placed cell area A and the macro area M, the die is taken on the
+2.16 um step whose core area comes nearest (A + M) / 0.52. The placed cell
+area is the synthesized one grown by 1.164, the share measured on the first
+placed full netlist (runs/floorplan.rst). The core itself is then slightly
+wider than 3:2 (1.5125).
 
 4.1 Outline at three lanes
 --------------------------
@@ -221,8 +224,8 @@ Keep-out                           x 76.06 to 101.06, y 76.06 to 101.06, centred
                                    blocked, with a 2.16 um ring free of logic around it
 North-west of the keep-out         lane 0, stores flush with the west edge at the north corner
                                    (x 2.16, y 129.60 and 153.36, MY, pins east)
-North-east of the keep-out         lane 1, stores back to back with bank 0
-                                   (x 138.88, y 129.60 and 153.36, R0, pins west)
+North-east of the keep-out         lane 1, stores abutting the west edge of bank 0, which
+                                   has no pins (x 138.88, y 129.60 and 153.36, R0, pins west)
 South-west of the keep-out         lane 2, stores flush with the west edge at the south corner
                                    (x 2.16, y 2.16 and 25.92, MY, pins east)
 South, below the keep-out          pattern memory flush with the south edge (x 80.20, R0)
@@ -233,7 +236,11 @@ South-east and east strip          splicer and egress, next to the TS-out pins
 South-west                         AHB slave and register block, next to the AHB pins
 =================================  ===========================================================
 
-Lane 1 sits nearest the banks, and lane 2 nearest the pattern memory. The
+Every macro has a halo of 1.08 um, inside which the grid and no cell are
+placed, and the lane stores abut bank 0 only on its pinless west edge.
+Lane 1's logic reaches the bank pins around its own stores and bank 0,
+through the south mouths of the channels, and lane 2 sits nearest the
+pattern memory. The
 south-east quadrant, which held lane 3 in the four-lane floorplan, is left
 to the splicer, the egress and the repair buffers of the long paths. Each
 lane's stores sit on its outer edge with their pins towards its logic, and
@@ -244,7 +251,10 @@ by their connections.
 The keep-out holds the engine's thermal and process monitor over the lanes.
 Paths that pass beside it, the splicer's reads of the western lanes'
 stores and the lanes' paths to the delay buffer and the pattern memory, are
-registered on both sides. Macros stay in orientations R0 and MY, because
+registered on both sides. The ingress's writes into the banks (about
+263 um from the west strip to the channels) and its slice offers to the
+lanes pass beside it too. Their registers at both ends were not traced for
+this plan, and they are timed at SS like every other path. Macros stay in orientations R0 and MY, because
 their pins lie on one M4 edge.
 
 5 Power
@@ -307,14 +317,21 @@ for that share, so it holds for every other region.
 
 The sign-off run on the routed layout of candidate B in runs/ir_grid.rst
 measured 62.0 mW in all, and 2.82 mW for each SRAM with its leakage, so
-the estimate holds within 5%.
+the estimate holds within 5%. The specification sets 1.2, 1.5 and 2.5 mW
+for the 128x64, 256x64 and 256x128 SRAMs in the drop analysis. The
+sign-off takes each SRAM's power from its Liberty view instead, which is
+the larger figure for every SRAM, so the drop that it measures bounds the
+specified case. The lane row gives the mean of the three lanes, and the
+units' own counts in the synthesis report add up to 93,608 of the 93,616
+cells.
 
 5.1.2 Bumps
 ~~~~~~~~~~~
 
 The bumps stand in rows of both rails in turn, at half the pitch, and each
 row starts with the other rail than the row below, so bumps of one rail form
-a triangular lattice of 50 um sides. The landing is 14 um square and is
+a lattice whose nearest neighbours of one rail are 50.34 um apart along a
+row and 59.9 um apart between rows. The landing is 14 um square and is
 kept whole inside the die. The table below gives the pattern for the
 three-lane outline.
 
@@ -322,11 +339,13 @@ three-lane outline.
 Figure                          Value
 ==============================  ==========================
 Rows                            4, 54.37 um apart
-Bumps a row                     11, 25.17 um apart
+Bumps a row                     11, 25.168 um apart
 Bumps a rail                    22
 Die area a bump of one rail     2,139 um2
 Farthest die corner from a      32.9 um
 bump of each rail
+Farthest die point from a       36.9 um, on the west and east
+bump of one rail                edges, over the lane stores
 ==============================  ==========================
 
 At each corner the nearest bump of the second rail stands one column
@@ -361,7 +380,10 @@ j Rs (R² ln(R / r0) - (R² - r0²) / 2) / 2. At
 share of 7.0 mV needs Rs of 2.8 ohm a square or less. M8 and M9 have 0.40
 ohm a square each, so each rail's straps must cover at least 14% of each
 layer. A single feed point on a strap (r0 about 0.9 um) would take three
-times the drop, so the sources must be the straps under the landing.
+times the drop, so the sources must be the straps under the landing. The
+farthest point from a bump of one rail lies 36.9 um away on the west and
+east edges, over the lane stores, and there the mesh of section 5.1.4
+gives an estimated 4.7 mV, within the share.
 
 Each strap layer is a line fed at both ends by the layer above, so its
 drop is i r L² / 8, with i the current a unit length that it
