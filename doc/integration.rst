@@ -90,8 +90,11 @@ The offsets of the table and of section 11 come from the final DEF of the
 layout of runs/views.rst. Inside each bus the bits are not in bit order,
 because the pin placer orders them by their connections, so the chip's
 router must take each bit to its own offset.
-Every port is registered next to its pins, so the wire from the pin into
-the block is short and its delay is part of the block's own timing.
+Every port is registered inside the block, but not always next to its
+pins: the logic is placed by its connections, and the ingress's input
+registers stand more than 100 um from the TS-in pins (doc/plan.rst
+section 4.2). The wire from a pin to its register is part of the block's
+own timing and is held to the port budgets of section 8.
 
 2.2 Meeting the chip's channels
 -------------------------------

@@ -24,7 +24,9 @@ complete four-lane RTL synthesized to 108,493 cells and placed to 121,265
 (runs/synthesis.rst section 3, runs/run17.rst), so ``LANES`` is 3, which
 comes nearest the estimate. The SRAM count follows the lanes (four banks,
 two stores a lane and the pattern memory), so the block has 11. The size
-estimate is corrected to the measured three-lane count of section 4.1. The ports
+estimate is corrected to the measured three-lane count: 93,616 synthesized
+cells (section 4.1) and 102,209 placed instances in the final database of
+run 20 (runs/run20.rst), about twice the first estimate. The ports
 and registers are given in doc/interface.rst, the supported MPEG-2 syntax and
 the marking rules in doc/mpeg2.rst, and the signals between units in
 doc/units.rst.
@@ -212,13 +214,14 @@ frozen from commit 203a044 and is kept in runs/run17.rst.
 4.2 Regions
 -----------
 
-Regions follow the data flow, as the table shows. Coordinates are die
-coordinates in um, with x from the west edge and y from the south edge.
+The macros and pins are placed from the data flow, as the table shows, and
+the logic is placed by its connections. Coordinates are die coordinates in
+um, with x from the west edge and y from the south edge.
 
 =================================  ===========================================================
 Region                             Contents
 =================================  ===========================================================
-West strip, mid height             ingress next to the TS-in pins (y 59 to 118)
+West edge, mid height              TS-in pins (y 59 to 114)
 Keep-out                           x 76.06 to 101.06, y 76.06 to 101.06, centred at one third
                                    of the width and half the height, placement and M1 to M5
                                    blocked, with a 2.16 um ring free of logic around it
@@ -232,8 +235,8 @@ South, below the keep-out          pattern memory flush with the south edge (x 8
 North-east                         delay-buffer banks flush with the north edge from
                                    x 155.60 (y 90.96 to 174.96), as two pairs whose pins face
                                    a 20.52 um channel, kept free of logic by soft blockages
-South-east and east strip          splicer and egress, next to the TS-out pins
-South-west                         AHB slave and register block, next to the AHB pins
+East edge                          TS-out pins (y 73 to 89)
+South edge, west half              AHB-Lite, clock and test pins (x 0.8 to 137.5)
 =================================  ===========================================================
 
 Every macro has a halo of 1.08 um, inside which the grid and no cell are
@@ -244,9 +247,17 @@ pattern memory. The
 south-east quadrant, which held lane 3 in the four-lane floorplan, is left
 to the splicer, the egress and the repair buffers of the long paths. Each
 lane's stores sit on its outer edge with their pins towards its logic, and
-the two stores of a lane stand 2.16 um apart. The placement is not fenced,
-so the placer puts each lane's logic between its stores and the keep-out
-by their connections.
+the two stores of a lane stand 2.16 um apart. The placement is not fenced.
+In run 20 (runs/floorplan_units.png) lane 0's logic lies along the west
+edge between its stores and the keep-out, lane 1's in the north between
+the splicer and its stores, and lane 2's in the south-west, reaching east
+below the keep-out towards the delay buffer. The splicer fills the middle
+of the north half around the keep-out, the ingress lies south of the
+keep-out between the pattern memory and the delay buffer, the AHB slave
+and register block in the south-west corner, and the delay buffer's logic
+fills the east half below its banks, beside the TS-out pins. The ingress's
+logic thus stands more than 100 um from its TS-in pins, and those input
+paths are timed against the port budgets like the others.
 
 The keep-out holds the engine's thermal and process monitor over the lanes.
 Paths that pass beside it, the splicer's reads of the western lanes'
