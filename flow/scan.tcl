@@ -206,7 +206,7 @@ proc scan_stitch {report} {
       set last [expr {($part + 1) * $size / $scan_chains_per_group - 1}]
       set members_of_chain [lrange $ordered $first $last]
 
-      # No chain ends on a synchronizer stage
+      # No chain ends on a synchronizer stage or an AHB register
       set end [llength $members_of_chain]
       while {$end > 0} {
         set plain [string map {\\ {}} [lindex $members_of_chain [expr {$end - 1}]]]
@@ -217,7 +217,7 @@ proc scan_stitch {report} {
         if {!$synchronizer} break
         incr end -1
       }
-      if {$end == 0} { error "scan chain $chain holds only synchronizer stages" }
+      if {$end == 0} { error "scan chain $chain holds only flops that may not end it" }
       set tail [lindex $members_of_chain [expr {$end - 1}]]
       set members_of_chain [concat [lreplace $members_of_chain [expr {$end - 1}] [expr {$end - 1}]] [list $tail]]
 

@@ -113,8 +113,9 @@ set scan_swap        {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # Flops that stay in their phase group: lane decoder, splicer merge and
 # delay-buffer arbiter, whose paths must keep one clock tree
 set scan_fixed_group {*u_decoder* *u_merge* *u_arbiter*}
-# Synchronizer stages, on which no chain may end
-set scan_not_last    {*sync*}
+# No chain ends on a synchronizer stage, nor on an AHB register, whose data
+# would then reach test_scan_out in the functional mode with no qualifier
+set scan_not_last    {*sync* u_ahb_slave/* u_ahb_reset/*}
 set scan_balance_pct 1.0
 set scan_enable_cell BUFx4_ASAP7_75t_R
 set scan_enable_fanout 24
