@@ -73,3 +73,20 @@ the unit picture are: ingress blue, delay buffer orange, lane 0 green,
 lane 1 red, lane 2 purple, pattern memory brown, splicer pink, egress
 olive, register block and AHB slave cyan, memory BIST dark olive, and
 the clock tree, port and repair buffers grey.
+
+5 Sign-off
+==========
+
+``make signoff`` went on from the layout to the views, whose read-backs
+all passed, and then to the sign-off command. Its first checks passed
+(lock, size, structure, design, lvs and equiv), and the crossing check
+failed::
+
+   FAIL  crossings    8 of 9 items passed, 150 s
+           fail qualified/u_ahb_slave.shadow: test_scan_out[0] takes u_ahb_slave.shadow with no select, enable or clock gate that follows from a listed synchroniser out of ahb_clk
+
+The stitch by location had ended chain 0 on ``u_ahb_slave/shadow[138]``,
+so an AHB register drove ``test_scan_out[0]`` in the functional mode. The
+run was stopped there, and commit 35de0b0 keeps AHB registers from the end
+of every chain, as synchronizer stages already were. Run 21 is the layout
+of that commit.
