@@ -121,33 +121,31 @@ edge.
 =====  =====  ==========  ==========  ==========  ======  =======================================
 Net    Layer  Direction   Width (um)  Pitch (um)  Straps  Extent (um)
 =====  =====  ==========  ==========  ==========  ======  =======================================
-VDD    M9     vertical    1.6         12.5        21      x 7.56 to 259.16, y 2.151 to 174.969
-VSS    M9     vertical    1.6         12.5        21      x 4.36 to 255.96, y 2.151 to 174.969
-VDD    M8     horizontal  1.6         12.5        14      x 4.976 to 259.160, y 7.56 to 171.66
-VSS    M8     horizontal  1.6         12.5        14      x 3.888 to 263.632, y 4.36 to 168.46
+VDD    M9     vertical    1.8         6.0         43      x 5.26 to 259.06, y 2.151 to 175.06
+VSS    M9     vertical    1.8         6.0         44      x 2.26 to 262.06, y 2.151 to 174.969
+VDD    M8     horizontal  1.8         6.0         29      x 4.976 to 259.06, y 5.26 to 175.06
+VSS    M8     horizontal  1.8         6.0         29      x 2.26 to 263.632, y 2.26 to 172.06
 =====  =====  ==========  ==========  ==========  ======  =======================================
 
-The figures are read from the abstract of runs/views.rst. The x extents of
-the M9 rows give the first and last strap.
+The figures are read from the abstract of run 21 (runs/run21.rst). The x
+extents of the M9 rows give the first and last strap, and the straps of the
+two rails stand half a pitch apart.
 
 3.2 Bumps
 ---------
 
-Each rail is fed by its own grid of bumps on M9. The bump rule is the one
-of flow/bumps.tcl: each rail's bumps stand on a pitch of ``bump_pitch``
-(flow/settings.tcl), the VSS grid is shifted by half a pitch in x and y
-from the VDD grid, both rails get the same count, and the pattern is
-centred on the die. Each bump is then moved across onto the M9 strap of its
-own net nearest to its centre, which is where the sign-off's sources are
-meant to stand. The final stage writes the positions that the block expects to
-``build/final/bumps.toml`` (sign-off sources) and to
-``build/final/bumps_VDD.csv`` and ``bumps_VSS.csv`` (x, y, strap width and
-voltage, in um and V). The bump rule is being redesigned now to cure the
-drop of section 3.3, so the chip must take the positions from the file of
-the final run, not from this document. Note that the sign-off
-configuration's sources (signoff/cobalt_wme.toml, ``[power]``) still hold
-the bumps of the four-lane outline, which differ from those that the final
-stage writes for the present die (section 10.3).
+The block expects 22 bumps of each rail over it, on M9, in four rows of
+eleven that alternate VDD and VSS along each row and start with the other
+rail in the next row (flow/bumps.tcl, doc/plan.rst section 5.1.2). Bumps of
+one rail are 50.34 um apart along a row and 59.9 um apart between rows,
+neighbouring bumps of the two rails 25.168 um apart, and each landing is
+14 um square and lies whole inside the die. Each bump joins every M9 strap
+of its rail under its landing. The final stage writes the positions to
+``build/final/bumps.toml`` (the sign-off's sources, the same points as in
+signoff/cobalt_wme.toml ``[power]``) and to ``build/final/bumps_VDD.csv``
+and ``bumps_VSS.csv`` (x, y, strap width and voltage, in um and V). The
+chip must land its bumps at these positions, or the block's drop figures
+no longer hold.
 
 3.3 Drop budget
 ---------------
@@ -156,7 +154,9 @@ The chip's drop limit is 3% of the supply per rail at 1.25 times the
 sustained workload's power, so the block's static limit at the workload's
 own power is 2.4%. The block is one level with no partition, so it uses the
 whole budget and leaves nothing for the chip's own bump and package drop
-(doc/plan.rst section 5). The latest measured figures are given in the
+(doc/plan.rst section 5). That holds only if the chip lands its bumps at
+the block's positions (section 3.2) for every copy and puts no grid of its
+own between the bumps and the block's M9. The latest measured figures are given in the
 table below.
 
 ==============================  ==============  ==============  ========  ==================================
@@ -523,9 +523,6 @@ The points below are open for the chip and are not covered by any run.
   pins joined, has not been tried. Its obstruction covers M9 over the
   supply pins too, and whether the chip's tools join pins under it has
   not been checked.
-- The sign-off configuration's bump sources are those of the four-lane
-  outline, so a sign-off drop run on the present layout would feed the
-  grid at positions that the final stage does not give (section 3.2).
 - The timing models were compared with the block's own port timing on the
   ports with a budget only, and the ports without one (section 8.1) were
   not compared.

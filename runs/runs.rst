@@ -41,6 +41,7 @@ SRAMs, and from run 19 on the block has three lanes and 11 SRAMs
 18  108,747     final    +30         0          +13.8      0         0            17,667     run18.rst
 19  93,616      final    +38         0          +13.3      0         0            15,227     run19.rst
 20  93,616      final    +38         0          +12.0      0         0            15,090     run20.rst
+21  93,616      final    +42         0          +0.8       0         0            15,052     run21.rst
 ==  ==========  =======  ==========  =========  =========  ========  ===========  =========  =============
 
 Run 1 is on the partial RTL, with empty shells for
@@ -58,9 +59,10 @@ of commit 203a044. Their sign-off runs are in runs/signoff_run16.rst and
 runs/signoff_run17.rst. Run 18 repeats run 17 with setup repair at
 placement. Run 19 is the first layout at three lanes (commit b999faf, flow
 of commit bdeb13f); detailed route left two router violations, which the ECO stage of
-commit 4f0bfc3 mended when the run was taken to GDS again. Run 20 is the
-layout of the whole sign-off run in runs/signoff_run20.rst, with the new
-power grid, clock tree and routing layers.
+commit 4f0bfc3 mended when the run was taken to GDS again. Run 20 has the new
+power grid, clock tree and routing layers, and its sign-off run stopped at
+the crossing check (runs/run20.rst section 5). Run 21 is the layout of the whole sign-off run in
+runs/signoff_run21.rst.
 
 2 What was not run
 ==================
