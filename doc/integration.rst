@@ -12,7 +12,8 @@ document gives what the chip needs to place, feed, clock, test and time it.
 
 The block's figures are given in the table below. The outline is the one
 frozen at three lanes (doc/plan.rst section 4.1), and the layout figures
-are those of the layout that the views of runs/views.rst were written from.
+are those of run 21 (runs/run21.rst), the layout of the whole sign-off
+run of runs/signoff_run21.rst, from which ``make views`` wrote the views.
 
 =====================  ==============================================
 Figure                 Value
@@ -23,9 +24,9 @@ SRAMs                  four ``fakeram_256x128`` banks, six
                        ``fakeram7_128x64`` lane stores, one
                        ``fakeram_256x64`` pattern memory
 Synthesized cells      93,616 (runs/synthesis.rst section 4)
-Placed cells           103,989, 15,226.8 um2, 52.5% of the core with
-                       the SRAMs (runs/views.rst)
-Signal layers          M1 to M7
+Placed cells           102,163, 15,051.9 um2, 52.1% of the core with
+                       the SRAMs
+Signal layers          M2 to M7 (M1 only inside the cells)
 Supply layers          M8 and M9, VDD and VSS only
 Signal pins            204, on M4 (west and east) and M5 (south)
 =====================  ==============================================
@@ -87,7 +88,7 @@ TS out                               east    M4     73.1 to 89.1      egress
 ===================================  ======  =====  ================  ===============================
 
 The offsets of the table and of section 11 come from the final DEF of the
-layout of runs/views.rst. Inside each bus the bits are not in bit order,
+layout of run 21. Inside each bus the bits are not in bit order,
 because the pin placer orders them by their connections, so the chip's
 router must take each bit to its own offset.
 Every port is registered inside the block, but not always next to its
@@ -162,19 +163,17 @@ table below.
 ==============================  ==============  ==============  ========  ==================================
 Analysis                        VDD             VSS             Limit     Run
 ==============================  ==============  ==============  ========  ==================================
-Functional, 71.9 mW workload    2.93%           3.46%           2.4%      runs/signoff_run17.rst (four lanes)
-Shift, 15.1 mW                  1.004%          1.127%          3.0%      runs/views.rst section 5
+Functional, 61.2 mW workload    0.785%          0.719%          2.4%      runs/signoff_run21.rst (sign-off)
+Shift, 14.91 mW                 0.195%          0.178%          3.0%      runs/signoff_run21.rst section 5
 ==============================  ==============  ==============  ========  ==================================
 
-The functional figures are of the four-lane layout of run 17, whose outline
-and bump grid differ from the present ones, and are to be replaced by those
-of the sign-off run on the final three-lane layout. No sign-off drop
-analysis has been run on a three-lane layout. The flow's own vectorless
-estimate at SS on the layout of runs/views.rst gives a worst drop of 4.15%
-on VDD and 4.17% on VSS, which points the same way as on run 17. The
-functional drop misses the limit (section 10.2). The shift figures are of
-the three-lane layout, fed at the bumps that its final stage wrote, and the
-worst points of both rails lie at the lane stores in the west corners.
+The worst functional points lie at the lane stores on the west edge
+(5.50 mV at a lane 0 store, 5.04 mV at a lane 2 store), so the block uses
+about a third of its share of the chip's budget at the workload. The
+functional figures take the SRAMs' power from their Liberty views, above
+the specification's figures for every SRAM, so they bound the specified
+case (doc/plan.rst section 5.1.1). ``make views-ir`` collects both drop
+maps with their worst points into ``ir_func.rpt`` and ``ir_shift.rpt``.
 
 4 Keep-out and monitor
 ======================
@@ -248,7 +247,7 @@ Select                 Functional clock  Test clock     Group
 =====================  ================  =============  =======================================
 
 Scan insertion moved 4,199 flops between neighbouring groups until each
-held 4,638 (the scan report of the layout of runs/views.rst), so a group's
+held 4,638 (the scan report of run 21), so a group's
 flops are not exactly the units of the table.
 
 5.3 Shift phases
@@ -281,7 +280,7 @@ their effects are in doc/interface.rst section 5.
 The block has full scan with 16 chains, four per shift phase, and chain k
 shifts on ``test_clk(k/4)``. The chain file of the hand-off gives each
 chain's ports, clock, phase, length and flops in shift order. The chains
-are given in the table below from the chain file of runs/views.rst, which
+are given in the table below from the chain file of run 21, which
 ``make views`` checks against the scan report of the placement, the
 netlist's connections and the shift-mode SDC view.
 
@@ -349,10 +348,10 @@ FAIL_MEM    Memory
 10          pattern memory
 ==========  =============================================
 
-The BIST passed on the three-lane RTL in the testbench run ``bist`` (the
-bench run of section 10.1), and on the final four-lane netlist of run 17
-with a clean and a faulty pattern memory (runs/run17.rst section 7). The
-netlist run is to be made again on the final three-lane netlist.
+The BIST passed on the three-lane RTL in the testbench run ``bist``, and
+on the final netlist of run 21 with a clean run and with bit 5 of the
+pattern memory stuck at one, which it found as memory 10
+(runs/signoff_run21.rst section 5).
 
 8 Port timing
 =============
@@ -394,10 +393,11 @@ drive an input more weakly nor load an output more, or the block's port
 timing no longer holds. The budgets count from the mean clock arrival at
 the block's registers, so the chip must balance its own registers at the
 other end of each port to the block's insertion delay, which the timing
-models carry as their clock arcs. On the layout of runs/views.rst the mean
-insertion delay at SS is 299.4 ps for ``core_clk`` (371.6 ps at most) and
-186.8 ps for ``ahb_clk``, by the project's clock report (``make
-check-clocks``). The models must be used with the clocks propagated,
+models carry as their clock arcs. On run 21 the mean insertion delay at SS
+is 324.0 ps for ``core_clk`` (357.8 ps at most) and 190.7 ps for
+``ahb_clk``, by the project's clock report (``make check-clocks``), and
+the skew at the port registers is 20.0 ps for ``core_clk`` and 0.9 ps for
+``ahb_clk`` by the sign-off. The models must be used with the clocks propagated,
 because they give the block's clock tree as arcs of their own.
 
 8.3 Derates and SRAM views
@@ -419,31 +419,31 @@ names.
 8.4 Timing of the latest layout
 -------------------------------
 
-The timing reports of the views and the latest whole sign-off give the
+The whole sign-off run on run 21 and the views' timing reports give the
 figures in the table below.
 
 ====================================  ============  ==============================================
 Figure                                Value         Run
 ====================================  ============  ==============================================
-Setup, func, SS                       +37.5 ps      runs/views.rst (``core_clk``)
-Setup, shift, SS                      +81.5 ps      runs/views.rst (``test_clk3``)
-Hold, func, SS and FF                 +14.5 ps      runs/views.rst (``ahb_clk`` at FF)
-Hold, shift, SS and FF                +13.3 ps      runs/views.rst (``test_clk2`` at FF)
-Clock to TS out, models               556.8, 396.4  runs/views.rst (SS, TT, FF, clock propagated,
-                                      and 304.7 ps  no load beyond the pin)
-Setup and hold, sign-off              +37.2, +14.7  runs/signoff_run17.rst (four lanes)
-Clock-pin slew at TT, sign-off        113.5 ps      runs/signoff_run17.rst (four lanes)
+Setup, func, SS                       +50.8 ps      runs/signoff_run21.rst
+Setup, shift, SS                      +92.0 ps      runs/signoff_run21.rst
+Hold, func, SS and FF                 +15.3 ps      runs/signoff_run21.rst (FF, into bank 3)
+Hold, shift, SS and FF                +2.2 ps       runs/signoff_run21.rst (FF, ``test_scan_in[13]``)
+Clock-pin slew at TT                  33.7 ps       runs/signoff_run21.rst (60 ps at most)
+Clock to TS out, models               594.3, 421.8  runs/views.rst section 6 (SS, TT, FF, clock
+                                      and 324.3 ps  propagated, no load beyond the pin)
 ====================================  ============  ==============================================
 
-The views' figures are the flow's timing on the extracted wires, not the
-sign-off's, which has not been run on a three-lane layout.
+The thinnest margin is the shift-mode hold from ``test_scan_in[13]`` at
+FF, which counts on the 0 ps hold budget of that input (section 8.1). The
+tester must not give the scan inputs less hold than that budget.
 
 9 Power
 =======
 
-The workload draws 71.9 mW in the functional mode on the four-lane layout
-(runs/signoff_run17.rst). The shift draws 15.1 mW on the three-lane
-layout (runs/views.rst section 5), with each idle SRAM counted at 0.05 mW.
+The workload draws 61.2 mW in the functional mode at TT on run 21, by the
+sign-off's power check, and the shift draws 14.91 mW with each idle SRAM
+counted at 0.05 mW (runs/signoff_run21.rst).
 
 10 Known limitations
 ====================
@@ -474,40 +474,27 @@ R3-5     a program whose packets come more than 3,072 cycles apart cannot     ``
 Together they leave the workload with 15.7% of the offered slices and 5.3%
 of their macroblocks marked on the three-lane RTL, against 21.6% and 7.6%
 on the four-lane RTL (doc/verification.rst section 8.1). The three-lane
-figures come from the testbench's runs by ``signoff run
-signoff/cobalt_wme.toml --only bench`` at commit 2b30226, in which 19 of
-the 20 items passed. The run ``light`` failed there: macroblock 0 of slice
-21 went out unmarked although the lead rule allowed it for 2,322 cycles
-after the slice end. The cause has not been looked into, and the failure
-stands as a miss of the bench on the three-lane RTL.
+figures come from the testbench's workload run, in which every check of
+the bench passes.
 
 10.2 Open items of sign-off
 ---------------------------
 
 Every row of signoff/pending is listed below with its figure and the run
-that gave it, after the bench miss of section 10.1, which has no row there.
+that gave it.
 
-=======================================  ==================================================================  ======================
-Item                                     Figure                                                              Run
-=======================================  ==================================================================  ======================
-bench (not in the list)                  run ``light`` fails on the three-lane RTL (section 10.1)            bench run at 2b30226
-mutants                                  23 of 30 mutants caught (76.7%, 85% needed)                         doc/verification.rst
-                                                                                                             section 8.3
-design review R3-1                       long slices dropped unmarked (section 10.1)                         ``workload``
-design review R3-3                       about 17 bits a cycle against 32, unit case back_to_back fails      ``workload``, unit
-                                                                                                             bench
-design review R3-4, R3-5                 programs over 3,072 cycles apart not followed, late slices not      ``sparse``
-                                         rewritten
-placed instances                         121,265 placed cells against about 50,000 on run 17 (four lanes),   runs/run17.rst,
-                                         103,989 on the three-lane layout                                    runs/views.rst
-design review DR-11                      decoder loop of lane 2 85.0 ps short at run 17's placement, met     runs/run17.rst,
-                                         with setup repair at placement in run 18 and in the three-lane      runs/run18.rst,
-                                         run 19 (+50.3 ps at placement)                                      runs/run19.rst
-clock-pin slew                           113.5 ps at TT against 60 ps on 33 of 21,323 pins                   runs/signoff_run17.rst
-static drop                              VDD 2.93%, VSS 3.46% at 71.9 mW against 2.4%                        runs/signoff_run17.rst
-DRC rule V0.M1.AUX.3                     2 violations, 111 of 551 windows checked                            runs/signoff_run17.rst
-record                                   runs/signoff.csv had no row                                         runs/signoff_run17.rst
-=======================================  ==================================================================  ======================
+============================  ==================================================================  ======================
+Item                          Figure                                                              Run
+============================  ==================================================================  ======================
+mutants                       24 of 30 mutants caught (80%, 85% needed), 18 of 20 in control      runs/signoff_run21.rst
+                              logic; survivors in doc/verification.rst section 8.3
+design review R3-1            long slices dropped unmarked (section 10.1)                         ``workload``
+design review R3-3            about 17 bits a cycle against 32, unit case back_to_back fails      ``workload``, unit
+                                                                                                  bench
+design review R3-4, R3-5      programs over 3,072 cycles apart not followed, late slices not      ``sparse``
+                              rewritten
+placed instances              102,163 placed cells against the first estimate of about 50,000     runs/run21.rst
+============================  ==================================================================  ======================
 
 10.3 Integration
 ----------------

@@ -25,8 +25,8 @@ complete four-lane RTL synthesized to 108,493 cells and placed to 121,265
 comes nearest the estimate. The SRAM count follows the lanes (four banks,
 two stores a lane and the pattern memory), so the block has 11. The size
 estimate is corrected to the measured three-lane count: 93,616 synthesized
-cells (section 4.1) and 102,209 placed instances in the final database of
-run 20 (runs/run20.rst), about twice the first estimate. The ports
+cells (section 4.1) and 102,163 placed instances in the final database of
+run 21 (runs/run21.rst), about twice the first estimate. The ports
 and registers are given in doc/interface.rst, the supported MPEG-2 syntax and
 the marking rules in doc/mpeg2.rst, and the signals between units in
 doc/units.rst.
@@ -248,7 +248,7 @@ south-east quadrant, which held lane 3 in the four-lane floorplan, is left
 to the splicer, the egress and the repair buffers of the long paths. Each
 lane's stores sit on its outer edge with their pins towards its logic, and
 the two stores of a lane stand 2.16 um apart. The placement is not fenced.
-In run 20 (runs/floorplan_units.png) lane 0's logic lies along the west
+In run 21 (runs/floorplan_units.png) lane 0's logic lies along the west
 edge between its stores and the keep-out, lane 1's in the north between
 the splicer and its stores, and lane 2's in the south-west, reaching east
 below the keep-out towards the delay buffer. The splicer fills the middle

@@ -718,7 +718,9 @@ All modules        24 of 30 (80%)    24 of 30 (80%)    3           85%
 Control logic      17 of 20 (85%)    18 of 20 (90%)    2           70%
 =================  ================  ================  ==========  ======
 
-Run ``so/edges`` drew the same mutants. The packet edges part of ``dr07``
+Run ``so/edges`` drew the same mutants, and so did the whole sign-off run
+of runs/signoff_run21.rst, which gave the same figures and the same six
+survivors. The packet edges part of ``dr07``
 catches survivor 98, which belongs to the control draw, so the check over
 all modules still fails and two more of its six survivors would have to be
 caught. The unit checks of section 1.4 were written for survivors 20, 27

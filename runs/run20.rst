@@ -66,9 +66,11 @@ limit, and every clock pin below them stays within it.
 4 Pictures
 ==========
 
-runs/floorplan_units.png shows the placed cells of run 20 coloured by unit
-(``make units-picture``), with the macros, the keep-out and the pins, and
-runs/layout.png the routed layout (``make final-picture``). The colours of
+The unit picture of run 20 (``make units-picture``) shows the placed
+cells coloured by unit, with the macros, the keep-out and the pins, and
+the routed picture (``make final-picture``) its wires. The copies in runs/
+are now those of run 21, whose flow differs from this one only in the
+scan stitch and whose units lie in the same places. The colours of
 the unit picture are: ingress blue, delay buffer orange, lane 0 green,
 lane 1 red, lane 2 purple, pattern memory brown, splicer pink, egress
 olive, register block and AHB slave cyan, memory BIST dark olive, and
