@@ -87,3 +87,10 @@ max = 4096
 [[goal]]
 figure = "bench_lane_code_words_per_kcycle"   # FIGURE lane_code_words_per_kcycle: slowest lane, cycles with input and room
 min = 1000
+
+# Outline, fixed at RTL freeze from the three-lane netlist: 3:2 at 52% utilization, 265.68 x 177.12 um
+
+[[goal]]
+figure = "die_area_um2"
+min = 47057
+max = 47058
