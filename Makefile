@@ -338,6 +338,26 @@ views-cases: $(VIEW_LAYOUT) $(VIEW_MODELS) $(VIEW_REPORTS) $(VIEW_PORTS)
 	 echo "PASS every view check fails on its bad input"
 
 # ----------------------------------------------------------------------------
+# Hold as the flow reads it against the sign-off run's, at FF
+# ----------------------------------------------------------------------------
+# Chooses the ECO's hold margin (flow/settings.tcl eco_hold_margin). Needs a
+# sign-off run on the final stage's layout in SIGNOFF_DIR.
+HOLD_WINDOW ?= 40
+.PHONY: hold-spread
+hold-spread: $(FINAL_DIR)/final.odb
+	@mkdir -p $(BUILD)/hold_spread
+	FINAL_DB=$(FINAL_DIR)/final.odb HOLD_WINDOW=$(HOLD_WINDOW) OUT_DIR=$(BUILD)/hold_spread \
+	  $(call layout,flow/hold_spread.tcl,$(BUILD)/hold_spread/hold_spread.log)
+	python3 scripts/hold_spread.py --flow $(BUILD)/hold_spread --signoff $(SIGNOFF_DIR)/timing
+
+# ----------------------------------------------------------------------------
+# Sign-off power sources from the final stage's feed points
+# ----------------------------------------------------------------------------
+.PHONY: power-sources
+power-sources: $(FINAL_DIR)/final.odb
+	python3 scripts/power_sources.py write --config signoff/cobalt_wme.toml --layout $(FINAL_DIR)/bumps.toml
+
+# ----------------------------------------------------------------------------
 # Pin list of doc/integration.rst, from the final DEF
 # ----------------------------------------------------------------------------
 .PHONY: pin-table
@@ -376,6 +396,7 @@ SIGNOFF_JOBS ?= 4
 
 signoff: $(FINAL_DIR)/cobalt_wme.gds $(VIEWS_DIR)/checked
 	@rm -f $(BUILD)/make_signoff.status
+	$(MAKE) --no-print-directory check-sources SOURCES_LAYOUT=$(FINAL_DIR)/bumps.toml
 	signoff run signoff/cobalt_wme.toml -j $(SIGNOFF_JOBS) --record > $(BUILD)/make_signoff.log 2>&1; echo $$? > $(BUILD)/make_signoff.status
 	@tail -1 $(BUILD)/make_signoff.log
 	$(MAKE) --no-print-directory checks CHECK_NETLIST=$(VIEWS_DIR)/cobalt_wme.v
@@ -410,7 +431,7 @@ $(EARLY_DIR)/passed: $(EARLY_DIR)/cobalt_wme.def signoff/cobalt_wme.toml constra
 # that matches nothing, an illegal macro, an unconnected supply (in the
 # placement stage) or a miss of the floorplan and scan targets.
 CHECK_INPUTS = $(PLACE_DIR)/place.def constraints/func.sdc constraints/shift.sdc \
-               $(FLOW_TCL) flow/check_constraints.tcl scripts/check_floorplan.py
+               $(FLOW_TCL) flow/check_constraints.tcl scripts/check_floorplan.py $(PLACE_DIR)/bumps.csv
 
 $(CHECK_DIR)/inputs.sha: $(PLACE_DIR)/place.def FORCE
 	$(call stamp,$(CHECK_INPUTS),)
@@ -423,18 +444,27 @@ $(CHECK_DIR)/passed: $(CHECK_DIR)/inputs.sha
 	  $(call layout,flow/check_constraints.tcl,$(CHECK_DIR)/shift.log)
 	$(call check_logs,$(SYNTH_DIR)/synth.log $(FLOOR_DIR)/floorplan.log $(PLACE_DIR)/place.log \
 	  $(CHECK_DIR)/func.log $(CHECK_DIR)/shift.log)
-	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/place.def --settings flow/settings.tcl
+	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/place.def --settings flow/settings.tcl \
+	  --bumps $(PLACE_DIR)/bumps.csv
 	@touch $@
 
-# The floorplan check must fail on a layout that misses every target
-floorplan-case:
+# The floorplan check must fail on a layout that misses every target, and
+# on the placed layout with bumps closer than the package's pitch
+floorplan-case: $(PLACE_DIR)/place.def
 	@mkdir -p $(CHECK_DIR)
 	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/cobalt_wme.def \
-	    --settings flow/settings.tcl > $(CHECK_DIR)/floorplan_bad.rpt; then \
+	    --settings flow/settings.tcl --bumps tests/cases/floorplan_bad/bumps.csv > $(CHECK_DIR)/floorplan_bad.rpt; then \
 	  echo "check_floorplan.py passed the bad case"; exit 1; \
 	else \
 	  echo "check_floorplan.py fails the bad case as it must"; \
 	fi
+	@python3 scripts/check_floorplan.py --def $(PLACE_DIR)/place.def --settings flow/settings.tcl \
+	    --bumps tests/cases/bumps_close/bumps.csv > $(CHECK_DIR)/bumps_close.rpt; \
+	 if grep -q '^FAIL  bump pitch' $(CHECK_DIR)/bumps_close.rpt; then \
+	   echo "check_floorplan.py fails bumps closer than the pitch as it must"; \
+	 else \
+	   echo "check_floorplan.py passed bumps closer than the pitch"; exit 1; \
+	 fi
 
 ci-flow: floorplan-case $(CHECK_DIR)/passed
 

@@ -3,34 +3,37 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# Bump rows
+# Bump array
 # ----------------------------------------------------------------------------
-# Bumps stand in rows at half the pitch, VDD and VSS in turn, and each row
-# starts with the other rail than the row below. Rows are at least
-# sqrt(3)/2 of the pitch apart, so that bumps of one rail in neighbouring
-# rows are a whole pitch apart. Every bump keeps half its landing from the
-# die's edges, and the rows and columns spread evenly over the rest.
+# One array of both rails, with no two bumps closer than the package's bump
+# pitch. Columns and rows spread evenly between landings that keep half
+# their width from the die's edges, each as many as the pitch allows, and
+# the rails alternate along both, so that every bump's nearest neighbours
+# are of the other rail and each rail reaches every part of the die.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_x [ord::dbu_to_microns [$die dx]]
 set die_y [ord::dbu_to_microns [$die dy]]
-set half_pitch [expr {$bump_pitch / 2.0}]
-set row_pitch_min [expr {$bump_pitch * sqrt(3.0) / 2.0}]
 set edge [expr {$bump_landing / 2.0}]
-set columns [expr {int(($die_x - 2 * $edge) / $half_pitch) + 1}]
-set rows [expr {int(($die_y - 2 * $edge) / $row_pitch_min) + 1}]
+set columns [expr {int(($die_x - 2 * $edge) / $bump_pitch) + 1}]
+set rows [expr {int(($die_y - 2 * $edge) / $bump_pitch) + 1}]
+if {$columns < 2 || $rows < 2} { error "bumps: the die takes only $columns columns and $rows rows" }
 set column_pitch [expr {($die_x - 2 * $edge) / ($columns - 1)}]
 set row_pitch [expr {($die_y - 2 * $edge) / ($rows - 1)}]
-if {$columns < 4 || $rows < 2} { error "bumps: the die takes only $columns columns and $rows rows" }
 
 set bumps {}
+set table [open $out_dir/bumps.csv w]
+puts $table "name,rail,x_um,y_um"
 for {set row 0} {$row < $rows} {incr row} {
   set y [expr {$edge + $row * $row_pitch}]
   for {set column 0} {$column < $columns} {incr column} {
+    set x [expr {$edge + $column * $column_pitch}]
     set name [lindex {VDD VSS} [expr {($row + $column) % 2}]]
-    dict lappend bumps $name [list [expr {$edge + $column * $column_pitch}] $y]
+    dict lappend bumps $name [list $x $y]
+    puts $table [format "%s_%d_%d,%s,%.3f,%.3f" $name $row $column $name $x $y]
   }
 }
+close $table
 
 # ----------------------------------------------------------------------------
 # M9 straps of each rail
@@ -92,8 +95,8 @@ foreach name {VDD VSS} volts [list $supply_volts 0.0] {
     [llength [dict get $bumps $name]] $name $points $bump_layer $farthest]
 }
 close $sources
-puts [format "bumps: %d rows %.2f um apart, %d columns %.2f um apart, landing %.1f um" \
-  $rows $row_pitch $columns $column_pitch $bump_landing]
+puts [format "bumps: %d rows %.3f um apart, %d columns %.3f um apart, landing %.1f um, pitch at least %.1f um" \
+  $rows $row_pitch $columns $column_pitch $bump_landing [expr {min($row_pitch, $column_pitch)}]]
 
 # ----------------------------------------------------------------------------
 # Static drop estimate

@@ -3,7 +3,9 @@
 # check_floorplan.py : placed design against floorplan and scan targets
 # ============================================================================
 import argparse
+import csv
 import glob
+import math
 import os
 import re
 import sys
@@ -20,6 +22,8 @@ LEGAL_ORIENTS = {"N": "R0", "FN": "MY"}
 SLVT_SHARE = 0.25
 STRAP_LAYER = "M5"
 STRAP_GAP = 1.0
+# Package bump pitch: no two bumps of either rail closer than this, in um
+BUMP_PITCH = 50.0
 # Four delay-buffer banks, two stores for each of the three lanes, the pattern memory
 MACROS = 11
 
@@ -114,6 +118,52 @@ class Report:
             self.misses += 1
 
 
+def read_bumps(path):
+    with open(path, newline="") as handle:
+        return [(row["rail"], float(row["x_um"]), float(row["y_um"])) for row in csv.DictReader(handle)]
+
+
+def bump_checks(report, bumps, die, landing):
+    x0, y0, x1, y1 = die
+    pairs = [(math.hypot(a[1] - b[1], a[2] - b[2]), a, b) for i, a in enumerate(bumps) for b in bumps[i + 1:]]
+    closest = min(pairs) if pairs else None
+    report.item(bool(closest) and closest[0] >= BUMP_PITCH - 1e-6, "bump pitch",
+                "%d bumps, closest two %.3f um apart (at least %.0f)%s" % (
+                    len(bumps), closest[0] if closest else 0.0, BUMP_PITCH,
+                    ": %s (%.3f, %.3f) and %s (%.3f, %.3f)" % (*closest[1], *closest[2])
+                    if closest and closest[0] < BUMP_PITCH - 1e-6 else ""))
+
+    half = landing / 2.0
+    outside = [b for b in bumps if b[1] - half < x0 - 1e-6 or b[1] + half > x1 + 1e-6
+               or b[2] - half < y0 - 1e-6 or b[2] + half > y1 + 1e-6]
+    report.item(bool(bumps) and not outside, "bump landings",
+                "%.1f um landings, %d outside the die" % (landing, len(outside)))
+
+    # Each bump's nearest neighbour is of the other rail, and the farthest
+    # point of the die from a bump of each rail is reported
+    counts = {rail: sum(1 for b in bumps if b[0] == rail) for rail in ("VDD", "VSS")}
+    alike = []
+    for bump in bumps:
+        others = [(math.hypot(bump[1] - o[1], bump[2] - o[2]), o[0]) for o in bumps if o is not bump]
+        nearest = min(distance for distance, _rail in others) if others else 0.0
+        if any(rail == bump[0] and distance <= nearest + 1e-6 for distance, rail in others):
+            alike.append(bump)
+    reach = {}
+    for rail in counts:
+        own = [(b[1], b[2]) for b in bumps if b[0] == rail]
+        worst = 0.0
+        for step_x in range(0, 101):
+            for step_y in range(0, 101):
+                x = x0 + (x1 - x0) * step_x / 100.0
+                y = y0 + (y1 - y0) * step_y / 100.0
+                worst = max(worst, min((math.hypot(x - bx, y - by) for bx, by in own), default=float("inf")))
+        reach[rail] = worst
+    report.item(all(counts.values()) and abs(counts["VDD"] - counts["VSS"]) <= 1 and not alike, "bump rails",
+                "VDD %d, VSS %d, %d bumps with a nearest neighbour of their own rail, "
+                "farthest point from a bump VDD %.1f um, VSS %.1f um" % (
+                    counts["VDD"], counts["VSS"], len(alike), reach["VDD"], reach["VSS"]))
+
+
 def overlap(a, b, gap=1e-3):
     return a[0] < b[2] - gap and b[0] < a[2] - gap and a[1] < b[3] - gap and b[1] < a[3] - gap
 
@@ -176,6 +226,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--bumps", required=True, help="bump table written by flow/bumps.tcl")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     args = parser.parse_args()
 
@@ -306,6 +357,9 @@ def main():
                 "signals up to %s, power only on %s" % (settings["max_signal"], " ".join(sorted(power))))
     misused = sorted(n for n, layers in design["special_layers"].items() if layers & POWER_LAYERS and n not in ("VDD", "VSS"))
     report.item(not misused, "M8 and M9 power only", "other nets there: %s" % (" ".join(misused) or "none"))
+
+    # Supply bumps
+    bump_checks(report, read_bumps(args.bumps), design["die"], float(settings["bump_landing"]))
 
     print("%d misses" % report.misses)
     return 1 if report.misses else 0
