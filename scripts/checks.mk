@@ -23,7 +23,7 @@ CHECK_OPENROAD = openroad -no_init -no_splash -exit -threads $(SIM_THREADS)
 SRAM_MODELS   := tb/models/fakeram_256x128.v tb/models/fakeram7_128x64.v tb/models/fakeram_256x64.v
 
 .PHONY: checks check-scan check-mbist check-xprop check-vt check-hold-buffers \
-        check-ir-shift check-clocks check-cases
+        check-ir-shift check-clocks check-sources check-cases
 
 checks: check-scan check-mbist check-xprop check-vt check-hold-buffers check-ir-shift check-clocks
 
@@ -130,6 +130,18 @@ check-ir-shift: $(IR_ACTIVITY)
 	  grep -q '^PASS' $(IR_DIR)/ir.log && [ $$status = 0 ] || { grep -q '^FAIL' $(IR_DIR)/ir.log || tail -3 $(IR_DIR)/ir.log; exit 1; }
 
 # ----------------------------------------------------------------------------
+# Sign-off power sources against the layout's feed points
+# ----------------------------------------------------------------------------
+# The configuration's [power] sources are written by make power-sources from
+# the bumps.toml of the final stage, and must still equal it when the
+# sign-off runs
+SOURCES_CONFIG ?= signoff/cobalt_wme.toml
+SOURCES_LAYOUT ?= $(dir $(CHECK_DEF))bumps.toml
+
+check-sources:
+	python3 scripts/power_sources.py compare --config $(SOURCES_CONFIG) --layout $(SOURCES_LAYOUT)
+
+# ----------------------------------------------------------------------------
 # Clock skew and insertion delay
 # ----------------------------------------------------------------------------
 CLOCK_DEF     ?= $(CHECK_DEF)
@@ -170,6 +182,7 @@ check-cases:
 	 expect_fail hold_buffers check-hold-buffers HOLD_DESIGN=$(CASES)/hold_buffers_bad/cobalt_wme.def; \
 	 expect_fail ir_shift check-ir-shift IR_ACTIVITY=$(CASES)/ir_shift_bad/activity.txt; \
 	 expect_fail clocks check-clocks CLOCK_SDC_DIR=$(CASES)/clocks_bad CLOCK_MODES=func; \
+	 expect_fail sources check-sources SOURCES_LAYOUT=$(CASES)/sources_stale/bumps.toml; \
 	 if [ -n "$$passed" ]; then echo "FAIL bad inputs passed:$$passed"; exit 1; fi; \
 	 echo "PASS every check fails on its bad input"
 
