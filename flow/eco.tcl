@@ -29,8 +29,8 @@ puts [format "eco: setup %.1f ps, hold %.1f ps, slew or load violations: %s" $se
 # ----------------------------------------------------------------------------
 # Repair rounds, each routed and extracted again
 # ----------------------------------------------------------------------------
-# With no setup, hold or design-rule violation left, no round runs and the
-# database is saved as it came. Setup misses beyond eco_reach are for the
+# With no setup or design-rule violation left and hold above its margin, no
+# round runs and the database is saved as it came. Setup misses beyond eco_reach are for the
 # RTL, not for an ECO. Setup is then aimed a whole period low, so that the
 # rounds leave it alone and mend only hold and the design rules.
 set setup_aim 0
@@ -40,8 +40,8 @@ if {$setup < -$eco_reach} {
   set setup_open 0
   puts "eco: setup misses by more than $eco_reach ps, so only hold and design rules are repaired"
 }
-if {$setup_open || $hold < 0 || $electrical} {
-  repair_routed $eco_rounds $setup_aim 0 $rules $min_signal $max_signal \
+if {$setup_open || $hold < $eco_hold_margin || $electrical} {
+  repair_routed $eco_rounds $setup_aim $eco_hold_margin $rules $min_signal $max_signal \
     [list -slew_margin $design_slew_margin -cap_margin $design_cap_margin] $pin_via_layer
 }
 

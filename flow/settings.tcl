@@ -76,7 +76,7 @@ set sram_m5_width   0.120
 set sram_m5_pitch   2.160
 set sram_m5_clear   1.080
 
-# Bumps of each rail on a 50 um pitch, in rows of both rails
+# Bumps of both rails in one array, no two closer than the package pitch
 set bump_pitch        50.0
 set bump_landing      14.0
 set bump_layer        M9
@@ -150,6 +150,11 @@ set sram_leaf_reach     50
 set setup_margin        10
 set hold_margin         10
 set eco_rounds          3
+# Hold slack in ps that the ECO repairs to in every scene: 5 ps kept at
+# sign-off, plus the 7.3 ps by which the flow read hold more optimistically
+# than the sign-off at worst, over both modes at FF (runs/hold_spread.rst),
+# rounded up
+set eco_hold_margin     13
 # Share of the slew and capacitance limits kept in hand by design-rule
 # repair, in percent. The sign-off extraction of run 15 read slews up to
 # 0.398 ns on nets that the flow's extraction had under the 0.32 ns limit
