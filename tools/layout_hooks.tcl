@@ -14,6 +14,9 @@ proc congestion_places {file} {
 # in at most ROUNDS rounds, each routed from layer BOTTOM to TOP and
 # extracted again with the RULES file. DESIGN_ARGS go to design-rule repair.
 # With a PIN_VIA_LAYER, vias on that layer stay inside the cells' pins.
+# Hold repair mends only the ends below HOLD_MARGIN. By default it also pads
+# ends that meet the margin narrowly, which at a margin of 13 ps put 2,414
+# hold buffers on scan inputs for two ends below it.
 proc repair_routed {rounds setup_margin hold_margin rules bottom top design_args {pin_via_layer {}}} {
   set route_args [list -bottom_routing_layer $bottom -top_routing_layer $top]
   if {$pin_via_layer ne ""} {
@@ -21,6 +24,7 @@ proc repair_routed {rounds setup_margin hold_margin rules bottom top design_args
   }
   repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules] \
+    -hold_args [list -hold_missed_only] \
     -design_args $design_args \
     -route_args $route_args
 }
