@@ -222,6 +222,41 @@ Memory BIST and traffic             START holds ``ts_in_tready`` low, waits 4,09
 Two AHB masters                     AHB-Lite has one master, so none can meet.
 ==================================  ================================================================
 
+4.1 Pattern access wait
+-----------------------
+
+A pattern access crosses into the core domain and meets the lanes at the
+pattern memory arbiter. The arbiter grants one requester a cycle, in the
+order lane 0, 1, 2 and the register block, starting after the requester
+served last. After a lane grant the register block always comes before
+every lane that is not above the lane just served, so at most one grant to
+each of the three lanes can come before it, however often the lanes ask.
+The steps of a pattern access, with their longest time while all lanes
+read, are given in the table below. The wait is counted from the edge that
+samples the address phase to the edge at which ``ahb_hreadyout`` rises.
+
+=====================================================  ==========  ===========
+Step                                                   AHB cycles  Core cycles
+=====================================================  ==========  ===========
+Address phase to the request into the core domain      1
+Request through the core synchroniser                               2
+Register block to pattern memory request                            1
+Arbitration, one cycle and one per lane served first                4
+Grant to read data and acknowledge                                  3
+Acknowledge through the AHB synchroniser               2
+``ahb_hreadyout`` register                             1
+Total                                                  4           10
+=====================================================  ==========  ===========
+
+At 2.0 ns on ``ahb_clk`` and 1.0 ns on ``core_clk`` the total is 18 ns, so a
+pattern access takes at most 9 wait states. A pattern write of the high word
+skips the read and is two core cycles shorter. The AHB side raises a new
+request only once the acknowledge of the previous core-domain access has
+fallen. An access whose address phase follows the end of the previous
+core-domain access by fewer than two AHB cycles can therefore take one wait
+state more for each cycle short, up to 11 wait states when it follows with
+no idle cycle.
+
 5 Resets
 ========
 
