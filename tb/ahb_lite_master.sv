@@ -32,6 +32,11 @@ module ahb_lite_master
   bit hsel_off  = 0;
   int transfers = 0;
 
+  // Time from the edge that ended the previous transfer to the address
+  // edge of the last one, in ns
+  realtime last_end_time = 0.0;
+  realtime address_gap   = 0.0;
+
   initial begin
     hsel   = 1'b0;
     haddr  = '0;
@@ -121,6 +126,7 @@ module ahb_lite_master
     wait_low();
     drive_address(write, addr, size, trans);
     wait_ready(result, address_waits, unused);
+    address_gap = $realtime - last_end_time;
     if (result == AHB_OKAY || result == AHB_ERROR) begin
       @(negedge clk);
       drive_idle();
@@ -129,6 +135,7 @@ module ahb_lite_master
     end else begin
       waits = 0;
     end
+    last_end_time = $realtime;
     if (result == AHB_RESET || result == AHB_HUNG) begin
       wait_low();
       drive_idle();
@@ -165,6 +172,7 @@ module ahb_lite_master
         wait_ready(read_result, waits, rdata);
       end
     end
+    last_end_time = $realtime;
     wait_low();
     drive_idle();
     busy = 0;

@@ -744,6 +744,71 @@ module cobalt_wme_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Pattern reads under lane traffic
+  // --------------------------------------------------------------------------
+  // Longest wait of a pattern access while the lanes read the memory
+  // (doc/interface.rst section 4.1). An access that starts less than two AHB
+  // cycles after the previous transfer ended may wait one cycle more for
+  // each cycle short, for the acknowledge of that transfer to fall.
+  localparam int PATTERN_WAIT_LIMIT = 9;
+  localparam int PATTERN_SETTLE     = 2;
+  localparam int PATTERN_POLL_GAP   = 37;
+
+  bit pattern_polling    = 0;
+  int pattern_reads      = 0;
+  int pattern_wait_worst = 0;
+  int pattern_wait_count [int];
+
+  task automatic poll_pattern_row();
+    logic [11:0] addr = REG_PATTERN + 12'(4 * (pattern_reads % 512));
+    logic [31:0] data;
+    ahb_result_t result;
+    int waits;
+    int gap;
+    int limit;
+
+    u_ahb.transfer(1'b0, addr, 3'd2, 2'b10, 32'h0, data, result, waits);
+    gap = $rtoi(u_ahb.address_gap / AHB_PERIOD_NS + 0.5);
+    limit = PATTERN_WAIT_LIMIT + ((gap < PATTERN_SETTLE) ? PATTERN_SETTLE - gap : 0);
+    pattern_reads++;
+    if (result != AHB_OKAY) begin
+      fail($sformatf("pattern read %03h in traffic got %s", addr, result.name()));
+      return;
+    end
+    if (data !== shadow_value(addr)) begin
+      fail($sformatf("pattern read %03h in traffic gave %08h, expected %08h", addr, data,
+                     shadow_value(addr)));
+    end
+    if (waits > limit) begin
+      fail($sformatf("pattern read %03h in traffic took %0d wait states, limit %0d (%0d idle cycles before it)",
+                     addr, waits, limit, gap));
+    end
+    if (gap >= PATTERN_SETTLE && waits > pattern_wait_worst) pattern_wait_worst = waits;
+    if (pattern_wait_count.exists(waits)) pattern_wait_count[waits]++;
+    else pattern_wait_count[waits] = 1;
+  endtask
+
+  initial begin
+    wait (pattern_polling);
+    while (pattern_polling) begin
+      repeat (PATTERN_POLL_GAP) @(posedge ahb_clk);
+      if (pattern_polling) poll_pattern_row();
+    end
+  end
+
+  task automatic report_pattern_polls();
+    string counts = "";
+    if (test_name != "workload") return;
+    if (pattern_reads == 0) begin
+      fail("no pattern read was made in traffic");
+      return;
+    end
+    foreach (pattern_wait_count[w]) counts = {counts, $sformatf(" %0d:%0d", w, pattern_wait_count[w])};
+    $display("pattern reads in traffic: %0d, longest wait %0d wait states (limit %0d), waits:reads%s",
+             pattern_reads, pattern_wait_worst, PATTERN_WAIT_LIMIT, counts);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run: core reset in mid-traffic
   // --------------------------------------------------------------------------
   int          rst_release_cycle = -1;
@@ -1442,7 +1507,10 @@ module cobalt_wme_tb;
       wait_core(128);
     end
     src_enable = 1;
-    if (test_name == "workload") lane_sampling = 1;
+    if (test_name == "workload") begin
+      lane_sampling = 1;
+      pattern_polling = 1;
+    end
 
     case (test_name)
       "core_reset": run_core_reset();
@@ -1453,6 +1521,7 @@ module cobalt_wme_tb;
 
     wait_traffic_done();
     lane_sampling = 0;
+    pattern_polling = 0;
     count_duplicates();
     classify_silence();
     if (test_name == "duplicate" && !silenced[SILENCE_SLICE]) begin
@@ -1461,6 +1530,7 @@ module cobalt_wme_tb;
     check_slices();
     check_counters();
     check_lanes();
+    report_pattern_polls();
     print_figures();
     finish_run();
   end
