@@ -288,8 +288,9 @@ Section 3 of tests/cases/README.rst describes the cases.
 Run                Case             Adds to the checks of section 2             Covers
 =================  ===============  ==========================================  =================
 ``workload``       workload         lane counters read every 8,192 cycles;      DR-06, throughput
-                                    all three lanes busy; figures of
-                                    section 6
+                                    all three lanes busy; figures of            pattern access
+                                    section 6; pattern reads in traffic         wait
+                                    (section 4.9)
 ``cadence48``      cadence48        one idle cycle between packets              DR-01
 ``cadence60``      cadence60        13 idle cycles between packets              DR-01
 ``bubbles``        bubbles          seven bubbles inside packets                DR-01
@@ -454,6 +455,19 @@ exactly, and 53 of them mark under the rule. No start code of the part lies
 in the packet of its slice's first payload byte, so the crowded rule of
 section 2.6 judges none of them, and the model finds a lane for every one.
 
+4.9 Pattern reads in traffic
+----------------------------
+
+Throughout the traffic of ``workload``, in which all three lanes are busy
+and fetch pattern rows, the bench reads one pattern word every 37 AHB
+cycles, stepping through all 512 words. Every read must end with OKAY,
+return the word written by the configuration and take no more wait states
+than the bound of doc/interface.rst section 4.1, which is 9, plus one for
+each AHB cycle short of two between the end of the previous transfer and
+the address phase. At the end the run prints the reads made, the longest
+wait of the reads that followed two idle cycles or more, and the count of
+reads at each wait. A run with no such read fails.
+
 5 Counters
 ==========
 
@@ -595,7 +609,14 @@ Marked share of macroblocks        5.3%      none
 =================================  ========  ==========================
 
 All three lanes were busy in the workload (19,817, 15,627 and 15,472 busy
-cycles), and 186 of its 319 offered slices found no lane. The coverage of
+cycles), and 186 of its 319 offered slices found no lane.
+
+On commit 7996901, which adds the pattern reads of section 4.9, all twelve
+runs passed through ``signoff run signoff/cobalt_wme.toml --only bench
+--out build/so/bench -j 4`` (run ``so/bench``) with the same figures. The
+workload made 474 pattern reads in traffic. The 469 that followed two idle
+cycles or more each took 7 wait states, and the 5 that followed a counter
+read took 8, against the bound of 9 and 10 for those. The coverage of
 all twelve runs together is given in the table below.
 
 =====================  ======================  ======================  ======
@@ -690,6 +711,13 @@ project with the held link written into every entry in every cycle failed
 The model's check of the part fails on ``light`` and on the part's program
 without its extra null packets (model/README.rst section 3).
 
+The pattern wait check of section 4.9 failed in ``workload`` on a copy of
+``csr.sv`` outside the project whose register block raised the acknowledge
+of a pattern read six core cycles after the read data. Its 444 reads took
+10 or 11 wait states against the bound of 9. The check also failed with the
+bound lowered to 6 in a copy of the bench, where 469 reads took 7 wait
+states. Survivor 27 passes it (section 8.3).
+
 The memory BIST check was run on the synthesized netlist
 (``make check-mbist MBIST_NETLIST=build/synth/cobalt_wme.v``). It passed,
 with the stuck bit in the pattern memory model reported as memory 10, and
@@ -705,18 +733,27 @@ and the watchdog.
 -----------
 
 The sign-off's mutation check was run on the RTL at three lanes in run
-``so/start`` and again in run ``so/edges`` (section 8.1). The change to
-three lanes drew a new set of mutants. At four lanes the last whole run had
-caught 23 of 30 over all modules and 17 of 20 in control logic. The results
-are given in the table below.
+``so/start``, again in run ``so/edges`` (section 8.1), and on commit 7996901
+with the pattern reads of section 4.9 through ``signoff run
+signoff/cobalt_wme.toml --only mutants --out build/so/ports -j 4`` (run
+``so/ports``). The change to three lanes drew a new set of mutants. At four
+lanes the last whole run had caught 23 of 30 over all modules and 17 of 20
+in control logic. The results are given in the table below.
 
-=================  ================  ================  ==========  ======
-Draw               Run ``so/start``  Run ``so/edges``  Proved and  Needed
-                                                       replaced
-=================  ================  ================  ==========  ======
-All modules        24 of 30 (80%)    24 of 30 (80%)    3           85%
-Control logic      17 of 20 (85%)    18 of 20 (90%)    2           70%
-=================  ================  ================  ==========  ======
+=================  ================  ================  ================  ==========  ======
+Draw               Run ``so/start``  Run ``so/edges``  Run ``so/ports``  Proved and  Needed
+                                                                         replaced
+=================  ================  ================  ================  ==========  ======
+All modules        24 of 30 (80%)    24 of 30 (80%)    24 of 30 (80%)    3           85%
+Control logic      17 of 20 (85%)    18 of 20 (90%)    18 of 20 (90%)    2           70%
+=================  ================  ================  ================  ==========  ======
+
+Run ``so/ports`` reported the check as follows.
+
+::
+
+  OPEN  mutants      1 of 2 items passed, 749 s
+          fail all: 80 % (at least 85), 24 of 30 caught (3 others proved equivalent)
 
 Run ``so/edges`` drew the same mutants, and so did the whole sign-off run
 of runs/signoff_run21.rst, which gave the same figures and the same six
@@ -726,6 +763,19 @@ all modules still fails and two more of its six survivors would have to be
 caught. The unit checks of section 1.4 were written for survivors 20, 27
 and 98, and each catches a copy of the RTL with that change (section 8.2),
 but the sign-off counts only the top bench.
+
+The fourth attempt looked at the ports of the top bench for survivors 5, 20
+and 27, and caught none of them. Run ``so/ports`` drew the same mutants and
+left the same eight survivors. For survivor 27 the wait bound of
+doc/interface.rst section 4.1 was derived from the arbiter and both
+handshakes, and the ``workload`` run now checks it (section 4.9). With the
+sign-off's mutant bench of run ``so/ports``, the mutant's 474 reads took 7
+wait states 468 times and 8 wait states 6 times, against 469 and 5 without
+a mutant, and the run passed. The mutant and the design were also run with
+``+show_slices`` through ``light``, ``dr07``, ``duplicate``, ``workload``
+and ``cadence48`` for survivors 5 and 20. Every line of their output equals
+the design's, the decision of every macroblock included. No new case was
+written for either, for the reasons in the table below.
 
 Every survivor was also run through the twelve runs with the bench of run
 ``so/start``, and its output compared line by line with that of the design
@@ -749,7 +799,22 @@ all)                                           step the room reads 0, and the me
                                                of 11.2 to 15.3. Both are above the 8 bits a
                                                cycle of doc/units.rst section 6.2, and no
                                                other figure of the specification separates
-                                               them.
+                                               them. The lead rule compares the egress slot
+                                               with the macroblock's own slot and does not
+                                               read the merge, but the two-entry command
+                                               queue holds the decisions back to the
+                                               merge's pace. The mutant can therefore only
+                                               turn off marks near the lead boundary, by
+                                               about a tenth of the merge time, some 300
+                                               cycles for the longest slice that can mark.
+                                               The specification gives no figure for that
+                                               wait, and the bench accepts up to 1,024
+                                               cycles (section 2.3). A case that shows it
+                                               needs a lead check within that margin of its
+                                               deadline, which the model cannot place
+                                               because it does not give the splicer's
+                                               cycles, and it would change the output
+                                               without failing a rule.
 17, zero-length run (``splicer_walk.sv``,      A linked entry always holds a stream byte, so
 all)                                           only a slice whose start code ends a packet
                                                gives a run of zero bytes, which the mutant
@@ -762,18 +827,39 @@ all)                                           only a slice whose start code end
                                                leaves in the next cycle, before the walk
                                                can queue the next run. No input was found
                                                that shows it at the ports.
-20, packet-list tail compare                   With bit 4 of the tail at 0 the tail reads
-(``packet_list.sv``, all)                      closed while it is written, and the entry 80
+20, packet-list tail compare                   With bit 4 of the tail stuck at 1 in the
+(``packet_list.sv``, all)                      compare, a tail whose bit 4 is 0 reads
+                                               closed while it is written, and the entry 80
                                                places behind it reads open. At the ports no
                                                reader acts on the tail before its link is
-                                               set, and the old entry only delays a lane
-                                               that is about 80 packets behind the input by
-                                               one poll. ``ingress_db_tb`` catches both
-                                               halves (section 1.4).
+                                               set. A lane that reads the old entry waits
+                                               until the packet being written ends, at most
+                                               47 cycles at one beat a cycle, and then goes
+                                               on with the same beats. A lane is that far
+                                               behind only in a slice whose first bytes
+                                               have left, which goes out unchanged either
+                                               way, so only the cycle at which the lane is
+                                               free again moves. The specification gives
+                                               no time for that, and only the exact cases
+                                               judge which slices find a lane, where the
+                                               model's search keeps every lane clear of
+                                               such a slice. The model can write a long
+                                               intra slice (section 4.7), but no case with
+                                               a lane 80 packets behind was written.
+                                               ``ingress_db_tb`` catches both halves
+                                               (section 1.4).
 27, pattern memory arbiter                     After lane 2 is served, lane 0 goes before
-(``pattern_mem.sv``, all)                      the register block. The order is free at the
-                                               ports (doc/interface.rst section 4), so only
-                                               the grant order of ``regs_tb`` catches it.
+(``pattern_mem.sv``, all)                      the register block, and after the register
+                                               block it goes first. The order is free at
+                                               the ports (doc/interface.rst section 4). A
+                                               lane asks again only five cycles after its
+                                               grant, so with the mutant at most two lane
+                                               grants come before the register block,
+                                               against three in the design, and the wait
+                                               stays within the bound of section 4.1 of
+                                               that document (8 wait states in run
+                                               ``so/ports``, bound 9). Only the grant order
+                                               of ``regs_tb`` catches it.
 32, lane 1 store read register                 The read data register of the even-word
 (``clock_gate.sv``, all)                       store also loads after writes and idle
                                                cycles. The store takes the read data in the
