@@ -835,23 +835,24 @@ all)                                           only a slice whose start code end
                                                set. A lane that reads the old entry waits
                                                until the packet being written ends, at most
                                                47 cycles at one beat a cycle, and then goes
-                                               on with the same beats. A lane is that far
-                                               behind only in a slice whose first bytes
-                                               have left, which goes out unchanged either
-                                               way, so only the cycle at which the lane is
-                                               free again moves. The specification gives
-                                               no time for that, and only the exact cases
-                                               judge which slices find a lane, where the
-                                               model's search keeps every lane clear of
-                                               such a slice. The model can write a long
-                                               intra slice (section 4.7), but no case with
-                                               a lane 80 packets behind was written.
+                                               on with the same beats. A lane that far
+                                               behind reads beats taken 3,760 cycles or
+                                               more before, close to the egress. The wait
+                                               can only make its slice decide later and
+                                               free the lane later, and the specification
+                                               gives no time for either. The bench accepts
+                                               later decisions (section 2.3), and only the
+                                               exact cases judge which slices find a lane,
+                                               in which the mutant changed no line. The
+                                               model can write a long intra slice (section
+                                               4.7), but no case with a lane 80 packets
+                                               behind was written.
                                                ``ingress_db_tb`` catches both halves
                                                (section 1.4).
 27, pattern memory arbiter                     After lane 2 is served, lane 0 goes before
-(``pattern_mem.sv``, all)                      the register block, and after the register
-                                               block it goes first. The order is free at
-                                               the ports (doc/interface.rst section 4). A
+(``pattern_mem.sv``, all)                      the register block, and after a grant to the
+                                               register block that block goes first. The
+                                               order is free at the ports (doc/interface.rst section 4). A
                                                lane asks again only five cycles after its
                                                grant, so with the mutant at most two lane
                                                grants come before the register block,
