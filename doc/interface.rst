@@ -18,38 +18,38 @@ The ports are listed by interface in the table below. Budgets count from the
 mean clock arrival at the port registers, and every port is registered next
 to its pins.
 
-===================  ===  =====  ============  ========  ===================================
-Port                 Dir  Width  Clock         Budget    Function
-===================  ===  =====  ============  ========  ===================================
-core_clk             in   1                              core clock, 1.0 GHz
-core_rst_n           in   1      async                   core reset, active low
-ahb_clk              in   1                              AHB clock, 500 MHz
-ahb_rst_n            in   1      ahb_clk                 HRESETn of the bus, active low
-ts_in_tdata          in   32     core_clk      400 ps    transport stream beat
-ts_in_tvalid         in   1      core_clk      400 ps    beat valid
-ts_in_tlast          in   1      core_clk      400 ps    last beat of a packet
-ts_in_tready         out  1      core_clk      400 ps    beat accepted
-ts_out_tdata         out  32     core_clk      450 ps    transport stream beat
-ts_out_tvalid        out  1      core_clk      450 ps    beat valid
-ts_out_tlast         out  1      core_clk      450 ps    last beat of a packet
-ahb_hsel             in   1      ahb_clk       1.0 ns    slave select
-ahb_haddr            in   12     ahb_clk       1.0 ns    byte address
-ahb_htrans           in   2      ahb_clk       1.0 ns    transfer type
-ahb_hwrite           in   1      ahb_clk       1.0 ns    write
-ahb_hsize            in   3      ahb_clk       1.0 ns    transfer size
-ahb_hburst           in   3      ahb_clk       1.0 ns    burst type, ignored
-ahb_hprot            in   4      ahb_clk       1.0 ns    protection, ignored
-ahb_hwdata           in   32     ahb_clk       1.0 ns    write data
-ahb_hready           in   1      ahb_clk       1.0 ns    previous transfer done
-ahb_hreadyout        out  1      ahb_clk       1.0 ns    transfer done
-ahb_hresp            out  1      ahb_clk       1.0 ns    error response
-ahb_hrdata           out  32     ahb_clk       1.0 ns    read data
-test_mode            in   1      static                  test mode
-test_scan_en         in   1      static                  scan shift enable
-test_scan_in         in   16     test_clk(k/4) 2.0 ns    scan chain k input
-test_scan_out        out  16     test_clk(k/4) 2.0 ns    scan chain k output
-test_clk0..3         in   1                              shift clocks, 200 MHz, phases 1.25 ns apart
-===================  ===  =====  ============  ========  ===================================
+===================  ===  =====  =============  ========  ===================================
+Port                 Dir  Width  Clock          Budget    Function
+===================  ===  =====  =============  ========  ===================================
+core_clk             in   1                               core clock, 1.0 GHz
+core_rst_n           in   1      async                    core reset, active low
+ahb_clk              in   1                               AHB clock, 500 MHz
+ahb_rst_n            in   1      ahb_clk                  HRESETn of the bus, active low
+ts_in_tdata          in   32     core_clk       400 ps    transport stream beat
+ts_in_tvalid         in   1      core_clk       400 ps    beat valid
+ts_in_tlast          in   1      core_clk       400 ps    last beat of a packet
+ts_in_tready         out  1      core_clk       400 ps    beat accepted
+ts_out_tdata         out  32     core_clk       450 ps    transport stream beat
+ts_out_tvalid        out  1      core_clk       450 ps    beat valid
+ts_out_tlast         out  1      core_clk       450 ps    last beat of a packet
+ahb_hsel             in   1      ahb_clk        1.0 ns    slave select
+ahb_haddr            in   12     ahb_clk        1.0 ns    byte address
+ahb_htrans           in   2      ahb_clk        1.0 ns    transfer type
+ahb_hwrite           in   1      ahb_clk        1.0 ns    write
+ahb_hsize            in   3      ahb_clk        1.0 ns    transfer size
+ahb_hburst           in   3      ahb_clk        1.0 ns    burst type, ignored
+ahb_hprot            in   4      ahb_clk        1.0 ns    protection, ignored
+ahb_hwdata           in   32     ahb_clk        1.0 ns    write data
+ahb_hready           in   1      ahb_clk        1.0 ns    previous transfer done
+ahb_hreadyout        out  1      ahb_clk        1.0 ns    transfer done
+ahb_hresp            out  1      ahb_clk        1.0 ns    error response
+ahb_hrdata           out  32     ahb_clk        1.0 ns    read data
+test_mode            in   1      static                   test mode
+test_scan_en         in   1      static                   scan shift enable
+test_scan_in         in   16     test_clk(k/4)  2.0 ns    scan chain k input
+test_scan_out        out  16     test_clk(k/4)  2.0 ns    scan chain k output
+test_clk0..3         in   1                               shift clocks, 200 MHz, phases 1.25 ns apart
+===================  ===  =====  =============  ========  ===================================
 
 TS in sits on the west edge, TS out on the east edge, the clocks, resets and
 AHB-Lite on the west half of the south edge and the test ports on its east
