@@ -320,8 +320,9 @@ was tried and did not break.
        rail would have 12 bumps and the mesh share would break (7.6 mV),
        though the total would still hold (1.9% at 1.25 times the power).
      - minor
-     - The plan reads the pitch per rail, as the architecture does, and
-       doc/integration.rst gives the chip the positions it expects.
+     - The plan read the pitch per rail, as the architecture then did, and
+       doc/integration.rst gave the chip the positions it expects. The
+       reading was wrong and is corrected by RL-01 (section 4).
      - sign-off ir on run 20
    * - R4-10
      - The plan's budget gave every SRAM 2.69 mW, where the specification
@@ -341,3 +342,148 @@ was tried and did not break.
      - minor
      - The shift drop is measured by the project's own script.
      - own shift-mode drop on run 20
+
+4 Review of the 50 um bump array
+================================
+
+The bump array of doc/plan.rst section 5.1.2 was reviewed from the
+requirements, the plan's power section and the bump table alone, by
+working concrete cases with numbers and a sheet solve of the M8 and M9
+mesh. RL-01 is the finding that led to the new array. The findings are
+listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Case
+     - Severity
+     - Fix or status
+     - Covered by
+   * - RL-01
+     - The three-lane array put a VSS bump 25.168 um from each VDD
+       bump along a row (four rows of eleven), because the plan read
+       the 50 um pitch as that of each rail. A package whose bump
+       pitch is 50 um cannot build it.
+     - major
+     - One array of 6 columns and 4 rows, 24 bumps, 12 a rail, rails
+       alternating, closest two bumps 50.336 um apart (section 5.1.2).
+       Feed points and sign-off sources are written from it.
+     - sign-off ir on the new bumps (runs/bumps_50um.rst), own shift-
+       mode drop on them, floorplan check items bump pitch, landings
+       and rails, and its case bumps_close, which fails
+   * - R5-1
+     - Farthest point of the die from a bump of each rail: 57.8 um at
+       the corners that hold the other rail's bump, 50.5 um at least
+       20 um inside the die.
+     - holds
+     - None needed.
+     - floorplan check item bump rails
+   * - R5-2
+     - The corner lane stores lie under a landing of one rail and up
+       to 55.3 um from a bump of the other.
+     - holds
+     - None needed. The plan's 55.4 um is rounded up.
+     - sign-off ir on the new bumps (worst points at these stores)
+   * - R5-3
+     - The disc bound at the corner stores (14.4 mV) plus the strap
+       and bar estimates exceeds the 16.8 mV limit, and the table's
+       mesh figure of 4.8 mV was the measured drop less the other
+       parts, not an estimate. A sheet solve gives 7.5 to 7.9 mV for
+       the mesh there, within its 9.1 mV share, and 10.4 to 10.8 mV
+       for the path, above the measured 7.7 mV.
+     - minor
+     - The table takes the solved 7.6 mV. The 2.9 mV between the
+       estimate and the measured path is listed as not traced.
+     - sign-off ir on the new bumps
+   * - R5-4
+     - The plan's 7.2 mW at 3.38 W/mm2 implies an area of 2,130 um2,
+       not the 3,921 um2 a bump of one rail serves, where a lane's
+       stores and logic draw 9.6 mW (2.44 W/mm2).
+     - minor
+     - Section 5.1.1 states both areas and keeps the larger density
+       for the estimate.
+     - none (text)
+   * - R5-5
+     - Cells around the keep-out lie at most 49.7 um from a bump of
+       each rail, 3.4 mV of mesh drop, and a rail cut at its edge
+       drops 0.5 mV within its share. The plan did not say how the
+       monitor inside it is fed.
+     - minor
+     - Section 5 states that the M6 to M9 straps cross the keep-out
+       whole and that the monitor takes its supply from M6 and M7
+       there.
+     - floorplan check items keep-out supply and straps at the keep-
+       out
+   * - R5-6
+     - The SRAM path added up to 13.3 mV, not the 14.0 mV stated, and
+       its row added the rails' share, which an SRAM path does not
+       cross.
+     - minor
+     - SRAM bar share raised to 0.4% (2.8 mV) and the row names its
+       parts.
+     - none (text)
+   * - R5-7
+     - At 1.25 times the power the solved worst path is 13.5 mV
+       (1.93%), below 3%, and the Liberty SRAM power bounds the
+       specification's figures.
+     - holds
+     - None needed.
+     - sign-off ir on the new bumps
+   * - R5-8
+     - Over a store the M6 straps and M5 to M6 vias (1.8 mV) exceeded
+       the stated strap total (1.7 mV), and 3.1 mV for three tap pairs
+       was called near a 2.1 mV share.
+     - minor
+     - Text and table corrected.
+     - none (text)
+   * - R5-9
+     - The closest two bumps are 50.336 um apart and always of
+       different rails, bumps of one rail are 74.1 um apart, and 6
+       columns and 4 rows are the most the pitch allows.
+     - holds
+     - None needed.
+     - floorplan check item bump pitch
+   * - R5-10
+     - Every landing lies inside the die, and 16 of the 24 touch a die
+       edge, with no clearance left for a seal ring or the package.
+     - minor
+     - The requirements ask for none. Listed in doc/integration.rst
+       section 3.2, since a clearance means a new array.
+     - floorplan check item bump landings
+   * - R5-11
+     - Every point of the die lies within 57.8 um of a bump of each
+       rail.
+     - holds
+     - None needed.
+     - floorplan check item bump rails
+   * - R5-12
+     - The table of bumps, their names and the corner rails match the
+       text.
+     - holds
+     - None needed.
+     - doc/integration.rst section 3.2, written from
+       build/final/bumps.csv
+   * - R5-13
+     - Clocked on every shift cycle, an SRAM would draw 0.54 mW at 200
+       MHz by its Liberty view, against the 0.05 mW that the
+       specification sets for the shift drop, and the plan gave no
+       shift estimate.
+     - minor
+     - The shift drop uses the specification's 0.05 mW. With 0.54 mW
+       for each of the 11 SRAMs the shift power would rise by 5.4 mW,
+       and the drop, which scales with current, would stay below 0.3%.
+     - own shift-mode drop on the new bumps
+   * - R5-14
+     - The regions add up to 61.5 mW and the unit counts to 93,608
+       cells.
+     - holds
+     - None needed.
+     - sign-off power on run 21
+   * - R5-15
+     - The disc formula, Rs of 1.33 ohm a square and the factor of
+       three for a single feed point check out.
+     - holds
+     - None needed.
+     - none (text)

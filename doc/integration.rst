@@ -135,18 +135,56 @@ two rails stand half a pitch apart.
 3.2 Bumps
 ---------
 
-The block expects 22 bumps of each rail over it, on M9, in four rows of
-eleven that alternate VDD and VSS along each row and start with the other
-rail in the next row (flow/bumps.tcl, doc/plan.rst section 5.1.2). Bumps of
-one rail are 50.34 um apart along a row and 59.9 um apart between rows,
-neighbouring bumps of the two rails 25.168 um apart, and each landing is
-14 um square and lies whole inside the die. Each bump joins every M9 strap
-of its rail under its landing. The final stage writes the positions to
-``build/final/bumps.toml`` (the sign-off's sources, the same points as in
-signoff/cobalt_wme.toml ``[power]``) and to ``build/final/bumps_VDD.csv``
-and ``bumps_VSS.csv`` (x, y, strap width and voltage, in um and V). The
-chip must land its bumps at these positions, or the block's drop figures
-no longer hold.
+The block expects 24 bumps over it on M9, 12 of each rail, in one array on
+the package's 50 um pitch (flow/bumps.tcl, doc/plan.rst section 5.1.2). The
+array has 6 columns 50.336 um apart and 4 rows 54.373 um apart, and the
+rails alternate along both, so that no two bumps stand closer than 50.336
+um and every bump's nearest neighbours are of the other rail. Each landing
+is 14 um square, lies whole inside the die and joins every M9 strap of its
+rail under it. The centres are listed in the table below, with x and y from
+the die's south-west corner and the name giving row and column.
+
+=========  =====  ========  ========
+Bump       Rail   x (um)    y (um)
+=========  =====  ========  ========
+VDD_0_0    VDD       7.000     7.000
+VSS_0_1    VSS      57.336     7.000
+VDD_0_2    VDD     107.672     7.000
+VSS_0_3    VSS     158.008     7.000
+VDD_0_4    VDD     208.344     7.000
+VSS_0_5    VSS     258.680     7.000
+VSS_1_0    VSS       7.000    61.373
+VDD_1_1    VDD      57.336    61.373
+VSS_1_2    VSS     107.672    61.373
+VDD_1_3    VDD     158.008    61.373
+VSS_1_4    VSS     208.344    61.373
+VDD_1_5    VDD     258.680    61.373
+VDD_2_0    VDD       7.000   115.747
+VSS_2_1    VSS      57.336   115.747
+VDD_2_2    VDD     107.672   115.747
+VSS_2_3    VSS     158.008   115.747
+VDD_2_4    VDD     208.344   115.747
+VSS_2_5    VSS     258.680   115.747
+VSS_3_0    VSS       7.000   170.120
+VDD_3_1    VDD      57.336   170.120
+VSS_3_2    VSS     107.672   170.120
+VDD_3_3    VDD     158.008   170.120
+VSS_3_4    VSS     208.344   170.120
+VDD_3_5    VDD     258.680   170.120
+=========  =====  ========  ========
+
+The final stage writes the table to ``build/final/bumps.csv`` and the feed
+points under each landing to ``build/final/bumps.toml`` (the sign-off's
+sources, which ``make power-sources`` writes into signoff/cobalt_wme.toml
+``[power]`` and ``make signoff`` compares before it runs) and to
+``build/final/bumps_VDD.csv`` and ``bumps_VSS.csv`` (x, y, strap width and
+voltage, in um and V). The abstract's supply pins are the M9 and M8 straps
+of section 3.1, so a landing anywhere on them connects, but the block's
+drop figures hold only for bumps at these positions.
+
+The landings of the outer rows and columns touch the die's edges (16 of
+the 24), so a seal ring or a clearance of the package at the die edge needs
+a new array.
 
 3.3 Drop budget
 ---------------

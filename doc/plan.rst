@@ -272,10 +272,13 @@ their pins lie on one M4 edge.
 =======
 
 Signals are routed on M2 to M7 and reach the cells' M1 pins through vias
-inside the pins, and M8 and M9 carry only power from VDD and VSS bumps on a
-50 um pitch per rail. Rails on M1 and M2 connect through straps on M5 to
+inside the pins, and M8 and M9 carry only power from VDD and VSS bumps in
+one array on the package's 50 um pitch, where no two bumps of either rail
+stand closer than 50 um. Rails on M1 and M2 connect through straps on M5 to
 M7 to a mesh on M8 and M9. Below M6 the straps stop at the keep-out edge, so
-the cells around it are fed from M6 and above. The sign-off's power sources
+the cells around it are fed from M6 and above. The M6 to M9 straps cross the keep-out
+whole, and the monitor inside it must take its supply from the M6 and M7
+straps there, since the block draws no pin for it. The sign-off's power sources
 are the feed points on the M9 straps under each bump's landing.
 
 The drop limit is 3% per rail at 1.25 times the sustained workload's power.
@@ -322,9 +325,11 @@ Whole block                                           61.5        1.31 mean
 
 The peak density of the logic is that of cells at the placement density
 of 0.62, with 0.161 um2 a placed cell. A lane store draws the most for its
-area, and a bump's share of the die (section 5.1.2) laid over both stores
-of a lane and their logic draws 7.2 mW, or 3.38 W/mm2. The budget is set
-for that share, so it holds for every other region.
+area. The die area a bump of one rail (3,921 um2, section 5.1.2) laid over
+both stores of a lane and logic at its peak density draws 9.6 mW, or 2.44
+W/mm2. The mesh estimate of section 5.1.3 takes 3.38 W/mm2, the density of
+a lane's stores and logic over the 2,130 um2 around them, which is the
+larger figure and so holds for every other region.
 
 The sign-off run on the routed layout of candidate B in runs/ir_grid.rst
 measured 62.0 mW in all, and 2.82 mW for each SRAM with its leakage, so
@@ -339,72 +344,87 @@ cells.
 5.1.2 Bumps
 ~~~~~~~~~~~
 
-The bumps stand in rows of both rails in turn, at half the pitch, and each
-row starts with the other rail than the row below, so bumps of one rail form
-a lattice whose nearest neighbours of one rail are 50.34 um apart along a
-row and 59.9 um apart between rows. The landing is 14 um square and is
-kept whole inside the die. The table below gives the pattern for the
-three-lane outline.
+The bump pitch is the package's spacing between neighbouring bumps of any
+net, so the bumps of both rails form one array in which no two stand closer
+than 50 um. Columns and rows spread evenly between landings that lie whole
+inside the die, each as many as the pitch allows, and the rails alternate
+along both. Every bump's four nearest neighbours are of the other rail, and
+bumps of one rail stand on a diagonal lattice 74.1 um apart. The landing is
+14 um square. The table below gives the array for the three-lane outline.
 
 ==============================  ==========================
 Figure                          Value
 ==============================  ==========================
-Rows                            4, 54.37 um apart
-Bumps a row                     11, 25.168 um apart
-Bumps a rail                    22
-Die area a bump of one rail     2,139 um2
-Farthest die corner from a      32.9 um
-bump of each rail
-Farthest die point from a       36.9 um, on the west and east
-bump of one rail                edges, over the lane stores
+Columns                         6, 50.336 um apart
+Rows                            4, 54.373 um apart
+Closest two bumps               50.336 um, of the two rails
+Bumps                           24, 12 a rail
+Die area a bump of one rail     3,921 um2
+Farthest die point from a       57.8 um, at each die corner
+bump of one rail                that holds a bump of the
+                                other rail
+Farthest point at least 20 um   50.5 um
+inside the die
 ==============================  ==========================
 
-At each corner the nearest bump of the second rail stands one column
-along the edge from the first, because bumps of the two rails are half a
-pitch apart and keep their landings on the die. Only the first rail comes
-within half a pitch of the corner.
+Each die corner holds a bump of one rail, and the nearest bump of the
+other rail stands 50.3 um along the south or north edge or 54.4 um along
+the west or east edge. The lane stores in the two western corners
+therefore have one rail close and the other up to 55.4 um away, which
+section 5.1.3 takes as the worst case. The bump positions are listed in
+doc/integration.rst section 3.2.
 
 5.1.3 Shares and targets
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The shares are given in the table below, with the estimate for the grid of
 section 5.1.4 at the densities of section 5.1.1. A path to a logic cell
-adds up to 12.6 mV (1.8%), and a path to an SRAM to 14.0 mV (2.0%).
+adds up to 11.9 mV (1.7%), and a path to an SRAM, which takes the SRAM
+bars in place of the rails, to 14.0 mV (2.0%).
 
 ============================================  ======  =======  ===============
 Part                                          Share   Share    Estimate
                                               (%)     (mV)     (mV)
 ============================================  ======  =======  ===============
-Bump to the M8 and M9 mesh                    1.0     7.0      3.3
-M7 to M5 straps and their vias                0.5     3.5      0.8 logic,
-                                                               1.7 stores
-M2 and M1 rails and the M2 to M5 vias         0.3     2.1      0.2
-SRAM supply bars, their M5 straps and vias    0.5     3.5      1.2
-Path to a lane store                          2.0     14.0     6.2
+Bump to the M8 and M9 mesh                    1.3     9.1      7.6 at a corner
+                                                               store
+M7 to M5 straps and their vias                0.3     2.1      0.8 logic,
+                                                               1.8 stores
+M2 and M1 rails and the M2 to M5 vias         0.1     0.7      0.2
+SRAM supply bars, their M5 straps and vias    0.4     2.8      1.2
+Path to a lane store (mesh, straps, bars)     2.0     14.0     10.6
 ============================================  ======  =======  ===============
 
 The mesh is treated as a sheet of resistance Rs a square, fed over the
 bump's landing (radius r0 = 7.9 um for the same area) and drawing a
 current density j over a disc of radius R. The drop at the rim is
-j Rs (R² ln(R / r0) - (R² - r0²) / 2) / 2. At
-3.38 W/mm2 and with R = 32.9 um, the distance of the farthest corner, the
-share of 7.0 mV needs Rs of 2.8 ohm a square or less. M8 and M9 have 0.40
-ohm a square each, so each rail's straps must cover at least 14% of each
-layer. A single feed point on a strap (r0 about 0.9 um) would take three
-times the drop, so the sources must be the straps under the landing. The
-farthest point from a bump of one rail lies 36.9 um away on the west and
-east edges, over the lane stores, and there the mesh of section 5.1.4
-gives an estimated 4.7 mV, within the share.
+j Rs (R² ln(R / r0) - (R² - r0²) / 2) / 2. Each rail's straps cover 30%
+of M8 and of M9, which have 0.40 ohm a square each, so Rs is 1.33 ohm a
+square. A single feed point on a strap (r0 about 0.9 um) would take three
+times the drop, so the sources must be the straps under the landing. With
+the die area a bump of one rail (R = 35.3 um for the same area) at 3.38
+W/mm2 the mesh drops 4.1 mV. The lane stores in the western corners lie
+up to 55.4 um from a bump of one rail, and the disc with that radius at
+3.38 W/mm2 gives 14.4 mV. That bound puts a lane's peak density over the
+whole disc, where its two stores cover 722 um2 of it. A solve of the sheet
+on a 0.5 um grid, with the stores at 7.45 W/mm2, the logic at 1.31 W/mm2
+and the landings of one rail as sources, gives 7.5 to 7.9 mV at the corner
+stores, which the table takes as 7.6 mV. The sign-off drop of the routed
+layout of run 21 with these bumps is 7.55 mV on VDD and 7.70 mV on VSS at
+those stores, the whole path (runs/bumps_50um.rst). That is 2.9 mV below
+the table's estimate for the path, and the cause of the difference was not
+traced.
 
 Each strap layer is a line fed at both ends by the layer above, so its
 drop is i r L² / 8, with i the current a unit length that it
 collects, r its resistance a unit length and L the pitch of the layer
 above. Over a lane store the M6 straps (1.1 mV) and the M5 to M6 vias
-(0.7 mV) take most of the estimate. The rails, fed by the M5 straps every
+(0.7 mV) make up the estimate of 1.8 mV, and M5 and M7 add less than
+0.05 mV each. The rails, fed by the M5 straps every
 5.4 um, drop 0.1 mV, and their three-level via stacks to M5 another 0.1 mV.
 Over an SRAM the M4 bars, which run across the macro on a 0.768 um pitch,
 are tapped by M5 straps. Straps on the core's 5.4 um pitch give three pairs
-a macro and 3.1 mV, near the share, and straps on a 2.16 um pitch give
+a macro and 3.1 mV, over the share, and straps on a 2.16 um pitch give
 seven pairs and 1.2 mV.
 
 5.1.4 Grid
