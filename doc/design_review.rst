@@ -473,7 +473,8 @@ listed in the table below.
      - minor
      - The shift drop uses the specification's 0.05 mW. With 0.54 mW
        for each of the 11 SRAMs the shift power would rise by 5.4 mW,
-       and the drop, which scales with current, would stay below 0.3%.
+       and the drop, which scales with current, would rise from 0.287%
+       to about 0.39%, far below 3%.
      - own shift-mode drop on the new bumps
    * - R5-14
      - The regions add up to 61.5 mW and the unit counts to 93,608

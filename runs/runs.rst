@@ -42,6 +42,8 @@ SRAMs, and from run 19 on the block has three lanes and 11 SRAMs
 19  93,616      final    +38         0          +13.3      0         0            15,227     run19.rst
 20  93,616      final    +38         0          +12.0      0         0            15,090     run20.rst
 21  93,616      final    +42         0          +0.8       0         0            15,052     run21.rst
+22  93,616      final    +42         0          +18.6      0         0            15,194     bumps_50um.rst
+23  93,616      final    +42         0          +15.9      0         0            15,052     release_1.0.rst
 ==  ==========  =======  ==========  =========  =========  ========  ===========  =========  =============
 
 Run 1 is on the partial RTL, with empty shells for
@@ -62,7 +64,10 @@ of commit bdeb13f); detailed route left two router violations, which the ECO sta
 commit 4f0bfc3 mended when the run was taken to GDS again. Run 20 has the new
 power grid, clock tree and routing layers, and its sign-off run stopped at
 the crossing check (runs/run20.rst section 5). Run 21 is the layout of the whole sign-off run in
-runs/signoff_run21.rst.
+runs/signoff_run21.rst. Runs 22 and 23 have the bumps on the package's 50 um pitch and
+the ECO's hold margin of 13 ps. Run 22's hold repair also padded ends that
+met the margin (runs/bumps_50um.rst section 3), and run 23, which mends only
+the ends below it, is the layout of release 1.0 (runs/release_1.0.rst).
 
 2 What was not run
 ==================
