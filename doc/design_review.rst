@@ -370,9 +370,11 @@ listed in the table below.
      - One array of 6 columns and 4 rows, 24 bumps, 12 a rail, rails
        alternating, closest two bumps 50.336 um apart (section 5.1.2).
        Feed points and sign-off sources are written from it.
-     - sign-off ir on the new bumps (runs/bumps_50um.rst), own shift-
-       mode drop on them, floorplan check items bump pitch, landings
-       and rails, and its case bumps_close, which fails
+     - sign-off ir on the new bumps (run so/ir21 in runs/bumps_50um.rst
+       and the release run in runs/release_1.0.rst), own shift-mode drop
+       on them (runs/release_1.0.rst section 5), floorplan check items
+       bump pitch, landings and rails, and its case bumps_close, which
+       fails
    * - R5-1
      - Farthest point of the die from a bump of each rail: 57.8 um at
        the corners that hold the other rail's bump, 50.5 um at least
@@ -385,7 +387,7 @@ listed in the table below.
        to 55.3 um from a bump of the other.
      - holds
      - None needed. The plan's 55.4 um is rounded up.
-     - sign-off ir on the new bumps (worst points at these stores)
+     - sign-off ir on the new bumps (worst points at these stores, runs/release_1.0.rst)
    * - R5-3
      - The disc bound at the corner stores (14.4 mV) plus the strap
        and bar estimates exceeds the 16.8 mV limit, and the table's

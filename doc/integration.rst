@@ -12,8 +12,8 @@ document gives what the chip needs to place, feed, clock, test and time it.
 
 The block's figures are given in the table below. The outline is the one
 frozen at three lanes (doc/plan.rst section 4.1), and the layout figures
-are those of run 21 (runs/run21.rst), the layout of the whole sign-off
-run of runs/signoff_run21.rst, from which ``make views`` wrote the views.
+are those of run 23, the layout of release 1.0, from which ``make views``
+wrote the views (runs/release_1.0.rst).
 
 =====================  ==============================================
 Figure                 Value
@@ -24,7 +24,7 @@ SRAMs                  four ``fakeram_256x128`` banks, six
                        ``fakeram7_128x64`` lane stores, one
                        ``fakeram_256x64`` pattern memory
 Synthesized cells      93,616 (runs/synthesis.rst section 4)
-Placed cells           102,163, 15,051.9 um2, 52.1% of the core with
+Placed cells           102,168, 15,052.1 um2, 52.1% of the core with
                        the SRAMs
 Signal layers          M2 to M7 (M1 only inside the cells)
 Supply layers          M8 and M9, VDD and VSS only
@@ -88,9 +88,9 @@ TS out                               east    M4     73.1 to 89.1      egress
 ===================================  ======  =====  ================  ===============================
 
 The offsets of the table and of section 11 come from the final DEF of the
-layout of run 21. Inside each bus the bits are not in bit order,
-because the pin placer orders them by their connections, so the chip's
-router must take each bit to its own offset.
+layout of run 23, whose pins stand where run 21 put them. Inside each bus
+the bits are not in bit order, because the pin placer orders them by their
+connections, so the chip's router must take each bit to its own offset.
 Every port is registered inside the block, but not always next to its
 pins: the logic is placed by its connections, and the ingress's input
 registers stand more than 100 um from the TS-in pins (doc/plan.rst
@@ -128,9 +128,9 @@ VDD    M8     horizontal  1.8         6.0         29      x 4.976 to 259.06, y 5
 VSS    M8     horizontal  1.8         6.0         29      x 2.26 to 263.632, y 2.26 to 172.06
 =====  =====  ==========  ==========  ==========  ======  =======================================
 
-The figures are read from the abstract of run 21 (runs/run21.rst). The x
-extents of the M9 rows give the first and last strap, and the straps of the
-two rails stand half a pitch apart.
+The figures are read from the abstract of run 23, the layout of release
+1.0 (runs/release_1.0.rst). The x extents of the M9 rows give the first and
+last strap, and the straps of the two rails stand half a pitch apart.
 
 3.2 Bumps
 ---------
@@ -195,19 +195,20 @@ own power is 2.4%. The block is one level with no partition, so it uses the
 whole budget and leaves nothing for the chip's own bump and package drop
 (doc/plan.rst section 5). That holds only if the chip lands its bumps at
 the block's positions (section 3.2) for every copy and puts no grid of its
-own between the bumps and the block's M9. The latest measured figures are given in the
-table below.
+own between the bumps and the block's M9. The figures of release 1.0 are
+given in the table below.
 
 ==============================  ==============  ==============  ========  ==================================
 Analysis                        VDD             VSS             Limit     Run
 ==============================  ==============  ==============  ========  ==================================
-Functional, 61.2 mW workload    0.785%          0.719%          2.4%      runs/signoff_run21.rst (sign-off)
-Shift, 14.91 mW                 0.195%          0.178%          3.0%      runs/signoff_run21.rst section 5
+Functional, 61.2 mW workload    1.078%          1.101%          2.4%      runs/release_1.0.rst (sign-off)
+Shift, 14.91 mW                 0.279%          0.287%          3.0%      runs/release_1.0.rst section 5
 ==============================  ==============  ==============  ========  ==================================
 
-The worst functional points lie at the lane stores on the west edge
-(5.50 mV at a lane 0 store, 5.04 mV at a lane 2 store), so the block uses
-about a third of its share of the chip's budget at the workload. The
+The worst functional points lie at the lane stores in the western corners
+(7.55 mV at a lane 0 store, 7.70 mV at a lane 2 store), each under a bump
+of one rail and about 55 um from a bump of the other, so the block uses
+under half of its share of the chip's budget at the workload. The
 functional figures take the SRAMs' power from their Liberty views, above
 the specification's figures for every SRAM, so they bound the specified
 case (doc/plan.rst section 5.1.1). ``make views-ir`` collects both drop
@@ -285,7 +286,7 @@ Select                 Functional clock  Test clock     Group
 =====================  ================  =============  =======================================
 
 Scan insertion moved 4,199 flops between neighbouring groups until each
-held 4,638 (the scan report of run 21), so a group's
+held 4,638 (the scan report of run 23), so a group's
 flops are not exactly the units of the table.
 
 5.3 Shift phases
@@ -318,7 +319,7 @@ their effects are in doc/interface.rst section 5.
 The block has full scan with 16 chains, four per shift phase, and chain k
 shifts on ``test_clk(k/4)``. The chain file of the hand-off gives each
 chain's ports, clock, phase, length and flops in shift order. The chains
-are given in the table below from the chain file of run 21, which
+are given in the table below from the chain file of run 23, which
 ``make views`` checks against the scan report of the placement, the
 netlist's connections and the shift-mode SDC view.
 
@@ -387,9 +388,9 @@ FAIL_MEM    Memory
 ==========  =============================================
 
 The BIST passed on the three-lane RTL in the testbench run ``bist``, and
-on the final netlist of run 21 with a clean run and with bit 5 of the
+on the final netlist of run 23 with a clean run and with bit 5 of the
 pattern memory stuck at one, which it found as memory 10
-(runs/signoff_run21.rst section 5).
+(runs/release_1.0.rst section 5).
 
 8 Port timing
 =============
@@ -431,7 +432,7 @@ drive an input more weakly nor load an output more, or the block's port
 timing no longer holds. The budgets count from the mean clock arrival at
 the block's registers, so the chip must balance its own registers at the
 other end of each port to the block's insertion delay, which the timing
-models carry as their clock arcs. On run 21 the mean insertion delay at SS
+models carry as their clock arcs. On run 23 the mean insertion delay at SS
 is 324.0 ps for ``core_clk`` (357.8 ps at most) and 190.7 ps for
 ``ahb_clk``, by the project's clock report (``make check-clocks``), and
 the skew at the port registers is 20.0 ps for ``core_clk`` and 0.9 ps for
@@ -457,31 +458,30 @@ names.
 8.4 Timing of the latest layout
 -------------------------------
 
-The whole sign-off run on run 21 and the views' timing reports give the
-figures in the table below.
+The sign-off run of release 1.0 on run 23 and the views' timing reports
+give the figures in the table below.
 
 ====================================  ============  ==============================================
 Figure                                Value         Run
 ====================================  ============  ==============================================
-Setup, func, SS                       +50.8 ps      runs/signoff_run21.rst
-Setup, shift, SS                      +92.0 ps      runs/signoff_run21.rst
-Hold, func, SS and FF                 +15.3 ps      runs/signoff_run21.rst (FF, into bank 3)
-Hold, shift, SS and FF                +2.2 ps       runs/signoff_run21.rst (FF, ``test_scan_in[13]``)
-Clock-pin slew at TT                  33.7 ps       runs/signoff_run21.rst (60 ps at most)
-Clock to TS out, models               594.3, 421.8  runs/views.rst section 6 (SS, TT, FF, clock
-                                      and 324.3 ps  propagated, no load beyond the pin)
+Setup, func, SS                       +50.8 ps      runs/release_1.0.rst
+Setup, shift, SS                      +92.0 ps      runs/release_1.0.rst
+Hold, func, SS and FF                 +15.3 ps      runs/release_1.0.rst (FF, into bank 3)
+Hold, shift, SS and FF                +15.3 ps      runs/release_1.0.rst (FF, into bank 3)
+Clock-pin slew at TT                  33.7 ps       runs/release_1.0.rst (60 ps at most)
+Clock to TS out, models               594.3, 421.8  ``make views`` of release 1.0 (SS, TT, FF,
+                                      and 324.3 ps  clock propagated, no load beyond the pin)
 ====================================  ============  ==============================================
 
-The thinnest margin is the shift-mode hold from ``test_scan_in[13]`` at
-FF, which counts on the 0 ps hold budget of that input (section 8.1). The
-tester must not give the scan inputs less hold than that budget.
+The scan inputs count on their hold budget of 0 ps (section 8.1). The
+tester must not give them less hold than that budget.
 
 9 Power
 =======
 
-The workload draws 61.2 mW in the functional mode at TT on run 21, by the
+The workload draws 61.2 mW in the functional mode at TT on run 23, by the
 sign-off's power check, and the shift draws 14.91 mW with each idle SRAM
-counted at 0.05 mW (runs/signoff_run21.rst).
+counted at 0.05 mW (runs/release_1.0.rst).
 
 10 Known limitations
 ====================
@@ -524,14 +524,14 @@ that gave it.
 ============================  ==================================================================  ======================
 Item                          Figure                                                              Run
 ============================  ==================================================================  ======================
-mutants                       24 of 30 mutants caught (80%, 85% needed), 18 of 20 in control      runs/signoff_run21.rst
+mutants                       24 of 30 mutants caught (80%, 85% needed), 18 of 20 in control      runs/release_1.0.rst
                               logic; survivors in doc/verification.rst section 8.3
 design review R3-1            long slices dropped unmarked (section 10.1)                         ``workload``
 design review R3-3            about 17 bits a cycle against 32, unit case back_to_back fails      ``workload``, unit
                                                                                                   bench
 design review R3-4, R3-5      programs over 3,072 cycles apart not followed, late slices not      ``sparse``
                               rewritten
-placed instances              102,163 placed cells against the first estimate of about 50,000     runs/run21.rst
+placed instances              102,168 placed cells against the first estimate of about 50,000     runs/release_1.0.rst
 ============================  ==================================================================  ======================
 
 10.3 Integration

@@ -239,3 +239,22 @@ main lines of the log were these::
 The models' port timing came within 0.86 ps of the block's own at every
 corner and mode, against the tolerance of 5 ps. ``make views-cases`` was
 not run on these views, and its last run is the one of section 4.
+
+7 Views of release 1.0
+======================
+
+``make signoff`` in the clean clone of commit ccad7fd built run 23 and
+wrote the views from it with the same scripts, and every read-back passed
+before the sign-off command started. The lines that changed from section 6
+were these::
+
+   views gds: top cell cobalt_wme within the die, 804890 components of 192 masters as in the DEF, 11 SRAMs
+   views reports: shift with 20 sections, setup 79.4 ps, hold 15.9 ps at worst
+
+The shift report's worst hold rose from 0.8 ps to 15.9 ps with the ECO's
+hold margin. The GDS holds one component fewer than that of run 21,
+because the final stage lays the fillers anew around the two hold buffers
+that the ECO added.
+The models' port timing again came within 0.86 ps of the block's own.
+``make views-cases`` ran on these views after the sign-off run, and every
+read-back failed on its bad input (runs/release_1.0.rst section 6).
