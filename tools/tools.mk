@@ -6,7 +6,11 @@
 # arguments and the log it leaves.
 
 SYNTH_THREADS  ?= 4
-LAYOUT_THREADS ?= 4
+
+# The release is built on four layout threads. The count is pinned here, so
+# that a plain make gives the released layout; a count given on make's
+# command line still overrides it.
+LAYOUT_THREADS := 4
 
 # $(call synthesize,FILE_LIST,SDC,OUT_DIR)
 synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) $(SYNTH_THREADS) > $(3)/synth.log 2>&1 \
