@@ -861,12 +861,18 @@ all)                                           only a slice whose start code end
                                                that document (8 wait states in run
                                                ``so/ports``, bound 9). Only the grant order
                                                of ``regs_tb`` catches it.
-32, lane 1 store read register                 The read data register of the even-word
-(``clock_gate.sv``, all)                       store also loads after writes and idle
-                                               cycles. The store takes the read data in the
-                                               cycle after the load that follows the read,
-                                               and the BIST compares in the same cycle, so
-                                               no later load is used.
+32, lane 1 store read register                 The test pin (SE) of the clock gate of the
+(``clock_gate.sv``, all)                       even-word store's read data register is
+                                               inverted, so the register also loads after
+                                               writes and idle cycles. The store takes the
+                                               read data in the cycle after the load that
+                                               follows the read, and the BIST compares in
+                                               the same cycle, so no later load is used.
+                                               The sign-off sets aside a mutant that shows
+                                               only when a clock gate's test pin rises, but
+                                               only once its analysis of the gate
+                                               finishes, which it did not at this size in
+                                               any run of this section or of release 1.0.
 91, coefficient position, lane 2               The position follows the other elements
 (``lane_decoder.sv``, control)                 instead of the AC coefficients. It is used
                                                only for the fault on more than 63

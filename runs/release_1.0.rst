@@ -6,7 +6,8 @@ Release 1.0: sign-off and release runs on the layout of run 23
 ======
 
 ``make signoff`` ran once in a clean clone of commit ccad7fd, with
-``build`` linked to an empty folder and eight layout threads. It built the
+``build`` linked to an empty folder and eight layout threads
+(``LAYOUT_THREADS=8`` on make's command line). It built the
 block from the RTL to the GDS (run 23) and the views, whose read-backs all
 passed, compared the configuration's power sources with the layout's feed
 points, ran ``signoff run signoff/cobalt_wme.toml -j 4 --record`` and then
@@ -37,6 +38,13 @@ check misses after four attempts (doc/verification.rst section 8.3), and
 that is the only failure of the release run. The block is therefore not
 signed off, and release 1.0 is tagged as the best routed database with
 this miss standing.
+
+A later clean clone of tag v1.0, built by ``make signoff`` with the default
+of four layout threads, gave the same verdict with only the mutant check
+open, and a runs/signoff.csv equal byte for byte to the committed one. The
+whole target took 123 minutes. Release 1.0 therefore builds on four
+threads as well as on eight, and tools/tools.mk now pins the count at
+four, which a plain ``make signoff`` uses.
 
 2 Checks
 ========
