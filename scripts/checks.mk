@@ -23,7 +23,7 @@ CHECK_OPENROAD = openroad -no_init -no_splash -exit -threads $(SIM_THREADS)
 SRAM_MODELS   := tb/models/fakeram_256x128.v tb/models/fakeram7_128x64.v tb/models/fakeram_256x64.v
 
 .PHONY: checks check-scan check-mbist check-xprop check-vt check-hold-buffers \
-        check-ir-shift check-clocks check-sources check-cases
+        check-ir-shift check-clocks check-sources check-cases splicer-rate
 
 checks: check-scan check-mbist check-xprop check-vt check-hold-buffers check-ir-shift check-clocks
 
@@ -161,6 +161,17 @@ check-clocks:
 	 done; exit $$failed
 
 # ----------------------------------------------------------------------------
+# Splicer rate on the RTL
+# ----------------------------------------------------------------------------
+# Builds both benches with the probes and runs workload and back_to_back.
+# RATE_LOGS may name the two logs to read instead (--workload-log, --unit-log).
+RATE_DIR  ?= $(BUILD)/rate
+RATE_LOGS ?=
+
+splicer-rate:
+	SIM_THREADS=4 python3 scripts/splicer_rate.py --out $(RATE_DIR) $(RATE_LOGS)
+
+# ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
 # Every check must fail on its own bad input, so a check that passes one
@@ -183,6 +194,8 @@ check-cases:
 	 expect_fail ir_shift check-ir-shift IR_ACTIVITY=$(CASES)/ir_shift_bad/activity.txt; \
 	 expect_fail clocks check-clocks CLOCK_SDC_DIR=$(CASES)/clocks_bad CLOCK_MODES=func; \
 	 expect_fail sources check-sources SOURCES_LAYOUT=$(CASES)/sources_stale/bumps.toml; \
+	 expect_fail splicer_rate splicer-rate \
+	   RATE_LOGS="--workload-log $(CASES)/splicer_rate_bad/workload.log --unit-log $(CASES)/splicer_rate_bad/back_to_back.log"; \
 	 if [ -n "$$passed" ]; then echo "FAIL bad inputs passed:$$passed"; exit 1; fi; \
 	 echo "PASS every check fails on its bad input"
 
