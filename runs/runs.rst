@@ -68,6 +68,8 @@ runs/signoff_run21.rst. Runs 22 and 23 have the bumps on the package's 50 um pit
 the ECO's hold margin of 13 ps. Run 22's hold repair also padded ends that
 met the margin (runs/bumps_50um.rst section 3), and run 23, which mends only
 the ends below it, is the layout of release 1.0 (runs/release_1.0.rst).
+The splicer's rate on the RTL of release 1.0, a simulation without layout,
+is recorded in runs/splicer_rate.rst.
 
 2 What was not run
 ==================
