@@ -94,9 +94,10 @@ release 1.0 wrote about 17 bits a cycle against the 32 bits a cycle of
 back-to-back marked packets of one program, because its fetch and
 write-back ports took one entry in three cycles, a write-back with its
 re-read held the merge, and a macroblock after a marked one waited for its
-third header word. Its lead rule assumed 8 bits a cycle, so it left the
-first macroblocks of long slices unmarked, and it held both contexts of a
-lane while the lane had a slice to hand over (finding R3-3). The splicer
+third header word. Over back-to-back marked slices it fell behind until a
+lane had no free context at a hand-over, and in the workload 112
+macroblocks found a lane idle with both of its contexts still held
+(finding R3-3, runs/splicer_rate.rst). The splicer
 now has ports into the delay buffer that take a request a cycle, a merge
 that goes on while an entry awaits its re-read, and header reads that do
 not wait for decisions, and its lead rule counts its own cycles a
