@@ -103,18 +103,24 @@ write-backs, and the splicer keeps a credit count of each. It pushes a
 request with ``sp_fetch_push`` and ``sp_fetch_entry``, or with ``wb_push``,
 ``wb_entry`` and ``wb_data``, only while it holds a credit, and the delay
 buffer returns one credit with ``sp_fetch_credit`` or ``wb_credit`` for each
-request that leaves its queue. Fetch data arrives with ``sp_fetch_rvalid``
-in the order of the pushes, four cycles after the request's bank cycle.
-Only the head of each queue is served.
+request that leaves its queue. A credit returned in cycle c may be spent
+from cycle c + 1, so a full queue never takes a push and a pop in one
+cycle. Fetch data arrives with ``sp_fetch_rvalid`` in the order of the
+pushes, four cycles after the request's bank cycle. Only the head of each
+queue is served. The core reset clears both queues, the splicer's credit
+counts and the fetch data pipe in the same cycle, so no credit or data
+returns for a request pushed before the reset.
 
 Per bank, the ingress write and the egress read have fixed cycles in every
-16. In each remaining cycle the bank serves, in this order, the write-back
+16. Within each group of four cycles the egress reads in the third cycle
+and the ingress writes in the fourth, each on the bank of its entry. In each remaining cycle the bank serves, in this order, the write-back
 at the head of its queue, the splicer's fetch at the head of its queue and
 the lanes round robin. A fetch waits while a write-back of the same entry
 is still queued, so it always reads the written data. A write-back to the
 entry that is still being collected, or to either of the two entries after
 it, which the egress has read or is reading in the current group of four
-cycles, is dropped and returns its credit. Its bank cycle could otherwise
+cycles, is dropped and returns its credit. The window is checked in the
+cycle in which the write-back would take its bank, not at the push. Its bank cycle could otherwise
 come after the egress read of that entry, or after the ingress write that
 reuses it. The splicer never pushes such a write-back (section 6.3), so a
 dropped write-back is a design fault, which the unit benches check.
@@ -247,8 +253,7 @@ slice's code words not yet written.
 The splicer rewrites a handed-over slice in place, in the delay buffer,
 before its bytes are read for the egress. A slice becomes ready when its end
 has arrived (``slice_end`` without abort) and its lane has committed the END
-record. The splicer takes ready slices one at a time, in the order in which
-they became ready. It reads the slice's records in order, decides every
+record. The splicer takes ready slices one at a time. It reads the slice's records in order, decides every
 macroblock, and writes the output bits over the slice's payload bytes by
 read-modify-write of whole entries, so bytes outside the slice keep their
 values. Only entries that change are written. A slice that is aborted, whose
@@ -269,8 +274,9 @@ serves a fetch only after every queued write-back of its entry (section 3),
 so a re-read always sees the bytes that an earlier slice wrote. The entry
 that is still being collected is never re-read for a write-back.
 
-If a slice is aborted after its rewriting has started, the splicer finishes
-it unmarked, shifted by d, so the slice stays decodable. The local copy of
+A taken slice is no longer aborted by ``slice_end_abort``. If the guard
+of section 6.2 stops marking after the rewriting has started, the splicer
+finishes the slice unmarked, shifted by d, so the slice stays decodable. The local copy of
 original bits holds D_MAX + 32 bits ahead of the writer (a recoded
 differential can move d by its own old length inside a macroblock) and the
 last 8 bits behind it.
@@ -313,11 +319,19 @@ literal word (section 6.3). A macroblock that lies too close to the egress
 is therefore unmarked, and so is every earlier one, because d is still 0
 there and nothing needs writing.
 
+Slot numbers wrap at 4,096, so a byte that has already left would seem
+nearly 4,096 slots ahead. Every distance to the egress is therefore taken
+from ``rd_slot`` latched when the slice is taken, at which point every
+byte of the slice is in the line, less the cycles since then, as a signed
+value. A byte that has left reads negative and fails the lead rule and the
+guard. Ready slices are ordered by the same distance of their first byte.
+
 Once a macroblock is marked, every later byte of the slice must be written
 before the egress reads it, which the lead rule above ensures. If an entry
-image nevertheless closes within ``GUARD_SLOTS`` (32) slots of the egress,
-the rest of the slice goes out unmarked, shifted by d, and SLICES_LATE
-counts it.
+image nevertheless closes within ``GUARD_SLOTS`` (40) slots of the egress,
+counted to the image's first slot, the rest of the slice goes out unmarked,
+shifted by d, and SLICES_LATE counts it. The lead rule keeps this from
+happening, so a guard hit is a design fault that the unit benches check.
 Stretches in which d is 0 after an unmarked macroblock are not written,
 except that after a recoded macroblock brings d back to 0 inside a byte, the
 next unmarked macroblock is written with its original bits up to the end of
@@ -373,15 +387,19 @@ three lane fetches.
 
 A slice costs about 40 cycles from being taken to its first write: the
 walk's first packet-list read, the first two records, the first decision,
-the fetch and the first step. REWRITE_LEAD (64 slots) covers that and the
-write-back's way to its bank. An entry image is pushed once the writer
+the fetch and the first step. The lead rule is checked at the decision,
+so REWRITE_LEAD (64 slots) covers the time from a decision to the close
+of the slice's last image, about 20 cycles, and ``GUARD_SLOTS``. An entry image is pushed once the writer
 leaves its entry, at once when the slice covers it whole and after its
 re-read otherwise. With at most four fetches ahead of the re-read, two
 write-backs ahead of it and the bank's two fixed cycles, a write-back
 reaches its bank at most 16 cycles after its image closes. An image that
-closes at least ``GUARD_SLOTS`` (32) slots ahead of the egress therefore
-lands at least 16 slots before the egress read of its entry, clear of the
+closes at least ``GUARD_SLOTS`` (40) slots ahead of the egress therefore
+lands at least 24 slots before the egress read of its entry, clear of the
 three entries in which the delay buffer drops a write-back (section 3).
+Where a bank loses a further cycle to a write-back of the same bank the
+bound can reach 19 cycles, which still leaves 12 cycles before the drop
+window.
 
 7 Pattern memory
 ================

@@ -76,7 +76,7 @@ package wme_pkg;
   // Splicer rewriting limits
   localparam int D_MAX         = 511;
   localparam int REWRITE_LEAD  = 64;
-  localparam int GUARD_SLOTS   = 32;
+  localparam int GUARD_SLOTS   = 40;
 
   // Splicer queues in the delay buffer
   localparam int SP_FETCH_DEPTH = 4;
