@@ -656,6 +656,35 @@ def with_packet_edges(case, packets, gaps, rng):
 
 
 # ----------------------------------------------------------------------------
+# Line rate: back-to-back I slices of one program
+# ----------------------------------------------------------------------------
+LINERATE_PROFILE = content.Profile(slices_per_row=(1,), levels=COARSE)
+
+
+def case_linerate(seed=91):
+    """Four I pictures of one marked program, 24 slices of 22 macroblocks,
+    with a beat in every cycle. Programs are drawn again until every slice
+    marks under the rules and the lead allows its first macroblock at the
+    slice end, so that every slice handed to a lane must leave marked."""
+    rng = random.Random(seed)
+    table = random_table(rng, [MARKED_PIDS[0]])
+    pattern = random_pattern(rng)
+    for attempt in range(50):
+        program = video_program(rng, MARKED_PIDS[0], 352, 144, 4, "intra",
+                                profile=LINERATE_PROFILE)
+        packets = video_packets(program, rng)
+        case = Case("linerate", seed, table, pattern, ts.schedule(packets, 47, {0: 13}))
+        timings = lanes.slice_timings(case)
+        if all(timing.marks and timing.lead_first == 0 for timing in timings):
+            break
+    else:
+        raise RuntimeError("no program whose every slice marks at line rate")
+    case.notes.append(f"attempt {attempt}: {len(timings)} slices, every one marks from its "
+                      f"first macroblock on")
+    return case
+
+
+# ----------------------------------------------------------------------------
 # All cases
 # ----------------------------------------------------------------------------
 CASE_MAKERS = {
@@ -669,6 +698,7 @@ CASE_MAKERS = {
     "duplicate": case_duplicate,
     "dr07": case_dr07,
     "short": lambda: case_restarts("short", 15, 48),
+    "linerate": case_linerate,
 }
 
 
