@@ -190,6 +190,11 @@ A macroblock goes out marked only when all of the following hold:
   chroma DC differentials coded against the marked DC values, still fits
   the same count.
 
+At back-to-back marked packets of one program the splicer keeps pace. No
+macroblock of a slice handed to a lane is then left unmarked by the lead
+rule or by a late slice (SLICES_LATE stays 0), and a lane that is idle at an
+offered slice always has a free splicer context.
+
 Unmarked macroblocks after a marked one carry those three recoded
 differentials. After the last macroblock, zero bits fill the slice up to the
 next start code, so the slice keeps its length and every later byte keeps

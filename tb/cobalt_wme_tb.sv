@@ -1183,6 +1183,7 @@ module cobalt_wme_tb;
       slice_end_edge[s] = (payload_beat.size() > 0) ? end_stamp : -1;
       slice_marked_out[s] = marked > 0;
       if (!slice_parsed) continue;
+      if (test_name == "linerate") judge_line_rate(s, marked);
       if (slice_flags[2] || silence_doubt[s]) slices_aborted = 1;
       if (crowded) begin
         slices_crowded++;
@@ -1229,6 +1230,94 @@ module cobalt_wme_tb;
         end
       end
     end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Line rate
+  // --------------------------------------------------------------------------
+  // Every slice of the linerate case marks under rules 1 to 3 from its first
+  // macroblock on (tests/cases/README.rst), so a slice handed to a lane must
+  // leave with exactly the marks of ideal.hex, and a slice that leaves
+  // unmarked found no lane or lost every mark.
+  int rate_slices_marked  = 0;
+  int rate_mbs_marked     = 0;
+  int rate_mbs_allowed    = 0;
+  int rate_unmarked [$];
+  int rate_lane_free [MAX_SLICES];
+
+  task automatic judge_line_rate(int s, int marked);
+    int allowed = 0;
+    int first_marked = -1;
+    bit differs = 0;
+
+    rate_lane_free[s] = -1;
+    if (marked < 0) return;
+    for (int n = 0; n < mb_count; n++) allowed += ideal_line[s][n];
+    if (allowed == 0 || lead_first != 0) begin
+      fail($sformatf("slice %0d: the linerate case must mark from the first macroblock on (ideal %0d, lead from %0d)",
+                     s, allowed, lead_first));
+      return;
+    end
+    if (marked == 0) begin
+      rate_unmarked.push_back(s);
+      return;
+    end
+    rate_slices_marked++;
+    rate_mbs_allowed += allowed;
+    for (int n = 0; n < mb_count; n++) begin
+      rate_mbs_marked += marked_mb[n] && ideal_line[s][n];
+      if (marked_mb[n] && first_marked < 0) first_marked = n;
+      if (marked_mb[n] != ideal_line[s][n] && !differs) begin
+        differs = 1;
+        if (marked_mb[n]) fail($sformatf("slice %0d: macroblock %0d left marked, ideal.hex leaves it unmarked", s, n));
+        else fail($sformatf("slice %0d: macroblock %0d left unmarked, ideal.hex marks it", s, n));
+      end
+    end
+
+    // The slice was taken only after its END record, so its lane was idle
+    // again by the deadline of its first marked macroblock.
+    rate_lane_free[s] = lead_deadline(first_marked);
+  endtask
+
+  // A slice without a lane that was offered while fewer than three slices
+  // that left marked may still have held their lanes found an idle lane
+  // without a free context.
+  task automatic check_line_rate(logic [31:0] offered, logic [31:0] no_lane, logic [31:0] late);
+    int handed = int'(offered[15:0]) - int'(no_lane[15:0]);
+    int lost = handed - rate_slices_marked;
+    int idle_refused = 0;
+    int unjudged = 0;
+
+    foreach (rate_unmarked[k]) begin
+      int s = rate_unmarked[k];
+      int offer = offer_edge(s);
+      int holders = 0;
+      if (offer < 0) begin
+        unjudged++;
+        continue;
+      end
+      for (int h = 0; h < s; h++) begin
+        if (rate_lane_free[h] >= offer && slice_first[h] >= 0 && stamp[slice_first[h]] < offer) holders++;
+      end
+      if (holders < LANES) begin
+        idle_refused++;
+        fail($sformatf("slice %0d: offered at edge %0d while %0d slices held a lane, and left unmarked",
+                       s, offer, holders));
+      end
+    end
+
+    $display("linerate: %0d of %0d allowed macroblocks marked in %0d slices handed to a lane, %0d handed slices left unmarked",
+             rate_mbs_marked, rate_mbs_allowed, handed, lost > 0 ? lost : 0);
+    $display("linerate: %0d slices without a lane, %0d of them offered while a lane was idle, %0d not judged, SLICES_LATE %0d",
+             no_lane[15:0], idle_refused, unjudged, late[15:0]);
+    if (rate_mbs_marked != rate_mbs_allowed) begin
+      fail($sformatf("linerate: %0d of %0d allowed macroblocks marked", rate_mbs_marked, rate_mbs_allowed));
+    end
+    if (lost > 0) begin
+      fail($sformatf("linerate: %0d slices handed to a lane left unmarked (SLICES_OFFERED %0d, SLICES_NO_LANE %0d, %0d left marked)",
+                     lost, offered[15:0], no_lane[15:0], rate_slices_marked));
+    end
+    if (late[15:0] != 16'h0) fail($sformatf("linerate: SLICES_LATE %0d", late[15:0]));
   endtask
 
   // --------------------------------------------------------------------------
@@ -1356,6 +1445,7 @@ module cobalt_wme_tb;
       fail($sformatf("SLICES_OFFERED rose from %0d to %0d after the AHB reset turned marking off",
                      offered_after_ahb_reset[15:0], offered[15:0]));
     end
+    if (test_name == "linerate") check_line_rate(offered, no_lane, late);
     if (test_name == "duplicate" && duplicates[15:0] == 0) begin
       fail("DUPLICATES is 0 in the duplicate run");
     end
@@ -1478,6 +1568,7 @@ module cobalt_wme_tb;
       "workload", "cadence48", "cadence60", "bubbles", "sparse",
       "split_headers":                      case_name = test_name;
       "light", "dr07", "duplicate":         begin case_name = test_name; compare_ideal = 1; end
+      "linerate":                           case_name = test_name;
       "core_reset", "ahb_reset", "bist":    case_name = "short";
       default: fail($sformatf("unknown run %s", test_name));
     endcase
