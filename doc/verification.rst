@@ -325,9 +325,15 @@ Run                Case             Adds to the checks of section 2             
                                                                                 DR-04, R2-4
 ``ahb_reset``      short            section 4.2                                 DR-04, R2-3
 ``bist``           short            section 4.3                                 DR-05
+``linerate``       linerate         splicer pace at back-to-back marked         R3-3, pace of
+                                    packets of one program (section 4.10);      doc/interface.rst
+                                    run by hand, not in design.json             section 3.2
 =================  ===============  ==========================================  =================
 
-The twelve runs take about 10 seconds together on the RTL.
+The twelve runs of design.json take about 10 seconds together on the RTL.
+The sign-off accepts at most twelve runs, so ``linerate`` is run with
+``+test=linerate`` on the same build and stays out of design.json until two
+runs are joined.
 
 4 Directed sequences
 ====================
@@ -479,8 +485,40 @@ the address phase. At the end the run prints the reads made, the longest
 wait of the reads that followed two idle cycles or more, and the count of
 reads at each wait. A run with no such read fails.
 
+4.10 Line rate
+--------------
+
+The ``linerate`` run sends 36 I slices of one marked program with a beat in
+every cycle. Every slice marks under rules 1 to 3 from its first
+macroblock on, so a slice handed to a lane must leave with exactly the
+marks of ``ideal.hex``. The bench does not read ``lane_idle`` or
+``ctx_free`` and infers the rest from the counters and the output, as the
+table below gives.
+
+=================================  ===============================================
+Figure                             Rule
+=================================  ===============================================
+Marked of allowed macroblocks      in the slices that left marked, equal
+Handed slices left unmarked        SLICES_OFFERED - SLICES_NO_LANE - slices that
+                                   left marked, must be 0
+Slices without a lane              SLICES_NO_LANE, printed
+Refused with a lane idle           slices without a lane offered while fewer
+                                   than three earlier slices that left marked
+                                   may still hold a lane, must be 0
+SLICES_LATE                        must be 0
+=================================  ===============================================
+
+A lane that took a slice that left marked is idle again by the decision
+deadline of its first marked macroblock, because the splicer takes a slice
+only after its END record. This bound lies about 4,000 cycles after the
+slice, so at line rate a lane is seldom shown idle, and a slice refused
+while every lane was still decoding cannot be told from one refused for
+want of a context. The figure is a lower bound. A slice whose start code
+lies outside the packet of its first payload byte has no offer edge and is
+not judged.
+
 5 Counters
-==========
+===========
 
 The counters are read at the end of every run and judged as the table below
 gives. In the ``core_reset`` run only the checks of section 4.1 and the lane
@@ -648,6 +686,32 @@ zero fill after a marked last macroblock, and a marked macroblock that began
 inside the last byte of a recoded one restored an original bit over the
 recoded Cr differential.
 
+With the lead rule of section 2.2, ``signoff run signoff/cobalt_wme.toml
+--only bench --out build/bench_run`` passed all twelve runs of design.json
+on the release 1.0 RTL in 19 s, the build included, with the workload's
+figures unchanged. With ``+test=linerate`` added as a thirteenth entry the
+bench check also passed, in 19 s, but the design check failed on
+``13 runs (at most 12)``.
+
+On the release 1.0 RTL, with this bench and ``+test=linerate`` on a
+Verilator build of design.json's files, the run passed and printed the
+lines below.
+
+::
+
+  counters: packets 176 duplicates 0 offered 36 no_lane 13 marked 23 dropped 0 mb_total 506 mb_marked 238 late 0
+  linerate: 238 of 238 allowed macroblocks marked in 23 slices handed to a lane, 0 handed slices left unmarked
+  linerate: 13 slices without a lane, 0 of them offered while a lane was idle, 1 not judged, SLICES_LATE 0
+
+Release 1.0 therefore shows no loss to its pace in this case. The lanes
+are the narrower stage there (lane load 1.19), so only 23 of the 36 slices
+reach the splicer. Two harder drafts of the case (54 slices of 30
+macroblocks, and 36 slices whose levels code in about 11 bits a code word,
+lane load 0.96) also gave no marks lost in handed slices and no refusal
+with a lane shown idle. The check has so far not been seen to fail on a
+design, only on the bad input of section 8.2, and it stays listed as a
+weakness until a case shows the loss of runs/splicer_rate.rst.
+
 8.2 Checks seen to fail
 -----------------------
 
@@ -734,6 +798,12 @@ The memory BIST check was run on the synthesized netlist
 with the stuck bit in the pattern memory model reported as memory 10, and
 failed with the bad input of ``tests/cases/mbist_bad``. It has not been run
 on a final netlist at three lanes.
+
+The marked-of-allowed figure of ``linerate`` failed with one more mark set
+for slice 0 in a copy of ``ideal.hex`` outside the case folder (``CHECK
+FAILED linerate: 238 of 239 allowed macroblocks marked``). Its rules on
+handed slices left unmarked, on slices refused with a lane idle and on
+SLICES_LATE have not been seen to fail.
 
 The checks not yet seen to fail are the pattern ERROR and zero rows of the
 ``bist`` run, the reset values after an AHB reset, the unchanged slices
