@@ -179,7 +179,9 @@ A macroblock goes out marked only when all of the following hold:
 - The whole slice had arrived in the line when the decision was made.
 - Its lane had recorded it, the macroblock after it and the slice end while
   it still lay far enough ahead of the egress for the rest of the slice to be
-  rewritten in time (64 slots plus one slot for each remaining byte).
+  rewritten in time (64 slots, plus 8 slots for each remaining macroblock
+  and one for each literal word of their records, doc/units.rst section
+  6.2).
 - The difference between original and output positions stays within 511
   bits.
 - The slice's bits up to the end of the marked macroblock do not exceed the
@@ -187,6 +189,11 @@ A macroblock goes out marked only when all of the following hold:
 - The macroblock after it, unmarked and with its first luminance and both
   chroma DC differentials coded against the marked DC values, still fits
   the same count.
+
+At back-to-back marked packets of one program the splicer keeps pace. No
+macroblock of a slice handed to a lane is then left unmarked by the lead
+rule or by a late slice (SLICES_LATE stays 0), and a lane that is idle at an
+offered slice always has a free splicer context.
 
 Unmarked macroblocks after a marked one carry those three recoded
 differentials. After the last macroblock, zero bits fill the slice up to the
