@@ -154,3 +154,11 @@ sources.VSS = [
   ["M9", 213.160, 173.020], ["M9", 207.160, 164.020], ["M9", 207.160, 165.820], ["M9", 207.160, 167.620], ["M9", 207.160, 169.420], ["M9", 207.160, 171.220],
   ["M9", 207.160, 173.020],
 ]
+
+# Run linerate (doc/verification.rst section 4.10): back-to-back marked
+# slices of one program, beside the twelve runs of design.json, which hold
+# the most runs that a bench may have
+[[extra_bench]]
+top      = "cobalt_wme_tb"
+files    = ["tb/cobalt_wme_tb_pkg.sv", "tb/ahb_lite_master.sv", "tb/cobalt_wme_tb.sv"]
+plusargs = ["+test=linerate"]
