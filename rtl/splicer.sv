@@ -277,6 +277,12 @@ module splicer
   // --------------------------------------------------------------------------
   // Each lane's record headers are followed through the store to find the
   // END record of its open slices. Engine reads of the same lane go first.
+  // The macroblock records passed on the way are counted, and the count and
+  // the END record's address are kept with the context for the lead rule.
+  logic [LANES-1:0][6:0]            chase_count;
+  logic [CTXS-1:0][STORE_ADDR_W-1:0] ctx_end;
+  logic [CTXS-1:0][6:0]             ctx_count;
+
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       logic [CTX_W-1:0] o;
@@ -299,9 +305,10 @@ module splicer
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      chase_ptr  <= '0;
-      chase_wait <= '0;
-      chase_tag  <= '0;
+      chase_ptr   <= '0;
+      chase_wait  <= '0;
+      chase_tag   <= '0;
+      chase_count <= '0;
     end else begin
       for (int l = 0; l < LANES; l++) begin
         chase_tag[l] <= {chase_tag[l][READ_LATENCY-2:0], chase_issue[l]};
@@ -312,14 +319,26 @@ module splicer
         if (chase_tag[l][READ_LATENCY-1] && st_rd_valid[l]) begin
           chase_wait[l] <= 1'b0;
           if (st_rd_data[l][63:60] == REC_MB) begin
-            chase_ptr[l] <= chase_ptr[l] + 9'd3 + 9'(st_rd_data[l][16:10]);
+            chase_ptr[l]   <= chase_ptr[l] + 9'd3 + 9'(st_rd_data[l][16:10]);
+            chase_count[l] <= chase_count[l] + 7'd1;
           end else begin
-            chase_ptr[l] <= chase_ptr[l] + 9'd1;
+            chase_ptr[l]   <= chase_ptr[l] + 9'd1;
+            chase_count[l] <= '0;
           end
         end else if (rec_base_valid[l] && !chase_wait[l]
                      && !(busy[2 * l + int'(!newest[l])] && !found[2 * l + int'(!newest[l])])) begin
-          chase_ptr[l] <= rec_base[l];
+          chase_ptr[l]   <= rec_base[l];
+          chase_count[l] <= '0;
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (chase_tag[l][READ_LATENCY-1] && st_rd_valid[l] && st_rd_data[l][63:60] != REC_MB) begin
+        ctx_end[chase_ctx[l]]   <= chase_ptr[l][STORE_ADDR_W-1:0];
+        ctx_count[chase_ctx[l]] <= chase_count[l];
       end
     end
   end
@@ -505,7 +524,8 @@ module splicer
     .late         (late),
     .start        (engine_start),
     .rec_base     (ctx_base[engine_ctx][STORE_ADDR_W-1:0]),
-    .slice_bytes  (engine_bytes),
+    .end_addr     (ctx_end[engine_ctx]),
+    .mb_count     (ctx_count[engine_ctx]),
     .done         (decide_done),
     .rd_req       (dec_rd_req),
     .rd_addr      (dec_rd_addr),
