@@ -634,11 +634,10 @@ module splicer_decide
   // --------------------------------------------------------------------------
   // Command queue
   // --------------------------------------------------------------------------
-  // The merger reads entry 0 and the queue shifts down when it pops. The
-  // source reads the entry at src_index, which counts the commands it has
-  // taken but the merger has not popped. The merger never passes the
-  // source, because it waits for the source's bits, and the source pops an
-  // END command at once.
+  // Each command is held once. The source and the merger read it through
+  // their own head pointers, and the entry frees when the merger pops it.
+  // The merger never passes the source, because it waits for the source's
+  // bits, and the source pops an END command at once.
   typedef struct packed {
     logic [1:0]        kind;
     logic              restart;
@@ -657,10 +656,11 @@ module splicer_decide
 
   command_t [CMDS-1:0] cmd;
   command_t            fresh;
+  logic [1:0]          src_head;
+  logic [1:0]          mrg_head;
+  logic [1:0]          cmd_tail;
   logic [2:0]          cmd_count;
   logic [2:0]          src_count;
-  logic [2:0]          src_index;
-  logic [1:0]          cmd_tail;
   logic                push;
 
   // An unmarked macroblock of an inactive slice is left as it is and sends
@@ -677,7 +677,6 @@ module splicer_decide
   assign emit_cmd  = cur.is_end || marked || active;
   assign emit      = emit_end || state == D_RULE && (cmd_space || !emit_cmd);
   assign push      = emit && emit_cmd;
-  assign cmd_tail  = 2'(cmd_count - 3'(mrg_pop));
 
   always_comb begin
     fresh          = '0;
@@ -713,47 +712,52 @@ module splicer_decide
 
   always_ff @(posedge clk) begin
     if (rst || clear || start) begin
+      src_head  <= '0;
+      mrg_head  <= '0;
+      cmd_tail  <= '0;
       cmd_count <= '0;
       src_count <= '0;
-      src_index <= '0;
     end else begin
+      if (push) begin
+        cmd_tail <= cmd_tail + 2'd1;
+      end
+      if (src_pop) begin
+        src_head <= src_head + 2'd1;
+      end
+      if (mrg_pop) begin
+        mrg_head <= mrg_head + 2'd1;
+      end
       cmd_count <= cmd_count + 3'(push) - 3'(mrg_pop);
       src_count <= src_count + 3'(push) - 3'(src_pop);
-      src_index <= src_index + 3'(src_pop) - 3'(mrg_pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (mrg_pop) begin
-      for (int k = 0; k < CMDS - 1; k++) begin
-        cmd[k] <= cmd[k+1];
-      end
-    end
     if (push) begin
       cmd[cmd_tail] <= fresh;
     end
   end
 
   assign src_valid    = src_count != 3'd0;
-  assign src_kind     = cmd[src_index[1:0]].kind;
-  assign src_restart  = cmd[src_index[1:0]].restart;
-  assign src_first    = cmd[src_index[1:0]].first;
-  assign src_last     = cmd[src_index[1:0]].last;
-  assign src_pre_copy = cmd[src_index[1:0]].pre_copy;
+  assign src_kind     = cmd[src_head].kind;
+  assign src_restart  = cmd[src_head].restart;
+  assign src_first    = cmd[src_head].first;
+  assign src_last     = cmd[src_head].last;
+  assign src_pre_copy = cmd[src_head].pre_copy;
 
   assign mrg_valid    = cmd_count != 3'd0;
-  assign mrg_kind     = cmd[0].kind;
-  assign mrg_restart  = cmd[0].restart;
-  assign mrg_fill     = cmd[0].fill;
-  assign mrg_first    = cmd[0].first;
-  assign mrg_pre_copy = cmd[0].pre_copy;
-  assign mrg_pre_skip = cmd[0].pre_skip;
-  assign mrg_length   = cmd[0].length;
-  assign mrg_edits    = cmd[0].edits;
-  assign mrg_offset   = cmd[0].offset;
-  assign mrg_old_len  = cmd[0].old_len;
-  assign mrg_code     = cmd[0].code;
-  assign mrg_code_len = cmd[0].code_len;
+  assign mrg_kind     = cmd[mrg_head].kind;
+  assign mrg_restart  = cmd[mrg_head].restart;
+  assign mrg_fill     = cmd[mrg_head].fill;
+  assign mrg_first    = cmd[mrg_head].first;
+  assign mrg_pre_copy = cmd[mrg_head].pre_copy;
+  assign mrg_pre_skip = cmd[mrg_head].pre_skip;
+  assign mrg_length   = cmd[mrg_head].length;
+  assign mrg_edits    = cmd[mrg_head].edits;
+  assign mrg_offset   = cmd[mrg_head].offset;
+  assign mrg_old_len  = cmd[mrg_head].old_len;
+  assign mrg_code     = cmd[mrg_head].code;
+  assign mrg_code_len = cmd[mrg_head].code_len;
   assign queue_empty  = cmd_count == 3'd0;
 
   // --------------------------------------------------------------------------
