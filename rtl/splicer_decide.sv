@@ -71,7 +71,7 @@ module splicer_decide
   localparam int CMDS     = 4;
   localparam int LATENCY  = 4;
 
-  // Lead cost of a macroblock beyond its store words (doc/units.rst 6.2)
+  // Lead cycles of a macroblock beyond its store words
   localparam int MB_CYCLES = 5;
 
   localparam logic [1:0] CMD_MARKED   = 2'd0;
@@ -399,7 +399,10 @@ module splicer_decide
 
   decide_state_t state;
 
+  // The lead reads the slot and need of entries 0 and 1 directly
+  /* verilator lint_off UNUSEDSIGNAL */
   record_t           cur;
+  /* verilator lint_on UNUSEDSIGNAL */
   // Of the next record the decision uses its start, kind, markability and
   // first differential values only
   /* verilator lint_off UNUSEDSIGNAL */
