@@ -30,11 +30,11 @@ module splicer
   input  logic                              pl_rd_gnt,
   input  pl_entry_t                         pl_rd_entry,
 
-  output logic                              fetch_req,
-  output logic [ENTRY_W-1:0]                fetch_entry,
-  input  logic                              fetch_gnt,
-  input  logic                              fetch_rvalid,
-  input  logic [127:0]                      fetch_rdata,
+  output logic                              sp_fetch_push,
+  output logic [ENTRY_W-1:0]                sp_fetch_entry,
+  input  logic                              sp_fetch_credit,
+  input  logic                              sp_fetch_rvalid,
+  input  logic [127:0]                      sp_fetch_rdata,
 
   output logic [LANES-1:0]                  st_rd_req,
   output logic [LANES-1:0][STORE_ADDR_W-1:0] st_rd_addr,
@@ -49,10 +49,10 @@ module splicer
   input  logic [LANES-1:0]                  rec_base_valid,
   input  logic [LANES-1:0][STORE_ADDR_W:0]  rec_base,
 
-  output logic                              wb_req,
+  output logic                              wb_push,
   output logic [ENTRY_W-1:0]                wb_entry,
   output logic [127:0]                      wb_data,
-  input  logic                              wb_gnt,
+  input  logic                              wb_credit,
 
   input  logic [SLOT_W-1:0]                 rd_slot,
 
@@ -556,8 +556,8 @@ module splicer
   logic               lit_req;
   logic [7:0]         lit_addr;
   logic               lit_valid;
-  logic [8:0]         read_ptr;
-  logic [255:0]       ring;
+  logic [9:0]         read_ptr;
+  logic [511:0]       ring;
   logic [4:0]         push_count;
   logic [15:0]        src_position;
 
@@ -582,7 +582,7 @@ module splicer
     .fetch_entry  (src_fetch_entry),
     .fetch_gnt    (src_fetch_gnt),
     .fetch_rvalid (src_fetch_rvalid),
-    .fetch_rdata  (fetch_rdata),
+    .fetch_rdata  (sp_fetch_rdata),
     .lit_req      (lit_req),
     .lit_addr     (lit_addr),
     .lit_valid    (lit_valid),
@@ -602,6 +602,7 @@ module splicer
   logic               mrg_fetch_gnt;
   logic               mrg_fetch_rvalid;
   logic [15:0]        mrg_position;
+  logic               wb_room;
 
   splicer_merge u_merge (
     .clk          (clk),
@@ -635,11 +636,11 @@ module splicer
     .fetch_entry  (mrg_fetch_entry),
     .fetch_gnt    (mrg_fetch_gnt),
     .fetch_rvalid (mrg_fetch_rvalid),
-    .fetch_rdata  (fetch_rdata),
-    .wb_req       (wb_req),
+    .fetch_rdata  (sp_fetch_rdata),
+    .wb_push      (wb_push),
     .wb_entry     (wb_entry),
     .wb_data      (wb_data),
-    .wb_gnt       (wb_gnt),
+    .wb_room      (wb_room),
     .rd_slot      (rd_slot),
     .near         (near),
     .position     (mrg_position),
@@ -676,43 +677,69 @@ module splicer
   // --------------------------------------------------------------------------
   // Fetch port
   // --------------------------------------------------------------------------
-  // The port is held for one requester until its grant, and read data comes
-  // back in grant order.
-  logic       fetch_locked;
-  logic       lock_merge;
-  logic       select_merge;
-  logic [7:0] fetch_owner;
-  logic [2:0] owner_head;
-  logic [2:0] owner_tail;
+  // A merge re-read goes before the source. Each push takes a credit of the
+  // delay buffer's queue and an owner entry, which routes the read data back
+  // in push order. Data comes after the credit returns, so the owner entries
+  // and not the credits bound the fetches in flight. Both limits are kept
+  // as registered flags for the cycle after.
+  logic [2:0]                fetch_credits;
+  logic [2:0]                owner_count;
+  logic [SP_FETCH_DEPTH-1:0] fetch_owner;
+  logic [1:0]                owner_head;
+  logic [1:0]                owner_tail;
+  logic                      fetch_room;
 
-  assign select_merge     = fetch_locked ? lock_merge : mrg_fetch_req;
-  assign fetch_req        = select_merge ? mrg_fetch_req : src_fetch_req;
-  assign fetch_entry      = select_merge ? mrg_fetch_entry : src_fetch_entry;
-  assign src_fetch_gnt    = fetch_gnt && !select_merge;
-  assign mrg_fetch_gnt    = fetch_gnt && select_merge;
-  assign src_fetch_rvalid = fetch_rvalid && !fetch_owner[owner_head];
-  assign mrg_fetch_rvalid = fetch_rvalid && fetch_owner[owner_head];
+  assign sp_fetch_push    = fetch_room && (mrg_fetch_req || src_fetch_req);
+  assign sp_fetch_entry   = mrg_fetch_req ? mrg_fetch_entry : src_fetch_entry;
+  assign mrg_fetch_gnt    = fetch_room && mrg_fetch_req;
+  assign src_fetch_gnt    = fetch_room && src_fetch_req && !mrg_fetch_req;
+  assign src_fetch_rvalid = sp_fetch_rvalid && !fetch_owner[owner_head];
+  assign mrg_fetch_rvalid = sp_fetch_rvalid && fetch_owner[owner_head];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      fetch_locked <= 1'b0;
-      owner_head   <= '0;
-      owner_tail   <= '0;
+      fetch_credits <= 3'(SP_FETCH_DEPTH);
+      owner_count   <= '0;
+      owner_head    <= '0;
+      owner_tail    <= '0;
+      fetch_room    <= 1'b1;
     end else begin
-      fetch_locked <= fetch_req && !fetch_gnt;
-      if (fetch_gnt) begin
-        owner_tail <= owner_tail + 3'd1;
+      logic [2:0] credits_next;
+      logic [2:0] owners_next;
+      credits_next  = fetch_credits - 3'(sp_fetch_push) + 3'(sp_fetch_credit);
+      owners_next   = owner_count + 3'(sp_fetch_push) - 3'(sp_fetch_rvalid);
+      fetch_credits <= credits_next;
+      owner_count   <= owners_next;
+      fetch_room    <= credits_next != 3'd0 && owners_next != 3'(SP_FETCH_DEPTH);
+      if (sp_fetch_push) begin
+        owner_tail <= owner_tail + 2'd1;
       end
-      if (fetch_rvalid) begin
-        owner_head <= owner_head + 3'd1;
+      if (sp_fetch_rvalid) begin
+        owner_head <= owner_head + 2'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    lock_merge <= select_merge;
-    if (fetch_gnt) begin
-      fetch_owner[owner_tail] <= select_merge;
+    if (sp_fetch_push) begin
+      fetch_owner[owner_tail] <= mrg_fetch_req;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Write-back port
+  // --------------------------------------------------------------------------
+  logic [1:0] wb_credits;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wb_credits <= 2'(WB_DEPTH);
+      wb_room    <= 1'b1;
+    end else begin
+      logic [1:0] credits_next;
+      credits_next = wb_credits - 2'(wb_push) + 2'(wb_credit);
+      wb_credits   <= credits_next;
+      wb_room      <= credits_next != 2'd0;
     end
   end
 

@@ -34,9 +34,9 @@ module splicer_merge
   input  logic [13:0]         lk_addr,
   input  logic [7:0]          lk_left,
 
-  input  logic [255:0]        ring,
+  input  logic [511:0]        ring,
   input  logic [4:0]          push_count,
-  output logic [8:0]          read_ptr,
+  output logic [9:0]          read_ptr,
 
   output logic                fetch_req,
   output logic [ENTRY_W-1:0]  fetch_entry,
@@ -44,10 +44,10 @@ module splicer_merge
   input  logic                fetch_rvalid,
   input  logic [127:0]        fetch_rdata,
 
-  output logic                wb_req,
+  output logic                wb_push,
   output logic [ENTRY_W-1:0]  wb_entry,
   output logic [127:0]        wb_data,
-  input  logic                wb_gnt,
+  input  logic                wb_room,
 
   input  logic [SLOT_W-1:0]   rd_slot,
   output logic                near,
@@ -57,9 +57,11 @@ module splicer_merge
 
   localparam logic [1:0] CMD_END = 2'd2;
 
-  // Slots between the egress and the entry being written below which the
-  // slice stops marking
-  localparam logic [SLOT_W-1:0] GUARD_SLOTS = SLOT_W'(16);
+  // A write-back pushed this many slots ahead of the egress reaches its bank
+  // before the drop window reaches its entry, because two queued write-backs
+  // and the bank's fixed cycles delay it by less than 8 cycles and the window
+  // ends 8 slots ahead of the egress. Closer images are never pushed.
+  localparam logic [SLOT_W-1:0] PUSH_MARGIN = SLOT_W'(16);
 
   // ==========================================================================
   // Stage 1: segment control
@@ -91,11 +93,11 @@ module splicer_merge
   logic [7:0]   run_left;
   logic [3:0]   room;
   logic [3:0]   room_after;
-  logic [8:0]   rptr;
+  logic [9:0]   rptr;
   logic [9:0]   copy_skip;
   logic [8:0]   copy_code;
 
-  logic [8:0]   avail;
+  logic [9:0]   avail;
   logic [7:0]   space;
   logic         full;
   logic [6:0]   take;
@@ -112,15 +114,15 @@ module splicer_merge
 
   // The FIFO bits not yet read are counted in a register from the source's
   // pushes, so that no pointer subtraction precedes the take.
-  logic [8:0] consumed;
+  logic [9:0] consumed;
 
   always_comb begin
     if (state == M_PLACE && lk_gnt && lk_hit) begin
-      consumed = 9'(3'd0 - rptr[2:0]);
+      consumed = 10'(3'd0 - rptr[2:0]);
     end else if (quick_load) begin
-      consumed = 9'(cmd_pre_skip);
+      consumed = 10'(cmd_pre_skip);
     end else if (advance) begin
-      consumed = 9'(take) + (skip_now ? 9'(skip_left) : 9'd0);
+      consumed = 10'(take) + (skip_now ? 10'(skip_left) : 10'd0);
     end else begin
       consumed = '0;
     end
@@ -159,11 +161,11 @@ module splicer_merge
 
   assign copy_in_space  = copy_left <= 16'(space);
   assign copy_in_avail  = copy_left <= 16'(avail);
-  assign space_in_avail = 9'(space) <= avail;
+  assign space_in_avail = 10'(space) <= avail;
 
   always_comb begin
     full = copy_left <= 16'd64
-        && (zero || copy_skip <= 10'(avail))
+        && (zero || copy_skip <= avail)
         && copy_code <= 9'(space);
     if (full) begin
       take      = 7'(copy_left);
@@ -180,7 +182,7 @@ module splicer_merge
       code_take = '0;
       skip_now  = 1'b0;
     end else begin
-      skip_now  = 10'(skip_left) <= 10'(avail);
+      skip_now  = 10'(skip_left) <= avail;
       take      = '0;
       code_take = (!skip_now) ? 5'd0 : (8'(code_left) > space) ? 5'(space) : code_left;
     end
@@ -196,7 +198,7 @@ module splicer_merge
   // Recoded differential of the next segment. A command whose lead-in is
   // only a skip that the FIFO already holds starts at segment 0.
   assign quick_load   = state == M_IDLE && cmd_valid && cmd_kind != CMD_END && !cmd_restart
-                     && 10'(cmd_pre_skip) <= 10'(avail);
+                     && 10'(cmd_pre_skip) <= avail;
   assign next_segment = (state == M_IDLE) ? 3'd0 : segment + 3'd1;
   assign edit         = (next_segment == 3'd1) ? 2'd1 : (next_segment == 3'd2) ? 2'd2 : 2'd0;
 
@@ -386,17 +388,19 @@ module splicer_merge
   logic [4:0]   step_code_take;
   logic [20:0]  step_code;
   logic         step_zero;
-  logic [7:0]   step_rotate;
-  logic [8:0]   step_rptr;
+  logic [8:0]   step_rotate;
+  logic [9:0]   step_rptr;
 
   logic         image_open;
   logic [ENTRY_W-1:0] image_entry;
   logic [127:0] image;
   logic [15:0]  byte_mask;
   logic         move;
-  logic         wb_busy;
+  logic         leave;
+  logic         leave_ok;
 
-  assign stall = image_open && wb_busy && (step_valid && step_entry != image_entry || step_flush);
+  assign leave = image_open && (step_valid && step_entry != image_entry || step_flush);
+  assign stall = leave && !leave_ok;
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -421,8 +425,8 @@ module splicer_merge
       step_code_take <= code_take;
       step_code      <= code;
       step_zero      <= zero;
-      step_rotate    <= rptr[7:0] - 8'({out_addr[2:0], out_bit});
-      step_rptr      <= rptr + 9'(take) + (skip_now ? 9'(skip_left) : 9'd0);
+      step_rotate    <= rptr[8:0] - 9'({out_addr[2:0], out_bit});
+      step_rptr      <= rptr + 10'(take) + (skip_now ? 10'(skip_left) : 10'd0);
     end
   end
 
@@ -436,13 +440,13 @@ module splicer_merge
   logic [7:0]   touched;
 
   always_comb begin
-    logic [319:0] doubled;
+    logic [575:0] doubled;
     logic [63:0]  code_stream;
     logic [63:0]  below_start;
     logic [63:0]  below_code;
     logic [63:0]  below_end;
     doubled = {ring[63:0], ring};
-    window  = step_zero ? '0 : doubled[9'(step_rotate) +: 64];
+    window  = step_zero ? '0 : doubled[10'(step_rotate) +: 64];
     code_stream = '0;
     for (int t = 0; t < 21; t++) begin
       code_stream[t] = step_code[20 - t];
@@ -460,7 +464,7 @@ module splicer_merge
     end
   end
 
-  assign move     = !stall && image_open && (step_valid && step_entry != image_entry || step_flush);
+  assign move     = leave && leave_ok;
   assign half_old = (move || !image_open) ? 64'd0 : step_half ? image[127:64] : image[63:0];
   assign merged   = (half_old & ~(source_mask | code_mask)) | (window & source_mask) | (code_image & code_mask);
 
@@ -497,47 +501,58 @@ module splicer_merge
   // ==========================================================================
   // Write-back
   // ==========================================================================
-  // An entry that the output covers only in part is read again and its
-  // other bytes kept. The entry still being collected is not read, because
-  // its later beats would be lost.
+  // An image that the slice covers whole is pushed as the writer leaves it.
+  // One covered in part is parked and its entry read again, and the merge
+  // goes on with the next image meanwhile. The parked image is pushed once
+  // the other bytes are in. The entry still being collected is not read,
+  // because its later beats would be lost.
   typedef enum logic [1:0] {
-    WB_IDLE,
-    WB_FETCH,
-    WB_WAIT,
-    WB_WRITE
-  } wb_state_t;
+    PARK_EMPTY,
+    PARK_FETCH,
+    PARK_WAIT,
+    PARK_PUSH
+  } park_state_t;
 
-  wb_state_t    wb_state;
-  logic [127:0] wb_image;
-  logic [15:0]  wb_mask;
-  logic         collecting;
+  park_state_t       park_state;
+  logic [127:0]      park_image;
+  logic [15:0]       park_mask;
+  logic [ENTRY_W-1:0] park_entry;
+  logic              whole;
+  logic              park_push;
+  logic              park_free;
+  logic              direct_push;
+  logic              image_close;
+  logic              park_close;
+  logic              collecting;
+  logic              lost;
 
-  assign wb_busy    = wb_state != WB_IDLE;
-  assign collecting = wb_entry == ENTRY_W'((rd_slot - SLOT_W'(1)) >> 2);
+  assign whole       = &byte_mask;
+  assign park_push   = park_state == PARK_PUSH && wb_room && !park_close;
+  assign park_free   = park_state == PARK_EMPTY || park_state == PARK_PUSH && (wb_room || park_close);
+  assign direct_push = move && whole && !image_close && wb_room && !park_push;
+  assign leave_ok    = whole && (image_close || wb_room && !park_push) || park_free;
+  assign collecting  = park_entry == ENTRY_W'((rd_slot - SLOT_W'(1)) >> 2);
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
-      wb_state <= WB_IDLE;
+      park_state <= PARK_EMPTY;
     end else begin
-      case (wb_state)
-        WB_IDLE: begin
-          if (move) begin
-            wb_state <= (&byte_mask) ? WB_WRITE : WB_FETCH;
-          end
-        end
-        WB_FETCH: begin
+      case (park_state)
+        PARK_FETCH: begin
           if (fetch_gnt) begin
-            wb_state <= WB_WAIT;
+            park_state <= PARK_WAIT;
           end
         end
-        WB_WAIT: begin
+        PARK_WAIT: begin
           if (fetch_rvalid) begin
-            wb_state <= WB_WRITE;
+            park_state <= PARK_PUSH;
           end
         end
         default: begin
-          if (wb_gnt) begin
-            wb_state <= WB_IDLE;
+          if (move && !direct_push && !(whole && image_close)) begin
+            park_state <= whole ? PARK_PUSH : PARK_FETCH;
+          end else if (park_state == PARK_PUSH && park_free) begin
+            park_state <= PARK_EMPTY;
           end
         end
       endcase
@@ -545,41 +560,87 @@ module splicer_merge
   end
 
   always_ff @(posedge clk) begin
-    if (move) begin
-      wb_image <= image;
-      wb_mask  <= byte_mask;
-      wb_entry <= image_entry;
-    end else if (wb_state == WB_WAIT && fetch_rvalid) begin
+    if (move && !direct_push && park_free) begin
+      park_image <= image;
+      park_mask  <= byte_mask;
+      park_entry <= image_entry;
+    end else if (park_state == PARK_WAIT && fetch_rvalid) begin
       for (int m = 0; m < 16; m++) begin
-        if (!wb_mask[m]) begin
+        if (!park_mask[m]) begin
           for (int b = 0; b < 8; b++) begin
-            wb_image[8 * m + b] <= fetch_rdata[32 * (m / 4) + 8 * (3 - m % 4) + 7 - b];
+            park_image[8 * m + b] <= fetch_rdata[32 * (m / 4) + 8 * (3 - m % 4) + 7 - b];
           end
         end
       end
     end
   end
 
+  // Write-back port; the parked image goes first
+  logic [127:0] push_image;
+
+  assign wb_push    = park_push || direct_push;
+  assign wb_entry   = park_push ? park_entry : image_entry;
+  assign push_image = park_push ? park_image : image;
+
   always_comb begin
     for (int m = 0; m < 16; m++) begin
       for (int b = 0; b < 8; b++) begin
-        wb_data[32 * (m / 4) + 8 * (3 - m % 4) + 7 - b] = wb_image[8 * m + b];
+        wb_data[32 * (m / 4) + 8 * (3 - m % 4) + 7 - b] = push_image[8 * m + b];
       end
     end
   end
 
-  assign wb_req      = wb_state == WB_WRITE;
-  assign fetch_req   = wb_state == WB_FETCH && !collecting;
-  assign fetch_entry = wb_entry;
+  assign fetch_req   = park_state == PARK_FETCH && !collecting;
+  assign fetch_entry = park_entry;
 
   // --------------------------------------------------------------------------
   // Egress guard
   // --------------------------------------------------------------------------
+  // The slice stops marking once its open image is within GUARD_SLOTS of the
+  // egress. An image closer than PUSH_MARGIN is dropped instead of pushed,
+  // which the lead rule never lets happen; it counts as late. The distances
+  // are registered from the entries the images will hold in the next cycle.
+  function automatic logic [SLOT_W-1:0] ahead_of(input logic [ENTRY_W-1:0] entry,
+                                                 input logic [SLOT_W-1:0] slot);
+    return {entry, 2'b00} - slot;
+  endfunction
+
   logic [SLOT_W-1:0] image_ahead;
+  logic [SLOT_W-1:0] step_ahead;
+  logic [SLOT_W-1:0] park_ahead;
+  logic              image_near;
 
-  assign image_ahead = {image_entry, 2'b00} - rd_slot;
-  assign near        = image_open && image_ahead < GUARD_SLOTS;
+  assign image_ahead = ahead_of(image_entry, rd_slot);
+  assign step_ahead  = ahead_of(step_entry, rd_slot);
+  assign park_ahead  = ahead_of(park_entry, rd_slot);
 
-  assign idle = state == M_IDLE && !step_valid && !step_flush && !image_open && !wb_busy;
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      image_near  <= 1'b0;
+      image_close <= 1'b0;
+      park_close  <= 1'b0;
+      lost        <= 1'b0;
+    end else begin
+      if (!stall && step_valid) begin
+        image_near  <= step_ahead < SLOT_W'(GUARD_SLOTS);
+        image_close <= step_ahead < PUSH_MARGIN;
+      end else begin
+        image_near  <= image_open && image_ahead < SLOT_W'(GUARD_SLOTS);
+        image_close <= image_ahead < PUSH_MARGIN;
+      end
+      if (move && !direct_push && park_free) begin
+        park_close <= image_ahead < PUSH_MARGIN;
+      end else begin
+        park_close <= park_ahead < PUSH_MARGIN;
+      end
+      if (move && whole && image_close || park_state == PARK_PUSH && park_close) begin
+        lost <= 1'b1;
+      end
+    end
+  end
+
+  assign near = image_near || lost;
+
+  assign idle = state == M_IDLE && !step_valid && !step_flush && !image_open && park_state == PARK_EMPTY;
 
 endmodule

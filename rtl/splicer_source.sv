@@ -36,9 +36,9 @@ module splicer_source
 
   // Only whole bytes of the merger's read pointer free FIFO space
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [8:0]          read_ptr,
+  input  logic [9:0]          read_ptr,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [255:0]        ring,
+  output logic [511:0]        ring,
   output logic [4:0]          push_count,
   output logic [15:0]         position,
   output logic                idle
@@ -50,7 +50,6 @@ module splicer_source
   logic        busy;
   logic        orig_phase;
   logic        lit_phase;
-  logic [15:0] last;
   logic [6:0]  words_left;
 
   logic        place_valid;
@@ -58,8 +57,8 @@ module splicer_source
   logic [13:0] addr;
   logic [7:0]  left;
 
-  logic [5:0]  reserved;
-  logic [5:0]  free_bytes;
+  logic [6:0]  free_bytes;
+  logic [6:0]  read_byte;
   logic [2:0]  lit_inflight;
 
   logic [4:0]  chunk;
@@ -75,7 +74,7 @@ module splicer_source
   logic [1:0]      tag_tail;
   logic [2:0]      tag_count;
 
-  logic [5:0]  write_ptr;
+  logic [6:0]  write_ptr;
   logic        start_cmd;
   logic        orig_done;
   logic        issue_orig;
@@ -91,7 +90,7 @@ module splicer_source
   // A marked macroblock that starts a rewritten stretch inside a byte first
   // sends that byte, whose leading bits are copied unchanged.
   assign start_cmd = cmd_valid && !busy;
-  assign orig_done = cursor > last;
+  assign orig_done = remaining == 16'd0;
   assign cmd_pop   = start_cmd && cmd_kind != CMD_MARKED && cmd_kind != CMD_UNMARKED
                    || busy && !orig_phase && !lit_phase;
   assign position  = cursor;
@@ -120,7 +119,6 @@ module splicer_source
 
   always_ff @(posedge clk) begin
     if (start_cmd) begin
-      last       <= (cmd_kind == CMD_MARKED) ? cmd_first : cmd_last;
       lit_addr   <= cmd_last[7:0];
       words_left <= cmd_last[14:8];
     end else if (issue_lit) begin
@@ -176,7 +174,8 @@ module splicer_source
   // Fetches and store reads return on different paths, so one kind waits
   // until the other has drained to keep the FIFO in slice order.
   // The bytes left to the end of the stretch (last - cursor + 1) are kept in
-  // their own register, so that no wide subtraction precedes the chunk.
+  // their own register, so that no wide subtraction precedes the chunk, and
+  // the stretch is done when it reaches zero.
   always_ff @(posedge clk) begin
     if (start_cmd) begin
       remaining <= (cmd_kind == CMD_MARKED) ? 16'd1 : cmd_last - cmd_first + 16'd1;
@@ -195,11 +194,14 @@ module splicer_source
     end
   end
 
+  // A new request is loaded in the cycle its predecessor is pushed, so the
+  // port can take one a cycle. The splicer pushes only while fewer than
+  // four fetches are in flight, which bounds tag_count.
   assign issue_orig = busy && orig_phase && !orig_done && place_valid && left != 8'd0
-                    && (!req_valid || fetch_gnt) && tag_count != 3'd4 && lit_inflight == 3'd0
-                    && free_bytes >= 6'(chunk);
+                    && (!req_valid || fetch_gnt) && lit_inflight == 3'd0
+                    && free_bytes >= 7'(chunk);
   assign issue_lit  = busy && !orig_phase && lit_phase && words_left != 7'd0 && !req_valid
-                    && tag_count == 3'd0 && free_bytes >= 6'd8 && lit_inflight != 3'd4;
+                    && tag_count == 3'd0 && free_bytes >= 7'd8 && lit_inflight != 3'd4;
   assign lit_req    = issue_lit;
   assign fetch_req  = req_valid;
 
@@ -253,14 +255,17 @@ module splicer_source
   // FIFO write
   // --------------------------------------------------------------------------
   // Space is reserved when a read is issued and becomes data when it returns.
-  assign free_bytes = 6'd32 - (write_ptr - read_ptr[8:3]) - reserved;
-
+  // The free count is a register, which takes the bytes that the merger's
+  // read pointer has passed one cycle late, so the issue compares a register
+  // with the chunk.
   always_ff @(posedge clk) begin
     if (rst || clear) begin
-      reserved <= '0;
+      free_bytes <= 7'd64;
+      read_byte  <= '0;
     end else begin
-      reserved <= reserved + (issue_orig ? 6'(chunk) : 6'd0) + (issue_lit ? 6'd8 : 6'd0)
-                - (push ? 6'(push_bytes) : 6'd0);
+      free_bytes <= free_bytes - (issue_orig ? 7'(chunk) : 7'd0) - (issue_lit ? 7'd8 : 7'd0)
+                  + (read_ptr[9:3] - read_byte);
+      read_byte  <= read_ptr[9:3];
     end
   end
 
@@ -279,27 +284,24 @@ module splicer_source
     end
   end
 
-  logic [31:0][7:0] ring_bytes;
-  logic [31:0][7:0] rotated;
-  logic [4:0]       rotate;
+  // The pushed bytes are rotated within 16 to their place modulo 16, so
+  // every ring byte picks from one 16-byte word.
+  logic [63:0][7:0] ring_bytes;
+  logic [15:0][7:0] rotated;
+  logic [3:0]       rotate;
 
-  assign rotate = 5'(push_lo) - write_ptr[4:0];
+  assign rotate = push_lo - write_ptr[3:0];
 
   always_comb begin
-    logic [31:0][7:0] wide;
-    wide = '0;
-    for (int m = 0; m < 16; m++) begin
-      wide[m] = push_data[m];
-    end
-    for (int j = 0; j < 32; j++) begin
-      rotated[j] = wide[5'(j) + rotate];
+    for (int k = 0; k < 16; k++) begin
+      rotated[k] = push_data[4'(k) + rotate];
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int j = 0; j < 32; j++) begin
-      if (push && (5'(j) - write_ptr[4:0]) < push_bytes) begin
-        ring_bytes[j] <= rotated[j];
+    for (int j = 0; j < 64; j++) begin
+      if (push && (6'(j) - write_ptr[5:0]) < 6'(push_bytes)) begin
+        ring_bytes[j] <= rotated[j % 16];
       end
     end
   end
@@ -308,7 +310,7 @@ module splicer_source
     if (rst || clear) begin
       write_ptr <= '0;
     end else if (push) begin
-      write_ptr <= write_ptr + 6'(push_bytes);
+      write_ptr <= write_ptr + 7'(push_bytes);
     end
   end
 
@@ -316,7 +318,7 @@ module splicer_source
 
   // Stream order: bit 8j is the most significant bit of FIFO byte j
   always_comb begin
-    for (int j = 0; j < 32; j++) begin
+    for (int j = 0; j < 64; j++) begin
       for (int b = 0; b < 8; b++) begin
         ring[8 * j + b] = ring_bytes[j][7 - b];
       end
