@@ -197,7 +197,7 @@ module splicer_tb;
   // queue returns its credit in the next cycle, and fetch data follows
   // FETCH_LATENCY cycles after the read. Slot s arrives at cycle s + 1, and
   // a slot that has not arrived reads inverted. The bank is free on random
-  // cycles, in every cycle or rarely, by stretches of 512 cycles.
+  // cycles, in every cycle or one cycle in four, by stretches of 256 cycles.
   logic [ENTRY_W-1:0] fetch_queue [$];
   logic [ENTRY_W-1:0] wb_queue    [$];
   logic [127:0]       wb_queue_data [$];
@@ -234,14 +234,14 @@ module splicer_tb;
   endfunction
 
   always_comb begin
-    case ((cycle / 512) % 4)
+    case ((cycle / 256) % 4)
       1: begin
         bank_free_wb    = 1'b1;
         bank_free_fetch = 1'b1;
       end
       3: begin
         bank_free_wb    = lfsr[5:4] != 2'b00;
-        bank_free_fetch = lfsr[2:0] == 3'b000;
+        bank_free_fetch = lfsr[1:0] == 2'b00;
       end
       default: begin
         bank_free_wb    = lfsr[5:4] != 2'b00;
