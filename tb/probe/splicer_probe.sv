@@ -9,20 +9,24 @@
 // Design names the probes read, by bind
 //
 //   splicer (ports)     slice_start ctx_free slice_end slice_end_abort
-//                       lane_drop fetch_req fetch_gnt fetch_rvalid wb_req
-//                       wb_gnt cnt_mb_total cnt_mb_marked cnt_slices_marked
-//                       cnt_slices_dropped cnt_slices_late
+//                       lane_drop sp_fetch_push sp_fetch_credit
+//                       sp_fetch_rvalid wb_push wb_credit cnt_mb_total
+//                       cnt_mb_marked cnt_slices_marked cnt_slices_dropped
+//                       cnt_slices_late
 //   splicer             busy ready engine_busy engine_ctx engine_finish
 //                       engine_clear lk_hit mrg_valid src_fetch_req
+//                       src_fetch_gnt mrg_fetch_req wb_room
 //   splicer_merge       advance take code_take out_byte out_bit stall state
-//                       wb_state lk_req
-//   splicer_source      tag_count lit_phase orig_phase lk_req
+//                       park_state lk_req
+//   splicer_source      tag_count req_valid lit_phase orig_phase lk_req
 //   splicer_decide      state pop_record emit marked cur_ready next_ready cur
 //                       nxt mark_enable late lead_ok rule_first rule_second
 //   cobalt_wme          slice_start lane_idle ctx_free cfg_mark_enable
 //                       u_ingress.u_dispatch.event_offer
 //                       g_lane[l].u_lane.u_encoder.room
-//                       u_splicer.engine_busy
+//                       u_splicer.engine_busy u_splicer.sp_fetch_push
+//                       u_splicer.sp_fetch_credit u_splicer.wb_push
+//                       u_splicer.wb_credit
 //   bank_arbiter        write_here egress_here pending entry_q bank_grant
 //                       wb_req_q wb_pending wb_entry_q wb_bank_grant
 //                       wb_refuse fetch_req fetch_gnt wb_gnt
@@ -81,11 +85,11 @@ module splicer_probe #(
   input logic                 rules_ok,
 
   // Ports and counters
-  input logic                 fetch_req,
-  input logic                 fetch_gnt,
+  input logic                 fetch_push,
+  input logic                 fetch_wait,
   input logic                 fetch_rvalid,
-  input logic                 wb_req,
-  input logic                 wb_gnt,
+  input logic                 wb_push,
+  input logic                 wb_wait,
   input logic [15:0]          cnt_mb_total,
   input logic [15:0]          cnt_mb_marked,
   input logic [15:0]          cnt_slices_marked,
@@ -106,11 +110,11 @@ module splicer_probe #(
 
   // Busy-cycle classes, in priority order
   typedef enum int {
-    C_WRITE, C_WB_RMW, C_WB_GRANT, C_FETCH_GRANT, C_FETCH_DATA, C_STORE_LITERAL,
+    C_WRITE, C_WB_RMW, C_WB_CREDIT, C_FETCH_CREDIT, C_FETCH_DATA, C_STORE_LITERAL,
     C_STORE_RECORDS, C_WALK, C_DECIDE, C_MERGE, C_SOURCE, C_FINISH, C_CLASSES
   } class_t;
 
-  string class_name [C_CLASSES] = '{"write", "wb_rmw_fetch", "wb_grant", "fetch_grant", "fetch_data",
+  string class_name [C_CLASSES] = '{"write", "wb_rmw_fetch", "wb_credit", "fetch_credit", "fetch_data",
                                     "store_literal", "store_records", "walk", "decide", "merge_control",
                                     "source_other", "finish"};
 
@@ -165,8 +169,8 @@ module splicer_probe #(
   longint idle_ready;
   longint idle_waiting;
   longint idle_cycles;
-  longint fetch_grants;
-  longint wb_grants;
+  longint fetch_pushes;
+  longint wb_pushes;
   longint fetch_waits;
   longint wb_waits;
   int     engine_slice;
@@ -182,8 +186,8 @@ module splicer_probe #(
     idle_ready   = 0;
     idle_waiting = 0;
     idle_cycles  = 0;
-    fetch_grants = 0;
-    wb_grants    = 0;
+    fetch_pushes = 0;
+    wb_pushes    = 0;
     fetch_waits  = 0;
     wb_waits     = 0;
     engine_slice = -1;
@@ -192,11 +196,11 @@ module splicer_probe #(
 
   function automatic class_t busy_class();
     if (step) return C_WRITE;
-    if (image_stall) return (wb_phase == 2'd2) ? C_WB_GRANT : C_WB_RMW;
+    if (image_stall) return (wb_phase == 2'd2) ? C_WB_CREDIT : C_WB_RMW;
     if (merge_state == MERGE_PLACE) return merge_lookup_miss ? C_WALK : C_MERGE;
     if (merge_state == MERGE_RUN) begin
       if (merge_lookup_miss || source_lookup_miss) return C_WALK;
-      if (source_fetch_req) return C_FETCH_GRANT;
+      if (source_fetch_req) return C_FETCH_CREDIT;
       if (source_fetch_outstanding) return C_FETCH_DATA;
       if (source_literal) return C_STORE_LITERAL;
       return C_SOURCE;
@@ -205,7 +209,7 @@ module splicer_probe #(
       if (decide_state == DECIDE_WAIT && !decide_records_ready) return C_STORE_RECORDS;
       if (decide_state == DECIDE_LEAD && decide_lookup_miss) return C_WALK;
       if (decide_state == DECIDE_IDLE) begin
-        if (wb_phase == 2'd2) return C_WB_GRANT;
+        if (wb_phase == 2'd2) return C_WB_CREDIT;
         if (wb_phase == 2'd1) return C_WB_RMW;
         return C_FINISH;
       end
@@ -298,10 +302,10 @@ module splicer_probe #(
           end
           if (engine_timeout) s_timeout[s] = 1;
         end
-        if (fetch_gnt) fetch_grants++;
-        if (wb_gnt) wb_grants++;
-        if (fetch_req && !fetch_gnt) fetch_waits++;
-        if (wb_req && !wb_gnt) wb_waits++;
+        if (fetch_push) fetch_pushes++;
+        if (wb_push) wb_pushes++;
+        if (fetch_wait) fetch_waits++;
+        if (wb_wait) wb_waits++;
         if (engine_done) engine_slice = -1;
       end else begin
         bit waiting;
@@ -368,8 +372,8 @@ module splicer_probe #(
       $display("RATE busy_class %s %0d", class_name[k], class_cycles[k]);
     end
     $display("RATE idle cycles %0d ready %0d ended_not_ready %0d", idle_cycles, idle_ready, idle_waiting);
-    $display("RATE engine busy %0d bits %0d span %0d stretch %0d fetch_grants %0d wb_grants %0d fetch_waits %0d wb_waits %0d",
-             busy_total, bits_total, span_total, write_cycles, fetch_grants, wb_grants, fetch_waits,
+    $display("RATE engine busy %0d bits %0d span %0d stretch %0d fetch_pushes %0d wb_pushes %0d fetch_waits %0d wb_waits %0d",
+             busy_total, bits_total, span_total, write_cycles, fetch_pushes, wb_pushes, fetch_waits,
              wb_waits);
     $display("RATE counters mb_total %0d mb_marked %0d slices_marked %0d slices_dropped %0d slices_late %0d",
              cnt_mb_total, cnt_mb_marked, cnt_slices_marked, cnt_slices_dropped, cnt_slices_late);
@@ -596,12 +600,12 @@ bind splicer splicer_probe #(.LANES(LANES)) u_rate_probe (
   .step_bits                (8'(u_merge.take) + 8'(u_merge.code_take)),
   .step_position            ({3'd0, u_merge.out_byte} * 19'd8 + 19'(u_merge.out_bit)),
   .image_stall              (u_merge.stall),
-  .wb_phase                 ((u_merge.wb_state == 2'd3) ? 2'd2 : (u_merge.wb_state != 2'd0) ? 2'd1 : 2'd0),
+  .wb_phase                 ((u_merge.park_state == 2'd3) ? 2'd2 : (u_merge.park_state != 2'd0) ? 2'd1 : 2'd0),
   .merge_state              (u_merge.state),
   .merge_cmd_valid          (mrg_valid),
   .merge_lookup_miss        (u_merge.lk_req && !lk_hit),
-  .source_fetch_req         (src_fetch_req),
-  .source_fetch_outstanding (u_source.tag_count != 3'd0),
+  .source_fetch_req         (src_fetch_req && !src_fetch_gnt),
+  .source_fetch_outstanding (u_source.tag_count != 3'd0 || u_source.req_valid),
   .source_literal           (u_source.lit_phase && !u_source.orig_phase),
   .source_lookup_miss       (u_source.lk_req && !lk_hit),
   .decide_state             (u_decide.state),
@@ -615,11 +619,11 @@ bind splicer splicer_probe #(.LANES(LANES)) u_rate_probe (
   .rule_step                (u_decide.state == 3'd5),
   .lead_ok                  (u_decide.lead_ok),
   .rules_ok                 (u_decide.rule_first && u_decide.rule_second),
-  .fetch_req                (fetch_req),
-  .fetch_gnt                (fetch_gnt),
-  .fetch_rvalid             (fetch_rvalid),
-  .wb_req                   (wb_req),
-  .wb_gnt                   (wb_gnt),
+  .fetch_push               (sp_fetch_push),
+  .fetch_wait               ((src_fetch_req || mrg_fetch_req) && !sp_fetch_push),
+  .fetch_rvalid             (sp_fetch_rvalid),
+  .wb_push                  (wb_push),
+  .wb_wait                  (u_merge.park_state == 2'd3 && !wb_room),
   .cnt_mb_total             (cnt_mb_total),
   .cnt_mb_marked            (cnt_mb_marked),
   .cnt_slices_marked        (cnt_slices_marked),
@@ -649,8 +653,8 @@ bind cobalt_wme splicer_block_probe #(.LANES(LANES)) u_rate_probe (
   .wb_bank       (u_delay_buffer.u_arbiter.wb_entry_q[1:0]),
   .wb_bank_grant (u_delay_buffer.u_arbiter.wb_bank_grant),
   .wb_refuse     (u_delay_buffer.u_arbiter.wb_refuse),
-  .fetch_req     (u_splicer.fetch_req),
-  .fetch_gnt     (u_splicer.fetch_gnt),
-  .wb_req        (u_splicer.wb_req),
-  .wb_gnt        (u_splicer.wb_gnt)
+  .fetch_req     (u_splicer.sp_fetch_push),
+  .fetch_gnt     (u_splicer.sp_fetch_credit),
+  .wb_req        (u_splicer.wb_push),
+  .wb_gnt        (u_splicer.wb_credit)
 );
