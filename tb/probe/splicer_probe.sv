@@ -582,6 +582,79 @@ endmodule
 // ============================================================================
 // Binds
 // ============================================================================
+// ============================================================================
+// Merge steps
+// ============================================================================
+// One STEP line per histogram: steps per command, bits per step (buckets of
+// eight), why each step ended, and the merge cycles without a step.
+module splicer_step_probe (
+  input logic        clk,
+  input logic        rst,
+  input logic        engine_busy,
+  input logic        step,
+  input logic [7:0]  step_bits,
+  input logic        command_load,
+  input logic        command_end,
+  input logic        segment_end,
+  input logic        room_end,
+  input logic        run_end,
+  input logic [2:0]  wait_kind
+);
+
+  localparam int MAX_STEPS = 16;
+
+  longint cycle;
+  int     print_cycle;
+  bit     enabled;
+  bit     printed;
+  int     steps;
+  longint per_command [MAX_STEPS + 1];
+  longint per_bits    [10];
+  longint ended_by    [5];
+  longint waits       [8];
+  string  end_name  [5] = '{"command_end", "segment_end", "room_end", "run_end", "fifo_or_skip"};
+  string  wait_name [8] = '{"none", "idle_between_commands", "idle_no_command", "place", "lookup",
+                            "image_stall", "fifo_wait", "flush"};
+
+  initial begin
+    enabled     = $test$plusargs("splicer_probe");
+    print_cycle = -1;
+    void'($value$plusargs("splicer_probe_cycles=%d", print_cycle));
+  end
+
+  always @(posedge clk) begin
+    cycle++;
+    if (!rst && engine_busy) begin
+      if (command_load) steps = 0;
+      if (step) begin
+        steps++;
+        per_bits[(step_bits >= 8'd72) ? 9 : step_bits / 8]++;
+        if (command_end) ended_by[0]++;
+        else if (segment_end) ended_by[1]++;
+        else if (room_end && !run_end) ended_by[2]++;
+        else if (run_end) ended_by[3]++;
+        else ended_by[4]++;
+        if (command_end) per_command[(steps > MAX_STEPS) ? MAX_STEPS : steps]++;
+      end else begin
+        waits[wait_kind]++;
+      end
+    end
+    if (print_cycle >= 0 && cycle == longint'(print_cycle)) report();
+  end
+
+  final report();
+
+  function automatic void report();
+    if (!enabled || printed) return;
+    printed = 1;
+    for (int n = 0; n <= MAX_STEPS; n++) $display("STEP per_command %0d %0d", n, per_command[n]);
+    for (int b = 0; b < 10; b++) $display("STEP bits %0d %0d", 8 * b, per_bits[b]);
+    for (int e = 0; e < 5; e++) $display("STEP ended %s %0d", end_name[e], ended_by[e]);
+    for (int w = 1; w < 8; w++) $display("STEP no_step %s %0d", wait_name[w], waits[w]);
+  endfunction
+
+endmodule
+
 bind splicer splicer_probe #(.LANES(LANES)) u_rate_probe (
   .clk                      (clk),
   .rst                      (rst),
@@ -629,6 +702,23 @@ bind splicer splicer_probe #(.LANES(LANES)) u_rate_probe (
   .cnt_slices_marked        (cnt_slices_marked),
   .cnt_slices_dropped       (cnt_slices_dropped),
   .cnt_slices_late          (cnt_slices_late)
+);
+
+bind splicer splicer_step_probe u_step_probe (
+  .clk          (clk),
+  .rst          (rst),
+  .engine_busy  (engine_busy),
+  .step         (u_merge.advance),
+  .step_bits    (8'(u_merge.take) + 8'(u_merge.code_take)),
+  .command_load (u_merge.state == 3'd0 && u_merge.cmd_valid),
+  .command_end  (u_merge.segment_done && (u_merge.last_segment || u_merge.cmd_kind == 2'd2)),
+  .segment_end  (u_merge.segment_done),
+  .room_end     (5'(u_merge.bytes_moved) == 5'(u_merge.room)),
+  .run_end      (8'(u_merge.bytes_moved) == u_merge.run_left),
+  .wait_kind    (u_merge.stall ? 3'd5
+                 : u_merge.state == 3'd0 ? (u_merge.cmd_valid ? 3'd1 : 3'd2)
+                 : u_merge.state == 3'd1 ? 3'd3
+                 : u_merge.state == 3'd2 ? (u_merge.room == 4'd0 ? 3'd4 : 3'd6) : 3'd7)
 );
 
 bind cobalt_wme splicer_block_probe #(.LANES(LANES)) u_rate_probe (
