@@ -458,6 +458,8 @@ module splicer
 
   logic              late;
   logic              near;
+  logic [SLOT_W-1:0] take_slot;
+  logic [SLOT_W-1:0] take_age;
 
   logic              dec_rd_req;
   logic [7:0]        dec_rd_addr;
@@ -642,6 +644,8 @@ module splicer
     .wb_data      (wb_data),
     .wb_room      (wb_room),
     .rd_slot      (rd_slot),
+    .take_slot    (take_slot),
+    .take_age     (take_age),
     .near         (near),
     .position     (mrg_position),
     .idle         (merge_idle)
@@ -664,6 +668,21 @@ module splicer
   // --------------------------------------------------------------------------
   // Egress guard
   // --------------------------------------------------------------------------
+  // Slot numbers wrap, so distances to the egress are taken from the rd_slot
+  // latched at the take, less the cycles since. The age saturates, so a slot
+  // that has left keeps reading as behind the egress.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      take_slot <= '0;
+      take_age  <= '0;
+    end else if (engine_start) begin
+      take_slot <= rd_slot;
+      take_age  <= '0;
+    end else if (take_age != '1) begin
+      take_age <= take_age + SLOT_W'(1);
+    end
+  end
+
   // Once the entry being written comes near the egress, the rest of the
   // slice goes out unmarked.
   always_ff @(posedge clk) begin

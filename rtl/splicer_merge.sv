@@ -50,6 +50,8 @@ module splicer_merge
   input  logic                wb_room,
 
   input  logic [SLOT_W-1:0]   rd_slot,
+  input  logic [SLOT_W-1:0]   take_slot,
+  input  logic [SLOT_W-1:0]   take_age,
   output logic                near,
   output logic [15:0]         position,
   output logic                idle
@@ -91,8 +93,8 @@ module splicer_merge
   logic [2:0]   out_bit;
   logic [13:0]  out_addr;
   logic [7:0]   run_left;
-  logic [3:0]   room;
-  logic [3:0]   room_after;
+  logic [4:0]   room;
+  logic [4:0]   room_after;
   logic [9:0]   rptr;
   logic [9:0]   copy_skip;
   logic [8:0]   copy_code;
@@ -136,19 +138,19 @@ module splicer_merge
     end
   end
 
-  // Bits up to the end of the half entry or of the run, whichever is
-  // nearer. Steps in half entries keep full 64-bit steps aligned. The
-  // nearer limit in bytes is the register room, which is kept with the
-  // place so that the step starts from it.
-  assign space = {1'b0, room, 3'd0} - 8'(out_bit);
+  // Bits up to the end of the entry or of the run, whichever is nearer, and
+  // at most 64. The nearer limit in bytes is the register room, which is
+  // kept with the place so that the step starts from it. More than 8 bytes
+  // of room always leave more than 64 bits.
+  assign space = (room > 5'd8) ? 8'd64 : {room, 3'd0} - 8'(out_bit);
 
   // A step never passes room, so it either stays inside it or ends exactly
-  // on it. In the second case the next room starts at a half entry, or is
-  // zero at the end of the run.
+  // on it. In the second case the next room starts at an entry, or is zero
+  // at the end of the run.
   always_comb begin
     logic [7:0] beyond;
     beyond     = run_left - 8'(room);
-    room_after = (beyond > 8'd8) ? 4'd8 : 4'(beyond);
+    room_after = (beyond > 8'd16) ? 5'd16 : 5'(beyond);
   end
 
   // The sums copy_left + skip_left and copy_left + code_left are kept in
@@ -188,7 +190,7 @@ module splicer_merge
     end
   end
 
-  assign advance      = state == M_RUN && !stall && place_valid && room != 4'd0
+  assign advance      = state == M_RUN && !stall && place_valid && room != 5'd0
                      && (take != 7'd0 || skip_now && (skip_left != 7'd0 || code_take != 5'd0) || full);
   assign segment_done = advance && (full || copy_left == 16'd0 && skip_now && code_take == code_left);
   assign last_segment = segment == 3'd3 || !cmd_edits && segment == 3'd0;
@@ -327,7 +329,7 @@ module splicer_merge
   logic [7:0] bits_after;
   logic [4:0] bytes_moved;
 
-  assign lk_req   = state == M_PLACE || state == M_RUN && room == 4'd0;
+  assign lk_req   = state == M_PLACE || state == M_RUN && room == 5'd0;
   assign lk_byte  = (state == M_PLACE) ? cmd_first : out_byte;
 
   // A restart goes back to its first byte, which the command before may
@@ -366,25 +368,24 @@ module splicer_merge
     if (lk_req && lk_gnt && lk_hit) begin
       out_addr <= lk_addr;
       run_left <= lk_left;
-      room     <= (8'd8 - 8'(lk_addr[2:0]) > lk_left) ? 4'(lk_left) : 4'd8 - 4'(lk_addr[2:0]);
+      room     <= (8'd16 - 8'(lk_addr[3:0]) > lk_left) ? 5'(lk_left) : 5'd16 - 5'(lk_addr[3:0]);
     end else if (advance) begin
       out_addr <= out_addr + 14'(bytes_moved);
       run_left <= run_left - 8'(bytes_moved);
-      room     <= (bytes_moved == 5'(room)) ? room_after : room - 4'(bytes_moved);
+      room     <= (bytes_moved == room) ? room_after : room - bytes_moved;
     end
   end
 
   // ==========================================================================
   // Stage 2: image
   // ==========================================================================
-  // A step writes inside one half of the entry image, so the FIFO window,
-  // the code and the masks are 64 bits wide.
+  // A step writes up to 64 bits anywhere inside the entry image, so the
+  // FIFO window, the code and the masks span the whole entry.
   logic         step_valid;
   logic         step_flush;
   logic [ENTRY_W-1:0] step_entry;
-  logic         step_half;
-  logic [5:0]   step_pos;
-  logic [6:0]   step_code_at;
+  logic [6:0]   step_pos;
+  logic [7:0]   step_code_at;
   logic [4:0]   step_code_take;
   logic [20:0]  step_code;
   logic         step_zero;
@@ -419,54 +420,53 @@ module splicer_merge
   always_ff @(posedge clk) begin
     if (!stall) begin
       step_entry     <= out_addr[13:4];
-      step_half      <= out_addr[3];
-      step_pos       <= {out_addr[2:0], out_bit};
-      step_code_at   <= 7'({out_addr[2:0], out_bit}) + take;
+      step_pos       <= {out_addr[3:0], out_bit};
+      step_code_at   <= 8'({out_addr[3:0], out_bit}) + 8'(take);
       step_code_take <= code_take;
       step_code      <= code;
       step_zero      <= zero;
-      step_rotate    <= rptr[8:0] - 9'({out_addr[2:0], out_bit});
+      step_rotate    <= rptr[8:0] - 9'({out_addr[3:0], out_bit});
       step_rptr      <= rptr + 10'(take) + (skip_now ? 10'(skip_left) : 10'd0);
     end
   end
 
-  // Window of FIFO bits aligned to the half entry, and the masks of the step
-  logic [63:0]  window;
-  logic [63:0]  source_mask;
-  logic [63:0]  code_mask;
-  logic [63:0]  code_image;
-  logic [63:0]  merged;
-  logic [63:0]  half_old;
-  logic [7:0]   touched;
+  // Window of FIFO bits aligned to the entry, and the masks of the step
+  logic [127:0] window;
+  logic [127:0] source_mask;
+  logic [127:0] code_mask;
+  logic [127:0] code_image;
+  logic [127:0] merged;
+  logic [127:0] image_old;
+  logic [15:0]  touched;
 
   always_comb begin
-    logic [575:0] doubled;
-    logic [63:0]  code_stream;
-    logic [63:0]  below_start;
-    logic [63:0]  below_code;
-    logic [63:0]  below_end;
-    doubled = {ring[63:0], ring};
-    window  = step_zero ? '0 : doubled[10'(step_rotate) +: 64];
+    logic [639:0] doubled;
+    logic [127:0] code_stream;
+    logic [127:0] below_start;
+    logic [127:0] below_code;
+    logic [127:0] below_end;
+    doubled = {ring[127:0], ring};
+    window  = step_zero ? '0 : doubled[10'(step_rotate) +: 128];
     code_stream = '0;
     for (int t = 0; t < 21; t++) begin
       code_stream[t] = step_code[20 - t];
     end
     code_image = code_stream << step_code_at;
-    for (int i = 0; i < 64; i++) begin
-      below_start[i] = 7'(i) < 7'(step_pos);
-      below_code[i]  = 7'(i) < step_code_at;
-      below_end[i]   = 7'(i) < step_code_at + 7'(step_code_take);
+    for (int i = 0; i < 128; i++) begin
+      below_start[i] = 8'(i) < 8'(step_pos);
+      below_code[i]  = 8'(i) < step_code_at;
+      below_end[i]   = 8'(i) < step_code_at + 8'(step_code_take);
     end
     source_mask = ~below_start & below_code;
     code_mask   = ~below_code & below_end;
-    for (int b = 0; b < 8; b++) begin
+    for (int b = 0; b < 16; b++) begin
       touched[b] = |(source_mask[8 * b +: 8] | code_mask[8 * b +: 8]);
     end
   end
 
-  assign move     = leave && leave_ok;
-  assign half_old = (move || !image_open) ? 64'd0 : step_half ? image[127:64] : image[63:0];
-  assign merged   = (half_old & ~(source_mask | code_mask)) | (window & source_mask) | (code_image & code_mask);
+  assign move      = leave && leave_ok;
+  assign image_old = (move || !image_open) ? 128'd0 : image;
+  assign merged    = (image_old & ~(source_mask | code_mask)) | (window & source_mask) | (code_image & code_mask);
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -483,18 +483,8 @@ module splicer_merge
   always_ff @(posedge clk) begin
     if (!stall && step_valid) begin
       image_entry <= step_entry;
-      if (move || !image_open) begin
-        byte_mask <= step_half ? {touched, 8'd0} : {8'd0, touched};
-      end else if (step_half) begin
-        byte_mask[15:8] <= byte_mask[15:8] | touched;
-      end else begin
-        byte_mask[7:0] <= byte_mask[7:0] | touched;
-      end
-      if (step_half) begin
-        image[127:64] <= merged;
-      end else begin
-        image[63:0] <= merged;
-      end
+      byte_mask <= (move || !image_open) ? touched : byte_mask | touched;
+      image     <= merged;
     end
   end
 
@@ -600,19 +590,25 @@ module splicer_merge
   // egress. An image closer than PUSH_MARGIN is dropped instead of pushed,
   // which the lead rule never lets happen; it counts as late. The distances
   // are registered from the entries the images will hold in the next cycle.
-  function automatic logic [SLOT_W-1:0] ahead_of(input logic [ENTRY_W-1:0] entry,
-                                                 input logic [SLOT_W-1:0] slot);
-    return {entry, 2'b00} - slot;
+  // Each is signed and counted from the slot of the take, so an entry that
+  // has already left reads negative and never as nearly a whole line ahead.
+  function automatic logic signed [SLOT_W:0] ahead_of(input logic [ENTRY_W-1:0] entry);
+    logic [SLOT_W-1:0] since_take;
+    since_take = {entry, 2'b00} - take_slot;
+    return $signed({1'b0, since_take}) - $signed({1'b0, take_age});
   endfunction
 
-  logic [SLOT_W-1:0] image_ahead;
-  logic [SLOT_W-1:0] step_ahead;
-  logic [SLOT_W-1:0] park_ahead;
-  logic              image_near;
+  localparam logic signed [SLOT_W:0] GUARD_AHEAD = (SLOT_W+1)'(GUARD_SLOTS);
+  localparam logic signed [SLOT_W:0] PUSH_AHEAD  = (SLOT_W+1)'(PUSH_MARGIN);
 
-  assign image_ahead = ahead_of(image_entry, rd_slot);
-  assign step_ahead  = ahead_of(step_entry, rd_slot);
-  assign park_ahead  = ahead_of(park_entry, rd_slot);
+  logic signed [SLOT_W:0] image_ahead;
+  logic signed [SLOT_W:0] step_ahead;
+  logic signed [SLOT_W:0] park_ahead;
+  logic                   image_near;
+
+  assign image_ahead = ahead_of(image_entry);
+  assign step_ahead  = ahead_of(step_entry);
+  assign park_ahead  = ahead_of(park_entry);
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -622,16 +618,16 @@ module splicer_merge
       lost        <= 1'b0;
     end else begin
       if (!stall && step_valid) begin
-        image_near  <= step_ahead < SLOT_W'(GUARD_SLOTS);
-        image_close <= step_ahead < PUSH_MARGIN;
+        image_near  <= step_ahead < GUARD_AHEAD;
+        image_close <= step_ahead < PUSH_AHEAD;
       end else begin
-        image_near  <= image_open && image_ahead < SLOT_W'(GUARD_SLOTS);
-        image_close <= image_ahead < PUSH_MARGIN;
+        image_near  <= image_open && image_ahead < GUARD_AHEAD;
+        image_close <= image_ahead < PUSH_AHEAD;
       end
       if (move && !direct_push && park_free) begin
-        park_close <= image_ahead < PUSH_MARGIN;
+        park_close <= image_ahead < PUSH_AHEAD;
       end else begin
-        park_close <= park_ahead < PUSH_MARGIN;
+        park_close <= park_ahead < PUSH_AHEAD;
       end
       if (move && whole && image_close || park_state == PARK_PUSH && park_close) begin
         lost <= 1'b1;

@@ -718,7 +718,7 @@ bind splicer splicer_step_probe u_step_probe (
   .wait_kind    (u_merge.stall ? 3'd5
                  : u_merge.state == 3'd0 ? (u_merge.cmd_valid ? 3'd1 : 3'd2)
                  : u_merge.state == 3'd1 ? 3'd3
-                 : u_merge.state == 3'd2 ? (u_merge.room == 4'd0 ? 3'd4 : 3'd6) : 3'd7)
+                 : u_merge.state == 3'd2 ? (u_merge.room == 5'd0 ? 3'd4 : 3'd6) : 3'd7)
 );
 
 bind cobalt_wme splicer_block_probe #(.LANES(LANES)) u_rate_probe (
