@@ -67,9 +67,14 @@ module splicer_source
   logic        req_valid;
   logic [3:0]  req_lo;
   logic [4:0]  req_bytes;
+  logic [5:0]  req_pos;
 
   logic [3:0][3:0] tag_lo;
   logic [3:0][4:0] tag_bytes;
+  logic [3:0][5:0] tag_pos;
+  logic [3:0][5:0] lit_pos;
+  logic [1:0]      lit_head;
+  logic [1:0]      lit_tail;
   logic [1:0]      tag_head;
   logic [1:0]      tag_tail;
   logic [2:0]      tag_count;
@@ -79,10 +84,17 @@ module splicer_source
   logic        orig_done;
   logic        issue_orig;
   logic        issue_lit;
-  logic        push;
-  logic [3:0]  push_lo;
-  logic [4:0]  push_bytes;
-  logic [15:0][7:0] push_data;
+  logic [15:0][7:0] fetch_bytes;
+  logic [15:0][7:0] lit_bytes;
+
+  logic [7:0]       order_lit;
+  logic [7:0][4:0]  order_bytes;
+  logic [2:0]       order_head;
+  logic [2:0]       order_tail;
+  logic [3:0]       order_count;
+  logic [2:0]       fetch_done;
+  logic [2:0]       lit_done;
+  logic             commit;
 
   // --------------------------------------------------------------------------
   // Command
@@ -94,7 +106,7 @@ module splicer_source
   assign cmd_pop   = start_cmd && cmd_kind != CMD_MARKED && cmd_kind != CMD_UNMARKED
                    || busy && !orig_phase && !lit_phase;
   assign position  = cursor;
-  assign idle      = !busy && !req_valid && tag_count == 3'd0 && lit_inflight == 3'd0;
+  assign idle      = !busy && !req_valid && order_count == 4'd0;
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -171,8 +183,6 @@ module splicer_source
   // --------------------------------------------------------------------------
   // Requests
   // --------------------------------------------------------------------------
-  // Fetches and store reads return on different paths, so one kind waits
-  // until the other has drained to keep the FIFO in slice order.
   // The bytes left to the end of the stretch (last - cursor + 1) are kept in
   // their own register, so that no wide subtraction precedes the chunk, and
   // the stretch is done when it reaches zero.
@@ -196,12 +206,14 @@ module splicer_source
 
   // A new request is loaded in the cycle its predecessor is pushed, so the
   // port can take one a cycle. The splicer pushes only while fewer than
-  // four fetches are in flight, which bounds tag_count.
+  // four fetches are in flight, which bounds tag_count. Fetches and store
+  // reads return on different paths, so each request reserves its ring
+  // bytes at the issue and the two kinds need not drain for each other.
   assign issue_orig = busy && orig_phase && !orig_done && place_valid && left != 8'd0
-                    && (!req_valid || fetch_gnt) && lit_inflight == 3'd0
+                    && (!req_valid || fetch_gnt) && order_count != 4'd8
                     && free_bytes >= 7'(chunk);
-  assign issue_lit  = busy && !orig_phase && lit_phase && words_left != 7'd0 && !req_valid
-                    && tag_count == 3'd0 && free_bytes >= 7'd8 && lit_inflight != 3'd4;
+  assign issue_lit  = busy && !orig_phase && lit_phase && words_left != 7'd0
+                    && order_count != 4'd8 && free_bytes >= 7'd8 && lit_inflight != 3'd4;
   assign lit_req    = issue_lit;
   assign fetch_req  = req_valid;
 
@@ -220,6 +232,7 @@ module splicer_source
       fetch_entry <= addr[13:4];
       req_lo      <= addr[3:0];
       req_bytes   <= chunk;
+      req_pos     <= write_ptr[5:0];
     end
   end
 
@@ -232,7 +245,15 @@ module splicer_source
       tag_tail     <= '0;
       tag_count    <= '0;
       lit_inflight <= '0;
+      lit_head     <= '0;
+      lit_tail     <= '0;
     end else begin
+      if (issue_lit) begin
+        lit_tail <= lit_tail + 2'd1;
+      end
+      if (lit_valid) begin
+        lit_head <= lit_head + 2'd1;
+      end
       if (fetch_gnt && req_valid) begin
         tag_tail <= tag_tail + 2'd1;
       end
@@ -248,6 +269,10 @@ module splicer_source
     if (fetch_gnt && req_valid) begin
       tag_lo[tag_tail]    <= req_lo;
       tag_bytes[tag_tail] <= req_bytes;
+      tag_pos[tag_tail]   <= req_pos;
+    end
+    if (issue_lit) begin
+      lit_pos[lit_tail] <= write_ptr[5:0];
     end
   end
 
@@ -269,39 +294,83 @@ module splicer_source
     end
   end
 
-  always_comb begin
-    push       = fetch_rvalid || lit_valid;
-    push_lo    = fetch_rvalid ? tag_lo[tag_head] : 4'd0;
-    push_bytes = fetch_rvalid ? tag_bytes[tag_head] : 5'd8;
-    for (int m = 0; m < 16; m++) begin
-      if (fetch_rvalid) begin
-        push_data[m] = fetch_rdata[32 * (m / 4) + 8 * (3 - m % 4) +: 8];
-      end else if (m < 8) begin
-        push_data[m] = lit_data[63 - 8 * m -: 8];
-      end else begin
-        push_data[m] = 8'd0;
+  // --------------------------------------------------------------------------
+  // Issue order
+  // --------------------------------------------------------------------------
+  // Returned bytes are handed to the merge in issue order. The head request
+  // is passed on once its kind has returned one more read than it has
+  // passed on, which holds because each kind returns in its own issue order.
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      order_head  <= '0;
+      order_tail  <= '0;
+      order_count <= '0;
+      fetch_done  <= '0;
+      lit_done    <= '0;
+    end else begin
+      if (issue_orig || issue_lit) begin
+        order_tail <= order_tail + 3'd1;
       end
+      if (commit) begin
+        order_head <= order_head + 3'd1;
+      end
+      order_count <= order_count + 4'(issue_orig || issue_lit) - 4'(commit);
+      fetch_done  <= fetch_done + 3'(fetch_rvalid) - 3'(commit && !order_lit[order_head]);
+      lit_done    <= lit_done + 3'(lit_valid) - 3'(commit && order_lit[order_head]);
     end
   end
 
-  // The pushed bytes are rotated within 16 to their place modulo 16, so
-  // every ring byte picks from one 16-byte word.
-  logic [63:0][7:0] ring_bytes;
-  logic [15:0][7:0] rotated;
-  logic [3:0]       rotate;
+  always_ff @(posedge clk) begin
+    if (issue_orig || issue_lit) begin
+      order_lit[order_tail]   <= issue_lit;
+      order_bytes[order_tail] <= issue_lit ? 5'd8 : chunk;
+    end
+  end
 
-  assign rotate = push_lo - write_ptr[3:0];
+  assign commit     = order_count != 4'd0
+                   && (order_lit[order_head] ? lit_done != 3'd0 || lit_valid
+                                             : fetch_done != 3'd0 || fetch_rvalid);
+  assign push_count = commit ? order_bytes[order_head] : 5'd0;
+
+  // --------------------------------------------------------------------------
+  // Ring write
+  // --------------------------------------------------------------------------
+  // Both kinds are rotated within 16 bytes to their reserved place modulo
+  // 16, so every ring byte picks from one 16-byte word of each. Their
+  // reservations never overlap, so both can land in one cycle.
+  always_comb begin
+    for (int m = 0; m < 16; m++) begin
+      fetch_bytes[m] = fetch_rdata[32 * (m / 4) + 8 * (3 - m % 4) +: 8];
+      lit_bytes[m]   = (m < 8) ? lit_data[63 - 8 * m -: 8] : 8'd0;
+    end
+  end
+
+  logic [63:0][7:0] ring_bytes;
+  logic [15:0][7:0] fetch_rotated;
+  logic [15:0][7:0] lit_rotated;
+  logic [3:0]       fetch_rotate;
+  logic [3:0]       lit_rotate;
+  logic [5:0]       fetch_at;
+  logic [5:0]       lit_at;
+
+  assign fetch_at     = tag_pos[tag_head];
+  assign lit_at       = lit_pos[lit_head];
+  assign fetch_rotate = tag_lo[tag_head] - fetch_at[3:0];
+  assign lit_rotate   = 4'd0 - lit_at[3:0];
 
   always_comb begin
     for (int k = 0; k < 16; k++) begin
-      rotated[k] = push_data[4'(k) + rotate];
+      fetch_rotated[k] = fetch_bytes[4'(k) + fetch_rotate];
+      lit_rotated[k]   = lit_bytes[4'(k) + lit_rotate];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 64; j++) begin
-      if (push && (6'(j) - write_ptr[5:0]) < 6'(push_bytes)) begin
-        ring_bytes[j] <= rotated[j % 16];
+      if (fetch_rvalid && (6'(j) - fetch_at) < 6'(tag_bytes[tag_head])) begin
+        ring_bytes[j] <= fetch_rotated[j % 16];
+      end else if (lit_valid && (6'(j) - lit_at) < 6'd8) begin
+        ring_bytes[j] <= lit_rotated[j % 16];
       end
     end
   end
@@ -309,12 +378,12 @@ module splicer_source
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       write_ptr <= '0;
-    end else if (push) begin
-      write_ptr <= write_ptr + 7'(push_bytes);
+    end else if (issue_orig) begin
+      write_ptr <= write_ptr + 7'(chunk);
+    end else if (issue_lit) begin
+      write_ptr <= write_ptr + 7'd8;
     end
   end
-
-  assign push_count = push ? push_bytes : 5'd0;
 
   // Stream order: bit 8j is the most significant bit of FIFO byte j
   always_comb begin

@@ -544,9 +544,9 @@ module splicer_tb;
                  dut.u_merge.take, dut.u_merge.code_take, dut.u_merge.rptr, dut.u_merge.skip_now,
                  dut.u_merge.skip_left, dut.u_merge.avail);
       end
-      if (dut.u_source.push) begin
-        $display("%0d push %0d bytes from %0d at %0d", cycle, dut.u_source.push_bytes, dut.u_source.push_lo,
-                 dut.u_source.write_ptr);
+      if (dut.u_source.commit) begin
+        $display("%0d pass on %0d bytes, literal %b", cycle, dut.u_source.push_count,
+                 dut.u_source.order_lit[dut.u_source.order_head]);
       end
       if (wb_push) begin
         $display("%0d push write-back entry %0d", cycle, wb_entry);
