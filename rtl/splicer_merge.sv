@@ -205,35 +205,44 @@ module splicer_merge
   assign edit         = (next_segment == 3'd1) ? 2'd1 : (next_segment == 3'd2) ? 2'd2 : 2'd0;
 
   // Lengths of the next segment. Segment 7 is the lead-in of a command.
-  logic [15:0] seg_copy;
-  logic [6:0]  seg_skip;
-  logic        seg_code;
+  // The lengths and sums of all four segments come from the command alone
+  // and are chosen last, so that the segment select is not followed by
+  // the subtractions.
+  logic [3:0][15:0] each_copy;
+  logic [3:0][6:0]  each_skip;
+  logic [3:0][4:0]  each_code_len;
+  logic [3:0][9:0]  each_copy_skip;
+  logic [3:0][8:0]  each_copy_code;
+  logic [15:0]      seg_copy;
+  logic [6:0]       seg_skip;
+  logic [4:0]       seg_code_len;
+  logic [9:0]       seg_copy_skip;
+  logic [8:0]       seg_copy_code;
 
   always_comb begin
-    seg_copy = '0;
-    seg_skip = '0;
-    seg_code = 1'b0;
-    case (next_segment)
-      3'd0: begin
-        seg_copy = cmd_edits ? 16'(cmd_offset[0]) : cmd_length;
-        seg_skip = cmd_edits ? 7'(cmd_old_len[0]) : 7'd0;
-        seg_code = cmd_edits;
-      end
-      3'd1: begin
-        seg_copy = 16'(cmd_offset[1]) - 16'(cmd_offset[0]) - 16'(cmd_old_len[0]);
-        seg_skip = 7'(cmd_old_len[1]);
-        seg_code = 1'b1;
-      end
-      3'd2: begin
-        seg_copy = 16'(cmd_offset[2]) - 16'(cmd_offset[1]) - 16'(cmd_old_len[1]);
-        seg_skip = 7'(cmd_old_len[2]);
-        seg_code = 1'b1;
-      end
-      default: begin
-        seg_copy = cmd_length - 16'(cmd_offset[2]) - 16'(cmd_old_len[2]);
-      end
-    endcase
+    each_copy[0]     = cmd_edits ? 16'(cmd_offset[0]) : cmd_length;
+    each_copy[1]     = 16'(cmd_offset[1]) - 16'(cmd_offset[0]) - 16'(cmd_old_len[0]);
+    each_copy[2]     = 16'(cmd_offset[2]) - 16'(cmd_offset[1]) - 16'(cmd_old_len[1]);
+    each_copy[3]     = cmd_length - 16'(cmd_offset[2]) - 16'(cmd_old_len[2]);
+    each_skip[0]     = cmd_edits ? 7'(cmd_old_len[0]) : 7'd0;
+    each_skip[1]     = 7'(cmd_old_len[1]);
+    each_skip[2]     = 7'(cmd_old_len[2]);
+    each_skip[3]     = 7'd0;
+    each_code_len[0] = cmd_edits ? cmd_code_len[0] : 5'd0;
+    each_code_len[1] = cmd_code_len[1];
+    each_code_len[2] = cmd_code_len[2];
+    each_code_len[3] = 5'd0;
+    for (int k = 0; k < 4; k++) begin
+      each_copy_skip[k] = 10'(each_copy[k]) + 10'(each_skip[k]);
+      each_copy_code[k] = 9'(each_copy[k]) + 9'(each_code_len[k]);
+    end
   end
+
+  assign seg_copy      = each_copy[next_segment[1:0]];
+  assign seg_skip      = each_skip[next_segment[1:0]];
+  assign seg_code_len  = each_code_len[next_segment[1:0]];
+  assign seg_copy_skip = each_copy_skip[next_segment[1:0]];
+  assign seg_copy_code = each_copy_code[next_segment[1:0]];
 
   // Command sequence
   always_ff @(posedge clk) begin
@@ -275,11 +284,9 @@ module splicer_merge
   // Segment registers. A restart copies the leading bits of its first byte
   // and skips the rest of it, ahead of the literal.
   logic [15:0] lead_copy;
-  logic [4:0]  seg_code_len;
 
   assign lead_copy    = (cmd_kind == CMD_END) ? {slice_bytes[12:0], 3'd0} - {out_byte[12:0], out_bit}
                                               : 16'(cmd_pre_copy);
-  assign seg_code_len = seg_code ? cmd_code_len[edit] : 5'd0;
 
   always_ff @(posedge clk) begin
     if (quick_load) begin
@@ -289,8 +296,8 @@ module splicer_merge
       skip_left <= seg_skip;
       code_left <= seg_code_len;
       code      <= cmd_code[edit] << (5'd21 - cmd_code_len[edit]);
-      copy_skip <= 10'(seg_copy) + 10'(seg_skip);
-      copy_code <= 9'(seg_copy) + 9'(seg_code_len);
+      copy_skip <= seg_copy_skip;
+      copy_code <= seg_copy_code;
     end else if (state == M_IDLE && cmd_valid) begin
       segment   <= 3'd7;
       zero      <= cmd_kind == CMD_END;
@@ -306,8 +313,8 @@ module splicer_merge
         skip_left <= seg_skip;
         code_left <= seg_code_len;
         code      <= cmd_code[edit] << (5'd21 - cmd_code_len[edit]);
-        copy_skip <= 10'(seg_copy) + 10'(seg_skip);
-        copy_code <= 9'(seg_copy) + 9'(seg_code_len);
+        copy_skip <= seg_copy_skip;
+        copy_code <= seg_copy_code;
       end else begin
         copy_left <= copy_left - 16'(take);
         if (skip_now) begin
