@@ -70,8 +70,8 @@ module bank_arbiter
 
   logic [WB_DEPTH-1:0]                       wb_queue_valid;
   logic [WB_DEPTH-1:0][ENTRY_W-1:0]          wb_queue_entry;
-  logic [WB_DEPTH-1:0][127:0]                wb_queue_data;
-  logic [WB_PTR_W-1:0]                       wb_head_ptr;
+  logic [WB_DEPTH-1:0][WB_PTR_W-1:0]         wb_queue_slot;
+  logic [WB_DEPTH-1:0][127:0]                wb_slot_data;
   logic [WB_PTR_W-1:0]                       wb_tail_ptr;
   logic [WB_PTR_W-1:0]                       wb_sent_ptr;
   logic                                      wb_head_valid;
@@ -84,6 +84,7 @@ module bank_arbiter
   logic [3:0]                                wb_bank_write;
   logic                                      wb_pop;
   logic [WB_DEPTH-1:0]                       wb_leaving;
+  logic [WB_DEPTH-1:0]                       wb_left;
   logic                                      wb_drop;
   logic [3:0]                                bank_wb_sel;
   logic [127:0]                              write_word;
@@ -146,10 +147,11 @@ module bank_arbiter
   // --------------------------------------------------------------------------
   // Write-back queue
   // --------------------------------------------------------------------------
-  // A ring of two slots. The data of a granted write-back stays in its slot
-  // through the bank cycle, because the credit for the slot leaves only then.
-  assign wb_head_valid = wb_queue_valid[wb_head_ptr];
-  assign wb_head_entry = wb_queue_entry[wb_head_ptr];
+  // Entries move up to a registered head, and each names the data slot
+  // that holds its word. The data stay in their slot through the bank
+  // cycle, because the credit for the slot leaves only then.
+  assign wb_head_valid = wb_queue_valid[0];
+  assign wb_head_entry = wb_queue_entry[0];
 
   // Drop window: the entry being collected and the two after it
   assign wb_in_window = (wb_head_entry == now_entry) || (wb_head_entry == entry_ahead1)
@@ -172,44 +174,70 @@ module bank_arbiter
 
   always_comb begin
     wb_leaving = '0;
-    wb_leaving[wb_head_ptr] = wb_pop;
+    wb_leaving[wb_queue_slot[0]] = wb_pop;
   end
 
   always_ff @(posedge clk) begin
-    if (flush) begin
-      wb_queue_valid <= '0;
-      wb_head_ptr    <= '0;
-      wb_tail_ptr    <= '0;
-    end else begin
+    logic [WB_DEPTH-1:0]               valid_left;
+    logic [WB_DEPTH-1:0][ENTRY_W-1:0]  entry_left;
+    logic [WB_DEPTH-1:0][WB_PTR_W-1:0] slot_left;
+    logic                              write_at;
+    for (int i = 0; i < WB_DEPTH; i++) begin
       if (wb_pop) begin
-        wb_queue_valid[wb_head_ptr] <= 1'b0;
-        wb_head_ptr <= (wb_head_ptr == WB_PTR_W'(WB_DEPTH - 1)) ? '0 : wb_head_ptr + 1'b1;
+        valid_left[i] = (i + 1 < WB_DEPTH) ? wb_queue_valid[(i + 1) % WB_DEPTH] : 1'b0;
+        entry_left[i] = wb_queue_entry[(i + 1) % WB_DEPTH];
+        slot_left[i]  = wb_queue_slot[(i + 1) % WB_DEPTH];
+      end else begin
+        valid_left[i] = wb_queue_valid[i];
+        entry_left[i] = wb_queue_entry[i];
+        slot_left[i]  = wb_queue_slot[i];
       end
-      if (wb_push) begin
-        wb_queue_valid[wb_tail_ptr] <= 1'b1;
-        wb_tail_ptr <= (wb_tail_ptr == WB_PTR_W'(WB_DEPTH - 1)) ? '0 : wb_tail_ptr + 1'b1;
-      end
+    end
+    for (int i = 0; i < WB_DEPTH; i++) begin
+      write_at = wb_push && !valid_left[i] && (i == 0 || valid_left[(i + WB_DEPTH - 1) % WB_DEPTH]);
+      wb_queue_valid[i] <= !flush && (valid_left[i] || write_at);
+      wb_queue_entry[i] <= write_at ? wb_entry : entry_left[i];
+      wb_queue_slot[i]  <= write_at ? wb_tail_ptr : slot_left[i];
+    end
+  end
+
+  // Data slots are taken in turn, so the next one is always free
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      wb_tail_ptr <= '0;
+    end else if (wb_push) begin
+      wb_tail_ptr <= (wb_tail_ptr == WB_PTR_W'(WB_DEPTH - 1)) ? '0 : wb_tail_ptr + 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (wb_push) begin
-      wb_queue_entry[wb_tail_ptr] <= wb_entry;
-      wb_queue_data[wb_tail_ptr]  <= wb_data;
+      wb_slot_data[wb_tail_ptr] <= wb_data;
     end
   end
 
   // --------------------------------------------------------------------------
   // Splicer fetch queue
   // --------------------------------------------------------------------------
-  // Slot 0 is the head. A fetch notes, as it is pushed, which queued
-  // write-backs hold its entry, a write-back pushed in the same cycle
-  // included, and waits at the head until all of them have left.
+  // Slot 0 is the head. A fetch notes, as it is pushed, which data slots
+  // hold a queued write-back of its entry, one pushed in the same cycle
+  // included, and waits at the head until all of them have left. The wait
+  // ends a cycle after the write-back leaves, to keep the window compare
+  // and the pop off this path.
   always_comb begin
-    for (int w = 0; w < WB_DEPTH; w++) begin
-      push_wait[w] = (wb_queue_valid[w] && wb_queue_entry[w] == sp_fetch_entry)
-                     || (wb_push && wb_tail_ptr == WB_PTR_W'(w) && wb_entry == sp_fetch_entry);
+    push_wait = '0;
+    for (int i = 0; i < WB_DEPTH; i++) begin
+      if (wb_queue_valid[i] && wb_queue_entry[i] == sp_fetch_entry) begin
+        push_wait[wb_queue_slot[i]] = 1'b1;
+      end
     end
+    if (wb_push && wb_entry == sp_fetch_entry) begin
+      push_wait[wb_tail_ptr] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wb_left <= wb_leaving;
   end
 
   assign sp_head_ready = fetch_queue_valid[0] & ~|fetch_queue_wait[0];
@@ -234,7 +262,7 @@ module bank_arbiter
       write_at = sp_fetch_push && !valid_left[i] && (i == 0 || valid_left[(i + SP_FETCH_DEPTH - 1) % SP_FETCH_DEPTH]);
       fetch_queue_valid[i] <= !flush && (valid_left[i] || write_at);
       fetch_queue_entry[i] <= write_at ? sp_fetch_entry : entry_left[i];
-      fetch_queue_wait[i]  <= (write_at ? push_wait : wait_left[i]) & ~wb_leaving;
+      fetch_queue_wait[i]  <= (write_at ? push_wait : wait_left[i]) & ~wb_left;
     end
   end
 
@@ -329,7 +357,7 @@ module bank_arbiter
       bank_we[b]     <= write_here[b] || wb_bank_write[b];
       bank_wb_sel[b] <= wb_bank_write[b];
     end
-    wb_sent_ptr <= wb_head_ptr;
+    wb_sent_ptr <= wb_queue_slot[0];
   end
 
   // The fixed write and egress cycles go on through a core reset, because
@@ -349,7 +377,7 @@ module bank_arbiter
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_wdata[b] = bank_wb_sel[b] ? wb_queue_data[wb_sent_ptr] : write_word;
+      bank_wdata[b] = bank_wb_sel[b] ? wb_slot_data[wb_sent_ptr] : write_word;
     end
   end
 
