@@ -398,6 +398,7 @@ module splicer_merge
   logic         step_zero;
   logic [8:0]   step_rotate;
   logic [9:0]   step_rptr;
+  logic         step_short;
 
   logic         image_open;
   logic [ENTRY_W-1:0] image_entry;
@@ -434,6 +435,7 @@ module splicer_merge
       step_zero      <= zero;
       step_rotate    <= rptr[8:0] - 9'({out_addr[3:0], out_bit});
       step_rptr      <= rptr + 10'(take) + (skip_now ? 10'(skip_left) : 10'd0);
+      step_short     <= 9'(run_left) + 9'(out_addr[3:0]) < 9'd16;
     end
   end
 
@@ -471,8 +473,25 @@ module splicer_merge
     end
   end
 
+  // Old bytes of a re-read land in the image bytes that no step has touched
+  logic         fill_now;
+  logic [127:0] image_base;
+  logic [15:0]  mask_base;
+
+  always_comb begin
+    image_base = image;
+    for (int m = 0; m < 16; m++) begin
+      if (fill_now && !byte_mask[m]) begin
+        for (int b = 0; b < 8; b++) begin
+          image_base[8 * m + b] = fetch_rdata[32 * (m / 4) + 8 * (3 - m % 4) + 7 - b];
+        end
+      end
+    end
+    mask_base = fill_now ? 16'hffff : byte_mask;
+  end
+
   assign move      = leave && leave_ok;
-  assign image_old = (move || !image_open) ? 128'd0 : image;
+  assign image_old = (move || !image_open) ? 128'd0 : image_base;
   assign merged    = (image_old & ~(source_mask | code_mask)) | (window & source_mask) | (code_image & code_mask);
 
   always_ff @(posedge clk) begin
@@ -487,11 +506,29 @@ module splicer_merge
     end
   end
 
+  logic image_new;
+  logic image_partial;
+
+  assign image_new = !stall && step_valid && (move || !image_open);
+
   always_ff @(posedge clk) begin
     if (!stall && step_valid) begin
       image_entry <= step_entry;
-      byte_mask <= (move || !image_open) ? touched : byte_mask | touched;
-      image     <= merged;
+      byte_mask   <= (move || !image_open) ? touched : mask_base | touched;
+      image       <= merged;
+    end else if (fill_now) begin
+      byte_mask   <= mask_base;
+      image       <= image_base;
+    end
+  end
+
+  // An image is taken to be covered in part when its first step starts
+  // past the entry's first byte or a step sees the run end inside the entry
+  always_ff @(posedge clk) begin
+    if (image_new) begin
+      image_partial <= step_pos[6:3] != 4'd0 || step_short;
+    end else if (!stall && step_valid) begin
+      image_partial <= image_partial || step_short;
     end
   end
 
@@ -505,7 +542,6 @@ module splicer_merge
   // because its later beats would be lost.
   typedef enum logic [1:0] {
     PARK_EMPTY,
-    PARK_FETCH,
     PARK_WAIT,
     PARK_PUSH
   } park_state_t;
@@ -517,6 +553,7 @@ module splicer_merge
   logic              whole;
   logic              park_push;
   logic              park_free;
+  logic              park_load;
   logic              direct_push;
   logic              image_close;
   logic              park_close;
@@ -528,40 +565,92 @@ module splicer_merge
   assign park_free   = park_state == PARK_EMPTY || park_state == PARK_PUSH && (wb_room || park_close);
   assign direct_push = move && whole && !image_close && wb_room && !park_push;
   assign leave_ok    = whole && (image_close || wb_room && !park_push) || park_free;
-  assign collecting  = park_entry == ENTRY_W'((rd_slot - SLOT_W'(1)) >> 2);
+  assign park_load   = move && !direct_push && !(whole && image_close);
+
+  // --------------------------------------------------------------------------
+  // Re-read
+  // --------------------------------------------------------------------------
+  // One re-read is in flight at a time. It starts while the writer is still
+  // in an image taken to be covered in part, so that the old bytes are in
+  // when the image closes, and it follows the image into the park. A
+  // re-read whose image turns out whole is cancelled, or its data dropped.
+  logic               read_pending;
+  logic               read_flight;
+  logic               read_park;
+  logic               read_drop;
+  logic [ENTRY_W-1:0] read_entry;
+  logic               image_read;
+  logic               read_start;
+  logic               read_data;
+
+  assign image_read = (read_pending || read_flight) && !read_park;
+  assign read_data  = fetch_rvalid && read_flight;
+  assign fill_now   = read_data && !read_park && !read_drop;
+  assign read_start = image_open && image_partial && !whole && !leave && !read_pending && !read_flight;
+  assign collecting = read_entry == ENTRY_W'((rd_slot - SLOT_W'(1)) >> 2);
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
-      park_state <= PARK_EMPTY;
+      read_pending <= 1'b0;
+      read_flight  <= 1'b0;
+      read_park    <= 1'b0;
+      read_drop    <= 1'b0;
     end else begin
-      case (park_state)
-        PARK_FETCH: begin
+      if (read_start) begin
+        read_pending <= 1'b1;
+        read_park    <= 1'b0;
+        read_drop    <= 1'b0;
+      end else if (move && !fill_now && image_read) begin
+        if (park_load && !whole) begin
+          read_park <= 1'b1;
           if (fetch_gnt) begin
-            park_state <= PARK_WAIT;
+            read_pending <= 1'b0;
           end
+        end else begin
+          read_pending <= 1'b0;
+          read_drop    <= 1'b1;
         end
-        PARK_WAIT: begin
-          if (fetch_rvalid) begin
-            park_state <= PARK_PUSH;
-          end
-        end
-        default: begin
-          if (move && !direct_push && !(whole && image_close)) begin
-            park_state <= whole ? PARK_PUSH : PARK_FETCH;
-          end else if (park_state == PARK_PUSH && park_free) begin
-            park_state <= PARK_EMPTY;
-          end
-        end
-      endcase
+      end else if (park_load && !whole && !fill_now) begin
+        read_pending <= 1'b1;
+        read_park    <= 1'b1;
+        read_drop    <= 1'b0;
+      end else if (fetch_gnt) begin
+        read_pending <= 1'b0;
+      end
+      if (fetch_gnt) begin
+        read_flight <= 1'b1;
+      end else if (read_data) begin
+        read_flight <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (move && !direct_push && park_free) begin
-      park_image <= image;
-      park_mask  <= byte_mask;
+    if (read_start || park_load && !whole && !fill_now && !image_read) begin
+      read_entry <= image_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      park_state <= PARK_EMPTY;
+    end else if (park_state == PARK_WAIT) begin
+      if (read_data) begin
+        park_state <= PARK_PUSH;
+      end
+    end else if (park_load) begin
+      park_state <= (whole || fill_now) ? PARK_PUSH : PARK_WAIT;
+    end else if (park_state == PARK_PUSH && park_free) begin
+      park_state <= PARK_EMPTY;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (park_load && park_free) begin
+      park_image <= image_base;
+      park_mask  <= mask_base;
       park_entry <= image_entry;
-    end else if (park_state == PARK_WAIT && fetch_rvalid) begin
+    end else if (park_state == PARK_WAIT && read_data) begin
       for (int m = 0; m < 16; m++) begin
         if (!park_mask[m]) begin
           for (int b = 0; b < 8; b++) begin
@@ -587,8 +676,8 @@ module splicer_merge
     end
   end
 
-  assign fetch_req   = park_state == PARK_FETCH && !collecting;
-  assign fetch_entry = park_entry;
+  assign fetch_req   = read_pending && !collecting;
+  assign fetch_entry = read_entry;
 
   // --------------------------------------------------------------------------
   // Egress guard
@@ -631,7 +720,7 @@ module splicer_merge
         image_near  <= image_open && image_ahead < GUARD_AHEAD;
         image_close <= image_ahead < PUSH_AHEAD;
       end
-      if (move && !direct_push && park_free) begin
+      if (park_load && park_free) begin
         park_close <= image_ahead < PUSH_AHEAD;
       end else begin
         park_close <= park_ahead < PUSH_AHEAD;
@@ -644,6 +733,7 @@ module splicer_merge
 
   assign near = image_near || lost;
 
-  assign idle = state == M_IDLE && !step_valid && !step_flush && !image_open && park_state == PARK_EMPTY;
+  assign idle = state == M_IDLE && !step_valid && !step_flush && !image_open && park_state == PARK_EMPTY
+              && !read_pending && !read_flight;
 
 endmodule
