@@ -119,8 +119,11 @@ module splicer_decide
 
   // Store reads
   // The three header words of a record go out in consecutive store cycles.
-  // The next record's first word waits for this one's, which gives its
-  // place, and the END record is read for its first word only.
+  // The next record's first word goes out in the cycle this one's returns,
+  // its address formed from the returning lit_words, and the END record is
+  // read for its first word only. The distances to the next record and to
+  // the END word are registered ahead, so the returning word meets one add
+  // and one compare on its way to the store address.
   logic [7:0]         end_word;
   logic [9:0]         tail_cost;
   logic [7:0]         words_left;
@@ -133,6 +136,10 @@ module splicer_decide
   logic [7:0]         pend_addr;
   logic [1:0]         pend_slot;
   logic               end_next;
+  logic [7:0]         after_header;
+  logic [7:0]         end_gap;
+  logic               chain;
+  logic [7:0]         w0_addr;
 
   logic               issue_w0;
   logic               issue_w1;
@@ -142,15 +149,17 @@ module splicer_decide
 
   assign issue_w1 = w1_pending;
   assign issue_w2 = !w1_pending && w2_pending;
-  assign issue_w0 = !w1_pending && !w2_pending && !read_wait && !read_stop && rec_count != 3'(RECS);
+  assign issue_w0 = !w1_pending && !w2_pending && (!read_wait || chain) && !read_stop
+                  && rec_count != 3'(RECS);
 
   assign rd_req  = issue_w1 || issue_w2 || issue_w0;
-  assign rd_addr = issue_w1 ? pend_addr + 8'd1 : issue_w2 ? pend_addr + 8'd2 : read_next;
+  assign rd_addr = issue_w1 ? pend_addr + 8'd1 : issue_w2 ? pend_addr + 8'd2 : w0_addr;
 
   assign alloc_slot = 2'(rec_count - 3'(pop_record));
   assign issue_slot = issue_w0 ? alloc_slot : pend_slot - 2'(pop_record);
-  assign end_next   = read_next == end_word;
-  assign words_left = end_word - read_next;
+  assign w0_addr    = chain ? after_header + 8'(rd_data[16:10]) : read_next;
+  assign end_next   = chain ? end_gap == 8'(rd_data[16:10]) : read_next == end_word;
+  assign words_left = end_word - w0_addr;
   assign need_now   = 10'(REWRITE_LEAD) + 10'(words_left) + tail_cost;
 
   logic [LATENCY-1:0]       tag_valid;
@@ -186,6 +195,7 @@ module splicer_decide
   assign back_w0   = back && back_kind == TAG_W0;
   assign back_w1   = back && back_kind == TAG_W1;
   assign back_w2   = back && back_kind == TAG_W2;
+  assign chain     = back_w0 && read_wait && rd_data[63:60] == REC_MB;
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -199,6 +209,12 @@ module splicer_decide
       w1_pending <= 1'b0;
       w2_pending <= 1'b0;
     end else begin
+      if (back_w0) begin
+        read_wait <= 1'b0;
+        if (rd_data[63:60] != REC_MB) begin
+          read_stop <= 1'b1;
+        end
+      end
       if (issue_w0 && rd_gnt) begin
         read_wait  <= 1'b1;
         read_stop  <= end_next;
@@ -211,12 +227,6 @@ module splicer_decide
       if (issue_w2 && rd_gnt) begin
         w2_pending <= 1'b0;
       end
-      if (back_w0) begin
-        read_wait <= 1'b0;
-        if (rd_data[63:60] != REC_MB) begin
-          read_stop <= 1'b1;
-        end
-      end
     end
   end
 
@@ -227,14 +237,18 @@ module splicer_decide
       tail_cost <= 10'(MB_CYCLES) * 10'(mb_count);
     end else begin
       if (back_w0) begin
-        read_next <= read_next + 8'd3 + 8'(rd_data[16:10]);
+        read_next <= w0_addr;
       end
       if (issue_w0 && rd_gnt && !end_next) begin
         tail_cost <= tail_cost - 10'(MB_CYCLES);
       end
     end
     if (issue_w0 && rd_gnt) begin
-      pend_addr <= read_next;
+      after_header <= w0_addr + 8'd3;
+      end_gap      <= end_word - w0_addr - 8'd3;
+    end
+    if (issue_w0 && rd_gnt) begin
+      pend_addr <= w0_addr;
       pend_slot <= alloc_slot;
     end else begin
       pend_slot <= pend_slot - 2'(pop_record);
@@ -322,7 +336,7 @@ module splicer_decide
       end
     end
     if (issue_w0 && rd_gnt) begin
-      rec[alloc_slot].addr <= read_next;
+      rec[alloc_slot].addr <= w0_addr;
       rec[alloc_slot].need <= need_now;
     end
     if (back_w0) begin
