@@ -535,6 +535,8 @@ module splicer
     .rd_valid     (engine_valid),
     .rd_data      (engine_data),
     .rd_slot      (rd_slot),
+    .take_slot    (take_slot),
+    .take_age     (take_age),
     .lk_req       (dec_lk_req),
     .lk_byte      (dec_lk_byte),
     .lk_gnt       (dec_lk_gnt),

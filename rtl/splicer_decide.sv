@@ -26,6 +26,8 @@ module splicer_decide
   /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic [SLOT_W-1:0]  rd_slot,
+  input  logic [SLOT_W-1:0]  take_slot,
+  input  logic [SLOT_W-1:0]  take_age,
   output logic               lk_req,
   output logic [15:0]        lk_byte,
   input  logic               lk_gnt,
@@ -367,6 +369,9 @@ module splicer_decide
   // registered for entries 0 and 1 against the next cycle's rd_slot
   // (slot + ~rd_slot is slot - rd_slot - 1), so that a new entry 0 has its
   // lead in the cycle after the shift.
+  // Slot numbers wrap, so a byte that has left would seem nearly a whole
+  // line ahead. A slot less than take_age past take_slot has left and fails
+  // the lead whatever its distance reads.
   logic             lead_ok;
   logic             lead_known;
   logic [1:0]       lead_fits;
@@ -374,8 +379,10 @@ module splicer_decide
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       logic [SLOT_W-1:0] ahead;
+      logic [SLOT_W-1:0] since_take;
       ahead        = rec[k].slot + ~rd_slot;
-      lead_fits[k] = have_slot[k] && ahead >= SLOT_W'(rec[k].need);
+      since_take   = rec[k].slot - take_slot;
+      lead_fits[k] = have_slot[k] && ahead >= SLOT_W'(rec[k].need) && since_take >= take_age;
     end
   end
 
