@@ -182,6 +182,7 @@ module cobalt_wme
 
   // Packet list read ports: one per lane, then the splicer's
   localparam int PL_PORTS = LANES + 1;
+  localparam int FETCH_PORTS = LANES + 1;
 
   logic [PL_PORTS-1:0]               pl_rd_req;
   logic [PL_PORTS-1:0][PL_IDX_W-1:0] pl_rd_idx;
@@ -190,27 +191,21 @@ module cobalt_wme
   logic [PL_IDX_W-1:0]               pl_head_idx;
   logic                              pl_empty;
 
-  logic [LANES-1:0]                    fetch_req;
-  logic [LANES-1:0][ENTRY_W-1:0]       fetch_entry;
-  logic [LANES-1:0]                    fetch_gnt;
-  logic [LANES-1:0]                    fetch_rvalid;
-  logic [LANES-1:0][127:0]             fetch_rdata;
-
-  logic                                sp_fetch_push;
-  logic [ENTRY_W-1:0]                  sp_fetch_entry;
-  logic                                sp_fetch_credit;
-  logic                                sp_fetch_rvalid;
-  logic [127:0]                        sp_fetch_rdata;
+  logic [FETCH_PORTS-1:0]              fetch_req;
+  logic [FETCH_PORTS-1:0][ENTRY_W-1:0] fetch_entry;
+  logic [FETCH_PORTS-1:0]              fetch_gnt;
+  logic [FETCH_PORTS-1:0]              fetch_rvalid;
+  logic [FETCH_PORTS-1:0][127:0]       fetch_rdata;
 
   logic                        rd_valid;
   logic [31:0]                 rd_data;
   logic                        rd_last;
   logic [SLOT_W-1:0]           rd_slot;
 
-  logic                        wb_push;
+  logic                        wb_req;
   logic [ENTRY_W-1:0]          wb_entry;
   logic [127:0]                wb_data;
-  logic                        wb_credit;
+  logic                        wb_gnt;
 
   logic [3:0]                  db_bist_sel;
   logic [3:0]                  db_bist_zero;
@@ -220,7 +215,7 @@ module cobalt_wme
   logic [7:0]                  bist_addr;
   logic                        bist_data;
 
-  delay_buffer #(.LANES(LANES), .PL_PORTS(PL_PORTS)) u_delay_buffer (
+  delay_buffer #(.PORTS(FETCH_PORTS), .PL_PORTS(PL_PORTS)) u_delay_buffer (
     .clk            (clk_g0),
     .rst            (ingress_rst),
     .core_rst       (core_rst),
@@ -253,15 +248,10 @@ module cobalt_wme
     .fetch_gnt      (fetch_gnt),
     .fetch_rvalid   (fetch_rvalid),
     .fetch_rdata    (fetch_rdata),
-    .sp_fetch_push  (sp_fetch_push),
-    .sp_fetch_entry (sp_fetch_entry),
-    .sp_fetch_credit(sp_fetch_credit),
-    .sp_fetch_rvalid(sp_fetch_rvalid),
-    .sp_fetch_rdata (sp_fetch_rdata),
-    .wb_push        (wb_push),
+    .wb_req         (wb_req),
     .wb_entry       (wb_entry),
     .wb_data        (wb_data),
-    .wb_credit      (wb_credit),
+    .wb_gnt         (wb_gnt),
     .rd_valid       (rd_valid),
     .rd_data        (rd_data),
     .rd_last        (rd_last),
@@ -383,11 +373,11 @@ module cobalt_wme
     .pl_rd_idx         (pl_rd_idx[LANES]),
     .pl_rd_gnt         (pl_rd_gnt[LANES]),
     .pl_rd_entry       (pl_rd_entry),
-    .sp_fetch_push     (sp_fetch_push),
-    .sp_fetch_entry    (sp_fetch_entry),
-    .sp_fetch_credit   (sp_fetch_credit),
-    .sp_fetch_rvalid   (sp_fetch_rvalid),
-    .sp_fetch_rdata    (sp_fetch_rdata),
+    .fetch_req         (fetch_req[LANES]),
+    .fetch_entry       (fetch_entry[LANES]),
+    .fetch_gnt         (fetch_gnt[LANES]),
+    .fetch_rvalid      (fetch_rvalid[LANES]),
+    .fetch_rdata       (fetch_rdata[LANES]),
     .st_rd_req         (st_rd_req),
     .st_rd_addr        (st_rd_addr),
     .st_rd_gnt         (st_rd_gnt),
@@ -397,10 +387,10 @@ module cobalt_wme
     .rec_free_ptr      (rec_free_ptr),
     .rec_base_valid    (rec_base_valid),
     .rec_base          (rec_base),
-    .wb_push           (wb_push),
+    .wb_req            (wb_req),
     .wb_entry          (wb_entry),
     .wb_data           (wb_data),
-    .wb_credit         (wb_credit),
+    .wb_gnt            (wb_gnt),
     .rd_slot           (rd_slot),
     .cnt_mb_total      (cnt_mb_total),
     .cnt_mb_marked     (cnt_mb_marked),

@@ -4,7 +4,7 @@
 module delay_buffer
   import wme_pkg::*;
 #(
-  parameter int LANES    = 4,
+  parameter int PORTS    = 5,
   parameter int PL_PORTS = 5
 ) (
   input  logic                               clk,
@@ -38,22 +38,16 @@ module delay_buffer
   output logic [PL_IDX_W-1:0]                pl_head_idx,
   output logic                               pl_empty,
 
-  input  logic [LANES-1:0]                   fetch_req,
-  input  logic [LANES-1:0][ENTRY_W-1:0]      fetch_entry,
-  output logic [LANES-1:0]                   fetch_gnt,
-  output logic [LANES-1:0]                   fetch_rvalid,
-  output logic [LANES-1:0][127:0]            fetch_rdata,
+  input  logic [PORTS-1:0]                   fetch_req,
+  input  logic [PORTS-1:0][ENTRY_W-1:0]      fetch_entry,
+  output logic [PORTS-1:0]                   fetch_gnt,
+  output logic [PORTS-1:0]                   fetch_rvalid,
+  output logic [PORTS-1:0][127:0]            fetch_rdata,
 
-  input  logic                               sp_fetch_push,
-  input  logic [ENTRY_W-1:0]                 sp_fetch_entry,
-  output logic                               sp_fetch_credit,
-  output logic                               sp_fetch_rvalid,
-  output logic [127:0]                       sp_fetch_rdata,
-
-  input  logic                               wb_push,
+  input  logic                               wb_req,
   input  logic [ENTRY_W-1:0]                 wb_entry,
   input  logic [127:0]                       wb_data,
-  output logic                               wb_credit,
+  output logic                               wb_gnt,
 
   output logic                               rd_valid,
   output logic [31:0]                        rd_data,
@@ -183,35 +177,27 @@ module delay_buffer
   // --------------------------------------------------------------------------
   // Banks
   // --------------------------------------------------------------------------
-  // The splicer's queues are emptied by the core reset, in the same cycles
-  // as the splicer itself
-  bank_arbiter #(.LANES(LANES)) u_arbiter (
-    .clk             (clk),
-    .restart         (read_rst),
-    .flush           (core_rst),
-    .now_slot        (now_slot),
-    .wr_data         (wr_data),
-    .collect         (collect),
-    .fetch_req       (fetch_req),
-    .fetch_entry     (fetch_entry),
-    .fetch_gnt       (fetch_gnt),
-    .fetch_rvalid    (fetch_rvalid),
-    .fetch_rdata     (fetch_rdata),
-    .sp_fetch_push   (sp_fetch_push),
-    .sp_fetch_entry  (sp_fetch_entry),
-    .sp_fetch_credit (sp_fetch_credit),
-    .sp_fetch_rvalid (sp_fetch_rvalid),
-    .sp_fetch_rdata  (sp_fetch_rdata),
-    .wb_push         (wb_push),
-    .wb_entry        (wb_entry),
-    .wb_data         (wb_data),
-    .wb_credit       (wb_credit),
-    .egress_word     (egress_word),
-    .bank_ce         (bank_ce),
-    .bank_we         (bank_we),
-    .bank_addr       (bank_addr),
-    .bank_wdata      (bank_wdata),
-    .bank_rdata      (bank_rdata)
+  bank_arbiter #(.PORTS(PORTS)) u_arbiter (
+    .clk          (clk),
+    .restart      (read_rst),
+    .now_slot     (now_slot),
+    .wr_data      (wr_data),
+    .collect      (collect),
+    .fetch_req    (fetch_req),
+    .fetch_entry  (fetch_entry),
+    .fetch_gnt    (fetch_gnt),
+    .fetch_rvalid (fetch_rvalid),
+    .fetch_rdata  (fetch_rdata),
+    .wb_req       (wb_req),
+    .wb_entry     (wb_entry),
+    .wb_data      (wb_data),
+    .wb_gnt       (wb_gnt),
+    .egress_word  (egress_word),
+    .bank_ce      (bank_ce),
+    .bank_we      (bank_we),
+    .bank_addr    (bank_addr),
+    .bank_wdata   (bank_wdata),
+    .bank_rdata   (bank_rdata)
   );
 
   for (genvar b = 0; b < 4; b++) begin : g_bank

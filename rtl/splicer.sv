@@ -30,11 +30,11 @@ module splicer
   input  logic                              pl_rd_gnt,
   input  pl_entry_t                         pl_rd_entry,
 
-  output logic                              sp_fetch_push,
-  output logic [ENTRY_W-1:0]                sp_fetch_entry,
-  input  logic                              sp_fetch_credit,
-  input  logic                              sp_fetch_rvalid,
-  input  logic [127:0]                      sp_fetch_rdata,
+  output logic                              fetch_req,
+  output logic [ENTRY_W-1:0]                fetch_entry,
+  input  logic                              fetch_gnt,
+  input  logic                              fetch_rvalid,
+  input  logic [127:0]                      fetch_rdata,
 
   output logic [LANES-1:0]                  st_rd_req,
   output logic [LANES-1:0][STORE_ADDR_W-1:0] st_rd_addr,
@@ -49,10 +49,10 @@ module splicer
   input  logic [LANES-1:0]                  rec_base_valid,
   input  logic [LANES-1:0][STORE_ADDR_W:0]  rec_base,
 
-  output logic                              wb_push,
+  output logic                              wb_req,
   output logic [ENTRY_W-1:0]                wb_entry,
   output logic [127:0]                      wb_data,
-  input  logic                              wb_credit,
+  input  logic                              wb_gnt,
 
   input  logic [SLOT_W-1:0]                 rd_slot,
 
@@ -277,12 +277,6 @@ module splicer
   // --------------------------------------------------------------------------
   // Each lane's record headers are followed through the store to find the
   // END record of its open slices. Engine reads of the same lane go first.
-  // The macroblock records passed on the way are counted, and the count and
-  // the END record's address are kept with the context for the lead rule.
-  logic [LANES-1:0][6:0]            chase_count;
-  logic [CTXS-1:0][STORE_ADDR_W-1:0] ctx_end;
-  logic [CTXS-1:0][6:0]             ctx_count;
-
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       logic [CTX_W-1:0] o;
@@ -305,10 +299,9 @@ module splicer
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      chase_ptr   <= '0;
-      chase_wait  <= '0;
-      chase_tag   <= '0;
-      chase_count <= '0;
+      chase_ptr  <= '0;
+      chase_wait <= '0;
+      chase_tag  <= '0;
     end else begin
       for (int l = 0; l < LANES; l++) begin
         chase_tag[l] <= {chase_tag[l][READ_LATENCY-2:0], chase_issue[l]};
@@ -319,26 +312,14 @@ module splicer
         if (chase_tag[l][READ_LATENCY-1] && st_rd_valid[l]) begin
           chase_wait[l] <= 1'b0;
           if (st_rd_data[l][63:60] == REC_MB) begin
-            chase_ptr[l]   <= chase_ptr[l] + 9'd3 + 9'(st_rd_data[l][16:10]);
-            chase_count[l] <= chase_count[l] + 7'd1;
+            chase_ptr[l] <= chase_ptr[l] + 9'd3 + 9'(st_rd_data[l][16:10]);
           end else begin
-            chase_ptr[l]   <= chase_ptr[l] + 9'd1;
-            chase_count[l] <= '0;
+            chase_ptr[l] <= chase_ptr[l] + 9'd1;
           end
         end else if (rec_base_valid[l] && !chase_wait[l]
                      && !(busy[2 * l + int'(!newest[l])] && !found[2 * l + int'(!newest[l])])) begin
-          chase_ptr[l]   <= rec_base[l];
-          chase_count[l] <= '0;
+          chase_ptr[l] <= rec_base[l];
         end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < LANES; l++) begin
-      if (chase_tag[l][READ_LATENCY-1] && st_rd_valid[l] && st_rd_data[l][63:60] != REC_MB) begin
-        ctx_end[chase_ctx[l]]   <= chase_ptr[l][STORE_ADDR_W-1:0];
-        ctx_count[chase_ctx[l]] <= chase_count[l];
       end
     end
   end
@@ -477,8 +458,6 @@ module splicer
 
   logic              late;
   logic              near;
-  logic [SLOT_W-1:0] take_slot;
-  logic [SLOT_W-1:0] take_age;
 
   logic              dec_rd_req;
   logic [7:0]        dec_rd_addr;
@@ -526,8 +505,7 @@ module splicer
     .late         (late),
     .start        (engine_start),
     .rec_base     (ctx_base[engine_ctx][STORE_ADDR_W-1:0]),
-    .end_addr     (ctx_end[engine_ctx]),
-    .mb_count     (ctx_count[engine_ctx]),
+    .slice_bytes  (engine_bytes),
     .done         (decide_done),
     .rd_req       (dec_rd_req),
     .rd_addr      (dec_rd_addr),
@@ -535,8 +513,6 @@ module splicer
     .rd_valid     (engine_valid),
     .rd_data      (engine_data),
     .rd_slot      (rd_slot),
-    .take_slot    (take_slot),
-    .take_age     (take_age),
     .lk_req       (dec_lk_req),
     .lk_byte      (dec_lk_byte),
     .lk_gnt       (dec_lk_gnt),
@@ -580,8 +556,8 @@ module splicer
   logic               lit_req;
   logic [7:0]         lit_addr;
   logic               lit_valid;
-  logic [9:0]         read_ptr;
-  logic [511:0]       ring;
+  logic [8:0]         read_ptr;
+  logic [255:0]       ring;
   logic [4:0]         push_count;
   logic [15:0]        src_position;
 
@@ -606,7 +582,7 @@ module splicer
     .fetch_entry  (src_fetch_entry),
     .fetch_gnt    (src_fetch_gnt),
     .fetch_rvalid (src_fetch_rvalid),
-    .fetch_rdata  (sp_fetch_rdata),
+    .fetch_rdata  (fetch_rdata),
     .lit_req      (lit_req),
     .lit_addr     (lit_addr),
     .lit_valid    (lit_valid),
@@ -626,7 +602,6 @@ module splicer
   logic               mrg_fetch_gnt;
   logic               mrg_fetch_rvalid;
   logic [15:0]        mrg_position;
-  logic               wb_room;
 
   splicer_merge u_merge (
     .clk          (clk),
@@ -660,14 +635,12 @@ module splicer
     .fetch_entry  (mrg_fetch_entry),
     .fetch_gnt    (mrg_fetch_gnt),
     .fetch_rvalid (mrg_fetch_rvalid),
-    .fetch_rdata  (sp_fetch_rdata),
-    .wb_push      (wb_push),
+    .fetch_rdata  (fetch_rdata),
+    .wb_req       (wb_req),
     .wb_entry     (wb_entry),
     .wb_data      (wb_data),
-    .wb_room      (wb_room),
+    .wb_gnt       (wb_gnt),
     .rd_slot      (rd_slot),
-    .take_slot    (take_slot),
-    .take_age     (take_age),
     .near         (near),
     .position     (mrg_position),
     .idle         (merge_idle)
@@ -690,21 +663,6 @@ module splicer
   // --------------------------------------------------------------------------
   // Egress guard
   // --------------------------------------------------------------------------
-  // Slot numbers wrap, so distances to the egress are taken from the rd_slot
-  // latched at the take, less the cycles since. The age saturates, so a slot
-  // that has left keeps reading as behind the egress.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      take_slot <= '0;
-      take_age  <= '0;
-    end else if (engine_start) begin
-      take_slot <= rd_slot;
-      take_age  <= '0;
-    end else if (take_age != '1) begin
-      take_age <= take_age + SLOT_W'(1);
-    end
-  end
-
   // Once the entry being written comes near the egress, the rest of the
   // slice goes out unmarked.
   always_ff @(posedge clk) begin
@@ -718,69 +676,43 @@ module splicer
   // --------------------------------------------------------------------------
   // Fetch port
   // --------------------------------------------------------------------------
-  // A merge re-read goes before the source. Each push takes a credit of the
-  // delay buffer's queue and an owner entry, which routes the read data back
-  // in push order. Data comes after the credit returns, so the owner entries
-  // and not the credits bound the fetches in flight. Both limits are kept
-  // as registered flags for the cycle after.
-  logic [2:0]                fetch_credits;
-  logic [2:0]                owner_count;
-  logic [SP_FETCH_DEPTH-1:0] fetch_owner;
-  logic [1:0]                owner_head;
-  logic [1:0]                owner_tail;
-  logic                      fetch_room;
+  // The port is held for one requester until its grant, and read data comes
+  // back in grant order.
+  logic       fetch_locked;
+  logic       lock_merge;
+  logic       select_merge;
+  logic [7:0] fetch_owner;
+  logic [2:0] owner_head;
+  logic [2:0] owner_tail;
 
-  assign sp_fetch_push    = fetch_room && (mrg_fetch_req || src_fetch_req);
-  assign sp_fetch_entry   = mrg_fetch_req ? mrg_fetch_entry : src_fetch_entry;
-  assign mrg_fetch_gnt    = fetch_room && mrg_fetch_req;
-  assign src_fetch_gnt    = fetch_room && src_fetch_req && !mrg_fetch_req;
-  assign src_fetch_rvalid = sp_fetch_rvalid && !fetch_owner[owner_head];
-  assign mrg_fetch_rvalid = sp_fetch_rvalid && fetch_owner[owner_head];
+  assign select_merge     = fetch_locked ? lock_merge : mrg_fetch_req;
+  assign fetch_req        = select_merge ? mrg_fetch_req : src_fetch_req;
+  assign fetch_entry      = select_merge ? mrg_fetch_entry : src_fetch_entry;
+  assign src_fetch_gnt    = fetch_gnt && !select_merge;
+  assign mrg_fetch_gnt    = fetch_gnt && select_merge;
+  assign src_fetch_rvalid = fetch_rvalid && !fetch_owner[owner_head];
+  assign mrg_fetch_rvalid = fetch_rvalid && fetch_owner[owner_head];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      fetch_credits <= 3'(SP_FETCH_DEPTH);
-      owner_count   <= '0;
-      owner_head    <= '0;
-      owner_tail    <= '0;
-      fetch_room    <= 1'b1;
+      fetch_locked <= 1'b0;
+      owner_head   <= '0;
+      owner_tail   <= '0;
     end else begin
-      logic [2:0] credits_next;
-      logic [2:0] owners_next;
-      credits_next  = fetch_credits - 3'(sp_fetch_push) + 3'(sp_fetch_credit);
-      owners_next   = owner_count + 3'(sp_fetch_push) - 3'(sp_fetch_rvalid);
-      fetch_credits <= credits_next;
-      owner_count   <= owners_next;
-      fetch_room    <= credits_next != 3'd0 && owners_next != 3'(SP_FETCH_DEPTH);
-      if (sp_fetch_push) begin
-        owner_tail <= owner_tail + 2'd1;
+      fetch_locked <= fetch_req && !fetch_gnt;
+      if (fetch_gnt) begin
+        owner_tail <= owner_tail + 3'd1;
       end
-      if (sp_fetch_rvalid) begin
-        owner_head <= owner_head + 2'd1;
+      if (fetch_rvalid) begin
+        owner_head <= owner_head + 3'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (sp_fetch_push) begin
-      fetch_owner[owner_tail] <= mrg_fetch_req;
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Write-back port
-  // --------------------------------------------------------------------------
-  logic [1:0] wb_credits;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      wb_credits <= 2'(WB_DEPTH);
-      wb_room    <= 1'b1;
-    end else begin
-      logic [1:0] credits_next;
-      credits_next = wb_credits - 2'(wb_push) + 2'(wb_credit);
-      wb_credits   <= credits_next;
-      wb_room      <= credits_next != 2'd0;
+    lock_merge <= select_merge;
+    if (fetch_gnt) begin
+      fetch_owner[owner_tail] <= select_merge;
     end
   end
 

@@ -12,8 +12,7 @@ module splicer_decide
 
   input  logic               start,
   input  logic [7:0]         rec_base,
-  input  logic [7:0]         end_addr,
-  input  logic [6:0]         mb_count,
+  input  logic [15:0]        slice_bytes,
   output logic               done,
 
   output logic               rd_req,
@@ -26,8 +25,6 @@ module splicer_decide
   /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic [SLOT_W-1:0]  rd_slot,
-  input  logic [SLOT_W-1:0]  take_slot,
-  input  logic [SLOT_W-1:0]  take_age,
   output logic               lk_req,
   output logic [15:0]        lk_byte,
   input  logic               lk_gnt,
@@ -69,12 +66,9 @@ module splicer_decide
   output logic               slice_marked
 );
 
-  localparam int RECS     = 4;
-  localparam int CMDS     = 4;
+  localparam int RECS     = 3;
+  localparam int CMDS     = 2;
   localparam int LATENCY  = 4;
-
-  // Lead cycles of a macroblock beyond its store words
-  localparam int MB_CYCLES = 5;
 
   localparam logic [1:0] CMD_MARKED   = 2'd0;
   localparam logic [1:0] CMD_UNMARKED = 2'd1;
@@ -88,9 +82,6 @@ module splicer_decide
   // --------------------------------------------------------------------------
   // Record queue
   // --------------------------------------------------------------------------
-  // Entry 0 is the macroblock being decided and entry 1 the one after it.
-  // The queue shifts down when entry 0 is decided, so reads and lookups in
-  // flight carry an entry index that moves down with it.
   typedef struct packed {
     logic [16:0]       start;
     logic [12:0]       lit_len;
@@ -100,73 +91,51 @@ module splicer_decide
     logic [7:0]        addr;
     logic [3:0][10:0]  dc;
     logic [3:0]        up;
-    logic [53:0]       offsets;
-    logic [9:0]        need;
-    logic [SLOT_W-1:0] slot;
   } record_t;
 
   record_t [RECS-1:0] rec;
   logic [RECS-1:0]    have_first;
   logic [RECS-1:0]    have_dc;
-  logic [RECS-1:0]    have_offsets;
-  logic [RECS-1:0]    have_slot;
-  logic [2:0]         rec_count;
+  logic [1:0]         rec_head;
+  logic [1:0]         rec_tail;
+  logic [1:0]         rec_count;
 
-  logic               pop_record;
-  logic               cur_ready;
-  logic               next_ready;
-
-  assign cur_ready  = have_first[0] && (rec[0].is_end || have_dc[0] && have_offsets[0]);
-  assign next_ready = have_first[1] && (rec[1].is_end || have_dc[1]);
-
-  // Store reads
-  // The three header words of a record go out in consecutive store cycles.
-  // The next record's first word goes out in the cycle this one's returns,
-  // its address formed from the returning lit_words, and the END record is
-  // read for its first word only. The distances to the next record and to
-  // the END word are registered ahead, so the returning word meets one add
-  // and one compare on its way to the store address.
-  logic [7:0]         end_word;
-  logic [9:0]         tail_cost;
-  logic [7:0]         words_left;
-  logic [9:0]         need_now;
   logic [7:0]         read_next;
   logic               read_wait;
   logic               read_stop;
   logic               w1_pending;
+  logic [7:0]         w1_addr;
+  logic [1:0]         w1_slot;
   logic               w2_pending;
-  logic [7:0]         pend_addr;
-  logic [1:0]         pend_slot;
-  logic               end_next;
-  logic [7:0]         after_header;
-  logic [7:0]         end_gap;
-  logic               chain;
-  logic [7:0]         w0_addr;
+  logic               w2_wait;
+  logic [LATENCY-1:0]            tag_valid;
+  logic [LATENCY-1:0][1:0]       tag_kind;
+  logic [LATENCY-1:0][1:0]       tag_slot;
 
   logic               issue_w0;
   logic               issue_w1;
   logic               issue_w2;
-  logic [1:0]         alloc_slot;
-  logic [1:0]         issue_slot;
+  logic               pop_record;
+  logic [1:0]         next_slot;
+  logic               cur_ready;
+  logic               next_ready;
 
-  assign issue_w1 = w1_pending;
-  assign issue_w2 = !w1_pending && w2_pending;
-  assign issue_w0 = !w1_pending && !w2_pending && (!read_wait || chain) && !read_stop
-                  && rec_count != 3'(RECS);
+  function automatic logic [1:0] slot_after(input logic [1:0] slot);
+    return (slot == 2'(RECS - 1)) ? 2'd0 : slot + 2'd1;
+  endfunction
 
-  assign rd_req  = issue_w1 || issue_w2 || issue_w0;
-  assign rd_addr = issue_w1 ? pend_addr + 8'd1 : issue_w2 ? pend_addr + 8'd2 : w0_addr;
+  assign next_slot  = slot_after(rec_head);
+  assign cur_ready  = rec_count != 2'd0 && have_first[rec_head] && (have_dc[rec_head] || rec[rec_head].is_end);
+  assign next_ready = rec_count > 2'd1 && have_first[next_slot] && (have_dc[next_slot] || rec[next_slot].is_end);
 
-  assign alloc_slot = 2'(rec_count - 3'(pop_record));
-  assign issue_slot = issue_w0 ? alloc_slot : pend_slot - 2'(pop_record);
-  assign w0_addr    = chain ? after_header + 8'(rd_data[16:10]) : read_next;
-  assign end_next   = chain ? end_gap == 8'(rd_data[16:10]) : read_next == end_word;
-  assign words_left = end_word - w0_addr;
-  assign need_now   = 10'(REWRITE_LEAD) + 10'(words_left) + tail_cost;
+  // Reads: the third word of the current record first, then a pending
+  // second word, then the next record's first word.
+  assign issue_w2 = w2_pending;
+  assign issue_w1 = !w2_pending && w1_pending;
+  assign issue_w0 = !w2_pending && !w1_pending && !read_wait && !read_stop && rec_count != 2'(RECS);
 
-  logic [LATENCY-1:0]       tag_valid;
-  logic [LATENCY-1:0][1:0]  tag_kind;
-  logic [LATENCY-1:0][1:0]  tag_slot;
+  assign rd_req  = issue_w2 || issue_w1 || issue_w0;
+  assign rd_addr = issue_w2 ? rec[rec_head].addr + 8'd2 : issue_w1 ? w1_addr : read_next;
 
   always_ff @(posedge clk) begin
     if (rst || clear || start) begin
@@ -177,225 +146,76 @@ module splicer_decide
   end
 
   always_ff @(posedge clk) begin
-    tag_kind <= {tag_kind[LATENCY-2:0], issue_w1 ? TAG_W1 : issue_w2 ? TAG_W2 : TAG_W0};
-    tag_slot[0] <= issue_slot;
-    for (int i = 1; i < LATENCY; i++) begin
-      tag_slot[i] <= tag_slot[i-1] - 2'(pop_record);
-    end
+    tag_kind <= {tag_kind[LATENCY-2:0], issue_w2 ? TAG_W2 : issue_w1 ? TAG_W1 : TAG_W0};
+    tag_slot <= {tag_slot[LATENCY-2:0], issue_w1 ? w1_slot : rec_tail};
   end
 
   logic       back;
   logic [1:0] back_kind;
   logic [1:0] back_slot;
-  logic       back_w0;
-  logic       back_w1;
-  logic       back_w2;
 
   assign back      = tag_valid[LATENCY-1] && rd_valid;
   assign back_kind = tag_kind[LATENCY-1];
-  assign back_slot = tag_slot[LATENCY-1] - 2'(pop_record);
-  assign back_w0   = back && back_kind == TAG_W0;
-  assign back_w1   = back && back_kind == TAG_W1;
-  assign back_w2   = back && back_kind == TAG_W2;
-  assign chain     = back_w0 && read_wait && rd_data[63:60] == REC_MB;
+  assign back_slot = tag_slot[LATENCY-1];
 
   always_ff @(posedge clk) begin
-    if (rst || clear) begin
-      read_stop  <= 1'b1;
+    if (rst || clear || start) begin
+      rec_head   <= '0;
+      rec_tail   <= '0;
+      rec_count  <= '0;
+      have_first <= '0;
+      have_dc    <= '0;
       read_wait  <= 1'b0;
-      w1_pending <= 1'b0;
-      w2_pending <= 1'b0;
-    end else if (start) begin
       read_stop  <= 1'b0;
-      read_wait  <= 1'b0;
       w1_pending <= 1'b0;
-      w2_pending <= 1'b0;
     end else begin
-      if (back_w0) begin
-        read_wait <= 1'b0;
+      if (issue_w0 && rd_gnt) begin
+        read_wait  <= 1'b1;
+        w1_pending <= 1'b1;
+        w1_addr    <= read_next + 8'd1;
+        w1_slot    <= rec_tail;
+        rec_tail   <= slot_after(rec_tail);
+      end else if (issue_w1 && rd_gnt) begin
+        w1_pending <= 1'b0;
+      end
+      if (back && back_kind == TAG_W0) begin
+        read_wait              <= 1'b0;
+        have_first[back_slot]  <= 1'b1;
         if (rd_data[63:60] != REC_MB) begin
           read_stop <= 1'b1;
         end
       end
-      if (issue_w0 && rd_gnt) begin
-        read_wait  <= 1'b1;
-        read_stop  <= end_next;
-        w1_pending <= !end_next;
-        w2_pending <= !end_next;
+      if (back && back_kind == TAG_W1) begin
+        have_dc[back_slot] <= 1'b1;
       end
-      if (issue_w1 && rd_gnt) begin
-        w1_pending <= 1'b0;
+      if (pop_record) begin
+        have_first[rec_head] <= 1'b0;
+        have_dc[rec_head]    <= 1'b0;
+        rec_head             <= next_slot;
       end
-      if (issue_w2 && rd_gnt) begin
-        w2_pending <= 1'b0;
-      end
+      rec_count <= rec_count + 2'(issue_w0 && rd_gnt) - 2'(pop_record);
     end
   end
 
   always_ff @(posedge clk) begin
     if (start) begin
       read_next <= rec_base;
-      end_word  <= end_addr;
-      tail_cost <= 10'(MB_CYCLES) * 10'(mb_count);
-    end else begin
-      if (back_w0) begin
-        read_next <= w0_addr;
-      end
-      if (issue_w0 && rd_gnt && !end_next) begin
-        tail_cost <= tail_cost - 10'(MB_CYCLES);
-      end
+    end else if (back && back_kind == TAG_W0) begin
+      read_next <= read_next + 8'd3 + 8'(rd_data[16:10]);
     end
     if (issue_w0 && rd_gnt) begin
-      after_header <= w0_addr + 8'd3;
-      end_gap      <= end_word - w0_addr - 8'd3;
+      rec[rec_tail].addr <= read_next;
     end
-    if (issue_w0 && rd_gnt) begin
-      pend_addr <= w0_addr;
-      pend_slot <= alloc_slot;
-    end else begin
-      pend_slot <= pend_slot - 2'(pop_record);
-    end
-  end
-
-  // Lookups of the first byte
-  // Each markable record's first byte is looked up once, ahead of its
-  // decision, and its slot is kept for the lead. A lookup that misses is
-  // repeated until the walk reaches the byte.
-  logic       look_valid;
-  logic [1:0] look_index;
-  logic [1:0] look_target;
-  logic       look_found;
-  logic       look_any;
-  logic [1:0] look_pick;
-
-  assign lk_req      = look_valid;
-  assign look_found  = look_valid && lk_gnt && lk_hit;
-  assign look_target = look_index - 2'(pop_record);
-
-  always_comb begin
-    look_any  = 1'b0;
-    look_pick = '0;
-    for (int k = RECS - 1; k >= 0; k--) begin
-      if (have_first[k] && !rec[k].is_end && rec[k].markable && !have_slot[k]) begin
-        look_any  = 1'b1;
-        look_pick = 2'(k);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst || clear || start) begin
-      look_valid <= 1'b0;
-    end else if (look_valid) begin
-      if (look_found || pop_record && look_index == 2'd0) begin
-        look_valid <= 1'b0;
-      end
-      look_index <= look_target;
-    end else if (look_any && !pop_record) begin
-      look_valid <= 1'b1;
-      look_index <= look_pick;
-      lk_byte    <= 16'(rec[look_pick].start >> 3);
-    end
-  end
-
-  // Queue update
-  // The shift comes first and the loads of this cycle land on the shifted
-  // entries.
-  always_ff @(posedge clk) begin
-    if (rst || clear || start) begin
-      rec_count    <= '0;
-      have_first   <= '0;
-      have_dc      <= '0;
-      have_offsets <= '0;
-      have_slot    <= '0;
-    end else begin
-      if (pop_record) begin
-        have_first   <= have_first >> 1;
-        have_dc      <= have_dc >> 1;
-        have_offsets <= have_offsets >> 1;
-        have_slot    <= have_slot >> 1;
-      end
-      if (back_w0) begin
-        have_first[back_slot] <= 1'b1;
-      end
-      if (back_w1) begin
-        have_dc[back_slot] <= 1'b1;
-      end
-      if (back_w2) begin
-        have_offsets[back_slot] <= 1'b1;
-      end
-      if (look_found && !(pop_record && look_index == 2'd0)) begin
-        have_slot[look_target] <= 1'b1;
-      end
-      rec_count <= rec_count + 3'(issue_w0 && rd_gnt) - 3'(pop_record);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (pop_record) begin
-      for (int k = 0; k < RECS - 1; k++) begin
-        rec[k] <= rec[k+1];
-      end
-    end
-    if (issue_w0 && rd_gnt) begin
-      rec[alloc_slot].addr <= w0_addr;
-      rec[alloc_slot].need <= need_now;
-    end
-    if (back_w0) begin
+    if (back && back_kind == TAG_W0) begin
       rec[back_slot].start     <= rd_data[59:43];
       rec[back_slot].lit_len   <= rd_data[29:17];
       rec[back_slot].lit_words <= rd_data[16:10];
       rec[back_slot].markable  <= rd_data[9];
       rec[back_slot].is_end    <= rd_data[63:60] != REC_MB;
     end
-    if (back_w1) begin
+    if (back && back_kind == TAG_W1) begin
       rec[back_slot].dc <= rd_data[63:20];
       rec[back_slot].up <= rd_data[19:16];
-    end
-    if (back_w2) begin
-      rec[back_slot].offsets <= {rd_data[63:58], rd_data[51:4]};
-    end
-    if (look_found && !(pop_record && look_index == 2'd0)) begin
-      rec[look_target].slot <= lk_addr[13:2];
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Lead
-  // --------------------------------------------------------------------------
-  // Macroblock n may be marked only if its first byte lies REWRITE_LEAD +
-  // W(n) + 5 (M - n) slots or more ahead of the egress. The need is summed
-  // when the record's first word is read, and the distance to the egress is
-  // registered for entries 0 and 1 against the next cycle's rd_slot
-  // (slot + ~rd_slot is slot - rd_slot - 1), so that a new entry 0 has its
-  // lead in the cycle after the shift.
-  // Slot numbers wrap, so a byte that has left would seem nearly a whole
-  // line ahead. A slot less than take_age past take_slot has left and fails
-  // the lead whatever its distance reads.
-  logic             lead_ok;
-  logic             lead_known;
-  logic [1:0]       lead_fits;
-
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      logic [SLOT_W-1:0] ahead;
-      logic [SLOT_W-1:0] since_take;
-      ahead        = rec[k].slot + ~rd_slot;
-      since_take   = rec[k].slot - take_slot;
-      lead_fits[k] = have_slot[k] && ahead >= SLOT_W'(rec[k].need) && since_take >= take_age;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst || clear || start) begin
-      lead_ok    <= 1'b0;
-      lead_known <= 1'b0;
-    end else if (pop_record) begin
-      lead_ok    <= lead_fits[1];
-      lead_known <= have_slot[1];
-    end else begin
-      lead_ok    <= lead_fits[0];
-      lead_known <= have_slot[0];
     end
   end
 
@@ -408,22 +228,20 @@ module splicer_decide
   localparam int DC_CB      = 1;
   localparam int DC_CR      = 0;
 
-  // State values of release 1.0 are kept, since the rate probe compares them
   typedef enum logic [2:0] {
-    D_IDLE     = 3'd0,
-    D_WAIT     = 3'd1,
-    D_MARKED   = 3'd3,
-    D_NEXT     = 3'd4,
-    D_RULE     = 3'd5,
-    D_UNMARKED = 3'd6
+    D_IDLE,
+    D_WAIT,
+    D_LEAD,
+    D_MARKED,
+    D_NEXT,
+    D_RULE,
+    D_UNMARKED,
+    D_EMIT
   } decide_state_t;
 
   decide_state_t state;
 
-  // The lead reads the slot and need of entries 0 and 1 directly
-  /* verilator lint_off UNUSEDSIGNAL */
   record_t           cur;
-  /* verilator lint_on UNUSEDSIGNAL */
   // Of the next record the decision uses its start, kind, markability and
   // first differential values only
   /* verilator lint_off UNUSEDSIGNAL */
@@ -438,10 +256,8 @@ module splicer_decide
   logic [2:0][10:0]  pred_dc;
   logic [2:0]        pred_up;
   logic              marked;
-  logic              flags_ok;
+  logic              lead_ok;
   logic              candidate;
-  logic              chosen;
-  logic              go;
   logic              skip;
   logic [16:0]       length_orig;
   logic [16:0]       mb_end;
@@ -450,29 +266,35 @@ module splicer_decide
   logic              cmd_space;
   logic              emit;
   logic              emit_end;
+
+  logic signed [7:0] corr_sum;
+  logic [2:0][20:0]  code;
+  logic [2:0][4:0]   code_len;
+  logic [2:0][4:0]   old_len;
+  logic [53:0]       offsets;
   logic              emit_cmd;
   logic              settled;
   logic [2:0]        tail;
 
-  assign cur         = rec[0];
-  assign nxt         = rec[1];
+  assign cur         = rec[rec_head];
+  assign nxt         = rec[next_slot];
   assign length_orig = nxt.start - cur.start;
   assign mb_end      = nxt.start - 17'd1;
   assign cur_byte    = 16'(cur.start >> 3);
   assign byte_rest   = 3'd0 - cur.start[2:0];
 
-  // A macroblock is a candidate with both records markable and its lead
-  // met. An inactive slice leaves any other macroblock in one cycle.
-  assign flags_ok  = mark_enable && !late && cur.markable && (nxt.is_end || nxt.markable);
-  assign candidate = flags_ok && lead_ok;
-  assign go        = state == D_WAIT && cur_ready && !cur.is_end && next_ready && !(flags_ok && !lead_known);
-  assign skip      = go && !active && !candidate;
+  // A macroblock can be marked only with both records markable; without
+  // that, an inactive slice skips it in one cycle.
+  assign candidate = mark_enable && !late && cur.markable && (nxt.is_end || nxt.markable);
+  assign skip      = state == D_WAIT && cur_ready && !cur.is_end && next_ready && !active && !candidate;
+
+  assign lk_req  = state == D_LEAD;
+  assign lk_byte = cur_byte;
 
   // Rules 1 to 3 of the decision
-  // span_sum follows the operands, which hold from D_WAIT on. sum_first is
-  // taken in D_NEXT with the correction of the marked version of n (zero
-  // unless n-1 went out marked), sum_second in D_UNMARKED with that of n+1.
-  logic signed [7:0]  corr_held;
+  // The spans of n are summed in every cycle from operands that hold from
+  // D_WAIT on. In D_NEXT corr_sum is the correction of the marked version
+  // of n (zero unless n-1 went out marked), and in D_RULE that of n+1.
   logic signed [19:0] span_sum;
   logic signed [19:0] sum_first;
   logic signed [19:0] sum_second;
@@ -483,80 +305,110 @@ module splicer_decide
     span_sum <= 20'(signed'({1'b0, d})) + 20'(signed'({1'b0, length_orig}))
               - 20'(signed'({1'b0, cur.lit_len}));
     if (state == D_NEXT) begin
-      sum_first <= span_sum - (prev_marked ? 20'(corr_held) : 20'd0);
-    end
-    if (state == D_UNMARKED) begin
-      sum_second <= sum_first - 20'(corr_held);
+      sum_first <= span_sum - (prev_marked ? 20'(corr_sum) : 20'd0);
     end
   end
 
+  assign sum_second  = sum_first - 20'(corr_sum);
   assign rule_first  = sum_first >= 0 && sum_first <= 20'(D_MAX);
   assign rule_second = nxt.is_end || (sum_second >= 0 && sum_second <= 20'(D_MAX));
-
-  decide_state_t state_next;
-
-  always_comb begin
-    state_next = state;
-    case (state)
-      D_IDLE: begin
-        if (start) begin
-          state_next = D_WAIT;
-        end
-      end
-      D_WAIT: begin
-        if (emit_end) begin
-          state_next = D_IDLE;
-        end else if (go && !skip) begin
-          state_next = prev_marked ? (candidate ? D_MARKED : D_NEXT) : (candidate ? D_NEXT : D_RULE);
-        end
-      end
-      D_MARKED: begin
-        state_next = D_NEXT;
-      end
-      D_NEXT: begin
-        state_next = D_UNMARKED;
-      end
-      D_UNMARKED: begin
-        state_next = D_RULE;
-      end
-      default: begin
-        if (emit) begin
-          state_next = D_WAIT;
-        end
-      end
-    endcase
-  end
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       state <= D_IDLE;
     end else begin
-      state <= state_next;
+      case (state)
+        D_IDLE: begin
+          if (start) begin
+            state <= D_WAIT;
+          end
+        end
+        D_WAIT: begin
+          if (cur_ready && cur.is_end) begin
+            state <= D_EMIT;
+          end else if (cur_ready && next_ready && (active || candidate)) begin
+            state <= candidate ? D_LEAD : prev_marked ? D_UNMARKED : D_EMIT;
+          end
+        end
+        D_LEAD: begin
+          if (lk_gnt && lk_hit) begin
+            state <= prev_marked ? D_MARKED : D_NEXT;
+          end
+        end
+        D_MARKED: begin
+          state <= D_NEXT;
+        end
+        D_NEXT: begin
+          state <= D_RULE;
+        end
+        D_RULE: begin
+          state <= (prev_marked && !(lead_ok && rule_first && rule_second)) ? D_UNMARKED : D_EMIT;
+        end
+        D_UNMARKED: begin
+          state <= D_EMIT;
+        end
+        default: begin
+          if (emit) begin
+            state <= cur.is_end ? D_IDLE : D_WAIT;
+          end
+        end
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Lead
+  // --------------------------------------------------------------------------
+  // Macroblock n may be marked only if every later byte of the slice can be
+  // written, at one byte a cycle after REWRITE_LEAD slots, before the egress
+  // reaches the first byte of n.
+  // The lookup result and the egress slot are held for one cycle and
+  // compared in the next, which is D_MARKED or D_NEXT, ahead of D_RULE.
+  logic              lead_check;
+  logic              lead_hit;
+  logic [SLOT_W-1:0] lead_slot;
+  logic [SLOT_W-1:0] lead_egress;
+  logic [SLOT_W-1:0] ahead;
+  logic [16:0]       need;
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      lead_check <= 1'b0;
+    end else begin
+      lead_check <= state == D_LEAD && lk_gnt;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (go) begin
-      chosen <= candidate;
+    if (state == D_LEAD && lk_gnt) begin
+      lead_hit    <= lk_hit;
+      lead_slot   <= lk_addr[13:2];
+      lead_egress <= rd_slot;
     end
   end
 
-  assign marked = state == D_RULE && chosen && rule_first && rule_second;
+  assign ahead = lead_slot - lead_egress;
+  assign need  = 17'(REWRITE_LEAD) + 17'(slice_bytes) - 17'(cur_byte);
+
+  always_ff @(posedge clk) begin
+    if (lead_check) begin
+      lead_ok <= lead_hit && 17'(ahead) >= need;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Differential codes
   // --------------------------------------------------------------------------
   // Three pairs of encoders serve three steps: the marked version of n and
   // the unmarked version of n against the predictors after n-1, and the
-  // unmarked version of n+1 against the predictors after a marked n. The
-  // differentials are registered in the state before each step and the
-  // encoders work in the step's state. D_WAIT sets up the marked version
-  // after a marked macroblock and n+1 otherwise, whether or not n is a
-  // candidate, so that the operand select is a register of its own; an
-  // unmarked n after a marked one then passes through D_NEXT, which sets up
-  // its unmarked version. The unmarked codes of n are held, while those of
-  // the marked version are taken straight from the encoders in D_RULE,
-  // whose operands are set up again from D_UNMARKED on.
+  // unmarked version of n+1 against the predictors after a marked n.
+  // The differentials are registered in the cycle before each step
+  // (D_MARKED, D_NEXT, D_UNMARKED), the code lengths at its end, and the
+  // correction is summed from those lengths in the state that uses it.
+  // D_MARKED follows D_LEAD of a slice after a marked macroblock, D_NEXT
+  // follows D_LEAD or D_MARKED, and D_UNMARKED follows D_WAIT or D_RULE, so
+  // the state before each step selects its operands. Those operands hold
+  // from D_WAIT until the record is popped.
   typedef enum logic [1:0] {
     OPERANDS_UNMARKED,
     OPERANDS_MARKED,
@@ -572,31 +424,21 @@ module splicer_decide
   logic [2:0][20:0] new_code;
   logic [2:0][4:0]  new_len;
   logic [2:0][4:0]  enc_old_len;
-  logic [2:0][20:0] code;
-  logic [2:0][4:0]  code_len;
-  logic [2:0][4:0]  old_len;
-  logic signed [7:0] corr_unmarked;
+  logic [2:0][4:0]  new_len_held;
+  logic [2:0][4:0]  old_len_held;
 
   function automatic logic [10:0] stepped(input logic [10:0] base, input logic up);
     return up ? base + 11'd1 : base - 11'd1;
   endfunction
 
-  function automatic logic signed [7:0] correction(input logic [2:0][4:0] new_lengths,
-                                                   input logic [2:0][4:0] old_lengths);
-    return 8'(new_lengths[0]) - 8'(old_lengths[0]) + 8'(new_lengths[1]) - 8'(old_lengths[1])
-         + 8'(new_lengths[2]) - 8'(old_lengths[2]);
-  endfunction
-
-  // prev_marked changes with an emit, which leads to D_WAIT, and clears
-  // with a start
-  always_ff @(posedge clk) begin
-    case (state_next)
-      D_MARKED: operands <= OPERANDS_NEXT;
-      D_NEXT:   operands <= OPERANDS_UNMARKED;
-      D_WAIT:   operands <= (!start && (emit ? marked : prev_marked)) ? OPERANDS_MARKED : OPERANDS_NEXT;
-      D_IDLE:   operands <= OPERANDS_NEXT;
-      default:  operands <= OPERANDS_MARKED;
-    endcase
+  always_comb begin
+    if (state == D_LEAD && prev_marked) begin
+      operands = OPERANDS_MARKED;
+    end else if (state == D_LEAD || state == D_MARKED) begin
+      operands = OPERANDS_NEXT;
+    end else begin
+      operands = OPERANDS_UNMARKED;
+    end
   end
 
   always_comb begin
@@ -643,17 +485,57 @@ module splicer_decide
   end
 
   always_ff @(posedge clk) begin
-    if (state == D_MARKED || state == D_NEXT) begin
-      corr_held <= correction(new_len, enc_old_len);
+    if (state == D_MARKED || state == D_NEXT || state == D_UNMARKED) begin
+      new_len_held <= new_len;
+      old_len_held <= enc_old_len;
     end
-    if (state == D_UNMARKED) begin
+  end
+
+  assign corr_sum = 8'(new_len_held[0]) - 8'(old_len_held[0]) + 8'(new_len_held[1]) - 8'(old_len_held[1])
+                  + 8'(new_len_held[2]) - 8'(old_len_held[2]);
+
+  always_ff @(posedge clk) begin
+    if (state == D_WAIT) begin
+      marked <= 1'b0;
+    end
+    if (state == D_MARKED || state == D_UNMARKED) begin
       code     <= new_code;
       code_len <= new_len;
       old_len  <= enc_old_len;
     end
+    if (state == D_RULE) begin
+      marked <= lead_ok && rule_first && rule_second;
+    end
   end
 
-  assign corr_unmarked = correction(code_len, old_len);
+  // --------------------------------------------------------------------------
+  // Third header word
+  // --------------------------------------------------------------------------
+  // Offsets are needed only where the first differentials are recoded, so
+  // the word is read once the macroblock is known to follow a marked one.
+  // The luminance offset is the same in both versions.
+  always_ff @(posedge clk) begin
+    if (rst || clear || start) begin
+      w2_pending <= 1'b0;
+      w2_wait    <= 1'b0;
+    end else begin
+      if (state == D_WAIT && cur_ready && !cur.is_end && next_ready && prev_marked) begin
+        w2_pending <= 1'b1;
+        w2_wait    <= 1'b1;
+      end else if (issue_w2 && rd_gnt) begin
+        w2_pending <= 1'b0;
+      end
+      if (back && back_kind == TAG_W2) begin
+        w2_wait <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (back && back_kind == TAG_W2) begin
+      offsets <= {rd_data[63:58], rd_data[51:4]};
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Command queue
@@ -680,12 +562,11 @@ module splicer_decide
 
   command_t [CMDS-1:0] cmd;
   command_t            fresh;
-  logic [1:0]          src_head;
-  logic [1:0]          mrg_head;
-  logic [1:0]          cmd_tail;
-  logic [2:0]          cmd_count;
-  logic [2:0]          src_count;
-  logic                push;
+  logic                src_head;
+  logic                mrg_head;
+  logic                cmd_tail;
+  logic [1:0]          cmd_count;
+  logic [1:0]          src_count;
 
   // An unmarked macroblock of an inactive slice is left as it is and sends
   // no command.
@@ -696,19 +577,18 @@ module splicer_decide
   assign settled   = !prev_marked && d == 10'd0;
   assign tail      = 3'd0 - nxt.start[2:0];
 
-  assign cmd_space = cmd_count != 3'(CMDS);
-  assign emit_end  = state == D_WAIT && cur_ready && cur.is_end && cmd_space;
+  assign cmd_space = cmd_count != 2'(CMDS);
   assign emit_cmd  = cur.is_end || marked || active;
-  assign emit      = emit_end || state == D_RULE && (cmd_space || !emit_cmd);
-  assign push      = emit && emit_cmd;
+  assign emit      = state == D_EMIT && !w2_wait && (cmd_space || !emit_cmd);
+  assign emit_end  = emit && cur.is_end;
 
   always_comb begin
     fresh          = '0;
     fresh.restart  = !active;
     fresh.edits    = prev_marked;
-    fresh.old_len  = marked ? enc_old_len : old_len;
-    fresh.code     = marked ? new_code : code;
-    fresh.code_len = marked ? new_len : code_len;
+    fresh.old_len  = old_len;
+    fresh.code     = code;
+    fresh.code_len = code_len;
     fresh.offset   = '0;
     // An active slice that ends inside a byte needs fill even with d = 0,
     // because the rest of that byte has not been written
@@ -722,7 +602,7 @@ module splicer_decide
       fresh.pre_copy = active ? 3'd0 : cur.start[2:0];
       fresh.pre_skip = prev_marked ? 7'(pad) : 7'(byte_rest);
       fresh.length   = 16'(cur.lit_len);
-      fresh.offset   = {cur.offsets[11:0], cur.offsets[35:24], 6'd0, cur.offsets[53:48]};
+      fresh.offset   = {offsets[11:0], offsets[35:24], 6'd0, offsets[53:48]};
     end else begin
       fresh.kind     = CMD_UNMARKED;
       fresh.restart  = 1'b0;
@@ -730,46 +610,46 @@ module splicer_decide
       fresh.last     = 16'(mb_end >> 3);
       fresh.pre_skip = prev_marked ? 7'(pad) + 7'(cur.start[2:0]) : 7'd0;
       fresh.length   = 16'(length_orig) + (settled ? 16'(tail) : 16'd0);
-      fresh.offset   = {cur.offsets[23:12], cur.offsets[47:36], 6'd0, cur.offsets[53:48]};
+      fresh.offset   = {offsets[23:12], offsets[47:36], 6'd0, offsets[53:48]};
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst || clear || start) begin
-      src_head  <= '0;
-      mrg_head  <= '0;
-      cmd_tail  <= '0;
+      src_head  <= 1'b0;
+      mrg_head  <= 1'b0;
+      cmd_tail  <= 1'b0;
       cmd_count <= '0;
       src_count <= '0;
     end else begin
-      if (push) begin
-        cmd_tail <= cmd_tail + 2'd1;
+      if (emit && emit_cmd) begin
+        cmd_tail <= !cmd_tail;
       end
       if (src_pop) begin
-        src_head <= src_head + 2'd1;
+        src_head <= !src_head;
       end
       if (mrg_pop) begin
-        mrg_head <= mrg_head + 2'd1;
+        mrg_head <= !mrg_head;
       end
-      cmd_count <= cmd_count + 3'(push) - 3'(mrg_pop);
-      src_count <= src_count + 3'(push) - 3'(src_pop);
+      cmd_count <= cmd_count + 2'(emit && emit_cmd) - 2'(mrg_pop);
+      src_count <= src_count + 2'(emit && emit_cmd) - 2'(src_pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (emit && emit_cmd) begin
       cmd[cmd_tail] <= fresh;
     end
   end
 
-  assign src_valid    = src_count != 3'd0;
+  assign src_valid    = src_count != 2'd0;
   assign src_kind     = cmd[src_head].kind;
   assign src_restart  = cmd[src_head].restart;
   assign src_first    = cmd[src_head].first;
   assign src_last     = cmd[src_head].last;
   assign src_pre_copy = cmd[src_head].pre_copy;
 
-  assign mrg_valid    = cmd_count != 3'd0;
+  assign mrg_valid    = cmd_count != 2'd0;
   assign mrg_kind     = cmd[mrg_head].kind;
   assign mrg_restart  = cmd[mrg_head].restart;
   assign mrg_fill     = cmd[mrg_head].fill;
@@ -782,7 +662,7 @@ module splicer_decide
   assign mrg_old_len  = cmd[mrg_head].old_len;
   assign mrg_code     = cmd[mrg_head].code;
   assign mrg_code_len = cmd[mrg_head].code_len;
-  assign queue_empty  = cmd_count == 3'd0;
+  assign queue_empty  = cmd_count == 2'd0;
 
   // --------------------------------------------------------------------------
   // Slice state
@@ -807,8 +687,8 @@ module splicer_decide
           cursor <= cur_byte + 16'd1;
         end
       end else begin
-        d      <= prev_marked ? d - 10'(corr_unmarked) : d;
-        active <= prev_marked ? d != 10'(corr_unmarked) || tail != 3'd0 : d != 10'd0;
+        d      <= prev_marked ? d - 10'(corr_sum) : d;
+        active <= prev_marked ? d != 10'(corr_sum) || tail != 3'd0 : d != 10'd0;
         cursor <= 16'(mb_end >> 3) + 16'd1;
       end
     end
@@ -818,7 +698,7 @@ module splicer_decide
   always_ff @(posedge clk) begin
     if (rst || clear || start) begin
       position <= '0;
-    end else if (have_first[0] && !cur.is_end) begin
+    end else if (cur_ready && !cur.is_end) begin
       position <= cur_byte;
     end
   end

@@ -34,9 +34,9 @@ module splicer_merge
   input  logic [13:0]         lk_addr,
   input  logic [7:0]          lk_left,
 
-  input  logic [511:0]        ring,
+  input  logic [255:0]        ring,
   input  logic [4:0]          push_count,
-  output logic [9:0]          read_ptr,
+  output logic [8:0]          read_ptr,
 
   output logic                fetch_req,
   output logic [ENTRY_W-1:0]  fetch_entry,
@@ -44,14 +44,12 @@ module splicer_merge
   input  logic                fetch_rvalid,
   input  logic [127:0]        fetch_rdata,
 
-  output logic                wb_push,
+  output logic                wb_req,
   output logic [ENTRY_W-1:0]  wb_entry,
   output logic [127:0]        wb_data,
-  input  logic                wb_room,
+  input  logic                wb_gnt,
 
   input  logic [SLOT_W-1:0]   rd_slot,
-  input  logic [SLOT_W-1:0]   take_slot,
-  input  logic [SLOT_W-1:0]   take_age,
   output logic                near,
   output logic [15:0]         position,
   output logic                idle
@@ -59,11 +57,9 @@ module splicer_merge
 
   localparam logic [1:0] CMD_END = 2'd2;
 
-  // A write-back pushed this many slots ahead of the egress reaches its bank
-  // before the drop window reaches its entry, because two queued write-backs
-  // and the bank's fixed cycles delay it by less than 8 cycles and the window
-  // ends 8 slots ahead of the egress. Closer images are never pushed.
-  localparam logic [SLOT_W-1:0] PUSH_MARGIN = SLOT_W'(16);
+  // Slots between the egress and the entry being written below which the
+  // slice stops marking
+  localparam logic [SLOT_W-1:0] GUARD_SLOTS = SLOT_W'(16);
 
   // ==========================================================================
   // Stage 1: segment control
@@ -93,13 +89,13 @@ module splicer_merge
   logic [2:0]   out_bit;
   logic [13:0]  out_addr;
   logic [7:0]   run_left;
-  logic [4:0]   room;
-  logic [4:0]   room_after;
-  logic [9:0]   rptr;
+  logic [3:0]   room;
+  logic [3:0]   room_after;
+  logic [8:0]   rptr;
   logic [9:0]   copy_skip;
   logic [8:0]   copy_code;
 
-  logic [9:0]   avail;
+  logic [8:0]   avail;
   logic [7:0]   space;
   logic         full;
   logic [6:0]   take;
@@ -116,15 +112,15 @@ module splicer_merge
 
   // The FIFO bits not yet read are counted in a register from the source's
   // pushes, so that no pointer subtraction precedes the take.
-  logic [9:0] consumed;
+  logic [8:0] consumed;
 
   always_comb begin
     if (state == M_PLACE && lk_gnt && lk_hit) begin
-      consumed = 10'(3'd0 - rptr[2:0]);
+      consumed = 9'(3'd0 - rptr[2:0]);
     end else if (quick_load) begin
-      consumed = 10'(cmd_pre_skip);
+      consumed = 9'(cmd_pre_skip);
     end else if (advance) begin
-      consumed = 10'(take) + (skip_now ? 10'(skip_left) : 10'd0);
+      consumed = 9'(take) + (skip_now ? 9'(skip_left) : 9'd0);
     end else begin
       consumed = '0;
     end
@@ -138,19 +134,19 @@ module splicer_merge
     end
   end
 
-  // Bits up to the end of the entry or of the run, whichever is nearer, and
-  // at most 64. The nearer limit in bytes is the register room, which is
-  // kept with the place so that the step starts from it. More than 8 bytes
-  // of room always leave more than 64 bits.
-  assign space = (room > 5'd8) ? 8'd64 : {room, 3'd0} - 8'(out_bit);
+  // Bits up to the end of the half entry or of the run, whichever is
+  // nearer. Steps in half entries keep full 64-bit steps aligned. The
+  // nearer limit in bytes is the register room, which is kept with the
+  // place so that the step starts from it.
+  assign space = {1'b0, room, 3'd0} - 8'(out_bit);
 
   // A step never passes room, so it either stays inside it or ends exactly
-  // on it. In the second case the next room starts at an entry, or is zero
-  // at the end of the run.
+  // on it. In the second case the next room starts at a half entry, or is
+  // zero at the end of the run.
   always_comb begin
     logic [7:0] beyond;
     beyond     = run_left - 8'(room);
-    room_after = (beyond > 8'd16) ? 5'd16 : 5'(beyond);
+    room_after = (beyond > 8'd8) ? 4'd8 : 4'(beyond);
   end
 
   // The sums copy_left + skip_left and copy_left + code_left are kept in
@@ -163,11 +159,11 @@ module splicer_merge
 
   assign copy_in_space  = copy_left <= 16'(space);
   assign copy_in_avail  = copy_left <= 16'(avail);
-  assign space_in_avail = 10'(space) <= avail;
+  assign space_in_avail = 9'(space) <= avail;
 
   always_comb begin
     full = copy_left <= 16'd64
-        && (zero || copy_skip <= avail)
+        && (zero || copy_skip <= 10'(avail))
         && copy_code <= 9'(space);
     if (full) begin
       take      = 7'(copy_left);
@@ -184,13 +180,13 @@ module splicer_merge
       code_take = '0;
       skip_now  = 1'b0;
     end else begin
-      skip_now  = 10'(skip_left) <= avail;
+      skip_now  = 10'(skip_left) <= 10'(avail);
       take      = '0;
       code_take = (!skip_now) ? 5'd0 : (8'(code_left) > space) ? 5'(space) : code_left;
     end
   end
 
-  assign advance      = state == M_RUN && !stall && place_valid && room != 5'd0
+  assign advance      = state == M_RUN && !stall && place_valid && room != 4'd0
                      && (take != 7'd0 || skip_now && (skip_left != 7'd0 || code_take != 5'd0) || full);
   assign segment_done = advance && (full || copy_left == 16'd0 && skip_now && code_take == code_left);
   assign last_segment = segment == 3'd3 || !cmd_edits && segment == 3'd0;
@@ -200,49 +196,40 @@ module splicer_merge
   // Recoded differential of the next segment. A command whose lead-in is
   // only a skip that the FIFO already holds starts at segment 0.
   assign quick_load   = state == M_IDLE && cmd_valid && cmd_kind != CMD_END && !cmd_restart
-                     && 10'(cmd_pre_skip) <= avail;
+                     && 10'(cmd_pre_skip) <= 10'(avail);
   assign next_segment = (state == M_IDLE) ? 3'd0 : segment + 3'd1;
   assign edit         = (next_segment == 3'd1) ? 2'd1 : (next_segment == 3'd2) ? 2'd2 : 2'd0;
 
   // Lengths of the next segment. Segment 7 is the lead-in of a command.
-  // The lengths and sums of all four segments come from the command alone
-  // and are chosen last, so that the segment select is not followed by
-  // the subtractions.
-  logic [3:0][15:0] each_copy;
-  logic [3:0][6:0]  each_skip;
-  logic [3:0][4:0]  each_code_len;
-  logic [3:0][9:0]  each_copy_skip;
-  logic [3:0][8:0]  each_copy_code;
-  logic [15:0]      seg_copy;
-  logic [6:0]       seg_skip;
-  logic [4:0]       seg_code_len;
-  logic [9:0]       seg_copy_skip;
-  logic [8:0]       seg_copy_code;
+  logic [15:0] seg_copy;
+  logic [6:0]  seg_skip;
+  logic        seg_code;
 
   always_comb begin
-    each_copy[0]     = cmd_edits ? 16'(cmd_offset[0]) : cmd_length;
-    each_copy[1]     = 16'(cmd_offset[1]) - 16'(cmd_offset[0]) - 16'(cmd_old_len[0]);
-    each_copy[2]     = 16'(cmd_offset[2]) - 16'(cmd_offset[1]) - 16'(cmd_old_len[1]);
-    each_copy[3]     = cmd_length - 16'(cmd_offset[2]) - 16'(cmd_old_len[2]);
-    each_skip[0]     = cmd_edits ? 7'(cmd_old_len[0]) : 7'd0;
-    each_skip[1]     = 7'(cmd_old_len[1]);
-    each_skip[2]     = 7'(cmd_old_len[2]);
-    each_skip[3]     = 7'd0;
-    each_code_len[0] = cmd_edits ? cmd_code_len[0] : 5'd0;
-    each_code_len[1] = cmd_code_len[1];
-    each_code_len[2] = cmd_code_len[2];
-    each_code_len[3] = 5'd0;
-    for (int k = 0; k < 4; k++) begin
-      each_copy_skip[k] = 10'(each_copy[k]) + 10'(each_skip[k]);
-      each_copy_code[k] = 9'(each_copy[k]) + 9'(each_code_len[k]);
-    end
+    seg_copy = '0;
+    seg_skip = '0;
+    seg_code = 1'b0;
+    case (next_segment)
+      3'd0: begin
+        seg_copy = cmd_edits ? 16'(cmd_offset[0]) : cmd_length;
+        seg_skip = cmd_edits ? 7'(cmd_old_len[0]) : 7'd0;
+        seg_code = cmd_edits;
+      end
+      3'd1: begin
+        seg_copy = 16'(cmd_offset[1]) - 16'(cmd_offset[0]) - 16'(cmd_old_len[0]);
+        seg_skip = 7'(cmd_old_len[1]);
+        seg_code = 1'b1;
+      end
+      3'd2: begin
+        seg_copy = 16'(cmd_offset[2]) - 16'(cmd_offset[1]) - 16'(cmd_old_len[1]);
+        seg_skip = 7'(cmd_old_len[2]);
+        seg_code = 1'b1;
+      end
+      default: begin
+        seg_copy = cmd_length - 16'(cmd_offset[2]) - 16'(cmd_old_len[2]);
+      end
+    endcase
   end
-
-  assign seg_copy      = each_copy[next_segment[1:0]];
-  assign seg_skip      = each_skip[next_segment[1:0]];
-  assign seg_code_len  = each_code_len[next_segment[1:0]];
-  assign seg_copy_skip = each_copy_skip[next_segment[1:0]];
-  assign seg_copy_code = each_copy_code[next_segment[1:0]];
 
   // Command sequence
   always_ff @(posedge clk) begin
@@ -284,9 +271,11 @@ module splicer_merge
   // Segment registers. A restart copies the leading bits of its first byte
   // and skips the rest of it, ahead of the literal.
   logic [15:0] lead_copy;
+  logic [4:0]  seg_code_len;
 
   assign lead_copy    = (cmd_kind == CMD_END) ? {slice_bytes[12:0], 3'd0} - {out_byte[12:0], out_bit}
                                               : 16'(cmd_pre_copy);
+  assign seg_code_len = seg_code ? cmd_code_len[edit] : 5'd0;
 
   always_ff @(posedge clk) begin
     if (quick_load) begin
@@ -296,8 +285,8 @@ module splicer_merge
       skip_left <= seg_skip;
       code_left <= seg_code_len;
       code      <= cmd_code[edit] << (5'd21 - cmd_code_len[edit]);
-      copy_skip <= seg_copy_skip;
-      copy_code <= seg_copy_code;
+      copy_skip <= 10'(seg_copy) + 10'(seg_skip);
+      copy_code <= 9'(seg_copy) + 9'(seg_code_len);
     end else if (state == M_IDLE && cmd_valid) begin
       segment   <= 3'd7;
       zero      <= cmd_kind == CMD_END;
@@ -313,8 +302,8 @@ module splicer_merge
         skip_left <= seg_skip;
         code_left <= seg_code_len;
         code      <= cmd_code[edit] << (5'd21 - cmd_code_len[edit]);
-        copy_skip <= seg_copy_skip;
-        copy_code <= seg_copy_code;
+        copy_skip <= 10'(seg_copy) + 10'(seg_skip);
+        copy_code <= 9'(seg_copy) + 9'(seg_code_len);
       end else begin
         copy_left <= copy_left - 16'(take);
         if (skip_now) begin
@@ -336,7 +325,7 @@ module splicer_merge
   logic [7:0] bits_after;
   logic [4:0] bytes_moved;
 
-  assign lk_req   = state == M_PLACE || state == M_RUN && room == 5'd0;
+  assign lk_req   = state == M_PLACE || state == M_RUN && room == 4'd0;
   assign lk_byte  = (state == M_PLACE) ? cmd_first : out_byte;
 
   // A restart goes back to its first byte, which the command before may
@@ -375,41 +364,39 @@ module splicer_merge
     if (lk_req && lk_gnt && lk_hit) begin
       out_addr <= lk_addr;
       run_left <= lk_left;
-      room     <= (8'd16 - 8'(lk_addr[3:0]) > lk_left) ? 5'(lk_left) : 5'd16 - 5'(lk_addr[3:0]);
+      room     <= (8'd8 - 8'(lk_addr[2:0]) > lk_left) ? 4'(lk_left) : 4'd8 - 4'(lk_addr[2:0]);
     end else if (advance) begin
       out_addr <= out_addr + 14'(bytes_moved);
       run_left <= run_left - 8'(bytes_moved);
-      room     <= (bytes_moved == room) ? room_after : room - bytes_moved;
+      room     <= (bytes_moved == 5'(room)) ? room_after : room - 4'(bytes_moved);
     end
   end
 
   // ==========================================================================
   // Stage 2: image
   // ==========================================================================
-  // A step writes up to 64 bits anywhere inside the entry image, so the
-  // FIFO window, the code and the masks span the whole entry.
+  // A step writes inside one half of the entry image, so the FIFO window,
+  // the code and the masks are 64 bits wide.
   logic         step_valid;
   logic         step_flush;
   logic [ENTRY_W-1:0] step_entry;
-  logic [6:0]   step_pos;
-  logic [7:0]   step_code_at;
+  logic         step_half;
+  logic [5:0]   step_pos;
+  logic [6:0]   step_code_at;
   logic [4:0]   step_code_take;
   logic [20:0]  step_code;
   logic         step_zero;
-  logic [8:0]   step_rotate;
-  logic [9:0]   step_rptr;
-  logic         step_short;
+  logic [7:0]   step_rotate;
+  logic [8:0]   step_rptr;
 
   logic         image_open;
   logic [ENTRY_W-1:0] image_entry;
   logic [127:0] image;
   logic [15:0]  byte_mask;
   logic         move;
-  logic         leave;
-  logic         leave_ok;
+  logic         wb_busy;
 
-  assign leave = image_open && (step_valid && step_entry != image_entry || step_flush);
-  assign stall = leave && !leave_ok;
+  assign stall = image_open && wb_busy && (step_valid && step_entry != image_entry || step_flush);
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -428,71 +415,54 @@ module splicer_merge
   always_ff @(posedge clk) begin
     if (!stall) begin
       step_entry     <= out_addr[13:4];
-      step_pos       <= {out_addr[3:0], out_bit};
-      step_code_at   <= 8'({out_addr[3:0], out_bit}) + 8'(take);
+      step_half      <= out_addr[3];
+      step_pos       <= {out_addr[2:0], out_bit};
+      step_code_at   <= 7'({out_addr[2:0], out_bit}) + take;
       step_code_take <= code_take;
       step_code      <= code;
       step_zero      <= zero;
-      step_rotate    <= rptr[8:0] - 9'({out_addr[3:0], out_bit});
-      step_rptr      <= rptr + 10'(take) + (skip_now ? 10'(skip_left) : 10'd0);
-      step_short     <= 9'(run_left) + 9'(out_addr[3:0]) < 9'd16;
+      step_rotate    <= rptr[7:0] - 8'({out_addr[2:0], out_bit});
+      step_rptr      <= rptr + 9'(take) + (skip_now ? 9'(skip_left) : 9'd0);
     end
   end
 
-  // Window of FIFO bits aligned to the entry, and the masks of the step
-  logic [127:0] window;
-  logic [127:0] source_mask;
-  logic [127:0] code_mask;
-  logic [127:0] code_image;
-  logic [127:0] merged;
-  logic [127:0] image_old;
-  logic [15:0]  touched;
+  // Window of FIFO bits aligned to the half entry, and the masks of the step
+  logic [63:0]  window;
+  logic [63:0]  source_mask;
+  logic [63:0]  code_mask;
+  logic [63:0]  code_image;
+  logic [63:0]  merged;
+  logic [63:0]  half_old;
+  logic [7:0]   touched;
 
   always_comb begin
-    logic [639:0] doubled;
-    logic [127:0] code_stream;
-    logic [127:0] below_start;
-    logic [127:0] below_code;
-    logic [127:0] below_end;
-    doubled = {ring[127:0], ring};
-    window  = step_zero ? '0 : doubled[10'(step_rotate) +: 128];
+    logic [319:0] doubled;
+    logic [63:0]  code_stream;
+    logic [63:0]  below_start;
+    logic [63:0]  below_code;
+    logic [63:0]  below_end;
+    doubled = {ring[63:0], ring};
+    window  = step_zero ? '0 : doubled[9'(step_rotate) +: 64];
     code_stream = '0;
     for (int t = 0; t < 21; t++) begin
       code_stream[t] = step_code[20 - t];
     end
     code_image = code_stream << step_code_at;
-    for (int i = 0; i < 128; i++) begin
-      below_start[i] = 8'(i) < 8'(step_pos);
-      below_code[i]  = 8'(i) < step_code_at;
-      below_end[i]   = 8'(i) < step_code_at + 8'(step_code_take);
+    for (int i = 0; i < 64; i++) begin
+      below_start[i] = 7'(i) < 7'(step_pos);
+      below_code[i]  = 7'(i) < step_code_at;
+      below_end[i]   = 7'(i) < step_code_at + 7'(step_code_take);
     end
     source_mask = ~below_start & below_code;
     code_mask   = ~below_code & below_end;
-    for (int b = 0; b < 16; b++) begin
+    for (int b = 0; b < 8; b++) begin
       touched[b] = |(source_mask[8 * b +: 8] | code_mask[8 * b +: 8]);
     end
   end
 
-  // Old bytes of a re-read land in the image bytes that no step has touched
-  logic         fill_now;
-  logic [127:0] image_base;
-  logic [15:0]  mask_base;
-
-  always_comb begin
-    image_base = image;
-    for (int m = 0; m < 16; m++) begin
-      if (fill_now && !byte_mask[m]) begin
-        for (int b = 0; b < 8; b++) begin
-          image_base[8 * m + b] = fetch_rdata[32 * (m / 4) + 8 * (3 - m % 4) + 7 - b];
-        end
-      end
-    end
-    mask_base = fill_now ? 16'hffff : byte_mask;
-  end
-
-  assign move      = leave && leave_ok;
-  assign image_old = (move || !image_open) ? 128'd0 : image_base;
-  assign merged    = (image_old & ~(source_mask | code_mask)) | (window & source_mask) | (code_image & code_mask);
+  assign move     = !stall && image_open && (step_valid && step_entry != image_entry || step_flush);
+  assign half_old = (move || !image_open) ? 64'd0 : step_half ? image[127:64] : image[63:0];
+  assign merged   = (half_old & ~(source_mask | code_mask)) | (window & source_mask) | (code_image & code_mask);
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -506,234 +476,110 @@ module splicer_merge
     end
   end
 
-  logic image_new;
-  logic image_partial;
-
-  assign image_new = !stall && step_valid && (move || !image_open);
-
   always_ff @(posedge clk) begin
     if (!stall && step_valid) begin
       image_entry <= step_entry;
-      byte_mask   <= (move || !image_open) ? touched : mask_base | touched;
-      image       <= merged;
-    end else if (fill_now) begin
-      byte_mask   <= mask_base;
-      image       <= image_base;
-    end
-  end
-
-  // An image is taken to be covered in part when its first step starts
-  // past the entry's first byte or a step sees the run end inside the entry
-  always_ff @(posedge clk) begin
-    if (image_new) begin
-      image_partial <= step_pos[6:3] != 4'd0 || step_short;
-    end else if (!stall && step_valid) begin
-      image_partial <= image_partial || step_short;
+      if (move || !image_open) begin
+        byte_mask <= step_half ? {touched, 8'd0} : {8'd0, touched};
+      end else if (step_half) begin
+        byte_mask[15:8] <= byte_mask[15:8] | touched;
+      end else begin
+        byte_mask[7:0] <= byte_mask[7:0] | touched;
+      end
+      if (step_half) begin
+        image[127:64] <= merged;
+      end else begin
+        image[63:0] <= merged;
+      end
     end
   end
 
   // ==========================================================================
   // Write-back
   // ==========================================================================
-  // An image that the slice covers whole is pushed as the writer leaves it.
-  // One covered in part is parked and its entry read again, and the merge
-  // goes on with the next image meanwhile. The parked image is pushed once
-  // the other bytes are in. The entry still being collected is not read,
-  // because its later beats would be lost.
+  // An entry that the output covers only in part is read again and its
+  // other bytes kept. The entry still being collected is not read, because
+  // its later beats would be lost.
   typedef enum logic [1:0] {
-    PARK_EMPTY,
-    PARK_WAIT,
-    PARK_PUSH
-  } park_state_t;
+    WB_IDLE,
+    WB_FETCH,
+    WB_WAIT,
+    WB_WRITE
+  } wb_state_t;
 
-  park_state_t       park_state;
-  logic [127:0]      park_image;
-  logic [15:0]       park_mask;
-  logic [ENTRY_W-1:0] park_entry;
-  logic              whole;
-  logic              park_push;
-  logic              park_free;
-  logic              park_load;
-  logic              direct_push;
-  logic              image_close;
-  logic              park_close;
-  logic              collecting;
-  logic              lost;
+  wb_state_t    wb_state;
+  logic [127:0] wb_image;
+  logic [15:0]  wb_mask;
+  logic         collecting;
 
-  assign whole       = &byte_mask;
-  assign park_push   = park_state == PARK_PUSH && wb_room && !park_close;
-  assign park_free   = park_state == PARK_EMPTY || park_state == PARK_PUSH && (wb_room || park_close);
-  assign direct_push = move && whole && !image_close && wb_room && !park_push;
-  assign leave_ok    = whole && (image_close || wb_room && !park_push) || park_free;
-  assign park_load   = move && !direct_push && !(whole && image_close);
-
-  // --------------------------------------------------------------------------
-  // Re-read
-  // --------------------------------------------------------------------------
-  // One re-read is in flight at a time. It starts while the writer is still
-  // in an image taken to be covered in part, so that the old bytes are in
-  // when the image closes, and it follows the image into the park. A
-  // re-read whose image turns out whole is cancelled, or its data dropped.
-  logic               read_pending;
-  logic               read_flight;
-  logic               read_park;
-  logic               read_drop;
-  logic [ENTRY_W-1:0] read_entry;
-  logic               image_read;
-  logic               read_start;
-  logic               read_data;
-
-  assign image_read = (read_pending || read_flight) && !read_park;
-  assign read_data  = fetch_rvalid && read_flight;
-  assign fill_now   = read_data && !read_park && !read_drop;
-  assign read_start = image_open && image_partial && !whole && !leave && !read_pending && !read_flight;
-  assign collecting = read_entry == ENTRY_W'((rd_slot - SLOT_W'(1)) >> 2);
+  assign wb_busy    = wb_state != WB_IDLE;
+  assign collecting = wb_entry == ENTRY_W'((rd_slot - SLOT_W'(1)) >> 2);
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
-      read_pending <= 1'b0;
-      read_flight  <= 1'b0;
-      read_park    <= 1'b0;
-      read_drop    <= 1'b0;
+      wb_state <= WB_IDLE;
     end else begin
-      if (read_start) begin
-        read_pending <= 1'b1;
-        read_park    <= 1'b0;
-        read_drop    <= 1'b0;
-      end else if (move && !fill_now && image_read) begin
-        if (park_load && !whole) begin
-          read_park <= 1'b1;
+      case (wb_state)
+        WB_IDLE: begin
+          if (move) begin
+            wb_state <= (&byte_mask) ? WB_WRITE : WB_FETCH;
+          end
+        end
+        WB_FETCH: begin
           if (fetch_gnt) begin
-            read_pending <= 1'b0;
+            wb_state <= WB_WAIT;
           end
-        end else begin
-          read_pending <= 1'b0;
-          read_drop    <= 1'b1;
         end
-      end else if (park_load && !whole && !fill_now) begin
-        read_pending <= 1'b1;
-        read_park    <= 1'b1;
-        read_drop    <= 1'b0;
-      end else if (fetch_gnt) begin
-        read_pending <= 1'b0;
-      end
-      if (fetch_gnt) begin
-        read_flight <= 1'b1;
-      end else if (read_data) begin
-        read_flight <= 1'b0;
-      end
+        WB_WAIT: begin
+          if (fetch_rvalid) begin
+            wb_state <= WB_WRITE;
+          end
+        end
+        default: begin
+          if (wb_gnt) begin
+            wb_state <= WB_IDLE;
+          end
+        end
+      endcase
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_start || park_load && !whole && !fill_now && !image_read) begin
-      read_entry <= image_entry;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst || clear) begin
-      park_state <= PARK_EMPTY;
-    end else if (park_state == PARK_WAIT) begin
-      if (read_data) begin
-        park_state <= PARK_PUSH;
-      end
-    end else if (park_load) begin
-      park_state <= (whole || fill_now) ? PARK_PUSH : PARK_WAIT;
-    end else if (park_state == PARK_PUSH && park_free) begin
-      park_state <= PARK_EMPTY;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (park_load && park_free) begin
-      park_image <= image_base;
-      park_mask  <= mask_base;
-      park_entry <= image_entry;
-    end else if (park_state == PARK_WAIT && read_data) begin
+    if (move) begin
+      wb_image <= image;
+      wb_mask  <= byte_mask;
+      wb_entry <= image_entry;
+    end else if (wb_state == WB_WAIT && fetch_rvalid) begin
       for (int m = 0; m < 16; m++) begin
-        if (!park_mask[m]) begin
+        if (!wb_mask[m]) begin
           for (int b = 0; b < 8; b++) begin
-            park_image[8 * m + b] <= fetch_rdata[32 * (m / 4) + 8 * (3 - m % 4) + 7 - b];
+            wb_image[8 * m + b] <= fetch_rdata[32 * (m / 4) + 8 * (3 - m % 4) + 7 - b];
           end
         end
       end
     end
   end
-
-  // Write-back port; the parked image goes first
-  logic [127:0] push_image;
-
-  assign wb_push    = park_push || direct_push;
-  assign wb_entry   = park_push ? park_entry : image_entry;
-  assign push_image = park_push ? park_image : image;
 
   always_comb begin
     for (int m = 0; m < 16; m++) begin
       for (int b = 0; b < 8; b++) begin
-        wb_data[32 * (m / 4) + 8 * (3 - m % 4) + 7 - b] = push_image[8 * m + b];
+        wb_data[32 * (m / 4) + 8 * (3 - m % 4) + 7 - b] = wb_image[8 * m + b];
       end
     end
   end
 
-  assign fetch_req   = read_pending && !collecting;
-  assign fetch_entry = read_entry;
+  assign wb_req      = wb_state == WB_WRITE;
+  assign fetch_req   = wb_state == WB_FETCH && !collecting;
+  assign fetch_entry = wb_entry;
 
   // --------------------------------------------------------------------------
   // Egress guard
   // --------------------------------------------------------------------------
-  // The slice stops marking once its open image is within GUARD_SLOTS of the
-  // egress. An image closer than PUSH_MARGIN is dropped instead of pushed,
-  // which the lead rule never lets happen; it counts as late. The distances
-  // are registered from the entries the images will hold in the next cycle.
-  // Each is signed and counted from the slot of the take, so an entry that
-  // has already left reads negative and never as nearly a whole line ahead.
-  function automatic logic signed [SLOT_W:0] ahead_of(input logic [ENTRY_W-1:0] entry);
-    logic [SLOT_W-1:0] since_take;
-    since_take = {entry, 2'b00} - take_slot;
-    return $signed({1'b0, since_take}) - $signed({1'b0, take_age});
-  endfunction
+  logic [SLOT_W-1:0] image_ahead;
 
-  localparam logic signed [SLOT_W:0] GUARD_AHEAD = (SLOT_W+1)'(GUARD_SLOTS);
-  localparam logic signed [SLOT_W:0] PUSH_AHEAD  = (SLOT_W+1)'(PUSH_MARGIN);
+  assign image_ahead = {image_entry, 2'b00} - rd_slot;
+  assign near        = image_open && image_ahead < GUARD_SLOTS;
 
-  logic signed [SLOT_W:0] image_ahead;
-  logic signed [SLOT_W:0] step_ahead;
-  logic signed [SLOT_W:0] park_ahead;
-  logic                   image_near;
-
-  assign image_ahead = ahead_of(image_entry);
-  assign step_ahead  = ahead_of(step_entry);
-  assign park_ahead  = ahead_of(park_entry);
-
-  always_ff @(posedge clk) begin
-    if (rst || clear) begin
-      image_near  <= 1'b0;
-      image_close <= 1'b0;
-      park_close  <= 1'b0;
-      lost        <= 1'b0;
-    end else begin
-      if (!stall && step_valid) begin
-        image_near  <= step_ahead < GUARD_AHEAD;
-        image_close <= step_ahead < PUSH_AHEAD;
-      end else begin
-        image_near  <= image_open && image_ahead < GUARD_AHEAD;
-        image_close <= image_ahead < PUSH_AHEAD;
-      end
-      if (park_load && park_free) begin
-        park_close <= image_ahead < PUSH_AHEAD;
-      end else begin
-        park_close <= park_ahead < PUSH_AHEAD;
-      end
-      if (move && whole && image_close || park_state == PARK_PUSH && park_close) begin
-        lost <= 1'b1;
-      end
-    end
-  end
-
-  assign near = image_near || lost;
-
-  assign idle = state == M_IDLE && !step_valid && !step_flush && !image_open && park_state == PARK_EMPTY
-              && !read_pending && !read_flight;
+  assign idle = state == M_IDLE && !step_valid && !step_flush && !image_open && !wb_busy;
 
 endmodule

@@ -76,11 +76,6 @@ package wme_pkg;
   // Splicer rewriting limits
   localparam int D_MAX         = 511;
   localparam int REWRITE_LEAD  = 64;
-  localparam int GUARD_SLOTS   = 40;
-
-  // Splicer queues in the delay buffer
-  localparam int SP_FETCH_DEPTH = 4;
-  localparam int WB_DEPTH       = 2;
 
   // Record word types in the lane store
   localparam logic [3:0] REC_MB        = 4'h1;

@@ -29,7 +29,7 @@ UNIT_CASE = "tests/cases/unit_splicer/back_to_back"
 WORKLOAD_CASE = "tests/cases/workload"
 SLOTS = 4096
 
-BUSY_CLASSES = ["write", "wb_rmw_fetch", "wb_credit", "fetch_credit", "fetch_data", "store_literal",
+BUSY_CLASSES = ["write", "wb_rmw_fetch", "wb_grant", "fetch_grant", "fetch_data", "store_literal",
                 "store_records", "walk", "decide", "merge_control", "source_other", "finish"]
 
 
@@ -213,10 +213,10 @@ def rate_tables(name, rate):
               ["Slice", "Lane", "Handed", "Fate", "Busy", "Bits", "Stretch", "Bits per cycle"], rows)
 
     engine = rate["engine"]
-    rows = [["fetch pushes", engine["fetch_pushes"], ratio(engine["fetch_pushes"], busy, 3)],
-            ["write-back pushes", engine["wb_pushes"], ratio(engine["wb_pushes"], busy, 3)],
-            ["fetch request cycles without credit", engine["fetch_waits"], ratio(engine["fetch_waits"], busy, 3)],
-            ["write-back request cycles without credit", engine["wb_waits"], ratio(engine["wb_waits"], busy, 3)]]
+    rows = [["fetch grants", engine["fetch_grants"], ratio(engine["fetch_grants"], busy, 3)],
+            ["write-back grants", engine["wb_grants"], ratio(engine["wb_grants"], busy, 3)],
+            ["fetch request cycles without grant", engine["fetch_waits"], ratio(engine["fetch_waits"], busy, 3)],
+            ["write-back request cycles without grant", engine["wb_waits"], ratio(engine["wb_waits"], busy, 3)]]
     table(f"RATE {name}: splicer port use while busy", ["Port event", "Count", "Per busy cycle"], rows)
 
 

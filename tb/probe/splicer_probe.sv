@@ -9,24 +9,20 @@
 // Design names the probes read, by bind
 //
 //   splicer (ports)     slice_start ctx_free slice_end slice_end_abort
-//                       lane_drop sp_fetch_push sp_fetch_credit
-//                       sp_fetch_rvalid wb_push wb_credit cnt_mb_total
-//                       cnt_mb_marked cnt_slices_marked cnt_slices_dropped
-//                       cnt_slices_late
+//                       lane_drop fetch_req fetch_gnt fetch_rvalid wb_req
+//                       wb_gnt cnt_mb_total cnt_mb_marked cnt_slices_marked
+//                       cnt_slices_dropped cnt_slices_late
 //   splicer             busy ready engine_busy engine_ctx engine_finish
 //                       engine_clear lk_hit mrg_valid src_fetch_req
-//                       src_fetch_gnt mrg_fetch_req wb_room
 //   splicer_merge       advance take code_take out_byte out_bit stall state
-//                       park_state lk_req
-//   splicer_source      tag_count req_valid lit_phase orig_phase lk_req
+//                       wb_state lk_req
+//   splicer_source      tag_count lit_phase orig_phase lk_req
 //   splicer_decide      state pop_record emit marked cur_ready next_ready cur
 //                       nxt mark_enable late lead_ok rule_first rule_second
 //   cobalt_wme          slice_start lane_idle ctx_free cfg_mark_enable
 //                       u_ingress.u_dispatch.event_offer
 //                       g_lane[l].u_lane.u_encoder.room
-//                       u_splicer.engine_busy u_splicer.sp_fetch_push
-//                       u_splicer.sp_fetch_credit u_splicer.wb_push
-//                       u_splicer.wb_credit
+//                       u_splicer.engine_busy
 //   bank_arbiter        write_here egress_here pending entry_q bank_grant
 //                       wb_req_q wb_pending wb_entry_q wb_bank_grant
 //                       wb_refuse fetch_req fetch_gnt wb_gnt
@@ -85,11 +81,11 @@ module splicer_probe #(
   input logic                 rules_ok,
 
   // Ports and counters
-  input logic                 fetch_push,
-  input logic                 fetch_wait,
+  input logic                 fetch_req,
+  input logic                 fetch_gnt,
   input logic                 fetch_rvalid,
-  input logic                 wb_push,
-  input logic                 wb_wait,
+  input logic                 wb_req,
+  input logic                 wb_gnt,
   input logic [15:0]          cnt_mb_total,
   input logic [15:0]          cnt_mb_marked,
   input logic [15:0]          cnt_slices_marked,
@@ -110,11 +106,11 @@ module splicer_probe #(
 
   // Busy-cycle classes, in priority order
   typedef enum int {
-    C_WRITE, C_WB_RMW, C_WB_CREDIT, C_FETCH_CREDIT, C_FETCH_DATA, C_STORE_LITERAL,
+    C_WRITE, C_WB_RMW, C_WB_GRANT, C_FETCH_GRANT, C_FETCH_DATA, C_STORE_LITERAL,
     C_STORE_RECORDS, C_WALK, C_DECIDE, C_MERGE, C_SOURCE, C_FINISH, C_CLASSES
   } class_t;
 
-  string class_name [C_CLASSES] = '{"write", "wb_rmw_fetch", "wb_credit", "fetch_credit", "fetch_data",
+  string class_name [C_CLASSES] = '{"write", "wb_rmw_fetch", "wb_grant", "fetch_grant", "fetch_data",
                                     "store_literal", "store_records", "walk", "decide", "merge_control",
                                     "source_other", "finish"};
 
@@ -169,8 +165,8 @@ module splicer_probe #(
   longint idle_ready;
   longint idle_waiting;
   longint idle_cycles;
-  longint fetch_pushes;
-  longint wb_pushes;
+  longint fetch_grants;
+  longint wb_grants;
   longint fetch_waits;
   longint wb_waits;
   int     engine_slice;
@@ -186,8 +182,8 @@ module splicer_probe #(
     idle_ready   = 0;
     idle_waiting = 0;
     idle_cycles  = 0;
-    fetch_pushes = 0;
-    wb_pushes    = 0;
+    fetch_grants = 0;
+    wb_grants    = 0;
     fetch_waits  = 0;
     wb_waits     = 0;
     engine_slice = -1;
@@ -196,11 +192,11 @@ module splicer_probe #(
 
   function automatic class_t busy_class();
     if (step) return C_WRITE;
-    if (image_stall) return (wb_phase == 2'd2) ? C_WB_CREDIT : C_WB_RMW;
+    if (image_stall) return (wb_phase == 2'd2) ? C_WB_GRANT : C_WB_RMW;
     if (merge_state == MERGE_PLACE) return merge_lookup_miss ? C_WALK : C_MERGE;
     if (merge_state == MERGE_RUN) begin
       if (merge_lookup_miss || source_lookup_miss) return C_WALK;
-      if (source_fetch_req) return C_FETCH_CREDIT;
+      if (source_fetch_req) return C_FETCH_GRANT;
       if (source_fetch_outstanding) return C_FETCH_DATA;
       if (source_literal) return C_STORE_LITERAL;
       return C_SOURCE;
@@ -209,7 +205,7 @@ module splicer_probe #(
       if (decide_state == DECIDE_WAIT && !decide_records_ready) return C_STORE_RECORDS;
       if (decide_state == DECIDE_LEAD && decide_lookup_miss) return C_WALK;
       if (decide_state == DECIDE_IDLE) begin
-        if (wb_phase == 2'd2) return C_WB_CREDIT;
+        if (wb_phase == 2'd2) return C_WB_GRANT;
         if (wb_phase == 2'd1) return C_WB_RMW;
         return C_FINISH;
       end
@@ -302,10 +298,10 @@ module splicer_probe #(
           end
           if (engine_timeout) s_timeout[s] = 1;
         end
-        if (fetch_push) fetch_pushes++;
-        if (wb_push) wb_pushes++;
-        if (fetch_wait) fetch_waits++;
-        if (wb_wait) wb_waits++;
+        if (fetch_gnt) fetch_grants++;
+        if (wb_gnt) wb_grants++;
+        if (fetch_req && !fetch_gnt) fetch_waits++;
+        if (wb_req && !wb_gnt) wb_waits++;
         if (engine_done) engine_slice = -1;
       end else begin
         bit waiting;
@@ -372,8 +368,8 @@ module splicer_probe #(
       $display("RATE busy_class %s %0d", class_name[k], class_cycles[k]);
     end
     $display("RATE idle cycles %0d ready %0d ended_not_ready %0d", idle_cycles, idle_ready, idle_waiting);
-    $display("RATE engine busy %0d bits %0d span %0d stretch %0d fetch_pushes %0d wb_pushes %0d fetch_waits %0d wb_waits %0d",
-             busy_total, bits_total, span_total, write_cycles, fetch_pushes, wb_pushes, fetch_waits,
+    $display("RATE engine busy %0d bits %0d span %0d stretch %0d fetch_grants %0d wb_grants %0d fetch_waits %0d wb_waits %0d",
+             busy_total, bits_total, span_total, write_cycles, fetch_grants, wb_grants, fetch_waits,
              wb_waits);
     $display("RATE counters mb_total %0d mb_marked %0d slices_marked %0d slices_dropped %0d slices_late %0d",
              cnt_mb_total, cnt_mb_marked, cnt_slices_marked, cnt_slices_dropped, cnt_slices_late);
@@ -582,79 +578,6 @@ endmodule
 // ============================================================================
 // Binds
 // ============================================================================
-// ============================================================================
-// Merge steps
-// ============================================================================
-// One STEP line per histogram: steps per command, bits per step (buckets of
-// eight), why each step ended, and the merge cycles without a step.
-module splicer_step_probe (
-  input logic        clk,
-  input logic        rst,
-  input logic        engine_busy,
-  input logic        step,
-  input logic [7:0]  step_bits,
-  input logic        command_load,
-  input logic        command_end,
-  input logic        segment_end,
-  input logic        room_end,
-  input logic        run_end,
-  input logic [2:0]  wait_kind
-);
-
-  localparam int MAX_STEPS = 16;
-
-  longint cycle;
-  int     print_cycle;
-  bit     enabled;
-  bit     printed;
-  int     steps;
-  longint per_command [MAX_STEPS + 1];
-  longint per_bits    [10];
-  longint ended_by    [5];
-  longint waits       [8];
-  string  end_name  [5] = '{"command_end", "segment_end", "room_end", "run_end", "fifo_or_skip"};
-  string  wait_name [8] = '{"none", "idle_between_commands", "idle_no_command", "place", "lookup",
-                            "image_stall", "fifo_wait", "flush"};
-
-  initial begin
-    enabled     = $test$plusargs("splicer_probe");
-    print_cycle = -1;
-    void'($value$plusargs("splicer_probe_cycles=%d", print_cycle));
-  end
-
-  always @(posedge clk) begin
-    cycle++;
-    if (!rst && engine_busy) begin
-      if (command_load) steps = 0;
-      if (step) begin
-        steps++;
-        per_bits[(step_bits >= 8'd72) ? 9 : step_bits / 8]++;
-        if (command_end) ended_by[0]++;
-        else if (segment_end) ended_by[1]++;
-        else if (room_end && !run_end) ended_by[2]++;
-        else if (run_end) ended_by[3]++;
-        else ended_by[4]++;
-        if (command_end) per_command[(steps > MAX_STEPS) ? MAX_STEPS : steps]++;
-      end else begin
-        waits[wait_kind]++;
-      end
-    end
-    if (print_cycle >= 0 && cycle == longint'(print_cycle)) report();
-  end
-
-  final report();
-
-  function automatic void report();
-    if (!enabled || printed) return;
-    printed = 1;
-    for (int n = 0; n <= MAX_STEPS; n++) $display("STEP per_command %0d %0d", n, per_command[n]);
-    for (int b = 0; b < 10; b++) $display("STEP bits %0d %0d", 8 * b, per_bits[b]);
-    for (int e = 0; e < 5; e++) $display("STEP ended %s %0d", end_name[e], ended_by[e]);
-    for (int w = 1; w < 8; w++) $display("STEP no_step %s %0d", wait_name[w], waits[w]);
-  endfunction
-
-endmodule
-
 bind splicer splicer_probe #(.LANES(LANES)) u_rate_probe (
   .clk                      (clk),
   .rst                      (rst),
@@ -673,12 +596,12 @@ bind splicer splicer_probe #(.LANES(LANES)) u_rate_probe (
   .step_bits                (8'(u_merge.take) + 8'(u_merge.code_take)),
   .step_position            ({3'd0, u_merge.out_byte} * 19'd8 + 19'(u_merge.out_bit)),
   .image_stall              (u_merge.stall),
-  .wb_phase                 ((u_merge.park_state == 2'd3) ? 2'd2 : (u_merge.park_state != 2'd0) ? 2'd1 : 2'd0),
+  .wb_phase                 ((u_merge.wb_state == 2'd3) ? 2'd2 : (u_merge.wb_state != 2'd0) ? 2'd1 : 2'd0),
   .merge_state              (u_merge.state),
   .merge_cmd_valid          (mrg_valid),
   .merge_lookup_miss        (u_merge.lk_req && !lk_hit),
-  .source_fetch_req         (src_fetch_req && !src_fetch_gnt),
-  .source_fetch_outstanding (u_source.tag_count != 3'd0 || u_source.req_valid),
+  .source_fetch_req         (src_fetch_req),
+  .source_fetch_outstanding (u_source.tag_count != 3'd0),
   .source_literal           (u_source.lit_phase && !u_source.orig_phase),
   .source_lookup_miss       (u_source.lk_req && !lk_hit),
   .decide_state             (u_decide.state),
@@ -692,33 +615,16 @@ bind splicer splicer_probe #(.LANES(LANES)) u_rate_probe (
   .rule_step                (u_decide.state == 3'd5),
   .lead_ok                  (u_decide.lead_ok),
   .rules_ok                 (u_decide.rule_first && u_decide.rule_second),
-  .fetch_push               (sp_fetch_push),
-  .fetch_wait               ((src_fetch_req || mrg_fetch_req) && !sp_fetch_push),
-  .fetch_rvalid             (sp_fetch_rvalid),
-  .wb_push                  (wb_push),
-  .wb_wait                  (u_merge.park_state == 2'd3 && !wb_room),
+  .fetch_req                (fetch_req),
+  .fetch_gnt                (fetch_gnt),
+  .fetch_rvalid             (fetch_rvalid),
+  .wb_req                   (wb_req),
+  .wb_gnt                   (wb_gnt),
   .cnt_mb_total             (cnt_mb_total),
   .cnt_mb_marked            (cnt_mb_marked),
   .cnt_slices_marked        (cnt_slices_marked),
   .cnt_slices_dropped       (cnt_slices_dropped),
   .cnt_slices_late          (cnt_slices_late)
-);
-
-bind splicer splicer_step_probe u_step_probe (
-  .clk          (clk),
-  .rst          (rst),
-  .engine_busy  (engine_busy),
-  .step         (u_merge.advance),
-  .step_bits    (8'(u_merge.take) + 8'(u_merge.code_take)),
-  .command_load (u_merge.state == 3'd0 && u_merge.cmd_valid),
-  .command_end  (u_merge.segment_done && (u_merge.last_segment || u_merge.cmd_kind == 2'd2)),
-  .segment_end  (u_merge.segment_done),
-  .room_end     (5'(u_merge.bytes_moved) == 5'(u_merge.room)),
-  .run_end      (8'(u_merge.bytes_moved) == u_merge.run_left),
-  .wait_kind    (u_merge.stall ? 3'd5
-                 : u_merge.state == 3'd0 ? (u_merge.cmd_valid ? 3'd1 : 3'd2)
-                 : u_merge.state == 3'd1 ? 3'd3
-                 : u_merge.state == 3'd2 ? (u_merge.room == 5'd0 ? 3'd4 : 3'd6) : 3'd7)
 );
 
 bind cobalt_wme splicer_block_probe #(.LANES(LANES)) u_rate_probe (
@@ -734,20 +640,17 @@ bind cobalt_wme splicer_block_probe #(.LANES(LANES)) u_rate_probe (
   .engine_busy   (u_splicer.engine_busy),
   .write_here    (u_delay_buffer.u_arbiter.write_here),
   .egress_here   (u_delay_buffer.u_arbiter.egress_here),
-  .pending       ({u_delay_buffer.u_arbiter.sp_head_ready, u_delay_buffer.u_arbiter.pending}),
-  .request_bank  ({u_delay_buffer.u_arbiter.fetch_queue_entry[0][1:0], u_delay_buffer.u_arbiter.entry_q[2][1:0],
+  .pending       (u_delay_buffer.u_arbiter.pending),
+  .request_bank  ({u_delay_buffer.u_arbiter.entry_q[3][1:0], u_delay_buffer.u_arbiter.entry_q[2][1:0],
                    u_delay_buffer.u_arbiter.entry_q[1][1:0], u_delay_buffer.u_arbiter.entry_q[0][1:0]}),
-  .bank_grant    ({{u_delay_buffer.u_arbiter.sp_bank_grant[3], u_delay_buffer.u_arbiter.bank_grant[3]},
-                   {u_delay_buffer.u_arbiter.sp_bank_grant[2], u_delay_buffer.u_arbiter.bank_grant[2]},
-                   {u_delay_buffer.u_arbiter.sp_bank_grant[1], u_delay_buffer.u_arbiter.bank_grant[1]},
-                   {u_delay_buffer.u_arbiter.sp_bank_grant[0], u_delay_buffer.u_arbiter.bank_grant[0]}}),
-  .wb_req_q      (u_delay_buffer.u_arbiter.wb_head_valid),
-  .wb_pending    (u_delay_buffer.u_arbiter.wb_head_valid && !u_delay_buffer.u_arbiter.wb_in_window),
-  .wb_bank       (u_delay_buffer.u_arbiter.wb_head_entry[1:0]),
-  .wb_bank_grant (u_delay_buffer.u_arbiter.wb_bank_write),
-  .wb_refuse     (u_delay_buffer.u_arbiter.wb_drop_now),
-  .fetch_req     (u_splicer.sp_fetch_push),
-  .fetch_gnt     (u_splicer.sp_fetch_credit),
-  .wb_req        (u_splicer.wb_push),
-  .wb_gnt        (u_splicer.wb_credit)
+  .bank_grant    (u_delay_buffer.u_arbiter.bank_grant),
+  .wb_req_q      (u_delay_buffer.u_arbiter.wb_req_q),
+  .wb_pending    (u_delay_buffer.u_arbiter.wb_pending),
+  .wb_bank       (u_delay_buffer.u_arbiter.wb_entry_q[1:0]),
+  .wb_bank_grant (u_delay_buffer.u_arbiter.wb_bank_grant),
+  .wb_refuse     (u_delay_buffer.u_arbiter.wb_refuse),
+  .fetch_req     (u_splicer.fetch_req),
+  .fetch_gnt     (u_splicer.fetch_gnt),
+  .wb_req        (u_splicer.wb_req),
+  .wb_gnt        (u_splicer.wb_gnt)
 );

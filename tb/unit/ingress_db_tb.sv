@@ -10,9 +10,9 @@ module ingress_db_tb
 );
 
   localparam int PL_PORTS     = LANES + 1;
+  localparam int FETCH_PORTS  = LANES + 1;
   localparam int DELAY        = 4096;
   localparam int FETCH_GAP    = 3;
-  localparam int LANE_WAIT    = 32;
   localparam int MAX_BEATS    = 16384;
   localparam int MAX_RUNS     = 96;
   localparam int MAX_EVENTS   = 64;
@@ -108,22 +108,16 @@ module ingress_db_tb
   logic [PL_IDX_W-1:0]               pl_head_idx;
   logic                              pl_empty;
 
-  logic [LANES-1:0]                  fetch_req = '0;
-  logic [LANES-1:0][ENTRY_W-1:0]     fetch_entry = '0;
-  logic [LANES-1:0]                  fetch_gnt;
-  logic [LANES-1:0]                  fetch_rvalid;
-  logic [LANES-1:0][127:0]           fetch_rdata;
+  logic [FETCH_PORTS-1:0]               fetch_req = '0;
+  logic [FETCH_PORTS-1:0][ENTRY_W-1:0]  fetch_entry = '0;
+  logic [FETCH_PORTS-1:0]               fetch_gnt;
+  logic [FETCH_PORTS-1:0]               fetch_rvalid;
+  logic [FETCH_PORTS-1:0][127:0]        fetch_rdata;
 
-  logic                              sp_fetch_push = 1'b0;
-  logic [ENTRY_W-1:0]                sp_fetch_entry = '0;
-  logic                              sp_fetch_credit;
-  logic                              sp_fetch_rvalid;
-  logic [127:0]                      sp_fetch_rdata;
-
-  logic                              wb_push = 1'b0;
+  logic                              wb_req = 1'b0;
   logic [ENTRY_W-1:0]                wb_entry = '0;
   logic [127:0]                      wb_data = '0;
-  logic                              wb_credit;
+  logic                              wb_gnt;
 
   logic                              rd_valid;
   logic [31:0]                       rd_data;
@@ -186,7 +180,7 @@ module ingress_db_tb
     .cnt_duplicates     (cnt_duplicates)
   );
 
-  delay_buffer #(.LANES(LANES), .PL_PORTS(PL_PORTS)) u_delay_buffer (
+  delay_buffer #(.PORTS(FETCH_PORTS), .PL_PORTS(PL_PORTS)) u_delay_buffer (
     .clk             (core_clk),
     .rst             (ingress_rst),
     .core_rst        (core_rst),
@@ -219,15 +213,10 @@ module ingress_db_tb
     .fetch_gnt       (fetch_gnt),
     .fetch_rvalid    (fetch_rvalid),
     .fetch_rdata     (fetch_rdata),
-    .sp_fetch_push   (sp_fetch_push),
-    .sp_fetch_entry  (sp_fetch_entry),
-    .sp_fetch_credit (sp_fetch_credit),
-    .sp_fetch_rvalid (sp_fetch_rvalid),
-    .sp_fetch_rdata  (sp_fetch_rdata),
-    .wb_push         (wb_push),
+    .wb_req          (wb_req),
     .wb_entry        (wb_entry),
     .wb_data         (wb_data),
-    .wb_credit       (wb_credit),
+    .wb_gnt          (wb_gnt),
     .rd_valid        (rd_valid),
     .rd_data         (rd_data),
     .rd_last         (rd_last),
@@ -547,21 +536,23 @@ module ingress_db_tb
   end
 
   // --------------------------------------------------------------------------
-  // Lane fetches
+  // Fetches
   // --------------------------------------------------------------------------
-  // Lane 0 fetches the entry being collected and the splicer an older one,
-  // so that both the write register and the banks are read.
+  // Port 0 fetches the entry being collected and the splicer's port an older
+  // one, so that both the write register and the banks are read.
   int fetch_checked = 0;
-  int fetch_calls [LANES];
-  int fetch_grants [LANES];
-  int first_grant [LANES];
-  int lane_wait_max [LANES];
+  int fetch_calls [FETCH_PORTS];
+  int fetch_grants [FETCH_PORTS];
+  int first_grant [FETCH_PORTS];
+  int write_back_calls = 0;
+  int write_back_grants = 0;
 
   // Every grant answers exactly one request
   always @(negedge core_clk) begin
-    for (int l = 0; l < LANES; l++) begin
-      fetch_grants[l] += int'(fetch_gnt[l]);
+    for (int p = 0; p < FETCH_PORTS; p++) begin
+      fetch_grants[p] += int'(fetch_gnt[p]);
     end
+    write_back_grants += int'(wb_gnt);
   end
 
   task automatic fetch(input int port, input int entry);
@@ -576,9 +567,6 @@ module ingress_db_tb
     end while (!fetch_gnt[port]);
     granted = cycle;
     first_grant[port] = cycle;
-    if (granted - asked > lane_wait_max[port]) begin
-      lane_wait_max[port] = granted - asked;
-    end
     @(posedge core_clk);
     #0.2;
     fetch_req[port] = 1'b0;
@@ -606,10 +594,9 @@ module ingress_db_tb
     for (int k = 0; k < SLOTS; k++) begin
       slot_time[k] = -100000;
     end
-    for (int l = 0; l < LANES; l++) begin
-      fetch_calls[l]   = 0;
-      fetch_grants[l]  = 0;
-      lane_wait_max[l] = 0;
+    for (int p = 0; p < FETCH_PORTS; p++) begin
+      fetch_calls[p]  = 0;
+      fetch_grants[p] = 0;
     end
     for (int e = 0; e < PL_DEPTH; e++) begin
       opened_at[e] = -1;
@@ -618,416 +605,43 @@ module ingress_db_tb
   end
 
   // --------------------------------------------------------------------------
-  // Splicer model
+  // Write-back
   // --------------------------------------------------------------------------
-  // The model pushes only while it holds a credit. Requests leave their
-  // queues in push order, so each credit and each read word belongs to the
-  // oldest request still waiting for it.
-  localparam int SP_READ_GAP = 3;
+  // The entry's beats leave as written back
+  int write_backs = 0;
 
-  int           sp_fetch_credits = SP_FETCH_DEPTH;
-  int           wb_credits = WB_DEPTH;
-  int           sp_fetch_pushes = 0;
-  int           sp_fetch_credited = 0;
-  int           sp_fetch_read = 0;
-  int           wb_pushes = 0;
-  int           wb_credited = 0;
-  int           wb_landed = 0;
-  int           wb_dropped = 0;
-  int           wb_aimed = 0;
-  int           write_backs = 0;
-  bit           wb_window_bad = 0;
-
-  int           sp_queued_entry [$];
-  int           sp_queued_at [$];
-  int           sp_flight_entry [$];
-  int           sp_flight_at [$];
-  int           sp_flight_credit [$];
-  logic [127:0] sp_flight_image [$];
-  int           wb_queued_entry [$];
-  logic [127:0] wb_queued_data [$];
-  bit           wb_queued_aimed [$];
-
-  int           last_sp_credit = 0;
-  int           last_sp_read = 0;
-  logic [127:0] last_sp_data = '0;
-  int           last_wb_credit = 0;
-
-  logic [SLOT_W-1:0] slot_before = '0;
-  bit                restart_before = 1;
-  logic              wb_drop;
-  logic [3:0]        bank_ce;
-  logic [3:0]        bank_we;
-  logic [3:0][7:0]   bank_addr;
-
-  // Bank inputs and the drop flag are watched inside the delay buffer
-  assign wb_drop   = u_delay_buffer.u_arbiter.wb_drop;
-  assign bank_ce   = u_delay_buffer.bank_ce;
-  assign bank_we   = u_delay_buffer.bank_we;
-  assign bank_addr = u_delay_buffer.bank_addr;
-
-  // The entry's beats as the bank holds them in this cycle
-  function automatic logic [127:0] line_image(input int entry);
-    logic [127:0] image;
-    for (int k = 0; k < 4; k++) begin
-      image[32*k +: 32] = slot_data[(4 * entry + k) & (SLOTS - 1)];
-    end
-    return image;
-  endfunction
-
-  always @(negedge core_clk) begin
-    int entry;
-    int bank;
-    int decided_entry;
-    bit in_window;
-    bit expect_drop;
-    int landed_bank;
-    landed_bank = -1;
-    begin
-      // Fetch credit: the bank is read in this cycle
-      if (sp_fetch_credit) begin
-        if (sp_queued_entry.size() == 0) begin
-          fail("credits", "fetch credit without a fetch in the queue");
-        end else begin
-          entry = sp_queued_entry.pop_front();
-          bank  = entry % 4;
-          if (!bank_ce[bank] || bank_we[bank] || bank_addr[bank] != 8'(entry >> 2)) begin
-            fail("bank_order", $sformatf("fetch of entry %0d credited without its bank read",
-                 entry));
-          end
-          sp_flight_entry.push_back(entry);
-          sp_flight_at.push_back(sp_queued_at.pop_front());
-          sp_flight_credit.push_back(cycle);
-          sp_flight_image.push_back(line_image(entry));
-          sp_fetch_credited++;
-          last_sp_credit = cycle;
-        end
-        sp_fetch_credits++;
-        if (sp_fetch_credits > SP_FETCH_DEPTH) begin
-          fail("credits", "more fetch credits than the queue holds");
-        end
-      end
-
-      // Fetch data, in push order and a fixed time after the bank read
-      if (sp_fetch_rvalid) begin
-        if (sp_flight_entry.size() == 0) begin
-          fail("fetch", "splicer read data without a fetch");
-        end else begin
-          int           pushed;
-          int           credited;
-          logic [127:0] image;
-          entry    = sp_flight_entry.pop_front();
-          pushed   = sp_flight_at.pop_front();
-          credited = sp_flight_credit.pop_front();
-          image    = sp_flight_image.pop_front();
-          if (cycle != credited + SP_READ_GAP) begin
-            fail("fetch", $sformatf("splicer read data for entry %0d %0d cycles after the bank read",
-                 entry, cycle - credited));
-          end
-          for (int k = 0; k < 4; k++) begin
-            int slot;
-            slot = (4 * entry + k) & (SLOTS - 1);
-            if (slot_time[slot] < pushed && slot_time[slot] > pushed - 4000) begin
-              fetch_checked++;
-              if (sp_fetch_rdata[32*k +: 32] != image[32*k +: 32]) begin
-                fail("fetch", $sformatf("splicer entry %0d beat %0d: %h, expected %h", entry, k,
-                     sp_fetch_rdata[32*k +: 32], image[32*k +: 32]));
-              end
-            end
-          end
-          sp_fetch_read++;
-          last_sp_read = cycle;
-          last_sp_data = sp_fetch_rdata;
-        end
-      end
-
-      // Write-back credit: landed in its bank in this cycle, or dropped. The
-      // window is taken from the cycle of the decision, the one before.
-      if (wb_credit) begin
-        if (wb_queued_entry.size() == 0) begin
-          fail("credits", "write-back credit without a write-back in the queue");
-        end else begin
-          logic [127:0] word;
-          bit           aimed;
-          entry = wb_queued_entry.pop_front();
-          word  = wb_queued_data.pop_front();
-          aimed = wb_queued_aimed.pop_front();
-          bank  = entry % 4;
-          decided_entry = int'(slot_before) >> 2;
-          in_window   = ((entry - decided_entry) & (SLOTS / 4 - 1)) < 3;
-          expect_drop = in_window && !(wb_window_bad && aimed);
-          if (restart_before) begin
-            fail("drop_window", "write-back decided in a restart cycle");
-          end
-          if (aimed != in_window) begin
-            fail("drop_window", $sformatf("write-back of entry %0d aimed %0s the window, decided at entry %0d",
-                 entry, aimed ? "into" : "outside", decided_entry));
-          end
-          if (wb_drop != expect_drop) begin
-            fail("drop_window", $sformatf("write-back of entry %0d at entry %0d: drop %0d, expected %0d",
-                 entry, decided_entry, wb_drop, expect_drop));
-          end
-          if (wb_drop) begin
-            wb_dropped++;
-          end else begin
-            if (!bank_ce[bank] || !bank_we[bank] || bank_addr[bank] != 8'(entry >> 2)
-                || u_delay_buffer.bank_wdata[bank] != word) begin
-              fail("write_back", $sformatf("write-back of entry %0d credited without its bank write",
-                   entry));
-            end
-            // The beats leave as written back
-            for (int k = 0; k < 4; k++) begin
-              int slot;
-              slot = (4 * entry + k) & (SLOTS - 1);
-              if (slot_time[slot] > cycle - DELAY) begin
-                slot_data[slot] = word[32*k +: 32];
-                if (taken.exists(slot_time[slot])) begin
-                  taken[slot_time[slot]][31:0] = word[32*k +: 32];
-                  write_backs++;
-                end
-              end
-            end
-            wb_landed++;
-            landed_bank = bank;
-          end
-          wb_credited++;
-          last_wb_credit = cycle;
-        end
-        wb_credits++;
-        if (wb_credits > WB_DEPTH) begin
-          fail("credits", "more write-back credits than the queue holds");
-        end
-      end else if (wb_drop) begin
-        fail("drop_window", "drop flag without a write-back credit");
-      end
-    end
-
-    // Every bank write is the fixed one or a credited write-back
-    for (int b = 0; b < 4; b++) begin
-      bit fixed_write;
-      fixed_write = slot_before[1:0] == 2'd3 && b == (int'(slot_before) >> 2) % 4;
-      if (started && !restart_before && !read_rst && bank_we[b] && !fixed_write
-          && b != landed_bank) begin
-        fail("write_back", $sformatf("bank %0d written without a write-back credit", b));
-      end
-    end
-
-    // A core reset resets the splicer: its credits restart full, and a
-    // credit in the reset's first cycle is lost with it
-    if (core_rst) begin
-      sp_fetch_credits = SP_FETCH_DEPTH;
-      wb_credits       = WB_DEPTH;
-      sp_queued_entry.delete();
-      sp_queued_at.delete();
-      sp_flight_entry.delete();
-      sp_flight_at.delete();
-      sp_flight_credit.delete();
-      sp_flight_image.delete();
-      wb_queued_entry.delete();
-      wb_queued_data.delete();
-      wb_queued_aimed.delete();
-    end
-    slot_before    = now_slot;
-    restart_before = read_rst;
-  end
-
-  // Fixed cycles: the entry completed in the last cycle is written, and at
-  // phase 2 the egress reads the entry two ahead, whatever else is asked
-  always @(negedge core_clk) begin
-    int entry;
-    int bank;
-    if (started && !restart_before && !read_rst) begin
-      entry = int'(slot_before) >> 2;
-      if (slot_before[1:0] == 2'd3) begin
-        bank = entry % 4;
-        if (!bank_ce[bank] || !bank_we[bank] || bank_addr[bank] != 8'(entry >> 2)) begin
-          fail("bank_order", $sformatf("entry %0d not written in its fixed cycle", entry));
-        end
-        for (int k = 0; k < 4; k++) begin
-          int slot;
-          slot = 4 * entry + k;
-          if (slot_time[slot] > cycle - 8
-              && u_delay_buffer.bank_wdata[bank][32*k +: 32] != slot_data[slot]) begin
-            fail("bank_order", $sformatf("entry %0d beat %0d written as %h, collected %h", entry,
-                 k, u_delay_buffer.bank_wdata[bank][32*k +: 32], slot_data[slot]));
-          end
-        end
-      end
-      if (slot_before[1:0] == 2'd2) begin
-        entry = (entry + 2) % (SLOTS / 4);
-        bank  = entry % 4;
-        if (!bank_ce[bank] || bank_we[bank] || bank_addr[bank] != 8'(entry >> 2)) begin
-          fail("bank_order", $sformatf("entry %0d not read for the egress in its fixed cycle",
-               entry));
-        end
-      end
-    end
-  end
-
-  // Pushes last one cycle and are made only with a credit in hand
-  task automatic sp_fetch(input int entry);
-    while (sp_fetch_credits == 0) begin
-      @(posedge core_clk);
-      #0.2;
-    end
-    sp_fetch_credits--;
-    sp_fetch_pushes++;
-    sp_queued_entry.push_back(entry & (SLOTS / 4 - 1));
-    sp_queued_at.push_back(cycle);
-    sp_fetch_push  = 1'b1;
-    sp_fetch_entry = ENTRY_W'(entry);
-    @(posedge core_clk);
-    #0.2;
-    sp_fetch_push = 1'b0;
-  endtask
-
-  task automatic sp_write_back(input int entry, input logic [127:0] pattern, input bit aimed);
+  task automatic write_back(input int entry, input logic [127:0] pattern);
     logic [127:0] word;
-    while (wb_credits == 0) begin
-      @(posedge core_clk);
-      #0.2;
+    int           granted_entry;
+    for (int k = 0; k < 4; k++) begin
+      word[32*k +: 32] = slot_data[(4 * entry + k) & (SLOTS - 1)] ^ pattern[32*k +: 32];
     end
-    word = line_image(entry) ^ pattern;
-    wb_credits--;
-    wb_pushes++;
-    wb_aimed += int'(aimed);
-    wb_queued_entry.push_back(entry & (SLOTS / 4 - 1));
-    wb_queued_data.push_back(word);
-    wb_queued_aimed.push_back(aimed);
-    wb_push  = 1'b1;
+    write_back_calls++;
     wb_entry = ENTRY_W'(entry);
     wb_data  = word;
+    wb_req   = 1'b1;
+    do begin
+      @(negedge core_clk);
+    end while (!wb_gnt);
+    // The grant was decided in the cycle before
+    granted_entry = int'(now_slot - 1'b1) >> 2;
+    if (granted_entry == (entry & (SLOTS / 4 - 1))) begin
+      fail("write_back", $sformatf("entry %0d written back while it is collected", entry));
+    end
+    for (int k = 0; k < 4; k++) begin
+      int slot;
+      slot = (4 * entry + k) & (SLOTS - 1);
+      if (slot_time[slot] > cycle - 4000) begin
+        slot_data[slot] = word[32*k +: 32];
+        if (taken.exists(slot_time[slot])) begin
+          taken[slot_time[slot]][31:0] = word[32*k +: 32];
+          write_backs++;
+        end
+      end
+    end
     @(posedge core_clk);
     #0.2;
-    wb_push = 1'b0;
-  endtask
-
-  task automatic sp_idle();
-    int waited;
-    waited = 0;
-    while (sp_fetch_credits != SP_FETCH_DEPTH || wb_credits != WB_DEPTH
-           || sp_flight_entry.size() != 0) begin
-      @(posedge core_clk);
-      #0.2;
-      waited++;
-      if (waited == 200) begin
-        fail("credits", $sformatf("%0d fetch and %0d write-back credits missing after 200 cycles",
-             SP_FETCH_DEPTH - sp_fetch_credits, WB_DEPTH - wb_credits));
-        return;
-      end
-    end
-  endtask
-
-  task automatic wait_phase(input int phase_wanted);
-    do begin
-      @(posedge core_clk);
-      #0.2;
-    end while (int'(now_slot[1:0]) != phase_wanted);
-  endtask
-
-  function automatic int entry_now();
-    return int'(now_slot) >> 2;
-  endfunction
-
-  // --------------------------------------------------------------------------
-  // Splicer port cases
-  // --------------------------------------------------------------------------
-  // Read after write: the first write-back waits a cycle behind its bank's
-  // fixed write, and the fetch of the second one's entry, pushed with it or
-  // a cycle later, would otherwise be served before that write-back.
-  bit raw_ok = 1;
-
-  task automatic read_after_write(input int fetch_delay);
-    int           base;
-    int           entry;
-    logic [127:0] word;
-    sp_idle();
-    wait_phase(2);
-    base  = entry_now();
-    entry = base - 13;
-    word  = line_image(entry) ^ {4{32'h3C3C_A5A5}};
-    fork
-      begin
-        sp_write_back(base - 8, 128'h1, 0);
-        sp_write_back(entry, {4{32'h3C3C_A5A5}}, 0);
-      end
-      begin
-        repeat (1 + fetch_delay) @(posedge core_clk);
-        #0.2;
-        sp_fetch(entry);
-      end
-    join
-    sp_idle();
-    if (last_sp_credit <= last_wb_credit || last_sp_data != word) begin
-      raw_ok = 0;
-      fail("read_after_write", $sformatf("fetch of entry %0d pushed %0d cycles after its write-back: credit at %0d after the write-back's at %0d, data %h",
-           entry, fetch_delay, last_sp_credit, last_wb_credit, last_sp_data));
-    end
-  endtask
-
-  // Bank order: a write-back, a splicer fetch and a lane fetch meet on the
-  // bank of a fixed cycle. The fixed cycle goes first, then one a cycle in
-  // that order.
-  task automatic bank_order(input int phase_wanted, input int offset);
-    int base;
-    int pushed;
-    sp_idle();
-    wait_phase(phase_wanted);
-    base   = entry_now();
-    pushed = cycle;
-    fork
-      sp_write_back(base + offset, 128'h0, 0);
-      sp_fetch(base + offset - 4);
-      fetch(1, base + offset - 8);
-    join
-    sp_idle();
-    if (last_wb_credit != pushed + 3 || last_sp_credit != pushed + 4
-        || first_grant[1] != pushed + 5) begin
-      fail("bank_order", $sformatf("pushed at %0d: write-back at %0d, splicer fetch at %0d, lane at %0d",
-           pushed, last_wb_credit, last_sp_credit, first_grant[1]));
-    end
-  endtask
-
-  // Drop window: write-backs to the entry before the one collected at the
-  // decision, to that one and to the three after it, one at a time and
-  // decided at phase 0, where no bank has a fixed cycle
-  task automatic drop_window();
-    for (int k = -1; k <= 3; k++) begin
-      sp_idle();
-      wait_phase(3);
-      sp_write_back(entry_now() + 1 + k, {4{32'h0000_5A00}}, k >= 0 && k <= 2);
-    end
-    sp_idle();
-  endtask
-
-  // Load: the splicer fetches and writes back entries in turn as fast as its
-  // credits allow, while every lane keeps asking
-  bit load_done = 0;
-
-  task automatic splicer_load(input int rounds);
-    int base;
-    base = entry_now() - 40;
-    load_done = 0;
-    fork
-      for (int r = 0; r < rounds; r++) begin
-        sp_fetch(base - 8 + r);
-      end
-      for (int r = 0; r < rounds; r++) begin
-        sp_write_back(base - r, 128'h0, 0);
-      end
-      for (int l = 0; l < LANES; l++) begin
-        automatic int lane = l;
-        fork
-          while (!load_done) begin
-            fetch(lane, entry_now() - 20 - 3 * lane);
-          end
-        join_none
-      end
-    join
-    load_done = 1;
-    sp_idle();
-    repeat (10) @(posedge core_clk);
-    #0.2;
+    wb_req = 1'b0;
   endtask
 
   // --------------------------------------------------------------------------
@@ -1242,38 +856,6 @@ module ingress_db_tb
     splice_read_req = 1'b0;
   endtask
 
-  // Core reset: a write-back and a fetch of its entry pushed in the cycle
-  // before it are neither served nor credited, although the fetch would
-  // wait in its queue for the write-back, and the ports work again after it
-  bit reset_check = 0;
-  int reset_pushes = 0;
-  int reset_after = 0;
-
-  initial begin
-    int base;
-    wait (reset_check);
-    @(posedge rst_req);
-    #0.2;
-    // Bank base - 1 has no fixed cycle in the next one
-    base = entry_now();
-    fork
-      sp_fetch(base - 21);
-      sp_write_back(base - 21, {4{32'hFFFF_FFFF}}, 0);
-    join
-    $display("splicer requests pushed at cycle %0d, core reset %0d", cycle - 1, core_rst);
-    reset_pushes = 2;
-    wait (!core_rst);
-    repeat (20) @(posedge core_clk);
-    #0.2;
-    base = entry_now();
-    fork
-      sp_fetch(base - 16);
-      sp_write_back(base - 20, 128'h0, 0);
-    join
-    sp_idle();
-    reset_after = sp_fetch_credits == SP_FETCH_DEPTH && wb_credits == WB_DEPTH ? 2 : 0;
-  end
-
   // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
@@ -1282,7 +864,6 @@ module ingress_db_tb
     bit lane_turn_ok;
     logic [111:0] count_word;
     wrong = $test$plusargs("wrong_expectation");
-    wb_window_bad = $test$plusargs("wb_window_bad");
 
     $readmemh("tests/cases/unit_ingress/beats.hex", beats);
     $readmemh("tests/cases/unit_ingress/runs.hex", runs);
@@ -1338,7 +919,7 @@ module ingress_db_tb
         #0.2;
         for (int f = 0; f < 12; f++) begin
           fetch(0, int'(now_slot[SLOT_W-1:2]));
-          sp_fetch(int'(now_slot[SLOT_W-1:2]) - 3);
+          fetch(LANES, int'(now_slot[SLOT_W-1:2]) - 3);
           repeat (17) @(posedge core_clk);
           #0.2;
           if (f == 2) begin
@@ -1358,19 +939,12 @@ module ingress_db_tb
             lane_turn_ok = lane_turn_ok && (first_grant[1] < first_grant[0]);
           end
           if (f == 4) begin
-            // A write-back and a lane fetch of another row of its bank
+            // A write-back and a fetch of another row of its bank
             fork
-              sp_write_back(int'(now_slot[SLOT_W-1:2]) - 20, {4{32'h0F0F_00FF}}, 0);
+              write_back(int'(now_slot[SLOT_W-1:2]) - 20, {4{32'h0F0F_00FF}});
               fetch(1, int'(now_slot[SLOT_W-1:2]) - 24);
             join
-            read_after_write(0);
-            read_after_write(1);
-            bank_order(2, -4);
-            bank_order(1, -2);
-            drop_window();
-          end
-          if (f == 6) begin
-            splicer_load(64);
+            write_back(int'(now_slot[SLOT_W-1:2]), {4{32'h00FF_F00F}});
           end
         end
       end
@@ -1394,35 +968,19 @@ module ingress_db_tb
       fail("fetch", "lanes 0 and 1 did not take turns on bank 1");
     end
     repeat (10) @(posedge core_clk);
-    #0.2;
-    for (int l = 0; l < LANES; l++) begin
-      if (fetch_grants[l] != fetch_calls[l]) begin
-        fail("fetch", $sformatf("lane %0d: %0d grants for %0d requests", l, fetch_grants[l],
-             fetch_calls[l]));
-      end
-      if (lane_wait_max[l] > LANE_WAIT) begin
-        fail("lane_wait", $sformatf("lane %0d waited %0d cycles for a grant", l, lane_wait_max[l]));
+    for (int p = 0; p < FETCH_PORTS; p++) begin
+      if (fetch_grants[p] != fetch_calls[p]) begin
+        fail("fetch", $sformatf("port %0d: %0d grants for %0d requests", p, fetch_grants[p],
+             fetch_calls[p]));
       end
     end
-    sp_idle();
-    if (sp_fetch_credited != sp_fetch_pushes || sp_fetch_read != sp_fetch_pushes) begin
-      fail("credits", $sformatf("%0d splicer fetches: %0d credits, %0d read words", sp_fetch_pushes,
-           sp_fetch_credited, sp_fetch_read));
-    end
-    if (wb_credited != wb_pushes) begin
-      fail("credits", $sformatf("%0d write-backs: %0d credits", wb_pushes, wb_credited));
-    end
-    if (wb_dropped != wb_aimed || wb_aimed != 3) begin
-      fail("drop_window", $sformatf("%0d write-backs dropped, %0d aimed into the window",
-           wb_dropped, wb_aimed));
+    if (write_back_grants != write_back_calls) begin
+      fail("write_back", $sformatf("%0d grants for %0d write-backs", write_back_grants,
+           write_back_calls));
     end
     if (write_backs < 5) begin
       fail("write_back", $sformatf("only %0d written-back beats are on the line", write_backs));
     end
-    $display("splicer port: %0d fetches, %0d write-backs (%0d landed, %0d dropped), longest lane waits %0d %0d %0d cycles",
-             sp_fetch_pushes, wb_pushes, wb_landed, wb_dropped, lane_wait_max[0], lane_wait_max[1],
-             lane_wait_max[2]);
-    reset_check = 1;
 
     // Full-list run, then the reset run with the core reset inside a packet
     for (int b = functional_beats; b < beat_count; b++) begin
@@ -1453,15 +1011,9 @@ module ingress_db_tb
       fail("packet_list", "no entry 80 behind the tail was read while listed and a run was open");
     end
 
-    if (reset_pushes != 2 || reset_after != 2) begin
-      fail("reset_run", $sformatf("%0d splicer requests before the core reset, %0d served after it",
-           reset_pushes, reset_after));
-    end
-
     check_names = '{"no_take_in_reset", "exact_delay", "whole_packets", "read_side", "fetch",
                     "write_back", "packet_list", "slice_events", "counters", "list_full",
-                    "reset_run", "credits", "bank_order", "read_after_write", "drop_window",
-                    "lane_wait"};
+                    "reset_run"};
     foreach (check_names[i]) begin
       $display("%-18s %s", check_names[i], checks_failed.exists(check_names[i]) ? "FAIL" : "pass");
     end

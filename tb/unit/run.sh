@@ -3,9 +3,8 @@
 # run.sh : build and run every unit testbench case
 # ============================================================================
 # Usage: tb/unit/run.sh [OUT_DIR]   (default build/unit)
-# A case named *wrong or bad_expect, or run with +wrong_expectation or
-# +wb_window_bad, must fail. The last line counts the runs that met and
-# missed their verdict.
+# A case named *wrong or bad_expect, or run with +wrong_expectation, must
+# fail. The last line counts the runs that met and missed their verdict.
 set -u
 cd "$(dirname "$0")/../.."
 out=${1:-build/unit}
@@ -54,7 +53,6 @@ run pass regs_tb ahb_fast +ahb_half_ps=600
 
 run pass ingress_db_tb default
 run fail ingress_db_tb wrong_expectation +wrong_expectation
-run fail ingress_db_tb wb_window_bad +wb_window_bad
 
 run pass lane_decoder_tb default +cases=tests/cases/unit_lane
 

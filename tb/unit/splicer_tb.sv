@@ -7,7 +7,7 @@ module splicer_tb;
   import wme_pkg::*;
 
   localparam int LANES         = 3;
-  localparam int FETCH_LATENCY = 4;
+  localparam int FETCH_LATENCY = 3;
   localparam int STORE_LATENCY = 4;
   localparam int STREAM_WORDS  = 4096;
 
@@ -79,11 +79,11 @@ module splicer_tb;
   logic [PL_IDX_W-1:0]                pl_rd_idx;
   logic                               pl_rd_gnt;
   pl_entry_t                          pl_rd_entry;
-  logic                               sp_fetch_push;
-  logic [ENTRY_W-1:0]                 sp_fetch_entry;
-  logic                               sp_fetch_credit;
-  logic                               sp_fetch_rvalid;
-  logic [127:0]                       sp_fetch_rdata;
+  logic                               fetch_req;
+  logic [ENTRY_W-1:0]                 fetch_entry;
+  logic                               fetch_gnt;
+  logic                               fetch_rvalid;
+  logic [127:0]                       fetch_rdata;
   logic [LANES-1:0]                   st_rd_req;
   logic [LANES-1:0][STORE_ADDR_W-1:0] st_rd_addr;
   logic [LANES-1:0]                   st_rd_gnt;
@@ -93,10 +93,10 @@ module splicer_tb;
   logic [LANES-1:0][STORE_ADDR_W:0]   rec_free_ptr;
   logic [LANES-1:0]                   rec_base_valid;
   logic [LANES-1:0][STORE_ADDR_W:0]   rec_base;
-  logic                               wb_push;
+  logic                               wb_req;
   logic [ENTRY_W-1:0]                 wb_entry;
   logic [127:0]                       wb_data;
-  logic                               wb_credit;
+  logic                               wb_gnt;
   logic [SLOT_W-1:0]                  rd_slot;
   logic                               rd_valid;
   logic [31:0]                        rd_data;
@@ -126,11 +126,11 @@ module splicer_tb;
     .pl_rd_idx         (pl_rd_idx),
     .pl_rd_gnt         (pl_rd_gnt),
     .pl_rd_entry       (pl_rd_entry),
-    .sp_fetch_push     (sp_fetch_push),
-    .sp_fetch_entry    (sp_fetch_entry),
-    .sp_fetch_credit   (sp_fetch_credit),
-    .sp_fetch_rvalid   (sp_fetch_rvalid),
-    .sp_fetch_rdata    (sp_fetch_rdata),
+    .fetch_req         (fetch_req),
+    .fetch_entry       (fetch_entry),
+    .fetch_gnt         (fetch_gnt),
+    .fetch_rvalid      (fetch_rvalid),
+    .fetch_rdata       (fetch_rdata),
     .st_rd_req         (st_rd_req),
     .st_rd_addr        (st_rd_addr),
     .st_rd_gnt         (st_rd_gnt),
@@ -140,10 +140,10 @@ module splicer_tb;
     .rec_free_ptr      (rec_free_ptr),
     .rec_base_valid    (rec_base_valid),
     .rec_base          (rec_base),
-    .wb_push           (wb_push),
+    .wb_req            (wb_req),
     .wb_entry          (wb_entry),
     .wb_data           (wb_data),
-    .wb_credit         (wb_credit),
+    .wb_gnt            (wb_gnt),
     .rd_slot           (rd_slot),
     .cnt_mb_total      (cnt_mb_total),
     .cnt_mb_marked     (cnt_mb_marked),
@@ -188,34 +188,17 @@ module splicer_tb;
   end
 
   // --------------------------------------------------------------------------
-  // Delay buffer: fetch and write-back queues
+  // Delay buffer: fetch and write-back
   // --------------------------------------------------------------------------
-  // Pushes enter queues of SP_FETCH_DEPTH and WB_DEPTH. In a cycle in which
-  // the bank is free, the head write-back is written, and the head fetch
-  // reads the entry as it stands unless a queued write-back of its entry
-  // waits or the write-back just took its bank. Each request that leaves its
-  // queue returns its credit in the next cycle, and fetch data follows
-  // FETCH_LATENCY cycles after the read. Slot s arrives at cycle s + 1, and
-  // a slot that has not arrived reads inverted. The bank is free on random
-  // cycles, in every cycle or one cycle in four, by stretches of 256 cycles.
-  logic [ENTRY_W-1:0] fetch_queue [$];
-  logic [ENTRY_W-1:0] wb_queue    [$];
-  logic [127:0]       wb_queue_data [$];
-  logic [127:0]       fetch_pipe [FETCH_LATENCY];
+  // A fetch takes the entry as it stands at its grant; a write-back changes
+  // the buffer at its grant. Both are held back one cycle in four. Slot s
+  // arrives at cycle s + 1: a fetch returns inverted data for a slot that
+  // has not arrived, and the entry still being collected is never granted a
+  // write-back.
+  logic [127:0] fetch_pipe [FETCH_LATENCY];
   logic [FETCH_LATENCY-1:0] fetch_busy;
-  logic               fetch_served;
-  logic               wb_served;
-  logic               bank_free_wb;
-  logic               bank_free_fetch;
-  logic [1:0]         bank_written;
-  int                 fetch_credits = SP_FETCH_DEPTH;
-  int                 wb_credits = WB_DEPTH;
-  int                 late_writes = 0;
-  int                 window_writes = 0;
-  int                 credit_faults = 0;
-  int                 writes = 0;
-  int                 fetches = 0;
-  int                 fetch_stalls = 0;
+  int           late_writes = 0;
+  int           writes = 0;
 
   function automatic logic [31:0] slot_word(int slot);
     return (slot + 1 <= cycle) ? memory[slot] : ~memory[slot];
@@ -226,110 +209,31 @@ module splicer_tb;
             slot_word(4 * entry)};
   endfunction
 
-  function automatic logic wb_queued(logic [ENTRY_W-1:0] entry);
-    foreach (wb_queue[k]) begin
-      if (wb_queue[k] == entry) return 1'b1;
-    end
-    return 1'b0;
-  endfunction
-
-  always_comb begin
-    case ((cycle / 256) % 4)
-      1: begin
-        bank_free_wb    = 1'b1;
-        bank_free_fetch = 1'b1;
-      end
-      3: begin
-        bank_free_wb    = lfsr[5:4] != 2'b00;
-        bank_free_fetch = lfsr[1:0] == 2'b00;
-      end
-      default: begin
-        bank_free_wb    = lfsr[5:4] != 2'b00;
-        bank_free_fetch = lfsr[1:0] != 2'b00;
-      end
-    endcase
-  end
-
-  assign sp_fetch_rvalid = fetch_busy[FETCH_LATENCY-1];
-  assign sp_fetch_rdata  = fetch_pipe[FETCH_LATENCY-1];
+  assign fetch_gnt    = fetch_req && lfsr[1:0] != 2'b00;
+  assign wb_gnt       = wb_req && lfsr[5:4] != 2'b00 && !fetch_gnt && cycle > 4 * int'(wb_entry) + 4;
+  assign fetch_rvalid = fetch_busy[FETCH_LATENCY-1];
+  assign fetch_rdata  = fetch_pipe[FETCH_LATENCY-1];
 
   always @(posedge clk) begin
     if (rst) begin
-      fetch_busy      <= '0;
-      sp_fetch_credit <= 1'b0;
-      wb_credit       <= 1'b0;
-      fetch_queue.delete();
-      wb_queue.delete();
-      wb_queue_data.delete();
+      fetch_busy <= '0;
     end else begin
-      int collecting;
-
-      // Bank cycle
-      wb_served    = 1'b0;
-      fetch_served = 1'b0;
-      collecting   = (cycle - 1) / 4;
-      if (wb_queue.size() > 0 && bank_free_wb) begin
-        logic [ENTRY_W-1:0] entry;
-        logic [127:0]       data;
-        entry = wb_queue.pop_front();
-        data  = wb_queue_data.pop_front();
-        wb_served    = 1'b1;
-        bank_written = entry[1:0];
-        if ((int'(entry) - collecting + SLOTS) % (SLOTS / 4) <= 2) begin
-          $error("write-back of entry %0d at cycle %0d, in the drop window (collecting entry %0d)",
-                 entry, cycle, collecting % 1024);
-          window_writes++;
-          errors++;
-        end else begin
-          writes++;
-          if (cycle >= SLOTS + 4 * int'(entry)) begin
-            $error("write-back of entry %0d at cycle %0d, after the egress has read it", entry, cycle);
-            late_writes++;
-            errors++;
-          end
-          for (int k = 0; k < 4; k++) begin
-            memory[4 * int'(entry) + k] = data[32 * k +: 32];
-          end
-        end
-      end
-      if (fetch_queue.size() > 0) begin
-        if (bank_free_fetch && !wb_queued(fetch_queue[0])
-            && !(wb_served && fetch_queue[0][1:0] == bank_written)) begin
-          fetch_pipe[0] <= entry_word(int'(fetch_queue.pop_front()));
-          fetch_served = 1'b1;
-          fetches++;
-        end else begin
-          fetch_stalls++;
-        end
-      end
-      fetch_busy <= {fetch_busy[FETCH_LATENCY-2:0], fetch_served};
+      fetch_busy    <= {fetch_busy[FETCH_LATENCY-2:0], fetch_gnt};
+      fetch_pipe[0] <= entry_word(int'(fetch_entry));
       for (int k = 1; k < FETCH_LATENCY; k++) begin
         fetch_pipe[k] <= fetch_pipe[k-1];
       end
-      sp_fetch_credit <= fetch_served;
-      wb_credit       <= wb_served;
-
-      // Pushes of this cycle join the queues behind the bank cycle. A credit
-      // can be spent from the cycle after the one that returns it.
-      if (sp_fetch_push) begin
-        if (fetch_credits == 0) begin
-          $error("cycle %0d: fetch pushed without a credit", cycle);
-          credit_faults++;
+      if (wb_gnt) begin
+        writes++;
+        if (cycle >= SLOTS + 4 * int'(wb_entry)) begin
+          $error("write-back of entry %0d at cycle %0d, after the egress has read it", wb_entry, cycle);
+          late_writes++;
           errors++;
         end
-        fetch_queue.push_back(sp_fetch_entry);
-      end
-      if (wb_push) begin
-        if (wb_credits == 0) begin
-          $error("cycle %0d: write-back pushed without a credit", cycle);
-          credit_faults++;
-          errors++;
+        for (int k = 0; k < 4; k++) begin
+          memory[4 * int'(wb_entry) + k] = wb_data[32 * k +: 32];
         end
-        wb_queue.push_back(wb_entry);
-        wb_queue_data.push_back(wb_data);
       end
-      fetch_credits = fetch_credits - int'(sp_fetch_push) + int'(sp_fetch_credit);
-      wb_credits    = wb_credits - int'(wb_push) + int'(wb_credit);
     end
   end
 
@@ -544,15 +448,12 @@ module splicer_tb;
                  dut.u_merge.take, dut.u_merge.code_take, dut.u_merge.rptr, dut.u_merge.skip_now,
                  dut.u_merge.skip_left, dut.u_merge.avail);
       end
-      if (dut.u_source.commit) begin
-        $display("%0d pass on %0d bytes, literal %b", cycle, dut.u_source.push_count,
-                 dut.u_source.order_lit[dut.u_source.order_head]);
+      if (dut.u_source.push) begin
+        $display("%0d push %0d bytes from %0d at %0d", cycle, dut.u_source.push_bytes, dut.u_source.push_lo,
+                 dut.u_source.write_ptr);
       end
-      if (wb_push) begin
-        $display("%0d push write-back entry %0d", cycle, wb_entry);
-      end
-      if (sp_fetch_push) begin
-        $display("%0d push fetch entry %0d", cycle, sp_fetch_entry);
+      if (wb_gnt) begin
+        $display("%0d write entry %0d", cycle, wb_entry);
       end
     end
   end
@@ -571,8 +472,6 @@ module splicer_tb;
     end
     $display("RESULT beats %0d rewritten %0d writes %0d late_writes %0d refused %0d commit_waits %0d",
              beats_checked, beats_rewritten, writes, late_writes, refused, commit_waits);
-    $display("RESULT fetches %0d fetch_stalls %0d window_writes %0d credit_faults %0d", fetches,
-             fetch_stalls, window_writes, credit_faults);
     $display("RESULT slices_late %0d slow_slices %0d", cnt_slices_late, slow_slices);
     $display("RESULT macroblocks %0d marked %0d slices_marked %0d slices_dropped %0d errors %0d",
              cnt_mb_total, cnt_mb_marked, cnt_slices_marked, cnt_slices_dropped, errors);

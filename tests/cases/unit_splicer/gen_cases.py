@@ -88,35 +88,25 @@ class Layout:
 # -----------------------------------------------------------------------------
 # Decisions
 # -----------------------------------------------------------------------------
-def lead_ok(slot, cycle, need):
-    """The first byte of a macroblock, in slot, lies need slots or more
-    ahead of the egress at cycle. Slot s leaves at cycle SLOTS + s, so a
-    byte that has left is never ahead, also inside a window that passes it."""
-    return SLOTS + slot - cycle >= need
+def lead_ok(slot, cycle, remaining):
+    """The rest of the slice, remaining bytes at one byte a cycle after
+    REWRITE_LEAD cycles, is written before the egress reaches slot."""
+    return (slot - cycle) % SLOTS >= REWRITE_LEAD + remaining
 
 
-def lead_needs(versions):
-    """REWRITE_LEAD + W(n) + 5 (M - n) for each macroblock n of a slice of
-    M, where W(n) counts the store words from record n's first word to the
-    END record (doc/units.rst section 6.2)."""
-    mbs = versions.macroblocks
-    words = [3 + (len(mark.words64(entry.m0)) if entry.markable else 0) for entry in mbs]
-    return [REWRITE_LEAD + sum(words[n:]) + 5 * (len(mbs) - n) for n in range(len(mbs))]
-
-
-def decisions_for(versions, slot_of_byte, ready, window):
+def decisions_for(versions, slot_of_byte, ready, window, slice_bytes):
     """Decisions of the splicer for a slice taken at cycle ready or up to
     window(n) cycles later for macroblock n."""
     mbs = versions.macroblocks
-    needs = lead_needs(versions)
     decisions = []
     d = 0
     previous = False
     for n, entry in enumerate(mbs):
         last = n + 1 == len(mbs)
         slot = slot_of_byte(entry.start // 8)
-        early = lead_ok(slot, ready, needs[n])
-        late = lead_ok(slot, ready + window(n), needs[n])
+        remaining = slice_bytes - entry.start // 8
+        early = lead_ok(slot, ready, remaining)
+        late = lead_ok(slot, ready + window(n), remaining)
         if early != late:
             raise ValueError(f"macroblock {n}: lead changes inside the window")
         marked = False
@@ -211,7 +201,8 @@ class Case:
 
             marked = 0
             if not aborted:
-                decisions = decisions_for(versions, slot_of_byte, max(ready, end_cycle), window)
+                decisions = decisions_for(versions, slot_of_byte, max(ready, end_cycle), window,
+                                          len(offered.payload))
                 assert not mark.check_sequence(versions, decisions)
                 marked = sum(decisions)
                 if marked:
