@@ -179,9 +179,7 @@ A macroblock goes out marked only when all of the following hold:
 - The whole slice had arrived in the line when the decision was made.
 - Its lane had recorded it, the macroblock after it and the slice end while
   it still lay far enough ahead of the egress for the rest of the slice to be
-  rewritten in time (64 slots, plus 8 slots for each remaining macroblock
-  and one for each literal word of their records, doc/units.rst section
-  6.2).
+  rewritten in time (64 slots plus one slot for each remaining byte).
 - The difference between original and output positions stays within 511
   bits.
 - The slice's bits up to the end of the marked macroblock do not exceed the

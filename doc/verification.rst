@@ -194,25 +194,14 @@ prefix is not found there, it takes the edge of the slice's last payload
 byte, which is never later.
 
 In the cycle after edge c the egress reads the slot taken at edge c - 4,095.
-Macroblock n of a slice of M macroblocks can therefore be marked only if it
-is decided by edge
+Macroblock n can therefore be marked only if it is decided by edge
 
-  d(n) = t(n) + 4,095 - 64 - W(n) - 5 (M - n),
+  d(n) = t(n) + 4,095 - 64 - (B - b(n)),
 
-where t(n) is the edge at which the byte holding its first bit was taken and
-W(n) is the number of store words of records n to M - 1, three a macroblock
-and ceil(M0 length / 64) literal words for each markable one, without the
-END record (doc/units.rst section 6.2). A macroblock with d(n) before the
-slice end must go out unmarked. Because d(n) grows with n, these
-macroblocks form the start of the slice.
-
-Release 1.0 of the RTL holds the earlier rule, in which the lead was 64
-slots plus one slot for each payload byte from the byte of n to the end of
-the slice. For macroblocks of more than about 9 bytes the new lead is the
-shorter, so the bench now accepts marks that release 1.0 does not make.
-The new rule moves the first allowed macroblock earlier in 11 slices of the
-ten cases (``model/lanes.py`` against its previous version). None of them
-is compared exactly, and all twelve runs still pass on release 1.0.
+where t(n) is the edge at which the byte holding its first bit was taken,
+b(n) is the index of that byte in the payload and B is the payload length in
+bytes. A macroblock with d(n) before the slice end must go out unmarked.
+Because d(n) grows with n, these macroblocks form the start of the slice.
 
 2.3 Exact comparison
 --------------------

@@ -4,7 +4,7 @@
 from dataclasses import dataclass
 
 from . import ingress, mark
-from .bits import from_bytes, words64
+from .bits import from_bytes
 
 LANES = 3
 CONTEXTS_PER_LANE = 2
@@ -54,14 +54,6 @@ def code_word_count(mb):
     return header + sum(2 + len(block.coefficients) for block in mb.blocks)
 
 
-def lead_slots(rest):
-    """Slots that macroblock n must lie ahead of the egress to be marked,
-    given macroblocks n to the last: REWRITE_LEAD, the store words up to the
-    END record and five cycles a macroblock (doc/units.rst section 6.2)."""
-    words = sum(3 + (len(words64(entry.m0)) if entry.markable else 0) for entry in rest)
-    return REWRITE_LEAD + words + 5 * len(rest)
-
-
 def slice_timings(case):
     """Timing of every offered slice of a case whose MARK_EN is set."""
     result = ingress.parse(case.schedule, case.table, case.mark_enable)
@@ -82,10 +74,9 @@ def slice_timings(case):
                                        offered.subscriber, case.pattern)
         size = len(offered.payload)
         due = []
-        for n, entry in enumerate(versions.macroblocks):
+        for entry in versions.macroblocks:
             byte = entry.start // 8
-            due.append(cycles[offered.locations[byte][0]] + DELAY - 1
-                       - lead_slots(versions.macroblocks[n:]))
+            due.append(cycles[offered.locations[byte][0]] + DELAY - 1 - REWRITE_LEAD - (size - byte))
         lead_first = 0
         while lead_first < len(due) and due[lead_first] < end:
             lead_first += 1

@@ -326,19 +326,12 @@ package cobalt_wme_tb_pkg;
   // The splicer decides a macroblock no earlier than end_stamp. In the cycle
   // after edge c the egress reads the slot taken at edge c - 4095, so
   // macroblock n may be marked only if it is decided by lead_deadline(n).
-  // The lead is the splicer's time to finish the slice from n: the store
-  // words from record n up to the END record, and five cycles a macroblock.
   int lead_first;
-
-  function automatic int lead_slots(int n);
-    int slots = 0;
-    for (int m = n; m < mb_count; m++) slots += 8 + (markable[m] ? (version_len[m][2] + 63) / 64 : 0);
-    return REWRITE_LEAD + slots;
-  endfunction
 
   function automatic int lead_deadline(int n);
     int first_byte = orig_start[n] / 8;
-    return stamp[payload_beat[first_byte]] + DELAY - 1 - lead_slots(n);
+    int rest = int'(payload_bits / 8) - first_byte;
+    return stamp[payload_beat[first_byte]] + DELAY - 1 - REWRITE_LEAD - rest;
   endfunction
 
   function automatic void find_lead();
