@@ -490,3 +490,152 @@ listed in the table below.
      - holds
      - None needed.
      - none (text)
+
+5 Review of the release 1.1 splicer
+===================================
+
+The splicer pace of release 1.1 (doc/units.rst sections 3 and 6, doc/plan.rst
+sections 1.2 and 6, and the reset sections of doc/interface.rst) was
+reviewed from the requirements and those sections alone, before the RTL
+was written, by working the cases below with cycle and slot counts. R6-5
+rests on a short cycle model of the two queues and the fixed bank cycles,
+built for the review and not kept. The fixes went into the design text of
+commit 5a80ac4 and into the RTL of the three attempts built on it. No
+attempt reached the pace or fitted the cell ceiling (runs/splicer_rate.rst
+section 5), so this version keeps the splicer of release 1.0, and the
+fixes and the attempts' covering tests are not in it. R6-14 holds for
+release 1.0 as finding R3-4, and R6-4, R6-9 and R6-19 concern the lanes
+of release 1.0. The findings are listed in the table below, with the
+cover that the attempts had.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Case
+     - Severity
+     - Fix or status
+     - Covered by
+   * - R6-1
+     - A slice of 60 markable 40-bit macroblocks: the slowest stage keeps
+       2 cycles a macroblock in hand against the lead term, and the last
+       image closes 26 slots above the guard.
+     - holds
+     - Section 6.3 now says that the lead covers the time from a decision
+       to the close of the last image and the guard.
+     - open: no bench case of small macroblocks yet
+   * - R6-2
+     - Flat I-frames of about 30-bit macroblocks: the record loop costs 5
+       cycles a macroblock while the lanes deliver one every 4.7 cycles
+       (three lanes), so the splicer, not the lanes, would hold contexts.
+     - medium
+     - Open. The pace is stated per macroblock in section 6.3; a record
+       loop that reads the store in order is the known remedy.
+     - open
+   * - R6-3
+     - Three 4,095-bit marked macroblocks: 76 cycles each against a lead
+       term of 72, covered because such a macroblock moves the egress 128
+       slots.
+     - holds
+     - None needed.
+     - open: no bench case of the largest macroblocks yet
+   * - R6-4
+     - A slice whose records exceed the 256-word store never becomes
+       ready, and its lane refuses hand-overs until ``lane_drop``.
+     - medium
+     - Open, as R3-1. The lanes are outside the release 1.1 change.
+     - run ``workload`` (full-store cause in runs/splicer_rate.rst)
+   * - R6-5
+     - A re-read behind four fetches and two write-backs, with the fixed
+       cycles of its bank in a row, reaches its bank up to 19 cycles after
+       the image closes, not 16.
+     - medium
+     - ``GUARD_SLOTS`` raised from 32 to 40, and the fixed cycles and the
+       19-cycle bound stated (sections 3 and 6.3).
+     - unit bench of the splicer (write-back into the drop window is an
+       error)
+   * - R6-6
+     - The text did not say when the drop window is checked or to which
+       slot the guard counts.
+     - low
+     - Checked in the bank cycle; the guard counts to the image's first
+       slot (sections 3 and 6.2).
+     - unit bench of the ingress and delay buffer
+   * - R6-7
+     - After a guard hit the shifted rest of the slice closes later still
+       and can be dropped.
+     - low
+     - A guard hit is a design fault that the unit benches check (section
+       6.2).
+     - unit bench of the splicer (SLICES_LATE stays 0)
+   * - R6-8
+     - The abort of a taken slice named no event.
+     - low
+     - A taken slice is no longer aborted; the guard is the only event
+       (section 6.1).
+     - none (text)
+   * - R6-9
+     - An abort into a store that is full at a macroblock edge leaves no
+       word for END_ABORT.
+     - medium
+     - Open. The lanes are outside the release 1.1 change.
+     - open
+   * - R6-10
+     - A core reset with both queues full: if the queues followed the
+       later read-side reset, stale credits and data would reach the
+       splicer.
+     - high
+     - The queues, the credits and the fetch data pipe reset with the
+       splicer in one cycle (section 3).
+     - run ``core_reset``
+   * - R6-11
+     - A configuration write in flight at an AHB reset.
+     - low
+     - Open. Outside the release 1.1 change.
+     - run ``ahb_reset``
+   * - R6-12
+     - Ingress, egress, lanes and the splicer's three requests on one bank.
+     - holds
+     - None needed.
+     - unit bench of the ingress and delay buffer
+   * - R6-13
+     - A re-read of an entry that the slice before wrote back.
+     - holds
+     - None needed.
+     - unit bench of the splicer, case ``shared_byte``
+   * - R6-14
+     - Slot numbers wrap at 4,096, so a byte that has left seems 4,093
+       slots ahead and passes the lead rule and the guard.
+     - high
+     - Distances are taken from ``rd_slot`` latched at the take, less the
+       cycles since, as signed values (section 6.2).
+     - open: no bench case of a late take yet
+   * - R6-15
+     - A step inside half an entry brings a recoded 230-bit macroblock to
+       about 9 merge steps, 26 bits a cycle.
+     - medium
+     - Steps anywhere inside an entry (attempt 2) gave 37 to 39 bits per
+       step cycle, which still bounds the writer near 39 bits a cycle.
+     - ``make splicer-rate`` (runs/splicer_rate.rst section 5)
+   * - R6-16
+     - The 64-byte copy against ``D_MAX`` + 40 bits.
+     - medium
+     - Open. The attempts kept a 64-byte copy.
+     - open
+   * - R6-17
+     - Two rules for the order of ready slices.
+     - low
+     - Egress order only (section 6.1).
+     - none (text)
+   * - R6-18
+     - A credit returned and spent in the same cycle at a full queue.
+     - low
+     - A credit is spent from the next cycle (section 3).
+     - unit benches (a push without a credit is an error)
+   * - R6-19
+     - ``lane_drop`` decided from an older commit pointer could reach the
+       lane after it has taken its next slice.
+     - low
+     - Open. The lanes are outside the release 1.1 change.
+     - open

@@ -89,20 +89,6 @@ DC values, so the splicer codes the three first differentials against
 whichever version of the previous macroblock went out. The consequences are
 reviewed in doc/design_review.rst section 2.
 
-Release 1.1 changes the splicer's pace and nothing else. The splicer of
-release 1.0 wrote about 17 bits a cycle against the 32 bits a cycle of
-back-to-back marked packets of one program, because its fetch and
-write-back ports took one entry in three cycles, a write-back with its
-re-read held the merge, and a macroblock after a marked one waited for its
-third header word. Over back-to-back marked slices it fell behind until a
-lane had no free context at a hand-over, and in the workload 112
-macroblocks found a lane idle with both of its contexts still held
-(finding R3-3, runs/splicer_rate.rst). The splicer
-now has ports into the delay buffer that take a request a cycle, a merge
-that goes on while an entry awaits its re-read, and header reads that do
-not wait for decisions, and its lead rule counts its own cycles a
-macroblock and a literal word (doc/units.rst sections 3, 6.2 and 6.3).
-
 2 Clocks, resets and modes
 ==========================
 
@@ -475,10 +461,9 @@ the critical path. It is placed and timed at SS with scan flip-flops, clock
 gates, OCV and uncertainty from the first run, and must have no negative
 slack at placement, with the whole design within 5% of the period.
 
-The delay buffer's banks are busy about 10 of every 16 cycles at the
-splicer's design point of 8 bytes a cycle (one write, one egress read, up
-to three lane fetches, and the splicer's fetches of the original, re-reads
-and write-backs of two entries, doc/units.rst section 6.3). The hold
+The delay buffer's banks are busy at most 8 of every 16 cycles (one write,
+one egress read, up to three lane fetches, and the splicer's read of the
+original, re-read and write-back of one entry). The hold
 repair at the SRAM inputs (63 ps needed against 35 to 43 ps of clock to
 output at FF) is estimated at 2.7% of the cell area, within the 10% limit.
 SLVT cells are used only where timing needs them, at most 25% of cells.

@@ -90,40 +90,18 @@ oldest entry still in the list.
 3 Delay-buffer fetch ports
 ==========================
 
-Each lane has one fetch port that reads one 128-bit entry. ``fetch_req``
-with ``fetch_entry`` is held until ``fetch_gnt``. The data arrives with
-``fetch_rvalid`` a fixed number of cycles after the grant, in order. A fetch
-of the entry that is still being collected returns the beats collected so
-far from the collection register, so a reader may use every beat that the
-packet list counts.
+Each lane and the splicer have one fetch port that reads one 128-bit entry.
+``fetch_req`` with ``fetch_entry`` is held until ``fetch_gnt``. The data
+arrives with ``fetch_rvalid`` a fixed number of cycles after the grant, in
+order. Per bank, the write and the egress read have fixed cycles in every 16.
+Of the remaining 14, the splicer goes first and the lanes share the rest
+round robin. A fetch of the entry that is still being collected returns the
+beats collected so far from the collection register, so a reader may use
+every beat that the packet list counts.
 
-The splicer has a fetch port and a write-back port that take one request a
-cycle. Each holds a queue in the delay buffer, of four fetches and of two
-write-backs, and the splicer keeps a credit count of each. It pushes a
-request with ``sp_fetch_push`` and ``sp_fetch_entry``, or with ``wb_push``,
-``wb_entry`` and ``wb_data``, only while it holds a credit, and the delay
-buffer returns one credit with ``sp_fetch_credit`` or ``wb_credit`` for each
-request that leaves its queue. A credit returned in cycle c may be spent
-from cycle c + 1, so a full queue never takes a push and a pop in one
-cycle. Fetch data arrives with ``sp_fetch_rvalid`` in the order of the
-pushes, four cycles after the request's bank cycle. Only the head of each
-queue is served. The core reset clears both queues, the splicer's credit
-counts and the fetch data pipe in the same cycle, so no credit or data
-returns for a request pushed before the reset.
-
-Per bank, the ingress write and the egress read have fixed cycles in every
-16. Within each group of four cycles the egress reads in the third cycle
-and the ingress writes in the fourth, each on the bank of its entry. In each remaining cycle the bank serves, in this order, the write-back
-at the head of its queue, the splicer's fetch at the head of its queue and
-the lanes round robin. A fetch waits while a write-back of the same entry
-is still queued, so it always reads the written data. A write-back to the
-entry that is still being collected, or to either of the two entries after
-it, which the egress has read or is reading in the current group of four
-cycles, is dropped and returns its credit. The window is checked in the
-cycle in which the write-back would take its bank, not at the push. Its bank cycle could otherwise
-come after the egress read of that entry, or after the ingress write that
-reuses it. The splicer never pushes such a write-back (section 6.3), so a
-dropped write-back is a design fault, which the unit benches check.
+The splicer writes whole entries back with ``wb_req``, ``wb_entry`` and
+``wb_data``, held until ``wb_gnt``, in a free cycle of the entry's bank. The
+entry that is still being collected is never granted a write-back.
 
 4 Slices
 ========
@@ -253,7 +231,8 @@ slice's code words not yet written.
 The splicer rewrites a handed-over slice in place, in the delay buffer,
 before its bytes are read for the egress. A slice becomes ready when its end
 has arrived (``slice_end`` without abort) and its lane has committed the END
-record. The splicer takes ready slices one at a time. It reads the slice's records in order, decides every
+record. The splicer takes ready slices one at a time, in the order in which
+they became ready. It reads the slice's records in order, decides every
 macroblock, and writes the output bits over the slice's payload bytes by
 read-modify-write of whole entries, so bytes outside the slice keep their
 values. Only entries that change are written. A slice that is aborted, whose
@@ -267,16 +246,12 @@ follows its read address. Ready slices are taken in the order of their first
 byte's egress slot, the earliest first, and a tie goes to the lower lane.
 
 Every entry that a slice changes is written back once, holding all of that
-slice's bytes in it. An entry that the slice covers in part is fetched
-again, and its other bytes are kept. A slice is taken only once every
-write-back of the slice before it has been pushed, and the delay buffer
-serves a fetch only after every queued write-back of its entry (section 3),
-so a re-read always sees the bytes that an earlier slice wrote. The entry
-that is still being collected is never re-read for a write-back.
+slice's bytes in it, and a re-read of an entry whose write-back is still
+pending is served from the pending data, across slices too. The entry that
+is still being collected is never re-read for a write-back.
 
-A taken slice is no longer aborted by ``slice_end_abort``. If the guard
-of section 6.2 stops marking after the rewriting has started, the splicer
-finishes the slice unmarked, shifted by d, so the slice stays decodable. The local copy of
+If a slice is aborted after its rewriting has started, the splicer finishes
+it unmarked, shifted by d, so the slice stays decodable. The local copy of
 original bits holds D_MAX + 32 bits ahead of the writer (a recoded
 differential can move d by its own old length inside a macroblock) and the
 last 8 bits behind it.
@@ -294,16 +269,13 @@ holds output bits there.
 -------------
 
 The splicer starts a slice at its first macroblock and decides each one in
-order. Macroblock n of a slice of M macroblocks is marked only if all of
-these hold: marking is enabled, record n is markable, record n+1 is
-markable or n is the last macroblock, the first byte of n lies at least
-
-  REWRITE_LEAD + W(n) + 5 (M - n)
-
-slots ahead of ``rd_slot``, where W(n) is the number of store words from
-the first word of record n up to the END record (three header words a
-macroblock and the literal words of each markable one, section 5.2), and,
-with d the difference between original and output positions before n,
+order. Macroblock n is marked only if all of these hold: marking is enabled,
+record n is markable, record n+1 is markable or n is the last macroblock,
+the first byte of n lies at least ``REWRITE_LEAD`` (64) slots plus the
+slice's bytes from n to its end ahead of ``rd_slot`` (the splicer writes at
+least 8 bits a cycle, so the rest of the slice is written before the egress
+reaches n), and, with d the difference between original and output
+positions before n,
 
 1. d + orig_len(n) - len_marked(n) >= 0,
 2. for a macroblock n+1, that sum + orig_len(n+1) - len_unmarked(n+1) >= 0,
@@ -313,25 +285,14 @@ with d the difference between original and output positions before n,
    original bits.
 
 len_marked(n) is lit_len, corrected for the three first differentials when
-n-1 went out marked. REWRITE_LEAD is 64. The lead term is the splicer's
-time to finish the slice from n, eight cycles a macroblock and one a
-literal word (section 6.3). A macroblock that lies too close to the egress
-is therefore unmarked, and so is every earlier one, because d is still 0
-there and nothing needs writing.
-
-Slot numbers wrap at 4,096, so a byte that has already left would seem
-nearly 4,096 slots ahead. Every distance to the egress is therefore taken
-from ``rd_slot`` latched when the slice is taken, at which point every
-byte of the slice is in the line, less the cycles since then, as a signed
-value. A byte that has left reads negative and fails the lead rule and the
-guard. Ready slices are ordered by the same distance of their first byte.
+n-1 went out marked. A macroblock that lies too close to the egress is
+therefore unmarked, and so is every earlier one, because d is still 0 there
+and nothing needs writing.
 
 Once a macroblock is marked, every later byte of the slice must be written
-before the egress reads it, which the lead rule above ensures. If an entry
-image nevertheless closes within ``GUARD_SLOTS`` (40) slots of the egress,
-counted to the image's first slot, the rest of the slice goes out unmarked,
-shifted by d, and SLICES_LATE counts it. The lead rule keeps this from
-happening, so a guard hit is a design fault that the unit benches check.
+before the egress reads it, which the lead rule above ensures. If the entry
+being written nevertheless comes within 16 slots of the egress, the rest of
+the slice goes out unmarked, shifted by d, and SLICES_LATE counts it.
 Stretches in which d is 0 after an unmarked macroblock are not written,
 except that after a recoded macroblock brings d back to 0 inside a byte, the
 next unmarked macroblock is written with its original bits up to the end of
@@ -340,66 +301,6 @@ the line before its lane has committed the END record. The splicer never
 rewrites such a slice, so the lane abandons it. The tail of a slice whose
 first byte has left is therefore not marked (finding R3-4). ``lane_drop`` may pulse while the lane is
 idle, and the lane then ignores it.
-
-6.3 Pace
---------
-
-Back-to-back marked packets of one program bring 32 payload bits a cycle.
-The splicer is a pipeline of five stages with queues between them, and it
-rewrites a slice faster than the egress reads it when every stage keeps
-above that rate. The table below gives each stage's cost. A store cycle is
-a cycle of the lane store's read port, which the literal words take first,
-then the header reads, then the END chase of section 6.1.
-
-==================  =============================================  =========================
-Stage               Cost                                           Queue after it
-==================  =============================================  =========================
-Record reads        three header words in three store cycles, the  four records
-                    next record's first word when the first word
-                    returns (latency 4): 5 cycles a record
-Decision            at most 5 cycles a macroblock, 1 for one that  four commands
-                    is left as it is
-Literal words       one store cycle a word (8 bytes)               64-byte copy of the
-                                                                   original bits
-Original bytes      one fetch a cycle of up to 16 bytes inside an  (same copy)
-                    entry and a run, four in flight
-Merge               one step a cycle of up to 64 bits inside half  one entry awaiting its
-                    an entry, at most 4 more steps a macroblock    re-read, two queued
-                    (segment ends) and 1 a run (lookup)            write-backs
-==================  =============================================  =========================
-
-A macroblock therefore costs at most 8 cycles in the slowest stage and a
-literal word one more, which is the lead term of section 6.2. Bytes copied
-with their original bits cost an eighth of a cycle in the merge and the
-fetch, so the writer gains on the egress, which takes a quarter of a cycle
-a byte, and they add nothing to the lead. For the macroblocks of the
-workload (about 230 bits, four literal words when markable), the record
-reads and the store port set the pace at 5 to 7 cycles a macroblock, 33 to
-46 bits a cycle, and about 40 over a slice in which about half the
-macroblocks are marked.
-
-The bank budget of a copied entry is one fetch of its original bytes (two
-where a command starts inside it), one write-back, and one re-read where
-the slice covers it in part, which happens about once a packet at the
-junction of two packets and at the slice's two ends. At 8 bytes a cycle
-that is about 5 of the 14 free cycles of each bank in 16, beside at most
-three lane fetches.
-
-A slice costs about 40 cycles from being taken to its first write: the
-walk's first packet-list read, the first two records, the first decision,
-the fetch and the first step. The lead rule is checked at the decision,
-so REWRITE_LEAD (64 slots) covers the time from a decision to the close
-of the slice's last image, about 20 cycles, and ``GUARD_SLOTS``. An entry image is pushed once the writer
-leaves its entry, at once when the slice covers it whole and after its
-re-read otherwise. With at most four fetches ahead of the re-read, two
-write-backs ahead of it and the bank's two fixed cycles, a write-back
-reaches its bank at most 16 cycles after its image closes. An image that
-closes at least ``GUARD_SLOTS`` (40) slots ahead of the egress therefore
-lands at least 24 slots before the egress read of its entry, clear of the
-three entries in which the delay buffer drops a write-back (section 3).
-Where a bank loses a further cycle to a write-back of the same bank the
-bound can reach 19 cycles, which still leaves 12 cycles before the drop
-window.
 
 7 Pattern memory
 ================

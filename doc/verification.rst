@@ -316,13 +316,13 @@ Run                Case             Adds to the checks of section 2             
 ``bist``           short            section 4.3                                 DR-05
 ``linerate``       linerate         splicer pace at back-to-back marked         R3-3, pace of
                                     packets of one program (section 4.10);      doc/interface.rst
-                                    run by hand, not in design.json             section 3.2
+                                    an extra bench of the sign-off              section 3.2
 =================  ===============  ==========================================  =================
 
 The twelve runs of design.json take about 10 seconds together on the RTL.
-The sign-off accepts at most twelve runs, so ``linerate`` is run with
-``+test=linerate`` on the same build and stays out of design.json until two
-runs are joined.
+The sign-off accepts at most twelve runs, so ``linerate`` is given to it
+as an ``[[extra_bench]]`` of the same top (signoff/cobalt_wme.toml), which
+coverage and mutants take but the bench check and a release run do not.
 
 4 Directed sequences
 ====================
@@ -675,7 +675,7 @@ zero fill after a marked last macroblock, and a marked macroblock that began
 inside the last byte of a recoded one restored an original bit over the
 recoded Cr differential.
 
-With the lead rule of section 2.2, ``signoff run signoff/cobalt_wme.toml
+With the bench of this version, ``signoff run signoff/cobalt_wme.toml
 --only bench --out build/bench_run`` passed all twelve runs of design.json
 on the release 1.0 RTL in 19 s, the build included, with the workload's
 figures unchanged. With ``+test=linerate`` added as a thirteenth entry the

@@ -44,6 +44,7 @@ SRAMs, and from run 19 on the block has three lanes and 11 SRAMs
 21  93,616      final    +42         0          +0.8       0         0            15,052     run21.rst
 22  93,616      final    +42         0          +18.6      0         0            15,194     bumps_50um.rst
 23  93,616      final    +42         0          +15.9      0         0            15,052     release_1.0.rst
+24  101,204     place    +28.5       0          +35.0      -         -            16,076     splicer_rate.rst
 ==  ==========  =======  ==========  =========  =========  ========  ===========  =========  =============
 
 Run 1 is on the partial RTL, with empty shells for
@@ -70,6 +71,11 @@ met the margin (runs/bumps_50um.rst section 3), and run 23, which mends only
 the ends below it, is the layout of release 1.0 (runs/release_1.0.rst).
 The splicer's rate on the RTL of release 1.0, a simulation without layout,
 is recorded in runs/splicer_rate.rst.
+
+Run 24 placed the second attempt at a splicer at the line rate
+(runs/splicer_rate.rst section 5) on the floorplan of release 1.0, with
+106,837 placed cells at 54.4% utilization. That RTL is not the design of
+this version.
 
 2 What was not run
 ==================

@@ -195,7 +195,98 @@ macroblocks, which are the marks the splicer made. Of the 546 marks of
 full store. All 8 dropped slices had their lane stalled by ``room`` low
 during their records.
 
-5 Not measured or uncertain
+5 Attempts at the line rate
+===========================
+
+Release 1.1 set out to raise the splicer to at least 32 output bits a
+cycle over back-to-back marked slices, by the design of doc/units.rst
+sections 3 and 6 at commit 5a80ac4 (push and credit ports into queues of
+four fetches and two write-backs in the delay buffer, a parked re-read,
+record and command queues of four, a lead rule of
+REWRITE_LEAD + W(n) + 5 (M - n) slots and ``GUARD_SLOTS`` of 40). Each
+attempt below was built on that
+design and measured with ``make splicer-rate`` and ``make synth``, as in
+sections 1 to 4. Their RTL is kept in the history of main and is not the
+design of this version.
+
+The table below gives the figures of release 1.0 and of each attempt.
+Rates are output bits per busy cycle over the whole run, counted as in
+section 2, so ``back_to_back`` includes the slices after its first refused
+hand-over. Cells are those of synthesis, buffers and ties included.
+
+=============================================  =======  =========  =========  =========
+Figure                                         1.0      Attempt 1  Attempt 2  Attempt 3
+=============================================  =======  =========  =========  =========
+``back_to_back``, bits per busy cycle          15.00    16.46      17.46      see below
+``back_to_back``, bits a cycle while writing   21.5     26.81      29.19      29.59
+``back_to_back``, bits per merge step cycle    -        37.40      39.28      38.05
+``back_to_back``, first refused hand-over      1,571    1,723      1,723      1,856
+``workload``, bits per busy cycle              8.47     10.72      11.09      12.27
+``workload``, marked slices                    15.7%    16.0%      15.0%      16.3%
+``workload``, marked macroblocks               5.3%     5.3%       5.1%       5.4%
+Lane idle without a splicer context (MBs)      112      9          0          0
+No lane idle at the hand-over (MBs)            1,778    1,829      1,841      1,866
+Lane store full, R3-1 (MBs)                    318      363        360        318
+Synthesized cells, whole design                93,616   98,191     101,204    102,188
+Splicer cells                                  18,535   22,120     24,856     25,936
+Delay buffer cells                             23,273   24,257     24,254     24,311
+=============================================  =======  =========  =========  =========
+
+Attempt 1 (commits 7c722b2 to 90dccd8 of the data path, e3b8fb5 to
+8ad6ce6 of the decisions and d489832 to 126a20b of the delay buffer,
+measured on a merge of the three that is not kept) put the splicer on the push and credit ports with a 64-byte ring of
+original bytes and a parked re-read, and gave the decision queues of four
+records and four commands and the new lead rule. Its decision gap fell from
+a mean of 10.5 to 8.3 cycles. The writer stayed at 26.8 bits a cycle,
+because a merge step stopped at each half entry and starved once the ring
+emptied.
+
+Attempt 2 (integ at 853b95d) let a step run up to 64 bits anywhere in an
+entry, reserved ring bytes when a fetch or a literal read is issued, and
+worked out the four segment lengths of a command in parallel for timing.
+Steps that stopped at a half entry fell from 271 to 138, but the ring then
+ran empty instead (152 steps), and the merge's 39 bits per step cycle bound
+the writer even with every other stage free. Placed on the frozen floorplan
+(run 24), it met setup with +28.5 ps at estimated wires and 106,837 placed
+cells at 54.4% utilization. Its 101,204 synthesized cells leave no room
+under the ceiling of 100,000 once buffers and ties are set aside.
+
+In the workload both attempts freed contexts earlier, so lanes that were
+idle took slices they had refused before (cause e, idle lane without a
+context, fell from 112 macroblocks to 9 and 0). The lanes then had those
+slices in hand when later slices came, and more macroblocks were lost to
+no idle lane and to a full store, so the marked share did not rise. At
+line rate on one program (run ``linerate``, 36 slices) the lanes take 23
+slices and refuse 13 with every lane busy, and release 1.0 marks all 238
+allowed macroblocks of the 23. The lanes, not the splicer, limit the
+marked share at the workload and at line rate.
+
+Attempt 3 (9ce5466) started the re-read of an entry covered in part while
+the writer is still in it (dd1708b), read the next record's first word in
+the cycle the previous one returns, 4 cycles a record (2451a2f), and took
+the lead distance from the slot latched at the take (1a98a9c, finding
+R6-14). The workload's record reads fell from 1,939 to 1,232 busy cycles
+and its marked share rose to 16.3% of slices and 5.4% of macroblocks. The
+unit case still refused a hand-over, at cycle 1,856, because slice 10 of
+lane 0 waited behind a 404-byte slice of lane 2. After that refusal the
+bench goes on and the probe counts a later slice as a 4,097-cycle time-out,
+so the whole-run rate of this attempt (3.9 bits per busy cycle) does not
+compare. Over slices 0 to 10, which both runs completed, attempt 2 gave
+16.94 and attempt 3 17.43 bits per busy cycle. Synthesis put the worst
+path inside the splicer, from the decision's command head to the merge's
+segment sums, and the design at 102,188 cells.
+
+None of the three attempts passed ``back_to_back`` or came near 32 bits
+per busy cycle, and attempts 2 and 3 exceed the cell ceiling. The gains in
+the workload's marked share are within 0.6 points of release 1.0, against
+four to seven thousand added cells. This version therefore keeps the RTL
+of release 1.0. A splicer at the line rate would need a writer of well
+over 39 bits per step cycle (steps of a whole entry, or more than one
+segment a step) and a record loop of one word a cycle, and would still not
+raise the marked share much while the lanes refuse more than half of the
+offered macroblocks.
+
+6 Not measured or uncertain
 ===========================
 
 The classes of section 2 are a fixed order over the merge's wait. Work that
