@@ -214,6 +214,18 @@ the specification's figures for every SRAM, so they bound the specified
 case (doc/plan.rst section 5.1.1). ``make views-ir`` collects both drop
 maps with their worst points into ``ir_func.rpt`` and ``ir_shift.rpt``.
 
+3.4 SRAM clocks and power
+-------------------------
+
+From release 1.2 each SRAM wrapper clocks its macro through a clock gate
+that only an access opens (doc/plan.rst section 2.1), so an idle SRAM draws
+no clock power, and no SRAM is clocked in shift. The kit's SRAM views
+charge every clock edge, so the saving is the one that those views give.
+A compiled SRAM put in their place saves according to its own views, and
+its idle-edge power should be checked before the block's power figures are
+used for it. The drop analysis keeps every SRAM at no less than the
+specification's active power (doc/plan.rst section 5.1.1).
+
 4 Keep-out and monitor
 ======================
 
@@ -346,8 +358,9 @@ A scan load and unload runs as follows.
 1. With ``core_clk``, ``ahb_clk`` and all four test clocks low, set
    ``test_mode`` to 1. The resets are held released inside the block from
    then on.
-2. Set ``test_scan_en`` to 1. The clock gates open and every SRAM chip
-   enable is held low.
+2. Set ``test_scan_en`` to 1. The register clock gates open and every SRAM
+   chip enable is held low. The SRAM clock gates stay closed, so no SRAM
+   is clocked during the shift.
 3. Apply 1,160 cycles of the four phases. Each chain's bit on
    ``test_scan_in[k]`` must arrive within 2.0 ns of its clock's edge, and
    ``test_scan_out[k]`` is sampled at the next edge of the same clock, for

@@ -138,6 +138,72 @@ synchronizers, with the data held stable by the sender. Each crossing is
 bounded by ``set_max_delay -ignore_clock_latency`` of 1.0 ns with
 ``set_false_path -hold``.
 
+2.1 SRAM clock gates
+--------------------
+
+Each SRAM wrapper clocks its macro through a clock gate (``clock_gate``, an
+ICGx1 cell), whose enable is the macro's chip enable ``macro_ce``. The
+macro therefore sees a rising edge only in a cycle with a functional or
+BIST access, and no other signal opens the gate. The kit's SRAM views charge
+1.345 pJ on each clock edge whatever the chip enable, so an ungated macro
+draws 2.69 mW at 1.0 GHz and a gated one about its access duty times that
+(section 5.1.1). The macro's own ``ce_in`` pin still takes ``macro_ce``.
+The read-data register keeps its gate, which opens in the cycle after a
+read.
+
+The table below gives the gate's pins in both modes.
+
+=====  =========================================  ===================  =============
+Pin    Signal                                     Functional           Shift
+=====  =========================================  ===================  =============
+CLK    wrapper clock, a leaf of the group tree    ``core_clk``         test clock
+ENA    ``macro_ce`` = ``(bist_en ? bist_sel :     high for an access   low
+       ce) & ~test_scan_en``
+SE     tied low                                   low                  low
+=====  =========================================  ===================  =============
+
+Every other clock gate takes ``test_scan_en`` on its test pin and is open in
+shift. The SRAM gates are the one exception. Their test pin is tied low and
+their enable holds ``~test_scan_en``, so no SRAM is clocked in shift and
+each draws only its leakage there (section 3).
+
+The macro's state and read data change only on a rising edge with ``ce_in``
+high, in the kit's views and in the project's models (tb/models). The gate
+samples ``macro_ce`` in the low phase before the same edge at which the
+macro samples ``ce_in``, so removing the edges of cycles without an access
+changes no read data and no stored word.
+
+2.1.1 Clock tree
+~~~~~~~~~~~~~~~~
+
+The gate takes the place of the SRAM leaf buffer of release 1.0. The
+clock-tree stage takes the gate's clock pin off its net before the trees
+are built, keeps the net from the gate to the macro, and afterwards hangs
+the gate on a net of the register tree at least two levels above the
+register leaves. A leaf buffer beside the macro's clock pin drives the
+pin, and the gate stands next to it, so that the gate drives only the
+buffer's input. An ICGx1 driving the 25 fF pin directly would take about
+184 ps with a slew of 357 ps at SS, over the SRAM's transition limit of
+227 ps and the 60 ps clock-path limit. The tree is balanced to the SRAM
+pin, not to the gate: the leaf buffer's size is the one whose arrival at
+the pin comes closest to the mean arrival at the registers under the same
+feed net, with the pin's slew within 0.8 of 60 ps. The feed net lies
+within 50 um of the leaf, or higher up the tree with one buffer for every
+50 um.
+
+2.1.2 Enable timing
+~~~~~~~~~~~~~~~~~~~
+
+The gate's clock pin leads the macro's by the delay of the gate and the
+leaf buffer. The enable's setup is checked at the gate's ENA pin against
+that earlier edge, and the clock-gating setup of the ICG view applies. Its
+hold is relaxed by the same lead, because ``macro_ce`` is launched by
+registers whose clock is balanced to the macro pin. The macro's data,
+address and ``ce_in`` pins keep their setup and hold against the macro's
+own clock, as in release 1.0, and the read-data register and its gate are
+clocked from the register tree. The lead and the slack at the gates are
+recorded in runs/sram_clock_gating.rst.
+
 3 Test
 ======
 
@@ -163,8 +229,13 @@ moved flip-flops. The lane decoders, the splicer merge and the delay-buffer
 arbiter stay in their groups, because a path between two trees gets no
 common-path credit. Chains are stitched by location, balanced within 5%, and
 no chain ends on a synchronizer's first stage. Clock gates are ASAP7 ICG
-cells with ``test_scan_en`` on the test enable. In shift every SRAM chip
-enable is held low.
+cells with ``test_scan_en`` on the test enable, so they are open in shift.
+The SRAM clock gates are the exception (section 2.1). Their test enable is
+tied low, and in shift every SRAM chip enable, which is also their enable,
+is held low, so no SRAM clock pin toggles in shift. The scan shift
+simulation of the final netlist checks that on every SRAM clock pin. In
+the shift mode the SRAMs are not clocked, so their pins have no timing
+check there.
 
 In the shift mode the functional data pins of the scan flops have their
 hold checks cut (``set_false_path -hold`` in constraints/shift.sdc), also
@@ -196,6 +267,10 @@ cells, 12,940.7 um2 of cells and 8,487.1 um2 of the 11 SRAMs), on the
 2.16 um step nearest 52%. The table below gives the frozen figures. A later
 RTL change needs a reason from a report, a review finding or a failing
 test, and the outline moves only with a report that calls for it.
+Release 1.2 reopens the freeze for the three SRAM wrappers alone, for the
+SRAM clock gates of section 2.1, on the power report of section 5.1.1
+(each SRAM clocked on every cycle). The outline, bumps, power grid,
+clocks, modes and pins stay as frozen.
 
 =====================  ====================================
 Figure                 Value
@@ -285,7 +360,10 @@ The drop limit is 3% per rail at 1.25 times the sustained workload's power.
 Static drop scales with current, so the sign-off limit at the workload's own
 power is 3% / 1.25 = 2.4%. The block is one level, so the whole limit
 belongs to it. In shift the drop is measured by the project's own script
-with the shift simulation's activity and 0.05 mW for each idle SRAM.
+with the shift simulation's activity. Each SRAM draws the specification's
+0.05 mW while its clock pin stays still in that simulation, as the gates
+make it (section 2.1), and 1.345 pJ for each edge that the simulation
+gives its clock pin otherwise.
 
 5.1 Drop budget
 ---------------
@@ -333,11 +411,23 @@ larger figure and so holds for every other region.
 
 The sign-off run on the routed layout of candidate B in runs/ir_grid.rst
 measured 62.0 mW in all, and 2.82 mW for each SRAM with its leakage, so
-the estimate holds within 5%. The specification sets 1.2, 1.5 and 2.5 mW
-for the 128x64, 256x64 and 256x128 SRAMs in the drop analysis. The
-sign-off takes each SRAM's power from its Liberty view instead, which is
-the larger figure for every SRAM, so the drop that it measures bounds the
-specified case. The lane row gives the mean of the three lanes, and the
+the estimate holds within 5%. The table gives release 1.0, whose wrappers
+clocked every macro on every cycle.
+
+From release 1.2 each macro is clocked only in a cycle with an access
+(section 2.1), so by the kit's views an SRAM draws its access duty times
+2.69 mW with its leakage. The saving that the gates give by those views,
+the sum of (1 - duty) x 2.69 mW over the SRAMs, is measured in
+runs/sram_clock_gating.rst from the workload run. A compiled SRAM's
+saving depends on its own views, which may charge an idle edge less. The
+specification sets 1.2, 1.5 and 2.5 mW for the active 128x64, 256x64 and
+256x128 SRAMs in the drop analysis, and a gated SRAM with a low duty falls
+below that by the kit's views. The sign-off configuration therefore adds
+to each SRAM type, through ``[power] macro_mw``, the shortfall of its
+least-active instance against the specified figure, so that every SRAM
+draws at least the specified power in the drop analysis. The records give
+the workload's power with and without that addition, and the power target
+of release 1.2 is judged without it. The lane row gives the mean of the three lanes, and the
 units' own counts in the synthesis report add up to 93,608 of the 93,616
 cells.
 

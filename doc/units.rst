@@ -324,7 +324,12 @@ intra_dc_precision) - 1 for DC values and -2047 to 2047 for AC levels.
 
 Every SRAM sits in its ``sram_*`` wrapper. The wrapper registers ``rd_out``,
 so read data is valid two cycles after the request. All chip enables are held
-low while ``test_scan_en`` is high. With ``bist_en`` high, the wrapper takes
+low while ``test_scan_en`` is high. The wrapper clocks its macro through a
+``clock_gate`` (``u_macro_gate``) whose enable is the macro's chip enable
+and whose test enable is tied low, so the macro is clocked only in a cycle
+with a functional or BIST access and never in shift (doc/plan.rst section
+2.1). The output register has its own gate (``u_rdata_gate``), opened in
+the cycle after a read. With ``bist_en`` high, the wrapper takes
 ``bist_sel``, ``bist_we``, ``bist_addr`` and a solid background
 ``bist_data`` in place of its functional inputs, and reports
 ``bist_zero`` (read data all zero) and ``bist_ones`` (all one) from its
