@@ -23,7 +23,7 @@ CHECK_OPENROAD = openroad -no_init -no_splash -exit -threads $(SIM_THREADS)
 SRAM_MODELS   := tb/models/fakeram_256x128.v tb/models/fakeram7_128x64.v tb/models/fakeram_256x64.v
 
 .PHONY: checks check-scan check-mbist check-xprop check-vt check-hold-buffers \
-        check-ir-shift check-clocks check-sources check-cases splicer-rate
+        check-ir-shift check-clocks check-sources check-cases splicer-rate sram-duty
 
 checks: check-scan check-mbist check-xprop check-vt check-hold-buffers check-ir-shift check-clocks
 
@@ -170,6 +170,17 @@ RATE_LOGS ?=
 
 splicer-rate:
 	SIM_THREADS=4 python3 scripts/splicer_rate.py --out $(RATE_DIR) $(RATE_LOGS)
+
+# ----------------------------------------------------------------------------
+# SRAM chip enable duty on the RTL
+# ----------------------------------------------------------------------------
+# Builds the top-level bench with the SRAM probe and runs workload.
+# DUTY_LOG may name a log to read instead.
+DUTY_DIR ?= $(BUILD)/duty
+DUTY_LOG ?=
+
+sram-duty:
+	SIM_THREADS=4 python3 scripts/sram_duty.py --out $(DUTY_DIR) $(if $(DUTY_LOG),--log $(DUTY_LOG))
 
 # ----------------------------------------------------------------------------
 # Bad inputs
