@@ -207,6 +207,7 @@ check-cases:
 	 expect_fail sources check-sources SOURCES_LAYOUT=$(CASES)/sources_stale/bumps.toml; \
 	 expect_fail splicer_rate splicer-rate \
 	   RATE_LOGS="--workload-log $(CASES)/splicer_rate_bad/workload.log --unit-log $(CASES)/splicer_rate_bad/back_to_back.log"; \
+	 expect_fail sram_duty sram-duty DUTY_LOG=$(CASES)/sram_duty_bad/workload.log DUTY_DIR=$(CASE_DIR)/sram_duty; \
 	 if [ -n "$$passed" ]; then echo "FAIL bad inputs passed:$$passed"; exit 1; fi; \
 	 echo "PASS every check fails on its bad input"
 
