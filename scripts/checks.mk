@@ -23,7 +23,7 @@ CHECK_OPENROAD = openroad -no_init -no_splash -exit -threads $(SIM_THREADS)
 SRAM_MODELS   := tb/models/fakeram_256x128.v tb/models/fakeram7_128x64.v tb/models/fakeram_256x64.v
 
 .PHONY: checks check-scan check-mbist check-xprop check-vt check-hold-buffers \
-        check-ir-shift check-clocks check-sources check-cases splicer-rate
+        check-ir-shift check-clocks check-sources check-cases splicer-rate sram-duty
 
 checks: check-scan check-mbist check-xprop check-vt check-hold-buffers check-ir-shift check-clocks
 
@@ -172,6 +172,17 @@ splicer-rate:
 	SIM_THREADS=4 python3 scripts/splicer_rate.py --out $(RATE_DIR) $(RATE_LOGS)
 
 # ----------------------------------------------------------------------------
+# SRAM chip enable duty on the RTL
+# ----------------------------------------------------------------------------
+# Builds the top-level bench with the SRAM probe and runs workload.
+# DUTY_LOG may name a log to read instead.
+DUTY_DIR ?= $(BUILD)/duty
+DUTY_LOG ?=
+
+sram-duty:
+	SIM_THREADS=4 python3 scripts/sram_duty.py --out $(DUTY_DIR) $(if $(DUTY_LOG),--log $(DUTY_LOG))
+
+# ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
 # Every check must fail on its own bad input, so a check that passes one
@@ -196,6 +207,7 @@ check-cases:
 	 expect_fail sources check-sources SOURCES_LAYOUT=$(CASES)/sources_stale/bumps.toml; \
 	 expect_fail splicer_rate splicer-rate \
 	   RATE_LOGS="--workload-log $(CASES)/splicer_rate_bad/workload.log --unit-log $(CASES)/splicer_rate_bad/back_to_back.log"; \
+	 expect_fail sram_duty sram-duty DUTY_LOG=$(CASES)/sram_duty_bad/workload.log DUTY_DIR=$(CASE_DIR)/sram_duty; \
 	 if [ -n "$$passed" ]; then echo "FAIL bad inputs passed:$$passed"; exit 1; fi; \
 	 echo "PASS every check fails on its bad input"
 
