@@ -639,3 +639,168 @@ cover that the attempts had.
      - low
      - Open. The lanes are outside the release 1.1 change.
      - open
+
+6 Review of the release 1.2 SRAM clock gates
+============================================
+
+The SRAM clock gates of release 1.2 (doc/plan.rst sections 2.1, 3, 4.1 and
+5, doc/units.rst section 8 and doc/integration.rst sections 3.4 and 6.2)
+were reviewed from the requirements and those sections alone, before the
+RTL, by working the cases in the table through the design. Findings CG-01
+to CG-04 came from a review of the plan's clock tree, drive and test pin.
+Each finding is given with its severity, the fix or the reason for none,
+and the run that covers it. The runs are recorded in
+runs/sram_clock_gating.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CG-01
+     - The clock-tree stage took an SRAM clock pin's net as that SRAM's
+       root. Behind a gate it finds no register leaves and no feed net, and
+       stops with "no tree net found" for all 11 SRAMs. Hanging the pin on a
+       tree net instead bypasses the gate.
+     - high
+     - The stage takes the gate's clock pin off its net before the trees
+       are built, keeps the net from the gate to the macro, and hangs the
+       gate's clock pin on the register tree (plan section 2.1.1).
+     - clock-tree log of each layout, one line a gate
+   * - CG-02
+     - An ICGx1 driving the 25 fF SRAM clock pin gives about 184 ps of delay
+       and 357 ps of slew at SS, over the SRAM's 227 ps transition limit
+       and the 60 ps clock-path limit, and clocks the macro 78 ps late at
+       FF, which raises the hold need on 1,064 macro inputs.
+     - high
+     - A leaf buffer beside the macro, behind the gate, drives the pin, and
+       its size is chosen for arrival within the slew aim of 48 ps.
+     - clock slew in the flow's reports and the sign-off's clock and
+       electrical checks
+   * - CG-03
+     - The gate does not by itself cut core_clk's 156 ps skew. Lane 1's
+       store is early because of the feed net that the clock-tree stage
+       chooses, and the gated pins stay core_clk sinks.
+     - medium
+     - No claim is made beyond the run. The skew and the SRAM pins'
+       arrivals are reported before and after the change.
+     - ``make check-clocks`` on both layouts
+   * - CG-04
+     - If the SRAM gates took ``test_scan_en``, all 11 would open in shift
+       at about 0.67 mW each, 7.4 mW in all against 0.05 mW each, and the
+       shift drop script, which set 0.05 mW per SRAM, would hide it.
+     - high
+     - The test pin is tied low and the enable holds ``~test_scan_en``. The
+       scan shift simulation checks that no SRAM clock pin toggles, and the
+       shift drop takes each SRAM's power from its clock activity there.
+     - ``make check-scan``, seen to fail on a netlist whose SRAM gates take
+       ``test_scan_en`` (``make check-cases``), and ``make check-ir-shift``
+   * - CG-05
+     - A read followed by a write to the same SRAM in the next cycle, and a
+       write followed by a read.
+     - none
+     - The chip enable is high in the low phase before both edges, so both
+       pass. An idle cycle between them removes only an edge with
+       ``ce_in`` low.
+     - runs ``workload`` and ``bist`` (March C- reads and writes one
+       address in consecutive cycles), ``make check-mbist``
+   * - CG-06
+     - A read whose data register loads in the next cycle, when the
+       macro's gate is closed.
+     - none
+     - Without an edge the macro holds ``rd_out``, in the kit's views and
+       the project's models. With an access in that cycle the register's
+       hold is the one of release 1.0.
+     - every bench run, gate-level simulation of the final netlist
+   * - CG-07
+     - BIST start and end. The gate's enable switches from ``ce`` to
+       ``bist_sel`` at ``bist_en``.
+     - none
+     - ENA and ``ce_in`` are one net, so the gate and the macro agree on
+       every edge. ``bist_en`` and ``bist_sel`` come from core_clk
+       registers, and a glitch after the launching edge falls in the high
+       phase, with the latch closed, or in the low phase, with the gated
+       clock held low.
+     - run ``bist``, ``make check-mbist`` on the final netlist
+   * - CG-08
+     - Entering and leaving shift, and the first functional cycle after it.
+     - none
+     - With ``test_scan_en`` high the latch holds low before the first test
+       edge. After shift the latch holds the scanned chip enable, and the
+       first core edges before the reset may write scanned data into an
+       SRAM, as in release 1.0, whose contents are undefined after the
+       power-up sequence that the protocol requires.
+     - ``make check-scan``
+   * - CG-09
+     - A core reset alone in mid-traffic, and an access in the first cycle
+       after it.
+     - none
+     - core_clk runs through the reset, so the latch samples the enable in
+       every low phase and holds no stale enable. A stale enable would
+       also be on ``ce_in``, where it acts as in release 1.0.
+     - run ``core_reset``
+   * - CG-10
+     - An AHB reset alone during a pattern write, and an access in the
+       first cycle after it.
+     - none for the gates
+     - The gates run on core_clk and see the AHB reset only through the
+       synchronized handshake. The outcome of the interrupted write is the
+       one of doc/interface.rst section 5.2.
+     - run ``ahb_reset``
+   * - CG-11
+     - The enable path at SS with 5% OCV against the gate's setup. The
+       gate's clock pin leads the macro's by the gate and leaf buffer, an
+       estimated 75 to 100 ps, and the gate's setup is added, so each
+       ``macro_ce`` path loses about 80 to 130 ps against release 1.0.
+     - medium
+     - The gate's setup check is timed at ENA against its own clock arrival
+       in every repair of the flow and in the sign-off, so a short path
+       shows as negative slack. The lead and the slack at each gate are
+       recorded.
+     - setup at SS in the flow and the sign-off, runs/sram_clock_gating.rst
+   * - CG-12
+     - Hold at the SRAM pins at FF, and the balance of the tree. The mean
+       arrival under the feed net sets no bound on the skew to the
+       registers that launch into or capture from the macro.
+     - low
+     - Hold at every macro input is repaired and signed off at SS and FF
+       with the ECO's 13 ps margin, and the SRAM pins' arrivals are
+       recorded. The gate hangs on a net of the group tree, not on a leaf.
+     - hold at SS and FF in the sign-off, ``make check-clocks``
+   * - CG-13
+     - Timing in shift, where the SRAMs are not clocked.
+     - low
+     - Case analysis makes the enable low, and the timer then carries no
+       test clock through the gate, so the macro pins have no check in
+       shift. The flow's constraint check and the sign-off judge
+       unconstrained endpoints.
+     - ``make ci-flow`` constraint check, the sign-off's constraint checks
+   * - CG-14
+     - Scan cannot test the gate's latch, its enable logic or the gated
+       clock, because its test pin is tied low and its enable is forced
+       low in shift.
+     - low
+     - None in the design. A gate stuck closed fails the memory BIST. A gate
+       stuck open, or a stuck ``~test_scan_en`` term, shows only as power,
+       because ``ce_in`` still qualifies every edge, and these faults stay
+       untested by scan. Scan insertion swaps flip-flops only and leaves
+       the gates' pins as drawn.
+     - run ``bist``, ``make check-mbist``, ``make check-scan``
+   * - CG-15
+     - The power figures and the drop analysis.
+     - none
+     - The added macro power keeps every SRAM at the specified active power
+       in the drop analysis, and the gates make the specified 0.05 mW in
+       shift hold.
+     - the sign-off's power and drop checks, ``make check-ir-shift``
+   * - CG-16
+     - The argument that removing edges without an access changes nothing.
+     - none, given CG-11
+     - It holds because ENA and ``ce_in`` are one net and the gate samples
+       it before the macro's edge. It rests on the setup at the gate, which
+       CG-11 covers.
+     - setup at SS, gate-level simulation of the final netlist

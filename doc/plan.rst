@@ -156,7 +156,7 @@ The table below gives the gate's pins in both modes.
 =====  =========================================  ===================  =============
 Pin    Signal                                     Functional           Shift
 =====  =========================================  ===================  =============
-CLK    wrapper clock, a leaf of the group tree    ``core_clk``         test clock
+CLK    wrapper clock, a net of the group tree     ``core_clk``         test clock
 ENA    ``macro_ce`` = ``(bist_en ? bist_sel :     high for an access   low
        ce) & ~test_scan_en``
 SE     tied low                                   low                  low
