@@ -24,6 +24,7 @@ module sram_256x64 (
   logic [7:0]     macro_addr;
   logic [63:0]    macro_wdata;
   logic [63:0]    macro_rdata;
+  logic           macro_clk;
   logic           read_done;
   logic           rdata_clk;
 
@@ -38,8 +39,20 @@ module sram_256x64 (
   // Idle in shift
   assign macro_ce = select_ce & ~test_scan_en;
 
+  // --------------------------------------------------------------------------
+  // Macro clock
+  // --------------------------------------------------------------------------
+  // The macro is clocked only in a cycle with an access. Its test pin is tied
+  // low, unlike every other gate, so that no SRAM is clocked in shift.
+  clock_gate u_macro_gate (
+    .clk          (clk),
+    .enable       (macro_ce),
+    .test_scan_en (1'b0),
+    .gated_clk    (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_ce),
     .we_in   (macro_we),
     .addr_in (macro_addr),
