@@ -23,7 +23,7 @@ CHECK_OPENROAD = openroad -no_init -no_splash -exit -threads $(SIM_THREADS)
 SRAM_MODELS   := tb/models/fakeram_256x128.v tb/models/fakeram7_128x64.v tb/models/fakeram_256x64.v
 
 .PHONY: checks check-scan check-mbist check-xprop check-vt check-hold-buffers \
-        check-ir-shift check-clocks check-sources check-cases splicer-rate sram-duty
+        check-ir-shift check-clocks check-sources check-cases splicer-rate power-groups sram-duty
 
 checks: check-scan check-mbist check-xprop check-vt check-hold-buffers check-ir-shift check-clocks
 
@@ -183,6 +183,14 @@ sram-duty:
 	SIM_THREADS=4 python3 scripts/sram_duty.py --out $(DUTY_DIR) $(if $(DUTY_LOG),--log $(DUTY_LOG))
 
 # ----------------------------------------------------------------------------
+# Workload power by group from a sign-off run's instance table
+POWER_TSV ?= $(BUILD)/signoff/cobalt_wme/power/instances.tsv
+POWER_ADDED ?=
+
+power-groups:
+	python3 scripts/power_groups.py $(POWER_TSV) $(foreach item,$(POWER_ADDED),--macro-mw $(item))
+
+# ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
 # Every check must fail on its own bad input, so a check that passes one
@@ -208,6 +216,7 @@ check-cases:
 	 expect_fail splicer_rate splicer-rate \
 	   RATE_LOGS="--workload-log $(CASES)/splicer_rate_bad/workload.log --unit-log $(CASES)/splicer_rate_bad/back_to_back.log"; \
 	 expect_fail sram_duty sram-duty DUTY_LOG=$(CASES)/sram_duty_bad/workload.log DUTY_DIR=$(CASE_DIR)/sram_duty; \
+	 expect_fail power_groups power-groups POWER_TSV=$(CASES)/power_groups_bad/instances.tsv; \
 	 if [ -n "$$passed" ]; then echo "FAIL bad inputs passed:$$passed"; exit 1; fi; \
 	 echo "PASS every check fails on its bad input"
 
