@@ -19,17 +19,23 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer $clock_layer
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins off the tree
+# SRAM clock gates off the tree
 # ----------------------------------------------------------------------------
-# The tree builder puts SRAMs on a macro tree of their own, clocked well
-# before the registers. Their clock pins are taken off here and get leaves
-# of their own once the register tree stands.
+# Each SRAM is clocked through a gate of its own. The tree builder would put
+# the macros on a tree of their own behind the gates, clocked well before the
+# registers, so the gates' clock pins are taken off here and hung on the
+# register tree once it stands. The net from each gate to its macro stays.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set pin [$inst findITerm clk]
-  dict set sram_clocks [$inst getName] [$pin getNet]
-  $pin disconnect
+  set driver [[[$inst findITerm clk] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    error "cts: the clock pin of [$inst getName] is not driven by a clock gate"
+  }
+  set gate [$driver getInst]
+  set gate_clock [$gate findITerm CLK]
+  dict set sram_clocks [$inst getName] [list [$gate_clock getNet] $gate]
+  $gate_clock disconnect
 }
 
 # ----------------------------------------------------------------------------
@@ -72,66 +78,120 @@ proc feeding_net {net} {
   return NULL
 }
 
+# Late rising arrival of core_clk at PIN at SS. The pin property would give
+# the latest of all clocks, and the SRAM pins see no test clock, since their
+# gates stay closed in shift.
+proc core_arrival {pin} {
+  foreach scene [sta::scenes] {
+    if {[$scene name] eq "func_slow"} { set func_slow $scene }
+  }
+  sta::with_output_to_variable text { sta::report_arrival_wrt_clks $pin $func_slow 0 1 }
+  if {![regexp {\(core_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "cts: no core_clk arrival at [get_full_name $pin]"
+  }
+  return $late
+}
+
 proc mean_arrival {pins} {
   set total 0.0
-  foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+  foreach pin $pins { set total [expr {$total + [core_arrival $pin]}] }
   expr {$total / max(1, [llength $pins])}
 }
 
-# Each SRAM clock pin gets a leaf buffer beside it, at the depth of the
-# register leaves of its tree. Where the pin lies within sram_leaf_reach of
-# a net that feeds register leaves, the leaf hangs on that net. Farther
-# pins take a net k levels higher and a chain of k buffers, one every
-# sram_leaf_reach at most, so that no long wire is left on the tree.
+# Each SRAM clock pin gets a leaf buffer beside it, with its gate next to
+# the buffer. The gate and the buffer take longer than two tree levels, so
+# the gate's feed net is the tree net whose arrival, with the gate's lead
+# and a chain buffer for every sram_leaf_reach of distance, comes closest
+# to the mean arrival at the registers near the pin. Those are the
+# registers below the nearest net two levels above the register leaves.
 set core [$block getCoreArea]
 set halo [ord::microns_to_dbu [expr {$macro_halo + 0.5}]]
 set reach [ord::microns_to_dbu $sram_leaf_reach]
+set gate_gap [ord::microns_to_dbu 1.5]
 set macro_boxes [lmap name [dict keys $sram_clocks] {[$block findInst $name] getBBox}]
+estimate_parasitics -placement
 set sram_plans {}
-dict for {name root} $sram_clocks {
+dict for {name clock} $sram_clocks {
+  lassign $clock root gate
   set inst [$block findInst $name]
   lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
   set leaves {}
   clock_leaves $root leaves
   set level [dict keys $leaves]
-  set plan {}
-  for {set depth 1} {$depth <= 4} {incr depth} {
+  set candidates {}
+  for {set depth 1} {$depth <= 6} {incr depth} {
     set upper {}
     foreach net $level {
       set feed [feeding_net $net]
       if {$feed ne "NULL"} { dict set upper $feed 1 }
     }
     set level [dict keys $upper]
+    if {$depth < 2} continue
     foreach net $level {
+      set nearest {}
       foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
         lassign [$iterm getAvgXY] found x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$plan eq {} || double($distance) / $depth < double([lindex $plan 1]) / [lindex $plan 0]} {
-          set plan [list $depth $distance $net $x $y]
+        if {$nearest eq {} || $distance < [lindex $nearest 1]} {
+          set nearest [list $depth $distance $net $x $y $iterm]
         }
       }
+      if {$nearest ne {}} { lappend candidates $nearest }
     }
-    if {$plan ne {} && [lindex $plan 1] <= [lindex $plan 0] * $reach} break
   }
-  if {$plan eq {}} {
-    error "cts: no tree net found for the clock of $name"
+  if {$candidates eq {}} {
+    error "cts: no tree net found for the clock gate of $name"
   }
 
-  # The leaf stands just outside the halo, level with the pin, and the chain
-  # runs straight from the feed net to it. A chain buffer that falls on a
-  # macro goes to the leaf's column, which is the free channel the pin faces.
+  set reference {}
+  foreach candidate $candidates {
+    if {[lindex $candidate 0] == 2 && ($reference eq {} || [lindex $candidate 1] < [lindex $reference 1])} {
+      set reference $candidate
+    }
+  }
+  set registers {}
+  set leaves {}
+  clock_leaves [lindex $reference 2] leaves
+  foreach net [dict keys $leaves] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+        lappend registers [sta::db_to_sta_pin $iterm]
+      }
+    }
+  }
+  set target [mean_arrival $registers]
+
+  set plan {}
+  foreach candidate $candidates {
+    lassign $candidate depth distance net x y iterm
+    set chain [expr {max(0, int(ceil(double($distance) / $reach)) - 1)}]
+    set aim [expr {[core_arrival [sta::db_to_sta_pin $iterm]] + $chain * $sram_chain_stage + $sram_gate_lead}]
+    set miss [expr {abs($aim - $target)}]
+    if {$plan eq {} || $miss < [lindex $plan 5] - 1.0 || ($miss < [lindex $plan 5] + 1.0 && $distance < [lindex $plan 1])} {
+      set plan [list $chain $distance $net $x $y $miss]
+    }
+  }
+
+  # The leaf stands just outside the halo, level with the pin, and the gate
+  # one step farther out. The chain runs straight from the feed net to the
+  # gate. A chain buffer that falls on a macro goes to the leaf's column,
+  # which is the free channel the pin faces.
   set box [$inst getBBox]
   if {abs($pin_x - [$box xMax]) < abs($pin_x - [$box xMin])} {
     set leaf_x [expr {[$box xMax] + $halo}]
+    set gate_x [expr {$leaf_x + $gate_gap}]
   } else {
     set leaf_x [expr {[$box xMin] - $halo - [ord::microns_to_dbu 1.0]}]
+    set gate_x [expr {$leaf_x - $gate_gap}]
   }
   set leaf_y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [ord::microns_to_dbu 0.27])}]
-  lassign $plan depth distance feed feed_x feed_y
+  lassign $plan chain distance feed feed_x feed_y
+  set hops [expr {$chain + 1}]
   set places {}
-  for {set step $depth} {$step >= 1} {incr step -1} {
-    set x [expr {$feed_x + ($leaf_x - $feed_x) * $step / $depth}]
-    set y [expr {$feed_y + ($leaf_y - $feed_y) * $step / $depth}]
+  for {set step [expr {$hops - 1}]} {$step >= 1} {incr step -1} {
+    set x [expr {$feed_x + ($gate_x - $feed_x) * $step / $hops}]
+    set y [expr {$feed_y + ($leaf_y - $feed_y) * $step / $hops}]
     foreach edge $macro_boxes {
       if {$x > [$edge xMin] - $halo && $x < [$edge xMax] + $halo && $y > [$edge yMin] - $halo && $y < [$edge yMax] + $halo} {
         set x $leaf_x
@@ -140,44 +200,43 @@ dict for {name root} $sram_clocks {
     lappend places [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   }
 
-  set registers {}
-  set leaves {}
-  clock_leaves $feed leaves
-  foreach net [dict keys $leaves] {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
-        lappend registers [sta::db_to_sta_pin $iterm]
-      }
-    }
-  }
-  dict set sram_plans $name [list $feed $distance $places $registers]
+  dict set sram_plans $name [list $gate $feed $distance $places $registers \
+    [list [ord::dbu_to_microns $leaf_x] [ord::dbu_to_microns $leaf_y]] [list $gate_x $leaf_y]]
 }
 
-# Chains from the leaf upwards, each buffer put in before the last one
+# Leaf buffer on the gate's net, the gate beside it, and the chain from the
+# gate upwards, each buffer put in before the last one
 set sram_leaves {}
 dict for {name plan} $sram_plans {
-  lassign $plan feed distance places registers
-  set load [[$block findInst $name] findITerm clk]
-  $load connect $feed
+  lassign $plan gate feed distance places registers leaf_place gate_place
   set stem [string map {/ _ . _ [ _ ] _ \\ {}} $name]
-  set chain {}
+  set leaf [insert_buffer -buffer_cell [lindex $clock_cells end] \
+    -load_pins [sta::db_to_sta_pin [[$block findInst $name] findITerm clk]] -location $leaf_place \
+    -buffer_name clkbuf_sram_${stem}_leaf -net_name clknet_sram_${stem}_leaf]
+  set leaf [sta::sta_to_db_inst $leaf]
+  $gate setLocation {*}$gate_place
+  $gate setPlacementStatus PLACED
+  set load [$gate findITerm CLK]
+  $load connect $feed
   set step [llength $places]
   foreach place $places {
     set buffer [insert_buffer -buffer_cell [lindex $clock_cells end] \
       -load_pins [sta::db_to_sta_pin $load] -location $place \
       -buffer_name clkbuf_sram_${stem}_$step -net_name clknet_sram_${stem}_$step]
-    set buffer [sta::sta_to_db_inst $buffer]
-    lappend chain $buffer
-    set load [$buffer findITerm A]
+    set load [[sta::sta_to_db_inst $buffer] findITerm A]
     incr step -1
   }
-  dict set sram_leaves $name [list [lindex $chain 0] [llength $chain] $registers $distance [$feed getName]]
+  dict set sram_leaves $name [list $leaf [expr {[llength $places] + 2}] $registers $distance [$feed getName]]
 }
 
 # The cell of each leaf: the one whose arrival at the SRAM comes closest to
 # the mean at the registers below the feed net, within the slew aim
 set slew_aim [expr {0.8 * $clock_slew_limit}]
 set sram_choice {}
+set register_means {}
+dict for {name leaf} $sram_leaves {
+  dict set register_means $name [mean_arrival [lindex $leaf 2]]
+}
 foreach cell $clock_cells {
   set master [[ord::get_db] findMaster $cell]
   dict for {name leaf} $sram_leaves {
@@ -187,7 +246,7 @@ foreach cell $clock_cells {
   dict for {name leaf} $sram_leaves {
     set pin [sta::db_to_sta_pin [[$block findInst $name] findITerm clk]]
     set slew [get_property $pin slew_max]
-    set gap [expr {[get_property $pin arrival_max_rise] - [mean_arrival [lindex $leaf 2]]}]
+    set gap [expr {[core_arrival $pin] - [dict get $register_means $name]}]
     if {$slew > $slew_aim} continue
     if {![dict exists $sram_choice $name] || abs($gap) < abs([lindex [dict get $sram_choice $name] 1])} {
       dict set sram_choice $name [list $cell $gap $slew]

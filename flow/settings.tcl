@@ -147,6 +147,11 @@ set clock_max_fanout    40
 # Longest wire in um from the tree to an SRAM leaf or between the buffers of
 # its chain, about the span of the tree's own upper nets
 set sram_leaf_reach     50
+# Clock arrival in ps at SS from an SRAM gate's clock pin to the macro pin
+# (ICGx1 and the leaf buffer), and of one chain buffer, as the clock-tree
+# stage of run 25 measured them
+set sram_gate_lead      75
+set sram_chain_stage    35
 set setup_margin        10
 set hold_margin         10
 set eco_rounds          3
