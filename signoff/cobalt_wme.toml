@@ -90,6 +90,15 @@ reason = "the address phase also takes ahb_rst_n as a data input, so that an acc
 # Power
 [power]
 workload = "test=workload"
+# Each SRAM is clocked only when accessed, so the kit's views give it about
+# its duty times 2.69 mW. Added to every instance of a type: the specified
+# active power (doc/plan.rst section 5.1.1) less the view's clock power of
+# the type's least-active instance in the workload (make sram-duty: duty
+# 0.1499 for a delay bank, 0.0439 for a lane store, 0.0435 for the pattern
+# memory), rounded up to 0.01 mW
+macro_mw.fakeram_256x128 = 2.10
+macro_mw.fakeram7_128x64 = 1.09
+macro_mw.fakeram_256x64  = 1.39
 # Feed points on the M9 straps under each bump's landing, written by
 # make power-sources from the layout's bumps.toml (flow/bumps.tcl)
 sources.VDD = [
