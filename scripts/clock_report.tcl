@@ -132,6 +132,20 @@ foreach clock [all_clocks] {
   }
   puts $out [format "%-12s %8d %10.1f %10.1f %10.1f" $name [llength $pins] $skew $mean $largest]
 }
+
+# SRAM clock pins, which have no arrival where their gates stay closed
+puts $out ""
+puts $out [format "%-64s %10s" sram_clock_pin arrival_ps]
+foreach sram [get_cells -filter "ref_name =~ fakeram*" *] {
+  set arrival [get_property [get_pins -of_objects $sram -filter "name == clk"] arrival_max_rise]
+  if {[string is double -strict $arrival] && abs($arrival) < 1e20} {
+    set arrival [format %.1f $arrival]
+  } else {
+    set arrival none
+  }
+  puts "FIGURE sram_clock_arrival_${mode}_ps [get_full_name $sram] $arrival"
+  puts $out [format "%-64s %10s" [get_full_name $sram]/clk $arrival]
+}
 close $out
 
 set unclocked [expr {[llength $clock_pins] - $clocked}]
