@@ -956,3 +956,18 @@ all)                                           only a slice whose start code end
                                                which a two-state RTL run cannot give. The
                                                sign-off did not prove it equivalent.
 =============================================  ==============================================
+
+The SRAM clock gates of release 1.2 changed the three wrappers, and the
+check drew a new set of mutants on that RTL (commit 60d638f, ``signoff run
+signoff/cobalt_wme.toml --only coverage,mutants -j 4``, run ``so/gates``).
+It caught 25 of 30 over all modules (83.3%) and 18 of 20 in control logic
+(90%), with 3 and 2 others proved equivalent. The survivors are mutants 4,
+5, 17, 20, 27, 91 and 101, the same changes as in the table above, so none
+is new. Survivor 32 of release 1.0, the inverted test pin of a read-data
+gate, was not drawn again. The draw took four mutants in the wrappers, and
+all were caught by ``duplicate``, among them mutant 28, which inverts the
+enable of the pattern memory's macro gate. In that run the proof log of
+every mutant is empty, for the survivors and for the mutants that the
+check reports as equivalent alike. Each proof ran under a CPU limit of
+20 s at the configuration's patience of 3, so no survivor has a verdict
+from the proof. Patience 20 was not tried by the project.
