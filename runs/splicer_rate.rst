@@ -5,8 +5,9 @@ Splicer rate on the released RTL
 1 Measurement
 =============
 
-The splicer of release 1.0 (tag v1.0, commit 421254c, whose RTL this
-branch holds unchanged) was measured in two runs, the ``workload`` run of
+The splicer of release 1.0 (commit 0930e1c, the commit that the tag
+``v1.0`` names where it exists) was measured on that release's RTL, which
+commit 421254c holds unchanged. It was measured in two runs, the ``workload`` run of
 the top-level testbench and the ``back_to_back`` case of ``splicer_tb``.
 Both were built in Verilator 5.046 with the probes of
 ``tb/probe/splicer_probe.sv``, which are bound into ``splicer`` and
