@@ -44,8 +44,10 @@ $(SCAN_DIR)/sim.log: $(SCAN_NETLIST) $(SCAN_REPORT) tb/scan/scan_shift_tb.sv scr
 	$(call shift_build,$(SCAN_DIR)/files.f,scan_shift_tb,$(SCAN_DIR)/obj)
 	-$(call shift_run,$(SCAN_DIR)/obj,scan_shift_tb,$(SCAN_DIR)/plusargs.txt,$(SCAN_DIR)/shift.saif,$@)
 
+# Besides the chains, every SRAM clock pin must stay still in the shift
 check-scan: $(SCAN_DIR)/sim.log
-	python3 scripts/scan_shift.py judge --chains $(SCAN_DIR)/chains.json --log $(SCAN_DIR)/sim.log
+	python3 scripts/scan_shift.py judge --chains $(SCAN_DIR)/chains.json --log $(SCAN_DIR)/sim.log \
+	  --saif $(SCAN_DIR)/shift.saif
 
 # ----------------------------------------------------------------------------
 # Four-state netlist simulations: reset from X, memory BIST
@@ -175,18 +177,31 @@ splicer-rate:
 # Bad inputs
 # ----------------------------------------------------------------------------
 # Every check must fail on its own bad input, so a check that passes one
-# fails this target.
+# fails this target. The scan case with open SRAM gates is derived from
+# $(SCAN_NETLIST) here. A netlist without SRAM gates cannot give it, and
+# that fails this target too, because the case would otherwise be skipped.
 CASES := tests/cases
 CASE_DIR = $(CHECKS_DIR)/cases
+SRAM_OPEN_DIR = $(CASE_DIR)/scan_sram_open
 
 check-cases:
-	@passed=""; \
+	@passed=""; broken=""; \
 	 expect_fail() { name=$$1; shift; \
 	   if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) "$$@" CHECKS_DIR=$(CASE_DIR)/$$name > $(CASE_DIR)/$$name.log 2>&1; then \
 	     echo "$$name: the bad input passed"; passed="$$passed $$name"; \
 	   else echo "$$name: fails on its bad input as it must"; fi; }; \
 	 mkdir -p $(CASE_DIR); \
 	 expect_fail scan check-scan SCAN_NETLIST=$(CASES)/scan_bad/cobalt_wme.v SCAN_REPORT=$(CASES)/scan_bad/scan.rpt; \
+	 mkdir -p $(SRAM_OPEN_DIR); \
+	 if python3 $(CASES)/scan_sram_open/make_netlist.py --netlist $(SCAN_NETLIST) \
+	      --out $(SRAM_OPEN_DIR)/cobalt_wme.v > $(SRAM_OPEN_DIR)/make_netlist.log 2>&1; then \
+	   expect_fail scan_sram_open check-scan SCAN_NETLIST=$(SRAM_OPEN_DIR)/cobalt_wme.v SCAN_REPORT=$(SCAN_REPORT); \
+	   grep -q '^MISS SRAM .* clock pin toggles' $(CASE_DIR)/scan_sram_open.log || { \
+	     echo "scan_sram_open: no SRAM clock miss in $(CASE_DIR)/scan_sram_open.log"; broken="$$broken scan_sram_open"; }; \
+	 else \
+	   tail -3 $(SRAM_OPEN_DIR)/make_netlist.log; \
+	   echo "scan_sram_open: the bad input cannot be derived from $(SCAN_NETLIST)"; broken="$$broken scan_sram_open"; \
+	 fi; \
 	 expect_fail xprop check-xprop XPROP_NETLIST=$(CASES)/xprop_bad/cobalt_wme.v; \
 	 expect_fail mbist check-mbist MBIST_GOOD_ARGS="$$(cat $(CASES)/mbist_bad/plusargs.txt)"; \
 	 expect_fail vt check-vt VT_DESIGN=$(CASES)/vt_bad/cobalt_wme.v; \
@@ -196,7 +211,9 @@ check-cases:
 	 expect_fail sources check-sources SOURCES_LAYOUT=$(CASES)/sources_stale/bumps.toml; \
 	 expect_fail splicer_rate splicer-rate \
 	   RATE_LOGS="--workload-log $(CASES)/splicer_rate_bad/workload.log --unit-log $(CASES)/splicer_rate_bad/back_to_back.log"; \
-	 if [ -n "$$passed" ]; then echo "FAIL bad inputs passed:$$passed"; exit 1; fi; \
+	 if [ -n "$$passed" ]; then echo "FAIL bad inputs passed:$$passed"; fi; \
+	 if [ -n "$$broken" ]; then echo "FAIL bad inputs missing or failing for another reason:$$broken"; fi; \
+	 if [ -n "$$passed$$broken" ]; then exit 1; fi; \
 	 echo "PASS every check fails on its bad input"
 
 .DEFAULT_GOAL := $(checks_default_goal)

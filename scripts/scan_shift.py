@@ -5,8 +5,9 @@
 """Trace the scan chains of a netlist, then judge the shift simulation.
 
 'trace' follows each chain from test_scan_in[k] through the SI pins of the
-scan flops to test_scan_out[k], and writes the plusargs of the shift
-testbench. 'judge' reads the testbench log and gives the verdict.
+scan flops to test_scan_out[k], lists the SRAM macros with their clock
+nets, and writes the plusargs of the shift testbench. 'judge' reads the
+testbench log and the simulation's SAIF and gives the verdict.
 """
 
 import argparse
@@ -15,6 +16,7 @@ import re
 import sys
 
 from netlist import Netlist
+from saif_activity import read_saif
 
 CHAINS = 16
 CHAINS_PER_PHASE = 4
@@ -22,6 +24,10 @@ BALANCE_PCT = 5.0
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 BUFFER = re.compile(r"^(BUF|HB)\w*x")
 INVERTER = re.compile(r"^(CK)?INV\w*x")
+SRAM_MASTERS = ("fakeram_256x128", "fakeram7_128x64", "fakeram_256x64")
+SRAMS = 11
+SRAM_CLOCK_PIN = "clk"
+SAIF_SCOPE = "scan_shift_tb/dut"
 
 
 def figure(name, value):
@@ -105,6 +111,11 @@ def trace(args):
                        "last": flops[-1] if flops else "", "problem": problem})
     stitched = sum(chain["length"] for chain in chains)
 
+    # SRAM clock pins, which must stay still in shift
+    srams = [{"instance": name, "master": master,
+              "clock_net": netlist.pins[name].get(SRAM_CLOCK_PIN, "")}
+             for name, master in sorted(netlist.cells.items()) if master in SRAM_MASTERS]
+
     # Lengths that the scan insertion reported, when given
     if args.report:
         reported = {}
@@ -120,7 +131,7 @@ def trace(args):
                                 f"scan report gives {expected}")
 
     result = {"netlist": args.netlist, "scan_flops": len(scan_flops), "stitched": stitched,
-              "chains": chains, "problems": problems}
+              "chains": chains, "srams": srams, "problems": problems}
     with open(args.out, "w") as handle:
         json.dump(result, handle, indent=1)
     with open(args.plusargs, "w") as handle:
@@ -131,6 +142,8 @@ def trace(args):
         print(f"scan_shift: {problem}")
     print(f"scan_shift: {stitched} of {len(scan_flops)} scan flops traced in "
           f"{sum(1 for chain in chains if chain['length'])} chains")
+    print(f"scan_shift: {len(srams)} SRAMs, {sum(1 for sram in srams if sram['clock_net'])} "
+          f"with a net on pin {SRAM_CLOCK_PIN}")
     return 0
 
 
@@ -138,6 +151,43 @@ def trace(args):
 # Verdict
 # ----------------------------------------------------------------------------
 RESULT = re.compile(r"^SCAN chain (\d+) length (\d+) compared (\d+) mismatches (\d+)")
+
+
+def sram_clocks(srams, saif):
+    """Misses for SRAM clock pins that toggle in the shift, or that cannot be found."""
+    misses = []
+    if srams is None:
+        return ["the chain file lists no SRAMs, so it was traced by an older script"]
+    figure("scan_srams", len(srams))
+    if len(srams) != SRAMS:
+        misses.append(f"{len(srams)} SRAM macros in the netlist, the design has {SRAMS}")
+    try:
+        nets, duration = read_saif(saif, SAIF_SCOPE)
+    except OSError as error:
+        return misses + [f"no SAIF of the shift simulation: {error}"]
+    if not nets or not duration:
+        return misses + [f"no nets under {SAIF_SCOPE} in {saif}"]
+
+    clocked = 0
+    toggles_total = 0
+    for sram in srams:
+        name = sram["instance"]
+        net = sram["clock_net"]
+        if not net:
+            misses.append(f"SRAM {name} ({sram['master']}): no net on pin {SRAM_CLOCK_PIN}")
+            continue
+        if net not in nets:
+            misses.append(f"SRAM {name} ({sram['master']}): clock net {net} is not in the SAIF")
+            continue
+        toggles = nets[net][0]
+        toggles_total += toggles
+        if toggles:
+            clocked += 1
+            misses.append(f"SRAM {name} ({sram['master']}): clock pin toggles {toggles} times "
+                          f"in {duration / 1000.0:.1f} ns of shift")
+    figure("scan_srams_clocked", clocked)
+    figure("scan_sram_clock_toggles", toggles_total)
+    return misses
 
 
 def judge(args):
@@ -160,6 +210,8 @@ def judge(args):
         misses.append(f"no simulation log: {error}")
     if not finished:
         misses.append("the shift simulation did not finish")
+
+    misses += sram_clocks(traced.get("srams"), args.saif)
 
     lengths = []
     for chain in traced["chains"]:
@@ -211,6 +263,7 @@ def main():
     judge_parser = commands.add_parser("judge")
     judge_parser.add_argument("--chains", required=True)
     judge_parser.add_argument("--log", required=True)
+    judge_parser.add_argument("--saif", required=True, help="SAIF of the shift simulation")
     args = parser.parse_args()
     return trace(args) if args.command == "trace" else judge(args)
 
