@@ -2,9 +2,11 @@
 # ir_shift.tcl : static IR drop in scan shift
 # ============================================================================
 # Cell power comes from the shift simulation's toggle counts at the typical
-# corner, as in the sign-off's own drop analysis, and every SRAM draws its
-# idle shift power. The limit is the requirement's 3% per rail in shift,
-# which carries no workload factor.
+# corner, as in the sign-off's own drop analysis. An SRAM whose clock pin
+# stays still in that simulation draws the idle shift power, and one whose
+# clock toggles draws its Liberty clock energy on every edge as well. The
+# limit is the requirement's 3% per rail in shift, which carries no
+# workload factor.
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir      $platform_dir/lib/NLDM
@@ -14,7 +16,8 @@ set activity     $::env(ACTIVITY)
 set sources      $::env(SOURCES)
 set report_dir   $::env(REPORT_DIR)
 set supply       0.70
-set sram_power   5.0e-5
+set sram_idle    5.0e-5
+set sram_edge    1.345e-12
 set limit_pct    3.0
 
 proc fail {message} {
@@ -72,8 +75,10 @@ foreach clock [all_clocks] {
 set handle [open $activity]
 set annotated 0
 set unknown {}
+set densities [dict create]
 while {[gets $handle line] >= 0} {
   lassign $line kind name density duty
+  dict set densities "$kind [string map {\\ {}} $name]" $density
   if {$kind eq "port"} {
     if {$name in $clock_ports} continue
     set object [get_ports -quiet $name]
@@ -96,20 +101,70 @@ if {[llength $unknown]} {
   fail "[llength $unknown] activity names are not in $def_file, first [lindex $unknown 0]"
 }
 
-set sram_count 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[lsearch -exact $macros [[$inst getMaster] getName]] >= 0} {
-    set_pdnsim_inst_power -inst [$inst getName] -power $sram_power
-    incr sram_count
+# ----------------------------------------------------------------------------
+# SRAM power from the activity of its clock pin
+# ----------------------------------------------------------------------------
+# The clock pin's activity is that of the net's driver in the activity file.
+# Densities are edges per ps, so the clock power in W is the energy of an
+# edge times the density times 1e12.
+proc clock_driver {inst} {
+  set iterm [$inst findITerm clk]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return "" }
+  set net [$iterm getNet]
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} {
+      return "pin [string map {\\ {}} [[$driver getInst] getName]/[[$driver getMTerm] getName]]"
+    }
   }
+  foreach port [$net getBTerms] {
+    if {[$port getIoType] eq "INPUT"} { return "port [string map {\\ {}} [$port getName]]" }
+  }
+  return ""
+}
+
+set sram_count 0
+set sram_clocked 0
+set sram_total 0.0
+set missing {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[lsearch -exact $macros [[$inst getMaster] getName]] < 0} continue
+  incr sram_count
+  set name [$inst getName]
+  set label [string map {\\ {}} $name]
+  set driver [clock_driver $inst]
+  if {$driver eq ""} {
+    lappend missing "SRAM $label: no driver on its clk net"
+    continue
+  }
+  if {![dict exists $densities $driver]} {
+    lappend missing "SRAM $label: no activity for its clock driver $driver in $activity"
+    continue
+  }
+  set density [dict get $densities $driver]
+  if {$density > 0} {
+    set power [expr {$sram_idle + $sram_edge * $density * 1.0e12}]
+    puts [format "NOTE SRAM %s clocked, %.4f edges/ns on clk: %.3f mW" $label [expr {1000.0 * $density}] [expr {1000.0 * $power}]]
+    incr sram_clocked
+  } else {
+    set power $sram_idle
+    puts [format "NOTE SRAM %s clock still, idle: %.3f mW" $label [expr {1000.0 * $power}]]
+  }
+  set_pdnsim_inst_power -inst $name -power $power
+  set sram_total [expr {$sram_total + $power}]
 }
 if {$sram_count == 0} { fail "no SRAM in $def_file" }
+if {[llength $missing]} {
+  foreach miss $missing { puts "MISS $miss" }
+  fail "[llength $missing] of $sram_count SRAM clock pins have no shift activity"
+}
+puts [format "FIGURE shift_sram_power_mw %.3f" [expr {1000.0 * $sram_total}]]
+puts "FIGURE shift_srams_clocked $sram_clocked"
 
 report_power > $report_dir/power.rpt
 # The drop analysis replaces the SRAMs' Liberty power with their shift power
 set power [sta::design_power [sta::cmd_scene]]
 set cell_mw [expr {1000.0 * ([lindex $power 3] - [lindex $power 19])}]
-set shift_mw [expr {$cell_mw + 1000.0 * $sram_count * $sram_power}]
+set shift_mw [expr {$cell_mw + 1000.0 * $sram_total}]
 puts [format "FIGURE shift_cell_power_mw %.3f" $cell_mw]
 puts [format "FIGURE shift_power_mw %.3f" $shift_mw]
 puts "FIGURE shift_srams $sram_count"
