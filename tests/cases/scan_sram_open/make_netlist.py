@@ -71,7 +71,11 @@ def main():
     parser.add_argument("--out", required=True, help="netlist with the SRAM gates open")
     args = parser.parse_args()
 
-    netlist = Netlist(args.netlist)
+    try:
+        netlist = Netlist(args.netlist)
+    except OSError as error:
+        print(f"make_netlist: FAIL, cannot read the netlist: {error}")
+        return 1
     drivers = {}
     for instance, pins in netlist.pins.items():
         for pin, net in pins.items():
