@@ -198,13 +198,14 @@ power-groups:
 # Every check must fail on its own bad input, so a check that passes one
 # fails this target. The scan case with open SRAM gates is derived from
 # $(SCAN_NETLIST) here. A netlist without SRAM gates cannot give it, and
-# that fails this target too, because the case would otherwise be skipped.
+# that fails this target too. Without any netlist (a checkout with no
+# layout, as in CI) the case is reported as not run, never as passed.
 CASES := tests/cases
 CASE_DIR = $(CHECKS_DIR)/cases
 SRAM_OPEN_DIR = $(CASE_DIR)/scan_sram_open
 
 check-cases:
-	@passed=""; broken=""; \
+	@passed=""; broken=""; skipped=""; \
 	 expect_fail() { name=$$1; shift; \
 	   if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) "$$@" CHECKS_DIR=$(CASE_DIR)/$$name > $(CASE_DIR)/$$name.log 2>&1; then \
 	     echo "$$name: the bad input passed"; passed="$$passed $$name"; \
@@ -212,7 +213,9 @@ check-cases:
 	 mkdir -p $(CASE_DIR); \
 	 expect_fail scan check-scan SCAN_NETLIST=$(CASES)/scan_bad/cobalt_wme.v SCAN_REPORT=$(CASES)/scan_bad/scan.rpt; \
 	 mkdir -p $(SRAM_OPEN_DIR); \
-	 if python3 $(CASES)/scan_sram_open/make_netlist.py --netlist $(SCAN_NETLIST) \
+	 if [ ! -e $(SCAN_NETLIST) ]; then \
+	   echo "scan_sram_open: NOT RUN, $(SCAN_NETLIST) does not exist (no final netlist in this build)"; skipped="$$skipped scan_sram_open"; \
+	 elif python3 $(CASES)/scan_sram_open/make_netlist.py --netlist $(SCAN_NETLIST) \
 	      --out $(SRAM_OPEN_DIR)/cobalt_wme.v > $(SRAM_OPEN_DIR)/make_netlist.log 2>&1; then \
 	   expect_fail scan_sram_open check-scan SCAN_NETLIST=$(SRAM_OPEN_DIR)/cobalt_wme.v SCAN_REPORT=$(SCAN_REPORT); \
 	   grep -q '^MISS SRAM .* clock pin toggles' $(CASE_DIR)/scan_sram_open.log || { \
@@ -235,6 +238,7 @@ check-cases:
 	 if [ -n "$$passed" ]; then echo "FAIL bad inputs passed:$$passed"; fi; \
 	 if [ -n "$$broken" ]; then echo "FAIL bad inputs missing or failing for another reason:$$broken"; fi; \
 	 if [ -n "$$passed$$broken" ]; then exit 1; fi; \
-	 echo "PASS every check fails on its bad input"
+	 if [ -n "$$skipped" ]; then echo "PASS every check that ran fails on its bad input, not run:$$skipped"; \
+	 else echo "PASS every check fails on its bad input"; fi
 
 .DEFAULT_GOAL := $(checks_default_goal)
