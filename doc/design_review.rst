@@ -476,7 +476,11 @@ listed in the table below.
      - The shift drop uses the specification's 0.05 mW. With 0.54 mW
        for each of the 11 SRAMs the shift power would rise by 5.4 mW,
        and the drop, which scales with current, would rise from 0.287%
-       to about 0.39%, far below 3%.
+       to about 0.39%, far below 3%. From release 1.2 the SRAM gates keep
+       every SRAM clock still in shift, and the shift drop takes each
+       SRAM's power from its clock activity in the shift simulation
+       (CG-04). On the release 1.0 layout that gives 0.588 mW an SRAM,
+       20.82 mW in all and 0.452% and 0.459%.
      - own shift-mode drop on the new bumps
    * - R5-14
      - The regions add up to 61.5 mW and the unit counts to 93,608

@@ -788,6 +788,26 @@ with the stuck bit in the pattern memory model reported as memory 10, and
 failed with the bad input of ``tests/cases/mbist_bad``. It has not been run
 on a final netlist at three lanes.
 
+The SRAM clock check of the scan shift simulation (``make check-scan``)
+failed on the final netlist of release 1.0, whose SRAMs are clocked in
+shift, with all 11 SRAM clock pins toggling (4,656 to 4,657 edges each),
+and on a copy of the gated netlist of run 25 whose SRAM gates take
+``test_scan_en`` on their test pin, with the same 11 pins toggling. It
+passes on the final netlist of run 25 with no SRAM clock edge. ``make
+check-cases`` derives that copy from the build's netlist
+(tests/cases/scan_sram_open). In a checkout without a layout, as in CI's
+``check_cases`` step, it reports that case as not run and names it on its
+last line. The shift drop check failed with the SRAM clock lines taken out
+of the gated run's activity file (11 of 11 SRAM clock pins without
+activity). The SRAM duty and power group scripts fail on their bad inputs
+in tests/cases/sram_duty_bad and tests/cases/power_groups_bad.
+
+Where a build holds no layout, the bad inputs of the ``clocks``,
+``ir_shift`` and ``mbist`` cases also fail for want of the build's files
+before they reach the fault that the case holds, and ``make check-cases``
+cannot tell the two apart. Those cases therefore show their fault only
+where the build has a layout, as in the release clone.
+
 The marked-of-allowed figure of ``linerate`` failed with one more mark set
 for slice 0 in a copy of ``ideal.hex`` outside the case folder (``CHECK
 FAILED linerate: 238 of 239 allowed macroblocks marked``). Its rules on
