@@ -45,6 +45,7 @@ SRAMs, and from run 19 on the block has three lanes and 11 SRAMs
 22  93,616      final    +42         0          +18.6      0         0            15,194     bumps_50um.rst
 23  93,616      final    +42         0          +15.9      0         0            15,052     release_1.0.rst
 24  101,204     place    +28.5       0          +35.0      -         -            16,076     splicer_rate.rst
+25  93,070      final    +36         0          +13.7      0         0            15,097     sram_clock_gating.rst
 ==  ==========  =======  ==========  =========  =========  ========  ===========  =========  =============
 
 Run 1 is on the partial RTL, with empty shells for
@@ -76,6 +77,11 @@ Run 24 placed the second attempt at a splicer at the line rate
 (runs/splicer_rate.rst section 5) on the floorplan of release 1.0, with
 106,837 placed cells at 54.4% utilization. That RTL is not the design of
 this version.
+
+Run 25 is the layout of release 1.2, with the SRAM clock gates, on the
+floorplan, bumps and grid of release 1.0 (runs/sram_clock_gating.rst). It
+was made in the work tree and again by ``make signoff`` in a clean clone of
+commit 9ace2d7, whose DEF equals it byte for byte (runs/release_1.2.rst).
 
 2 What was not run
 ==================
