@@ -8,9 +8,10 @@
 
 Groups: SRAMs (fakeram cells), clock tree (the clock-tree stage's buffers,
 named clkbuf or clkload, and every ICG), registers (flip-flops and
-latches) and other logic.  --macro-mw takes the power that the
-configuration adds to each instance of a macro, so that the table gives
-the power without it as well.  Exit 1 on a missing file, a missing
+latches) and other logic.  The table holds each instance's power by its
+views, without the configuration's power.macro_mw.  --macro-mw takes what
+the configuration adds to each instance of a macro, so that the table
+gives the power with it as well, as the drop analysis takes it.  Exit 1 on a missing file, a missing
 column or a line that does not parse.
 """
 
@@ -81,11 +82,11 @@ def main():
     print(f"{'total':<14} {sum(c for c, _ in sums.values()):>8} {total:>9.3f}")
     if added:
         print(f"{'macro_mw':<14} {'':>8} {extra:>9.3f}")
-        print(f"{'without it':<14} {'':>8} {total - extra:>9.3f}")
+        print(f"{'with it':<14} {'':>8} {total + extra:>9.3f}")
     print()
     for instance, cell, value in sorted(srams):
-        own = value - added.get(cell, 0.0)
-        print(f"SRAM {instance} {cell} {value:.3f} mW, {own:.3f} mW without macro_mw")
+        drop = value + added.get(cell, 0.0)
+        print(f"SRAM {instance} {cell} {value:.3f} mW, {drop:.3f} mW with macro_mw")
     if len(srams) != 11:
         print(f"MISS {len(srams)} SRAMs, the design has 11")
         return 1
