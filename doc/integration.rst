@@ -195,23 +195,24 @@ own power is 2.4%. The block is one level with no partition, so it uses the
 whole budget and leaves nothing for the chip's own bump and package drop
 (doc/plan.rst section 5). That holds only if the chip lands its bumps at
 the block's positions (section 3.2) for every copy and puts no grid of its
-own between the bumps and the block's M9. The figures of release 1.0 are
+own between the bumps and the block's M9. The figures of release 1.2 are
 given in the table below.
 
 ==============================  ==============  ==============  ========  ==================================
 Analysis                        VDD             VSS             Limit     Run
 ==============================  ==============  ==============  ========  ==================================
-Functional, 61.2 mW workload    1.078%          1.101%          2.4%      runs/release_1.0.rst (sign-off)
-Shift, 14.91 mW                 0.279%          0.287%          3.0%      runs/release_1.0.rst section 5
+Functional, 50.5 mW workload    0.585%          0.591%          2.4%      runs/release_1.2.rst (sign-off)
+Shift, 14.94 mW                 0.210%          0.194%          3.0%      runs/release_1.2.rst section 5
 ==============================  ==============  ==============  ========  ==================================
 
 The worst functional points lie at the lane stores in the western corners
-(7.55 mV at a lane 0 store, 7.70 mV at a lane 2 store), each under a bump
+(4.10 mV at a lane 0 store, 4.14 mV at a lane 2 store), each under a bump
 of one rail and about 55 um from a bump of the other, so the block uses
-under half of its share of the chip's budget at the workload. The
-functional figures take the SRAMs' power from their Liberty views, above
-the specification's figures for every SRAM, so they bound the specified
-case (doc/plan.rst section 5.1.1). ``make views-ir`` collects both drop
+about a quarter of its share of the chip's budget at the workload. The
+functional figures take each SRAM's power from its Liberty view with the
+configuration's macro power added, which keeps every SRAM at or above the
+specification's active figure, so they bound the specified case
+(doc/plan.rst section 5.1.1). ``make views-ir`` collects both drop
 maps with their worst points into ``ir_func.rpt`` and ``ir_shift.rpt``.
 
 3.4 SRAM clocks and power
@@ -492,9 +493,12 @@ tester must not give them less hold than that budget.
 9 Power
 =======
 
-The workload draws 61.2 mW in the functional mode at TT on run 23, by the
-sign-off's power check, and the shift draws 14.91 mW with each idle SRAM
-counted at 0.05 mW (runs/release_1.0.rst).
+The workload draws 34.2 mW in the functional mode at TT on run 25 by the
+kit's views, and 50.5 mW in the sign-off's power check, which adds the
+macro power that keeps every SRAM at the specified active power
+(section 3.4). Release 1.0 drew 61.2 mW. The shift draws 14.94 mW with
+every SRAM idle at 0.05 mW, as the shift simulation shows their clocks
+still (runs/release_1.2.rst).
 
 10 Known limitations
 ====================
