@@ -990,4 +990,15 @@ enable of the pattern memory's macro gate. In that run the proof log of
 every mutant is empty, for the survivors and for the mutants that the
 check reports as equivalent alike. Each proof ran under a CPU limit of
 20 s at the configuration's patience of 3, so no survivor has a verdict
-from the proof. Patience 20 was not tried by the project.
+from the proof.
+
+The same check then ran on commit 8b4d91b with a copy of the configuration
+whose only change was ``patience = 20`` (``signoff run
+cobalt_wme_p20.toml --only mutants -j 4``, run ``so/p20``, 1,251 s; the
+copy was not committed). It drew the same mutants and gave the same
+figures: 25 of 30 caught over all modules, 3 proved equivalent, and the
+same seven survivors. Each proof command of that run again carries a CPU
+limit of 20 s (``prlimit --cpu=20``), and every proof log of a survivor is
+empty. The configuration's patience therefore does not reach the proof's
+CPU limit, and no patience that the project can set gives the survivors a
+verdict from the proof.
