@@ -12,31 +12,95 @@ of release 1.0 (commit 0930e1c).
 1 Runs
 ======
 
-``make signoff`` ran once in a clean clone of commit 9ace2d7, with ``build``
-linked to an empty folder and the four layout threads that tools/tools.mk
-pins. It built the block from the RTL to the GDS (run 25, whose DEF equals
-that of the work tree byte for byte) and the views, whose read-backs all
-passed, compared the configuration's power sources with the layout's feed
-points, ran ``signoff run signoff/cobalt_wme.toml -j 4 --record`` and then
-``make checks`` on the views' netlist and the final DEF. Its verdict::
+Release 1.2 was built twice by ``make signoff``, each time in a clean clone
+with ``build`` linked to an empty folder and the four layout threads that
+tools/tools.mk pins. Each build ran from the RTL to the GDS, built the views
+and read each back, compared the configuration's power sources with the
+layout's feed points, ran ``signoff run signoff/cobalt_wme.toml -j 4
+--record`` and then ``make checks`` on the views' netlist and the final DEF.
+
+1.1 First build, commit 9ace2d7
+-------------------------------
+
+The first build was of commit 9ace2d7. It built run 25, whose DEF equals
+that of the work tree byte for byte, and its verdict was::
 
    SIGNOFF OPEN cobalt_wme (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The command took 10,150 s to its last check, on a machine that also ran
 the work tree's checks for part of the time. Its runs/signoff.csv is
-committed with this record.
+committed with this record. Its ``make checks`` ran the project's scripts
+of commit 9ace2d7, which had not yet the SRAM clock check of the scan shift
+simulation or the shift drop from the SRAMs' clock activity, and no
+``--release`` run was made on that build.
 
-``signoff run signoff/cobalt_wme.toml --release`` was not run on this
-build. The ``make signoff`` run took about three and a half hours, and the
-release run of about 85 minutes did not fit in the time left. It is the
-next step of the release.
+1.2 Release build, commit 8b4d91b
+---------------------------------
 
-The clean clone's ``make checks`` runs the project's scripts of commit
-9ace2d7, which had not yet the SRAM clock check of the scan shift
-simulation or the shift drop from the SRAMs' clock activity. Those came in
-later commits and ran in the work tree (``make checks
-CHECK_NETLIST=`` the clone's views netlist, with the work tree's DEF of
-run 25, equal to the clone's), and section 5 gives their figures.
+The release build is a clean clone of commit 8b4d91b. Its RTL, constraints,
+layout scripts, tools/ and signoff/cobalt_wme.toml equal those of commit
+9ace2d7. It differs from 9ace2d7 in the project's own checks, the CI
+constraint check, signoff/pending and the documents. It rebuilt run 25 with
+the same figures: 93,070 synthesized cells, setup +36.3 ps and hold
++13.7 ps after the ECO, 102,218 placed cells at 52.2%, and every sign-off
+figure of section 2. The runs/signoff.csv that its
+``--record`` run wrote equals the committed one byte for byte. The layout
+reached the GDS at minute 33 and the views were read back at minute 45.
+The sign-off run took 8,001 s to its last check and gave the same verdict::
+
+   SIGNOFF OPEN cobalt_wme (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``make checks`` then passed every own check with the scripts of 8b4d91b,
+the SRAM clock check of the scan shift simulation and the shift drop from
+the SRAMs' clock activity among them (section 5), and ``make signoff``
+ended with exit 0 after 235 minutes. The ``--release`` run below and ``make
+views-cases`` ran beside its ``make checks`` for the last 53 minutes.
+
+``signoff run signoff/cobalt_wme.toml --release -j 4 --out
+build/signoff_release/cobalt_wme`` then ran on the same build, into a
+folder of its own. It took 9,546 s to its last check (159 minutes), of
+which the first 53 minutes ran beside the build's ``make checks`` and
+``make views-cases``. Its verdict::
+
+   SIGNOFF FAIL cobalt_wme (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+In the release run nothing may stay open, so the mutant check, open on its
+pending row in the first run, fails there::
+
+   FAIL  mutants      1 of 2 items passed, 6797 s
+     fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+   PASS  record       20 of 20 items passed, 0 s
+
+Every other check passed, and the record check found all 18 figures of
+runs/signoff.csv, which the ``--record`` run of this build wrote and which
+is committed, equal to its own. The mutant check drew the same 30 mutants
+as the ``make signoff`` run and gave each the same verdict (only the bench
+run that first caught a mutant differs in some rows), with the same seven
+survivors (4, 5, 17, 20 and 27 over all modules, 91 and 101 in control
+logic), and that is the only failure of the release run. The block is therefore not signed off,
+and release 1.2, like release 1.0, is the best routed database with this
+miss standing.
+
+``make views-cases`` ran in the same clone on the views of this build, and
+every read-back failed on its bad input::
+
+   FAIL views lef: no macro cobalt_wme in /opt/orfs/flow/platforms/asap7/lef/fakeram_256x64.lef
+   FAIL views lef: pin ahb_clk has {{M6 122400 0 122424 84}}, the DEF {M5 122400 0 122424 84} (database units)
+   FAIL views gds: 212 top cells (OA331x2_ASAP7_75t_R, NOR2xp33_ASAP7_75t_R, OAI22x1_ASAP7_75t_R), not cobalt_wme alone
+   FAIL views liberty: clock to TS out at tt (438.95 ps) is not below ss (337.01 ps)
+   FAIL views netlist: 5277 drivers with parasitics in part
+   FAIL views netlist: chain 0: u_ahb_slave/live[149]$_SDFF_PP0_ shifts from {flop {u_ahb_slave/live[117]$_SDFF_PP0_}}, not from {flop {u_ahb_slave/live[85]$_SDFF_PP0_}}
+   FAIL views netlist read by Yosys
+   FAIL views sdc: check_setup finds other unchecked paths in the view than in constraints/shift.sdc
+   FAIL views ports: 305 port checks of cobalt_wme_func_ff.lib differ from the block by more than 5.0 ps
+   FAIL views reports: no setup SS path for clock:core_clk
+   FAIL views ir
+   PASS every view check fails on its bad input
+
+``make views-ir`` then collected the drop reports of both modes: 4.10 mV
+on VDD and 4.14 mV on VSS in the functional mode, 1.47 mV and 1.36 mV in
+shift. ``make power-groups`` on this build's power/instances.tsv gives the
+groups of section 4 to the last digit.
 
 2 Checks
 ========
@@ -165,10 +229,11 @@ should be measured with them.
 5 Project's own checks
 ======================
 
-The table gives the figures of ``make checks`` in the work tree on the
-views' netlist of the clean clone and the DEF of run 25, with the scripts
-of this commit, and of ``make check-clocks`` and ``make check-ir-shift``
-on the same layout.
+The table gives the figures of ``make checks`` in the release build
+(section 1.2), which ran the scripts of commit 8b4d91b on that build's
+views' netlist and final DEF. The same scripts, run earlier in the work
+tree on the first build's netlist and the DEF of run 25, gave the same
+figures.
 
 ==============================  ===============================================  ============
 Check                           Figure                                           Limit
@@ -189,15 +254,12 @@ Clock report, shift             skew 66.8 to 87.5 ps over the four phases       
 
 The gates did not cut core_clk's skew (CG-03). It rose from 156.1 to
 185.3 ps over the registers, and the SRAM pins now lie 318.0 to 364.9 ps,
-where lane 1's even store was 56 ps early before. The shift drop figure
-comes from ``make check-ir-shift`` on the work tree's run 25 before this
-run, with the same DEF and netlist.
+where lane 1's even store was 56 ps early before. 
 
 6 Not checked
 =============
 
-The ``--release`` run and ``make views-cases`` on this build's views were
-not run. The DRC deck ran on a sample of windows, as in release 1.0. Power
+The DRC deck ran on a sample of windows, as in release 1.0. Power
 and drop take the SRAMs' power from their Liberty views and the added
 macro power, and every path through an SRAM is an estimate, since the SRAM
 views are typical only. The saving of the gates rests on those views, which

@@ -80,8 +80,10 @@ this version.
 
 Run 25 is the layout of release 1.2, with the SRAM clock gates, on the
 floorplan, bumps and grid of release 1.0 (runs/sram_clock_gating.rst). It
-was made in the work tree and again by ``make signoff`` in a clean clone of
-commit 9ace2d7, whose DEF equals it byte for byte (runs/release_1.2.rst).
+was made in the work tree, again by ``make signoff`` in a clean clone of
+commit 9ace2d7, whose DEF equals it byte for byte, and a third time by
+``make signoff`` in a clean clone of commit 8b4d91b, the release build,
+with the same figures (runs/release_1.2.rst section 1).
 
 2 What was not run
 ==================
