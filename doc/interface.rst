@@ -167,6 +167,10 @@ A slice is offered for marking when its PID is enabled in the PID table,
 MARK_EN is set, its picture is an I picture with 4:2:0 chroma and
 ``concealment_motion_vectors`` is 0. The lowest-numbered free lane takes it.
 A slice that finds no lane passes unchanged and counts in SLICES_NO_LANE.
+A slice with a code word that matches no entry of its table (doc/mpeg2.rst
+section 2.4) is aborted by its lane at that code word and passes bit for bit
+unchanged. It counts in SLICES_OFFERED, and none of its macroblocks counts
+in MB_TOTAL.
 doc/mpeg2.rst gives the supported syntax, the pattern and the step rule.
 
 3.2 Macroblock decisions

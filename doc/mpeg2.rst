@@ -132,7 +132,11 @@ runs from the byte after ``slice_vertical_position`` up to, and not
 including, the first byte of the next start code prefix on the same PID. It
 includes any zero stuffing before that prefix. A slice aborted by a
 continuity gap leaves unchanged as a whole, because no macroblock of it can
-have been marked before the gap was seen.
+have been marked before the gap was seen. So does a slice with a code word
+that matches no entry of its table in section 2.4, for example one of the
+six 12-bit codes of table B-14 that table B-15 lacks in a picture with
+``intra_vlc_format`` 1. Its lane aborts it at that code word and ends its
+records with END_ABORT in place of END, so the splicer never takes it.
 
 2.4 Slice syntax
 ----------------

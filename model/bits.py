@@ -56,6 +56,14 @@ class SyntaxFault(Exception):
     pass
 
 
+class NoTableEntry(SyntaxFault):
+    """A code word that matches no entry of its table, at bit offset position."""
+
+    def __init__(self, message, position):
+        super().__init__(message)
+        self.position = position
+
+
 class BitReader:
     def __init__(self, bits, pos=0):
         self.bits = bits
@@ -83,11 +91,11 @@ class BitReader:
         for width in range(1, table.max_len + 1):
             code = self.bits[self.pos:self.pos + width]
             if len(code) < width:
-                break
+                raise SyntaxFault(f"no {table.name} code word at bit {self.pos}")
             if code in table.decode:
                 self.pos += width
                 return table.decode[code]
-        raise SyntaxFault(f"no {table.name} code word at bit {self.pos}")
+        raise NoTableEntry(f"no {table.name} code word at bit {self.pos}", self.pos)
 
     def remaining(self):
         return len(self.bits) - self.pos

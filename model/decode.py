@@ -4,7 +4,7 @@
 from dataclasses import dataclass, field
 
 from . import vlc
-from .bits import BitReader, SyntaxFault, from_bytes
+from .bits import BitReader, NoTableEntry, SyntaxFault, from_bytes
 from .video import (B_PICTURE, CHROMA_420, EXTENSION_START_CODE, GROUP_START_CODE,
                     I_PICTURE, P_PICTURE, PICTURE_CODING_EXTENSION_ID, PICTURE_START_CODE,
                     QUANT_MATRIX_EXTENSION_ID, SEQUENCE_DISPLAY_EXTENSION_ID,
@@ -158,8 +158,12 @@ def decode_block(reader, index, predictor, table, mb_start):
         coefficients.append((run, level, escaped, bits))
 
 
-def decode_slice(bits, fields, block_count=6, f_code=(1, 1, 1, 1)):
-    """Decode a slice payload from slice bit 0 up to the next start code."""
+def decode_slice(bits, fields, block_count=6, f_code=(1, 1, 1, 1), dct_tables=None):
+    """Decode a slice payload from slice bit 0 up to the next start code.
+
+    dct_tables gives the AC tables for intra_vlc_format 0 and 1, by default
+    B-14 and B-15. A code word that matches no table entry raises
+    NoTableEntry, which then carries the macroblocks decoded before it."""
     if fields.frame_pred_frame_dct == 0 and fields.coding_type != I_PICTURE:
         raise SyntaxFault("only frame prediction is decoded in P and B pictures")
     reader = BitReader(bits)
@@ -174,10 +178,21 @@ def decode_slice(bits, fields, block_count=6, f_code=(1, 1, 1, 1)):
     reader.u(1)
     header_bits = reader.pos
 
+    table = (dct_tables[fields.intra_vlc_format] if dct_tables
+             else vlc.dct_table(fields.intra_vlc_format))
+    macroblocks = []
+    try:
+        _decode_macroblocks(reader, bits, fields, block_count, f_code, table, macroblocks)
+    except NoTableEntry as fault:
+        fault.macroblocks = macroblocks
+        raise
+    return DecodedSlice(qscale, intra_slice, header_bits, macroblocks,
+                        macroblocks[-1].end if macroblocks else header_bits)
+
+
+def _decode_macroblocks(reader, bits, fields, block_count, f_code, table, macroblocks):
     precision = fields.intra_dc_precision
     predictor = [dc_reset(precision)] * 3
-    table = vlc.dct_table(fields.intra_vlc_format)
-    macroblocks = []
     column = -1
     previous_intra = False
     while not _zero_from(bits, reader.pos):
@@ -223,8 +238,6 @@ def decode_slice(bits, fields, block_count=6, f_code=(1, 1, 1, 1)):
         mb.end = reader.pos
         macroblocks.append(mb)
         previous_intra = bool(intra)
-    return DecodedSlice(qscale, intra_slice, header_bits, macroblocks,
-                        macroblocks[-1].end if macroblocks else header_bits)
 
 
 # ----------------------------------------------------------------------------

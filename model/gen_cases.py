@@ -7,10 +7,10 @@ import sys
 from dataclasses import dataclass, field
 from pathlib import Path
 
-from . import content, ingress, lanes, mark, ts, video
+from . import content, ingress, lanes, mark, ts, video, vlc
 from .lanes import LANES, STORE_WORDS, beat_cycles, code_word_count
-from .bits import from_bytes, words64
-from .decode import PictureFields
+from .bits import NoTableEntry, from_bytes, to_bytes, words64
+from .decode import PictureFields, start_codes
 from .programs import VideoProgram, Psi, audio_packets, video_packets, video_program, with_psi
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -685,6 +685,129 @@ def case_linerate(seed=91):
 
 
 # ----------------------------------------------------------------------------
+# Corrupt slice: a code word that matches no table entry
+# ----------------------------------------------------------------------------
+# For runs 0 to 2, the lowest level whose code in table zero is one of the
+# six 12-bit codes that table one leaves unused
+ZERO_ONLY_LEVELS = {
+    run: min(level for code in vlc.ZERO_ONLY_CODES
+             for r, level in [vlc.DCT_TABLE_ZERO.decode[code]] if r == run)
+    for run in range(3)
+}
+
+
+@dataclass
+class CodePatch:
+    picture: int             # picture index in the program
+    slice_number: int        # slice of the program, in stream order
+    macroblock: int
+    block: int
+    coefficient: int
+    offset: int              # bit offset of the code word from slice bit 0
+    code: str                # code word with its sign bit, from table zero
+
+
+def corrupt_patch(program):
+    """Codes one AC level of the middle macroblock of a slice with table
+    zero's code in a picture with intra_vlc_format 1, where table one has
+    no entry for it, and sets program.es_patches to write it over the ES.
+
+    The slice is an I slice of at least three macroblocks that is neither
+    the first nor the last slice of the program. The level is the first of
+    the five stepped ones of a block with run 0 to 2, set to the level of
+    ZERO_ONLY_LEVELS, and its table-zero code is at most 5 bits longer than
+    its table-one code, which the zero stuffing at the slice end must
+    absorb, so that no byte moves. Returns the CodePatch, or None."""
+    fields_of = program_fields(program)
+    numbers = [(index, slice_) for index, picture in enumerate(program.pictures)
+               for slice_ in picture.slices]
+    for number, (index, slice_) in enumerate(numbers):
+        picture = program.pictures[index]
+        if not (0 < number < len(numbers) - 1 and fields_of[index].offered
+                and picture.intra_vlc_format == 1 and len(slice_.macroblocks) >= 3):
+            continue
+        k = len(slice_.macroblocks) // 2
+        found = [(b, j) for b, block in enumerate(slice_.macroblocks[k].blocks)
+                 for j, (run, _) in enumerate(block.pairs[:mark.STEPPED_AC]) if run <= 2]
+        if not found:
+            continue
+        b, j = found[0]
+        pairs = slice_.macroblocks[k].blocks[b].pairs
+        saved = pairs[j]
+        run, level = saved
+        pairs[j] = (run, ZERO_ONLY_LEVELS[run] * (1 if level > 0 else -1))
+        es, layout = video.write_stream(program.sequence, program.pictures)
+        where = layout.slices[number]
+        payload = es[where.payload_start:where.payload_end]
+        bits = from_bytes(payload)
+        decoded = ingress.decode_slice(bits, fields_of[index])
+        block = decoded.macroblocks[k].blocks[b]
+        offset = (decoded.macroblocks[k].start + block.dc_offset + len(block.dc_bits)
+                  + sum(len(c[3]) for c in block.coefficients[:j]))
+        old = block.coefficients[j][3]
+        code = vlc.DCT_TABLE_ZERO.encode[(run, ZERO_ONLY_LEVELS[run])] + old[-1]
+        patched = bits[:offset] + code + bits[offset + len(old):]
+        if "1" in patched[len(bits):] or bits[offset:offset + len(old)] != old:
+            pairs[j] = saved
+            continue
+        data = to_bytes(patched[:len(bits)])
+        patched_es = es[:where.payload_start] + data + es[where.payload_end:]
+        if start_codes(patched_es) != start_codes(es):
+            pairs[j] = saved
+            continue
+        program.es_patches = {where.payload_start: data}
+        return CodePatch(index, number, k, b, j, offset, code)
+    return None
+
+
+def case_corrupt(seed=101, patch=True):
+    """Light-load I slices of one program, as in the first part of dr07,
+    one of which holds a code word that matches no table entry (an AC level
+    coded with table zero in a picture with intra_vlc_format 1). Its lane
+    aborts it and it must leave unchanged. Programs are drawn again until
+    every slice surely finds a lane, arrives within 2,500 cycles, and every
+    other slice marks, and until the corrupt slice, read with the code
+    word's meaning in table zero as a lane that missed the abort would,
+    marks from its lead on, so that such a lane would change it. With patch
+    False the same case is written without the corrupt code word."""
+    rng = random.Random(seed)
+    table = random_table(rng, [MARKED_PIDS[0]])
+    pattern = random_pattern(rng)
+    misread = (vlc.DCT_TABLE_ZERO, vlc.misread_table_one())
+    for attempt in range(200):
+        program = video_program(rng, MARKED_PIDS[0], 128, 48, 3, "intra", profile=LIGHT_PROFILE)
+        chosen = corrupt_patch(program)
+        if chosen is None:
+            continue
+        state = rng.getstate()
+        packets, gaps = spread_out(video_packets(program, rng), 3)
+        case = Case("corrupt", seed, table, pattern, ts.schedule(packets, 47, gaps))
+        timings = lanes.lane_outcomes(lanes.slice_timings(case))
+        aborting = [timing.number for timing in timings if timing.aborts]
+        if len(aborting) != 1 or not all(timing.lane is True for timing in timings):
+            continue
+        if not all(timing.marks for timing in timings if not timing.aborts):
+            continue
+        if any(timing.last - timing.first > 2500 for timing in timings):
+            continue
+        misread_timing = {timing.number: timing for timing in lanes.slice_timings(case, misread)}
+        if misread_timing[aborting[0]].marks:
+            break
+    else:
+        raise RuntimeError("no program with a corrupt slice and every other slice marking")
+    if not patch:
+        rng.setstate(state)
+        program.es_patches = {}
+        packets, gaps = spread_out(video_packets(program, rng), 3)
+        case = Case("corrupt", seed, table, pattern, ts.schedule(packets, 47, gaps))
+    case.notes.append(f"attempt {attempt}: slice {aborting[0]} of {len(timings)} holds "
+                      f"{chosen.code[:-1]} with sign {chosen.code[-1]} at bit {chosen.offset} "
+                      f"(macroblock {chosen.macroblock}, block {chosen.block}, coefficient "
+                      f"{chosen.coefficient}), which table B-15 lacks; every other slice marks")
+    return case
+
+
+# ----------------------------------------------------------------------------
 # All cases
 # ----------------------------------------------------------------------------
 CASE_MAKERS = {
@@ -699,6 +822,7 @@ CASE_MAKERS = {
     "dr07": case_dr07,
     "short": lambda: case_restarts("short", 15, 48),
     "linerate": case_linerate,
+    "corrupt": case_corrupt,
 }
 
 
@@ -735,24 +859,31 @@ def slices_in_flight(schedule, result):
 
 def build_files(case):
     result = ingress.parse(case.schedule, case.table, case.mark_enable)
-    masks, owners = ingress.expected_beats(case.schedule, result)
     slice_words = []
     slice_index = []
     ideal = []
     marked_mbs = 0
     total_mbs = 0
     code_words = 0
+    lane_aborted = set()
     for offered in result.slices:
         slice_index.append(len(slice_words))
-        flags = 1 | (int(offered.mark_enable) << 1) | (int(offered.aborted) << 2)
         payload_bits = 8 * len(offered.payload)
-        if offered.aborted:
+        bits = from_bytes(offered.payload)
+        decoded = None
+        if not offered.aborted:
+            try:
+                decoded = ingress.decode_slice(bits, offered.fields)
+            except NoTableEntry:
+                # The lane aborts the slice and the splicer leaves it unchanged
+                # (doc/units.rst sections 5.3, 6.1 and 9), as after a gap.
+                lane_aborted.add(offered.number)
+        flags = 1 | (int(offered.mark_enable) << 1) | (int(decoded is None) << 2)
+        if decoded is None:
             slice_words.append((payload_bits << 32) | (flags << 8))
             slice_words.append(0)
             ideal.append(0)
             continue
-        bits = from_bytes(offered.payload)
-        decoded = ingress.decode_slice(bits, offered.fields)
         versions = mark.slice_versions(decoded, bits, offered.fields, offered.vertical_position,
                                        offered.subscriber, case.pattern)
         count = len(versions.macroblocks)
@@ -775,6 +906,7 @@ def build_files(case):
         total_mbs += count
         code_words += sum(code_word_count(mb) for mb in decoded.macroblocks)
 
+    masks, owners = ingress.expected_beats(case.schedule, result, lane_aborted)
     config = config_writes(case)
     beats = case.schedule.beats
     in_flight = slices_in_flight(case.schedule, result)
@@ -784,7 +916,7 @@ def build_files(case):
         "beats": len(beats),
         "cycles": sum(beat.gap + 1 for beat in beats),
         "slices": len(result.slices),
-        "aborted": sum(offered.aborted for offered in result.slices),
+        "aborted": sum(offered.aborted for offered in result.slices) + len(lane_aborted),
         "macroblocks": total_mbs,
         "ideal_marked": marked_mbs,
         "code_words": code_words,

@@ -3,7 +3,7 @@
 # ============================================================================
 from dataclasses import dataclass, field
 
-from .bits import BitReader, from_bytes
+from .bits import BitReader, NoTableEntry, from_bytes
 from .decode import (PictureFields, decode_slice, is_slice_code, parse_picture_coding_extension,
                      start_codes)
 from .ts import PACKET_BYTES, SYNC_BYTE
@@ -144,12 +144,25 @@ def decode_offered(offered):
     return decode_slice(from_bytes(offered.payload), offered.fields)
 
 
-def expected_beats(schedule, result):
-    """(mask, slice) of every beat."""
+def lane_abort(offered):
+    """The NoTableEntry fault of the first code word of an offered slice
+    that matches no table entry, where its lane aborts the slice
+    (doc/units.rst section 9), or None."""
+    try:
+        decode_offered(offered)
+    except NoTableEntry as fault:
+        return fault
+    return None
+
+
+def expected_beats(schedule, result, lane_aborted=()):
+    """(mask, slice) of every beat. Slices aborted by a continuity gap or by
+    their lane (the numbers in lane_aborted) leave unchanged, so their bytes
+    are not masked."""
     masks = [0] * len(schedule.beats)
     owners = [0] * len(schedule.beats)
     for offered in result.slices:
-        if offered.aborted:
+        if offered.aborted or offered.number in lane_aborted:
             continue
         for beat, lane in offered.locations:
             if masks[beat] and owners[beat] != offered.number:

@@ -4,7 +4,7 @@
 from dataclasses import dataclass
 
 from . import ingress, mark
-from .bits import from_bytes
+from .bits import NoTableEntry, from_bytes
 
 LANES = 3
 CONTEXTS_PER_LANE = 2
@@ -36,6 +36,7 @@ class SliceTiming:
     size: int                # payload bytes
     lane: object = None      # True: finds a lane, False: finds none, None: either
     crowded: bool = False
+    aborts: bool = False     # the lane aborts it at a code word that matches no table entry
 
 
 def beat_cycles(schedule):
@@ -54,8 +55,13 @@ def code_word_count(mb):
     return header + sum(2 + len(block.coefficients) for block in mb.blocks)
 
 
-def slice_timings(case):
-    """Timing of every offered slice of a case whose MARK_EN is set."""
+def slice_timings(case, dct_tables=None):
+    """Timing of every offered slice of a case whose MARK_EN is set.
+
+    A slice whose lane aborts it at a code word that matches no table entry
+    marks nothing and decides no macroblock. Its code words are bounded by
+    those of the macroblocks before the abort and one per bit of the
+    macroblock that holds it. dct_tables is passed to the slice decoder."""
     result = ingress.parse(case.schedule, case.table, case.mark_enable)
     streams, _, _ = ingress._pid_streams(case.schedule, case.table)
     cycles = beat_cycles(case.schedule)
@@ -69,10 +75,20 @@ def slice_timings(case):
         offer = cycles[locations[first_index - 1][0]]
         end = cycles[locations[last_index + 3][0]]
         bits = from_bytes(offered.payload)
-        decoded = ingress.decode_slice(bits, offered.fields)
+        size = len(offered.payload)
+        try:
+            decoded = ingress.decode_slice(bits, offered.fields, dct_tables=dct_tables)
+        except NoTableEntry as fault:
+            done = fault.macroblocks
+            opened = done[-1].end if done else 0
+            words = sum(code_word_count(mb) for mb in done) + fault.position - opened + 1
+            timings.append(SliceTiming(
+                offered.number, offer, cycles[offered.locations[0][0]],
+                cycles[offered.locations[-1][0]], end, [], 0, False, False, words, size,
+                aborts=True))
+            continue
         versions = mark.slice_versions(decoded, bits, offered.fields, offered.vertical_position,
                                        offered.subscriber, case.pattern)
-        size = len(offered.payload)
         due = []
         for entry in versions.macroblocks:
             byte = entry.start // 8
@@ -96,7 +112,11 @@ def _holds(timing):
     lane_late = max(timing.end, timing.first + DELAY if timing.overflow else timing.end)
     lane = (min(timing.end, last_due - LANE_MARGIN), lane_late + timing.code_words + LANE_MARGIN)
     given_up = timing.first + DELAY if timing.overflow or timing.lead_first else 0
-    context = (lane[0], max(lane[1] + timing.size, given_up) + CONTEXT_MARGIN)
+    # The splicer frees the context of a slice that its lane aborts as soon
+    # as it reads the END_ABORT record, which may come right after the offer,
+    # while the lane holds the slice until its end.
+    context_low = timing.offer if timing.aborts else lane[0]
+    context = (context_low, max(lane[1] + timing.size, given_up) + CONTEXT_MARGIN)
     return lane, context
 
 

@@ -19,6 +19,7 @@ class VideoProgram:
     es: bytes = b""
     layout: video.StreamLayout = None
     picture_packets: list = field(default_factory=list)     # first packet of each picture
+    es_patches: dict = field(default_factory=dict)          # ES byte offset: bytes written over
 
 
 def video_program(rng, pid, width, height, count, pattern="normal",
@@ -36,6 +37,8 @@ def video_program(rng, pid, width, height, count, pattern="normal",
 def video_packets(program, rng, pcr_start=0):
     """Transport packets of a video program, from its pictures."""
     es, layout = video.write_stream(program.sequence, program.pictures)
+    for offset, data in sorted(program.es_patches.items()):
+        es = es[:offset] + data + es[offset + len(data):]
     program.es = es
     program.layout = layout
     packetizer = ts.Packetizer(program.pid, program.first_cc)

@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 from . import content, gen_cases, ingress, lanes, mark, ts, video, vlc
-from .bits import SyntaxFault, from_bytes
+from .bits import NoTableEntry, SyntaxFault, from_bytes
 from .decode import decode_slice, decode_stream, start_codes
 from .programs import audio_packets, video_packets, video_program
 
@@ -219,7 +219,10 @@ def marking(case):
         if offered.aborted:
             continue
         bits = from_bytes(offered.payload)
-        decoded = decode_slice(bits, offered.fields)
+        try:
+            decoded = decode_slice(bits, offered.fields)
+        except NoTableEntry:
+            continue
         versions = mark.slice_versions(decoded, bits, offered.fields, offered.vertical_position,
                                        offered.subscriber, case.pattern)
         greedy = mark.greedy_decisions(versions)
@@ -360,7 +363,7 @@ def exact_case_faults(case):
             faults.append(f"slice {timing.number} finds no lane, and the bench cannot tell")
     cycles = lanes.beat_cycles(case.schedule)
     for offered in result.slices:
-        if not offered.aborted:
+        if not offered.aborted and ingress.lane_abort(offered) is None:
             bits = from_bytes(offered.payload)
             versions = mark.slice_versions(decode_slice(bits, offered.fields), bits,
                                            offered.fields, offered.vertical_position,
@@ -455,6 +458,91 @@ def packet_edge_faults(case):
     missing = gen_cases.PACKET_LIST_ENTRIES - len(entries)
     if missing:
         faults.append(f"{missing} packet-list entries never hold a packet with a marking slice open")
+    return faults
+
+
+def corrupt_faults(case):
+    """Exactly one offered slice holds a code word that matches no table
+    entry, after at least one whole macroblock: one of the six 12-bit codes
+    of table B-14 in a picture with intra_vlc_format 1, which the lane's
+    coefficient decoder finds in its long-code table and rejects for table
+    B-15. Read with the code's meaning in table B-14, as a lane that missed
+    the abort would read it, the slice decodes to its end, holds
+    macroblocks after that one, and marks from its lead on, so that such a
+    lane would change it. Every other slice finds a lane and marks."""
+    faults = []
+    result = ingress.parse(case.schedule, case.table, True)
+    found = []
+    for offered in result.slices:
+        if offered.aborted:
+            faults.append(f"slice {offered.number} is aborted by a continuity gap")
+            continue
+        fault = ingress.lane_abort(offered)
+        if fault is not None:
+            found.append((offered, fault))
+    if len(found) != 1:
+        return faults + [f"{len(found)} slices hold a code word that matches no table entry"]
+    offered, fault = found[0]
+    bits = from_bytes(offered.payload)
+    code = bits[fault.position:fault.position + 12]
+    if offered.fields.intra_vlc_format != 1 or code not in vlc.ZERO_ONLY_CODES:
+        faults.append(f"slice {offered.number}: code {code} at bit {fault.position} is not one "
+                      f"of table B-14's codes that table B-15 lacks")
+    if not fault.macroblocks:
+        faults.append(f"slice {offered.number}: the code word lies in its first macroblock")
+    misread = (vlc.DCT_TABLE_ZERO, vlc.misread_table_one())
+    try:
+        decoded = decode_slice(bits, offered.fields, dct_tables=misread)
+    except SyntaxFault as error:
+        return faults + [f"slice {offered.number} does not decode when misread: {error}"]
+    if len(decoded.macroblocks) <= len(fault.macroblocks) + 1:
+        faults.append(f"slice {offered.number}: no macroblock follows the one with the code word")
+    timings = lanes.lane_outcomes(lanes.slice_timings(case))
+    for timing in timings:
+        if timing.lane is not True:
+            faults.append(f"slice {timing.number} may find no lane")
+        if timing.number == offered.number:
+            if not timing.aborts or timing.marks:
+                faults.append(f"slice {timing.number} is not timed as aborted by its lane")
+        elif not timing.marks:
+            faults.append(f"slice {timing.number} marks no macroblock")
+    misread_timing = {timing.number: timing for timing in lanes.slice_timings(case, misread)}
+    if not misread_timing[offered.number].marks:
+        faults.append(f"slice {offered.number} marks nothing when misread, so a lane that "
+                      f"missed the abort would leave it unchanged too")
+    return faults
+
+
+def corrupt_file_faults(folder, case):
+    """The files of the corrupt case are those the model writes, and its
+    corrupt slice is listed as aborted (flags 1, 2 and 4), with no
+    macroblock, end word 0, an ideal line of 0 and no masked byte, so that
+    every byte of it must leave unchanged, while every other slice is
+    offered with MARK_EN, has masked bytes and marks in ideal.hex."""
+    faults = []
+    files = gen_cases.build_files(case)
+    for name, attribute, _ in gen_cases.FILES:
+        if read_hex(folder / name) != getattr(files, attribute):
+            faults.append(f"{folder.name}: {name} differs from what the model writes")
+    if faults:
+        return faults
+    result = ingress.parse(case.schedule, case.table, True)
+    masked = {(word >> 32) & 0xFFFF for word in files.expect if word >> 48}
+    for offered in result.slices:
+        first = files.index[offered.number]
+        header = files.slices[first]
+        flags = (header >> 8) & 0xFF
+        corrupt = ingress.lane_abort(offered) is not None
+        if corrupt:
+            if (flags, (header >> 16) & 0xFFFF, files.slices[first + 1],
+                    files.ideal[offered.number]) != (7, 0, 0, 0):
+                faults.append(f"corrupt slice {offered.number} is not listed as aborted, "
+                              f"unmarked and without macroblocks")
+            if offered.number in masked:
+                faults.append(f"corrupt slice {offered.number} has masked bytes")
+        elif flags != 3 or offered.number not in masked or not files.ideal[offered.number]:
+            faults.append(f"slice {offered.number}: flags {flags}, masked "
+                          f"{offered.number in masked}, ideal {files.ideal[offered.number]:x}")
     return faults
 
 
@@ -618,6 +706,15 @@ def main(argv=None):
     results.check("dr07 case ends a packet with every start code of its second part, "
                   "in every packet-list entry", packet_edge_faults(dr07))
     results.check("step, record and decision rules", rule_faults())
+    corrupt_case = gen_cases.case_corrupt()
+    results.check("corrupt case aborts one slice at a code word that matches no table entry",
+                  corrupt_faults(corrupt_case))
+    results.check("corrupt case meets the ideal assumptions", exact_case_faults(corrupt_case))
+    results.check("marking, corrupt case", marking(corrupt_case))
+    # The check must see the same case without its corrupt code word.
+    unseen = corrupt_faults(gen_cases.case_corrupt(patch=False))
+    results.check("corrupt case check sees the case without its code word",
+                  [] if unseen else ["the case without the code word passed"])
     short = gen_cases.CASE_MAKERS["short"]()
     results.check("marking, short case", marking(short))
     results.check("short case restarts after a third and two thirds", restart_faults(short))
@@ -628,6 +725,9 @@ def main(argv=None):
             results.check(f"case files {name}", [f"{folder} has no counts.hex"])
         else:
             results.check(f"case files {name}", check_case_folder(folder))
+            if name == "corrupt":
+                results.check("case files corrupt leave the corrupt slice unchanged",
+                              corrupt_file_faults(folder, corrupt_case))
 
     print(f"{results.passed} passed, {results.failed} failed")
     return 1 if results.failed else 0

@@ -360,6 +360,23 @@ def dct_table(intra_vlc_format):
     return DCT_TABLE_ONE if intra_vlc_format else DCT_TABLE_ZERO
 
 
+# The six 12-bit codes of table zero that table one leaves unused. In a
+# picture with intra_vlc_format 1 each is a code word that matches no table
+# entry.
+ZERO_ONLY_CODES = sorted(code for code in DCT_TABLE_ZERO.decode
+                         if len(code) == 12 and code not in DCT_TABLE_ONE.decode)
+
+
+def misread_table_one():
+    """Table one with the codes of ZERO_ONLY_CODES read as in table zero, as
+    a decoder that misses their absence from table one would read them."""
+    table = Table("DCT coefficients table one, misread",
+                  list(DCT_TABLE_ONE.decode.items()))
+    for code in ZERO_ONLY_CODES:
+        table.decode[code] = DCT_TABLE_ZERO.decode[code]
+    return table
+
+
 # ----------------------------------------------------------------------------
 # Coefficient and DC coding
 # ----------------------------------------------------------------------------
