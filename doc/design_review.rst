@@ -691,8 +691,10 @@ runs/sram_clock_gating.rst.
        chooses, and the gated pins stay core_clk sinks.
      - medium
      - No claim is made beyond the run. The skew and the SRAM pins'
-       arrivals are reported before and after the change.
-     - ``make check-clocks`` on both layouts
+       arrivals are reported before and after the change. The figure of
+       release 1.2 turned out to be the enable check of lane 0's clock
+       gate, not an SRAM pin (runs/clock_skew.rst).
+     - ``make check-clocks`` on both layouts, runs/clock_skew.rst
    * - CG-04
      - If the SRAM gates took ``test_scan_en``, all 11 would open in shift
        at about 0.67 mW each, 7.4 mW in all against 0.05 mW each, and the

@@ -253,8 +253,10 @@ Clock report, shift             skew 66.8 to 87.5 ps over the four phases       
 ==============================  ===============================================  ============
 
 The gates did not cut core_clk's skew (CG-03). It rose from 156.1 to
-185.3 ps over the registers, and the SRAM pins now lie 318.0 to 364.9 ps,
-where lane 1's even store was 56 ps early before. 
+185.3 ps, and the SRAM pins now lie 318.0 to 364.9 ps, where lane 1's even
+store was 56 ps early before. runs/clock_skew.rst later showed that the
+185.3 ps is the enable check of lane 0's clock gate and not a skew between
+registers, whose clock pins lie within 116.4 ps.
 
 6 Not checked
 =============

@@ -83,7 +83,9 @@ floorplan, bumps and grid of release 1.0 (runs/sram_clock_gating.rst). It
 was made in the work tree, again by ``make signoff`` in a clean clone of
 commit 9ace2d7, whose DEF equals it byte for byte, and a third time by
 ``make signoff`` in a clean clone of commit 8b4d91b, the release build,
-with the same figures (runs/release_1.2.rst section 1).
+with the same figures (runs/release_1.2.rst section 1). Its clock report's
+core_clk skew of 185.3 ps is read in runs/clock_skew.rst, without a new
+layout.
 
 2 What was not run
 ==================

@@ -133,7 +133,10 @@ Clock report, shift             skew 62.3 to 98.7 ps over the four phases,      
 
 The skew of ``core_clk`` in the clock report counts the SRAM clock pins,
 whose leaves are placed apart from the register tree and run up to 81 ps
-early (runs/clock_slew.rst). The skew at the port registers, which the
-sign-off limits, was 20.0 ps at SS against 50 ps. ``make views-ir`` then
+early (runs/clock_slew.rst). runs/clock_skew.rst, read on the layout of
+release 1.2, bounds any check at an SRAM pin well below this figure and
+finds it set by a lane clock gate's enable check, so this explanation most
+likely does not hold. The skew at the port registers, which the sign-off
+limits, was 20.0 ps at SS against 50 ps. ``make views-ir`` then
 collected the drop reports of both modes (functional 5.50 and 5.04 mV,
 shift 1.36 and 1.25 mV, VDD and VSS).
