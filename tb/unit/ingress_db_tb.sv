@@ -598,10 +598,6 @@ module ingress_db_tb
       fetch_calls[p]  = 0;
       fetch_grants[p] = 0;
     end
-    for (int e = 0; e < PL_DEPTH; e++) begin
-      opened_at[e] = -1;
-      set_at[e]    = -2;
-    end
   end
 
   // --------------------------------------------------------------------------
@@ -648,79 +644,45 @@ module ingress_db_tb
   // Packet list
   // --------------------------------------------------------------------------
   // Port 1 reads the list at the end of the run, port 2 follows the tail
-  // and port 0 reads the entry 80 places behind the tail
+  // and port 0 reads the entry 80 places behind the tail. The entries,
+  // head and grants are judged by packet_list_check, bound to the list.
   logic                probe_read_req = 1'b0;
   logic [PL_IDX_W-1:0] probe_read_idx = '0;
+  logic [PL_IDX_W-1:0] tail_read_idx = '0;
 
   assign pl_rd_req = {splice_read_req, {(PL_PORTS - 4){1'b0}}, tail_read_req, list_read_req,
                       probe_read_req};
-  assign pl_rd_idx = {{(PL_PORTS - 3){PL_IDX_W'(0)}}, pl_tail_idx, list_read_idx, probe_read_idx};
+  assign pl_rd_idx = {{(PL_PORTS - 3){PL_IDX_W'(0)}}, tail_read_idx, list_read_idx, probe_read_idx};
 
-  // The tail entry is open exactly while its run goes on. The list takes
-  // the index a cycle before the grant, so the run must still be the same.
-  bit                  tail_check = 0;
+  // The tail reader asks in every cycle and takes the new tail only after a
+  // grant, because a reader holds its index until then
+  bit                  tail_granted = 0;
   int                  tail_checks = 0;     // tail grants while the list reader also asks
-  bit                  tail_open = 0;
   bit                  run_going = 0;
-  logic [PL_IDX_W-1:0] tail_before = '0;
-  bit                  empty_before = 1;
-  logic [PL_PORTS-1:0] pl_rd_req_before = '0;
 
-  // An entry shows a link only once one has been written since it opened,
-  // also when its index is used again
-  bit                  linked_since_open [PL_DEPTH];
+  // Tail reads of an entry whose index was used before
   bit                  opened_once [PL_DEPTH];
   bit                  reopened [PL_DEPTH];
+  bit                  opening = 0;
   int                  tail_link_checks = 0;
 
-  // The entry is marked known from the cycle after its pl_set
-  int                  opened_at [PL_DEPTH];
-  int                  set_at [PL_DEPTH];
-  bit                  known_expected = 0;
-  bit                  opening = 0;
-
   always @(negedge core_clk) begin
-    if (tail_check && pl_rd_entry.closed == tail_open) begin
-      fail("packet_list", $sformatf("tail entry closed %0d, run open %0d", pl_rd_entry.closed,
-           tail_open));
-    end
-    if (tail_check && pl_rd_entry.es_known != known_expected) begin
-      fail("packet_list", $sformatf("tail entry %0d es_known %0d", tail_before,
-           pl_rd_entry.es_known));
-    end
-    if (tail_check && pl_rd_entry.next_valid && !linked_since_open[tail_before]) begin
-      fail("packet_list", $sformatf("tail entry %0d shows a link that was not written since it opened",
-           tail_before));
-    end
-    tail_link_checks += int'(tail_check && reopened[tail_before]);
-    known_expected = set_at[tail_before] >= opened_at[tail_before] && set_at[tail_before] < cycle;
     if (opening) begin
-      opened_at[pl_tail_idx] = cycle - 1;
-      reopened[pl_tail_idx] = opened_once[pl_tail_idx];
+      reopened[pl_tail_idx]    = opened_once[pl_tail_idx];
       opened_once[pl_tail_idx] = 1;
-      linked_since_open[pl_tail_idx] = 0;
-    end
-    if (pl_link_valid) begin
-      linked_since_open[pl_link_from] = 1;
     end
     opening = wr_valid & wr_first;
-    if (pl_set_valid) begin
-      set_at[pl_set_idx] = cycle;
-    end
-
-    // A grant answers a request of the cycle before
-    for (int p = 0; p < PL_PORTS; p++) begin
-      if (pl_rd_gnt[p] && !pl_rd_req_before[p]) begin
-        fail("packet_list", $sformatf("read port %0d granted without a request", p));
-      end
-    end
-    pl_rd_req_before = pl_rd_req;
-    tail_check  = pl_rd_gnt[2] && !pl_empty && !empty_before && !in_reset_phase;
-    empty_before = pl_empty;
+    tail_link_checks += int'(pl_rd_gnt[2] && !in_reset_phase && reopened[tail_read_idx]);
     tail_checks += int'(pl_rd_gnt[2] && list_read_req);
-    tail_open   = run_going && pl_tail_idx == tail_before;
-    run_going   = wr_valid & ~wr_last;
-    tail_before = pl_tail_idx;
+    tail_granted = pl_rd_gnt[2];
+    run_going    = wr_valid & ~wr_last;
+  end
+
+  always @(posedge core_clk) begin
+    #0.2;
+    if (tail_granted || !tail_read_req) begin
+      tail_read_idx = pl_tail_idx;
+    end
   end
 
   initial begin
@@ -731,9 +693,8 @@ module ingress_db_tb
     tail_read_req = 1'b1;
   end
 
-  // Only the run being written is open. An entry 80 places behind the tail
-  // is therefore closed while it is listed, also while a run is written, and
-  // shows no beats and is not closed once it has left.
+  // The entry 80 places behind the tail is closed while it is listed and
+  // shows no beats once it has left; these reads cover both cases
   int probe_reads = 0;
   int probe_open_reads = 0;
 
@@ -758,10 +719,6 @@ module ingress_db_tb
       if (!in_reset_phase) begin
         probe_reads++;
         if (entry.beats != 0 && open_at_read) probe_open_reads++;
-        if (entry.closed != (entry.beats != 0)) begin
-          fail("packet_list", $sformatf("entry %0d, 80 behind the tail: %0d beats, closed %0d",
-               probe_read_idx, entry.beats, entry.closed));
-        end
       end
       repeat (3) @(posedge core_clk);
     end
@@ -835,25 +792,24 @@ module ingress_db_tb
 
     // The entry after the newest is not listed
     read_list(PL_IDX_W'(run_count), entry_after);
-    if (entry_after.beats != 0 || entry_after.closed) begin
-      fail("packet_list", $sformatf("entry %0d outside the list: %p", run_count, entry_after));
-    end
 
-    // The splicer's read port goes before a lane's
+    // The splicer's read port and a lane's ask in the same cycle, and each
+    // holds its request until its own grant
     @(posedge core_clk);
     #0.2;
     list_read_req   = 1'b1;
     splice_read_req = 1'b1;
-    do begin
+    while (list_read_req || splice_read_req) begin
+      bit lane_granted;
+      bit splice_granted;
       @(negedge core_clk);
-    end while (!pl_rd_gnt[PL_PORTS-1] && !pl_rd_gnt[1]);
-    if (!pl_rd_gnt[PL_PORTS-1]) begin
-      fail("packet_list", "a lane was granted before the splicer");
+      lane_granted   = pl_rd_gnt[1];
+      splice_granted = pl_rd_gnt[PL_PORTS-1];
+      @(posedge core_clk);
+      #0.2;
+      if (lane_granted) list_read_req = 1'b0;
+      if (splice_granted) splice_read_req = 1'b0;
     end
-    @(posedge core_clk);
-    #0.2;
-    list_read_req   = 1'b0;
-    splice_read_req = 1'b0;
   endtask
 
   // --------------------------------------------------------------------------
@@ -1009,6 +965,21 @@ module ingress_db_tb
     end
     if (probe_open_reads == 0) begin
       fail("packet_list", "no entry 80 behind the tail was read while listed and a run was open");
+    end
+
+    // The list's checker must be bound and must have judged these reads
+    $display("packet_list_check: %0d entries judged, %0d listed, %0d open, %0d failures",
+             u_delay_buffer.u_list.u_packet_list_check.entry_checks,
+             u_delay_buffer.u_list.u_packet_list_check.listed_checks,
+             u_delay_buffer.u_list.u_packet_list_check.open_checks,
+             u_delay_buffer.u_list.u_packet_list_check.failures);
+    if (u_delay_buffer.u_list.u_packet_list_check.failures != 0) begin
+      fail("packet_list", "packet_list_check failed");
+    end
+    if (u_delay_buffer.u_list.u_packet_list_check.open_checks == 0
+        || u_delay_buffer.u_list.u_packet_list_check.entry_checks
+           == u_delay_buffer.u_list.u_packet_list_check.listed_checks) begin
+      fail("packet_list", "packet_list_check judged no open entry or no entry outside the list");
     end
 
     check_names = '{"no_take_in_reset", "exact_delay", "whole_packets", "read_side", "fetch",

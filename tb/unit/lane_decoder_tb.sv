@@ -1,6 +1,8 @@
 // ============================================================================
 // lane_decoder_tb.sv : unit bench for the lane fetch and decoder
 // ============================================================================
+`include "tb/check/lane_elem_check.sv"
+
 module lane_decoder_tb;
   import wme_pkg::*;
 
@@ -147,6 +149,24 @@ module lane_decoder_tb;
   );
 
   // --------------------------------------------------------------------------
+  // Element rules
+  // --------------------------------------------------------------------------
+  // The checker that the top bench binds to lane_encoder judges the kinds,
+  // the abort's code, the slice end and the handshake here.
+  slice_info_t elem_slice_info;
+
+  always_comb begin
+    elem_slice_info = '0;
+    elem_slice_info.intra_vlc_format = intra_vlc_format;
+    elem_slice_info.dct_type_present = dct_type_present;
+  end
+
+  lane_elem_check u_lane_elem_check (
+    .slice_info (elem_slice_info),
+    .*
+  );
+
+  // --------------------------------------------------------------------------
   // Packet list stand-in
   // --------------------------------------------------------------------------
   // Beats of an entry appear one per cycle from its arrival. Its ES start and
@@ -250,7 +270,6 @@ module lane_decoder_tb;
   int unsigned expect_count;
   int unsigned got;
   logic        abort_got;
-  logic        after_abort;
   int unsigned failures;
   int unsigned code_words;
   int unsigned busy_cycles;
@@ -270,11 +289,11 @@ module lane_decoder_tb;
         code_words <= code_words + 1;
       end
       if (abort_got) begin
-        after_abort <= 1'b1;
+        // An element after the abort fails the end rule of lane_elem_check
       end else if (elem_kind == EL_ABORT) begin
         abort_got <= 1'b1;
-        if (elem != {EL_ABORT, 35'd0}) begin
-          $display("FAIL abort element with fields set: %h", elem);
+        if ({elem_block, elem_len} != '0) begin
+          $display("FAIL abort element with block or length set: %h", elem);
           failures <= failures + 1;
         end
       end else if (got >= expect_count) begin
@@ -371,7 +390,6 @@ module lane_decoder_tb;
     expect_pos       = 0;
     want_increment   = 1'b0;
     abort_got        = 1'b0;
-    after_abort      = 1'b0;
     code_words       = 0;
     busy_cycles      = 0;
     failures_before  = failures;
@@ -412,12 +430,12 @@ module lane_decoder_tb;
     repeat (4) @(negedge clk);
 
     // Verdict
-    passed = failures == failures_before && cycles < CASE_TIMEOUT && !after_abort && !elem_valid;
+    passed = failures == failures_before && cycles < CASE_TIMEOUT && !elem_valid;
     if (cycles >= CASE_TIMEOUT) begin
       $display("FAIL case %0d: no release within %0d cycles", number, CASE_TIMEOUT);
     end
-    if (after_abort || elem_valid) begin
-      $display("FAIL case %0d: element after the abort or after the release", number);
+    if (elem_valid) begin
+      $display("FAIL case %0d: element after the release", number);
     end
     case (end_mode)
       END_NORMAL: begin

@@ -525,43 +525,6 @@ module regs_tb
     quiet_cycles   <= (core_rst || bist_busy) ? 0 : quiet_cycles + 1;
   end
 
-  // --------------------------------------------------------------------------
-  // Pattern grant order
-  // --------------------------------------------------------------------------
-  // Round robin over the lanes and then the register block: a grant goes to
-  // the first request after the requester served last, in that cyclic order.
-  // A reset restarts the order at lane 0.
-  localparam int REQUESTERS = LANES + 1;
-
-  logic [REQUESTERS-1:0] pattern_asked = '0;
-  int                    pattern_last = LANES;
-  int                    pattern_contests = 0;
-
-  always @(negedge core_clk) begin
-    logic [REQUESTERS-1:0] granted;
-    logic [REQUESTERS-1:0] expected;
-    int                    next;
-    granted  = {csr_pat_gnt, pat_gnt};
-    expected = '0;
-    if (core_rst || bist_busy) begin
-      pattern_last  = LANES;
-      pattern_asked = '0;
-    end else begin
-      for (int k = 1; k <= REQUESTERS; k++) begin
-        next = (pattern_last + k) % REQUESTERS;
-        if (pattern_asked[next] && expected == '0) expected[next] = 1'b1;
-      end
-      check(granted == expected,
-            $sformatf("pattern grants %b after requests %b with requester %0d served last, expected %b",
-                      granted, pattern_asked, pattern_last, expected));
-      if ($countones(pattern_asked) > 1 && pattern_asked[LANES]) pattern_contests++;
-      for (int i = 0; i < REQUESTERS; i++) begin
-        if (granted[i]) pattern_last = i;
-      end
-      pattern_asked = {csr_pat_req, pat_req} & ~granted;
-    end
-  end
-
   // Synchronizer latency is two clock edges
   logic [1:0] core_rst_history = '0;
 
@@ -1093,8 +1056,18 @@ module regs_tb
     test_test_mode();
     ahb_idle(10);
     $display("stale requests answered with ERROR: %0d", stale_answers);
-    $display("pattern decisions with the register block among two or more requests: %0d", pattern_contests);
-    check(pattern_contests > 0, "the register block never met a lane request at the pattern memory");
+
+    // The pattern grant order, the register block's wait and the read data
+    // are judged by pattern_check, bound to u_pattern_mem. Its counts are read
+    // here, so the bench does not build without tb/check/pattern_check.sv.
+    $display("pattern decisions with the register block among two or more requests: %0d",
+             u_pattern_mem.u_pattern_check.contests);
+    $display("register block pattern requests timed: %0d, longest wait %0d cycles, dropped before the grant: %0d",
+             u_pattern_mem.u_pattern_check.timed_requests, u_pattern_mem.u_pattern_check.longest_wait,
+             u_pattern_mem.u_pattern_check.withdrawals);
+    check(u_pattern_mem.u_pattern_check.contests > 0, "the register block never met a lane request at the pattern memory");
+    check(u_pattern_mem.u_pattern_check.failures == 0,
+          $sformatf("pattern_check failed %0d times", u_pattern_mem.u_pattern_check.failures));
     $display("regs_tb LANES=%0d: %0d checks, %0d failures", LANES, checks, failures);
     if (failures != 0) begin
       $fatal(1, "regs_tb failed");

@@ -15,12 +15,13 @@ mkdir -p "$out"
 # Design sources, SRAM models and the kit's clock gate model
 rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 cells="-v $flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+checkers=${UNIT_CHECKERS:-$(echo tb/check/*.sv)}
 
 build() {
   local top=$1
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -j "$threads" --build-jobs "$threads" --top-module "$top" --Mdir "$out/$top" -o "$top" \
-    tb/models/*.v $cells $rtl "tb/unit/$top.sv" > "$out/$top.build.log" 2>&1
+    tb/models/*.v $cells $rtl $checkers "tb/unit/$top.sv" > "$out/$top.build.log" 2>&1
 }
 
 met=0
@@ -33,6 +34,8 @@ run() {
   if [ -x "$out/$top/$top" ] && "$out/$top/$top" "$@" > "$log" 2>&1; then
     status=pass
   fi
+  # A unit checker that failed ends its log with BENCH FAIL
+  grep -q '^BENCH FAIL' "$log" && status=fail
   if [ "$status" = "$verdict" ]; then
     met=$((met + 1))
     echo "$top $name: $status as it must"
