@@ -89,13 +89,7 @@
     "files": [
       "tb/cobalt_wme_tb_pkg.sv",
       "tb/ahb_lite_master.sv",
-      "tb/cobalt_wme_tb.sv",
-      "tb/check/packet_list_check.sv",
-      "tb/check/fetch_check.sv",
-      "tb/check/pattern_check.sv",
-      "tb/check/splicer_walk_check.sv",
-      "tb/check/splicer_merge_check.sv",
-      "tb/check/lane_elem_check.sv"
+      "tb/cobalt_wme_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -22,10 +22,21 @@ CHECKS_DIR    ?= $(BUILD)/script_checks
 CHECK_OPENROAD = openroad -no_init -no_splash -exit -threads $(SIM_THREADS)
 SRAM_MODELS   := tb/models/fakeram_256x128.v tb/models/fakeram7_128x64.v tb/models/fakeram_256x64.v
 
-.PHONY: checks check-scan check-mbist check-xprop check-vt check-hold-buffers \
+.PHONY: bench-checkers checker-faults checks check-scan check-mbist check-xprop check-vt check-hold-buffers \
         check-ir-shift check-clocks check-sources check-cases splicer-rate power-groups sram-duty
 
 checks: check-scan check-mbist check-xprop check-vt check-hold-buffers check-ir-shift check-clocks
+
+# ----------------------------------------------------------------------------
+# Unit checkers on the RTL
+# ----------------------------------------------------------------------------
+# The runs of the top bench with every checker bound, and each checker
+# against its hand-made faults (tests/cases/checker_faults)
+bench-checkers:
+	scripts/bench_checkers.sh $(BUILD)/bench_checkers
+
+checker-faults:
+	scripts/checker_faults.sh $(BUILD)/checker_faults
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain

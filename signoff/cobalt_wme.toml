@@ -170,8 +170,5 @@ sources.VSS = [
 # twelve runs of design.json, which hold the most runs that a bench may have
 [[extra_bench]]
 top      = "cobalt_wme_tb"
-files    = ["tb/cobalt_wme_tb_pkg.sv", "tb/ahb_lite_master.sv", "tb/cobalt_wme_tb.sv",
-            "tb/check/packet_list_check.sv", "tb/check/fetch_check.sv", "tb/check/pattern_check.sv",
-            "tb/check/splicer_walk_check.sv", "tb/check/splicer_merge_check.sv",
-            "tb/check/lane_elem_check.sv"]
+files    = ["tb/cobalt_wme_tb_pkg.sv", "tb/ahb_lite_master.sv", "tb/cobalt_wme_tb.sv"]
 plusargs = ["+test=linerate", "+test=dr07 +case=corrupt"]
