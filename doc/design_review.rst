@@ -810,3 +810,249 @@ runs/sram_clock_gating.rst.
        it before the macro's edge. It rests on the setup at the gate, which
        CG-11 covers.
      - setup at SS, gate-level simulation of the final netlist
+
+7 Review of the release 1.3 unit checkers
+=========================================
+
+The plan of the unit checkers (doc/verification.rst section 9, in its first
+form) was reviewed from the requirements, doc/units.rst and that plan
+alone, with the RTL as the object under review, before the checkers were
+run. The review worked each case by hand through the RTL and ran nothing.
+Its findings came while the checkers were being written, and several of
+them were also met by the checkers' first runs. Each finding is given with
+its severity, the fix or the reason for none, and the run that covers it.
+The runs and faults are those of doc/verification.rst sections 9.3 and 9.4.
+CK-26 came from the sign-off and is entered with the review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CK-01
+     - The packet list shows a granted entry in the cycle after the grant,
+       as it stood before the grant cycle's write, set, link and pop. A
+       reference taken at the grant reads one beat more on an entry that
+       grows in that cycle, and a run that ends in an idle cycle still
+       reads open.
+     - high
+     - doc/units.rst section 2.3 states the cycle, and
+       ``packet_list_check`` takes its expected entry at the start of the
+       grant cycle.
+     - every run, fault ``packet_list_check_entry``
+   * - CK-02
+     - Opening an entry resets only its slot, beats, last, ``es_known`` and
+       ``next_valid``. The set fields and ``next`` keep the earlier
+       occupant's values, also after a clear, so an entry read between its
+       open and its set shows stale fields.
+     - high
+     - doc/units.rst section 2.1 leaves those fields undefined until
+       ``pl_set`` and the link, and the checker compares them only while
+       ``es_known`` or ``next_valid`` is set.
+     - runs ``core_reset`` and ``bist``
+   * - CK-03
+     - Readers withdraw requests without a grant on correct traffic: a lane
+       whose slice stops, a lane in a core reset, the walk at a clear and
+       the splicer's source and merge at its clear. The packet list and the
+       delay buffer see none of these events. ``duplicate`` and ``bist``
+       failed the first hold rule on the RTL because of the first.
+     - high
+     - doc/units.rst sections 2.3 and 3 allow a reader to withdraw a
+       request before its grant and to leave a grant that then comes
+       unused. The hold rule judges only that an index, entry or data stays
+       unchanged while its request stays up.
+     - runs ``duplicate`` and ``bist``, faults ``packet_list_check_hold``
+       and ``fetch_check_hold``
+   * - CK-04
+     - If the splicer starts a slice in a cycle in which the walk of the
+       slice before waits in its read state, the packet list may already
+       have decided for the old index. The restarted walk takes that grant
+       and reads the old entry as its first run, because
+       ``engine_finish`` does not wait for the walk.
+     - high (RTL)
+     - None in release 1.3, which changes no RTL. The hold rule of
+       ``packet_list_check`` fails on it. The RTL would ignore a grant in
+       the cycle after a clear, or finish the engine only with the walk
+       idle.
+     - open, doc/verification.rst section 9.5; no run reaches it
+   * - CK-05
+     - The three arbiters decide from requests of different cycles, and
+       doc/units.rst gave none of this. A checker that relates a grant to
+       its own cycle's requests reports the splicer skipped after every
+       splicer grant.
+     - medium
+     - doc/units.rst sections 2.3, 3 and 7 give the decision cycle and the
+       grant cycle of each port, and the checkers relate each grant to the
+       requests of its decision cycle.
+     - every run, faults of the grant and order rules
+   * - CK-06
+     - The bank arbiter grants a write-back before the splicer's fetch and
+       keeps one round-robin pointer for each bank. doc/units.rst section 3
+       gave neither.
+     - medium
+     - Section 3 leaves the order of the splicer's fetch and write-back
+       free and keeps the lanes' round robin per bank, and
+       ``fetch_check`` judges it so.
+     - every run, fault ``fetch_check_grant``
+   * - CK-07
+     - The lane round-robin pointers of the packet list and of the banks
+       have no reset and start unknown. A checker that expects lane 0 first
+       after a restart fails after ``bist`` or ``core_reset``.
+     - high
+     - Both checkers learn each pointer from the first lane grant after
+       their restart. The pattern memory's pointer is reset, and its
+       checker follows the reset.
+     - runs ``bist`` and ``core_reset``
+   * - CK-08
+     - Section 3 gave neither the fixed cycles of a bank nor the fetch
+       latency, and the write cycle moves once at a read-side reset.
+     - medium
+     - Section 3 gives both, and ``fetch_check`` is quiet at a read-side
+       reset and for two cycles after it.
+     - every run, faults ``fetch_check_grant`` and ``fetch_check_data``
+   * - CK-09
+     - The banks take ``wr_data`` in every slot, valid or not, and no path
+       leads from the collection register to the fetch data, although
+       section 3 said so. The outcome held, because a beat that the packet
+       list counts reaches the bank before any fetch that can ask for it.
+     - medium
+     - Section 3 now says that a fetch requested after a beat is counted
+       returns it. The checker compares only beats written with
+       ``wr_valid`` and bytes written back.
+     - every run, fault ``fetch_check_data``
+   * - CK-10
+     - The BIST overwrites every SRAM, and the pattern memory has no clear,
+       so a reference that keeps the rows written before it fails on the
+       first read after it.
+     - high
+     - ``pattern_check`` takes every row as unknown from ``bist_en`` until
+       it is written again, and ``fetch_check`` starts again after the
+       BIST.
+     - run ``bist``
+   * - CK-11
+     - The pattern rows and the delay banks keep their contents across a
+       core reset. A reference cleared at the reset either fails or judges
+       nothing afterwards.
+     - medium
+     - ``pattern_check`` keeps its rows across the reset, as doc/units.rst
+       section 7 now states. ``fetch_check`` starts again at the read-side
+       reset, after which the line restarts empty.
+     - run ``core_reset``
+   * - CK-12
+     - Registers of the bank arbiter's pipeline and the packet list's
+       grant register have no reset, so a grant or data can come up to five
+       cycles after a short core reset for a request that was dropped.
+     - medium
+     - The checkers are quiet for their pipeline's depth after a restart,
+       and a grant that follows a withdrawn request is allowed (CK-03).
+     - run ``core_reset``
+   * - CK-13
+     - An AHB reset alone makes the register block drop its pattern
+       request, and the arbiter may still grant it, so a write may land.
+     - high
+     - doc/units.rst section 7 states the drop and the grant that may
+       follow. ``pattern_check`` counts such a drop and takes a write at
+       its grant.
+     - run ``ahb_reset``, ``regs_tb`` at the slow AHB clock (one drop)
+   * - CK-14
+     - doc/units.rst had no section on the walk and the merge, so their
+       checkers would judge rules that nobody had read. The walk also has a
+       path that queues an entry's run again at a re-read.
+     - medium
+     - Section 6.3 was written with the checkers, from sections 2.1 and
+       4.1, and states one run an entry. It has not had a review of its
+       own. The re-read path breaks it (doc/verification.rst section 9.5).
+     - every run; open for the re-read
+   * - CK-15
+     - Section 7 did not state the pattern order, and with four lanes the
+       register block waits one cycle more.
+     - low
+     - Section 7 states the order for every requester, and the checker
+       takes the lane count as a parameter. No bench runs four lanes.
+     - every run
+   * - CK-16
+     - No checker judges the lane store's rules of doc/units.rst section 5,
+       although they show only at the lane's ports.
+     - medium
+     - None in release 1.3. The store rules are judged by ``lane_tb``,
+       ``lane_encoder_tb`` and the top bench's store capacity rule.
+     - open
+   * - CK-17
+     - The bank arbiter refuses a write-back by the decision cycle's entry,
+       so a write-back decided in the last slot before an entry's first
+       slot lands while that entry is collected, and is then overwritten.
+       No checker judges that every rewrite lands before the egress reads
+       the byte.
+     - medium
+     - ``fetch_check`` takes an entry as collected from its first slot to
+       its bank write. The rewrite before the egress is judged on TS out.
+     - every run; the timing before the egress open
+   * - CK-18
+     - The checker files are in the bench list, so the mutation check
+       compiles them against its flat module. Types of ``wme_pkg`` in
+       their ports must still compile there.
+     - medium
+     - The mutation build compiles ``rtl/wme_pkg.sv`` with the units'
+       modules, and the run with the checkers in the bench built them and
+       passed its runs without a mutant.
+     - run ``so/after`` (doc/verification.rst section 8.3)
+   * - CK-26
+     - Found by the sign-off's design check on commit 1c10db7, not by the
+       review. The check counts a ``bind`` into a unit as a bench that
+       reaches inside the design and fails, so the checkers cannot stand
+       in the bench that the sign-off runs.
+     - high
+     - The bench of ``design.json`` keeps its three files, and ``make
+       bench-checkers`` runs the same runs with every checker, in CI. The
+       sign-off's bench and its mutant count carry no checker.
+     - CI step ``bench_checkers``, run ``so/func``
+   * - CK-19
+     - Final procedures run in no defined order, so a verdict printed from
+       a final block could come after a checker's ``BENCH FAIL``.
+     - none
+     - The bench prints its verdict from a procedure before ``$finish``,
+       so every checker's line comes after it.
+     - every fault of section 9.4, which needs ``BENCH FAIL`` last
+   * - CK-20
+     - The plan said that the benches hold ``test_scan_en`` low in shift,
+       while no RTL bench enters shift.
+     - low
+     - Section 9.3 now says that no RTL bench raises it.
+     - none needed
+   * - CK-21
+     - The plan gave no run time, and a scan of 96 entries or of the bank
+       image in every cycle would be slow.
+     - low
+     - The checkers work on events, and section 9.3 gives the run times.
+     - the twelve runs, timed
+   * - CK-22
+     - The lane's element stream at an abort, at the end of a slice and at
+       a drop while idle.
+     - none
+     - An abort is queued behind the elements already decoded with every
+       field zero, nothing follows the end, and a drop outside a running
+       slice is ignored. The checker drops the open slice at a core reset.
+     - runs ``core_reset``, ``light`` and ``test=dr07,case=corrupt``
+   * - CK-23
+     - A fetch served from the write register against a write-back of the
+       same entry close behind the writer.
+     - none
+     - Every order of the two was worked through and agrees.
+     - every run
+   * - CK-24
+     - Wrapping of the packet list and of the slot counter, and the reuse
+       of an index.
+     - none
+     - Ages are taken modulo 96, a link is written only to a listed entry,
+       and a 12-bit slot cannot alias within one lap.
+     - runs ``workload`` and ``core_reset``
+   * - CK-25
+     - Pattern read timing.
+     - none
+     - The grant is registered, the write lands in the grant cycle, and
+       read data follows two cycles after the grant.
+     - every run, fault ``pattern_check_data``

@@ -240,6 +240,10 @@ order lane 0, 1, 2 and the register block, starting after the requester
 served last. After a lane grant the register block always comes before
 every lane that is not above the lane just served, so at most one grant to
 each of the three lanes can come before it, however often the lanes ask.
+The order is the one of doc/units.rst section 7. The arbiter decides in the
+first cycle of the register block's request, so the grant comes at the
+latest four cycles after that cycle, and at the earliest in the next one.
+
 The steps of a pattern access, with their longest time while all lanes
 read, are given in the table below. The wait is counted from the edge that
 samples the address phase to the edge at which ``ahb_hreadyout`` rises.

@@ -61,6 +61,25 @@ belongs to the PID's elementary stream (false for duplicates and for PIDs
 that are not marked). The ES bytes of a linked entry are bytes ``es_start``
 to ``4*beats - 1``.
 
+An entry is opened with ``start_slot`` set to ``now_slot`` of its first
+beat, one beat, ``last`` set to that beat's ``wr_last``, and ``es_known``
+and ``next_valid`` low. Every further beat of the run adds one to ``beats``
+and copies its ``wr_last`` to ``last``, so an open entry shows the beats
+counted so far with ``last`` low. Only the newest entry can be open, and
+every other entry in the list reads ``closed`` = 1. The ``marked``,
+``pid_idx``, ``es_start`` and ``linked`` fields hold the values of the
+entry's ``pl_set`` and are not defined while ``es_known`` is low, and
+``next`` is not defined while ``next_valid`` is low. An entry that is not
+in the list has no defined field other than ``beats`` and ``closed``.
+
+A read-side reset or a BIST clears the list, and the next entry opened is
+entry 0. ``pl_tail_idx`` is the entry opened last, and ``pl_head_idx`` is
+the oldest entry in the list, or the entry to be opened next while the list
+is empty. The packet list's own ``full`` output is high from 94 entries in
+use, and the delay buffer adds the owed reset to form ``list_full``. A
+read-side reset is owed from the cycle after ``core_rst`` is first high
+until ``read_rst``.
+
 2.2 Links
 ---------
 
@@ -77,11 +96,22 @@ further apart therefore cannot be followed from one packet to the next
 -------------
 
 The lanes and the splicer share one packet-list read port. A reader raises
-``pl_rd_req[p]`` with ``pl_rd_idx[p]`` and holds them until ``pl_rd_gnt[p]``.
+``pl_rd_req[p]`` with ``pl_rd_idx[p]`` and keeps the index unchanged for as
+long as the request stays high before ``pl_rd_gnt[p]``. A reader may
+withdraw its request before the grant, as a lane does when its slice is
+aborted or at a core reset, and as the splicer's walk does when it is
+cleared. The grant of a decision already made may still arrive in the next
+cycle, and the reader does not use it.
 The delay buffer grants one reader a cycle, the splicer first and the lanes
 round robin, and shows the granted entry on ``pl_rd_entry`` in the next
 cycle. A lane that polls an open entry for new beats leaves at least four
 cycles between its requests.
+
+The arbiter decides among the requests of a cycle that were not granted in
+it, and ``pl_rd_gnt`` follows in the next cycle. The round robin starts at
+the lane after the one granted last. In the cycle after the grant,
+``pl_rd_entry`` shows the entry as it stood at the start of the grant
+cycle, with the opens, beats, sets, links and pops of the earlier cycles.
 
 An entry leaves the list once its last beat has been read for the egress.
 Readers must not use an entry at or after that point. ``pl_head_idx`` is the
@@ -91,17 +121,49 @@ oldest entry still in the list.
 ==========================
 
 Each lane and the splicer have one fetch port that reads one 128-bit entry.
-``fetch_req`` with ``fetch_entry`` is held until ``fetch_gnt``. The data
+A port keeps ``fetch_entry`` unchanged for as long as ``fetch_req`` stays
+high before ``fetch_gnt``. A port may withdraw its request before the
+grant, as a lane does at a core reset and as the splicer's source and merge
+do when the splicer clears them. A grant that then arrives is not used. The data
 arrives with ``fetch_rvalid`` a fixed number of cycles after the grant, in
 order. Per bank, the write and the egress read have fixed cycles in every 16.
 Of the remaining 14, the splicer goes first and the lanes share the rest
-round robin. A fetch of the entry that is still being collected returns the
-beats collected so far from the collection register, so a reader may use
-every beat that the packet list counts.
+round robin. A fetch requested after the packet list has counted a beat
+returns that beat, the entry still being collected included, so a reader
+may use every beat that the packet list counts.
 
 The splicer writes whole entries back with ``wb_req``, ``wb_entry`` and
-``wb_data``, held until ``wb_gnt``, in a free cycle of the entry's bank. The
-entry that is still being collected is never granted a write-back.
+``wb_data`` in a free cycle of the entry's bank, and keeps the entry and the
+data unchanged for as long as the request stays high before ``wb_gnt``. The
+splicer may withdraw a write-back before its grant when it clears its merge.
+A grant that then arrives is not used, but the bank still writes the data of
+the withdrawn request in that cycle. The entry that is still being collected
+is never granted a write-back.
+
+A bank decides in the cycle after a request is raised, and ``fetch_gnt`` or
+``wb_gnt`` is high in the next cycle, the bank cycle, in which the bank is
+read or written. A request raised in cycle t is therefore granted in cycle
+t + 2 at the earliest, and one port is granted at most once in three
+cycles. ``fetch_rvalid`` is high with ``fetch_rdata`` three cycles after
+``fetch_gnt``. The order of the splicer's fetch and write-back is free, and
+the lanes' round robin is kept per bank, starting at the lane after the one
+that bank granted last.
+
+Bank b is written in the bank cycle in which ``now_slot`` mod 16 is
+4b + 4 (mod 16), the cycle after the last slot of the entry, and is read
+for the egress in the bank cycle in which it is 4b + 11 (mod 16). No fetch
+or write-back is granted in those cycles. In any six consecutive cycles of
+a bank the splicer's fetch and write-back take at most two each and the
+fixed cycles at most one, so a waiting lane is granted after at most two
+grants to the other lanes, and every request is granted within 19 cycles of
+the cycle in which it was raised.
+
+A fetch returns every beat written in or before the cycle in which its
+request was raised, and the data of every write-back granted before its
+bank cycle. A beat written later may show its old or its new value. Only
+beats written with ``wr_valid`` and entries written back are defined. An
+entry is being collected from the cycle of its first slot until its bank
+write.
 
 4 Slices
 ========
@@ -302,14 +364,162 @@ rewrites such a slice, so the lane abandons it. The tail of a slice whose
 first byte has left is therefore not marked (finding R3-4). ``lane_drop`` may pulse while the lane is
 idle, and the lane then ignores it.
 
+6.3 Walk and merge
+------------------
+
+Inside the splicer, the walk (``splicer_walk``) finds where the bytes of a
+slice lie in the delay buffer, and the merge (``splicer_merge``) writes the
+output bits into entry images and writes those back. The decision and the
+source of original bits look up bytes at the walk as well. A slice starts
+with ``start`` and ``clear`` high in the same cycle. A slice that is still
+running one pass of the delay line after its start is ended by ``clear``
+alone. Both units drop their runs, images and pending requests at
+``clear``. Slice byte b holds slice bits 8b to 8b + 7 (section 4.1), and
+the bytes of the slice are 0 to ``slice_bytes`` - 1.
+
+The ports of the walk are given in the table below.
+
+=================  =========  ===============================================
+Port               Direction  Meaning
+=================  =========  ===============================================
+``start``          in         start of a slice, with ``clear``
+``start_entry``    in         entry of the start code's last byte (4.1)
+``start_offset``   in         offset of that byte in its entry
+``slice_bytes``    in         ES bytes of the slice (4.2)
+``pl_rd_req``      out        packet-list read request (2.3)
+``pl_rd_idx``      out        entry requested
+``pl_rd_gnt``      in         grant of the request
+``pl_rd_entry``    in         entry granted, in the cycle after the grant
+``keep_byte[u]``   in         lowest slice byte that unit u may still look up
+``keep_valid[u]``  in         ``keep_byte[u]`` is valid
+``lookup_byte``    in         slice byte looked up
+``lookup_hit``     out        the byte lies in a held run
+``lookup_addr``    out        byte address of the byte (1.1)
+``lookup_left``    out        bytes from it to the end of its run
+=================  =========  ===============================================
+
+Unit u is the decision for 0, the source for 1 and the merge for 2, and
+each gives its ``position`` output as its keep byte. The keep bytes of the
+source and the merge are valid while the decision's command queue is not
+empty.
+
+A run is the stretch of slice bytes that one entry holds. At ``start`` the
+walk reads entry ``start_entry``, whose run is its bytes ``start_offset`` + 1
+to 4 ``beats`` - 1, and then follows ``next`` (section 2.2). The run of
+every later entry is its ES bytes, ``es_start`` to 4 ``beats`` - 1 (section
+2.1). The walk takes each entry from ``pl_rd_entry`` in the cycle after its
+grant. Run r holds slice bytes B(r) to B(r) + n(r) - 1, where B(0) is 0
+and B(r + 1) is B(r) + n(r), and the walk stops after the run that brings
+the sum to ``slice_bytes`` or beyond. The last run ends with its entry, so
+it may hold bytes after the end of the slice. A run of no bytes, which the
+first run is when the start code ends its packet, is not queued. An entry
+that shows no link before all bytes of the slice are found is read again
+after a pause until ``next_valid`` is set, and it still gives one run.
+
+The walk holds up to four runs. A run is held from the second cycle after
+its entry was shown or, while four runs are held, from the second cycle
+after one of them is released. The oldest held run is released at the end
+of the first cycle in which no valid keep byte lies below its end, B(r) +
+n(r).
+
+A lookup is answered in its own cycle. ``lookup_hit`` is high exactly when
+``lookup_byte`` b lies in a held run r. ``lookup_addr`` is then the byte
+address of b, 4 ``start_slot`` + lo(r) + b - B(r) modulo 2^14, where lo(r)
+is the entry byte at which run r begins, and ``lookup_left`` is n(r) - (b -
+B(r)), which is at least 1. A miss therefore means that the run of b has
+not been queued yet or has been released, or that b lies beyond the last
+run.
+
+The ports of the merge are given in the table below.
+
+==================  =========  ==============================================
+Port                Direction  Meaning
+==================  =========  ==============================================
+``cmd_*``           in         commands of the decision, in order
+``slice_bytes``     in         ES bytes of the slice
+``lk_req``          out        lookup request at the walk
+``lk_byte``         out        slice byte looked up
+``lk_gnt``          in         grant of the lookup
+``lk_hit``          in         the walk's answer in the cycle of the grant
+``lk_addr``         in         byte address of the byte
+``lk_left``         in         bytes from it to the end of its run
+``ring``            in         bit FIFO of the source
+``push_count``      in         bytes that the source adds to the FIFO
+``read_ptr``        out        FIFO bits that the merge has used
+``fetch_req``       out        fetch request (3)
+``fetch_entry``     out        entry to fetch
+``fetch_gnt``       in         grant of the fetch
+``fetch_rvalid``    in         fetch data valid, in grant order
+``fetch_rdata``     in         fetch data
+``wb_req``          out        write-back request (3)
+``wb_entry``        out        entry written back
+``wb_data``         out        its 128 bits
+``wb_gnt``          in         grant of the write-back
+``rd_slot``         in         slot read for the egress (1.2)
+``near``            out        the entry being written is near the egress
+``position``        out        lowest slice byte that the merge may still use
+``idle``            out        every output bit taken has been written back
+==================  =========  ==============================================
+
+The merge raises ``lk_req`` with ``lk_byte`` and holds them until
+``lk_gnt``. The walk's answer belongs to the merge in the cycle of
+``lk_gnt``, and a miss is asked again. The splicer grants the merge first,
+then the source, then the decision. The merge looks up the first byte of a
+command that restarts the output (``cmd_restart``) or finds no place held,
+and the byte that follows its run once it reaches the end of the run.
+Inside a run it counts on from the address of the last hit. It looks up
+only bytes of the slice, and never a byte below its own ``position`` of the
+same cycle.
+
+The merge writes output bits into the image of one entry at a time, and
+only into bytes of the runs that its lookups gave, below ``slice_bytes``.
+Once the output enters another entry, or the slice ends, the image is
+written back with ``wb_req``, ``wb_entry`` and ``wb_data``, held until
+``wb_gnt``. An image that does not cover all 16 bytes of its entry is
+first fetched with ``fetch_req`` and ``fetch_entry``, held until
+``fetch_gnt``, and the bytes that it does not cover are written back as
+they came with ``fetch_rvalid``. The merge asks for no fetch while the
+entry is being collected, which is the entry of slot ``rd_slot`` - 1.
+Fetch data that arrives after a ``clear`` is not used. Each entry is
+written back at most once a slice, holding all of the slice's output bits
+in it, and bytes outside the slice keep their values (section 6.1).
+
+``near`` is high while an image is open whose entry's first slot lies
+fewer than ``GUARD_SLOTS`` (16) slots ahead of ``rd_slot``, counted modulo
+4,096. The splicer then finishes the slice unmarked (section 6.2).
+
+``idle`` is high while the merge has no command under way, no step and no
+open image, and no fetch or write-back pending. The merge then raises no
+``lk_req``, ``fetch_req`` or ``wb_req``, waits for no fetch data and holds
+``near`` low. The splicer ends a slice only when the merge and the source
+are idle.
+
 7 Pattern memory
 ================
 
 A lane requests a 64-bit pattern row with ``pat_req`` and ``pat_row`` and
 holds them through the cycle of ``pat_gnt``, which is registered. The
-requester just served is left out of the next decision. ``pat_rvalid`` marks
-the row on the shared ``pat_rdata`` two cycles after ``pat_gnt``, and
-``pat_rdata`` holds until the next read. The row for macroblock column c of a slice
+register block requests in the same way and also holds ``pat_we`` and, for a
+write, ``pat_wdata`` through that cycle. It drops a request that an AHB reset
+meets (doc/interface.rst section 5.4), and such a request may still be
+granted in the next cycle.
+
+The arbiter decides in every cycle from that cycle's requests, and the grant
+follows in the next cycle. The requester in its grant cycle is left out of
+that cycle's decision. The grant goes to the first other requester in the
+order lane 0, 1, 2 and the register block, counted cyclically from the
+requester of the last grant, however many cycles ago that grant was. After a
+core reset the register block counts as served last. A cycle without a
+request changes nothing.
+
+``pat_rvalid`` marks the row on the shared ``pat_rdata`` two cycles after the
+``pat_gnt`` of a read, and ``pat_rdata`` holds until the next read. A read
+returns the row as last written before its grant. A write gives no
+``pat_rvalid`` and leaves ``pat_rdata`` unchanged. A core reset leaves the
+rows as written, and a write whose grant cycle meets the reset may or may
+not take effect.
+
+The row for macroblock column c of a slice
 with vertical position v and subscriber ID s is
 ((s[7:0] xor v) + c) mod 256. The step bits are that row rotated right by
 s[13:8] places. Bit 6b + k gives the step of coefficient k of block b in
@@ -374,3 +584,54 @@ macroblock's ``macroblock_escape``, address increment, type, ``dct_type``
 and ``quantiser_scale_code``. A macroblock ends where the next first element
 or the last element's last bit is. A slice with no macroblock, and any code
 word that matches no table entry, ends with an abort.
+
+An element is handed over in a cycle in which ``elem_valid`` and
+``elem_ready`` are both high. Once ``elem_valid`` is high, it stays high and
+every field stays unchanged until that cycle. The codes of ``elem_kind``
+are given in the table below, and no other code is sent.
+
+====  ============  ===============================================
+Code  Name          Element
+====  ============  ===============================================
+0     ``EL_COPY``   copied code
+1     ``EL_DC``     ``dct_dc_size`` code and differential together
+2     ``EL_AC``     AC coefficient, by VLC or by escape
+3     ``EL_EOB``    end of block
+4     ``EL_ABORT``  abort, which is no code word
+====  ============  ===============================================
+
+The elements of a slice follow its ``slice_start``. Every slice ends with
+exactly one element that is an abort or carries ``elem_last``. No element
+is shown after it until the next ``slice_start``, which comes only after
+that element has been handed over. A ``slice_end`` with
+``slice_end_abort``, or a ``lane_drop``, while the slice is open ends it
+with an abort, unless its last element is already queued. A core reset
+ends the slice with neither.
+
+Before its first macroblock a slice holds only copies. In every macroblock
+the first escape, or the address increment where there is no escape,
+carries ``elem_first``, only escapes lie between it and the increment, and
+only the increment carries ``elem_column``. ``elem_last`` is set only on an
+end of block of block 5, and ``elem_block`` is never above 5.
+
+The lengths that ``elem_len`` takes follow from tables B-1 and B-12 to B-16
+of ISO/IEC 13818-2 (doc/mpeg2.rst section 2.4) and are given in the table
+below. A DC element is as long as the size code of its differential's size
+plus that size.
+
+======================  ===================================================
+Element                 ``elem_len``
+======================  ===================================================
+copy                    1 to 16
+address increment       1, 3, 4, 5, 7, 8, 10 or 11
+``macroblock_escape``   11
+DC, blocks 0 to 3       3, 3, 4, 6, 7, 9, 11, 13, 15, 17, 19 or 20 for
+                        sizes 0 to 11
+DC, blocks 4 and 5      2, 3, 4, 6, 8, 10, 12, 14, 16, 18, 20 or 21 for
+                        sizes 0 to 11
+AC by VLC               3 to 17, sign bit included
+AC by escape            24, and only an escape has ``elem_code`` bits
+                        23:18 equal to 000001
+end of block            2 with table B-14, 4 with table B-15
+abort                   not used
+======================  ===================================================

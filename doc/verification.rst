@@ -99,16 +99,19 @@ Bench                Units                                 Cases, and those that
                                                            ``marked_wrong`` must fail
 ===================  ====================================  ==================================
 
-Besides its register and BIST checks, ``regs_tb`` follows every grant of the
-pattern memory, which must go to the first request after the requester
-served last in the order lane 0, 1, 2 and the register block
-(doc/interface.rst section 4, doc/units.rst section 7). ``ingress_db_tb``
-reads, on the free lane port of the packet list, the entry 80 places behind
-the tail every four cycles, which must read closed while it is listed and
-show no beats and not closed once it has left (doc/units.rst section 2).
-Its tail reader also fails an entry that shows a link when no link has named
-it since it was opened, also where its index is used again. The ``dr07`` run
-of the top bench meets the same hazard at the ports (section 4.8).
+Besides its register and BIST checks, ``regs_tb`` carries ``pattern_check``
+(section 9.2), which judges the grant order, the register block's wait and
+the read data of the pattern memory. The bench reads the checker's counts
+and fails when the checker failed or when the register block never met a
+lane request. Its three runs gave 152, 161 and 135 such decisions, with a
+longest wait of 3 cycles. ``ingress_db_tb`` reads, on the free lane port of
+the packet list, the entry 80 places behind the tail every four cycles, and
+its tail reader asks in every cycle and takes the new tail after each
+grant. ``packet_list_check`` judges these reads, including an entry that
+shows a link when no link has named it since it was opened, and the bench
+fails unless the checker is bound, judged open entries and entries outside
+the list, and passed. The ``dr07`` run of the top bench meets the same
+hazard at the ports (section 4.8).
 
 The netlist testbenches in ``tb/scan/`` run under ``make checks``
 (scripts/checks.mk) on the final netlist: the shift through every scan
@@ -317,12 +320,23 @@ Run                Case             Adds to the checks of section 2             
 ``linerate``       linerate         splicer pace at back-to-back marked         R3-3, pace of
                                     packets of one program (section 4.10);      doc/interface.rst
                                     an extra bench of the sign-off              section 3.2
+``dr07``           corrupt          exact comparison (section 2.3) with         doc/units.rst
+                                    ``+case=corrupt``: slice 3 holds a code     section 9, lane
+                                    word of table B-14 that table B-15 lacks,   abort on a code
+                                    so its lane aborts it and it must leave     word that
+                                    unchanged, and the other nine must mark     matches no table
+                                    as the rule says; an extra bench of the     entry
+                                    sign-off (run ``test=dr07,case=corrupt``)
 =================  ===============  ==========================================  =================
 
 The twelve runs of design.json take about 10 seconds together on the RTL.
-The sign-off accepts at most twelve runs, so ``linerate`` is given to it
-as an ``[[extra_bench]]`` of the same top (signoff/cobalt_wme.toml), which
-coverage and mutants take but the bench check and a release run do not.
+The sign-off accepts at most twelve runs, so ``linerate`` and
+``test=dr07,case=corrupt`` are given to it as an ``[[extra_bench]]`` of the
+same top (signoff/cobalt_wme.toml), which coverage and mutants take but the
+bench check and a release run do not. Because flag bit 2 of the corrupt
+slice is set, the bench leaves out its exact MB_TOTAL check in that run,
+and the unchanged bytes, SLICES_OFFERED and SLICES_NO_LANE are still
+checked exactly.
 
 4 Directed sequences
 ====================
@@ -756,10 +770,11 @@ The unit checks added for the mutants of section 8.3 were each seen to fail
 on a copy of one RTL file outside the project. The grant order of
 ``regs_tb`` failed 704 times when the register block's search took
 ``last_grant[2]`` inverted (for example lane 0 granted where the register
-block came next after lane 2). The read behind the tail in
-``ingress_db_tb`` failed when the packet list also showed the entry 80
-places behind the tail open while a run was written (entry 52, 20 beats,
-closed 0). The link rule of the tail reader failed at cycle 29 (entry 0)
+block came next after lane 2), and ``pattern_check``, which took that
+order over in release 1.3, failed 770 times on the same copy (order and
+wait). The read behind the tail in ``ingress_db_tb`` failed when the packet
+list also showed the entry 80 places behind the tail open while a run was
+written (entry 52, 20 beats, closed 0). The link rule of the tail reader failed at cycle 29 (entry 0)
 when the packet list wrote the held link into its entry in every cycle.
 All three pass on the RTL, with 135 to 161 decisions in which the register
 block met a lane request, 622 of 11,014 reads of a listed entry while a run
@@ -813,6 +828,21 @@ for slice 0 in a copy of ``ideal.hex`` outside the case folder (``CHECK
 FAILED linerate: 238 of 239 allowed macroblocks marked``). Its rules on
 handed slices left unmarked, on slices refused with a lane idle and on
 SLICES_LATE have not been seen to fail.
+
+The lane abort on a code word that matches no table entry (doc/units.rst
+section 9) failed in run ``test=dr07,case=corrupt`` of the extra bench on a
+copy of the RTL outside the project whose coefficient decoder took the long
+codes of table B-14 in table B-15 too (``hit = long_hit`` in
+``vlc_dec_coef.sv``). The lane then decoded slice 3 to its end, the
+splicer marked five of its eight macroblocks, and the run ended with 121
+failures, the first ``beat 585 byte 3 changed from 80 to a0 outside a slice
+payload``, with SLICES_MARKED 10, MB_TOTAL 72 and MB_MARKED 30 where the
+RTL gives 9, 64 and 25. On the RTL, a copy of the case whose expected
+output marks slice 3 failed the exact comparison (slice 3: macroblock 7 went
+out unmarked although the lead allowed it until 2,839 cycles after the
+slice end) and the MB_TOTAL rule (64 against 72). The model's check of the
+case fails on the same case written without the code word (model/README.rst
+section 3).
 
 The checks not yet seen to fail are the pattern ERROR and zero rows of the
 ``bist`` run, the reset values after an AHB reset, the unchanged slices
@@ -1002,3 +1032,501 @@ limit of 20 s (``prlimit --cpu=20``), and every proof log of a survivor is
 empty. The configuration's patience therefore does not reach the proof's
 CPU limit, and no patience that the project can set gives the survivors a
 verdict from the proof.
+
+Release 1.3 adds the unit checkers of section 9 and the corrupt case. The
+check ran on commit 6e1142a, the RTL and bench of release 1.2, in run
+``so/before`` (``signoff run signoff/cobalt_wme.toml --only mutants -j 4``
+with an output folder of its own, 1,180 s), and on commit 1c10db7, with the
+six checker files in the bench of ``design.json`` and the corrupt run in
+the extra bench, in run ``so/after`` (1,078 s). Both drew the same mutants
+and gave the same figures, as the table below shows.
+
+=================  ==================  ==================  ======
+Draw               Run ``so/before``   Run ``so/after``    Needed
+=================  ==================  ==================  ======
+All modules        25 of 30 (83.3%)    25 of 30 (83.3%)    85%
+Control logic      18 of 20 (90%)      18 of 20 (90%)      70%
+=================  ==================  ==================  ======
+
+Run ``so/after`` compiled the checker files into its mutant bench, and the
+model that Verilator built holds none of them, because the mutants live in
+a flat copy of the design in which no unit has an instance (section 9.1).
+The sign-off's design check also fails a bench that binds into the design,
+so the release bench carries no checker, and the corrupt run belongs to the
+extra bench, which a release does not count. The survivors, and what
+catches each of them in the project's own runs, are given in the table
+below. Each statement of the third column was seen in a run, where a run
+is named, and is reasoning otherwise.
+
+=========  ==========================================  ==========================================
+Survivor   Checker or run that judges its rule         Why it stays a survivor
+=========  ==========================================  ==========================================
+4          ``lane_elem_check`` kind rule; the marker   The decoder sends only kinds 0 to 4, so
+           takes kind 6 as an abort                    no input reaches the change, and the
+                                                       checker sees the decoder's stream, which
+                                                       the mutant leaves as it is.
+5          ``splicer_merge_check`` lookup rule of      The extra lookup asks for a byte that the
+           doc/units.rst section 6.3                   last answer covers, which the rule
+                                                       allows. The merge's output is unchanged
+                                                       (section 8.3 above).
+17         ``splicer_walk_check`` lookup rule          The empty run is never hit by a lookup
+                                                       and leaves in the next cycle, so the
+                                                       walk's answers are unchanged.
+20         ``packet_list_check`` entry rule, which     The sign-off's mutant bench has no
+           fails the change in all 14 runs of          checker. The top ports show no change
+           ``make bench-checkers``                     (section 8.3 above).
+27         ``pattern_check`` order rule, which         The sign-off's mutant bench has no
+           fails the change in ``workload`` and        checker, and the wait at the AHB port
+           ``regs_tb`` (section 8.2)                   stays within the bound.
+=========  ==========================================  ==========================================
+
+The changes of survivors 20, 27, 5 and 17 were also made by hand in
+copies of the RTL outside the project and run through ``make
+bench-checkers``. Survivor 20 failed all 14 runs on the entry rule of
+``packet_list_check`` (for example ``entry 4 shows ... closed 1 ...,
+expected ... closed 0``), and survivor 27 failed ``workload`` on the order
+rule of ``pattern_check`` (``grants 0001 after requests 1001 with requester
+2 served last, expected 1000``). Survivors 5 and 17 passed all 14 runs. The
+checkers therefore catch two survivors where they are bound, which would
+make 27 of 30, but the count that the release takes does not see them. The
+control draw's survivors 91 and 101 stay as the table above gives.
+
+9 Unit checkers
+===============
+
+9.1 Attachment
+--------------
+
+The top-level testbench judges the block at its ports, where several rules
+of doc/units.rst show little (section 8.3). Observe-only checkers in
+``tb/check/`` therefore judge those rules at the ports of the units that
+hold them. Each checker is one module in a file of its own, and the same
+file carries the ``bind`` statement that attaches it to every instance of
+its unit, so every bench that compiles the file carries it. A checker reads
+only the ports of its unit and drives nothing.
+
+The sign-off's design check counts a ``bind`` into a unit as a bench that
+reaches inside the design. With the six files in the bench of
+``design.json`` it failed (``fail bench/inside: 6 places where the bench
+reaches inside the design``, run ``so/func`` of commit 1c10db7), so the
+bench that the sign-off runs carries no checker. ``make bench-checkers``
+(scripts/bench_checkers.sh) builds the same bench with every file of
+``tb/check/`` and runs the twelve runs of ``design.json`` and the two runs
+of the extra bench. Each must end ``BENCH PASS`` with no ``CHECK FAILED``
+line. CI runs it on every landing.
+
+A checker keeps its own reference of the state that the rule needs (for
+example the packet list's entries, built from the write and set ports) and
+compares the unit's outputs with it in every cycle in which the rule
+applies. It starts its reference again at the unit's own reset or clear,
+and judges nothing while that input is high. A failure prints one line
+
+::
+
+  CHECK FAILED <unit> <rule>: cycle <n>, <values>
+
+for the first 20 failures of a checker, and counts the rest. A checker that
+failed reports its count with ``$error`` from its ``final`` block and then
+prints ``BENCH FAIL``. The bench prints its verdict and calls ``$finish``
+from a procedure, before any ``final`` block runs, so the run ends with
+``BENCH FAIL`` after the bench's own line.
+
+The unit benches carry the checkers of their units through the same files.
+``tb/unit/run.sh`` compiles every file of ``tb/check/`` into each of them
+and counts a unit run with a ``BENCH FAIL`` line as failed. ``regs_tb``
+reads the counts of ``pattern_check``, and ``ingress_db_tb`` those of
+``packet_list_check``, so neither builds without its checker.
+``lane_decoder_tb``, which has no encoder, instantiates ``lane_elem_check``
+at the decoder's element port and includes its file.
+
+The sign-off's mutation check could not carry the checkers either. It
+flattens the mutated RTL into one module ``cobalt_wme`` and compiles the
+bench against it, with the units' modules compiled beside it but without an
+instance, so a ``bind`` to them attaches nothing. A probe bound to
+``packet_list`` was compiled with the mutant bench of run ``so/before``
+(section 8.3) and ran ``light`` without printing, and the model that
+Verilator built holds no instance of it. Run ``so/after``, with the six
+files in the bench, built them and drew the same count (section 8.3). The
+flat module keeps only 23 of the RTL's internal names, so a checker bound
+to the top and reading internal names would not compile there, and no
+smaller change to a checker keeps its rule in that build. The checkers
+therefore strengthen the project's own runs and the unit benches, and the
+mutant count of the sign-off rests on the top ports alone.
+
+9.2 Rules
+---------
+
+The rules that each checker judges, with the section that states them, are
+given in the table below. Sections are those of doc/units.rst unless
+another document is named, and the rule's name is the word after the unit
+in a ``CHECK FAILED`` line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 58 14
+
+   * - Checker, bound to
+     - Rule
+     - What is judged
+     - Section
+   * - ``packet_list_check``, ``packet_list``
+     - entry
+     - The entry shown in the cycle after a grant equals the reference from
+       the write, set, link and pop ports as it stood at the start of the
+       grant cycle. The set fields count only while ``es_known`` is set, and
+       ``next`` only while ``next_valid`` is set. An entry not in the list
+       reads 0 beats and not closed.
+     - 2.1, 2.3
+   * -
+     - head
+     - The head index is the oldest listed entry, the tail index the newest,
+       empty follows the count, and no pop comes while the list is empty.
+     - 2.1, 2.3
+   * -
+     - grant
+     - One grant a cycle, only to a request waiting in the cycle before,
+       none withheld, the splicer first and the lanes round robin.
+     - 2.3
+   * -
+     - hold
+     - A reader's index stays unchanged while its request stays up before its
+       grant, the grant cycle included. A request withdrawn before its
+       grant is counted and not failed.
+     - 2.3
+   * - ``fetch_check``, ``delay_buffer``
+     - grant
+     - One grant per bank and cycle, none in the bank's write and egress
+       cycles, only to a request raised two cycles before or earlier, none
+       withheld, the splicer first and the lanes round robin per bank, and
+       every request granted within 19 cycles.
+     - 3, interface 4
+   * -
+     - hold
+     - A fetch entry, or a write-back entry and its data, stays unchanged
+       while its request stays up before its grant, the grant cycle
+       included. A request withdrawn before its grant is counted and not
+       failed.
+     - 3
+   * -
+     - data
+     - Read data three cycles after the grant, equal to the reference from
+       the beats written with ``wr_valid`` and the write-backs granted, the
+       entry being collected included.
+     - 1.1, 3
+   * -
+     - collect
+     - No write-back is granted to the entry being collected.
+     - 3
+   * -
+     - full
+     - ``list_full`` is high from 94 entries in use and while a read-side
+       reset is owed, and low otherwise.
+     - 2.1
+   * - ``pattern_check``, ``pattern_mem``
+     - grant
+     - At most one grant a cycle, only to a requester that asked in the
+       cycle before and is not in its grant cycle.
+     - 7
+   * -
+     - hold
+     - Lanes hold their request and row, and the register block its row,
+       write enable and write data, through the grant cycle. The register
+       block may drop its request at an AHB reset, which is counted and not
+       failed.
+     - 7, interface 5.4
+   * -
+     - order
+     - Every grant goes to the first request after the requester served
+       last, in the order lane 0, 1, 2 and the register block, with the
+       requester in its grant cycle left out.
+     - 7, interface 4.1
+   * -
+     - wait
+     - A register-block request is granted at most four cycles after its
+       first cycle.
+     - interface 4.1
+   * -
+     - data
+     - Read valid two cycles after a read grant and none after a write, and
+       read data equal to the row last written before the grant and held
+       until the next read.
+     - 7
+   * - ``splicer_walk_check``, ``splicer_walk``
+     - lookup
+     - In every cycle the lookup hits exactly when its byte lies in a run
+       that the reference holds, built from the start inputs, the entries
+       shown at the walk's packet-list port and the keep bytes, and a hit
+       gives that run's byte address and bytes left, at least 1.
+     - 6.3
+   * -
+     - hold
+     - The read request and its index are held until the grant, except
+       that the walk's clear may withdraw it.
+     - 2.3
+   * - ``splicer_merge_check``, ``splicer_merge``
+     - hold
+     - Fetch, write-back and lookup requests are held until their grant,
+       the write-back data included, except that the merge's clear may
+       withdraw them.
+     - 3, 6.3
+   * -
+     - writeback
+     - An entry is written back at most once from one clear to the next,
+       and one that holds bytes outside the runs of the merge's hits only
+       after the merge fetched it in that slice.
+     - 6.1, 6.3
+   * -
+     - outside
+     - Those bytes are written back as fetched.
+     - 6.1, 6.3
+   * -
+     - lookup
+     - No lookup below ``position``, nor at or after ``slice_bytes``.
+     - 6.3
+   * -
+     - idle
+     - While ``idle`` is high, no request, no fetch in flight and ``near``
+       low.
+     - 6.3
+   * - ``lane_elem_check``, ``lane_encoder``
+     - kind, abort
+     - Element kinds 0 to 4 only, and an abort with a zero ``elem_code``.
+     - 9
+   * -
+     - end
+     - No element outside a slice and none after its abort or
+       ``elem_last``, and a ``slice_start`` only after one of them.
+     - 9
+   * -
+     - last, first, block
+     - ``elem_last`` only on an end of block of block 5, ``elem_block``
+       never above 5, ``elem_first`` on the first escape or the address
+       increment with only escapes between, and ``elem_column`` on the
+       increment alone.
+     - 9, mpeg2 2.4
+   * -
+     - len
+     - ``elem_len`` within tables B-1 and B-12 to B-16, and for a DC that of
+       its size code and its differential's bits.
+     - 9, mpeg2 2.4
+   * -
+     - hold
+     - ``elem_valid`` and every field held until ``elem_ready``.
+     - 9
+
+The rule that a slice with a code word matching no table entry ends with an
+abort (doc/units.rst section 9) needs the code tables, which a port checker
+does not hold, so the run ``test=dr07,case=corrupt`` of the extra bench
+judges it at the ports (section 3). Section 6.3 of doc/units.rst, on the
+walk and the merge at their own ports, and the cycle-level sentences of
+sections 2.1, 2.3, 3, 7 and 9 were written with these checkers, and the
+review of section 9.5 read them in their first form.
+
+The checkers leave these out: the bytes of a slice that the output does not
+reach (judged on TS out), the distance at which ``near`` rises and a fetch
+of an entry being collected (no run reaches either), the order of the
+splicer's fetch against its write-back, the abort fields other than
+``elem_code``, and the rule that an ``abort_req`` gives an abort. Rows of
+the pattern memory written in a reset or in shift, and every row after
+``bist_en``, are not compared until they are written again. The
+``list_full`` threshold and the 19-cycle fetch bound have not been seen to
+fail.
+
+9.3 States that must not fire a checker
+---------------------------------------
+
+Every checker must pass through a core reset in mid-traffic (run
+``core_reset``), an owed read-side reset of the delay buffer, an AHB reset
+(``ahb_reset``), the memory BIST (``bist``), whose start drains the line and
+whose end restarts it empty, and a packet list and delay line that wrap many
+times (``workload``). No RTL bench raises ``test_scan_en`` or
+``test_mode``, and the netlist benches do not carry the checkers. The lane
+round-robin pointers of the packet list and of each bank have no reset, so
+their checkers learn each pointer from the first lane grant after a restart.
+The pattern rows and the delay banks keep their contents across a core
+reset, so their references do too, and the BIST makes every row and entry
+unknown until it is written again.
+
+With the checkers, the twelve runs, ``linerate`` and
+``test=dr07,case=corrupt`` end ``BENCH PASS`` on the RTL with no ``CHECK
+FAILED`` line (``make bench-checkers`` on commit 1c10db7's RTL, 46 s with
+the build). Run one after another on a machine with a load of about 7.5,
+the twelve runs took 11.1 s in both of two rounds, against 9.7 and 10.5 s
+without the checkers. ``make bench-checkers`` failed on a copy of the RTL
+with the fault ``pattern_check_grant``: all 14 runs ended ``BENCH FAIL`` on ``CHECK FAILED pattern_mem grant`` lines.
+
+9.4 Checkers seen to fail
+-------------------------
+
+Each rule was seen to fail on a copy of the RTL with one fault made by
+hand, one patch of ``tests/cases/checker_faults/`` for each rule. The patch
+names in its header the bench run and the line that the checker must
+print. ``scripts/checker_faults.sh`` (``make checker-faults``) copies
+``rtl/`` into ``build/checker_faults/``, applies the patch, builds the bench
+with every checker, runs it and requires that line and a failed run. A
+fault breaks the rule of its checker as a design error would, and none is a
+mutant of the sign-off's draw. The faults and the first line that each
+printed are given in the table below (``make checker-faults`` on commit 1c10db7, 30 of 30 caught in 15 minutes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 30 30
+
+   * - Patch
+     - Run
+     - Fault
+     - First line, after ``CHECK FAILED``
+   * - ``fetch_check_collect``
+     - ``ingress_db_tb``
+     - A write-back is no longer refused for the entry being collected.
+     - ``delay_buffer collect: cycle 492, write-back of entry 116 granted at slot 467``
+   * - ``fetch_check_data``
+     - ``ingress_db_tb``
+     - A fetch takes the write register when its entry is the one being collected instead of the one just completed.
+     - ``delay_buffer data: cycle 331, port 0 entry 75 beat 0 granted at cycle 328: 00000000, expected b0e84276``
+   * - ``fetch_check_full``
+     - ``test=core_reset``
+     - list_full follows the entry count only and drops while a read-side reset is owed.
+     - ``delay_buffer full: cycle 15155, list_full 0 with 86 entries in use, reset owed 1``
+   * - ``fetch_check_grant``
+     - ``test=light``
+     - Fetches and write-backs are kept out of a bank's write cycle only, not its egress read cycle.
+     - ``delay_buffer grant: cycle 10317, bank 3: grant to port 0 in its fixed cycle, slot 2055``
+   * - ``fetch_check_hold``
+     - ``test=light``
+     - The splicer's source takes its fetch entry from each new place it looks up, also while its last fetch still waits for its grant.
+     - ``delay_buffer hold: cycle 14053, port 3 entry 394 before its grant, was entry 97``
+   * - ``lane_elem_check_abort``
+     - ``test=light``
+     - The abort entry of the element queue keeps the code field of the element last held in stage 2 instead of zero.
+     - ``lane_encoder abort: cycle 18759, lane 0, abort with elem_code 05b010``
+   * - ``lane_elem_check_block``
+     - ``test=light``
+     - The block count of a macroblock ends one block late, so the decoder parses a seventh block and hands it over as block 6.
+     - ``lane_encoder block: cycle 10366, lane 0, block 6 on kind 1``
+   * - ``lane_elem_check_end``
+     - ``test=light``
+     - The decoder stays in its abort mode after queueing the abort, so it queues a further abort in every cycle with room.
+     - ``lane_encoder end: cycle 18760, lane 0, kind 4 (2000000000) with no slice open``
+   * - ``lane_elem_check_end_missing``
+     - ``lane_decoder_tb`` ``+cases=tests/cases/unit_lane``
+     - The decoder takes the slice end flag from stage 1, one stage early, so it finishes before it queues the last end of block and the slice ends with neither elem_last nor an abort.
+     - ``lane_encoder end: cycle 77, lane_decoder_tb, slice_start before the slice before ended with an abort or elem_last``
+   * - ``lane_elem_check_first``
+     - ``test=light``
+     - The decoder raises elem_first on the macroblock type instead of the first escape or the address increment.
+     - ``lane_encoder first: cycle 10327, lane 0, address increment without elem_first on its macroblock``
+   * - ``lane_elem_check_hold``
+     - ``test=light``
+     - The element queue frees its head in every cycle in which it shows one, without waiting for elem_ready.
+     - ``lane_encoder hold: cycle 12751, lane 0, element 0812000017 held, then 1008000ffe with elem_valid 1``
+   * - ``lane_elem_check_kind``
+     - ``test=light``
+     - The end of block takes its element kind from the parse op code (OP_EOB, 6), whose numbering differs from the element kinds.
+     - ``lane_encoder kind: cycle 10331, lane 0, kind 6``
+   * - ``lane_elem_check_last``
+     - ``test=light``
+     - Stage 2 leaves the block number of an end of block at 0, so the end of block that carries elem_last shows block 0.
+     - ``lane_encoder last: cycle 11640, lane 0, elem_last on kind 3 block 0``
+   * - ``lane_elem_check_len``
+     - ``test=light``
+     - Table B-12 in the decoder gives the luminance DC of size 1 (size code 00) a length of 4 bits instead of 3.
+     - ``lane_encoder len: cycle 11549, lane 0, DC of 4 bits in block 2, differential 1``
+   * - ``packet_list_check_entry``
+     - ``ingress_db_tb``
+     - A new entry keeps es_known from the run that used its index before, until its own set.
+     - ``packet_list entry: cycle 8944, entry 0 shows slot 724 beats 2 closed 0 last 0 marked 1 pid 0 known 1 es 26 linked 1 next 3/0, expected slot 724 beats 2 closed 0 last 0 marked 1 pid 0 known 0 es 26 linked 1 next 3/0``
+   * - ``packet_list_check_grant``
+     - ``ingress_db_tb``
+     - The lane round robin starts its search at the lane served last instead of the one after it.
+     - ``packet_list grant: cycle 3028, lane 2 granted, lane 0 was next after lane 2, requests 0111``
+   * - ``packet_list_check_head``
+     - ``test=core_reset``
+     - The clear resets the allocation and tail pointers but leaves the head pointer where it was.
+     - ``packet_list head: cycle 15293, head 33 empty 1 tail 0, expected head 0 with 0 entries, tail 0``
+   * - ``packet_list_check_hold``
+     - ``test=light``
+     - A lane loads the list index of a new slice one cycle after it raises the request, so the request first shows the index of the slice before.
+     - ``packet_list hold: cycle 11529, port 1 index 4 in its grant cycle, was index 0``
+   * - ``pattern_check_data``
+     - ``test=workload``
+     - A register-block write also raises csr_rvalid two cycles after its grant, as a read does.
+     - ``pattern_mem data: cycle 552, read valid 1000 two cycles after read grants 0000``
+   * - ``pattern_check_grant``
+     - ``test=workload``
+     - The arbiter no longer masks the requester in its grant cycle, so a request held through its grant is granted a second time.
+     - ``pattern_mem grant: cycle 551, grants 1000 after requests 1000, of which 1000 were in their grant cycle``
+   * - ``pattern_check_hold``
+     - ``test=workload``
+     - A lane raises pat_req for one cycle only, as if the grant came in the cycle of the request, and then waits for pat_rvalid.
+     - ``pattern_mem hold: cycle 9931, lane 0 dropped its request for row 242 before its grant``
+   * - ``pattern_check_order``
+     - ``regs_tb``
+     - A grant to the register block leaves last_grant at the lane served before it, so the next search starts after that lane instead of at lane 0.
+     - ``pattern_mem order: cycle 10052, grants 0100 after requests 0111 with requester 3 served last, expected 0001``
+   * - ``pattern_check_wait``
+     - ``regs_tb``
+     - The register block takes part in a decision only when no lane asks, so it waits behind lane traffic.
+     - ``pattern_mem wait: cycle 9785, register block request for row 150 not granted within 4 cycles``
+   * - ``splicer_merge_check_hold``
+     - ``splicer_tb`` ``+case=tests/cases/unit_splicer/marked/``
+     - A write-back that is not granted at once is withdrawn, and the entry is fetched and merged again before it is offered again.
+     - ``splicer_merge hold: cycle 279, write-back request 0 entry 35, held entry 35, data changed 0``
+   * - ``splicer_merge_check_idle``
+     - ``test=light``
+     - idle leaves out the write-back state, so the merge reads idle while a write-back is still fetched or waits for its grant.
+     - ``splicer_merge idle: cycle 12939, idle with lookup 0 fetch 1 write-back 0 near 0, 0 fetches in flight``
+   * - ``splicer_merge_check_lookup``
+     - ``splicer_tb`` ``+case=tests/cases/unit_splicer/restart_end/``
+     - While a restart waits for its lookup, position still gives the old output byte instead of the restart's first byte.
+     - ``splicer_merge lookup: cycle 324, byte 122 looked up below position 123``
+   * - ``splicer_merge_check_outside``
+     - ``test=light``
+     - The bytes kept from a fetch are taken with the byte order inside each beat reversed.
+     - ``splicer_merge outside: cycle 12878, entry 815 byte 0 written 00, fetched 30``
+   * - ``splicer_merge_check_writeback``
+     - ``splicer_tb`` ``+case=tests/cases/unit_splicer/restart_end/``
+     - Every restart closes the open entry image and writes it back, so an entry that the output reaches again after the restart is written back a second time.
+     - ``splicer_merge writeback: cycle 341, entry 46 written back again in the slice``
+   * - ``splicer_walk_check_hold``
+     - ``splicer_tb`` ``+case=tests/cases/unit_splicer/marked/``
+     - A packet-list read that is not granted at once is withdrawn and asked again after the eight-cycle pause.
+     - ``splicer_walk hold: cycle 231, request 0 index 2, held index 2``
+   * - ``splicer_walk_check_lookup``
+     - ``splicer_tb`` ``+case=tests/cases/unit_splicer/marked/``
+     - The first run of a slice starts at start_offset, the last byte of the start code, instead of the byte after it.
+     - ``splicer_walk lookup: cycle 236, byte 0 at address 542 with 22 left, expected 543 with 21 left``
+
+Several faults pass every other check of their bench, and only the checker
+fails the run: the pattern memory's grant, data and hold faults in
+``workload``, five of the seven splicer faults, and the abort, first and
+last faults of the lane in ``light``. A wait fault of the pattern memory
+also breaks the order rule, whose failures come first.
+
+9.5 Findings on the RTL
+-----------------------
+
+Writing and running the checkers, and the review of the plan
+(doc/design_review.rst section 7), found two ways in which the RTL breaks
+a rule of doc/units.rst in cases that no run reaches. Release 1.3 changes
+no RTL, so both stay open.
+
+The walk counts an entry's run at every read, also when it reads the entry
+again for a missing link, and queues that run a second time (doc/units.rst
+section 6.3 gives one run an entry). In a copy of ``splicer_tb`` outside
+the project that withholds the link of entry 2 of case ``marked`` until
+cycle 300, after the slice has started, ``splicer_walk_check`` failed on
+the RTL (``CHECK FAILED splicer_walk lookup: cycle 259, byte 60 hits at
+address 561 with 3 left, no held run holds it (1 held)``). Byte 21 was then
+found at the slice's first byte, and the bench found slot 135 changed. A
+link can be missing inside a slice only where the program's packets come
+more than 3,072 cycles apart (finding R3-5) and the lane ends the slice
+without the packet that follows, and no case brings that about.
+
+When the splicer starts a slice in a cycle in which the walk of the slice
+before still waits in its read state, the packet list may already have
+decided for the old index, and the restarted walk takes that grant and
+reads the old entry as its first run (finding CK-04). The hold rule of
+``packet_list_check`` fails on it, because the index changes while the
+request stays up, and it did not fail in any run. No unit case places the
+start in that cycle.
