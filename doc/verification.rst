@@ -1530,3 +1530,8 @@ reads the old entry as its first run (finding CK-04). The hold rule of
 ``packet_list_check`` fails on it, because the index changes while the
 request stays up, and it did not fail in any run. No unit case places the
 start in that cycle.
+
+One fault of the model was found beside these. ``mark.lane_records`` with
+``aborted`` set writes the end bit into the END_ABORT word, whose other
+fields doc/units.rst section 5.3 gives as zero, and the ``unit_splicer``
+generator uses it. It was not changed.
