@@ -59,6 +59,13 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
+name = "ahb_rst_n"                # HRESETn: released synchronously to ahb_clk, an AHB-Lite input
+modes = ["func"]
+input_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
 name = "test_scan_in*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
