@@ -385,6 +385,10 @@ starts in that cycle. The run then checks the following.
 - Slices that arrive 256 cycles or more after the release leave unchanged.
 - SLICES_OFFERED does not rise after the release.
 
+SLICES_OFFERED is read 256 cycles after the release. The run then writes the
+case's PID and SUB entries again, with MARK_EN left clear, so the slices of
+the second half are found on enabled PIDs but must not be offered.
+
 4.3 Memory BIST
 ---------------
 

@@ -195,7 +195,7 @@ module slice_dispatch
   // --------------------------------------------------------------------------
   // Counted a cycle late to keep the lane choice off the adders
   always_ff @(posedge clk) begin
-    offered_seen <= event_offer;
+    offered_seen <= event_offer & cfg_mark_enable;
     no_lane_seen <= no_lane;
     if (rst) begin
       cnt_slices_offered <= '0;

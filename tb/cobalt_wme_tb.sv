@@ -967,6 +967,15 @@ module cobalt_wme_tb;
 
     wait_core(MARK_SLACK);
     bus_read(REG_SLICES_OFFERED, offered_after_ahb_reset);
+
+    // PID entries back with MARK_EN still clear, so no later slice is offered
+    for (int k = 0; k < config_writes; k++) begin
+      logic [11:0] addr = config_line[k][43:32];
+      if ((addr >= REG_PID && addr < REG_PID + 12'h20) || (addr >= REG_SUB && addr < REG_SUB + 12'h20)) begin
+        bus_write(addr, config_line[k][31:0]);
+      end
+    end
+    check_config_registers();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1442,7 +1451,7 @@ module cobalt_wme_tb;
       end
     end
     if (test_name == "ahb_reset" && offered !== offered_after_ahb_reset) begin
-      fail($sformatf("SLICES_OFFERED rose from %0d to %0d after the AHB reset turned marking off",
+      fail($sformatf("SLICES_OFFERED rose from %0d to %0d with marking off after the AHB reset",
                      offered_after_ahb_reset[15:0], offered[15:0]));
     end
     if (test_name == "linerate") check_line_rate(offered, no_lane, late);
