@@ -108,11 +108,11 @@ The register map is given in the table below. Addresses are byte offsets in
 the 4 KB window. Configuration registers live in the AHB domain, and the
 rest in the core domain.
 
-========  ================  ====  ========  ===============================================
+========  ================  ====  ========  =======================================================================================================
 Offset    Name              Type  Reset     Fields
-========  ================  ====  ========  ===============================================
+========  ================  ====  ========  =======================================================================================================
 0x000     CTRL              RW    0         bit 0 MARK_EN
-0x004     SILENCE           RW    0x0400    bits 15:0 silence limit, in 256 core cycles
+0x004     SILENCE           RW    0x0400    bits 15:0 a slice whose PID sends no packet for longer than this many times 256 core cycles is aborted
 0x008     BIST_CTRL         W               bit 0 START
 0x00C     BIST_STATUS       R     0         bit 0 BUSY, bit 1 DONE, bit 2 PASS, bits 7:4 FAIL_MEM
 0x020     PACKETS           R     0         bits 15:0 packets taken
@@ -120,23 +120,35 @@ Offset    Name              Type  Reset     Fields
 0x028     SLICES_OFFERED    R     0         bits 15:0 slices offered for marking
 0x02C     SLICES_NO_LANE    R     0         bits 15:0 offered slices that found no lane
 0x030     SLICES_MARKED     R     0         bits 15:0 slices with a marked macroblock
-0x034     SLICES_DROPPED    R     0         bits 15:0 slices whose records were abandoned
+0x034     SLICES_DROPPED    R     0         bits 15:0 handed-over slices whose first byte left before their lane had written the slice's end record
 0x038     MB_TOTAL          R     0         bits 15:0 macroblocks of handed-over slices
 0x03C     MB_MARKED         R     0         bits 15:0 macroblocks sent marked
 0x060     SLICES_LATE       R     0         bits 15:0 slices whose rewriting came near the egress
 0x040+4l  LANE_CODE_WORDS   R     0         bits 15:0 code words decoded by lane l
 0x050+4l  LANE_BUSY_CYCLES  R     0         bits 15:0 cycles lane l had input and room
-0x100+4p  PID               RW    0x1FFF    bits 12:0 PID of program p, bit 16 ENABLE (reset 0)
-0x140+4p  SUB               RW    0         subscriber ID of program p
+0x100+4p  PID               RW    0x1FFF    bits 12:0 PID of program p, bit 16 ENABLE (reset 0), no two enabled entries may hold the same PID
+0x140+4p  SUB               RW    0         bits 31:0 subscriber ID of program p
 0x800+8r  PATTERN           RW              +0 bits 31:0 of row r, +4 bits 63:32
-========  ================  ====  ========  ===============================================
+========  ================  ====  ========  =======================================================================================================
 
-Counters are 16 bits wide, wrap, and clear at a core reset. The block is
+Counters are 16 bits wide, wrap, clear at a core reset and are kept
+through a BIST. The block is
 built with three lanes, so the lane registers of lane 3 (0x04C and 0x05C)
 read 0. FAIL_MEM gives the first memory that failed the BIST: 0 to 3 are the
 delay-buffer banks, 4 + 2l and 5 + 2l the even-word and odd-word stores of
 lane l, and 10 the pattern memory. Reads of write-only bits
 return 0, and writes to read-only registers are ignored with OKAY.
+
+LANE_CODE_WORDS counts one code word for each syntax element of the table
+in doc/mpeg2.rst section 2.4, with these pairs and groups counted once: a
+``dct_dc_size`` with its differential, an AC code word with its sign bit, an
+escape with its run and level, and each ``extra_bit_slice`` of 1 with its
+8 bits. The slice's ``quantiser_scale_code`` counts together with the final
+``extra_bit_slice`` when no ``extra_bit_slice`` of 1 comes between them.
+A slice that its lane aborts or drops can count up to four busy cycles in
+LANE_BUSY_CYCLES without a code word, because the code words that the
+decoder has begun when the abort takes effect are never counted. The run ``test=dr07,case=corrupt`` shows these
+four on lane 0 (1,153 code words in 1,157 busy cycles).
 
 2.2 Pattern rows
 ----------------
@@ -146,7 +158,8 @@ the high word writes the whole row, with the held low word, in one memory
 write. A read returns the addressed half as stored. Software therefore writes
 each row low word first. While the memory BIST is requested or running, every
 pattern access ends with ERROR. After a BIST the pattern memory holds zeros
-and must be written again.
+and must be written again. The rows and the held low word are kept through
+a reset of either domain.
 
 2.3 Configuration transfer
 --------------------------
@@ -170,7 +183,9 @@ A slice that finds no lane passes unchanged and counts in SLICES_NO_LANE.
 A slice with a code word that matches no entry of its table (doc/mpeg2.rst
 section 2.4) is aborted by its lane at that code word and passes bit for bit
 unchanged. It counts in SLICES_OFFERED, and none of its macroblocks counts
-in MB_TOTAL.
+in MB_TOTAL. A slice aborted because its PID entry changed, because its PID
+fell silent (SILENCE) or because of a continuity gap also leaves unchanged
+and counts in SLICES_OFFERED alone.
 doc/mpeg2.rst gives the supported syntax, the pattern and the step rule.
 
 3.2 Macroblock decisions
@@ -314,14 +329,15 @@ then performed.
 
 At power-up both resets must be asserted together, and ``core_rst_n`` must
 stay low for at least 64 ``core_clk`` cycles. The delay buffer starts from
-unknown contents and may send up to 47 beats of them on TS out in the first
-55 cycles of that reset, because it takes a core reset only at the end of a
-run. While a reset is owed, a run ends at its 47th beat, and any run is
-ended once the reset has been owed for 48 cycles, which ends none that
-started before the reset (they have at most 47 beats) and holds also where
-the read side's beat count starts unknown. From the end of the power-up
-reset on, TS out carries only beats taken at TS in, and the control outputs
-are known.
+unknown contents and takes a core reset only at the end of a run, so TS out
+may carry up to 53 beats of unknown data, as one run, before the 53rd
+``core_clk`` edge of that reset. The read side owes the
+reset from the fourth edge on. It then starts no run, and the run it is
+sending ends at its 47th beat at the latest, counted from a beat count that
+may have wrapped to 0 at that edge. The four cycles before and the two
+output registers, which also start unknown, give the other six beats. From the end of the
+power-up reset on, TS out carries only beats taken at TS in, and the control
+outputs are known.
 
 5.4 Accesses in flight
 ----------------------

@@ -71,7 +71,9 @@ A payload that starts a unit begins with a PES packet header (section
 ``PES_header_data_length`` more, which may continue into the next packet of
 the PID. Every later payload byte of the PID is an elementary-stream (ES)
 byte. ``PES_packet_length`` is not used, so bounded and unbounded PES packets
-both work, and a PES packet may start in the middle of a slice.
+both work, and a PES packet may start in the middle of a slice. After a reset
+or a write of its PID entry, the PID's payload bytes are elementary-stream
+bytes until its next PES header.
 
 2 Video elementary stream
 =========================
