@@ -379,10 +379,14 @@ The memory BIST runs March C- over all 11 SRAMs, one after another, under
 control of two registers (doc/interface.rst section 2.1). It is run as
 follows.
 
-1. Clear CTRL.MARK_EN and write BIST_CTRL.START (0x008, bit 0).
-2. The block lowers ``ts_in_tready``, waits 4,096 cycles for the line and
-   the lanes to drain, and then gives the BIST every SRAM. Pattern accesses
-   end with ERROR while it runs.
+1. Clear CTRL.MARK_EN and write BIST_CTRL.START (0x008, bit 0). Traffic
+   may keep flowing.
+2. The block takes the packet in progress whole and then lowers
+   ``ts_in_tready``. It waits 4,096 cycles from the last beat taken for the
+   line and the lanes to drain, and then gives the BIST every SRAM. Pattern
+   accesses end with ERROR while it runs. A source that stalls inside a
+   packet delays the BIST for as long as it stalls, and a core reset ends
+   the BIST with BUSY and DONE clear (doc/interface.rst section 4).
 3. Poll BIST_STATUS (0x00C) until BUSY (bit 0) falls. The testbench polls
    every 512 cycles and allows 200 polls.
 4. DONE (bit 1) and PASS (bit 2) set means every memory passed. With PASS

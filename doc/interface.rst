@@ -66,7 +66,8 @@ packet is absorbed but costs one more packet-list entry.
 
 ``ts_in_tready`` is a register. It is low while the core is in reset, while
 the packet list is full (96 runs of beats are in the line), and while a
-memory BIST is requested or running. It is high otherwise, and with packets
+memory BIST runs, from the end of the packet being taken when it was
+requested (section 4). It is high otherwise, and with packets
 at one every 47 cycles or slower and no bubbles it never falls.
 
 1.3 Transport stream out
@@ -223,11 +224,20 @@ Two lanes and the splicer on one    Each bank gives one cycle in 16 to the write
 delay bank                          egress read. In the other 14 the splicer's reads and
                                     write-backs go first and the lanes take turns round robin.
                                     Every request is served.
-Memory BIST and traffic             START holds ``ts_in_tready`` low, waits 4,096 cycles for the line
-                                    and the lanes to drain, then gives the BIST every SRAM. Pattern
-                                    accesses end with ERROR until BUSY falls. TS out carries the
-                                    packets taken before START, then nothing. After the BIST the
-                                    line restarts empty and ``ts_in_tready`` rises.
+Memory BIST and traffic             BUSY is set in the cycle after START reaches the core, and the
+                                    packet being taken is taken whole. ``ts_in_tready`` falls in the
+                                    cycle after its last beat, at most 47 cycles after BUSY is set
+                                    when the source keeps ``ts_in_tvalid`` high inside the packet.
+                                    A source that stalls inside the packet delays the BIST for as
+                                    long as it stalls, because the port never closes inside a
+                                    packet. From the last beat taken, the block waits 4,096 cycles
+                                    for the line and the lanes to drain, then gives the BIST every
+                                    SRAM for 20,480 cycles. BUSY falls 24,580 cycles after the last
+                                    beat taken, and ``ts_in_tready`` rises one cycle later with the
+                                    line empty. Pattern accesses end with ERROR until BUSY falls. TS
+                                    out carries the packets taken before the port closed, whole,
+                                    then nothing. A core reset during the BIST ends it with BUSY and
+                                    DONE clear, and the pattern memory must be written again.
 Two AHB masters                     AHB-Lite has one master, so none can meet.
 ==================================  ================================================================
 

@@ -547,6 +547,15 @@ output register. The memory numbers are: delay banks 0 to 3, then the lane
 stores (lane 0 even words, lane 0 odd words, lane 1 ...), then the pattern
 memory as number 10 (with three lanes; 4 + 2 LANES in general).
 
+The BIST controller (``mbist``) raises ``hold`` with BUSY. The ingress
+closes its port only between packets, and knows the packet from the port
+itself: a beat handshaken without ``tlast`` opens it and the beat with
+``tlast`` closes it, and in reset a cycle with ``tvalid`` low also closes
+it. The ingress sets ``ts_in_tready`` low and ``bist_closed`` high at the
+edge at which the last beat of the packet is handshaken. The drain
+counter counts only while ``bist_closed`` is high, so the march starts
+4,096 cycles after that last beat was taken, when it leaves TS out.
+
 9 Lane decoder to lane encoder
 ==============================
 

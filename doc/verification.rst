@@ -138,8 +138,12 @@ Bytes outside slices   Every byte whose ``expect.hex`` mask bit is clear
                        leaves unchanged.
 Whole packets          A packet on TS out starts at the first beat of an
                        input packet and continues beat by beat to its
-                       ``tlast``. Beats may be missing only in a core reset
-                       (section 4.1), and then only as whole packets.
+                       ``tlast``, 47 beats in all. A gap inside it is
+                       allowed only where its beat waited at TS in for a
+                       full list, besides the source's own idle cycles.
+                       Beats may be missing only in a core reset
+                       (section 4.1), and then only as whole packets, and
+                       TS out must not end inside a packet.
 Dropped beats          After a reset, beats taken up to the first ``tlast``
                        may be missing, unless a cycle with ``ts_in_tvalid``
                        low and ``ts_in_tready`` high comes first. Every later
@@ -166,8 +170,9 @@ Store capacity         A slice whose records need more than the 256 words
 Crowded slices         A slice offered while three slices that left marked
                        are open leaves unchanged (section 2.6).
 ``ts_in_tready``       Stays high except in a core reset, while BIST is
-                       requested or running, or while the bench counts 96
-                       runs of beats in the line (two cycles of slack).
+                       requested or running and no packet is open at the
+                       port, or while the bench counts 96 runs of beats in
+                       the line (two cycles of slack).
 AHB responses          HREADYOUT is high and HRESP low from the second edge
                        in HRESETn. ERROR takes exactly two cycles. Outside a
                        transfer's data phase the slave gives OKAY with no
@@ -388,16 +393,35 @@ starts in that cycle. The run then checks the following.
 4.3 Memory BIST
 ---------------
 
-Once a third of the beats are in, CTRL is cleared and BIST_CTRL.START is
-written, followed by a read of BIST_STATUS (BUSY set) and a pattern read
-(ERROR). After 4,352 more cycles a pattern read and a pattern write must both
-end with ERROR. BIST_STATUS is then polled every 512 cycles, at most 200
-times, until BUSY falls, and must show DONE and PASS. ``ts_in_tready`` must be
-low from 8 cycles after START until the last poll that saw BUSY, and high
-again within 16 cycles of the poll that saw it clear. Rows 0 and 255 must
-read zero. The pattern rows of ``config.hex`` are then written again and
-CTRL is restored. Every beat taken before START must leave with the exact
-delay, and slices that arrive while CTRL is clear leave unchanged.
+Once a third of the beats are in, CTRL is cleared. The run then starts two
+BISTs, each by writing BIST_CTRL.START while the source offers beat 20 of a
+packet, followed by a read of BIST_STATUS (BUSY set) and a pattern read
+(ERROR). For each BIST the run checks the following.
+
+- ``ts_in_tready`` is never low inside a packet while the BIST is
+  requested, unless the list is full. The packet being taken at START ends
+  within 47 edges of the START write, and ``ts_in_tready`` is low from the
+  next edge on.
+- TS out carries whole packets only. Every packet has 47 beats and ends
+  with ``tlast``, and a gap inside a packet is allowed only where its beat
+  at TS in waited for a full list, besides the source's own idle cycles.
+
+``core_rst_n`` falls 6,000 cycles after the first START write, inside the
+march, and rises 20 cycles later. ``ts_in_tready`` must be low from the
+end of the packet until the release and high again within 8 cycles of it.
+BIST_STATUS must then read BUSY and DONE clear. The counters are read 1,024
+cycles before the reset, when the line is empty and marking is off, and
+added to those read at the end, which are then held to the checks of
+section 5 as in the runs without a reset. The second START follows 1,024
+cycles after the release. After 4,352 more cycles a pattern read and a
+pattern write must both end with ERROR. BIST_STATUS is then polled every
+512 cycles, at most 200 times, until BUSY falls, and must show DONE and
+PASS. ``ts_in_tready`` must be low from the end of the packet until the
+last poll that saw BUSY, and high again within 16 cycles of the poll that
+saw it clear. Rows 0 and 255 must read zero. The pattern rows of
+``config.hex`` are then written again and CTRL is restored. Every beat taken
+before either START must leave with the exact delay, and slices that arrive
+while CTRL is clear leave unchanged.
 
 4.4 Bus responses
 -----------------
@@ -843,6 +867,23 @@ out unmarked although the lead allowed it until 2,839 cycles after the
 slice end) and the MB_TOTAL rule (64 against 72). The model's check of the
 case fails on the same case written without the code word (model/README.rst
 section 3).
+
+The BIST checks of section 4.3 failed in the ``bist`` run on the RTL of
+commit 6814923, whose ingress lowered ``ts_in_tready`` as soon as START
+reached the core and whose drain counted from START. Both BISTs closed the
+port inside a packet. The core reset in the first BIST cut that packet on
+TS out, and the second BIST sent its packet with a gap of 24,580 cycles
+inside, as the lines below show.
+
+::
+
+  CHECK FAILED ts_in_tready low from core edge 15166 inside a packet while BIST was requested
+  CHECK FAILED no packet end within 47 edges of the START write at edge 15158
+  CHECK FAILED packet cut on TS out: beat 5528 missing after beat 5527
+  CHECK FAILED packet cut on TS out: a gap of 24580 cycles before beat 6561, which waited on ts_in_tready inside its packet
+
+The run passes on the RTL of this version, whose ingress closes the port
+at the end of the packet and whose drain counts from then.
 
 The checks not yet seen to fail are the pattern ERROR and zero rows of the
 ``bist`` run, the reset values after an AHB reset, the unchanged slices

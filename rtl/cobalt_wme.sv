@@ -111,6 +111,7 @@ module cobalt_wme
   logic [SLOT_W-1:0]           now_slot;
   logic                        list_full;
   logic                        bist_hold;
+  logic                        bist_closed;
 
   logic                        pl_set_valid;
   logic [PL_IDX_W-1:0]         pl_set_idx;
@@ -152,6 +153,7 @@ module cobalt_wme
     .cfg_silence_limit  (cfg_silence_limit),
     .list_full          (list_full),
     .bist_hold          (bist_hold),
+    .bist_closed        (bist_closed),
     .now_slot           (now_slot),
     .wr_valid           (wr_valid),
     .wr_data            (wr_data),
@@ -478,6 +480,7 @@ module cobalt_wme
     .clk       (clk_g3),
     .rst       (core_rst),
     .start     (bist_start),
+    .closed    (bist_closed),
     .busy      (bist_busy),
     .hold      (bist_hold),
     .done      (bist_done),

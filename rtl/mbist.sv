@@ -9,6 +9,7 @@ module mbist
   input  logic            clk,
   input  logic            rst,
   input  logic            start,
+  input  logic            closed,
   output logic            busy,
   output logic            hold,
   output logic            done,
@@ -132,10 +133,11 @@ module mbist
     end
   end
 
-  // Drain and flush share one counter
+  // Drain and flush share one counter. The drain counts from the cycle in
+  // which the ingress closed its port after a whole packet.
   always_ff @(posedge clk) begin
     if (state == STATE_DRAIN) begin
-      count <= count + 12'd1;
+      count <= count + 12'(closed);
     end else if (state == STATE_FLUSH) begin
       count[1:0] <= count[1:0] + 2'd1;
     end else begin

@@ -24,6 +24,7 @@ module ts_ingress
 
   input  logic                       list_full,
   input  logic                       bist_hold,
+  output logic                       bist_closed,
   input  logic [SLOT_W-1:0]          now_slot,
   output logic                       wr_valid,
   output logic [31:0]                wr_data,
@@ -63,6 +64,10 @@ module ts_ingress
   logic                  in_last;
   logic                  dropping;
   logic                  in_tvalid;
+  logic                  take;
+  logic                  port_open;
+  logic                  open_next;
+  logic                  bist_stop;
   logic                  beat_ok;
   logic                  packet_next;
   logic [5:0]            packet_count;
@@ -86,8 +91,26 @@ module ts_ingress
   // --------------------------------------------------------------------------
   // Port
   // --------------------------------------------------------------------------
+  // A BIST closes the port only between packets. The packet being taken is
+  // known from the port itself, so the beat handshaken in this cycle counts.
+  assign take      = ts_in_tvalid & ts_in_tready;
+  assign open_next = take ? ~ts_in_tlast : port_open;
+  assign bist_stop = bist_hold & ~open_next;
+
+  // tvalid low in reset shows the source between packets, and also sets a
+  // known state after power-up. Outside reset only tlast closes the packet,
+  // so that a bubble does not let a BIST cut it.
   always_ff @(posedge clk) begin
-    ts_in_tready <= ~(rst_req | rst | list_full | bist_hold);
+    if (rst && !ts_in_tvalid) begin
+      port_open <= 1'b0;
+    end else begin
+      port_open <= open_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ts_in_tready <= ~(rst_req | rst | list_full | bist_stop);
+    bist_closed  <= bist_stop;
   end
 
   always_ff @(posedge clk) begin

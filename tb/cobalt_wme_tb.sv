@@ -30,6 +30,8 @@ module cobalt_wme_tb;
   localparam int  TREADY_FALL_EDGES = 3;
   localparam int  TREADY_RISE_EDGES = 8;
 
+  localparam int  PACKET_BEATS      = 47;
+
   // The silence check of a PID runs on its turn every eight cycles, a few
   // cycles behind the packet header, so a silence is judged with this margin.
   localparam int  SILENCE_MARGIN = 32;
@@ -236,11 +238,21 @@ module cobalt_wme_tb;
   int run_release[$];
   int list_full_cycle   = -100;
 
+  // A packet is open at the port from a beat without tlast to its tlast. A
+  // beat inside a packet that waits on a low ts_in_tready is a stall, and is
+  // excused only by a full list.
+  bit port_open         = 0;
+  bit stalled [MAX_BEATS];
+
   always @(posedge core_clk) begin
     // An idle cycle seen by the running ingress proves a packet boundary
     if (drop_window && rst_released && ts_in_tready && !ts_in_tvalid) drop_window = 0;
+    if (ts_in_tvalid && !ts_in_tready && port_open && cycle > list_full_cycle + 2) begin
+      stalled[src_index] = 1;
+    end
 
     if (ts_in_tvalid && ts_in_tready) begin
+      port_open = !ts_in_tlast;
       stamp[src_index] = cycle;
       line_beats.push_back(src_index);
       src_taken = 1;
@@ -283,11 +295,23 @@ module cobalt_wme_tb;
   bit rst_asserted     = 0;
   int rst_assert_cycle = 0;
   bit bist_requested   = 0;
+  bit inside_low       = 0;
 
+  // A BIST request excuses a low ts_in_tready only between packets.
   always @(posedge core_clk) begin
     if (tready_check && !ts_in_tready && cycle > excuse_until && !bist_requested &&
         cycle > list_full_cycle + 2) begin
       fail($sformatf("ts_in_tready low at core edge %0d with no reset, BIST or full list", cycle));
+    end
+    if (tready_check && !ts_in_tready && cycle > excuse_until && bist_requested && port_open &&
+        cycle > list_full_cycle + 2) begin
+      if (!inside_low) begin
+        fail($sformatf("ts_in_tready low from core edge %0d inside a packet while BIST was requested",
+                       cycle));
+      end
+      inside_low = 1;
+    end else begin
+      inside_low = 0;
     end
     if (rst_asserted && !core_rst_n && cycle >= rst_assert_cycle + TREADY_FALL_EDGES &&
         ts_in_tready) begin
@@ -306,6 +330,7 @@ module cobalt_wme_tb;
   int  beats_out     = 0;
   bit  out_open      = 0;
   int  out_previous  = -1;
+  int  out_beats     = 0;
   bit  head_reported = 0;
 
   function automatic int due(int i);
@@ -356,6 +381,20 @@ module cobalt_wme_tb;
     end
     if (!out_open && packet_pos[i] != 0) begin
       fail($sformatf("TS out starts a packet at beat %0d, inside an input packet", i));
+    end
+
+    // Whole packets only: 47 beats, the last with tlast, and no gap inside
+    // but the source's own
+    out_beats = out_open ? out_beats + 1 : 1;
+    if (out_open && i == out_previous + 1 && stalled[i]) begin
+      fail($sformatf("packet cut on TS out: a gap of %0d cycles before beat %0d, which waited on ts_in_tready inside its packet",
+                     stamp[i] - stamp[out_previous] - 1, i));
+    end
+    if (ts_out_tlast === 1'b1 && out_beats != PACKET_BEATS) begin
+      fail($sformatf("packet of %0d beats on TS out, ending with beat %0d", out_beats, i));
+    end
+    if (ts_out_tlast !== 1'b1 && out_beats >= PACKET_BEATS) begin
+      fail($sformatf("packet cut on TS out: %0d beats without tlast at beat %0d", out_beats, i));
     end
     out_open     = !ts_out_tlast;
     out_previous = i;
@@ -809,6 +848,32 @@ module cobalt_wme_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Counters across a core reset
+  // --------------------------------------------------------------------------
+  // The bist run's core reset meets an empty line with marking off, so the
+  // counts read before it are added to those read at the end
+  localparam int COUNTERS = 9;
+  localparam logic [11:0] COUNTER_ADDR [COUNTERS] = '{
+    REG_PACKETS, REG_DUPLICATES, REG_SLICES_OFFERED, REG_SLICES_NO_LANE, REG_SLICES_MARKED,
+    REG_SLICES_DROPPED, REG_MB_TOTAL, REG_MB_MARKED, REG_SLICES_LATE};
+  logic [15:0] counter_base [COUNTERS] = '{default: 16'h0};
+
+  task automatic save_counters();
+    logic [31:0] data;
+    foreach (COUNTER_ADDR[k]) begin
+      bus_read(COUNTER_ADDR[k], data);
+      counter_base[k] = data[15:0];
+    end
+  endtask
+
+  task automatic read_counter(input logic [11:0] addr, output logic [31:0] data);
+    bus_read(addr, data);
+    foreach (COUNTER_ADDR[k]) begin
+      if (COUNTER_ADDR[k] == addr) data = {16'h0, data[15:0] + counter_base[k]};
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run: core reset in mid-traffic
   // --------------------------------------------------------------------------
   int          rst_release_cycle = -1;
@@ -972,16 +1037,66 @@ module cobalt_wme_tb;
   // --------------------------------------------------------------------------
   // Run: memory BIST in mid-traffic
   // --------------------------------------------------------------------------
+  // The first BIST meets a core reset of BIST_RESET_EDGES, inside the march
+  localparam int BIST_RESET_AFTER = 6000;
+  localparam int BIST_RESET_EDGES = 20;
+
+  int bist_write_cycle   = 0;
   int bist_start_cycle   = 0;
   int bist_busy_cycle    = 0;
+  int bist_end_cycle     = -1;
   int bist_first_ready   = -1;
   bit bist_watch         = 0;
 
+  // The packet being taken at START ends at bist_end_cycle, and ts_in_tready
+  // must be low from the next edge on
   always @(posedge core_clk) begin
-    if (bist_watch && ts_in_tready && bist_first_ready < 0 && cycle > bist_start_cycle + 8) begin
+    if (bist_watch && bist_end_cycle >= 0 && ts_in_tready && bist_first_ready < 0) begin
       bist_first_ready = cycle;
     end
+    if (bist_watch && bist_end_cycle < 0 && ts_in_tvalid && ts_in_tready && ts_in_tlast &&
+        cycle >= bist_write_cycle) begin
+      bist_end_cycle = cycle;
+    end
   end
+
+  // Waits until the source offers the given beat of a packet
+  task automatic wait_packet_beat(input int beat);
+    do @(negedge core_clk);
+    while (!(ts_in_tvalid && packet_pos[src_index] == beat) && src_index < beats);
+    if (src_index >= beats) fail("the case ended before the BIST start point");
+  endtask
+
+  // START while beat 20 of a packet is being taken. The port must close at
+  // the end of that packet.
+  task automatic bist_start();
+    logic [31:0] data;
+    ahb_result_t result;
+    int waits;
+
+    wait_packet_beat(20);
+    bist_requested   = 1;
+    bist_write_cycle = cycle;
+    bist_end_cycle   = -1;
+    bist_first_ready = -1;
+    bist_watch       = 1;
+    bus_write(REG_BIST_CTRL, 32'h1);
+    bist_start_cycle = cycle;
+    bus_expect(REG_BIST_STATUS, 32'h1, 32'h1);
+    bus_access(1'b0, REG_PATTERN, 32'h0, data, result, waits);
+    if (result != AHB_ERROR) fail($sformatf("pattern read after START got %s", result.name()));
+  endtask
+
+  task automatic check_bist_closed(input int until_cycle);
+    if (bist_end_cycle < 0 || bist_end_cycle > bist_write_cycle + PACKET_BEATS) begin
+      fail($sformatf("no packet end within %0d edges of the START write at edge %0d",
+                     PACKET_BEATS, bist_write_cycle));
+    end
+    if (bist_first_ready >= 0 && bist_first_ready <= until_cycle) begin
+      fail($sformatf("ts_in_tready high at core edge %0d while BIST was requested or running",
+                     bist_first_ready));
+    end
+  endtask
 
   task automatic run_bist();
     logic [31:0] data;
@@ -993,13 +1108,36 @@ module cobalt_wme_tb;
 
     // Marking off, because the pattern memory is cleared by the BIST
     bus_write(REG_CTRL, 32'h0);
-    bist_requested = 1;
-    bus_write(REG_BIST_CTRL, 32'h1);
-    bist_start_cycle = cycle;
-    bist_watch = 1;
-    bus_expect(REG_BIST_STATUS, 32'h1, 32'h1);
-    bus_access(1'b0, REG_PATTERN, 32'h0, data, result, waits);
-    if (result != AHB_ERROR) fail($sformatf("pattern read after START got %s", result.name()));
+
+    // A core reset inside the march ends the BIST
+    bist_start();
+    wait (cycle >= bist_write_cycle + BIST_RESET_AFTER - 1024);
+    save_counters();
+    wait (cycle >= bist_write_cycle + BIST_RESET_AFTER);
+    @(posedge core_clk);
+    #(core_period_ns * 0.3);
+    core_rst_n       = 1'b0;
+    rst_asserted     = 1;
+    rst_assert_cycle = cycle;
+    excuse_until     = 32'h7FFF_FFFF;
+    drop_window      = 1;
+    rst_released     = 0;
+    foreach (line_beats[k]) lossable[line_beats[k]] = 1;
+    wait_core(BIST_RESET_EDGES);
+    #(core_period_ns * 0.3);
+    core_rst_n        = 1'b1;
+    rst_released      = 1;
+    check_bist_closed(cycle);
+    bist_requested    = 0;
+    bist_watch        = 0;
+    excuse_until      = cycle + TREADY_RISE_EDGES;
+    wait_core(TREADY_RISE_EDGES + 8);
+    rst_asserted = 0;
+    bus_expect(REG_BIST_STATUS, 32'h0, 32'h3);
+    wait_core(1024);
+
+    // A whole BIST
+    bist_start();
 
     // Past the drain, the BIST owns the memories
     wait_core(DELAY + 256);
@@ -1019,10 +1157,7 @@ module cobalt_wme_tb;
     if (data[2:0] != 3'b110) begin
       fail($sformatf("BIST_STATUS %08h at the end of the BIST, expected DONE and PASS", data));
     end
-    if (bist_first_ready >= 0 && bist_first_ready <= bist_busy_cycle) begin
-      fail($sformatf("ts_in_tready high at core edge %0d while BIST was requested or running",
-                     bist_first_ready));
-    end
+    check_bist_closed(bist_busy_cycle);
     excuse_until = cycle + 16;
     bist_requested = 0;
     bist_watch = 0;
@@ -1367,15 +1502,15 @@ module cobalt_wme_tb;
     logic [31:0] late;
     bit exact = test_name != "ahb_reset" && test_name != "bist";
 
-    bus_read(REG_PACKETS, packets);
-    bus_read(REG_DUPLICATES, duplicates);
-    bus_read(REG_SLICES_OFFERED, offered);
-    bus_read(REG_SLICES_NO_LANE, no_lane);
-    bus_read(REG_SLICES_MARKED, marked);
-    bus_read(REG_SLICES_DROPPED, dropped);
-    bus_read(REG_MB_TOTAL, mb_total);
-    bus_read(REG_MB_MARKED, mb_marked);
-    bus_read(REG_SLICES_LATE, late);
+    read_counter(REG_PACKETS, packets);
+    read_counter(REG_DUPLICATES, duplicates);
+    read_counter(REG_SLICES_OFFERED, offered);
+    read_counter(REG_SLICES_NO_LANE, no_lane);
+    read_counter(REG_SLICES_MARKED, marked);
+    read_counter(REG_SLICES_DROPPED, dropped);
+    read_counter(REG_MB_TOTAL, mb_total);
+    read_counter(REG_MB_MARKED, mb_marked);
+    read_counter(REG_SLICES_LATE, late);
     $display("counters: packets %0d duplicates %0d offered %0d no_lane %0d marked %0d dropped %0d mb_total %0d mb_marked %0d late %0d",
              packets[15:0], duplicates[15:0], offered[15:0], no_lane[15:0], marked[15:0],
              dropped[15:0], mb_total[15:0], mb_marked[15:0], late[15:0]);
@@ -1611,6 +1746,7 @@ module cobalt_wme_tb;
     endcase
 
     wait_traffic_done();
+    if (out_open) fail($sformatf("TS out ended inside a packet after beat %0d", out_previous));
     lane_sampling = 0;
     pattern_polling = 0;
     count_duplicates();

@@ -152,6 +152,7 @@ module ingress_db_tb
     .cfg_silence_limit  (cfg_silence_limit),
     .list_full          (list_full),
     .bist_hold          (1'b0),
+    .bist_closed        (),
     .now_slot           (now_slot),
     .wr_valid           (wr_valid),
     .wr_data            (wr_data),

@@ -29,10 +29,10 @@ module regs_tb
   localparam logic [1:0] TRANS_BUSY   = 2'b01;
   localparam logic [1:0] TRANS_NONSEQ = 2'b10;
 
-  // Busy time of one BIST run in core cycles: drain, ten operations per word
-  // over four 256-word banks, two 128-word stores a lane and the pattern
-  // memory, then the compare flush
-  localparam int BIST_CYCLES = 4096 + 10 * (4 * 256 + 2 * LANES * 128 + 256) + 4;
+  // Busy time of one BIST run in core cycles: the idle port closing, the
+  // drain, ten operations per word over four 256-word banks, two 128-word
+  // stores a lane and the pattern memory, then the compare flush
+  localparam int BIST_CYCLES = 1 + 4096 + 10 * (4 * 256 + 2 * LANES * 128 + 256) + 4;
 
   // --------------------------------------------------------------------------
   // Clocks and resets
@@ -260,10 +260,18 @@ module regs_tb
     .bist_ones    (mem_bist_ones[MEMS-1])
   );
 
+  // An idle ingress closes its port one cycle after the hold
+  logic port_closed;
+
+  always_ff @(posedge core_clk) begin
+    port_closed <= bist_hold;
+  end
+
   mbist #(.MEMS(MEMS)) u_mbist (
     .clk       (core_clk),
     .rst       (core_rst),
     .start     (bist_start),
+    .closed    (port_closed),
     .busy      (bist_busy),
     .hold      (bist_hold),
     .done      (bist_done),
