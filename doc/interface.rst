@@ -295,9 +295,14 @@ the packet it is sending, at most 46 more beats, and every other packet in
 the line is dropped, so TS out never carries a cut packet. After the reset
 the ingress drops the beats it takes up to and including the first
 ``ts_in_tlast``, so a packet cut upstream never enters the line. A cycle
-with ``ts_in_tvalid`` low before that beat proves a packet boundary and ends
-the dropping at once, so a source that idles through the reset loses no
-packet.
+with ``ts_in_tvalid`` low before that beat, from the cycle in which
+``ts_in_tready`` has fallen on, during the reset or after it, proves a
+packet boundary and ends the dropping at once, so a source that idles
+through the reset loses no packet. A source that shows ``ts_in_tvalid``
+low only before ``ts_in_tready`` fell, and holds a beat through the reset,
+loses the packet of that beat. While the AHB reset is asserted as well, as
+at power-up, only a cycle with ``ts_in_tvalid`` low from the third
+``core_clk`` edge after ``core_rst_n`` rises counts.
 ``ts_in_tready`` rises one cycle after the ingress leaves reset. The
 configuration is kept and transferred again at the end of the reset. Every
 PID's parse context is cleared, so marking resumes at the next sequence

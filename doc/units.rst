@@ -31,6 +31,14 @@ t + 4096. The ingress registers the port at t and presents the beat on
 (``EGRESS_DEPTH`` is 1). ``rd_slot`` is the slot read for the egress in that
 cycle, valid or not.
 
+After a core reset the ingress hands over no beat while ``dropping`` is
+set. ``dropping`` is set in the first cycle of the ingress reset, one cycle
+after ``ts_in_tready`` fell, and in every cycle of that reset in which
+``ahb_rst`` is high, because the register that finds the first cycle starts
+unknown at power-up. It is cleared by a beat with ``tlast`` and
+by any cycle with ``ts_in_tvalid`` low that it sees after it was set, in
+reset or out of it.
+
 2 Packet list
 =============
 

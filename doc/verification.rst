@@ -146,8 +146,9 @@ Whole packets          A packet on TS out starts at the first beat of an
                        TS out must not end inside a packet.
 Dropped beats          After a reset, beats taken up to the first ``tlast``
                        may be missing, unless a cycle with ``ts_in_tvalid``
-                       low and ``ts_in_tready`` high comes first. Every later
-                       beat must leave.
+                       low comes first, from the fourth edge after
+                       ``core_rst_n`` fell on. Every later beat must
+                       leave.
 Slice payload          Each slice is its header bits unchanged, one version
                        of every macroblock in order (U0 or M0 after an
                        unmarked macroblock, U1 or M1 after a marked one),
@@ -371,9 +372,27 @@ checks the following.
   than the slices whose first payload beat was taken since the release.
 - ``ts_in_tready`` is high again within 8 cycles of the release.
 - Configuration registers and four pattern rows read as written.
-- At the end, PACKETS is within one of the packets taken since the release,
-  and, when ``config.hex`` sets ``MARK_EN``, SLICES_OFFERED is above zero and
-  some macroblock of a slice that arrived after the release leaves marked.
+
+Two short resets follow, 512 cycles and then 4,608 cycles later, the second
+while the egress sends and before the third part of the case. For each the
+source ends a packet and holds ``ts_in_tvalid`` low. ``core_rst_n`` falls
+one (then three) cycles later, 0.3 of a core period after an edge, stays
+low for 8 (then 12) cycles, and rises. One cycle after the release the
+source offers beat 0 of a new packet and holds it until it is taken. The
+run then checks the following.
+
+- The beats in the line at the assertion may be missing, but only as whole
+  packets. The new packet is not lossable, and all its 47 beats must leave,
+  each 4,096 cycles after it was taken.
+- ``ts_in_tready`` is high again within 8 cycles of the release, or within
+  52 cycles of the assertion where that is later, which covers the egress
+  ending a packet that it started up to the fourth edge after the
+  assertion.
+
+At the end, PACKETS is within one of the packets taken since the last
+release, and, when ``config.hex`` sets ``MARK_EN``, SLICES_OFFERED, summed
+over the three resets, is above zero and some macroblock of a slice that
+arrived after the first release leaves marked.
 
 4.2 AHB reset
 -------------
@@ -884,6 +903,21 @@ inside, as the lines below show.
 
 The run passes on the RTL of this version, whose ingress closes the port
 at the end of the packet and whose drain counts from then.
+
+The check of the short resets of section 4.1 failed in the ``core_reset``
+run on the RTL of commit 6814923, whose ingress set ``dropping`` in every
+cycle of its reset and so took no low ``ts_in_tvalid`` during the reset as
+proof. Both new packets were dropped whole, as the lines below show.
+
+::
+
+  CHECK FAILED beat 6392 missing on TS out at edge 20296
+  CHECK FAILED beat 10998 missing on TS out at edge 25018
+  CHECK FAILED packet of beats 6392 to 6438, offered after a core reset that the source idled through, left 0 of 47 beats
+  CHECK FAILED packet of beats 10998 to 11044, offered after a core reset that the source idled through, left 0 of 47 beats
+
+The run passes on the RTL of this version, which sets ``dropping`` only on
+entry into the reset (and while the AHB reset is asserted too).
 
 The checks not yet seen to fail are the pattern ERROR and zero rows of the
 ``bist`` run, the reset values after an AHB reset, the unchanged slices

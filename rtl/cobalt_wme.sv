@@ -141,6 +141,7 @@ module cobalt_wme
     .clk                (clk_g0),
     .rst                (ingress_rst),
     .rst_req            (core_rst_req),
+    .ahb_rst            (ahb_rst_in_core),
     .test_scan_en       (test_scan_en),
     .ts_in_tdata        (ts_in_tdata),
     .ts_in_tvalid       (ts_in_tvalid),

@@ -9,6 +9,7 @@ module ts_ingress
   input  logic                       clk,
   input  logic                       rst,
   input  logic                       rst_req,
+  input  logic                       ahb_rst,
   input  logic                       test_scan_en,
 
   input  logic [31:0]                ts_in_tdata,
@@ -64,6 +65,7 @@ module ts_ingress
   logic                  in_last;
   logic                  dropping;
   logic                  in_tvalid;
+  logic                  rst_seen;
   logic                  take;
   logic                  port_open;
   logic                  open_next;
@@ -125,12 +127,18 @@ module ts_ingress
 
   // A packet cut by the reset never enters the line. tvalid stays high
   // inside a packet, so a cycle with tvalid low proves a packet boundary.
+  // Dropping is set on entry into reset, one cycle after ts_in_tready fell,
+  // so that a low tvalid seen during the reset or while ts_in_tready is still
+  // low after it also ends the dropping. An entry after power-up may go
+  // unseen, so dropping is also set in every reset cycle that the AHB reset
+  // shares, as it does at power-up.
   always_ff @(posedge clk) begin
     in_tvalid <= ts_in_tvalid;
+    rst_seen  <= rst;
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst && (!rst_seen || ahb_rst)) begin
       dropping <= 1'b1;
     end else if ((in_valid && in_last) || !in_tvalid) begin
       dropping <= 1'b0;

@@ -30,7 +30,12 @@ module cobalt_wme_tb;
   localparam int  TREADY_FALL_EDGES = 3;
   localparam int  TREADY_RISE_EDGES = 8;
 
-  localparam int  PACKET_BEATS      = 47;
+  // After a short core reset ts_in_tready also waits for the egress to end
+  // the packet it is sending. The egress can start one at the fourth edge
+  // after the assertion, its 47th beat follows 46 edges later, and the
+  // read-side reset and the ts_in_tready register take two more each.
+  localparam int  TREADY_EGRESS_EDGES = 52;
+  localparam int  PACKET_BEATS        = 47;
 
   // The silence check of a PID runs on its turn every eight cycles, a few
   // cycles behind the packet header, so a silence is judged with this margin.
@@ -195,12 +200,20 @@ module cobalt_wme_tb;
   int src_pause_beat   = -1;
   int src_pause_cycles = 0;
 
+  // With src_hold set the source offers no new packet, and once released it
+  // offers beat 0 at once. A beat already offered stays offered.
+  bit src_hold    = 0;
+  bit src_offered = 0;
+  bit src_holding = 0;
+
   always @(negedge core_clk) begin
     if (src_taken) begin
-      src_taken  = 0;
-      src_loaded = 0;
+      src_taken   = 0;
+      src_loaded  = 0;
+      src_offered = 0;
       src_index++;
     end
+    src_holding = 0;
     if (!src_enable || src_index >= beats) begin
       ts_in_tvalid = 1'b0;
       ts_in_tlast  = 1'b0;
@@ -210,13 +223,19 @@ module cobalt_wme_tb;
         if (src_index == src_pause_beat) src_gap += src_pause_cycles;
         src_loaded = 1;
       end
-      if (src_gap > 0) begin
+      if (src_hold && !src_offered && packet_pos[src_index] == 0) begin
+        ts_in_tvalid = 1'b0;
+        ts_in_tlast  = 1'b0;
+        src_gap      = 0;
+        src_holding  = 1;
+      end else if (src_gap > 0) begin
         ts_in_tvalid = 1'b0;
         src_gap--;
       end else begin
         ts_in_tvalid = 1'b1;
         ts_in_tdata  = input_beat[src_index][31:0];
         ts_in_tlast  = input_beat[src_index][32];
+        src_offered  = 1;
       end
     end
   end
@@ -229,6 +248,7 @@ module cobalt_wme_tb;
   int packets_after_rst = 0;
   bit drop_window       = 0;
   bit rst_released      = 0;
+  int rst_assert_cycle  = 0;
 
   // Packet-list occupancy as the bench sees it: a run of consecutive beats
   // holds one entry until its last beat has left.
@@ -245,8 +265,11 @@ module cobalt_wme_tb;
   bit stalled [MAX_BEATS];
 
   always @(posedge core_clk) begin
-    // An idle cycle seen by the running ingress proves a packet boundary
-    if (drop_window && rst_released && ts_in_tready && !ts_in_tvalid) drop_window = 0;
+    // An idle cycle once ts_in_tready has fallen for the reset proves a
+    // packet boundary
+    if (drop_window && !ts_in_tvalid && cycle >= rst_assert_cycle + TREADY_FALL_EDGES) begin
+      drop_window = 0;
+    end
     if (ts_in_tvalid && !ts_in_tready && port_open && cycle > list_full_cycle + 2) begin
       stalled[src_index] = 1;
     end
@@ -293,7 +316,6 @@ module cobalt_wme_tb;
   bit tready_check     = 0;
   int excuse_until     = 0;
   bit rst_asserted     = 0;
-  int rst_assert_cycle = 0;
   bit bist_requested   = 0;
   bit inside_low       = 0;
 
@@ -851,7 +873,8 @@ module cobalt_wme_tb;
   // Counters across a core reset
   // --------------------------------------------------------------------------
   // The bist run's core reset meets an empty line with marking off, so the
-  // counts read before it are added to those read at the end
+  // counts read before it are added to those read at the end. The short
+  // resets of the core_reset run keep SLICES_OFFERED the same way.
   localparam int COUNTERS = 9;
   localparam logic [11:0] COUNTER_ADDR [COUNTERS] = '{
     REG_PACKETS, REG_DUPLICATES, REG_SLICES_OFFERED, REG_SLICES_NO_LANE, REG_SLICES_MARKED,
@@ -983,6 +1006,71 @@ module cobalt_wme_tb;
     rst_asserted = 0;
     check_config_registers();
     check_pattern_rows();
+
+    // Two short resets between packets, the second while the egress sends
+    // and before the third part of the case, whose sequence headers let
+    // marking resume
+    wait_core(512);
+    idle_reset(1, 8);
+    wait_core(DELAY + 512);
+    idle_reset(3, 12);
+  endtask
+
+  // The source ends a packet and idles. core_rst_n falls after_edges later
+  // and stays low for low_edges. One cycle after the release the source
+  // offers beat 0 of a new packet and holds it until it is taken. That
+  // packet must leave whole, each beat 4,096 cycles after it was taken.
+  int idle_packet_first [$];
+
+  task automatic idle_reset(input int after_edges, input int low_edges);
+    int fall_cycle;
+    logic [31:0] offered;
+
+    // SLICES_OFFERED restarts here, so its count so far is kept
+    bus_read(REG_SLICES_OFFERED, offered);
+    counter_base[2] += offered[15:0];
+
+    src_hold = 1;
+    wait (src_holding);
+    repeat (after_edges) @(posedge core_clk);
+    #(core_period_ns * 0.3);
+    core_rst_n       = 1'b0;
+    fall_cycle       = cycle;
+    rst_asserted     = 1;
+    rst_assert_cycle = cycle;
+    excuse_until     = 32'h7FFF_FFFF;
+    drop_window      = 1;
+    rst_released     = 0;
+    foreach (line_beats[k]) lossable[line_beats[k]] = 1;
+    repeat (low_edges) @(posedge core_clk);
+    #(core_period_ns * 0.3);
+    core_rst_n        = 1'b1;
+    rst_released      = 1;
+    packets_after_rst = 0;
+    excuse_until      = (cycle + TREADY_RISE_EDGES > fall_cycle + TREADY_EGRESS_EDGES) ?
+                        cycle + TREADY_RISE_EDGES : fall_cycle + TREADY_EGRESS_EDGES;
+    @(posedge core_clk);
+    idle_packet_first.push_back(src_index);
+    src_hold = 0;
+    wait (cycle > excuse_until);
+    rst_asserted = 0;
+  endtask
+
+  task automatic check_idle_packets();
+    foreach (idle_packet_first[k]) begin
+      int first = idle_packet_first[k];
+      int left = 0;
+      for (int i = first; i < first + PACKET_BEATS; i++) begin
+        if (out_seen[i]) left++;
+      end
+      if (left != PACKET_BEATS || lossable[first]) begin
+        fail($sformatf("packet of beats %0d to %0d, offered after a core reset that the source idled through, left %0d of %0d beats",
+                       first, first + PACKET_BEATS - 1, left, PACKET_BEATS));
+      end else begin
+        $display("idle reset %0d: packet of beats %0d to %0d taken from edge %0d left whole",
+                 k, first, first + PACKET_BEATS - 1, stamp[first]);
+      end
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1747,6 +1835,7 @@ module cobalt_wme_tb;
 
     wait_traffic_done();
     if (out_open) fail($sformatf("TS out ended inside a packet after beat %0d", out_previous));
+    if (test_name == "core_reset") check_idle_packets();
     lane_sampling = 0;
     pattern_polling = 0;
     count_duplicates();

@@ -140,6 +140,7 @@ module ingress_db_tb
     .clk                (core_clk),
     .rst                (ingress_rst),
     .rst_req            (rst_req),
+    .ahb_rst            (1'b0),
     .test_scan_en       (1'b0),
     .ts_in_tdata        (ts_in_tdata),
     .ts_in_tvalid       (ts_in_tvalid),
