@@ -32,8 +32,9 @@ module cobalt_wme_tb;
 
   // After a short core reset ts_in_tready also waits for the egress to end
   // the packet it is sending. The egress can start one at the fourth edge
-  // after the assertion, its 47th beat follows 46 edges later, and the
-  // read-side reset and the ts_in_tready register take two more each.
+  // after the assertion and send its 47th beat 46 edges later, and the
+  // read-side reset and the ts_in_tready register add three, so the bound
+  // counts from the first edge, as rst_assert_cycle does.
   localparam int  TREADY_EGRESS_EDGES = 52;
   localparam int  PACKET_BEATS        = 47;
 
