@@ -31,6 +31,14 @@ t + 4096. The ingress registers the port at t and presents the beat on
 (``EGRESS_DEPTH`` is 1). ``rd_slot`` is the slot read for the egress in that
 cycle, valid or not.
 
+After a core reset the ingress hands over no beat while ``dropping`` is
+set. ``dropping`` is set in the first cycle of the ingress reset, one cycle
+after ``ts_in_tready`` fell, and in every cycle of that reset in which
+``ahb_rst`` is high, because the register that finds the first cycle starts
+unknown at power-up. It is cleared by a beat with ``tlast`` and
+by any cycle with ``ts_in_tvalid`` low that it sees after it was set, in
+reset or out of it.
+
 2 Packet list
 =============
 
@@ -546,6 +554,15 @@ the cycle after a read. With ``bist_en`` high, the wrapper takes
 output register. The memory numbers are: delay banks 0 to 3, then the lane
 stores (lane 0 even words, lane 0 odd words, lane 1 ...), then the pattern
 memory as number 10 (with three lanes; 4 + 2 LANES in general).
+
+The BIST controller (``mbist``) raises ``hold`` with BUSY. The ingress
+closes its port only between packets, and knows the packet from the port
+itself: a beat handshaken without ``tlast`` opens it and the beat with
+``tlast`` closes it, and in reset a cycle with ``tvalid`` low also closes
+it. The ingress sets ``ts_in_tready`` low and ``bist_closed`` high at the
+edge at which the last beat of the packet is handshaken. The drain
+counter counts only while ``bist_closed`` is high, so the march starts
+4,096 cycles after that last beat was taken, when it leaves TS out.
 
 9 Lane decoder to lane encoder
 ==============================
