@@ -137,7 +137,10 @@ through a BIST. The block is
 built with three lanes, so the lane registers of lane 3 (0x04C and 0x05C)
 read 0. FAIL_MEM gives the first memory that failed the BIST: 0 to 3 are the
 delay-buffer banks, 4 + 2l and 5 + 2l the even-word and odd-word stores of
-lane l, and 10 the pattern memory. Reads of write-only bits
+lane l, and 10 the pattern memory. FAIL_MEM reads 0 while PASS is set.
+BUSY is set from the START write, through the 4,096-cycle drain, until the
+BIST ends, and a START written while BUSY is set is ignored. Reads of
+write-only bits
 return 0, and writes to read-only registers are ignored with OKAY.
 
 LANE_CODE_WORDS counts one code word for each syntax element of the table
@@ -304,28 +307,33 @@ no idle cycle.
 ``core_rst_n`` is synchronized for assertion and release, and must stay low
 for at least 8 ``core_clk`` cycles so that the AHB side sees every reset.
 ``ts_in_tready`` falls two to three core cycles after ``core_rst_n`` falls,
-and the ingress enters reset one cycle after ``ts_in_tready`` has fallen, so a beat handshaken before the reset is taken whole and none is
-handshaken while the logic behind the port is in reset. The egress finishes
-the packet it is sending, at most 46 more beats, and every other packet in
-the line is dropped, so TS out never carries a cut packet. After the reset
-the ingress drops the beats it takes up to and including the first
+and the ingress enters reset one cycle after ``ts_in_tready`` has fallen, so
+a beat handshaken before the reset is taken whole and none is handshaken
+while the logic behind the port is in reset. The egress finishes the packet
+it is sending, and every other packet in the line is dropped, so TS out
+never carries a cut packet. Counting the first ``core_clk`` edge after
+``core_rst_n`` falls as edge 1, the egress may still start a packet between
+edges 3 and 4, and that packet's 47th beat leaves TS out from edge 51. After
+the reset the ingress drops the beats it takes up to and including the first
 ``ts_in_tlast``, so a packet cut upstream never enters the line. A cycle
 with ``ts_in_tvalid`` low before that beat, from the cycle in which
 ``ts_in_tready`` has fallen on, during the reset or after it, proves a
 packet boundary and ends the dropping at once, so a source that idles
-through the reset loses no packet. A source that shows ``ts_in_tvalid``
-low only before ``ts_in_tready`` fell, and holds a beat through the reset,
-loses the packet of that beat. While the AHB reset is asserted as well, as
-at power-up, only a cycle with ``ts_in_tvalid`` low from the third
-``core_clk`` edge after ``core_rst_n`` rises counts.
-``ts_in_tready`` rises one cycle after the ingress leaves reset. The
-configuration is kept and transferred again at the end of the reset. Every
-PID's parse context is cleared, so marking resumes at the next sequence
-header of each program.
-Counters clear. A core-domain register access that meets the reset waits
-up to 15 AHB cycles for the core to leave it, so an access in the first
-cycle after the reset ends is served normally. An access during a longer
-reset ends with ERROR.
+through the reset loses no packet. A source that shows ``ts_in_tvalid`` low
+only before ``ts_in_tready`` fell, and holds a beat through the reset, loses
+the packet of that beat. While the AHB reset is asserted as well, as at
+power-up, only a cycle with ``ts_in_tvalid`` low from the third ``core_clk``
+edge after ``core_rst_n`` rises counts. ``ts_in_tready`` rises at the fourth
+edge after ``core_rst_n`` rises, or at edge 53 if that is later, because the
+read side is reset only after the egress has sent its last packet. After the
+shortest reset of 8 cycles it therefore rises at most 45 edges after
+``core_rst_n`` rises. The configuration is kept and transferred again at the
+end of the reset. Every PID's parse context is cleared, so marking resumes
+at the next sequence header of each program.
+Counters clear. A core-domain register access that meets the reset waits up
+to 15 AHB cycles for the core to leave it, so an access in the first cycle
+after the reset ends is served normally. An access during a longer reset
+ends with ERROR.
 
 5.2 AHB reset alone
 -------------------
