@@ -808,6 +808,92 @@ def case_corrupt(seed=101, patch=True):
 
 
 # ----------------------------------------------------------------------------
+# Short runs: a marked slice whose bytes lie in many short packets
+# ----------------------------------------------------------------------------
+SHORT_RUNS_PID = MARKED_PIDS[0]
+SHORT_RUNS_PROFILE = content.Profile(detail=9.0, slices_per_row=(1,), levels=COARSE)
+# ES bytes of the packets that follow the slice's first packet, each padded
+# by its adaptation field
+SHORT_PAYLOADS = (1, 6, 1, 5, 1, 3)
+# Slice bytes from the end of the first packet to the next macroblock
+SHORT_LEAD_IN = 12
+
+
+def offered_decisions(case):
+    """Offered slices of a case with their versions and the decisions of the
+    rule with the lead on time."""
+    result = ingress.parse(case.schedule, case.table, case.mark_enable)
+    found = []
+    for offered in result.slices:
+        bits = from_bytes(offered.payload)
+        decoded = ingress.decode_slice(bits, offered.fields)
+        versions = mark.slice_versions(decoded, bits, offered.fields, offered.vertical_position,
+                                       offered.subscriber, case.pattern)
+        found.append((offered, versions, mark.greedy_decisions(versions)))
+    return found
+
+
+def short_breaks(layout, first_end):
+    """ES breaks that put a slice's start code at the head of a packet,
+    slice bytes up to first_end in it, and the short packets after it."""
+    breaks = {layout.start_code, layout.payload_start + first_end}
+    position = first_end
+    for size in SHORT_PAYLOADS:
+        position += size
+        breaks.add(layout.payload_start + position)
+    return breaks
+
+
+def case_short_runs(seed=111):
+    """An I picture of one marked program, seven macroblocks a slice, at one
+    packet every 47 cycles with every pattern row all ones. In one slice a
+    macroblock n >= 2 that marks is followed by six packets with 1, 6, 1, 5,
+    1 and 3 ES bytes, the first of them SHORT_LEAD_IN bytes before
+    macroblock n + 1, so that the slice's bytes lie in many short runs while
+    marked macroblocks are rewritten. Programs are drawn until such a slice
+    marks macroblocks n and n + 1 under the rules and the lead allows every
+    slice from its first macroblock on."""
+    rng = random.Random(seed)
+    table = random_table(rng, [SHORT_RUNS_PID])
+    pattern = [(1 << 64) - 1] * 256
+    for attempt in range(200):
+        program = video_program(rng, SHORT_RUNS_PID, 112, 32, 1, "intra",
+                                profile=SHORT_RUNS_PROFILE)
+        state = rng.getstate()
+        plain = Case("short_runs", seed, table, pattern,
+                     ts.schedule(video_packets(program, rng), 47))
+        chosen = None
+        for index, (offered, versions, decisions) in enumerate(offered_decisions(plain)):
+            starts = [entry.start // 8 for entry in versions.macroblocks]
+            for n in range(2, len(starts) - 1):
+                first_end = starts[n + 1] - SHORT_LEAD_IN
+                if (decisions[n] and decisions[n + 1] and first_end - starts[n] >= 12
+                        and first_end + 4 <= ts.PAYLOAD_BYTES and len(offered.payload)
+                        > first_end + sum(SHORT_PAYLOADS) + ts.PAYLOAD_BYTES):
+                    chosen = (index, n, first_end, len(offered.payload), starts[n], starts[n + 1])
+                    break
+            if chosen:
+                break
+        if chosen is None:
+            continue
+        rng.setstate(state)
+        program.es_breaks = short_breaks(program.layout.slices[chosen[0]], chosen[2])
+        case = Case("short_runs", seed, table, pattern,
+                    ts.schedule(video_packets(program, rng), 47))
+        timings = lanes.lane_outcomes(lanes.slice_timings(case))
+        if all(timing.marks and timing.lead_first == 0 and timing.lane for timing in timings):
+            break
+    else:
+        raise RuntimeError("no program with a marking slice to split into short runs")
+    index, n, first_end, size, start, following = chosen
+    case.notes.append(f"attempt {attempt}: slice {index} of {len(timings)} ({size} bytes), "
+                      f"macroblock {n} at byte {start}, {n + 1} at byte {following}, first "
+                      f"packet to byte {first_end - 1}, then {', '.join(map(str, SHORT_PAYLOADS))} bytes")
+    return case
+
+
+
+# ----------------------------------------------------------------------------
 # All cases
 # ----------------------------------------------------------------------------
 CASE_MAKERS = {
@@ -823,6 +909,7 @@ CASE_MAKERS = {
     "short": lambda: case_restarts("short", 15, 48),
     "linerate": case_linerate,
     "corrupt": case_corrupt,
+    "short_runs": case_short_runs,
 }
 
 

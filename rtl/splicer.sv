@@ -436,6 +436,23 @@ module splicer
   assign clear_parts  = engine_clear || engine_start;
   assign engine_bytes = ctx_bytes[engine_ctx];
 
+  // The decision and the source share one walk, and the merge has its own,
+  // so that each unit only needs the runs at its own place. The merge's
+  // place trails the source's by the FIFO and by d, and with short runs the
+  // bytes between them can lie in more runs than one walk holds.
+  logic                src_walk_req;
+  logic [PL_IDX_W-1:0] src_walk_idx;
+  logic                src_walk_gnt;
+  logic                mrg_walk_req;
+  logic [PL_IDX_W-1:0] mrg_walk_idx;
+  logic                mrg_walk_gnt;
+  logic [2:0][15:0]    mrg_keep_byte;
+  logic [2:0]          mrg_keep_valid;
+  logic [15:0]         mrg_lk_byte;
+  logic                mrg_lk_hit;
+  logic [13:0]         mrg_lk_addr;
+  logic [7:0]          mrg_lk_left;
+
   splicer_walk u_walk (
     .clk          (clk),
     .rst          (rst),
@@ -444,9 +461,9 @@ module splicer
     .start_entry  (ctx_entry[engine_ctx]),
     .start_offset (ctx_offset[engine_ctx]),
     .slice_bytes  (engine_bytes),
-    .pl_rd_req    (pl_rd_req),
-    .pl_rd_idx    (pl_rd_idx),
-    .pl_rd_gnt    (pl_rd_gnt),
+    .pl_rd_req    (src_walk_req),
+    .pl_rd_idx    (src_walk_idx),
+    .pl_rd_gnt    (src_walk_gnt),
     .pl_rd_entry  (pl_rd_entry),
     .keep_byte    (keep_byte),
     .keep_valid   (keep_valid),
@@ -455,6 +472,51 @@ module splicer
     .lookup_addr  (lk_addr),
     .lookup_left  (lk_left)
   );
+
+  splicer_walk u_merge_walk (
+    .clk          (clk),
+    .rst          (rst),
+    .clear        (clear_parts),
+    .start        (engine_start),
+    .start_entry  (ctx_entry[engine_ctx]),
+    .start_offset (ctx_offset[engine_ctx]),
+    .slice_bytes  (engine_bytes),
+    .pl_rd_req    (mrg_walk_req),
+    .pl_rd_idx    (mrg_walk_idx),
+    .pl_rd_gnt    (mrg_walk_gnt),
+    .pl_rd_entry  (pl_rd_entry),
+    .keep_byte    (mrg_keep_byte),
+    .keep_valid   (mrg_keep_valid),
+    .lookup_byte  (mrg_lk_byte),
+    .lookup_hit   (mrg_lk_hit),
+    .lookup_addr  (mrg_lk_addr),
+    .lookup_left  (mrg_lk_left)
+  );
+
+  // --------------------------------------------------------------------------
+  // Packet-list port
+  // --------------------------------------------------------------------------
+  // The port is held for one walk until its grant, the merge's walk first.
+  // The entry follows in the cycle after the grant, and only the walk that
+  // was granted takes it.
+  logic pl_locked;
+  logic pl_lock_merge;
+  logic pl_select_merge;
+
+  assign pl_select_merge = pl_locked ? pl_lock_merge : mrg_walk_req;
+  assign pl_rd_req       = pl_select_merge ? mrg_walk_req : src_walk_req;
+  assign pl_rd_idx       = pl_select_merge ? mrg_walk_idx : src_walk_idx;
+  assign mrg_walk_gnt    = pl_rd_gnt && pl_select_merge;
+  assign src_walk_gnt    = pl_rd_gnt && !pl_select_merge;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pl_locked <= 1'b0;
+    end else begin
+      pl_locked <= pl_rd_req && !pl_rd_gnt;
+    end
+    pl_lock_merge <= pl_select_merge;
+  end
 
   logic              late;
   logic              near;
@@ -491,7 +553,6 @@ module splicer
   logic [2:0][4:0]   mrg_old_len;
   logic [2:0][20:0]  mrg_code;
   logic [2:0][4:0]   mrg_code_len;
-  logic              queue_empty;
 
   logic              mb_decided;
   logic              mb_marked;
@@ -540,7 +601,6 @@ module splicer
     .mrg_old_len  (mrg_old_len),
     .mrg_code     (mrg_code),
     .mrg_code_len (mrg_code_len),
-    .queue_empty  (queue_empty),
     .mb_decided   (mb_decided),
     .mb_marked    (mb_marked),
     .slice_marked (slice_marked)
@@ -595,7 +655,6 @@ module splicer
   );
 
   logic               mrg_lk_req;
-  logic [15:0]        mrg_lk_byte;
   logic               mrg_lk_gnt;
   logic               mrg_fetch_req;
   logic [ENTRY_W-1:0] mrg_fetch_entry;
@@ -625,9 +684,9 @@ module splicer
     .lk_req       (mrg_lk_req),
     .lk_byte      (mrg_lk_byte),
     .lk_gnt       (mrg_lk_gnt),
-    .lk_hit       (lk_hit),
-    .lk_addr      (lk_addr),
-    .lk_left      (lk_left),
+    .lk_hit       (mrg_lk_hit),
+    .lk_addr      (mrg_lk_addr),
+    .lk_left      (mrg_lk_left),
     .ring         (ring),
     .push_count   (push_count),
     .read_ptr     (read_ptr),
@@ -649,16 +708,20 @@ module splicer
   // --------------------------------------------------------------------------
   // Byte lookup and run release
   // --------------------------------------------------------------------------
-  // The merger goes first, then the source, then the decision. Runs below
-  // the lowest byte that a unit may still look up are released. The source
-  // and the merger hold bytes only while commands are queued.
+  // At the shared walk the source goes first, then the decision. A run is
+  // released once it lies below every valid keep byte of its walk. The
+  // source keeps bytes only while it has a command, and the decision's own
+  // place covers the first byte of every command still to come.
   assign mrg_lk_gnt = mrg_lk_req;
-  assign src_lk_gnt = src_lk_req && !mrg_lk_req;
-  assign dec_lk_gnt = dec_lk_req && !mrg_lk_req && !src_lk_req;
-  assign lk_byte    = mrg_lk_req ? mrg_lk_byte : src_lk_req ? src_lk_byte : dec_lk_byte;
+  assign src_lk_gnt = src_lk_req;
+  assign dec_lk_gnt = dec_lk_req && !src_lk_req;
+  assign lk_byte    = src_lk_req ? src_lk_byte : dec_lk_byte;
 
-  assign keep_byte  = {mrg_position, src_position, dec_position};
-  assign keep_valid = {!queue_empty, !queue_empty, 1'b1};
+  assign keep_byte  = {16'd0, src_position, dec_position};
+  assign keep_valid = {1'b0, src_valid || !source_idle, 1'b1};
+
+  assign mrg_keep_byte  = {mrg_position, 16'd0, 16'd0};
+  assign mrg_keep_valid = 3'b100;
 
   // --------------------------------------------------------------------------
   // Egress guard

@@ -59,7 +59,6 @@ module splicer_decide
   output logic [2:0][4:0]    mrg_old_len,
   output logic [2:0][20:0]   mrg_code,
   output logic [2:0][4:0]    mrg_code_len,
-  output logic               queue_empty,
 
   output logic               mb_decided,
   output logic               mb_marked,
@@ -662,7 +661,6 @@ module splicer_decide
   assign mrg_old_len  = cmd[mrg_head].old_len;
   assign mrg_code     = cmd[mrg_head].code;
   assign mrg_code_len = cmd[mrg_head].code_len;
-  assign queue_empty  = cmd_count == 2'd0;
 
   // --------------------------------------------------------------------------
   // Slice state

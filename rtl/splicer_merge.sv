@@ -328,9 +328,6 @@ module splicer_merge
   assign lk_req   = state == M_PLACE || state == M_RUN && room == 4'd0;
   assign lk_byte  = (state == M_PLACE) ? cmd_first : out_byte;
 
-  // A restart goes back to its first byte, which the command before may
-  // have passed, so that byte's run must not be released yet
-  assign position = (state == M_PLACE || state == M_IDLE && cmd_restart) ? cmd_first : out_byte;
 
   assign bits_after  = 8'(out_bit) + 8'(take) + 8'(code_take);
   assign bytes_moved = bits_after[7:3];
@@ -344,6 +341,19 @@ module splicer_merge
         place_valid <= 1'b1;
       end
       rptr <= rptr + consumed;
+    end
+  end
+
+  // Position is the first byte of the last step, so that the last byte
+  // written stays held. A restart that follows may begin in that byte. A
+  // restart or the first command moves it to the command's first byte.
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      position <= '0;
+    end else if (state == M_IDLE && cmd_valid && cmd_kind != CMD_END && (cmd_restart || !place_valid)) begin
+      position <= cmd_first;
+    end else if (advance) begin
+      position <= out_byte;
     end
   end
 

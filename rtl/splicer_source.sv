@@ -94,7 +94,6 @@ module splicer_source
   assign orig_done = cursor > last;
   assign cmd_pop   = start_cmd && cmd_kind != CMD_MARKED && cmd_kind != CMD_UNMARKED
                    || busy && !orig_phase && !lit_phase;
-  assign position  = cursor;
   assign idle      = !busy && !req_valid && tag_count == 3'd0 && lit_inflight == 3'd0;
 
   always_ff @(posedge clk) begin
@@ -157,6 +156,18 @@ module splicer_source
       cursor <= cmd_first;
     end else if (issue_orig) begin
       cursor <= cursor + 16'(chunk);
+    end
+  end
+
+  // Position trails the cursor by one chunk, so that the last byte read
+  // stays held. A restart that follows may begin in that byte.
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      position <= '0;
+    end else if (start_cmd && (cmd_kind == CMD_MARKED || cmd_kind == CMD_UNMARKED)) begin
+      position <= cmd_first;
+    end else if (issue_orig) begin
+      position <= cursor;
     end
   end
 

@@ -1567,7 +1567,8 @@ module cobalt_wme_tb;
     case (test_name)
       "workload", "cadence48", "cadence60", "bubbles", "sparse",
       "split_headers":                      case_name = test_name;
-      "light", "dr07", "duplicate":         begin case_name = test_name; compare_ideal = 1; end
+      "light", "dr07", "duplicate",
+      "short_runs":                         begin case_name = test_name; compare_ideal = 1; end
       "linerate":                           case_name = test_name;
       "core_reset", "ahb_reset", "bist":    case_name = "short";
       default: fail($sformatf("unknown run %s", test_name));
