@@ -834,6 +834,18 @@ module splicer
     end
   end
 
+  // A slice that the one-pass limit ends after its first write-back left
+  // the line part-written, so it counts as late unless it already has.
+  logic slice_written;
+
+  always_ff @(posedge clk) begin
+    if (rst || engine_start) begin
+      slice_written <= 1'b0;
+    end else if (wb_req && wb_gnt) begin
+      slice_written <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       cnt_mb_total       <= '0;
@@ -846,7 +858,7 @@ module splicer
       cnt_mb_marked      <= cnt_mb_marked + 16'(mb_marked);
       cnt_slices_marked  <= cnt_slices_marked + 16'(slice_marked);
       cnt_slices_dropped <= cnt_slices_dropped + 16'(drops);
-      cnt_slices_late    <= cnt_slices_late + 16'(late && !late_seen);
+      cnt_slices_late    <= cnt_slices_late + 16'(late && !late_seen || engine_clear && slice_written && !late);
     end
   end
 

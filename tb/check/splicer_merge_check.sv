@@ -7,6 +7,8 @@ module splicer_merge_check
   input logic               clk,
   input logic               rst,
   input logic               clear,
+  input logic               cmd_pop,
+  input logic [1:0]         cmd_kind,
   input logic [15:0]        slice_bytes,
   input logic               lk_req,
   input logic [15:0]        lk_byte,
@@ -29,6 +31,7 @@ module splicer_merge_check
 );
 
   localparam int ENTRIES = 1 << ENTRY_W;
+  localparam logic [1:0] CMD_END = 2'd2;
 
   // --------------------------------------------------------------------------
   // Reporting
@@ -75,6 +78,8 @@ module splicer_merge_check
   logic [127:0]       wb_data_held;
   logic               lk_due;
   logic [15:0]        lk_held;
+  logic               written;
+  logic               ended;
 
   int writebacks = 0;
   int whole = 0;
@@ -82,6 +87,8 @@ module splicer_merge_check
   int lookups = 0;
 
   initial begin
+    written = 1'b0;
+    ended   = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
       in_slice_of[e] = -1;
       fetched_of[e]  = -1;
@@ -142,6 +149,13 @@ module splicer_merge_check
     end
 
     if (rst || clear) begin
+      // A slice whose write-back has begun runs to its END command
+      if (!rst && written && !ended) begin
+        fail("cut", $sformatf("slice cleared after a write-back and before its end (%0d bytes)",
+                              slice_bytes));
+      end
+      written = 1'b0;
+      ended   = 1'b0;
       slice++;
       fetch_due = 1'b0;
       wb_due    = 1'b0;
@@ -182,6 +196,10 @@ module splicer_merge_check
       // Write-backs
       if (wb_req && wb_gnt) begin
         judge_writeback(wb_entry, wb_data);
+        written = 1'b1;
+      end
+      if (cmd_pop && cmd_kind == CMD_END) begin
+        ended = 1'b1;
       end
 
       // Idle
