@@ -367,15 +367,15 @@ idle, and the lane then ignores it.
 6.3 Walk and merge
 ------------------
 
-Inside the splicer, the walk (``splicer_walk``) finds where the bytes of a
+Inside the splicer, two walks (``splicer_walk``) find where the bytes of a
 slice lie in the delay buffer, and the merge (``splicer_merge``) writes the
 output bits into entry images and writes those back. The decision and the
-source of original bits look up bytes at the walk as well. A slice starts
-with ``start`` and ``clear`` high in the same cycle. A slice that is still
-running one pass of the delay line after its start is ended by ``clear``
-alone. Both units drop their runs, images and pending requests at
-``clear``. Slice byte b holds slice bits 8b to 8b + 7 (section 4.1), and
-the bytes of the slice are 0 to ``slice_bytes`` - 1.
+source of original bits look up bytes at the walk ``u_walk``, and the merge
+at its own walk ``u_merge_walk``. A slice starts with ``start`` and
+``clear`` high in the same cycle. The walks and the merge drop their runs,
+images and pending requests at ``clear``. Slice byte b holds slice bits 8b
+to 8b + 7 (section 4.1), and the bytes of the slice are 0 to
+``slice_bytes`` - 1.
 
 The ports of the walk are given in the table below.
 
@@ -399,9 +399,25 @@ Port               Direction  Meaning
 =================  =========  ===============================================
 
 Unit u is the decision for 0, the source for 1 and the merge for 2, and
-each gives its ``position`` output as its keep byte. The keep bytes of the
-source and the merge are valid while the decision's command queue is not
-empty.
+each gives its ``position`` output as its keep byte. ``u_walk`` takes the
+keep byte of the decision, always valid, and that of the source, valid
+while the source has a command or a read in flight. ``u_merge_walk`` takes
+the keep byte of the merge alone, always valid. The positions are given in
+the table below.
+
+========  ====================================================================
+Unit      ``position``
+========  ====================================================================
+decision  first byte of the macroblock being decided
+source    first byte of the last chunk read, or the first byte of the
+          command from the command's start
+merge     first byte of the last step, or the first byte of a restart or of
+          the slice's first command from its placing
+========  ====================================================================
+
+A unit never looks up a byte below its own position. The run of the last
+byte that a unit used therefore stays held, because a restart may begin in
+that byte.
 
 A run is the stretch of slice bytes that one entry holds. At ``start`` the
 walk reads entry ``start_entry``, whose run is its bytes ``start_offset`` + 1
@@ -416,11 +432,23 @@ first run is when the start code ends its packet, is not queued. An entry
 that shows no link before all bytes of the slice are found is read again
 after a pause until ``next_valid`` is set, and it still gives one run.
 
-The walk holds up to four runs. A run is held from the second cycle after
+Each walk holds up to four runs. A run is held from the second cycle after
 its entry was shown or, while four runs are held, from the second cycle
 after one of them is released. The oldest held run is released at the end
-of the first cycle in which no valid keep byte lies below its end, B(r) +
-n(r).
+of the first cycle in which no valid keep byte of its walk lies below its
+end, B(r) + n(r).
+
+A step of the source or the merge never crosses the end of a run, so every
+lookup of a unit lies in the run of its keep byte or in the next one. A
+walk therefore answers it once that run is queued, however many runs hold
+the slice. The source holds ``u_walk`` back only while it works on a
+command, which needs no lookup of the decision, and every later command
+begins at or after the decision's position.
+
+The two walks share the splicer's read port of the packet list. The
+request of one walk is shown on the port until its grant, that of
+``u_merge_walk`` first when both ask, and the grant and the entry shown in
+the next cycle go to the walk whose request was shown.
 
 A lookup is answered in its own cycle. ``lookup_hit`` is high exactly when
 ``lookup_byte`` b lies in a held run r. ``lookup_addr`` is then the byte
@@ -463,13 +491,13 @@ Port                Direction  Meaning
 
 The merge raises ``lk_req`` with ``lk_byte`` and holds them until
 ``lk_gnt``. The walk's answer belongs to the merge in the cycle of
-``lk_gnt``, and a miss is asked again. The splicer grants the merge first,
-then the source, then the decision. The merge looks up the first byte of a
-command that restarts the output (``cmd_restart``) or finds no place held,
-and the byte that follows its run once it reaches the end of the run.
-Inside a run it counts on from the address of the last hit. It looks up
-only bytes of the slice, and never a byte below its own ``position`` of the
-same cycle.
+``lk_gnt``, and a miss is asked again. ``u_merge_walk`` answers the merge
+in every cycle, and at ``u_walk`` the source goes first, then the decision.
+The merge looks up the first byte of a command that restarts the output
+(``cmd_restart``) or finds no place held, and the byte that follows its run
+once it reaches the end of the run. Inside a run it counts on from the
+address of the last hit. It looks up only bytes of the slice, and never a
+byte below its own ``position`` of the same cycle.
 
 The merge writes output bits into the image of one entry at a time, and
 only into bytes of the runs that its lookups gave, below ``slice_bytes``.
@@ -491,8 +519,18 @@ fewer than ``GUARD_SLOTS`` (16) slots ahead of ``rd_slot``, counted modulo
 ``idle`` is high while the merge has no command under way, no step and no
 open image, and no fetch or write-back pending. The merge then raises no
 ``lk_req``, ``fetch_req`` or ``wb_req``, waits for no fetch data and holds
-``near`` low. The splicer ends a slice only when the merge and the source
-are idle.
+``near`` low. The splicer ends a slice when the decision has sent its END
+command and the merge and the source are idle.
+
+A slice that is still running one pass of the delay line (4,096 cycles)
+after its start is ended by ``clear`` alone. Its last byte arrived before
+its start, so every byte of it has left the line by then and none can be
+written. A slice whose first write-back has been granted must therefore
+never meet this limit. It is cleared only after the merge has taken its
+END command. No wait of the walks, the source or the merge depends on the
+number of runs, so only a slice that falls behind the pace of section 6.2
+can meet the limit. Such a slice has left part-written, and SLICES_LATE
+counts it.
 
 7 Pattern memory
 ================

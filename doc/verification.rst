@@ -209,9 +209,8 @@ Because d(n) grows with n, these macroblocks form the start of the slice.
 2.3 Exact comparison
 --------------------
 
-In ``light``, ``dr07`` and ``duplicate`` every record is on time by
-construction, so the
-decisions are fixed except for the lead rule. The bench first applies the
+In ``light``, ``dr07``, ``duplicate`` and ``short_runs`` every record is on
+time by construction, so the decisions are fixed except for the lead rule. The bench first applies the
 rule of doc/units.rst section 6.2 (markability, conditions 1 to 3 with
 ``D_MAX`` 511) with no lead and requires the result to equal ``ideal.hex``.
 It then requires the output to equal the rule's decisions with the first k
@@ -327,12 +326,17 @@ Run                Case             Adds to the checks of section 2             
                                     unchanged, and the other nine must mark     matches no table
                                     as the rule says; an extra bench of the     entry
                                     sign-off (run ``test=dr07,case=corrupt``)
+``short_runs``     short_runs       exact comparison (section 2.3); a marked    doc/units.rst
+                                    slice whose bytes lie in six packets of     section 6.3,
+                                    1 to 6 bytes after its first one, while     walks and the
+                                    two marked macroblocks are rewritten; an    one-pass limit
+                                    extra bench of the sign-off
 =================  ===============  ==========================================  =================
 
 The twelve runs of design.json take about 10 seconds together on the RTL.
-The sign-off accepts at most twelve runs, so ``linerate`` and
-``test=dr07,case=corrupt`` are given to it as an ``[[extra_bench]]`` of the
-same top (signoff/cobalt_wme.toml), which coverage and mutants take but the
+The sign-off accepts at most twelve runs, so ``linerate``,
+``test=dr07,case=corrupt`` and ``short_runs`` are given to it as an
+``[[extra_bench]]`` of the same top (signoff/cobalt_wme.toml), which coverage and mutants take but the
 bench check and a release run do not. Because flag bit 2 of the corrupt
 slice is set, the bench leaves out its exact MB_TOTAL check in that run,
 and the unchanged bytes, SLICES_OFFERED and SLICES_NO_LANE are still
@@ -844,6 +848,17 @@ slice end) and the MB_TOTAL rule (64 against 72). The model's check of the
 case fails on the same case written without the code word (model/README.rst
 section 3).
 
+The run ``short_runs`` failed on the RTL of commit 6814923, which had one
+walk for the decision, the source and the merge (doc/units.rst section
+6.3). The one-pass limit cleared slice 1 part-written, and the bench
+printed ``slice 1: output differs from the rule's decisions at macroblock 2
+of 7, output bit 734`` and ``MB_TOTAL 10, the handed-over slices hold 14
+macroblocks``, with SLICES_LATE 1. With the checkers bound, rule cut of
+``splicer_merge_check`` failed in the same run (``slice cleared after a
+write-back and before its end (365 bytes)``). On the RTL with the merge's
+own walk the run passes, with both slices marked from macroblock 3 and 2 on
+and SLICES_LATE 0.
+
 The checks not yet seen to fail are the pattern ERROR and zero rows of the
 ``bist`` run, the reset values after an AHB reset, the unchanged slices
 after an AHB reset, the SLICES_LATE reset value and rule, the lane figure
@@ -1288,6 +1303,11 @@ in a ``CHECK FAILED`` line.
      - While ``idle`` is high, no request, no fetch in flight and ``near``
        low.
      - 6.3
+   * -
+     - cut
+     - No ``clear`` after a granted write-back of the slice and before the
+       merge pops the slice's END command.
+     - 6.3
    * - ``lane_elem_check``, ``lane_encoder``
      - kind, abort
      - Element kinds 0 to 4 only, and an abort with a zero ``elem_code``.
@@ -1347,12 +1367,12 @@ The pattern rows and the delay banks keep their contents across a core
 reset, so their references do too, and the BIST makes every row and entry
 unknown until it is written again.
 
-With the checkers, the twelve runs, ``linerate`` and
-``test=dr07,case=corrupt`` end ``BENCH PASS`` on the RTL with no ``CHECK
-FAILED`` line (``make bench-checkers`` on commit 1c10db7's RTL, 46 s with
-the build). Run one after another on a machine with a load of about 7.5,
-the twelve runs took 11.1 s in both of two rounds, against 9.7 and 10.5 s
-without the checkers. ``make bench-checkers`` failed on a copy of the RTL
+With the checkers, the twelve runs and the three runs of the extra bench
+end ``BENCH PASS`` on the RTL with no ``CHECK FAILED`` line
+(scripts/bench_checkers.sh on commit 1d41e04's RTL, 15 runs in 11 s). On
+commit 1c10db7's RTL, run one after another on a machine with a load of
+about 7.5, the twelve runs took 11.1 s in both of two rounds, against 9.7
+and 10.5 s without the checkers. ``make bench-checkers`` failed on a copy of the RTL
 with the fault ``pattern_check_grant``: all 14 runs ended ``BENCH FAIL`` on ``CHECK FAILED pattern_mem grant`` lines.
 
 9.4 Checkers seen to fail
@@ -1366,7 +1386,8 @@ print. ``scripts/checker_faults.sh`` (``make checker-faults``) copies
 with every checker, runs it and requires that line and a failed run. A
 fault breaks the rule of its checker as a design error would, and none is a
 mutant of the sign-off's draw. The faults and the first line that each
-printed are given in the table below (``make checker-faults`` on commit 1c10db7, 30 of 30 caught in 15 minutes).
+printed are given in the table below (scripts/checker_faults.sh on commit
+1d41e04, 31 of 31 caught in 13 minutes).
 
 .. list-table::
    :header-rows: 1
@@ -1395,7 +1416,7 @@ printed are given in the table below (``make checker-faults`` on commit 1c10db7,
    * - ``fetch_check_hold``
      - ``test=light``
      - The splicer's source takes its fetch entry from each new place it looks up, also while its last fetch still waits for its grant.
-     - ``delay_buffer hold: cycle 14053, port 3 entry 394 before its grant, was entry 97``
+     - ``delay_buffer hold: cycle 14052, port 3 entry 394 before its grant, was entry 97``
    * - ``lane_elem_check_abort``
      - ``test=light``
      - The abort entry of the element queue keeps the code field of the element last held in stage 2 instead of zero.
@@ -1468,6 +1489,10 @@ printed are given in the table below (``make checker-faults`` on commit 1c10db7,
      - ``regs_tb``
      - The register block takes part in a decision only when no lane asks, so it waits behind lane traffic.
      - ``pattern_mem wait: cycle 9785, register block request for row 150 not granted within 4 cycles``
+   * - ``splicer_merge_check_cut``
+     - ``test=workload``
+     - The one-pass limit falls 256 cycles after the start, so the splicer clears slices whose write-back has begun.
+     - ``splicer_merge cut: cycle 12856, slice cleared after a write-back and before its end (602 bytes)``
    * - ``splicer_merge_check_hold``
      - ``splicer_tb`` ``+case=tests/cases/unit_splicer/marked/``
      - A write-back that is not granted at once is withdrawn, and the entry is fetched and merged again before it is offered again.
@@ -1478,7 +1503,7 @@ printed are given in the table below (``make checker-faults`` on commit 1c10db7,
      - ``splicer_merge idle: cycle 12939, idle with lookup 0 fetch 1 write-back 0 near 0, 0 fetches in flight``
    * - ``splicer_merge_check_lookup``
      - ``splicer_tb`` ``+case=tests/cases/unit_splicer/restart_end/``
-     - While a restart waits for its lookup, position still gives the old output byte instead of the restart's first byte.
+     - ``position`` is the output byte itself, so a restart that goes back to the byte in which the last step ended looks up below it.
      - ``splicer_merge lookup: cycle 324, byte 122 looked up below position 123``
    * - ``splicer_merge_check_outside``
      - ``test=light``
@@ -1499,7 +1524,7 @@ printed are given in the table below (``make checker-faults`` on commit 1c10db7,
 
 Several faults pass every other check of their bench, and only the checker
 fails the run: the pattern memory's grant, data and hold faults in
-``workload``, five of the seven splicer faults, and the abort, first and
+``workload``, four of the eight splicer faults, and the abort, first and
 last faults of the lane in ``light``. A wait fault of the pattern memory
 also breaks the order rule, whose failures come first.
 

@@ -879,7 +879,7 @@ def case_short_runs(seed=111):
         rng.setstate(state)
         program.es_breaks = short_breaks(program.layout.slices[chosen[0]], chosen[2])
         case = Case("short_runs", seed, table, pattern,
-                    ts.schedule(video_packets(program, rng), 47))
+                    ts.schedule(video_packets(program, rng), 47, {0: 13}))
         timings = lanes.lane_outcomes(lanes.slice_timings(case))
         if all(timing.marks and timing.lead_first == 0 and timing.lane for timing in timings):
             break

@@ -424,6 +424,35 @@ def dr07_faults(case):
     return ["no packet boundary falls where d is below zero"]
 
 
+def short_run_faults(case):
+    """Some slice of short_runs has a macroblock n >= 2 that the rule marks,
+    with n + 1 marked too, whose bytes lie in the short packets: the
+    packet runs after the first one of the slice carry exactly the ES bytes
+    of gen_cases.SHORT_PAYLOADS in that order, and macroblock n + 1 begins
+    inside them."""
+    for offered, versions, decisions in gen_cases.offered_decisions(case):
+        beats = [beat for beat, _ in offered.locations]
+        packets = [beat // ts.BEATS_PER_PACKET for beat in beats]
+        sizes = []
+        for packet in packets:
+            if sizes and packet == sizes[-1][0]:
+                sizes[-1][1] += 1
+            else:
+                sizes.append([packet, 1])
+        counts = [count for _, count in sizes]
+        wanted = list(gen_cases.SHORT_PAYLOADS)
+        for first in range(1, len(counts) - len(wanted) + 1):
+            if counts[first:first + len(wanted)] != wanted:
+                continue
+            low = sum(counts[:first])
+            high = low + sum(wanted)
+            for n in range(2, len(decisions) - 1):
+                following = versions.macroblocks[n + 1].start // 8
+                if decisions[n] and decisions[n + 1] and low <= following < high:
+                    return []
+    return ["no slice marks a macroblock whose successor begins inside the short packets"]
+
+
 def packet_edge_faults(case):
     """Every slice start code of the program in PID table entry 0 ends a
     packet, and each of the 96 packet-list entries holds, at least once, a
@@ -715,6 +744,14 @@ def main(argv=None):
     unseen = corrupt_faults(gen_cases.case_corrupt(patch=False))
     results.check("corrupt case check sees the case without its code word",
                   [] if unseen else ["the case without the code word passed"])
+    short_runs = gen_cases.case_short_runs()
+    results.check("short_runs case meets the ideal assumptions", exact_case_faults(short_runs))
+    results.check("marking, short_runs case", marking(short_runs))
+    results.check("short_runs case splits a marked slice into the short packets",
+                  short_run_faults(short_runs))
+    results.check("short_runs check sees the case without its short packets",
+                  [] if short_run_faults(gen_cases.case_mix("workload", 11, 1, 47)) else
+                  ["a case without the short packets passed"])
     short = gen_cases.CASE_MAKERS["short"]()
     results.check("marking, short case", marking(short))
     results.check("short case restarts after a third and two thirds", restart_faults(short))
