@@ -408,7 +408,8 @@ the table below.
 ========  ====================================================================
 Unit      ``position``
 ========  ====================================================================
-decision  first byte of the macroblock being decided
+decision  first byte of the macroblock being decided, or ``slice_bytes``
+          from the END record on
 source    first byte of the last chunk read, or the first byte of the
           command from the command's start
 merge     first byte of the last step, or the first byte of a restart or of
@@ -439,11 +440,13 @@ of the first cycle in which no valid keep byte of its walk lies below its
 end, B(r) + n(r).
 
 A step of the source or the merge never crosses the end of a run, so every
-lookup of a unit lies in the run of its keep byte or in the next one. A
-walk therefore answers it once that run is queued, however many runs hold
-the slice. The source holds ``u_walk`` back only while it works on a
-command, which needs no lookup of the decision, and every later command
-begins at or after the decision's position.
+lookup of a unit lies in the run of its keep byte or in the next one. Once
+the decision has read the record that follows a command it has sent, its
+position lies at or after the last byte of that command. The source
+therefore holds ``u_walk`` back only while it works on a command, which
+needs no lookup of the decision, and the decision never holds back a byte
+that the source still needs. A walk answers every lookup once its run is
+queued, however many runs hold the slice.
 
 The two walks share the splicer's read port of the packet list. The
 request of one walk is shown on the port until its grant, that of

@@ -817,6 +817,10 @@ SHORT_RUNS_PROFILE = content.Profile(detail=9.0, slices_per_row=(1,), levels=COA
 SHORT_PAYLOADS = (1, 6, 1, 5, 1, 3)
 # Slice bytes from the end of the first packet to the next macroblock
 SHORT_LEAD_IN = 12
+# Second part: every slice in short packets after its first bytes
+SHORT_ALL_PID = MARKED_PIDS[1]
+SHORT_ALL_PROFILE = content.Profile(detail=3.0, slices_per_row=(1,), levels=COARSE)
+SHORT_ALL_HEAD = 20
 
 
 def offered_decisions(case):
@@ -844,6 +848,22 @@ def short_breaks(layout, first_end):
     return breaks
 
 
+def all_short_breaks(layouts):
+    """ES breaks that put every slice's start code at the head of a packet,
+    its first SHORT_ALL_HEAD bytes in that packet and the rest in packets
+    of SHORT_PAYLOADS bytes in turn."""
+    breaks = set()
+    for layout in layouts:
+        breaks.add(layout.start_code)
+        position = layout.payload_start + SHORT_ALL_HEAD
+        count = 0
+        while position < layout.payload_end:
+            breaks.add(position)
+            position += SHORT_PAYLOADS[count % len(SHORT_PAYLOADS)]
+            count += 1
+    return breaks
+
+
 def case_short_runs(seed=111):
     """An I picture of one marked program, seven macroblocks a slice, at one
     packet every 47 cycles with every pattern row all ones. In one slice a
@@ -852,7 +872,13 @@ def case_short_runs(seed=111):
     macroblock n + 1, so that the slice's bytes lie in many short runs while
     marked macroblocks are rewritten. Programs are drawn until such a slice
     marks macroblocks n and n + 1 under the rules and the lead allows every
-    slice from its first macroblock on."""
+    slice from its first macroblock on. A second marked program follows,
+    three macroblocks a slice, each slice cut after its first SHORT_ALL_HEAD
+    bytes into packets of 1, 6, 1, 5, 1 and 3 bytes in turn, drawn until
+    every slice of the case marks, finds a lane and arrives within 2,500
+    cycles, with the lead allowing it from its first macroblock on, and
+    until one of its slices ends with an unmarked macroblock after a marked
+    one, of at least as many bytes as the six packet sizes sum to."""
     rng = random.Random(seed)
     table = random_table(rng, [SHORT_RUNS_PID])
     pattern = [(1 << 64) - 1] * 256
@@ -878,8 +904,8 @@ def case_short_runs(seed=111):
             continue
         rng.setstate(state)
         program.es_breaks = short_breaks(program.layout.slices[chosen[0]], chosen[2])
-        case = Case("short_runs", seed, table, pattern,
-                    ts.schedule(video_packets(program, rng), 47, {0: 13}))
+        first_packets = video_packets(program, rng)
+        case = Case("short_runs", seed, table, pattern, ts.schedule(first_packets, 47, {0: 13}))
         timings = lanes.lane_outcomes(lanes.slice_timings(case))
         if all(timing.marks and timing.lead_first == 0 and timing.lane for timing in timings):
             break
@@ -889,6 +915,30 @@ def case_short_runs(seed=111):
     case.notes.append(f"attempt {attempt}: slice {index} of {len(timings)} ({size} bytes), "
                       f"macroblock {n} at byte {start}, {n + 1} at byte {following}, first "
                       f"packet to byte {first_end - 1}, then {', '.join(map(str, SHORT_PAYLOADS))} bytes")
+
+    table.extend(random_table(rng, [SHORT_ALL_PID]))
+    for second_attempt in range(200):
+        second = video_program(rng, SHORT_ALL_PID, 48, 32, 1, "intra", profile=SHORT_ALL_PROFILE)
+        state = rng.getstate()
+        video_packets(second, rng)
+        second.es_breaks = all_short_breaks(second.layout.slices)
+        rng.setstate(state)
+        packets = first_packets + video_packets(second, rng)
+        case = Case("short_runs", seed, table, pattern, ts.schedule(packets, 47, {0: 13}),
+                    notes=case.notes)
+        timings = lanes.lane_outcomes(lanes.slice_timings(case))
+        tails = [len(offered.payload) - versions.macroblocks[-1].start // 8
+                 for offered, versions, decisions in offered_decisions(case)
+                 if offered.pid == SHORT_ALL_PID and decisions[-2] and not decisions[-1]]
+        if (all(timing.marks and timing.lead_first == 0 and timing.lane
+                and timing.last - timing.first <= 2500 for timing in timings)
+                and any(tail >= sum(SHORT_PAYLOADS) for tail in tails)):
+            break
+    else:
+        raise RuntimeError("no second program whose every slice marks in short packets")
+    case.notes.append(f"second program, attempt {second_attempt}: {len(second.layout.slices)} "
+                      f"slices in packets of {', '.join(map(str, SHORT_PAYLOADS))} bytes after "
+                      f"their first {SHORT_ALL_HEAD}")
     return case
 
 

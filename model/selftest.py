@@ -424,23 +424,43 @@ def dr07_faults(case):
     return ["no packet boundary falls where d is below zero"]
 
 
+def packet_sizes(offered):
+    """Payload bytes of the slice in each transport packet, in order."""
+    sizes = []
+    for beat, _ in offered.locations:
+        packet = beat // ts.BEATS_PER_PACKET
+        if sizes and packet == sizes[-1][0]:
+            sizes[-1][1] += 1
+        else:
+            sizes.append([packet, 1])
+    return [count for _, count in sizes]
+
+
 def short_run_faults(case):
     """Some slice of short_runs has a macroblock n >= 2 that the rule marks,
-    with n + 1 marked too, whose bytes lie in the short packets: the
-    packet runs after the first one of the slice carry exactly the ES bytes
-    of gen_cases.SHORT_PAYLOADS in that order, and macroblock n + 1 begins
-    inside them."""
+    with n + 1 marked too, and packet runs after its first one that carry
+    exactly the bytes of gen_cases.SHORT_PAYLOADS, with n + 1 beginning
+    inside them. Every slice of the second program carries its first
+    SHORT_ALL_HEAD bytes in one packet and the rest in packets of those
+    sizes in turn, and one of them ends with an unmarked macroblock after a
+    marked one, of at least as many bytes as the sizes sum to."""
+    faults = []
+    wanted = list(gen_cases.SHORT_PAYLOADS)
+    split = False
+    second = []
+    tail = False
     for offered, versions, decisions in gen_cases.offered_decisions(case):
-        beats = [beat for beat, _ in offered.locations]
-        packets = [beat // ts.BEATS_PER_PACKET for beat in beats]
-        sizes = []
-        for packet in packets:
-            if sizes and packet == sizes[-1][0]:
-                sizes[-1][1] += 1
-            else:
-                sizes.append([packet, 1])
-        counts = [count for _, count in sizes]
-        wanted = list(gen_cases.SHORT_PAYLOADS)
+        counts = packet_sizes(offered)
+        if offered.pid == gen_cases.SHORT_ALL_PID:
+            rest = counts[1:]
+            cycle = [wanted[k % len(wanted)] for k in range(len(rest))]
+            if counts[0] != gen_cases.SHORT_ALL_HEAD or rest[:-1] != cycle[:-1] or rest[-1] > cycle[-1]:
+                faults.append(f"slice {offered.number} of the second program is not cut into "
+                              f"the short packets ({counts[:8]})")
+            second.append(offered.number)
+            last = len(offered.payload) - versions.macroblocks[-1].start // 8
+            tail = tail or (decisions[-2] and not decisions[-1] and last >= sum(wanted))
+            continue
         for first in range(1, len(counts) - len(wanted) + 1):
             if counts[first:first + len(wanted)] != wanted:
                 continue
@@ -449,8 +469,15 @@ def short_run_faults(case):
             for n in range(2, len(decisions) - 1):
                 following = versions.macroblocks[n + 1].start // 8
                 if decisions[n] and decisions[n + 1] and low <= following < high:
-                    return []
-    return ["no slice marks a macroblock whose successor begins inside the short packets"]
+                    split = True
+    if not split:
+        faults.append("no slice marks a macroblock whose successor begins inside the short packets")
+    if not second:
+        faults.append("no slice of the second program")
+    elif not tail:
+        faults.append("no slice of the second program ends unmarked after a marked macroblock "
+                      "in the short packets")
+    return faults
 
 
 def packet_edge_faults(case):

@@ -692,12 +692,13 @@ module splicer_decide
     end
   end
 
-  // The lowest byte the decision may still look up
+  // The lowest byte the decision may still look up. From the END record on
+  // it looks up none, so it holds no run that the source still needs.
   always_ff @(posedge clk) begin
     if (rst || clear || start) begin
       position <= '0;
-    end else if (cur_ready && !cur.is_end) begin
-      position <= cur_byte;
+    end else if (cur_ready) begin
+      position <= cur.is_end ? slice_bytes : cur_byte;
     end
   end
 
