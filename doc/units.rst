@@ -530,7 +530,7 @@ after its start is ended by ``clear`` alone. Its last byte arrived before
 its start, so every byte of it has left the line by then and none can be
 written. A slice whose first write-back has been granted must therefore
 never meet this limit. It is cleared only after the merge has taken its
-END command. No wait of the walks, the source or the merge depends on the
+END command, and it is never left open. No wait of the walks, the source or the merge depends on the
 number of runs, so only a slice that falls behind the pace of section 6.2
 can meet the limit. Such a slice has left part-written, and SLICES_LATE
 counts it.

@@ -329,8 +329,10 @@ Run                Case             Adds to the checks of section 2             
 ``short_runs``     short_runs       exact comparison (section 2.3); a marked    doc/units.rst
                                     slice whose bytes lie in six packets of     section 6.3,
                                     1 to 6 bytes after its first one, while     walks and the
-                                    two marked macroblocks are rewritten; an    one-pass limit
-                                    extra bench of the sign-off
+                                    two marked macroblocks are rewritten,       one-pass limit
+                                    then two slices of a second program in
+                                    such packets throughout; an extra bench
+                                    of the sign-off
 =================  ===============  ==========================================  =================
 
 The twelve runs of design.json take about 10 seconds together on the RTL.
@@ -850,14 +852,20 @@ section 3).
 
 The run ``short_runs`` failed on the RTL of commit 6814923, which had one
 walk for the decision, the source and the merge (doc/units.rst section
-6.3). The one-pass limit cleared slice 1 part-written, and the bench
-printed ``slice 1: output differs from the rule's decisions at macroblock 2
-of 7, output bit 734`` and ``MB_TOTAL 10, the handed-over slices hold 14
-macroblocks``, with SLICES_LATE 1. With the checkers bound, rule cut of
-``splicer_merge_check`` failed in the same run (``slice cleared after a
-write-back and before its end (365 bytes)``). On the RTL with the merge's
-own walk the run passes, with both slices marked from macroblock 3 and 2 on
-and SLICES_LATE 0.
+6.3). The one-pass limit cleared slice 1 part-written, slice 3 was still
+held part-written when the run ended, and the bench printed ``slice 1: output differs from the rule's decisions at macroblock 2
+of 7, output bit 734``, ``slice 3: output differs from the rule's decisions
+at macroblock 1 of 3, output bit 165`` and ``MB_TOTAL 12, the handed-over
+slices hold 20 macroblocks``, with SLICES_LATE 2. With the checkers bound,
+rule cut of ``splicer_merge_check`` failed in the same run (``cycle 14291,
+slice cleared after a write-back and before its end (365 bytes)`` and
+``cycle 16609, slice still open after a write-back at the end of the run
+(80 bytes)``). On
+commit 1d41e04, whose decision still held the first byte of the last
+macroblock at the shared walk after the END record, slice 3 failed at
+macroblock 2 of 3 and rule cut at cycle 16257 (80 bytes). On the RTL of
+commit f1cd8be the run passes, with the four slices marked uuuMMMM,
+uuMMMMM, uuM and uMu and SLICES_LATE 0.
 
 The checks not yet seen to fail are the pattern ERROR and zero rows of the
 ``bist`` run, the reset values after an AHB reset, the unchanged slices
@@ -1306,7 +1314,8 @@ in a ``CHECK FAILED`` line.
    * -
      - cut
      - No ``clear`` after a granted write-back of the slice and before the
-       merge pops the slice's END command.
+       merge pops the slice's END command, and no such slice still open at
+       the end of the run.
      - 6.3
    * - ``lane_elem_check``, ``lane_encoder``
      - kind, abort
@@ -1369,7 +1378,7 @@ unknown until it is written again.
 
 With the checkers, the twelve runs and the three runs of the extra bench
 end ``BENCH PASS`` on the RTL with no ``CHECK FAILED`` line
-(scripts/bench_checkers.sh on commit 1d41e04's RTL, 15 runs in 11 s). On
+(scripts/bench_checkers.sh on commit f1cd8be's RTL, 15 runs in 12 s). On
 commit 1c10db7's RTL, run one after another on a machine with a load of
 about 7.5, the twelve runs took 11.1 s in both of two rounds, against 9.7
 and 10.5 s without the checkers. ``make bench-checkers`` failed on a copy of the RTL
@@ -1387,7 +1396,7 @@ with every checker, runs it and requires that line and a failed run. A
 fault breaks the rule of its checker as a design error would, and none is a
 mutant of the sign-off's draw. The faults and the first line that each
 printed are given in the table below (scripts/checker_faults.sh on commit
-1d41e04, 31 of 31 caught in 13 minutes).
+f1cd8be, 31 of 31 caught in 12 minutes).
 
 .. list-table::
    :header-rows: 1

@@ -221,11 +221,18 @@ module splicer_merge_check
     end
   end
 
-  final if (failures > 0) begin
-    $display("splicer_merge_check %m: %0d write-backs, %0d of whole entries, %0d bytes kept, %0d lookups hit",
-             writebacks, whole, kept_bytes, lookups);
-    $error("splicer_merge_check %m: %0d failures", failures);
-    $display("BENCH FAIL");
+  // A slice whose write-back has begun is not left open at the end of the run
+  final begin
+    if (written && !ended) begin
+      fail("cut", $sformatf("slice still open after a write-back at the end of the run (%0d bytes)",
+                            slice_bytes));
+    end
+    if (failures > 0) begin
+      $display("splicer_merge_check %m: %0d write-backs, %0d of whole entries, %0d bytes kept, %0d lookups hit",
+               writebacks, whole, kept_bytes, lookups);
+      $error("splicer_merge_check %m: %0d failures", failures);
+      $display("BENCH FAIL");
+    end
   end
 
 endmodule
