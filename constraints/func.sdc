@@ -70,7 +70,10 @@ set_output_delay {*}$core_edge -min 0   $ts_outputs
 # AHB-Lite (ahb_clk)
 # ----------------------------------------------------------------------------
 set ahb_edge [at_mean_arrival ahb_clk]
-set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
+# HRESETn is released synchronously to ahb_clk and resets the bus-facing
+# registers directly, so it is timed as an AHB input. At the reset
+# synchronizer this gives its release recovery and removal checks.
+set ahb_inputs [get_ports {ahb_rst_n ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
 
 set_input_delay  {*}$ahb_edge -max 1000 $ahb_inputs
@@ -79,13 +82,13 @@ set_output_delay {*}$ahb_edge -max 1000 $ahb_outputs
 set_output_delay {*}$ahb_edge -min 0    $ahb_outputs
 
 # ----------------------------------------------------------------------------
-# Scan ports and resets
+# Scan ports and core reset
 # ----------------------------------------------------------------------------
 # These ports have no budget in the functional mode. The scan ports carry
-# nothing there, and the resets are asynchronous. Each gets a zero delay so
+# nothing there, and core_rst_n is asynchronous. Each gets a zero delay so
 # that its paths stay timed, and a bound of one core period in place of a
 # budget.
-set idle_inputs [get_ports {test_scan_in[*] core_rst_n ahb_rst_n}]
+set idle_inputs [get_ports {test_scan_in[*] core_rst_n}]
 set idle_outputs [get_ports {test_scan_out[*]}]
 
 set_input_delay  {*}$core_edge 0 $idle_inputs
@@ -94,13 +97,13 @@ set_output_delay {*}$core_edge 0 $idle_outputs
 # ----------------------------------------------------------------------------
 # Asynchronous and idle paths
 # ----------------------------------------------------------------------------
-# The resets reach only their synchronizers and the gate on ts_in_tready,
-# and test_scan_en holds every scan flop on its D input, so these paths are
+# core_rst_n reaches only the first stage of its synchronizer, and
+# test_scan_en holds every scan flop on its D input, so these paths are
 # bounded to one core period
 set_max_delay 1000 -ignore_clock_latency -from $idle_inputs
 # No receiver samples test_scan_out in the functional mode, so its paths are bounded to one core period
 set_max_delay 1000 -ignore_clock_latency -to $idle_outputs
-# The resets have no clock and the scan ports carry nothing, so a hold check on these paths means nothing
+# core_rst_n has no clock and the scan ports carry nothing, so a hold check on these paths means nothing
 set_false_path -hold -from $idle_inputs
 # test_scan_out is not sampled in the functional mode, so it has no hold requirement
 set_false_path -hold -to $idle_outputs

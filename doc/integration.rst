@@ -424,6 +424,7 @@ Ports                                      Dir     Clock          Budget    Hold
 ``ts_in_tready``                           out     core_clk       400 ps    0 ps
 ``ts_out_tdata``, ``tvalid``, ``tlast``    out     core_clk       450 ps    0 ps
 ``ahb_h*`` inputs                          in      ahb_clk        1.0 ns    0 ps
+``ahb_rst_n``                              in      ahb_clk        1.0 ns    0 ps
 ``ahb_hreadyout``, ``hresp``, ``hrdata``   out     ahb_clk        1.0 ns    0 ps
 ``test_scan_in[k]``                        in      test_clk(k/4)  2.0 ns    0 ps
 ``test_scan_out[k]``                       out     test_clk(k/4)  2.0 ns    0 ps
@@ -433,9 +434,11 @@ An input budget of 400 ps means that the driving logic must have the data
 at the pin no later than 400 ps after the mean clock arrival at the block's
 registers, and not before it (a hold budget of 0). An output budget of
 450 ps means that the receiving logic may take 450 ps of the period before
-its own capturing edge. Ports without a budget in a mode carry only a bound
-of one core period there (the scan ports and resets in func, every
-functional port in shift).
+its own capturing edge. ``ahb_rst_n`` is the bus's HRESETn, which is
+released synchronously to ``ahb_clk``, so its release must meet the budget
+of the AHB inputs. Only its assertion may come at any time. Ports without a
+budget in a mode carry only a bound of one core period there (the scan
+ports and ``core_rst_n`` in func, every functional port in shift).
 
 8.2 What the block assumes
 --------------------------

@@ -24,7 +24,7 @@ Port                 Dir  Width  Clock          Budget    Function
 core_clk             in   1                               core clock, 1.0 GHz
 core_rst_n           in   1      async                    core reset, active low
 ahb_clk              in   1                               AHB clock, 500 MHz
-ahb_rst_n            in   1      ahb_clk                  HRESETn of the bus, active low
+ahb_rst_n            in   1      ahb_clk        1.0 ns    HRESETn of the bus, active low
 ts_in_tdata          in   32     core_clk       400 ps    transport stream beat
 ts_in_tvalid         in   1      core_clk       400 ps    beat valid
 ts_in_tlast          in   1      core_clk       400 ps    last beat of a packet

@@ -64,7 +64,7 @@ reason = "core reset input, synchronised for assertion and release (doc/interfac
 scheme = "reset"
 from   = ["ahb_rst_n"]
 to     = ["u_ahb_reset.first_stage", "u_ahb_reset.second_stage"]
-reason = "AHB reset input, asserted asynchronously and released through a two-stage synchroniser"
+reason = "AHB reset input, asserted asynchronously into a two-stage synchroniser; its release is synchronous to ahb_clk and timed as an AHB input, with recovery and removal checked at both stages (constraints/func.sdc)"
 
 [[crossing]]
 scheme = "reset"
@@ -85,7 +85,7 @@ reason = "read data and error of a register answer, held stable by the core side
 scheme = "other"
 from   = ["ahb_rst_n"]
 to     = ["u_ahb_slave.phase", "u_ahb_slave.hreadyout", "u_ahb_slave.hresp"]
-reason = "the address phase also takes ahb_rst_n as a data input, so that an access in the first cycle after the release is held (doc/design_review.rst R2-3); ahb_rst_n is released synchronously to ahb_clk (doc/interface.rst section 5.2), and an assertion at any time leaves these registers settled long before the release"
+reason = "the address phase also takes ahb_rst_n as a synchronous reset, so that an access in the first cycle after the release is held (doc/design_review.rst R2-3); ahb_rst_n is released synchronously to ahb_clk (doc/interface.rst section 5.2) and these paths are timed as an AHB input (1.0 ns, hold checked); only an assertion at any time is asynchronous, and it leaves these registers settled long before the release"
 
 # Power
 [power]
