@@ -810,18 +810,23 @@ and on a copy of the gated netlist of run 25 whose SRAM gates take
 ``test_scan_en`` on their test pin, with the same 11 pins toggling. It
 passes on the final netlist of run 25 with no SRAM clock edge. ``make
 check-cases`` derives that copy from the build's netlist
-(tests/cases/scan_sram_open). In a checkout without a layout, as in CI's
-``check_cases`` step, it reports that case as not run and names it on its
-last line. The shift drop check failed with the SRAM clock lines taken out
-of the gated run's activity file (11 of 11 SRAM clock pins without
-activity). The SRAM duty and power group scripts fail on their bad inputs
+(tests/cases/scan_sram_open), and CI's ``check_cases`` step runs it on the
+placed netlist of its own flow, which holds the chains and the SRAM gates.
+On the placed netlist of ``make ci-flow`` at commit 4d17fea the check
+passed, and the copy failed it with the same 11 pins toggling (4,656 to
+4,657 edges each). The shift drop check failed with the SRAM clock lines
+taken out of the gated run's activity file (11 of 11 SRAM clock pins
+without activity). The SRAM duty and power group scripts fail on their bad inputs
 in tests/cases/sram_duty_bad and tests/cases/power_groups_bad.
 
-Where a build holds no layout, the bad inputs of the ``clocks``,
-``ir_shift`` and ``mbist`` cases also fail for want of the build's files
-before they reach the fault that the case holds, and ``make check-cases``
-cannot tell the two apart. Those cases therefore show their fault only
-where the build has a layout, as in the release clone.
+The ``scan_sram_open``, ``mbist``, ``ir_shift`` and ``clocks`` cases run
+on the build's netlist or DEF (the final ones by default). A case whose
+input is missing cannot run, and ``make check-cases`` then fails with a
+line that names the file. Each of these four cases must also print the
+line of its own fault (for example ``MISS SRAM ... clock pin toggles``),
+so one that fails for another reason fails the target too. CI points them
+at the placed stage, where the clock report's case runs with ideal clocks
+because no tree is built yet.
 
 The marked-of-allowed figure of ``linerate`` failed with one more mark set
 for slice 0 in a copy of ``ideal.hex`` outside the case folder (``CHECK

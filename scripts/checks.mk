@@ -207,40 +207,55 @@ power-groups:
 # Bad inputs
 # ----------------------------------------------------------------------------
 # Every check must fail on its own bad input, so a check that passes one
-# fails this target. The scan case with open SRAM gates is derived from
-# $(SCAN_NETLIST) here. A netlist without SRAM gates cannot give it, and
-# that fails this target too. Without any netlist (a checkout with no
-# layout, as in CI) the case is reported as not run, never as passed.
+# fails this target. The cases of the scan with open SRAM gates, the memory
+# BIST, the clock report and the shift drop run on the build's netlist or
+# DEF, and each must also print the line of its own fault. A case whose
+# build input is missing cannot run, and that fails this target too, as
+# does a netlist without SRAM gates, which cannot give the scan case. CI
+# points the inputs at the placed stage, which has no clock tree.
 CASES := tests/cases
 CASE_DIR = $(CHECKS_DIR)/cases
 SRAM_OPEN_DIR = $(CASE_DIR)/scan_sram_open
 
 check-cases:
-	@passed=""; broken=""; skipped=""; \
+	@passed=""; broken=""; unrun=""; \
 	 expect_fail() { name=$$1; shift; \
 	   if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) "$$@" CHECKS_DIR=$(CASE_DIR)/$$name > $(CASE_DIR)/$$name.log 2>&1; then \
-	     echo "$$name: the bad input passed"; passed="$$passed $$name"; \
+	     echo "$$name: the bad input passed"; passed="$$passed $$name"; return 1; \
 	   else echo "$$name: fails on its bad input as it must"; fi; }; \
+	 expect_line() { grep -Eq "$$2" $(CASE_DIR)/$$1.log || { \
+	   echo "$$1: no line matching '$$2' in $(CASE_DIR)/$$1.log, so it failed for another reason"; broken="$$broken $$1"; }; }; \
+	 needs() { name=$$1; shift; for file in "$$@"; do \
+	   if [ ! -e "$$file" ]; then echo "$$name: cannot run, $$file does not exist"; unrun="$$unrun $$name"; return 1; fi; \
+	 done; }; \
 	 mkdir -p $(CASE_DIR); \
 	 expect_fail scan check-scan SCAN_NETLIST=$(CASES)/scan_bad/cobalt_wme.v SCAN_REPORT=$(CASES)/scan_bad/scan.rpt; \
 	 mkdir -p $(SRAM_OPEN_DIR); \
-	 if [ ! -e $(SCAN_NETLIST) ]; then \
-	   echo "scan_sram_open: NOT RUN, $(SCAN_NETLIST) does not exist (no final netlist in this build)"; skipped="$$skipped scan_sram_open"; \
-	 elif python3 $(CASES)/scan_sram_open/make_netlist.py --netlist $(SCAN_NETLIST) \
-	      --out $(SRAM_OPEN_DIR)/cobalt_wme.v > $(SRAM_OPEN_DIR)/make_netlist.log 2>&1; then \
-	   expect_fail scan_sram_open check-scan SCAN_NETLIST=$(SRAM_OPEN_DIR)/cobalt_wme.v SCAN_REPORT=$(SCAN_REPORT); \
-	   grep -q '^MISS SRAM .* clock pin toggles' $(CASE_DIR)/scan_sram_open.log || { \
-	     echo "scan_sram_open: no SRAM clock miss in $(CASE_DIR)/scan_sram_open.log"; broken="$$broken scan_sram_open"; }; \
-	 else \
-	   tail -3 $(SRAM_OPEN_DIR)/make_netlist.log; \
-	   echo "scan_sram_open: the bad input cannot be derived from $(SCAN_NETLIST)"; broken="$$broken scan_sram_open"; \
+	 if needs scan_sram_open $(SCAN_NETLIST) $(SCAN_REPORT); then \
+	   if python3 $(CASES)/scan_sram_open/make_netlist.py --netlist $(SCAN_NETLIST) \
+	        --out $(SRAM_OPEN_DIR)/cobalt_wme.v > $(SRAM_OPEN_DIR)/make_netlist.log 2>&1; then \
+	     expect_fail scan_sram_open check-scan SCAN_NETLIST=$(SRAM_OPEN_DIR)/cobalt_wme.v SCAN_REPORT=$(SCAN_REPORT) && \
+	       expect_line scan_sram_open '^MISS SRAM .* clock pin toggles'; \
+	   else \
+	     tail -3 $(SRAM_OPEN_DIR)/make_netlist.log; \
+	     echo "scan_sram_open: the bad input cannot be derived from $(SCAN_NETLIST)"; broken="$$broken scan_sram_open"; \
+	   fi; \
 	 fi; \
 	 expect_fail xprop check-xprop XPROP_NETLIST=$(CASES)/xprop_bad/cobalt_wme.v; \
-	 expect_fail mbist check-mbist MBIST_GOOD_ARGS="$$(cat $(CASES)/mbist_bad/plusargs.txt)"; \
+	 if needs mbist $(MBIST_NETLIST); then \
+	   expect_fail mbist check-mbist MBIST_GOOD_ARGS="$$(cat $(CASES)/mbist_bad/plusargs.txt)" && \
+	     expect_line mbist 'good.log:MBIST status .* pass 0 fail_mem 10$$'; \
+	 fi; \
 	 expect_fail vt check-vt VT_DESIGN=$(CASES)/vt_bad/cobalt_wme.v; \
 	 expect_fail hold_buffers check-hold-buffers HOLD_DESIGN=$(CASES)/hold_buffers_bad/cobalt_wme.def; \
-	 expect_fail ir_shift check-ir-shift IR_ACTIVITY=$(CASES)/ir_shift_bad/activity.txt; \
-	 expect_fail clocks check-clocks CLOCK_SDC_DIR=$(CASES)/clocks_bad CLOCK_MODES=func; \
+	 if needs ir_shift $(IR_DEF); then \
+	   expect_fail ir_shift check-ir-shift IR_ACTIVITY=$(CASES)/ir_shift_bad/activity.txt && \
+	     expect_line ir_shift '^MISS (no activity in|[0-9]+ activity names are not in)'; \
+	 fi; \
+	 if needs clocks $(CLOCK_DEF); then \
+	   expect_fail clocks check-clocks CLOCK_SDC_DIR=$(CASES)/clocks_bad CLOCK_MODES=func && \
+	     expect_line clocks '^MISS [0-9]+ register clock pins have no clock in mode func'; \
+	 fi; \
 	 expect_fail sources check-sources SOURCES_LAYOUT=$(CASES)/sources_stale/bumps.toml; \
 	 expect_fail splicer_rate splicer-rate \
 	   RATE_LOGS="--workload-log $(CASES)/splicer_rate_bad/workload.log --unit-log $(CASES)/splicer_rate_bad/back_to_back.log"; \
@@ -248,8 +263,8 @@ check-cases:
 	 expect_fail power_groups power-groups POWER_TSV=$(CASES)/power_groups_bad/instances.tsv; \
 	 if [ -n "$$passed" ]; then echo "FAIL bad inputs passed:$$passed"; fi; \
 	 if [ -n "$$broken" ]; then echo "FAIL bad inputs missing or failing for another reason:$$broken"; fi; \
-	 if [ -n "$$passed$$broken" ]; then exit 1; fi; \
-	 if [ -n "$$skipped" ]; then echo "PASS every check that ran fails on its bad input, not run:$$skipped"; \
-	 else echo "PASS every check fails on its bad input"; fi
+	 if [ -n "$$unrun" ]; then echo "FAIL cases that cannot run for want of a build input:$$unrun"; fi; \
+	 if [ -n "$$passed$$broken$$unrun" ]; then exit 1; fi; \
+	 echo "PASS every check fails on its bad input"
 
 .DEFAULT_GOAL := $(checks_default_goal)

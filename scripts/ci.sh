@@ -3,8 +3,10 @@
 # ci.sh : checks run on every landing
 # ============================================================================
 # The sign-off of the sources and the model's self-test run beside the
-# synthesis and layout chain. Every step runs even when an earlier one
-# failed, so that one landing shows all misses. The last line counts them.
+# synthesis and layout chain. The bad-input cases wait for the placed
+# netlist and run beside its checks. Every step runs even when an earlier
+# one failed, so that one landing shows all misses. The last line counts
+# them.
 set -u
 cd "$(dirname "$0")/.."
 export HOME="${HOME:-/tmp}"
@@ -29,15 +31,21 @@ step() {
 sources() {
   step signoff_function signoff run signoff/cobalt_wme.toml --only lock,design,bench,coverage,mutants
   step model_selftest python3 -m model.selftest
-  step check_cases make check-cases
   step bench_checkers make bench-checkers
 }
 
 # Synthesis and layout through global placement, then the netlist's checks
 layout() {
   step flow make ci-flow
+
+  # The placed stage has no clock tree, so the clock report's case reaches
+  # its fault only with ideal clocks allowed
+  step check_cases make check-cases CHECK_NETLIST=build/place/place.v CHECK_DEF=build/place/place.def \
+    REQUIRE_TREE=0 SIM_THREADS=4 &
+
   step equivalence make equiv
   step signoff_early make early
+  wait
 }
 
 sources &
