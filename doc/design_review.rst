@@ -136,8 +136,10 @@ table below.
      - serious
      - The address-phase capture and ``ahb_hreadyout`` take ``ahb_rst_n``
        directly as a timed input. A captured access waits until the
-       internal reset has ended.
-     - run ``ahb_reset``
+       internal reset has ended. ``ahb_rst_n`` is timed as an AHB-Lite
+       input on ``ahb_clk`` (1.0 ns, hold checked).
+     - run ``ahb_reset``; the port budget of ``ahb_rst_n`` in
+       constraints/func.sdc, judged by the sign-off's slack check
    * - R2-4
      - An unsynchronized reset edge reached ``ts_in_tready`` and the egress
        flip-flops, so a beat could be counted twice or an outgoing packet
