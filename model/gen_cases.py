@@ -2,6 +2,7 @@
 # gen_cases.py : top-level test cases in tests/cases/
 # ============================================================================
 import argparse
+import bisect
 import random
 import sys
 from dataclasses import dataclass, field
@@ -944,6 +945,182 @@ def case_short_runs(seed=111):
 
 
 # ----------------------------------------------------------------------------
+# Dense runs: marked slices in one-beat runs near the lead limit
+# ----------------------------------------------------------------------------
+DENSE_PIDS = MARKED_PIDS[:2]
+DENSE_PROFILE = content.Profile(detail=9.0, slices_per_row=(1,), levels=COARSE)
+# A bubble of three idle cycles before a beat puts every beat of the slice
+# in a run and a delay-buffer entry of its own
+DENSE_BUBBLE = 3
+DENSE_RUNS = 70
+# Packet-list entries at most in one delay window, below list_full
+DENSE_ENTRIES = 88
+# Cycles from the slice end to the lead deadline of its first macroblock
+DENSE_SLACK = (120, 160)
+DENSE_SIZE = (200, 300)
+# Null packets between the two parts, so that each has a delay window of
+# its own
+DENSE_PAUSE = 16
+
+
+def packet_of_beat(schedule, beat):
+    return bisect.bisect_right(schedule.first_beat, beat) - 1
+
+
+def entries_in_window(schedule):
+    """Most packet-list entries opened within one delay window."""
+    cycles = beat_cycles(schedule)
+    firsts = set(schedule.first_beat)
+    opened = [cycles[beat] for beat, value in enumerate(schedule.beats)
+              if beat in firsts or value.gap]
+    most = 0
+    low = 0
+    for high, cycle in enumerate(opened):
+        while opened[low] <= cycle - lanes.DELAY:
+            low += 1
+        most = max(most, high - low + 1)
+    return most
+
+
+def slice_timing(case, number):
+    return [entry for entry in lanes.slice_timings(case) if entry.number == number][0]
+
+
+def dense_layout(packets, slice_packets, bubbles, fillers, last_gap):
+    """Packets 255 idle cycles apart, the slice's packets but its last two
+    back to back with their bubbles, and null packets ahead of its last two
+    packets, half before each, so that every link of the slice is written.
+    Returns the packets, their extra gaps and their bubbles."""
+    spaced = []
+    gaps = {}
+    inside = {}
+    ahead = {}
+    if slice_packets:
+        ahead = {slice_packets[-2]: fillers // 2, slice_packets[-1]: fillers - fillers // 2}
+    for index, packet in enumerate(packets):
+        count = ahead.get(index, 0)
+        for number in range(count):
+            last = index == slice_packets[-1] and number == count - 1
+            gaps[len(spaced)] = last_gap if last else 255
+            spaced.append(ts.null_packet())
+        if index not in slice_packets[1:-2]:
+            gaps[len(spaced)] = 255
+        if index in bubbles:
+            inside[len(spaced)] = bubbles[index]
+        spaced.append(packet)
+    return spaced, gaps, inside
+
+
+def joined_schedule(parts):
+    """One schedule of several layouts, DENSE_PAUSE null packets apart."""
+    spaced = []
+    gaps = {}
+    inside = {}
+    for number, (packets, part_gaps, part_inside) in enumerate(parts):
+        if number:
+            for _ in range(DENSE_PAUSE):
+                gaps[len(spaced)] = 255
+                spaced.append(ts.null_packet())
+        base = len(spaced)
+        spaced.extend(packets)
+        gaps.update({base + index: gap for index, gap in part_gaps.items()})
+        inside.update({base + index: value for index, value in part_inside.items()})
+    return ts.schedule(spaced, 47, gaps, inside)
+
+
+def dense_part(rng, table, pattern, seed, pid, charged):
+    """Layout of one I picture of a marked program with one slice of
+    DENSE_SIZE bytes whose first macroblock the rule marks. The slice
+    starts at the head of a packet, its packets but the last two follow
+    each other, and a bubble of DENSE_BUBBLE idle cycles comes before every
+    beat of the slice but the first of each packet, up to DENSE_RUNS
+    bubbles. Null packets put the slice end DENSE_SLACK cycles ahead of the
+    lead deadline of its first macroblock, counted with the SPLIT_LEAD
+    slots of its split runs if charged and without them otherwise."""
+    while True:
+        program = video_program(rng, pid, 112, 48, 1, "intra", profile=DENSE_PROFILE)
+        state = rng.getstate()
+        first = Case("dense_runs", seed, table, pattern, ts.schedule(video_packets(program, rng), 47))
+        offers = [entry for entry in offered_decisions(first) if entry[0].pid == pid]
+        chosen = next((index for index, (offered, _, decisions) in enumerate(offers)
+                       if DENSE_SIZE[0] <= len(offered.payload) <= DENSE_SIZE[1]
+                       and decisions[0]), None)
+        if chosen is not None:
+            break
+    layout = program.layout.slices[chosen]
+    program.es_breaks = {layout.start_code, layout.payload_end - 6, layout.payload_end - 2}
+    rng.setstate(state)
+    packets = video_packets(program, rng)
+    plain = ts.schedule(*dense_layout(packets, [], {}, 0, 0)[:1], 47)
+    result = ingress.parse(plain, table, True)
+    offered = [entry for entry in result.slices if entry.pid == pid][chosen]
+    beats = sorted({beat for beat, _ in offered.locations})
+    slice_packets = sorted({packet_of_beat(plain, beat) for beat in beats})
+    bubbles = {}
+    count = 0
+    for beat in beats:
+        index = packet_of_beat(plain, beat)
+        within = beat - plain.first_beat[index]
+        if (index in slice_packets[-2:] or count == DENSE_RUNS
+                or beat - 1 not in beats or within == 0):
+            continue
+        bubbles.setdefault(index, {})[within] = DENSE_BUBBLE
+        count += 1
+
+    # Each null packet but the last adds 302 cycles ahead of the end
+    charge = 0 if charged else lanes.SPLIT_LEAD * count
+    bare = dense_layout(packets, slice_packets, bubbles, 0, 0)
+    timing = slice_timing(Case("dense_runs", seed, table, pattern, ts.schedule(bare[0], 47, *bare[1:])),
+                          offered.number)
+    room = timing.due[0] + charge - timing.end - (DENSE_SLACK[0] + DENSE_SLACK[1]) // 2
+    fillers = max(2, 1 + max(0, room - 47) // (255 + 47))
+    last_gap = min(255, max(0, room - 47 - (fillers - 1) * (255 + 47)))
+    part = dense_layout(packets, slice_packets, bubbles, fillers, last_gap)
+    timing = slice_timing(Case("dense_runs", seed, table, pattern, ts.schedule(part[0], 47, *part[1:])),
+                          offered.number)
+    return part, chosen, count, fillers, timing.due[0] + charge - timing.end
+
+
+def case_dense_runs(seed=121):
+    """Two parts, each an I picture of its own marked program with every
+    pattern row all ones and one slice in one-beat runs (dense_part). The
+    first slice ends DENSE_SLACK cycles ahead of its lead deadline without
+    the slots of its split runs, which the rule then refuses, and the
+    second with them, so that it marks from its first macroblock on.
+    Programs are drawn until every slice finds a lane, the first dense
+    slice is left unmarked and every other slice marks with the lead from
+    its first macroblock on, and until no delay window holds more than
+    DENSE_ENTRIES packet-list entries."""
+    rng = random.Random(seed)
+    table = random_table(rng, DENSE_PIDS)
+    pattern = [(1 << 64) - 1] * 256
+    for attempt in range(50):
+        parts = [dense_part(rng, table, pattern, seed, pid, charged)
+                 for pid, charged in zip(DENSE_PIDS, (False, True))]
+        schedule = joined_schedule([part[0] for part in parts])
+        case = Case("dense_runs", seed, table, pattern, schedule)
+        timings = lanes.lane_outcomes(lanes.slice_timings(case))
+        ordered = sorted(timings, key=lambda entry: entry.first)
+        refused = ordered[parts[0][1]]
+        slacks_ok = all(DENSE_SLACK[0] <= part[4] <= DENSE_SLACK[1] for part in parts)
+        if (slacks_ok and entries_in_window(schedule) <= DENSE_ENTRIES
+                and all(entry.lane for entry in timings)
+                and not refused.marks and refused.lead_first == len(refused.due)
+                and all(entry.marks and entry.lead_first == 0
+                        for entry in timings if entry is not refused)):
+            break
+    else:
+        raise RuntimeError("no programs with dense slices near the lead limit")
+    for number, (part, chosen, count, fillers, slack) in enumerate(parts):
+        case.notes.append(f"part {number + 1}: slice {chosen}, {count} bubbles, {fillers} null "
+                          f"packets, lead deadline {slack} cycles after the slice end "
+                          f"{'with' if number else 'without'} the split runs")
+    case.notes.append(f"attempt {attempt}: {entries_in_window(schedule)} entries at most in a "
+                      f"delay window")
+    return case
+
+
+# ----------------------------------------------------------------------------
 # All cases
 # ----------------------------------------------------------------------------
 CASE_MAKERS = {
@@ -960,6 +1137,7 @@ CASE_MAKERS = {
     "linerate": case_linerate,
     "corrupt": case_corrupt,
     "short_runs": case_short_runs,
+    "dense_runs": case_dense_runs,
 }
 
 

@@ -10,6 +10,7 @@ LANES = 3
 CONTEXTS_PER_LANE = 2
 DELAY = 4096
 REWRITE_LEAD = 64
+SPLIT_LEAD = 32
 STORE_WORDS = 256
 
 # A lane may still be busy this long after its slice end, on top of one
@@ -55,6 +56,27 @@ def code_word_count(mb):
     return header + sum(2 + len(block.coefficients) for block in mb.blocks)
 
 
+def split_starts(schedule, locations):
+    """Stream indices of the ES bytes that begin a run inside a packet,
+    after an idle cycle."""
+    firsts = set(schedule.first_beat)
+    return [index for index, (beat, lane) in enumerate(locations)
+            if lane == 0 and beat not in firsts and schedule.beats[beat].gap
+            and (index == 0 or locations[index - 1][0] != beat)]
+
+
+def lead_dues(cycles, offered, versions, size, splits):
+    return [cycles[offered.locations[entry.start // 8][0]] + DELAY - 1 - REWRITE_LEAD
+            - (size - entry.start // 8) - SPLIT_LEAD * splits for entry in versions.macroblocks]
+
+
+def first_allowed(due, end):
+    first = 0
+    while first < len(due) and due[first] < end:
+        first += 1
+    return first
+
+
 def slice_timings(case, dct_tables=None):
     """Timing of every offered slice of a case whose MARK_EN is set.
 
@@ -65,6 +87,8 @@ def slice_timings(case, dct_tables=None):
     result = ingress.parse(case.schedule, case.table, case.mark_enable)
     streams, _, _ = ingress._pid_streams(case.schedule, case.table)
     cycles = beat_cycles(case.schedule)
+    splits = {index: split_starts(case.schedule, stream.locations)
+              for index, stream in streams.items()}
     timings = []
     for offered in result.slices:
         if offered.aborted or not offered.mark_enable:
@@ -89,13 +113,18 @@ def slice_timings(case, dct_tables=None):
             continue
         versions = mark.slice_versions(decoded, bits, offered.fields, offered.vertical_position,
                                        offered.subscriber, case.pattern)
-        due = []
-        for entry in versions.macroblocks:
-            byte = entry.start // 8
-            due.append(cycles[offered.locations[byte][0]] + DELAY - 1 - REWRITE_LEAD - (size - byte))
-        lead_first = 0
-        while lead_first < len(due) and due[lead_first] < end:
-            lead_first += 1
+        # The splicer counts the split runs of a slice from its hand-over to
+        # its end, so a run that begins in a start code may count or not. A
+        # case in which that changes the lead is not exact.
+        inside = [index for index in splits[offered.pid_index]
+                  if first_index < index <= last_index]
+        around = [index for index in splits[offered.pid_index]
+                  if first_index - 4 <= index <= last_index + 3]
+        due = lead_dues(cycles, offered, versions, size, len(around))
+        lead_first = first_allowed(due, end)
+        if first_allowed(lead_dues(cycles, offered, versions, size, len(inside)), end) != lead_first:
+            raise ValueError(f"slice {offered.number}: its split runs near the start code "
+                             f"decide the lead")
         overflow = len(mark.lane_records(versions)) > STORE_WORDS
         decisions = mark.greedy_decisions(versions, first=lead_first)
         timings.append(SliceTiming(

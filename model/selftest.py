@@ -436,6 +436,56 @@ def packet_sizes(offered):
     return [count for _, count in sizes]
 
 
+def dense_slices(case):
+    """Slices with 60 split runs or more, each with the first macroblock
+    that the lead allows with the SPLIT_LEAD slots of its split runs and
+    without them, and its macroblock count."""
+    streams, _, _ = ingress._pid_streams(case.schedule, case.table)
+    cycles = lanes.beat_cycles(case.schedule)
+    found = []
+    for offered, versions, _ in gen_cases.offered_decisions(case):
+        locations = streams[offered.pid_index].locations
+        first_index = locations.index(offered.locations[0])
+        last_index = locations.index(offered.locations[-1])
+        splits = [index for index in lanes.split_starts(case.schedule, locations)
+                  if first_index < index <= last_index]
+        if len(splits) < 60:
+            continue
+        end = cycles[locations[last_index + 3][0]]
+        size = len(offered.payload)
+        charged = lanes.first_allowed(lanes.lead_dues(cycles, offered, versions, size,
+                                                      len(splits)), end)
+        free = lanes.first_allowed(lanes.lead_dues(cycles, offered, versions, size, 0), end)
+        found.append((offered.number, charged, free, len(versions.macroblocks)))
+    return found
+
+
+def dense_run_faults(case):
+    """Two slices of dense_runs lie in one-beat runs, at least 60 split runs
+    each. The lead allows the first from its first macroblock on only
+    without the SPLIT_LEAD slots of its split runs, and the second with
+    them."""
+    found = dense_slices(case)
+    if len(found) != 2:
+        return [f"{len(found)} slices with 60 split runs or more, not 2"]
+    faults = []
+    _, charged, free, count = found[0]
+    if free != 0 or charged != count:
+        faults.append(f"the first dense slice is not refused for its split runs alone ({found[0]})")
+    if found[1][1] != 0:
+        faults.append(f"the lead refuses the second dense slice ({found[1]})")
+    return faults
+
+
+def dense_ideal_faults(case):
+    """exact_case_faults, except that the first dense slice, which the lead
+    refuses by far more than a lane's delay, may arrive over a longer time."""
+    refused = dense_slices(case)[:1]
+    late = [f"slice {number} arrives over" for number, *_ in refused]
+    return [fault for fault in exact_case_faults(case)
+            if not any(fault.startswith(text) for text in late)]
+
+
 def short_run_faults(case):
     """Some slice of short_runs has a macroblock n >= 2 that the rule marks,
     with n + 1 marked too, and packet runs after its first one that carry
@@ -779,6 +829,14 @@ def main(argv=None):
     results.check("short_runs check sees the case without its short packets",
                   [] if short_run_faults(gen_cases.case_mix("workload", 11, 1, 47)) else
                   ["a case without the short packets passed"])
+    dense_runs = gen_cases.case_dense_runs()
+    results.check("dense_runs case meets the ideal assumptions", dense_ideal_faults(dense_runs))
+    results.check("marking, dense_runs case", marking(dense_runs))
+    results.check("dense_runs case puts two slices in split runs about the lead limit",
+                  dense_run_faults(dense_runs))
+    results.check("dense_runs check sees a case without split runs",
+                  [] if dense_run_faults(gen_cases.case_mix("workload", 11, 1, 47)) else
+                  ["a case without split runs passed"])
     short = gen_cases.CASE_MAKERS["short"]()
     results.check("marking, short case", marking(short))
     results.check("short case restarts after a third and two thirds", restart_faults(short))

@@ -196,22 +196,23 @@ def schedule(packets, cadence, extra_gaps=None, bubbles=None):
     """Beats of the packets at one packet every cadence cycles.
 
     extra_gaps maps a packet index to more idle cycles before it. bubbles
-    maps a packet index to (beat within the packet, idle cycles)."""
+    maps a packet index to (beat within the packet, idle cycles), or to a
+    dict of idle cycles by beat for several bubbles in one packet."""
     extra_gaps = extra_gaps or {}
     bubbles = bubbles or {}
     result = Schedule(packets)
     for index, packet in enumerate(packets):
         result.first_beat.append(len(result.beats))
         gap = cadence - BEATS_PER_PACKET + extra_gaps.get(index, 0)
-        bubble_beat, bubble_gap = bubbles.get(index, (None, 0))
+        inside = bubbles.get(index, {})
+        if isinstance(inside, tuple):
+            inside = {inside[0]: inside[1]}
         for beat in range(BEATS_PER_PACKET):
             word = int.from_bytes(packet.data[4 * beat:4 * beat + 4], "big")
             if beat == 0:
                 this_gap = gap
-            elif beat == bubble_beat:
-                this_gap = bubble_gap
             else:
-                this_gap = 0
+                this_gap = inside.get(beat, 0)
             if not 0 <= this_gap <= 255:
                 raise ValueError(f"gap {this_gap} does not fit in 8 bits")
             result.beats.append(Beat(this_gap, int(beat == BEATS_PER_PACKET - 1), word))

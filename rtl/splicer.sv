@@ -25,6 +25,11 @@ module splicer
   output logic [LANES-1:0]                  ctx_free,
   output logic [LANES-1:0]                  lane_drop,
 
+  input  logic                              pl_set_valid,
+  input  logic [PID_IDX_W-1:0]              pl_set_pid_idx,
+  input  logic [7:0]                        pl_set_es_start,
+  input  logic                              pl_set_linked,
+
   output logic                              pl_rd_req,
   output logic [PL_IDX_W-1:0]               pl_rd_idx,
   input  logic                              pl_rd_gnt,
@@ -87,6 +92,8 @@ module splicer
   logic [CTXS-1:0][STORE_ADDR_W:0] ctx_base;
   logic [CTXS-1:0][15:0]           ctx_bytes;
   logic [CTXS-1:0][SLOT_W-1:0]     ctx_stamp;
+  logic [CTXS-1:0][PID_IDX_W-1:0]  ctx_pid;
+  logic [CTXS-1:0][SPLITS_W-1:0]   ctx_splits;
 
   logic [LANES-1:0]                older;
   logic [LANES-1:0]                newest;
@@ -212,12 +219,41 @@ module splicer
         ctx_entry[free_slot]  <= slice_info.start_entry;
         ctx_offset[free_slot] <= slice_info.start_offset;
         ctx_stamp[free_slot]  <= rd_slot - HEAD_MARGIN;
+        ctx_pid[free_slot]    <= slice_info.pid_idx;
       end
       if (rec_base_valid[l]) begin
         ctx_base[2 * l + int'(newest[l])] <= rec_base[l];
       end
       if (slice_end[l] && !slice_end_abort) begin
         ctx_bytes[end_slot] <= slice_bytes;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Split runs
+  // --------------------------------------------------------------------------
+  // A linked run whose ES bytes start at its first byte begins inside a
+  // packet, after a bubble. Each such run of an open slice adds SPLIT_LEAD
+  // slots to the lead of the slice, because it costs the writer up to two
+  // partial entries that no packet header pays for. The count saturates.
+  logic split_seen;
+
+  assign split_seen = pl_set_valid && pl_set_linked && pl_set_es_start == 8'd0;
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      logic [CTX_W-1:0] free_slot;
+      free_slot = CTX_W'(busy[2 * l] ? 2 * l + 1 : 2 * l);
+      for (int k = 0; k < 2; k++) begin
+        int c;
+        c = 2 * l + k;
+        if (slice_start[l] && ctx_free[l] && CTX_W'(c) == free_slot) begin
+          ctx_splits[c] <= '0;
+        end else if (busy[c] && !ended[c] && split_seen && pl_set_pid_idx == ctx_pid[c]
+                     && !(&ctx_splits[c])) begin
+          ctx_splits[c] <= ctx_splits[c] + SPLITS_W'(1);
+        end
       end
     end
   end
@@ -567,6 +603,7 @@ module splicer
     .start        (engine_start),
     .rec_base     (ctx_base[engine_ctx][STORE_ADDR_W-1:0]),
     .slice_bytes  (engine_bytes),
+    .slice_splits (ctx_splits[engine_ctx]),
     .done         (decide_done),
     .rd_req       (dec_rd_req),
     .rd_addr      (dec_rd_addr),

@@ -13,6 +13,7 @@ module splicer_decide
   input  logic               start,
   input  logic [7:0]         rec_base,
   input  logic [15:0]        slice_bytes,
+  input  logic [SPLITS_W-1:0] slice_splits,
   output logic               done,
 
   output logic               rd_req,
@@ -359,8 +360,9 @@ module splicer_decide
   // Lead
   // --------------------------------------------------------------------------
   // Macroblock n may be marked only if every later byte of the slice can be
-  // written, at one byte a cycle after REWRITE_LEAD slots, before the egress
-  // reaches the first byte of n.
+  // written, at one byte a cycle after REWRITE_LEAD slots and SPLIT_LEAD
+  // slots for each split run of the slice, before the egress reaches the
+  // first byte of n. The constant part is summed once at the start.
   // The lookup result and the egress slot are held for one cycle and
   // compared in the next, which is D_MARKED or D_NEXT, ahead of D_RULE.
   logic              lead_check;
@@ -369,6 +371,7 @@ module splicer_decide
   logic [SLOT_W-1:0] lead_egress;
   logic [SLOT_W-1:0] ahead;
   logic [16:0]       need;
+  logic [16:0]       need_base;
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -386,8 +389,14 @@ module splicer_decide
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (start) begin
+      need_base <= 17'(REWRITE_LEAD) + 17'(slice_bytes) + 17'(slice_splits) * 17'(SPLIT_LEAD);
+    end
+  end
+
   assign ahead = lead_slot - lead_egress;
-  assign need  = 17'(REWRITE_LEAD) + 17'(slice_bytes) - 17'(cur_byte);
+  assign need  = need_base - 17'(cur_byte);
 
   always_ff @(posedge clk) begin
     if (lead_check) begin

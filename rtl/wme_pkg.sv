@@ -76,6 +76,8 @@ package wme_pkg;
   // Splicer rewriting limits
   localparam int D_MAX         = 511;
   localparam int REWRITE_LEAD  = 64;
+  localparam int SPLIT_LEAD    = 32;
+  localparam int SPLITS_W      = 7;
 
   // Record word types in the lane store
   localparam logic [3:0] REC_MB        = 4'h1;

@@ -166,10 +166,11 @@ sources.VSS = [
 
 # Runs linerate (doc/verification.rst section 4.10), back-to-back marked
 # slices of one program, dr07 on the corrupt case, a slice that its lane
-# aborts at a code word matching no table entry, and short_runs, a marked
-# slice whose bytes lie in many short packets. They stand beside the
+# aborts at a code word matching no table entry, short_runs, a marked
+# slice whose bytes lie in many short packets, and dense_runs, marked slices
+# in one-beat runs about the lead limit. They stand beside the
 # twelve runs of design.json, which hold the most runs that a bench may have
 [[extra_bench]]
 top      = "cobalt_wme_tb"
 files    = ["tb/cobalt_wme_tb_pkg.sv", "tb/ahb_lite_master.sv", "tb/cobalt_wme_tb.sv"]
-plusargs = ["+test=linerate", "+test=dr07 +case=corrupt", "+test=short_runs"]
+plusargs = ["+test=linerate", "+test=dr07 +case=corrupt", "+test=short_runs", "+test=dense_runs"]

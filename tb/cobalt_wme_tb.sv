@@ -1801,7 +1801,7 @@ module cobalt_wme_tb;
       "workload", "cadence48", "cadence60", "bubbles", "sparse",
       "split_headers":                      case_name = test_name;
       "light", "dr07", "duplicate",
-      "short_runs":                         begin case_name = test_name; compare_ideal = 1; end
+      "short_runs", "dense_runs":           begin case_name = test_name; compare_ideal = 1; end
       "linerate":                           case_name = test_name;
       "core_reset", "ahb_reset", "bist":    case_name = "short";
       default: fail($sformatf("unknown run %s", test_name));

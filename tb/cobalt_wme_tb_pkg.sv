@@ -16,6 +16,7 @@ package cobalt_wme_tb_pkg;
 
   // Marking rule of the splicer
   localparam int REWRITE_LEAD = 64;
+  localparam int SPLIT_LEAD   = 32;
   localparam int D_MAX        = 511;
 
   // A slice is taken by the splicer only once its END record is in the
@@ -326,17 +327,31 @@ package cobalt_wme_tb_pkg;
   // The splicer decides a macroblock no earlier than end_stamp. In the cycle
   // after edge c the egress reads the slot taken at edge c - 4095, so
   // macroblock n may be marked only if it is decided by lead_deadline(n).
+  // A payload beat after the first that follows an idle cycle inside its
+  // packet begins a split run, and each split run adds SPLIT_LEAD slots.
   int lead_first;
+  int lead_splits;
 
   function automatic int lead_deadline(int n);
     int first_byte = orig_start[n] / 8;
     int rest = int'(payload_bits / 8) - first_byte;
-    return stamp[payload_beat[first_byte]] + DELAY - 1 - REWRITE_LEAD - rest;
+    return stamp[payload_beat[first_byte]] + DELAY - 1 - REWRITE_LEAD - rest
+           - SPLIT_LEAD * lead_splits;
+  endfunction
+
+  function automatic void count_splits();
+    lead_splits = 0;
+    for (int k = 1; k < payload_beat.size(); k++) begin
+      int b = payload_beat[k];
+      if (b != payload_beat[k - 1] && b % 47 != 0 && stamp[b] != stamp[b - 1] + 1) lead_splits++;
+    end
   endfunction
 
   function automatic void find_lead();
     lead_first = 0;
+    lead_splits = 0;
     if (payload_beat.size() == 0) return;
+    count_splits();
     find_end();
     while (lead_first < mb_count && lead_deadline(lead_first) < end_stamp) lead_first++;
   endfunction
