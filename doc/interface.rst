@@ -202,7 +202,12 @@ A macroblock goes out marked only when all of the following hold:
 - The whole slice had arrived in the line when the decision was made.
 - Its lane had recorded it, the macroblock after it and the slice end while
   it still lay far enough ahead of the egress for the rest of the slice to be
-  rewritten in time (64 slots plus one slot for each remaining byte).
+  rewritten in time (64 slots, plus one slot for each remaining byte, plus
+  32 slots for each split run of the slice). A split run begins inside a
+  packet after a cycle with ``ts_in_tvalid`` low, and its first byte is
+  payload of the slice's PID. A slice with many bubbles inside its packets
+  is therefore marked only if it arrives early enough, and otherwise leaves
+  unchanged.
 - The difference between original and output positions stays within 511
   bits.
 - The slice's bits up to the end of the marked macroblock do not exceed the

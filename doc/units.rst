@@ -341,10 +341,13 @@ holds output bits there.
 The splicer starts a slice at its first macroblock and decides each one in
 order. Macroblock n is marked only if all of these hold: marking is enabled,
 record n is markable, record n+1 is markable or n is the last macroblock,
-the first byte of n lies at least ``REWRITE_LEAD`` (64) slots plus the
-slice's bytes from n to its end ahead of ``rd_slot`` (the splicer writes at
-least 8 bits a cycle, so the rest of the slice is written before the egress
-reaches n), and, with d the difference between original and output
+the first byte of n lies at least L(n) slots ahead of ``rd_slot``, with
+
+   L(n) = ``REWRITE_LEAD`` (64) + the slice's bytes from n to its end
+   + ``SPLIT_LEAD`` (32) x the slice's split runs,
+
+so that the rest of the slice is written before the egress reaches it (see
+the pace below), and, with d the difference between original and output
 positions before n,
 
 1. d + orig_len(n) - len_marked(n) >= 0,
@@ -359,11 +362,67 @@ n-1 went out marked. A macroblock that lies too close to the egress is
 therefore unmarked, and so is every earlier one, because d is still 0 there
 and nothing needs writing.
 
+A split run is a linked run of the slice's PID whose ES bytes begin at its
+first byte (``es_start`` 0). It begins inside a packet after a bubble
+(section 2.1), because a run that begins with a packet holds the TS header
+first. The splicer counts the split runs of each open context from its
+hand-over to its slice end, up to 127, on the ``pl_set`` of each run, and
+the decision sums ``REWRITE_LEAD``, ``slice_bytes`` and the split term once
+at the slice start. A split run that begins in the slice's start code may
+be counted or not.
+
 Once a macroblock is marked, every later byte of the slice must be written
-before the egress reads it, which the lead rule above ensures. If the entry
-being written nevertheless comes within 16 slots of the egress, the rest of
-the slice goes out unmarked, shifted by d, and SLICES_LATE counts it.
-Stretches in which d is 0 after an unmarked macroblock are not written,
+before the egress reads it. The writer is the merge, fed by the source and
+its walk. It builds the image of an entry while the previous image is being
+written back, so it spends on an entry the time of that entry's write-back.
+The costs of one delay-buffer entry follow from the port and bank rules of
+section 3 and are given in the table below.
+
+============================  ==========  ============================================
+Entry                         Bound       Steps
+============================  ==========  ============================================
+Full (16 bytes of the slice)  8 cycles    the source's fetch of the entry, write-back
+                                          grant
+Partial                       16 cycles   fetch grant after the source's, data 3
+                                          cycles later, write-back grant
+============================  ==========  ============================================
+
+In the dense_runs run on commit 7438123 (doc/verification.rst section 3),
+write-backs to successive entries of the second dense slice, whose entries
+are all partial, came 10 to 14 cycles apart, and those of the other slices
+4 to 14 cycles apart.
+
+A walk reads a run in about 4 cycles and queues up to four runs ahead of
+its unit, so it keeps ahead of the partial entries that the runs bring. The
+egress passes the 4 slots of an entry in 4 cycles, and the lead gives one
+cycle for each byte of the slice. Contiguous beats fill every entry they
+touch except the first and the last, so partial entries come only where
+the stream of slice bytes breaks:
+
+- A full entry costs at most 8 cycles and passes 4 slots, and its 16 bytes
+  give 16 cycles of lead, so every full entry adds 12 slots to the lead.
+- A packet of the slice leaves at most two partial entries, where its slice
+  bytes begin and end, 32 cycles. The line holds at least 47 slots from the
+  end of one packet's slice bytes to the end of the next packet's, so each
+  packet pays for its own two.
+- A split run leaves at most two partial entries, after as little as one
+  idle slot, 32 cycles, and ``SPLIT_LEAD`` pays for them.
+- At any point of the slice at most three partial entries are not yet paid
+  for: the slice's first, its last and the first of the packet being
+  passed, 48 cycles of ``REWRITE_LEAD``.
+
+The writer therefore stays at least 16 slots, the guard below, ahead of the
+egress, plus the lead that the bytes add, from which the cycles from the
+decision to the merge's first step are taken. This holds whatever the
+sizes of the packets, the bubbles and the gaps between them, and other
+programs' packets and idle cycles only add slots. A slice holds at most 96
+runs, the entries of the packet list, so the split term is at most 3,072
+slots, and a slice with that many split runs is marked only if it arrives
+early in the line.
+
+If the entry being written nevertheless comes within 16 slots of the
+egress, the rest of the slice goes out unmarked, shifted by d, and
+SLICES_LATE counts it. Stretches in which d is 0 after an unmarked macroblock are not written,
 except that after a recoded macroblock brings d back to 0 inside a byte, the
 next unmarked macroblock is written with its original bits up to the end of
 its last byte. ``lane_drop`` pulses when a slice has ended and its first byte has left
@@ -538,10 +597,12 @@ after its start is ended by ``clear`` alone. Its last byte arrived before
 its start, so every byte of it has left the line by then and none can be
 written. A slice whose first write-back has been granted must therefore
 never meet this limit. It is cleared only after the merge has taken its
-END command, and it is never left open. No wait of the walks, the source or the merge depends on the
-number of runs, so only a slice that falls behind the pace of section 6.2
-can meet the limit. Such a slice has left part-written, and SLICES_LATE
-counts it.
+END command, and it is never left open. No wait of the walks, the source
+or the merge depends on the number of runs, and a slice with a marked
+macroblock keeps the pace of section 6.2, so it is written before its last
+byte leaves, which is less than one pass after its start. The limit
+therefore ends only a slice that writes nothing. If it ends a slice after a
+write-back, SLICES_LATE counts it.
 
 7 Pattern memory
 ================

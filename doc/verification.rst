@@ -205,18 +205,21 @@ byte, which is never later.
 In the cycle after edge c the egress reads the slot taken at edge c - 4,095.
 Macroblock n can therefore be marked only if it is decided by edge
 
-  d(n) = t(n) + 4,095 - 64 - (B - b(n)),
+  d(n) = t(n) + 4,095 - 64 - (B - b(n)) - 32 S,
 
 where t(n) is the edge at which the byte holding its first bit was taken,
-b(n) is the index of that byte in the payload and B is the payload length in
-bytes. A macroblock with d(n) before the slice end must go out unmarked.
+b(n) is the index of that byte in the payload, B is the payload length in
+bytes and S is the number of split runs of the slice. The bench counts as
+split runs the payload beats after the first that are not the first beat of
+a packet and were taken more than one edge after the beat before them. A
+macroblock with d(n) before the slice end must go out unmarked.
 Because d(n) grows with n, these macroblocks form the start of the slice.
 
 2.3 Exact comparison
 --------------------
 
-In ``light``, ``dr07``, ``duplicate`` and ``short_runs`` every record is on
-time by construction, so the decisions are fixed except for the lead rule. The bench first applies the
+In ``light``, ``dr07``, ``duplicate``, ``short_runs`` and ``dense_runs``
+every record is on time by construction, so the decisions are fixed except for the lead rule. The bench first applies the
 rule of doc/units.rst section 6.2 (markability, conditions 1 to 3 with
 ``D_MAX`` 511) with no lead and requires the result to equal ``ideal.hex``.
 It then requires the output to equal the rule's decisions with the first k
@@ -339,11 +342,20 @@ Run                Case             Adds to the checks of section 2             
                                     then two slices of a second program in
                                     such packets throughout; an extra bench
                                     of the sign-off
+``dense_runs``     dense_runs       exact comparison (section 2.3); two         doc/units.rst
+                                    marked slices with a bubble of 3 cycles     section 6.2,
+                                    before every beat, 70 and 62 split runs,    pace of the
+                                    the first ending 159 cycles before its      writer and
+                                    lead deadline without the split term, so    split runs
+                                    that it must leave unchanged, the second
+                                    140 cycles before it with the term, so
+                                    that it must mark from macroblock 0; an
+                                    extra bench of the sign-off
 =================  ===============  ==========================================  =================
 
 The twelve runs of design.json take about 10 seconds together on the RTL.
 The sign-off accepts at most twelve runs, so ``linerate``,
-``test=dr07,case=corrupt`` and ``short_runs`` are given to it as an
+``test=dr07,case=corrupt``, ``short_runs`` and ``dense_runs`` are given to it as an
 ``[[extra_bench]]`` of the same top (signoff/cobalt_wme.toml), which coverage and mutants take but the
 bench check and a release run do not. Because flag bit 2 of the corrupt
 slice is set, the bench leaves out its exact MB_TOTAL check in that run,
@@ -946,6 +958,29 @@ macroblock 2 of 3 and rule cut at cycle 16257 (80 bytes). On the RTL of
 commit f1cd8be the run passes, with the four slices marked uuuMMMM,
 uuMMMMM, uuM and uMu and SLICES_LATE 0.
 
+The run ``dense_runs`` failed on the RTL of commit 1874b5a, whose lead
+rule had no split term (doc/units.rst section 6.2). The splicer marked the
+first dense slice from macroblock 0, wrote its entries back 10 or 11
+cycles apart against 4 slots of egress each, came within 16 slots of the
+egress (SLICES_LATE 1) and made its last two write-backs 6 and 13 slots
+behind it. With the bench of commit 7438123 and with that of commit
+1874b5a, both on the dense_runs case of commit 7438123, the lines were as
+below.
+
+::
+
+  CHECK FAILED slice 1: output differs from the rule's decisions at macroblock 0 of 7, output bit 6
+    slice 1: taken at edges 10635 to 14214, lead allows from macroblock 7, decisions so far
+  CHECK FAILED slice 1: output differs from the rule's decisions at macroblock 6 of 7, output bit 1990
+    slice 1: taken at edges 10635 to 14214, lead allows from macroblock 0, decisions so far MMMMMM
+
+The first pair comes from the bench of commit 7438123, whose lead rule
+refuses the slice, and the second from the bench of commit 1874b5a, whose
+rule allows it and which finds the slice part-written. On the RTL of this version the run
+passes, the first dense slice leaves unchanged, the second marks from
+macroblock 0 with every write-back at least 1,975 slots ahead of the
+egress, and SLICES_LATE stays 0.
+
 The checks not yet seen to fail are the pattern ERROR and zero rows of the
 ``bist`` run, the reset values after an AHB reset, the unchanged slices
 after an AHB reset, the SLICES_LATE reset value and rule, the lane figure
@@ -1455,9 +1490,9 @@ The pattern rows and the delay banks keep their contents across a core
 reset, so their references do too, and the BIST makes every row and entry
 unknown until it is written again.
 
-With the checkers, the twelve runs and the three runs of the extra bench
+With the checkers, the twelve runs and the four runs of the extra bench
 end ``BENCH PASS`` on the RTL with no ``CHECK FAILED`` line
-(scripts/bench_checkers.sh on commit f1cd8be's RTL, 15 runs in 12 s). On
+(scripts/bench_checkers.sh on commit 7438123's RTL, 16 runs in 8 s). On
 commit 1c10db7's RTL, run one after another on a machine with a load of
 about 7.5, the twelve runs took 11.1 s in both of two rounds, against 9.7
 and 10.5 s without the checkers. ``make bench-checkers`` failed on a copy of the RTL
