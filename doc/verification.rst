@@ -976,7 +976,13 @@ below.
 
 The first pair comes from the bench of commit 7438123, whose lead rule
 refuses the slice, and the second from the bench of commit 1874b5a, whose
-rule allows it and which finds the slice part-written. On the RTL of this version the run
+rule allows it and which finds the slice part-written. With the checkers
+bound, rule behind of ``splicer_merge_check`` failed in the same run on
+commit 1874b5a's RTL (``cycle 15034, entry 668 written back 3 slots after
+the egress read its last slot`` and ``cycle 15045, entry 669 written back
+10 slots after the egress read its last slot``). Such a write-back lands
+after the ingress has written the entry again, so it would corrupt a packet
+that arrived there. On the RTL of this version the run
 passes, the first dense slice leaves unchanged, the second marks from
 macroblock 0 with every write-back at least 1,975 slots ahead of the
 egress, and SLICES_LATE stays 0.
@@ -1431,6 +1437,11 @@ in a ``CHECK FAILED`` line.
        merge pops the slice's END command, and no such slice still open at
        the end of the run.
      - 6.3
+   * -
+     - behind
+     - No write-back granted for an entry whose last slot ``rd_slot`` has
+       passed since the slice's ``clear``.
+     - 6.2
    * - ``lane_elem_check``, ``lane_encoder``
      - kind, abort
      - Element kinds 0 to 4 only, and an abort with a zero ``elem_code``.
@@ -1510,7 +1521,8 @@ with every checker, runs it and requires that line and a failed run. A
 fault breaks the rule of its checker as a design error would, and none is a
 mutant of the sign-off's draw. The faults and the first line that each
 printed are given in the table below (scripts/checker_faults.sh on commit
-f1cd8be, 31 of 31 caught in 12 minutes).
+f1cd8be, 31 of 31 caught in 12 minutes, and the patch
+``splicer_merge_check_behind`` on commit 7438123's RTL with the rule).
 
 .. list-table::
    :header-rows: 1
@@ -1612,6 +1624,10 @@ f1cd8be, 31 of 31 caught in 12 minutes).
      - ``regs_tb``
      - The register block takes part in a decision only when no lane asks, so it waits behind lane traffic.
      - ``pattern_mem wait: cycle 9785, register block request for row 150 not granted within 4 cycles``
+   * - ``splicer_merge_check_behind``
+     - ``test=dense_runs``
+     - ``SPLIT_LEAD`` is 0, so the writer of the first dense slice falls behind the egress.
+     - ``splicer_merge behind: cycle 15034, entry 668 written back 3 slots after the egress read its last slot``
    * - ``splicer_merge_check_cut``
      - ``test=workload``
      - The one-pass limit falls 256 cycles after the start, so the splicer clears slices whose write-back has begun.

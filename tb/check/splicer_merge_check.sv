@@ -26,6 +26,7 @@ module splicer_merge_check
   input logic [127:0]       wb_data,
   input logic               wb_gnt,
   input logic               near,
+  input logic [SLOT_W-1:0]  rd_slot,
   input logic [15:0]        position,
   input logic               idle
 );
@@ -80,6 +81,7 @@ module splicer_merge_check
   logic [15:0]        lk_held;
   logic               written;
   logic               ended;
+  logic [SLOT_W-1:0]  start_slot;
 
   int writebacks = 0;
   int whole = 0;
@@ -154,8 +156,9 @@ module splicer_merge_check
         fail("cut", $sformatf("slice cleared after a write-back and before its end (%0d bytes)",
                               slice_bytes));
       end
-      written = 1'b0;
-      ended   = 1'b0;
+      written    = 1'b0;
+      ended      = 1'b0;
+      start_slot = rd_slot;
       slice++;
       fetch_due = 1'b0;
       wb_due    = 1'b0;
@@ -193,8 +196,14 @@ module splicer_merge_check
         mark_run(lk_byte, lk_addr, lk_left);
       end
 
-      // Write-backs
+      // Write-backs, none after the egress has read the entry's last slot
       if (wb_req && wb_gnt) begin
+        logic [SLOT_W-1:0] last_slot;
+        last_slot = {wb_entry, 2'b11};
+        if (SLOT_W'(last_slot - start_slot) < SLOT_W'(rd_slot - start_slot)) begin
+          fail("behind", $sformatf("entry %0d written back %0d slots after the egress read its last slot",
+                                   wb_entry, SLOT_W'(rd_slot - last_slot)));
+        end
         judge_writeback(wb_entry, wb_data);
         written = 1'b1;
       end
