@@ -1521,8 +1521,7 @@ with every checker, runs it and requires that line and a failed run. A
 fault breaks the rule of its checker as a design error would, and none is a
 mutant of the sign-off's draw. The faults and the first line that each
 printed are given in the table below (scripts/checker_faults.sh on commit
-f1cd8be, 31 of 31 caught in 12 minutes, and the patch
-``splicer_merge_check_behind`` on commit 7438123's RTL with the rule).
+f511cbc, 32 of 32 caught, every first line as in the table).
 
 .. list-table::
    :header-rows: 1
