@@ -914,6 +914,12 @@ slice end) and the MB_TOTAL rule (64 against 72). The model's check of the
 case fails on the same case written without the code word (model/README.rst
 section 3).
 
+The SLICES_OFFERED check of section 4.2 failed in the ``ahb_reset`` run on
+the RTL of commit 6814923, whose dispatch counted every slice start on an
+enabled PID whether MARK_EN was set or not (``CHECK FAILED SLICES_OFFERED
+rose from 57 to 96 with marking off after the AHB reset``). The run passes
+on the RTL of this version, which counts a slice only while MARK_EN is set.
+
 The BIST checks of section 4.3 failed in the ``bist`` run on the RTL of
 commit 6814923, whose ingress lowered ``ts_in_tready`` as soon as START
 reached the core and whose drain counted from START. Both BISTs closed the
