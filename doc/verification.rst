@@ -780,6 +780,16 @@ with a lane shown idle. The check has so far not been seen to fail on a
 design, only on the bad input of section 8.2, and it stays listed as a
 weakness until a case shows the loss of runs/splicer_rate.rst.
 
+On commit a47c256 the twelve runs pass through ``signoff run
+signoff/cobalt_wme.toml --only lock,design,bench --out build/so/lock``, and
+the sixteen runs with the unit checkers through ``make bench-checkers`` (8 s
+of runs). The workload's marked shares fell to 15.4% of offered slices and
+5.2% of macroblocks (49 slices and 175 macroblocks, against 50 and 178),
+with SLICES_DROPPED at 9 against 8. The same figures come from the RTL of
+commit b5ce195, which adds only the splicer's second walk and its keep
+bytes, so the loss comes from that change. How the one more dropped slice
+follows from it was not traced.
+
 8.2 Checks seen to fail
 -----------------------
 
@@ -1244,6 +1254,21 @@ rule of ``pattern_check`` (``grants 0001 after requests 1001 with requester
 checkers therefore catch two survivors where they are bound, which would
 make 27 of 30, but the count that the release takes does not see them. The
 control draw's survivors 91 and 101 stay as the table above gives.
+
+The repairs of commit a47c256 (ingress, BIST, SLICES_OFFERED and the
+splicer's second walk and split-run lead) were checked with ``signoff run
+signoff/cobalt_wme.toml --only coverage,mutants -j 4 --out
+build/so/mut_final`` on that commit (run ``so/mut_final``). It caught 25 of
+30 over all modules and 18 of 20 in control logic, with three mutants
+proved equivalent, and coverage stayed at 98.8% of lines and 98.6% of
+branches. The draw renumbered two survivors and left the same changes:
+survivor 19 is the packet-list tail compare (20 before) and survivor 20 the
+walk's zero-length run (17 before), beside 4, 5, 27, 91 and 101. An earlier
+run on commit 005f2a5, before the splicer repair (run ``so/mut_h2``), gave
+24 of 30, with mutant 10 (``engine_ctx[1]`` inverted in the splicer's
+ready select) a survivor. On commit a47c256 the same change was proved to
+change no output and was replaced. Why it was not proved on commit 005f2a5
+was not traced.
 
 9 Unit checkers
 ===============
