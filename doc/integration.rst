@@ -12,8 +12,8 @@ document gives what the chip needs to place, feed, clock, test and time it.
 
 The block's figures are given in the table below. The outline is the one
 frozen at three lanes (doc/plan.rst section 4.1), and the layout figures
-are those of run 23, the layout of release 1.0, from which ``make views``
-wrote the views (runs/release_1.0.rst).
+are those of run 28, the layout of commit a47c256, from which ``make
+views`` wrote the views (runs/run28.rst).
 
 =====================  ==============================================
 Figure                 Value
@@ -23,8 +23,8 @@ Core                   261.36 x 172.80 um, 2.16 um margin on every side
 SRAMs                  four ``fakeram_256x128`` banks, six
                        ``fakeram7_128x64`` lane stores, one
                        ``fakeram_256x64`` pattern memory
-Synthesized cells      93,616 (runs/synthesis.rst section 4)
-Placed cells           102,168, 15,052.1 um2, 52.1% of the core with
+Synthesized cells      95,152 (runs/run28.rst section 2)
+Placed cells           105,411, 15,465.2 um2, 53.0% of the core with
                        the SRAMs
 Signal layers          M2 to M7 (M1 only inside the cells)
 Supply layers          M8 and M9, VDD and VSS only
@@ -80,15 +80,16 @@ south-west corner.
 ===================================  ======  =====  ================  ===============================
 Group                                Side    Layer  Offsets (um)      Neighbour in the block
 ===================================  ======  =====  ================  ===============================
-TS in, ``ts_in_tready``              west    M4     59.1 to 114.4     ingress
-AHB-Lite, resets                     south   M5     0.8 to 99.0       AHB slave and register block
-``core_clk``, ``ahb_clk``            south   M5     121.5 and 132.4   clock selects
-Test clocks, ``test_mode``, scan     south   M5     132.9 to 137.5    clock selects, chain ends
-TS out                               east    M4     73.1 to 89.1      egress
+TS in, ``ts_in_tready``              west    M4     59.1 to 118.0     ingress
+AHB-Lite, resets                     south   M5     0.8 to 66.8       AHB slave and register block
+``core_clk``, ``ahb_clk``            south   M5     132.6 and 121.8   clock selects
+Test clocks, ``test_mode``, scan     south   M5     132.9 to 139.0    clock selects, chain ends
+TS out                               east    M4     30.6 to 89.5      egress
 ===================================  ======  =====  ================  ===============================
 
-The offsets of the table and of section 11 come from the final DEF of the
-layout of run 23, whose pins stand where run 21 put them. Inside each bus
+The offsets of the table and of section 11 come from the final DEF of
+run 28 (runs/run28.rst). The pin placer places them by their connections,
+so they moved from run 23 when the netlist changed. Inside each bus
 the bits are not in bit order, because the pin placer orders them by their
 connections, so the chip's router must take each bit to its own offset.
 Every port is registered inside the block, but not always next to its
@@ -195,19 +196,19 @@ own power is 2.4%. The block is one level with no partition, so it uses the
 whole budget and leaves nothing for the chip's own bump and package drop
 (doc/plan.rst section 5). That holds only if the chip lands its bumps at
 the block's positions (section 3.2) for every copy and puts no grid of its
-own between the bumps and the block's M9. The figures of release 1.2 are
-given in the table below.
+own between the bumps and the block's M9. The figures of run 28 are given
+in the table below.
 
 ==============================  ==============  ==============  ========  ==================================
 Analysis                        VDD             VSS             Limit     Run
 ==============================  ==============  ==============  ========  ==================================
-Functional, 50.5 mW workload    0.585%          0.591%          2.4%      runs/release_1.2.rst (sign-off)
-Shift, 14.94 mW                 0.210%          0.194%          3.0%      runs/release_1.2.rst section 5
+Functional, 51.3 mW workload    0.641%          0.590%          2.4%      runs/run28.rst (sign-off)
+Shift, 15.24 mW                 0.215%          0.172%          3.0%      runs/run28.rst section 4
 ==============================  ==============  ==============  ========  ==================================
 
-The worst functional points lie at the lane stores in the western corners
-(4.10 mV at a lane 0 store, 4.14 mV at a lane 2 store), each under a bump
-of one rail and about 55 um from a bump of the other, so the block uses
+The worst functional points lie in the western corners (4.49 mV at a lane
+0 register near the north-west store, 4.13 mV at a lane 2 store in the
+south-west), where release 1.2 had its worst points too, so the block uses
 about a quarter of its share of the chip's budget at the workload. The
 functional figures take each SRAM's power from its Liberty view with the
 configuration's macro power added, which keeps every SRAM at or above the
@@ -298,8 +299,8 @@ Select                 Functional clock  Test clock     Group
 ``u_clk_sel_ahb``      ``ahb_clk``       ``test_clk0``  0: AHB slave and configuration
 =====================  ================  =============  =======================================
 
-Scan insertion moved 4,199 flops between neighbouring groups until each
-held 4,638 (the scan report of run 23), so a group's
+Scan insertion moved 3,806 flops between neighbouring groups until each
+held 4,740 or 4,741 (the scan report of run 28), so a group's
 flops are not exactly the units of the table.
 
 5.3 Shift phases
@@ -332,24 +333,24 @@ their effects are in doc/interface.rst section 5.
 The block has full scan with 16 chains, four per shift phase, and chain k
 shifts on ``test_clk(k/4)``. The chain file of the hand-off gives each
 chain's ports, clock, phase, length and flops in shift order. The chains
-are given in the table below from the chain file of run 23, which
+are given in the table below from the chain file of run 28, which
 ``make views`` checks against the scan report of the placement, the
 netlist's connections and the shift-mode SDC view.
 
 ========  ===============  ==============  ======================  ==================
 Chains    Scan-in          Scan-out        Clock, rising edge      Length (flops)
 ========  ===============  ==============  ======================  ==================
-0 to 3    test_scan_in     test_scan_out   test_clk0, 0 ns         1,159 to 1,160
-4 to 7    test_scan_in     test_scan_out   test_clk1, 1.25 ns      1,159 to 1,160
-8 to 11   test_scan_in     test_scan_out   test_clk2, 2.50 ns      1,159 to 1,160
-12 to 15  test_scan_in     test_scan_out   test_clk3, 3.75 ns      1,159 to 1,160
+0 to 3    test_scan_in     test_scan_out   test_clk0, 0 ns         1,185 to 1,186
+4 to 7    test_scan_in     test_scan_out   test_clk1, 1.25 ns      1,185
+8 to 11   test_scan_in     test_scan_out   test_clk2, 2.50 ns      1,185 to 1,186
+12 to 15  test_scan_in     test_scan_out   test_clk3, 3.75 ns      1,185
 ========  ===============  ==============  ======================  ==================
 
 The scan flops (SDFH) store their scan input and drive only QN, so every
 flop inverts. The chain file gives for each chain whether the value at
 ``test_scan_out`` is the inverse of the one shifted in, which holds for the
-chains of 1,159 flops (the even-numbered ones). A chain shifts on the
-rising edge of its clock, and each chain takes 1,160 shifts to load.
+chains of 1,185 flops (all but chains 3 and 11). A chain shifts on the
+rising edge of its clock, and each chain takes 1,186 shifts to load.
 
 6.2 Protocol
 ------------
@@ -362,7 +363,7 @@ A scan load and unload runs as follows.
 2. Set ``test_scan_en`` to 1. The register clock gates open and every SRAM
    chip enable is held low. The SRAM clock gates stay closed, so no SRAM
    is clocked during the shift.
-3. Apply 1,160 cycles of the four phases. Each chain's bit on
+3. Apply 1,186 cycles of the four phases. Each chain's bit on
    ``test_scan_in[k]`` must arrive within 2.0 ns of its clock's edge, and
    ``test_scan_out[k]`` is sampled at the next edge of the same clock, for
    which the block leaves 2.0 ns (section 8).
@@ -406,9 +407,9 @@ FAIL_MEM    Memory
 ==========  =============================================
 
 The BIST passed on the three-lane RTL in the testbench run ``bist``, and
-on the final netlist of run 23 with a clean run and with bit 5 of the
-pattern memory stuck at one, which it found as memory 10
-(runs/release_1.0.rst section 5).
+on the final netlist of run 28 with a clean run and with bit 5 of the
+pattern memory stuck at one, which it found as memory 10 (runs/run28.rst
+section 4).
 
 8 Port timing
 =============
@@ -453,11 +454,11 @@ drive an input more weakly nor load an output more, or the block's port
 timing no longer holds. The budgets count from the mean clock arrival at
 the block's registers, so the chip must balance its own registers at the
 other end of each port to the block's insertion delay, which the timing
-models carry as their clock arcs. On run 23 the mean insertion delay at SS
-is 324.0 ps for ``core_clk`` (357.8 ps at most) and 190.7 ps for
+models carry as their clock arcs. On run 28 the mean insertion delay at SS
+is 328.3 ps for ``core_clk`` (365.1 ps at most) and 202.6 ps for
 ``ahb_clk``, by the project's clock report (``make check-clocks``), and
-the skew at the port registers is 20.0 ps for ``core_clk`` and 0.9 ps for
-``ahb_clk`` by the sign-off. The models must be used with the clocks propagated,
+the skew at the port registers is 48.7 ps for ``core_clk`` (50 ps allowed)
+and 1.6 ps for ``ahb_clk`` by the sign-off. The models must be used with the clocks propagated,
 because they give the block's clock tree as arcs of their own.
 
 8.3 Derates and SRAM views
@@ -479,19 +480,19 @@ names.
 8.4 Timing of the latest layout
 -------------------------------
 
-The sign-off run of release 1.0 on run 23 and the views' timing reports
-give the figures in the table below.
+The sign-off run of run 28 and its views give the figures in the table
+below.
 
 ====================================  ============  ==============================================
 Figure                                Value         Run
 ====================================  ============  ==============================================
-Setup, func, SS                       +50.8 ps      runs/release_1.0.rst
-Setup, shift, SS                      +92.0 ps      runs/release_1.0.rst
-Hold, func, SS and FF                 +15.3 ps      runs/release_1.0.rst (FF, into bank 3)
-Hold, shift, SS and FF                +15.3 ps      runs/release_1.0.rst (FF, into bank 3)
-Clock-pin slew at TT                  33.7 ps       runs/release_1.0.rst (60 ps at most)
-Clock to TS out, models               594.3, 421.8  ``make views`` of release 1.0 (SS, TT, FF,
-                                      and 324.3 ps  clock propagated, no load beyond the pin)
+Setup, func, SS                       +48.4 ps      runs/run28.rst
+Setup, shift, SS                      +96.5 ps      runs/run28.rst
+Hold, func, SS and FF                 +12.5 ps      runs/run28.rst (FF, inside the splicer)
+Hold, shift, SS and FF                +11.8 ps      runs/run28.rst (FF, from test_scan_in[0])
+Clock-pin slew at TT                  32.9 ps       runs/run28.rst (60 ps at most)
+Clock to TS out, models               594.7, 422.3  ``make views`` of run 28 (SS, TT, FF,
+                                      and 324.5 ps  clock propagated, no load beyond the pin)
 ====================================  ============  ==============================================
 
 The scan inputs count on their hold budget of 0 ps (section 8.1). The
@@ -500,12 +501,13 @@ tester must not give them less hold than that budget.
 9 Power
 =======
 
-The workload draws 34.2 mW in the functional mode at TT on run 25 by the
-kit's views, and 50.5 mW in the sign-off's power check, which adds the
-macro power that keeps every SRAM at the specified active power
-(section 3.4). Release 1.0 drew 61.2 mW. The shift draws 14.94 mW with
-every SRAM idle at 0.05 mW, as the shift simulation shows their clocks
-still (runs/release_1.2.rst).
+The workload draws 51.34 mW in the functional mode at TT on run 28 in the
+sign-off's power check, which adds the macro power that keeps every SRAM
+at the specified active power (section 3.4). Release 1.2 drew 50.50 mW
+there (34.2 mW by the kit's views alone) and release 1.0 61.2 mW by the
+kit's views. The shift draws 15.24 mW with every SRAM idle (0.55 mW for
+the 11), as the shift simulation shows their clocks still (runs/run28.rst
+section 4).
 
 10 Known limitations
 ====================

@@ -46,6 +46,9 @@ SRAMs, and from run 19 on the block has three lanes and 11 SRAMs
 23  93,616      final    +42         0          +15.9      0         0            15,052     release_1.0.rst
 24  101,204     place    +28.5       0          +35.0      -         -            16,076     splicer_rate.rst
 25  93,070      final    +36         0          +13.7      0         0            15,097     sram_clock_gating.rst
+26  95,084      final    +25.6       0          +15.1      0         0            15,367     run28.rst
+27  94,827      final    +49.7       0          +13.8      0         0            15,421     run28.rst
+28  95,152      final    +36.9       0          +13.3      0         0            15,465     run28.rst
 ==  ==========  =======  ==========  =========  =========  ========  ===========  =========  =============
 
 Run 1 is on the partial RTL, with empty shells for
@@ -86,6 +89,13 @@ commit 9ace2d7, whose DEF equals it byte for byte, and a third time by
 with the same figures (runs/release_1.2.rst section 1). Its clock report's
 core_clk skew of 185.3 ps is read in runs/clock_skew.rst, without a new
 layout.
+
+Runs 26 to 28 carry the repairs of runs/run28.rst on the floorplan, bumps
+and grid of release 1.0. Run 26 (commit 1874b5a, in the work tree) has the
+ingress, BIST and counter repairs and the splicer's second walk, run 27
+(the same RTL) adds the ``ahb_rst_n`` constraint, and run 28 adds the
+splicer's split-run lead and is the build of ``make signoff`` in a clean
+clone of commit a47c256.
 
 2 What was not run
 ==================
