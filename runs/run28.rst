@@ -146,11 +146,21 @@ although both count the cells that hold repair named. The difference was
 not traced, and both lie far under the limit of 10%. The clock report's core_clk skew fell from 185.3
 ps to 153.5 ps, and it has no limit (runs/clock_skew.rst).
 
-5 Not run
-=========
+5 Release run and what was not run
+==================================
 
-No ``signoff run --release`` was made on this build, so this version is
-not named as a release. The DRC deck ran on 98 of the die's 486 windows with
-one seed, and the SRAM paths, power and drop come from the kit's typical
-views, as in every earlier run. The weaknesses of the repairs are listed in
+``signoff run signoff/cobalt_wme.toml --release -j 4 --out
+build/so_release`` then ran on the same build in 79 minutes and failed on
+the mutant check alone, with the record check passing against
+runs/signoff.csv.
+
+::
+
+  FAIL  mutants      1 of 2 items passed, 3566 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF FAIL cobalt_wme (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+This version is not named as a release. The DRC deck ran on 98 of the
+die's 486 windows with one seed, and the SRAM paths, power and drop come
+from the kit's typical views, as in every earlier run. The weaknesses of the repairs are listed in
 README.rst section 2.
