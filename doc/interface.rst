@@ -320,15 +320,16 @@ never carries a cut packet. Counting the first ``core_clk`` edge after
 ``core_rst_n`` falls as edge 1, the egress may still start a packet between
 edges 3 and 4, and that packet's 47th beat leaves TS out from edge 51. After
 the reset the ingress drops the beats it takes up to and including the first
-``ts_in_tlast``, so a packet cut upstream never enters the line. A cycle
-with ``ts_in_tvalid`` low before that beat, from the cycle in which
-``ts_in_tready`` has fallen on, during the reset or after it, proves a
-packet boundary and ends the dropping at once, so a source that idles
-through the reset loses no packet. A source that shows ``ts_in_tvalid`` low
-only before ``ts_in_tready`` fell, and holds a beat through the reset, loses
-the packet of that beat. While the AHB reset is asserted as well, as at
-power-up, only a cycle with ``ts_in_tvalid`` low from the third ``core_clk``
-edge after ``core_rst_n`` rises counts. ``ts_in_tready`` rises at the fourth
+``ts_in_tlast`` only if the last beat taken before ``ts_in_tready`` fell had
+no ``ts_in_tlast``, so a packet cut upstream never enters the line and a
+source that was between packets loses none, whether it idles through the
+reset or holds the first beat of its next packet. A cycle with
+``ts_in_tvalid`` low before that beat, from the cycle in which
+``ts_in_tready`` has fallen on, proves a packet boundary and ends the
+dropping at once. While the AHB reset is asserted as well, as at power-up,
+the ingress drops whatever the source showed before, and only a cycle with
+``ts_in_tvalid`` low from the third ``core_clk`` edge after ``core_rst_n``
+rises ends the dropping. ``ts_in_tready`` rises at the fourth
 edge after ``core_rst_n`` rises, or at edge 53 if that is later, because the
 read side is reset only after the egress has sent its last packet. After the
 shortest reset of 8 cycles it therefore rises at most 45 edges after

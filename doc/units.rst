@@ -32,12 +32,14 @@ t + 4096. The ingress registers the port at t and presents the beat on
 cycle, valid or not.
 
 After a core reset the ingress hands over no beat while ``dropping`` is
-set. ``dropping`` is set in the first cycle of the ingress reset, one cycle
-after ``ts_in_tready`` fell, and in every cycle of that reset in which
-``ahb_rst`` is high, because the register that finds the first cycle starts
-unknown at power-up. It is cleared by a beat with ``tlast`` and
-by any cycle with ``ts_in_tvalid`` low that it sees after it was set, in
-reset or out of it.
+set. ``port_open`` is set by a beat taken without ``tlast`` and cleared by
+one with it, and in reset also by a cycle with ``ts_in_tvalid`` low.
+``dropping`` is set in the first cycle of the ingress reset, one cycle
+after ``ts_in_tready`` fell, if ``port_open`` is set then, and in every
+cycle of that reset in which ``ahb_rst`` is high, because ``port_open`` and
+the register that finds the first cycle start unknown at power-up. It is
+cleared by a beat with ``tlast`` and by any cycle with ``ts_in_tvalid`` low
+that it sees after it was set, in reset or out of it.
 
 2 Packet list
 =============

@@ -144,11 +144,14 @@ Whole packets          A packet on TS out starts at the first beat of an
                        Beats may be missing only in a core reset
                        (section 4.1), and then only as whole packets, and
                        TS out must not end inside a packet.
-Dropped beats          After a reset, beats taken up to the first ``tlast``
-                       may be missing, unless a cycle with ``ts_in_tvalid``
-                       low comes first, from the fourth edge after
-                       ``core_rst_n`` fell on. Every later beat must
-                       leave.
+Dropped beats          After a core reset, beats taken up to the first
+                       ``tlast`` may be missing only if the last beat taken
+                       before ``ts_in_tready`` fell had no ``tlast``, and
+                       only until a cycle with ``ts_in_tvalid`` low from
+                       that fall on. After the power-up reset they may be
+                       missing up to the first ``tlast`` or idle cycle.
+                       Every other beat must leave, and no beat may be
+                       taken from that fall to the release.
 Slice payload          Each slice is its header bits unchanged, one version
                        of every macroblock in order (U0 or M0 after an
                        unmarked macroblock, U1 or M1 after a marked one),
@@ -391,13 +394,18 @@ checks the following.
 - ``ts_in_tready`` is high again within 8 cycles of the release.
 - Configuration registers and four pattern rows read as written.
 
-Two short resets follow, 512 cycles and then 4,608 cycles later, the second
-while the egress sends and before the third part of the case. For each the
-source ends a packet and holds ``ts_in_tvalid`` low. ``core_rst_n`` falls
-one (then three) cycles later, 0.3 of a core period after an edge, stays
-low for 8 (then 12) cycles, and rises. One cycle after the release the
-source offers beat 0 of a new packet and holds it until it is taken. The
-run then checks the following.
+Three short resets follow, 512 cycles, 4,608 cycles and a little over
+4,608 cycles apart, the second while the egress sends and before the third
+part of the case. For each the source ends a packet and holds
+``ts_in_tvalid`` low. ``core_rst_n`` falls one (then three, then two)
+cycles later, 0.3 of a core period after an edge, stays low for 8 (then 12,
+then 11) cycles, and rises. One cycle after the release the source offers
+beat 0 of a new packet and holds it until it is taken. Before the third
+reset the source idles until the egress starts a packet and then sends one
+more, so that this reset meets a packet that the egress is sending, and it
+offers beat 0 of its new packet from the first cycle in which
+``ts_in_tready`` is low instead, so that every cycle with ``ts_in_tvalid``
+low comes before the fall. The run then checks the following.
 
 - The beats in the line at the assertion may be missing, but only as whole
   packets. The new packet is not lossable, and all its 47 beats must leave,
@@ -405,11 +413,12 @@ run then checks the following.
 - ``ts_in_tready`` is high again within 8 cycles of the release, or within
   52 cycles of the assertion where that is later, which covers the egress
   ending a packet that it started up to the fourth edge after the
-  assertion.
+  assertion. The third reset's new packet must be taken 40 edges or more
+  after the assertion, which shows that the egress was sending.
 
 At the end, PACKETS is within one of the packets taken since the last
 release, and, when ``config.hex`` sets ``MARK_EN``, SLICES_OFFERED, summed
-over the three resets, is above zero and some macroblock of a slice that
+over the four resets, is above zero and some macroblock of a slice that
 arrived after the first release leaves marked.
 
 4.2 AHB reset
@@ -450,6 +459,8 @@ packet, followed by a read of BIST_STATUS (BUSY set) and a pattern read
 ``core_rst_n`` falls 6,000 cycles after the first START write, inside the
 march, and rises 20 cycles later. ``ts_in_tready`` must be low from the
 end of the packet until the release and high again within 8 cycles of it.
+The port was between packets when ``ts_in_tready`` fell, so the packet that
+the source holds through the reset must leave whole.
 BIST_STATUS must then read BUSY and DONE clear. The counters are read 1,024
 cycles before the reset, when the line is empty and marking is off, and
 added to those read at the end, which are then held to the checks of
@@ -695,7 +706,7 @@ The bench does not check the following.
   bound them.
 - Scan, clock gating, the BIST on a failing memory, and ``FAIL_MEM``, which
   the netlist and unit testbenches cover (section 1.4).
-- A core reset while a BIST runs, and both resets at once.
+- Both resets at once after power-up.
 
 8 Status
 ========
@@ -961,6 +972,26 @@ proof. Both new packets were dropped whole, as the lines below show.
 
 The run passes on the RTL of this version, which sets ``dropping`` only on
 entry into the reset (and while the AHB reset is asserted too).
+
+The check of the third short reset of section 4.1 failed in the
+``core_reset`` run, and the TS out check on the packet held through the
+BIST's core reset of section 4.3 failed in the ``bist`` run, on the RTL of
+commit a47c256. Its ingress set ``dropping`` on entry into the reset
+whatever the port had shown, so the packet whose first beat the source held
+through the reset was dropped whole, as the lines below show. In the third
+reset ``ts_in_tvalid`` was low at edges 25694 to 25698 with
+``ts_in_tready`` high, ``core_rst_n`` low at edges 25696 to 25707, and
+``ts_in_tready`` low with beat 0 offered from edge 25699.
+
+::
+
+  CHECK FAILED beat 15651 missing on TS out at edge 29837
+  CHECK FAILED packet of beats 15651 to 15697, offered after a core reset between packets, left 0 of 47 beats
+  CHECK FAILED beat 5546 missing on TS out at edge 25279
+
+Both runs pass on the RTL of this version, which sets ``dropping`` on entry
+only while ``port_open`` shows a packet open at the port. The third reset's
+packet was then taken at edges 25741 to 25787 and left whole.
 
 The run ``short_runs`` failed on the RTL of commit 6814923, which had one
 walk for the decision, the source and the merge (doc/units.rst section

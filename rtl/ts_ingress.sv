@@ -125,20 +125,21 @@ module ts_ingress
     in_last <= ts_in_tlast;
   end
 
-  // A packet cut by the reset never enters the line. tvalid stays high
-  // inside a packet, so a cycle with tvalid low proves a packet boundary.
-  // Dropping is set on entry into reset, one cycle after ts_in_tready fell,
-  // so that a low tvalid seen during the reset or while ts_in_tready is still
-  // low after it also ends the dropping. An entry after power-up may go
-  // unseen, so dropping is also set in every reset cycle that the AHB reset
-  // shares, as it does at power-up.
+  // A packet cut by the reset never enters the line. The reset cuts one
+  // only if the port holds a packet open when it enters, which port_open
+  // shows in the first reset cycle, since ts_in_tready has been low since
+  // that cycle began. A source between packets loses nothing. tvalid stays
+  // high inside a packet, so a cycle with tvalid low from then on, during
+  // the reset or after it, proves a packet boundary and ends the dropping.
+  // port_open and the entry cycle may be unknown after power-up, so
+  // dropping is also set in every reset cycle that the AHB reset shares.
   always_ff @(posedge clk) begin
     in_tvalid <= ts_in_tvalid;
     rst_seen  <= rst;
   end
 
   always_ff @(posedge clk) begin
-    if (rst && (!rst_seen || ahb_rst)) begin
+    if (rst && ((!rst_seen && port_open) || ahb_rst)) begin
       dropping <= 1'b1;
     end else if ((in_valid && in_last) || !in_tvalid) begin
       dropping <= 1'b0;

@@ -248,6 +248,7 @@ module cobalt_wme_tb;
   int packets_taken     = 0;
   int packets_after_rst = 0;
   bit drop_window       = 0;
+  bit drop_pending      = 0;
   bit rst_released      = 0;
   int rst_assert_cycle  = 0;
 
@@ -266,10 +267,19 @@ module cobalt_wme_tb;
   bit stalled [MAX_BEATS];
 
   always @(posedge core_clk) begin
-    // An idle cycle once ts_in_tready has fallen for the reset proves a
-    // packet boundary
-    if (drop_window && !ts_in_tvalid && cycle >= rst_assert_cycle + TREADY_FALL_EDGES) begin
+    // A core reset drops the beats after it up to the first tlast only if a
+    // packet was open at the port when ts_in_tready fell for it. From that
+    // cycle on, an idle cycle proves a packet boundary.
+    if (drop_pending && !ts_in_tready && cycle > rst_assert_cycle) begin
+      drop_window  = drop_window | port_open;
+      drop_pending = 0;
+    end
+    if (drop_window && !drop_pending && !ts_in_tvalid) begin
       drop_window = 0;
+    end
+    if (rst_asserted && !drop_pending && !rst_released && ts_in_tvalid && ts_in_tready) begin
+      fail($sformatf("beat %0d taken at core edge %0d after ts_in_tready fell for the core reset",
+                     src_index, cycle));
     end
     if (ts_in_tvalid && !ts_in_tready && port_open && cycle > list_full_cycle + 2) begin
       stalled[src_index] = 1;
@@ -280,7 +290,7 @@ module cobalt_wme_tb;
       stamp[src_index] = cycle;
       line_beats.push_back(src_index);
       src_taken = 1;
-      if (drop_window) begin
+      if (drop_window || drop_pending) begin
         lossable[src_index] = 1;
         if (rst_released && ts_in_tlast) drop_window = 0;
       end
@@ -972,7 +982,7 @@ module cobalt_wme_tb;
     rst_asserted     = 1;
     rst_assert_cycle = cycle;
     excuse_until     = 32'h7FFF_FFFF;
-    drop_window      = 1;
+    drop_pending     = 1;
     rst_released     = 0;
     foreach (line_beats[k]) lossable[line_beats[k]] = 1;
     wait (flight_done);
@@ -1008,23 +1018,32 @@ module cobalt_wme_tb;
     check_config_registers();
     check_pattern_rows();
 
-    // Two short resets between packets, the second while the egress sends
+    // Three short resets between packets, the second while the egress sends
     // and before the third part of the case, whose sequence headers let
     // marking resume
     wait_core(512);
     idle_reset(1, 8);
     wait_core(DELAY + 512);
     idle_reset(3, 12);
+
+    // The third, with the next packet offered from the first cycle in which
+    // ts_in_tready is low
+    wait_core(DELAY + 512);
+    idle_reset(2, 11, 1);
   endtask
 
   // The source ends a packet and idles. core_rst_n falls after_edges later
-  // and stays low for low_edges. One cycle after the release the source
-  // offers beat 0 of a new packet and holds it until it is taken. That
-  // packet must leave whole, each beat 4,096 cycles after it was taken.
+  // and stays low for low_edges. One cycle after the release, or with
+  // offer_at_fall in the first cycle in which ts_in_tready is low, the
+  // source offers beat 0 of a new packet and holds it until it is taken.
+  // That packet must leave whole, each beat 4,096 cycles after it was taken.
   int idle_packet_first [$];
+  int idle_late_first [$];
 
-  task automatic idle_reset(input int after_edges, input int low_edges);
+  task automatic idle_reset(input int after_edges, input int low_edges, input bit offer_at_fall = 0);
     int fall_cycle;
+    int hold_cycle;
+    int low_cycle = -1;
     logic [31:0] offered;
 
     // SLICES_OFFERED restarts here, so its count so far is kept
@@ -1033,6 +1052,20 @@ module cobalt_wme_tb;
 
     src_hold = 1;
     wait (src_holding);
+    if (offer_at_fall) begin
+      // The reset meets a packet that the egress has just started, so that
+      // ts_in_tready rises only once the egress has sent it. The source
+      // idles until the egress starts a packet and then sends one packet,
+      // which brings it to its next packet end at that phase.
+      for (int waited = 0; waited < 256 && !(out_open && out_beats <= 4); waited++) begin
+        @(negedge core_clk);
+      end
+      src_hold = 0;
+      wait (!src_holding);
+      src_hold = 1;
+      wait (src_holding);
+    end
+    hold_cycle = cycle;
     repeat (after_edges) @(posedge core_clk);
     #(core_period_ns * 0.3);
     core_rst_n       = 1'b0;
@@ -1040,24 +1073,49 @@ module cobalt_wme_tb;
     rst_asserted     = 1;
     rst_assert_cycle = cycle;
     excuse_until     = 32'h7FFF_FFFF;
-    drop_window      = 1;
+    drop_pending     = 1;
     rst_released     = 0;
     foreach (line_beats[k]) lossable[line_beats[k]] = 1;
-    repeat (low_edges) @(posedge core_clk);
+    if (offer_at_fall) begin
+      do begin
+        @(posedge core_clk);
+        #(core_period_ns * 0.1);
+      end while (ts_in_tready);
+      low_cycle = cycle;
+      idle_packet_first.push_back(src_index);
+      idle_late_first.push_back(fall_cycle);
+      src_hold = 0;
+    end
+    while (cycle < fall_cycle + low_edges) @(posedge core_clk);
     #(core_period_ns * 0.3);
     core_rst_n        = 1'b1;
     rst_released      = 1;
     packets_after_rst = 0;
+    $display("idle reset %0d: ts_in_tvalid low at edges %0d to %0d, core_rst_n low at edges %0d to %0d%s",
+             idle_packet_first.size() - offer_at_fall, hold_cycle + 1, offer_at_fall ? low_cycle : cycle + 1,
+             fall_cycle + 1, cycle,
+             offer_at_fall ? $sformatf(", ts_in_tready low and beat 0 offered from edge %0d", low_cycle + 1) : "");
     excuse_until      = (cycle + TREADY_RISE_EDGES > fall_cycle + TREADY_EGRESS_EDGES) ?
                         cycle + TREADY_RISE_EDGES : fall_cycle + TREADY_EGRESS_EDGES;
     @(posedge core_clk);
-    idle_packet_first.push_back(src_index);
-    src_hold = 0;
+    if (!offer_at_fall) begin
+      idle_packet_first.push_back(src_index);
+      src_hold = 0;
+    end
     wait (cycle > excuse_until);
     rst_asserted = 0;
   endtask
 
   task automatic check_idle_packets();
+    // The packet offered as ts_in_tready fell must wait for the egress to
+    // send its last packet, as in the input this reset stands for
+    foreach (idle_late_first[k]) begin
+      int first = idle_packet_first[idle_packet_first.size() - idle_late_first.size() + k];
+      if (stamp[first] < idle_late_first[k] + 40) begin
+        fail($sformatf("beat %0d was taken %0d edges after core_rst_n fell, so the egress was not sending",
+                       first, stamp[first] - idle_late_first[k]));
+      end
+    end
     foreach (idle_packet_first[k]) begin
       int first = idle_packet_first[k];
       int left = 0;
@@ -1065,11 +1123,11 @@ module cobalt_wme_tb;
         if (out_seen[i]) left++;
       end
       if (left != PACKET_BEATS || lossable[first]) begin
-        fail($sformatf("packet of beats %0d to %0d, offered after a core reset that the source idled through, left %0d of %0d beats",
+        fail($sformatf("packet of beats %0d to %0d, offered after a core reset between packets, left %0d of %0d beats",
                        first, first + PACKET_BEATS - 1, left, PACKET_BEATS));
       end else begin
-        $display("idle reset %0d: packet of beats %0d to %0d taken from edge %0d left whole",
-                 k, first, first + PACKET_BEATS - 1, stamp[first]);
+        $display("idle reset %0d: packet of beats %0d to %0d taken at edges %0d to %0d left whole",
+                 k, first, first + PACKET_BEATS - 1, stamp[first], stamp[first + PACKET_BEATS - 1]);
       end
     end
   endtask
@@ -1218,7 +1276,7 @@ module cobalt_wme_tb;
     rst_asserted     = 1;
     rst_assert_cycle = cycle;
     excuse_until     = 32'h7FFF_FFFF;
-    drop_window      = 1;
+    drop_pending     = 1;
     rst_released     = 0;
     foreach (line_beats[k]) lossable[line_beats[k]] = 1;
     wait_core(BIST_RESET_EDGES);
