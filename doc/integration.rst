@@ -383,8 +383,10 @@ follows.
 1. Clear CTRL.MARK_EN and write BIST_CTRL.START (0x008, bit 0). Traffic
    may keep flowing.
 2. The block takes the packet in progress whole and then lowers
-   ``ts_in_tready``. It waits 4,096 cycles from the last beat taken for the
-   line and the lanes to drain, and then gives the BIST every SRAM. Pattern
+   ``ts_in_tready``, in the cycle after that packet's last beat, or in the
+   cycle after BUSY is set when no packet is being taken. It waits 4,096
+   cycles from that fall for the line and the lanes to drain, and then
+   gives the BIST every SRAM. Pattern
    accesses end with ERROR while it runs. A source that stalls inside a
    packet delays the BIST for as long as it stalls, and a core reset ends
    the BIST with BUSY and DONE clear (doc/interface.rst section 4).

@@ -113,7 +113,11 @@ rest in the core domain.
 Offset    Name              Type  Reset     Fields
 ========  ================  ====  ========  =======================================================================================================
 0x000     CTRL              RW    0         bit 0 MARK_EN
-0x004     SILENCE           RW    0x0400    bits 15:0 a slice whose PID sends no packet for longer than this many times 256 core cycles is aborted
+0x004     SILENCE           RW    0x0400    bits 15:0 S, the silence limit in periods of 256 core cycles. Counted from the edge at which the first beat
+                                            of a packet of the slice's PID is taken to the edge at which the first beat of its next packet is
+                                            taken, a gap of up to S x 256 + 7 cycles never aborts the slice, and one of S x 256 + 270 or more
+                                            aborts it, unless another slice starts or ends at each of the PID's turns, every 8 cycles, until
+                                            that next packet
 0x008     BIST_CTRL         W               bit 0 START
 0x00C     BIST_STATUS       R     0         bit 0 BUSY, bit 1 DONE, bit 2 PASS, bits 7:4 FAIL_MEM
 0x020     PACKETS           R     0         bits 15:0 packets taken
@@ -250,13 +254,14 @@ delay bank                          egress read. In the other 14 the splicer's r
 Memory BIST and traffic             BUSY is set in the cycle after START reaches the core, and the
                                     packet being taken is taken whole. ``ts_in_tready`` falls in the
                                     cycle after its last beat, at most 47 cycles after BUSY is set
-                                    when the source keeps ``ts_in_tvalid`` high inside the packet.
+                                    when the source keeps ``ts_in_tvalid`` high inside the packet,
+                                    or in the cycle after BUSY is set when no packet is being taken.
                                     A source that stalls inside the packet delays the BIST for as
                                     long as it stalls, because the port never closes inside a
-                                    packet. From the last beat taken, the block waits 4,096 cycles
-                                    for the line and the lanes to drain, then gives the BIST every
-                                    SRAM for 20,480 cycles. BUSY falls 24,580 cycles after the last
-                                    beat taken, and ``ts_in_tready`` rises one cycle later with the
+                                    packet. From the fall of ``ts_in_tready`` the block waits 4,096
+                                    cycles for the line and the lanes to drain, then gives the BIST
+                                    every SRAM for 20,480 cycles. BUSY falls 24,580 cycles after
+                                    that fall, and ``ts_in_tready`` rises one cycle later with the
                                     line empty. Pattern accesses end with ERROR until BUSY falls. TS
                                     out carries the packets taken before the port closed, whole,
                                     then nothing. A core reset during the BIST ends it with BUSY and
@@ -330,10 +335,11 @@ dropping at once. While the AHB reset is asserted as well, as at power-up,
 the ingress drops whatever the source showed before, and only a cycle with
 ``ts_in_tvalid`` low from the third ``core_clk`` edge after ``core_rst_n``
 rises ends the dropping. ``ts_in_tready`` rises at the fourth
-edge after ``core_rst_n`` rises, or at edge 53 if that is later, because the
-read side is reset only after the egress has sent its last packet. After the
-shortest reset of 8 cycles it therefore rises at most 45 edges after
-``core_rst_n`` rises. The configuration is kept and transferred again at the
+edge after ``core_rst_n`` rises, or two edges after the last beat that the
+egress sends after the reset if that is later, which is edge 53 at the
+latest, because the read side is reset only after the egress has sent its
+last packet. After the shortest reset of 8 cycles it therefore rises at most
+45 edges after ``core_rst_n`` rises. The configuration is kept and transferred again at the
 end of the reset. Every PID's parse context is cleared, so marking resumes
 at the next sequence header of each program.
 Counters clear. A core-domain register access that meets the reset waits up
@@ -358,15 +364,18 @@ then performed.
 
 At power-up both resets must be asserted together, and ``core_rst_n`` must
 stay low for at least 64 ``core_clk`` cycles. The delay buffer starts from
-unknown contents and takes a core reset only at the end of a run, so TS out
-may carry up to 53 beats of unknown data, as one run, before the 53rd
-``core_clk`` edge of that reset. The read side owes the
-reset from the fourth edge on. It then starts no run, and the run it is
-sending ends at its 47th beat at the latest, counted from a beat count that
-may have wrapped to 0 at that edge. The four cycles before and the two
-output registers, which also start unknown, give the other six beats. From the end of the
-power-up reset on, TS out carries only beats taken at TS in, and the control
-outputs are known.
+unknown contents and takes a core reset only at the end of a run, so a
+device that samples TS out at each ``core_clk`` edge of that reset, counting
+its first as edge 1, may see up to 53 beats of unknown data, at edges 1 to
+53. The two output registers, which start unknown, give the beats sampled
+at edges 1 and 2, and the read side, which may start and end runs until it
+owes the reset from the fourth edge on, those at edges 3 to 6, so these six
+come in any pattern. From edge 7 on the beats form at most one run without
+a gap, the run that the read side is sending from the fourth edge. It ends
+at its 47th beat at the latest, counted from a beat count that may have
+wrapped to 0 at that edge, so its last beat is sampled at edge 53. From the
+end of the power-up reset on, TS out carries only beats taken at TS in, and
+the control outputs are known.
 
 5.4 Accesses in flight
 ----------------------

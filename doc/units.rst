@@ -196,8 +196,8 @@ The next start code on the same PID ends the slice. The ingress pulses
 ``slice_end[l]`` with ``slice_bytes``, the number of ES bytes from slice bit 0
 up to, and not including, the first byte of that start code, once all of
 those bytes are in the delay buffer. With ``slice_end_abort`` the slice is
-abandoned: its PID entry changed, its PID was silent for longer than
-``cfg_silence_limit`` times 256 cycles, a continuity gap was found, or the
+abandoned: its PID entry changed, its PID was silent beyond the SILENCE
+limit (doc/interface.rst section 2.1), a continuity gap was found, or the
 core is resetting. An aborted slice is never marked after the abort.
 
 5 Lane store and records

@@ -245,10 +245,9 @@ for slices that a silence may have aborted (section 2.4) or crowded slices
 2.4 Silence
 -----------
 
-A slice is aborted when its PID has sent no packet for longer than
-SILENCE x 256 cycles (doc/units.rst section 4.2). The limit is counted in
-whole ticks of 256 cycles, so the bench allows one more tick and 32 cycles
-for the header's way through the ingress. The bench measures gaps between the header beats of the
+A slice is aborted by the SILENCE rule of doc/interface.rst section 2.1.
+The limit is counted in whole periods of 256 cycles, so the bench allows
+one more period and 32 cycles. The bench measures gaps between the header beats of the
 PID's packets, from the packet before the slice's first payload byte to the
 one after its last. A gap between two packets that both carry payload of
 the slice and that exceeds (SILENCE + 1) x 256 + 32 cycles means the slice
