@@ -22,7 +22,7 @@ CHECKS_DIR    ?= $(BUILD)/script_checks
 CHECK_OPENROAD = openroad -no_init -no_splash -exit -threads $(SIM_THREADS)
 SRAM_MODELS   := tb/models/fakeram_256x128.v tb/models/fakeram7_128x64.v tb/models/fakeram_256x64.v
 
-.PHONY: bench-checkers checker-faults checks check-scan check-mbist check-xprop check-vt check-hold-buffers \
+.PHONY: bench-checkers checker-faults mutant-equiv checks check-scan check-mbist check-xprop check-vt check-hold-buffers \
         check-ir-shift check-clocks check-sources check-cases splicer-rate power-groups sram-duty
 
 checks: check-scan check-mbist check-xprop check-vt check-hold-buffers check-ir-shift check-clocks
@@ -37,6 +37,27 @@ bench-checkers:
 
 checker-faults:
 	scripts/checker_faults.sh $(BUILD)/checker_faults
+
+# ----------------------------------------------------------------------------
+# Equivalence of mutants that the sign-off's mutant check leaves unproved
+# ----------------------------------------------------------------------------
+# Each change of tests/cases/mutant_equiv/changes.tsv must end with the
+# verdict listed: pass for a survivor proved equivalent, fail for the bad
+# input that shows the proof can fail
+MUTANT_CHANGES := tests/cases/mutant_equiv/changes.tsv
+
+mutant-equiv:
+	@met=0; missed=0; \
+	 tab=$$(printf '\t'); while IFS="$$tab" read -r name verdict file line old new; do \
+	   case "$$name" in ''|'#'*) continue;; esac; \
+	   if scripts/mutant_equiv.sh $(BUILD)/mutant_equiv/$$name "$$file" "$$line" "$$old" "$$new" \
+	        > $(BUILD)/mutant_equiv.$$name.log 2>&1; then got=pass; else got=fail; fi; \
+	   tail -n 1 $(BUILD)/mutant_equiv.$$name.log; \
+	   if [ "$$got" = "$$verdict" ]; then echo "$$name: $$got as it must"; met=$$((met + 1)); \
+	   else echo "$$name: $$got, must $$verdict"; missed=$$((missed + 1)); fi; \
+	 done < $(MUTANT_CHANGES); \
+	 echo "$$met changes met their verdict, $$missed missed it"; \
+	 [ $$met -gt 0 ] && [ $$missed -eq 0 ]
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain

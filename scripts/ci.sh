@@ -32,6 +32,7 @@ sources() {
   step signoff_function signoff run signoff/cobalt_wme.toml --only lock,design,bench,coverage,mutants
   step model_selftest python3 -m model.selftest
   step bench_checkers make bench-checkers
+  step mutant_equiv make mutant-equiv
 }
 
 # Synthesis and layout through global placement, then the netlist's checks
@@ -54,7 +55,7 @@ wait
 
 passed=0
 failed=0
-for name in signoff_function model_selftest check_cases bench_checkers flow equivalence signoff_early; do
+for name in signoff_function model_selftest check_cases bench_checkers mutant_equiv flow equivalence signoff_early; do
   read -r verdict seconds < "$status_dir/$name" || verdict=fail
   if [ "$verdict" = pass ]; then
     passed=$((passed + 1))
