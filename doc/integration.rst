@@ -12,8 +12,8 @@ document gives what the chip needs to place, feed, clock, test and time it.
 
 The block's figures are given in the table below. The outline is the one
 frozen at three lanes (doc/plan.rst section 4.1), and the layout figures
-are those of run 28, the layout of commit a47c256, from which ``make
-views`` wrote the views (runs/run28.rst).
+are those of run 29, the layout of commit a441cdb, from which ``make
+views`` wrote the views (runs/run29.rst).
 
 =====================  ==============================================
 Figure                 Value
@@ -23,8 +23,8 @@ Core                   261.36 x 172.80 um, 2.16 um margin on every side
 SRAMs                  four ``fakeram_256x128`` banks, six
                        ``fakeram7_128x64`` lane stores, one
                        ``fakeram_256x64`` pattern memory
-Synthesized cells      95,152 (runs/run28.rst section 2)
-Placed cells           105,411, 15,465.2 um2, 53.0% of the core with
+Synthesized cells      95,518 (runs/run29.rst section 2)
+Placed cells           105,612, 15,549.2 um2, 53.2% of the core with
                        the SRAMs
 Signal layers          M2 to M7 (M1 only inside the cells)
 Supply layers          M8 and M9, VDD and VSS only
@@ -80,16 +80,16 @@ south-west corner.
 ===================================  ======  =====  ================  ===============================
 Group                                Side    Layer  Offsets (um)      Neighbour in the block
 ===================================  ======  =====  ================  ===============================
-TS in, ``ts_in_tready``              west    M4     59.1 to 118.0     ingress
-AHB-Lite, resets                     south   M5     0.8 to 66.8       AHB slave and register block
-``core_clk``, ``ahb_clk``            south   M5     132.6 and 121.8   clock selects
-Test clocks, ``test_mode``, scan     south   M5     132.9 to 139.0    clock selects, chain ends
-TS out                               east    M4     30.6 to 89.5      egress
+TS in, ``ts_in_tready``              west    M4     59.1 to 107.6     ingress
+AHB-Lite, resets                     south   M5     0.8 to 79.4       AHB slave and register block
+``core_clk``, ``ahb_clk``            south   M5     132.5 and 128.5   clock selects
+Test clocks, ``test_mode``, scan     south   M5     132.9 to 259.2    clock selects, chain ends
+TS out                               east    M4     54.2 to 89.9      egress
 ===================================  ======  =====  ================  ===============================
 
 The offsets of the table and of section 11 come from the final DEF of
-run 28 (runs/run28.rst). The pin placer places them by their connections,
-so they moved from run 23 when the netlist changed. Inside each bus
+run 29 (runs/run29.rst). The pin placer places them by their connections,
+so they move whenever the netlist changes. Inside each bus
 the bits are not in bit order, because the pin placer orders them by their
 connections, so the chip's router must take each bit to its own offset.
 Every port is registered inside the block, but not always next to its
@@ -196,20 +196,20 @@ own power is 2.4%. The block is one level with no partition, so it uses the
 whole budget and leaves nothing for the chip's own bump and package drop
 (doc/plan.rst section 5). That holds only if the chip lands its bumps at
 the block's positions (section 3.2) for every copy and puts no grid of its
-own between the bumps and the block's M9. The figures of run 28 are given
+own between the bumps and the block's M9. The figures of run 29 are given
 in the table below.
 
 ==============================  ==============  ==============  ========  ==================================
 Analysis                        VDD             VSS             Limit     Run
 ==============================  ==============  ==============  ========  ==================================
-Functional, 51.3 mW workload    0.641%          0.590%          2.4%      runs/run28.rst (sign-off)
-Shift, 15.24 mW                 0.215%          0.172%          3.0%      runs/run28.rst section 4
+Functional, 51.6 mW workload    0.611%          0.594%          2.4%      runs/run29.rst (sign-off)
+Shift, 15.32 mW                 0.167%          0.168%          3.0%      runs/run29.rst section 4
 ==============================  ==============  ==============  ========  ==================================
 
-The worst functional points lie in the western corners (4.49 mV at a lane
-0 register near the north-west store, 4.13 mV at a lane 2 store in the
-south-west), where release 1.2 had its worst points too, so the block uses
-about a quarter of its share of the chip's budget at the workload. The
+The worst functional points are a lane 0 store in the north-west corner
+(4.28 mV on VDD) and a clock buffer near the south edge (4.16 mV on VSS),
+so the block uses about a quarter of its share of the chip's budget at the
+workload. The
 functional figures take each SRAM's power from its Liberty view with the
 configuration's macro power added, which keeps every SRAM at or above the
 specification's active figure, so they bound the specified case
@@ -299,8 +299,8 @@ Select                 Functional clock  Test clock     Group
 ``u_clk_sel_ahb``      ``ahb_clk``       ``test_clk0``  0: AHB slave and configuration
 =====================  ================  =============  =======================================
 
-Scan insertion moved 3,806 flops between neighbouring groups until each
-held 4,740 or 4,741 (the scan report of run 28), so a group's
+Scan insertion moved 3,802 flops between neighbouring groups until each
+held 4,740 or 4,741 (the scan report of run 29), so a group's
 flops are not exactly the units of the table.
 
 5.3 Shift phases
@@ -333,7 +333,7 @@ their effects are in doc/interface.rst section 5.
 The block has full scan with 16 chains, four per shift phase, and chain k
 shifts on ``test_clk(k/4)``. The chain file of the hand-off gives each
 chain's ports, clock, phase, length and flops in shift order. The chains
-are given in the table below from the chain file of run 28, which
+are given in the table below from the chain file of run 29, which
 ``make views`` checks against the scan report of the placement, the
 netlist's connections and the shift-mode SDC view.
 
@@ -409,8 +409,8 @@ FAIL_MEM    Memory
 ==========  =============================================
 
 The BIST passed on the three-lane RTL in the testbench run ``bist``, and
-on the final netlist of run 28 with a clean run and with bit 5 of the
-pattern memory stuck at one, which it found as memory 10 (runs/run28.rst
+on the final netlist of run 29 with a clean run and with bit 5 of the
+pattern memory stuck at one, which it found as memory 10 (runs/run29.rst
 section 4).
 
 8 Port timing
@@ -456,11 +456,11 @@ drive an input more weakly nor load an output more, or the block's port
 timing no longer holds. The budgets count from the mean clock arrival at
 the block's registers, so the chip must balance its own registers at the
 other end of each port to the block's insertion delay, which the timing
-models carry as their clock arcs. On run 28 the mean insertion delay at SS
-is 328.3 ps for ``core_clk`` (365.1 ps at most) and 202.6 ps for
+models carry as their clock arcs. On run 29 the mean insertion delay at SS
+is 280.5 ps for ``core_clk`` (312.6 ps at most) and 187.1 ps for
 ``ahb_clk``, by the project's clock report (``make check-clocks``), and
-the skew at the port registers is 48.7 ps for ``core_clk`` (50 ps allowed)
-and 1.6 ps for ``ahb_clk`` by the sign-off. The models must be used with the clocks propagated,
+the skew at the port registers is 21.8 ps for ``core_clk`` (50 ps allowed)
+and 2.8 ps for ``ahb_clk`` by the sign-off. The models must be used with the clocks propagated,
 because they give the block's clock tree as arcs of their own.
 
 8.3 Derates and SRAM views
@@ -482,19 +482,19 @@ names.
 8.4 Timing of the latest layout
 -------------------------------
 
-The sign-off run of run 28 and its views give the figures in the table
+The sign-off run of run 29 and its views give the figures in the table
 below.
 
 ====================================  ============  ==============================================
 Figure                                Value         Run
 ====================================  ============  ==============================================
-Setup, func, SS                       +48.4 ps      runs/run28.rst
-Setup, shift, SS                      +96.5 ps      runs/run28.rst
-Hold, func, SS and FF                 +12.5 ps      runs/run28.rst (FF, inside the splicer)
-Hold, shift, SS and FF                +11.8 ps      runs/run28.rst (FF, from test_scan_in[0])
-Clock-pin slew at TT                  32.9 ps       runs/run28.rst (60 ps at most)
-Clock to TS out, models               594.7, 422.3  ``make views`` of run 28 (SS, TT, FF,
-                                      and 324.5 ps  clock propagated, no load beyond the pin)
+Setup, func, SS                       +51.5 ps      runs/run29.rst
+Setup, shift, SS                      +99.0 ps      runs/run29.rst
+Hold, func, SS and FF                 +14.1 ps      runs/run29.rst (FF, inside the AHB slave)
+Hold, shift, SS and FF                +8.2 ps       runs/run29.rst (FF, from test_scan_in[2])
+Clock-pin slew at TT                  32.4 ps       runs/run29.rst (60 ps at most)
+Clock to TS out, models               565.9, 394.3  ``make views`` of run 29 (SS, TT, FF,
+                                      and 298.3 ps  clock propagated, no load beyond the pin)
 ====================================  ============  ==============================================
 
 The scan inputs count on their hold budget of 0 ps (section 8.1). The
@@ -503,12 +503,12 @@ tester must not give them less hold than that budget.
 9 Power
 =======
 
-The workload draws 51.34 mW in the functional mode at TT on run 28 in the
+The workload draws 51.57 mW in the functional mode at TT on run 29 in the
 sign-off's power check, which adds the macro power that keeps every SRAM
 at the specified active power (section 3.4). Release 1.2 drew 50.50 mW
 there (34.2 mW by the kit's views alone) and release 1.0 61.2 mW by the
-kit's views. The shift draws 15.24 mW with every SRAM idle (0.55 mW for
-the 11), as the shift simulation shows their clocks still (runs/run28.rst
+kit's views. The shift draws 15.32 mW with every SRAM idle (0.55 mW for
+the 11), as the shift simulation shows their clocks still (runs/run29.rst
 section 4).
 
 10 Known limitations

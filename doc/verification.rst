@@ -793,7 +793,10 @@ weakness until a case shows the loss of runs/splicer_rate.rst.
 On commit a47c256 the twelve runs pass through ``signoff run
 signoff/cobalt_wme.toml --only lock,design,bench --out build/so/lock``, and
 the sixteen runs with the unit checkers through ``make bench-checkers`` (8 s
-of runs). The workload's marked shares fell to 15.4% of offered slices and
+of runs). On commit a441cdb the bench check of the sign-off run of run 29
+passed its 20 items (runs/run29.rst), the sixteen runs with the unit
+checkers passed (11 s of runs), and the workload's marked shares stayed at
+15.4% of offered slices and 5.2% of macroblocks. The workload's marked shares fell to 15.4% of offered slices and
 5.2% of macroblocks (49 slices and 175 macroblocks, against 50 and 178),
 with SLICES_DROPPED at 9 against 8. The same figures come from the RTL of
 commit b5ce195, which adds only the splicer's second walk and its keep
@@ -1299,6 +1302,29 @@ run on commit 005f2a5, before the splicer repair (run ``so/mut_h2``), gave
 ready select) a survivor. On commit a47c256 the same change was proved to
 change no output and was replaced. Why it was not proved on commit 005f2a5
 was not traced.
+
+The repair of commit a441cdb (the ingress's dropping after a core reset)
+drew a new set of mutants in the sign-off run of run 29 (runs/run29.rst
+section 3). It caught 24 of 30 over all modules (80%) and 18 of 20 in
+control logic (90%), with two mutants proved equivalent in each draw, and
+coverage stayed at 98.8% of lines and 98.6% of branches. The survivors are
+4, 5, 19, 20 and 27 over all modules and 91 and 101 in control logic, the
+same changes as on commit a47c256, and mutant 10, the inversion of
+``engine_ctx[1]`` in the splicer's ready select of rtl/splicer.sv, which the
+sign-off left unproved again. The changed term
+``!(engine_busy && engine_ctx == c)`` acts only while ``engine_busy`` is
+set, and ``ready`` reaches the rest of the splicer only through
+``pop_ready``, which is ``!engine_busy && |ready``, and through ``pop_ctx``,
+which is used only where ``pop_ready`` is set. ``make mutant-equiv``
+(scripts/mutant_equiv.sh, the changes in tests/cases/mutant_equiv) reads
+the splicer and a copy with the change, cuts every flip-flop into its
+present state and its next state, and proves with Yosys's SAT solver that
+no output and no next state differs, over every input and every present
+state. It passes on mutant 10 in 6 s. The same inversion in the lane
+release select, whose term reaches ``release_lane`` while the engine is
+busy, fails the proof as it must. No bench can catch mutant 10, so it
+stays counted as a survivor by the sign-off, and no test was written for
+it.
 
 9 Unit checkers
 ===============

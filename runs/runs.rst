@@ -49,6 +49,7 @@ SRAMs, and from run 19 on the block has three lanes and 11 SRAMs
 26  95,084      final    +25.6       0          +15.1      0         0            15,367     run28.rst
 27  94,827      final    +49.7       0          +13.8      0         0            15,421     run28.rst
 28  95,152      final    +36.9       0          +13.3      0         0            15,465     run28.rst
+29  95,518      final    +42.8       0          +13.3      0         0            15,549     run29.rst
 ==  ==========  =======  ==========  =========  =========  ========  ===========  =========  =============
 
 Run 1 is on the partial RTL, with empty shells for
@@ -96,6 +97,10 @@ ingress, BIST and counter repairs and the splicer's second walk, run 27
 (the same RTL) adds the ``ahb_rst_n`` constraint, and run 28 adds the
 splicer's split-run lead and is the build of ``make signoff`` in a clean
 clone of commit a47c256.
+
+Run 29 carries the repair of the ingress's dropping after a core reset
+(runs/run29.rst) on the same floorplan, bumps and grid, and is the build of
+``make signoff`` in a clean clone of commit a441cdb.
 
 2 What was not run
 ==================
