@@ -250,6 +250,20 @@ check-cases:
 	   if [ ! -e "$$file" ]; then echo "$$name: cannot run, $$file does not exist"; unrun="$$unrun $$name"; return 1; fi; \
 	 done; }; \
 	 mkdir -p $(CASE_DIR); \
+	 background() { bg=$$1; shift; \
+	   ( passed=""; broken=""; unrun=""; "$$@" > $(CASE_DIR)/$$bg.lines; \
+	     printf '%s\n%s\n%s\n' "$$passed" "$$broken" "$$unrun" > $(CASE_DIR)/$$bg.lists ) & }; \
+	 collect() { bg=$$1; cat $(CASE_DIR)/$$bg.lines; \
+	   { read -r p; read -r b; read -r u; } < $(CASE_DIR)/$$bg.lists || { \
+	     echo "$$bg: the case ended without its result"; broken="$$broken $$bg"; return; }; \
+	   [ -z "$$p" ] || passed="$$passed $$p"; [ -z "$$b" ] || broken="$$broken $$b"; \
+	   [ -z "$$u" ] || unrun="$$unrun $$u"; }; \
+	 case_clocks() { if needs clocks $(CLOCK_DEF); then \
+	   expect_fail clocks check-clocks CLOCK_SDC_DIR=$(CASES)/clocks_bad CLOCK_MODES=func && \
+	     expect_line clocks '^MISS [0-9]+ register clock pins have no clock in mode func'; \
+	 fi; }; \
+	 rm -f $(CASE_DIR)/clocks.lines $(CASE_DIR)/clocks.lists; \
+	 background clocks case_clocks; \
 	 expect_fail scan check-scan SCAN_NETLIST=$(CASES)/scan_bad/cobalt_wme.v SCAN_REPORT=$(CASES)/scan_bad/scan.rpt; \
 	 mkdir -p $(SRAM_OPEN_DIR); \
 	 if needs scan_sram_open $(SCAN_NETLIST) $(SCAN_REPORT); then \
@@ -273,15 +287,12 @@ check-cases:
 	   expect_fail ir_shift check-ir-shift IR_ACTIVITY=$(CASES)/ir_shift_bad/activity.txt && \
 	     expect_line ir_shift '^MISS (no activity in|[0-9]+ activity names are not in)'; \
 	 fi; \
-	 if needs clocks $(CLOCK_DEF); then \
-	   expect_fail clocks check-clocks CLOCK_SDC_DIR=$(CASES)/clocks_bad CLOCK_MODES=func && \
-	     expect_line clocks '^MISS [0-9]+ register clock pins have no clock in mode func'; \
-	 fi; \
 	 expect_fail sources check-sources SOURCES_LAYOUT=$(CASES)/sources_stale/bumps.toml; \
 	 expect_fail splicer_rate splicer-rate \
 	   RATE_LOGS="--workload-log $(CASES)/splicer_rate_bad/workload.log --unit-log $(CASES)/splicer_rate_bad/back_to_back.log"; \
 	 expect_fail sram_duty sram-duty DUTY_LOG=$(CASES)/sram_duty_bad/workload.log DUTY_DIR=$(CASE_DIR)/sram_duty; \
 	 expect_fail power_groups power-groups POWER_TSV=$(CASES)/power_groups_bad/instances.tsv; \
+	 wait; collect clocks; \
 	 if [ -n "$$passed" ]; then echo "FAIL bad inputs passed:$$passed"; fi; \
 	 if [ -n "$$broken" ]; then echo "FAIL bad inputs missing or failing for another reason:$$broken"; fi; \
 	 if [ -n "$$unrun" ]; then echo "FAIL cases that cannot run for want of a build input:$$unrun"; fi; \
