@@ -142,12 +142,21 @@ buffers on the views' netlist (3,745 cells, 236.9 um2, 1.52%) is again
 above the flow's final summary (197.3 um2, 1.3%); the difference was not
 traced, and both lie far under the limit of 10%.
 
-5 What was not run
-==================
+5 Release run and what was not run
+==================================
 
-No ``signoff run --release`` was made on this build: it would fail on the
-mutant check, as it did on run 28's build (runs/run28.rst section 5). The
-DRC deck ran on a sample of windows with one seed, and the SRAM paths,
+``signoff run signoff/cobalt_wme.toml --release -j 4 --out
+build/so_release`` then ran on the same build in 69 minutes and failed on
+the mutant check alone, with the record check passing against
+runs/signoff.csv.
+
+::
+
+  FAIL  mutants      1 of 2 items passed, 2734 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF FAIL cobalt_wme (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+This version is not named as a release. The DRC deck ran on a sample of windows with one seed, and the SRAM paths,
 power and drop come from the kit's typical views, as in every earlier run.
 The ingress's term for a core reset that the AHB reset shares is reached
 only at power-up in the bench, and no run makes both resets at once later.
