@@ -130,7 +130,7 @@ Offset    Name              Type  Reset     Fields
 0x03C     MB_MARKED         R     0         bits 15:0 macroblocks sent marked
 0x060     SLICES_LATE       R     0         bits 15:0 slices whose rewriting came near the egress
 0x040+4l  LANE_CODE_WORDS   R     0         bits 15:0 code words decoded by lane l
-0x050+4l  LANE_BUSY_CYCLES  R     0         bits 15:0 cycles lane l had input and room
+0x050+4l  LANE_BUSY_CYCLES  R     0         bits 15:0 cycles lane l had input and room in its store
 0x100+4p  PID               RW    0x1FFF    bits 12:0 PID of program p, bit 16 ENABLE (reset 0), no two enabled entries may hold the same PID
 0x140+4p  SUB               RW    0         bits 31:0 subscriber ID of program p
 0x800+8r  PATTERN           RW              +0 bits 31:0 of row r, +4 bits 63:32
@@ -153,10 +153,18 @@ in doc/mpeg2.rst section 2.4, with these pairs and groups counted once: a
 escape with its run and level, and each ``extra_bit_slice`` of 1 with its
 8 bits. The slice's ``quantiser_scale_code`` counts together with the final
 ``extra_bit_slice`` when no ``extra_bit_slice`` of 1 comes between them.
+A code word counts when the lane's encoder takes it from the decoder's
+12-entry element queue. A busy cycle is one in which lane l has input to
+decode and its lane store does not hold the lane back. While the store holds
+the lane back, the decoder goes on decoding into the element queue until the
+queue is full; these code words count in LANE_CODE_WORDS but not in
+LANE_BUSY_CYCLES, so LANE_CODE_WORDS can exceed LANE_BUSY_CYCLES, by up to
+12 for each time the store holds the lane back.
 A slice that its lane aborts or drops can count up to four busy cycles in
 LANE_BUSY_CYCLES without a code word, because the code words that the
-decoder has begun when the abort takes effect are never counted. The run ``test=dr07,case=corrupt`` shows these
-four on lane 0 (1,153 code words in 1,157 busy cycles).
+decoder has begun when the abort takes effect are never counted. The run
+``test=dr07,case=corrupt`` shows these four on lane 0 (1,153 code words in
+1,157 busy cycles).
 
 2.2 Pattern rows
 ----------------
